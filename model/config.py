@@ -1,0 +1,40 @@
+"""Focuser configurations"""
+
+from dataclasses import dataclass, replace
+
+
+@dataclass(frozen=True)
+class Config:
+    range_log2: int = 11
+    az_log2: int = 10
+    sweep_samples: int = 2500
+    window_offset: int = 16
+
+    # scaling schedules, bit s set halves the outputs of stage s
+    range_fwd_scale: int = 0x7FF
+    range_inv_scale: int = 0x7FF
+    doppler_scale: int = 0x7FF
+    az_fwd_scale: int = 0x3FF
+    az_inv_scale: int = 0x3FF
+
+    store_shift: int = 2
+    load_shift: int = 2
+
+    log_offset: int = 0
+    log_gain: int = 16
+
+    @property
+    def n_range(self):
+        return 1 << self.range_log2
+
+    @property
+    def n_az(self):
+        return 1 << self.az_log2
+
+
+FULL = Config()
+REDUCED = replace(FULL, range_log2=7, az_log2=6, sweep_samples=160,
+                  range_fwd_scale=0x7F, range_inv_scale=0x7F,
+                  doppler_scale=0x7F, az_fwd_scale=0x3F, az_inv_scale=0x3F)
+
+CONFIGS = {"full": FULL, "reduced": REDUCED}
