@@ -1,0 +1,37 @@
+# Focuser build and test
+
+PYTHON ?= python3
+SEEDS  ?= 1 2 3 4
+
+.PHONY: test synth pack pnr seeds release model quality vectors config clean
+
+# everything CI runs
+test: config
+	$(PYTHON) tests/run_all.py
+
+# generated configuration package
+config:
+	$(PYTHON) scripts/gen_config.py --check
+
+synth:
+	flow/synth.sh
+
+pnr:
+	SEED=$(or $(SEED),1) flow/pnr.sh
+
+# four seeds side by side, one core each
+seeds: synth
+	for seed in $(SEEDS); do SEED=$$seed flow/pnr.sh > build/pnr-seed$$seed.out 2>&1 & done; wait
+	$(PYTHON) flow/timing_report.py $(SEEDS)
+
+quality:
+	$(PYTHON) -m model.quality
+
+model:
+	$(MAKE) -C formal model
+
+release: test seeds quality model
+	flow/release.sh
+
+clean:
+	rm -rf build/*

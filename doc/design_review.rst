@@ -1,0 +1,143 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had only
+the requirements and the plan, and a second set of cases came from a later
+reading of the plan. Each row is a fault shown with a concrete failing case,
+the fix that the design carries, and the test or run that covers it. A row
+whose cover does not exist yet says so.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A whole geometry set bound at capture start stays in use until the end
+       of processing, so with two buffers the idle window is T - P (10 to
+       20 ms) while a set takes 19.7 ms to load at 25 MHz SCK.
+     - high
+     - RVP terms are bound at capture start, the pass 2 and pass 3 tables at
+       processing start, each double-buffered. A table buffer is idle for
+       about 2T - P (120 ms). A part not committed when bound voids the block.
+     - ``tests/unit/ctrl`` (binding rules); load budget in ``doc/units/ctrl.rst``
+   * - R2
+     - The coefficient store had no RAM: two sets need 983,040 bits.
+     - high
+     - A coefficient store with a budget of 54 DP16KD, three 40-bit words per
+       generator per line.
+     - ``tests/synth`` (DP16KD count within the device)
+   * - R3
+     - A per-line polynomial started at bin 0 of a natural-order FFT output
+       is wrong past the frequency wrap (37 degrees per bin for a 300 MHz
+       sweep).
+     - high
+     - Centered order before every phase generator that follows an FFT, and
+       pass 3 reads start at the Doppler wrap line.
+     - ``tests/unit/engines``, ``make quality`` (targets at both swath edges,
+       non-zero Doppler centroid)
+   * - R4
+     - A 1 us stop of the ADC clock moves the word boundary without tripping
+       the 2 us time-out, and a narrow trigger window voids blocks forever.
+     - high
+     - Frame pattern checked on every word. A mismatch, the time-out and a
+       trigger error all void, retrain and re-arm. The toggle comes from a
+       never-reset divider, and the clock restart is sequenced from the
+       processing domain.
+     - ``tests/unit/capture`` (clock stop, word slip, trigger faults)
+   * - R5
+     - After a capture fault, a partial line left in the range FFT joins the
+       first samples of the next block, and every later sweep straddles two
+       frames.
+     - medium
+     - Line and block flags travel with the samples, and every counting unit
+       has an abort that drops its partial line.
+     - ``tests/unit/fft``, ``tests/unit/engines``, ``tests/top`` (fault then a
+       good block matching the model)
+   * - R6
+     - Complex multipliers for the phases push the multiplier count to 128 to
+       148 of 156.
+     - medium
+     - The CORDIC rotates the sample itself, and trivial and W8 twiddles are
+       done in LUTs. At least 10% of the multipliers stay free.
+     - ``tests/synth`` (MULT18X18D at most 140)
+   * - R7
+     - Only the running update engine guards the golden image, so a wrong
+       sector base or an upset erases it.
+     - medium
+     - Block-protect bits with the status register locked by WP# low, and the
+       engine's address check as a second guard.
+     - ``tests/unit/ctrl`` (flash model honors the protect bits, an erase of
+       the golden region is refused)
+   * - R8
+     - MULT18X18D and the clock and I/O primitives are black boxes, so
+       neither the RTL nor the netlist simulation can match the model.
+     - medium
+     - Behavioral models of every black-box primitive used, each unit-tested.
+     - ``tests/unit/prims``, ``tests/unit/fft``, ``tests/unit/capture``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Block 7's terms are committed, block 7 is voided by a missing trigger,
+       and block 8 binds block 7's terms (or the buffer never frees).
+     - high
+     - Each part is committed with its block number and bound only to that
+       block. A voided block's parts are freed at once.
+     - ``tests/unit/ctrl``, ``formal/bank_protocol.m``
+   * - S2
+     - A capture fault 20 us into block N+1 aborts the range unit while the
+       last sweep of block N is still inside it, so block N loses a line.
+     - high
+     - Samples carry a block tag. An abort drops only the voided block's
+       samples, and a line with ``eob`` drains without further input.
+     - ``tests/unit/fft`` (abort with an earlier frame inside), ``tests/top``
+   * - S3
+     - Trigger sampling jitter moves single sweeps by one complex sample
+       (36 degrees at 2.5 MHz) inside a wide trigger window.
+     - high
+     - Every window is placed by counting capture clocks from the block's
+       first trigger. Later triggers are only checked, within
+       ``trigger_tolerance`` clocks.
+     - ``tests/unit/capture``
+   * - S4
+     - An update image that configures but does not answer on SPI is marked
+       bootable and locks the payload computer out.
+     - high
+     - The golden image boots by default and starts the update only on
+       command. The fallback is a device behavior, stated with its
+       assumptions in ``doc/units/ctrl.rst`` and not simulated.
+     - ``tests/unit/ctrl`` (update engine), boot behavior not simulated
+   * - S5
+     - After a lost trigger, "the next block start" can mean the next sweep
+       or the original 1,024-sweep boundary.
+     - medium
+     - The next block start is the original boundary. The processing domain
+       keeps the block timeline through a capture outage and reports the
+       block number.
+     - ``tests/unit/ctrl``
+   * - S6
+     - A reset of the processing domain alone has no defined result and can
+       shift the block framing by hundreds of sweeps.
+     - medium
+     - Both blocks in flight are voided, registers return to their reset
+       values and geometry must be reloaded. Capture starts a block only when
+       armed, so framing restarts at a block boundary.
+     - ``tests/unit/ctrl``, ``tests/top`` (processing reset in mid-block)

@@ -1,0 +1,20 @@
+#!/bin/bash
+# Place and route one seed of the full design
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+SEED=${SEED:-1}
+SYNTH_DIR=${SYNTH_DIR:-build/synth}
+OUT_DIR=${OUT_DIR:-build/pnr/seed$SEED}
+mkdir -p "$OUT_DIR"
+
+flow/synth.sh
+
+echo "placing and routing seed $SEED into $OUT_DIR"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$SYNTH_DIR/focuser_top.json" --lpf constraints/focuser.lpf \
+  --placer static --seed "$SEED" \
+  --report "$OUT_DIR/report.json" --detailed-timing-report \
+  --textcfg "$OUT_DIR/focuser.config" --placed-svg "$OUT_DIR/placement.svg" \
+  --log "$OUT_DIR/nextpnr.log" ${PNR_EXTRA:-}
+echo "seed $SEED routed"

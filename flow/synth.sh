@@ -1,0 +1,21 @@
+#!/bin/bash
+# Full-size synthesis, redone only when an input's content changes
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+OUT_DIR=${OUT_DIR:-build/synth}
+TOP=${TOP:-focuser_top}
+mkdir -p "$OUT_DIR"
+
+inputs=$(find rtl -name '*.sv' | sort; echo flow/synth.tcl)
+hash=$(flow/stage_hash.sh $inputs)
+if [[ -f $OUT_DIR/$TOP.json && -f $OUT_DIR/inputs.sha && $(cat "$OUT_DIR/inputs.sha") == "$hash" ]]; then
+  echo "synthesis up to date ($OUT_DIR/$TOP.json)"
+  exit 0
+fi
+
+echo "synthesizing $TOP into $OUT_DIR"
+rm -f "$OUT_DIR/inputs.sha"
+TOP=$TOP OUT_DIR=$OUT_DIR yosys -q -l "$OUT_DIR/yosys.log" -c flow/synth.tcl
+echo "$hash" > "$OUT_DIR/inputs.sha"
+echo "synthesis done"

@@ -1,0 +1,16 @@
+# Full-design synthesis for LFE5U-85F
+
+yosys -import
+
+set top   $::env(TOP)
+set out   $::env(OUT_DIR)
+set files [exec sh -c "ls rtl/pkg/sar_pkg.sv rtl/pkg/focuser_config_pkg.sv; find rtl -name '*.sv' ! -path 'rtl/pkg/*' | sort"]
+
+# read the device cells, then elaborate
+set cells [file join [file dirname [exec which yosys]] .. share yosys ecp5 cells_bb.v]
+read_slang -D SYNTHESIS -v $cells {*}$files --top $top
+hierarchy -check -top $top
+
+# map to the device
+synth_ecp5 -nowidelut -top $top -json $out/$top.json
+tee -o $out/utilization.txt stat

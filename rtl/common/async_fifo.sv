@@ -1,0 +1,92 @@
+// Gray-pointer asynchronous FIFO
+
+module async_fifo #(
+  parameter int WIDTH      = 32,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst,
+  input  logic                  wr_valid,
+  output logic                  wr_ready,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic [DEPTH_LOG2:0]   wr_level,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst,
+  output logic                  rd_valid,
+  input  logic                  rd_ready,
+  output logic [WIDTH-1:0]      rd_data,
+  output logic [DEPTH_LOG2:0]   rd_level
+);
+
+  localparam int PW = DEPTH_LOG2 + 1;
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] g);
+    logic [PW-1:0] b;
+    b[PW-1] = g[PW-1];
+    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // Either side's reset clears both sides, so the pointers never disagree.
+  logic wr_side_rst, rd_side_rst;
+  reset_sync u_wr_rst (.clk(wr_clk), .arst(wr_rst | rd_rst), .rst(wr_side_rst));
+  reset_sync u_rd_rst (.clk(rd_clk), .arst(wr_rst | rd_rst), .rst(rd_side_rst));
+
+  logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
+  logic [PW-1:0]    wr_bin, wr_gray, rd_gray_sync, rd_bin_at_wr;
+  logic [PW-1:0]    rd_bin, rd_gray, wr_gray_sync, wr_bin_at_rd;
+  logic             full, empty, fetch;
+
+  // write side
+
+  sync_bit #(.WIDTH(PW)) u_rd_gray (.clk(wr_clk), .rst(wr_side_rst), .in(rd_gray), .out(rd_gray_sync));
+
+  assign rd_bin_at_wr = from_gray(rd_gray_sync);
+  assign full         = (wr_gray == {~rd_gray_sync[PW-1:PW-2], rd_gray_sync[PW-3:0]});
+  assign wr_ready     = ~full & ~wr_side_rst;
+  assign wr_level     = wr_bin - rd_bin_at_wr;
+
+  always_ff @(posedge wr_clk)
+    if (wr_valid && wr_ready) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_valid && wr_ready) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+
+  // read side, one output register ahead
+
+  sync_bit #(.WIDTH(PW)) u_wr_gray (.clk(rd_clk), .rst(rd_side_rst), .in(wr_gray), .out(wr_gray_sync));
+
+  assign wr_bin_at_rd = from_gray(wr_gray_sync);
+  assign empty        = (rd_gray == wr_gray_sync);
+  assign fetch        = ~empty & (~rd_valid | rd_ready) & ~rd_side_rst;
+  assign rd_level     = (wr_bin_at_rd - rd_bin) + PW'(rd_valid);
+
+  always_ff @(posedge rd_clk)
+    if (fetch) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk or posedge rd_side_rst)
+    if (rd_side_rst) begin
+      rd_bin   <= '0;
+      rd_gray  <= '0;
+      rd_valid <= 1'b0;
+    end else begin
+      if (fetch) begin
+        rd_bin  <= rd_bin + 1'b1;
+        rd_gray <= to_gray(rd_bin + 1'b1);
+      end
+      if (fetch)         rd_valid <= 1'b1;
+      else if (rd_ready) rd_valid <= 1'b0;
+    end
+
+endmodule

@@ -1,0 +1,307 @@
+// Focuser top level
+
+module focuser_top
+  import sar_pkg::*;
+  import focuser_config_pkg::*;
+#(
+  parameter int RANGE_LOG2      = FULL_RANGE_LOG2,
+  parameter int AZ_LOG2         = FULL_AZ_LOG2,
+  parameter int SWEEP_SAMPLES   = FULL_SWEEP_SAMPLES,
+  parameter int RANGE_FWD_SCALE = FULL_RANGE_FWD_SCALE,
+  parameter int RANGE_INV_SCALE = FULL_RANGE_INV_SCALE,
+  parameter int DOPPLER_SCALE   = FULL_DOPPLER_SCALE,
+  parameter int AZ_FWD_SCALE    = FULL_AZ_FWD_SCALE,
+  parameter int AZ_INV_SCALE    = FULL_AZ_INV_SCALE,
+  parameter int STORE_SHIFT     = FULL_STORE_SHIFT,
+  parameter int LOAD_SHIFT      = FULL_LOAD_SHIFT
+) (
+  input  logic        osc_25m,
+
+  // dual ADC, LVDS
+  input  logic        adc_dco,
+  input  logic        adc_fco,
+  input  logic [3:0]  adc_d,
+  input  logic        adc_trig,
+
+  // ADC control
+  output logic        adc_sclk,
+  output logic        adc_csb,
+  output logic        adc_sdio,
+  output logic        adc_sync,
+
+  // SRAM bank A
+  output logic [20:0] sa_a,
+  inout  wire  [71:0] sa_dq,
+  output logic [1:0]  sa_clk,
+  output logic        sa_ce_n,
+  output logic        sa_we_n,
+  output logic        sa_adv,
+
+  // SRAM bank B
+  output logic [20:0] sb_a,
+  inout  wire  [71:0] sb_dq,
+  output logic [1:0]  sb_clk,
+  output logic        sb_ce_n,
+  output logic        sb_we_n,
+  output logic        sb_adv,
+
+  // RGMII transmit and PHY management
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd,
+  output logic        mdc,
+  inout  wire         mdio,
+  output logic        phy_rst_n,
+
+  // SPI slave from the payload computer
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        spi_irq,
+
+  // configuration flash
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso,
+
+  output logic [2:0]  status
+);
+
+  localparam logic [RANGE_LOG2-1:0] RANGE_FWD = RANGE_FWD_SCALE[RANGE_LOG2-1:0];
+  localparam logic [RANGE_LOG2-1:0] RANGE_INV = RANGE_INV_SCALE[RANGE_LOG2-1:0];
+  localparam logic [RANGE_LOG2-1:0] DOPPLER   = DOPPLER_SCALE[RANGE_LOG2-1:0];
+  localparam logic [AZ_LOG2-1:0]    AZ_FWD    = AZ_FWD_SCALE[AZ_LOG2-1:0];
+  localparam logic [AZ_LOG2-1:0]    AZ_INV    = AZ_INV_SCALE[AZ_LOG2-1:0];
+
+  // clocks and resets
+  logic clk_proc, clk_sram, clk_eth, clk_eth90;
+  logic rst_proc, rst_sram, rst_eth, plls_locked;
+  logic sram_reset, eth_reset, proc_reset_req, capture_reset;
+
+  clock_reset u_clock_reset (
+    .osc_25m, .sram_reset, .eth_reset, .proc_reset_req,
+    .clk_proc, .clk_sram, .clk_eth, .clk_eth90,
+    .rst_proc, .rst_sram, .rst_eth, .plls_locked
+  );
+
+  // control signals
+  logic [11:0]        window_offset;
+  logic [1:0]         trigger_tolerance;
+  logic               arm;
+  logic [1:0]         arm_block;
+  logic               block_started, sweep_seen, capture_fault, clock_ok, aligned;
+  logic [2:0]         fault_cause;
+  logic [1:0]         fault_block;
+  block_coef_t [1:0]  rvp_coef;
+  logic [1:0][1:0]    rvp_block;
+  logic [1:0]         rvp_valid;
+  logic               capture_abort, engine_abort;
+  logic [1:0]         capture_abort_block, engine_abort_block;
+  logic [3:0]         cap_bank, cap_accept;
+  logic               cap_done;
+  logic [1:0]         cap_done_block;
+  logic               pass_start, pass_bank, pass_abort, pass_done, sram_ready;
+  logic [1:0]         pass_num, pass_block;
+  logic [AZ_LOG2-1:0] wrap_line;
+  logic [3:0][15:0]   parity_errors;
+  logic [1:0][15:0]   bank_busy_cycles;
+  block_coef_t        block_a, block_b, block_c;
+  logic               coef0_valid, coef0_ready, coef1_valid, coef1_ready;
+  line_coef_t         coef0_data, coef1_data;
+  logic [9:0]         log_offset;
+  logic [7:0]         log_gain;
+  logic [15:0]        block_number;
+  logic               event_valid, event_ready;
+  logic [31:0]        event_data;
+  logic               eth_enable;
+  logic [47:0]        src_mac, dst_mac;
+  logic [31:0]        src_ip, dst_ip;
+  logic [15:0]        src_port, dst_port;
+  logic               mdio_start, mdio_write, mdio_busy, phy_reset;
+  logic [4:0]         mdio_phy, mdio_reg;
+  logic [15:0]        mdio_wdata, mdio_rdata, frames_sent, lines_dropped;
+  logic               clk_capture;
+
+  // capture
+  logic    cap_out_valid, cap_out_ready;
+  cplx16_t cap_out_h, cap_out_v;
+  tag_t    cap_out_tag;
+
+  capture #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES)) u_capture (
+    .adc_dco, .adc_fco, .adc_data(adc_d), .adc_trigger(adc_trig),
+    .clk_proc, .rst_proc, .capture_reset, .window_offset, .trigger_tolerance,
+    .arm, .arm_block,
+    .out_valid(cap_out_valid), .out_ready(cap_out_ready),
+    .out_h(cap_out_h), .out_v(cap_out_v), .out_tag(cap_out_tag),
+    .block_started, .sweep_seen, .fault(capture_fault), .fault_cause, .fault_block,
+    .clock_ok, .aligned, .clk_capture
+  );
+
+  // per-sweep range unit
+  logic        range_valid, range_ready;
+  cplx16_t     range_h, range_v;
+  tag_t        range_tag;
+  logic [15:0] range_sat;
+
+  range_unit #(
+    .RANGE_LOG2(RANGE_LOG2), .FWD_SCALE(RANGE_FWD), .INV_SCALE(RANGE_INV), .STORE_SHIFT(STORE_SHIFT)
+  ) u_range (
+    .clk(clk_proc), .rst(rst_proc),
+    .in_valid(cap_out_valid), .in_ready(cap_out_ready), .in_h(cap_out_h), .in_v(cap_out_v), .in_tag(cap_out_tag),
+    .rvp_coef, .rvp_block, .rvp_valid,
+    .out_valid(range_valid), .out_ready(range_ready), .out_h(range_h), .out_v(range_v), .out_tag(range_tag),
+    .abort(capture_abort), .abort_block(capture_abort_block), .sat_count(range_sat)
+  );
+
+  // SRAM banks and transpose scheduler
+  logic    rd_valid, rd_ready, wr_valid, wr_ready;
+  cplx16_t rd_h, rd_v, wr_h, wr_v;
+  tag_t    rd_tag, wr_tag;
+
+  sram_subsys #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_sram (
+    .clk_proc, .rst_proc, .clk_sram, .rst_sram,
+    .cap_valid(range_valid), .cap_ready(range_ready), .cap_h(range_h), .cap_v(range_v), .cap_tag(range_tag),
+    .cap_bank, .cap_accept, .cap_done, .cap_done_block,
+    .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done, .sram_ready,
+    .rd_valid, .rd_ready, .rd_h, .rd_v, .rd_tag,
+    .wr_valid, .wr_ready, .wr_h, .wr_v, .wr_tag,
+    .parity_errors, .bank_busy_cycles,
+    .sa_a, .sa_dq, .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv,
+    .sb_a, .sb_dq, .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv
+  );
+
+  // pass routing, the pass number is static while a pass runs
+  logic pass_two, pass_three;
+  assign pass_two   = (pass_num == 2'd2);
+  assign pass_three = (pass_num == 2'd3);
+
+  // azimuth engines, passes 1 and 3
+  logic [1:0]        az_in_ready, az_out_valid, az_coef_ready;
+  cplx16_t [1:0]     az_store;
+  cplx18_t [1:0]     az_image;
+  tag_t [1:0]        az_tag;
+  logic [1:0][15:0]  az_sat;
+  logic              az_out_ready;
+
+  // Doppler-line range chains, pass 2
+  logic [1:0]        dop_in_ready, dop_out_valid, dop_a_ready, dop_b_ready;
+  cplx16_t [1:0]     dop_data;
+  tag_t [1:0]        dop_tag;
+  logic [1:0][15:0]  dop_sat;
+
+  // detection
+  logic [1:0]        det_in_ready, det_out_valid, det_out_ready;
+  logic [1:0][7:0]   det_pixel;
+  tag_t [1:0]        det_tag;
+
+  cplx16_t [1:0] rd_pair;
+  assign rd_pair = {rd_v, rd_h};
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_channel
+
+    azimuth_engine #(
+      .AZ_LOG2(AZ_LOG2), .FWD_SCALE(AZ_FWD), .INV_SCALE(AZ_INV),
+      .LOAD_SHIFT(LOAD_SHIFT), .STORE_SHIFT(STORE_SHIFT)
+    ) u_azimuth (
+      .clk(clk_proc), .rst(rst_proc),
+      .compress(pass_three), .block_c,
+      .coef_valid(coef0_valid & ~pass_two), .coef_ready(az_coef_ready[channel]), .coef_data(coef0_data),
+      .in_valid(rd_valid & ~pass_two), .in_ready(az_in_ready[channel]),
+      .in_data(rd_pair[channel]), .in_tag(rd_tag),
+      .out_valid(az_out_valid[channel]), .out_ready(az_out_ready),
+      .out_store(az_store[channel]), .out_image(az_image[channel]), .out_tag(az_tag[channel]),
+      .abort(engine_abort), .abort_block(engine_abort_block), .sat_count(az_sat[channel])
+    );
+
+    doppler_chain #(
+      .RANGE_LOG2(RANGE_LOG2), .SCALE(DOPPLER), .LOAD_SHIFT(LOAD_SHIFT), .STORE_SHIFT(STORE_SHIFT)
+    ) u_doppler (
+      .clk(clk_proc), .rst(rst_proc),
+      .block_a, .block_b,
+      .coef_a_valid(coef0_valid & pass_two), .coef_a_ready(dop_a_ready[channel]), .coef_a_data(coef0_data),
+      .coef_b_valid(coef1_valid & pass_two), .coef_b_ready(dop_b_ready[channel]), .coef_b_data(coef1_data),
+      .in_valid(rd_valid & pass_two), .in_ready(dop_in_ready[channel]),
+      .in_data(rd_pair[channel]), .in_tag(rd_tag),
+      .out_valid(dop_out_valid[channel]), .out_ready(wr_ready & pass_two),
+      .out_data(dop_data[channel]), .out_tag(dop_tag[channel]),
+      .abort(engine_abort), .abort_block(engine_abort_block), .sat_count(dop_sat[channel])
+    );
+
+    detect #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_detect (
+      .clk(clk_proc), .rst(rst_proc),
+      .log_offset, .log_gain,
+      .in_valid(az_out_valid[0] & pass_three), .in_ready(det_in_ready[channel]),
+      .in_data(az_image[channel]), .in_tag(az_tag[channel]),
+      .out_valid(det_out_valid[channel]), .out_ready(det_out_ready[channel]),
+      .out_pixel(det_pixel[channel]), .out_tag(det_tag[channel]),
+      .abort(engine_abort), .abort_block(engine_abort_block)
+    );
+
+  end
+
+  // The H and V engines see the same control, so one channel's handshake
+  // stands for both; the lockstep assertions below check it.
+  assign rd_ready     = pass_two ? &dop_in_ready : &az_in_ready;
+  assign coef0_ready  = pass_two ? &dop_a_ready : &az_coef_ready;
+  assign coef1_ready  = &dop_b_ready;
+  assign az_out_ready = pass_three ? &det_in_ready : wr_ready;
+
+  assign wr_valid = pass_two ? dop_out_valid[0] : (az_out_valid[0] & ~pass_three);
+  assign wr_h     = pass_two ? dop_data[0] : az_store[0];
+  assign wr_v     = pass_two ? dop_data[1] : az_store[1];
+  assign wr_tag   = pass_two ? dop_tag[0]  : az_tag[0];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_proc) if (!rst_proc) begin
+    assert (az_in_ready[0] == az_in_ready[1] && az_out_valid[0] == az_out_valid[1])
+      else $error("azimuth engines out of lockstep");
+    assert (dop_in_ready[0] == dop_in_ready[1] && dop_out_valid[0] == dop_out_valid[1])
+      else $error("Doppler chains out of lockstep");
+    assert (det_in_ready[0] == det_in_ready[1])
+      else $error("detection units out of lockstep");
+  end
+`endif
+
+  // Ethernet
+  eth_subsys u_eth (
+    .clk_proc, .rst_proc, .clk_eth, .clk_eth90, .rst_eth,
+    .pix_valid(det_out_valid), .pix_ready(det_out_ready), .pix_data(det_pixel), .pix_tag(det_tag),
+    .block_number, .event_valid, .event_ready, .event_data,
+    .enable(eth_enable), .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
+    .mdio_start, .mdio_write, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_rdata, .mdio_busy, .phy_reset,
+    .frames_sent, .lines_dropped,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .mdc, .mdio, .phy_rst_n
+  );
+
+  // register port, sequencer, coefficient store, flash update
+  logic flash_sck;
+  logic [15:0] sat_total;
+  assign sat_total = range_sat + az_sat[0] + az_sat[1] + dop_sat[0] + dop_sat[1];
+
+  ctrl #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_ctrl (
+    .clk(clk_proc), .rst(rst_proc),
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq(spi_irq),
+    .flash_sck, .flash_cs_n, .flash_mosi, .flash_miso,
+    .adc_sclk, .adc_csb, .adc_sdio, .adc_sync,
+    .status_led(status),
+    .capture_reset, .sram_reset, .eth_reset, .proc_reset_req,
+    .window_offset, .trigger_tolerance, .arm, .arm_block,
+    .block_started, .sweep_seen, .capture_fault, .fault_cause, .fault_block, .clock_ok, .aligned,
+    .rvp_coef, .rvp_block, .rvp_valid, .capture_abort, .capture_abort_block,
+    .cap_bank, .cap_accept, .cap_done, .cap_done_block,
+    .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done, .sram_ready,
+    .parity_errors,
+    .engine_abort, .engine_abort_block, .block_a, .block_b, .block_c,
+    .coef0_valid, .coef0_ready, .coef0_data, .coef1_valid, .coef1_ready, .coef1_data,
+    .sat_count(sat_total),
+    .log_offset, .log_gain, .block_number, .event_valid, .event_ready, .event_data,
+    .eth_enable, .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
+    .mdio_start, .mdio_write, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_rdata, .mdio_busy, .phy_reset,
+    .frames_sent, .lines_dropped
+  );
+
+  // flash clock through the configuration clock pin
+  USRMCLK u_flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
+
+endmodule
