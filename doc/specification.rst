@@ -34,6 +34,9 @@ Parameter            Meaning        Full size Reduced
 ``2 * SWEEP_SAMPLES`` ADC samples, which is ``3 * SWEEP_SAMPLES`` capture
 clocks. ``WINDOW_OFFSET`` must be at least 16, so that the decimator history of
 every window lies inside its own sweep, and at most ``SWEEP_SAMPLES - N_R``.
+The window must also start no later than the deskew delay of the RVP
+rotation, and that delay no later than the nearest echo of the swath, so
+that no echo wraps around the window.
 
 Sample formats
 --------------
@@ -152,8 +155,11 @@ Bank conversions
 ~~~~~~~~~~~~~~~~
 
 Data is stored as cplx16. An engine converts ``sat16(round_S(x))`` on write
-and ``x << L`` on read, with ``S = STORE_SHIFT = 2`` and
-``L = LOAD_SHIFT = 2`` unless the scaling section says otherwise.
+and ``x << L`` on read, with ``S = STORE_SHIFT`` and ``L = LOAD_SHIFT``. The
+range unit takes its cplx16 input into the FFT by sign extension, value
+unchanged. The shifts and the FFT scaling schedules are derived in the scaling
+section of the geometry document and held in ``model/config.py``, from which
+``rtl/pkg/focuser_config_pkg.sv`` is generated.
 
 Phase generator
 ~~~~~~~~~~~~~~~

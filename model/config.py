@@ -11,17 +11,17 @@ class Config:
     window_offset: int = 16
 
     # scaling schedules, bit s set halves the outputs of stage s
-    range_fwd_scale: int = 0x7FF
-    range_inv_scale: int = 0x7FF
-    doppler_scale: int = 0x7FF
-    az_fwd_scale: int = 0x3FF
-    az_inv_scale: int = 0x3FF
+    range_fwd_scale: int = 0x7FC
+    range_inv_scale: int = 0x000
+    doppler_scale: int = 0x7FE
+    az_fwd_scale: int = 0x01F
+    az_inv_scale: int = 0x3FC
 
     store_shift: int = 2
     load_shift: int = 2
 
-    log_offset: int = 0
-    log_gain: int = 16
+    log_offset: int = 64
+    log_gain: int = 7
 
     @property
     def n_range(self):
@@ -34,7 +34,7 @@ class Config:
 
 FULL = Config()
 REDUCED = replace(FULL, range_log2=7, az_log2=6, sweep_samples=160,
-                  range_fwd_scale=0x7F, range_inv_scale=0x7F,
-                  doppler_scale=0x7F, az_fwd_scale=0x3F, az_inv_scale=0x3F)
+                  range_fwd_scale=0x7C, range_inv_scale=0x00,
+                  doppler_scale=0x7E, az_fwd_scale=0x07, az_inv_scale=0x38)
 
 CONFIGS = {"full": FULL, "reduced": REDUCED}

@@ -7,29 +7,29 @@ package focuser_config_pkg;
   localparam int FULL_AZ_LOG2 = 10;
   localparam int FULL_SWEEP_SAMPLES = 2500;
   localparam int FULL_WINDOW_OFFSET = 16;
-  localparam int FULL_RANGE_FWD_SCALE = 2047;
-  localparam int FULL_RANGE_INV_SCALE = 2047;
-  localparam int FULL_DOPPLER_SCALE = 2047;
-  localparam int FULL_AZ_FWD_SCALE = 1023;
-  localparam int FULL_AZ_INV_SCALE = 1023;
+  localparam int FULL_RANGE_FWD_SCALE = 2044;
+  localparam int FULL_RANGE_INV_SCALE = 0;
+  localparam int FULL_DOPPLER_SCALE = 2046;
+  localparam int FULL_AZ_FWD_SCALE = 31;
+  localparam int FULL_AZ_INV_SCALE = 1020;
   localparam int FULL_STORE_SHIFT = 2;
   localparam int FULL_LOAD_SHIFT = 2;
-  localparam int FULL_LOG_OFFSET = 0;
-  localparam int FULL_LOG_GAIN = 16;
+  localparam int FULL_LOG_OFFSET = 64;
+  localparam int FULL_LOG_GAIN = 7;
 
   // reduced configuration
   localparam int REDUCED_RANGE_LOG2 = 7;
   localparam int REDUCED_AZ_LOG2 = 6;
   localparam int REDUCED_SWEEP_SAMPLES = 160;
   localparam int REDUCED_WINDOW_OFFSET = 16;
-  localparam int REDUCED_RANGE_FWD_SCALE = 127;
-  localparam int REDUCED_RANGE_INV_SCALE = 127;
-  localparam int REDUCED_DOPPLER_SCALE = 127;
-  localparam int REDUCED_AZ_FWD_SCALE = 63;
-  localparam int REDUCED_AZ_INV_SCALE = 63;
+  localparam int REDUCED_RANGE_FWD_SCALE = 124;
+  localparam int REDUCED_RANGE_INV_SCALE = 0;
+  localparam int REDUCED_DOPPLER_SCALE = 126;
+  localparam int REDUCED_AZ_FWD_SCALE = 7;
+  localparam int REDUCED_AZ_INV_SCALE = 56;
   localparam int REDUCED_STORE_SHIFT = 2;
   localparam int REDUCED_LOAD_SHIFT = 2;
-  localparam int REDUCED_LOG_OFFSET = 0;
-  localparam int REDUCED_LOG_GAIN = 16;
+  localparam int REDUCED_LOG_OFFSET = 64;
+  localparam int REDUCED_LOG_GAIN = 7;
 
 endpackage

@@ -1,0 +1,103 @@
+# Quality run, full size
+
+Command, from the repository root:
+
+    python3 -m model.quality --config full
+
+Run on 2026-12-21, working tree on top of 00327c5, with the geometry and
+scaling of `doc/units/geometry.rst`. It takes about 4 minutes and ended
+with `33 passed, 0 failed`. The same command with `--noise 16` was run at
+the same time to see the effect of the receiver noise level.
+
+The scene holds seven targets of 200 LSB (H) and 120 LSB (V) from the near
+edge (beat -9.2 MHz) to the far edge (+9.2 MHz), each at its own azimuth
+position near the block center, and a weak target of 2 LSB at +1.5 MHz.
+Thermal noise is 8 LSB rms, and the Doppler centroid is 1.2 kHz (wrap line
+635). Loss and phase compare the pass 3 output of the bit-exact chain with
+the double-precision focus times the nominal gain of the schedules, at the
+peak sample of the double-precision focus. Positions and widths are those
+of the double-precision focus, by band-limited interpolation, against
+`Layout.position_of`, zero-Doppler time / 100 us, 0.886 x 2048 / (window
+samples holding echo) in range and 1.672 sweeps in azimuth.
+
+## Results
+
+| Target | Beat MHz | Line | Sample | Loss dB H / V | Phase deg H / V | Range offset, bins | Azimuth offset, sweeps | Range width / theory | Azimuth width / theory |
+|---|---|---|---|---|---|---|---|---|---|
+| 0, near edge | -9.20 | 270 | 332 | 0.000 / 0.000 | 0.003 / 0.003 | -0.023 | 0.022 | 1.004 | 0.995 |
+| 1 | -6.00 | 532 | 434 | 0.000 / 0.000 | 0.005 / 0.015 | 0.020 | 0.016 | 1.005 | 0.994 |
+| 2 | -3.00 | 778 | 373 | 0.000 / 0.001 | 0.005 / 0.003 | 0.010 | -0.030 | 1.004 | 0.994 |
+| 3, mid | 0.00 | 1024 | 393 | 0.000 / -0.003 | -0.005 / 0.003 | 0.000 | 0.004 | 1.002 | 0.993 |
+| 4 | 3.00 | 1270 | 413 | 0.001 / 0.000 | 0.008 / -0.001 | -0.010 | -0.025 | 1.002 | 0.994 |
+| 5 | 6.00 | 1516 | 352 | 0.000 / -0.003 | 0.020 / 0.010 | -0.020 | -0.008 | 1.005 | 0.995 |
+| 6, far edge | 9.20 | 1778 | 454 | 0.000 / 0.001 | -0.002 / -0.003 | 0.024 | -0.014 | 1.004 | 0.994 |
+| 7, weak | 1.50 | 1147 | 290 / 291 | 0.063 / 0.052 | 0.619 / 0.359 | -0.005 | 0.005 | 1.003 / 1.010 | 0.996 / 1.008 |
+
+Every target meets the 0.5 dB and 3 degree targets. The worst figures are
+those of the weak target, 0.063 dB and 0.62 degrees. Every target focuses
+within 0.03 cells of its position and within 1% of the theoretical widths.
+
+The worst coefficient fit error is 0.0002 degrees for every generator.
+
+A full-scale target (2,015 LSB, on a bin near the near edge, at the block
+center) in a separate run saturates nowhere:
+
+    [ 161.6 s] peak levels: capture 0.514, bank0 0.518, bank1 0.500, bank2 0.534, pass3 0.527
+    [ 161.6 s] saturation counts: {'range': 0, 'pass1': 0, 'pass2': 0, 'pass3': 0}
+
+A noise-only block measures what rounding adds to the thermal noise:
+
+    [ 228.0 s] rounding error over thermal noise: bank0 -15.9 dB, bank1 -15.8 dB, bank2 -10.9 dB, pass3 +1.2 dB
+    [ 228.0 s] thermal noise 0.63 LSB rms per component at the pass 3 output, image noise +3.63 dB over it
+
+| ADC noise, LSB rms | Worst loss, dB | Worst phase, deg | Pass 3 rounding over thermal | Image noise over thermal |
+|---|---|---|---|---|
+| 8 | 0.063 | 0.62 | +1.2 dB | +3.63 dB |
+| 16 | 0.117 | 0.35 | -4.8 dB | +1.26 dB |
+
+At 8 LSB the rounding floor of the pass 3 output (about 0.7 LSB rms) is as
+strong as the thermal noise. This is the cost of a full-scale point target
+kept 6 dB below the 18-bit limit, and the geometry page derives it. It does
+not move the loss or phase of the weak target out of its limits. At 16 LSB
+of receiver noise the image noise floor is within 1.3 dB of thermal.
+
+## Earlier run and fix
+
+The first full-size run placed the window at the middle of the sweep
+(`WINDOW_OFFSET` 226) with the swath centered on the reference delay, so
+echo delays ran from -4.75 us to +4.75 us. The RVP rotation shifts each echo
+by its delay, and in that arrangement the shift wrapped up to 119 samples of
+echo around the window. Those samples then met the pass 2 phase of the
+wrong end of the window, and the jump in an off-bin tone spread across the
+window. Loss and phase against the double-precision focus were still within
+0.14 dB and 0.7 degrees, because both focus the same data, but the range
+response of off-bin targets was up to 58% wider than theory:
+
+    1  H    -6.00   532    434   -0.000     0.002  -0.042   0.016   1.400   1.645
+
+The fix moved the window to offset 16 and the reference delay so that
+every echo of the swath starts after the window start (0.6 us to 10.1 us),
+and gave the RVP rotation a linear term that moves every echo start to the
+same 0.6 us. No echo sample wraps since. The price is that a far-range
+target has 238 fewer samples of echo, so its range width grows to
+1.00 bins, which the theory column includes.
+
+| Figure | Centered window | Window at offset 16 |
+|---|---|---|
+| Worst range width over 0.886 x 2048 / echo samples | 1.58 | 1.010 |
+| Worst range position error, bins | 0.21 | 0.024 |
+| Worst azimuth width over theory | 1.012 | 1.008 |
+| Worst loss, dB | 0.137 | 0.063 |
+| Worst phase, deg | 0.69 | 0.62 |
+
+Before the schedules were derived, the configuration halved every FFT stage,
+and the reduced-size run ended with a zero pass 3 output.
+
+## Not checked
+
+The run covers one seed and one Doppler centroid. Targets within half an
+exposure of a block edge, where only part of the aperture lies in the block,
+are not measured. At the reduced size the azimuth widths are about 20% above
+the stationary-phase theory, because the time-bandwidth product is 1.5, so
+`python3 -m model.quality --config reduced` reports focus failures there
+while loss and phase pass.
