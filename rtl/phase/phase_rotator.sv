@@ -31,12 +31,228 @@ module phase_rotator
   output logic              sat
 );
 
-  assign coef_ready = 1'b1;
-  assign in_ready   = out_ready;
-  assign out_valid  = in_valid;
-  assign out_data   = in_data;
-  assign out_tag    = in_tag;
-  assign out_user   = in_user;
-  assign sat        = 1'b0;
+  if (CHANNELS != 1 && CHANNELS != 2) begin : g_channels_check
+    $error("phase_rotator: CHANNELS must be 1 or 2");
+  end
+
+  localparam int GEN_LATENCY    = 3;
+  localparam int CORDIC_LATENCY = 18;
+  localparam int LATENCY        = GEN_LATENCY + CORDIC_LATENCY;
+  localparam int FIFO_LOG2      = 5;
+  localparam int SIDE_W         = $bits(tag_t) + USER_W;
+  localparam int ENTRY_W        = 1 + SIDE_W + $bits(cplx18_t);
+
+  if (LATENCY + 3 > 2**FIFO_LOG2) begin : g_depth_check
+    $error("phase_rotator: FIFO too shallow for full rate");
+  end
+
+  logic       in_fire, in_start, in_alive;
+  logic       lane, lane_now;
+  logic [1:0] lane_block;
+
+  // Input framing
+  // A sample opens a line when it carries sol on lane 0. With two channels
+  // the lane toggles on every live sample. An abort of the block that sent
+  // the last live sample restarts it, because that block may stop mid-pair.
+  logic       discard;
+  logic [1:0] discard_block;
+
+  assign lane_now = lane && !(abort && lane_block == abort_block);
+  assign in_fire  = in_valid && in_ready;
+  assign in_start = in_tag.sol && !lane_now;
+  assign in_alive = !(discard && in_tag.block == discard_block) &&
+                    !(abort && in_tag.block == abort_block);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane    <= 1'b0;
+      discard <= 1'b0;
+    end else begin
+      if (in_fire && in_alive) begin
+        lane       <= (CHANNELS == 2) && !lane_now;
+        lane_block <= in_tag.block;
+      end else begin
+        lane       <= lane_now;
+      end
+
+      if (abort) begin
+        discard       <= 1'b1;
+        discard_block <= abort_block;
+      end else if (in_fire && in_tag.sol && in_tag.block != discard_block) begin
+        discard <= 1'b0;
+      end
+    end
+  end
+
+  // Stage A, waits here for the line words
+  logic              a_valid, a_alive, a_start, a_first, a_go;
+  cplx18_t           a_data;
+  tag_t              a_tag;
+  logic [USER_W-1:0] a_user;
+  block_coef_t       a_block_coef;
+
+  logic              next_valid, consume;
+  line_coef_t        next_coef;
+
+  logic [FIFO_LOG2:0] held;
+  logic [1:0]         retire;
+
+  assign a_go     = a_valid && (!(a_alive && a_start) || next_valid);
+  assign consume  = a_go && a_alive && a_start;
+  assign in_ready = !rst && (held < (FIFO_LOG2+1)'(2**FIFO_LOG2)) && (!a_valid || a_go);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+    end else if (in_fire) begin
+      a_valid <= 1'b1;
+    end else if (a_go) begin
+      a_valid <= 1'b0;
+    end
+
+    if (in_fire) begin
+      a_alive <= in_alive;
+      a_start <= in_start;
+      a_first <= !lane_now;
+      a_data  <= in_data;
+      a_tag   <= in_tag;
+      a_user  <= in_user;
+      if (in_start) a_block_coef <= block_coef;
+    end else if (abort && a_tag.block == abort_block) begin
+      a_alive <= 1'b0;
+    end
+  end
+
+  // Next line's words
+  // An abort empties the holding register unless the word belongs to a line
+  // of another block that is still running, because the coefficient source
+  // drops the aborted block's words too.
+  logic       last_valid, last_eob;
+  logic [1:0] last_block;
+
+  assign coef_ready = !rst && (!next_valid || consume);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid <= 1'b0;
+      last_valid <= 1'b0;
+    end else begin
+      if (coef_valid && coef_ready) begin
+        next_valid <= 1'b1;
+        next_coef  <= coef_data;
+      end else if (consume) begin
+        next_valid <= 1'b0;
+      end else if (abort && !(last_valid && last_block != abort_block && !last_eob)) begin
+        next_valid <= 1'b0;
+      end
+
+      if (consume) begin
+        last_valid <= 1'b1;
+        last_block <= a_tag.block;
+        last_eob   <= a_tag.eob;
+      end
+    end
+  end
+
+  // Phase generator
+  logic [ANGLE_W-1:0] angle;
+
+  phase_gen u_gen (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (a_go && a_alive),
+    .in_start   (a_start),
+    .in_step    (a_first),
+    .line_coef  (next_coef),
+    .block_coef (a_block_coef),
+    .angle      (angle)
+  );
+
+  // Align the sample with its angle
+  cplx18_t           gen_data [GEN_LATENCY];
+  logic [SIDE_W-1:0] gen_side [GEN_LATENCY];
+
+  always_ff @(posedge clk) begin
+    gen_data[0] <= a_data;
+    gen_side[0] <= {a_tag, a_user};
+    for (int k = 1; k < GEN_LATENCY; k++) begin
+      gen_data[k] <= gen_data[k-1];
+      gen_side[k] <= gen_side[k-1];
+    end
+  end
+
+  // Rotate
+  cplx18_t           rot_data;
+  logic              rot_sat;
+  logic [SIDE_W-1:0] rot_side;
+
+  cordic_rotate #(.SIDE_W(SIDE_W)) u_cordic (
+    .clk      (clk),
+    .in_data  (gen_data[GEN_LATENCY-1]),
+    .in_angle (angle),
+    .in_side  (gen_side[GEN_LATENCY-1]),
+    .out_data (rot_data),
+    .out_sat  (rot_sat),
+    .out_side (rot_side)
+  );
+
+  // Entry flags, dropped by block on abort
+  logic       flow_valid [LATENCY];
+  logic       flow_alive [LATENCY];
+  logic [1:0] flow_block [LATENCY];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LATENCY; k++) begin
+      if (k == 0) begin
+        flow_valid[0] <= a_go && !rst;
+        flow_alive[0] <= a_alive;
+        flow_block[0] <= a_tag.block;
+      end else begin
+        flow_valid[k] <= flow_valid[k-1] && !rst;
+        flow_alive[k] <= flow_alive[k-1];
+        flow_block[k] <= flow_block[k-1];
+      end
+      if (abort && (k == 0 ? a_tag.block : flow_block[k-1]) == abort_block)
+        flow_alive[k] <= 1'b0;
+    end
+  end
+
+  // Output FIFO
+  logic [ENTRY_W-1:0] fifo_out;
+  logic               fifo_valid;
+
+  stream_fifo #(.WIDTH(ENTRY_W), .DEPTH_LOG2(FIFO_LOG2)) u_fifo (
+    .clk        (clk),
+    .rst        (rst),
+    .wr_valid   (flow_valid[LATENCY-1]),
+    .wr_alive   (flow_alive[LATENCY-1]),
+    .wr_block   (flow_block[LATENCY-1]),
+    .wr_data    ({rot_sat, rot_side, rot_data}),
+    .rd_valid   (fifo_valid),
+    .rd_ready   (out_ready),
+    .rd_data    (fifo_out),
+    .kill       (abort),
+    .kill_block (abort_block),
+    .retire     (retire)
+  );
+
+  assign out_valid = fifo_valid && !rst;
+  assign {out_tag, out_user, out_data} = fifo_out[ENTRY_W-2:0];
+
+  // Count entries between the input and the FIFO head
+  always_ff @(posedge clk)
+    if (rst) held <= '0;
+    else     held <= held + (FIFO_LOG2+1)'(in_fire) - (FIFO_LOG2+1)'(retire);
+
+  // Flag saturated samples as they leave
+  always_ff @(posedge clk)
+    sat <= !rst && out_valid && out_ready && fifo_out[ENTRY_W-1];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && flow_valid[LATENCY-1])
+      assert (flow_block[LATENCY-1] == rot_side[USER_W + $bits(tag_t) - 1 -: $bits(tag_t)][LINE_W +: 2])
+        else $error("phase_rotator: entry flags out of step with the data");
+`endif
 
 endmodule

@@ -1,0 +1,172 @@
+Detection
+---------
+
+``detect`` turns the pass 3 output of one channel into 8-bit pixels. It
+takes the magnitude of every sample by CORDIC vectoring, adds 2 × 2 looks
+(range lines ``2j`` and ``2j+1``, azimuth samples ``2i`` and ``2i+1``) and maps
+each look sum through the log table, offset and gain of the specification's
+"Magnitude" and "Looks and log scale" sections. One pixel line of
+``N_A/2`` pixels leaves for every pair of range lines, in natural order.
+
+Design
+~~~~~~
+
+The input arrives in bit-reversed azimuth order, so the even samples of a
+line fill its first half and the odd samples its second half. Position ``q``
+and position ``q + N_A/2`` of both lines of a pair therefore belong to the
+same look ``k = q mod N_A/2``, and pixel ``i = bitrev(k)``.
+
+#. The input register feeds ``cordic_vector`` (fold, 12 steps and the
+   rounding, 14 stages). Each magnitude travels with its look index, its
+   quarter of the pair (odd line, second half), the block and the pair
+   number ``j``.
+#. Magnitudes wait in a 32-entry ``stream_fifo``. The input is accepted only
+   while fewer than 32 samples are held between the input and the head of
+   that FIFO.
+#. The look buffer holds ``N_A/2`` sums of 21 bits (one DP16KD at full size).
+   The first quarter of a pair writes its magnitudes, and the other three
+   quarters read, add and write back, three clocks from read to write.
+#. When the last look of a pair has been read, the readout starts and reads
+   the sums in pixel order ``i = 0 .. N_A/2-1``. The log stages (exponent,
+   mantissa, table and offset, three adder levels for the gain, clamp) lead
+   to a 16-entry pixel FIFO, which again gives the readout one credit per
+   entry.
+
+The look buffer has one write port and one read port. The readout uses the
+read port only while the first quarter of the next pair is being written,
+which needs no reads. Each pair alternates the address map between ``k`` and
+``bitrev(k)``, so the first quarter of the next pair writes exactly the
+addresses in the order that the readout frees them. A first-quarter write of
+look ``k`` waits until the readout has issued its read number ``k``. With the
+readout running at full rate it is one read ahead, so a pixel line needs no
+bubble between pairs.
+
+Two hazards are excluded by the sizes. An address is read again ``N_A/2``
+clocks after its previous read, and the write from that read lands three
+clocks after it. The readout may start on the clock after the last read of a
+pair, and its read number ``t`` wants look ``bitrev(t)``, which was read
+``N_A/2 - 1 - bitrev(t)`` clocks before that last read. The readout is safe
+when ``t + N_A/2 - 1 - bitrev(t) >= 3`` for every ``t``. Both hold for
+``AZ_LOG2 >= 4``, which the module checks at elaboration. Two
+simulation assertions check them on every read: no read meets a write still
+in flight, and no first-quarter write reaches an address that the readout
+has not read.
+
+Ports
+~~~~~
+
+================ ====== ==================================================
+Port             Dir    Use
+================ ====== ==================================================
+``clk``, ``rst`` in     processing clock, synchronous reset
+``log_offset``   in     ``LOG_OFFSET``, quasi-static
+``log_gain``     in     ``LOG_GAIN``, quasi-static
+``in_*``         stream pass 3 samples, line field = range line ``p``
+``out_*``        stream pixels with ``line = j``, ``sol``/``eol`` on the
+                        first and last pixel, ``sob`` on the pixel line of
+                        the pair whose even line had ``sob``, ``eob`` on the
+                        pixel line whose odd line had ``eob``
+``abort``        in     one-cycle pulse, drops the block ``abort_block``
+================ ====== ==================================================
+
+The position within a line is counted from ``sol``. Line parity and ``j``
+come from the tag's line field. An odd line is used only when the whole even
+line of the same pair and block came before it, otherwise its samples are
+dropped. ``RANGE_LOG2`` is accepted for symmetry with the other units and is
+not used, because the pixel line number comes from the tag.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The unit accepts one sample per clock indefinitely while ``out_ready`` stays
+high, and then sends one pixel line of ``N_A/2`` clocks for every
+``2 * N_A`` input clocks. The first pixel of a line leaves about 31 clocks
+after the last sample of its pair is accepted (15 to the FIFO, FIFO output,
+the readout start and 12 readout stages). When the output stalls for long, the
+first quarter of the next pair waits for the readout and the input stops.
+``log_offset`` and ``log_gain`` are used by pixels as they pass the offset and
+gain stages, so change them only between blocks.
+
+Abort and reset
+~~~~~~~~~~~~~~~
+
+An ``abort`` drops every magnitude and pixel of ``abort_block`` in the unit,
+stops a readout of that block, and drops later input samples of that block
+until a sample with ``sol`` of another block is accepted. A pixel line of the
+block that had started to leave is cut short. The look buffer keeps the
+address map of the last complete pair, so a readout of an earlier block
+finishes normally. Reset clears all control state and holds both ports idle
+until it ends.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/unit/detect/run`` builds the testbench at full size
+(``AZ_LOG2 = 10``) and reduced size (``AZ_LOG2 = 6``), draws samples spread
+over the whole amplitude range with corner values and zeros, computes the
+expected pixels with ``magnitude``, ``looks`` and ``log_pixels`` from
+``model/fixedpoint.py``, and compares every pixel and tag.
+
+======================== ================================================
+Case                     Content
+======================== ================================================
+``reduced_streaming``    two full reduced blocks (128 lines), no bubble
+                         allowed
+``reduced_gain``         offset 200, gain 37, no bubble allowed
+``reduced_stalls``       random input and output stalls, gain 201
+``reduced_slow_out``     output ready 15% of the time
+``reduced_aborts``       three of six blocks aborted, stale samples after
+``reduced_aborts_fast``  four of eight blocks aborted at full rate
+``full_streaming``       1,024-sample lines, no bubble allowed
+``full_stalls``          offset 1023 and gain 255 (all pixels 0)
+``full_aborts``          gain 255 (all pixels 255), two aborts
+``reduced_reset*``       reset in mid-traffic, first access right after it
+======================== ================================================
+
+Every check was seen to fail on a planted fault. ``PLANT=magnitude``,
+``PLANT=gain`` and ``PLANT=order`` fail all cases except the two whose pixels
+are all 0 or all 255. ``PLANT=slow_out`` fails the no-bubble cases.
+``CORRUPT=160`` swaps the address map in mid-pair and stops on the
+write-before-readout assertion, and the ``early_read`` case of the same run
+starts a readout at the last look and stops on the pending-write assertion.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+Out of context, with the same flow and settings as the phase rotator
+(``tests/unit/phase/ooc detect``).
+
+============== ========== ============ ======= ======= ====== ======
+Size           Fmax (MHz) TRELLIS_COMB LUTRAM  FF      DP16KD MULT
+============== ========== ============ ======= ======= ====== ======
+AZ_LOG2 = 10   147.8      2,470        29      1,781   1      0
+AZ_LOG2 = 6    155.6      2,484        39      1,665   0      0
+============== ========== ============ ======= ======= ====== ======
+
+Seed 2 gives 153.5 MHz at full size. At the reduced size the look buffer is
+placed in LUT RAM. The requirements estimate 1,800 LUTs per channel, and the unit is about 35%
+above it. The vectoring CORDIC alone takes about 1,050 (264 carry cells and
+528 LUT4 for the conditional complements), the two credit FIFOs about 300,
+and the log and gain stages about 250.
+
+The first full-size run reached only 115.9 MHz, limited by the block RAM
+clock-to-output (4.1 ns) followed by the leading-one search, so the RAM output
+is now registered once before any logic. The next run reached 136.6 MHz,
+limited by the end-of-pair decision, which still went through the
+first-quarter wait, and the last look of a pair now pops without it.
+
+=================== ========== ==========
+Full-size run       Fmax (MHz) Limit
+=================== ========== ==========
+RAM output direct   115.9      RAM to leading one
+RAM output register 136.6      pair end to readout
+pair end simplified 147.8      table and offset
+=================== ========== ==========
+
+Not done
+~~~~~~~~
+
+The LUT estimate is not met. The savings in view are the carry-cell
+complement described for the phase rotator (about 530 LUT4) and narrower
+``y`` registers in the later vectoring steps. Timing has been run on seeds
+1 and 2 only.
