@@ -2,7 +2,12 @@
 
 module eth_subsys
   import sar_pkg::*;
-(
+#(
+  parameter int AZ_LOG2    = AZ_LOG2_FULL,
+  parameter int FIFO_LOG2  = 10,
+  parameter int EVENT_LOG2 = 4,
+  parameter int MDC_HALF   = 25
+) (
   input  logic             clk_proc,
   input  logic             rst_proc,
   input  logic             clk_eth,
@@ -53,17 +58,139 @@ module eth_subsys
   output logic             phy_rst_n
 );
 
-  assign pix_ready     = '1;
-  assign event_ready   = 1'b1;
-  assign mdio_rdata    = '0;
-  assign mdio_busy     = 1'b0;
-  assign frames_sent   = '0;
-  assign lines_dropped = '0;
-  assign rgmii_txc     = clk_eth90;
-  assign rgmii_tx_ctl  = 1'b0;
-  assign rgmii_txd     = '0;
-  assign mdc           = 1'b0;
-  assign mdio          = 1'bz;
-  assign phy_rst_n     = ~phy_reset;
+  localparam int LINE_PIXELS = 2 ** (AZ_LOG2 - 1);
+
+  // line writers and frame FIFOs
+  logic [1:0]                line_wr_valid, line_wr_ready, line_dropped;
+  logic [1:0][32:0]          line_wr_data;
+  logic [1:0][FIFO_LOG2:0]   line_wr_level;
+  logic [1:0]                line_rd_valid, line_rd_ready;
+  logic [1:0][32:0]          line_rd_data;
+  logic [1:0][FIFO_LOG2:0]   line_rd_level;
+  logic [1:0]                line_valid, line_ready;
+  logic [1:0][32:0]          line_data;
+  logic [1:0][FIFO_LOG2+1:0] line_level;
+
+  // Release the writers on the same edge as the FIFO write sides, which
+  // resynchronize the processing reset, so that the first pixel after a
+  // reset finds its FIFO ready.
+  logic rst_writer;
+  reset_sync u_writer_reset (.clk(clk_proc), .arst(rst_proc), .rst(rst_writer));
+
+  // Clear the output registers whenever the FIFO read sides are cleared,
+  // which is on either domain's reset.
+  logic rst_buffer;
+  reset_sync u_buffer_reset (.clk(clk_eth), .arst(rst_proc | rst_eth), .rst(rst_buffer));
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    eth_line_writer #(.LINE_PIXELS(LINE_PIXELS), .FIFO_LOG2(FIFO_LOG2)) u_writer (
+      .clk(clk_proc), .rst(rst_writer), .enable, .block_number,
+      .pix_valid(pix_valid[c]), .pix_ready(pix_ready[c]), .pix_data(pix_data[c]), .pix_tag(pix_tag[c]),
+      .fifo_valid(line_wr_valid[c]), .fifo_ready(line_wr_ready[c]), .fifo_data(line_wr_data[c]),
+      .fifo_level(line_wr_level[c]), .dropped(line_dropped[c])
+    );
+
+    async_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_LOG2)) u_fifo (
+      .wr_clk(clk_proc), .wr_rst(rst_proc), .wr_valid(line_wr_valid[c]), .wr_ready(line_wr_ready[c]),
+      .wr_data(line_wr_data[c]), .wr_level(line_wr_level[c]),
+      .rd_clk(clk_eth), .rd_rst(rst_eth), .rd_valid(line_rd_valid[c]), .rd_ready(line_rd_ready[c]),
+      .rd_data(line_rd_data[c]), .rd_level(line_rd_level[c])
+    );
+
+    eth_word_buffer #(.WIDTH(33), .FIFO_LOG2(FIFO_LOG2)) u_buffer (
+      .clk(clk_eth), .rst(rst_buffer),
+      .in_valid(line_rd_valid[c]), .in_ready(line_rd_ready[c]), .in_data(line_rd_data[c]),
+      .in_level(line_rd_level[c]),
+      .out_valid(line_valid[c]), .out_ready(line_ready[c]), .out_data(line_data[c]), .out_level(line_level[c])
+    );
+  end
+
+  // count dropped lines
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) lines_dropped <= '0;
+    else lines_dropped <= lines_dropped + 16'(line_dropped[0]) + 16'(line_dropped[1]);
+
+  // event FIFO, tagged with the block in pass 3
+  logic        event_rd_valid, event_rd_ready;
+  logic [47:0] event_rd_data;
+  logic [EVENT_LOG2:0] event_wr_level, event_rd_level;
+
+  async_fifo #(.WIDTH(48), .DEPTH_LOG2(EVENT_LOG2)) u_event_fifo (
+    .wr_clk(clk_proc), .wr_rst(rst_proc), .wr_valid(event_valid), .wr_ready(event_ready),
+    .wr_data({block_number, event_data}), .wr_level(event_wr_level),
+    .rd_clk(clk_eth), .rd_rst(rst_eth), .rd_valid(event_rd_valid), .rd_ready(event_rd_ready),
+    .rd_data(event_rd_data), .rd_level(event_rd_level)
+  );
+
+  // Configuration is quasi-static. The framer copies it only while disabled
+  // and idle, so a change while enabled never reaches a frame.
+  logic enable_eth;
+  sync_bit u_enable_sync (.clk(clk_eth), .rst(rst_eth), .in(enable), .out(enable_eth));
+
+  // framer and MAC
+  logic       tx_en, tx_er, frame_done;
+  logic [7:0] tx_data;
+
+  eth_tx #(.LINE_PIXELS(LINE_PIXELS), .FIFO_LOG2(FIFO_LOG2)) u_tx (
+    .clk(clk_eth), .rst(rst_eth), .enable(enable_eth),
+    .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
+    .line_valid, .line_ready, .line_data, .line_level,
+    .event_valid(event_rd_valid), .event_ready(event_rd_ready), .event_data(event_rd_data),
+    .tx_en, .tx_er, .tx_data, .frame_done
+  );
+
+  eth_rgmii_tx u_rgmii (
+    .clk(clk_eth), .clk90(clk_eth90), .rst(rst_eth), .tx_en, .tx_er, .tx_data,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
+  );
+
+  // frame counter, carried to the processing domain in Gray code
+  logic [15:0] frames_eth, frames_gray, frames_gray_sync, frames_bin, frames_last;
+
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) begin
+      frames_eth  <= '0;
+      frames_gray <= '0;
+    end else begin
+      frames_eth  <= frames_eth + 16'(frame_done);
+      frames_gray <= frames_eth ^ (frames_eth >> 1);
+    end
+
+  sync_bit #(.WIDTH(16)) u_frames_sync (.clk(clk_proc), .rst(rst_proc), .in(frames_gray), .out(frames_gray_sync));
+
+  function automatic logic [15:0] from_gray(input logic [15:0] g);
+    logic [15:0] b;
+    b[15] = g[15];
+    for (int i = 14; i >= 0; i--) b[i] = b[i + 1] ^ g[i];
+    return b;
+  endfunction
+
+  assign frames_bin = from_gray(frames_gray_sync);
+
+  // A reset of the Ethernet domain moves many bits at once, so take a value
+  // only when two samples agree.
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) begin
+      frames_last <= '0;
+      frames_sent <= '0;
+    end else begin
+      frames_last <= frames_bin;
+      if (frames_last == frames_bin) frames_sent <= frames_bin;
+    end
+
+  // PHY management
+  logic mdio_out, mdio_oe;
+
+  eth_mdio #(.MDC_HALF(MDC_HALF)) u_mdio (
+    .clk(clk_proc), .rst(rst_proc), .start(mdio_start), .write(mdio_write), .phy(mdio_phy),
+    .register(mdio_reg), .wdata(mdio_wdata), .rdata(mdio_rdata), .busy(mdio_busy),
+    .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio)
+  );
+
+  assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+  // The PHY reset follows its register only, so a reset of the processing
+  // domain does not take the link down.
+  always_ff @(posedge clk_proc) phy_rst_n <= ~phy_reset;
 
 endmodule

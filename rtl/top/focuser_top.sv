@@ -264,7 +264,7 @@ module focuser_top
 `endif
 
   // Ethernet
-  eth_subsys u_eth (
+  eth_subsys #(.AZ_LOG2(AZ_LOG2)) u_eth (
     .clk_proc, .rst_proc, .clk_eth, .clk_eth90, .rst_eth,
     .pix_valid(det_out_valid), .pix_ready(det_out_ready), .pix_data(det_pixel), .pix_tag(det_tag),
     .block_number, .event_valid, .event_ready, .event_data,
