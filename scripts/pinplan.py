@@ -401,6 +401,8 @@ def write_lpf(path, plan):
         lines.append(f"# {group}")
         if group == "Clock":
             lines.append('FREQUENCY PORT "osc_25m" 25.0 MHz;')
+        if group == "ADC LVDS":
+            lines.append('FREQUENCY PORT "adc_dco" 150.0 MHz;')
         for port in sorted((p for p in plan if plan[p]["group"] == group), key=port_sort_key):
             entry = plan[port]
             lines.append(f'LOCATE COMP "{port}" SITE "{entry["pin"]}";')
