@@ -28,6 +28,9 @@ def known_failures():
 def run_suite(name, command, log_dir, timeout):
     log = log_dir / f"{name.replace('/', '_')}.log"
     start = time.time()
+    if not pathlib.Path(command[0]).exists():
+        print(f"[{name}] FAIL: {command[0]} does not exist", flush=True)
+        return False, 0, 1
     print(f"[{name}] running: {' '.join(command)}", flush=True)
     try:
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -68,13 +71,14 @@ def main():
     log_dir = ROOT / "build" / "test-logs"
     log_dir.mkdir(parents=True, exist_ok=True)
 
+    # Synthesis runs early, because the clock-crossing check reads its netlist.
     suites = []
+    for stage in ("lint", "synth"):
+        suites.append((stage, [str(ROOT / "tests" / stage / "run")]))
     for run in sorted((ROOT / "tests" / "unit").glob("*/run")):
         suites.append((f"unit/{run.parent.name}", [str(run)]))
-    for stage in ("lint", "top", "netlist", "synth", "mutants"):
-        script = ROOT / "tests" / stage / "run"
-        if script.exists():
-            suites.append((stage, [str(script)]))
+    for stage in ("top", "xprop", "netlist", "mutants"):
+        suites.append((stage, [str(ROOT / "tests" / stage / "run")]))
     if args.suites:
         suites = [suite for suite in suites if suite[0] in args.suites]
         if not suites:

@@ -122,10 +122,17 @@ module eth_subsys
     .rd_data(event_rd_data), .rd_level(event_rd_level)
   );
 
-  // Configuration is quasi-static. The framer copies it only while disabled
-  // and idle, so a change while enabled never reaches a frame.
-  logic enable_eth;
-  sync_bit u_enable_sync (.clk(clk_eth), .rst(rst_eth), .in(enable), .out(enable_eth));
+  // Configuration is quasi-static. It crosses through synchronizers, and the
+  // enable takes two stages more, so the framer's copy, taken only while
+  // disabled and idle, has settled before the first frame.
+  logic         enable_eth;
+  logic [191:0] config_eth;
+
+  sync_bit #(.STAGES(4)) u_enable_sync (.clk(clk_eth), .rst(rst_eth), .in(enable), .out(enable_eth));
+  sync_bit #(.WIDTH(192)) u_config_sync (
+    .clk(clk_eth), .rst(rst_eth),
+    .in({src_mac, dst_mac, src_ip, dst_ip, src_port, dst_port}), .out(config_eth)
+  );
 
   // framer and MAC
   logic       tx_en, tx_er, frame_done;
@@ -133,7 +140,8 @@ module eth_subsys
 
   eth_tx #(.LINE_PIXELS(LINE_PIXELS), .FIFO_LOG2(FIFO_LOG2)) u_tx (
     .clk(clk_eth), .rst(rst_eth), .enable(enable_eth),
-    .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
+    .src_mac(config_eth[191:144]), .dst_mac(config_eth[143:96]), .src_ip(config_eth[95:64]),
+    .dst_ip(config_eth[63:32]), .src_port(config_eth[31:16]), .dst_port(config_eth[15:0]),
     .line_valid, .line_ready, .line_data, .line_level,
     .event_valid(event_rd_valid), .event_ready(event_rd_ready), .event_data(event_rd_data),
     .tx_en, .tx_er, .tx_data, .frame_done

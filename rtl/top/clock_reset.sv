@@ -72,11 +72,13 @@ module clock_reset (
 
   // Stretch the processing reset request on the oscillator clock, because the
   // request's own register clears as soon as the processing reset asserts.
-  logic       proc_request;
+  logic       proc_request, power_on_proc;
   logic [5:0] proc_stretch = '0;
 
+  reset_sync u_power_on_proc (.clk(clk_proc), .arst(power_on), .rst(power_on_proc));
+
   sync_pulse u_proc_request (
-    .src_clk(clk_proc), .src_rst(power_on), .src_pulse(proc_reset_req),
+    .src_clk(clk_proc), .src_rst(power_on_proc), .src_pulse(proc_reset_req),
     .dst_clk(osc_25m), .dst_rst(power_on), .dst_pulse(proc_request)
   );
 

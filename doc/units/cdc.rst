@@ -1,0 +1,275 @@
+Clock crossings
+---------------
+
+The focuser has five clocks and a forwarded copy. Every signal that passes
+from one of them to another goes through one of the project's own cells in
+``rtl/common``, and two scripts check this. ``scripts/cdc_check.py`` finds
+every crossing in the synthesized netlist and names its synchronizer.
+``flow/cdc_routed.py`` measures each crossing in the routed design and holds
+it to a bound. nextpnr ignores false paths between unrelated clocks, so this
+is the only place where these paths are timed.
+
+Clock domains
+~~~~~~~~~~~~~
+
+A domain is named after the net at its source. The check traces the clock pin
+of every register back through DCCA and ECLKSYNCB buffers to a PLL output, a
+CLKDIVF or a pin. A clock driven by anything else (a LUT or a register) is an
+error. Frequencies come from the EHXPLLL dividers and the ``FREQUENCY`` lines
+of the LPF. The check also compares each PLL output with its
+``FREQUENCY_PIN`` attribute.
+
+=============== ======================================= =========
+Domain          Source                                  MHz
+=============== ======================================= =========
+``osc_25m``     pin, board oscillator                   25
+``adc_dco``     pin, ADC bit clock through ECLKSYNCB    150
+``clk_capture`` CLKDIVF of ``adc_dco``                  75
+``clk_proc``    PLL A CLKOP                             100
+``clk_sram``    PLL A CLKOS                             160
+``clk_eth``     PLL B CLKOP                             125
+``clk_eth90``   PLL B CLKOS, 90 degrees                 125
+=============== ======================================= =========
+
+``clk_proc`` and ``clk_sram`` come from one VCO but are treated as unrelated,
+like every other pair.
+
+Kinds of crossing
+~~~~~~~~~~~~~~~~~
+
+A crossing is a register input (data, clock enable or reset) whose
+combinational fan-in reaches a register, a distributed RAM or a block RAM of
+another domain. Registers include TRELLIS_FF, the I/O registers (IDDRX1F,
+IDDRX2F, ODDRX1F, ODDRX2F, IFS1P3 and OFS1P3 cells), the DP16KD ports and
+clocked MULT18X18D cells. Each crossing gets one of the kinds below, and any
+that fits none is ``UNSYNCHRONIZED`` and fails the check.
+
+================= ===================================================================
+Kind              What the netlist must show
+================= ===================================================================
+Gray pointer      The first stage of a ``sync_bit`` inside an ``async_fifo``, fed
+                  directly by that FIFO's Gray pointer register.
+FIFO read data    A read register (or the read port of a DP16KD) of an
+                  ``async_fifo`` whose only foreign source is that FIFO's memory.
+sync_bit          The first stage of a one-bit ``sync_bit``, fed directly by one
+                  register.
+sync_bit bus      The same for a ``sync_bit`` of more than one bit. The source must
+                  be Gray coded or quasi-static, which the check cannot see.
+sync_pulse        The first stage of the ``sync_bit`` inside a ``sync_pulse``.
+handshake data    A data input whose register is enabled through a synchronizer from
+                  the source domain, while the source register is loaded through a
+                  synchronizer from the destination domain (a four-phase handshake).
+reset_sync        The reset input of a ``reset_sync`` stage.
+restart sequence  The STOP of an ECLKSYNCB, the RST of a CLKDIVF, or the RST of an
+                  input gearbox on that edge clock, driven directly by a register of
+                  the domain that stops the edge clock.
+================= ===================================================================
+
+For every synchronizer stage the check also requires that its input comes
+straight from a register, with no logic in between, and that the first stage
+drives only the second. A quasi-static configuration bus that reaches another
+domain through plain registers is an error even when the destination copies
+it only while idle, because the source register is never held by an
+acknowledge. Such a bus must go through ``sync_bit`` or a handshake.
+
+The restart sequence is allowed because the processing domain stops the edge
+clock before it changes the divider and gearbox resets, and starts it only
+after they have settled, so no clock edge can meet the change.
+
+Routed bounds
+~~~~~~~~~~~~~
+
+The routed delay of a crossing runs from the clock edge at the source register
+to the data input of the destination. It is the clock-to-out of the source,
+the routed delay of every net on the path and the delay of every LUT, carry
+or RAM read on it, plus the setup time of the destination. The net delays are
+nextpnr's own after routing. Cell delays and setup times are the slowest
+corner of the speed grade 8 tables of the Trellis database. The global clock
+nets have no delay in nextpnr's ECP5 model, so clock skew is not included.
+
+``T_src`` and ``T_dst`` are the source and destination periods and ``S`` is
+the number of synchronizer stages (two for every cell in the design).
+
+================= ============================== =========================================
+Kind              Bound                          Reason
+================= ============================== =========================================
+Gray pointer,     every bit and the skew between ``T_src`` keeps two changes of the
+sync_bit bus      bits below ``min(T_src,        pointer in order at the receiver.
+                  T_dst)``                       ``T_dst`` keeps the pointer at most one
+                                                 destination clock late, which the FIFO
+                                                 depths assume.
+sync_bit,         below ``T_dst``                The first stage must see a change on the
+sync_pulse                                       next destination edge, so that handshake
+                                                 and pulse latencies hold.
+FIFO read data,   below ``S * T_dst``            The word is written on the same edge
+handshake data                                   that moves the pointer or request. The
+                                                 first stage can take that change at the
+                                                 earliest on the next destination edge,
+                                                 ``S - 1`` edges later it leaves the
+                                                 synchronizer, and one more edge loads
+                                                 the word. The pointer's own routing
+                                                 delay is left out as a margin.
+reset_sync,       not bounded                    Reset assertion is asynchronous and its
+restart sequence                                 release is synchronized. The edge clock
+                                                 is stopped during a restart.
+================= ============================== =========================================
+
+FIFO read data that crosses inside a DP16KD has no routed path and is listed
+as "inside block RAM". A handshake uses two stages for ``S``, which is the
+shortest synchronizer in the design and therefore the tightest bound.
+
+Running the checks
+~~~~~~~~~~~~~~~~~~
+
+Run the structural check on the netlist that is placed and routed:
+
+.. code-block:: sh
+
+   make synth
+   scripts/cdc_check.py build/synth/focuser_top.json --lpf constraints/focuser.lpf \
+       --json build/cdc/crossings.json --document doc/units/cdc.rst
+
+It prints the domains and every crossing, and exits with 1 when a crossing is
+unsynchronized and with 2 when the netlist cannot be read, is not flattened,
+contains a cell type that the check does not model, or has a register whose
+clock cannot be traced. ``--document`` rewrites the generated section at the
+end of this page.
+
+The routed check is a nextpnr script. Add it to a seed run, where it fails the
+run on any violation and writes ``cdc_routed.txt`` and ``cdc_routed.json``:
+
+.. code-block:: sh
+
+   CDC_REPORT=build/pnr/seed1/cdc_routed.txt PNR_EXTRA="--post-route flow/cdc_routed.py" \
+       SEED=1 flow/pnr.sh
+
+A seed that was routed with ``--write`` can be checked again without
+routing, because nextpnr restores the routing from that file:
+
+.. code-block:: sh
+
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/focuser.lpf \
+       --json build/pnr/seed1/routed.json --run flow/cdc_routed.py
+
+``CDC_NETLIST`` (default ``build/synth/focuser_top.json``), ``CDC_LPF`` and
+``CDC_TIMING`` (the Trellis cell timing file) select the inputs. The script
+runs the structural check again on the netlist, so the list it measures
+always matches that netlist. A crossing whose domain has no frequency, or
+whose registers are missing from the routed design, fails the check.
+
+``tests/unit/cdc/run`` builds a two-clock test design (``cdc_pair``, one
+EHXPLLL at 100 and 160 MHz) with one crossing of every kind except the restart
+sequence, which only the capture unit has, and six variants,
+each with a planted fault that the check must report: a plain data register,
+a configuration bus, logic ahead of a synchronizer, a reset from the other
+domain, a hand-made two-register synchronizer, and a bus copied under a
+synchronized enable with no acknowledge. It also feeds the check an
+unreadable file, a hierarchical netlist and a register on a gated clock. The
+clean design is placed and routed with a small LPF and must meet every bound.
+It is then routed again with one first stage of the write pointer held in
+the far corner of the device by a pre-place script (``stretch.py``), and the
+check must report that bound as violated. Finally the test checks
+``focuser_top``, from ``build/synth`` when that netlist matches the RTL and
+otherwise synthesized at the reduced size, which has the same crossings. Each
+of the four FIFOs of the architecture must be found.
+
+Limits
+~~~~~~
+
+Yosys merges reset synchronizers that have the same clock and reset, such as
+the write-side ``reset_sync`` of several FIFOs fed from one domain, so the
+table can list fewer of them than the RTL has. Input pins are not crossings
+here. The SPI and MDIO pins enter through
+``sync_bit``, and the ADC and SRAM inputs are timed by their interface
+budgets. The Gray coding of a ``sync_bit bus`` and the quasi-static use of a
+configuration bus are design rules that simulation covers, not the netlist.
+
+.. begin generated crossings
+
+The tables below are generated by ``scripts/cdc_check.py`` from ``focuser_reduced.json``.
+Edit the RTL, never the tables.
+
+=========== ====================================== =======
+Domain      Source                                 MHz
+=========== ====================================== =======
+adc_dco     pin adc_dco                            150.000
+clk_capture CLKDIVF u_capture.u_divider of adc_dco 75.000
+clk_eth     EHXPLLL u_clock_reset.u_pll_b CLKOP    125.000
+clk_eth90   EHXPLLL u_clock_reset.u_pll_b CLKOS    125.000
+clk_proc    EHXPLLL u_clock_reset.u_pll_a CLKOP    100.000
+clk_sram    EHXPLLL u_clock_reset.u_pll_a CLKOS    160.000
+osc_25m     pin osc_25m                            25.000
+=========== ====================================== =======
+
+================ ================= =========== ==== =============================================
+Kind             From              To          Bits Instance
+================ ================= =========== ==== =============================================
+Gray pointer     clk_proc          clk_capture 10   ``u_capture.u_core.u_fifo.u_rd_gray``
+Gray pointer     clk_capture       clk_proc    10   ``u_capture.u_core.u_fifo.u_wr_gray``
+Gray pointer     clk_eth           clk_proc    11   ``u_eth.g_channel[0].u_fifo.u_rd_gray``
+Gray pointer     clk_proc          clk_eth     11   ``u_eth.g_channel[0].u_fifo.u_wr_gray``
+Gray pointer     clk_eth           clk_proc    11   ``u_eth.g_channel[1].u_fifo.u_rd_gray``
+Gray pointer     clk_proc          clk_eth     11   ``u_eth.g_channel[1].u_fifo.u_wr_gray``
+Gray pointer     clk_eth           clk_proc    5    ``u_eth.u_event_fifo.u_rd_gray``
+Gray pointer     clk_proc          clk_eth     5    ``u_eth.u_event_fifo.u_wr_gray``
+Gray pointer     clk_sram          clk_proc    6    ``u_sram.g_bank[0].u_read_queue.u_rd_gray``
+Gray pointer     clk_proc          clk_sram    6    ``u_sram.g_bank[0].u_read_queue.u_wr_gray``
+Gray pointer     clk_proc          clk_sram    7    ``u_sram.g_bank[0].u_return_queue.u_rd_gray``
+Gray pointer     clk_sram          clk_proc    7    ``u_sram.g_bank[0].u_return_queue.u_wr_gray``
+Gray pointer     clk_sram          clk_proc    6    ``u_sram.g_bank[0].u_write_queue.u_rd_gray``
+Gray pointer     clk_proc          clk_sram    6    ``u_sram.g_bank[0].u_write_queue.u_wr_gray``
+Gray pointer     clk_sram          clk_proc    6    ``u_sram.g_bank[1].u_read_queue.u_rd_gray``
+Gray pointer     clk_proc          clk_sram    6    ``u_sram.g_bank[1].u_read_queue.u_wr_gray``
+Gray pointer     clk_proc          clk_sram    7    ``u_sram.g_bank[1].u_return_queue.u_rd_gray``
+Gray pointer     clk_sram          clk_proc    7    ``u_sram.g_bank[1].u_return_queue.u_wr_gray``
+Gray pointer     clk_sram          clk_proc    6    ``u_sram.g_bank[1].u_write_queue.u_rd_gray``
+Gray pointer     clk_proc          clk_sram    6    ``u_sram.g_bank[1].u_write_queue.u_wr_gray``
+FIFO read data   clk_capture       clk_proc    72   ``u_capture.u_core.u_fifo``
+FIFO read data   clk_proc          clk_eth     72   ``u_eth.g_channel[0].u_fifo``
+FIFO read data   clk_proc          clk_eth     72   ``u_eth.g_channel[1].u_fifo``
+FIFO read data   clk_proc          clk_eth     48   ``u_eth.u_event_fifo``
+FIFO read data   clk_proc          clk_sram    13   ``u_sram.g_bank[0].u_read_queue``
+FIFO read data   clk_sram          clk_proc    72   ``u_sram.g_bank[0].u_return_queue``
+FIFO read data   clk_proc          clk_sram    87   ``u_sram.g_bank[0].u_write_queue``
+FIFO read data   clk_proc          clk_sram    13   ``u_sram.g_bank[1].u_read_queue``
+FIFO read data   clk_sram          clk_proc    72   ``u_sram.g_bank[1].u_return_queue``
+FIFO read data   clk_proc          clk_sram    87   ``u_sram.g_bank[1].u_write_queue``
+sync_bit bus     clk_eth           clk_proc    16   ``u_eth.u_frames_sync``
+sync_bit         clk_capture       clk_proc    1    ``u_capture.u_core.u_aligned``
+sync_bit         clk_capture       clk_proc    1    ``u_capture.u_core.u_arm_ack``
+sync_bit         clk_proc          clk_capture 1    ``u_capture.u_core.u_arm_request``
+sync_bit         clk_proc          clk_capture 1    ``u_capture.u_core.u_fault_ack``
+sync_bit         clk_capture       clk_proc    1    ``u_capture.u_core.u_fault_request``
+sync_bit         clk_capture       clk_proc    1    ``u_capture.u_core.u_monitor.u_toggle``
+sync_bit         clk_proc          clk_eth     1    ``u_eth.u_enable_sync``
+sync_pulse       clk_capture       clk_proc    1    ``u_capture.u_core.u_started.u_sync``
+sync_pulse       clk_proc          osc_25m     1    ``u_clock_reset.u_proc_request.u_sync``
+sync_pulse       clk_sram          clk_proc    1    ``u_sram.g_bank[0].u_cap_mark.u_sync``
+sync_pulse       clk_sram          clk_proc    1    ``u_sram.g_bank[0].u_pass_mark.u_sync``
+sync_pulse       clk_sram          clk_proc    1    ``u_sram.g_bank[1].u_cap_mark.u_sync``
+sync_pulse       clk_sram          clk_proc    1    ``u_sram.g_bank[1].u_pass_mark.u_sync``
+handshake data   clk_capture       clk_proc    5    ``fault_block``
+handshake data   clk_proc          clk_capture 16   ``u_capture.u_core.u_framer.armed_block``
+reset_sync       clk_proc          clk_capture 2    ``u_capture.u_core.u_capture_reset``
+reset_sync       clk_capture       clk_proc    2    ``u_capture.u_core.u_fifo.u_rd_rst``
+reset_sync       clk_proc          clk_capture 2    ``u_capture.u_core.u_fifo.u_wr_rst``
+reset_sync       clk_proc, osc_25m clk_eth     2    ``u_clock_reset.u_rst_eth``
+reset_sync       osc_25m           clk_proc    2    ``u_clock_reset.u_rst_proc``
+reset_sync       clk_proc, osc_25m clk_sram    2    ``u_clock_reset.u_rst_sram``
+reset_sync       clk_proc          clk_eth     2    ``u_eth.g_channel[0].u_fifo.u_rd_rst``
+reset_sync       clk_eth           clk_proc    2    ``u_eth.g_channel[0].u_fifo.u_wr_rst``
+reset_sync       clk_proc          clk_sram    2    ``u_sram.g_bank[0].u_read_queue.u_rd_rst``
+reset_sync       clk_sram          clk_proc    2    ``u_sram.g_bank[0].u_read_queue.u_wr_rst``
+restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[0].u_iddr``
+restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[1].u_iddr``
+restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[2].u_iddr``
+restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[3].u_iddr``
+restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[4].u_iddr``
+restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[5].u_iddr``
+restart sequence clk_proc          clk_capture 1    ``u_capture.u_divider``
+restart sequence clk_proc          adc_dco     1    ``u_capture.u_eclk``
+UNSYNCHRONIZED   osc_25m           clk_proc    1    ``u_clock_reset.u_proc_request.toggle``
+UNSYNCHRONIZED   clk_proc          clk_eth     192  ``u_eth.u_tx.next_byte``
+================ ================= =========== ==== =============================================
+
+.. end generated crossings
