@@ -5,7 +5,9 @@ module capture
 #(
   parameter int RANGE_LOG2    = 11,
   parameter int AZ_LOG2       = 10,
-  parameter int SWEEP_SAMPLES = 2500
+  parameter int SWEEP_SAMPLES = 2500,
+  parameter int FIFO_DEPTH_LOG2 = 9,
+  parameter int TIMEOUT_CYCLES = 200
 ) (
   // ADC pins after the LVDS input buffers
   input  logic        adc_dco,
@@ -38,17 +40,41 @@ module capture
   output logic        clk_capture
 );
 
-  assign out_valid     = 1'b0;
-  assign out_h         = '0;
-  assign out_v         = '0;
-  assign out_tag       = '0;
-  assign block_started = 1'b0;
-  assign sweep_seen    = 1'b0;
-  assign fault         = 1'b0;
-  assign fault_cause   = '0;
-  assign fault_block   = '0;
-  assign clock_ok      = 1'b0;
-  assign aligned       = 1'b0;
-  assign clk_capture   = adc_dco;
+  logic eclk, eclk_stop, divider_reset;
+
+  // edge clock and the divided capture clock
+  ECLKSYNCB u_eclk (.ECLKI(adc_dco), .STOP(eclk_stop), .ECLKO(eclk));
+
+  CLKDIVF #(.DIV("2.0")) u_divider (
+    .CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_capture)
+  );
+
+  // one 1:4 gearbox per lane, the frame and the trigger
+  logic [5:0]      pins;
+  logic [5:0][3:0] lane_bits;
+
+  assign pins = {adc_trigger, adc_fco, adc_data};
+
+  for (genvar l = 0; l < 6; l++) begin : g_lane
+    IDDRX2F u_iddr (
+      .D(pins[l]), .SCLK(clk_capture), .ECLK(eclk), .RST(divider_reset), .ALIGNWD(1'b0),
+      .Q0(lane_bits[l][3]), .Q1(lane_bits[l][2]), .Q2(lane_bits[l][1]), .Q3(lane_bits[l][0])
+    );
+  end
+
+  capture_core #(
+    .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),
+    .FIFO_DEPTH_LOG2(FIFO_DEPTH_LOG2), .TIMEOUT_CYCLES(TIMEOUT_CYCLES)
+  ) u_core (
+    .clk_capture(clk_capture), .lane_bits(lane_bits),
+    .eclk_stop(eclk_stop), .divider_reset(divider_reset),
+    .clk_proc(clk_proc), .rst_proc(rst_proc), .capture_reset(capture_reset),
+    .window_offset(window_offset), .trigger_tolerance(trigger_tolerance),
+    .arm(arm), .arm_block(arm_block),
+    .out_valid(out_valid), .out_ready(out_ready), .out_h(out_h), .out_v(out_v), .out_tag(out_tag),
+    .block_started(block_started), .sweep_seen(sweep_seen),
+    .fault(fault), .fault_cause(fault_cause), .fault_block(fault_block),
+    .clock_ok(clock_ok), .aligned(aligned)
+  );
 
 endmodule

@@ -1,0 +1,332 @@
+ADC capture and down-conversion
+-------------------------------
+
+``capture`` receives both channels of the dual ADC at the pins, finds the
+word boundary on the frame lane, places every sweep of a block by counting
+capture clocks from the block's first trigger, and down-converts each sweep
+to 25 MS/s complex samples exactly as the specification's "Down-conversion"
+section defines. The window of ``N_R`` samples of every sweep leaves in the
+processing domain as H and V pairs with a ``tag_t``. One instance serves both
+channels, which therefore run in lockstep by construction.
+
+Design
+~~~~~~
+
+================================ ========== ==================================================
+Block                            Clock      Content
+================================ ========== ==================================================
+ECLKSYNCB, CLKDIVF ÷2            pins       150 MHz edge clock from ``adc_dco``, 75 MHz
+                                            ``clk_capture``
+IDDRX2F × 6                      capture    data lanes H0, H1, V0, V1, the frame and the
+                                            trigger, four bits a clock each
+``capture_deserializer``         capture    4-to-6 gearbox with bit slip, frame training
+``capture_framer``               capture    arm, sweep and window counters, trigger check,
+                                            capture faults
+``capture_ddc``                  capture    fs/4 mixer, half-band filter, decimation by 2
+``async_fifo`` (512 × 70)        both       crossing to the processing domain, 2 DP16KD
+``capture_clock_monitor``        processing bit clock watchdog and restart sequence
+handshakes, ``sync_pulse``       both       arm, faults, ``block_started``, ``sweep_seen``
+================================ ========== ==================================================
+
+``capture_core`` holds everything after the gearboxes and is the unit that is
+placed and routed out of context. ``capture`` adds the clock and I/O
+primitives.
+
+Lanes and words
+~~~~~~~~~~~~~~~
+
+Each channel uses two lanes at 300 Mb/s. Lane 0 carries bits 11 to 6 and
+lane 1 bits 5 to 0 of every 12-bit sample, most significant bit first. The
+frame (FCO) is high for the first three bit times of every six-bit word, so
+a correct frame word is ``111000``. ``adc_data`` is ``{V1, V0, H1, H0}``. The
+bit clock is centered in the bit, and each IDDRX2F samples on both edges of
+the edge clock. ``Q0`` of an IDDRX2F is taken as the earliest of its four bits.
+
+The gearbox appends four bits per lane every capture clock and cuts a word
+whenever six unused bits are held, which gives two words in every three
+clocks, or one sample per channel at 50 MS/s. All six lanes share one cut
+position. Training compares the frame word with ``111000`` and drops one bit
+(a slip) on every mismatch, ignoring the two words that follow a slip. After
+16 good words in a row ``aligned`` is set. While aligned, every word is
+checked again, and one bad word clears ``aligned`` and restarts training. The
+six rotations of ``111000`` are all different, so only the true boundary can
+pass training.
+
+Trigger and sample 0
+~~~~~~~~~~~~~~~~~~~~
+
+The trigger enters through its own IDDRX2F and passes the same gearbox, so
+each trigger word lines up with one sample word. A trigger edge is a high bit
+whose previous bit (in the same word, or the last bit of the previous word)
+is low. Sample ``n = 0`` of a sweep is the word that follows the word
+containing that edge. The mapping is exact to the bit when the trigger meets
+the same setup and hold against the bit clock as the data lanes. The
+testbench model raises the trigger in the middle of a word (between bits 2
+and 3) and holds it high for eight words.
+
+Sweep timing
+~~~~~~~~~~~~
+
+You start a block by pulsing ``arm`` with its tag on ``arm_block``. The arm
+latches ``window_offset`` and ``trigger_tolerance`` and is carried into the
+capture domain by a four-phase handshake. It is held there until the capture
+domain is out of reset, so an arm given in the first cycle after any reset
+is kept. The capture domain then waits for a trigger edge on an aligned word
+and starts the block on it. An arm that arrives while a block runs is kept
+and starts the next block at the first trigger after the running block ends.
+A second arm before the start replaces the first.
+
+From the starting trigger, sweeps are placed by counting words (sample
+``n`` wraps after ``2 * SWEEP_SAMPLES`` words) and, equivalently, capture
+clocks (``3 * SWEEP_SAMPLES`` a sweep, 7,500 at full size). Later triggers
+never move the placement. Each is checked against the clock count:
+
+* Expected trigger ``k`` (``k = 1 .. N_A-1``) is due ``k * 3 * SWEEP_SAMPLES``
+  clocks after the first. A trigger seen within ``trigger_tolerance`` clocks
+  of that time passes.
+* A trigger seen anywhere else in the block voids it with cause 4, early or
+  late.
+* If no trigger has passed by half a sweep after the due time, the block is
+  voided with cause 3.
+
+Trigger edges are seen only on the clocks that carry a word, so a trigger
+moved by one sample is seen one or two clocks off. The check of the last
+sweep's trigger ends half a sweep into that sweep, and the block ends when
+that check and the last window sample are both done. The trigger that
+follows the block is never checked and may start the next block.
+
+``sweep_seen`` pulses for every trigger edge on an aligned word, in a block
+or not. ``block_started`` pulses once per started block.
+
+Down-conversion
+~~~~~~~~~~~~~~~
+
+The mixer multiplies sample ``n`` by ``(-j)**n``. Even samples are kept in an
+8-deep I line and odd samples in a 16-deep Q line, both 13 bits. I of complex
+sample ``m`` is the oldest entry of the I line (``v_I[2m-14]``) times 8. Q
+is the 16-tap odd-phase sum of the half-band filter. The symmetric taps are
+folded into 8 pre-added pairs, and three MULT18X18D per channel work through
+them in three groups on the three clocks after each odd sample. Odd samples
+are exactly three clocks apart while the lanes are aligned, so the Q line
+holds still for the whole sum. This is a functional assumption inside one
+clock domain, and the testbench asserts it on every odd sample of a running
+block. The products are added in two adder stages and accumulated over the
+three groups, then ``round_13`` and ``sat16`` give Q. The unit uses 6 of its
+8 MULT18X18D. Yosys infers them from the ``*`` operator.
+
+The window takes samples ``m = window_offset .. window_offset + N_R - 1`` of
+each sweep. Their tags are ``line`` (sweep number in the block), ``sol`` and
+``eol`` at the first and last window sample, ``sob`` on sweep 0, ``eob`` on
+sweep ``N_A - 1`` and ``block`` from the arm. ``window_offset`` must lie in
+the specification's range (16 to ``SWEEP_SAMPLES - N_R``). The hardware does
+not check it.
+
+The FIFO carries the two samples and the flags, 70 bits, so that it fits two
+DP16KD. Its 512 entries fill in 20 µs of window stream (25 M pairs a
+second), so you can hold ``out_ready`` low for at most that long before an
+overflow. The read side rebuilds ``line``, which restarts at 0 on a line
+start with ``sob`` and counts up by one at every other line start.
+
+Clock loss and restart
+~~~~~~~~~~~~~~~~~~~~~~
+
+A 4-bit counter on ``clk_capture`` with no reset toggles its top bit every 8
+capture clocks. The processing domain synchronizes it and declares the clock
+lost when no edge arrives for 200 clocks (2 µs). From then on the capture
+domain is held in reset, ``clock_ok`` is low and one fault pulse with cause 1
+is given.
+
+The edge clock and divider are left running while the clock is lost, so the
+watchdog can see the clock return. After 8 edges without a timeout the
+processing domain runs the restart sequence, each step 8 processing clocks
+long: ``STOP`` of the ECLKSYNCB high, ``RST`` of the CLKDIVF and the IDDRX2Fs
+high, ``RST`` low, ``STOP`` low. The capture reset is then released and the
+watchdog waits for 8 more edges before it sets ``clock_ok``. The gearbox
+retrains, and capture resumes at the next arm. The same sequence runs after
+``rst_proc``, so the capture domain starts cleanly at power-up.
+
+Faults
+~~~~~~
+
+Every fault voids the running block. Its samples stop at once (the partial
+line is not completed), and the samples of that block already in the FIFO
+still leave. The downstream units must drop them by block tag, as for any
+abort.
+
+===== ======================== ============================================================
+Cause Name                     When
+===== ======================== ============================================================
+1     clock lost               no watchdog edge for 2 µs, ``fault_block`` is the last armed
+                               tag
+2     frame error              a word with a wrong frame pattern during a block
+3     trigger missing          no trigger within tolerance by half a sweep after it was due
+4     trigger early or late    a trigger outside the tolerance window during a block
+5     overflow                 a window sample finds the FIFO full
+===== ======================== ============================================================
+
+Capture faults cross to the processing domain by a four-phase handshake. A
+second capture fault that meets a handshake in flight is dropped, because its
+block is already void. A frame error outside a block gives no fault and only
+retrains. When a clock loss and a capture fault meet in one cycle, cause 1 is
+reported.
+
+Resets
+~~~~~~
+
+``capture_reset`` (a register level) and ``rst_proc`` hold the capture
+domain in reset through ``reset_sync``, one processing clock after the level
+rises. Because the FIFO clears both of its sides on either side's reset,
+``out_valid`` is low for the whole capture reset. The partial line of the
+running block is voided, no fault is given for it, and the arm in flight (if
+any) is kept. ``rst_proc`` also restarts the watchdog, so the capture domain
+stays held until the restart sequence has run.
+
+Ports
+~~~~~
+
+===================== === ========== ====================================================
+Port                  Dir Clock      Meaning
+===================== === ========== ====================================================
+``adc_dco``           in  pin        ADC bit clock, 150 MHz DDR
+``adc_fco``           in  pin        frame, ``111000`` per word
+``adc_data[3:0]``     in  pin        ``{V1, V0, H1, H0}``
+``adc_trigger``       in  pin        sweep trigger
+``clk_proc``          in  processing 100 MHz
+``rst_proc``          in  processing domain reset, also holds the capture domain
+``capture_reset``     in  processing level, holds the capture domain in reset
+``window_offset``     in  processing latched at ``arm``
+``trigger_tolerance`` in  processing capture clocks, latched at ``arm``
+``arm``               in  processing pulse, start block ``arm_block`` at the next trigger
+``arm_block``         in  processing block tag
+``out_valid``         out processing stream of H and V pairs
+``out_ready``         in  processing
+``out_h``, ``out_v``  out processing ``cplx16_t``
+``out_tag``           out processing ``tag_t``
+``block_started``     out processing pulse
+``sweep_seen``        out processing pulse per trigger
+``fault``             out processing pulse, with ``fault_cause`` and ``fault_block``
+``fault_cause``       out processing see Faults
+``fault_block``       out processing block tag of the voided block
+``clock_ok``          out processing level
+``aligned``           out processing level, synchronized
+``clk_capture``       out capture    75 MHz, for the top level's use
+===================== === ========== ====================================================
+
+The parameters are ``RANGE_LOG2``, ``AZ_LOG2``, ``SWEEP_SAMPLES``,
+``FIFO_DEPTH_LOG2`` (9) and ``TIMEOUT_CYCLES`` (200).
+
+Latency
+~~~~~~~
+
+A word reaches the framer one capture clock after its IDDRX2F transfer. A
+window sample is written into the FIFO ten capture clocks after its odd word
+leaves the gearbox. The FIFO
+adds three to four processing clocks before ``out_valid``. A clock loss is
+reported 2 µs after the last watchdog edge plus one processing clock.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+``scripts/cdc_check.py`` on the synthesized unit lists 23 crossings, all
+synchronized: the FIFO (pointers, read data and resets), single-bit
+synchronizers for the watchdog, ``aligned`` and the two handshakes, the two
+``sync_pulse`` cells, the handshake data of the arm (block, offset, tolerance)
+and of the faults (cause, block), the capture ``reset_sync``, and the restart
+sequence into ECLKSYNCB, CLKDIVF and the six IDDRX2F.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+Figures are for the full size, from ``tests/unit/capture/ooc`` (Yosys
+``synth_ecp5 -nowidelut``, then nextpnr-ecp5 ``--85k --package CABGA554
+--speed 8 --out-of-context --placer static``) on ``capture_core``, with
+``clk_capture`` constrained to 100 MHz and ``clk_proc`` to 133 MHz. ``SEED``
+selects the placer seed. Seeds 1 to 3 were run.
+
+==================== =========== ===========
+Figure               Result      Target
+==================== =========== ===========
+LUT4                 1,352       2,800
+TRELLIS_FF           1,868
+DP16KD               2           2
+MULT18X18D           6           8
+Fmax ``clk_capture`` 130.6 MHz   100 MHz
+Fmax ``clk_proc``    187.5 MHz   133 MHz
+==================== =========== ===========
+
+The Fmax figures are the worst of the three seeds (136.9, 153.2 and
+130.6 MHz for the capture clock, 190.0, 187.9 and 187.5 MHz for the
+processing clock). The longest capture path runs from the window compare of
+the framer through the fault logic to its next state. The LUT4 figure is
+nextpnr's count before packing and includes the carry LUTs. The reduced
+configuration synthesizes to 674 LUT4, 315 CCU2C and 1,852 flip-flops with
+the same block RAM and multipliers. The routed delay of every crossing path
+is below 2.7 ns.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/unit/capture/run`` tests the three primitive models in Icarus, lints
+the unit with ``verilator -Wall``, and runs the testbench (``tb_capture``
+with ``sim/adc_source.sv``) in Verilator at the reduced size (160 samples a
+sweep, ``N_R`` 128, ``N_A`` 64) and at full size. Every window sample is
+compared with ``downconvert()`` of ``model/fixedpoint.py``, together with
+its tag. Expected faults are compared exactly, and a transfer while either
+reset is asserted fails the run. The input is random with full-scale bursts
+that saturate Q in both directions. The output is ready 70% of the time.
+
+``sim/adc_source.sv`` models the ADC at the pins. It sends one sample per
+channel per word from a queue (``push`` or ``load`` of a file of ``hhh vvv``
+hex lines, zeros once empty) and raises the trigger of sweep ``k`` in word
+``FIRST_RISE + k * SWEEP_WORDS``. The trigger therefore follows the ADC's own
+sample count, as a trigger from the radar's timing would, and a drifting bit
+clock moves it too. Its knobs can be set at any time:
+
+================================ ==========================================================
+Knob                             Effect
+================================ ==========================================================
+``ppm``                          bit clock period scaled by ``1 + ppm * 1e-6``
+``stop_word``, ``stop_ns``       bit clock and lanes held for ``stop_ns`` before that word
+``slip_word``                    one extra bit time on every lane before that word
+``drop_sweep``                   that sweep's trigger left out
+``shift_sweep``, ``shift_words`` that sweep's trigger moved by whole words
+================================ ==========================================================
+
+=================== ===================================================== ===========
+Scenario            Stimulus                                              Faults
+=================== ===================================================== ===========
+``basic``           two blocks back to back, one trigger moved by one     none
+                    sample (within tolerance 2)
+``drift_fast/slow`` bit clock at +100 and -100 ppm                        none
+``clock_stop``      bit clock stopped 5 µs mid-sweep, then a good block   1
+``slip``            one extra bit on every lane mid-block                 2
+``short_slip``      clock stopped 1 µs with a slip                        2
+``missing``         trigger of sweep 5 left out                           3
+``early``, ``late`` trigger of sweep 7 moved 3 samples                    4
+``overflow``        output not ready until the FIFO fills                 5
+``capture_reset``   ``capture_reset`` for 2 µs mid-block, arm in the      none
+                    first cycle after it
+``proc_reset``      ``rst_proc`` for 200 ns mid-block, arm in the first   none
+                    cycle after it
+``full``            full size, first four sweeps of a block               none
+=================== ===================================================== ===========
+
+Every fault scenario ends with a good block that must match the model. In
+the clock-loss scenario the arm comes in the first cycle after the capture
+reset ends. ``PLANT`` selects a planted fault, and each makes the run fail:
+``tap`` (one coefficient), ``mixer`` (one sign), ``tolerance`` (a wider
+window), ``timeout`` (a dead watchdog), ``reset`` (``out_valid`` forced during
+reset), ``prims`` (a fault in each primitive model), ``offset`` (a wrong
+window offset), ``nofault`` (the fault knobs left off) and ``spacing`` (the
+odd-sample assertion made stricter).
+
+Not done
+~~~~~~~~
+
+* Pin-to-IDDRX2F timing and the edge clock tree are not timed here. They
+  need the pin plan and the top-level constraints.
+* The full-size simulation covers four sweeps, not a whole block. Block
+  length and sweep counters are covered at the reduced size only.
+* ``ALIGNWD`` of IDDRX2F is not modeled (the unit ties it low), and the
+  primitive models follow the behavior described here, not a vendor model.
+* Nothing in the hardware checks ``window_offset``.

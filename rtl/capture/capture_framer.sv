@@ -1,0 +1,247 @@
+// Sweep timing, trigger check and window
+
+module capture_framer
+  import sar_pkg::*;
+#(
+  parameter int RANGE_LOG2    = 11,
+  parameter int AZ_LOG2       = 10,
+  parameter int SWEEP_SAMPLES = 2500
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  // words from the deserializer
+  input  logic              word_valid,
+  input  logic [5:0][5:0]   word,          // {trigger, frame, V1, V0, H1, H0}
+  input  logic              aligned,
+
+  // block arm, configuration bound with it
+  input  logic              arm_take,
+  input  logic [1:0]        arm_block,
+  input  logic [11:0]       arm_offset,
+  input  logic [1:0]        arm_tolerance,
+
+  // FIFO refused a sample
+  input  logic              overflow,
+  input  logic [1:0]        overflow_block,
+
+  // to the down-converter
+  output logic              ddc_valid,
+  output logic [1:0]        ddc_phase,
+  output logic [11:0]       ddc_sample [2],
+  output logic              ddc_emit,
+  output logic [5:0]        ddc_tag,       // {sob, eob, sol, eol, block}
+  output logic              kill,
+
+  output logic              fault,
+  output logic [2:0]        fault_cause,
+  output logic [1:0]        fault_block,
+  output logic              block_started,
+  output logic              sweep_seen
+);
+
+  localparam int N_R        = 1 << RANGE_LOG2;
+  localparam int N_A        = 1 << AZ_LOG2;
+  localparam int SWEEP_WORDS  = 2 * SWEEP_SAMPLES;
+  localparam int SWEEP_CLOCKS = 3 * SWEEP_SAMPLES;
+  localparam int HALF_CLOCKS  = SWEEP_CLOCKS / 2;
+  localparam int WORD_W  = $clog2(SWEEP_WORDS);
+  localparam int CLOCK_W = $clog2(SWEEP_CLOCKS);
+
+  localparam logic [2:0] CAUSE_FRAME    = 3'd2;
+  localparam logic [2:0] CAUSE_MISSING  = 3'd3;
+  localparam logic [2:0] CAUSE_TIMING   = 3'd4;
+  localparam logic [2:0] CAUSE_OVERFLOW = 3'd5;
+
+  // state
+  logic               armed, running, streaming, checking, seen_now, seen_next;
+  logic [1:0]         armed_block, block;
+  logic [11:0]        armed_offset, offset;
+  logic [1:0]         armed_tolerance, tolerance;
+  logic [WORD_W-1:0]  position;       // index n of the next word
+  logic [AZ_LOG2-1:0] sweep;
+  logic [CLOCK_W-1:0] clocks;         // clocks since the block's trigger, mod one sweep
+  logic [AZ_LOG2-1:0] expected;       // triggers expected so far
+  logic               trigger_last;
+
+  // word events
+  logic good_word, bad_word, edge_seen;
+  logic [5:0] trigger;
+
+  assign trigger   = word[5];
+  assign good_word = word_valid & aligned & (word[4] == 6'b111000);
+  assign bad_word  = word_valid & aligned & (word[4] != 6'b111000);
+  assign edge_seen = good_word & |(~{trigger_last, trigger[5:1]} & trigger);
+
+  // window position of an odd word
+  logic [12:0]           sample;
+  logic [12:0]           window_end;
+  logic                  odd, in_window, first_of_line, last_of_line;
+
+  assign odd           = position[0];
+  assign sample        = 13'(position >> 1);
+  assign in_window     = 13'(sample) >= 13'(offset) && 13'(sample) <= window_end;
+  assign first_of_line = 13'(sample) == 13'(offset);
+  assign last_of_line  = 13'(sample) == window_end;
+
+  // trigger check windows
+  logic in_now, in_next, decide, wrap;
+
+  assign in_now  = clocks <= CLOCK_W'(tolerance);
+  assign in_next = clocks >= CLOCK_W'(SWEEP_CLOCKS - int'(tolerance));
+  assign decide  = clocks == CLOCK_W'(HALF_CLOCKS - 1);
+  assign wrap    = clocks == CLOCK_W'(SWEEP_CLOCKS - 1);
+
+  // next state
+  logic       running_d, streaming_d, checking_d, seen_now_d, seen_next_d, start;
+  logic       fault_d, emit_d;
+  logic [2:0] cause_d;
+
+  always_comb begin
+    streaming_d = streaming;
+    checking_d  = checking;
+    seen_now_d  = seen_now;
+    seen_next_d = seen_next;
+    fault_d     = 1'b0;
+    cause_d     = CAUSE_OVERFLOW;
+    emit_d      = running & streaming & good_word & odd & in_window;
+
+    // stream the window
+    if (emit_d && last_of_line && sweep == AZ_LOG2'(N_A - 1)) streaming_d = 1'b0;
+
+    // check each trigger against the counted sweep
+    if (running && checking) begin
+      if (edge_seen) begin
+        if (in_now)       seen_now_d  = 1'b1;
+        else if (in_next) seen_next_d = 1'b1;
+        else begin
+          fault_d = 1'b1;
+          cause_d = CAUSE_TIMING;
+        end
+      end
+      if (decide) begin
+        if (expected != 0 && !seen_now_d) begin
+          fault_d = 1'b1;
+          cause_d = CAUSE_MISSING;
+        end
+        if (expected == AZ_LOG2'(N_A - 1)) checking_d = 1'b0;
+      end
+      if (wrap) begin
+        seen_now_d  = seen_next_d;
+        seen_next_d = 1'b0;
+      end
+    end
+
+    if (overflow) begin
+      fault_d = 1'b1;
+      cause_d = CAUSE_OVERFLOW;
+    end
+    if (running && bad_word) begin
+      fault_d = 1'b1;
+      cause_d = CAUSE_FRAME;
+    end
+
+    // void on any fault of the running block
+    if (fault_d) begin
+      streaming_d = 1'b0;
+      checking_d  = 1'b0;
+      emit_d      = 1'b0;
+    end
+    running_d = running & (streaming_d | checking_d);
+
+    // start at the first trigger once armed and idle
+    start = armed & ~running_d & edge_seen;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      armed         <= 1'b0;
+      running       <= 1'b0;
+      streaming     <= 1'b0;
+      checking      <= 1'b0;
+      seen_now      <= 1'b0;
+      seen_next     <= 1'b0;
+      position      <= '0;
+      sweep         <= '0;
+      clocks        <= '0;
+      expected      <= '0;
+      trigger_last  <= 1'b0;
+      fault         <= 1'b0;
+      kill          <= 1'b0;
+      block_started <= 1'b0;
+      sweep_seen    <= 1'b0;
+    end else begin
+      fault         <= fault_d;
+      kill          <= fault_d;
+      block_started <= start;
+      sweep_seen    <= edge_seen;
+      running       <= running_d;
+      streaming     <= streaming_d;
+      checking      <= checking_d;
+      seen_now      <= seen_now_d;
+      seen_next     <= seen_next_d;
+
+      if (good_word) trigger_last <= trigger[0];
+
+      // count words and sweeps
+      if (good_word) begin
+        if (position == WORD_W'(SWEEP_WORDS - 1)) begin
+          position <= '0;
+          sweep    <= sweep + 1'b1;
+        end else begin
+          position <= position + 1'b1;
+        end
+      end
+
+      // count clocks and expected triggers
+      if (wrap) begin
+        clocks   <= '0;
+        expected <= expected + 1'b1;
+      end else begin
+        clocks <= clocks + 1'b1;
+      end
+
+      // take an arm, a later one replaces it
+      if (arm_take) armed <= 1'b1;
+      else if (start) armed <= 1'b0;
+
+      if (start) begin
+        running   <= 1'b1;
+        streaming <= 1'b1;
+        checking  <= 1'b1;
+        seen_now  <= 1'b0;
+        seen_next <= 1'b0;
+        position  <= '0;
+        sweep     <= '0;
+        clocks    <= CLOCK_W'(1);
+        expected  <= '0;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (arm_take) begin
+      armed_block     <= arm_block;
+      armed_offset    <= arm_offset;
+      armed_tolerance <= arm_tolerance;
+    end
+    if (start) begin
+      block      <= armed_block;
+      offset     <= armed_offset;
+      window_end <= 13'(armed_offset) + 13'(N_R - 1);
+      tolerance  <= armed_tolerance;
+    end
+    if (fault_d) begin
+      fault_cause <= cause_d;
+      fault_block <= (cause_d == CAUSE_OVERFLOW) ? overflow_block : block;
+    end
+  end
+
+  // present the word to the down-converter
+  assign ddc_valid     = good_word;
+  assign ddc_phase     = position[1:0];
+  assign ddc_sample[0] = {word[0], word[1]};
+  assign ddc_sample[1] = {word[2], word[3]};
+  assign ddc_emit      = emit_d;
+  assign ddc_tag       = {sweep == '0, sweep == AZ_LOG2'(N_A - 1), first_of_line, last_of_line, block};
+
+endmodule

@@ -1,0 +1,98 @@
+// Dual ADC at the pins, testbench model
+
+module adc_source #(
+  parameter real BIT_NS       = 10.0 / 3.0,   // 300 Mb/s per lane
+  parameter int  SWEEP_WORDS  = 5000,
+  parameter int  FIRST_RISE   = 100,          // word in which the first trigger rises
+  parameter int  TRIGGER_HIGH = 8             // words
+) (
+  output logic       dco,
+  output logic       fco,
+  output logic [3:0] data,      // {V1, V0, H1, H0}
+  output logic       trigger
+);
+
+  // knobs, set before or during a run
+  real    ppm         = 0.0;
+  longint stop_word   = -1;     // stop the bit clock just before this word
+  real    stop_ns     = 0.0;
+  longint slip_word   = -1;     // send one extra bit just before this word
+  int     drop_sweep  = -1;     // leave out the trigger that starts this sweep
+  int     shift_sweep = -1;     // move the trigger of this sweep
+  int     shift_words = 0;      // by this many words, later if positive
+
+  // progress
+  longint word_index = 0;
+  longint last_rise  = -1;      // word in which the latest trigger rose
+
+  logic [11:0] queue_h [$];
+  logic [11:0] queue_v [$];
+
+  // append samples, one per channel
+  task automatic push(input logic [11:0] h, input logic [11:0] v);
+    queue_h.push_back(h);
+    queue_v.push_back(v);
+  endtask
+
+  // read "hhh vvv" hex lines
+  task automatic load(input string path);
+    int fd, h, v;
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "adc_source: cannot open %s", path);
+    while ($fscanf(fd, "%h %h", h, v) == 2) push(12'(h), 12'(v));
+    $fclose(fd);
+  endtask
+
+  // Trigger level for bit b of word w. The trigger of sweep k rises in the
+  // middle of word FIRST_RISE + k * SWEEP_WORDS, so the word after it is
+  // sample 0 of that sweep.
+  function automatic logic trigger_bit(input longint w, input int b);
+    longint nearest, rise;
+    nearest = (w - FIRST_RISE) / SWEEP_WORDS;
+    for (longint k = nearest - 1; k <= nearest + 1; k++) begin
+      rise = FIRST_RISE + k * SWEEP_WORDS + (k == shift_sweep ? shift_words : 0);
+      if (k >= 0 && k != drop_sweep)
+        if ((w == rise && b >= 3) || (w > rise && w < rise + TRIGGER_HIGH) ||
+            (w == rise + TRIGGER_HIGH && b < 3))
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    logic [11:0] h, v;
+    logic        rose;
+    dco = 1'b0;
+    fco = 1'b0;
+    data = '0;
+    trigger = 1'b0;
+    forever begin
+      if (word_index == stop_word) #(stop_ns);
+      if (word_index == slip_word) send_bit(fco, data, trigger);
+      h = queue_h.size() != 0 ? queue_h.pop_front() : 12'h000;
+      v = queue_v.size() != 0 ? queue_v.pop_front() : 12'h000;
+      rose = 1'b0;
+      for (int b = 0; b < 6; b++) begin
+        logic t;
+        t = trigger_bit(word_index, b);
+        if (t && !trigger) rose = 1'b1;
+        send_bit(b < 3, {v[5-b], v[11-b], h[5-b], h[11-b]}, t);
+      end
+      if (rose) last_rise = word_index;
+      word_index++;
+    end
+  end
+
+  // drive one bit time, the bit clock edge in its middle
+  task automatic send_bit(input logic frame, input logic [3:0] lanes, input logic t);
+    real half;
+    half = BIT_NS / 2.0 * (1.0 + ppm * 1.0e-6);
+    fco = frame;
+    data = lanes;
+    trigger = t;
+    #(half);
+    dco = ~dco;
+    #(half);
+  endtask
+
+endmodule

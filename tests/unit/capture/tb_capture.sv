@@ -1,0 +1,250 @@
+// Capture unit testbench
+
+module tb_capture;
+  import sar_pkg::*;
+
+  parameter int RANGE_LOG2    = 7;
+  parameter int AZ_LOG2       = 6;
+  parameter int SWEEP_SAMPLES = 160;
+
+  localparam int N_R         = 1 << RANGE_LOG2;
+  localparam int N_A         = 1 << AZ_LOG2;
+  localparam int SWEEP_WORDS = 2 * SWEEP_SAMPLES;
+  localparam int FIRST_RISE  = 200;
+  localparam real WORD_NS    = 20.0;
+  localparam real SWEEP_NS   = SWEEP_WORDS * WORD_NS;
+
+  logic        adc_dco, adc_fco, adc_trigger;
+  logic [3:0]  adc_data;
+  logic        clk_proc = 1'b0, rst_proc = 1'b1;
+  logic        capture_reset = 1'b0, arm = 1'b0, out_ready = 1'b0;
+  logic [1:0]  arm_block = '0, trigger_tolerance = 2'd2;
+  logic [11:0] window_offset = 12'd16;
+  logic        out_valid, block_started, sweep_seen, fault, clock_ok, aligned, clk_capture;
+  cplx16_t     out_h, out_v;
+  tag_t        out_tag;
+  logic [2:0]  fault_cause;
+  logic [1:0]  fault_block;
+
+  always #5 clk_proc = ~clk_proc;
+
+  adc_source #(.SWEEP_WORDS(SWEEP_WORDS), .FIRST_RISE(FIRST_RISE)) adc (
+    .dco(adc_dco), .fco(adc_fco), .data(adc_data), .trigger(adc_trigger)
+  );
+
+  capture #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES)) dut (.*);
+
+  // log every transfer and event
+  int     log_fd, ready_percent = 70, errors = 0;
+  int     done_blocks [4] = '{0, 0, 0, 0};
+  int     lines_seen  [4] = '{0, 0, 0, 0};
+  int     faults = 0;
+  string  scenario;
+
+  // Sample the resets mid-cycle, so that a reset driven on a clock edge is
+  // judged from the next edge on.
+  logic held = 1'b1;
+
+  always @(negedge clk_proc) held <= rst_proc || dut.u_core.capture_hold;
+
+  always @(posedge clk_proc) begin
+    if (out_valid && out_ready) begin
+      $fdisplay(log_fd, "D %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", out_tag.block, out_tag.sob,
+                out_tag.eob, out_tag.sol, out_tag.eol, out_tag.line,
+                out_h.re, out_h.im, out_v.re, out_v.im);
+      if (out_tag.eol) lines_seen[out_tag.block]++;
+      if (out_tag.eol && out_tag.eob) done_blocks[out_tag.block]++;
+      if (held) begin
+        $fdisplay(log_fd, "E transfer during reset at %0t", $time);
+        errors++;
+      end
+    end
+    if (fault) begin
+      $fdisplay(log_fd, "F %0d %0d", fault_cause, fault_block);
+      faults++;
+    end
+    if (block_started) $fdisplay(log_fd, "S %0d", adc.last_rise);
+    out_ready <= ($urandom % 100) < ready_percent;
+  end
+
+  // The down-converter reads its odd-sample line for three clocks after each
+  // odd sample, so those samples must be three clocks apart during a block.
+  int since_odd = 0, odd_gap = 3;
+
+  initial void'($value$plusargs("odd_gap=%d", odd_gap));
+
+  always @(posedge dut.clk_capture) begin
+    if (dut.u_core.u_ddc.start) begin
+      if (dut.u_core.u_framer.running && since_odd < odd_gap) begin
+        $fdisplay(log_fd, "E odd samples %0d clocks apart at %0t", since_odd, $time);
+        errors++;
+      end
+      since_odd = 0;
+    end
+    if (since_odd < 100) since_odd++;
+  end
+
+  always @(clock_ok) $fdisplay(log_fd, "C %0d %0t", clock_ok, $time);
+
+  // stimulus helpers
+  task automatic arm_now(input int tag);
+    arm       <= 1'b1;
+    arm_block <= 2'(tag);
+    $fdisplay(log_fd, "A %0d", tag);
+    @(posedge clk_proc);
+    arm <= 1'b0;
+  endtask
+
+  task automatic arm_when_ready(input int tag);
+    @(posedge clk_proc iff (clock_ok && aligned));
+    arm_now(tag);
+  endtask
+
+  task automatic wait_started;
+    @(posedge clk_proc iff block_started);
+  endtask
+
+  task automatic wait_done(input int tag);
+    @(posedge clk_proc iff done_blocks[tag] != 0);
+  endtask
+
+  task automatic wait_fault;
+    int earlier;
+    earlier = faults;
+    @(posedge clk_proc iff faults != earlier);
+  endtask
+
+  // global sweep number of the latest trigger
+  function automatic int trigger_sweep;
+    return int'((adc.last_rise - FIRST_RISE) / SWEEP_WORDS);
+  endfunction
+
+  task automatic sweeps(input real count);
+    #(count * SWEEP_NS);
+  endtask
+
+  initial begin
+    string path;
+    real   ppm;
+    int    seed, offset;
+    bit    no_fault;
+    if (!$value$plusargs("scenario=%s", scenario)) scenario = "basic";
+    if (!$value$plusargs("log=%s", path)) path = "capture.log";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    log_fd = $fopen(path, "w");
+    if ($value$plusargs("adc=%s", path)) adc.load(path);
+    if ($value$plusargs("ppm=%f", ppm)) adc.ppm = ppm;
+    if ($value$plusargs("window_offset=%d", offset)) window_offset = 12'(offset);
+    no_fault = $test$plusargs("no_fault");
+    $display("scenario %s", scenario);
+
+    #100;
+    @(posedge clk_proc);
+    rst_proc <= 1'b0;
+
+    case (scenario)
+      "basic", "drift": begin
+        arm_when_ready(0);
+        wait_started();
+        arm_now(1);
+        adc.shift_sweep = trigger_sweep() + 3;
+        adc.shift_words = 1;
+        wait_done(0);
+        if (scenario == "basic") wait_done(1);
+      end
+      "clock_stop": begin
+        arm_when_ready(0);
+        wait_started();
+        sweeps(20.3);
+        adc.stop_ns   = 5000.0;
+        if (!no_fault) adc.stop_word = adc.word_index + 2;
+        wait_fault();
+        @(posedge clk_proc iff !dut.u_core.capture_hold);
+        arm_now(1);
+        wait_done(1);
+      end
+      "slip", "short_slip": begin
+        arm_when_ready(0);
+        wait_started();
+        sweeps(12.6);
+        if (scenario == "short_slip" && !no_fault) begin
+          adc.stop_ns   = 1000.0;
+          adc.stop_word = adc.word_index + 2;
+        end
+        if (!no_fault) adc.slip_word = adc.word_index + 2;
+        wait_fault();
+        arm_now(1);
+        wait_done(1);
+      end
+      "missing", "early", "late": begin
+        arm_when_ready(0);
+        wait_started();
+        if (no_fault) ;
+        else if (scenario == "missing") adc.drop_sweep = trigger_sweep() + 5;
+        else begin
+          adc.shift_sweep = trigger_sweep() + 7;
+          adc.shift_words = scenario == "early" ? -3 : 3;
+        end
+        wait_fault();
+        arm_now(1);
+        wait_done(1);
+      end
+      "overflow": begin
+        ready_percent = no_fault ? 70 : 0;
+        arm_when_ready(0);
+        wait_fault();
+        ready_percent = 70;
+        arm_now(1);
+        wait_done(1);
+      end
+      "capture_reset": begin
+        arm_when_ready(0);
+        wait_started();
+        sweeps(9.45);
+        @(posedge clk_proc);
+        capture_reset <= 1'b1;
+        #2000;
+        @(posedge clk_proc);
+        capture_reset <= 1'b0;
+        ready_percent = 100;
+        arm_now(1);
+        ready_percent = 70;
+        wait_done(1);
+      end
+      "proc_reset": begin
+        arm_when_ready(0);
+        wait_started();
+        sweeps(9.45);
+        @(posedge clk_proc);
+        rst_proc <= 1'b1;
+        #200;
+        @(posedge clk_proc);
+        rst_proc <= 1'b0;
+        ready_percent = 100;
+        arm_now(1);
+        ready_percent = 70;
+        wait_done(1);
+      end
+      "full": begin
+        arm_when_ready(0);
+        wait_started();
+        @(posedge clk_proc iff lines_seen[0] >= 4);
+      end
+      default: $fdisplay(log_fd, "E unknown scenario %s", scenario);
+    endcase
+
+    sweeps(1.0);
+    $fdisplay(log_fd, "END %0d", errors);
+    $fclose(log_fd);
+    $finish;
+  end
+
+  // give up on a hung scenario
+  initial begin
+    #(4.0 * N_A * SWEEP_NS + 400000.0);
+    $fdisplay(log_fd, "E timeout");
+    $fclose(log_fd);
+    $finish;
+  end
+
+endmodule
