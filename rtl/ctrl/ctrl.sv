@@ -3,8 +3,16 @@
 module ctrl
   import sar_pkg::*;
 #(
-  parameter int RANGE_LOG2 = 11,
-  parameter int AZ_LOG2    = 10
+  parameter int RANGE_LOG2    = 11,
+  parameter int AZ_LOG2       = 10,
+  parameter int SWEEP_SAMPLES = 2500,
+  parameter int SLOT_CLOCKS   = 4 * SWEEP_SAMPLES,        // sweep period in processing clocks
+  parameter int START_SLOTS   = (1 << AZ_LOG2) + 4,
+  parameter int FLASH_HALF    = 2,
+  parameter int ADC_HALF      = 4,
+  parameter logic [23:0] GOLDEN_END  = 24'h400000,
+  parameter logic [23:0] UPDATE_BASE = 24'h400000,
+  parameter logic [23:0] UPDATE_SIZE = 24'h400000
 ) (
   input  logic               clk,            // processing clock
   input  logic               rst,
@@ -111,25 +119,331 @@ module ctrl
   input  logic [15:0]        lines_dropped
 );
 
-  assign spi_miso = 1'b0; assign irq = 1'b0;
-  assign flash_sck = 1'b0; assign flash_cs_n = 1'b1; assign flash_mosi = 1'b0;
-  assign adc_sclk = 1'b0; assign adc_csb = 1'b1; assign adc_sdio = 1'b0; assign adc_sync = 1'b0;
-  assign status_led = '0;
-  assign capture_reset = 1'b0; assign sram_reset = 1'b0; assign eth_reset = 1'b0; assign proc_reset_req = 1'b0;
-  assign window_offset = 12'd16; assign trigger_tolerance = 2'd1; assign arm = 1'b0; assign arm_block = '0;
-  assign rvp_coef = '0; assign rvp_block = '0; assign rvp_valid = '0;
-  assign capture_abort = 1'b0; assign capture_abort_block = '0;
-  assign cap_bank = '0; assign cap_accept = '0;
-  assign pass_start = 1'b0; assign pass_num = '0; assign pass_bank = 1'b0; assign pass_block = '0;
-  assign wrap_line = '0; assign pass_abort = 1'b0;
-  assign engine_abort = 1'b0; assign engine_abort_block = '0;
-  assign block_a = '0; assign block_b = '0; assign block_c = '0;
-  assign coef0_valid = 1'b0; assign coef0_data = '0; assign coef1_valid = 1'b0; assign coef1_data = '0;
-  assign log_offset = '0; assign log_gain = '0; assign block_number = '0;
-  assign event_valid = 1'b0; assign event_data = '0; assign eth_enable = 1'b0;
-  assign src_mac = '0; assign dst_mac = '0; assign src_ip = '0; assign dst_ip = '0;
-  assign src_port = '0; assign dst_port = '0;
-  assign mdio_start = 1'b0; assign mdio_write = 1'b0; assign mdio_phy = '0; assign mdio_reg = '0;
-  assign mdio_wdata = '0; assign phy_reset = 1'b1;
+  localparam logic [31:0] ID = 32'h5AF0_0001;
+
+  // written register addresses
+  localparam logic [15:0] A_CONTROL = 16'h001, A_WINDOW = 16'h002, A_LOG = 16'h003,
+                          A_IRQ_ENABLE = 16'h004, A_EVENTS = 16'h005,
+                          A_SRC_MAC_LO = 16'h010, A_SRC_MAC_HI = 16'h011, A_DST_MAC_LO = 16'h012,
+                          A_DST_MAC_HI = 16'h013, A_SRC_IP = 16'h014, A_DST_IP = 16'h015,
+                          A_PORTS = 16'h016, A_MDIO = 16'h017, A_ADC_SPI = 16'h018,
+                          A_COUNT_FAULT = 16'h020, A_COUNT_BLOCK = 16'h024,
+                          A_COMMIT_RVP = 16'h030, A_COMMIT_TABLES = 16'h031,
+                          A_FLASH_CMD = 16'h038, A_FLASH_ADDR = 16'h039, A_FLASH_LENGTH = 16'h03A,
+                          A_FLASH_EXPECT = 16'h03B;
+
+  // register port
+  logic        reg_wr, reg_rd;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata, reg_rdata;
+
+  ctrl_spi_slave u_spi (
+    .clk, .rst,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
+    .wr_en(reg_wr), .rd_en(reg_rd), .addr(reg_addr), .wr_data(reg_wdata), .rd_data(reg_rdata)
+  );
+
+  function automatic logic wr_hit(input logic [15:0] a);
+    return reg_wr && reg_addr == a;
+  endfunction
+
+  // control registers
+  logic [6:0]  control;
+  logic [7:0]  irq_enable;
+  logic [23:0] flash_addr_reg, flash_length_reg;
+  logic [31:0] flash_expect_reg;
+  logic        adc_start, flash_start;
+  logic [2:0]  flash_op;
+  logic [23:0] adc_frame;
+
+  assign capture_reset = control[1];
+  assign sram_reset    = control[2];
+  assign eth_reset     = control[3];
+  assign eth_enable    = control[4];
+  assign phy_reset     = control[5];
+  assign adc_sync      = control[6];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      control           <= 7'h20;
+      window_offset     <= 12'd16;
+      trigger_tolerance <= 2'd1;
+      log_offset        <= '0;
+      log_gain          <= 8'd16;
+      irq_enable        <= '0;
+      src_mac <= '0; dst_mac <= '0; src_ip <= '0; dst_ip <= '0; src_port <= '0; dst_port <= '0;
+      mdio_wdata <= '0; mdio_reg <= '0; mdio_phy <= '0; mdio_write <= 1'b0; mdio_start <= 1'b0;
+      flash_addr_reg <= '0; flash_length_reg <= '0; flash_expect_reg <= '0;
+      flash_start <= 1'b0; flash_op <= '0;
+      adc_start <= 1'b0; adc_frame <= '0;
+      proc_reset_req <= 1'b0;
+    end else begin
+      mdio_start     <= 1'b0;
+      proc_reset_req <= 1'b0;
+      adc_start      <= 1'b0;
+      flash_start    <= 1'b0;
+      if (wr_hit(A_CONTROL)) begin
+        control        <= reg_wdata[6:0];
+        proc_reset_req <= reg_wdata[8];
+      end
+      if (wr_hit(A_WINDOW)) begin
+        window_offset     <= reg_wdata[11:0];
+        trigger_tolerance <= reg_wdata[17:16];
+      end
+      if (wr_hit(A_LOG)) begin
+        log_offset <= reg_wdata[9:0];
+        log_gain   <= reg_wdata[23:16];
+      end
+      if (wr_hit(A_IRQ_ENABLE))   irq_enable           <= reg_wdata[7:0];
+      if (wr_hit(A_SRC_MAC_LO))   src_mac[31:0]        <= reg_wdata;
+      if (wr_hit(A_SRC_MAC_HI))   src_mac[47:32]       <= reg_wdata[15:0];
+      if (wr_hit(A_DST_MAC_LO))   dst_mac[31:0]        <= reg_wdata;
+      if (wr_hit(A_DST_MAC_HI))   dst_mac[47:32]       <= reg_wdata[15:0];
+      if (wr_hit(A_SRC_IP))       src_ip               <= reg_wdata;
+      if (wr_hit(A_DST_IP))       dst_ip               <= reg_wdata;
+      if (wr_hit(A_PORTS))        {src_port, dst_port} <= reg_wdata;
+      if (wr_hit(A_FLASH_ADDR))   flash_addr_reg       <= reg_wdata[23:0];
+      if (wr_hit(A_FLASH_LENGTH)) flash_length_reg     <= reg_wdata[23:0];
+      if (wr_hit(A_FLASH_EXPECT)) flash_expect_reg     <= reg_wdata;
+      if (wr_hit(A_FLASH_CMD)) begin
+        flash_op    <= reg_wdata[2:0];
+        flash_start <= 1'b1;
+      end
+      if (wr_hit(A_MDIO)) begin
+        mdio_wdata <= reg_wdata[15:0];
+        mdio_reg   <= reg_wdata[20:16];
+        mdio_phy   <= reg_wdata[25:21];
+        mdio_write <= reg_wdata[26];
+        mdio_start <= reg_wdata[31];
+      end
+      if (wr_hit(A_ADC_SPI)) begin
+        adc_frame <= reg_wdata[23:0];
+        adc_start <= 1'b1;
+      end
+    end
+
+  // sequencer
+  logic        rvp_fill, rvp_fill_free, tab_fill, tab_fill_free;
+  logic        bind_load, bind_set, bind_done;
+  logic        stream_start, stream_stop, stream_set;
+  logic [15:0] capture_number, proc_number;
+  logic [31:0] seq_status;
+  logic        seq_event, stale_message;
+  logic [31:0] seq_event_word;
+
+  ctrl_seq #(
+    .AZ_LOG2(AZ_LOG2), .SLOT_CLOCKS(SLOT_CLOCKS), .START_SLOTS(START_SLOTS)
+  ) u_seq (
+    .clk, .rst,
+    .enable(control[0]),
+    .arm, .arm_block, .block_started,
+    .capture_fault, .fault_cause, .fault_block,
+    .capture_abort, .capture_abort_block,
+    .cap_bank, .cap_accept, .cap_done, .cap_done_block,
+    .pass_start, .pass_num, .pass_bank, .pass_block, .pass_abort, .pass_done, .sram_ready,
+    .engine_abort, .engine_abort_block,
+    .commit_rvp(wr_hit(A_COMMIT_RVP)), .commit_tables(wr_hit(A_COMMIT_TABLES)),
+    .commit_number(reg_wdata[15:0]),
+    .rvp_fill, .rvp_fill_free, .rvp_valid, .rvp_block,
+    .tab_fill, .tab_fill_free,
+    .bind_load, .bind_set, .bind_done,
+    .stream_start, .stream_stop, .stream_set,
+    .capture_number, .proc_number, .seq_status,
+    .event_push(seq_event), .event_word(seq_event_word), .stale_message
+  );
+
+  assign block_number = proc_number;
+
+  // coefficient store
+  logic window_refused;
+
+  ctrl_coef #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_coef (
+    .clk, .rst,
+    .wr_en(reg_wr), .wr_addr(reg_addr), .wr_data(reg_wdata),
+    .rvp_fill, .rvp_fill_free, .tab_fill, .tab_fill_free, .window_refused,
+    .bind_load, .bind_set, .bind_done,
+    .stream_start, .stream_pass(pass_num), .stream_stop,
+    .rvp_coef, .block_a, .block_b, .block_c, .wrap_line,
+    .coef0_valid, .coef0_ready, .coef0_data,
+    .coef1_valid, .coef1_ready, .coef1_data
+  );
+
+  // flash update engine
+  logic        flash_busy, flash_refused, flash_verified, flash_marked, flash_busy_last;
+  logic [7:0]  flash_status;
+  logic [31:0] flash_crc, page_rdata;
+
+  ctrl_flash #(
+    .HALF_CLOCKS(FLASH_HALF), .GOLDEN_END(GOLDEN_END),
+    .UPDATE_BASE(UPDATE_BASE), .UPDATE_SIZE(UPDATE_SIZE)
+  ) u_flash (
+    .clk, .rst,
+    .op_start(flash_start), .op(flash_op), .op_addr(flash_addr_reg), .op_length(flash_length_reg),
+    .expect_crc(flash_expect_reg),
+    .buf_wr_en(reg_wr && reg_addr[15:6] == 10'h008), .buf_addr(reg_addr[5:0]),
+    .buf_wr_data(reg_wdata), .buf_rd_data(page_rdata),
+    .busy(flash_busy), .refused(flash_refused), .verified(flash_verified), .marked(flash_marked),
+    .flash_status, .crc(flash_crc),
+    .flash_sck, .flash_cs_n, .flash_mosi, .flash_miso
+  );
+
+  // ADC control port
+  logic adc_busy;
+
+  ctrl_adc_spi #(.HALF_CLOCKS(ADC_HALF)) u_adc (
+    .clk, .rst, .start(adc_start), .frame(adc_frame), .busy(adc_busy),
+    .adc_sclk, .adc_csb, .adc_sdio
+  );
+
+  // event queue towards the status datagram
+  logic [1:0][31:0] event_queue;
+  logic [1:0]       event_count;
+  logic [31:0]      last_event;
+  logic             event_lost;
+
+  assign event_valid = event_count != 0;
+  assign event_data  = event_queue[0];
+
+  wire pop = event_valid && event_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      event_queue <= '0;
+      event_count <= '0;
+      last_event  <= '0;
+      event_lost  <= 1'b0;
+    end else begin
+      event_lost <= 1'b0;
+      if (pop) event_queue[0] <= event_queue[1];
+      if (seq_event) begin
+        last_event <= seq_event_word;
+        if (event_count == 2'd2 && !pop) event_lost <= 1'b1;
+        else event_queue[event_count - {1'b0, pop}] <= seq_event_word;
+      end
+      event_count <= event_count + {1'b0, seq_event && !(event_count == 2'd2 && !pop)} - {1'b0, pop};
+    end
+
+  // sticky events, bit k for event kind k
+  logic [7:0] event_set;
+
+  always_comb begin
+    event_set = '0;
+    if (seq_event) event_set[seq_event_word[30:28]] = 1'b1;
+    if (flash_busy_last && !flash_busy) event_set[0] = 1'b1;
+    if (event_lost || window_refused) event_set[7] = 1'b1;
+  end
+
+  logic [7:0] events;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      events          <= '0;
+      flash_busy_last <= 1'b0;
+      irq             <= 1'b0;
+    end else begin
+      flash_busy_last <= flash_busy;
+      events <= (events & ~(wr_hit(A_EVENTS) ? reg_wdata[7:0] : 8'd0)) | event_set;
+      irq    <= |(events & irq_enable);
+    end
+
+  // counters, cleared by a write to their address
+  logic [7:0][15:0] fault_count;
+  logic [15:0]      void_count, stale_count;
+
+  function automatic logic [15:0] bump(input logic [15:0] c);
+    return c == 16'hFFFF ? c : c + 16'd1;
+  endfunction
+
+  wire [15:0] fault_next   = bump(fault_count[fault_cause]);
+  wire        block_clear  = wr_hit(A_COUNT_BLOCK);
+  wire        block_voided = seq_event && seq_event_word[31:28] == 4'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fault_count <= '0;
+      void_count  <= '0;
+      stale_count <= '0;
+    end else begin
+      // a clear and a count in the same cycle leave one, one incrementer serves every cause
+      for (int k = 0; k < 8; k++) begin
+        if (wr_hit(A_COUNT_FAULT + 16'(k / 2))) fault_count[k] <= '0;
+        if (capture_fault && fault_cause == 3'(k))
+          fault_count[k] <= wr_hit(A_COUNT_FAULT + 16'(k / 2)) ? 16'd1 : fault_next;
+      end
+      void_count  <= block_voided  ? bump(block_clear ? 16'd0 : void_count)  : block_clear ? 16'd0 : void_count;
+      stale_count <= stale_message ? bump(block_clear ? 16'd0 : stale_count) : block_clear ? 16'd0 : stale_count;
+    end
+
+  // read mux in two registered levels, the address holds for the whole word
+  logic [3:0][31:0] group_value;
+
+  always_comb begin
+    group_value = '0;
+    case (reg_addr[3:0])
+      4'h0: group_value[0] = ID;
+      4'h1: group_value[0] = {25'd0, control};
+      4'h2: group_value[0] = {14'd0, trigger_tolerance, 4'd0, window_offset};
+      4'h3: group_value[0] = {8'd0, log_gain, 6'd0, log_offset};
+      4'h4: group_value[0] = {24'd0, irq_enable};
+      4'h5: group_value[0] = {24'd0, events};
+      4'h6: group_value[0] = {22'd0, tab_fill, rvp_fill, tab_fill_free, rvp_fill_free,
+                              adc_busy, flash_busy, mdio_busy, sram_ready, aligned, clock_ok};
+      4'h7: group_value[0] = seq_status;
+      4'h8: group_value[0] = {proc_number, capture_number};
+      4'h9: group_value[0] = last_event;
+      default: ;
+    endcase
+    case (reg_addr[3:0])
+      4'h0: group_value[1] = src_mac[31:0];
+      4'h1: group_value[1] = {16'd0, src_mac[47:32]};
+      4'h2: group_value[1] = dst_mac[31:0];
+      4'h3: group_value[1] = {16'd0, dst_mac[47:32]};
+      4'h4: group_value[1] = src_ip;
+      4'h5: group_value[1] = dst_ip;
+      4'h6: group_value[1] = {src_port, dst_port};
+      4'h7: group_value[1] = {mdio_busy, 15'd0, mdio_rdata};
+      4'h8: group_value[1] = {adc_busy, 7'd0, adc_frame};
+      default: ;
+    endcase
+    case (reg_addr[3:0])
+      4'h0: group_value[2] = {fault_count[1], fault_count[0]};
+      4'h1: group_value[2] = {fault_count[3], fault_count[2]};
+      4'h2: group_value[2] = {fault_count[5], fault_count[4]};
+      4'h3: group_value[2] = {fault_count[7], fault_count[6]};
+      4'h4: group_value[2] = {stale_count, void_count};
+      4'h5: group_value[2] = {parity_errors[1], parity_errors[0]};
+      4'h6: group_value[2] = {parity_errors[3], parity_errors[2]};
+      4'h7: group_value[2] = {lines_dropped, frames_sent};
+      4'h8: group_value[2] = {16'd0, sat_count};
+      default: ;
+    endcase
+    case (reg_addr[3:0])
+      4'h8: group_value[3] = {flash_busy, flash_refused, flash_verified, flash_marked, 20'd0, flash_status};
+      4'h9: group_value[3] = {8'd0, flash_addr_reg};
+      4'hA: group_value[3] = {8'd0, flash_length_reg};
+      4'hB: group_value[3] = flash_expect_reg;
+      4'hC: group_value[3] = flash_crc;
+      default: ;
+    endcase
+  end
+
+  logic [3:0][31:0] group_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      group_q   <= '0;
+      reg_rdata <= '0;
+    end else begin
+      group_q <= group_value;
+      if (reg_addr[15:6] == 10'h008)      reg_rdata <= page_rdata;
+      else if (reg_addr[15:6] == 10'h000) reg_rdata <= group_q[reg_addr[5:4]];
+      else                                reg_rdata <= '0;
+    end
+
+  // status LEDs
+  assign status_led = {clock_ok & aligned & sram_ready, |events, control[0]};
+
+  logic unused;
+  assign unused = ^{reg_rd, sweep_seen, stream_set};
 
 endmodule

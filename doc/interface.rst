@@ -1,0 +1,333 @@
+Interface
+=========
+
+The payload computer controls the focuser through an SPI slave port with an
+interrupt line. It writes the registers, loads each block's geometry into the
+coefficient windows, reads status and counters, and writes flash images
+through the update engine. Status events also leave in the status datagrams.
+This document states what is seen at those ports, in enough detail to verify
+from.
+
+SPI register port
+-----------------
+
+Frame format
+~~~~~~~~~~~~
+
+The port uses SPI mode 0 (SCK idle low, both sides sample on the rising edge
+and change on the falling edge), most significant bit first. A frame is one
+chip-select period:
+
+============ ====== ===========================================================
+Field        Bits   Contents
+============ ====== ===========================================================
+command      8      02h write, 03h read, any other value ignores the frame
+address      16     word address of the first 32-bit register
+dummy        8      reads only, MISO is undefined
+data         32 × k one word per register, the address steps by one per word
+============ ====== ===========================================================
+
+A burst may run through any number of words. A write takes effect as its 32nd
+bit is sampled, so a word cut short by CS rising is discarded and earlier
+words stand. A read returns each register's value sampled about one field
+before the word goes out: during the dummy byte for the first word and at the
+start of the previous word for the others. MISO is driven low while CS is high. Bits of a
+register that the map does not define read as 0 and are ignored on write.
+
+The port samples SCK, CS and MOSI with the 100 MHz processing clock, so SCK is
+a data signal and not a clock. A frame that began while the processing domain
+was in reset is ignored until CS goes high.
+
+Timing
+~~~~~~
+
+========================================== ============== ===================
+Parameter                                  Writes         Reads
+========================================== ============== ===================
+SCK frequency                              up to 25 MHz   up to 20 MHz
+SCK high and low time                      ≥ 18 ns        ≥ 18 ns
+CS low to first SCK rising edge            ≥ 20 ns        ≥ 20 ns
+MOSI setup to SCK rising edge              ≥ 2 ns         ≥ 2 ns
+MOSI hold after SCK rising edge            ≥ 12 ns        ≥ 12 ns
+last SCK falling edge to CS high           ≥ 20 ns        ≥ 20 ns
+CS high between frames                     ≥ 40 ns        ≥ 40 ns
+MISO valid after SCK rising edge, at pin   ≤ 30 ns + t_CO ≤ 30 ns + t_CO
+========================================== ============== ===================
+
+Reads are limited to 20 MHz, which is below the 25 MHz of writes. The MISO
+budget from one SCK rising edge to the next is:
+
+=========================================== ========
+Item                                        Delay
+=========================================== ========
+SCK input pad and sampling uncertainty      10 ns
+two synchronizer stages                     20 ns
+MISO pad, board both ways, master setup     12 ns (assumed)
+total, the shortest SCK period for reads    42 ns
+=========================================== ========
+
+At 20 MHz (50 ns) 8 ns remain. A master that samples MISO half a period late
+can read at 25 MHz, but that is not specified here.
+
+Loading one set of tables at full size (4,096 lines of four words) takes 16,384
+words, 21 ms at 25 MHz in bursts of any length. The later motion-compensation
+upgrade adds per-sweep navigation records to the same port. Assuming a
+16-word record every 100 µs, each takes 21 µs at 25 MHz, so the records and
+one table set a block (21 ms of 102.4 ms) together use about 41% of the port.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is high while any bit of ``EVENTS`` is set whose bit in
+``IRQ_ENABLE`` is set. It goes low two cycles after the write that clears the
+last such bit.
+
+Register map
+------------
+
+Addresses are word addresses. Access types: RW read and write, RO read only,
+W1C write 1 to clear, WO write only (reads 0), CW counter cleared by any write.
+
+======== ================ ====== ============ ===================================================
+Address  Name             Access Reset        Contents
+======== ================ ====== ============ ===================================================
+000h     ID               RO     5AF00001h    unit identification
+001h     CONTROL          RW     00000020h    see below
+002h     WINDOW           RW     00010010h    [11:0] window offset, [17:16] trigger tolerance
+003h     LOG              RW     00100000h    [9:0] log offset, [23:16] log gain
+004h     IRQ_ENABLE       RW     0            [7:0] one bit per EVENTS bit
+005h     EVENTS           W1C    00000020h    [7:0] sticky event bits, see below, bit 5 from the reset event
+006h     STATUS           RO     —            see below
+007h     SEQUENCE         RO     —            sequencer state, for diagnosis only
+008h     BLOCK            RO     0000FFFFh    [15:0] last armed block number, [31:16] block in or last out of its passes
+009h     LAST_EVENT       RO     00000000h    the latest event word
+010h     SRC_MAC_LO       RW     0            source MAC [31:0]
+011h     SRC_MAC_HI       RW     0            source MAC [47:32] in [15:0]
+012h     DST_MAC_LO       RW     0            destination MAC [31:0]
+013h     DST_MAC_HI       RW     0            destination MAC [47:32] in [15:0]
+014h     SRC_IP           RW     0            source IPv4 address
+015h     DST_IP           RW     0            destination IPv4 address
+016h     PORTS            RW     0            [31:16] source UDP port, [15:0] destination port
+017h     MDIO             RW     0            write: [15:0] data, [20:16] register, [25:21] PHY, [26] write, [31] start; read: [15:0] last read data, [31] busy
+018h     ADC_SPI          RW     0            write: [23:0] frame, sent at once; read: [23:0] last frame, [31] busy
+020h     FAULTS_1_0       CW     0            capture faults by cause, [15:0] cause 0, [31:16] cause 1
+021h     FAULTS_3_2       CW     0            causes 2 and 3
+022h     FAULTS_5_4       CW     0            causes 4 and 5
+023h     FAULTS_7_6       CW     0            causes 6 and 7
+024h     BLOCK_COUNTS     CW     0            [15:0] voided blocks, [31:16] stale messages
+025h     PARITY_A         RO     —            SRAM parity errors, [15:0] bank A chip 0, [31:16] chip 1
+026h     PARITY_B         RO     —            bank B chips 0 and 1
+027h     ETH_COUNTS       RO     —            [15:0] frames sent, [31:16] lines dropped
+028h     SATURATIONS      RO     —            [15:0] engine saturation count
+030h     COMMIT_RVP       WO     —            [15:0] block number, commits the RVP fill buffer
+031h     COMMIT_TABLES    WO     —            [15:0] block number, commits the table fill buffer
+038h     FLASH_CMD        RW     0            write: [2:0] command; read: [31] busy, [30] refused, [29] verified, [28] marked, [7:0] last flash status
+039h     FLASH_ADDR       RW     0            [23:0] flash byte address
+03Ah     FLASH_LENGTH     RW     0            [23:0] bytes to verify
+03Bh     FLASH_EXPECT     RW     0            expected CRC-32 of the update region
+03Ch     FLASH_CRC        RO     0            CRC-32 of the last verify
+100h     RVP window       WO     —            RVP block words, see below
+120h     block window     WO     —            pass block words and wrap line
+200h     PAGE             RW     —            64 words, the flash page buffer
+4000h    table window     WO     —            pass 2 and pass 3 line words
+======== ================ ====== ============ ===================================================
+
+Counters saturate at FFFFh. The parity, Ethernet and saturation counters are
+kept by their own units and are cleared only by those units' resets.
+
+CONTROL
+~~~~~~~
+
+===== =============== ===== ==================================================
+Bit   Name            Reset Effect
+===== =============== ===== ==================================================
+0     enable          0     the sequencer arms blocks at its block boundaries
+1     capture_reset   0     holds the capture domain in reset
+2     sram_reset      0     holds the SRAM domain in reset
+3     eth_reset       0     holds the Ethernet domain in reset
+4     eth_enable      0     the Ethernet unit sends image and status datagrams
+5     phy_reset       1     drives the PHY reset pin
+6     adc_sync        0     drives the ADC sync pin
+8     proc_reset      —     writing 1 requests a processing-domain reset, reads 0
+===== =============== ===== ==================================================
+
+A processing-domain reset returns every register of this map to its reset
+value and ends the frame that requested it. The domain resets requested by
+bits 1 to 3 are levels and last while the bits are set.
+
+STATUS
+~~~~~~
+
+===== ===================================================
+Bit   Meaning
+===== ===================================================
+0     capture clock present
+1     capture word alignment found
+2     SRAM domain ready
+3     MDIO busy
+4     flash engine busy
+5     ADC port busy
+6     RVP fill buffer free, window writes are taken
+7     table fill buffer free, window writes are taken
+8     RVP fill buffer index
+9     table fill buffer index
+===== ===================================================
+
+EVENTS
+~~~~~~
+
+Bit ``k`` for ``k`` from 1 to 6 is set by every event word of kind ``k``.
+Bit 0 is set when a flash command ends, and bit 7 when an event word was lost
+because the queue was full or a window write was dropped because its buffer
+was not free. A bit that is set in the same cycle as the write that clears it
+stays set.
+
+Coefficient windows
+-------------------
+
+Each part of a block's geometry has two buffers. Window writes go to the fill
+buffer shown in ``STATUS``, and are dropped (``EVENTS`` bit 7) while that
+buffer is not free. Writing the block number to ``COMMIT_RVP`` or
+``COMMIT_TABLES`` commits the fill buffer with that number and switches the
+fill index. A committed part is used only by the block with that number: the
+RVP part from that block's arm point, the tables from the start of its passes.
+A 40-bit word is written as a low word (bits 31 to 0) and a high word
+(bits 39 to 32 in bits 7 to 0). Values are those of ``line_coef_t`` and
+``block_coef_t`` in the specification.
+
+=============== ============================================================
+Address         Contents
+=============== ============================================================
+100h + 2k       RVP block word ``b_k`` low, ``k`` = 0 to 4
+101h + 2k       RVP block word ``b_k`` high
+120h + 2e       block word entry ``e`` low: ``e = 5t + k`` for table ``t``
+                (A = 0, B = 1, C = 2) and word ``b_k``, ``e`` = 15 is the
+                wrap line in bits ``AZ_LOG2 - 1`` to 0
+121h + 2e       block word entry ``e`` high, writes the entry
+4000h + 4j + w  line ``j`` word ``w``
+=============== ============================================================
+
+In the block window the high word writes the whole entry, with the low word
+last written to any entry. In the table window line ``j`` counts table A
+(``j`` from 0 to ``N_A - 1``, Doppler line order), then table B (``N_A`` to
+``2 N_A - 1``), then table C (``2 N_A`` to ``2 N_A + N_R - 1``, range line
+order). Word 0 is ``p0[31:0]``, word 1 ``p1[31:0]``, word 2 ``p2[31:0]`` and
+word 3 holds ``p0[39:32]``, ``p1[39:32]`` and ``p2[39:32]`` in bits 7 to 0, 15
+to 8 and 23 to 16. Word 3 writes the line with the words 0 to 2 last written.
+
+Before you set ``CONTROL`` bit 0, load and commit the RVP part and the tables
+of blocks 0 and 1. After that, load each part as soon as ``STATUS`` shows its
+fill buffer free. The RVP part of block ``n`` must be committed before the
+block boundary of ``n`` and its tables before ``cap_done`` of ``n``, which
+comes a few sweeps after the following boundary. The first boundary comes
+``N_A + 4`` sweeps after the processing domain leaves reset, or later.
+
+A commit is refused, with an event of kind 4, when the fill buffer is not free,
+when the other buffer already holds the same number, or when the block can no
+longer be bound: an RVP commit must name the next block to be armed or a later
+one, and a table commit must name that, a later block, or a block that is
+capturing or captured and not voided. The table window is write-only.
+
+Events
+------
+
+Each event is one 32-bit word, sent on ``event_data`` to the Ethernet unit for
+the status datagram, kept in ``LAST_EVENT`` and flagged in ``EVENTS``. The
+queue holds two words, and a word that finds it full is lost and flagged in
+``EVENTS`` bit 7.
+
+=========== ===============================================
+Bits        Field
+=========== ===============================================
+31:28       kind
+27:24       cause
+17:16       block tag (block number mod 4)
+15:0        block number
+=========== ===============================================
+
+===== ============== ===========================================================
+Kind  Name           Meaning and cause
+===== ============== ===========================================================
+1     voided         block voided, cause below
+2     fault          capture fault that voided nothing, cause 8 + capture cause
+3     SRAM down      ``sram_ready`` fell, voids follow
+4     refused        commit refused, cause 1 RVP, 2 tables
+5     reset          the processing domain left reset, number 0
+6     done           the block's pass 3 ended
+===== ============== ===========================================================
+
+===== ==============================================================
+Cause Reason a block was voided
+===== ==============================================================
+2     its bank was not free at its arm point
+3     no RVP part committed with its number at its arm point
+4     no tables committed with its number at the start of its passes
+5     SRAM domain reset or not ready
+6     capture did not finish it within a block period
+8–15  capture fault, capture cause = cause − 8
+===== ==============================================================
+
+Requests that meet
+------------------
+
+======================================================= =====================================================================
+Requests                                                Outcome
+======================================================= =====================================================================
+block boundary and a commit for that block              the boundary is handled first, the block is voided and the commit refused
+capture fault and ``cap_done`` for the same block       the fault is handled first, the block is voided, ``cap_done`` is counted as stale
+SRAM reset and ``pass_done``                            the reset is handled first, ``pass_done`` is counted as stale
+two commits                                             taken in the order of their SPI frames
+window write and commit of the same part                in the order of their SPI frames, a later write finds the buffer committed and is dropped
+``EVENTS`` clear and a new event of that bit            the bit stays set
+counter clear and a count                               the counter reads 1
+page buffer access while the flash engine is busy       writes are dropped, reads return undefined data
+flash command while the engine is busy                  ignored
+ADC frame while the port is busy                        ignored
+MDIO start while MDIO is busy                           passed on, the Ethernet unit's rule applies
+two SPI frames                                          cannot overlap, CS delimits them
+======================================================= =====================================================================
+
+Flash update
+------------
+
+``FLASH_CMD`` commands:
+
+===== =========== ============================================================
+Code  Command     Action
+===== =========== ============================================================
+1     erase       erase the 64 KB sector holding ``FLASH_ADDR``
+2     program     program the 256-byte page at ``FLASH_ADDR`` (page aligned) from PAGE
+3     read        read 256 bytes from ``FLASH_ADDR`` into PAGE
+4     verify      CRC-32 of ``FLASH_LENGTH`` bytes from ``FLASH_ADDR`` into ``FLASH_CRC``
+5     mark        write the boot marker, only after a passing verify
+6     status      read the flash status register into ``FLASH_CMD`` [7:0]
+===== =========== ============================================================
+
+To install an update image, you erase each 64 KB sector of the update region,
+fill PAGE and program each 256-byte page, verify the region less its last page
+with ``FLASH_EXPECT`` set to the image's CRC-32, and then mark it. Poll
+``FLASH_CMD`` bit 31 (or enable ``EVENTS`` bit 0) between commands, and check
+bit 30 after each.
+
+PAGE word ``i`` holds flash bytes ``4i`` to ``4i + 3`` of the page, the first
+byte in bits 31 to 24. The engine refuses (``FLASH_CMD`` bit 30) an erase of a
+sector or a program of a page below ``GOLDEN_END``, a program that is not page
+aligned, a verify of zero bytes, and a mark without a verify of the update
+region that matched ``FLASH_EXPECT``. A verify passes when ``FLASH_ADDR`` is
+``UPDATE_BASE``, ``FLASH_LENGTH`` is ``UPDATE_SIZE - 256`` and the CRC equals
+``FLASH_EXPECT``. At full size ``GOLDEN_END`` and ``UPDATE_BASE`` are 400000h
+and ``UPDATE_SIZE`` is 400000h. The boot policy is stated in the control
+unit's section.
+
+ADC control port
+----------------
+
+A write to ``ADC_SPI`` sends its 24 bits on ``adc_sdio``, most significant bit
+first, with ``adc_csb`` low and ``adc_sclk`` at 12.5 MHz, data changing on the
+falling edge. The port writes only, as the ADC's three-wire interface is not
+read back. ``adc_sync`` follows ``CONTROL`` bit 6.
+
+Pins
+----
+
+The pin table is generated by ``scripts/pinplan.py``.

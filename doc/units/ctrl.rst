@@ -1,0 +1,279 @@
+Register port, sequencer and flash update
+=========================================
+
+The control unit (``rtl/ctrl/ctrl.sv``) runs in the processing domain. It
+contains the SPI slave of the register port, the register file, the block
+sequencer that owns the block timeline and both SRAM banks, the coefficient
+store, the flash update engine and the ADC control port. Everything that the
+payload computer sees at the pins and registers is specified in
+``interface.rst``. This section covers how the unit works inside.
+
+=================== ====================== ===========================================
+Module              File                   Contents
+=================== ====================== ===========================================
+``ctrl``            ``ctrl.sv``            register file, counters, event queue, read mux
+``ctrl_spi_slave``  ``ctrl_spi_slave.sv``  SCK, CS and MOSI sampled at 100 MHz
+``ctrl_seq``        ``ctrl_seq.sv``        sweep slot timer, banks, parts, passes, voids
+``ctrl_coef``       ``ctrl_coef.sv``       table RAM, block words, RVP words, line streams
+``ctrl_flash``      ``ctrl_flash.sv``      flash SPI master, address guard, CRC-32
+``ctrl_adc_spi``    ``ctrl_adc_spi.sv``    24-bit write frames to the ADC
+=================== ====================== ===========================================
+
+Block sequencer
+---------------
+
+Timeline
+~~~~~~~~
+
+A sweep slot timer counts ``SLOT_CLOCKS`` processing clocks a sweep
+(``4 * SWEEP_SAMPLES``, 10,000 at full size) and ``N_A`` slots a block. Every
+``block_started`` from capture restarts it at slot 0, so the timer follows the
+trigger, and it keeps counting through a capture outage. The block boundary
+of the sequencer is the arm point, half a slot before the end of slot
+``N_A - 1``. Arming half a sweep early means that capture, which starts an
+armed block at its next trigger, starts exactly at the original N_A-sweep
+boundary even with the ±100 ppm clock drift (10 µs a block, a tenth of a
+slot). Capture must therefore accept ``arm`` during the last sweep of the
+previous block and start the new block right after that one ends.
+
+Each arm point takes the next 16-bit block number ``n`` (shown in ``BLOCK``),
+whose tag is ``n mod 4`` and whose bank is ``n mod 2``. The arm point is the
+binding point of the RVP part. The block is armed only if all of these hold,
+and is voided otherwise, with the cause in the event word:
+
+#. the SRAM domain is ready,
+#. its bank is free (not capturing, captured or in its passes),
+#. an RVP buffer is committed with number ``n``.
+
+If the bank still holds a block that is capturing, that older block never
+delivered ``cap_done`` during a whole block period, so it is voided as
+stalled, and the new block is voided too. A block that is still being
+processed when its bank is needed is never overwritten: the new capture block
+is voided and processing goes on.
+
+After a processing-domain reset, and after power-up, the sequencer arms
+nothing until ``START_SLOTS = N_A + 4`` slots have passed. A block that
+capture was running when the reset came has then ended and drained, and it is
+dropped on the way because no tag is accepted. The first block after the
+reset is therefore unambiguous to capture, which arms per block.
+
+Passes
+~~~~~~
+
+``cap_done`` for the live capture block frees its RVP buffer, clears the tag
+from ``cap_accept`` and queues the block. When no block is in its passes, the
+sequencer binds the queued block's pass tables (the second binding point),
+copies the 16 block words of the bound set into ``block_a``, ``block_b``,
+``block_c`` and ``wrap_line`` in 16 cycles, and starts pass 1. Each
+``pass_done`` starts the next pass, and passes 2 and 3 start the coefficient
+stream in the same cycle as ``pass_start``. After pass 3 the bank and the
+table buffer are freed, a done event is sent and the other bank's block
+starts if it is queued. At most one block is queued, because there are two
+banks.
+
+Voids and aborts
+~~~~~~~~~~~~~~~~
+
+Every void passes through one state, which sends the event, frees every part
+buffer committed or bound with the block's number, clears its tag from
+``cap_accept``, and frees its bank. A block that was capturing also gets
+``capture_abort`` with its tag, and a block in its passes gets
+``engine_abort``, ``pass_abort`` and a stop of the coefficient streams.
+
+================================= ==================================================
+Event                             Blocks voided
+================================= ==================================================
+capture fault for the live block  that block, capture_abort
+capture fault for any other block none, reported as a fault event
+``sram_ready`` falls              every block in a bank, in bank order
+block boundary                    the new block, for the reasons above
+processing start without tables   that block
+processing-domain reset           everything, registers back to their defaults
+================================= ==================================================
+
+The sequencer latches each incoming message and handles one a cycle in this
+order: SRAM reset, capture fault, ``cap_done``, ``pass_done``, block boundary,
+commits. A ``cap_done`` or ``pass_done`` that does not match the live state is
+dropped and counted as a stale message.
+
+Binding rules
+~~~~~~~~~~~~~
+
+A part is the RVP words (bound at the arm point) or the pass tables and block
+words (bound at processing start). Each part has two buffers and a fill
+index. Window writes go to the fill buffer only while it is free, and a
+commit with block number ``m`` marks it committed and moves the fill index to
+the other buffer. A commit is refused, with an event, if the fill buffer is
+not free, if another buffer of the part already holds ``m``, or if ``m`` can
+no longer be bound: for the RVP part ``m`` must not be older than the next
+block number, and for the tables ``m`` must be that or newer, or a block that
+is capturing or captured and not voided. A refused commit leaves the buffer
+free, so a late load for a voided block never occupies a buffer.
+
+Coefficient store
+-----------------
+
+The pass tables of both sets are in one RAM of ``2 * 2**ceil(log2(2*N_A + N_R))``
+lines of 120 bits, a set holding table A (``N_A`` lines), table B (``N_A``)
+and table C (``N_R``). The RAM is split into a 108-bit and a 12-bit array so
+that Yosys packs it into 48 DP16KD in 512 x 36 and 6 in 4,096 x 4 at full
+size. Block words of both sets are in a 32 x 40 LUT RAM. RVP words are in
+flip-flops because the range unit reads both buffers at once.
+
+The streams read one line every two cycles at most, with one read in flight,
+and hold each line until the engine takes it. Pass 2 streams table A on
+``coef0`` and table B on ``coef1``, pass 3 streams table C on ``coef0``, in
+line order from line 0.
+
+Flash update engine
+-------------------
+
+The engine is an SPI mode 0 master at 25 MHz (``FLASH_HALF = 2``). It uses
+only the commands 06h, 05h, 03h, 02h and D8h, and never writes the status
+register. An erase or program whose target lies below ``GOLDEN_END`` is
+refused before anything is sent, which is a second guard besides the flash's
+block-protect bits. Erase works on 64 KB sectors and program on whole 256-byte
+pages from the page buffer. The engine polls the status register after every
+write until WIP clears.
+
+Verify reads ``FLASH_LENGTH`` bytes from ``FLASH_ADDR`` through the reflected
+CRC-32 (polynomial EDB88320h, initial and final value FFFFFFFFh). The image is
+marked bootable only after a verify that covered exactly the update region
+less its last page (``UPDATE_BASE``, ``UPDATE_SIZE - 256``) and matched
+``FLASH_EXPECT``. Mark then programs the eight bytes ``53 41 52 42`` and the
+CRC, most significant byte first, at the start of the last page of the update
+region. Any erase or program clears the verified and marked flags.
+
+Boot policy
+~~~~~~~~~~~
+
+The golden image sits at flash address 0, under the block-protect bits with
+the status register locked (SRWD set, WP# held low by the board). It is packed
+with ``ecppack --bootaddr`` set to ``UPDATE_BASE``, and the update image is
+packed without a boot address. These device behaviors are assumed and are not
+simulated:
+
+* power-up always configures from address 0, so the golden image boots by
+  default,
+* a low pulse on PROGRAMN while the golden image runs configures from its
+  boot address, which starts the update image,
+* if that configuration fails (bad preamble or CRC), the device falls back to
+  the golden image at address 0,
+* a low pulse on PROGRAMN while the update image runs configures from address
+  0, because that image has no boot address.
+
+The payload computer drives PROGRAMN and starts the update image only after it
+has read the marker (``FLASH_CMD`` bit 28 after a mark, or the marker bytes
+read back). An update that configures but does not answer is left with one
+more PROGRAMN pulse, which returns to the golden image, so the payload
+computer stays in control without a power cycle.
+
+Protocol model
+--------------
+
+``formal/bank_protocol.m`` (``make -C formal bank_protocol``) is a Murphi model
+of the messages between the sequencer, capture, the per-sweep writer, the
+bank controllers and the engines, at three block numbers and two banks, with
+two buffers each for the RVP and table parts and an SRAM domain reset at any
+point. A message that a state does not expect fails an assertion. It checks
+that no capture write lands in a bank in its passes, that a bank holds only
+its own block's data at processing start, that passes start only after the
+previous pass ended, that a bound part belongs to the live block carrying its
+number, that a voided block holds no part, bank or accepted tag, and that
+every run ends with all blocks done or voided and every buffer free (the
+stuck-state deadlock check). It explores 2,122,843 states in 5 to 15 s. With
+four block numbers it explores 54,127,737 states in 132 s on 15 threads, also
+without error.
+
+Writing the model settled these points, each now a rule of the RTL:
+
+* ``cap_accept`` for a tag is cleared when its block is voided or its
+  ``cap_done`` arrives, otherwise a voided block's writes keep landing.
+* ``cap_done`` for a block that is not capturing is ignored. Taking it lets a
+  stale ``cap_done`` start a pass on a bank that another block owns.
+* A commit for a block that can no longer be bound is refused, and a void
+  frees every buffer with that number, otherwise a buffer is never freed.
+* A pass start or done that is in flight when the SRAM domain enters reset
+  must land (and be dropped) before the domain leaves reset. The first
+  counterexample showed a pass start issued just before the sequencer saw
+  ``sram_ready`` fall, which then started a pass on a freed bank. The SRAM
+  reset is held for far longer than a pulse synchronizer's latency, and the
+  sequencer ignores a ``pass_done`` with no pass outstanding.
+
+Each rule has a switch in the model. ``make -C formal bank_protocol_mutants``
+turns each one off and expects a counterexample. The testbench cases for them
+are ``capture_fault_sweep_*`` (stale ``cap_done`` and cleared tag),
+``stale_commit``, ``missing_geometry`` and ``sram_reset_pass_1_offset_*``,
+whose offsets put ``sram_ready`` falling around the pass 1 start (six of
+them issue the pass start into the reset).
+
+The model leaves out the block-number wrap (tags never alias in three
+blocks), the processing-domain reset, the timer (block boundaries and all
+messages may come at any time, which covers every order but not durations),
+the sweep count inside a block, and the window writes.
+
+Verification
+------------
+
+``tests/unit/ctrl/run`` lints the unit, runs ``tb_ctrl`` with ``N_A = 4`` and
+``N_R = 8`` through all cases, runs the normal case at the reduced size
+(``N_A = 64``, ``N_R = 128``), runs ``tb_flash`` against ``sim/flash_model.sv``
+and synthesizes both sizes. The testbench models capture (triggers, arm,
+``block_started``, faults at a chosen sweep), the per-sweep writer
+(``cap_done`` only for accepted tags unless a stale one is planted), the bank
+controllers (pass order and bank ownership) and the engines (every
+coefficient line checked against the block that owns the pass). The payload
+computer loads each block's geometry through the SPI port at 25 MHz and reads
+at 20 MHz with 12 ns of MISO path delay.
+
+``run --planted`` builds five planted faults, and each must fail: reads at 25
+MHz, tables loaded for the wrong block, an early first arm after reset, the
+engine's address guard removed, and the flash's protect bits cleared.
+
+Resources and timing
+--------------------
+
+Out of context at full size, with Yosys 0.69 ``synth_ecp5 -nowidelut`` and
+nextpnr-ecp5 0.11.1 ``--85k --package CABGA554 --speed 8 --out-of-context
+--placer static --freq 133``, one thread a run. The parts were synthesized
+alone for their shares.
+
+=============================== ===== ===== ====== ==========
+Part                            LUT4  FF    DP16KD MULT18X18D
+=============================== ===== ===== ====== ==========
+whole unit                      3,118 3,327 55     0
+coefficient store               559   1,710 54     0
+sequencer                       698   289   0      0
+flash engine                    491   327   1      0
+SPI slave                       159   174   0      0
+register file, counters, ports  1,211 827   0      0
+=============================== ===== ===== ====== ==========
+
+After packing, nextpnr reports 3,572 TRELLIS_COMB and 20 TRELLIS_RAMW.
+
+==== ================ ======
+Seed Fmax (MHz)       Target
+==== ================ ======
+1    142.2            133
+2    142.7            133
+==== ================ ======
+
+Two changes were needed to reach 133 MHz. The first run reached 114 MHz,
+limited by the page buffer's block RAM output (4.1 ns clock to output) into
+the read mux, so the buffer output now has a second register. The second
+reached 131 MHz through the 36-way read mux, which is now split into four
+registered 16-way groups and a final select. The SPI slave takes the read
+word three cycles after its fetch, well inside the dummy byte.
+
+Not done
+--------
+
+* The register port, sequencer and flash engine use 2,559 LUT4 against the
+  2,000 estimate. The register file with its read mux and counters is the
+  largest part, then the sequencer and the flash engine.
+* Most of the coefficient store's 559 LUT4 form the 16-way depth mux behind
+  the 512 x 36 block RAMs, which the 54-block packing brings with it.
+* The table window is write-only, so a load can be checked only through the
+  streams.
+* The full size is synthesized and placed, but simulated only at the small
+  and reduced sizes.

@@ -1,0 +1,78 @@
+# Murphi models, run with make model
+
+RUMUR ?= rumur
+CC ?= cc
+
+.PHONY: model bank_protocol bank_protocol_mutants
+
+model: bank_protocol bank_pipeline
+
+PROTOCOL_BUILD ?= ../build/ctrl/formal
+
+# bank_protocol: sequencer, capture, writer, bank controllers and engines
+bank_protocol:
+	@mkdir -p $(PROTOCOL_BUILD)
+	$(RUMUR) --deadlock-detection stuck --output $(PROTOCOL_BUILD)/bank_protocol.c bank_protocol.m
+	$(CC) -O2 -mcx16 -o $(PROTOCOL_BUILD)/bank_protocol $(PROTOCOL_BUILD)/bank_protocol.c -lpthread
+	timeout 300 $(PROTOCOL_BUILD)/bank_protocol > $(PROTOCOL_BUILD)/bank_protocol.log; status=$$?; \
+	  tail -n 8 $(PROTOCOL_BUILD)/bank_protocol.log; \
+	  grep -q "No error found" $(PROTOCOL_BUILD)/bank_protocol.log && [ $$status -eq 0 ]
+
+# bank_protocol_mutants: each rule switched off must give a counterexample
+bank_protocol_mutants:
+	@mkdir -p $(PROTOCOL_BUILD)
+	@for rule in CLEAR_ACCEPT_ON_VOID IGNORE_STALE_CAP_DONE REFUSE_STALE_COMMIT FREE_PARTS_ON_VOID DRAIN_BEFORE_SRAM_UP; do \
+	  sed "s/^  $$rule: true;/  $$rule: false;/" bank_protocol.m > $(PROTOCOL_BUILD)/mutant_$$rule.m; \
+	  $(RUMUR) --deadlock-detection stuck --output $(PROTOCOL_BUILD)/mutant_$$rule.c $(PROTOCOL_BUILD)/mutant_$$rule.m || exit 1; \
+	  $(CC) -O2 -mcx16 -o $(PROTOCOL_BUILD)/mutant_$$rule $(PROTOCOL_BUILD)/mutant_$$rule.c -lpthread || exit 1; \
+	  if timeout 300 $(PROTOCOL_BUILD)/mutant_$$rule > $(PROTOCOL_BUILD)/mutant_$$rule.log; then \
+	    echo "$$rule off: no counterexample"; exit 1; \
+	  else \
+	    echo "$$rule off: $$(grep -m1 -E 'failed|deadlock|Deadlock' $(PROTOCOL_BUILD)/mutant_$$rule.log)"; \
+	  fi; \
+	done
+
+PIPELINE_BUILD ?= ../build/sram/formal
+
+.PHONY: bank_pipeline bank_pipeline_planted
+
+# bank_pipeline: one bank controller, cycle by cycle, at 2 x 2 and at 2 x 4
+bank_pipeline:
+	@command -v $(RUMUR) >/dev/null || { echo "rumur not found"; exit 1; }
+	@mkdir -p $(PIPELINE_BUILD)
+	sed -e 's/^  SAMPLES   : 2;/  SAMPLES   : 4;/' -e 's/^  WORDS     : 4; /  WORDS     : 8; /' \
+	    -e 's/_DEPTH *: 2;/_DEPTH : 3;/' bank_pipeline.m > $(PIPELINE_BUILD)/bank_pipeline_wide.m
+	@for size in bank_pipeline.m $(PIPELINE_BUILD)/bank_pipeline_wide.m; do \
+	  name=$$(basename $$size .m); \
+	  $(RUMUR) --output $(PIPELINE_BUILD)/$$name.c $$size || exit 1; \
+	  $(CC) -O2 -mcx16 -o $(PIPELINE_BUILD)/$$name $(PIPELINE_BUILD)/$$name.c -lpthread || exit 1; \
+	  timeout 300 $(PIPELINE_BUILD)/$$name > $(PIPELINE_BUILD)/$$name.log; status=$$?; \
+	  echo "$$name: $$(grep -m1 'states,' $(PIPELINE_BUILD)/$$name.log | sed 's/^[[:space:]]*//')"; \
+	  grep -q "No error found" $(PIPELINE_BUILD)/$$name.log && [ $$status -eq 0 ] || { tail -n 20 $(PIPELINE_BUILD)/$$name.log; exit 1; }; \
+	done
+
+# bank_pipeline_planted: each planted fault must give a counterexample
+PLANT_turnaround = s/    idle := true;/    idle := false;/
+PLANT_credits    = s/ \& credits > 0 \& / \& /
+PLANT_drain      = s/(mine = 0 \& other > 0) | //
+PLANT_barrier    = s/    return write_done;/    return writes_sent = WORDS;/
+PLANT_abort      = s/  if draining \& credits = RETURN_DEPTH \& (!mark_sent | write_done) then/  if draining then/
+
+bank_pipeline_planted:
+	@command -v $(RUMUR) >/dev/null || { echo "rumur not found"; exit 1; }
+	@mkdir -p $(PIPELINE_BUILD)
+	@for p in turnaround credits drain barrier abort; do \
+	  case $$p in \
+	    turnaround) expr='$(PLANT_turnaround)';; credits) expr='$(PLANT_credits)';; \
+	    drain) expr='$(PLANT_drain)';; barrier) expr='$(PLANT_barrier)';; abort) expr='$(PLANT_abort)';; \
+	  esac; \
+	  sed "$$expr" bank_pipeline.m > $(PIPELINE_BUILD)/planted_$$p.m; \
+	  if cmp -s bank_pipeline.m $(PIPELINE_BUILD)/planted_$$p.m; then echo "planted $$p: pattern missing"; exit 1; fi; \
+	  $(RUMUR) --output $(PIPELINE_BUILD)/planted_$$p.c $(PIPELINE_BUILD)/planted_$$p.m || exit 1; \
+	  $(CC) -O2 -mcx16 -o $(PIPELINE_BUILD)/planted_$$p $(PIPELINE_BUILD)/planted_$$p.c -lpthread || exit 1; \
+	  if timeout 300 $(PIPELINE_BUILD)/planted_$$p > $(PIPELINE_BUILD)/planted_$$p.log 2>&1; then \
+	    echo "planted $$p: not caught"; exit 1; \
+	  else \
+	    echo "planted $$p: caught, $$(grep -m1 -iE 'failed|deadlock|liveness|overflow' $(PIPELINE_BUILD)/planted_$$p.log | sed 's/^[[:space:]]*//')"; \
+	  fi; \
+	done

@@ -1,0 +1,433 @@
+// Block sequencer
+
+module ctrl_seq #(
+  parameter int AZ_LOG2     = 10,
+  parameter int SLOT_CLOCKS = 10000,           // processing clocks per sweep slot
+  parameter int START_SLOTS = (1 << AZ_LOG2) + 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        enable,
+
+  // capture
+  output logic        arm,
+  output logic [1:0]  arm_block,
+  input  logic        block_started,
+  input  logic        capture_fault,
+  input  logic [2:0]  fault_cause,
+  input  logic [1:0]  fault_block,
+  output logic        capture_abort,
+  output logic [1:0]  capture_abort_block,
+
+  // SRAM subsystem
+  output logic [3:0]  cap_bank,
+  output logic [3:0]  cap_accept,
+  input  logic        cap_done,
+  input  logic [1:0]  cap_done_block,
+  output logic        pass_start,
+  output logic [1:0]  pass_num,
+  output logic        pass_bank,
+  output logic [1:0]  pass_block,
+  output logic        pass_abort,
+  input  logic        pass_done,
+  input  logic        sram_ready,
+
+  // engines
+  output logic        engine_abort,
+  output logic [1:0]  engine_abort_block,
+
+  // geometry parts
+  input  logic        commit_rvp,
+  input  logic        commit_tables,
+  input  logic [15:0] commit_number,
+  output logic        rvp_fill,
+  output logic        rvp_fill_free,
+  output logic [1:0]  rvp_valid,
+  output logic [1:0][1:0] rvp_block,
+  output logic        tab_fill,
+  output logic        tab_fill_free,
+  output logic        bind_load,      // pulse, copy block words of bind_set
+  output logic        bind_set,
+  input  logic        bind_done,
+  output logic        stream_start,   // pulse, with pass_num
+  output logic        stream_stop,
+  output logic        stream_set,
+
+  // status
+  output logic [15:0] capture_number, // block being captured, or last armed
+  output logic [15:0] proc_number,    // block in its passes, or last processed
+  output logic [31:0] seq_status,
+  output logic        event_push,
+  output logic [31:0] event_word,
+  output logic        stale_message
+);
+
+  localparam int N_A = 1 << AZ_LOG2;
+
+  // bank states
+  localparam logic [1:0] B_FREE = 2'd0, B_CAPTURING = 2'd1, B_CAPTURED = 2'd2, B_PROCESSING = 2'd3;
+
+  // part buffer states
+  localparam logic [1:0] P_FREE = 2'd0, P_COMMITTED = 2'd1, P_BOUND = 2'd2;
+
+  // event kinds and void causes
+  localparam logic [3:0] EV_VOIDED = 4'd1, EV_FAULT = 4'd2, EV_SRAM_DOWN = 4'd3,
+                         EV_REFUSED = 4'd4, EV_RESET = 4'd5, EV_DONE = 4'd6;
+  localparam logic [3:0] VC_BANK_BUSY = 4'd2, VC_NO_RVP = 4'd3, VC_NO_TABLES = 4'd4,
+                         VC_SRAM = 4'd5, VC_STALLED = 4'd6;    // 8 + cause for a capture fault
+
+  // control states
+  localparam logic [2:0] S_IDLE = 3'd0, S_VOID = 3'd1, S_BIND = 3'd2, S_DEQUEUE = 3'd3,
+                         S_SRAM_0 = 3'd4, S_SRAM_1 = 3'd5, S_RESET = 3'd6;
+
+  // sweep slot timer
+  logic [$clog2(SLOT_CLOCKS)-1:0] slot_clock;
+  logic [AZ_LOG2-1:0]             slot;
+  logic [$clog2(START_SLOTS+1)-1:0] warm;
+
+  wire slot_end  = 32'(slot_clock) == SLOT_CLOCKS - 1;
+  wire arm_point = 32'(slot) == N_A - 1 && 32'(slot_clock) == SLOT_CLOCKS / 2 - 1;
+  wire warm_done = 32'(warm) == START_SLOTS;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_clock <= '0;
+      slot       <= '0;
+      warm       <= '0;
+    end else begin
+      // resynchronize to the first trigger of each captured block
+      if (block_started) begin
+        slot_clock <= '0;
+        slot       <= '0;
+      end else if (slot_end) begin
+        slot_clock <= '0;
+        slot       <= slot + 1'b1;
+      end else begin
+        slot_clock <= slot_clock + 1'b1;
+      end
+      if (slot_end && !warm_done) warm <= warm + 1'b1;
+    end
+
+  // messages wait here while the controller is busy
+  logic        p_arm, p_fault, p_cap_done, p_pass_done, p_sram_down, p_rvp, p_tab;
+  logic [2:0]  p_fault_cause;
+  logic [1:0]  p_fault_block, p_cap_done_block;
+  logic [15:0] p_commit_number;
+  logic        sram_ready_last;
+
+  // sequencer state
+  logic [2:0]       state;
+  logic [1:0][1:0]  bank_state;
+  logic [1:0][15:0] bank_number;
+  logic [15:0]      number;
+  logic             proc_active, proc_bank, pass_out, queued, queued_bank;
+  logic [1:0]       pass;
+  logic [1:0][1:0]  rvp_state, tab_state;
+  logic [1:0][15:0] rvp_number, tab_number;
+
+  // the block being voided, and where to go after it
+  logic [15:0]      void_number;
+  logic [3:0]       void_cause;
+  logic             void_banked, void_bank;
+  logic [1:0]       after_void;
+
+  localparam logic [1:0] AV_IDLE = 2'd0, AV_NEW = 2'd1, AV_SRAM = 2'd2;
+
+  // part lookups
+  logic [1:0]  rvp_arm_match, tab_bind_match, rvp_commit_match, tab_commit_match;
+  logic [1:0]  rvp_void_match, tab_void_match;
+  logic [15:0] bind_number;
+
+  always_comb begin
+    bind_number = bank_number[queued_bank];
+    for (int i = 0; i < 2; i++) begin
+      rvp_arm_match[i]    = rvp_state[i] == P_COMMITTED && rvp_number[i] == number;
+      tab_bind_match[i]   = tab_state[i] == P_COMMITTED && tab_number[i] == bind_number;
+      rvp_commit_match[i] = rvp_state[i] != P_FREE && rvp_number[i] == p_commit_number;
+      tab_commit_match[i] = tab_state[i] != P_FREE && tab_number[i] == p_commit_number;
+      rvp_void_match[i]   = rvp_state[i] != P_FREE && rvp_number[i] == void_number;
+      tab_void_match[i]   = tab_state[i] != P_FREE && tab_number[i] == void_number;
+    end
+  end
+
+  wire [1:0] cap_tag    = p_cap_done_block;
+  wire       cap_live   = bank_state[cap_tag[0]] == B_CAPTURING && bank_number[cap_tag[0]][1:0] == cap_tag;
+  wire       fault_bank = p_fault_block[0];
+  wire       fault_live = bank_state[fault_bank] == B_CAPTURING && bank_number[fault_bank][1:0] == p_fault_block;
+  wire       arm_bank   = number[0];
+  wire       sram_bank  = state == S_SRAM_1;
+
+  // a commit is taken only for a block that can still be bound
+  wire commit_newer = 16'(p_commit_number - number) < 16'h8000;
+  wire rvp_ok   = rvp_state[rvp_fill] == P_FREE && !(|rvp_commit_match) && commit_newer;
+  wire tab_live = (bank_state[p_commit_number[0]] == B_CAPTURING || bank_state[p_commit_number[0]] == B_CAPTURED)
+                  && bank_number[p_commit_number[0]] == p_commit_number;
+  wire tab_ok   = tab_state[tab_fill] == P_FREE && !(|tab_commit_match) && (commit_newer || tab_live);
+
+  assign rvp_fill_free = rvp_state[rvp_fill] == P_FREE;
+  assign tab_fill_free = tab_state[tab_fill] == P_FREE;
+
+  always_comb
+    for (int i = 0; i < 2; i++) begin
+      rvp_valid[i] = rvp_state[i] == P_BOUND;
+      rvp_block[i] = rvp_number[i][1:0];
+    end
+
+  assign cap_bank       = 4'b1010;
+  assign capture_number = number - 16'd1;
+  assign stream_set     = bind_set;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      p_arm <= 1'b0; p_fault <= 1'b0; p_cap_done <= 1'b0; p_pass_done <= 1'b0;
+      p_sram_down <= 1'b0; p_rvp <= 1'b0; p_tab <= 1'b0;
+      p_fault_cause <= '0; p_fault_block <= '0; p_cap_done_block <= '0; p_commit_number <= '0;
+      sram_ready_last <= 1'b0;
+      state <= S_RESET;
+      bank_state <= '0; bank_number <= '0;
+      number <= '0;
+      proc_active <= 1'b0; proc_bank <= 1'b0; pass_out <= 1'b0; queued <= 1'b0; queued_bank <= 1'b0;
+      pass <= '0;
+      rvp_state <= '0; tab_state <= '0; rvp_number <= '0; tab_number <= '0;
+      rvp_fill <= 1'b0; tab_fill <= 1'b0;
+      void_number <= '0; void_cause <= '0; void_banked <= 1'b0; void_bank <= 1'b0; after_void <= AV_IDLE;
+      cap_accept <= '0;
+      arm <= 1'b0; arm_block <= '0;
+      capture_abort <= 1'b0; capture_abort_block <= '0;
+      pass_start <= 1'b0; pass_num <= '0; pass_bank <= 1'b0; pass_block <= '0; pass_abort <= 1'b0;
+      engine_abort <= 1'b0; engine_abort_block <= '0;
+      bind_load <= 1'b0; bind_set <= 1'b0;
+      stream_start <= 1'b0; stream_stop <= 1'b0;
+      proc_number <= '0;
+      event_push <= 1'b0; event_word <= '0;
+      stale_message <= 1'b0;
+    end else begin
+      arm <= 1'b0; capture_abort <= 1'b0; pass_start <= 1'b0; pass_abort <= 1'b0;
+      engine_abort <= 1'b0; bind_load <= 1'b0; stream_start <= 1'b0; stream_stop <= 1'b0;
+      event_push <= 1'b0; stale_message <= 1'b0;
+
+      // latch incoming messages
+      sram_ready_last <= sram_ready;
+      if (arm_point && enable && warm_done) p_arm <= 1'b1;
+      if (capture_fault) begin
+        p_fault <= 1'b1; p_fault_cause <= fault_cause; p_fault_block <= fault_block;
+      end
+      if (cap_done) begin
+        p_cap_done <= 1'b1; p_cap_done_block <= cap_done_block;
+      end
+      if (pass_done) p_pass_done <= 1'b1;
+      if (sram_ready_last && !sram_ready) p_sram_down <= 1'b1;
+      if (commit_rvp || commit_tables) p_commit_number <= commit_number;
+      if (commit_rvp) p_rvp <= 1'b1;
+      if (commit_tables) p_tab <= 1'b1;
+
+      case (state)
+        // report the reset once
+        S_RESET: begin
+          event_push <= 1'b1;
+          event_word <= {EV_RESET, 28'd0};
+          state      <= S_IDLE;
+        end
+
+        // void one block, free its parts at once, and its bank if it has one
+        S_VOID: begin
+          event_push <= 1'b1;
+          event_word <= {EV_VOIDED, void_cause, 6'd0, void_number[1:0], void_number};
+          cap_accept[void_number[1:0]] <= 1'b0;
+          for (int i = 0; i < 2; i++) begin
+            if (rvp_void_match[i]) rvp_state[i] <= P_FREE;
+            if (tab_void_match[i]) tab_state[i] <= P_FREE;
+          end
+          if (void_banked) begin
+            if (bank_state[void_bank] == B_CAPTURING) begin
+              capture_abort       <= 1'b1;
+              capture_abort_block <= void_number[1:0];
+            end
+            if (bank_state[void_bank] == B_PROCESSING) begin
+              engine_abort       <= 1'b1;
+              engine_abort_block <= void_number[1:0];
+              pass_abort         <= 1'b1;
+              stream_stop        <= 1'b1;
+              proc_active        <= 1'b0;
+              pass_out           <= 1'b0;
+            end
+            if (queued_bank == void_bank) queued <= 1'b0;
+            bank_state[void_bank] <= B_FREE;
+          end
+          case (after_void)
+            AV_NEW: begin
+              void_number <= capture_number;
+              void_cause  <= VC_BANK_BUSY;
+              void_banked <= 1'b0;
+              after_void  <= AV_IDLE;
+            end
+            AV_SRAM: state <= S_SRAM_1;
+            default: state <= S_IDLE;
+          endcase
+        end
+
+        S_BIND:
+          if (bind_done) begin
+            pass_start <= 1'b1;
+            pass_num   <= 2'd1;
+            pass_bank  <= proc_bank;
+            pass_block <= proc_number[1:0];
+            pass       <= 2'd1;
+            pass_out   <= 1'b1;
+            state      <= S_IDLE;
+          end
+
+        // start a block's passes, or void it when its tables are missing
+        S_DEQUEUE:
+          if (|tab_bind_match) begin
+            queued <= 1'b0;
+            tab_state[tab_bind_match[1]] <= P_BOUND;
+            bank_state[queued_bank]      <= B_PROCESSING;
+            proc_active <= 1'b1;
+            proc_bank   <= queued_bank;
+            proc_number <= bind_number;
+            bind_load   <= 1'b1;
+            bind_set    <= tab_bind_match[1];
+            state       <= S_BIND;
+          end else begin
+            void_number <= bind_number;
+            void_cause  <= VC_NO_TABLES;
+            void_banked <= 1'b1;
+            void_bank   <= queued_bank;
+            after_void  <= AV_IDLE;
+            state       <= S_VOID;
+          end
+
+        // void both banks after an SRAM reset
+        S_SRAM_0, S_SRAM_1:
+          if (bank_state[sram_bank] != B_FREE) begin
+            void_number <= bank_number[sram_bank];
+            void_cause  <= VC_SRAM;
+            void_banked <= 1'b1;
+            void_bank   <= sram_bank;
+            after_void  <= sram_bank ? AV_IDLE : AV_SRAM;
+            state       <= S_VOID;
+          end else begin
+            state <= sram_bank ? S_IDLE : S_SRAM_1;
+          end
+
+        default:
+          // SRAM reset
+          if (p_sram_down) begin
+            p_sram_down <= 1'b0;
+            event_push  <= 1'b1;
+            event_word  <= {EV_SRAM_DOWN, 28'd0};
+            state       <= S_SRAM_0;
+          end
+
+          // capture fault, voids the block only while it is capturing
+          else if (p_fault) begin
+            p_fault <= 1'b0;
+            if (fault_live) begin
+              void_number <= bank_number[fault_bank];
+              void_cause  <= {1'b1, p_fault_cause};
+              void_banked <= 1'b1;
+              void_bank   <= fault_bank;
+              after_void  <= AV_IDLE;
+              state       <= S_VOID;
+            end else begin
+              event_push <= 1'b1;
+              event_word <= {EV_FAULT, 1'b1, p_fault_cause, 6'd0, p_fault_block, capture_number};
+            end
+          end
+
+          // last line of a capture block is in its bank
+          else if (p_cap_done) begin
+            p_cap_done <= 1'b0;
+            if (cap_live) begin
+              cap_accept[cap_tag] <= 1'b0;
+              for (int i = 0; i < 2; i++)
+                if (rvp_state[i] == P_BOUND && rvp_number[i][1:0] == cap_tag) rvp_state[i] <= P_FREE;
+              bank_state[cap_tag[0]] <= B_CAPTURED;
+              queued      <= 1'b1;
+              queued_bank <= cap_tag[0];
+              if (!proc_active) state <= S_DEQUEUE;
+            end else begin
+              stale_message <= 1'b1;
+            end
+          end
+
+          // pass barrier
+          else if (p_pass_done) begin
+            p_pass_done <= 1'b0;
+            if (pass_out && pass != 2'd3) begin
+              pass         <= pass + 2'd1;
+              pass_start   <= 1'b1;
+              pass_num     <= pass + 2'd1;
+              stream_start <= 1'b1;
+            end else if (pass_out) begin
+              pass_out    <= 1'b0;
+              proc_active <= 1'b0;
+              bank_state[proc_bank] <= B_FREE;
+              tab_state[bind_set]   <= P_FREE;
+              event_push <= 1'b1;
+              event_word <= {EV_DONE, 4'd0, 6'd0, proc_number[1:0], proc_number};
+              if (queued) state <= S_DEQUEUE;
+            end else begin
+              stale_message <= 1'b1;
+            end
+          end
+
+          // block boundary
+          else if (p_arm) begin
+            p_arm       <= 1'b0;
+            number      <= number + 16'd1;
+            void_number <= number;
+            void_banked <= 1'b0;
+            after_void  <= AV_IDLE;
+            if (bank_state[arm_bank] == B_CAPTURING) begin
+              // the block two back never finished capture, void it and then the new one
+              void_number <= bank_number[arm_bank];
+              void_cause  <= VC_STALLED;
+              void_banked <= 1'b1;
+              void_bank   <= arm_bank;
+              after_void  <= AV_NEW;
+              state       <= S_VOID;
+            end else if (!sram_ready) begin
+              void_cause <= VC_SRAM;
+              state      <= S_VOID;
+            end else if (bank_state[arm_bank] != B_FREE) begin
+              void_cause <= VC_BANK_BUSY;
+              state      <= S_VOID;
+            end else if (!(|rvp_arm_match)) begin
+              void_cause <= VC_NO_RVP;
+              state      <= S_VOID;
+            end else begin
+              rvp_state[rvp_arm_match[1]] <= P_BOUND;
+              bank_state[arm_bank]        <= B_CAPTURING;
+              bank_number[arm_bank]       <= number;
+              cap_accept[number[1:0]]     <= 1'b1;
+              arm       <= 1'b1;
+              arm_block <= number[1:0];
+            end
+          end
+
+          // geometry commits
+          else if (p_rvp || p_tab) begin
+            p_rvp <= 1'b0;
+            p_tab <= 1'b0;
+            if (p_rvp && rvp_ok) begin
+              rvp_state[rvp_fill]  <= P_COMMITTED;
+              rvp_number[rvp_fill] <= p_commit_number;
+              rvp_fill             <= ~rvp_fill;
+            end else if (p_tab && tab_ok) begin
+              tab_state[tab_fill]  <= P_COMMITTED;
+              tab_number[tab_fill] <= p_commit_number;
+              tab_fill             <= ~tab_fill;
+            end else begin
+              event_push <= 1'b1;
+              event_word <= {EV_REFUSED, 2'd0, p_tab, p_rvp, 6'd0, p_commit_number[1:0], p_commit_number};
+            end
+          end
+      endcase
+    end
+
+  assign seq_status = {1'b0, state, warm_done, proc_active, pass, queued, queued_bank,
+                       rvp_fill, tab_fill, rvp_state, tab_state, bank_state, number[7:0]};
+
+endmodule

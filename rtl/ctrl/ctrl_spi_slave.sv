@@ -1,0 +1,139 @@
+// Register port SPI slave
+
+module ctrl_spi_slave (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+
+  output logic        wr_en,
+  output logic        rd_en,
+  output logic [15:0] addr,
+  output logic [31:0] wr_data,
+  input  logic [31:0] rd_data     // valid three cycles after rd_en
+);
+
+  localparam logic [7:0] CMD_WRITE = 8'h02;
+  localparam logic [7:0] CMD_READ  = 8'h03;
+
+  localparam logic [1:0] PH_CMD = 2'd0, PH_ADDR = 2'd1, PH_DUMMY = 2'd2, PH_DATA = 2'd3;
+
+  logic sck_s, cs_s, mosi_s;
+  logic sck_last;
+
+  // sample the pins, SCK is data here
+  sync_bit #(.WIDTH(3), .RESET_VALUE(3'b010)) u_sync (
+    .clk(clk), .rst(rst),
+    .in({spi_sck, spi_cs_n, spi_mosi}),
+    .out({sck_s, cs_s, mosi_s})
+  );
+
+  // ignore a frame that began in reset, wait for chip select high first
+  logic idle_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sck_last  <= 1'b0;
+      idle_seen <= 1'b0;
+    end else begin
+      sck_last <= sck_s;
+      if (cs_s) idle_seen <= 1'b1;
+    end
+
+  wire rise = sck_s & ~sck_last & ~cs_s & idle_seen;
+
+  logic [4:0]  count;
+  logic [1:0]  phase;
+  logic [7:0]  command;
+  logic [30:0] shift_in;
+  logic [31:0] shift_out;
+  logic [31:0] read_word;
+  logic [2:0]  read_delay;
+  logic        advance;
+
+  wire [31:0] next_in   = {shift_in[30:0], mosi_s};
+  wire        is_read   = command == CMD_READ;
+  wire        field_end = (phase == PH_CMD   && count == 5'd7)
+                       || (phase == PH_ADDR  && count == 5'd15)
+                       || (phase == PH_DUMMY && count == 5'd7)
+                       || (phase == PH_DATA  && count == 5'd31);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      count      <= '0;
+      phase      <= PH_CMD;
+      command    <= '0;
+      shift_in   <= '0;
+      shift_out  <= '0;
+      read_word  <= '0;
+      read_delay <= '0;
+      advance    <= 1'b0;
+      addr       <= '0;
+      wr_en      <= 1'b0;
+      rd_en      <= 1'b0;
+      wr_data    <= '0;
+    end else begin
+      wr_en      <= 1'b0;
+      rd_en      <= 1'b0;
+      advance    <= 1'b0;
+      read_delay <= {read_delay[1:0], rd_en};
+
+      // catch the register value for the next read word
+      if (read_delay[2]) read_word <= rd_data;
+
+      // step the address after each word, then fetch the next read word
+      if (wr_en) addr <= addr + 16'd1;
+      if (advance) begin
+        addr  <= addr + 16'd1;
+        rd_en <= 1'b1;
+      end
+
+      if (cs_s) begin
+        count <= '0;
+        phase <= PH_CMD;
+      end else if (rise) begin
+        shift_in <= next_in[30:0];
+        count    <= field_end ? 5'd0 : count + 5'd1;
+
+        // move MISO right after the master's sampling edge, which gives it a whole period
+        shift_out <= {shift_out[30:0], 1'b0};
+
+        case (phase)
+          PH_CMD:
+            if (field_end) begin
+              command <= next_in[7:0];
+              phase   <= PH_ADDR;
+            end
+          PH_ADDR:
+            if (field_end) begin
+              addr  <= next_in[15:0];
+              rd_en <= is_read;
+              phase <= is_read ? PH_DUMMY : PH_DATA;
+            end
+          PH_DUMMY:
+            if (field_end) begin
+              shift_out <= read_word;
+              advance   <= 1'b1;
+              phase     <= PH_DATA;
+            end
+          default:
+            if (field_end) begin
+              if (command == CMD_WRITE) begin
+                wr_en   <= 1'b1;
+                wr_data <= next_in;
+              end
+              if (is_read) begin
+                shift_out <= read_word;
+                advance   <= 1'b1;
+              end
+            end
+        endcase
+      end
+    end
+
+  assign spi_miso = ~cs_s & shift_out[31];
+
+endmodule
