@@ -27,3 +27,7 @@ module CCU2C (input CIN, A0, B0, C0, D0, A1, B1, C1, D1, output S0, S1, COUT);
   parameter INJECT1_0 = "YES";
   parameter INJECT1_1 = "YES";
 endmodule
+
+(* blackbox *)
+module BB (input I, T, output O, inout B);
+endmodule

@@ -8,7 +8,7 @@ set files [exec sh -c "ls rtl/pkg/sar_pkg.sv rtl/pkg/focuser_config_pkg.sv; find
 
 # read the device cells, then elaborate
 set cells [file join [file dirname [exec which yosys]] .. share yosys ecp5 cells_bb.v]
-read_slang -D SYNTHESIS -v $cells -v flow/cells_io_bb.v {*}$files --top $top
+read_slang -D SYNTHESIS -Wno-unconnected-output-port -v $cells -v flow/cells_io_bb.v {*}$files --top $top
 hierarchy -check -top $top
 
 # map to the device

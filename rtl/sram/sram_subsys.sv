@@ -3,8 +3,13 @@
 module sram_subsys
   import sar_pkg::*;
 #(
-  parameter int RANGE_LOG2 = 11,
-  parameter int AZ_LOG2    = 10
+  parameter int RANGE_LOG2   = 11,
+  parameter int AZ_LOG2      = 10,
+  parameter int QUEUE_LOG2   = 5,   // read and write command queues
+  parameter int RETURN_LOG2  = 6,   // read data queue, sets the read credits
+  parameter int RUN_LEN      = 16,
+  parameter int READ_DELAY   = 6,
+  parameter bit TURN_IDLE    = 1'b1
 ) (
   input  logic              clk_proc,
   input  logic              rst_proc,
@@ -67,19 +72,214 @@ module sram_subsys
   output logic              sb_adv
 );
 
-  assign cap_ready        = 1'b1;
-  assign cap_done         = 1'b0;
-  assign cap_done_block   = '0;
-  assign pass_done        = 1'b0;
-  assign sram_ready       = 1'b0;
-  assign rd_valid         = 1'b0;
-  assign rd_h             = '0;
-  assign rd_v             = '0;
-  assign rd_tag           = '0;
-  assign wr_ready         = 1'b1;
-  assign parity_errors    = '0;
-  assign bank_busy_cycles = '0;
-  assign sa_a = '0;  assign sa_clk = '0; assign sa_ce_n = 1'b1; assign sa_we_n = 1'b1; assign sa_adv = 1'b0;
-  assign sb_a = '0;  assign sb_clk = '0; assign sb_ce_n = 1'b1; assign sb_we_n = 1'b1; assign sb_adv = 1'b0;
+  localparam int LEVEL_W = QUEUE_LOG2 + 1;
+
+  // SRAM domain reset seen from the processing domain
+  logic sram_down;
+
+  reset_sync u_sram_down (.clk(clk_proc), .arst(rst_sram | rst_proc), .rst(sram_down));
+
+  assign sram_ready = ~sram_down;
+
+  // scheduler
+  logic [1:0]            rcmd_valid, rcmd_ready;
+  logic [ADDR_W-1:0]     rcmd_addr;
+  logic [1:0]            wcmd_valid, wcmd_ready;
+  logic [1:0][86:0]      wcmd_data;
+  logic [1:0]            ret_valid, ret_ready;
+  logic [1:0][65:0]      ret_data;
+  logic [1:0]            cap_mark_done, pass_mark_done;
+
+  sram_sched #(
+    .RANGE_LOG2 (RANGE_LOG2),
+    .AZ_LOG2    (AZ_LOG2),
+    .CREDITS    (2**RETURN_LOG2)
+  ) u_sched (
+    .clk            (clk_proc),
+    .rst            (rst_proc),
+    .sram_down      (sram_down),
+    .cap_valid      (cap_valid),
+    .cap_ready      (cap_ready),
+    .cap_h          (cap_h),
+    .cap_v          (cap_v),
+    .cap_tag        (cap_tag),
+    .cap_bank       (cap_bank),
+    .cap_accept     (cap_accept),
+    .cap_done       (cap_done),
+    .cap_done_block (cap_done_block),
+    .pass_start     (pass_start),
+    .pass_num       (pass_num),
+    .pass_bank      (pass_bank),
+    .pass_block     (pass_block),
+    .wrap_line      (wrap_line),
+    .pass_abort     (pass_abort),
+    .pass_done      (pass_done),
+    .rd_valid       (rd_valid),
+    .rd_ready       (rd_ready),
+    .rd_h           (rd_h),
+    .rd_v           (rd_v),
+    .rd_tag         (rd_tag),
+    .wr_valid       (wr_valid),
+    .wr_ready       (wr_ready),
+    .wr_h           (wr_h),
+    .wr_v           (wr_v),
+    .parity_errors  (parity_errors),
+    .rcmd_valid     (rcmd_valid),
+    .rcmd_ready     (rcmd_ready),
+    .rcmd_addr      (rcmd_addr),
+    .wcmd_valid     (wcmd_valid),
+    .wcmd_ready     (wcmd_ready),
+    .wcmd_data      (wcmd_data),
+    .ret_valid      (ret_valid),
+    .ret_ready      (ret_ready),
+    .ret_data       (ret_data),
+    .cap_mark_done  (cap_mark_done),
+    .pass_mark_done (pass_mark_done)
+  );
+
+  // The write tag is not needed, because the scheduler counts the pass order.
+  tag_t unused_wr_tag;
+  assign unused_wr_tag = wr_tag;
+
+  // pin groups of both banks
+  logic [1:0][20:0] pin_a;
+  logic [1:0][1:0]  pin_clk;
+  logic [1:0]       pin_ce_n, pin_we_n, pin_adv;
+
+  assign sa_a = pin_a[0];  assign sa_clk = pin_clk[0];
+  assign sa_ce_n = pin_ce_n[0];  assign sa_we_n = pin_we_n[0];  assign sa_adv = pin_adv[0];
+  assign sb_a = pin_a[1];  assign sb_clk = pin_clk[1];
+  assign sb_ce_n = pin_ce_n[1];  assign sb_we_n = pin_we_n[1];  assign sb_adv = pin_adv[1];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    // command and return queues
+    logic              read_valid, read_ready;
+    logic [ADDR_W-1:0] read_addr;
+    logic [LEVEL_W-1:0] read_level, write_level;
+    logic              write_valid, write_ready;
+    logic [86:0]       write_entry;
+    logic              return_valid, return_ready;
+    logic [65:0]       return_data;
+    logic [1:0]        mark_done;
+    logic              access;
+
+    // levels the scheduler does not need, because it counts credits
+    logic [LEVEL_W-1:0]     read_fill, write_fill;
+    logic [RETURN_LOG2:0]   return_fill, return_left;
+    logic                   unused_levels;
+    assign unused_levels = ^{read_fill, write_fill, return_fill, return_left};
+
+    async_fifo #(.WIDTH(ADDR_W), .DEPTH_LOG2(QUEUE_LOG2)) u_read_queue (
+      .wr_clk (clk_proc), .wr_rst (rst_proc),
+      .wr_valid (rcmd_valid[b]), .wr_ready (rcmd_ready[b]), .wr_data (rcmd_addr), .wr_level (read_fill),
+      .rd_clk (clk_sram), .rd_rst (rst_sram),
+      .rd_valid (read_valid), .rd_ready (read_ready), .rd_data (read_addr), .rd_level (read_level)
+    );
+
+    async_fifo #(.WIDTH(87), .DEPTH_LOG2(QUEUE_LOG2)) u_write_queue (
+      .wr_clk (clk_proc), .wr_rst (rst_proc),
+      .wr_valid (wcmd_valid[b]), .wr_ready (wcmd_ready[b]), .wr_data (wcmd_data[b]), .wr_level (write_fill),
+      .rd_clk (clk_sram), .rd_rst (rst_sram),
+      .rd_valid (write_valid), .rd_ready (write_ready), .rd_data (write_entry), .rd_level (write_level)
+    );
+
+    async_fifo #(.WIDTH(66), .DEPTH_LOG2(RETURN_LOG2)) u_return_queue (
+      .wr_clk (clk_sram), .wr_rst (rst_sram),
+      .wr_valid (return_valid), .wr_ready (return_ready), .wr_data (return_data), .wr_level (return_fill),
+      .rd_clk (clk_proc), .rd_rst (rst_proc),
+      .rd_valid (ret_valid[b]), .rd_ready (ret_ready[b]), .rd_data (ret_data[b]), .rd_level (return_left)
+    );
+
+    // controller and I/O cells
+    logic [ADDR_W-1:0] io_addr;
+    logic              io_ce_n, io_we_n, io_dq_tristate;
+    logic [71:0]       io_dq_out, io_dq_in;
+
+    sram_bank #(
+      .ADDR_W     (ADDR_W),
+      .LEVEL_W    (LEVEL_W),
+      .RUN_LEN    (RUN_LEN),
+      .READ_DELAY (READ_DELAY),
+      .TURN_IDLE  (TURN_IDLE)
+    ) u_bank (
+      .clk            (clk_sram),
+      .rst            (rst_sram),
+      .read_valid     (read_valid),
+      .read_ready     (read_ready),
+      .read_addr      (read_addr),
+      .read_level     (read_level),
+      .write_valid    (write_valid),
+      .write_ready    (write_ready),
+      .write_addr     (write_entry[84:64]),
+      .write_data     (write_entry[63:0]),
+      .write_mark     (write_entry[86:85]),
+      .write_level    (write_level),
+      .return_valid   (return_valid),
+      .return_data    (return_data),
+      .mark_done      (mark_done),
+      .access         (access),
+      .io_addr        (io_addr),
+      .io_ce_n        (io_ce_n),
+      .io_we_n        (io_we_n),
+      .io_dq_out      (io_dq_out),
+      .io_dq_tristate (io_dq_tristate),
+      .io_dq_in       (io_dq_in)
+    );
+
+    if (b == 0) begin : g_pins_a
+      sram_pins u_pins (
+        .clk (clk_sram), .rst (rst_sram),
+        .addr (io_addr), .ce_n (io_ce_n), .we_n (io_we_n),
+        .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_in (io_dq_in),
+        .pin_a (pin_a[b]), .pin_dq (sa_dq), .pin_clk (pin_clk[b]),
+        .pin_ce_n (pin_ce_n[b]), .pin_we_n (pin_we_n[b]), .pin_adv (pin_adv[b])
+      );
+    end else begin : g_pins_b
+      sram_pins u_pins (
+        .clk (clk_sram), .rst (rst_sram),
+        .addr (io_addr), .ce_n (io_ce_n), .we_n (io_we_n),
+        .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_in (io_dq_in),
+        .pin_a (pin_a[b]), .pin_dq (sb_dq), .pin_clk (pin_clk[b]),
+        .pin_ce_n (pin_ce_n[b]), .pin_we_n (pin_we_n[b]), .pin_adv (pin_adv[b])
+      );
+    end
+
+    // marked writes back to the scheduler
+    sync_pulse u_cap_mark (
+      .src_clk (clk_sram), .src_rst (rst_sram), .src_pulse (mark_done[0]),
+      .dst_clk (clk_proc), .dst_rst (rst_proc), .dst_pulse (cap_mark_done[b])
+    );
+
+    sync_pulse u_pass_mark (
+      .src_clk (clk_sram), .src_rst (rst_sram), .src_pulse (mark_done[1]),
+      .dst_clk (clk_proc), .dst_rst (rst_proc), .dst_pulse (pass_mark_done[b])
+    );
+
+    // access count, carried across in Gray code
+    logic [15:0] busy_count, busy_gray, busy_gray_sync;
+
+    always_ff @(posedge clk_sram or posedge rst_sram)
+      if (rst_sram) begin
+        busy_count <= '0;
+        busy_gray  <= '0;
+      end else if (access) begin
+        busy_count <= busy_count + 1'b1;
+        busy_gray  <= (busy_count + 1'b1) ^ ((busy_count + 1'b1) >> 1);
+      end
+
+    sync_bit #(.WIDTH(16)) u_busy_sync (.clk(clk_proc), .rst(rst_proc), .in(busy_gray), .out(busy_gray_sync));
+
+    always_comb begin
+      bank_busy_cycles[b][15] = busy_gray_sync[15];
+      for (int i = 14; i >= 0; i--) bank_busy_cycles[b][i] = bank_busy_cycles[b][i+1] ^ busy_gray_sync[i];
+    end
+
+`ifndef SYNTHESIS
+    // The read credits must keep the return queue from filling.
+    always @(posedge clk_sram)
+      if (return_valid && !return_ready)
+        $error("bank %0d: read data queue full", b);
+`endif
+  end
 
 endmodule

@@ -279,7 +279,7 @@ module focuser_top
   logic [15:0] sat_total;
   assign sat_total = range_sat + az_sat[0] + az_sat[1] + dop_sat[0] + dop_sat[1];
 
-  ctrl #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_ctrl (
+  ctrl #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES)) u_ctrl (
     .clk(clk_proc), .rst(rst_proc),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq(spi_irq),
     .flash_sck, .flash_cs_n, .flash_mosi, .flash_miso,

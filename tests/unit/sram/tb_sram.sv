@@ -1,0 +1,604 @@
+// SRAM subsystem testbench
+
+`timescale 1ns / 1ps
+
+module tb_sram;
+  import sar_pkg::*;
+
+  parameter int RANGE_LOG2 = 7;
+  parameter int AZ_LOG2    = 6;
+  parameter int READ_DELAY = 6;
+  parameter int RUN_LEN    = 16;
+  parameter bit TURN_IDLE  = 1'b1;
+  parameter real CHIP_HOLD = 4.0;
+
+  localparam int N_R   = 2**RANGE_LOG2;
+  localparam int N_A   = 2**AZ_LOG2;
+  localparam int WORDS = N_R * N_A;
+
+  // clocks and resets
+  logic clk_proc = 1'b0, clk_sram = 1'b0;
+  logic rst_proc = 1'b1, rst_sram = 1'b1;
+
+  always #5.0   clk_proc = ~clk_proc;
+  always #3.125 clk_sram = ~clk_sram;
+
+  // DUT ports
+  logic             cap_valid = 1'b0, cap_ready;
+  cplx16_t          cap_h = '0, cap_v = '0;
+  tag_t             cap_tag = '0;
+  logic [3:0]       cap_bank = '0, cap_accept = '0;
+  logic             cap_done;
+  logic [1:0]       cap_done_block;
+  logic             pass_start = 1'b0, pass_abort = 1'b0;
+  logic [1:0]       pass_num = '0, pass_block = '0;
+  logic             pass_bank = 1'b0;
+  logic [AZ_LOG2-1:0] wrap_line = '0;
+  logic             pass_done, sram_ready;
+  logic             rd_valid, rd_ready = 1'b0;
+  cplx16_t          rd_h, rd_v;
+  tag_t             rd_tag;
+  logic             wr_valid = 1'b0, wr_ready;
+  cplx16_t          wr_h = '0, wr_v = '0;
+  tag_t             wr_tag = '0;
+  logic [3:0][15:0] parity_errors;
+  logic [1:0][15:0] bank_busy_cycles;
+  logic [20:0]      sa_a, sb_a;
+  wire  [71:0]      sa_dq, sb_dq;
+  logic [1:0]       sa_clk, sb_clk;
+  logic             sa_ce_n, sa_we_n, sa_adv, sb_ce_n, sb_we_n, sb_adv;
+
+  // planted faults, each must make a check fail
+  string plant;
+  initial if (!$value$plusargs("plant=%s", plant)) plant = "";
+
+  // a late reset at the DUT, for the planted reset fault
+  logic [19:0] rst_late = '1;
+  logic        rst_sram_dut;
+  always @(posedge clk_sram) rst_late <= {rst_late[18:0], rst_sram};
+  assign rst_sram_dut = (plant == "reset") ? rst_late[19] : rst_sram;
+
+  sram_subsys #(
+    .RANGE_LOG2 (RANGE_LOG2),
+    .AZ_LOG2    (AZ_LOG2),
+    .RUN_LEN    (RUN_LEN),
+    .READ_DELAY (READ_DELAY),
+    .TURN_IDLE  (TURN_IDLE)
+  ) dut (.*, .rst_sram(rst_sram_dut));
+
+  // Delay the forwarded clocks a little, as the board traces do, so that a
+  // chip never samples its inputs in the same time step as they change.
+  wire [1:0] sa_clk_board, sb_clk_board;
+  assign #0.3 sa_clk_board = sa_clk;
+  assign #0.3 sb_clk_board = sb_clk;
+
+  // two chips on each bank
+  logic [3:0] chip_driving;
+  int         chip_writes [4], chip_reads [4], chip_errors [4];
+
+  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_a0 (.clk(sa_clk_board[0]), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a),
+    .dq(sa_dq[35:0]),  .driving(chip_driving[0]), .writes(chip_writes[0]), .reads(chip_reads[0]), .errors(chip_errors[0]));
+  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_a1 (.clk(sa_clk_board[1]), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a),
+    .dq(sa_dq[71:36]), .driving(chip_driving[1]), .writes(chip_writes[1]), .reads(chip_reads[1]), .errors(chip_errors[1]));
+  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_b0 (.clk(sb_clk_board[0]), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a),
+    .dq(sb_dq[35:0]),  .driving(chip_driving[2]), .writes(chip_writes[2]), .reads(chip_reads[2]), .errors(chip_errors[2]));
+  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_b1 (.clk(sb_clk_board[1]), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a),
+    .dq(sb_dq[71:36]), .driving(chip_driving[3]), .writes(chip_writes[3]), .reads(chip_reads[3]), .errors(chip_errors[3]));
+
+
+  // results
+  int passed = 0, failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("FAIL: %s", what);
+    end
+  endtask
+
+  bit engine_stop = 0;
+
+  // stall settings in percent
+  int cap_stall = 20, rd_stall = 20, wr_stall = 20;
+
+  // reference contents of both banks, {v, h}
+  logic [63:0] gold [2][WORDS];
+
+  function automatic int rev(input int x, input int bits);
+    rev = 0;
+    for (int k = 0; k < bits; k++) if (x[k]) rev[bits-1-k] = 1'b1;
+  endfunction
+
+  // Backdoor access goes through the model arrays.
+  function automatic logic [71:0] peek(input int bank, input int addr);
+    if (bank == 0) peek = {u_a1.mem[addr], u_a0.mem[addr]};
+    else           peek = {u_b1.mem[addr], u_b0.mem[addr]};
+  endfunction
+
+  task automatic flip_bit(input int bank, input int addr, input int bit_index);
+    if (bank == 0) u_a1.mem[addr][bit_index] = ~u_a1.mem[addr][bit_index];
+    else           u_b1.mem[addr][bit_index] = ~u_b1.mem[addr][bit_index];
+  endtask
+
+  function automatic int compare_bank(input int bank);
+    logic [71:0] word;
+    compare_bank = 0;
+    for (int i = 0; i < WORDS; i++) begin
+      word = peek(bank, i);
+      if (word[31:0] != gold[bank][i][31:0] || word[67:36] != gold[bank][i][63:32] ||
+          word[35:32] != byte_parity(word[31:0]) || word[71:68] != byte_parity(word[67:36])) begin
+        if (compare_bank < 4) $display("  bank %0d word %0d: %h, expected %h", bank, i, word, gold[bank][i]);
+        compare_bank++;
+      end
+    end
+  endfunction
+
+  task automatic resync_gold(input int bank);
+    logic [71:0] word;
+    for (int i = 0; i < WORDS; i++) begin
+      word = peek(bank, i);
+      gold[bank][i] = {word[67:36], word[31:0]};
+    end
+  endtask
+
+  // bus checks at the pins
+  int contention = 0, bad_turns = 0;
+  int accesses [2], first_access [2], last_access [2], sram_cycle = 0;
+  logic [1:0] last_kind [2];   // 0 idle, 1 read, 2 write
+
+  always @(chip_driving or dut.g_bank[0].g_pins_a.u_pins.g_dq[0].tristate_bit or dut.g_bank[1].g_pins_b.u_pins.g_dq[71].tristate_bit)
+    if ((!dut.g_bank[0].g_pins_a.u_pins.g_dq[0].tristate_bit && chip_driving[0]) ||
+        (!dut.g_bank[1].g_pins_b.u_pins.g_dq[71].tristate_bit && chip_driving[3])) contention++;
+
+  always @(posedge sa_clk_board[0]) sample_bus(0, sa_ce_n, sa_we_n);
+  always @(posedge sb_clk_board[0]) sample_bus(1, sb_ce_n, sb_we_n);
+
+  initial begin
+    for (int b = 0; b < 2; b++) begin
+      accesses[b] = 0; first_access[b] = -1; last_access[b] = 0; last_kind[b] = 0;
+    end
+  end
+
+  always @(posedge clk_sram) sram_cycle++;
+
+  task automatic sample_bus(input int b, input logic ce_n, input logic we_n);
+    logic [1:0] kind;
+    kind = ce_n ? 2'd0 : (we_n ? 2'd1 : 2'd2);
+    if (kind != 0 && last_kind[b] != 0 && kind != last_kind[b]) bad_turns++;
+    if (kind != 0) begin
+      accesses[b]++;
+      if (first_access[b] < 0) first_access[b] = sram_cycle;
+      last_access[b] = sram_cycle;
+    end
+    last_kind[b] = kind;
+  endtask
+
+  task automatic clear_bus_counts(input int b);
+    accesses[b] = 0; first_access[b] = -1; last_access[b] = 0;
+  endtask
+
+  // no transfer while the SRAM domain is held
+  int reset_transfers = 0, reset_accesses = 0;
+
+  always @(posedge clk_proc)
+    if (rst_sram && ((cap_valid && cap_ready) || (wr_valid && wr_ready) || (rd_valid && rd_ready)))
+      reset_transfers++;
+
+  logic rst_sram_seen;
+  always @(posedge clk_sram) begin
+    if (rst_sram && rst_sram_seen && (!sa_ce_n || !sb_ce_n)) reset_accesses++;
+    rst_sram_seen <= rst_sram;
+  end
+
+  // capture one block into a bank
+  // Every driver samples at the clock edge and drives 1 ns later, so the
+  // DUT never sees a new input on the edge that samples the old one.
+  task automatic capture_block(input int bank, input int block, input bit accept, input int first_line, input int lines);
+    int line, q;
+    bit taken;
+    #1;
+    cap_bank[block]   = bank[0];
+    cap_accept[block] = accept;
+    line = first_line;
+    q = 0;
+    cap_valid = 1'b0;
+    while (line < first_line + lines && !engine_stop) begin
+      if (!cap_valid && $urandom_range(99) >= cap_stall) begin
+        cap_valid     = 1'b1;
+        cap_h         = $urandom;
+        cap_v         = $urandom;
+        cap_tag       = '0;
+        cap_tag.sol   = (q == 0);
+        cap_tag.eol   = (q == N_R - 1);
+        cap_tag.sob   = (line == 0);
+        cap_tag.eob   = (line == N_A - 1);
+        cap_tag.block = block[1:0];
+        cap_tag.line  = LINE_W'(line);
+      end
+      @(posedge clk_proc);
+      taken = cap_valid && cap_ready;
+      #1;
+      if (taken) begin
+        if (accept) gold[bank][line * N_R + rev(q, RANGE_LOG2)] = {cap_v, cap_h};
+        cap_valid = 1'b0;
+        if (q == N_R - 1) begin q = 0; line++; end else q++;
+      end
+    end
+    cap_valid = 1'b0;
+  endtask
+
+  // address of the k-th read of a pass
+  function automatic int read_addr(input int pass, input int k, input int wrap);
+    if (pass == 2) return k;
+    if (pass == 1) return (k % N_A) * N_R + k / N_A;
+    return ((wrap + k % N_A) % N_A) * N_R + k / N_A;
+  endfunction
+
+  function automatic logic [63:0] engine_out(input int pass, input logic [63:0] x);
+    return {x[31:0] ^ 32'h0F0F_0F0F, x[63:32] + 32'(pass)};
+  endfunction
+
+  // engine model: reads lines, writes each line reversed after it is complete
+  int  read_count, write_count, tag_errors, data_errors;
+  logic [63:0] line_fifo [$];
+  int  lines_waiting;
+  bit  slow_writes = 0;
+
+  task automatic engine_reader(input int pass, input int bank, input int wrap, input int block);
+    int inner_len, outer_len, inner, outer, addr;
+    bit taken;
+    logic [63:0] word;
+    tag_t tag;
+    logic [63:0] line_buf [];
+    inner_len = (pass == 2) ? N_R : N_A;
+    outer_len = (pass == 2) ? N_A : N_R;
+    line_buf  = new[inner_len];
+    read_count = 0;
+    #1;
+    while (read_count < WORDS && !engine_stop) begin
+      rd_ready = (lines_waiting < 2) && ($urandom_range(99) >= rd_stall);
+      @(posedge clk_proc);
+      taken = rd_valid && rd_ready;
+      word  = {rd_v, rd_h};
+      tag   = rd_tag;
+      #1;
+      if (taken) begin
+        inner = read_count % inner_len;
+        outer = read_count / inner_len;
+        addr  = read_addr(pass, read_count, wrap + ((plant == "wrap") ? 1 : 0));
+        if (word != gold[bank][addr]) begin
+          if (data_errors < 4) $display("  read %0d addr %0d: %h, expected %h", read_count, addr, word, gold[bank][addr]);
+          data_errors++;
+        end
+        if (tag.sol != (inner == 0) || tag.eol != (inner == inner_len - 1) ||
+            tag.sob != (outer == 0) || tag.eob != (outer == outer_len - 1) ||
+            tag.line != LINE_W'(outer) || tag.block != (block[1:0] ^ {1'b0, plant == "block"}))
+          tag_errors++;
+        line_buf[inner_len - 1 - inner] = word;
+        read_count++;
+        if (inner == inner_len - 1 && pass != 3) begin
+          for (int i = 0; i < inner_len; i++) line_fifo.push_back(engine_out(pass, line_buf[i]));
+          lines_waiting++;
+        end
+      end
+    end
+    rd_ready = 1'b0;
+  endtask
+
+  int early_bad;
+
+  task automatic engine_writer(input int pass, input int bank);
+    int inner_len, inner, outer, addr;
+    bit taken;
+    inner_len = (pass == 2) ? N_R : N_A;
+    write_count = 0;
+    #1;
+    wr_valid = 1'b0;
+    while (write_count < WORDS && !engine_stop) begin
+      if (!wr_valid && line_fifo.size() > 0 && $urandom_range(99) >= (slow_writes ? 90 : wr_stall)) begin
+        wr_valid = 1'b1;
+        {wr_v, wr_h} = line_fifo[0];
+      end
+      @(posedge clk_proc);
+      taken = wr_valid && wr_ready;
+      #1;
+      if (taken) begin
+        inner = write_count % inner_len;
+        outer = write_count / inner_len;
+        addr  = (pass == 2) ? outer * N_R + inner : rev(inner, AZ_LOG2) * N_R + outer;
+        gold[bank][addr] = {wr_v, wr_h};
+        void'(line_fifo.pop_front());
+        if (inner == inner_len - 1) lines_waiting--;
+        write_count++;
+        wr_valid = 1'b0;
+        if (write_count == WORDS && plant == "early") begin
+          repeat (2) @(posedge clk_proc);
+          early_bad = compare_bank(bank);
+        end
+      end
+    end
+    wr_valid = 1'b0;
+  endtask
+
+  task automatic pulse_pass(input int pass, input int bank, input int block, input int wrap);
+    #1;
+    pass_num   = pass[1:0];
+    pass_bank  = bank[0];
+    pass_block = block[1:0];
+    wrap_line  = AZ_LOG2'(wrap);
+    pass_start = 1'b1;
+    @(posedge clk_proc);
+    #1;
+    pass_start = 1'b0;
+  endtask
+
+  task automatic wait_done(output bit ok, input int limit);
+    int n = 0;
+    ok = 0;
+    while (n < limit) begin
+      @(posedge clk_proc);
+      if (pass_done) begin ok = 1; break; end
+      n++;
+    end
+  endtask
+
+  // run a whole pass with the engine model and check it
+  task automatic run_pass(input int pass, input int bank, input int block, input int wrap, input string name);
+    bit ok;
+    int bad;
+    real efficiency;
+    tag_errors = 0; data_errors = 0; lines_waiting = 0; line_fifo.delete();
+    @(posedge clk_proc);
+    clear_bus_counts(bank);
+    pulse_pass(pass, bank, block, wrap);
+    fork
+      engine_reader(pass, bank, wrap, block);
+      if (pass != 3) engine_writer(pass, bank);
+      wait_done(ok, 40 * WORDS + 10000);
+    join
+    check(ok, {name, ": pass_done"});
+    check(data_errors == 0, $sformatf("%s: read data, %0d errors", name, data_errors));
+    check(tag_errors == 0, $sformatf("%s: tags, %0d errors", name, tag_errors));
+    if (pass != 3) begin
+      bad = (plant == "early") ? early_bad : compare_bank(bank);
+      check(bad == 0, $sformatf("%s: bank contents at pass_done, %0d words wrong", name, bad));
+      efficiency = real'(accesses[bank]) / real'(last_access[bank] - first_access[bank] + 1);
+      $display("  %s: %0d accesses in %0d cycles, bus efficiency %.1f%%", name, accesses[bank],
+               last_access[bank] - first_access[bank] + 1, 100.0 * efficiency);
+      if (!slow_writes) check(efficiency >= 0.85, $sformatf("%s: bus efficiency at least 85%%", name));
+    end
+  endtask
+
+  task automatic wait_cap_done(input int block, input string name);
+    int n = 0;
+    while (!cap_done && n < 10000) begin @(posedge clk_proc); n++; end
+    check(cap_done && cap_done_block == (block[1:0] ^ {1'b0, plant == "capblock"}), {name, ": cap_done with its block"});
+    @(posedge clk_proc);
+  endtask
+
+  // progress report
+  int proc_cycles = 0;
+  always @(posedge clk_proc) begin
+    proc_cycles++;
+    if (proc_cycles % 200000 == 0) begin
+      $display("  at %0d us", proc_cycles / 100);
+      $fflush;
+    end
+  end
+
+  int plant_parity;
+  int seed;
+
+  initial begin
+    bit ok;
+    int bad, addr, errors_before, n;
+    logic [71:0] word;
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    plant_parity = (plant == "parity") ? 0 : 1;
+    $display("SRAM subsystem, %0d lines of %0d samples, seed %0d", N_A, N_R, seed);
+    $fflush;
+
+    repeat (4) @(posedge clk_proc);
+    #1 rst_proc = 1'b0;
+    @(posedge clk_sram);
+    #1 rst_sram = 1'b0;
+    while (!sram_ready) @(posedge clk_proc);
+
+    // At full size, capture the first and last lines and read the first
+    // columns from the wrap line, which reaches every address bit.
+    if ($test$plusargs("smoke")) begin
+      for (int i = 0; i < WORDS; i++) begin
+        u_b0.mem[i] = {4'hF, 32'h0};
+        u_b1.mem[i] = {4'hF, 32'h0};
+        gold[1][i]  = '0;
+      end
+      $display("capture lines 0, 1, %0d and %0d into bank B", N_A - 2, N_A - 1);
+      capture_block(1, 2, 1'b1, 0, 2);
+      capture_block(1, 2, 1'b1, N_A - 2, 2);
+      wait_cap_done(2, "capture B");
+      repeat (50) @(posedge clk_proc);
+      bad = compare_bank(1);
+      check(bad == 0, $sformatf("capture B: contents, %0d words wrong", bad));
+      $display("pass 3 on bank B from line %0d, aborted after 3 columns", N_A - 3);
+      tag_errors = 0; data_errors = 0; lines_waiting = 0; line_fifo.delete();
+      pulse_pass(3, 1, 2, N_A - 3);
+      fork
+        engine_reader(3, 1, N_A - 3, 2);
+        begin
+          while (read_count < 3 * N_A) @(posedge clk_proc);
+          #1;
+          pass_abort  = 1'b1;
+          engine_stop = 1;
+          @(posedge clk_proc);
+          #1 pass_abort = 1'b0;
+        end
+      join
+      engine_stop = 0;
+      #1 rd_ready = 1'b1;
+      wait_done(ok, 20000);
+      check(ok, "pass 3: pass_done after the abort");
+      check(data_errors == 0 && tag_errors == 0, $sformatf("pass 3: %0d reads at full address width", read_count));
+      check(contention == 0 && bad_turns == 0, "bus: no contention, idle cycle at every turn");
+    end else begin
+      run_all();
+    end
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // every scenario at a reduced size
+  task automatic run_all();
+    bit ok;
+    int bad, addr, errors_before, n;
+    logic [71:0] word;
+
+    // capture, with a rejected block tag sent first
+    $display("capture into bank A, block 1 rejected");
+    capture_block(1, 1, 1'b0, N_A - 2, 2);
+    capture_block(0, 0, 1'b1, 0, N_A);
+    wait_cap_done(0, "capture A");
+    check(!cap_done, "capture A: one cap_done only");
+    repeat (50) @(posedge clk_proc);
+    bad = compare_bank(0);
+    check(bad == 0, $sformatf("capture A: contents, %0d words wrong", bad));
+
+    // pass 1 on bank A while bank B captures the next block
+    $display("pass 1 on bank A, capture into bank B");
+    fork
+      run_pass(1, 0, 0, 0, "pass 1");
+      begin
+        capture_block(1, 1, 1'b1, 0, N_A);
+        wait_cap_done(1, "capture B");
+      end
+    join
+
+    $display("pass 2 on bank A");
+    run_pass(2, 0, 0, 0, "pass 2");
+
+    // one planted parity error on chip 1, passed on with the data
+    $display("pass 3 on bank A with one parity error");
+    addr = $urandom_range(WORDS - 1);
+    errors_before = parity_errors[1];
+    if (plant_parity != 0) begin
+      flip_bit(0, addr, 5);
+      gold[0][addr][37] = ~gold[0][addr][37];
+    end
+    run_pass(3, 0, 0, N_A / 2 + 1, "pass 3");
+    check(parity_errors[1] == 16'(errors_before + 1), $sformatf("pass 3: parity error counted on chip A1 (%0d)", parity_errors[1]));
+    check(parity_errors[0] == 0 && parity_errors[2] == 0 && parity_errors[3] == 0, "pass 3: no other parity error");
+
+    if ($test$plusargs("block")) return;
+
+    // slow writes leave short runs at the end of every line
+    $display("pass 2 on bank B with slow writes");
+    slow_writes = 1;
+    run_pass(2, 1, 1, 0, "pass 2 slow");
+    slow_writes = 0;
+
+    // abort in mid-pass, with the next pass started during the drain
+    $display("pass 1 on bank B, aborted, then pass 2 on bank A");
+    tag_errors = 0; data_errors = 0; lines_waiting = 0; line_fifo.delete();
+    pulse_pass(1, 1, 1, 0);
+    fork
+      engine_reader(1, 1, 0, 1);
+      engine_writer(1, 1);
+      begin
+        repeat (WORDS / 3) @(posedge clk_proc);
+        #1;
+        pass_abort  = 1'b1;
+        engine_stop = 1;
+        @(posedge clk_proc);
+        #1;
+        pass_abort = 1'b0;
+      end
+    join
+    engine_stop = 0;
+    check(data_errors == 0, "abort: read data before the abort");
+    check(dut.u_sched.state == 2, "abort: next pass_start arrives during the drain");
+    n = 0;
+    fork
+      run_pass(2, 0, 0, 0, "pass 2 after abort");
+      begin
+        @(posedge clk_proc);
+        while (!pass_done) begin @(posedge clk_proc); n++; end
+      end
+    join
+    check(n > 0, "abort: no pass_done for the aborted pass");
+    repeat (500) @(posedge clk_proc);
+    resync_gold(1);
+    run_pass(1, 1, 1, 0, "pass 1 on bank B");
+
+    // reset the SRAM domain alone in mid-pass, with a capture running
+    $display("SRAM domain reset in mid-pass");
+    tag_errors = 0; data_errors = 0; lines_waiting = 0; line_fifo.delete();
+    clear_bus_counts(0);
+    pulse_pass(2, 1, 1, 0);
+    fork
+      engine_reader(2, 1, 0, 1);
+      engine_writer(2, 1);
+      capture_block(0, 2, 1'b1, 0, N_A);
+      begin
+        repeat (WORDS / 4) @(posedge clk_proc);
+        @(posedge clk_sram);
+        #1;
+        rst_sram    = 1'b1;
+        engine_stop = 1;
+        repeat (40) @(posedge clk_sram);
+        #1 rst_sram = 1'b0;
+      end
+    join
+    engine_stop = 0;
+    check(!sram_ready, "reset: sram_ready low while the reset settles");
+    check(reset_transfers == 0, $sformatf("reset: no transfer in reset (%0d)", reset_transfers));
+    check(reset_accesses == 0, $sformatf("reset: no bus access in reset (%0d)", reset_accesses));
+
+    // hold a capture sample and a pass start into the first cycle after reset
+    cap_bank[3]   = 1'b0;
+    cap_accept[3] = 1'b1;
+    #1;
+    cap_valid     = 1'b1;
+    cap_h         = 32'h1234_5678;
+    cap_v         = 32'h9abc_def0;
+    cap_tag       = '0;
+    cap_tag.sol   = 1'b1;
+    cap_tag.block = 2'd3;
+    rd_ready      = 1'b0;
+    wr_valid      = 1'b0;
+    pass_num = 2'd3; pass_bank = 1'b1; pass_block = 2'd1; wrap_line = '0;
+    pass_start = 1'b1;
+    ok = 0;
+    while (!sram_ready) begin
+      @(posedge clk_proc);
+      if (pass_done) ok = 1;
+    end
+    check(!ok, "reset: no pass_done for the stopped pass");
+    check(cap_ready, "reset: capture accepted in the first cycle after reset");
+    #1;
+    pass_start = 1'b0;
+    cap_valid  = 1'b0;
+    gold[0][0] = 64'h9abc_def0_1234_5678;
+    resync_gold(1);
+    tag_errors = 0; data_errors = 0; lines_waiting = 0; line_fifo.delete();
+    fork
+      engine_reader(3, 1, 0, 1);
+      wait_done(ok, 40 * WORDS + 10000);
+    join
+    check(ok, "reset: pass started in the first cycle after reset ends");
+    check(data_errors == 0 && tag_errors == 0, "reset: that pass reads the bank intact");
+    repeat (100) @(posedge clk_proc);
+    word = peek(0, 0);
+    check({word[67:36], word[31:0]} == gold[0][0], "reset: first capture write after reset is in the bank");
+
+    // bus rules over the whole run
+    check(contention == 0, $sformatf("bus: no contention (%0d)", contention));
+    check(bad_turns == 0, $sformatf("bus: idle cycle at every turn (%0d)", bad_turns));
+    check(chip_errors[0] + chip_errors[1] + chip_errors[2] + chip_errors[3] == 0, "bus: no bad command at a chip");
+    $display("bank busy counts: A %0d, B %0d", bank_busy_cycles[0], bank_busy_cycles[1]);
+
+  endtask
+
+endmodule
