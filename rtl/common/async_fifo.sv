@@ -41,26 +41,32 @@ module async_fifo #(
   logic [PW-1:0]    wr_bin, wr_gray, rd_gray_sync, rd_bin_at_wr;
   logic [PW-1:0]    rd_bin, rd_gray, wr_gray_sync, wr_bin_at_rd;
   logic             full, empty, fetch;
+  logic [PW-1:0]    wr_bin_next, wr_gray_next, rd_bin_next, rd_gray_next;
 
   // write side
 
   sync_bit #(.WIDTH(PW)) u_rd_gray (.clk(wr_clk), .rst(wr_side_rst), .in(rd_gray), .out(rd_gray_sync));
 
-  assign rd_bin_at_wr = from_gray(rd_gray_sync);
-  assign full         = (wr_gray == {~rd_gray_sync[PW-1:PW-2], rd_gray_sync[PW-3:0]});
-  assign wr_ready     = ~full & ~wr_side_rst;
-  assign wr_level     = wr_bin - rd_bin_at_wr;
+  assign rd_bin_at_wr  = from_gray(rd_gray_sync);
+  assign wr_ready      = ~full & ~wr_side_rst;
+  assign wr_level      = wr_bin - rd_bin_at_wr;
+  assign wr_bin_next   = wr_bin + PW'(wr_valid & wr_ready);
+  assign wr_gray_next  = to_gray(wr_bin_next);
 
   always_ff @(posedge wr_clk)
     if (wr_valid && wr_ready) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
+  // The flag compares against the read pointer as last synchronized, so it
+  // can only report full too early, never too late.
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
       wr_bin  <= '0;
       wr_gray <= '0;
-    end else if (wr_valid && wr_ready) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+      full    <= 1'b1;
+    end else begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= wr_gray_next;
+      full    <= (wr_gray_next == {~rd_gray_sync[PW-1:PW-2], rd_gray_sync[PW-3:0]});
     end
 
   // read side, one output register ahead
@@ -68,23 +74,26 @@ module async_fifo #(
   sync_bit #(.WIDTH(PW)) u_wr_gray (.clk(rd_clk), .rst(rd_side_rst), .in(wr_gray), .out(wr_gray_sync));
 
   assign wr_bin_at_rd = from_gray(wr_gray_sync);
-  assign empty        = (rd_gray == wr_gray_sync);
   assign fetch        = ~empty & (~rd_valid | rd_ready) & ~rd_side_rst;
   assign rd_level     = (wr_bin_at_rd - rd_bin) + PW'(rd_valid);
+  assign rd_bin_next  = rd_bin + PW'(fetch);
+  assign rd_gray_next = to_gray(rd_bin_next);
 
   always_ff @(posedge rd_clk)
     if (fetch) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
 
+  // Registered empty, from the write pointer as last synchronized, so the
+  // wide output register's enable starts at a flop.
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin
       rd_bin   <= '0;
       rd_gray  <= '0;
+      empty    <= 1'b1;
       rd_valid <= 1'b0;
     end else begin
-      if (fetch) begin
-        rd_bin  <= rd_bin + 1'b1;
-        rd_gray <= to_gray(rd_bin + 1'b1);
-      end
+      rd_bin  <= rd_bin_next;
+      rd_gray <= rd_gray_next;
+      empty   <= (rd_gray_next == wr_gray_sync);
       if (fetch)         rd_valid <= 1'b1;
       else if (rd_ready) rd_valid <= 1'b0;
     end

@@ -18,8 +18,10 @@ module tb_async_fifo;
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) dut (.*);
 
   // drive the write side at random
+  int full_seen = 0;
   always @(posedge wr_clk) begin
     if (wr_valid && wr_ready) wr_data <= wr_data + 1;
+    if (!wr_rst && !wr_ready) full_seen++;
     wr_valid <= ($urandom % 4) != 0;
   end
 
@@ -33,7 +35,8 @@ module tb_async_fifo;
       expect_next <= expect_next + 1;
       received++;
     end
-    rd_ready <= ($urandom % 3) != 0;
+    // stall the reader now and then so the FIFO fills
+    rd_ready <= (($time / 3000) % 3 == 1) ? 1'b0 : (($urandom % 3) != 0);
   end
 
   // no transfer while either side is in reset
@@ -45,6 +48,8 @@ module tb_async_fifo;
     #20000;
     $display("received %0d words", received);
     if (received < 1000) begin errors++; $display("too few words"); end
+    if (full_seen == 0) begin errors++; $display("never filled"); end
+    $display("write side saw full for %0d cycles", full_seen);
     $display("%0d passed, %0d failed", errors == 0, errors != 0);
     $finish;
   end
