@@ -2,6 +2,7 @@
 
 module azimuth_engine
   import sar_pkg::*;
+  import fft_pkg::*;
 #(
   parameter int                 AZ_LOG2     = 10,
   parameter logic [AZ_LOG2-1:0] FWD_SCALE   = '1,
@@ -34,12 +35,64 @@ module azimuth_engine
   output logic [15:0] sat_count
 );
 
-  assign coef_ready = 1'b1;
-  assign in_ready   = out_ready;
-  assign out_valid  = in_valid;
-  assign out_store  = in_data;
-  assign out_image  = '0;
-  assign out_tag    = in_tag;
-  assign sat_count  = '0;
+  // Pass 1 bypasses the compression rotator. The mode must only change while
+  // the engine is empty, which holds between passes.
+  cplx18_t load_data, c_data, f_in_data;
+  tag_t    c_tag, f_in_tag;
+  logic    c_in_ready, c_valid, c_ready, c_coef_ready, c_sat;
+  logic    f_in_valid, f_in_ready;
+
+  assign load_data = {load18(in_data.re, LOAD_SHIFT), load18(in_data.im, LOAD_SHIFT)};
+
+  phase_rotator #(.CHANNELS(1), .USER_W(1)) phase_c (
+    .clk(clk), .rst(rst),
+    .block_coef(block_c), .coef_valid(coef_valid && compress), .coef_ready(c_coef_ready),
+    .coef_data(coef_data),
+    .in_valid(in_valid && compress), .in_ready(c_in_ready), .in_data(load_data),
+    .in_tag(in_tag), .in_user(1'b0),
+    .out_valid(c_valid), .out_ready(c_ready), .out_data(c_data), .out_tag(c_tag), .out_user(),
+    .abort(abort), .abort_block(abort_block), .sat(c_sat)
+  );
+
+  assign coef_ready = compress && c_coef_ready;
+  assign in_ready   = compress ? c_in_ready : f_in_ready;
+  assign c_ready    = compress && f_in_ready;
+  assign f_in_valid = compress ? c_valid : in_valid;
+  assign f_in_data  = compress ? c_data : load_data;
+  assign f_in_tag   = compress ? c_tag : in_tag;
+
+  // azimuth transform, forward or inverse
+  logic       f_valid, f_ready;
+  cplx18_t    f_data;
+  tag_t       f_tag;
+  logic [7:0] f_sat;
+
+  fft_sdf #(.LOG2N(AZ_LOG2), .CHANNELS(1), .FWD_SCALE(FWD_SCALE), .INV_SCALE(INV_SCALE)) fft (
+    .clk(clk), .rst(rst),
+    .in_valid(f_in_valid), .in_ready(f_in_ready), .in_data(f_in_data), .in_tag(f_in_tag),
+    .in_inverse(compress),
+    .out_valid(f_valid), .out_ready(f_ready), .out_data(f_data), .out_tag(f_tag),
+    .out_pos(), .out_chan(),
+    .abort(abort), .abort_block(abort_block), .sat_events(f_sat)
+  );
+
+  // store conversion for pass 1, plain samples for pass 3
+  logic store_sat;
+
+  fft_store #(.STORE_SHIFT(STORE_SHIFT)) store (
+    .clk(clk), .rst(rst),
+    .in_valid(f_valid), .in_ready(f_ready), .in_data(f_data), .in_tag(f_tag),
+    .out_valid(out_valid), .out_ready(out_ready), .out_store(out_store), .out_image(out_image),
+    .out_tag(out_tag),
+    .abort(abort), .abort_block(abort_block), .sat(store_sat)
+  );
+
+  // saturation count, held at its maximum
+  logic [9:0] sat_step;
+  assign sat_step = 10'(c_sat) + 10'(f_sat) + 10'(store_sat && !compress);
+
+  always_ff @(posedge clk)
+    if (rst) sat_count <= '0;
+    else sat_count <= 17'(sat_count) + 17'(sat_step) > 17'hFFFF ? 16'hFFFF : sat_count + 16'(sat_step);
 
 endmodule

@@ -62,7 +62,7 @@ module async_fifo #(
     if (wr_side_rst) begin
       wr_bin  <= '0;
       wr_gray <= '0;
-      full    <= 1'b1;
+      full    <= 1'b0;
     end else begin
       wr_bin  <= wr_bin_next;
       wr_gray <= wr_gray_next;

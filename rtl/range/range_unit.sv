@@ -2,6 +2,7 @@
 
 module range_unit
   import sar_pkg::*;
+  import fft_pkg::*;
 #(
   parameter int                    RANGE_LOG2  = 11,
   parameter logic [RANGE_LOG2-1:0] FWD_SCALE   = '1,
@@ -33,11 +34,163 @@ module range_unit
   output logic [15:0]       sat_count
 );
 
-  assign in_ready  = out_ready;
-  assign out_valid = in_valid;
-  assign out_h     = in_h;
-  assign out_v     = in_v;
-  assign out_tag   = in_tag;
-  assign sat_count = '0;
+  // split each pair into H then V
+  logic    pair_valid, lane, fwd_ready;
+  cplx16_t pair_h, pair_v;
+  tag_t    pair_tag, lane_tag;
+  cplx18_t lane_data;
+
+  assign in_ready = !rst && (!pair_valid || lane && fwd_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_valid <= 1'b0;
+      lane       <= 1'b0;
+    end else begin
+      if (pair_valid && fwd_ready) lane <= !lane;
+      if (pair_valid && fwd_ready && lane) pair_valid <= 1'b0;
+      if (in_valid && in_ready) begin
+        pair_valid <= 1'b1;
+        pair_h     <= in_h;
+        pair_v     <= in_v;
+        pair_tag   <= in_tag;
+      end
+
+      // drop a half-sent pair of an aborted block
+      if (abort && pair_valid && pair_tag.block == abort_block
+          && !(in_valid && in_ready)) begin
+        pair_valid <= 1'b0;
+        lane       <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    lane_data = lane ? {18'(pair_v.re), 18'(pair_v.im)}
+                     : {18'(pair_h.re), 18'(pair_h.im)};
+    lane_tag     = pair_tag;
+    lane_tag.sol = pair_tag.sol && !lane;
+    lane_tag.eol = pair_tag.eol && lane;
+  end
+
+  // forward transform
+  logic       fwd_valid, fwd_out_ready, fwd_chan;
+  cplx18_t    fwd_data;
+  tag_t       fwd_tag;
+  logic [7:0] fwd_sat;
+
+  fft_sdf #(
+    .LOG2N(RANGE_LOG2), .CHANNELS(2), .FWD_SCALE(FWD_SCALE), .INV_SCALE(FWD_SCALE)
+  ) fft_forward (
+    .clk(clk), .rst(rst),
+    .in_valid(pair_valid), .in_ready(fwd_ready), .in_data(lane_data), .in_tag(lane_tag),
+    .in_inverse(1'b0),
+    .out_valid(fwd_valid), .out_ready(fwd_out_ready), .out_data(fwd_data), .out_tag(fwd_tag),
+    .out_pos(), .out_chan(fwd_chan),
+    .abort(abort), .abort_block(abort_block), .sat_events(fwd_sat)
+  );
+
+  // centered order
+  logic    ctr_valid, ctr_ready;
+  cplx18_t ctr_data;
+  tag_t    ctr_tag;
+
+  fft_reorder #(.LOG2N(RANGE_LOG2), .CHANNELS(2)) reorder (
+    .clk(clk), .rst(rst),
+    .in_valid(fwd_valid), .in_ready(fwd_out_ready), .in_data(fwd_data), .in_tag(fwd_tag),
+    .out_valid(ctr_valid), .out_ready(ctr_ready), .out_data(ctr_data), .out_tag(ctr_tag),
+    .out_pos(), .out_chan(),
+    .abort(abort), .abort_block(abort_block)
+  );
+
+  // residual video phase, block words picked by the line's block tag
+  block_coef_t rvp_words;
+  logic        rvp_in_ready, rot_valid, rot_ready, rot_sat;
+  cplx18_t     rot_data;
+  tag_t        rot_tag;
+
+  always_comb begin
+    rvp_words = '0;
+    for (int i = 0; i < 2; i++)
+      if (rvp_valid[i] && rvp_block[i] == ctr_tag.block) rvp_words = rvp_coef[i];
+  end
+
+  phase_rotator #(.CHANNELS(2), .USER_W(1)) rvp (
+    .clk(clk), .rst(rst),
+    .block_coef(rvp_words), .coef_valid(1'b1), .coef_ready(), .coef_data('0),
+    .in_valid(ctr_valid), .in_ready(rvp_in_ready), .in_data(ctr_data), .in_tag(ctr_tag),
+    .in_user(1'b0),
+    .out_valid(rot_valid), .out_ready(rot_ready), .out_data(rot_data), .out_tag(rot_tag),
+    .out_user(),
+    .abort(abort), .abort_block(abort_block), .sat(rot_sat)
+  );
+
+  assign ctr_ready = rvp_in_ready;
+
+  // inverse transform in centered order
+  logic       inv_valid, inv_ready, inv_chan;
+  cplx18_t    inv_data;
+  tag_t       inv_tag;
+  logic [7:0] inv_sat;
+
+  fft_sdf #(
+    .LOG2N(RANGE_LOG2), .CHANNELS(2), .FWD_SCALE(INV_SCALE), .INV_SCALE(INV_SCALE)
+  ) fft_inverse (
+    .clk(clk), .rst(rst),
+    .in_valid(rot_valid), .in_ready(rot_ready), .in_data(rot_data), .in_tag(rot_tag),
+    .in_inverse(1'b1),
+    .out_valid(inv_valid), .out_ready(inv_ready), .out_data(inv_data), .out_tag(inv_tag),
+    .out_pos(), .out_chan(inv_chan),
+    .abort(abort), .abort_block(abort_block), .sat_events(inv_sat)
+  );
+
+  // store conversion and pairing
+  logic [16:0] store_re, store_im;
+  logic        h_held, take_h, take_v, live, store_sat;
+  cplx16_t     h_data;
+  tag_t        h_tag;
+
+  assign store_re  = store16(inv_data.re, STORE_SHIFT);
+  assign store_im  = store16(inv_data.im, STORE_SHIFT);
+  assign inv_ready = inv_chan ? !h_held || !out_valid || out_ready : !h_held;
+  assign live      = !(abort && inv_tag.block == abort_block);
+  assign take_h    = inv_valid && inv_ready && !inv_chan && live;
+  assign take_v    = inv_valid && inv_ready && inv_chan && live && h_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h_held    <= 1'b0;
+      out_valid <= 1'b0;
+      store_sat <= 1'b0;
+    end else begin
+      store_sat <= (take_h || take_v) && (store_re[16] || store_im[16]);
+      if (out_valid && out_ready) out_valid <= 1'b0;
+      if (take_h) begin
+        h_held <= 1'b1;
+        h_data <= {store_re[15:0], store_im[15:0]};
+        h_tag  <= inv_tag;
+      end
+      if (take_v) begin
+        h_held      <= 1'b0;
+        out_valid   <= 1'b1;
+        out_h       <= h_data;
+        out_v       <= {store_re[15:0], store_im[15:0]};
+        out_tag     <= inv_tag;
+        out_tag.sol <= h_tag.sol;
+      end
+
+      // drop held halves of an aborted block
+      if (abort && h_held && h_tag.block == abort_block) h_held <= 1'b0;
+      if (abort && out_valid && out_tag.block == abort_block) out_valid <= 1'b0;
+    end
+  end
+
+  // saturation count, held at its maximum
+  logic [10:0] sat_step;
+  assign sat_step = 11'(fwd_sat) + 11'(rot_sat) + 11'(inv_sat) + 11'(store_sat);
+
+  always_ff @(posedge clk)
+    if (rst) sat_count <= '0;
+    else sat_count <= 17'(sat_count) + 17'(sat_step) > 17'hFFFF ? 16'hFFFF : sat_count + 16'(sat_step);
 
 endmodule

@@ -1,0 +1,360 @@
+// Radix-2^2 SDF FFT pipeline
+
+module fft_sdf
+  import sar_pkg::*;
+#(
+  parameter int               LOG2N     = 11,
+  parameter int               CHANNELS  = 1,
+  parameter logic [LOG2N-1:0] FWD_SCALE = '1,
+  parameter logic [LOG2N-1:0] INV_SCALE = '1,
+  parameter bit               W8_LOGIC  = 1'b1,
+  parameter int               BLOCK_MIN = 65
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  cplx18_t          in_data,
+  input  tag_t             in_tag,
+  input  logic             in_inverse,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output cplx18_t          out_data,
+  output tag_t             out_tag,
+  output logic [LOG2N-1:0] out_pos,
+  output logic             out_chan,
+
+  input  logic             abort,
+  input  logic [1:0]       abort_block,
+  output logic [7:0]       sat_events
+);
+
+  localparam int M   = LOG2N;
+  localparam int CB  = CHANNELS == 2 ? 1 : 0;
+  localparam int PW  = M + CB;
+  localparam int CW  = PW + 2;
+  localparam int NCH = 1 << PW;
+
+  // stage kinds and latencies
+  function automatic bit has_turn(int s);
+    return s % 2 == 0 && s + 1 < M;
+  endfunction
+
+  function automatic bit has_twiddle(int s);
+    return s % 2 == 1 && s < M - 1;
+  endfunction
+
+  function automatic bit is_w8(int s);
+    return W8_LOGIC && has_twiddle(s) && M - s == 2;
+  endfunction
+
+  // Stage s steps s clocks after stage 0, so each stage boundary takes one
+  // step less than its register suggests.
+  function automatic int stage_lag(int stage);
+    int lag = 1;
+    for (int s = 0; s < stage; s++) begin
+      lag += ((1 << (M - s - 1)) * CHANNELS) + 1;
+      if (has_turn(s)) lag += 1;
+      if (has_twiddle(s)) lag += is_w8(s) ? 6 : 5;
+      lag -= 1;
+    end
+    return lag;
+  endfunction
+
+  localparam int LATENCY   = stage_lag(M) + 1;
+  localparam int OUT_LOG2  = $clog2(M + 4);
+  localparam int OUT_DEPTH = 1 << OUT_LOG2;
+
+  if (CHANNELS != 1 && CHANNELS != 2) begin : g_channels_check
+    $error("fft_sdf: CHANNELS must be 1 or 2");
+  end
+  if (M < 3 || M > fft_twiddle_pkg::TWIDDLE_LOG2) begin : g_size_check
+    $error("fft_sdf: LOG2N must lie between 3 and the twiddle table size");
+  end
+  if (LATENCY >= 3 * NCH) begin : g_latency_check
+    $error("fft_sdf: latency exceeds three frames");
+  end
+
+  // input buffer
+  typedef struct packed {
+    logic    inverse;
+    tag_t    tag;
+    cplx18_t data;
+  } entry_t;
+
+  entry_t head, spare, incoming;
+  logic   head_valid, spare_valid, head_pop;
+
+  // Two registered entries in front of the stages keep the step decision to
+  // a few plain flip-flops.
+  assign in_ready = !rst && !spare_valid;
+  assign incoming = {in_inverse, in_tag, in_data};
+
+  entry_t head_next, spare_next;
+  logic   head_next_valid, spare_next_valid;
+
+  always_comb begin
+    head_next_valid  = head_valid && !head_pop;
+    spare_next_valid = spare_valid;
+    head_next        = head;
+    spare_next       = spare;
+
+    if (!head_next_valid && spare_next_valid) begin
+      head_next        = spare_next;
+      head_next_valid  = 1'b1;
+      spare_next_valid = 1'b0;
+    end
+    if (in_valid && in_ready) begin
+      if (!head_next_valid) begin
+        head_next       = incoming;
+        head_next_valid = 1'b1;
+      end else begin
+        spare_next       = incoming;
+        spare_next_valid = 1'b1;
+      end
+    end
+
+    // drop samples of an aborted block
+    if (abort && head_next.tag.block == abort_block) head_next_valid = 1'b0;
+    if (abort && spare_next.tag.block == abort_block) spare_next_valid = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    head  <= head_next;
+    spare <= spare_next;
+    if (rst) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      head_valid  <= head_next_valid;
+      spare_valid <= spare_next_valid;
+    end
+  end
+
+  // frame records
+  logic [3:0] rec_real, rec_emit, rec_inverse;
+  tag_t       rec_tag [4];
+  logic [1:0] rec_block [4];
+
+  // step control
+  logic [CW-1:0] count;
+  logic [1:0]    frame;
+  logic          at_start, at_end, take, dummy, discard, step;
+  logic          fill, flush, drain, current_real, room;
+  logic [1:0]    current_block;
+  logic [OUT_LOG2:0] out_level, owed;
+  logic [M-1:0]  stage_step;
+  logic          push_slot;
+
+  assign frame = count[CW-1 -: 2];
+
+  // A head taken in the cycle of its own abort is dropped by its record.
+  assign take     = head_valid && (at_start ? head.tag.sol : !fill);
+  assign dummy    = at_start ? !head_valid && drain : fill;
+  assign discard  = head_valid && at_start && !head.tag.sol;
+  assign step     = room && (take || dummy);
+  assign head_pop = step && take || discard;
+
+  cplx18_t stage_in [M+1];
+
+  always_ff @(posedge clk)
+    if (step) stage_in[0] <= take ? head.data : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count        <= '0;
+      at_start     <= 1'b1;
+      at_end       <= 1'b0;
+      fill         <= 1'b0;
+      flush        <= 1'b0;
+      drain        <= 1'b0;
+      current_real <= 1'b0;
+      room         <= 1'b0;
+    end else begin
+      if (step) begin
+        count    <= count + 1'b1;
+        at_start <= at_end;
+        at_end   <= count[PW-1:0] == PW'(NCH - 2);
+      end
+
+      // Both flags may lag by a clock, which at worst adds a dummy frame or
+      // holds a step back for one clock.
+      drain <= flush && |rec_emit;
+      // owed counts a step one clock late, hence the margin of three
+      room  <= (OUT_LOG2+2)'(out_level) + (OUT_LOG2+2)'(owed) + (OUT_LOG2+2)'(3)
+               <= (OUT_LOG2+2)'(OUT_DEPTH);
+
+      // open a real or a dummy frame
+      if (step && at_start) begin
+        fill          <= dummy;
+        current_real  <= take;
+        current_block <= head.tag.block;
+        if (take) flush <= head.tag.eob;
+      end
+      if (step && at_end) fill <= 1'b0;
+
+      // pad the aborted partial frame and drain the rest
+      if (abort) begin
+        flush <= 1'b1;
+        if (current_real && current_block == abort_block && !at_start) begin
+          fill         <= 1'b1;
+          current_real <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // output position and record upkeep
+  logic [CW-1:0] out_count;
+  logic [1:0]    out_frame;
+  logic          out_last, push;
+
+  assign out_frame = out_count[CW-1 -: 2];
+  assign out_last  = out_count[PW-1:0] == PW'(NCH - 1);
+  assign push      = push_slot && rec_emit[out_frame];
+
+  // one step enable per stage, each a clock behind the one before
+  assign stage_step[0] = step;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      stage_step[M-1:1] <= '0;
+      push_slot         <= 1'b0;
+      owed              <= '0;
+    end else begin
+      stage_step[M-1:1] <= stage_step[M-2:0];
+      push_slot         <= stage_step[M-1];
+      owed              <= owed + (OUT_LOG2+1)'(stage_step[1]) - (OUT_LOG2+1)'(push_slot);
+    end
+
+  always_ff @(posedge clk)
+    if (rst) out_count <= CW'(-LATENCY);
+    else if (stage_step[M-1]) out_count <= out_count + 1'b1;
+
+  // Records are written a clock after the step that opens the frame, to keep
+  // the step off the record write enables. The first read of a new record
+  // comes at least four steps later, at the first butterfly of stage 0.
+  logic       open_frame, open_real, open_emit, open_inverse;
+  logic [1:0] open_index;
+  tag_t       open_tag;
+
+  always_ff @(posedge clk) begin
+    open_frame   <= !rst && step && at_start;
+    open_index   <= frame;
+    open_real    <= take;
+    open_emit    <= take && !(abort && head.tag.block == abort_block);
+    open_inverse <= take && head.inverse;
+    open_tag     <= head.tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_real    <= '0;
+      rec_emit    <= '0;
+      rec_inverse <= '0;
+    end else begin
+      if (push_slot && out_last) begin
+        rec_real[out_frame] <= 1'b0;
+        rec_emit[out_frame] <= 1'b0;
+      end
+      for (int i = 0; i < 4; i++)
+        if (abort && rec_block[i] == abort_block) rec_emit[i] <= 1'b0;
+      if (open_frame) begin
+        rec_real[open_index]    <= open_real;
+        rec_emit[open_index]    <= open_emit && !(abort && open_tag.block == abort_block);
+        rec_inverse[open_index] <= open_inverse;
+        rec_tag[open_index]     <= open_tag;
+        rec_block[open_index]   <= open_tag.block;
+      end
+    end
+  end
+
+  // stages
+  logic [1:0] bfly_sat [M];
+  logic       rot_sat  [M];
+
+  for (genvar s = 0; s < M; s++) begin : g_stage
+    localparam int LAG_IN  = stage_lag(s);
+    localparam int LAG_MID = LAG_IN + ((1 << (M - s - 1)) * CHANNELS) + 1;
+    cplx18_t mid;
+
+    fft_bfly #(
+      .LOG2N(M), .CHANNELS(CHANNELS), .STAGE(s), .LAG(LAG_IN),
+      .FWD_SCALE(FWD_SCALE[s]), .INV_SCALE(INV_SCALE[s]), .BLOCK_MIN(BLOCK_MIN)
+    ) bfly (
+      .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(rec_inverse), .rec_real(rec_real),
+      .x(stage_in[s]), .y(mid), .sat(bfly_sat[s])
+    );
+
+    if (has_turn(s)) begin : g_turn
+      fft_rotate #(.LOG2N(M), .CHANNELS(CHANNELS), .STAGE(s), .LAG(LAG_MID)) rotate (
+        .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(rec_inverse), .rec_real(rec_real),
+        .x(mid), .y(stage_in[s+1]), .sat(rot_sat[s])
+      );
+    end else if (is_w8(s)) begin : g_w8
+      fft_w8 #(.LOG2N(M), .CHANNELS(CHANNELS), .LAG(LAG_MID)) twiddle (
+        .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(rec_inverse), .rec_real(rec_real),
+        .x(mid), .y(stage_in[s+1]), .sat(rot_sat[s])
+      );
+    end else if (has_twiddle(s)) begin : g_twiddle
+      fft_twiddle #(.LOG2N(M), .CHANNELS(CHANNELS), .STAGE(s), .LAG(LAG_MID)) twiddle (
+        .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(rec_inverse), .rec_real(rec_real),
+        .x(mid), .y(stage_in[s+1]), .sat(rot_sat[s])
+      );
+    end else begin : g_plain
+      assign stage_in[s+1] = mid;
+      assign rot_sat[s]    = 1'b0;
+    end
+  end
+
+  // count saturated samples, one stage at a time, then in total
+  logic [1:0] stage_sat [M];
+  logic [7:0] sat_sum;
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < M; s++)
+      stage_sat[s] <= 2'(bfly_sat[s][0]) + 2'(bfly_sat[s][1]) + 2'(rot_sat[s]);
+
+  always_comb begin
+    sat_sum = '0;
+    for (int s = 0; s < M; s++) sat_sum += 8'(stage_sat[s]);
+  end
+
+  always_ff @(posedge clk)
+    if (rst) sat_events <= '0;
+    else sat_events <= sat_sum;
+
+  // output buffer
+  typedef struct packed {
+    tag_t             tag;
+    logic [LOG2N-1:0] pos;
+    logic             chan;
+    cplx18_t          data;
+  } result_t;
+
+  result_t result, out_entry;
+
+  always_comb begin
+    result.tag     = rec_tag[out_frame];
+    result.tag.sol = out_count[PW-1:0] == '0;
+    result.tag.eol = out_last;
+    result.pos     = out_count[CB +: M];
+    result.chan    = CB == 1 ? out_count[0] : 1'b0;
+    result.data    = stage_in[M];
+  end
+
+  fft_fifo #(.WIDTH($bits(result_t)), .DEPTH_LOG2(OUT_LOG2)) out_fifo (
+    .clk(clk), .rst(rst),
+    .push(push), .push_data(result), .push_block(result.tag.block), .level(out_level),
+    .out_valid(out_valid), .out_ready(out_ready), .out_data(out_entry),
+    .kill(abort), .kill_block(abort_block)
+  );
+
+  assign out_data = out_entry.data;
+  assign out_tag  = out_entry.tag;
+  assign out_pos  = out_entry.pos;
+  assign out_chan = out_entry.chan;
+
+endmodule
