@@ -239,9 +239,10 @@ module tb_capture;
     $finish;
   end
 
-  // give up on a hung scenario
+  // give up on a hung scenario, sized to what the scenario needs
   initial begin
-    #(4.0 * N_A * SWEEP_NS + 400000.0);
+    #1;
+    #((scenario == "full" ? 24.0 : 4.0 * N_A) * SWEEP_NS + 400000.0);
     $fdisplay(log_fd, "E timeout");
     $fclose(log_fd);
     $finish;
