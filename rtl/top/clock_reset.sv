@@ -61,8 +61,11 @@ module clock_reset (
   assign plls_locked = lock_a & lock_b;
 
   // power-on delay on the oscillator, never reset
+  /* verilator lint_off PROCASSINIT */
   logic [7:0] power_on_count = '0;
   logic       power_on = 1'b1;
+  logic [5:0] proc_stretch = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge osc_25m)
     if (power_on) begin
@@ -73,7 +76,6 @@ module clock_reset (
   // Stretch the processing reset request on the oscillator clock, because the
   // request's own register clears as soon as the processing reset asserts.
   logic       proc_request, power_on_proc;
-  logic [5:0] proc_stretch = '0;
 
   reset_sync u_power_on_proc (.clk(clk_proc), .arst(power_on), .rst(power_on_proc));
 
