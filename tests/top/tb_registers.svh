@@ -1,0 +1,85 @@
+// Register port constants
+
+  // frame commands
+  localparam logic [7:0] SPI_WRITE      = 8'h02;
+  localparam logic [7:0] SPI_READ       = 8'h03;
+  localparam int         SPI_READ_DUMMY = 8;
+
+  // registers
+  localparam logic [15:0] A_ID            = 16'h000;
+  localparam logic [15:0] A_CONTROL       = 16'h001;
+  localparam logic [15:0] A_WINDOW        = 16'h002;
+  localparam logic [15:0] A_LOG           = 16'h003;
+  localparam logic [15:0] A_IRQ_ENABLE    = 16'h004;
+  localparam logic [15:0] A_EVENTS        = 16'h005;
+  localparam logic [15:0] A_STATUS        = 16'h006;
+  localparam logic [15:0] A_SEQUENCE      = 16'h007;
+  localparam logic [15:0] A_BLOCK         = 16'h008;
+  localparam logic [15:0] A_LAST_EVENT    = 16'h009;
+  localparam logic [15:0] A_SRC_MAC_LO    = 16'h010;
+  localparam logic [15:0] A_SRC_MAC_HI    = 16'h011;
+  localparam logic [15:0] A_DST_MAC_LO    = 16'h012;
+  localparam logic [15:0] A_DST_MAC_HI    = 16'h013;
+  localparam logic [15:0] A_SRC_IP        = 16'h014;
+  localparam logic [15:0] A_DST_IP        = 16'h015;
+  localparam logic [15:0] A_PORTS         = 16'h016;
+  localparam logic [15:0] A_COUNT_FAULT   = 16'h020;
+  localparam logic [15:0] A_COUNT_BLOCK   = 16'h024;
+  localparam logic [15:0] A_ETH_COUNT     = 16'h027;
+  localparam logic [15:0] A_COMMIT_RVP    = 16'h030;
+  localparam logic [15:0] A_COMMIT_TABLES = 16'h031;
+  localparam logic [15:0] A_RVP_WINDOW    = 16'h100;
+  localparam logic [15:0] A_BLOCK_WINDOW  = 16'h120;
+  localparam logic [15:0] A_LINE_WINDOW   = 16'h4000;
+
+  localparam logic [31:0] ID_VALUE = 32'h5AF0_0001;
+
+  // control bits
+  localparam int C_ENABLE        = 0;
+  localparam int C_CAPTURE_RESET = 1;
+  localparam int C_SRAM_RESET    = 2;
+  localparam int C_ETH_RESET     = 3;
+  localparam int C_ETH_ENABLE    = 4;
+  localparam int C_PHY_RESET     = 5;
+  localparam int C_PROC_RESET    = 8;
+
+  // status bits
+  localparam int S_CLOCK_OK   = 0;
+  localparam int S_ALIGNED    = 1;
+  localparam int S_SRAM_READY = 2;
+  localparam int S_RVP_FREE   = 6;
+  localparam int S_TABLE_FREE = 7;
+  localparam int S_RVP_FILL   = 8;
+  localparam int S_TABLE_FILL = 9;
+
+  // event word kinds and void causes
+  localparam int EV_VOIDED    = 1;
+  localparam int EV_FAULT     = 2;
+  localparam int EV_SRAM_DOWN = 3;
+  localparam int EV_REFUSED   = 4;
+  localparam int EV_RESET     = 5;
+  localparam int EV_DONE      = 6;
+  localparam int VC_BANK_BUSY  = 2;
+  localparam int VC_NO_RVP     = 3;
+  localparam int VC_NO_TABLES  = 4;
+  localparam int VC_SRAM       = 5;
+  localparam int VC_STALLED    = 6;
+  localparam int VC_CAPTURE    = 8;     // plus the fault cause
+
+  // datagrams
+  localparam int          APP         = 42;     // Ethernet, IPv4 and UDP headers
+  localparam int          HEADER_APP  = 16;
+  localparam logic [15:0] MAGIC       = 16'h5346;
+  localparam logic [7:0]  VERSION     = 8'd1;
+  localparam logic [7:0]  TYPE_LINE   = 8'd1;
+  localparam logic [7:0]  TYPE_STATUS = 8'd2;
+
+  // addresses the testbench programs
+  localparam logic [47:0] SRC_MAC  = 48'h02_00_5A_F0_00_01;
+  localparam logic [47:0] DST_MAC  = 48'h02_00_5A_F0_00_02;
+  localparam logic [31:0] SRC_IP   = 32'hC0A8_0A01;
+  localparam logic [31:0] DST_IP   = 32'hC0A8_0A02;
+  localparam logic [15:0] SRC_PORT = 16'd5000;
+  localparam logic [15:0] DST_PORT = 16'd5001;
+
+  localparam int COEF_W = 40;

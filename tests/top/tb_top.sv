@@ -1,0 +1,1228 @@
+// Focuser top-level testbench
+
+`timescale 1ns / 1ps
+
+module tb_top
+  import focuser_config_pkg::*;
+#(
+  parameter int RANGE_LOG2      = REDUCED_RANGE_LOG2,
+  parameter int AZ_LOG2         = REDUCED_AZ_LOG2,
+  parameter int SWEEP_SAMPLES   = REDUCED_SWEEP_SAMPLES,
+  parameter int RANGE_FWD_SCALE = REDUCED_RANGE_FWD_SCALE,
+  parameter int RANGE_INV_SCALE = REDUCED_RANGE_INV_SCALE,
+  parameter int DOPPLER_SCALE   = REDUCED_DOPPLER_SCALE,
+  parameter int AZ_FWD_SCALE    = REDUCED_AZ_FWD_SCALE,
+  parameter int AZ_INV_SCALE    = REDUCED_AZ_INV_SCALE,
+  parameter int STORE_SHIFT     = REDUCED_STORE_SHIFT,
+  parameter int LOAD_SHIFT      = REDUCED_LOAD_SHIFT
+);
+
+  localparam int N_R          = 1 << RANGE_LOG2;
+  localparam int N_A          = 1 << AZ_LOG2;
+  localparam int SWEEP_WORDS  = 2 * SWEEP_SAMPLES;
+  localparam int BLOCK_WORDS  = N_A * SWEEP_WORDS;
+  localparam int LINE_PIXELS  = N_A / 2;
+  localparam int IMAGE_LINES  = N_R / 2;
+  localparam int IMAGE_PIXELS = IMAGE_LINES * LINE_PIXELS;
+  localparam int TABLE_LINES  = 2 * N_A + N_R;
+  localparam int MAX_BLOCKS   = 6;
+  localparam int FIRST_RISE   = 120;
+  localparam real WORD_NS     = 20.0;
+  localparam real SWEEP_NS    = WORD_NS * SWEEP_WORDS;
+  localparam real SLOT_NS     = 10.0 * 4 * SWEEP_SAMPLES;
+
+  `include "tb_registers.svh"
+
+  // pins
+
+  logic        osc_25m = 1'b0;
+  logic        adc_dco, adc_fco, adc_trig;
+  logic [3:0]  adc_d;
+  logic        adc_sclk, adc_csb, adc_sdio, adc_sync;
+  logic [20:0] sa_a, sb_a;
+  wire  [71:0] sa_dq, sb_dq;
+  logic [1:0]  sa_clk, sb_clk;
+  logic        sa_ce_n, sa_we_n, sa_adv, sb_ce_n, sb_we_n, sb_adv;
+  logic        rgmii_txc, rgmii_tx_ctl;
+  logic [3:0]  rgmii_txd;
+  logic        mdc, phy_rst_n;
+  wire         mdio;
+  logic        spi_sck, spi_cs_n, spi_mosi, spi_miso, spi_irq;
+  logic        flash_cs_n, flash_mosi, flash_miso, flash_clock;
+  logic [2:0]  status;
+
+  always #20 osc_25m = ~osc_25m;
+
+  pullup (mdio);
+
+`ifdef NETLIST
+  focuser_top dut (
+`else
+  focuser_top #(
+    .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),
+    .RANGE_FWD_SCALE(RANGE_FWD_SCALE), .RANGE_INV_SCALE(RANGE_INV_SCALE),
+    .DOPPLER_SCALE(DOPPLER_SCALE), .AZ_FWD_SCALE(AZ_FWD_SCALE), .AZ_INV_SCALE(AZ_INV_SCALE),
+    .STORE_SHIFT(STORE_SHIFT), .LOAD_SHIFT(LOAD_SHIFT)
+  ) dut (
+`endif
+    .osc_25m,
+    .adc_dco, .adc_fco, .adc_d, .adc_trig,
+    .adc_sclk, .adc_csb, .adc_sdio, .adc_sync,
+    .sa_a, .sa_dq, .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv,
+    .sb_a, .sb_dq, .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .mdc, .mdio, .phy_rst_n,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_irq,
+    .flash_cs_n, .flash_mosi, .flash_miso,
+    .status
+  );
+
+  // board models
+
+  adc_source #(.SWEEP_WORDS(SWEEP_WORDS), .FIRST_RISE(FIRST_RISE)) adc (
+    .dco(adc_dco), .fco(adc_fco), .data(adc_d), .trigger(adc_trig)
+  );
+
+  // Delay the forwarded clocks by a board trace, so that a chip never
+  // samples its inputs in the same time step as they change.
+  wire [1:0] sa_clk_board, sb_clk_board;
+  assign #0.3 sa_clk_board = sa_clk;
+  assign #0.3 sb_clk_board = sb_clk;
+
+  sram_model #(.DEPTH(N_A * N_R)) sram_a0 (
+    .clk(sa_clk_board[0]), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[35:0]),
+    .driving(), .writes(), .reads(), .errors()
+  );
+  sram_model #(.DEPTH(N_A * N_R)) sram_a1 (
+    .clk(sa_clk_board[1]), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[71:36]),
+    .driving(), .writes(), .reads(), .errors()
+  );
+  sram_model #(.DEPTH(N_A * N_R)) sram_b0 (
+    .clk(sb_clk_board[0]), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a), .dq(sb_dq[35:0]),
+    .driving(), .writes(), .reads(), .errors()
+  );
+  sram_model #(.DEPTH(N_A * N_R)) sram_b1 (
+    .clk(sb_clk_board[1]), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a), .dq(sb_dq[71:36]),
+    .driving(), .writes(), .reads(), .errors()
+  );
+
+  spi_master spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+
+  // The flash clock leaves on the dedicated CCLK pin, which has no port.
+  assign flash_clock = dut.u_flash_clock.CCLK;
+
+  flash_model flash (.sck(flash_clock), .cs_n(flash_cs_n), .mosi(flash_mosi), .wp_n(1'b0), .miso(flash_miso));
+
+  rgmii_sink eth (.txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd));
+
+  // results
+
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(input string name, input bit ok, input string detail = "");
+    if (ok) begin
+      passed++;
+      $display("[%0t] PASS %s%s", $time, name, detail == "" ? "" : {": ", detail});
+    end else begin
+      failed++;
+      $display("[%0t] FAIL %s%s", $time, name, detail == "" ? "" : {": ", detail});
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0t] %s", $time, text);
+  endfunction
+
+  // run options
+
+  string scenario = "basic";
+  string vector_dir = "vectors";
+  string plant = "";
+  int    seed = 1;
+  int    block_count = 3;
+  int    fault_kind = 0;          // 0 bit clock stop, 1 slipped word
+  real   ppm = 0.0;
+  real   timeout_us = 5000.0;
+
+  // vectors
+
+  typedef logic [COEF_W*3-1:0] line_words_t;
+  typedef logic [COEF_W*5-1:0] block_words_t;
+
+  logic [11:0]  vec_adc_h  [MAX_BLOCKS][BLOCK_WORDS];
+  logic [11:0]  vec_adc_v  [MAX_BLOCKS][BLOCK_WORDS];
+  logic [7:0]   vec_image  [MAX_BLOCKS][2][IMAGE_PIXELS];
+  line_words_t  vec_table  [MAX_BLOCKS][TABLE_LINES];
+  block_words_t vec_rvp    [MAX_BLOCKS];
+  block_words_t vec_block  [MAX_BLOCKS][3];
+  logic [11:0]  vec_window [MAX_BLOCKS];
+  logic [15:0]  vec_wrap   [MAX_BLOCKS];
+  logic [9:0]   vec_log_offset [MAX_BLOCKS];
+  logic [7:0]   vec_log_gain   [MAX_BLOCKS];
+
+  logic [11:0]  adc_buffer   [BLOCK_WORDS];
+  logic [7:0]   image_buffer [IMAGE_PIXELS];
+  line_words_t  table_buffer_a [N_A];
+  line_words_t  table_buffer_c [N_R];
+
+  function automatic string block_path(input int b, input string name);
+    return $sformatf("%s/block%0d/%s", vector_dir, b, name);
+  endfunction
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_vectors(input int b);
+    int    fd, count;
+    string key;
+    logic [COEF_W*5-1:0] value;
+
+    $readmemh(block_path(b, "adc_h.hex"), adc_buffer);
+    foreach (adc_buffer[i]) vec_adc_h[b][i] = adc_buffer[i];
+    $readmemh(block_path(b, "adc_v.hex"), adc_buffer);
+    foreach (adc_buffer[i]) vec_adc_v[b][i] = adc_buffer[i];
+    $readmemh(block_path(b, "image_h.hex"), image_buffer);
+    foreach (image_buffer[i]) vec_image[b][0][i] = image_buffer[i];
+    $readmemh(block_path(b, "image_v.hex"), image_buffer);
+    foreach (image_buffer[i]) vec_image[b][1][i] = image_buffer[i];
+
+    // tables A, B and C in window line order
+    $readmemh(block_path(b, "table_a.hex"), table_buffer_a);
+    foreach (table_buffer_a[i]) vec_table[b][i] = table_buffer_a[i];
+    $readmemh(block_path(b, "table_b.hex"), table_buffer_a);
+    foreach (table_buffer_a[i]) vec_table[b][N_A + i] = table_buffer_a[i];
+    $readmemh(block_path(b, "table_c.hex"), table_buffer_c);
+    foreach (table_buffer_c[i]) vec_table[b][2 * N_A + i] = table_buffer_c[i];
+
+    fd = $fopen(block_path(b, "registers.txt"), "r");
+    if (fd == 0) $fatal(1, "cannot open %s", block_path(b, "registers.txt"));
+    count = 0;
+    while ($fscanf(fd, "%s %h", key, value) == 2) begin
+      count++;
+      case (key)
+        "window_offset": vec_window[b]     = value[11:0];
+        "wrap_line":     vec_wrap[b]       = value[15:0];
+        "log_offset":    vec_log_offset[b] = value[9:0];
+        "log_gain":      vec_log_gain[b]   = value[7:0];
+        "rvp":           vec_rvp[b]        = value;
+        "block_a":       vec_block[b][0]   = value;
+        "block_b":       vec_block[b][1]   = value;
+        "block_c":       vec_block[b][2]   = value;
+        default:         $fatal(1, "unknown register %s in %s", key, block_path(b, "registers.txt"));
+      endcase
+    end
+    $fclose(fd);
+    if (count != 8) $fatal(1, "%s holds %0d registers, not 8", block_path(b, "registers.txt"), count);
+  endtask
+
+  // ADC feed, one sweep ahead of the pins
+
+  // vector block and sweep for each sweep index of the stream, -1 for filler
+  int sweep_block [int];
+  int sweep_index [int];
+  int next_sweep = 0;
+  bit feed_started = 0;
+
+  function automatic void plan_block(input int first_sweep, input int vector_block);
+    for (int s = 0; s < N_A; s++) begin
+      sweep_block[first_sweep + s] = vector_block;
+      sweep_index[first_sweep + s] = s;
+    end
+  endfunction
+
+  task automatic push_sweep(input int k);
+    int b, s;
+    b = sweep_block.exists(k) ? sweep_block[k] : -1;
+    s = sweep_index.exists(k) ? sweep_index[k] : 0;
+    for (int w = 0; w < SWEEP_WORDS; w++)
+      if (b < 0) adc.push(12'h000, 12'h000);
+      else       adc.push(vec_adc_h[b][s * SWEEP_WORDS + w], vec_adc_v[b][s * SWEEP_WORDS + w]);
+  endtask
+
+  initial begin
+    // words up to and including the one in which the first trigger rises
+    for (int w = 0; w <= FIRST_RISE; w++) adc.push(12'h000, 12'h000);
+    feed_started = 1;
+    forever begin
+      while (adc.queue_h.size() > SWEEP_WORDS) #(SWEEP_NS / 4);
+      push_sweep(next_sweep);
+      next_sweep++;
+    end
+  end
+
+  // stream sweep whose first sample is on the pins now
+  function automatic int current_sweep();
+    return int'((adc.word_index - FIRST_RISE - 1) / SWEEP_WORDS);
+  endfunction
+
+  // nominal time at which the trigger of sweep k rises, from the present word
+  function automatic real trigger_time(input int k);
+    longint word;
+    word = FIRST_RISE + longint'(k) * SWEEP_WORDS;
+    return $realtime + real'(word - adc.word_index) * WORD_NS * (1.0 + adc.ppm * 1.0e-6);
+  endfunction
+
+  // register port
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] tx[$], rx[$];
+    tx.push_back(value);
+    spi.frame({8'h00, SPI_WRITE, address}, 24, 0, tx, 1, rx);
+  endtask
+
+  task automatic reg_write_burst(input logic [15:0] address, input logic [31:0] values[$]);
+    logic [31:0] rx[$];
+    spi.frame({8'h00, SPI_WRITE, address}, 24, 0, values, values.size(), rx);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    logic [31:0] tx[$], rx[$];
+    spi.frame({8'h00, SPI_READ, address}, 24, SPI_READ_DUMMY, tx, 1, rx);
+    value = rx[0];
+  endtask
+
+  // geometry
+
+  // what each table buffer holds, to send only the lines that differ
+  line_words_t held_table [2][TABLE_LINES];
+  bit          held_valid [2][TABLE_LINES];
+  int          table_fill = 0;
+  int          rvp_fill = 0;
+
+  function automatic logic [31:0] word_of(input logic [COEF_W*5-1:0] words, input int k, input int half);
+    logic [COEF_W-1:0] w;
+    w = words[k * COEF_W +: COEF_W];
+    return half == 0 ? w[31:0] : {24'd0, w[COEF_W-1:32]};
+  endfunction
+
+  task automatic load_rvp(input int number, input int b);
+    logic [31:0] values[$];
+    for (int k = 0; k < 5; k++) begin
+      values.push_back(word_of(vec_rvp[b], k, 0));
+      values.push_back(word_of(vec_rvp[b], k, 1));
+    end
+    reg_write_burst(A_RVP_WINDOW, values);
+    reg_write(A_COMMIT_RVP, 32'(number));
+    rvp_fill ^= 1;
+  endtask
+
+  // one burst of lines, each p_k as its low 32 bits and one byte of the fourth word
+  task automatic send_lines(input int b, input int first, input int last);
+    logic [31:0] values[$];
+    line_words_t row;
+    for (int j = first; j < last; j++) begin
+      row = vec_table[b][j];
+      values.push_back(row[31:0]);
+      values.push_back(row[71:40]);
+      values.push_back(row[111:80]);
+      values.push_back({8'd0, row[119:112], row[79:72], row[39:32]});
+      held_table[table_fill][j] = row;
+      held_valid[table_fill][j] = 1;
+    end
+    reg_write_burst(16'(A_LINE_WINDOW + 4 * first), values);
+  endtask
+
+  task automatic load_tables(input int number, input int b, input bit whole);
+    logic [31:0] values[$];
+    int          lines, first;
+
+    // block words of passes 2 and 3, and the wrap line
+    for (int t = 0; t < 3; t++)
+      for (int k = 0; k < 5; k++) begin
+        values.push_back(word_of(vec_block[b][t], k, 0));
+        values.push_back(word_of(vec_block[b][t], k, 1));
+      end
+    values.push_back(32'(vec_wrap[b]));
+    values.push_back(32'd0);
+    reg_write_burst(A_BLOCK_WINDOW, values);
+
+    // changed runs of lines, each in one burst
+    lines = 0;
+    first = -1;
+    for (int i = 0; i <= TABLE_LINES; i++) begin
+      bit send;
+      send = i < TABLE_LINES && (whole || !held_valid[table_fill][i] || held_table[table_fill][i] != vec_table[b][i]);
+      if (send && first >= 0 && i - first == 16) begin
+        send_lines(b, first, i);
+        lines += i - first;
+        first = -1;
+      end
+      if (send && first < 0) first = i;
+      if (!send && first >= 0) begin
+        send_lines(b, first, i);
+        lines += i - first;
+        first = -1;
+      end
+    end
+
+    reg_write(A_COMMIT_TABLES, 32'(number));
+    note($sformatf("tables of block %0d committed from vector block %0d into set %0d, %0d lines sent",
+                   number, b, table_fill, lines));
+    table_fill ^= 1;
+  endtask
+
+  // datagrams
+
+  typedef logic [7:0] frame_t[$];
+
+  // expected content of each block number: vector block, or -1 for a void
+  int  expect_block [int];
+  bit  expect_void_seen [int];
+  int  lines_seen [int][2];
+  int  pixel_errors [int][2];
+  int  first_error [int][2];
+  bit  line_got [int][2][IMAGE_LINES];
+  int  void_events [int];
+  int  void_cause  [int];
+  int  done_events [int];
+  int  unexpected_lines = 0;
+  int  duplicate_lines = 0;
+  int  header_errors = 0;
+  int  datagrams = 0;
+  int  reset_events = 0;
+  int  other_events = 0;
+  int  line_datagrams = 0;
+  logic [31:0] last_datagram_number = '1;
+  int  sequence_errors = 0;
+  int  eth_resets = 0;
+  int  restarts_seen = 0;
+  int  image_corrupt = -1;        // plant: flip one expected byte of this block
+  logic [15:0] expected_port = DST_PORT;
+  logic [31:0] expected_id = ID_VALUE;
+
+  function automatic logic [15:0] be16(input frame_t f, input int at);
+    return {f[at], f[at + 1]};
+  endfunction
+
+  function automatic logic [31:0] be32(input frame_t f, input int at);
+    return {f[at], f[at + 1], f[at + 2], f[at + 3]};
+  endfunction
+
+  function automatic bit ip_sum_ok(input frame_t f);
+    logic [31:0] sum;
+    sum = 0;
+    for (int i = 14; i < 34; i += 2) sum += be16(f, i);
+    while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
+    return sum[15:0] == 16'hFFFF;
+  endfunction
+
+  function automatic void take_line(input frame_t f);
+    int          number, channel, line, count, b, errors;
+    logic [7:0]  want;
+    number  = int'(be16(f, APP + 8));
+    channel = int'(f[APP + 10]);
+    line    = int'(be16(f, APP + 12));
+    count   = int'(be16(f, APP + 14));
+    line_datagrams++;
+
+    if (channel > 1 || line >= IMAGE_LINES || count != LINE_PIXELS || f.size() < APP + HEADER_APP + count) begin
+      header_errors++;
+      note($sformatf("bad line datagram: block %0d channel %0d line %0d count %0d size %0d",
+                     number, channel, line, count, f.size()));
+      return;
+    end
+    if (!expect_block.exists(number) || expect_block[number] < 0) begin
+      unexpected_lines++;
+      if (unexpected_lines <= 4)
+        note($sformatf("line datagram of block %0d, which should have no image", number));
+      return;
+    end
+    if (line_got[number][channel][line]) begin
+      duplicate_lines++;
+      return;
+    end
+    line_got[number][channel][line] = 1;
+    lines_seen[number][channel]++;
+
+    b = expect_block[number];
+    errors = 0;
+    for (int i = 0; i < LINE_PIXELS; i++) begin
+      want = vec_image[b][channel][line * LINE_PIXELS + i];
+      if (image_corrupt == number && line == IMAGE_LINES / 2 && i == 3) want ^= 8'h01;
+      if (f[APP + HEADER_APP + i] !== want) begin
+        if (pixel_errors[number][channel] == 0 && errors == 0)
+          note($sformatf("block %0d channel %0d first mismatch at line %0d pixel %0d: got %02x, expected %02x",
+                         number, channel, line, i, f[APP + HEADER_APP + i], want));
+        errors++;
+      end
+    end
+    pixel_errors[number][channel] += errors;
+  endfunction
+
+  function automatic void take_event(input frame_t f);
+    logic [31:0] word;
+    int          kind, number;
+    word   = be32(f, APP + HEADER_APP);
+    kind   = int'(word[31:28]);
+    number = int'(word[15:0]);
+    case (kind)
+      EV_VOIDED: begin
+        void_events[number] = void_events.exists(number) ? void_events[number] + 1 : 1;
+        void_cause[number]  = int'(word[27:24]);
+        note($sformatf("event: block %0d voided, cause %0d", number, word[27:24]));
+      end
+      EV_DONE: begin
+        done_events[number] = done_events.exists(number) ? done_events[number] + 1 : 1;
+        note($sformatf("event: block %0d done", number));
+      end
+      EV_RESET: begin
+        reset_events++;
+        note("event: processing reset");
+      end
+      default: begin
+        other_events++;
+        note($sformatf("event: kind %0d word %08x", kind, word));
+      end
+    endcase
+  endfunction
+
+  initial begin
+    frame_t f;
+    forever begin
+      wait (eth.frames.size() != 0);
+      f = eth.frames.pop_front();
+      datagrams++;
+      if (f.size() < APP + HEADER_APP || be16(f, 12) != 16'h0800 || f[14] != 8'h45 || f[23] != 8'd17
+          || !ip_sum_ok(f) || be16(f, APP) != MAGIC || f[APP + 2] != VERSION
+          || {be32(f, 0), be16(f, 4)} != DST_MAC || be16(f, 36) != expected_port) begin
+        header_errors++;
+        note($sformatf("bad datagram header, %0d bytes", f.size()));
+        continue;
+      end
+      // numbers step by one and restart at 0 after an Ethernet reset
+      if (be32(f, APP + 4) != last_datagram_number + 1) begin
+        if (be32(f, APP + 4) == 0 && eth_resets > restarts_seen) restarts_seen++;
+        else if (!excusing || be32(f, APP + 4) < last_datagram_number) begin
+          sequence_errors++;
+          note($sformatf("datagram number %0d after %0d", be32(f, APP + 4), last_datagram_number));
+        end
+      end
+      last_datagram_number = be32(f, APP + 4);
+      case (f[APP + 3])
+        TYPE_LINE:   take_line(f);
+        TYPE_STATUS: take_event(f);
+        default:     header_errors++;
+      endcase
+    end
+  end
+
+  // pin and lockstep monitors
+
+  logic [7:0] uninitialized_byte;   // left to the random reset, see xcheck_plant
+  int          unknown_controls = 0;
+  int          lockstep_errors = 0;
+  bit          after_reset = 0;
+  logic [31:0] control_signature = 32'hFFFF_FFFF;
+  bit          signing = 0;
+  bit          xcheck_plant = 0;
+  int          dump_fd = 0;
+
+  // The address buses count only while their chips are selected, because
+  // the SRAM ignores them otherwise and the controller need not reset them.
+  wire [20:0] sa_a_selected = sa_ce_n ? 21'd0 : sa_a;
+  wire [20:0] sb_a_selected = sb_ce_n ? 21'd0 : sb_a;
+  wire [63:0] controls = {sa_a_selected, sa_clk, sa_ce_n, sa_we_n, sa_adv, sb_clk, sb_ce_n, sb_we_n, sb_adv,
+                          rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_rst_n, spi_miso, spi_irq,
+                          flash_cs_n, flash_mosi, adc_sclk, adc_csb, adc_sdio, adc_sync, status};
+
+  // check every control output, and sign it for the two-seed comparison
+  always @(posedge osc_25m) if (after_reset) begin
+    if ($isunknown(controls) || $isunknown(sb_a_selected)) begin
+      unknown_controls++;
+      if (unknown_controls <= 3) note($sformatf("unknown control output %h", controls));
+    end
+    if (signing) begin
+      logic [63:0] sample;
+      sample = controls ^ {43'd0, sb_a_selected};
+      if (dump_fd != 0) $fdisplay(dump_fd, "%0t %h %h", $time, controls, sb_a_selected);
+      if (xcheck_plant) sample[7:0] ^= uninitialized_byte;
+      for (int i = 0; i < 64; i++)
+        control_signature = {control_signature[30:0], 1'b0} ^ ((control_signature[31] ^ sample[i]) ? 32'h04C11DB7 : 32'h0);
+    end
+  end
+
+`ifndef NETLIST
+  // the top's lockstep rules, counted here as well
+  always @(posedge dut.clk_proc) if (!dut.rst_proc && after_reset) begin
+    if (dut.az_in_ready[0] != dut.az_in_ready[1] || dut.az_out_valid[0] != dut.az_out_valid[1]
+        || dut.dop_in_ready[0] != dut.dop_in_ready[1] || dut.dop_out_valid[0] != dut.dop_out_valid[1]
+        || dut.det_in_ready[0] != dut.det_in_ready[1]) begin
+      lockstep_errors++;
+      if (lockstep_errors <= 3) note("H and V engines out of lockstep");
+    end
+  end
+
+  // plant: force the two azimuth engines apart for one cycle
+  task automatic plant_lockstep();
+    @(posedge dut.clk_proc);
+    force dut.az_in_ready = 2'b01;
+    @(posedge dut.clk_proc);
+    @(posedge dut.clk_proc);
+    release dut.az_in_ready;
+  endtask
+`endif
+
+`ifndef NETLIST
+  // Write a bank as the model's bank files are written, at each pass start,
+  // so that a wrong image can be traced to the pass that made it.
+  function automatic void dump_bank(input logic bank, input logic [1:0] tag, input logic [1:0] pass);
+    int fd;
+    fd = $fopen($sformatf("bank_tag%0d_before_pass%0d.hex", tag, pass), "w");
+    for (int i = 0; i < N_A * N_R; i++)
+      if (bank == 1'b0) $fdisplay(fd, "%09h %09h", sram_a0.mem[i], sram_a1.mem[i]);
+      else              $fdisplay(fd, "%09h %09h", sram_b0.mem[i], sram_b1.mem[i]);
+    $fclose(fd);
+  endfunction
+
+  // internal events, printed with +trace
+  bit trace = 0;
+  int pass3_fd = 0;
+  logic [1:0] pass3_tag;
+  always @(posedge dut.clk_proc) if (trace && !dut.rst_proc) begin
+    if (dut.arm) note($sformatf("trace: arm block tag %0d", dut.arm_block));
+    if (dut.block_started) note("trace: block started");
+    if (dut.capture_fault) note($sformatf("trace: capture fault cause %0d tag %0d", dut.fault_cause, dut.fault_block));
+    if (dut.cap_done) note($sformatf("trace: capture done tag %0d", dut.cap_done_block));
+    if (dut.pass_three && dut.az_out_valid[0] && dut.az_out_ready) begin
+      if (pass3_fd == 0 || pass3_tag != dut.pass_block) begin
+        if (pass3_fd != 0) $fclose(pass3_fd);
+        pass3_fd = $fopen($sformatf("pass3_tag%0d.hex", dut.pass_block), "w");
+        pass3_tag = dut.pass_block;
+      end
+      $fdisplay(pass3_fd, "%05h %05h %05h %05h", dut.az_image[0].re, dut.az_image[0].im,
+                dut.az_image[1].re, dut.az_image[1].im);
+    end
+    if (dut.det_out_valid[0] && dut.det_out_ready[0] && dut.det_tag[0].sol && dut.det_tag[0].line < 2)
+      note($sformatf("trace: pixel line %0d starts %h %h, log offset %0d gain %0d", dut.det_tag[0].line,
+                     dut.det_pixel[0], dut.det_pixel[1], dut.log_offset, dut.log_gain));
+    if (dut.pass_start) begin
+      note($sformatf("trace: pass %0d start, bank %0d", dut.pass_num, dut.pass_bank));
+      dump_bank(dut.pass_bank, dut.pass_block, dut.pass_num);
+    end
+    if (dut.pass_done) note("trace: pass done");
+    if (dut.cap_out_valid && dut.cap_out_ready && dut.cap_out_tag.sol && dut.cap_out_tag.line < 2)
+      note($sformatf("trace: capture line %0d starts %h %h", dut.cap_out_tag.line, dut.cap_out_h, dut.cap_out_v));
+    if (dut.range_valid && dut.range_ready && dut.range_tag.sol && dut.range_tag.line < 2)
+      note($sformatf("trace: range line %0d starts %h %h", dut.range_tag.line, dut.range_h, dut.range_v));
+    if (dut.event_valid && dut.event_ready) note($sformatf("trace: event %08x", dut.event_data));
+  end
+  always @(dut.clock_ok or dut.aligned or dut.rst_proc or dut.rst_sram or dut.rst_eth)
+    if (trace) note($sformatf("trace: clock_ok %b aligned %b resets proc %b sram %b eth %b",
+                              dut.clock_ok, dut.aligned, dut.rst_proc, dut.rst_sram, dut.rst_eth));
+`endif
+
+  // payload computer steps
+
+  logic [31:0] control_value = '0;
+
+  task automatic set_control(input int bit_index, input bit value);
+    control_value[bit_index] = value;
+    reg_write(A_CONTROL, control_value);
+  endtask
+
+  task automatic bring_up();
+    logic [31:0] value;
+    while ($realtime < 20000.0) #100;
+    after_reset = 1;
+    reg_read(A_ID, value);
+    check("register port answers with the ID", value == expected_id, $sformatf("read %08x", value));
+    program_ethernet();
+    reg_write(A_WINDOW, {14'd0, 2'd1, 4'd0, vec_window[0]});
+    reg_write(A_IRQ_ENABLE, 32'(1 << EV_VOIDED));
+  endtask
+
+  task automatic program_ethernet();
+    reg_write(A_SRC_MAC_LO, SRC_MAC[31:0]);
+    reg_write(A_SRC_MAC_HI, {16'd0, SRC_MAC[47:32]});
+    reg_write(A_DST_MAC_LO, DST_MAC[31:0]);
+    reg_write(A_DST_MAC_HI, {16'd0, DST_MAC[47:32]});
+    reg_write(A_SRC_IP, SRC_IP);
+    reg_write(A_DST_IP, DST_IP);
+    reg_write(A_PORTS, {SRC_PORT, DST_PORT});
+    control_value = 32'(1 << C_ETH_ENABLE);
+    reg_write(A_CONTROL, control_value);
+  endtask
+
+  // Geometry goes into whichever buffer is free, one block number ahead of
+  // use, from first to last. It runs beside the scenario.
+  int  geometry_first = 0;
+  int  geometry_last = -1;
+  int  geometry_vector [int];
+  bit  geometry_stop = 0;
+  int  rvp_next = 0;
+  int  table_next = 0;
+
+  task automatic geometry_loader();
+    logic [31:0] value;
+    while (!geometry_stop && (rvp_next <= geometry_last || table_next <= geometry_last)) begin
+      reg_read(A_STATUS, value);
+      if (value[S_RVP_FREE] && rvp_next <= geometry_last) begin
+        rvp_fill = int'(value[S_RVP_FILL]);
+        load_rvp(rvp_next, geometry_vector[rvp_next]);
+        note($sformatf("RVP words of block %0d committed from vector block %0d", rvp_next, geometry_vector[rvp_next]));
+        rvp_next++;
+      end else if (value[S_TABLE_FREE] && table_next <= geometry_last) begin
+        table_fill = int'(value[S_TABLE_FILL]);
+        load_tables(table_next, geometry_vector[table_next], 0);
+        table_next++;
+      end else begin
+        #(SWEEP_NS);
+      end
+    end
+  endtask
+
+  // LOG is a plain register that detection reads in pass 3, so each block's
+  // log scale is written only once every earlier block with an image is done.
+  task automatic log_writer(input int first, input int last);
+    for (int n = first; n <= last && !geometry_stop; n++) begin
+      bit ready;
+      do begin
+        ready = 1;
+        for (int m = first; m < n; m++)
+          if (!done_events.exists(m) && !void_events.exists(m)) ready = 0;
+        if (!ready) #(SWEEP_NS);
+      end while (!ready && !geometry_stop);
+      if (geometry_stop) break;
+      reg_write(A_LOG, {8'd0, vec_log_gain[geometry_vector[n]], 6'd0, vec_log_offset[geometry_vector[n]]});
+      note($sformatf("log scale of block %0d written", n));
+    end
+  endtask
+
+  task automatic start_geometry(input int first, input int vectors[$]);
+    geometry_first = first;
+    geometry_last = first + vectors.size() - 1;
+    foreach (vectors[i]) geometry_vector[first + i] = vectors[i];
+    rvp_next = first;
+    table_next = first;
+    geometry_stop = 0;
+    fork geometry_loader(); join_none
+    fork log_writer(first, first + vectors.size() - 1); join_none
+  endtask
+
+  // Blocks 0 to FIRST_IMAGE - 1 get no RVP words and are voided, which
+  // leaves time for the first two table sets. The void of block 0 raises the
+  // interrupt, which gives the phase of the block slots and so the stream
+  // sweep at which block FIRST_IMAGE will start.
+  localparam int FIRST_IMAGE = 4;
+  int first_image = FIRST_IMAGE;
+
+  task automatic align(output int first_sweep);
+    real deadline, t_void, t_arm, t_before, t_after;
+    int  k;
+
+    deadline = $realtime + real'(2 * N_A + 8) * SLOT_NS;
+    while (!spi_irq && $realtime < deadline) #20;
+    check("void interrupt of the first block", spi_irq == 1'b1);
+    t_void = $realtime;
+    reg_write(A_EVENTS, 32'hFF);
+    for (int n = 0; n < first_image; n++) expect_block[n] = -1;
+
+    t_arm = t_void - 60.0 + real'(first_image * N_A) * SLOT_NS;
+    k = current_sweep();
+    while (trigger_time(k) < t_arm + 150.0) k++;
+    t_before = trigger_time(k - 1);
+    t_after  = trigger_time(k);
+    check("sweep trigger clear of the arm point",
+          t_arm - t_before > 200.0 && t_after - t_arm > 200.0,
+          $sformatf("trigger %0.0f ns before and %0.0f ns after", t_arm - t_before, t_after - t_arm));
+    first_sweep = k;
+    note($sformatf("block %0d expected to start at stream sweep %0d", first_image, k));
+  endtask
+
+  // enable capture and run vector blocks from block FIRST_IMAGE on
+  task automatic start_blocks(input int vectors[$], output int first_sweep);
+    start_geometry(first_image, vectors);
+    set_control(C_ENABLE, 1);
+    align(first_sweep);
+    run_blocks(first_image, vectors, first_sweep);
+  endtask
+
+  // trigger after a given arm time, with its margin
+  function automatic int sweep_after(input real t_arm);
+    int k;
+    k = current_sweep();
+    while (trigger_time(k) < t_arm + 150.0) k++;
+    return k;
+  endfunction
+
+  task automatic wait_image(input int number, input real limit_us);
+    real deadline;
+    deadline = limit_us * 1000.0;
+    while ($realtime < deadline &&
+           !(lines_seen.exists(number) && lines_seen[number][0] == IMAGE_LINES && lines_seen[number][1] == IMAGE_LINES))
+      #1000;
+  endtask
+
+  task automatic wait_lines(input int number, input int count, input real limit_us);
+    real deadline;
+    deadline = limit_us * 1000.0;
+    while ($realtime < deadline && !(lines_seen.exists(number) && lines_seen[number][0] >= count)) #100;
+  endtask
+
+  // end checks
+
+  int first_number = 0;
+  int last_number = -1;
+  bit lines_allowed [int];       // a voided block whose lines may have left first
+  bit partial_image [int];       // a block that may lose lines, checked by its scenario
+
+  task automatic final_checks();
+    logic [31:0] value;
+    int          voids, refused;
+
+    foreach (expect_block[n]) begin
+      if (expect_block[n] >= 0 && partial_image.exists(n)) begin
+        check($sformatf("block %0d not voided", n), !void_events.exists(n));
+      end else if (expect_block[n] >= 0) begin
+        for (int c = 0; c < 2; c++) begin
+          int got, errors;
+          got    = lines_seen.exists(n) ? lines_seen[n][c] : 0;
+          errors = pixel_errors.exists(n) ? pixel_errors[n][c] : 0;
+          check($sformatf("block %0d %s image matches vector block %0d", n, c == 0 ? "H" : "V", expect_block[n]),
+                got == IMAGE_LINES && errors == 0,
+                $sformatf("%0d of %0d lines, %0d bytes differ", got, IMAGE_LINES, errors));
+        end
+        check($sformatf("block %0d not voided", n), !void_events.exists(n));
+      end else if (expect_block[n] == -1) begin
+        check($sformatf("block %0d voided and reported", n), void_events.exists(n),
+              void_events.exists(n) ? $sformatf("cause %0d", void_cause[n]) : "no event");
+        if (lines_seen.exists(n) && (lines_seen[n][0] + lines_seen[n][1]) != 0)
+          check($sformatf("lines of voided block %0d", n),
+                lines_allowed.exists(n) && pixel_errors[n][0] == 0 && pixel_errors[n][1] == 0,
+                $sformatf("%0d lines arrived", lines_seen[n][0] + lines_seen[n][1]));
+      end
+    end
+
+    // voids nobody asked for, inside the blocks the scenario ran
+    voids = 0;
+    foreach (void_events[n]) begin
+      voids += void_events[n];
+      if (n >= first_number && n <= last_number && !(expect_block.exists(n) && expect_block[n] < 0))
+        check($sformatf("no void of block %0d", n), 0, $sformatf("cause %0d", void_cause[n]));
+    end
+    check("no datagram of a block without an image", unexpected_lines == 0,
+          $sformatf("%0d lines", unexpected_lines));
+    check("datagram headers", header_errors == 0 && duplicate_lines == 0,
+          $sformatf("%0d bad, %0d repeated lines, %0d datagrams", header_errors, duplicate_lines, datagrams));
+    check("datagram numbers in sequence", sequence_errors == 0 && restarts_seen == eth_resets,
+          $sformatf("%0d out of order, %0d restarts after %0d Ethernet resets", sequence_errors, restarts_seen, eth_resets));
+    check("RGMII frames", frame_errors() - excused_errors == 0,
+          $sformatf("%0d good, FCS %0d, symbol %0d, preamble %0d, gap %0d, timing %0d", eth.good_frames,
+                    eth.fcs_errors, eth.symbol_errors, eth.preamble_errors, eth.gap_errors, eth.timing_errors));
+    check("SRAM commands", sram_a0.errors + sram_a1.errors + sram_b0.errors + sram_b1.errors == 0,
+          $sformatf("%0d writes, %0d reads in bank A", sram_a0.writes, sram_a0.reads));
+    check("control outputs known after reset", unknown_controls == 0);
+`ifndef NETLIST
+    check("H and V engines in lockstep", lockstep_errors == 0, $sformatf("%0d cycles apart", lockstep_errors));
+`endif
+    reg_read(A_COUNT_BLOCK, value);
+    check("void counter matches the void datagrams", int'(value[15:0]) == voids - voids_before_count,
+          $sformatf("counter %0d, datagrams %0d", value[15:0], voids - voids_before_count));
+  endtask
+
+  // Frame errors from the start of a reset to the first good frame after it
+  // are the cut frame that the reset is specified to leave.
+  int excused_errors = 0;
+  int excuse_mark = 0;
+  bit excusing = 0;
+
+  function automatic int frame_errors();
+    return eth.fcs_errors + eth.symbol_errors + eth.preamble_errors + eth.gap_errors + eth.timing_errors;
+  endfunction
+
+  task automatic excuse_begin();
+    excuse_mark = frame_errors();
+    excusing = 1;
+  endtask
+
+  task automatic excuse_end();
+    int frames;
+    real deadline;
+    frames = eth.good_frames;
+    deadline = $realtime + 200000.0;
+    while (eth.good_frames == frames && $realtime < deadline) #100;
+    excused_errors += frame_errors() - excuse_mark;
+    excusing = 0;
+    note($sformatf("%0d frame errors during the reset", frame_errors() - excuse_mark));
+  endtask
+  int voids_before_count = 0;
+
+  // scenarios
+
+  int vectors_needed;
+
+  task automatic run_blocks(input int first, input int vectors[$], input int first_sweep);
+    foreach (vectors[i]) begin
+      expect_block[first + i] = vectors[i];
+      plan_block(first_sweep + i * N_A, vectors[i]);
+    end
+    if (plant == "void") expect_block[first] = -1;
+    last_number = first + vectors.size() - 1;
+  endtask
+
+  task automatic scenario_basic();
+    int k0, list[$];
+    for (int b = 0; b < block_count; b++) list.push_back(b);
+    bring_up();
+    start_blocks(list, k0);
+    wait_image(FIRST_IMAGE + block_count - 1, timeout_us);
+  endtask
+
+  task automatic scenario_capture_fault();
+    localparam int F = FIRST_IMAGE;
+    int   k0, k2, sample, fault_sweep;
+    longint word;
+    real  stop_ns;
+    bring_up();
+    start_blocks('{0, 1, 2}, k0);
+    expect_block[F + 1] = -1;
+
+    // fault at a random sample in the middle third of the second block
+    fault_sweep = k0 + N_A + N_A / 3 + $urandom_range(0, N_A / 3);
+    sample = $urandom_range(0, SWEEP_WORDS - 1);
+    word = FIRST_RISE + 1 + longint'(fault_sweep) * SWEEP_WORDS + sample;
+    if (fault_kind == 0) begin
+      stop_ns = 2300.0 + real'($urandom_range(0, 600));
+      note($sformatf("bit clock will stop for %0.0f ns before word %0d (sweep %0d, sample %0d)",
+                     stop_ns, word, fault_sweep, sample));
+      adc.stop_ns = stop_ns;
+      adc.stop_word = word;
+    end else begin
+      note($sformatf("one bit will slip before word %0d (sweep %0d, sample %0d)", word, fault_sweep, sample));
+      adc.slip_word = word;
+    end
+    while (adc.word_index <= word + 4) #1000;
+
+    // the third block starts at the first trigger after its arm, which the stop may have moved
+    k2 = sweep_after(trigger_time(k0 + N_A) + (real'(N_A) - 0.5) * SLOT_NS);
+    for (int s = k0 + 2 * N_A - 2; s < k0 + 3 * N_A + 2; s++) begin
+      sweep_block.delete(s);
+      sweep_index.delete(s);
+    end
+    plan_block(k2, 2);
+    note($sformatf("block %0d expected from sweep %0d (%0d before the fault)", F + 2, k2, k0 + 2 * N_A));
+    wait_image(F + 2, timeout_us);
+    check_fault_registers();
+  endtask
+
+  task automatic check_fault_registers();
+    logic [31:0] value, total;
+    total = 0;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(16'(A_COUNT_FAULT + k), value);
+      total += value[15:0] + value[31:16];
+    end
+    check("capture fault counted", total != 0, $sformatf("%0d faults", total));
+    reg_read(A_EVENTS, value);
+    check("void event flag set", value[EV_VOIDED] == 1'b1, $sformatf("events %02x", value[7:0]));
+  endtask
+
+  // one domain reset in mid-traffic
+  string reset_domain = "capture";
+
+  task automatic scenario_resets();
+    localparam int F = FIRST_IMAGE;
+    int          k0, k1;
+    logic [31:0] value, dropped_before, dropped_after;
+    if (reset_domain != "proc") bring_up();
+
+    case (reset_domain)
+      "capture": begin
+        start_blocks('{0, 1, 2}, k0);
+        expect_block[F + 1] = -1;
+        // hold the capture domain for 5 us in the middle of the second block
+        while (current_sweep() < k0 + N_A + N_A / 2) #1000;
+        set_control(C_CAPTURE_RESET, 1);
+        #5000;
+        set_control(C_CAPTURE_RESET, 0);
+        wait_image(F + 2, timeout_us);
+      end
+
+      "sram": begin
+        start_blocks('{0, 1, 2}, k0);
+        expect_block[F] = -1;
+        expect_block[F + 1] = -1;
+        lines_allowed[F] = 1;
+        // reset while the first block is in its passes and the second is captured
+        while (current_sweep() < k0 + N_A + N_A / 4) #1000;
+        set_control(C_SRAM_RESET, 1);
+        #3000;
+        set_control(C_SRAM_RESET, 0);
+        reg_read(A_STATUS, value);
+        check("SRAM ready after its reset", value[S_SRAM_READY] == 1'b1, $sformatf("status %08x", value));
+        wait_image(F + 2, timeout_us);
+      end
+
+      "eth": begin
+        start_blocks('{0, 1, 2}, k0);
+        reg_read(A_ETH_COUNT, dropped_before);
+        // reset while the first block leaves, then expect the next line datagram whole
+        wait_lines(F, IMAGE_LINES / 4, timeout_us);
+        excuse_begin();
+        set_control(C_ETH_RESET, 1);
+        eth_resets++;
+        #2000;
+        begin
+          int frames_before, errors_before;
+          frames_before = eth.good_frames;
+          errors_before = frame_errors();
+          set_control(C_ETH_RESET, 0);
+          while (eth.good_frames == frames_before && frame_errors() == errors_before) #100;
+          check("first datagram after the Ethernet reset is whole", eth.good_frames == frames_before + 1);
+          excused_errors += frame_errors() - excuse_mark;
+          excusing = 0;
+        end
+        partial_image[F] = 1;
+        wait_image(F + 2, timeout_us);
+        reg_read(A_ETH_COUNT, dropped_after);
+        check_dropped(F, dropped_after[31:16] - dropped_before[31:16]);
+      end
+
+      "proc": begin
+        probe_proc_reset();
+        bring_up();
+        start_blocks('{0, 1, 2}, k0);
+        wait_image(F, timeout_us);
+
+        // reset while the second block is in its passes and the third is captured
+        while (current_sweep() < k0 + 2 * N_A + N_A / 4) #1000;
+        final_checks_epoch("before the processing reset", F, F);
+        geometry_stop = 1;
+        excuse_begin();
+        reset_and_read();
+
+        // everything restarts from block 0
+        clear_expectations();
+        program_ethernet();
+        excuse_end();
+        reg_write(A_WINDOW, {14'd0, 2'd1, 4'd0, vec_window[0]});
+        reg_write(A_IRQ_ENABLE, 32'(1 << EV_VOIDED));
+        // one table set to load, so block 2 is the first with an image
+        foreach (held_valid[i, j]) held_valid[i][j] = 0;
+        first_image = 2;
+        start_blocks('{2}, k1);
+        wait_image(2, timeout_us);
+      end
+
+      default: $fatal(1, "unknown reset domain %s", reset_domain);
+    endcase
+  endtask
+
+  // The lines lost to an Ethernet reset form one run in each channel, and
+  // the counted ones (cut or refused) are some of them, because lines queued
+  // in the FIFO are lost uncounted.
+  task automatic check_dropped(input int number, input int dropped);
+    int missing, runs;
+    bit previous;
+    missing = 0;
+    runs = 0;
+    for (int c = 0; c < 2; c++) begin
+      previous = 1;
+      for (int j = 0; j < IMAGE_LINES; j++) begin
+        if (!line_got[number][c][j]) missing++;
+        if (!line_got[number][c][j] && previous) runs++;
+        previous = line_got[number][c][j];
+      end
+    end
+    check($sformatf("lines of block %0d across the Ethernet reset", number),
+          pixel_errors[number][0] == 0 && pixel_errors[number][1] == 0 && missing >= dropped && runs <= 2 && missing > 0,
+          $sformatf("%0d missing in %0d runs, %0d counted as dropped", missing, runs, dropped));
+  endtask
+
+  // Find by bisection the first frame start, 10 ns apart, at which an ID
+  // read after a processing reset is answered. The read just before it must
+  // be ignored (all zeros) and the one at it correct, so a frame that begins
+  // in the first cycle out of reset is taken.
+  task automatic reset_then_read(input real delay, output logic [31:0] value);
+    reg_write(A_CONTROL, 32'(1 << C_PROC_RESET));
+    #(delay);
+    reg_read(A_ID, value);
+  endtask
+
+  task automatic probe_proc_reset();
+    logic [31:0] value, held, taken;
+    real         low, high, middle;
+    int          wrong;
+    while ($realtime < 20000.0) #100;
+    after_reset = 1;
+    low = 500.0;
+    high = 6000.0;
+    wrong = 0;
+    reset_then_read(low, held);
+    reset_then_read(high, taken);
+    if (held != 0 || taken != ID_VALUE) wrong++;
+    while (high - low > 10.0) begin
+      middle = 10.0 * $floor((low + high) / 20.0);
+      if (middle <= low) middle = low + 10.0;
+      reset_then_read(middle, value);
+      if (value == ID_VALUE) high = middle;
+      else if (value == 0) low = middle;
+      else begin
+        wrong++;
+        low = middle;
+      end
+    end
+    reset_then_read(low, held);
+    reset_then_read(high, taken);
+    check("read in the first cycle after the processing reset",
+          wrong == 0 && held == 0 && taken == ID_VALUE,
+          $sformatf("frame at %0.0f ns read %08x, at %0.0f ns read %08x, %0d wrong", low, held, high, taken, wrong));
+    while (spi.serving != spi.next_ticket) #100;
+    #10000;
+  endtask
+
+  // processing reset, then reads that start right after it
+  task automatic reset_and_read();
+    logic [31:0] value;
+    int          zeros, good, bad;
+    reg_write(A_CONTROL, control_value | 32'(1 << C_PROC_RESET));
+    zeros = 0;
+    good = 0;
+    bad = 0;
+    for (int i = 0; i < 12; i++) begin
+      reg_read(A_ID, value);
+      if (value == ID_VALUE) good++;
+      else if (value == 0 && good == 0) zeros++;
+      else bad++;
+    end
+    check("ID reads across the processing reset", bad == 0 && good >= 8 && zeros >= 1,
+          $sformatf("%0d held, %0d good, %0d wrong", zeros, good, bad));
+    reg_read(A_CONTROL, value);
+    check("control register back at its reset value", value == 32'h20, $sformatf("read %08x", value));
+    control_value = value;
+  endtask
+
+  function automatic void clear_expectations();
+    expect_block.delete();
+    lines_seen.delete();
+    pixel_errors.delete();
+    line_got.delete();
+    void_events.delete();
+    void_cause.delete();
+    lines_allowed.delete();
+    partial_image.delete();
+    sweep_block.delete();
+    sweep_index.delete();
+  endfunction
+
+  task automatic final_checks_epoch(input string label, input int first, input int last);
+    for (int n = first; n <= last; n++)
+      for (int c = 0; c < 2; c++)
+        check($sformatf("block %0d %s image %s", n, c == 0 ? "H" : "V", label),
+              lines_seen.exists(n) && lines_seen[n][c] == IMAGE_LINES && pixel_errors[n][c] == 0);
+  endtask
+
+  task automatic scenario_drift();
+    int k0;
+    adc.ppm = ppm;
+    note($sformatf("ADC bit clock at %0.0f ppm", ppm));
+    bring_up();
+    start_blocks('{0, 1}, k0);
+    wait_image(FIRST_IMAGE + 1, timeout_us);
+    begin
+      logic [31:0] value;
+      reg_read(A_STATUS, value);
+      check("capture clock and alignment held", value[S_CLOCK_OK] && value[S_ALIGNED], $sformatf("status %08x", value));
+    end
+  endtask
+
+  task automatic scenario_xcheck();
+    logic [31:0] value;
+    xcheck_plant = $test$plusargs("plant_xcheck");
+    begin
+      string dump_path;
+      if ($value$plusargs("dump=%s", dump_path)) dump_fd = $fopen(dump_path, "w");
+    end
+    while ($realtime < 20000.0) #100;
+    after_reset = 1;
+    signing = 1;
+    program_ethernet();
+    reg_read(A_ID, value);
+    reg_read(A_STATUS, value);
+    while ($realtime < 100000.0) #100;
+    signing = 0;
+    $display("control signature %08x", control_signature);
+    check("control outputs known after reset", unknown_controls == 0);
+  endtask
+
+  // main
+
+  initial begin
+    real start_wall;
+    void'($value$plusargs("scenario=%s", scenario));
+    void'($value$plusargs("vectors=%s", vector_dir));
+    void'($value$plusargs("blocks=%d", block_count));
+    void'($value$plusargs("fault=%d", fault_kind));
+    void'($value$plusargs("ppm=%f", ppm));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("domain=%s", reset_domain));
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    void'($value$plusargs("plant=%s", plant));
+`ifndef NETLIST
+    trace = $test$plusargs("trace");
+`endif
+    void'($urandom(seed));
+    $display("scenario %s, vectors %s, seed %0d", scenario, vector_dir, seed);
+
+    vectors_needed = scenario == "basic" ? block_count : scenario == "drift" ? 2 : scenario == "xcheck" ? 0 :
+                     scenario == "resets" ? 4 : 3;
+    if (block_count > MAX_BLOCKS - 1) $fatal(1, "at most %0d blocks", MAX_BLOCKS - 1);
+    for (int b = 0; b < vectors_needed; b++) begin
+      if (!file_exists(block_path(b, "image_h.hex"))) begin
+        $display("FAIL vectors: %s missing", block_path(b, "image_h.hex"));
+        $display("0 passed, 1 failed");
+        $finish;
+      end
+      load_vectors(b);
+    end
+    if (vectors_needed > 0) note($sformatf("%0d vector blocks loaded", vectors_needed));
+
+    // plants that show each check can fail
+    if (plant == "image") image_corrupt = FIRST_IMAGE;
+    if (plant == "header") expected_port = DST_PORT + 1;
+    if (plant == "id") expected_id = ID_VALUE ^ 32'h1;
+    if (plant == "counter") voids_before_count = -1;
+`ifndef NETLIST
+    if (plant == "lockstep") fork begin #60us; plant_lockstep(); end join_none
+`endif
+
+    case (scenario)
+      "basic":         scenario_basic();
+      "capture_fault": scenario_capture_fault();
+      "resets":        scenario_resets();
+      "drift":         scenario_drift();
+      "xcheck":        scenario_xcheck();
+      default:         $fatal(1, "unknown scenario %s", scenario);
+    endcase
+    finish_run();
+  end
+
+  // end the run on the watchdog as well
+  initial begin
+    #1ns;
+    #(timeout_us * 1000.0 + 100000.0);
+    note("scenario timed out");
+    finish_run();
+  end
+
+  bit finishing = 0;
+
+  task automatic finish_run();
+    if (finishing) return;
+    finishing = 1;
+    if (scenario != "xcheck") begin
+      // let trailing events arrive
+      #(4 * SWEEP_NS);
+      geometry_stop = 1;
+      final_checks();
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
+endmodule
