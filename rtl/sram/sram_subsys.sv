@@ -275,9 +275,13 @@ module sram_subsys
     end
 
 `ifndef SYNTHESIS
-    // The read credits must keep the return queue from filling.
+    // The read credits must keep the return queue from filling. While the
+    // processing side is in reset the queue refuses every word on purpose.
+    logic proc_down_sram;
+    reset_sync u_proc_down_sram (.clk(clk_sram), .arst(rst_proc), .rst(proc_down_sram));
+
     always @(posedge clk_sram)
-      if (return_valid && !return_ready)
+      if (return_valid && !return_ready && !proc_down_sram && !rst_sram)
         $error("bank %0d: read data queue full", b);
 `endif
   end
