@@ -17,9 +17,10 @@ and position ``q + N_A/2`` of both lines of a pair therefore belong to the
 same look ``k = q mod N_A/2``, and pixel ``i = bitrev(k)``.
 
 #. The input register feeds ``cordic_vector`` (fold, 12 steps and the
-   rounding, 14 stages). Each magnitude travels with its look index, its
-   quarter of the pair (odd line, second half), the block and the pair
-   number ``j``.
+   rounding, 14 stages). The fold and every step are ``add_sub`` carry
+   chains (see "Carry cells" in the phase rotator document), and the last
+   step builds no ``y``. Each magnitude travels with its look index, its
+   quarter of the pair (odd line, second half) and the block.
 #. Magnitudes wait in a 32-entry ``stream_fifo``. The input is accepted only
    while fewer than 32 samples are held between the input and the head of
    that FIFO.
@@ -30,7 +31,15 @@ same look ``k = q mod N_A/2``, and pixel ``i = bitrev(k)``.
    the sums in pixel order ``i = 0 .. N_A/2-1``. The log stages (exponent,
    mantissa, table and offset, three adder levels for the gain, clamp) lead
    to a 16-entry pixel FIFO, which again gives the readout one credit per
-   entry.
+   entry. The first gain level adds the excess gated by two gain bits in
+   one carry chain per pair of bits, so the gating costs no LUT.
+
+The pair number and its ``sob`` and ``eob`` are not carried with each
+magnitude. They are registered once, when the last sample of an accepted odd
+line arrives, and the readout takes them when the last look of that pair
+pops. The next pair cannot overwrite them first, because at most 32 samples
+are in flight and a pair has ``2 * N_A`` samples, at least 32 for
+``AZ_LOG2 >= 4``. The module checks that relation at elaboration.
 
 The look buffer has one write port and one read port. The readout uses the
 read port only while the first quarter of the next pair is being written,
@@ -123,6 +132,9 @@ Case                     Content
 ``reduced_reset*``       reset in mid-traffic, first access right after it
 ======================== ================================================
 
+At the end of every case the testbench checks that the magnitude and pixel
+credits have all come back (``mag_held`` and ``out_held`` are zero).
+
 Every check was seen to fail on a planted fault. ``PLANT=magnitude``,
 ``PLANT=gain`` and ``PLANT=order`` fail all cases except the two whose pixels
 are all 0 or all 255. ``PLANT=slow_out`` fails the no-bubble cases.
@@ -134,39 +146,46 @@ Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 Out of context, with the same flow and settings as the phase rotator
-(``tests/unit/phase/ooc detect``).
+(``tests/unit/phase/ooc detect``). LUT4, CCU2C and FF come from the Yosys
+statistics, TRELLIS_COMB and Fmax from nextpnr on seed 1.
 
-============== ========== ============ ======= ======= ====== ======
-Size           Fmax (MHz) TRELLIS_COMB LUTRAM  FF      DP16KD MULT
-============== ========== ============ ======= ======= ====== ======
-AZ_LOG2 = 10   147.8      2,470        29      1,781   1      0
-AZ_LOG2 = 6    155.6      2,484        39      1,665   0      0
-============== ========== ============ ======= ======= ====== ======
+============== ======= ===== ===== ===== ====== ============ ==========
+Size           Design  LUT4  CCU2C FF    DP16KD TRELLIS_COMB Fmax (MHz)
+============== ======= ===== ===== ===== ====== ============ ==========
+AZ_LOG2 = 10   before  1,338 386   1,781 1      2,470        147.8
+AZ_LOG2 = 10   after   506   410   1,500 1      1,670        148.9
+AZ_LOG2 = 6    before  1,304 380   1,665 0      2,484        155.6
+AZ_LOG2 = 6    after   463   404   1,384 0      1,675        148.7
+============== ======= ===== ===== ===== ====== ============ ==========
 
-Seed 2 gives 153.5 MHz at full size. At the reduced size the look buffer is
-placed in LUT RAM. The requirements estimate 1,800 LUTs per channel, and the unit is about 35%
-above it. The vectoring CORDIC alone takes about 1,050 (264 carry cells and
-528 LUT4 for the conditional complements), the two credit FIFOs about 300,
-and the log and gain stages about 250.
+Both sizes use 32% fewer TRELLIS_COMB than before. Seed 2 gives 155.2 MHz
+at full size. At the reduced size the look buffer is placed in LUT RAM. The
+requirements estimate 1,800 LUTs per channel, and the unit is now below it. The savings, in Yosys LUT-equivalents (LUT4
+plus two for every CCU2C and every TRELLIS_DPR16X4) at full size, are
+listed below.
 
-The first full-size run reached only 115.9 MHz, limited by the block RAM
-clock-to-output (4.1 ns) followed by the leading-one search, so the RAM output
-is now registered once before any logic. The next run reached 136.6 MHz,
-limited by the end-of-pair decision, which still went through the
-first-quarter wait, and the last look of a pair now pops without it.
+============================================ ===============
+Change                                       LUT-equivalents
+============================================ ===============
+vectoring CORDIC on ``add_sub`` chains       -439
+FIFO kill marks and gated gain pairs         -340
+pair fields held once                        -13 (and 180 FF)
+============================================ ===============
 
-=================== ========== ==========
-Full-size run       Fmax (MHz) Limit
-=================== ========== ==========
-RAM output direct   115.9      RAM to leading one
-RAM output register 136.6      pair end to readout
-pair end simplified 147.8      table and offset
-=================== ========== ==========
+The earlier timing runs found two limits. The first full-size run reached
+only 115.9 MHz, limited by the block RAM clock-to-output (4.1 ns) followed by
+the leading-one search, so the RAM output is registered once before any
+logic. The next reached 136.6 MHz, limited by the end-of-pair decision,
+which still went through the first-quarter wait, and the last look of a
+pair now pops without it. A first version of the FIFO kill marks compared
+the mark with the next read pointer, which put the pop decision in front of
+the mark flags and gave 128.2 MHz, so the mark is now compared with the
+registered read pointer and cleared one clock later.
 
 Not done
 ~~~~~~~~
 
-The LUT estimate is not met. The savings in view are the carry-cell
-complement described for the phase rotator (about 530 LUT4) and narrower
-``y`` registers in the later vectoring steps. Timing has been run on seeds
+The ``y`` registers of the later vectoring steps keep all 22 bits. A
+narrower ``y`` needs a bound on ``|y|`` that holds with the truncated
+shifts, and that bound has not been derived. Timing has been run on seeds
 1 and 2 only.

@@ -24,13 +24,16 @@ FIFO behind.
    initial sum is split at bit 26. The lower 26 bits and their carries are
    formed one cycle before the upper 26 bits, and each upper adder takes
    the carry that its own lower adder registered for the same update, so the
-   result is exactly the 52-bit recurrence. A simulation-only model of the
-   plain recurrence inside ``phase_gen`` is compared with the split states on
-   every update. The angle ``s0[51:32]`` lies wholly in the upper half and is
-   ready three cycles after stage A.
+   result is exactly the 52-bit recurrence. Each state adder also loads the
+   initial value (see "Carry cells"), so a load costs no LUT. A
+   simulation-only model of the plain recurrence inside ``phase_gen`` is
+   compared with the split states on every update. The angle ``s0[51:32]``
+   lies wholly in the upper half and is ready three cycles after stage A.
 #. ``cordic_rotate`` takes the quarter turn, 16 rotation steps and the final
-   rounding and saturation, one register each, so it has 18 stages. Each
-   step is written as a single adder with a conditional complement.
+   rounding and saturation, one register each, so it has 18 stages. Every
+   step of ``x``, ``y`` and ``z`` is one ``add_sub`` chain, and the quarter
+   turn picks one input for each output and negates it in a chain of its
+   own.
 #. ``stream_fifo`` (32 entries) receives every sample. The input is only
    accepted while fewer than 32 samples are held between stage A and the
    FIFO output, so the pipeline itself never stalls and ``out_ready`` drives
@@ -40,6 +43,61 @@ With ``CHANNELS = 2`` the samples of a line alternate H and V, starting with
 H, and each pair shares one phase. The lane toggles on every accepted sample
 of a live block, so the generator advances once per pair. Either both
 samples of the first pair or only the H sample may carry ``sol``.
+
+Carry cells
+~~~~~~~~~~~
+
+The adders that dominate the unit are built from instantiated ``CCU2C``
+cells, so that a sign-controlled add or subtract costs half a cell per bit
+and nothing else. Each half of the cell computes a propagate term from its
+16-bit table over ``{D, C, B, A}`` and a generate term from the same table
+at ``C = D = 0``. A half therefore adds two terms ``first(A, B)`` and
+``second(A, B, C, D)`` as long as ``second`` is zero at ``C = D = 0``. The
+table holds their XOR, and its low four bits hold ``first``.
+
+``carry_chain`` places ``WIDTH`` such bits on ``ceil((WIDTH + 1) / 2)``
+cells when it takes a carry-in, and on ``ceil(WIDTH / 2)`` cells when it
+does not. The carry-in enters through an extra lowest slot that propagates
+nothing and generates its ``A`` input, so every chain starts from a
+constant ``CIN`` of zero.
+``add_sub`` is a ``carry_chain`` with the control on ``C`` and on the
+carry-in.
+
+============================ ======== ===================================
+Use                          INIT     Function
+============================ ======== ===================================
+``add_sub``                  ``96AA`` ``a + (b ^ s) + s`` with ``D`` high
+``add_sub`` (``ACTIVE_LOW``) ``69AA`` ``a + (b ^ !s) + !s``
+carry-in slot                ``000A`` carry out = ``A`` (``0005`` for !A)
+state load (``phase_gen``)   ``DE12`` ``(s & !start) + (start ? init : t)``
+gain pair (``detect``)       ``7888`` ``(e & g0) + (2e & g1)``
+============================ ======== ===================================
+
+Synthesis must read ``CCU2C`` as a black box (``flow/cells_io_bb.v``), and
+every simulation must compile ``sim/prims/CCU2C.v``. That model follows the
+cell's function, including ``INJECT1_0`` and ``INJECT1_1``. A SAT miter in
+Yosys, run once and not part of the unit test, showed it equal to the Yosys
+simulation model for four table pairs and all four inject settings.
+
+The residual angle ``z`` is narrowed in the later steps. Before step ``i``
+it lies in an interval that the module tracks exactly at elaboration,
+starting from ``[-2**17, 2**17)`` and applying ``z - d*A_i``, which takes no
+rounding. The bits above that width are copies of the sign and are not
+built, and the low bits below the trailing zeros of ``A_i`` pass through.
+The last step needs no ``z``. A simulation-only full-width ``z`` is
+compared with the narrow one at every stage.
+
+================ == == == == == == == == == == == == == == == ==
+Step ``i``       0  1  2  3  4  5  6  7  8  9  10 11 12 13 14 15
+================ == == == == == == == == == == == == == == == ==
+``z`` bits in    18 18 18 17 16 15 14 13 12 11 10 9  8  7  6  5
+adder bits       1  12 15 16 15 14 13 9  9  9  9  8  7  4  4  0
+================ == == == == == == == == == == == == == == == ==
+
+The shift by 2 leaves the two low bits of ``x0`` and ``y0`` zero, so steps 0
+and 1 add only the upper 20 and 21 bits. The output rounding uses
+``(x + 4) >>> 3 = ({x[21], x[21:2]} + 1) >>> 1``, and the rounded value
+saturates exactly when its three top bits are not all equal.
 
 Ports
 ~~~~~
@@ -112,37 +170,74 @@ Case                  Content
 ``reset_1/2``         reset in mid-traffic, first access right after it
 ===================== ==================================================
 
+At the end of every case the testbench also checks that every input credit
+has come back (``held`` is zero), which catches a FIFO that loses an entry
+without reporting it.
+
 Every check was seen to fail on a planted fault. ``PLANT=angle`` (expected
-angle off by one) fails all cases, ``PLANT=p2`` and ``PLANT=b4`` (one LSB on a
+angle off by one) fails all rotator cases, ``PLANT=p2`` and ``PLANT=b4`` (one LSB on a
 word) fail the three long-line cases, in which the error reaches the angle,
 and ``PLANT=coef_late`` fails the no-bubble cases. ``CORRUPT=40`` flips one
 bit of a lower state, and the split check in ``phase_gen`` stops the run.
+
+The run starts with three carry-cell cases. ``tb_ccu2c`` drives all 512 pin
+states of 24 cells (six table pairs, four inject settings) against its own
+reference, ``add_sub`` of widths 1 to 6 exhaustively and of width 22 with
+random operands, and the active-low, load and gain-pair chains
+exhaustively. ``carry_cell`` runs it in Verilator, ``carry_cell_icarus`` in
+Icarus, and ``carry_cell_planted`` builds the model with ``PLANT_CCU2C``
+(the upper half reads the lower half's inject setting) and passes only if
+the testbench fails.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 Out of context, Yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5 with
 ``--85k --package CABGA554 --speed 8 --out-of-context --placer static
---freq 133 --threads 1 --seed 1``, run by ``tests/unit/phase/ooc``.
+--freq 133 --threads 1``, run by ``tests/unit/phase/ooc``, which reads the
+black boxes as ``flow/synth.tcl`` does. LUT4, CCU2C and FF come from the
+Yosys statistics, TRELLIS_COMB and Fmax from nextpnr on seed 1. TRELLIS_COMB
+counts both halves of every carry cell and four LUTs for every
+``TRELLIS_DPR16X4``.
 
-============ ========== ============ ======= ======= ========= ======
-Parameters   Fmax (MHz) TRELLIS_COMB LUTRAM  FF      DP16KD    MULT
-============ ========== ============ ======= ======= ========= ======
-CHANNELS=1   190.0      3,217        28      2,814   0         0
-CHANNELS=2   178.1      3,215        28      2,814   0         0
-============ ========== ============ ======= ======= ========= ======
+============ ======= ===== ===== ===== ====== ============ ==========
+CHANNELS     Design  LUT4  CCU2C FF    DP16KD TRELLIS_COMB Fmax (MHz)
+============ ======= ===== ===== ===== ====== ============ ==========
+1            before  1,315 728   2,814 0      3,217        190.0
+1            after   313   692   2,632 0      2,151        167.8
+2            before  1,315 728   2,814 0      3,215        178.1
+2            after   309   692   2,632 0      2,147        179.8
+============ ======= ===== ===== ===== ====== ============ ==========
 
-TRELLIS_COMB counts both halves of each carry cell (728 CCU2C and 1,315
-LUT4 after synthesis). The CORDIC takes about two thirds of it. An earlier
-run in which the FIFO reported departures combinationally reached
-136.9 MHz, limited by the path from the FIFO head through the credit counter,
-so departures are now reported one cycle late.
+Both channel counts use 33% fewer TRELLIS_COMB than before. Seed 2 gives
+182.5 MHz with one channel and 159.7 MHz with two. The savings are listed
+below in Yosys LUT-equivalents (LUT4 plus two for every CCU2C and every
+TRELLIS_DPR16X4), 2,827 before and 1,757 after with one channel. The first
+two rows were measured on the submodule alone.
+
+========================================= ===============
+Change                                    LUT-equivalents
+========================================= ===============
+CORDIC steps on ``add_sub``, narrow ``z`` -544
+state load in the carry cells             -165
+FIFO kill marks instead of entry flags    -192
+quarter turn and rounding                 -169
+========================================= ===============
+
+The kill marks replace a flag and a block comparison in each of the 32 FIFO
+entries. For each block tag the FIFO keeps the write pointer after the
+block's last kill, and an entry of that block is dead while the read pointer
+has not reached the mark. The mark is cleared one clock after the read
+pointer meets it, so the comparison stays off the fetch path. The FIFO now
+also reports a killed output word or a fetched entry killed on the same
+clock as retired. The earlier FIFO lost those credits, and with it the
+``aborts_1`` case ends two credits short and fails the credit check.
 
 Not done
 ~~~~~~~~
 
-The conditional complement in each CORDIC step costs one LUT4 per bit in
-front of the carry chain (about 700 LUT4). A hand-placed CCU2C with the
-complement in its third LUT input would remove it, but the shared synthesis
-flow cannot elaborate a CCU2C instance, so it is not used. Timing has been
-run on seed 1 only.
+The rounding of ``x`` and ``y`` in the last steps cannot be narrowed exactly,
+because every low bit can carry into the rounded result. The initial sums
+of ``phase_gen`` are still formed in parallel with the states, since lines
+of one sample may start on every clock. Timing has been run on seeds 1 and
+2 only.

@@ -46,6 +46,11 @@ module detect
     $error("detect: FIFO too shallow for full rate");
   end
 
+  // The pair fields are held once, which needs a pair to fill the FIFO.
+  if (2**(AZ_LOG2+1) < 2**MAG_LOG2) begin : g_pair_check
+    $error("detect: a pair must hold at least as many samples as the magnitude FIFO");
+  end
+
   typedef logic [K_W-1:0] look_t;
 
   function automatic look_t reverse(input look_t k);
@@ -57,9 +62,6 @@ module detect
     look_t      look;
     logic [1:0] quarter;   // {odd line, second half}
     logic [1:0] block;
-    logic [J_W-1:0] pair;
-    logic       sob;
-    logic       eob;
   } mag_side_t;
 
   localparam int SIDE_W = $bits(mag_side_t);
@@ -116,6 +118,20 @@ module detect
     end
   end
 
+  // Pair fields, kept once for the last pair accepted
+  // The readout takes them when the last look of the pair pops. Because at
+  // most 2**MAG_LOG2 samples are in flight and a pair has at least that
+  // many, the next pair cannot overwrite them before then.
+  logic [J_W-1:0] pair_number;
+  logic           pair_sob, pair_eob;
+
+  always_ff @(posedge clk)
+    if (in_fire && in_alive && in_odd && in_last) begin
+      pair_number <= in_tag.line[LINE_W-1:1];
+      pair_sob    <= even_sob;
+      pair_eob    <= in_tag.eob;
+    end
+
   // Stage 0, input register
   logic      s0_valid, s0_alive;
   cplx18_t   s0_data;
@@ -130,9 +146,6 @@ module detect
       s0_side.look    <= in_position[K_W-1:0];
       s0_side.quarter <= {in_odd, in_position[AZ_LOG2-1]};
       s0_side.block   <= in_tag.block;
-      s0_side.pair    <= in_tag.line[LINE_W-1:1];
-      s0_side.sob     <= in_odd ? even_sob : in_tag.sob;
-      s0_side.eob     <= in_tag.eob;
     end
   end
 
@@ -267,9 +280,9 @@ module detect
         reader_busy  <= 1'b1;
         reader_count <= '0;
         reader_block <= head.block;
-        reader_pair  <= head.pair;
-        reader_sob   <= head.sob;
-        reader_eob   <= head.eob;
+        reader_pair  <= pair_number;
+        reader_sob   <= pair_sob;
+        reader_eob   <= pair_eob;
       end else if (abort && reader_block == abort_block) begin
         reader_busy <= 1'b0;
       end else if (reader_go) begin
@@ -344,10 +357,25 @@ module detect
   logic [15:0] l5_quad [2];
   logic [17:0] l6_product;
 
+  // Each pair sums the gated excess and twice the gated excess in one carry
+  // chain, with the two gain bits on its b and d inputs.
+  for (genvar k = 0; k < 4; k++) begin : g_pair
+    logic [11:0] pair_sum;
+
+    carry_chain #(.WIDTH(12), .INIT(16'h7888)) u_pair (
+      .a        (12'(l3_excess)),
+      .b        ({12{log_gain[2*k]}}),
+      .c        (12'(l3_excess) << 1),
+      .d        ({12{log_gain[2*k+1]}}),
+      .carry_in (1'b0),
+      .sum      (pair_sum)
+    );
+
+    always_ff @(posedge clk)
+      l4_pair[k] <= pair_sum;
+  end
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++)
-      l4_pair[k] <= (log_gain[2*k] ? 12'(l3_excess) : 12'd0) +
-                    (log_gain[2*k+1] ? 12'(l3_excess) << 1 : 12'd0);
     for (int k = 0; k < 2; k++)
       l5_quad[k] <= 16'(l4_pair[2*k]) + (16'(l4_pair[2*k+1]) << 2);
     l6_product <= 18'(l5_quad[0]) + (18'(l5_quad[1]) << 4);

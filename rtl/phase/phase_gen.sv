@@ -72,9 +72,14 @@ module phase_gen
   end
 
   // Stage 2: lower states, upper halves of the initial sums
+  // Each state adder also loads its initial value. The carry cell adds
+  // state & !start to start ? init : next, so the load needs no LUT, and the
+  // extra top bit of the lower adder is the carry.
+  localparam logic [15:0] LOAD_OR_ADD = 16'hDE12;
+
   logic  start2, step2;
   low_t  state_low [LEVELS];
-  logic  carry     [LEVELS];
+  logic  carry     [LEVELS-1];
   high_t init_high [LEVELS];
 
   always_ff @(posedge clk) begin
@@ -83,29 +88,51 @@ module phase_gen
     if (start1)
       for (int k = 0; k < LEVELS; k++)
         init_high[k] <= line_high[k] + block_high[k] + high_t'(init_carry[k]);
+    if (start1)
+      state_low[LEVELS-1] <= init_low[LEVELS-1];
+  end
 
-    if (start1) begin
-      for (int k = 0; k < LEVELS; k++) begin
-        state_low[k] <= init_low[k];
-        carry[k]     <= 1'b0;
-      end
-    end else if (step1) begin
-      for (int k = 0; k < LEVELS - 1; k++)
-        {carry[k], state_low[k]} <= (LOW_W+1)'(state_low[k]) + (LOW_W+1)'(state_low[k+1]);
-    end
+  for (genvar k = 0; k < LEVELS - 1; k++) begin : g_low
+    logic [LOW_W:0] low_next;
+
+    carry_chain #(.WIDTH(LOW_W + 1), .INIT(LOAD_OR_ADD)) u_low (
+      .a        ({1'b0, state_low[k]}),
+      .b        ({(LOW_W+1){start1}}),
+      .c        ({1'b0, state_low[k+1]}),
+      .d        ({1'b0, init_low[k]}),
+      .carry_in (1'b0),
+      .sum      (low_next)
+    );
+
+    always_ff @(posedge clk)
+      if (start1 || step1)
+        {carry[k], state_low[k]} <= low_next;
   end
 
   // Stage 3: upper states, one update behind the lower ones
+  // The lower adder cleared the carry on the load, so the upper adder takes
+  // it unconditionally.
   high_t state_high[LEVELS];
 
-  always_ff @(posedge clk) begin
-    if (start2) begin
-      for (int k = 0; k < LEVELS; k++)
-        state_high[k] <= init_high[k];
-    end else if (step2) begin
-      for (int k = 0; k < LEVELS - 1; k++)
-        state_high[k] <= state_high[k] + state_high[k+1] + high_t'(carry[k]);
-    end
+  always_ff @(posedge clk)
+    if (start2)
+      state_high[LEVELS-1] <= init_high[LEVELS-1];
+
+  for (genvar k = 0; k < LEVELS - 1; k++) begin : g_high
+    high_t high_next;
+
+    carry_chain #(.WIDTH(HIGH_W), .INIT(LOAD_OR_ADD), .CARRY_IN(1'b1)) u_high (
+      .a        (state_high[k]),
+      .b        ({HIGH_W{start2}}),
+      .c        (state_high[k+1]),
+      .d        (init_high[k]),
+      .carry_in (carry[k]),
+      .sum      (high_next)
+    );
+
+    always_ff @(posedge clk)
+      if (start2 || step2)
+        state_high[k] <= high_next;
   end
 
   assign angle = state_high[0][HIGH_W-1 -: ANGLE_W];

@@ -24,13 +24,14 @@ module stream_fifo #(
 
   localparam int DEPTH = 2**DEPTH_LOG2;
 
-  logic [WIDTH-1:0]      mem [DEPTH];
-  logic [DEPTH-1:0]      alive;
-  logic [1:0]            block [DEPTH];
-  logic [DEPTH_LOG2:0]   wr_ptr, rd_ptr;
+  typedef logic [DEPTH_LOG2:0] pointer_t;
+
+  logic [WIDTH+2:0]      mem [DEPTH];
+  logic [WIDTH+2:0]      head;
+  pointer_t              wr_ptr, rd_ptr;
   logic [DEPTH_LOG2-1:0] wr_addr, rd_addr;
-  logic                  empty, fetch, deliver;
-  logic [1:0]            out_block;
+  logic                  empty, fetch, deliver, dead;
+  logic [1:0]            out_block, head_block;
 
   assign wr_addr = wr_ptr[DEPTH_LOG2-1:0];
   assign rd_addr = rd_ptr[DEPTH_LOG2-1:0];
@@ -38,32 +39,59 @@ module stream_fifo #(
   assign deliver = rd_valid && rd_ready;
   assign fetch   = !empty && (!rd_valid || rd_ready) && !rst;
 
+  // The alive flag and the block travel with the data.
   always_ff @(posedge clk)
-    if (wr_valid) begin
-      mem[wr_addr]   <= wr_data;
-      block[wr_addr] <= wr_block;
+    if (wr_valid) mem[wr_addr] <= {wr_alive, wr_block, wr_data};
+
+  assign head       = mem[rd_addr];
+  assign head_block = head[WIDTH+1:WIDTH];
+
+  // Kill marks
+  // A kill makes every entry of its block written so far dead. Rather than
+  // clear a flag in each entry, remember the write pointer after the kill,
+  // and treat entries of that block as dead until the read pointer reaches
+  // the mark. The mark is cleared one clock after that, so the comparison
+  // stays off the fetch path. A later kill of the same block moves it on.
+  pointer_t   kill_mark [4];
+  logic [3:0] killed, at_mark, dead_block;
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 4; b++)
+      if (rst) begin
+        killed[b] <= 1'b0;
+      end else if (kill && kill_block == 2'(b)) begin
+        kill_mark[b] <= wr_ptr + pointer_t'(wr_valid);
+        killed[b]    <= 1'b1;
+      end else if (at_mark[b]) begin
+        killed[b] <= 1'b0;
+      end
+
+  always_comb
+    for (int b = 0; b < 4; b++) begin
+      at_mark[b]    = rd_ptr == kill_mark[b];
+      dead_block[b] = killed[b] && !at_mark[b];
     end
 
+  assign dead = !head[WIDTH+2] || dead_block[head_block] || (kill && head_block == kill_block);
+
   // Report departures a cycle late to keep the credit counters off the
-  // head lookup. A fetched dead entry leaves at once.
+  // head lookup. A fetched dead entry leaves at once, and so does a killed
+  // output word, which is never delivered.
+  logic dropped;
+  assign dropped = rd_valid && !deliver && kill && out_block == kill_block;
+
   always_ff @(posedge clk) begin
-    retire <= rst ? 2'd0 : 2'(deliver) + 2'(fetch && !alive[rd_addr]);
+    retire <= rst ? 2'd0 : 2'(deliver) + 2'(fetch && dead) + 2'(dropped);
     if (rst) begin
       wr_ptr   <= '0;
       rd_ptr   <= '0;
-      alive    <= '0;
       rd_valid <= 1'b0;
     end else begin
-      for (int k = 0; k < DEPTH; k++)
-        if (kill && block[k] == kill_block) alive[k] <= 1'b0;
-      if (wr_valid) begin
-        alive[wr_addr] <= wr_alive && !(kill && wr_block == kill_block);
-        wr_ptr         <= wr_ptr + 1'b1;
-      end
+      if (wr_valid) wr_ptr <= wr_ptr + 1'b1;
+      if (fetch)    rd_ptr <= rd_ptr + 1'b1;
 
       if (fetch) begin
-        rd_ptr   <= rd_ptr + 1'b1;
-        rd_valid <= alive[rd_addr] && !(kill && block[rd_addr] == kill_block);
+        rd_valid <= !dead;
       end else if (deliver || (kill && out_block == kill_block)) begin
         rd_valid <= 1'b0;
       end
@@ -72,8 +100,8 @@ module stream_fifo #(
 
   always_ff @(posedge clk)
     if (fetch) begin
-      rd_data   <= mem[rd_addr];
-      out_block <= block[rd_addr];
+      rd_data   <= head[WIDTH-1:0];
+      out_block <= head_block;
     end
 
 `ifndef SYNTHESIS

@@ -279,6 +279,11 @@ module tb_detect;
       $display("  error: input stalled %0d times with the output ready", bubbles);
       errors++;
     end
+    // every credit must come back once the unit is empty
+    if (dut.mag_held != 0 || dut.out_held != 0) begin
+      $display("  error: credits not returned, %0d magnitude and %0d pixel", dut.mag_held, dut.out_held);
+      errors++;
+    end
     $display("  %0d pixels out, %0d aborts, %0d resets, %0d stalled cycles, %0d errors",
              received, abort_events, reset_events, bubbles, errors);
     if (errors == 0) $display("PASS");

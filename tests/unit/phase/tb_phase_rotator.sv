@@ -340,6 +340,11 @@ module tb_phase_rotator;
       $display("  error: input stalled %0d times with the coefficient stream ahead", bubbles);
       errors++;
     end
+    // every credit must come back once the unit is empty
+    if (dut.held != 0) begin
+      $display("  error: %0d input credits never returned", dut.held);
+      errors++;
+    end
     $display("  %0d samples out, %0d aborts, %0d resets, %0d stalled cycles, %0d errors",
              received, abort_events, reset_events, bubbles, errors);
     if (errors == 0) $display("PASS");
