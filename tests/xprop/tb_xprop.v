@@ -31,8 +31,13 @@ module tb_xprop;
   );
 
   // control outputs that must never be unknown once the domains are out of reset
+`ifdef PLANT_UNKNOWN
+  wire mdc_seen = 1'bx;
+`else
+  wire mdc_seen = mdc;
+`endif
   wire [15:0] control = {sa_ce_n, sa_we_n, sa_adv, sb_ce_n, sb_we_n, sb_adv, rgmii_tx_ctl,
-                         phy_rst_n, spi_irq, flash_cs_n, adc_csb, adc_sync, status, mdc};
+                         phy_rst_n, spi_irq, flash_cs_n, adc_csb, adc_sync, status, mdc_seen};
   integer unknown = 0;
   integer samples = 0;
 
