@@ -3,12 +3,20 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+CONFIG=${CONFIG:-full}
 OUT_DIR=${OUT_DIR:-build/synth}
 TOP=${TOP:-focuser_top}
 mkdir -p "$OUT_DIR"
 
-inputs=$(find rtl -name '*.sv' | sort; echo flow/synth.tcl)
-hash=$(flow/stage_hash.sh $inputs)
+# the reduced configuration also writes a gate-level netlist
+export PARAMS=""
+if [[ $CONFIG != full ]]; then
+  PARAMS=$(python3 tests/top/params.py "$CONFIG" --yosys)
+  export NETLIST=1
+fi
+
+inputs=$(find rtl -name '*.sv' | sort; echo flow/synth.tcl flow/cells_io_bb.v)
+hash=$(flow/stage_hash.sh $inputs)-$CONFIG
 if [[ -f $OUT_DIR/$TOP.json && -f $OUT_DIR/inputs.sha && $(cat "$OUT_DIR/inputs.sha") == "$hash" ]]; then
   echo "synthesis up to date ($OUT_DIR/$TOP.json)"
   exit 0

@@ -2,15 +2,21 @@
 
 yosys -import
 
-set top   $::env(TOP)
-set out   $::env(OUT_DIR)
+set top    $::env(TOP)
+set out    $::env(OUT_DIR)
+set params [expr {[info exists ::env(PARAMS)] ? $::env(PARAMS) : ""}]
 set files [exec sh -c "ls rtl/pkg/sar_pkg.sv rtl/pkg/focuser_config_pkg.sv; find rtl -name '*.sv' ! -path 'rtl/pkg/*' | sort"]
 
 # read the device cells, then elaborate
 set cells [file join [file dirname [exec which yosys]] .. share yosys ecp5 cells_bb.v]
-read_slang -D SYNTHESIS -Wno-unconnected-output-port -v $cells -v flow/cells_io_bb.v {*}$files --top $top
+read_slang -D SYNTHESIS -Wno-unconnected-output-port -v $cells -v flow/cells_io_bb.v {*}$files --top $top {*}$params
 hierarchy -check -top $top
 
 # map to the device
 synth_ecp5 -nowidelut -top $top -json $out/$top.json
 tee -o $out/utilization.txt stat
+
+# gate-level netlist for simulation
+if {[info exists ::env(NETLIST)]} {
+  write_verilog -noattr $out/$top.v
+}

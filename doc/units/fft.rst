@@ -19,11 +19,34 @@ delay output (the difference of the previous block) leaves. During the second
 ``D`` samples the butterfly forms the sum, which leaves, and the difference,
 which goes back into the delay. The sum and difference are halved with
 ``round_1`` when the stage's bit of the scaling schedule is set, and clamped
-to 18 bits in every case (a halved difference of 2\ :sup:`18` - 1 still needs
-the clamp). Behind each even stage with ``s + 1 < M`` a ``fft_rotate``
+to 18 bits.
+
+A halving stage forms ``a + b + 1`` in one adder, with the rounding carried
+in through an extra bit below the operands, and takes its upper bits. The
+halved difference is the halved sum less ``b``, because ``2b`` is even, so the
+stage needs two adders and no rounding adder. The halved sum always fits in 18
+bits, and the halved difference overflows only at +2\ :sup:`17` (``a`` =
+2\ :sup:`17` - 1, ``b`` = -2\ :sup:`17`), so only that one value is clamped. A
+stage that never halves clamps both results from their two top bits. Only a
+stage whose bit differs between ``FWD_SCALE`` and ``INV_SCALE`` chooses at run
+time. It carries the scale into the sum adder and picks either the halved sum
+or ``a`` as the minuend of the difference, and its scale flag is a register
+loaded from the record table. The flag is one clock late, which is harmless
+because it is used only in the second half of a block, whose previous
+position always lies in the same frame.
+
+Behind each even stage with ``s + 1 < M`` a ``fft_rotate``
 element multiplies the last quarter of each block by ``-j`` (``+j`` for the
 inverse), and behind each odd stage with ``s < M - 1`` a ``fft_twiddle``
-element multiplies by ``W_2P ** (j3 * (b1 + 2*b2))``.
+element multiplies by ``W_2P ** (j3 * (b1 + 2*b2))``. The rotation negates only
+the one part that changes sign (the real part for ``-j``, the imaginary part
+for ``+j``) and swaps the two. The negation overflows only for
+-2\ :sup:`17`, which it detects from its top two bits.
+
+``DIRECTION`` fixes the direction of an instance. With ``"forward"`` or
+``"inverse"`` the inverse flags are constants, so the rotations, twiddle
+conjugation and scale choice reduce to wiring, and ``in_inverse`` is ignored.
+Only the azimuth engine uses ``"both"``.
 
 With ``CHANNELS = 2`` the H and V samples of a line are interleaved sample by
 sample, every delay doubles and one frame is ``2N`` samples. The butterflies
@@ -32,24 +55,29 @@ then pair samples of the same channel only.
 The pipeline advances only on a step, which happens when a sample (or a
 dummy) is available at the input and the output buffer has room for every
 sample still in flight. Every register of stage ``s`` is enabled by
-``stage_step[s]``, which is the stage 0 step delayed by ``s`` clocks. Each
-stage therefore sees exactly the same sequence of steps as stage 0, one clock
-later, and the stage boundary register is read in the same clock in which it
-is overwritten. This keeps the fan-out of each enable to one stage. Every
+``stage_step[s]``, which is the input step delayed by ``s + 1`` clocks. Each
+stage therefore sees exactly the same sequence of steps as the input
+register, one clock later than the stage before, and the stage boundary
+register is read in the same clock in which it is overwritten. This keeps the
+fan-out of each enable to one stage, and the step decision itself drives only
+the input register, the head of the input buffer and the frame counter. Every
 element keeps its own position counter, started at reset at minus its lag in
 steps, and looks up the forward or inverse flag of the frame it is working
 on in a four-entry record table. The records hold the tag, the inverse flag
 and two flags (``real`` for the saturation count, ``emit`` for the output) of
 each frame in flight. A record is written one clock after the step that opens
 its frame, which is safe because its first reader, the stage 0 butterfly,
-needs it no earlier than four steps later. Frames stay aligned to the input counter, so dummy
-samples always complete whole frames.
+needs it no earlier than the second half of the frame. Frames stay aligned to
+the input counter, so dummy samples always complete whole frames.
 
-Delay lines of more than 64 samples are ``DP16KD`` block RAM with a write
-register and an extra output register, shorter ones are LUT RAM, and delays of
-one or two samples are registers. ``fft_delay`` runs its read address ahead
-of its write address by the RAM size less the delay plus the registers, so the
-registers count towards the delay.
+Delay lines of ``BLOCK_MIN`` (17) samples and more are ``DP16KD`` block RAM
+with a write register and an extra output register, shorter ones are LUT RAM,
+and delays of one or two samples are registers. ``fft_delay`` runs its read
+address ahead of its write address by the RAM size less the delay plus the
+registers, so the registers count towards the delay. The two pointers never
+meet, so the memories carry ``no_rw_check`` and Yosys builds no
+read-during-write bypass (about 50 LUT4 and 80 flip-flops per block RAM
+otherwise).
 
 Stream rules
 ~~~~~~~~~~~~
@@ -91,7 +119,9 @@ Parameter         Use
 ``FWD_SCALE``     scaling schedule of forward frames, bit ``s`` for stage ``s``
 ``INV_SCALE``     scaling schedule of inverse frames
 ``W8_LOGIC``      1 builds the ``W_8`` stage (``M - s = 2``) in logic
-``BLOCK_MIN``     shortest delay placed in block RAM, 65
+``DIRECTION``     ``"both"`` (per frame from ``in_inverse``), ``"forward"``
+                  or ``"inverse"``
+``BLOCK_MIN``     shortest delay placed in block RAM, 17
 ================= ===========================================================
 
 ``in_ready`` depends only on registers, and ``out_ready`` only pops the output
@@ -102,6 +132,7 @@ Twiddles
 
 ``fft_twiddle`` reads ``{c, d}`` from a ROM of ``3K/4`` entries for
 ``K = 2P``, addressed by the exponent, which runs four steps ahead of the data.
+ROMs of 24 entries and more are placed in block RAM, smaller ones in logic.
 ``d`` is negated for inverse frames. The four products ``a*c``, ``b*d``,
 ``a*d`` and ``b*c`` come from four ``MULT18X18D`` instances (``fft_mult18``)
 with their input, pipeline and output registers used and enabled by the
@@ -176,11 +207,11 @@ Latency
 ~~~~~~~
 
 The first sample of an output frame leaves ``N * CHANNELS + E`` steps after
-the first sample of its input frame, with ``E`` = 31 at 2,048 points, 26 at
-1,024 points and 20 at 128 points with one channel. At full rate the stage
-stagger and the buffers add ``LOG2N + 1`` clocks, so the first output appears
-4,139 clocks after the first input at 2,048 points with two channels and
-1,061 clocks at 1,024 points (measured in Verilator). The reorder buffer adds
+the first sample of its input frame, with ``E`` = 30 at 2,048 points with two
+channels, 25 at 1,024 points and 19 at 128 points with one channel. At full
+rate the stage stagger and the buffers add ``LOG2N + 2`` clocks, so the first
+output appears 4,139 clocks after the first input at 2,048 points with two
+channels and 1,061 clocks at 1,024 points. The reorder buffer adds
 one frame plus three clocks.
 
 Multipliers and the MULT18X18D model
@@ -197,8 +228,8 @@ clock enable that the chosen options select. The model stops with a message
 on ``MULT_BYPASS`` or an unknown ``SOURCEB_MODE``. ``fft_mult18`` leaves every unused input of the instance
 open, because nextpnr found no route for the ground arcs of the tied-off
 ``C`` and shift inputs out of context. For synthesis, read the Yosys ECP5
-black-box library with ``read_slang ... cells_bb.v --blackboxed-module
-MULT18X18D``.
+black-box library as the full-design flow does (``read_slang -v cells_bb.v
+-v flow/cells_io_bb.v ...``).
 
 =================== ====================== ==================================
 Unit                MULT18X18D used        Requirements estimate
@@ -215,26 +246,70 @@ Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures come from ``tests/unit/fft/ooc NAME TOP 133 PARAM=VALUE ...``,
-which runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package
-CABGA554 --speed 8 --out-of-context --placer static --freq 133 --seed 1
---threads 1``. LUT4 is the ``TRELLIS_COMB`` count after packing, which
-includes the halves of the carry cells. The azimuth row was run on the
-final source. The other rows were run one revision earlier, before the output
-reservation counted steps from ``stage_step[1]``, which changes no logic depth
-in the stages.
+which reads the sources as the full-design flow does and runs ``synth_ecp5
+-nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--out-of-context --placer static --freq 133 --threads 1``, seed 1 unless
+stated. The cell counts are the Yosys ones. LUT-eq counts LUT4 + 2 CCU2C + 2
+``TRELLIS_DPR16X4``. Each ``fft_sdf`` row is the instance of one engine:
+range forward (2,048 points, 2 channels, ``FWD_SCALE`` 2,044), range inverse
+(``INV_SCALE`` 0), Doppler (1 channel, ``W8_LOGIC = 0``, 2,046) and azimuth
+(1,024 points, 31 forward and 1,020 inverse). The earlier pipeline ran every
+instance with run-time direction. The engine rows include their phase
+rotators, read from the same sources in both columns, so only the FFT part and
+the store conversion differ.
 
-==================================== ======= ======= ====== ====== ===== ====================
-Configuration                        Fmax    LUT4    FF     DP16KD MULT  Estimate
-                                     (MHz)                               (LUT / RAM / MULT)
-==================================== ======= ======= ====== ====== ===== ====================
-``fft_sdf`` 2,048 points, 2 channels 157.8   7,985   3,798  14     16
-``fft_sdf`` 2,048 points, 1 channel, 150.7   7,208   3,302  10     20
-``W8_LOGIC = 0``
-``fft_sdf`` 1,024 points, 1 channel  140.9   6,514   2,907  6      16
-``range_unit``                       \-      19,744  10,640 36     32    9,700 / 36 / 28
-``doppler_chain``                    137.2   14,072  9,197  14     20    8,200 / 20 / 22
-``azimuth_engine``                   130.3   10,034  5,774  6      16    6,200 / 13 / 16
-==================================== ======= ======= ====== ====== ===== ====================
+Each entry gives the figure before and now. The azimuth rows list seeds 1, 2
+and 3 where more than one figure is given. The earlier azimuth engine was
+placed with the phase rotator of its own revision, so its Fmax is a reference
+for the step path only.
+
+========================= ============= ============= ============== ======= ==== =========================================
+Configuration             LUT4          CCU2C         FF             DP16KD  MULT Fmax (MHz)
+========================= ============= ============= ============== ======= ==== =========================================
+range forward ``fft_sdf`` 4,326 / 2,363 1,245 / 1,122 3,798 / 3,279  14 / 17 16   141.0 / 151.8
+range inverse ``fft_sdf`` 4,261 / 2,978 1,245 / 1,168 3,798 / 3,290  14 / 17 16   153.4 / 163.6
+Doppler ``fft_sdf``       3,748 / 1,928 1,154 / 1,023 3,302 / 2,844  10 / 13 20   133.3 / 151.3
+azimuth ``fft_sdf``       3,829 / 2,871 1,258 / 914   2,907 / 2,605  6 / 9   16   137.9 / 125.2, 137.4, 139.1
+``range_unit``            9,422 / 6,121 3,186 / 2,968 10,458 / 9,351 36 / 42 32   not run
+``doppler_chain``         4,618 / 2,731 2,585 / 2,456 8,833 / 8,291  14 / 17 20   not run
+``azimuth_engine``        4,271 / 3,314 2,000 / 1,638 5,592 / 5,290  6 / 9   16   133.4, 130.6, 133.2 / 137.0, 127.6, 135.0
+========================= ============= ============= ============== ======= ==== =========================================
+
+========================= ============= ========== ======
+Configuration             LUT-eq before LUT-eq now Change
+========================= ============= ========== ======
+range forward ``fft_sdf`` 7,022         4,705      -33.0%
+range inverse ``fft_sdf`` 6,957         5,412      -22.2%
+Doppler ``fft_sdf``       6,260         4,070      -35.0%
+azimuth ``fft_sdf``       6,549         4,795      -26.8%
+``range_unit``            16,284        12,331     -24.3%
+``doppler_chain``         10,162        7,909      -22.2%
+``azimuth_engine``        8,575         6,786      -20.9%
+========================= ============= ========== ======
+
+The savings come from these changes, in order of size:
+
+* Halving stages use two adders with the rounding carried in, and clamp only
+  the one value that can overflow. A fixed direction makes every scale,
+  rotation and conjugation a constant.
+* The block RAM delays and the reorder buffer carry ``no_rw_check``, which
+  removes the read-during-write bypass that Yosys otherwise adds around every
+  ``DP16KD``. Delays of 17 to 64 samples and twiddle ROMs of 24 to 96 entries
+  move from LUT RAM and logic into block RAM, three more ``DP16KD`` a
+  transform (18 for the six transforms).
+* The rotations negate one part and detect overflow from the negation's top
+  bits. The saturation tests of the twiddle products and the store
+  conversion read the top bits instead of comparing against the limits.
+* The twiddle element takes the frame of each product from its address
+  counter, which saves a counter.
+
+The azimuth timing closes on seeds 1 and 3. Before, its critical path ran from
+the frame-start flag through the step decision into the input registers. The
+step now drives only the input register, the head of the input buffer and the
+frame counter (stage 0 steps a clock later), the run-time scale flag is a
+register, and the store conversion tests overflow from its top bits. On seed 2
+the path still runs from ``head_valid`` through the step decision to the head
+enable (1.8 ns of logic, 6.1 ns of routing).
 
 Verification
 ~~~~~~~~~~~~
@@ -266,19 +341,20 @@ kind fail.
 Limits
 ~~~~~~
 
-The azimuth engine reaches 134.3 MHz on seed 3 but 130.3 MHz on seed 1 and
-107.5 MHz on seed 2. On seed 1 its critical path runs
-from the frame-start flag through the step decision into the input registers
-of its ``fft_sdf`` (1.3 ns of logic, 5.7 ns of routing), so it is a placement
-problem of the step fan-out rather than of logic depth. Every ``fft_sdf``
-configuration and the Doppler chain meet 133 MHz on seed 1. The range unit
-run had not finished routing when these figures were taken, so its timing is
-not known. The LUT counts are above
-the requirements' unit estimates (see the table).
-The butterflies take most of the logic, about 370 LUT4 each. The range unit
-uses four multipliers more than its estimate, and the Doppler chain spends
-four of its spare multipliers on ``W_8`` to save about 870 LUT4. The largest
-transform is 4,096 points, the size of the twiddle table. Aborted lines that
-had already entered a stage are counted in ``sat_count`` if they saturated
-before the abort. Engine aborts were tested with zero per-line words only, so
-that the test need not model how the coefficient source drops words.
+The FFT part of the range forward transform, the range inverse transform
+and the azimuth transform are 33%, 22% and 27% smaller, short of the 35%
+target. The Doppler transform reaches 35%. What is left is mostly per-element
+position counters (one in every butterfly, rotation and twiddle element, about
+14 LUT-eq each), the two address counters of every delay, the run-time scale
+logic of the azimuth butterflies and the ``W_8`` stage in logic (about 800
+LUT-eq in each range transform). The azimuth ``fft_sdf`` alone fails 133 MHz on
+seed 1 (125.2 MHz), on a route from the input register to the stage 0
+butterfly across the device, and the engine fails on seed 2 (127.6 MHz). The
+range unit and the Doppler chain were not placed and routed. The block RAM
+count of the six transforms grows by 18. The range unit uses four
+multipliers more than its estimate, and the Doppler chain spends four of its
+spare multipliers on ``W_8``. The largest transform is 4,096 points, the size
+of the twiddle table. Aborted lines that had already entered a stage are
+counted in ``sat_count`` if they saturated before the abort. Engine aborts were
+tested with zero per-line words only, so that the test need not model how the
+coefficient source drops words.

@@ -61,7 +61,8 @@ module doppler_chain
 
   // W_8 takes four multipliers here, which the budget allows, to save logic
   fft_sdf #(
-    .LOG2N(RANGE_LOG2), .CHANNELS(1), .FWD_SCALE(SCALE), .INV_SCALE(SCALE), .W8_LOGIC(1'b0)
+    .LOG2N(RANGE_LOG2), .CHANNELS(1), .FWD_SCALE(SCALE), .INV_SCALE(SCALE), .W8_LOGIC(1'b0),
+    .DIRECTION("forward")
   ) fft (
     .clk(clk), .rst(rst),
     .in_valid(a_valid), .in_ready(a_ready), .in_data(a_data), .in_tag(a_tag),

@@ -31,7 +31,7 @@ module fft_bfly
   logic [1:0]    frame;
   logic          half, scale;
   cplx18_t       fb, v, u, w;
-  logic          u_sat, v_sat;
+  logic [1:0]    u_over, v_over;
 
   always_ff @(posedge clk)
     if (rst) count <= CW'(-LAG);
@@ -39,25 +39,66 @@ module fft_bfly
 
   assign frame = count[CW-1 -: 2];
   assign half  = count[HB];
-  assign scale = rec_inverse[frame] ? INV_SCALE : FWD_SCALE;
 
-  // sum and difference, halved or clamped
-  function automatic logic [18:0] fold(input logic signed [18:0] s, input logic halve);
-    logic signed [19:0] r;
-    r = halve ? (20'(s) + 20'sd1) >>> 1 : 20'(s);
-    if (r[19:17] != {3{r[17]}}) return {1'b1, r[19], {17{!r[19]}}};
-    return {1'b0, r[17:0]};
+  // Register the scale off the record table to keep the lookup out of the
+  // adders. It is used only in the second half, whose previous count always
+  // lies in the same frame.
+  always_ff @(posedge clk) scale <= rec_inverse[frame] ? INV_SCALE : FWD_SCALE;
+
+  // clamp a 19-bit value, whose top bit is the sign in every case
+  function automatic logic [18:0] clamp(input logic [18:0] s);
+    logic over;
+    over = s[18] ^ s[17];
+    return {over, s[18], over ? {17{!s[18]}} : s[16:0]};
+  endfunction
+
+  // A halved sum lies in range. The halved difference is the halved sum
+  // less x, because 2x is even, and overflows only at +2**17.
+  function automatic logic [18:0] halved_sum(input logic [17:0] a, input logic [17:0] b);
+    logic [19:0] t;
+    t = {a[17], a, 1'b1} + {b[17], b, 1'b1};
+    return {1'b0, t[19:2]};
+  endfunction
+
+  function automatic logic [18:0] halved_difference(input logic [17:0] h, input logic [17:0] b);
+    logic [18:0] r;
+    r = {h[17], h} - {b[17], b};
+    return {r[17] & !r[18], r[18], r[16:0] | {17{r[17] & !r[18]}}};
+  endfunction
+
+  // Run-time scale rides on the carry-in of the sum, and the difference
+  // starts from the halved sum or from fb.
+  function automatic logic [37:0] either(input logic [17:0] a, input logic [17:0] b,
+                                         input logic halve);
+    logic [19:0] t;
+    logic [18:0] s, p;
+    t = {a[17], a, halve} + {b[17], b, halve};
+    s = halve ? {t[19], t[19:2]} : t[19:1];
+    p = halve ? {t[19], t[19:2]} : {a[17], a};
+    return {clamp(s), clamp(p - {b[17], b})};
   endfunction
 
   logic [18:0] u_re, u_im, v_re, v_im;
-  assign u_re = fold(19'(fb.re) + 19'(x.re), scale);
-  assign u_im = fold(19'(fb.im) + 19'(x.im), scale);
-  assign v_re = fold(19'(fb.re) - 19'(x.re), scale);
-  assign v_im = fold(19'(fb.im) - 19'(x.im), scale);
-  assign u     = {u_re[17:0], u_im[17:0]};
-  assign v     = {v_re[17:0], v_im[17:0]};
-  assign u_sat = u_re[18] | u_im[18];
-  assign v_sat = v_re[18] | v_im[18];
+
+  if (FWD_SCALE == INV_SCALE && FWD_SCALE) begin : g_halve
+    assign u_re = halved_sum(fb.re, x.re);
+    assign u_im = halved_sum(fb.im, x.im);
+    assign v_re = halved_difference(u_re[17:0], x.re);
+    assign v_im = halved_difference(u_im[17:0], x.im);
+  end else if (FWD_SCALE == INV_SCALE) begin : g_full
+    assign u_re = clamp(19'(signed'(fb.re)) + 19'(signed'(x.re)));
+    assign u_im = clamp(19'(signed'(fb.im)) + 19'(signed'(x.im)));
+    assign v_re = clamp(19'(signed'(fb.re)) - 19'(signed'(x.re)));
+    assign v_im = clamp(19'(signed'(fb.im)) - 19'(signed'(x.im)));
+  end else begin : g_either
+    assign {u_re, v_re} = either(fb.re, x.re, scale);
+    assign {u_im, v_im} = either(fb.im, x.im, scale);
+  end
+
+  assign u      = {u_re[17:0], u_im[17:0]};
+  assign v      = {v_re[17:0], v_im[17:0]};
+  assign u_over = {u_re[18], u_im[18]};
+  assign v_over = {v_re[18], v_im[18]};
 
   // feed back the difference, pass the sum
   assign w = half ? v : x;
@@ -68,7 +109,7 @@ module fft_bfly
 
   always_ff @(posedge clk) begin
     if (step) y <= half ? u : fb;
-    sat <= step && half && rec_real[frame] ? {v_sat, u_sat} : 2'b00;
+    sat <= step && half && rec_real[frame] ? {|v_over, |u_over} : 2'b00;
   end
 
 endmodule

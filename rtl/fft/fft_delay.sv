@@ -46,8 +46,9 @@ module fft_delay #(
         read_addr  <= read_addr + 1'b1;
       end
 
+    // The pointers never meet, so no read-during-write bypass is built.
     if (BLOCK) begin : g_block
-      (* ram_style = "block" *) logic [WIDTH-1:0] mem [SIZE];
+      (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [SIZE];
       always_ff @(posedge clk)
         if (step) begin
           mem[write_addr] <= write_data;
@@ -55,7 +56,7 @@ module fft_delay #(
           q <= read_data;
         end
     end else begin : g_lut
-      (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [SIZE];
+      (* ram_style = "distributed", no_rw_check *) logic [WIDTH-1:0] mem [SIZE];
       always_ff @(posedge clk)
         if (step) begin
           mem[write_addr] <= write_data;

@@ -6,15 +6,14 @@ package fft_pkg;
 
   typedef logic signed [DW-1:0] sample_t;
 
-  // clamp a wide value to 18 bits
-  function automatic sample_t sat18(input logic signed [39:0] x);
-    if (x > 40'sd131071) return 18'sd131071;
-    if (x < -40'sd131072) return -18'sd131072;
-    return x[DW-1:0];
+  // Clamp a wide value to 18 bits. Overflow is read from the top bits, which
+  // keeps carry chains out of the test.
+  function automatic logic over18(input logic signed [39:0] x);
+    return !(&x[39:DW-1] || ~|x[39:DW-1]);
   endfunction
 
-  function automatic logic over18(input logic signed [39:0] x);
-    return x > 40'sd131071 || x < -40'sd131072;
+  function automatic sample_t sat18(input logic signed [39:0] x);
+    return over18(x) ? {x[39], {(DW-1){!x[39]}}} : x[DW-1:0];
   endfunction
 
   // negate with -2**17 clamped to 2**17 - 1
@@ -26,9 +25,8 @@ package fft_pkg;
   function automatic logic [16:0] store16(input sample_t x, input int shift);
     logic signed [18:0] r;
     r = shift == 0 ? 19'(x) : (19'(x) + (19'sd1 <<< (shift - 1))) >>> shift;
-    if (r > 19'sd32767) return {1'b1, 16'sd32767};
-    if (r < -19'sd32768) return {1'b1, -16'sd32768};
-    return {1'b0, r[15:0]};
+    if (&r[18:15] || ~|r[18:15]) return {1'b0, r[15:0]};
+    return {1'b1, r[18], {15{!r[18]}}};
   endfunction
 
   // bank load conversion

@@ -52,7 +52,8 @@ module fft_reorder
     return a;
   endfunction
 
-  (* ram_style = "block" *) logic [35:0] mem [NCH];
+  // A write never meets the read of the same location, so no bypass is built.
+  (* ram_style = "block", no_rw_check *) logic [35:0] mem [NCH];
 
   logic [2:0]    written, read;
   logic [PW-1:0] write_pos, read_pos;

@@ -26,31 +26,36 @@ module fft_rotate
 
   logic [CW-1:0] count;
   logic [1:0]    frame;
-  logic          turn, inverse;
-  sample_t       flip_re, flip_im;
+  logic          turn, inverse, over;
+  sample_t       source, flip;
+  logic [18:0]   negated;
 
   always_ff @(posedge clk)
     if (rst) count <= CW'(-LAG);
     else if (step) count <= count + 1'b1;
 
   // last quarter of each block of 2L
-  assign frame   = count[CW-1 -: 2];
-  assign turn    = count[LB] && count[LB-1];
-  assign inverse = rec_inverse[frame];
+  assign frame = count[CW-1 -: 2];
+  assign turn  = count[LB] && count[LB-1];
 
-  // negate both parts ahead of the late inverse flag, -j gives (b, -a) and
-  // +j gives (-b, a)
-  assign flip_re = neg18(x.re);
-  assign flip_im = neg18(x.im);
+  // a rotated position is never the first of its frame, so a registered flag
+  // is current whenever it is used
+  always_ff @(posedge clk) inverse <= rec_inverse[frame];
+
+  // -j gives (b, -a) and +j gives (-b, a), so only one part is negated.
+  // The negation overflows only for -2**17, seen in its top two bits.
+  assign source  = inverse ? x.im : x.re;
+  assign negated = -19'(source);
+  assign over    = negated[17] && !negated[18];
+  assign flip    = {negated[18], negated[16:0] | {17{over}}};
 
   always_ff @(posedge clk) begin
     if (step) begin
       if (!turn) y <= x;
-      else if (inverse) y <= {flip_im, x.re};
-      else y <= {x.im, flip_re};
+      else if (inverse) y <= {flip, x.re};
+      else y <= {x.im, flip};
     end
-    sat <= step && turn && rec_real[frame]
-           && (inverse ? x.im == -18'sd131072 : x.re == -18'sd131072);
+    sat <= step && turn && rec_real[frame] && over;
   end
 
 endmodule

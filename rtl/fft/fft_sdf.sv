@@ -8,7 +8,8 @@ module fft_sdf
   parameter logic [LOG2N-1:0] FWD_SCALE = '1,
   parameter logic [LOG2N-1:0] INV_SCALE = '1,
   parameter bit               W8_LOGIC  = 1'b1,
-  parameter int               BLOCK_MIN = 65
+  parameter string            DIRECTION = "both",
+  parameter int               BLOCK_MIN = 17
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -50,10 +51,10 @@ module fft_sdf
     return W8_LOGIC && has_twiddle(s) && M - s == 2;
   endfunction
 
-  // Stage s steps s clocks after stage 0, so each stage boundary takes one
-  // step less than its register suggests.
+  // Stage s steps s + 1 clocks after the input register, so each stage
+  // boundary takes one step less than its register suggests.
   function automatic int stage_lag(int stage);
-    int lag = 1;
+    int lag = 0;
     for (int s = 0; s < stage; s++) begin
       lag += ((1 << (M - s - 1)) * CHANNELS) + 1;
       if (has_turn(s)) lag += 1;
@@ -72,6 +73,10 @@ module fft_sdf
   end
   if (M < 3 || M > fft_twiddle_pkg::TWIDDLE_LOG2) begin : g_size_check
     $error("fft_sdf: LOG2N must lie between 3 and the twiddle table size");
+  end
+  if (DIRECTION != "both" && DIRECTION != "forward" && DIRECTION != "inverse")
+  begin : g_direction_check
+    $error("fft_sdf: DIRECTION must be both, forward or inverse");
   end
   if (LATENCY >= 3 * NCH) begin : g_latency_check
     $error("fft_sdf: latency exceeds three frames");
@@ -92,38 +97,37 @@ module fft_sdf
   assign in_ready = !rst && !spare_valid;
   assign incoming = {in_inverse, in_tag, in_data};
 
-  entry_t head_next, spare_next;
-  logic   head_next_valid, spare_next_valid;
+  entry_t head_next;
+  logic   head_load, head_next_valid, spare_next_valid;
+
+  // Keep the step on the head enable only. The spare takes every input while
+  // it is empty, and an entry that is not marked valid is never read.
+  assign head_load = !head_valid || head_pop;
+  assign head_next = spare_valid ? spare : incoming;
 
   always_comb begin
     head_next_valid  = head_valid && !head_pop;
     spare_next_valid = spare_valid;
-    head_next        = head;
-    spare_next       = spare;
 
     if (!head_next_valid && spare_next_valid) begin
-      head_next        = spare_next;
       head_next_valid  = 1'b1;
       spare_next_valid = 1'b0;
     end
     if (in_valid && in_ready) begin
-      if (!head_next_valid) begin
-        head_next       = incoming;
-        head_next_valid = 1'b1;
-      end else begin
-        spare_next       = incoming;
-        spare_next_valid = 1'b1;
-      end
+      if (!head_next_valid) head_next_valid = 1'b1;
+      else spare_next_valid = 1'b1;
     end
 
     // drop samples of an aborted block
-    if (abort && head_next.tag.block == abort_block) head_next_valid = 1'b0;
-    if (abort && spare_next.tag.block == abort_block) spare_next_valid = 1'b0;
+    if (abort && (head_load ? head_next.tag.block : head.tag.block) == abort_block)
+      head_next_valid = 1'b0;
+    if (abort && (spare_valid ? spare.tag.block : incoming.tag.block) == abort_block)
+      spare_next_valid = 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    head  <= head_next;
-    spare <= spare_next;
+    if (head_load) head <= head_next;
+    if (!spare_valid) spare <= incoming;
     if (rst) begin
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;
@@ -215,18 +219,17 @@ module fft_sdf
   assign out_last  = out_count[PW-1:0] == PW'(NCH - 1);
   assign push      = push_slot && rec_emit[out_frame];
 
-  // one step enable per stage, each a clock behind the one before
-  assign stage_step[0] = step;
-
+  // One step enable per stage, each a clock behind the one before. Stage 0
+  // steps a clock after the input register to keep its load off the step.
   always_ff @(posedge clk)
     if (rst) begin
-      stage_step[M-1:1] <= '0;
-      push_slot         <= 1'b0;
-      owed              <= '0;
+      stage_step <= '0;
+      push_slot  <= 1'b0;
+      owed       <= '0;
     end else begin
-      stage_step[M-1:1] <= stage_step[M-2:0];
-      push_slot         <= stage_step[M-1];
-      owed              <= owed + (OUT_LOG2+1)'(stage_step[1]) - (OUT_LOG2+1)'(push_slot);
+      stage_step <= {stage_step[M-2:0], step};
+      push_slot  <= stage_step[M-1];
+      owed       <= owed + (OUT_LOG2+1)'(stage_step[0]) - (OUT_LOG2+1)'(push_slot);
     end
 
   always_ff @(posedge clk)
@@ -235,7 +238,7 @@ module fft_sdf
 
   // Records are written a clock after the step that opens the frame, to keep
   // the step off the record write enables. The first read of a new record
-  // comes at least four steps later, at the first butterfly of stage 0.
+  // comes in the second half of the frame, at the first butterfly of stage 0.
   logic       open_frame, open_real, open_emit, open_inverse;
   logic [1:0] open_index;
   tag_t       open_tag;
@@ -271,6 +274,11 @@ module fft_sdf
     end
   end
 
+  // A fixed direction makes the inverse flags constant in every stage.
+  logic [3:0] stage_inverse;
+
+  assign stage_inverse = DIRECTION == "both" ? rec_inverse : {4{DIRECTION == "inverse"}};
+
   // stages
   logic [1:0] bfly_sat [M];
   logic       rot_sat  [M];
@@ -278,29 +286,31 @@ module fft_sdf
   for (genvar s = 0; s < M; s++) begin : g_stage
     localparam int LAG_IN  = stage_lag(s);
     localparam int LAG_MID = LAG_IN + ((1 << (M - s - 1)) * CHANNELS) + 1;
+    localparam bit FWD_BIT = DIRECTION == "inverse" ? INV_SCALE[s] : FWD_SCALE[s];
+    localparam bit INV_BIT = DIRECTION == "forward" ? FWD_SCALE[s] : INV_SCALE[s];
     cplx18_t mid;
 
     fft_bfly #(
       .LOG2N(M), .CHANNELS(CHANNELS), .STAGE(s), .LAG(LAG_IN),
-      .FWD_SCALE(FWD_SCALE[s]), .INV_SCALE(INV_SCALE[s]), .BLOCK_MIN(BLOCK_MIN)
+      .FWD_SCALE(FWD_BIT), .INV_SCALE(INV_BIT), .BLOCK_MIN(BLOCK_MIN)
     ) bfly (
-      .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(rec_inverse), .rec_real(rec_real),
+      .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(stage_inverse), .rec_real(rec_real),
       .x(stage_in[s]), .y(mid), .sat(bfly_sat[s])
     );
 
     if (has_turn(s)) begin : g_turn
       fft_rotate #(.LOG2N(M), .CHANNELS(CHANNELS), .STAGE(s), .LAG(LAG_MID)) rotate (
-        .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(rec_inverse), .rec_real(rec_real),
+        .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(stage_inverse), .rec_real(rec_real),
         .x(mid), .y(stage_in[s+1]), .sat(rot_sat[s])
       );
     end else if (is_w8(s)) begin : g_w8
       fft_w8 #(.LOG2N(M), .CHANNELS(CHANNELS), .LAG(LAG_MID)) twiddle (
-        .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(rec_inverse), .rec_real(rec_real),
+        .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(stage_inverse), .rec_real(rec_real),
         .x(mid), .y(stage_in[s+1]), .sat(rot_sat[s])
       );
     end else if (has_twiddle(s)) begin : g_twiddle
       fft_twiddle #(.LOG2N(M), .CHANNELS(CHANNELS), .STAGE(s), .LAG(LAG_MID)) twiddle (
-        .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(rec_inverse), .rec_real(rec_real),
+        .clk(clk), .rst(rst), .step(stage_step[s]), .rec_inverse(stage_inverse), .rec_real(rec_real),
         .x(mid), .y(stage_in[s+1]), .sat(rot_sat[s])
       );
     end else begin : g_plain

@@ -33,10 +33,6 @@ module fft_twiddle
     $error("fft_twiddle: period 2**%0d exceeds the twiddle table", KLOG2);
   end
 
-  // table of W_K**e, read at a stride of the largest table
-  logic [35:0] rom [SIZE];
-  initial for (int i = 0; i < SIZE; i++) rom[i] = fft_twiddle_pkg::TWIDDLE[36 * i * STRIDE +: 36];
-
   // twiddle address, running LEAD steps ahead of the data
   logic [CW-1:0]    tw_count;
   logic [PLOG2:0]   t;
@@ -45,6 +41,20 @@ module fft_twiddle
   logic [2:0]       inverse;
   logic [35:0]      rom_data, tw;
   logic signed [17:0] c, d;
+
+  // Table of W_K**e, read at a stride of the largest table. Tables of 24
+  // entries and more go to block RAM, which costs far less than the logic.
+  if (SIZE >= 24) begin : g_block_rom
+    (* rom_style = "block" *) logic [35:0] rom [SIZE];
+    initial for (int i = 0; i < SIZE; i++) rom[i] = fft_twiddle_pkg::TWIDDLE[36 * i * STRIDE +: 36];
+    always_ff @(posedge clk)
+      if (step) rom_data <= rom[exponent];
+  end else begin : g_logic_rom
+    logic [35:0] rom [SIZE];
+    initial for (int i = 0; i < SIZE; i++) rom[i] = fft_twiddle_pkg::TWIDDLE[36 * i * STRIDE +: 36];
+    always_ff @(posedge clk)
+      if (step) rom_data <= rom[exponent];
+  end
 
   always_ff @(posedge clk)
     if (rst) tw_count <= CW'(LEAD - LAG);
@@ -62,7 +72,6 @@ module fft_twiddle
         2'd3: exponent <= EW'(t[PLOG2-2:0]) + (EW'(t[PLOG2-2:0]) << 1);
       endcase
       inverse[0] <= rec_inverse[tw_count[CW-1 -: 2]];
-      rom_data   <= rom[exponent];
       inverse[1] <= inverse[0];
       tw         <= rom_data;
       inverse[2] <= inverse[1];
@@ -79,16 +88,12 @@ module fft_twiddle
   fft_mult18 mult_ad (.clk(clk), .ce(step), .a(x.re), .b(d), .p(ad));
   fft_mult18 mult_bc (.clk(clk), .ce(step), .a(x.im), .b(c), .p(bc));
 
-  // frame of each product, for the saturation count
-  logic [CW-1:0] count;
-  logic [3:0]    real_line;
+  // Take the frame of each product from the address counter, LEAD steps
+  // earlier, to avoid a second counter.
+  logic [LEAD+3:0] real_line;
 
   always_ff @(posedge clk)
-    if (rst) count <= CW'(-LAG);
-    else if (step) count <= count + 1'b1;
-
-  always_ff @(posedge clk)
-    if (step) real_line <= {real_line[2:0], rec_real[count[CW-1 -: 2]]};
+    if (step) real_line <= {real_line[LEAD+2:0], rec_real[tw_count[CW-1 -: 2]]};
 
   // sum, then round and clamp
   logic signed [36:0] sum_re, sum_im;
@@ -103,7 +108,7 @@ module fft_twiddle
       sum_im <= 37'(ad) + 37'(bc);
       y      <= {sat18(40'(round_re)), sat18(40'(round_im))};
     end
-    sat <= step && real_line[3] && (over18(40'(round_re)) || over18(40'(round_im)));
+    sat <= step && real_line[LEAD+3] && (over18(40'(round_re)) || over18(40'(round_im)));
   end
 
 endmodule

@@ -80,7 +80,8 @@ module range_unit
   logic [7:0] fwd_sat;
 
   fft_sdf #(
-    .LOG2N(RANGE_LOG2), .CHANNELS(2), .FWD_SCALE(FWD_SCALE), .INV_SCALE(FWD_SCALE)
+    .LOG2N(RANGE_LOG2), .CHANNELS(2), .FWD_SCALE(FWD_SCALE), .INV_SCALE(FWD_SCALE),
+    .DIRECTION("forward")
   ) fft_forward (
     .clk(clk), .rst(rst),
     .in_valid(pair_valid), .in_ready(fwd_ready), .in_data(lane_data), .in_tag(lane_tag),
@@ -134,7 +135,8 @@ module range_unit
   logic [7:0] inv_sat;
 
   fft_sdf #(
-    .LOG2N(RANGE_LOG2), .CHANNELS(2), .FWD_SCALE(INV_SCALE), .INV_SCALE(INV_SCALE)
+    .LOG2N(RANGE_LOG2), .CHANNELS(2), .FWD_SCALE(INV_SCALE), .INV_SCALE(INV_SCALE),
+    .DIRECTION("inverse")
   ) fft_inverse (
     .clk(clk), .rst(rst),
     .in_valid(rot_valid), .in_ready(rot_ready), .in_data(rot_data), .in_tag(rot_tag),
