@@ -245,3 +245,27 @@ The H and V engines of a pass run in lockstep from one stream of sample
 pairs. Per-line phase coefficients arrive on their own stream, one
 ``line_coef_t`` per line in line order, and each phase generator holds the
 next line's words while it works on the current one.
+
+Unit documents
+--------------
+
+Each unit's own document gives its design, ports, latency, resources and
+timing, and the choices it makes where this document leaves the detail open.
+
+======================== ==================================================
+Document                 Contents
+======================== ==================================================
+``units/geometry.rst``   system parameters, scaling schedules, coefficients
+``units/model.rst``      bit-exact model and test vector format
+``units/capture.rst``    ADC lanes, alignment, down-conversion, sweep timing
+``units/fft.rst``        FFT pipelines, reorder buffer, the three engines
+``units/phase.rst``      phase generator and CORDIC rotator
+``units/detect.rst``     magnitude, looks and log scale
+``units/sram.rst``       bank controllers, scheduler, I/O timing budget
+``units/ctrl.rst``       sequencer, geometry binding, flash and boot policy
+``units/eth.rst``        datagram layout, MAC and RGMII transmit
+``units/pins.rst``       pin and bank plan, clocking
+``units/cdc.rst``        clock-crossing list and routed bounds
+``units/testbench.rst``  top-level testbench scenarios
+``units/mutants.rst``    planted-fault checks
+======================== ==================================================

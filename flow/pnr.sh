@@ -10,11 +10,19 @@ mkdir -p "$OUT_DIR"
 
 flow/synth.sh
 
+# regions for the shipping floorplan, FLOORPLAN=0 places without them
+floorplan=(--pre-place flow/floorplan.py)
+[[ ${FLOORPLAN:-1} == 0 ]] && floorplan=()
+
 echo "placing and routing seed $SEED into $OUT_DIR"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$SYNTH_DIR/focuser_top.json" --lpf constraints/focuser.lpf \
-  --placer static --seed "$SEED" \
+  --placer static --seed "$SEED" "${floorplan[@]}" \
   --report "$OUT_DIR/report.json" --detailed-timing-report \
   --textcfg "$OUT_DIR/focuser.config" --placed-svg "$OUT_DIR/placement.svg" \
+  --write "$OUT_DIR/routed.json" \
   --log "$OUT_DIR/nextpnr.log" ${PNR_EXTRA:-}
-echo "seed $SEED routed"
+
+echo "packing the bitstream"
+ecppack --compress "$OUT_DIR/focuser.config" "$OUT_DIR/focuser.bit"
+echo "seed $SEED routed and packed"

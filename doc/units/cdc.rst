@@ -273,3 +273,89 @@ UNSYNCHRONIZED   clk_proc          clk_eth     192  ``u_eth.u_tx.next_byte``
 ================ ================= =========== ==== =============================================
 
 .. end generated crossings
+
+Hold
+~~~~
+
+nextpnr reports setup only, so ``flow/hold_check.py`` checks hold on the
+routed design. It runs as a nextpnr script and times every register input
+against the earliest data launched by a register on the same clock net.
+Registers are the TRELLIS_FF cells, distributed RAM writes, the DP16KD ports,
+the MULT18X18D input, pipeline and output stages, and the I/O registers
+(IREG, OREG, TSREG and the DDR gearboxes). Paths between different clocks
+are left to the routed bounds above.
+
+The earliest arrival at a register input is the sum of:
+
+- the clock leaf delay at the launching register, fastest value,
+- the fastest clock-to-out of the launching cell,
+- the fastest routed delay of every net on the path,
+- the fastest arc of every LUT, carry, multiplier or RAM read on it.
+
+The requirement is the slowest clock leaf delay at the capturing register,
+plus its largest hold time, plus ``HOLD_UNCERTAINTY_PS``. Net delays are the
+minimum delays of the routed PIPs, as nextpnr holds them. Cell figures come
+from ``cells.json`` of the Trellis speed grade 8 tables. The first value of
+``rising`` and ``falling`` in an ``IOPath`` entry gives the arc, and the last
+value of ``hold`` in a ``SetupHold`` entry gives the hold time. The database
+has no hold time for the ODDRX1F inputs, so those of ODDRX2F are used.
+Asynchronous resets, pad inputs and pins without a hold time are not checked
+and are counted in the report.
+
+Clock skew
+^^^^^^^^^^
+
+nextpnr routes a global clock through its spine and row buffers with no delay
+and records only the last two or three PIPs to each register. The check
+takes those leaf delays as the clock arrival, which makes the skew between a
+block RAM (50 ps) and a slice register (134 ps) visible. It assumes that the
+spine itself is balanced, because nextpnr has no figure for it. Set
+``HOLD_UNCERTAINTY_PS`` to add a margin for that part. The worst slack of a
+clock is the extra skew it tolerates. A clock on fabric routing is walked
+completely, so its full skew is included.
+
+Each clock gets one of these results:
+
+============================ ===============================================
+Result                       Meaning
+============================ ===============================================
+met                          At least one input checked, no negative slack.
+VIOLATED                     At least one negative slack. The check fails.
+NO PATH                      Register inputs are driven, but none from this
+                             clock. The check fails.
+constant inputs only         Every register input is tied, as for a
+                             forwarded clock (``clk_eth90``).
+edge clock, no fabric path   An ECLKSYNCB clock that reaches only gearbox
+                             ECLK pins. Its data comes from the pads, and
+                             the transfer to the divided clock is inside
+                             the gearbox. The pins are timed by the
+                             interface budgets.
+============================ ===============================================
+
+Opposite clock edges are timed as if they were the same edge, which can only
+make the slack smaller. Any cell type, I/O mode or arc that the check does
+not model, and a broken routing tree, fail the check.
+
+Running the hold check
+^^^^^^^^^^^^^^^^^^^^^^
+
+Run it on a routed seed, or add it to a seed run with ``--post-route``:
+
+.. code-block:: sh
+
+   HOLD_REPORT=build/pnr/seed1/hold.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+       --json build/pnr/seed1/routed.json --lpf constraints/focuser.lpf --run flow/hold_check.py
+
+   HOLD_REPORT=build/pnr/seed1/hold.txt PNR_EXTRA="--post-route flow/hold_check.py" SEED=1 flow/pnr.sh
+
+The report lists each clock with its registers, the inputs checked, the
+inputs fed from other clocks and the worst slack in ps, followed by the worst
+path of each clock. ``HOLD_TIMING`` selects another cell timing file.
+
+``tests/unit/hold/run`` builds ``hold_pair``, a test design with two PLL
+clocks, a forwarded clock, an edge clock with its divided clock and one
+register of each kind. The routed design must pass. The check must then fail
+with an uncertainty one picosecond above the worst slack of ``clk_a``, with
+every clock on fabric routing (``--no-promote-globals``, which nextpnr's own
+report passes), on a clock whose only register is fed from a pin, and on an
+unreadable or missing timing file.
