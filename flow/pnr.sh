@@ -8,16 +8,17 @@ SYNTH_DIR=${SYNTH_DIR:-build/synth}
 OUT_DIR=${OUT_DIR:-build/pnr/seed$SEED}
 mkdir -p "$OUT_DIR"
 
-flow/synth.sh
+OUT_DIR=$SYNTH_DIR flow/synth.sh
 
-# regions for the shipping floorplan, FLOORPLAN=0 places without them
-floorplan=(--pre-place flow/floorplan.py)
-[[ ${FLOORPLAN:-1} == 0 ]] && floorplan=()
+# The static placer's strict legalisation does not finish with the floorplan's
+# regions, so the regions are applied only when FLOORPLAN=1.
+floorplan=()
+[[ ${FLOORPLAN:-0} == 1 ]] && floorplan=(--pre-place flow/floorplan.py)
 
 echo "placing and routing seed $SEED into $OUT_DIR"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$SYNTH_DIR/focuser_top.json" --lpf constraints/focuser.lpf \
-  --placer static --seed "$SEED" "${floorplan[@]}" \
+  --placer static --router router2 --seed "$SEED" "${floorplan[@]}" \
   --report "$OUT_DIR/report.json" --detailed-timing-report \
   --textcfg "$OUT_DIR/focuser.config" --placed-svg "$OUT_DIR/placement.svg" \
   --write "$OUT_DIR/routed.json" \
