@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SEEDS  ?= 1 2 3 4
 
-.PHONY: test synth pack pnr seeds release model quality vectors config clean
+.PHONY: test synth pnr seeds release model quality netlist config clean
 
 # everything CI runs
 test: config
@@ -27,11 +27,14 @@ seeds: synth
 quality:
 	$(PYTHON) -m model.quality
 
+# smoke scenario on the synthesized reduced netlist, about 45 minutes
+netlist:
+	tests/netlist/run
+
 model:
 	$(MAKE) -C formal model
 
-release: test seeds quality model
-	flow/release.sh
+release: test netlist seeds quality model
 
 clean:
 	rm -rf build/*

@@ -77,7 +77,7 @@ def main():
         suites.append((stage, [str(ROOT / "tests" / stage / "run")]))
     for run in sorted((ROOT / "tests" / "unit").glob("*/run")):
         suites.append((f"unit/{run.parent.name}", [str(run)]))
-    for stage in ("top", "xprop", "netlist", "mutants"):
+    for stage in ("top", "xprop", "mutants"):
         suites.append((stage, [str(ROOT / "tests" / stage / "run")]))
     if args.suites:
         suites = [suite for suite in suites if suite[0] in args.suites]
