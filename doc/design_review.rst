@@ -101,14 +101,16 @@ Second review
      - high
      - Each part is committed with its block number and bound only to that
        block. A voided block's parts are freed at once.
-     - ``tests/unit/ctrl``, ``formal/bank_protocol.m``
+     - ``tests/unit/ctrl`` (stale commit after a void), ``formal/bank_protocol.m``
    * - S2
      - A capture fault 20 us into block N+1 aborts the range unit while the
        last sweep of block N is still inside it, so block N loses a line.
      - high
      - Samples carry a block tag. An abort drops only the voided block's
        samples, and a line with ``eob`` drains without further input.
-     - ``tests/unit/fft`` (abort with an earlier frame inside), ``tests/top``
+     - ``tests/unit/fft`` and ``tests/unit/engines`` (abort in mid-frame with an
+       earlier frame inside), ``tests/top`` scenarios ``capture_fault_stop`` and
+       ``capture_fault_slip``
    * - S3
      - Trigger sampling jitter moves single sweeps by one complex sample
        (36 degrees at 2.5 MHz) inside a wide trigger window.
@@ -116,7 +118,8 @@ Second review
      - Every window is placed by counting capture clocks from the block's
        first trigger. Later triggers are only checked, within
        ``trigger_tolerance`` clocks.
-     - ``tests/unit/capture``
+     - ``tests/unit/capture`` (a trigger moved within tolerance, early and
+       late triggers, 100 ppm drift)
    * - S4
      - An update image that configures but does not answer on SPI is marked
        bootable and locks the payload computer out.
@@ -132,7 +135,8 @@ Second review
      - The next block start is the original boundary. The processing domain
        keeps the block timeline through a capture outage and reports the
        block number.
-     - ``tests/unit/ctrl``
+     - ``tests/unit/ctrl`` (faults at three sweeps, slot timer through an
+       outage)
    * - S6
      - A reset of the processing domain alone has no defined result and can
        shift the block framing by hundreds of sweeps.
@@ -140,4 +144,5 @@ Second review
      - Both blocks in flight are voided, registers return to their reset
        values and geometry must be reloaded. Capture starts a block only when
        armed, so framing restarts at a block boundary.
-     - ``tests/unit/ctrl``, ``tests/top`` (processing reset in mid-block)
+     - ``tests/unit/ctrl`` (processing reset in mid-block), ``tests/top``
+       scenario ``resets_proc``
