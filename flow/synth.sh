@@ -15,8 +15,7 @@ if [[ $CONFIG != full ]]; then
   export NETLIST=1
 fi
 
-inputs=$(find rtl -name '*.sv' | sort; echo flow/synth.tcl flow/cells_io_bb.v)
-hash=$(flow/stage_hash.sh $inputs)-$CONFIG
+hash=$(flow/synth_hash.sh "$CONFIG")
 if [[ -f $OUT_DIR/$TOP.json && -f $OUT_DIR/inputs.sha && $(cat "$OUT_DIR/inputs.sha") == "$hash" ]]; then
   echo "synthesis up to date ($OUT_DIR/$TOP.json)"
   exit 0
