@@ -15,6 +15,7 @@ module sram_subsys
   input  logic              rst_proc,
   input  logic              clk_sram,
   input  logic              rst_sram,
+  input  logic              arst_sram,     // raw reset request, for the banks' own synchronizers
 
   // capture bank writes from the range unit
   input  logic              cap_valid,
@@ -77,7 +78,9 @@ module sram_subsys
   // SRAM domain reset seen from the processing domain
   logic sram_down;
 
-  reset_sync u_sram_down (.clk(clk_proc), .arst(rst_sram | rst_proc), .rst(sram_down));
+  // The banks release their own resets, so readiness follows both of them.
+  logic [1:0] bank_reset;
+  reset_sync u_sram_down (.clk(clk_proc), .arst((|bank_reset) | rst_proc), .rst(sram_down));
 
   assign sram_ready = ~sram_down;
 
@@ -158,6 +161,12 @@ module sram_subsys
     logic [LEVEL_W-1:0] read_level, write_level;
     logic              write_valid, write_ready;
     logic [86:0]       write_entry;
+    // Each bank releases its own reset, so the reset flops sit by the bank's
+    // pins instead of across the device.
+    logic              bank_rst;
+    reset_sync u_bank_rst (.clk(clk_sram), .arst(arst_sram), .rst(bank_rst));
+    assign bank_reset[b] = bank_rst;
+
     logic              return_valid, return_ready;
     logic [65:0]       return_data;
     logic [1:0]        mark_done;
@@ -172,19 +181,19 @@ module sram_subsys
     async_fifo #(.WIDTH(ADDR_W), .DEPTH_LOG2(QUEUE_LOG2)) u_read_queue (
       .wr_clk (clk_proc), .wr_rst (rst_proc),
       .wr_valid (rcmd_valid[b]), .wr_ready (rcmd_ready[b]), .wr_data (rcmd_addr), .wr_level (read_fill),
-      .rd_clk (clk_sram), .rd_rst (rst_sram),
+      .rd_clk (clk_sram), .rd_rst (bank_rst),
       .rd_valid (read_valid), .rd_ready (read_ready), .rd_data (read_addr), .rd_level (read_level)
     );
 
     async_fifo #(.WIDTH(87), .DEPTH_LOG2(QUEUE_LOG2)) u_write_queue (
       .wr_clk (clk_proc), .wr_rst (rst_proc),
       .wr_valid (wcmd_valid[b]), .wr_ready (wcmd_ready[b]), .wr_data (wcmd_data[b]), .wr_level (write_fill),
-      .rd_clk (clk_sram), .rd_rst (rst_sram),
+      .rd_clk (clk_sram), .rd_rst (bank_rst),
       .rd_valid (write_valid), .rd_ready (write_ready), .rd_data (write_entry), .rd_level (write_level)
     );
 
     async_fifo #(.WIDTH(66), .DEPTH_LOG2(RETURN_LOG2)) u_return_queue (
-      .wr_clk (clk_sram), .wr_rst (rst_sram),
+      .wr_clk (clk_sram), .wr_rst (bank_rst),
       .wr_valid (return_valid), .wr_ready (return_ready), .wr_data (return_data), .wr_level (return_fill),
       .rd_clk (clk_proc), .rd_rst (rst_proc),
       .rd_valid (ret_valid[b]), .rd_ready (ret_ready[b]), .rd_data (ret_data[b]), .rd_level (return_left)
@@ -203,7 +212,7 @@ module sram_subsys
       .TURN_IDLE  (TURN_IDLE)
     ) u_bank (
       .clk            (clk_sram),
-      .rst            (rst_sram),
+      .rst            (bank_rst),
       .read_valid     (read_valid),
       .read_ready     (read_ready),
       .read_addr      (read_addr),
@@ -228,7 +237,7 @@ module sram_subsys
 
     if (b == 0) begin : g_pins_a
       sram_pins u_pins (
-        .clk (clk_sram), .rst (rst_sram),
+        .clk (clk_sram), .rst (bank_rst),
         .addr (io_addr), .ce_n (io_ce_n), .we_n (io_we_n),
         .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_in (io_dq_in),
         .pin_a (pin_a[b]), .pin_dq (sa_dq), .pin_clk (pin_clk[b]),
@@ -236,7 +245,7 @@ module sram_subsys
       );
     end else begin : g_pins_b
       sram_pins u_pins (
-        .clk (clk_sram), .rst (rst_sram),
+        .clk (clk_sram), .rst (bank_rst),
         .addr (io_addr), .ce_n (io_ce_n), .we_n (io_we_n),
         .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_in (io_dq_in),
         .pin_a (pin_a[b]), .pin_dq (sb_dq), .pin_clk (pin_clk[b]),
@@ -246,20 +255,20 @@ module sram_subsys
 
     // marked writes back to the scheduler
     sync_pulse u_cap_mark (
-      .src_clk (clk_sram), .src_rst (rst_sram), .src_pulse (mark_done[0]),
+      .src_clk (clk_sram), .src_rst (bank_rst), .src_pulse (mark_done[0]),
       .dst_clk (clk_proc), .dst_rst (rst_proc), .dst_pulse (cap_mark_done[b])
     );
 
     sync_pulse u_pass_mark (
-      .src_clk (clk_sram), .src_rst (rst_sram), .src_pulse (mark_done[1]),
+      .src_clk (clk_sram), .src_rst (bank_rst), .src_pulse (mark_done[1]),
       .dst_clk (clk_proc), .dst_rst (rst_proc), .dst_pulse (pass_mark_done[b])
     );
 
     // access count, carried across in Gray code
     logic [15:0] busy_count, busy_gray, busy_gray_sync;
 
-    always_ff @(posedge clk_sram or posedge rst_sram)
-      if (rst_sram) begin
+    always_ff @(posedge clk_sram or posedge bank_rst)
+      if (bank_rst) begin
         busy_count <= '0;
         busy_gray  <= '0;
       end else if (access) begin

@@ -15,6 +15,7 @@ module clock_reset (
   output logic rst_proc,
   output logic rst_sram,
   output logic rst_eth,
+  output logic sram_arst,       // raw SRAM reset, for local synchronizers
   output logic plls_locked
 );
 
@@ -90,7 +91,8 @@ module clock_reset (
 
   // domain resets
   reset_sync u_rst_proc (.clk(clk_proc), .arst(power_on | ~lock_a | (|proc_stretch)), .rst(rst_proc));
-  reset_sync u_rst_sram (.clk(clk_sram), .arst(power_on | ~lock_a | sram_reset), .rst(rst_sram));
+  assign sram_arst = power_on | ~lock_a | sram_reset;
+  reset_sync u_rst_sram (.clk(clk_sram), .arst(sram_arst), .rst(rst_sram));
   reset_sync u_rst_eth  (.clk(clk_eth),  .arst(power_on | ~lock_b | eth_reset),  .rst(rst_eth));
 
 endmodule

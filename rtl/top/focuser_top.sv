@@ -76,13 +76,13 @@ module focuser_top
 
   // clocks and resets
   logic clk_proc, clk_sram, clk_eth, clk_eth90;
-  logic rst_proc, rst_sram, rst_eth, plls_locked;
+  logic rst_proc, rst_sram, rst_eth, sram_arst, plls_locked;
   logic sram_reset, eth_reset, proc_reset_req, capture_reset;
 
   clock_reset u_clock_reset (
     .osc_25m, .sram_reset, .eth_reset, .proc_reset_req,
     .clk_proc, .clk_sram, .clk_eth, .clk_eth90,
-    .rst_proc, .rst_sram, .rst_eth, .plls_locked
+    .rst_proc, .rst_sram, .rst_eth, .sram_arst, .plls_locked
   );
 
   // control signals
@@ -138,6 +138,24 @@ module focuser_top
     .clock_ok, .aligned, .clk_capture
   );
 
+  // Register slices sit on every stream between units, because the units lie
+  // far apart on the device. A slice drops the aborted block's samples.
+  localparam int C16 = $bits(cplx16_t);
+  localparam int C18 = $bits(cplx18_t);
+  localparam int TW  = $bits(tag_t);
+  localparam int BL  = TW - 6;   // block field inside a tag_t at the bottom of the data
+
+  logic    cap_in_valid, cap_in_ready;
+  cplx16_t cap_in_h, cap_in_v;
+  tag_t    cap_in_tag;
+
+  stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_capture_slice (
+    .clk(clk_proc), .rst(rst_proc),
+    .in_valid(cap_out_valid), .in_ready(cap_out_ready), .in_data({cap_out_h, cap_out_v, cap_out_tag}),
+    .out_valid(cap_in_valid), .out_ready(cap_in_ready), .out_data({cap_in_h, cap_in_v, cap_in_tag}),
+    .abort(capture_abort), .abort_block(capture_abort_block)
+  );
+
   // per-sweep range unit
   logic        range_valid, range_ready;
   cplx16_t     range_h, range_v;
@@ -148,27 +166,55 @@ module focuser_top
     .RANGE_LOG2(RANGE_LOG2), .FWD_SCALE(RANGE_FWD), .INV_SCALE(RANGE_INV), .STORE_SHIFT(STORE_SHIFT)
   ) u_range (
     .clk(clk_proc), .rst(rst_proc),
-    .in_valid(cap_out_valid), .in_ready(cap_out_ready), .in_h(cap_out_h), .in_v(cap_out_v), .in_tag(cap_out_tag),
+    .in_valid(cap_in_valid), .in_ready(cap_in_ready), .in_h(cap_in_h), .in_v(cap_in_v), .in_tag(cap_in_tag),
     .rvp_coef, .rvp_block, .rvp_valid,
     .out_valid(range_valid), .out_ready(range_ready), .out_h(range_h), .out_v(range_v), .out_tag(range_tag),
     .abort(capture_abort), .abort_block(capture_abort_block), .sat_count(range_sat)
+  );
+
+  logic    bank_valid, bank_ready;
+  cplx16_t bank_h, bank_v;
+  tag_t    bank_tag;
+
+  stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_range_slice (
+    .clk(clk_proc), .rst(rst_proc),
+    .in_valid(range_valid), .in_ready(range_ready), .in_data({range_h, range_v, range_tag}),
+    .out_valid(bank_valid), .out_ready(bank_ready), .out_data({bank_h, bank_v, bank_tag}),
+    .abort(capture_abort), .abort_block(capture_abort_block)
   );
 
   // SRAM banks and transpose scheduler
   logic    rd_valid, rd_ready, wr_valid, wr_ready;
   cplx16_t rd_h, rd_v, wr_h, wr_v;
   tag_t    rd_tag, wr_tag;
+  logic    sram_rd_valid, sram_rd_ready, sram_wr_valid, sram_wr_ready;
+  cplx16_t sram_rd_h, sram_rd_v, sram_wr_h, sram_wr_v;
+  tag_t    sram_rd_tag, sram_wr_tag;
 
   sram_subsys #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_sram (
-    .clk_proc, .rst_proc, .clk_sram, .rst_sram,
-    .cap_valid(range_valid), .cap_ready(range_ready), .cap_h(range_h), .cap_v(range_v), .cap_tag(range_tag),
+    .clk_proc, .rst_proc, .clk_sram, .rst_sram, .arst_sram(sram_arst),
+    .cap_valid(bank_valid), .cap_ready(bank_ready), .cap_h(bank_h), .cap_v(bank_v), .cap_tag(bank_tag),
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
     .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done, .sram_ready,
-    .rd_valid, .rd_ready, .rd_h, .rd_v, .rd_tag,
-    .wr_valid, .wr_ready, .wr_h, .wr_v, .wr_tag,
+    .rd_valid(sram_rd_valid), .rd_ready(sram_rd_ready), .rd_h(sram_rd_h), .rd_v(sram_rd_v), .rd_tag(sram_rd_tag),
+    .wr_valid(sram_wr_valid), .wr_ready(sram_wr_ready), .wr_h(sram_wr_h), .wr_v(sram_wr_v), .wr_tag(sram_wr_tag),
     .parity_errors, .bank_busy_cycles,
     .sa_a, .sa_dq, .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv,
     .sb_a, .sb_dq, .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv
+  );
+
+  stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_read_slice (
+    .clk(clk_proc), .rst(rst_proc),
+    .in_valid(sram_rd_valid), .in_ready(sram_rd_ready), .in_data({sram_rd_h, sram_rd_v, sram_rd_tag}),
+    .out_valid(rd_valid), .out_ready(rd_ready), .out_data({rd_h, rd_v, rd_tag}),
+    .abort(engine_abort), .abort_block(engine_abort_block)
+  );
+
+  stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_write_slice (
+    .clk(clk_proc), .rst(rst_proc),
+    .in_valid(wr_valid), .in_ready(wr_ready), .in_data({wr_h, wr_v, wr_tag}),
+    .out_valid(sram_wr_valid), .out_ready(sram_wr_ready), .out_data({sram_wr_h, sram_wr_v, sram_wr_tag}),
+    .abort(engine_abort), .abort_block(engine_abort_block)
   );
 
   // pass routing, the pass number is static while a pass runs
@@ -198,6 +244,45 @@ module focuser_top
   cplx16_t [1:0] rd_pair;
   assign rd_pair = {rd_v, rd_h};
 
+  // pass 3 images to detection, both channels in one slice
+  logic          image_valid, image_ready, image_in_ready;
+  cplx18_t [1:0] image_data;
+  tag_t          image_tag;
+
+  stream_slice #(.WIDTH(2*C18 + TW), .BLOCK_LSB(BL)) u_image_slice (
+    .clk(clk_proc), .rst(rst_proc),
+    .in_valid(az_out_valid[0] & pass_three), .in_ready(image_in_ready),
+    .in_data({az_image[1], az_image[0], az_tag[0]}),
+    .out_valid(image_valid), .out_ready(image_ready), .out_data({image_data, image_tag}),
+    .abort(engine_abort), .abort_block(engine_abort_block)
+  );
+
+  assign image_ready = &det_in_ready;
+
+  // coefficient streams, emptied on an abort because the sequencer restarts them
+  logic       coef0_slice_valid, coef1_slice_valid;
+  line_coef_t coef0_slice_data, coef1_slice_data;
+  logic       coef0_slice_ready, coef1_slice_ready;
+
+  stream_slice #(.WIDTH($bits(line_coef_t))) u_coef0_slice (
+    .clk(clk_proc), .rst(rst_proc),
+    .in_valid(coef0_valid), .in_ready(coef0_ready), .in_data(coef0_data),
+    .out_valid(coef0_slice_valid), .out_ready(coef0_slice_ready), .out_data(coef0_slice_data),
+    .abort(engine_abort), .abort_block(engine_abort_block)
+  );
+
+  stream_slice #(.WIDTH($bits(line_coef_t))) u_coef1_slice (
+    .clk(clk_proc), .rst(rst_proc),
+    .in_valid(coef1_valid), .in_ready(coef1_ready), .in_data(coef1_data),
+    .out_valid(coef1_slice_valid), .out_ready(coef1_slice_ready), .out_data(coef1_slice_data),
+    .abort(engine_abort), .abort_block(engine_abort_block)
+  );
+
+  // detection to Ethernet, one slice per channel
+  logic [1:0]      pix_valid, pix_ready;
+  logic [1:0][7:0] pix_data;
+  tag_t [1:0]      pix_tag;
+
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
 
     azimuth_engine #(
@@ -206,7 +291,7 @@ module focuser_top
     ) u_azimuth (
       .clk(clk_proc), .rst(rst_proc),
       .compress(pass_three), .block_c,
-      .coef_valid(coef0_valid & ~pass_two), .coef_ready(az_coef_ready[channel]), .coef_data(coef0_data),
+      .coef_valid(coef0_slice_valid & ~pass_two), .coef_ready(az_coef_ready[channel]), .coef_data(coef0_slice_data),
       .in_valid(rd_valid & ~pass_two), .in_ready(az_in_ready[channel]),
       .in_data(rd_pair[channel]), .in_tag(rd_tag),
       .out_valid(az_out_valid[channel]), .out_ready(az_out_ready),
@@ -219,8 +304,8 @@ module focuser_top
     ) u_doppler (
       .clk(clk_proc), .rst(rst_proc),
       .block_a, .block_b,
-      .coef_a_valid(coef0_valid & pass_two), .coef_a_ready(dop_a_ready[channel]), .coef_a_data(coef0_data),
-      .coef_b_valid(coef1_valid & pass_two), .coef_b_ready(dop_b_ready[channel]), .coef_b_data(coef1_data),
+      .coef_a_valid(coef0_slice_valid & pass_two), .coef_a_ready(dop_a_ready[channel]), .coef_a_data(coef0_slice_data),
+      .coef_b_valid(coef1_slice_valid & pass_two), .coef_b_ready(dop_b_ready[channel]), .coef_b_data(coef1_slice_data),
       .in_valid(rd_valid & pass_two), .in_ready(dop_in_ready[channel]),
       .in_data(rd_pair[channel]), .in_tag(rd_tag),
       .out_valid(dop_out_valid[channel]), .out_ready(wr_ready & pass_two),
@@ -231,10 +316,19 @@ module focuser_top
     detect #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_detect (
       .clk(clk_proc), .rst(rst_proc),
       .log_offset, .log_gain,
-      .in_valid(az_out_valid[0] & pass_three), .in_ready(det_in_ready[channel]),
-      .in_data(az_image[channel]), .in_tag(az_tag[channel]),
+      .in_valid(image_valid), .in_ready(det_in_ready[channel]),
+      .in_data(image_data[channel]), .in_tag(image_tag),
       .out_valid(det_out_valid[channel]), .out_ready(det_out_ready[channel]),
       .out_pixel(det_pixel[channel]), .out_tag(det_tag[channel]),
+      .abort(engine_abort), .abort_block(engine_abort_block)
+    );
+
+    stream_slice #(.WIDTH(8 + TW), .BLOCK_LSB(BL)) u_pixel_slice (
+      .clk(clk_proc), .rst(rst_proc),
+      .in_valid(det_out_valid[channel]), .in_ready(det_out_ready[channel]),
+      .in_data({det_pixel[channel], det_tag[channel]}),
+      .out_valid(pix_valid[channel]), .out_ready(pix_ready[channel]),
+      .out_data({pix_data[channel], pix_tag[channel]}),
       .abort(engine_abort), .abort_block(engine_abort_block)
     );
 
@@ -243,9 +337,9 @@ module focuser_top
   // The H and V engines see the same control, so one channel's handshake
   // stands for both; the lockstep assertions below check it.
   assign rd_ready     = pass_two ? &dop_in_ready : &az_in_ready;
-  assign coef0_ready  = pass_two ? &dop_a_ready : &az_coef_ready;
-  assign coef1_ready  = &dop_b_ready;
-  assign az_out_ready = pass_three ? &det_in_ready : wr_ready;
+  assign coef0_slice_ready = pass_two ? &dop_a_ready : &az_coef_ready;
+  assign coef1_slice_ready = &dop_b_ready;
+  assign az_out_ready      = pass_three ? image_in_ready : wr_ready;
 
   assign wr_valid = pass_two ? dop_out_valid[0] : (az_out_valid[0] & ~pass_three);
   assign wr_h     = pass_two ? dop_data[0] : az_store[0];
@@ -266,7 +360,7 @@ module focuser_top
   // Ethernet
   eth_subsys #(.AZ_LOG2(AZ_LOG2)) u_eth (
     .clk_proc, .rst_proc, .clk_eth, .clk_eth90, .rst_eth,
-    .pix_valid(det_out_valid), .pix_ready(det_out_ready), .pix_data(det_pixel), .pix_tag(det_tag),
+    .pix_valid(pix_valid), .pix_ready(pix_ready), .pix_data(pix_data), .pix_tag(pix_tag),
     .block_number, .event_valid, .event_ready, .event_data,
     .enable(eth_enable), .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
     .mdio_start, .mdio_write, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_rdata, .mdio_busy, .phy_reset,
@@ -277,7 +371,10 @@ module focuser_top
   // register port, sequencer, coefficient store, flash update
   logic flash_sck;
   logic [15:0] sat_total;
-  assign sat_total = range_sat + az_sat[0] + az_sat[1] + dop_sat[0] + dop_sat[1];
+
+  // sum the saturation counts in a register, the units are far apart
+  always_ff @(posedge clk_proc)
+    sat_total <= range_sat + az_sat[0] + az_sat[1] + dop_sat[0] + dop_sat[1];
 
   ctrl #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES)) u_ctrl (
     .clk(clk_proc), .rst(rst_proc),

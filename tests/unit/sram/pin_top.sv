@@ -14,7 +14,7 @@ module sram_pin_top (
   logic [1:0] cap_done_block; cplx16_t rd_h, rd_v; tag_t rd_tag;
   logic [3:0][15:0] parity_errors; logic [1:0][15:0] busy;
   sram_subsys #(.RANGE_LOG2(11), .AZ_LOG2(10)) u (
-    .clk_proc, .rst_proc(!rst_n), .clk_sram, .rst_sram(!rst_n),
+    .clk_proc, .rst_proc(!rst_n), .clk_sram, .rst_sram(!rst_n), .arst_sram(!rst_n),
     .cap_valid(lfsr[0]), .cap_ready, .cap_h(lfsr[40:9]), .cap_v(lfsr[72:41]), .cap_tag(lfsr[89:73]),
     .cap_bank(lfsr[93:90]), .cap_accept(lfsr[97:94]), .cap_done, .cap_done_block,
     .pass_start(lfsr[98]), .pass_num(lfsr[100:99]), .pass_bank(lfsr[101]), .pass_block(lfsr[103:102]),

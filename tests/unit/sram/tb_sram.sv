@@ -64,7 +64,7 @@ module tb_sram;
     .RUN_LEN    (RUN_LEN),
     .READ_DELAY (READ_DELAY),
     .TURN_IDLE  (TURN_IDLE)
-  ) dut (.*, .rst_sram(rst_sram_dut));
+  ) dut (.*, .rst_sram(rst_sram_dut), .arst_sram(rst_sram_dut));
 
   // Delay the forwarded clocks a little, as the board traces do, so that a
   // chip never samples its inputs in the same time step as they change.
