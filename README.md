@@ -69,8 +69,105 @@ inputs changes.
 
 ## Status
 
-STATUS
+Figures below name the run that made them. Unit timing is out of context at
+a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
+166 MHz for 125 MHz, 100 MHz for 75 MHz), recorded in each unit's document.
+
+| Item | Result | Run |
+|---|---|---|
+| Quality, full size, 8 targets near to far range, both swath edges, non-zero centroid, both channels | met: worst loss 0.063 dB, worst phase 0.62 degrees (targets 0.5 dB, 3 degrees) | `make quality`, `runs/quality.md`, tree on top of 00327c5 |
+| RTL against the model, reduced size | met: three blocks back to back, every image byte equal on both channels, with the next block's tables loaded over SPI during processing | `tests/top/run basic`, 25 passed, commit 03720e6 |
+| Unit tests against the model | met for every unit at reduced and full size | `make test`, suites under `tests/unit/` |
+| Protocol models | met: no error, 2,122,843 states (block protocol), 3,432 and 27,853 states (bank pipeline), each planted rule gives a counterexample | `make model`, commit 03720e6 |
+| Clock crossings | 66 listed in the full-size netlist, all synchronized | `tests/unit/cdc/run` |
+| Four-state run after reset (Icarus) | no unknown control output in 2,000 samples | `tests/xprop/run` |
+| Bus efficiency, passes 1 and 2 | 94.1% and 94.0% at full size with 20% engine stalls (target 85%) | `FULL_BLOCK=1 tests/unit/sram/run`, `doc/units/sram.rst` |
+| Utilization, full size | 61,555 TRELLIS_COMB (73%), 47,476 FF, 161 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 235 of 259 pins | `runs/pnr-02-full-design.md` |
+| Capture clock, 75 MHz | met, 84.1 MHz routed | `runs/pnr-02-full-design.md`, seed 2 |
+| Processing clock, 100 MHz | missed, 59.1 MHz routed | same |
+| SRAM clock, 160 MHz | missed, 59.9 MHz routed | same |
+| Ethernet clock, 125 MHz | missed, 110.4 MHz routed | same |
+| Bitstream | packs (`ecppack --compress`, 1.7 MB) from the seed 2 configuration | same |
+
+Out-of-context unit figures (Fmax at the margin target, from the unit
+documents):
+
+| Unit | Fmax (MHz) | LUT-equivalents | DP16KD | MULT18X18D | Estimate LUT / RAM / MULT |
+|---|---|---|---|---|---|
+| capture (both channels), capture / processing side | 136.9 / 190.0 | 1,352 LUT4 | 2 | 6 | 2,800 / 2 / 8 |
+| range unit | not placed alone | 12,331 | 42 | 32 | 9,700 / 36 / 28 |
+| Doppler chain, each | not placed alone | 7,909 | 17 | 20 | 8,200 / 20 / 22 |
+| azimuth engine, each | 137.0, 127.6, 135.0 (seeds 1 to 3) | 6,786 | 9 | 16 | 6,200 / 13 / 16 |
+| phase rotator, each of seven | 167.8 | 2,151 | 0 | 0 | part of the engines |
+| detection, each | 148.9 | 1,670 | 1 | 0 | 1,800 / 1 / 0 |
+| SRAM controllers and scheduler | 280.6 (bank), 184.1 (scheduler) | about 2,760 LUT4 | 4 | 0 | 4,500 / 8 / 0 |
+| Ethernet | 170.4 / 143.5 | 1,943 LUT4 | 4 | 0 | 2,500 / 8 / 0 |
+| register port, sequencer, coefficient store, flash | 142.2 | 3,118 LUT4 | 55 | 0 | 2,000 / 2 / 0, store not estimated |
 
 ## Known issues
 
-KNOWN
+Each entry says what is missed or not built and why. `tests/known_failures.txt`
+lists the test suites among them.
+
+1. **Timing is not met at full size.** The one routed seed (seed 2 of the
+   second run) reached 59.1 MHz on the processing clock, 59.9 MHz on the SRAM
+   clock and 110.4 MHz on the Ethernet clock; only the capture clock met. The
+   causes were a valid/ready chain through five units and one reset flop
+   driving the SRAM I/O registers in both corners. Register slices between
+   units and per-bank resets now address both (commit 03720e6), but that
+   netlist has not been routed yet. Seeds 1, 3 and 4 of the second run did
+   not finish routing (congestion) and were stopped, so the four-seed report
+   does not exist yet. See `runs/pnr-02-full-design.md`.
+2. **Hold is not analysed on the full design.** nextpnr-ecp5 reports no hold,
+   so `flow/hold_check.py` walks the routed paths against the speed-8 hold
+   figures. It is tested on a small routed design (`tests/unit/hold`) and
+   not yet run on a routed focuser.
+3. **The floorplan regions are not applied.** With region constraints the
+   static placer's strict legalisation ran for over 25 minutes without
+   finishing on every seed, with regions from bel lists and again from plain
+   rectangles. `flow/floorplan.py` stays behind `FLOORPLAN=1`, so the region
+   kept free for the motion-compensation term is not enforced, and the H and
+   V engines are not kept to their halves.
+4. **The netlist smoke test fails.** On the synthesized reduced netlist the
+   basic scenario runs (20 minutes of simulation) but every block is voided
+   with trigger and frame errors and no SRAM access is made, while the same
+   scenario passes on the RTL. The cause is not found. It runs as
+   `make netlist`, outside CI.
+5. **The SRAM read capture does not close on paper.** With the assumed
+   figures of `doc/units/sram.rst` the setup margin is -0.1 ns, because the
+   round trip carries the 2 ns spread of the FPGA output delay. A
+   phase-shifted capture clock only centers the window. Returning each
+   forwarded chip clock through a board loop to a clock input would close it,
+   at one pin per bank, and that is an architecture change that needs its own
+   review.
+6. **The ADC lane capture misses by 0.04 ns on paper** with the assumed
+   figures of `doc/interface.rst`, because no input delay is set on the bit
+   clock.
+7. **SPI register reads run at up to 20 MHz SCK**, writes at 25 MHz, because
+   SCK is sampled by the processing clock and the MISO path needs 42 ns at
+   25 MHz (`doc/interface.rst`).
+8. **LUT use is above the customer's estimates** for the range unit (12,331
+   against 9,700), the azimuth engines (6,786 against 6,200 each) and the
+   register port, sequencer and flash engine (2,559 against 2,000). The
+   estimates are not targets. The design packs to 61,555 TRELLIS_COMB against
+   the 53,900 LUTs estimated.
+9. **The Doppler chains build the W_8 twiddle stage on multipliers**, where
+   the architecture puts it in LUTs, to save about 870 LUTs each. The
+   multiplier count stays at 110 of the 140 allowed.
+10. **Full-length runs are not done.** The release needs three block periods
+    at full size in Verilator showing the stated rates and the block
+    processing time within 90% of the block period, and 90% line coverage of
+    the RTL by the testbench. Neither has been run.
+11. **Ethernet resets lose queued lines uncounted.** Lines already in the
+    frame FIFO when the Ethernet domain resets are lost without being counted
+    (the receiver sees the gap in line numbers), and events still in the
+    event FIFO at either reset are lost.
+12. **The capture window offset is not range-checked in hardware.** A value
+    outside 16 to `SWEEP_SAMPLES - N_R` gives a wrong window without a fault.
+13. **The golden-image fallback is not simulated**, because it is a device
+    behavior. `doc/units/ctrl.rst` states its assumptions.
+14. **The top-level testbench images start at block 4.** A full table set
+    takes 1.4 ms to load at 25 MHz, longer than a 410 us block at the reduced
+    size, so blocks 0 to 3 are voided in every scenario.
+15. **CI takes longer than the 20-minute aim**, mainly the full-size
+    synthesis (about 9 minutes) and the planted-fault stage.
