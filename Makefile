@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SEEDS  ?= 1 2 3 4
 
-.PHONY: test synth pnr seeds release model quality netlist config clean
+.PHONY: test synth pnr seeds signoff release model quality netlist config clean
 
 # everything CI runs
 test: config
@@ -24,6 +24,15 @@ seeds: synth
 	for seed in $(SEEDS); do SEED=$$seed flow/pnr.sh > build/pnr-seed$$seed.out 2>&1 & done; wait
 	$(PYTHON) flow/timing_report.py $(SEEDS)
 
+# routed hold and clock-crossing bounds of each seed
+signoff:
+	for seed in $(SEEDS); do \
+	  HOLD_REPORT=build/pnr/seed$$seed/hold.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+	    --json build/pnr/seed$$seed/routed.json --lpf constraints/focuser.lpf --run flow/hold_check.py || exit 1; \
+	  CDC_REPORT=build/pnr/seed$$seed/cdc_routed.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+	    --json build/pnr/seed$$seed/routed.json --lpf constraints/focuser.lpf --run flow/cdc_routed.py || exit 1; \
+	done
+
 quality:
 	$(PYTHON) -m model.quality
 
@@ -34,7 +43,7 @@ netlist:
 model:
 	$(MAKE) -C formal model
 
-release: test netlist seeds quality model
+release: test netlist seeds signoff quality model
 
 clean:
 	rm -rf build/*

@@ -59,6 +59,8 @@ Full-size runs are make targets outside CI:
 | `make synth` | full-size synthesis into `build/synth/` |
 | `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/`, and pack its bitstream |
 | `make seeds` | seeds 1 to 4 side by side and a timing summary per clock |
+| `make signoff` | the routed hold check and clock-crossing bounds of each seed |
+| `make netlist` | the smoke scenario on the synthesized reduced netlist (about 45 minutes) |
 | `make quality` | the full-size point-target quality run (about 4 minutes) |
 | `make model` | the two Murphi models (Debian package `rumur`) |
 | `make release` | everything above from a clean checkout |
