@@ -120,10 +120,16 @@ lists the test suites among them.
    netlist has not been routed yet. Seeds 1, 3 and 4 of the second run did
    not finish routing (congestion) and were stopped, so the four-seed report
    does not exist yet. See `runs/pnr-02-full-design.md`.
-2. **Hold is not analysed on the full design.** nextpnr-ecp5 reports no hold,
-   so `flow/hold_check.py` walks the routed paths against the speed-8 hold
-   figures. It is tested on a small routed design (`tests/unit/hold`) and
-   not yet run on a routed focuser.
+2. **Hold and the routed crossing bounds are not shown on the full design.**
+   nextpnr-ecp5 reports no hold, so `flow/hold_check.py` walks the routed
+   paths against the speed-8 hold figures, and `flow/cdc_routed.py` bounds
+   each crossing. Both pass and fail as they should on a small routed design
+   (`tests/unit/hold`, `tests/unit/cdc`). On the routed seed 2 of the second
+   run the hold check found 3,019 register inputs on the processing clock
+   with a worst slack of +347 ps, recognized no path on the other clocks, and
+   stopped on a block RAM whose port A clock it could not trace. The crossing
+   bounds held for 14 crossings and could not trace the routed path of the
+   other 28. Neither script yet follows every packed cell of the full design.
 3. **The floorplan regions are not applied.** With region constraints the
    static placer's strict legalisation ran for over 25 minutes without
    finishing on every seed, with regions from bel lists and again from plain
