@@ -128,8 +128,10 @@ lists the test suites among them.
    run the hold check found 3,019 register inputs on the processing clock
    with a worst slack of +347 ps, recognized no path on the other clocks, and
    stopped on a block RAM whose port A clock it could not trace. The crossing
-   bounds held for 14 crossings and could not trace the routed path of the
-   other 28. Neither script yet follows every packed cell of the full design.
+   bounds held for 14 crossings and could not match the other 28, because the
+   script took its crossing list from the newer netlist of commit 03720e6,
+   whose cell names differ. The hold check does not yet follow every clock
+   of the full design.
 3. **The floorplan regions are not applied.** With region constraints the
    static placer's strict legalisation ran for over 25 minutes without
    finishing on every seed, with regions from bel lists and again from plain
