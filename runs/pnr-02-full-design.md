@@ -27,9 +27,10 @@ scripts. The hold check covered 3,019 register inputs on the processing
 clock (worst slack +347 ps) but no path on the other clocks, and stopped on a
 block RAM whose port A clock it could not trace. The crossing bounds held for
 14 crossings and could not match 28 others, because the crossing list came
-from the newer netlist of commit 03720e6, whose cell names differ. The bitstream packed from the routed
-configuration with `ecppack --compress` (1.7 MB), although nextpnr itself
-exits with an error on the missed clocks.
+from the newer netlist of commit 03720e6, whose cell names differ.
+
+The bitstream packed from the routed configuration with `ecppack --compress`
+(1.7 MB), although nextpnr itself exits with an error on the missed clocks.
 
 ## Cause
 
