@@ -46,8 +46,8 @@ ready signals of several units, from an azimuth engine's output buffer through
 the Doppler chain, the SRAM scheduler and the range unit into the range
 unit's output register, 2.4 ns of logic and 14.5 ns of routing. Without
 regions the placer mixed the H and V engines and spread the range unit over
-the top half of the device (`pnr-02-placement.png`: orange range unit, blue
-Doppler chains, pink azimuth engines, amber SRAM controllers, green capture).
+the top half of the device, and the next run's placement looks the same
+(`pnr-03-placement.png`).
 
 ## Fix
 
