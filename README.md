@@ -84,12 +84,12 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Clock crossings | 66 listed in the full-size netlist, all synchronized | `tests/unit/cdc/run` |
 | Four-state run after reset (Icarus) | no unknown control output in 2,000 samples | `tests/xprop/run` |
 | Bus efficiency, passes 1 and 2 | 94.1% and 94.0% at full size with 20% engine stalls (target 85%) | `FULL_BLOCK=1 tests/unit/sram/run`, `doc/units/sram.rst` |
-| Utilization, full size | 61,555 TRELLIS_COMB (73%), 47,476 FF, 161 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 235 of 259 pins | `runs/pnr-02-full-design.md` |
-| Capture clock, 75 MHz | met, 84.1 MHz routed | `runs/pnr-02-full-design.md`, seed 2 |
-| Processing clock, 100 MHz | missed, 59.1 MHz routed | same |
-| SRAM clock, 160 MHz | missed, 59.9 MHz routed | same |
-| Ethernet clock, 125 MHz | missed, 110.4 MHz routed | same |
-| Bitstream | packs (`ecppack --compress`, 1.7 MB) from the seed 2 configuration | same |
+| Utilization, full size | 62,314 TRELLIS_COMB (75%), 48,888 FF, 161 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 235 of 259 pins | `runs/pnr-03-full-design.md`, commit 03720e6 |
+| Capture clock, 75 MHz | met: 90.9 and 95.8 MHz routed | `runs/pnr-03-full-design.md`, seeds 1 and 3 |
+| Processing clock, 100 MHz | missed: 67.2 and 68.1 MHz routed | same |
+| SRAM clock, 160 MHz | missed: 66.1 and 59.5 MHz routed | same |
+| Ethernet clock, 125 MHz | met: 129.1 and 136.3 MHz routed | same |
+| Bitstream | packs (`ecppack --compress`, 1.7 MB) from the seed 1 configuration | same |
 
 Out-of-context unit figures (Fmax at the margin target, from the unit
 documents):
@@ -111,21 +111,20 @@ documents):
 Each entry says what is missed or not built and why. `tests/known_failures.txt`
 lists the test suites among them.
 
-1. **Timing is not met at full size.** The one routed seed (seed 2 of the
-   second run) reached 59.1 MHz on the processing clock, 59.9 MHz on the SRAM
-   clock and 110.4 MHz on the Ethernet clock; only the capture clock met. The
-   causes were a valid/ready chain through five units and one reset flop
-   driving the SRAM I/O registers in both corners. Register slices between
-   units and per-bank resets now address both (commit 03720e6), but that
-   netlist has not been routed yet. Seeds 1, 3 and 4 of the second run did
-   not finish routing (congestion) and were stopped, so the four-seed report
-   does not exist yet. See `runs/pnr-02-full-design.md`.
+1. **Timing is not met at full size.** On the third run (commit 03720e6,
+   seeds 1 and 3) the processing clock reached 67.2 and 68.1 MHz and the SRAM
+   clock 66.1 and 59.5 MHz; capture and Ethernet met. The SRAM clock is
+   limited by the reset of the data-pin I/O registers and the processing
+   clock by the processing reset feeding the phase rotators' ready logic and
+   the coefficient readiness combined across four rotators. Seeds 2 and 4
+   did not finish routing (congestion), so the four-seed report does not
+   exist yet. The next fixes are in `runs/pnr-03-full-design.md`.
 2. **Hold and the routed crossing bounds are not shown on the full design.**
    nextpnr-ecp5 reports no hold, so `flow/hold_check.py` walks the routed
    paths against the speed-8 hold figures, and `flow/cdc_routed.py` bounds
    each crossing. Both pass and fail as they should on a small routed design
    (`tests/unit/hold`, `tests/unit/cdc`). On the routed seed 2 of the second
-   run the hold check found 3,019 register inputs on the processing clock
+   run (`runs/pnr-02-full-design.md`) the hold check found 3,019 register inputs on the processing clock
    with a worst slack of +347 ps, recognized no path on the other clocks, and
    stopped on a block RAM whose port A clock it could not trace. The crossing
    bounds held for 14 crossings and could not match the other 28, because the
