@@ -78,7 +78,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Item | Result | Run |
 |---|---|---|
 | Quality, full size, 8 targets near to far range, both swath edges, non-zero centroid, both channels | met: worst loss 0.063 dB, worst phase 0.62 degrees (targets 0.5 dB, 3 degrees) | `make quality`, `runs/quality.md`, tree on top of 00327c5 |
-| RTL against the model, reduced size | met: three blocks back to back, every image byte equal on both channels, with the next block's tables loaded over SPI during processing | `tests/top/run basic`, 25 passed, commit 03720e6 |
+| RTL against the model, reduced size | met: three blocks back to back, every image byte equal on both channels, with the next block's tables loaded over SPI during processing; capture faults, SRAM, Ethernet and processing resets and 100 ppm drift also exact; a capture-domain reset is not (known issue 5) | `tests/top/run`, 214 passed, 2 failed, commit 212ab80 |
 | Unit tests against the model | met for every unit at reduced and full size | `make test`, suites under `tests/unit/` |
 | Protocol models | met: no error, 2,122,843 states (block protocol), 3,432 and 27,853 states (bank pipeline), each planted rule gives a counterexample | `make model`, commit 03720e6 |
 | Clock crossings | 66 listed in the full-size netlist, all synchronized | `tests/unit/cdc/run` |
@@ -142,41 +142,49 @@ lists the test suites among them.
    with trigger and frame errors and no SRAM access is made, while the same
    scenario passes on the RTL. The cause is not found. It runs as
    `make netlist`, outside CI.
-5. **The SRAM read capture does not close on paper.** With the assumed
+5. **A capture-domain reset corrupts the next block.** In the `resets_capture`
+   scenario of the top-level testbench the block voided by the reset is
+   reported correctly, but the next good block (block 6) completes with an
+   image that differs from the model in every line (1,514 H and 1,560 V bytes),
+   while every other scenario, the capture fault ones included, matches. The
+   cause is not found. The `top` suite is listed in `tests/known_failures.txt`
+   for it, so this one scenario hides any other failure of that suite until
+   it is fixed.
+6. **The SRAM read capture does not close on paper.** With the assumed
    figures of `doc/units/sram.rst` the setup margin is -0.1 ns, because the
    round trip carries the 2 ns spread of the FPGA output delay. A
    phase-shifted capture clock only centers the window. Returning each
    forwarded chip clock through a board loop to a clock input would close it,
    at one pin per bank, and that is an architecture change that needs its own
    review.
-6. **The ADC lane capture misses by 0.04 ns on paper** with the assumed
+7. **The ADC lane capture misses by 0.04 ns on paper** with the assumed
    figures of `doc/interface.rst`, because no input delay is set on the bit
    clock.
-7. **SPI register reads run at up to 20 MHz SCK**, writes at 25 MHz, because
+8. **SPI register reads run at up to 20 MHz SCK**, writes at 25 MHz, because
    SCK is sampled by the processing clock and the MISO path needs 42 ns at
    25 MHz (`doc/interface.rst`).
-8. **LUT use is above the customer's estimates** for the range unit (12,331
+9. **LUT use is above the customer's estimates** for the range unit (12,331
    against 9,700), the azimuth engines (6,786 against 6,200 each) and the
    register port, sequencer and flash engine (2,559 against 2,000). The
    estimates are not targets. The design packs to 61,555 TRELLIS_COMB against
    the 53,900 LUTs estimated.
-9. **The Doppler chains build the W_8 twiddle stage on multipliers**, where
+10. **The Doppler chains build the W_8 twiddle stage on multipliers**, where
    the architecture puts it in LUTs, to save about 870 LUTs each. The
    multiplier count stays at 110 of the 140 allowed.
-10. **Full-length runs are not done.** The release needs three block periods
+11. **Full-length runs are not done.** The release needs three block periods
     at full size in Verilator showing the stated rates and the block
     processing time within 90% of the block period, and 90% line coverage of
     the RTL by the testbench. Neither has been run.
-11. **Ethernet resets lose queued lines uncounted.** Lines already in the
+12. **Ethernet resets lose queued lines uncounted.** Lines already in the
     frame FIFO when the Ethernet domain resets are lost without being counted
     (the receiver sees the gap in line numbers), and events still in the
     event FIFO at either reset are lost.
-12. **The capture window offset is not range-checked in hardware.** A value
+13. **The capture window offset is not range-checked in hardware.** A value
     outside 16 to `SWEEP_SAMPLES - N_R` gives a wrong window without a fault.
-13. **The golden-image fallback is not simulated**, because it is a device
+14. **The golden-image fallback is not simulated**, because it is a device
     behavior. `doc/units/ctrl.rst` states its assumptions.
-14. **The top-level testbench images start at block 4.** A full table set
+15. **The top-level testbench images start at block 4.** A full table set
     takes 1.4 ms to load at 25 MHz, longer than a 410 us block at the reduced
     size, so blocks 0 to 3 are voided in every scenario.
-15. **CI takes longer than the 20-minute aim**, mainly the full-size
+16. **CI takes longer than the 20-minute aim**, mainly the full-size
     synthesis (about 9 minutes) and the planted-fault stage.
