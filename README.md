@@ -186,5 +186,15 @@ lists the test suites among them.
 15. **The top-level testbench images start at block 4.** A full table set
     takes 1.4 ms to load at 25 MHz, longer than a 410 us block at the reduced
     size, so blocks 0 to 3 are voided in every scenario.
-16. **CI takes longer than the 20-minute aim**, mainly the full-size
-    synthesis (about 9 minutes) and the planted-fault stage.
+16. **One planted fault is not caught in time.** Of the six live rows of
+    `tests/mutants/table.tsv`, five are caught (in the phase rotator, the
+    asynchronous FIFO, the pin constraints, the Ethernet line writer and the
+    capture deserializer). Row M006, in the detection unit, makes the
+    detection testbench hang past the stage's limit of four times its clean
+    run time, so it counts as timed out. The testbench needs a cycle limit
+    sized to its input. The `mutants` suite is listed in
+    `tests/known_failures.txt` for it.
+17. **CI takes longer than the 20-minute aim**: 75 minutes for a clean
+    checkout on a loaded machine (commit 212ab80), mainly the full-size
+    synthesis (about 9 minutes), the unit tests, the top-level scenarios
+    (10 minutes) and the planted-fault stage (15 minutes).
