@@ -16,6 +16,7 @@ module clock_reset (
   output logic rst_sram,
   output logic rst_eth,
   output logic sram_arst,       // raw SRAM reset, for local synchronizers
+  output logic proc_arst,       // raw processing reset, for local releases
   output logic plls_locked
 );
 
@@ -66,6 +67,7 @@ module clock_reset (
   logic [7:0] power_on_count = '0;
   logic       power_on = 1'b1;
   logic [5:0] proc_stretch = '0;
+  logic       proc_hold = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge osc_25m)
@@ -89,8 +91,13 @@ module clock_reset (
     if (proc_request)        proc_stretch <= '1;
     else if (|proc_stretch)  proc_stretch <= proc_stretch - 1'b1;
 
+  // hold the processing request in one flop, so the raw reset has no glitch
+  always_ff @(posedge osc_25m)
+    proc_hold <= power_on | (|proc_stretch);
+
   // domain resets
-  reset_sync u_rst_proc (.clk(clk_proc), .arst(power_on | ~lock_a | (|proc_stretch)), .rst(rst_proc));
+  assign proc_arst = proc_hold | ~lock_a;
+  reset_sync u_rst_proc (.clk(clk_proc), .arst(proc_arst), .rst(rst_proc));
   assign sram_arst = power_on | ~lock_a | sram_reset;
   reset_sync u_rst_sram (.clk(clk_sram), .arst(sram_arst), .rst(rst_sram));
   reset_sync u_rst_eth  (.clk(clk_eth),  .arst(power_on | ~lock_b | eth_reset),  .rst(rst_eth));

@@ -76,14 +76,25 @@ module focuser_top
 
   // clocks and resets
   logic clk_proc, clk_sram, clk_eth, clk_eth90;
-  logic rst_proc, rst_sram, rst_eth, sram_arst, plls_locked;
+  logic rst_proc, rst_sram, rst_eth, sram_arst, proc_arst, plls_locked;
   logic sram_reset, eth_reset, proc_reset_req, capture_reset;
 
   clock_reset u_clock_reset (
     .osc_25m, .sram_reset, .eth_reset, .proc_reset_req,
     .clk_proc, .clk_sram, .clk_eth, .clk_eth90,
-    .rst_proc, .rst_sram, .rst_eth, .sram_arst, .plls_locked
+    .rst_proc, .rst_sram, .rst_eth, .sram_arst, .proc_arst, .plls_locked
   );
+
+  // Release the processing reset locally for each unit. One flop driving the
+  // whole domain was the worst path of the full design.
+  localparam int UNITS = 12;
+  localparam int U_CAPTURE = 0, U_RANGE = 1, U_SRAM = 2, U_COEF = 3, U_AZ = 4, U_DOP = 6, U_DET = 8,
+                 U_ETH = 10, U_CTRL = 11;
+  logic [UNITS-1:0] rst_unit;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit_reset
+    reset_local u_reset (.clk(clk_proc), .arst(proc_arst), .rst_in(rst_proc), .rst(rst_unit[unit]));
+  end
 
   // control signals
   logic [11:0]        window_offset;
@@ -130,7 +141,7 @@ module focuser_top
 
   capture #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES)) u_capture (
     .adc_dco, .adc_fco, .adc_data(adc_d), .adc_trigger(adc_trig),
-    .clk_proc, .rst_proc, .capture_reset, .window_offset, .trigger_tolerance,
+    .clk_proc, .rst_proc(rst_unit[U_CAPTURE]), .capture_reset, .window_offset, .trigger_tolerance,
     .arm, .arm_block,
     .out_valid(cap_out_valid), .out_ready(cap_out_ready),
     .out_h(cap_out_h), .out_v(cap_out_v), .out_tag(cap_out_tag),
@@ -150,7 +161,7 @@ module focuser_top
   tag_t    cap_in_tag;
 
   stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_capture_slice (
-    .clk(clk_proc), .rst(rst_proc),
+    .clk(clk_proc), .rst(rst_unit[U_CAPTURE]),
     .in_valid(cap_out_valid), .in_ready(cap_out_ready), .in_data({cap_out_h, cap_out_v, cap_out_tag}),
     .out_valid(cap_in_valid), .out_ready(cap_in_ready), .out_data({cap_in_h, cap_in_v, cap_in_tag}),
     .abort(capture_abort), .abort_block(capture_abort_block)
@@ -165,7 +176,7 @@ module focuser_top
   range_unit #(
     .RANGE_LOG2(RANGE_LOG2), .FWD_SCALE(RANGE_FWD), .INV_SCALE(RANGE_INV), .STORE_SHIFT(STORE_SHIFT)
   ) u_range (
-    .clk(clk_proc), .rst(rst_proc),
+    .clk(clk_proc), .rst(rst_unit[U_RANGE]),
     .in_valid(cap_in_valid), .in_ready(cap_in_ready), .in_h(cap_in_h), .in_v(cap_in_v), .in_tag(cap_in_tag),
     .rvp_coef, .rvp_block, .rvp_valid,
     .out_valid(range_valid), .out_ready(range_ready), .out_h(range_h), .out_v(range_v), .out_tag(range_tag),
@@ -177,7 +188,7 @@ module focuser_top
   tag_t    bank_tag;
 
   stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_range_slice (
-    .clk(clk_proc), .rst(rst_proc),
+    .clk(clk_proc), .rst(rst_unit[U_RANGE]),
     .in_valid(range_valid), .in_ready(range_ready), .in_data({range_h, range_v, range_tag}),
     .out_valid(bank_valid), .out_ready(bank_ready), .out_data({bank_h, bank_v, bank_tag}),
     .abort(capture_abort), .abort_block(capture_abort_block)
@@ -192,7 +203,7 @@ module focuser_top
   tag_t    sram_rd_tag, sram_wr_tag;
 
   sram_subsys #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_sram (
-    .clk_proc, .rst_proc, .clk_sram, .rst_sram, .arst_sram(sram_arst),
+    .clk_proc, .rst_proc(rst_unit[U_SRAM]), .clk_sram, .rst_sram, .arst_sram(sram_arst),
     .cap_valid(bank_valid), .cap_ready(bank_ready), .cap_h(bank_h), .cap_v(bank_v), .cap_tag(bank_tag),
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
     .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done, .sram_ready,
@@ -204,14 +215,14 @@ module focuser_top
   );
 
   stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_read_slice (
-    .clk(clk_proc), .rst(rst_proc),
+    .clk(clk_proc), .rst(rst_unit[U_SRAM]),
     .in_valid(sram_rd_valid), .in_ready(sram_rd_ready), .in_data({sram_rd_h, sram_rd_v, sram_rd_tag}),
     .out_valid(rd_valid), .out_ready(rd_ready), .out_data({rd_h, rd_v, rd_tag}),
     .abort(engine_abort), .abort_block(engine_abort_block)
   );
 
   stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_write_slice (
-    .clk(clk_proc), .rst(rst_proc),
+    .clk(clk_proc), .rst(rst_unit[U_SRAM]),
     .in_valid(wr_valid), .in_ready(wr_ready), .in_data({wr_h, wr_v, wr_tag}),
     .out_valid(sram_wr_valid), .out_ready(sram_wr_ready), .out_data({sram_wr_h, sram_wr_v, sram_wr_tag}),
     .abort(engine_abort), .abort_block(engine_abort_block)
@@ -241,23 +252,27 @@ module focuser_top
   logic [1:0][7:0]   det_pixel;
   tag_t [1:0]        det_tag;
 
+  // The central slices fan out into one slice per channel, so a handshake
+  // between them only spans flops, and each channel's engines combine their
+  // readiness inside their own half of the device.
   cplx16_t [1:0] rd_pair;
   assign rd_pair = {rd_v, rd_h};
 
-  // pass 3 images to detection, both channels in one slice
-  logic          image_valid, image_ready, image_in_ready;
+  logic [1:0]    chan_rd_in_ready, chan_rd_valid, chan_rd_ready;
+  cplx16_t [1:0] chan_rd_data;
+  tag_t [1:0]    chan_rd_tag;
+  logic          rd_both_ready;
+
+  assign rd_both_ready = &chan_rd_in_ready;
+  assign rd_ready      = rd_both_ready;
+
+  // pass 3 images to detection
+  logic [1:0]    image_in_ready, image_valid;
   cplx18_t [1:0] image_data;
-  tag_t          image_tag;
+  tag_t [1:0]    image_tag;
+  logic          image_both_ready;
 
-  stream_slice #(.WIDTH(2*C18 + TW), .BLOCK_LSB(BL)) u_image_slice (
-    .clk(clk_proc), .rst(rst_proc),
-    .in_valid(az_out_valid[0] & pass_three), .in_ready(image_in_ready),
-    .in_data({az_image[1], az_image[0], az_tag[0]}),
-    .out_valid(image_valid), .out_ready(image_ready), .out_data({image_data, image_tag}),
-    .abort(engine_abort), .abort_block(engine_abort_block)
-  );
-
-  assign image_ready = &det_in_ready;
+  assign image_both_ready = &image_in_ready;
 
   // coefficient streams, emptied on an abort because the sequencer restarts them
   logic       coef0_slice_valid, coef1_slice_valid;
@@ -265,18 +280,25 @@ module focuser_top
   logic       coef0_slice_ready, coef1_slice_ready;
 
   stream_slice #(.WIDTH($bits(line_coef_t))) u_coef0_slice (
-    .clk(clk_proc), .rst(rst_proc),
+    .clk(clk_proc), .rst(rst_unit[U_COEF]),
     .in_valid(coef0_valid), .in_ready(coef0_ready), .in_data(coef0_data),
     .out_valid(coef0_slice_valid), .out_ready(coef0_slice_ready), .out_data(coef0_slice_data),
     .abort(engine_abort), .abort_block(engine_abort_block)
   );
 
   stream_slice #(.WIDTH($bits(line_coef_t))) u_coef1_slice (
-    .clk(clk_proc), .rst(rst_proc),
+    .clk(clk_proc), .rst(rst_unit[U_COEF]),
     .in_valid(coef1_valid), .in_ready(coef1_ready), .in_data(coef1_data),
     .out_valid(coef1_slice_valid), .out_ready(coef1_slice_ready), .out_data(coef1_slice_data),
     .abort(engine_abort), .abort_block(engine_abort_block)
   );
+
+  logic [1:0]             chan_coef0_in_ready, chan_coef1_in_ready;
+  logic [1:0]             chan_coef0_valid, chan_coef1_valid, chan_coef0_ready;
+  line_coef_t [1:0]       chan_coef0_data, chan_coef1_data;
+
+  assign coef0_slice_ready = &chan_coef0_in_ready;
+  assign coef1_slice_ready = &chan_coef1_in_ready;
 
   // detection to Ethernet, one slice per channel
   logic [1:0]      pix_valid, pix_ready;
@@ -285,15 +307,57 @@ module focuser_top
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
 
+    // this channel's copies of the shared streams
+    stream_slice #(.WIDTH(C16 + TW), .BLOCK_LSB(BL)) u_read_slice (
+      .clk(clk_proc), .rst(rst_unit[U_SRAM]),
+      .in_valid(rd_valid & rd_both_ready), .in_ready(chan_rd_in_ready[channel]),
+      .in_data({rd_pair[channel], rd_tag}),
+      .out_valid(chan_rd_valid[channel]), .out_ready(chan_rd_ready[channel]),
+      .out_data({chan_rd_data[channel], chan_rd_tag[channel]}),
+      .abort(engine_abort), .abort_block(engine_abort_block)
+    );
+
+    assign chan_rd_ready[channel] = pass_two ? dop_in_ready[channel] : az_in_ready[channel];
+
+    stream_slice #(.WIDTH($bits(line_coef_t))) u_coef0_slice (
+      .clk(clk_proc), .rst(rst_unit[U_COEF]),
+      .in_valid(coef0_slice_valid & coef0_slice_ready), .in_ready(chan_coef0_in_ready[channel]),
+      .in_data(coef0_slice_data),
+      .out_valid(chan_coef0_valid[channel]), .out_ready(chan_coef0_ready[channel]),
+      .out_data(chan_coef0_data[channel]),
+      .abort(engine_abort), .abort_block(engine_abort_block)
+    );
+
+    assign chan_coef0_ready[channel] = pass_two ? dop_a_ready[channel] : az_coef_ready[channel];
+
+    stream_slice #(.WIDTH($bits(line_coef_t))) u_coef1_slice (
+      .clk(clk_proc), .rst(rst_unit[U_COEF]),
+      .in_valid(coef1_slice_valid & coef1_slice_ready), .in_ready(chan_coef1_in_ready[channel]),
+      .in_data(coef1_slice_data),
+      .out_valid(chan_coef1_valid[channel]), .out_ready(dop_b_ready[channel]),
+      .out_data(chan_coef1_data[channel]),
+      .abort(engine_abort), .abort_block(engine_abort_block)
+    );
+
+    stream_slice #(.WIDTH(C18 + TW), .BLOCK_LSB(BL)) u_image_slice (
+      .clk(clk_proc), .rst(rst_unit[U_DET + channel]),
+      .in_valid(az_out_valid[0] & pass_three & image_both_ready), .in_ready(image_in_ready[channel]),
+      .in_data({az_image[channel], az_tag[0]}),
+      .out_valid(image_valid[channel]), .out_ready(det_in_ready[channel]),
+      .out_data({image_data[channel], image_tag[channel]}),
+      .abort(engine_abort), .abort_block(engine_abort_block)
+    );
+
     azimuth_engine #(
       .AZ_LOG2(AZ_LOG2), .FWD_SCALE(AZ_FWD), .INV_SCALE(AZ_INV),
       .LOAD_SHIFT(LOAD_SHIFT), .STORE_SHIFT(STORE_SHIFT)
     ) u_azimuth (
-      .clk(clk_proc), .rst(rst_proc),
+      .clk(clk_proc), .rst(rst_unit[U_AZ + channel]),
       .compress(pass_three), .block_c,
-      .coef_valid(coef0_slice_valid & ~pass_two), .coef_ready(az_coef_ready[channel]), .coef_data(coef0_slice_data),
-      .in_valid(rd_valid & ~pass_two), .in_ready(az_in_ready[channel]),
-      .in_data(rd_pair[channel]), .in_tag(rd_tag),
+      .coef_valid(chan_coef0_valid[channel] & ~pass_two), .coef_ready(az_coef_ready[channel]),
+      .coef_data(chan_coef0_data[channel]),
+      .in_valid(chan_rd_valid[channel] & ~pass_two), .in_ready(az_in_ready[channel]),
+      .in_data(chan_rd_data[channel]), .in_tag(chan_rd_tag[channel]),
       .out_valid(az_out_valid[channel]), .out_ready(az_out_ready),
       .out_store(az_store[channel]), .out_image(az_image[channel]), .out_tag(az_tag[channel]),
       .abort(engine_abort), .abort_block(engine_abort_block), .sat_count(az_sat[channel])
@@ -302,29 +366,31 @@ module focuser_top
     doppler_chain #(
       .RANGE_LOG2(RANGE_LOG2), .SCALE(DOPPLER), .LOAD_SHIFT(LOAD_SHIFT), .STORE_SHIFT(STORE_SHIFT)
     ) u_doppler (
-      .clk(clk_proc), .rst(rst_proc),
+      .clk(clk_proc), .rst(rst_unit[U_DOP + channel]),
       .block_a, .block_b,
-      .coef_a_valid(coef0_slice_valid & pass_two), .coef_a_ready(dop_a_ready[channel]), .coef_a_data(coef0_slice_data),
-      .coef_b_valid(coef1_slice_valid & pass_two), .coef_b_ready(dop_b_ready[channel]), .coef_b_data(coef1_slice_data),
-      .in_valid(rd_valid & pass_two), .in_ready(dop_in_ready[channel]),
-      .in_data(rd_pair[channel]), .in_tag(rd_tag),
+      .coef_a_valid(chan_coef0_valid[channel] & pass_two), .coef_a_ready(dop_a_ready[channel]),
+      .coef_a_data(chan_coef0_data[channel]),
+      .coef_b_valid(chan_coef1_valid[channel] & pass_two), .coef_b_ready(dop_b_ready[channel]),
+      .coef_b_data(chan_coef1_data[channel]),
+      .in_valid(chan_rd_valid[channel] & pass_two), .in_ready(dop_in_ready[channel]),
+      .in_data(chan_rd_data[channel]), .in_tag(chan_rd_tag[channel]),
       .out_valid(dop_out_valid[channel]), .out_ready(wr_ready & pass_two),
       .out_data(dop_data[channel]), .out_tag(dop_tag[channel]),
       .abort(engine_abort), .abort_block(engine_abort_block), .sat_count(dop_sat[channel])
     );
 
     detect #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_detect (
-      .clk(clk_proc), .rst(rst_proc),
+      .clk(clk_proc), .rst(rst_unit[U_DET + channel]),
       .log_offset, .log_gain,
-      .in_valid(image_valid), .in_ready(det_in_ready[channel]),
-      .in_data(image_data[channel]), .in_tag(image_tag),
+      .in_valid(image_valid[channel]), .in_ready(det_in_ready[channel]),
+      .in_data(image_data[channel]), .in_tag(image_tag[channel]),
       .out_valid(det_out_valid[channel]), .out_ready(det_out_ready[channel]),
       .out_pixel(det_pixel[channel]), .out_tag(det_tag[channel]),
       .abort(engine_abort), .abort_block(engine_abort_block)
     );
 
     stream_slice #(.WIDTH(8 + TW), .BLOCK_LSB(BL)) u_pixel_slice (
-      .clk(clk_proc), .rst(rst_proc),
+      .clk(clk_proc), .rst(rst_unit[U_DET + channel]),
       .in_valid(det_out_valid[channel]), .in_ready(det_out_ready[channel]),
       .in_data({det_pixel[channel], det_tag[channel]}),
       .out_valid(pix_valid[channel]), .out_ready(pix_ready[channel]),
@@ -336,10 +402,7 @@ module focuser_top
 
   // The H and V engines see the same control, so one channel's handshake
   // stands for both; the lockstep assertions below check it.
-  assign rd_ready     = pass_two ? &dop_in_ready : &az_in_ready;
-  assign coef0_slice_ready = pass_two ? &dop_a_ready : &az_coef_ready;
-  assign coef1_slice_ready = &dop_b_ready;
-  assign az_out_ready      = pass_three ? image_in_ready : wr_ready;
+  assign az_out_ready = pass_three ? image_both_ready : wr_ready;
 
   assign wr_valid = pass_two ? dop_out_valid[0] : (az_out_valid[0] & ~pass_three);
   assign wr_h     = pass_two ? dop_data[0] : az_store[0];
@@ -359,7 +422,7 @@ module focuser_top
 
   // Ethernet
   eth_subsys #(.AZ_LOG2(AZ_LOG2)) u_eth (
-    .clk_proc, .rst_proc, .clk_eth, .clk_eth90, .rst_eth,
+    .clk_proc, .rst_proc(rst_unit[U_ETH]), .clk_eth, .clk_eth90, .rst_eth,
     .pix_valid(pix_valid), .pix_ready(pix_ready), .pix_data(pix_data), .pix_tag(pix_tag),
     .block_number, .event_valid, .event_ready, .event_data,
     .enable(eth_enable), .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
@@ -377,7 +440,7 @@ module focuser_top
     sat_total <= range_sat + az_sat[0] + az_sat[1] + dop_sat[0] + dop_sat[1];
 
   ctrl #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES)) u_ctrl (
-    .clk(clk_proc), .rst(rst_proc),
+    .clk(clk_proc), .rst(rst_unit[U_CTRL]),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq(spi_irq),
     .flash_sck, .flash_cs_n, .flash_mosi, .flash_miso,
     .adc_sclk, .adc_csb, .adc_sdio, .adc_sync,
