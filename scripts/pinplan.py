@@ -11,11 +11,15 @@ DEFAULT_DB = "/usr/local/share/trellis/database/ECP5"
 DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA554"
 
+PINS_USED = 237
+BANK_SPARE = {0: 0, 1: 0, 2: 0, 7: 0, 6: 1}
 BANK_VCCIO = {0: 2.5, 1: 2.5, 2: 2.5, 3: 2.5, 6: 2.5, 7: 2.5, 4: 3.3, 8: 3.3}
 IO_VCCIO = {"LVCMOS25": 2.5, "LVCMOS33": 3.3, "LVDS": 2.5}
 
 PLANTS = ("dco-not-eclk", "osc-bank4", "vccio", "sram-a-bank", "lvds-complement",
-          "sram-b-gap", "double-use")
+          "sram-b-gap", "double-use", "return-not-pclk", "return-other-bank", "trigger-bank")
+
+SRAM_BANKS = {"sa_": (0, 7, 6), "sb_": (1, 2, 3)}
 
 
 class PlanError(Exception):
@@ -137,6 +141,17 @@ def sram_ports(prefix, clock_first, clock_last):
     return middle
 
 
+def add_return_clock(pins, prefix, run, ports):
+    """Put the returned clock on the PCLK input of the run nearest the control group"""
+    control = ports.index(next(p for p in ports if "_clk[" in p))
+    candidates = [i for i, n in enumerate(run)
+                  if pins[n]["function"].startswith("PCLKT") and pins[n]["bank"] in SRAM_BANKS[prefix]]
+    if not candidates:
+        fail(f"{prefix}*: no PCLK input in the run")
+    index = min(candidates, key=lambda i: (abs(i - control), i))
+    return ports[:index] + [f"{prefix}clk_ret"] + ports[index:]
+
+
 # plan
 
 def perimeter_key(pin, max_row, max_col):
@@ -186,7 +201,6 @@ def make_plan(pins, max_row, max_col, plant):
     rest = [n for n in adc_pairs if n not in (dco, fco)]
     for i in range(4):
         lvds.append((f"adc_d[{i}]", rest[i]))
-    lvds.append(("adc_trig", rest[4]))
     lvds_pins = set()
     for port, pin in lvds:
         place(port, pin, "LVDS", "ADC LVDS")
@@ -194,13 +208,16 @@ def make_plan(pins, max_row, max_col, plant):
         if pins[pin]["pio"] in "AC":
             lvds_pins.add(partner(pin))
 
-    # SRAM A clockwise from the bottom of its bank 6 run to the end of bank 0
-    run_a = [n for n in bank6 if n not in lvds_pins]
+    # SRAM A clockwise from bank 6 to the end of bank 0
+    # Leave the bank 6 pin next to the ADC group free, as a guard between the LVDS
+    # inputs and the SRAM outputs.
+    run_a = [n for n in bank6 if n not in lvds_pins][:-1]
     run_a += clockwise(in_bank(7)) + clockwise(in_bank(0))
     ports_a = ([f"sa_dq[{i}]" for i in range(71, 35, -1)] + sram_ports("sa", 1, 0)
                + [f"sa_dq[{i}]" for i in range(35, -1, -1)])
-    if len(run_a) != 98:
-        fail(f"SRAM A run has {len(run_a)} pins, 98 needed")
+    ports_a = add_return_clock(pins, "sa_", run_a, ports_a)
+    if len(run_a) != len(ports_a):
+        fail(f"SRAM A run has {len(run_a)} pins, {len(ports_a)} needed")
     for port, pin in zip(ports_a, run_a):
         place(port, pin, "LVCMOS25", "SRAM A")
 
@@ -211,21 +228,27 @@ def make_plan(pins, max_row, max_col, plant):
 
     # SRAM B clockwise from the start of bank 1
     b_bank3 = [n for n in bank3 if n != osc]
-    run_b = clockwise(in_bank(1)) + clockwise(in_bank(2)) + b_bank3[:26]
     ports_b = ([f"sb_dq[{i}]" for i in range(36)] + sram_ports("sb", 0, 1)
                + [f"sb_dq[{i}]" for i in range(36, 72)])
+    run_b = clockwise(in_bank(1)) + clockwise(in_bank(2)) + b_bank3
+    ports_b = add_return_clock(pins, "sb_", run_b, ports_b)
+    run_b = run_b[:len(ports_b)]
     for port, pin in zip(ports_b, run_b):
         place(port, pin, "LVCMOS25", "SRAM B")
 
-    # ADC control and Ethernet after SRAM B in bank 3
+    # ADC control, trigger pair and Ethernet after SRAM B in bank 3
     used = {v["pin"] for v in plan.values()}
     free3 = [n for n in bank3 if n not in used]
     adc_control = ["adc_sclk", "adc_csb", "adc_sdio", "adc_sync"]
-    ethernet = (["rgmii_txc", "rgmii_tx_ctl"] + bus("rgmii_txd", 4)
-                + ["mdc", "mdio", "phy_rst_n"])
     for port, pin in zip(adc_control, free3[:4]):
         place(port, pin, "LVCMOS25", "ADC control")
-    for port, pin in zip(ethernet, free3[4:13]):
+    free3 = free3[4:]
+    trigger = next(n for n in free3 if pins[n]["pio"] in "AC" and partner(n) in free3)
+    place("adc_trig", trigger, "LVDS", "Trigger")
+    free3 = [n for n in free3 if n not in (trigger, partner(trigger))]
+    ethernet = (["rgmii_txc", "rgmii_tx_ctl"] + bus("rgmii_txd", 4)
+                + ["mdc", "mdio", "phy_rst_n"])
+    for port, pin in zip(ethernet, free3[:9]):
         place(port, pin, "LVCMOS25", "Ethernet")
 
     # SPI slave and status in bank 4
@@ -264,6 +287,12 @@ def break_plan(plan, pins, plant, partner):
         plan["sb_dq[60]"]["pin"] = free_in(3)[-1]
     elif plant == "double-use":
         plan["status[0]"]["pin"] = plan["spi_irq"]["pin"]
+    elif plant == "return-not-pclk":
+        plan["sa_clk_ret"]["pin"], plan["sa_clk[1]"]["pin"] = plan["sa_clk[1]"]["pin"], plan["sa_clk_ret"]["pin"]
+    elif plant == "return-other-bank":
+        plan["sa_clk_ret"]["pin"], plan["sb_clk_ret"]["pin"] = plan["sb_clk_ret"]["pin"], plan["sa_clk_ret"]["pin"]
+    elif plant == "trigger-bank":
+        plan["adc_trig"]["pin"] = next(n for n in free_in(4) if pins[n]["pio"] == "A" and partner(n) not in used)
 
 
 # rules
@@ -308,9 +337,17 @@ def check(plan, pins, max_row, max_col, eclk_sources, pll_pads):
     if errors:
         return errors, occupied
 
-    # port count
-    expected = (2 * 98 + 7 + 4 + 9 + 5 + 1 + 3 + 3)
+    # port and pin counts
+    expected = (2 * 99 + 7 + 4 + 9 + 5 + 1 + 3 + 3)
     rule(len(plan) == expected, f"{len(plan)} ports placed, {expected} expected")
+    rule(len(occupied) == PINS_USED, f"{len(occupied)} package pins used, {PINS_USED} expected")
+    size = {}
+    for p in pins.values():
+        size[p["bank"]] = size.get(p["bank"], 0) + 1
+    for bank, spare in BANK_SPARE.items():
+        used = sum(1 for n in occupied if pins[n]["bank"] == bank)
+        rule(used == size.get(bank, 0) - spare,
+             f"bank {bank}: {used} of {size.get(bank, 0)} pins used, {size.get(bank, 0) - spare} expected")
 
     # bank voltages
     for port, entry in plan.items():
@@ -320,8 +357,10 @@ def check(plan, pins, max_row, max_col, eclk_sources, pll_pads):
         rule(BANK_VCCIO.get(bank) == volts,
              f"{port}: {entry['io_type']} in bank {bank}, whose VCCIO is {BANK_VCCIO.get(bank)} V")
 
-    # ADC LVDS in bank 6, bit clock on an edge clock input
-    adc = ["adc_dco", "adc_fco", "adc_trig"] + bus("adc_d", 4)
+    # ADC LVDS in bank 6, bit clock on an edge clock input, trigger pair in bank 3
+    rule(plan["adc_trig"]["io_type"] == "LVDS", "adc_trig: IO type must be LVDS")
+    rule(pin_of("adc_trig")["bank"] == 3, f"adc_trig: must be in bank 3, not bank {pin_of('adc_trig')['bank']}")
+    adc = ["adc_dco", "adc_fco"] + bus("adc_d", 4)
     for port in adc:
         rule(plan[port]["io_type"] == "LVDS", f"{port}: IO type must be LVDS")
         rule(pin_of(port)["bank"] == 6 and pin_of(port)["side"] == "left", f"{port}: must be in bank 6 on the left side")
@@ -339,10 +378,10 @@ def check(plan, pins, max_row, max_col, eclk_sources, pll_pads):
          f"osc_25m: pin {osc['name']} is not wired to a PLL reference input")
 
     # SRAM banks in their corners
-    for prefix, quota, sides in (("sa_", {0: 32, 7: 32, 6: 34}, {"top", "left"}),
-                                 ("sb_", {1: 40, 2: 32, 3: 26}, {"top", "right"})):
+    for prefix, quota, sides in (("sa_", {0: 32, 7: 32, 6: 35}, {"top", "left"}),
+                                 ("sb_", {1: 40, 2: 32, 3: 27}, {"top", "right"})):
         ports = ports_like(prefix)
-        rule(len(ports) == 98, f"{prefix}*: {len(ports)} ports, 98 expected")
+        rule(len(ports) == 99, f"{prefix}*: {len(ports)} ports, 99 expected")
         count = {}
         for port in ports:
             p = pin_of(port)
@@ -351,8 +390,26 @@ def check(plan, pins, max_row, max_col, eclk_sources, pll_pads):
             rule(plan[port]["io_type"] == "LVCMOS25", f"{port}: must be LVCMOS25")
         rule(count == quota, f"{prefix}*: pins per bank {count}, expected {quota}")
 
+    # returned clocks on PCLK inputs of their own banks
+    for prefix, banks in SRAM_BANKS.items():
+        port = prefix + "clk_ret"
+        p = pin_of(port)
+        rule(p["function"].startswith("PCLKT"), f"{port}: pin {p['name']} ({p['function'] or 'no clock function'}) is not a PCLK input")
+        rule(p["bank"] in banks, f"{port}: bank {p['bank']} is not one of the banks {banks} of its SRAM bus")
+        rule(plan[port]["io_type"] == "LVCMOS25", f"{port}: must be LVCMOS25")
+
     # SRAM runs contiguous along the edge, broken only by the named clock groups
     ring = sorted(pins, key=lambda n: perimeter_key(pins[n], max_row, max_col))
+
+    def guarded(name, allowed):
+        """An unused pin beside an allowed group"""
+        i = ring.index(name)
+        for neighbour in (ring[i - 1], ring[(i + 1) % len(ring)]):
+            holder = occupied.get(neighbour)
+            if holder and plan[holder.split(" ")[0]]["group"] in allowed:
+                return True
+        return False
+
     for prefix, allowed in (("sa_", {"ADC LVDS"}), ("sb_", {"Clock"})):
         mine = {plan[p]["pin"] for p in ports_like(prefix)}
         index = [i for i, n in enumerate(ring) if n in mine]
@@ -363,12 +420,17 @@ def check(plan, pins, max_row, max_col, eclk_sources, pll_pads):
         while len(mine - set(span)) > 0:
             span.append(ring[i])
             i = (i + 1) % len(ring)
+        breaks = []
         for n in span:
             if n in mine:
                 continue
             holder = occupied.get(n)
             group = plan[holder.split(" ")[0]]["group"] if holder else None
-            rule(group in allowed, f"{prefix}*: run broken at {n} by {holder or 'an unused pin'}")
+            if holder is None and guarded(n, allowed):
+                continue
+            if group not in allowed:
+                breaks.append(f"{n} by {holder or 'an unused pin'}")
+        rule(not breaks, f"{prefix}*: run broken at {len(breaks)} pins, first at {breaks[0] if breaks else ''}")
 
     # other interfaces
     for port in ["rgmii_txc", "rgmii_tx_ctl", "mdc", "mdio", "phy_rst_n"] + bus("rgmii_txd", 4):
@@ -385,7 +447,7 @@ def check(plan, pins, max_row, max_col, eclk_sources, pll_pads):
 
 # outputs
 
-ORDER = ["Clock", "ADC LVDS", "ADC control", "SRAM A", "SRAM B", "Ethernet", "Host", "Flash"]
+ORDER = ["Clock", "ADC LVDS", "Trigger", "ADC control", "SRAM A", "SRAM B", "Ethernet", "Host", "Flash"]
 
 
 def port_sort_key(port):
@@ -403,6 +465,10 @@ def write_lpf(path, plan):
             lines.append('FREQUENCY PORT "osc_25m" 25.0 MHz;')
         if group == "ADC LVDS":
             lines.append('FREQUENCY PORT "adc_dco" 150.0 MHz;')
+        if group == "SRAM A":
+            lines.append('FREQUENCY PORT "sa_clk_ret" 160.0 MHz;')
+        if group == "SRAM B":
+            lines.append('FREQUENCY PORT "sb_clk_ret" 160.0 MHz;')
         for port in sorted((p for p in plan if plan[p]["group"] == group), key=port_sort_key):
             entry = plan[port]
             lines.append(f'LOCATE COMP "{port}" SITE "{entry["pin"]}";')
@@ -470,7 +536,7 @@ def write_top(path, plan):
     """Every port with a trivial use, for a placement check with nextpnr"""
     inouts = [p for p in plan if p.startswith(("sa_dq", "sb_dq")) or p == "mdio"]
     inputs = ["osc_25m", "adc_dco", "adc_fco", "adc_trig", "adc_sdio", "spi_sck", "spi_cs_n",
-              "spi_mosi", "flash_miso"] + bus("adc_d", 4)
+              "spi_mosi", "flash_miso", "sa_clk_ret", "sb_clk_ret"] + bus("adc_d", 4)
     outputs = [p for p in plan if p not in inouts and p not in inputs]
 
     def decl(names):
@@ -486,7 +552,12 @@ def write_top(path, plan):
             ports.append(f"  {kind} {width}{base}")
     lines.append(",\n".join(ports))
     lines += [");", "", "  reg [31:0] state = 0;", "  reg edge_bit = 0;", "  wire eclk, sclk;",
-              "  wire mix = ^{" + ", ".join(sorted({port_sort_key(n)[0] for n in inputs + inouts})) + "};", "",
+              "  wire mix = ^{" + ", ".join(sorted({port_sort_key(n)[0] for n in inputs + inouts
+                                                   if not n.endswith("_clk_ret")})) + "};", "",
+              "  // read data beside the pads on each returned clock",
+              "  reg [71:0] read_a = 0, read_b = 0;",
+              "  always @(posedge sa_clk_ret) read_a <= sa_dq;",
+              "  always @(posedge sb_clk_ret) read_b <= sb_dq;", "",
               "  // bit clock through the left edge clock and divider",
               "  ECLKSYNCB eclk_sync (.ECLKI(adc_dco), .STOP(1'b0), .ECLKO(eclk));",
               "  CLKDIVF #(.DIV(\"2.0\")) eclk_div (.CLKI(eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(sclk));",
@@ -510,7 +581,7 @@ def write_top(path, plan):
               "  always @(posedge clk_125) tick[1] <= ~tick[1];",
               "  always @(posedge clk_125_90) tick[2] <= ~tick[2];",
               "  wire pll_clk = clk_100;",
-              "  wire pll_lock = lock_a ^ lock_b ^ ^tick;", "",
+              "  wire pll_lock = lock_a ^ lock_b ^ ^tick ^ ^read_a ^ ^read_b;", "",
               "  always @(posedge pll_clk) state <= {state[30:0], state[31] ^ mix ^ edge_bit ^ pll_lock};", ""]
     for base, top in decl(outputs):
         lines.append(f"  assign {base} = {{{top + 1 if top >= 0 else 1}{{state[{sum(map(ord, base)) % 31}]}}}};")

@@ -21,11 +21,13 @@ Interface               Rule                                                 VCC
 ======================= ==================================================== =========
 ADC data, DCO, FCO      LVDS, bank 6 on the left side, DCO on a pair whose   2.5 V
                         true pin feeds the left edge clock (``ECLKSYNCB``)
-Sweep trigger           LVDS, bank 6                                         2.5 V
-SRAM A (98 pins)        LVCMOS25, 32 in bank 0, 32 in bank 7, 34 in bank 6,  2.5 V
+Sweep trigger           LVDS, bank 3                                         2.5 V
+SRAM A (99 pins)        LVCMOS25, 32 in bank 0, 32 in bank 7, 35 in bank 6,  2.5 V
                         top and left sides only, one run along the edge
-SRAM B (98 pins)        LVCMOS25, 40 in bank 1, 32 in bank 2, 26 in bank 3,  2.5 V
+SRAM B (99 pins)        LVCMOS25, 40 in bank 1, 32 in bank 2, 27 in bank 3,  2.5 V
                         top and right sides only, one run along the edge
+Returned clocks         LVCMOS25 on a ``PCLKT`` input in one of the banks of 2.5 V
+                        its own SRAM bus (0, 7, 6 for A and 1, 2, 3 for B)
 RGMII TX, MDC, MDIO,    LVCMOS25, bank 3                                     2.5 V
 PHY reset
 Oscillator              LVCMOS25, bank 3, PCLK pin wired to a PLL reference  2.5 V
@@ -38,7 +40,9 @@ Configuration flash     LVCMOS33, the ``SN/CSN``, ``D0/MOSI`` and            3.3
 An LVDS port names only its true pin, which must be pio A or C of its site.
 The complement (B or D) is implied and is reserved by the plan. No pin holds
 two ports, and every IO type must match the VCCIO of its bank. A run along the
-edge is broken only by the groups named in the next section.
+edge is broken only by the groups named in the next sections. Banks 0, 1, 2
+and 7 must be full and bank 6 must have exactly one free pin, and the plan
+must use 237 package pins in all.
 
 Left side and the ADC group
 ---------------------------
@@ -48,14 +52,47 @@ The database shows that the two bank 6 pairs that can drive the left edge clock
 first site of bank 6 below bank 7 (whose last site is R44C0). The ``ECLKI``
 muxes of ``ECLK_L`` accept ``PCLKT6_0``, ``PCLKT6_1``, ``PCLKT7_0`` and
 ``PCLKT7_1``, but no ``GR_PCLK`` pin. The ADC group therefore takes the top of
-bank 6 (sites R47 to R56), between the bank 7 pins and the lower 34 bank 6 pins
+bank 6 (sites R47 to R53), between the bank 7 pins and the lower 35 bank 6 pins
 of SRAM A, and SRAM A's run is broken by the ADC group only. The bit clock
 ``adc_dco`` is on ``PCLKT6_1`` and the frame clock ``adc_fco`` on
-``PCLKT6_0``, so that either can serve as the edge clock source. Bank 6 is
-full.
+``PCLKT6_0``, so that either can serve as the edge clock source. Bank 6 holds
+47 of its 48 pins. The free pin (N1, site R56C0A) lies between the ADC group
+and SRAM A, and the plan keeps it free as a guard between the LVDS inputs and
+the SRAM outputs. The run check accepts an unused pin only next to the group
+that may break the run.
 
 The ADC pairs need termination on the board, because the plan sets no
 on-chip differential resistor.
+
+Returned clocks
+---------------
+
+Each SRAM bus has a returned clock (``sa_clk_ret``, ``sb_clk_ret``). The board
+continues the clock trace of chip 0 past the chip and back to the FPGA, matched
+in length to the data traces, so the returned clock has passed the same output
+buffer and trace as the clock that the chip sees. It must enter on a ``PCLKT``
+input, because only those pads reach the primary clock network directly, and
+within the banks of its own bus, so that its trace stays in that corner.
+
+The script puts each returned clock on the ``PCLKT`` pad of its run that is
+nearest the address and control group and inserts the port into the run at
+that position:
+
+========== ===== ======== ===== ======== ========================================
+Port       Pin   Function Bank  Site     Other candidates in the bus's banks
+========== ===== ======== ===== ======== ========================================
+sa_clk_ret N6    PCLKT7_0 7     R44C0C   K4 (``PCLKT7_1``), A12 (``PCLKT0_0``),
+                                         E11 (``PCLKT0_1``)
+sb_clk_ret K23   PCLKT2_1 2     R44C126A N21 (``PCLKT2_0``), D13 (``PCLKT1_0``),
+                                         E13 (``PCLKT1_1``), H25 (``PCLKT3_0``)
+========== ===== ======== ===== ======== ========================================
+
+The ``PCLKT6`` pads of SRAM A's banks carry the ADC clocks, and ``PCLKT3_1``
+carries the oscillator. The check design below confirms that nextpnr promotes
+both returned clocks to the global network from these pins. The LPF sets a
+160 MHz ``FREQUENCY`` on each, so nextpnr times the capture flip-flops against
+it. Their pad-to-flip-flop delays against the board are bounded in the SRAM
+unit document, because nextpnr does not time them.
 
 Oscillator and bank 3
 ---------------------
@@ -68,15 +105,19 @@ run at the bank 2 to bank 3 boundary. The placement check below lets nextpnr
 choose the PLL sites. You should lock PLL B (Ethernet) to ``EHXPLL_LR`` in the
 top, next to the RGMII pins and the direct reference path.
 
-Below SRAM B, bank 3 holds the ADC control pins and the nine Ethernet pins
-and keeps eight pins free, including the ``LRC_GPLL0`` pair.
+Below SRAM B, bank 3 holds the four ADC control pins, the sweep trigger pair
+(T24 and U24, site R83C126A) and the nine Ethernet pins, and keeps five pins
+free, including the ``LRC_GPLL0`` pair. The trigger is not one of the ADC's
+own pairs, and its timing rests on the counted sweep grid of the capture unit,
+so it does not need to sit beside the bit clock.
 
 Configuration flash
 -------------------
 
 The flash data and select lines use the configuration pins of bank 8 after
 configuration. The flash clock is the dedicated CCLK pin, driven through
-``USRMCLK``, so it has no port. The LPF sets ``CONFIG_IOVOLTAGE=3.3`` and must
+``USRMCLK``, so it has no port. CCLK is not one of the 259 package pins of the
+Trellis database, so the plan counts 237 of them, and 238 pins with CCLK. The LPF sets ``CONFIG_IOVOLTAGE=3.3`` and must
 not set ``MASTER_SPI_PORT=ENABLE``, because nextpnr warns that ``USRMCLK``
 does not work with it.
 
@@ -142,37 +183,55 @@ Checks
 ------
 
 ``tests/unit/pins/run`` regenerates the LPF and the tables into the build
-folder and compares them with the committed files. It plants seven faults
-(DCO on a ``GR_PCLK`` pair, oscillator in bank 4, an LVCMOS25 port in bank 4,
-an SRAM A pin in bank 3, an LVDS port on a complement pin, a hole in SRAM B's
-run, one pin used twice) and expects each to be reported. It runs the script
-on an empty database folder and expects an error. Finally it places a check
-design, which holds every port, an ``ECLKSYNCB`` and ``CLKDIVF`` on
-``adc_dco`` and both PLLs, with nextpnr and the generated LPF, and checks the
-bank voltages in the result and the derived PLL frequencies.
+folder and compares them with the committed files. It plants ten faults and
+expects each to be reported by its own rule:
 
-The plan does not cover board signal integrity, the SRAM and RGMII I/O timing
-budgets, or the DQS-group rules, which no interface here uses.
+================== ==========================================================
+Fault              Rule that must report it
+================== ==========================================================
+dco-not-eclk       DCO on a ``GR_PCLK`` pair cannot drive the edge clock
+osc-bank4          oscillator outside bank 3
+vccio              LVCMOS25 port in the 3.3 V bank 4
+sram-a-bank        an SRAM A pin in bank 3 leaves bank 7 short of full
+lvds-complement    LVDS port on a complement pin
+sram-b-gap         hole in SRAM B's run
+double-use         one pin holds two ports
+return-not-pclk    ``sa_clk_ret`` on the complement pin ``PCLKC7_1``
+return-other-bank  ``sb_clk_ret`` in bank 7, outside its bus's banks
+trigger-bank       sweep trigger outside bank 3
+================== ==========================================================
+
+It runs the script on an empty database folder and expects an error. It
+compares the ports of ``focuser_top`` with the LPF in both directions, so a
+port without a pin and a pin without a port both fail. Finally it places a
+check design, which holds every port, an ``ECLKSYNCB`` and ``CLKDIVF`` on
+``adc_dco``, a register on each returned clock and both PLLs, with nextpnr and
+the generated LPF, and checks the bank voltages in the result, the derived PLL
+frequencies and the promotion of both returned clocks to the global network.
+
+The plan does not cover board signal integrity or the DQS-group rules, which
+no interface here uses. The I/O timing of every external interface is budgeted
+in ``io_budgets.rst``.
 
 .. pinplan: begin generated tables
 
 Bank summary
 ~~~~~~~~~~~~
 
-==== ========= ==== ==== ====================================
+==== ========= ==== ==== =============================================
 Bank VCCIO (V) Pins Used Interfaces
-==== ========= ==== ==== ====================================
+==== ========= ==== ==== =============================================
 0    2.5       32   32   SRAM A
 1    2.5       40   40   SRAM B
 2    2.5       32   32   SRAM B
-3    2.5       48   40   Clock, ADC control, SRAM B, Ethernet
+3    2.5       48   43   Clock, Trigger, ADC control, SRAM B, Ethernet
 4    3.3       14   8    Host
-6    2.5       48   48   ADC LVDS, SRAM A
+6    2.5       48   47   ADC LVDS, SRAM A
 7    2.5       32   32   SRAM A
 8    3.3       13   3    Flash
-==== ========= ==== ==== ====================================
+==== ========= ==== ==== =============================================
 
-The plan uses 235 of the 259 package pins, plus the dedicated CCLK pin.
+The plan uses 237 of the 259 package pins, plus the dedicated CCLK pin.
 
 Pin table
 ~~~~~~~~~
@@ -187,11 +246,11 @@ adc_d[2]     L2   6    left   R53C0A   LVDS
 adc_d[3]     K1   6    left   R53C0C   LVDS
 adc_dco      H3   6    left   R47C0A   LVDS     PCLKT6_1
 adc_fco      H2   6    left   R47C0C   LVDS     PCLKT6_0
-adc_trig     N1   6    left   R56C0A   LVDS
-adc_csb      W23  3    right  R80C126A LVCMOS25
-adc_sclk     U23  3    right  R77C126D LVCMOS25
-adc_sdio     V21  3    right  R80C126B LVCMOS25
-adc_sync     W22  3    right  R80C126C LVCMOS25
+adc_trig     T24  3    right  R83C126A LVDS
+adc_csb      V21  3    right  R80C126B LVCMOS25
+adc_sclk     W23  3    right  R80C126A LVCMOS25
+adc_sdio     W22  3    right  R80C126C LVCMOS25
+adc_sync     W21  3    right  R80C126D LVCMOS25
 sa_a[0]      K4   7    left   R44C0A   LVCMOS25 PCLKT7_1
 sa_a[1]      M4   7    left   R41C0D   LVCMOS25
 sa_a[2]      M6   7    left   R41C0C   LVCMOS25 GR_PCLK7_0
@@ -217,6 +276,7 @@ sa_adv       D3   7    left   R14C0B   LVCMOS25
 sa_ce_n      B3   7    left   R14C0D   LVCMOS25
 sa_clk[0]    D4   7    left   R14C0A   LVCMOS25
 sa_clk[1]    L4   7    left   R44C0B   LVCMOS25 PCLKC7_1
+sa_clk_ret   N6   7    left   R44C0C   LVCMOS25 PCLKT7_0
 sa_dq[0]     A13  0    top    R0C65B   LVCMOS25 PCLKC0_0
 sa_dq[1]     A12  0    top    R0C65A   LVCMOS25 PCLKT0_0
 sa_dq[2]     D11  0    top    R0C63B   LVCMOS25 PCLKC0_1
@@ -253,8 +313,8 @@ sa_dq[32]    C2   7    left   R11C0A   LVCMOS25 ULC_GPLL0T_IN
 sa_dq[33]    C1   7    left   R11C0B   LVCMOS25 ULC_GPLL0C_IN
 sa_dq[34]    C4   7    left   R11C0C   LVCMOS25
 sa_dq[35]    C3   7    left   R11C0D   LVCMOS25
-sa_dq[36]    N6   7    left   R44C0C   LVCMOS25 PCLKT7_0
-sa_dq[37]    N5   7    left   R44C0D   LVCMOS25 PCLKC7_0
+sa_dq[36]    N5   7    left   R44C0D   LVCMOS25 PCLKC7_0
+sa_dq[37]    N2   6    left   R56C0B   LVCMOS25 VREF1_6
 sa_dq[38]    N3   6    left   R56C0C   LVCMOS25
 sa_dq[39]    M3   6    left   R56C0D   LVCMOS25
 sa_dq[40]    P4   6    left   R71C0A   LVCMOS25
@@ -315,6 +375,7 @@ sb_adv       J21  2    right  R38C126A LVCMOS25
 sb_ce_n      H22  2    right  R35C126C LVCMOS25 VREF1_2
 sb_clk[0]    A23  1    top    R0C119A  LVCMOS25
 sb_clk[1]    K21  2    right  R38C126B LVCMOS25
+sb_clk_ret   K23  2    right  R44C126A LVCMOS25 PCLKT2_1
 sb_dq[0]     E13  1    top    R0C69A   LVCMOS25 PCLKT1_1
 sb_dq[1]     E14  1    top    R0C69B   LVCMOS25 PCLKC1_1
 sb_dq[2]     D13  1    top    R0C71A   LVCMOS25 PCLKT1_0
@@ -357,46 +418,46 @@ sb_dq[38]    K22  2    right  R41C126A LVCMOS25 GR_PCLK2_1
 sb_dq[39]    J23  2    right  R41C126B LVCMOS25
 sb_dq[40]    M21  2    right  R41C126C LVCMOS25 GR_PCLK2_0
 sb_dq[41]    M23  2    right  R41C126D LVCMOS25
-sb_dq[42]    K23  2    right  R44C126A LVCMOS25 PCLKT2_1
-sb_dq[43]    L23  2    right  R44C126B LVCMOS25 PCLKC2_1
-sb_dq[44]    N21  2    right  R44C126C LVCMOS25 PCLKT2_0
-sb_dq[45]    N22  2    right  R44C126D LVCMOS25 PCLKC2_0
-sb_dq[46]    J24  3    right  R47C126B LVCMOS25 PCLKC3_1
-sb_dq[47]    H25  3    right  R47C126C LVCMOS25 PCLKT3_0
-sb_dq[48]    H26  3    right  R47C126D LVCMOS25 PCLKC3_0
-sb_dq[49]    K25  3    right  R50C126A LVCMOS25 GR_PCLK3_0
-sb_dq[50]    J26  3    right  R50C126B LVCMOS25
-sb_dq[51]    K24  3    right  R50C126C LVCMOS25 GR_PCLK3_1
-sb_dq[52]    L24  3    right  R50C126D LVCMOS25
-sb_dq[53]    L25  3    right  R53C126A LVCMOS25
-sb_dq[54]    M26  3    right  R53C126B LVCMOS25
-sb_dq[55]    K26  3    right  R53C126C LVCMOS25
-sb_dq[56]    L26  3    right  R53C126D LVCMOS25
-sb_dq[57]    N26  3    right  R56C126A LVCMOS25
-sb_dq[58]    N25  3    right  R56C126B LVCMOS25 VREF1_3
-sb_dq[59]    N24  3    right  R56C126C LVCMOS25
-sb_dq[60]    M24  3    right  R56C126D LVCMOS25
-sb_dq[61]    P23  3    right  R71C126A LVCMOS25
-sb_dq[62]    P22  3    right  R71C126B LVCMOS25
-sb_dq[63]    P21  3    right  R71C126C LVCMOS25
-sb_dq[64]    N23  3    right  R71C126D LVCMOS25
-sb_dq[65]    R23  3    right  R74C126A LVCMOS25
-sb_dq[66]    T22  3    right  R74C126B LVCMOS25
-sb_dq[67]    R21  3    right  R74C126C LVCMOS25
-sb_dq[68]    T23  3    right  R74C126D LVCMOS25
-sb_dq[69]    V23  3    right  R77C126A LVCMOS25
-sb_dq[70]    U22  3    right  R77C126B LVCMOS25
-sb_dq[71]    U21  3    right  R77C126C LVCMOS25
+sb_dq[42]    L23  2    right  R44C126B LVCMOS25 PCLKC2_1
+sb_dq[43]    N21  2    right  R44C126C LVCMOS25 PCLKT2_0
+sb_dq[44]    N22  2    right  R44C126D LVCMOS25 PCLKC2_0
+sb_dq[45]    J24  3    right  R47C126B LVCMOS25 PCLKC3_1
+sb_dq[46]    H25  3    right  R47C126C LVCMOS25 PCLKT3_0
+sb_dq[47]    H26  3    right  R47C126D LVCMOS25 PCLKC3_0
+sb_dq[48]    K25  3    right  R50C126A LVCMOS25 GR_PCLK3_0
+sb_dq[49]    J26  3    right  R50C126B LVCMOS25
+sb_dq[50]    K24  3    right  R50C126C LVCMOS25 GR_PCLK3_1
+sb_dq[51]    L24  3    right  R50C126D LVCMOS25
+sb_dq[52]    L25  3    right  R53C126A LVCMOS25
+sb_dq[53]    M26  3    right  R53C126B LVCMOS25
+sb_dq[54]    K26  3    right  R53C126C LVCMOS25
+sb_dq[55]    L26  3    right  R53C126D LVCMOS25
+sb_dq[56]    N26  3    right  R56C126A LVCMOS25
+sb_dq[57]    N25  3    right  R56C126B LVCMOS25 VREF1_3
+sb_dq[58]    N24  3    right  R56C126C LVCMOS25
+sb_dq[59]    M24  3    right  R56C126D LVCMOS25
+sb_dq[60]    P23  3    right  R71C126A LVCMOS25
+sb_dq[61]    P22  3    right  R71C126B LVCMOS25
+sb_dq[62]    P21  3    right  R71C126C LVCMOS25
+sb_dq[63]    N23  3    right  R71C126D LVCMOS25
+sb_dq[64]    R23  3    right  R74C126A LVCMOS25
+sb_dq[65]    T22  3    right  R74C126B LVCMOS25
+sb_dq[66]    R21  3    right  R74C126C LVCMOS25
+sb_dq[67]    T23  3    right  R74C126D LVCMOS25
+sb_dq[68]    V23  3    right  R77C126A LVCMOS25
+sb_dq[69]    U22  3    right  R77C126B LVCMOS25
+sb_dq[70]    U21  3    right  R77C126C LVCMOS25
+sb_dq[71]    U23  3    right  R77C126D LVCMOS25
 sb_we_n      H21  2    right  R35C126D LVCMOS25
-mdc          P26  3    right  R86C126B LVCMOS25
-mdio         T25  3    right  R86C126C LVCMOS25
-phy_rst_n    R26  3    right  R86C126D LVCMOS25
-rgmii_tx_ctl T24  3    right  R83C126A LVCMOS25
-rgmii_txc    W21  3    right  R80C126D LVCMOS25
-rgmii_txd[0] U24  3    right  R83C126B LVCMOS25
-rgmii_txd[1] R24  3    right  R83C126C LVCMOS25
-rgmii_txd[2] P24  3    right  R83C126D LVCMOS25
-rgmii_txd[3] P25  3    right  R86C126A LVCMOS25
+mdc          V26  3    right  R89C126A LVCMOS25
+mdio         U25  3    right  R89C126B LVCMOS25
+phy_rst_n    U26  3    right  R89C126C LVCMOS25
+rgmii_tx_ctl P24  3    right  R83C126D LVCMOS25
+rgmii_txc    R24  3    right  R83C126C LVCMOS25
+rgmii_txd[0] P25  3    right  R86C126A LVCMOS25
+rgmii_txd[1] P26  3    right  R86C126B LVCMOS25
+rgmii_txd[2] T25  3    right  R86C126C LVCMOS25
+rgmii_txd[3] R26  3    right  R86C126D LVCMOS25
 spi_cs_n     AA23 4    bottom R95C107B LVCMOS33
 spi_irq      AB25 4    bottom R95C112A LVCMOS33
 spi_miso     AA24 4    bottom R95C110B LVCMOS33
