@@ -553,7 +553,7 @@ def write_top(path, plan):
     lines.append(",\n".join(ports))
     lines += [");", "", "  reg [31:0] state = 0;", "  reg edge_bit = 0;", "  wire eclk, sclk;",
               "  wire mix = ^{" + ", ".join(sorted({port_sort_key(n)[0] for n in inputs + inouts
-                                                   if not n.endswith("_clk_ret")})) + "};", "",
+                                                   if not n.endswith("_clk_ret") and n != "adc_trig"})) + "};", "",
               "  // read data beside the pads on each returned clock",
               "  reg [71:0] read_a = 0, read_b = 0;",
               "  always @(posedge sa_clk_ret) read_a <= sa_dq;",
@@ -562,6 +562,15 @@ def write_top(path, plan):
               "  ECLKSYNCB eclk_sync (.ECLKI(adc_dco), .STOP(1'b0), .ECLKO(eclk));",
               "  CLKDIVF #(.DIV(\"2.0\")) eclk_div (.CLKI(eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(sclk));",
               "  always @(posedge sclk) edge_bit <= ~edge_bit;", "",
+              "  // trigger through a second edge clock on the right side, bridged from the bit clock",
+              "  wire bridged, eclk_right;",
+              "  wire [3:0] trigger_bits;",
+              "  reg trigger_seen = 0;",
+              "  ECLKBRIDGECS trigger_bridge (.CLK0(adc_dco), .CLK1(adc_dco), .SEL(1'b0), .ECSOUT(bridged));",
+              "  ECLKSYNCB eclk_sync_right (.ECLKI(bridged), .STOP(1'b0), .ECLKO(eclk_right));",
+              "  IDDRX2F trigger_iddr (.D(adc_trig), .ECLK(eclk_right), .SCLK(sclk), .RST(1'b0), .ALIGNWD(1'b0),",
+              "                        .Q0(trigger_bits[0]), .Q1(trigger_bits[1]), .Q2(trigger_bits[2]), .Q3(trigger_bits[3]));",
+              "  always @(posedge sclk) trigger_seen <= ^trigger_bits;", "",
               "  // both PLLs from the oscillator, with the parameter sets of the clocking plan",
               "  wire clk_100, clk_160, clk_125, clk_125_90, lock_a, lock_b;",
               "  EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(4), .FEEDBK_PATH(\"CLKOP\"),",
@@ -571,8 +580,8 @@ def write_top(path, plan):
               "           .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),",
               "           .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0));",
               "  EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH(\"CLKOP\"),",
-              "            .CLKOP_ENABLE(\"ENABLED\"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),",
-              "            .CLKOS_ENABLE(\"ENABLED\"), .CLKOS_DIV(5), .CLKOS_CPHASE(3), .CLKOS_FPHASE(2))",
+              "            .CLKOP_ENABLE(\"ENABLED\"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),",
+              "            .CLKOS_ENABLE(\"ENABLED\"), .CLKOS_DIV(5), .CLKOS_CPHASE(5), .CLKOS_FPHASE(2))",
               "    pll_b (.CLKI(osc_25m), .CLKFB(clk_125), .CLKOP(clk_125), .CLKOS(clk_125_90), .LOCK(lock_b),",
               "           .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),",
               "           .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0));",
@@ -581,7 +590,7 @@ def write_top(path, plan):
               "  always @(posedge clk_125) tick[1] <= ~tick[1];",
               "  always @(posedge clk_125_90) tick[2] <= ~tick[2];",
               "  wire pll_clk = clk_100;",
-              "  wire pll_lock = lock_a ^ lock_b ^ ^tick ^ ^read_a ^ ^read_b;", "",
+              "  wire pll_lock = lock_a ^ lock_b ^ ^tick ^ ^read_a ^ ^read_b ^ trigger_seen;", "",
               "  always @(posedge pll_clk) state <= {state[30:0], state[31] ^ mix ^ edge_bit ^ pll_lock};", ""]
     for base, top in decl(outputs):
         lines.append(f"  assign {base} = {{{top + 1 if top >= 0 else 1}{{state[{sum(map(ord, base)) % 31}]}}}};")
