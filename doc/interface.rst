@@ -330,58 +330,7 @@ read back. ``adc_sync`` follows ``CONTROL`` bit 6.
 External interface timing
 -------------------------
 
-Every figure marked (a) is assumed and must be replaced by the data sheet of
-the part and the board's trace report before sign-off. The SRAM buses have
-their own budget in the I/O timing section of ``units/sram.rst``, and the SPI
-register port is budgeted above.
-
-ADC lanes. Each lane carries 300 Mb/s, a unit interval of 3.33 ns, source
-synchronous with the 150 MHz DDR bit clock, and ``IDDRX2F`` captures it on the
-edge clock from ``ECLKSYNCB`` with no input delay.
-
-=========================================== ========
-Figure                                      ns
-=========================================== ========
-unit interval                               3.33
-ADC data-to-clock skew, each edge (a)       ±0.30
-board skew between a lane and DCO (a)       ±0.10
-edge-clock insertion against the lanes (a)  0.70
-``IDDRX2F`` setup plus hold (a)             1.20
-=========================================== ========
-
-The bit clock arrives centered in the eye, so the lane is sampled 1.67 ns
-after each data edge, and the edge-clock insertion moves that point to
-2.37 ns. The eye leaves 3.33 − 2 × 0.4 = 2.53 ns, from 0.40 to 2.93 ns. With
-1.20 ns of setup and hold the sampling point must lie between 1.0 and
-2.33 ns, so the late insertion misses by 0.04 ns. An input delay (``DELAYG``
-on the clock pair) of one tap or a bit-clock phase of the ADC's own output
-delay setting closes it, and neither is set yet.
-
-RGMII transmit. ``TXD`` and ``TX_CTL`` leave through ``ODDRX1F`` on the 125 MHz
-clock, and ``TXC`` leaves through ``ODDRX1F`` on the 90 degree copy, so the
-clock edge reaches the pins 2.0 ns after each data edge.
-
-=========================================== ========
-Figure                                      ns
-=========================================== ========
-half period                                 4.00
-output skew between ``ODDRX1F`` pins (a)    0.40
-trace mismatch, data to clock (a)           0.10
-PHY setup / hold at its pins (a)            1.0 / 0.8
-=========================================== ========
-
-Setup margin is 2.0 − 0.5 − 1.0 = 0.5 ns and hold margin
-4.0 − 2.0 − 0.5 − 0.8 = 0.7 ns.
-
-Configuration flash. The engine runs SPI mode 0 at 25 MHz through
-``USRMCLK``. A flash clock-to-output of 6 ns (a), 2 ns of board delay both
-ways (a), 6 ns of input path to the sampling flop (a) and the half period of
-20 ns leave 6 ns of margin, because the engine samples MISO on the rising edge
-that follows the falling edge that launched it.
-
-ADC control port. At 12.5 MHz with data changing on the falling edge, the
-ADC sees 40 ns of setup and hold less the board delay, far above any
-three-wire port's requirement.
+The pin timing of every external interface is budgeted in the document External interface budgets.
 
 Pins
 ----

@@ -109,7 +109,13 @@ Below SRAM B, bank 3 holds the four ADC control pins, the sweep trigger pair
 (T24 and U24, site R83C126A) and the nine Ethernet pins, and keeps five pins
 free, including the ``LRC_GPLL0`` pair. The trigger is not one of the ADC's
 own pairs, and its timing rests on the counted sweep grid of the capture unit,
-so it does not need to sit beside the bit clock.
+so it does not need to sit beside the bit clock. Note that an ``IDDRX2F``
+on the trigger cannot use the left edge clock of the ADC lanes, because
+nextpnr has no dedicated route from it to bank 3. The check design bridges
+``adc_dco`` to a second ``ECLKSYNCB`` on the right side with ``ECLKBRIDGECS``
+to show that the pin still allows an ``IDDRX2F``. The trigger budget in the
+external interface budgets gives the other way, a register on the capture
+clock.
 
 Configuration flash
 -------------------
@@ -124,28 +130,9 @@ does not work with it.
 Clocking
 --------
 
-Both PLLs take the 25 MHz oscillator and feed back from ``CLKOP``. An output
-rises ``CPHASE + FPHASE/8`` VCO periods after its divider starts, so the phase
-of ``CLKOS`` against ``CLKOP`` is the difference of those figures over
-``CLKOS_DIV``.
-
-====== ======== ========= ========== ======== ========= ========= =========== ============
-PLL    VCO      CLKI_DIV  CLKFB_DIV  Output   Frequency DIV       CPHASE      FPHASE
-====== ======== ========= ========== ======== ========= ========= =========== ============
-A      800 MHz  1         4          CLKOP    100 MHz   8         7           0
-A                                    CLKOS    160 MHz   5         4           0
-B      625 MHz  1         5          CLKOP    125 MHz   5         2           0
-B                                    CLKOS    125 MHz   5         3           2 (90°)
-====== ======== ========= ========== ======== ========= ========= =========== ============
-
-PLL B is exactly the set that ``ecppll -i 25 -o 125 --clkout1 125 --phase1 90``
-prints. For PLL A, ``ecppll -i 25 -o 100 --clkout1 160`` settles on a 600 MHz
-VCO and returns 200 MHz for the second output, because its search keeps the
-first VCO that meets the primary frequency. The set above was derived by hand
-(25 MHz × 4 × 8 = 800 MHz, 800/8 = 100 MHz, 800/5 = 160 MHz). ``ecppll -i 25
--o 800`` confirms that an 800 MHz VCO at a 25 MHz phase detector is within its
-range, and the placement check below shows nextpnr deriving 100, 160, 125 and
-125 MHz from both sets. Note that 800 MHz is the top of the VCO range.
+Every clock, its source and its PLL settings are given in the clock and reset
+plan. The check design below holds both PLLs with exactly the parameters of
+``rtl/top/clock_reset.sv``.
 
 Simulation models
 -----------------
@@ -205,13 +192,15 @@ It runs the script on an empty database folder and expects an error. It
 compares the ports of ``focuser_top`` with the LPF in both directions, so a
 port without a pin and a pin without a port both fail. Finally it places a
 check design, which holds every port, an ``ECLKSYNCB`` and ``CLKDIVF`` on
-``adc_dco``, a register on each returned clock and both PLLs, with nextpnr and
-the generated LPF, and checks the bank voltages in the result, the derived PLL
-frequencies and the promotion of both returned clocks to the global network.
+``adc_dco``, an ``IDDRX2F`` on ``adc_trig`` behind the edge clock bridge, a
+register on each returned clock and both PLLs, with nextpnr and the generated
+LPF. It checks the bank voltages in the result, the derived PLL frequencies,
+the bank 3 edge clock and the promotion of both returned clocks to the global
+network.
 
 The plan does not cover board signal integrity or the DQS-group rules, which
 no interface here uses. The I/O timing of every external interface is budgeted
-in ``io_budgets.rst``.
+in the document External interface budgets.
 
 .. pinplan: begin generated tables
 
