@@ -16,18 +16,18 @@ Interface                    Clock      Setup    Hold     Status
 ADC lanes, ``DEL_VALUE`` 28  150 MHz    +0.67    +0.67    met
 ADC lanes, no delay          150 MHz    +1.37    −0.04    missed
 SRAM write, address, control 160 MHz    +1.2     +2.2     met
-SRAM read, returned clock    160 MHz    see below         open
+SRAM read, returned clock    160 MHz    open     open     open
 RGMII transmit               125 MHz    +0.5     +0.7     met
 SPI slave inputs             100 MHz    +0.5     +1.0     met
 SPI slave MISO at 20 MHz     100 MHz    +8                met
 Configuration flash          25 MHz     +6                met
 MDIO                         2 MHz      +179     +10      met
 ADC control port             12.5 MHz   +37      +37      met
-Sweep trigger                75 MHz     grid              open
+Sweep trigger                75 MHz     open     open     open
 ============================ ========== ======== ======== ========
 
 Margins are in ns. The two open rows depend on routed delays that are not
-measured yet.
+measured yet, and their sections give the range that those delays must meet.
 
 ADC lanes
 ---------
