@@ -554,7 +554,7 @@ def write_top(path, plan):
     lines += [");", "", "  reg [31:0] state = 0;", "  reg edge_bit = 0;", "  wire eclk, sclk;",
               "  wire mix = ^{" + ", ".join(sorted({port_sort_key(n)[0] for n in inputs + inouts
                                                    if not n.endswith("_clk_ret") and n != "adc_trig"})) + "};", "",
-              "  // read data beside the pads on each returned clock",
+              "  // read data on each returned clock",
               "  reg [71:0] read_a = 0, read_b = 0;",
               "  always @(posedge sa_clk_ret) read_a <= sa_dq;",
               "  always @(posedge sb_clk_ret) read_b <= sb_dq;", "",

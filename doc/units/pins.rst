@@ -90,9 +90,10 @@ sb_clk_ret K23   PCLKT2_1 2     R44C126A N21 (``PCLKT2_0``), D13 (``PCLKT1_0``),
 The ``PCLKT6`` pads of SRAM A's banks carry the ADC clocks, and ``PCLKT3_1``
 carries the oscillator. The check design below confirms that nextpnr promotes
 both returned clocks to the global network from these pins. The LPF sets a
-160 MHz ``FREQUENCY`` on each, so nextpnr times the capture flip-flops against
-it. Their pad-to-flip-flop delays against the board are bounded in the SRAM
-unit document, because nextpnr does not time them.
+160 MHz ``FREQUENCY`` on each, so nextpnr times the paths inside each read
+capture domain. It does not time the pads against the board, so the external
+interface budgets derive the range that the difference between the clock's
+insertion delay and each pad-to-flip-flop delay must meet.
 
 Oscillator and bank 3
 ---------------------
@@ -123,9 +124,10 @@ Configuration flash
 The flash data and select lines use the configuration pins of bank 8 after
 configuration. The flash clock is the dedicated CCLK pin, driven through
 ``USRMCLK``, so it has no port. CCLK is not one of the 259 package pins of the
-Trellis database, so the plan counts 237 of them, and 238 pins with CCLK. The LPF sets ``CONFIG_IOVOLTAGE=3.3`` and must
-not set ``MASTER_SPI_PORT=ENABLE``, because nextpnr warns that ``USRMCLK``
-does not work with it.
+Trellis database, so the plan counts 237 of them, and 238 pins with CCLK. The
+LPF sets ``CONFIG_IOVOLTAGE=3.3`` and must not set
+``MASTER_SPI_PORT=ENABLE``, because nextpnr warns that ``USRMCLK`` does not
+work with it.
 
 Clocking
 --------
@@ -146,7 +148,8 @@ Model       Behavior
 EHXPLLL     measures the CLKI period, and after two steady periods starts
             every enabled output from a CLKI rising edge with the period
             ``CLKI period × CLKI_DIV × DIV / (CLKFB_DIV × feedback DIV)`` and
-            the phase rule above, so the feedback output is aligned to CLKI.
+            the phase rule of the clock and reset plan, so the feedback
+            output is aligned to CLKI.
             LOCK rises after ``PLL_LOCK_DELAY`` steady periods. RST stops the
             outputs and clears LOCK. A jump in the CLKI period restarts the
             lock. Dynamic phase steps, STDBY and the output enable pins are
