@@ -266,8 +266,14 @@ Sweep trigger
 
 The trigger is an LVDS pair in bank 3, on the right side, while the ADC lanes
 and their edge clock are in bank 6 on the left. An ``IDDRX2F`` on the trigger
-cannot use the left edge clock. nextpnr stops with "Unable to route edge
-clock source" when it is tried. Two ways remain:
+cannot use the left edge clock. The capture unit at commit 8f71756 still puts
+it there, so ``flow/pnr.sh`` (seed 1, with the LPF of commit 72d9243) stops
+in global routing after placement::
+
+   ERROR: Unable to route edge clock source 'u_capture.eclk' to pin
+   'u_capture.eclk$eclk3_0$buffer.ECLKI' using dedicated routing.
+
+The packing check of CI does not route, so it passes. Two ways remain:
 
 * Bridge the bit clock to the right side. ``ECLKBRIDGECS`` (both inputs on
   ``adc_dco``) drives a second ``ECLKSYNCB`` in bank 3, and the trigger's
