@@ -3,8 +3,9 @@
 `timescale 1ns / 1ps
 
 module spi_master #(
-  parameter real WRITE_SCK_NS = 40.0,   // 25 MHz
-  parameter real READ_SCK_NS  = 50.0    // 20 MHz
+  parameter real WRITE_SCK_NS  = 40.0,  // 25 MHz
+  parameter real READ_SCK_NS   = 40.0,  // 25 MHz
+  parameter real MISO_DELAY_NS = 15.0   // SCK input, MISO output, board both ways, master setup
 ) (
   output logic sck,
   output logic cs_n,
@@ -27,6 +28,10 @@ module spi_master #(
   int  next_ticket = 0;
   int  serving = 0;
 
+  // sample MISO as late as the interface budget allows
+  logic miso_late;
+  assign #(MISO_DELAY_NS) miso_late = miso;
+
   initial begin
     sck  = 1'b0;
     cs_n = 1'b1;
@@ -38,7 +43,7 @@ module spi_master #(
     mosi = out_bit;
     #(sck_ns / 2.0);
     sck = 1'b1;
-    in_bit = miso;
+    in_bit = miso_late;
     #(sck_ns / 2.0);
     sck = 1'b0;
   endtask

@@ -116,10 +116,16 @@ module ctrl
   input  logic               mdio_busy,
   output logic               phy_reset,
   input  logic [15:0]        frames_sent,
-  input  logic [15:0]        lines_dropped
+  input  logic [15:0]        lines_dropped,
+  input  logic [15:0]        lines_lost,     // at domain resets, since power-up
+  input  logic [15:0]        events_lost
 );
 
   localparam logic [31:0] ID = 32'h5AF0_0001;
+  localparam int N_A = 1 << AZ_LOG2;
+  localparam int N_R = 1 << RANGE_LOG2;
+  localparam int WINDOW_MIN = 16;
+  localparam int WINDOW_MAX = SWEEP_SAMPLES - N_R;
 
   // written register addresses
   localparam logic [15:0] A_CONTROL = 16'h001, A_WINDOW = 16'h002, A_LOG = 16'h003,
@@ -143,13 +149,38 @@ module ctrl
     .wr_en(reg_wr), .rd_en(reg_rd), .addr(reg_addr), .wr_data(reg_wdata), .rd_data(reg_rdata)
   );
 
+  // Decode the address a cycle ahead. It is set at the end of the address
+  // field and steps after each word, so it has long settled when a word's
+  // write arrives.
+  logic writable, window_addr;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      writable    <= 1'b0;
+      window_addr <= 1'b0;
+    end else begin
+      writable <= (reg_addr[15:6] == 10'h000 && reg_addr[5:0] inside
+                    {[6'h01:6'h05], [6'h10:6'h18], [6'h20:6'h24], 6'h30, 6'h31, [6'h38:6'h3B]})
+               || (reg_addr[15:4] == 12'h010 && reg_addr[3:0] < 4'd10)
+               || reg_addr[15:5] == 11'h009
+               || reg_addr[15:6] == 10'h008
+               || (reg_addr[15:14] == 2'b01 && 32'(reg_addr[13:2]) < 2 * N_A + N_R);
+      window_addr <= reg_addr == A_WINDOW;
+    end
+
+  // refuse writes to read-only or unmapped addresses and a window offset out of range
+  wire window_bad  = 32'(reg_wdata[11:0]) < WINDOW_MIN || 32'(reg_wdata[11:0]) > WINDOW_MAX;
+  wire bad_value   = window_addr & window_bad;
+  wire reg_refused = reg_wr & (~writable | bad_value);
+  wire reg_take    = reg_wr & ~reg_refused;
+
   function automatic logic wr_hit(input logic [15:0] a);
-    return reg_wr && reg_addr == a;
+    return reg_take && reg_addr == a;
   endfunction
 
   // control registers
   logic [6:0]  control;
-  logic [7:0]  irq_enable;
+  logic [8:0]  irq_enable;
   logic [23:0] flash_addr_reg, flash_length_reg;
   logic [31:0] flash_expect_reg;
   logic        adc_start, flash_start;
@@ -194,7 +225,7 @@ module ctrl
         log_offset <= reg_wdata[9:0];
         log_gain   <= reg_wdata[23:16];
       end
-      if (wr_hit(A_IRQ_ENABLE))   irq_enable           <= reg_wdata[7:0];
+      if (wr_hit(A_IRQ_ENABLE))   irq_enable           <= reg_wdata[8:0];
       if (wr_hit(A_SRC_MAC_LO))   src_mac[31:0]        <= reg_wdata;
       if (wr_hit(A_SRC_MAC_HI))   src_mac[47:32]       <= reg_wdata[15:0];
       if (wr_hit(A_DST_MAC_LO))   dst_mac[31:0]        <= reg_wdata;
@@ -259,7 +290,7 @@ module ctrl
 
   ctrl_coef #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_coef (
     .clk, .rst,
-    .wr_en(reg_wr), .wr_addr(reg_addr), .wr_data(reg_wdata),
+    .wr_en(reg_take), .wr_addr(reg_addr), .wr_data(reg_wdata),
     .rvp_fill, .rvp_fill_free, .tab_fill, .tab_fill_free, .window_refused,
     .bind_load, .bind_set, .bind_done,
     .stream_start, .stream_pass(pass_num), .stream_stop,
@@ -280,7 +311,7 @@ module ctrl
     .clk, .rst,
     .op_start(flash_start), .op(flash_op), .op_addr(flash_addr_reg), .op_length(flash_length_reg),
     .expect_crc(flash_expect_reg),
-    .buf_wr_en(reg_wr && reg_addr[15:6] == 10'h008), .buf_addr(reg_addr[5:0]),
+    .buf_wr_en(reg_take && reg_addr[15:6] == 10'h008), .buf_addr(reg_addr[5:0]),
     .buf_wr_data(reg_wdata), .buf_rd_data(page_rdata),
     .busy(flash_busy), .refused(flash_refused), .verified(flash_verified), .marked(flash_marked),
     .flash_status, .crc(flash_crc),
@@ -324,26 +355,30 @@ module ctrl
     end
 
   // sticky events, bit k for event kind k
-  logic [7:0] event_set;
+  logic [8:0] event_set;
 
   always_comb begin
     event_set = '0;
-    if (seq_event) event_set[seq_event_word[30:28]] = 1'b1;
+    if (seq_event) event_set[{1'b0, seq_event_word[30:28]}] = 1'b1;
     if (flash_busy_last && !flash_busy) event_set[0] = 1'b1;
     if (event_lost || window_refused) event_set[7] = 1'b1;
+    if (reg_refused) event_set[8] = 1'b1;
   end
 
-  logic [7:0] events;
+  logic [8:0]  events;
+  logic [16:0] refused;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       events          <= '0;
+      refused         <= '0;
       flash_busy_last <= 1'b0;
       irq             <= 1'b0;
     end else begin
       flash_busy_last <= flash_busy;
-      events <= (events & ~(wr_hit(A_EVENTS) ? reg_wdata[7:0] : 8'd0)) | event_set;
+      events <= (events & ~(wr_hit(A_EVENTS) ? reg_wdata[8:0] : 9'd0)) | event_set;
       irq    <= |(events & irq_enable);
+      if (reg_refused) refused <= {bad_value, reg_addr};
     end
 
   // counters, cleared by a write to their address
@@ -384,13 +419,14 @@ module ctrl
       4'h1: group_value[0] = {25'd0, control};
       4'h2: group_value[0] = {14'd0, trigger_tolerance, 4'd0, window_offset};
       4'h3: group_value[0] = {8'd0, log_gain, 6'd0, log_offset};
-      4'h4: group_value[0] = {24'd0, irq_enable};
-      4'h5: group_value[0] = {24'd0, events};
+      4'h4: group_value[0] = {23'd0, irq_enable};
+      4'h5: group_value[0] = {23'd0, events};
       4'h6: group_value[0] = {22'd0, tab_fill, rvp_fill, tab_fill_free, rvp_fill_free,
                               adc_busy, flash_busy, mdio_busy, sram_ready, aligned, clock_ok};
       4'h7: group_value[0] = seq_status;
       4'h8: group_value[0] = {proc_number, capture_number};
       4'h9: group_value[0] = last_event;
+      4'hA: group_value[0] = {15'd0, refused};
       default: ;
     endcase
     case (reg_addr[3:0])
@@ -415,6 +451,7 @@ module ctrl
       4'h6: group_value[2] = {parity_errors[3], parity_errors[2]};
       4'h7: group_value[2] = {lines_dropped, frames_sent};
       4'h8: group_value[2] = {16'd0, sat_count};
+      4'h9: group_value[2] = {events_lost, lines_lost};
       default: ;
     endcase
     case (reg_addr[3:0])

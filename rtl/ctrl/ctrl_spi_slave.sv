@@ -21,27 +21,34 @@ module ctrl_spi_slave (
 
   localparam logic [1:0] PH_CMD = 2'd0, PH_ADDR = 2'd1, PH_DUMMY = 2'd2, PH_DATA = 2'd3;
 
-  logic sck_s, cs_s, mosi_s;
-  logic sck_last;
+  logic cs_s, mosi_s;
+  logic sck_sample, sck_s, sck_last;
 
   // sample the pins, SCK is data here
-  sync_bit #(.WIDTH(3), .RESET_VALUE(3'b010)) u_sync (
+  sync_bit #(.WIDTH(2), .RESET_VALUE(2'b10)) u_sync (
     .clk(clk), .rst(rst),
-    .in({spi_sck, spi_cs_n, spi_mosi}),
-    .out({sck_s, cs_s, mosi_s})
+    .in({spi_cs_n, spi_mosi}),
+    .out({cs_s, mosi_s})
   );
+
+  // SCK has a chain of its own, because its first stage also steers MISO
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sck_sample <= 1'b0;
+      sck_s      <= 1'b0;
+      sck_last   <= 1'b0;
+    end else begin
+      sck_sample <= spi_sck;
+      sck_s      <= sck_sample;
+      sck_last   <= sck_s;
+    end
 
   // ignore a frame that began in reset, wait for chip select high first
   logic idle_seen;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      sck_last  <= 1'b0;
-      idle_seen <= 1'b0;
-    end else begin
-      sck_last <= sck_s;
-      if (cs_s) idle_seen <= 1'b1;
-    end
+    if (rst) idle_seen <= 1'b0;
+    else if (cs_s) idle_seen <= 1'b1;
 
   wire rise = sck_s & ~sck_last & ~cs_s & idle_seen;
 
@@ -98,7 +105,6 @@ module ctrl_spi_slave (
         shift_in <= next_in[30:0];
         count    <= field_end ? 5'd0 : count + 5'd1;
 
-        // move MISO right after the master's sampling edge, which gives it a whole period
         shift_out <= {shift_out[30:0], 1'b0};
 
         case (phase)
@@ -134,6 +140,21 @@ module ctrl_spi_slave (
       end
     end
 
-  assign spi_miso = ~cs_s & shift_out[31];
+  // Steer MISO from the first SCK stage, so the next bit leaves one cycle
+  // after the rising edge is sampled instead of three. A rising edge is
+  // pending while sck_sample has it and the bit count does not. Only the MISO
+  // register reads sck_sample besides the chain, and the master samples MISO
+  // a period later, so a metastable sample only delays the bit by a cycle.
+  logic miso_q;
+
+  wire pending   = (sck_sample & ~sck_s) | (sck_s & ~sck_last);
+  wire word_last = (phase == PH_DUMMY && count == 5'd7) || (phase == PH_DATA && count == 5'd31 && is_read);
+  wire bit_next  = word_last ? read_word[31] : shift_out[30];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) miso_q <= 1'b0;
+    else miso_q <= ~cs_s & (pending ? bit_next : shift_out[31]);
+
+  assign spi_miso = miso_q;
 
 endmodule

@@ -23,7 +23,8 @@ module eth_line_writer
   output logic [32:0]          fifo_data,
   input  logic [FIFO_LOG2:0]   fifo_level,
 
-  output logic                 dropped
+  output logic                 dropped,
+  output logic                 admitted       // the last word of a line went into the FIFO
 );
 
   localparam int WORDS = LINE_PIXELS / 4;
@@ -79,6 +80,9 @@ module eth_line_writer
       default: ;
     endcase
   end
+
+  assign admitted = fifo_ready & (((state == TAKE) & take & (last_pixel | (pix_tag.eol & (boundary >= COUNT_W'(LINE_PIXELS)))))
+                               | ((state == PAD) & (count >= COUNT_W'(LINE_PIXELS - 4))));
 
   // line state
   always_ff @(posedge clk or posedge rst)

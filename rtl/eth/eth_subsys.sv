@@ -48,6 +48,8 @@ module eth_subsys
   // status, processing domain
   output logic [15:0]      frames_sent,
   output logic [15:0]      lines_dropped,
+  output logic [15:0]      lines_lost,     // at domain resets, since power-up, wraps
+  output logic [15:0]      events_lost,
 
   // pins
   output logic             rgmii_txc,
@@ -61,7 +63,7 @@ module eth_subsys
   localparam int LINE_PIXELS = 2 ** (AZ_LOG2 - 1);
 
   // line writers and frame FIFOs
-  logic [1:0]                line_wr_valid, line_wr_ready, line_dropped;
+  logic [1:0]                line_wr_valid, line_wr_ready, line_dropped, line_admitted;
   logic [1:0][32:0]          line_wr_data;
   logic [1:0][FIFO_LOG2:0]   line_wr_level;
   logic [1:0]                line_rd_valid, line_rd_ready;
@@ -87,7 +89,7 @@ module eth_subsys
       .clk(clk_proc), .rst(rst_writer), .enable, .block_number,
       .pix_valid(pix_valid[c]), .pix_ready(pix_ready[c]), .pix_data(pix_data[c]), .pix_tag(pix_tag[c]),
       .fifo_valid(line_wr_valid[c]), .fifo_ready(line_wr_ready[c]), .fifo_data(line_wr_data[c]),
-      .fifo_level(line_wr_level[c]), .dropped(line_dropped[c])
+      .fifo_level(line_wr_level[c]), .dropped(line_dropped[c]), .admitted(line_admitted[c])
     );
 
     async_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_LOG2)) u_fifo (
@@ -135,7 +137,11 @@ module eth_subsys
   );
 
   // framer and MAC
-  logic       tx_en, tx_er, frame_done;
+  logic       tx_en, tx_er, frame_done, frame_line;
+
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0] lines_lost_eth = '0, events_lost_eth = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [7:0] tx_data;
 
   eth_tx #(.LINE_PIXELS(LINE_PIXELS), .FIFO_LOG2(FIFO_LOG2)) u_tx (
@@ -144,7 +150,8 @@ module eth_subsys
     .dst_ip(config_eth[63:32]), .src_port(config_eth[31:16]), .dst_port(config_eth[15:0]),
     .line_valid, .line_ready, .line_data, .line_level,
     .event_valid(event_rd_valid), .event_ready(event_rd_ready), .event_data(event_rd_data),
-    .tx_en, .tx_er, .tx_data, .frame_done
+    .lines_lost(lines_lost_eth), .events_lost(events_lost_eth),
+    .tx_en, .tx_er, .tx_data, .frame_done, .frame_line
   );
 
   eth_rgmii_tx u_rgmii (
@@ -184,6 +191,67 @@ module eth_subsys
     end else begin
       frames_last <= frames_bin;
       if (frames_last == frames_bin) frames_sent <= frames_bin;
+    end
+
+  // Count lines and events into the FIFOs and out as whole datagrams in
+  // counters that only power-up clears. Either domain's reset empties the
+  // FIFOs, so when their read sides leave reset, whatever went in and did
+  // not come out was lost at that reset. The counts going in are frozen
+  // while the write sides are in reset, and both resets last far longer
+  // than the synchronizers and the tail of a frame in flight.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0][15:0] admitted_bin = '0, admitted_gray = '0;
+  logic [15:0]      pushed_bin = '0, pushed_gray = '0;
+  logic [15:0]      lines_out = '0, events_out = '0;
+  logic             clear_last = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+  logic             clear;
+
+  // released with the FIFO read sides, and used as data only
+  reset_sync u_clear (.clk(clk_eth), .arst(rst_proc | rst_eth), .rst(clear));
+
+  always_ff @(posedge clk_proc) begin
+    for (int c = 0; c < 2; c++) begin
+      admitted_bin[c]  <= admitted_bin[c] + 16'(line_admitted[c]);
+      admitted_gray[c] <= admitted_bin[c] ^ (admitted_bin[c] >> 1);
+    end
+    pushed_bin  <= pushed_bin + 16'(event_valid & event_ready);
+    pushed_gray <= pushed_bin ^ (pushed_bin >> 1);
+  end
+
+  logic [47:0] in_gray_eth;
+
+  sync_bit #(.WIDTH(48)) u_in_sync (
+    .clk(clk_eth), .rst(1'b0), .in({admitted_gray, pushed_gray}), .out(in_gray_eth)
+  );
+
+  always_ff @(posedge clk_eth) begin
+    lines_out  <= lines_out + 16'(frame_done & frame_line);
+    events_out <= events_out + 16'(frame_done & !frame_line);
+    clear_last <= clear;
+  end
+
+  always_ff @(posedge clk_eth)
+    if (clear_last && !clear) begin
+      lines_lost_eth  <= from_gray(in_gray_eth[47:32]) + from_gray(in_gray_eth[31:16]) - lines_out;
+      events_lost_eth <= from_gray(in_gray_eth[15:0]) - events_out;
+    end
+
+  // the counts change only at a reset, take them when two samples agree
+  logic [31:0] lost_sync, lost_last;
+
+  sync_bit #(.WIDTH(32)) u_lost_sync (
+    .clk(clk_proc), .rst(rst_proc), .in({events_lost_eth, lines_lost_eth}), .out(lost_sync)
+  );
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) begin
+      lost_last   <= '0;
+      lines_lost  <= '0;
+      events_lost <= '0;
+    end else begin
+      lost_last <= lost_sync;
+      if (lost_last == lost_sync) {events_lost, lines_lost} <= lost_sync;
     end
 
   // PHY management

@@ -26,13 +26,16 @@ module eth_tx #(
   input  logic                      event_valid,
   output logic                      event_ready,
   input  logic [47:0]               event_data,
+  input  logic [15:0]               lines_lost,     // at domain resets, for the status datagrams
+  input  logic [15:0]               events_lost,
 
   // MAC byte stream to the RGMII stage
   output logic                      tx_en,
   output logic                      tx_er,
   output logic [7:0]                tx_data,
 
-  output logic                      frame_done
+  output logic                      frame_done,
+  output logic                      frame_line      // with frame_done, the frame carried a line
 );
 
   localparam int WORDS       = LINE_PIXELS / 4;
@@ -262,12 +265,14 @@ module eth_tx #(
       sum_fold      <= '0;
       ip_checksum   <= '0;
       frame_done    <= 1'b0;
+      frame_line    <= 1'b0;
       header_shift  <= '0;
       group         <= '0;
       left          <= '0;
       last          <= 1'b0;
     end else begin
       frame_done <= 1'b0;
+      frame_line <= 1'b0;
 
       // fold the IPv4 header sum while the preamble goes out
       sum_raw     <= cfg_sum + 20'(ip_len) + 20'(datagram_number[15:0]);
@@ -289,9 +294,9 @@ module eth_tx #(
               type_field    <= TYPE_STATUS;
               block_field   <= event_data[47:32];
               event_word    <= event_data[31:0];
-              channel_field <= 8'd0;
-              flags_field   <= 8'd0;
-              line_field    <= 16'd0;
+              channel_field <= events_lost[15:8];
+              flags_field   <= events_lost[7:0];
+              line_field    <= lines_lost;
               count_field   <= 16'd1;
               payload_len   <= 11'd4;
               ip_len        <= LEN_W'(20 + 8 + 16 + 4);
@@ -343,6 +348,7 @@ module eth_tx #(
           if (last) begin
             enter(WAIT, 11'(GAP - 1));
             frame_done <= 1'b1;
+            frame_line <= source != 2'd2;
           end
 
         // leave the inter-frame gap, counting the idle cycle that follows

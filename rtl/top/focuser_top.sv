@@ -120,7 +120,7 @@ module focuser_top
   logic [15:0]        src_port, dst_port;
   logic               mdio_start, mdio_write, mdio_busy, phy_reset;
   logic [4:0]         mdio_phy, mdio_reg;
-  logic [15:0]        mdio_wdata, mdio_rdata, frames_sent, lines_dropped;
+  logic [15:0]        mdio_wdata, mdio_rdata, frames_sent, lines_dropped, lines_lost, events_lost;
   logic               clk_capture;
 
   // capture
@@ -364,7 +364,7 @@ module focuser_top
     .block_number, .event_valid, .event_ready, .event_data,
     .enable(eth_enable), .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
     .mdio_start, .mdio_write, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_rdata, .mdio_busy, .phy_reset,
-    .frames_sent, .lines_dropped,
+    .frames_sent, .lines_dropped, .lines_lost, .events_lost,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .mdc, .mdio, .phy_rst_n
   );
 
@@ -395,7 +395,7 @@ module focuser_top
     .log_offset, .log_gain, .block_number, .event_valid, .event_ready, .event_data,
     .eth_enable, .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
     .mdio_start, .mdio_write, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_rdata, .mdio_busy, .phy_reset,
-    .frames_sent, .lines_dropped
+    .frames_sent, .lines_dropped, .lines_lost, .events_lost
   );
 
   // flash clock through the configuration clock pin

@@ -9,12 +9,13 @@ module tb_ctrl;
   parameter int RANGE_LOG2  = 3;
   parameter int SLOT_CLOCKS = 8000;
   parameter int PASS_CLOCKS = 6000;
-  parameter int READ_HALF   = 25;    // ns, 20 MHz SCK, the read limit
+  parameter int READ_HALF   = 20;    // ns, 25 MHz SCK for reads
   parameter int WRITE_HALF  = 20;    // ns, 25 MHz SCK for writes
-  parameter int MISO_PATH   = 12;    // ns, pads, board and master setup
+  parameter int MISO_PATH   = 15;    // ns, SCK input, MISO output, board both ways, master setup
   parameter string TESTS    = "all";
   parameter int TABLE_SKEW  = 0;     // planted, load another block's tables
   parameter int DUT_START_SLOTS = (1 << AZ_LOG2) + 4;
+  parameter int SWEEP_SAMPLES = 2500;
 
   localparam int N_A         = 1 << AZ_LOG2;
   localparam int N_R         = 1 << RANGE_LOG2;
@@ -89,7 +90,7 @@ module tb_ctrl;
 
   ctrl #(
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SLOT_CLOCKS(SLOT_CLOCKS),
-    .START_SLOTS(DUT_START_SLOTS)
+    .START_SLOTS(DUT_START_SLOTS), .SWEEP_SAMPLES(SWEEP_SAMPLES)
   ) dut (
     .clk, .rst,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq,
@@ -112,7 +113,7 @@ module tb_ctrl;
     .eth_enable, .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
     .mdio_start, .mdio_write, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_rdata(16'hBEEF),
     .mdio_busy(1'b0), .phy_reset,
-    .frames_sent(16'd3), .lines_dropped(16'd4)
+    .frames_sent(16'd3), .lines_dropped(16'd4), .lines_lost(16'd5), .events_lost(16'd6)
   );
 
   // trace with +trace
@@ -154,7 +155,7 @@ module tb_ctrl;
 
   // SPI master, mode 0
   logic [31:0] burst [0:255];
-  logic [31:0] rx [0:15];
+  logic [31:0] rx [0:255];
 
   task automatic spi_bits(input logic [63:0] value, input int bits, input int half, output logic [63:0] got);
     got = '0;
@@ -186,10 +187,15 @@ module tb_ctrl;
     spi_write(addr, 1);
   endtask
 
+  // Start each read at another phase of the processing clock, so that the
+  // SCK edges meet every sampling delay from 0.5 to 9.5 ns.
+  int read_count = 0;
+
   task automatic spi_read(input logic [15:0] addr, input int words);
     logic [63:0] got;
     @(posedge clk);
-    #1;
+    #(0.5 + real'(read_count % 10));
+    read_count++;
     spi_cs_n = 1'b0;
     #(2 * READ_HALF);
     spi_bits({32'd0, 8'h03, addr, 8'h00}, 32, READ_HALF, got);
@@ -198,6 +204,19 @@ module tb_ctrl;
       rx[w] = got[31:0];
     end
     #(READ_HALF);
+    spi_cs_n = 1'b1;
+    #(50);
+  endtask
+
+  // one frame of raw bits, cut wherever the caller likes
+  task automatic spi_raw(input logic [127:0] value, input int bits);
+    logic [63:0] got;
+    @(posedge clk);
+    #1;
+    spi_cs_n = 1'b0;
+    #(2 * WRITE_HALF);
+    for (int i = 0; i < bits; i++) spi_bits({63'd0, value[127 - i]}, 1, WRITE_HALF, got);
+    #(WRITE_HALF);
     spi_cs_n = 1'b1;
     #(50);
   endtask
@@ -534,6 +553,152 @@ module tb_ctrl;
     finish_test("registers");
   endtask
 
+  // every access class, refused writes and broken frames
+  typedef struct { logic [15:0] addr; logic [31:0] value; logic [31:0] mask; } rw_t;
+
+  task automatic test_register_port();
+    logic [31:0] v, events_before, last_before;
+    int max_offset;
+    logic [15:0] refused_addr [14];
+    int bad_offset [4];
+    rw_t rw [$];
+    reset_all();
+    #(100);
+    write_reg(A_EVENTS, 32'h1FF);
+
+    // read-write registers read back what was written, within their fields
+    rw = '{'{A_WINDOW, 32'hFFFC_0021, 32'h0003_0FFF}, '{A_LOG, 32'hFFFF_FFFF, 32'h00FF_03FF},
+           '{A_IRQ_ENABLE, 32'hFFFF_FE00, 32'h0000_01FF}, '{16'h010, 32'hDEAD_BEEF, 32'hFFFF_FFFF},
+           '{16'h011, 32'h1234_5678, 32'h0000_FFFF}, '{16'h012, 32'h0BAD_CAFE, 32'hFFFF_FFFF},
+           '{16'h013, 32'hFFFF_0A0B, 32'h0000_FFFF}, '{16'h014, 32'hC0A8_0102, 32'hFFFF_FFFF},
+           '{16'h015, 32'hC0A8_0103, 32'hFFFF_FFFF}, '{16'h016, 32'h4000_4001, 32'hFFFF_FFFF},
+           '{16'h039, 32'hFF12_3456, 32'h00FF_FFFF}, '{16'h03A, 32'hFF00_0100, 32'h00FF_FFFF},
+           '{16'h03B, 32'h89AB_CDEF, 32'hFFFF_FFFF}};
+    foreach (rw[i]) begin
+      write_reg(rw[i].addr, rw[i].value);
+      read_reg(rw[i].addr, v);
+      check(v == (rw[i].value & rw[i].mask), $sformatf("RW %h reads %h after writing %h", rw[i].addr, v, rw[i].value));
+    end
+    write_reg(A_CONTROL, 32'hFFFF_FE71);
+    read_reg(A_CONTROL, v);
+    check(v == 32'h71, $sformatf("CONTROL reads %h", v));
+    check(adc_sync && phy_reset && eth_enable && !capture_reset && !sram_reset && !eth_reset, "CONTROL outputs");
+    write_reg(A_CONTROL, 32'h20);
+    check(window_offset == 12'h021 && trigger_tolerance == 2'd0, "window outputs");
+    check(log_offset == 10'h3FF && log_gain == 8'hFF, "log outputs");
+
+    // a burst reads many registers across word boundaries at every phase
+    for (int k = 0; k < 10; k++) begin
+      spi_read(16'h010, 7);
+      check(rx[0] == 32'hDEAD_BEEF && rx[1] == 32'h5678 && rx[2] == 32'h0BAD_CAFE && rx[3] == 32'h0A0B
+            && rx[4] == 32'hC0A8_0102 && rx[5] == 32'hC0A8_0103 && rx[6] == 32'h4000_4001,
+            $sformatf("burst read %0d: %h %h %h %h %h %h %h", k, rx[0], rx[1], rx[2], rx[3], rx[4], rx[5], rx[6]));
+    end
+
+    // page buffer, written and read in one burst each
+    for (int i = 0; i < 64; i++) burst[i] = {8'(i), 8'(~i), 16'(i * 977)};
+    spi_write(16'h200, 64);
+    spi_read(16'h200, 64);
+    for (int i = 0; i < 64; i++)
+      check(rx[i] == burst[i], $sformatf("PAGE word %0d reads %h", i, rx[i]));
+
+    // write-one-to-clear, and a counter cleared by a write
+    @(posedge clk);
+    capture_fault <= 1'b1; fault_cause <= 3'd3; fault_block <= 2'd2;
+    @(posedge clk);
+    capture_fault <= 1'b0;
+    read_reg(16'h021, v);  check(v == 32'h0001_0000, $sformatf("FAULTS_3_2 counts, reads %h", v));
+    write_reg(16'h021, 32'h0);
+    read_reg(16'h021, v);  check(v == 32'h0, $sformatf("FAULTS_3_2 cleared by a write, reads %h", v));
+    read_reg(A_EVENTS, v); check(v[2], $sformatf("fault event flagged, EVENTS %h", v));
+    write_reg(A_EVENTS, 32'h0);
+    read_reg(A_EVENTS, v); check(v[2], "writing 0 leaves an event bit");
+    write_reg(A_EVENTS, 32'h4);
+    read_reg(A_EVENTS, v); check(v == 32'h0, $sformatf("writing 1 clears it, EVENTS %h", v));
+
+    // read-only and write-only registers
+    read_reg(16'h027, v);  check(v == 32'h0004_0003, $sformatf("ETH_COUNTS reads %h", v));
+    read_reg(16'h028, v);  check(v == 32'h0000_0007, $sformatf("SATURATIONS reads %h", v));
+    read_reg(16'h029, v);  check(v == 32'h0006_0005, $sformatf("ETH_LOSSES reads %h", v));
+    read_reg(16'h030, v);  check(v == 32'h0, $sformatf("COMMIT_RVP reads %h", v));
+    read_reg(16'h100, v);  check(v == 32'h0, $sformatf("RVP window reads %h", v));
+    read_reg(16'h4000, v); check(v == 32'h0, $sformatf("table window reads %h", v));
+    read_reg(16'h00B, v);  check(v == 32'h0, $sformatf("unmapped 00Bh reads %h", v));
+    check(!dut.events[8], "no refusal so far");
+
+    // writes to read-only or unmapped addresses are refused and change nothing
+    read_reg(16'h009, last_before);
+    refused_addr = '{16'h000, 16'h006, 16'h009, 16'h025, 16'h029, 16'h03C, 16'h00B, 16'h019, 16'h02A, 16'h10A,
+                     16'h140, 16'h300, 16'(16'h4000 + 4 * (2 * N_A + N_R)), 16'hFFFF};
+    foreach (refused_addr[i]) begin
+      logic [15:0] a;
+      a = refused_addr[i];
+      write_reg(a, 32'hFFFF_FFFF);
+      read_reg(A_EVENTS, v);
+      check(v[8], $sformatf("write to %h flagged in EVENTS bit 8", a));
+      read_reg(16'h00A, v);
+      check(v == {15'd0, 1'b0, a}, $sformatf("REFUSED after a write to %h reads %h", a, v));
+      write_reg(A_EVENTS, 32'h100);
+    end
+    read_reg(A_ID, v);     check(v == 32'h5AF0_0001, "ID unchanged");
+    read_reg(16'h009, v);  check(v == last_before, $sformatf("LAST_EVENT unchanged, reads %h", v));
+    read_reg(A_STATUS, v); check(v[7:6] == 2'b11, "coefficient buffers untouched");
+
+    // a burst that runs from writable into refused addresses keeps its earlier words
+    burst[0] = 32'h0000_0777; burst[1] = 32'h1357_9BDF; burst[2] = 32'h1; burst[3] = 32'h2;
+    spi_write(16'h03A, 4);
+    read_reg(16'h03A, v);  check(v == 32'h0000_0777, "FLASH_LENGTH from the burst");
+    read_reg(16'h03B, v);  check(v == 32'h1357_9BDF, "FLASH_EXPECT from the burst");
+    read_reg(16'h00A, v);  check(v == 32'h0000_003D, $sformatf("REFUSED holds the last refused address, reads %h", v));
+    write_reg(A_EVENTS, 32'h100);
+
+    // window offset outside 16 to SWEEP_SAMPLES - N_R is refused
+    max_offset = SWEEP_SAMPLES - N_R;
+    bad_offset = '{0, 15, max_offset + 1, 4095};
+    foreach (bad_offset[i]) begin
+      int bad;
+      bad = bad_offset[i];
+      write_reg(A_WINDOW, 32'h0002_0000 | 32'(bad));
+      check(window_offset == 12'h021 && trigger_tolerance == 2'd0, $sformatf("offset %0d leaves the window", bad));
+      read_reg(A_EVENTS, v); check(v[8], $sformatf("offset %0d flagged in EVENTS bit 8", bad));
+      read_reg(16'h00A, v);  check(v == 32'h0001_0002, $sformatf("offset %0d: REFUSED reads %h", bad, v));
+      write_reg(A_EVENTS, 32'h100);
+    end
+    write_reg(A_WINDOW, 32'h0001_0010);
+    check(window_offset == 12'd16 && trigger_tolerance == 2'd1, "offset 16 taken");
+    write_reg(A_WINDOW, 32'h0003_0000 | 32'(max_offset));
+    check(window_offset == 12'(max_offset) && trigger_tolerance == 2'd3, "largest offset taken");
+    read_reg(A_EVENTS, v); check(!v[8], $sformatf("legal offsets not flagged, EVENTS %h", v));
+
+    // interrupt on a refusal
+    write_reg(A_IRQ_ENABLE, 32'h100);
+    #(100);
+    check(!irq, "no interrupt before the refusal");
+    write_reg(16'h000, 32'h0);
+    #(100);
+    check(irq, "interrupt on a refused write");
+    write_reg(A_EVENTS, 32'h100);
+    write_reg(A_IRQ_ENABLE, 32'h0);
+
+    // frames cut short, and a command that is neither read nor write
+    events_before = {23'd0, dut.events};
+    spi_raw({8'h02, 16'h014, 32'h1111_1111, 32'h2222_2222, 40'd0}, 8 + 16 + 32 + 20);
+    read_reg(16'h014, v);  check(v == 32'h1111_1111, $sformatf("word before the cut stands, reads %h", v));
+    read_reg(16'h015, v);  check(v == 32'hC0A8_0103, $sformatf("word cut short discarded, reads %h", v));
+    spi_raw({8'h02, 16'h014, 104'd0}, 8 + 11);
+    read_reg(16'h014, v);  check(v == 32'h1111_1111, "frame cut in its address writes nothing");
+    spi_raw({8'h02, 16'h015, 104'd0}, 8 + 16);
+    read_reg(16'h015, v);  check(v == 32'hC0A8_0103, "header alone writes nothing");
+    spi_raw({8'h05, 16'h014, 32'h3333_3333, 72'd0}, 8 + 16 + 32);
+    spi_raw({8'h42, 16'h014, 32'h3333_3333, 72'd0}, 8 + 16 + 32);
+    read_reg(16'h014, v);  check(v == 32'h1111_1111, "unknown commands write nothing");
+    spi_raw({8'h03, 16'h014, 8'd0, 96'd0}, 8 + 16 + 8 + 13);
+    spi_raw({8'h02, 8'd0}, 3);
+    read_reg(16'h014, v);  check(v == 32'h1111_1111, "the port recovers after a read cut short");
+    check({23'd0, dut.events} == events_before, "broken frames raise no event");
+    finish_test("register_port");
+  endtask
+
   task automatic test_first_cycle_after_reset();
     logic [31:0] v;
     test_start = cycle;
@@ -729,6 +894,7 @@ module tb_ctrl;
     all = TESTS == "all";
     $display("ctrl testbench, N_A %0d, N_R %0d, slot %0d clocks", N_A, N_R, SLOT_CLOCKS);
     if (all || TESTS == "registers") test_registers();
+    if (all || TESTS == "registers") test_register_port();
     if (all || TESTS == "registers") test_first_cycle_after_reset();
     if (all || TESTS == "normal") test_normal(4);
     if (all || TESTS == "missing") test_missing_geometry();

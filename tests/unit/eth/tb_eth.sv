@@ -64,7 +64,7 @@ module tb_eth
   logic [4:0]      mdio_phy = '0, mdio_reg = '0;
   logic [15:0]     mdio_wdata = '0, mdio_rdata;
   logic            mdio_busy, phy_reset = 1'b0;
-  logic [15:0]     frames_sent, lines_dropped;
+  logic [15:0]     frames_sent, lines_dropped, lines_lost, events_lost;
   logic            rgmii_txc, rgmii_tx_ctl, mdc, phy_rst_n;
   logic [3:0]      rgmii_txd;
   wire             mdio;
@@ -76,7 +76,7 @@ module tb_eth
     .enable, .src_mac(SRC_MAC), .dst_mac(DST_MAC), .src_ip(SRC_IP), .dst_ip(DST_IP),
     .src_port(SRC_PORT), .dst_port(DST_PORT),
     .mdio_start, .mdio_write, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_rdata, .mdio_busy, .phy_reset,
-    .frames_sent, .lines_dropped,
+    .frames_sent, .lines_dropped, .lines_lost, .events_lost,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .mdc, .mdio, .phy_rst_n
   );
 
@@ -369,6 +369,9 @@ module tb_eth
       expected = events_sent.pop_front();
       check(block == int'(expected[47:32]) && get32(f, 58) == expected[31:0],
             {where, $sformatf(" event %08x of block %0d", get32(f, 58), block)});
+      check(get16(f, 52) == int'(events_lost) && line == int'(lines_lost),
+            {where, $sformatf(" reset losses %0d events and %0d lines, registers say %0d and %0d",
+                              get16(f, 52), line, events_lost, lines_lost)});
     end else
       check(0, {where, $sformatf(" unknown type %0d", kind)});
   endtask
@@ -425,6 +428,20 @@ module tb_eth
   endtask
 
   int errors_before, bad_before, dropped_mid;
+  int lines_lost_before, events_lost_before, drops_before, missing_before;
+
+  // count the writers' drops in the testbench, because a processing reset clears the counter
+  int drop_pulses = 0;
+  always @(posedge clk_proc) drop_pulses += int'(dut.line_dropped[0]) + int'(dut.line_dropped[1]);
+
+  // compare the events that never arrived with the count lost at the reset
+  task automatic expect_lost_events(input string phase);
+    int lost;
+    lost = int'(events_lost) - events_lost_before;
+    $display("  %s: %0d events missing, %0d counted as lost at the reset", phase, events_sent.size(), lost);
+    check(lost == events_sent.size() && lost > 0, {phase, ": every event lost at the reset is counted"});
+    events_sent.delete();
+  endtask
 
   initial begin
     $display("Ethernet unit, %0d pixels a line, frame FIFO of %0d words", LINE_PIXELS, 2 ** FIFO_LOG2);
@@ -470,7 +487,11 @@ module tb_eth
     block_number = 16'd9;
     bad_before = u_sink.fcs_errors + u_sink.symbol_errors;
     queue_lines(LINES, 20);
+    lines_lost_before  = int'(lines_lost);
+    events_lost_before = int'(events_lost);
     do @(posedge clk_eth); while (!(u_sink.active && u_sink.current.size() > 40));
+    // queue events that the frame in flight holds back
+    for (int k = 0; k < 3; k++) send_event(32'hE400_0000 + 32'(k));
     eth_reset_request = 1'b1;
     repeat (3) @(posedge clk_proc);
     check(!event_ready, "phase 4: event port not ready in Ethernet reset");
@@ -491,6 +512,13 @@ module tb_eth
     queue_lines(3, 0);
     settle();
     expect_counts("phase 4", 1'b0);
+    $display("  phase 4: %0d lines counted as lost at the reset", int'(lines_lost) - lines_lost_before);
+    check(missing_lines() == int'(lines_dropped) - dropped_at_start + int'(lines_lost) - lines_lost_before
+          && int'(lines_lost) > lines_lost_before, "phase 4: every missing line is dropped or lost at the reset");
+    expect_lost_events("phase 4");
+    send_event(32'hE400_0010);
+    settle();
+    check(events_sent.size() == 0, "phase 4: the event after the reset arrives with the loss counts");
     check(u_sink.fcs_errors + u_sink.symbol_errors > bad_before, "phase 4: the frame in flight is dropped");
     check(offered[0][offered[0].size() - 1].received && offered[1][offered[1].size() - 1].received,
           "phase 4: lines after the reset arrive");
@@ -499,7 +527,11 @@ module tb_eth
     block_number = 16'd10;
     bad_before = u_sink.fcs_errors + u_sink.symbol_errors;
     queue_lines(LINES, 20);
+    lines_lost_before  = int'(lines_lost);
+    events_lost_before = int'(events_lost);
+    drops_before       = drop_pulses;
     do @(posedge clk_eth); while (!(u_sink.active && u_sink.current.size() > 80));
+    for (int k = 0; k < 3; k++) send_event(32'hE500_0000 + 32'(k));
     proc_reset_request = 1'b1;
     repeat (20) @(posedge clk_proc);
     // start an MDIO access and a line in the first cycle after the reset ends
@@ -508,6 +540,8 @@ module tb_eth
     proc_reset_request = 1'b0;
     @(negedge rst_proc);
     #0.1;
+    missing_before = missing_lines();
+    drops_before   = drop_pulses - drops_before;
     first_cycle_line = '{1, 1};
     forget_lines();
     dropped_at_start = 0;
@@ -518,6 +552,14 @@ module tb_eth
     expect_counts("phase 5", 1'b1);
     check(missing_lines() == 0, "phase 5: lines after the reset arrive");
     check(u_sink.fcs_errors + u_sink.symbol_errors - bad_before <= 1, "phase 5: at most the frame in flight is lost");
+    $display("  phase 5: %0d lines missing from before the reset, %0d dropped, %0d counted as lost at the reset",
+             missing_before, drops_before, int'(lines_lost) - lines_lost_before);
+    check(missing_before == drops_before + int'(lines_lost) - lines_lost_before && int'(lines_lost) > lines_lost_before,
+          "phase 5: every line missing from before the reset is dropped or lost at the reset");
+    expect_lost_events("phase 5");
+    send_event(32'hE500_0010);
+    settle();
+    check(events_sent.size() == 0, "phase 5: the event after the reset arrives with the loss counts");
 
     $display("phase 6: PHY management");
     mdio_access(1'b0, 5'd2, 16'h0000, 1'b0);
