@@ -99,8 +99,9 @@ module ctrl_spi_slave (
       end
 
       if (cs_s) begin
-        count <= '0;
-        phase <= PH_CMD;
+        count     <= '0;
+        phase     <= PH_CMD;
+        shift_out <= '0;
       end else if (rise) begin
         shift_in <= next_in[30:0];
         count    <= field_end ? 5'd0 : count + 5'd1;

@@ -221,6 +221,9 @@ module tb_ctrl;
     #(50);
   endtask
 
+  bit watch_miso = 1'b0, miso_high_seen = 1'b0;
+  always @(posedge clk) if (watch_miso && spi_miso) miso_high_seen <= 1'b1;
+
   task automatic read_reg(input logic [15:0] addr, output logic [31:0] value);
     spi_read(addr, 1);
     value = rx[0];
@@ -695,6 +698,15 @@ module tb_ctrl;
     spi_raw({8'h03, 16'h014, 8'd0, 96'd0}, 8 + 16 + 8 + 13);
     spi_raw({8'h02, 8'd0}, 3);
     read_reg(16'h014, v);  check(v == 32'h1111_1111, "the port recovers after a read cut short");
+
+    // MISO stays low through a write frame that follows a read cut short
+    spi_raw({8'h03, 16'h000, 8'd0, 96'd0}, 8 + 16 + 8 + 13);
+    miso_high_seen = 1'b0;
+    watch_miso = 1'b1;
+    burst[0] = 32'h1111_1111;
+    spi_write(16'h014, 1);
+    watch_miso = 1'b0;
+    check(!miso_high_seen, "MISO low during a write frame");
     check({23'd0, dut.events} == events_before, "broken frames raise no event");
     finish_test("register_port");
   endtask
