@@ -168,11 +168,27 @@ module ctrl
       window_addr <= reg_addr == A_WINDOW;
     end
 
+  // Judge a WINDOW write a cycle late, which keeps the range compare off
+  // the write enables of the other registers.
+  logic        window_write, window_bad;
+  logic [13:0] window_value;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      window_write <= 1'b0;
+      window_bad   <= 1'b0;
+      window_value <= '0;
+    end else begin
+      window_write <= reg_wr & window_addr;
+      window_bad   <= 32'(reg_wdata[11:0]) < WINDOW_MIN || 32'(reg_wdata[11:0]) > WINDOW_MAX;
+      window_value <= {reg_wdata[17:16], reg_wdata[11:0]};
+    end
+
   // refuse writes to read-only or unmapped addresses and a window offset out of range
-  wire window_bad  = 32'(reg_wdata[11:0]) < WINDOW_MIN || 32'(reg_wdata[11:0]) > WINDOW_MAX;
-  wire bad_value   = window_addr & window_bad;
-  wire reg_refused = reg_wr & (~writable | bad_value);
-  wire reg_take    = reg_wr & ~reg_refused;
+  wire bad_value   = window_write & window_bad;
+  wire bad_address = reg_wr & ~writable;
+  wire reg_refused = bad_address | bad_value;
+  wire reg_take    = reg_wr & writable;
 
   function automatic logic wr_hit(input logic [15:0] a);
     return reg_take && reg_addr == a;
@@ -217,9 +233,9 @@ module ctrl
         control        <= reg_wdata[6:0];
         proc_reset_req <= reg_wdata[8];
       end
-      if (wr_hit(A_WINDOW)) begin
-        window_offset     <= reg_wdata[11:0];
-        trigger_tolerance <= reg_wdata[17:16];
+      if (window_write && !window_bad) begin
+        window_offset     <= window_value[11:0];
+        trigger_tolerance <= window_value[13:12];
       end
       if (wr_hit(A_LOG)) begin
         log_offset <= reg_wdata[9:0];
@@ -378,7 +394,8 @@ module ctrl
       flash_busy_last <= flash_busy;
       events <= (events & ~(wr_hit(A_EVENTS) ? reg_wdata[8:0] : 9'd0)) | event_set;
       irq    <= |(events & irq_enable);
-      if (reg_refused) refused <= {bad_value, reg_addr};
+      if (bad_address) refused <= {1'b0, reg_addr};
+      else if (bad_value) refused <= {1'b1, A_WINDOW};
     end
 
   // counters, cleared by a write to their address

@@ -225,17 +225,23 @@ module eth_subsys
     .clk(clk_eth), .rst(1'b0), .in({admitted_gray, pushed_gray}), .out(in_gray_eth)
   );
 
-  always_ff @(posedge clk_eth) begin
-    lines_out  <= lines_out + 16'(frame_done & frame_line);
-    events_out <= events_out + 16'(frame_done & !frame_line);
-    clear_last <= clear;
-  end
+  // decode and add the counts in over two cycles, they settle long before use
+  logic [1:0][15:0] admitted_eth;
+  logic [15:0]      pushed_eth, lines_in;
 
-  always_ff @(posedge clk_eth)
+  always_ff @(posedge clk_eth) begin
+    admitted_eth[1] <= from_gray(in_gray_eth[47:32]);
+    admitted_eth[0] <= from_gray(in_gray_eth[31:16]);
+    pushed_eth      <= from_gray(in_gray_eth[15:0]);
+    lines_in        <= admitted_eth[0] + admitted_eth[1];
+    lines_out       <= lines_out + 16'(frame_done & frame_line);
+    events_out      <= events_out + 16'(frame_done & !frame_line);
+    clear_last      <= clear;
     if (clear_last && !clear) begin
-      lines_lost_eth  <= from_gray(in_gray_eth[47:32]) + from_gray(in_gray_eth[31:16]) - lines_out;
-      events_lost_eth <= from_gray(in_gray_eth[15:0]) - events_out;
+      lines_lost_eth  <= lines_in - lines_out;
+      events_lost_eth <= pushed_eth - events_out;
     end
+  end
 
   // the counts change only at a reset, take them when two samples agree
   logic [31:0] lost_sync, lost_last;
