@@ -14,8 +14,8 @@ SPI register port
 Frame format
 ~~~~~~~~~~~~
 
-The port uses SPI mode 0 (SCK idle low, both sides sample on the rising edge
-and change on the falling edge), most significant bit first. A frame is one
+The port uses SPI mode 0 (SCK idle low, both sides sample on the rising
+edge), most significant bit first. A frame is one
 chip-select period:
 
 ============ ====== ===========================================================
@@ -31,43 +31,78 @@ A burst may run through any number of words. A write takes effect as its 32nd
 bit is sampled, so a word cut short by CS rising is discarded and earlier
 words stand. A read returns each register's value sampled about one field
 before the word goes out: during the dummy byte for the first word and at the
-start of the previous word for the others. MISO is driven low while CS is high. Bits of a
-register that the map does not define read as 0 and are ignored on write.
+start of the previous word for the others. Reads have no side effects. MISO
+is driven low while CS is high and during write frames. Bits of a register
+that the map does not define read as 0 and are ignored on write.
+
+A frame cut anywhere by CS rising leaves no trace beyond the words it
+completed, and the next frame starts afresh at its command byte. A frame
+whose command is neither 02h nor 03h writes nothing and leaves MISO low. None of
+these raises an event.
+
+A write to an address that is read-only or not in the map, and a write to
+``WINDOW`` whose offset lies outside 16 to ``SWEEP_SAMPLES - N_R``, is
+refused as a whole. The register keeps its value, ``EVENTS`` bit 8 is set and
+``REFUSED`` records the address. A burst is judged word by word, so the words
+before a refused one stand and the burst goes on. A read of an address that
+is write-only or not in the map returns 0.
 
 The port samples SCK, CS and MOSI with the 100 MHz processing clock, so SCK is
-a data signal and not a clock. A frame that began while the processing domain
-was in reset is ignored until CS goes high.
+a data signal and not a clock. MISO moves to the next bit one processing
+cycle after the first SCK flop (``sck_sample``) takes a rising edge, and the
+control unit's document gives the design. A frame that began while the
+processing domain was in reset is ignored until CS goes high.
 
 Timing
 ~~~~~~
 
-========================================== ============== ===================
-Parameter                                  Writes         Reads
-========================================== ============== ===================
-SCK frequency                              up to 25 MHz   up to 20 MHz
-SCK high and low time                      ≥ 18 ns        ≥ 18 ns
-CS low to first SCK rising edge            ≥ 20 ns        ≥ 20 ns
-MOSI setup to SCK rising edge              ≥ 2 ns         ≥ 2 ns
-MOSI hold after SCK rising edge            ≥ 12 ns        ≥ 12 ns
-last SCK falling edge to CS high           ≥ 20 ns        ≥ 20 ns
-CS high between frames                     ≥ 40 ns        ≥ 40 ns
-MISO valid after SCK rising edge, at pin   ≤ 30 ns + t_CO ≤ 30 ns + t_CO
-========================================== ============== ===================
+Reads and writes run at the same rates. ``t_IN`` is the delay from the SCK
+pin to ``sck_sample`` and ``t_CO`` the delay from the MISO register to the
+MISO pin.
 
-Reads are limited to 20 MHz, which is below the 25 MHz of writes. The MISO
-budget from one SCK rising edge to the next is:
+========================================== ==========================
+Parameter                                  Value
+========================================== ==========================
+SCK frequency                              up to 25 MHz
+SCK high and low time                      ≥ 18 ns
+CS low to first SCK rising edge            ≥ 20 ns
+MOSI setup to SCK rising edge              ≥ 2 ns
+MOSI hold after SCK rising edge            ≥ 12 ns
+last SCK falling edge to CS high           ≥ 20 ns
+CS high between frames                     ≥ 40 ns
+MISO valid after SCK rising edge, at pin   ≤ 20 ns + t_IN + t_CO
+MISO hold after SCK rising edge, at pin    ≥ 10 ns + t_IN + t_CO
+========================================== ==========================
 
-=========================================== ========
-Item                                        Delay
-=========================================== ========
-SCK input pad and sampling uncertainty      10 ns
-two synchronizer stages                     20 ns
-MISO pad, board both ways, master setup     12 ns (assumed)
-total, the shortest SCK period for reads    42 ns
-=========================================== ========
+MISO therefore changes 10 to 20 ns after a rising edge of SCK, plus ``t_IN``
+and ``t_CO``, which may be before or after the falling edge. A mode 0 master
+samples only on the rising edge, so either is correct. The budget of a read
+bit at 25 MHz runs from one rising edge of SCK at the master to the next.
+Figures marked (a) are assumed and must be replaced by the board's trace
+report, the master's data sheet and the routed design before sign-off.
 
-At 20 MHz (50 ns) 8 ns remain. A master that samples MISO half a period late
-can read at 25 MHz, but that is not specified here.
+================================================== ========
+Item                                               Delay
+================================================== ========
+SCK trace, master to FPGA (a)                      1 ns
+SCK input buffer and route to ``sck_sample`` (a)   2 ns
+sampling uncertainty, one processing period        10 ns
+``sck_sample`` to the MISO register                10 ns
+MISO clock to output, route and buffer (a)         6 ns
+MISO trace, FPGA to master (a)                     1 ns
+master setup (a)                                   5 ns
+total                                              35 ns
+SCK period at 25 MHz                               40 ns
+margin                                             5 ns
+================================================== ========
+
+The unit testbench reads at exactly 25 MHz, with the master sampling MISO on
+the SCK rising edge through a delay of 15 ns that stands for the five assumed
+items. Each read starts at another of ten phases against the processing
+clock (0.5 to 9.5 ns), so the sampling uncertainty is covered to within
+0.5 ns and the worst read leaves 5.5 ns. With the delay at 21 ns the same
+reads fail (``tests/unit/ctrl/run`` and ``tests/unit/ctrl/run --planted``,
+commit f00204a).
 
 Loading one set of tables at full size (4,096 lines of four words) takes 16,384
 words, 21 ms at 25 MHz in bursts of any length. The later motion-compensation
@@ -80,27 +115,30 @@ Interrupt
 
 ``irq`` is high while any bit of ``EVENTS`` is set whose bit in
 ``IRQ_ENABLE`` is set. It goes low two cycles after the write that clears the
-last such bit.
+last such bit, and it is low in reset.
 
 Register map
 ------------
 
 Addresses are word addresses. Access types: RW read and write, RO read only,
 W1C write 1 to clear, WO write only (reads 0), CW counter cleared by any write.
+A write to an RO address or to an address missing from the map is refused
+(see the frame format above).
 
 ======== ================ ====== ============ ===================================================
 Address  Name             Access Reset        Contents
 ======== ================ ====== ============ ===================================================
 000h     ID               RO     5AF00001h    unit identification
 001h     CONTROL          RW     00000020h    see below
-002h     WINDOW           RW     00010010h    [11:0] window offset, [17:16] trigger tolerance
+002h     WINDOW           RW     00010010h    [11:0] window offset, 16 to ``SWEEP_SAMPLES - N_R``, [17:16] trigger tolerance
 003h     LOG              RW     00100000h    [9:0] log offset, [23:16] log gain
-004h     IRQ_ENABLE       RW     0            [7:0] one bit per EVENTS bit
-005h     EVENTS           W1C    00000020h    [7:0] sticky event bits, see below, bit 5 from the reset event
+004h     IRQ_ENABLE       RW     0            [8:0] one bit per EVENTS bit
+005h     EVENTS           W1C    00000020h    [8:0] sticky event bits, see below, bit 5 from the reset event
 006h     STATUS           RO     —            see below
 007h     SEQUENCE         RO     —            sequencer state, for diagnosis only
 008h     BLOCK            RO     0000FFFFh    [15:0] last armed block number, [31:16] block in or last out of its passes
 009h     LAST_EVENT       RO     00000000h    the latest event word
+00Ah     REFUSED          RO     0            [15:0] address of the last refused write, [16] refused for its value
 010h     SRC_MAC_LO       RW     0            source MAC [31:0]
 011h     SRC_MAC_HI       RW     0            source MAC [47:32] in [15:0]
 012h     DST_MAC_LO       RW     0            destination MAC [31:0]
@@ -119,6 +157,7 @@ Address  Name             Access Reset        Contents
 026h     PARITY_B         RO     —            bank B chips 0 and 1
 027h     ETH_COUNTS       RO     —            [15:0] frames sent, [31:16] lines dropped
 028h     SATURATIONS      RO     —            [15:0] engine saturation count
+029h     ETH_LOSSES       RO     —            [15:0] lines lost at domain resets, [31:16] events lost at domain resets
 030h     COMMIT_RVP       WO     —            [15:0] block number, commits the RVP fill buffer
 031h     COMMIT_TABLES    WO     —            [15:0] block number, commits the table fill buffer
 038h     FLASH_CMD        RW     0            write: [2:0] command; read: [31] busy, [30] refused, [29] verified, [28] marked, [7:0] last flash status
@@ -134,6 +173,8 @@ Address  Name             Access Reset        Contents
 
 Counters saturate at FFFFh. The parity, Ethernet and saturation counters are
 kept by their own units and are cleared only by those units' resets.
+``ETH_COUNTS`` and ``ETH_LOSSES`` wrap instead. ``ETH_LOSSES`` counts from
+power-up and no domain reset clears it (see Losses at resets).
 
 CONTROL
 ~~~~~~~
@@ -179,8 +220,8 @@ EVENTS
 Bit ``k`` for ``k`` from 1 to 6 is set by every event word of kind ``k``.
 Bit 0 is set when a flash command ends, and bit 7 when an event word was lost
 because the queue was full or a window write was dropped because its buffer
-was not free. A bit that is set in the same cycle as the write that clears it
-stays set.
+was not free. Bit 8 is set when a register write is refused. A bit that is
+set in the same cycle as the write that clears it stays set.
 
 Coefficient windows
 -------------------
@@ -267,6 +308,83 @@ Cause Reason a block was voided
 8–15  capture fault, capture cause = cause − 8
 ===== ==============================================================
 
+Losses at resets
+~~~~~~~~~~~~~~~~
+
+Image lines and event words wait in the Ethernet unit's FIFOs, and a reset of
+either the processing or the Ethernet domain empties them and cuts the
+datagram in flight. The unit counts what it loses this way, so that you can
+tell a reset loss from a loss on the network. It counts the lines and the
+event words that enter its FIFOs and the line and status datagrams that
+leave whole, in counters that only power-up clears. When the FIFOs reopen
+after either reset, everything that went in and did not leave whole was lost
+at that reset, and the totals since power-up are updated.
+
+You can read the totals in ``ETH_LOSSES`` and in every status datagram
+(bytes 52 and 53 hold the events and bytes 54 and 55 the lines, see the
+Ethernet unit's datagram layout). Both wrap at 65,536. The receiver of the
+datagrams can therefore account for every line of a block:
+
+* a gap in the line numbers with the loss totals unchanged is a network
+  loss, or a line that the unit dropped (``ETH_COUNTS`` bits 31 to 16),
+* the datagram number starting again at 0 marks an Ethernet-domain reset,
+  and a reset event (kind 5) a processing-domain reset,
+* the lines and events lost at a reset are the increase of the totals in
+  the first status datagram after it, at the latest the done event of the
+  next block.
+
+Two losses are not in these totals. A line that is being written into the
+FIFO when the processing domain resets belongs to a block that the reset
+voids, and is neither dropped nor counted. The two-word event queue of the
+register file is cleared by a processing reset, and the words in it are not
+counted. The counts are exact when a reset lasts longer than 200 ns, which
+every reset of the design does (a processing reset lasts at least 2.5 µs).
+
+Resets and the first cycle after them
+-------------------------------------
+
+Each port belongs to the domain of the logic behind it, and no port takes a
+transfer while that domain is in reset. The table gives what each port does
+during the reset and in the first cycle after it ends.
+
+====================== ============ ========================================== ==============================================
+Port                   Domain       During the reset                           First cycle after the reset
+====================== ============ ========================================== ==============================================
+SPI register port      processing   MISO low, SCK and MOSI ignored             a frame whose CS falls in this cycle or later
+                                                                               is taken, a frame that began in the reset is
+                                                                               ignored until CS goes high
+registers              processing   held at their reset values                 reset values, ``EVENTS`` bit 5 set, and the
+                                                                               reset event queued for the status datagram
+``irq``                processing   low                                        low until an enabled ``EVENTS`` bit is set
+ADC control port       processing   ``adc_csb`` high, ``adc_sclk`` low         idle, a write to ``ADC_SPI`` starts a frame
+``adc_sync``           processing   low                                        follows ``CONTROL`` bit 6
+configuration flash    processing   CS high                                    idle, a ``FLASH_CMD`` write is taken
+MDC and MDIO           processing   MDC low, MDIO released                     an MDIO start in this cycle is taken
+``phy_rst_n``          processing   low, as ``CONTROL`` bit 5 is held at 1     low until you clear ``CONTROL`` bit 5, and an
+                                                                               Ethernet reset leaves it alone
+status datagrams       both         no event is taken into the FIFO            the event FIFO opens two processing cycles
+                                                                               later, the register file's queue holds the
+                                                                               reset event until then
+RGMII transmit         Ethernet     TX_CTL low, TXC running                    idle, the first datagram starts when a whole
+                                                                               line or an event is queued
+image lines            both         every line that starts is dropped and      after a processing reset the unit is ready two
+                                    counted in ``ETH_COUNTS``                  cycles later and admits the first line offered,
+                                                                               after an Ethernet reset a line that starts in
+                                                                               the next two processing cycles is dropped and
+                                                                               counted, because the FIFO opens then
+ADC lanes and trigger  capture      nothing captured, the block in capture     alignment retrains, capture starts at the next
+                                    voided                                     block start after an arm
+SRAM buses             SRAM         CE# and WE# high, DQ released              CE# high for the pipeline depth and a
+                                                                               turnaround, ``sram_ready`` rises after the
+                                                                               read latency is trained
+====================== ============ ========================================== ==============================================
+
+A processing-domain reset ends the SPI frame that is running, and the port
+ignores the rest of it until CS goes high. Note that it also asserts the PHY
+reset, because ``CONTROL`` returns to 20h, so the link is down until you
+clear bit 5 again. The domain resets that ``CONTROL`` bits 1 to 3 request do
+not change any register.
+
 Requests that meet
 ------------------
 
@@ -276,14 +394,28 @@ Requests                                                Outcome
 block boundary and a commit for that block              the boundary is handled first, the block is voided and the commit refused
 capture fault and ``cap_done`` for the same block       the fault is handled first, the block is voided, ``cap_done`` is counted as stale
 SRAM reset and ``pass_done``                            the reset is handled first, ``pass_done`` is counted as stale
+passes starting and a table commit for that block       the start is handled first, the block is voided and the commit refused
 two commits                                             taken in the order of their SPI frames
 window write and commit of the same part                in the order of their SPI frames, a later write finds the buffer committed and is dropped
 ``EVENTS`` clear and a new event of that bit            the bit stays set
 counter clear and a count                               the counter reads 1
 page buffer access while the flash engine is busy       writes are dropped, reads return undefined data
-flash command while the engine is busy                  ignored
-ADC frame while the port is busy                        ignored
-MDIO start while MDIO is busy                           passed on, the Ethernet unit's rule applies
+flash command while the engine is busy                  ignored, ``FLASH_CMD`` bit 30 unchanged
+``FLASH_ADDR`` or ``FLASH_LENGTH`` write while busy     order free for the running command, which took both at its start
+``FLASH_EXPECT`` write during a verify                  the value at the end of the verify decides bit 29
+``FLASH_CMD`` or ``FLASH_CRC`` read while busy          order free, the read returns the state at its fetch
+ADC frame while the port is busy                        not sent, ``ADC_SPI`` bits 23 to 0 read back the frame written
+MDIO start while MDIO is busy                           ignored by the MDIO master
+MDIO access while ``phy_rst_n`` is low                  sent, the PHY in reset ignores it and a read returns undefined data
+``CONTROL`` write and a processing reset it requests    the write takes effect, then the reset returns ``CONTROL`` to 20h
+``WINDOW`` write and an arm                             an arm takes the value written before it, a block keeps the value
+                                                        taken at its arm
+refused write and another ``EVENTS`` bit                both bits are set
+two refused writes                                      ``REFUSED`` holds the later
+Ethernet reset and a line being written                 the line is dropped and counted in ``ETH_COUNTS``
+either reset and a datagram in flight                   the datagram is cut and counted in ``ETH_LOSSES``
+``ETH_LOSSES`` read and a reset                         order free, the totals change once, within 100 ns after the FIFOs
+                                                        reopen
 two SPI frames                                          cannot overlap, CS delimits them
 ======================================================= =====================================================================
 

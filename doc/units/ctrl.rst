@@ -12,12 +12,39 @@ payload computer sees at the pins and registers is specified in
 Module              File                   Contents
 =================== ====================== ===========================================
 ``ctrl``            ``ctrl.sv``            register file, counters, event queue, read mux
-``ctrl_spi_slave``  ``ctrl_spi_slave.sv``  SCK, CS and MOSI sampled at 100 MHz
+``ctrl_spi_slave``  ``ctrl_spi_slave.sv``  SCK, CS and MOSI sampled at 100 MHz, MISO
 ``ctrl_seq``        ``ctrl_seq.sv``        sweep slot timer, banks, parts, passes, voids
 ``ctrl_coef``       ``ctrl_coef.sv``       table RAM, block words, RVP words, line streams
 ``ctrl_flash``      ``ctrl_flash.sv``      flash SPI master, address guard, CRC-32
 ``ctrl_adc_spi``    ``ctrl_adc_spi.sv``    24-bit write frames to the ADC
 =================== ====================== ===========================================
+
+Register port
+-------------
+
+The SPI slave samples the pins with the processing clock, SCK through its own
+three flops and CS and MOSI through ``sync_bit``. The bit count, the command,
+the address and the shift registers move on a rising edge seen between the
+second and third SCK flops. Reads at 25 MHz leave too little of the period
+for MISO to wait for that, so the MISO register looks at the first SCK flop
+(``sck_sample``) as well. While a rising edge is in the first two flops and
+not yet counted, it outputs the next bit instead of the current one: bit 30
+of the output shift register, or bit 31 of the next read word at the last
+bit of the dummy byte or of a word. MISO therefore follows an edge by one
+cycle after it is sampled. ``sck_sample`` is read only by the chain and by
+the MISO register, and the master samples MISO a whole SCK period later, so
+a metastable sample costs at most one cycle of that period. The read word is
+fetched a whole word ahead (at the end of the address field, then at the
+start of each word), and the read mux needs three cycles, so it is ready long
+before its first bit is due.
+
+The register file decodes the address one cycle after the slave sets or
+steps it, which is many cycles before the word's write arrives, so the
+refusal of read-only and unmapped addresses adds only an AND to the write
+enables. A ``WINDOW`` write is judged on its value and taken one cycle after
+the others, which keeps the range compare off the other write enables.
+A refused write reaches neither the register file, the coefficient store nor
+the page buffer.
 
 Block sequencer
 ---------------
@@ -223,25 +250,45 @@ and synthesizes both sizes. The testbench models capture (triggers, arm,
 (``cap_done`` only for accepted tags unless a stale one is planted), the bank
 controllers (pass order and bank ownership) and the engines (every
 coefficient line checked against the block that owns the pass). The payload
-computer loads each block's geometry through the SPI port at 25 MHz and reads
-at 20 MHz with 12 ns of MISO path delay.
+computer loads each block's geometry through the SPI port and reads status,
+all at exactly 25 MHz, sampling MISO on the SCK rising edge through 15 ns of
+delay, the assumed figures of the MISO budget in ``interface.rst``. Each read
+starts at another phase of the processing clock.
 
-``run --planted`` builds five planted faults, and each must fail: reads at 25
-MHz, tables loaded for the wrong block, an early first arm after reset, the
-engine's address guard removed, and the flash's protect bits cleared.
+The ``register_port`` case writes and reads back every read-write register
+within its defined bits, reads a burst of seven registers at ten phases,
+fills and reads back the page buffer in one burst each, clears an event bit
+and a fault counter, and reads the read-only and write-only classes. It then
+writes to six read-only and eight unmapped addresses (``ID`` and the first
+address past the table window among them) and checks that each is refused,
+flagged in ``EVENTS`` bit 8 and ``REFUSED`` and changes nothing, runs a
+burst from writable into refused addresses, writes the window offsets 0, 15,
+``SWEEP_SAMPLES - N_R + 1`` and 4,095 (refused) and 16 and
+``SWEEP_SAMPLES - N_R`` (taken), raises the interrupt on a refusal, and sends
+frames cut in the address, in a data word, after the header alone and in a
+read, and two unknown commands.
+
+``run --planted`` builds eight planted faults, and each must fail: MISO
+sampled through 21 ns of delay, tables loaded for the wrong block, an early
+first arm after reset, the engine's address guard removed, the flash's
+protect bits cleared, MISO steered from the second SCK flop as before, the
+write refusal removed, and the window limit one too high.
 
 Resources and timing
 --------------------
 
 Out of context at full size, with Yosys 0.69 ``synth_ecp5 -nowidelut`` and
 nextpnr-ecp5 0.11.1 ``--85k --package CABGA554 --speed 8 --out-of-context
---placer static --freq 133``, one thread a run. The parts were synthesized
-alone for their shares.
+--placer static``, the clock constrained to 133 MHz, one thread a run. To
+repeat a run, use ``SEED=n tests/unit/ctrl/ooc``. The parts were synthesized
+alone for their shares before the register port changes below, and only the
+whole unit has been measured since.
 
 =============================== ===== ===== ====== ==========
 Part                            LUT4  FF    DP16KD MULT18X18D
 =============================== ===== ===== ====== ==========
-whole unit                      3,118 3,327 55     0
+whole unit, commit f00204a      3,219 3,365 55     0
+whole unit, commit 8f71756      3,118 3,327 55     0
 coefficient store               559   1,710 54     0
 sequencer                       698   289   0      0
 flash engine                    491   327   1      0
@@ -249,25 +296,36 @@ SPI slave                       159   174   0      0
 register file, counters, ports  1,211 827   0      0
 =============================== ===== ===== ====== ==========
 
-After packing, nextpnr reports 3,572 TRELLIS_COMB and 20 TRELLIS_RAMW.
+==== =================== =================== ======
+Seed Fmax at f00204a     Fmax at 8f71756     Target
+==== =================== =================== ======
+1    130.3 MHz           142.2 MHz           133
+2    130.2 MHz           142.7 MHz           133
+3    137.2 MHz           not run             133
+==== =================== =================== ======
 
-==== ================ ======
-Seed Fmax (MHz)       Target
-==== ================ ======
-1    142.2            133
-2    142.7            133
-==== ================ ======
+Two changes were needed to reach 133 MHz at first. The first run reached
+114 MHz, limited by the page buffer's block RAM output (4.1 ns clock to
+output) into the read mux, so the buffer output now has a second register.
+The second reached 131 MHz through the 36-way read mux, which is now split
+into four registered 16-way groups and a final select. The SPI slave takes
+the read word three cycles after its fetch, well inside the dummy byte.
 
-Two changes were needed to reach 133 MHz. The first run reached 114 MHz,
-limited by the page buffer's block RAM output (4.1 ns clock to output) into
-the read mux, so the buffer output now has a second register. The second
-reached 131 MHz through the 36-way read mux, which is now split into four
-registered 16-way groups and a final select. The SPI slave takes the read
-word three cycles after its fetch, well inside the dummy byte.
+The MISO steering, the write refusal and the registers ``REFUSED`` and
+``ETH_LOSSES`` added 101 LUT4 and 38 flops, and seeds 1 and 2 now miss
+133 MHz. On the first run of these changes the ``WINDOW`` range compare fed
+every write enable (132.3 MHz on seed 1), so a ``WINDOW`` write is now taken
+a cycle later. Seeds 1 and 2 are then limited by a path inside the sequencer,
+from its own registers through its message handling to the enable of a
+16-bit register (7.7 ns), which the changes did not touch, and seed 3 by the
+coefficient store's block RAM output. The
+sequencer path has not been shortened yet.
 
 Not done
 --------
 
+* Out of context the unit misses 133 MHz on seeds 1 and 2 (130.3 and
+  130.2 MHz) and meets it on seed 3, see above.
 * The register port, sequencer and flash engine use 2,559 LUT4 against the
   2,000 estimate. The register file with its read mux and counters is the
   largest part, then the sequencer and the flash engine.

@@ -52,6 +52,8 @@ Port                         Dir    Clock      Use
 ``mdio_*``, ``phy_reset``    in/out processing PHY management
 ``frames_sent``              out    processing good frames sent since the Ethernet reset, wraps
 ``lines_dropped``            out    processing lines refused or cut, since the processing reset, wraps
+``lines_lost``               out    processing lines lost at domain resets, since power-up, wraps
+``events_lost``              out    processing event words lost at domain resets, since power-up, wraps
 ``rgmii_*``, ``mdc``,        pins   Ethernet   to the PHY
 ``mdio``, ``phy_rst_n``
 ============================ ====== ========== ==================================================
@@ -94,10 +96,13 @@ Offset Bytes Field                   Value
                                      reset, from 0
 50     2     block number            ``block_number`` at the line's first pixel, or at
                                      the event
-52     1     channel                 0 H, 1 V (0 for status)
+52     1     channel                 0 H, 1 V, or for status bits 15:8 of the events
+                                     lost at resets
 53     1     flags                   bit 0 first line of the block, bit 1 last line,
-                                     bits 3:2 block tag (0 for status)
-54     2     pixel line j            line number from the tag (0 for status)
+                                     bits 3:2 block tag, or for status bits 7:0 of the
+                                     events lost at resets
+54     2     pixel line j            line number from the tag, or for status the lines
+                                     lost at resets
 56     2     count                   pixels in the line, or 1 event word
 58     n     payload                 pixels in azimuth order (pixel q at 58 + q), or
                                      the 32-bit event word
@@ -155,8 +160,9 @@ frame: 32 preamble ones, start, operation (01 write, 10 read), PHY and
 register address, turnaround and 16 data bits. MDIO changes as MDC falls and
 read data is taken as MDC rises. MDC runs at 2 MHz from the 100 MHz clock.
 ``mdio_rdata`` holds the last read. ``phy_rst_n`` is the inverse of
-``phy_reset``, registered, and is not touched by any reset, so a reset of the
-processing domain leaves the link up.
+``phy_reset``, registered, and its flop has no reset. Note that a reset of
+the processing domain still asserts the PHY reset, because it returns
+``CONTROL`` bit 5 (``phy_reset``) to 1.
 
 Clock crossings
 ---------------
@@ -171,6 +177,10 @@ event words            processing to Ethernet ``async_fifo``, Gray pointers
 addresses and ports    processing to Ethernet quasi-static, held while enabled
 ``frames_sent``        Ethernet to processing Gray counter, ``sync_bit``, taken when
                                               two samples agree
+lines and events in    processing to Ethernet Gray counters, ``sync_bit``, read when
+                                              the FIFOs reopen
+lines and events lost  Ethernet to processing ``sync_bit``, changed once a reset,
+                                              taken when two samples agree
 resets                 both                   ``reset_sync``
 ====================== ====================== ========================================
 
@@ -180,17 +190,42 @@ Resets
 A reset of the Ethernet domain clears the FIFOs on both sides. The frame in
 flight stops at once, so the PHY sees it cut short and the receiver drops it
 on its FCS. A line that was being written is cut, and lines that start while
-the FIFO is held in reset are dropped, and both are counted. Lines already
-queued are lost with the FIFO and are not counted. The receiver sees the gap
-in the line numbers and the datagram number restarting at 0. The first line
-that starts once the FIFO write side leaves reset is admitted.
+the FIFO is held in reset are dropped, and both are counted in
+``lines_dropped``. Lines and events already queued are lost with the FIFOs
+and are counted in ``lines_lost`` and ``events_lost``. The receiver sees the
+gap in the line numbers and the datagram number restarting at 0. The first
+line that starts once the FIFO write side leaves reset is admitted.
 
 A reset of the processing domain clears the writers, the FIFOs and the
-counters there. The FIFO output registers are cleared with the FIFO read
-sides, and the frame in flight ends with an error byte. The writers leave
-reset on the same edge as the FIFO write sides (two cycles after the
-processing reset), so a line offered in the first cycle that ``pix_ready`` is
-high is admitted.
+counters there, except the loss counts. The FIFO output registers are cleared
+with the FIFO read sides, and the frame in flight ends with an error byte.
+The lines and events that were queued are counted in ``lines_lost`` and
+``events_lost``. The writers leave reset on the same edge as the FIFO write
+sides (two cycles after the processing reset), so a line offered in the first
+cycle that ``pix_ready`` is high is admitted.
+
+Loss counts
+~~~~~~~~~~~
+
+Four counters that only power-up clears (their flops have initial values and
+no reset) count what goes into the FIFOs and what leaves them whole: lines
+whose last word was written, per channel, and event words written, in the
+processing domain, and line and status datagrams whose FCS was sent, in the
+Ethernet domain. The processing counts cross in Gray code. Either reset
+empties the FIFOs, so when the FIFO read sides leave reset (a ``reset_sync``
+of both resets, used as data) the Ethernet side sets the lines lost to the
+lines in less the line datagrams out, and the events lost likewise. Both
+values are sent in every status datagram and cross back to ``lines_lost``
+and ``events_lost``, which take a value when two samples agree.
+
+The result is exact when the counts in have stopped and settled and the
+counts out are final by the time the read sides leave reset. The counts in
+stop when the FIFO write sides enter reset. A datagram whose last word had
+left the FIFO before a processing reset can still end up to 12 Ethernet
+clocks later, and counts as sent. A reset of 200 ns or more covers both, and
+every reset of the design is longer. A line cut in the writer by a
+processing reset is not counted anywhere, because the reset also voids its
+block.
 
 Verification
 ------------
@@ -199,7 +234,8 @@ Verification
 (32 pixels a line, 64-word FIFOs) and at full size (512 pixels, 1,024 words),
 and then runs the reduced testbench on five copies of the unit, each with one
 planted fault (CRC polynomial, IPv4 checksum inversion, room check, gap
-length, MDIO read alignment). Every planted fault fails the testbench. The
+length, MDIO read alignment, status datagrams counted as lines). Every
+planted fault fails the testbench. The
 testbench receives the pins with ``sim/rgmii_sink.sv``, which checks preamble,
 SFD, FCS, gap and the setup and hold of TXD and TX_CTL around both TXC edges,
 and parses and compares every datagram with the lines that were offered.
@@ -212,10 +248,14 @@ Phase Case                                         Checked
 2     pixels at full rate on both channels, beyond missing lines equal the dropped count
       the link
 3     ``enable`` low                               nothing sent, nothing counted
-4     Ethernet reset in mid-frame, a line in the   frame in flight lost, lines in reset
-      first cycle after it                         counted, later lines arrive
-5     processing reset in mid-frame, a line and an at most one bad frame, the line and the
-      MDIO write in the first cycle after it       write succeed
+4     Ethernet reset in mid-frame with three       frame in flight lost, every missing line
+      events queued, a line in the first cycle     dropped or lost and counted, every
+      after it                                     missing event counted, later lines
+                                                   arrive, the next status datagram
+                                                   carries the loss counts
+5     processing reset in mid-frame with three     at most one bad frame, lines and
+      events queued, a line and an MDIO write in   events lost counted exactly, the line
+      the first cycle after it                     and the write succeed
 6     MDIO reads and writes against a PHY model,   data, MDC period
       PHY reset
 ===== ============================================ ========================================
@@ -250,7 +290,6 @@ first synchronizer flop). To repeat a run, use::
 Not done
 --------
 
-The UDP checksum is not computed (0 is legal for IPv4). Lines already queued
-when the Ethernet domain resets are not counted as dropped. There is no
+The UDP checksum is not computed (0 is legal for IPv4). There is no
 receive path, no pause frame handling and no link-state check, and the RGMII
 output timing against the PHY is left to the full-design run.

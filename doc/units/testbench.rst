@@ -45,8 +45,9 @@ The next block's part is therefore loaded while the current block is in its
 passes. Only the table lines that differ from what the fill buffer already
 holds are sent. The point-target scene of the vector writer uses one
 geometry for every block, so after the first two sets only the block words
-change. Writes run at 25 MHz and reads at 20 MHz, as the Interface document
-(SPI register port, Timing) allows.
+change. Writes and reads run at 25 MHz, and the master samples MISO on each
+SCK rising edge through 15 ns of delay, as the Interface document (SPI
+register port, Timing) budgets.
 
 The datagram receiver parses every frame that the RGMII receiver passes. It
 checks the Ethernet, IPv4 and UDP headers (destination, EtherType, header
