@@ -202,20 +202,35 @@ module eth_subsys
   /* verilator lint_off PROCASSINIT */
   logic [1:0][15:0] admitted_bin = '0, admitted_gray = '0;
   logic [15:0]      pushed_bin = '0, pushed_gray = '0;
+  logic [1:0]       admitted_q = '0;
+  logic             pushed_q = 1'b0;
+  logic             armed_proc = 1'b0, armed_eth = 1'b0;
   logic [15:0]      lines_out = '0, events_out = '0;
   logic             clear_last = 1'b1;
   /* verilator lint_on PROCASSINIT */
   logic             clear;
 
-  // released with the FIFO read sides, and used as data only
+  // released with the FIFO sides, and used as data only
+  logic proc_seen;
+
   reset_sync u_clear (.clk(clk_eth), .arst(rst_proc | rst_eth), .rst(clear));
+  reset_sync u_proc_seen (.clk(clk_proc), .arst(rst_proc), .rst(proc_seen));
+
+  // Count only after each domain has been in reset once, because the
+  // pulses counted are undefined before that.
+  always_ff @(posedge clk_proc) if (proc_seen) armed_proc <= 1'b1;
+  always_ff @(posedge clk_eth) if (clear) armed_eth <= 1'b1;
+
+  // count a cycle late to keep the adders off the write paths
 
   always_ff @(posedge clk_proc) begin
+    admitted_q <= line_admitted & {2{armed_proc}};
+    pushed_q   <= event_valid & event_ready & armed_proc;
     for (int c = 0; c < 2; c++) begin
-      admitted_bin[c]  <= admitted_bin[c] + 16'(line_admitted[c]);
+      admitted_bin[c]  <= admitted_bin[c] + 16'(admitted_q[c]);
       admitted_gray[c] <= admitted_bin[c] ^ (admitted_bin[c] >> 1);
     end
-    pushed_bin  <= pushed_bin + 16'(event_valid & event_ready);
+    pushed_bin  <= pushed_bin + 16'(pushed_q);
     pushed_gray <= pushed_bin ^ (pushed_bin >> 1);
   end
 
@@ -229,13 +244,16 @@ module eth_subsys
   logic [1:0][15:0] admitted_eth;
   logic [15:0]      pushed_eth, lines_in;
 
+  wire line_sent  = armed_eth & frame_done & frame_line;
+  wire event_sent = armed_eth & frame_done & ~frame_line;
+
   always_ff @(posedge clk_eth) begin
     admitted_eth[1] <= from_gray(in_gray_eth[47:32]);
     admitted_eth[0] <= from_gray(in_gray_eth[31:16]);
     pushed_eth      <= from_gray(in_gray_eth[15:0]);
     lines_in        <= admitted_eth[0] + admitted_eth[1];
-    lines_out       <= lines_out + 16'(frame_done & frame_line);
-    events_out      <= events_out + 16'(frame_done & !frame_line);
+    lines_out       <= lines_out + 16'(line_sent);
+    events_out      <= events_out + 16'(event_sent);
     clear_last      <= clear;
     if (clear_last && !clear) begin
       lines_lost_eth  <= lines_in - lines_out;
