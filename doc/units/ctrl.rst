@@ -268,11 +268,12 @@ burst from writable into refused addresses, writes the window offsets 0, 15,
 frames cut in the address, in a data word, after the header alone and in a
 read, and two unknown commands.
 
-``run --planted`` builds eight planted faults, and each must fail: MISO
+``run --planted`` builds nine planted faults, and each must fail: MISO
 sampled through 21 ns of delay, tables loaded for the wrong block, an early
 first arm after reset, the engine's address guard removed, the flash's
-protect bits cleared, MISO steered from the second SCK flop as before, the
-write refusal removed, and the window limit one too high.
+protect bits cleared, MISO steered from the second SCK flop as before, a
+refused address not flagged, ``FLASH_CRC`` decoded as writable, and the
+window limit one too high.
 
 Resources and timing
 --------------------
