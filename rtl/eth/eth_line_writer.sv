@@ -24,7 +24,7 @@ module eth_line_writer
   input  logic [FIFO_LOG2:0]   fifo_level,
 
   output logic                 dropped,
-  output logic                 admitted       // the last word of a line went into the FIFO
+  output logic                 admitted       // the last word of a line went into the FIFO, a cycle late
 );
 
   localparam int WORDS = LINE_PIXELS / 4;
@@ -81,18 +81,17 @@ module eth_line_writer
     endcase
   end
 
-  assign admitted = fifo_ready & (((state == TAKE) & take & (last_pixel | (pix_tag.eol & (boundary >= COUNT_W'(LINE_PIXELS)))))
-                               | ((state == PAD) & (count >= COUNT_W'(LINE_PIXELS - 4))));
-
   // line state
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state   <= IDLE;
-      count   <= '0;
-      pack    <= '0;
-      dropped <= 1'b0;
+      state    <= IDLE;
+      count    <= '0;
+      pack     <= '0;
+      dropped  <= 1'b0;
+      admitted <= 1'b0;
     end else begin
-      dropped <= 1'b0;
+      dropped  <= 1'b0;
+      admitted <= 1'b0;
       case (state)
         IDLE:
           if (take && pix_tag.sol) begin
@@ -120,10 +119,13 @@ module eth_line_writer
               default: ;
             endcase
             count <= count + 1'b1;
-            if (last_pixel) state <= pix_tag.eol ? IDLE : SKIP;
-            else if (pix_tag.eol) begin
-              count <= boundary;
-              state <= (boundary >= COUNT_W'(LINE_PIXELS)) ? IDLE : PAD;
+            if (last_pixel) begin
+              state    <= pix_tag.eol ? IDLE : SKIP;
+              admitted <= 1'b1;
+            end else if (pix_tag.eol) begin
+              count    <= boundary;
+              state    <= (boundary >= COUNT_W'(LINE_PIXELS)) ? IDLE : PAD;
+              admitted <= boundary >= COUNT_W'(LINE_PIXELS);
             end
           end
 
@@ -134,7 +136,10 @@ module eth_line_writer
             state   <= IDLE;
           end else begin
             count <= count + COUNT_W'(4);
-            if (count >= COUNT_W'(LINE_PIXELS - 4)) state <= IDLE;
+            if (count >= COUNT_W'(LINE_PIXELS - 4)) begin
+              state    <= IDLE;
+              admitted <= 1'b1;
+            end
           end
 
         SKIP:

@@ -202,7 +202,6 @@ module eth_subsys
   /* verilator lint_off PROCASSINIT */
   logic [1:0][15:0] admitted_bin = '0, admitted_gray = '0;
   logic [15:0]      pushed_bin = '0, pushed_gray = '0;
-  logic [1:0]       admitted_q = '0;
   logic             pushed_q = 1'b0;
   logic             armed_proc = 1'b0, armed_eth = 1'b0;
   logic [15:0]      lines_out = '0, events_out = '0;
@@ -210,10 +209,11 @@ module eth_subsys
   /* verilator lint_on PROCASSINIT */
   logic             clear;
 
-  // released with the FIFO sides, and used as data only
+  // Release a cycle after the FIFO read sides, with a stage more, so that
+  // synthesis does not merge it with theirs and load their reset net.
   logic proc_seen;
 
-  reset_sync u_clear (.clk(clk_eth), .arst(rst_proc | rst_eth), .rst(clear));
+  reset_sync #(.STAGES(3)) u_clear (.clk(clk_eth), .arst(rst_proc | rst_eth), .rst(clear));
   reset_sync u_proc_seen (.clk(clk_proc), .arst(rst_proc), .rst(proc_seen));
 
   // Count only after each domain has been in reset once, because the
@@ -221,13 +221,12 @@ module eth_subsys
   always_ff @(posedge clk_proc) if (proc_seen) armed_proc <= 1'b1;
   always_ff @(posedge clk_eth) if (clear) armed_eth <= 1'b1;
 
-  // count a cycle late to keep the adders off the write paths
+  // count the pushes a cycle late to keep the adder off the write path
 
   always_ff @(posedge clk_proc) begin
-    admitted_q <= line_admitted & {2{armed_proc}};
-    pushed_q   <= event_valid & event_ready & armed_proc;
+    pushed_q <= event_valid & event_ready & armed_proc;
     for (int c = 0; c < 2; c++) begin
-      admitted_bin[c]  <= admitted_bin[c] + 16'(admitted_q[c]);
+      admitted_bin[c]  <= admitted_bin[c] + 16'(line_admitted[c] & armed_proc);
       admitted_gray[c] <= admitted_bin[c] ^ (admitted_bin[c] >> 1);
     end
     pushed_bin  <= pushed_bin + 16'(pushed_q);
