@@ -102,7 +102,7 @@ items. Each read starts at another of ten phases against the processing
 clock (0.5 to 9.5 ns), so the sampling uncertainty is covered to within
 0.5 ns and the worst read leaves 5.5 ns. With the delay at 21 ns the same
 reads fail (``tests/unit/ctrl/run`` and ``tests/unit/ctrl/run --planted``,
-commit f00204a).
+commit 2282df9).
 
 Loading one set of tables at full size (4,096 lines of four words) takes 16,384
 words, 21 ms at 25 MHz in bursts of any length. The later motion-compensation

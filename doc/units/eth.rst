@@ -270,19 +270,31 @@ clock to 133 MHz. Because an out-of-context run has no pads, the
 script replaces each ``ODDRX1F`` by two flops and turns the MDIO tristate into
 logic. The I/O timing of the RGMII pins belongs to the full-design run.
 
-============= ==== ============= =============== ===== ===== ====== ==========
-Configuration Seed Ethernet Fmax Processing Fmax LUT4  FF    DP16KD MULT18X18D
-============= ==== ============= =============== ===== ===== ====== ==========
-full          1    170.4 MHz     143.5 MHz       1,943 1,284 4      0
-full          2    180.1 MHz     146.7 MHz       1,943 1,284 4      0
-full          3    170.8 MHz     137.5 MHz       1,943 1,284 4      0
-reduced       1    182.1 MHz     167.9 MHz       1,776 1,196 2      0
-============= ==== ============= =============== ===== ===== ====== ==========
+============= ======= ==== ============= =============== ===== ===== ====== ==========
+Configuration Commit  Seed Ethernet Fmax Processing Fmax LUT4  FF    DP16KD MULT18X18D
+============= ======= ==== ============= =============== ===== ===== ====== ==========
+full          f80296a 1    151.8 MHz     133.7 MHz       2,268 2,148 4      0
+full          f80296a 2    147.9 MHz     133.6 MHz       2,268 2,148 4      0
+full          8f71756 1    158.4 MHz     133.9 MHz       1,985 1,676 4      0
+full          older   1    170.4 MHz     143.5 MHz       1,943 1,284 4      0
+full          older   2    180.1 MHz     146.7 MHz       1,943 1,284 4      0
+full          older   3    170.8 MHz     137.5 MHz       1,943 1,284 4      0
+reduced       older   1    182.1 MHz     167.9 MHz       1,776 1,196 2      0
+============= ======= ==== ============= =============== ===== ===== ====== ==========
 
-The LUT4 count includes 414 carry and 72 distributed RAM LUTs at full size,
-against a budget of 2,500 LUTs and 8 DP16KD. The routed delay of every
-crossing between the two clocks is at most 1.14 ns (Gray pointers into their
-first synchronizer flop). To repeat a run, use::
+The LUT4 column counts each carry cell as two LUTs and each distributed RAM
+as six, against a budget of 2,500 LUTs and 8 DP16KD. The rows marked older
+were taken before the FIFO and reset changes that precede commit 8f71756,
+and have not been repeated. The Ethernet clock misses 166 MHz on every
+recent run, the loss counts included or not, and on all of them the critical
+path is the FIFO read side: the registered empty flag and ``fetch`` into
+the read pointer adder and the word count of ``eth_word_buffer`` (6.6 ns on
+seed 1). The loss counts add 283 LUTs and 472 flops, most of them in the
+synchronized Gray and loss values. The routed delay of every crossing
+between the two clocks was at most 1.14 ns on the older runs (Gray pointers
+into their first synchronizer flop), and has not been measured since.
+
+To repeat a run, use::
 
    SEED=1 tests/unit/eth/ooc
    tests/unit/eth/ooc AZ_LOG2=6 FIFO_LOG2=6
@@ -290,6 +302,7 @@ first synchronizer flop). To repeat a run, use::
 Not done
 --------
 
-The UDP checksum is not computed (0 is legal for IPv4). There is no
+The Ethernet clock misses 166 MHz out of context (151.8 and 147.9 MHz). The
+UDP checksum is not computed (0 is legal for IPv4). There is no
 receive path, no pause frame handling and no link-state check, and the RGMII
 output timing against the PHY is left to the full-design run.
