@@ -1039,6 +1039,8 @@ module tb_top
   // be ignored (all zeros) and the one at it correct, so a frame that begins
   // in the first cycle out of reset is taken.
   task automatic reset_then_read(input real delay, output logic [31:0] value);
+    // start on an oscillator edge, because the reset is stretched on that clock
+    @(posedge osc_25m);
     reg_write(A_CONTROL, 32'(1 << C_PROC_RESET));
     #(delay);
     reg_read(A_ID, value);
