@@ -212,9 +212,11 @@ no reset) count what goes into the FIFOs and what leaves them whole: lines
 whose last word was written, per channel, and event words written, in the
 processing domain, and line and status datagrams whose FCS was sent, in the
 Ethernet domain. The processing counts cross in Gray code. Either reset
-empties the FIFOs, so when the FIFO read sides leave reset (a ``reset_sync``
-of both resets, used as data) the Ethernet side sets the lines lost to the
-lines in less the line datagrams out, and the events lost likewise. Both
+empties the FIFOs, so one cycle after the FIFO read sides leave reset (a
+three-stage ``reset_sync`` of both resets, used as data) the Ethernet side
+sets the lines lost to the lines in less the line datagrams out, and the
+events lost likewise. Counting starts only after each domain has been in
+reset once, because the pulses counted are undefined before that. Both
 values are sent in every status datagram and cross back to ``lines_lost``
 and ``events_lost``, which take a value when two samples agree.
 
