@@ -23,7 +23,8 @@ module eth_line_writer
   output logic [32:0]          fifo_data,
   input  logic [FIFO_LOG2:0]   fifo_level,
 
-  output logic                 dropped
+  output logic                 dropped,
+  output logic                 admitted       // the last word of a line went into the FIFO, a cycle late
 );
 
   localparam int WORDS = LINE_PIXELS / 4;
@@ -83,12 +84,14 @@ module eth_line_writer
   // line state
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state   <= IDLE;
-      count   <= '0;
-      pack    <= '0;
-      dropped <= 1'b0;
+      state    <= IDLE;
+      count    <= '0;
+      pack     <= '0;
+      dropped  <= 1'b0;
+      admitted <= 1'b0;
     end else begin
-      dropped <= 1'b0;
+      dropped  <= 1'b0;
+      admitted <= 1'b0;
       case (state)
         IDLE:
           if (take && pix_tag.sol) begin
@@ -116,10 +119,13 @@ module eth_line_writer
               default: ;
             endcase
             count <= count + 1'b1;
-            if (last_pixel) state <= pix_tag.eol ? IDLE : SKIP;
-            else if (pix_tag.eol) begin
-              count <= boundary;
-              state <= (boundary >= COUNT_W'(LINE_PIXELS)) ? IDLE : PAD;
+            if (last_pixel) begin
+              state    <= pix_tag.eol ? IDLE : SKIP;
+              admitted <= 1'b1;
+            end else if (pix_tag.eol) begin
+              count    <= boundary;
+              state    <= (boundary >= COUNT_W'(LINE_PIXELS)) ? IDLE : PAD;
+              admitted <= boundary >= COUNT_W'(LINE_PIXELS);
             end
           end
 
@@ -130,7 +136,10 @@ module eth_line_writer
             state   <= IDLE;
           end else begin
             count <= count + COUNT_W'(4);
-            if (count >= COUNT_W'(LINE_PIXELS - 4)) state <= IDLE;
+            if (count >= COUNT_W'(LINE_PIXELS - 4)) begin
+              state    <= IDLE;
+              admitted <= 1'b1;
+            end
           end
 
         SKIP:
