@@ -162,13 +162,15 @@ Cause Name                     When
 3     trigger missing          no trigger within tolerance by half a sweep after it was due
 4     trigger early or late    a trigger outside the tolerance window during a block
 5     overflow                 a window sample finds the FIFO full
+6     capture reset            ``capture_reset`` rises while the clock runs, ``fault_block``
+                               is the last armed tag
 ===== ======================== ============================================================
 
 Capture faults cross to the processing domain by a four-phase handshake. A
 second capture fault that meets a handshake in flight is dropped, because its
 block is already void. A frame error outside a block gives no fault and only
-retrains. When a clock loss and a capture fault meet in one cycle, cause 1 is
-reported.
+retrains. When a clock loss, a capture reset and a capture fault meet in one
+cycle, the lowest cause is reported.
 
 Resets
 ~~~~~~
@@ -176,10 +178,19 @@ Resets
 ``capture_reset`` (a register level) and ``rst_proc`` hold the capture
 domain in reset through ``reset_sync``, one processing clock after the level
 rises. Because the FIFO clears both of its sides on either side's reset,
-``out_valid`` is low for the whole capture reset. The partial line of the
-running block is voided, no fault is given for it, and the arm in flight (if
-any) is kept. ``rst_proc`` also restarts the watchdog, so the capture domain
+``out_valid`` is low for the whole capture reset. The arm in flight (if any)
+is kept. ``rst_proc`` also restarts the watchdog, so the capture domain
 stays held until the restart sequence has run.
+
+A capture reset while the clock runs gives a fault with cause 6 for the last
+armed block, as a clock loss gives cause 1, so that the sequencer voids the
+block at once and sends ``capture_abort`` downstream. The reset clears the
+FIFO under the running block, and the range unit frames its FFT input by
+counting from a line start. Without the abort it keeps the partial line, the
+first line of the next block completes it, and every later line of that
+block straddles two sweeps. The ``resets_capture`` scenario of the top-level
+testbench showed exactly this (block 6 differed from the model in every
+line) before the fault was added.
 
 Ports
 ~~~~~
@@ -304,7 +315,7 @@ Scenario            Stimulus                                              Faults
 ``missing``         trigger of sweep 5 left out                           3
 ``early``, ``late`` trigger of sweep 7 moved 3 samples                    4
 ``overflow``        output not ready until the FIFO fills                 5
-``capture_reset``   ``capture_reset`` for 2 µs mid-block, arm in the      none
+``capture_reset``   ``capture_reset`` for 2 µs mid-block, arm in the      6
                     first cycle after it
 ``proc_reset``      ``rst_proc`` for 200 ns mid-block, arm in the first   none
                     cycle after it

@@ -14,7 +14,8 @@ module capture_clock_monitor #(
   output logic divider_reset,
   output logic capture_hold,    // asynchronous reset request for the capture domain
   output logic clock_ok,
-  output logic lost             // pulse
+  output logic lost,            // pulse
+  output logic reset_start      // pulse, capture_reset while the clock runs
 );
 
   typedef enum logic [2:0] {
@@ -82,17 +83,27 @@ module capture_clock_monitor #(
       endcase
     end
 
+  // Keep a copy of the hold for synchronous logic, because the hold itself is
+  // an asynchronous reset.
+  logic hold_next, held;
+
+  assign hold_next = !(state == CONFIRM || state == RUNNING) || capture_reset;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       eclk_stop     <= 1'b0;
       divider_reset <= 1'b0;
       capture_hold  <= 1'b1;
+      held          <= 1'b1;
       clock_ok      <= 1'b0;
+      reset_start   <= 1'b0;
     end else begin
       eclk_stop     <= state == STOP || state == RESET || state == RELEASE;
       divider_reset <= state == RESET;
-      capture_hold  <= !(state == CONFIRM || state == RUNNING) || capture_reset;
+      capture_hold  <= hold_next;
+      held          <= hold_next;
       clock_ok      <= state == RUNNING;
+      reset_start   <= hold_next && !held && state == RUNNING;
     end
 
 endmodule

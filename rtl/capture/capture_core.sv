@@ -40,6 +40,7 @@ module capture_core
 );
 
   localparam logic [2:0] CAUSE_CLOCK = 3'd1;
+  localparam logic [2:0] CAUSE_RESET = 3'd6;
 
   // Divide the capture clock with a register that no reset touches, so the
   // watchdog sees it restart while the capture domain is still held.
@@ -50,14 +51,14 @@ module capture_core
   always_ff @(posedge clk_capture) divider <= divider + 1'b1;
 
   // capture domain reset
-  logic capture_hold, rst_capture, lost;
+  logic capture_hold, rst_capture, lost, reset_fault;
 
   reset_sync u_capture_reset (.clk(clk_capture), .arst(capture_hold), .rst(rst_capture));
 
   capture_clock_monitor #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES)) u_monitor (
     .clk(clk_proc), .rst(rst_proc), .toggle(divider[3]), .capture_reset(capture_reset),
     .eclk_stop(eclk_stop), .divider_reset(divider_reset), .capture_hold(capture_hold),
-    .clock_ok(clock_ok), .lost(lost)
+    .clock_ok(clock_ok), .lost(lost), .reset_start(reset_fault)
   );
 
   // Proc-side receivers of capture pulses stay in reset with the capture
@@ -218,16 +219,21 @@ module capture_core
       block_received <= fault_block_held;
     end
 
-  // report clock loss ahead of a capture fault in the same cycle
+  // Report a capture reset as a fault of the last armed block, because it
+  // clears the FIFO under a running block. Without it the partial line stays
+  // in the range unit and the next block's first line completes it.
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
       fault       <= 1'b0;
       fault_cause <= '0;
       fault_block <= '0;
     end else begin
-      fault <= lost | fault_received;
+      fault <= lost | reset_fault | fault_received;
       if (lost) begin
         fault_cause <= CAUSE_CLOCK;
+        fault_block <= arm_sent.block;
+      end else if (reset_fault) begin
+        fault_cause <= CAUSE_RESET;
         fault_block <= arm_sent.block;
       end else if (fault_received) begin
         fault_cause <= cause_received;
