@@ -20,6 +20,8 @@ module adc_source #(
   int     drop_sweep  = -1;     // leave out the trigger that starts this sweep
   int     shift_sweep = -1;     // move the trigger of this sweep
   int     shift_words = 0;      // by this many words, later if positive
+  real    clock_lag_ns = 0.0;   // bit clock edge moved later, as by edge-clock insertion
+  real    unsettled_ns = 0.0;   // each side of a bit edge where a lane shows the wrong level
 
   // progress
   longint word_index = 0;
@@ -59,10 +61,16 @@ module adc_source #(
     return 1'b0;
   endfunction
 
+  // delay the bit clock as the edge clock tree would
+  logic dco_source = 1'b0;
+
+  initial dco = 1'b0;
+
+  always @(dco_source) dco <= #(clock_lag_ns) dco_source;
+
   initial begin
     logic [11:0] h, v;
     logic        rose;
-    dco = 1'b0;
     fco = 1'b0;
     data = '0;
     trigger = 1'b0;
@@ -83,16 +91,26 @@ module adc_source #(
     end
   end
 
-  // drive one bit time, the bit clock edge in its middle
+  // Drive one bit time, the bit clock edge in its middle. Around each bit
+  // edge the lanes show the inverse of the new bit for unsettled_ns on each
+  // side, which stands for the skew, setup and hold of the eye, so a lane
+  // sampled outside its eye takes a wrong bit.
   task automatic send_bit(input logic frame, input logic [3:0] lanes, input logic t);
-    real half;
+    real half, blur;
     half = BIT_NS / 2.0 * (1.0 + ppm * 1.0e-6);
+    blur = unsettled_ns;
+    if (blur > 0.0) begin
+      fco = ~frame;
+      data = ~lanes;
+      trigger = ~t;
+      #(2.0 * blur);
+    end
     fco = frame;
     data = lanes;
     trigger = t;
-    #(half);
-    dco = ~dco;
-    #(half);
+    #(half - blur);
+    dco_source = ~dco_source;
+    #(half - blur);
   endtask
 
 endmodule

@@ -15,6 +15,7 @@ Design
 ================================ ========== ==================================================
 Block                            Clock      Content
 ================================ ========== ==================================================
+DELAYG × 6                       pins       fixed delay of ``LANE_DELAY`` taps (28) on every lane
 ECLKSYNCB, CLKDIVF ÷2            pins       150 MHz edge clock from ``adc_dco``, 75 MHz
                                             ``clk_capture``
 IDDRX2F × 6                      capture    data lanes H0, H1, V0, V1, the frame and the
@@ -51,6 +52,48 @@ position. Training compares the frame word with ``111000`` and drops one bit
 checked again, and one bad word clears ``aligned`` and restarts training. The
 six rotations of ``111000`` are all different, so only the true boundary can
 pass training.
+
+Lane timing
+~~~~~~~~~~~
+
+Every lane, the frame and the trigger pass a ``DELAYG`` in fixed mode
+(``DEL_MODE`` ``USER_DEFINED``, ``DEL_VALUE`` 28) before the gearbox, and the
+bit clock passes none. The edge clock reaches the gearboxes later than the
+lanes, so without the delay the lanes would be sampled after the center of
+their eye. Delaying the clock instead would move the sampling point the wrong
+way. Figures marked (a) are assumed and must be replaced by the ADC data
+sheet, the board's trace report and the device's I/O timing before sign-off.
+
+=========================================== ===========
+Figure                                      ns
+=========================================== ===========
+unit interval at 300 Mb/s                   3.33
+ADC data-to-clock skew, each edge (a)       ±0.30
+board skew between a lane and DCO (a)       ±0.10
+edge-clock insertion against the lanes (a)  0.70
+``IDDRX2F`` setup / hold (a)                0.60 / 0.60
+``DELAYG`` tap (a)                          0.025
+lane delay, 28 taps                         0.70
+=========================================== ===========
+
+The bit clock is centered in the bit, so it samples 1.67 ns after each data
+edge, and the edge-clock insertion moves that to 2.37 ns. The skews leave a
+valid eye from 0.40 to 2.93 ns, and setup and hold require the sampling
+point between 1.00 and 2.33 ns. Without the delay the hold side misses by
+0.04 ns. The 0.70 ns lane delay moves the sampling point to 1.67 ns, which
+leaves 0.67 ns of setup and 0.66 ns of hold margin. The tap delay and its
+spread over process, voltage and temperature are not known from a data
+sheet here. A spread of a quarter of the delay (±0.18 ns) would still leave
+0.48 ns on each side. No tool run checks this budget, because nextpnr does
+not time the pins against the board.
+
+``sim/prims/DELAYG.v`` delays every edge by ``DEL_VALUE`` times 25 ps. In
+the unit testbench ``sim/adc_source.sv`` moves the bit clock 0.70 ns late
+(``clock_lag_ns``) and drives each lane to the wrong level for 1.0 ns on each
+side of every bit edge (``unsettled_ns``, the skews plus setup or hold), so
+the gearboxes see only the 1.33 ns eye of the budget. With ``LANE_DELAY`` 0
+they sample 0.04 ns outside it, and every scenario fails on wrong samples or
+faults.
 
 Trigger and sample 0
 ~~~~~~~~~~~~~~~~~~~~
@@ -277,7 +320,7 @@ is below 2.7 ns.
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/capture/run`` tests the three primitive models in Icarus, lints
+``tests/unit/capture/run`` tests the four primitive models in Icarus, lints
 the unit with ``verilator -Wall``, and runs the testbench (``tb_capture``
 with ``sim/adc_source.sv``) in Verilator at the reduced size (160 samples a
 sweep, ``N_R`` 128, ``N_A`` 64) and at full size. Every window sample is
@@ -301,6 +344,9 @@ Knob                             Effect
 ``slip_word``                    one extra bit time on every lane before that word
 ``drop_sweep``                   that sweep's trigger left out
 ``shift_sweep``, ``shift_words`` that sweep's trigger moved by whole words
+``clock_lag_ns``                 bit clock edges moved later, as by the edge-clock insertion
+``unsettled_ns``                 each lane at the wrong level this long on each side of a
+                                 bit edge
 ================================ ==========================================================
 
 =================== ===================================================== ===========
@@ -327,15 +373,15 @@ the clock-loss scenario the arm comes in the first cycle after the capture
 reset ends. ``PLANT`` selects a planted fault, and each makes the run fail:
 ``tap`` (one coefficient), ``mixer`` (one sign), ``tolerance`` (a wider
 window), ``timeout`` (a dead watchdog), ``reset`` (``out_valid`` forced during
-reset), ``prims`` (a fault in each primitive model), ``offset`` (a wrong
-window offset), ``nofault`` (the fault knobs left off) and ``spacing`` (the
-odd-sample assertion made stricter).
+reset), ``prims`` (a fault in each primitive model), ``delay`` (no lane
+delay), ``offset`` (a wrong window offset), ``nofault`` (the fault knobs left
+off) and ``spacing`` (the odd-sample assertion made stricter).
 
 Not done
 ~~~~~~~~
 
-* Pin-to-IDDRX2F timing and the edge clock tree are not timed here. They
-  need the pin plan and the top-level constraints.
+* Pin-to-IDDRX2F timing and the edge clock tree are not timed here. The
+  lane budget above rests on assumed figures only.
 * The full-size simulation covers four sweeps, not a whole block. Block
   length and sweep counters are covered at the reduced size only.
 * ``ALIGNWD`` of IDDRX2F is not modeled (the unit ties it low), and the

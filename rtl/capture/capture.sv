@@ -7,7 +7,8 @@ module capture
   parameter int AZ_LOG2       = 10,
   parameter int SWEEP_SAMPLES = 2500,
   parameter int FIFO_DEPTH_LOG2 = 9,
-  parameter int TIMEOUT_CYCLES = 200
+  parameter int TIMEOUT_CYCLES = 200,
+  parameter int LANE_DELAY = 28        // DELAYG taps on every lane
 ) (
   // ADC pins after the LVDS input buffers
   input  logic        adc_dco,
@@ -50,14 +51,18 @@ module capture
   );
 
   // one 1:4 gearbox per lane, the frame and the trigger
-  logic [5:0]      pins;
+  logic [5:0]      pins, delayed;
   logic [5:0][3:0] lane_bits;
 
   assign pins = {adc_trigger, adc_fco, adc_data};
 
+  // Delay every lane by the same fixed amount, because the edge clock reaches
+  // the gearboxes later than the lanes and would sample past the eye's center.
   for (genvar l = 0; l < 6; l++) begin : g_lane
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(LANE_DELAY)) u_delay (.A(pins[l]), .Z(delayed[l]));
+
     IDDRX2F u_iddr (
-      .D(pins[l]), .SCLK(clk_capture), .ECLK(eclk), .RST(divider_reset), .ALIGNWD(1'b0),
+      .D(delayed[l]), .SCLK(clk_capture), .ECLK(eclk), .RST(divider_reset), .ALIGNWD(1'b0),
       .Q0(lane_bits[l][3]), .Q1(lane_bits[l][2]), .Q2(lane_bits[l][1]), .Q3(lane_bits[l][0])
     );
   end

@@ -136,6 +136,10 @@ module tb_capture;
     if ($value$plusargs("ppm=%f", ppm)) adc.ppm = ppm;
     if ($value$plusargs("window_offset=%d", offset)) window_offset = 12'(offset);
     no_fault = $test$plusargs("no_fault");
+
+    // sample the lanes through the edge clock's insertion, in an eye of 1.33 ns
+    adc.clock_lag_ns = 0.70;
+    adc.unsettled_ns = 1.0;
     $display("scenario %s", scenario);
 
     #100;
