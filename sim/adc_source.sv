@@ -17,7 +17,10 @@ module adc_source #(
   longint stop_word   = -1;     // stop the bit clock just before this word
   real    stop_ns     = 0.0;
   longint slip_word   = -1;     // send one extra bit just before this word
+  longint lose_word   = -1;     // stop the bit clock just before this word
+  longint lose_words  = 0;      // for this many word times, whose samples are lost
   int     drop_sweep  = -1;     // leave out the trigger that starts this sweep
+  int     drop_until  = -1;     // and those up to this sweep
   int     shift_sweep = -1;     // move the trigger of this sweep
   int     shift_words = 0;      // by this many words, later if positive
   real    clock_lag_ns = 0.0;   // bit clock edge moved later, as by edge-clock insertion
@@ -53,7 +56,7 @@ module adc_source #(
     nearest = (w - FIRST_RISE) / SWEEP_WORDS;
     for (longint k = nearest - 1; k <= nearest + 1; k++) begin
       rise = FIRST_RISE + k * SWEEP_WORDS + (k == shift_sweep ? shift_words : 0);
-      if (k >= 0 && k != drop_sweep)
+      if (k >= 0 && !(k >= drop_sweep && k <= (drop_until > drop_sweep ? drop_until : drop_sweep)))
         if ((w == rise && b >= 3) || (w > rise && w < rise + TRIGGER_HIGH) ||
             (w == rise + TRIGGER_HIGH && b < 3))
           return 1'b1;
@@ -76,6 +79,18 @@ module adc_source #(
     trigger = 1'b0;
     forever begin
       if (word_index == stop_word) #(stop_ns);
+
+      // Lose the clock but keep the sweep timing, as when the ADC clock
+      // fails while the radar's trigger runs on.
+      if (word_index == lose_word) begin
+        #(real'(lose_words) * 6.0 * BIT_NS * (1.0 + ppm * 1.0e-6));
+        for (longint w = 0; w < lose_words; w++)
+          if (queue_h.size() != 0) begin
+            void'(queue_h.pop_front());
+            void'(queue_v.pop_front());
+          end
+        word_index += lose_words;
+      end
       if (word_index == slip_word) send_bit(fco, data, trigger);
       h = queue_h.size() != 0 ? queue_h.pop_front() : 12'h000;
       v = queue_v.size() != 0 ? queue_v.pop_front() : 12'h000;

@@ -26,6 +26,7 @@ IDDRX2F × 6                      capture    data lanes H0, H1, V0, V1, the fram
 ``capture_ddc``                  capture    fs/4 mixer, half-band filter, decimation by 2
 ``async_fifo`` (512 × 70)        both       crossing to the processing domain, 2 DP16KD
 ``capture_clock_monitor``        processing bit clock watchdog and restart sequence
+``capture_boundary``             processing block boundary timer through a capture outage
 handshakes, ``sync_pulse``       both       arm, faults, ``block_started``, ``sweep_seen``
 ================================ ========== ==================================================
 
@@ -110,14 +111,18 @@ and 3) and holds it high for eight words.
 Sweep timing
 ~~~~~~~~~~~~
 
-You start a block by pulsing ``arm`` with its tag on ``arm_block``. The arm
-latches ``window_offset`` and ``trigger_tolerance`` and is carried into the
-capture domain by a four-phase handshake. It is held there until the capture
-domain is out of reset, so an arm given in the first cycle after any reset
-is kept. The capture domain then waits for a trigger edge on an aligned word
-and starts the block on it. An arm that arrives while a block runs is kept
-and starts the next block at the first trigger after the running block ends.
-A second arm before the start replaces the first.
+You start a block by pulsing ``arm`` with its tag on ``arm_block``, normally
+in answer to ``boundary`` (see Block grid). The arm latches
+``window_offset`` and ``trigger_tolerance`` and is carried into the capture
+domain by a four-phase handshake. It is held until the capture domain is out
+of reset, so an arm given in the first cycle after any reset is kept. The
+block then starts on the trigger at the next counted block boundary, within
+``trigger_tolerance`` clocks of it. The arm must be in the capture domain
+before that boundary's tolerance window opens, and an arm that comes later,
+or while a block runs, waits for the following boundary. A second arm before
+the start replaces the first. If no trigger comes within the tolerance, the
+block is voided with cause 3 (none by half a sweep after the boundary) or 4
+(one outside the tolerance), and no sample of it leaves.
 
 From the starting trigger, sweeps are placed by counting words (sample
 ``n`` wraps after ``2 * SWEEP_SAMPLES`` words) and, equivalently, capture
@@ -136,10 +141,78 @@ Trigger edges are seen only on the clocks that carry a word, so a trigger
 moved by one sample is seen one or two clocks off. The check of the last
 sweep's trigger ends half a sweep into that sweep, and the block ends when
 that check and the last window sample are both done. The trigger that
-follows the block is never checked and may start the next block.
+follows the block is never checked by it and may start the next block.
 
 ``sweep_seen`` pulses for every trigger edge on an aligned word, in a block
 or not. ``block_started`` pulses once per started block.
+
+Block grid
+~~~~~~~~~~
+
+The capture domain keeps the block boundary by counting capture clocks from
+the last anchored trigger: ``3 * SWEEP_SAMPLES`` a sweep (7,500 at full size)
+and ``N_A`` sweeps a block. Every started block anchors the grid on its first
+trigger. The count runs on when triggers are missing or a block is voided,
+so the boundaries after a trigger outage of any length are where they were.
+Half a sweep before each counted boundary the capture domain pulses
+``boundary`` in the processing domain. This is the arm point of the
+sequencer, which arms the next block then or voids it.
+
+A processing reset does not reset the capture domain. It ends the running
+block without a fault (the FIFO refuses its samples while the reset lasts,
+and the block is void anyway) and drops a pending arm, while the watchdog
+and the grid keep running on ``rst_power``, which only power-up and a loss of
+PLL lock assert. Capture therefore resumes at the next boundary that the grid
+counts.
+
+While the capture domain is in reset (a clock loss or ``capture_reset``) the
+grid is lost, and ``capture_boundary`` carries the boundary in the
+processing domain. It counts processing clocks between two arm points of the
+grid in a row, which measures the block period at the actual ratio of the
+ADC and oscillator clocks, and accepts the count only within 1/1024 of
+``N_A * 4 * SWEEP_SAMPLES``. Without a grid it pulses ``boundary`` one
+measured period after the last arm point, and again every period. A
+processing reset does not clear it. At 100 ppm a block is 10.24 µs longer or
+shorter than nominal at full size, so an oscillator-counted timer would be a
+sweep off after five blocks. The measured period is exact to one processing
+clock (10 ns) a block.
+
+An arm given while the grid is lost carries a re-anchor request. If the
+capture domain is still held, the arm is refused and its block voided with
+cause 1 (clock lost) or 6 (capture reset), because taken later it would
+anchor on the wrong trigger. Otherwise the capture domain opens a window of
+one sweep when it takes the arm, which is half a sweep on each side of the
+predicted boundary, and the first trigger in it anchors the grid and starts
+the block. ``reanchored`` then pulses, and the sequencer reports the
+re-anchored boundary with its block number in an event (below). If the
+window passes without a trigger, the block is voided with cause 3 and the
+next predicted boundary tries again.
+
+Until a period has been measured (after power-up, two arm points of a grid
+are needed), the grid anchors on the first trigger that it sees, with or
+without an arm, and an armed block starts on that trigger.
+
+A payload computer that must move the grid, for instance after the radar's
+trigger timing restarted at a new phase, sets ``capture_reset`` for a moment.
+The next armed block then re-anchors on the first trigger within half a
+sweep of the predicted boundary.
+
+Re-anchor event
+^^^^^^^^^^^^^^^
+
+The sequencer reports each re-anchor as an event word of kind 7:
+
+=========== ====================================================
+Bits        Field
+=========== ====================================================
+31:28       kind, 7 (re-anchored)
+27:24       0
+17:16       block tag of the block that starts at the boundary
+15:0        its block number, the last armed number in ``BLOCK``
+=========== ====================================================
+
+It goes into ``LAST_EVENT`` and the status datagram like every event. It sets
+no ``EVENTS`` bit, because bit 7 already flags lost events.
 
 Down-conversion
 ~~~~~~~~~~~~~~~
@@ -186,7 +259,7 @@ long: ``STOP`` of the ECLKSYNCB high, ``RST`` of the CLKDIVF and the IDDRX2Fs
 high, ``RST`` low, ``STOP`` low. The capture reset is then released and the
 watchdog waits for 8 more edges before it sets ``clock_ok``. The gearbox
 retrains, and capture resumes at the next arm. The same sequence runs after
-``rst_proc``, so the capture domain starts cleanly at power-up.
+``rst_power``, so the capture domain starts cleanly at power-up.
 
 Faults
 ~~~~~~
@@ -218,12 +291,17 @@ cycle, the lowest cause is reported.
 Resets
 ~~~~~~
 
-``capture_reset`` (a register level) and ``rst_proc`` hold the capture
+``capture_reset`` (a register level) and a clock loss hold the capture
 domain in reset through ``reset_sync``, one processing clock after the level
 rises. Because the FIFO clears both of its sides on either side's reset,
-``out_valid`` is low for the whole capture reset. The arm in flight (if any)
-is kept. ``rst_proc`` also restarts the watchdog, so the capture domain
-stays held until the restart sequence has run.
+``out_valid`` is low for the whole capture reset and for every processing
+reset. An arm given during a capture reset is kept, unless it is a
+re-anchoring arm (see Block grid). An arm that the capture domain took just
+before the reset is not taken again after it, because its block is voided by
+the reset's fault. ``rst_power`` resets the watchdog, so the capture domain
+stays held after power-up until the restart sequence has run. ``rst_proc``
+resets only the processing side of the unit, and a capture fault that was
+raised before it is acknowledged without being reported.
 
 A capture reset while the clock runs gives a fault with cause 6 for the last
 armed block, as a clock loss gives cause 1, so that the sequencer voids the
@@ -246,7 +324,8 @@ Port                  Dir Clock      Meaning
 ``adc_data[3:0]``     in  pin        ``{V1, V0, H1, H0}``
 ``adc_trigger``       in  pin        sweep trigger
 ``clk_proc``          in  processing 100 MHz
-``rst_proc``          in  processing domain reset, also holds the capture domain
+``rst_proc``          in  processing domain reset, ends the running block
+``rst_power``         in  processing power-up reset, watchdog and boundary timer
 ``capture_reset``     in  processing level, holds the capture domain in reset
 ``window_offset``     in  processing latched at ``arm``
 ``trigger_tolerance`` in  processing capture clocks, latched at ``arm``
@@ -258,6 +337,8 @@ Port                  Dir Clock      Meaning
 ``out_tag``           out processing ``tag_t``
 ``block_started``     out processing pulse
 ``sweep_seen``        out processing pulse per trigger
+``boundary``          out processing pulse, arm point half a sweep before a block boundary
+``reanchored``        out processing pulse, the grid was anchored again by an armed block
 ``fault``             out processing pulse, with ``fault_cause`` and ``fault_block``
 ``fault_cause``       out processing see Faults
 ``fault_block``       out processing block tag of the voided block
@@ -281,12 +362,16 @@ reported 2 µs after the last watchdog edge plus one processing clock.
 Clock crossings
 ~~~~~~~~~~~~~~~
 
-``scripts/cdc_check.py`` on the synthesized unit lists 23 crossings, all
-synchronized: the FIFO (pointers, read data and resets), single-bit
-synchronizers for the watchdog, ``aligned`` and the two handshakes, the two
-``sync_pulse`` cells, the handshake data of the arm (block, offset, tolerance)
-and of the faults (cause, block), the capture ``reset_sync``, and the restart
-sequence into ECLKSYNCB, CLKDIVF and the six IDDRX2F.
+The unit's crossings are the FIFO (pointers, read data and resets),
+single-bit synchronizers for the watchdog, ``aligned``, the grid's anchored
+level, the free-anchor level and the two handshakes, four ``sync_pulse``
+cells (``block_started``, ``sweep_seen``, the grid's arm point and the
+re-anchor), the handshake data of the arm (block, offset, tolerance,
+re-anchor) and of the faults (cause, block), the capture ``reset_sync``, the
+``reset_sync`` that carries the processing reset into the framer, and the
+restart sequence into ECLKSYNCB, CLKDIVF and the six IDDRX2F. The count of
+23 from ``scripts/cdc_check.py`` predates the grid and has not been taken
+again on the unit.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -325,9 +410,14 @@ the unit with ``verilator -Wall``, and runs the testbench (``tb_capture``
 with ``sim/adc_source.sv``) in Verilator at the reduced size (160 samples a
 sweep, ``N_R`` 128, ``N_A`` 64) and at full size. Every window sample is
 compared with ``downconvert()`` of ``model/fixedpoint.py``, together with
-its tag. Expected faults are compared exactly, and a transfer while either
-reset is asserted fails the run. The input is random with full-scale bursts
-that saturate Q in both directions. The output is ready 70% of the time.
+its tag. Each block is checked from its own starting trigger. Expected
+faults are compared exactly, and a transfer while either reset is asserted
+fails the run. The input is random with full-scale bursts that saturate Q in
+both directions. The output is ready 70% of the time. In the scenarios
+marked grid below, every block must start a whole number of blocks after the
+first one, the count of re-anchors is checked, and each arm point that the
+timer predicted while the clock ran must lie within 6 words (120 ns) of the
+grid's own arm points.
 
 ``sim/adc_source.sv`` models the ADC at the pins. It sends one sample per
 channel per word from a queue (``push`` or ``load`` of a file of ``hhh vvv``
@@ -342,40 +432,56 @@ Knob                             Effect
 ``ppm``                          bit clock period scaled by ``1 + ppm * 1e-6``
 ``stop_word``, ``stop_ns``       bit clock and lanes held for ``stop_ns`` before that word
 ``slip_word``                    one extra bit time on every lane before that word
-``drop_sweep``                   that sweep's trigger left out
+``drop_sweep``, ``drop_until``   the triggers of those sweeps left out
+``lose_word``, ``lose_words``    bit clock stopped for that many word times before that
+                                 word, their samples lost and the trigger timing kept
 ``shift_sweep``, ``shift_words`` that sweep's trigger moved by whole words
 ``clock_lag_ns``                 bit clock edges moved later, as by the edge-clock insertion
 ``unsettled_ns``                 each lane at the wrong level this long on each side of a
                                  bit edge
 ================================ ==========================================================
 
-=================== ===================================================== ===========
-Scenario            Stimulus                                              Faults
-=================== ===================================================== ===========
-``basic``           two blocks back to back, one trigger moved by one     none
-                    sample (within tolerance 2)
-``drift_fast/slow`` bit clock at +100 and -100 ppm                        none
-``clock_stop``      bit clock stopped 5 µs mid-sweep, then a good block   1
-``slip``            one extra bit on every lane mid-block                 2
-``short_slip``      clock stopped 1 µs with a slip                        2
-``missing``         trigger of sweep 5 left out                           3
-``early``, ``late`` trigger of sweep 7 moved 3 samples                    4
-``overflow``        output not ready until the FIFO fills                 5
-``capture_reset``   ``capture_reset`` for 2 µs mid-block, arm in the      6
-                    first cycle after it
-``proc_reset``      ``rst_proc`` for 200 ns mid-block, arm in the first   none
-                    cycle after it
-``full``            full size, first four sweeps of a block               none
-=================== ===================================================== ===========
+==================== ==================================================== ================
+Scenario             Stimulus                                             Faults
+==================== ==================================================== ================
+``basic`` (grid)     two blocks back to back, one trigger moved by one    none
+                     sample (within tolerance 2)
+``drift_fast/slow``  bit clock at +100 and -100 ppm                       none
+(grid)
+``clock_stop``       bit clock stopped 5 µs mid-sweep, then a good block  1
+``slip``             one extra bit on every lane mid-block                2
+``short_slip``       clock stopped 1 µs with a slip                       2
+``missing`` (grid)   trigger of sweep 5 left out                          3
+``early``, ``late``  trigger of sweep 7 moved 3 samples                   4
+(grid)
+``overflow``         output not ready until the FIFO fills                5
+``capture_reset``    ``capture_reset`` for 2 µs mid-block, arm in the     6
+                     first cycle after it
+``proc_reset``       ``rst_proc`` for 200 ns mid-block, arm in the first  none
+                     cycle after it
+``full``             full size, first four sweeps of a block              none
+``outage`` (grid)    a block armed at every arm point, triggers missing   3 for tags 0 to 3
+                     from the middle of the first block over the next
+                     three boundaries
+``loss_fast/slow``   a block armed at every arm point, ADC clock at +100  1 for the running
+(grid, 1 re-anchor)  and -100 ppm, clock lost for 6.3 block periods in    block and the six
+                     the third block with the trigger timing kept         refused arms
+==================== ==================================================== ================
 
 Every fault scenario ends with a good block that must match the model. In
-the clock-loss scenario the arm comes in the first cycle after the capture
-reset ends. ``PLANT`` selects a planted fault, and each makes the run fail:
+the clock-stop and capture-reset scenarios no block period has been measured
+yet, so the arm that comes in the first cycle after the capture reset is
+kept and starts on the first trigger. In the clock-loss scenarios the block
+after the loss re-anchors the grid, and its timer-predicted arm point lies
+156 words ahead of the boundary, as the counted ones do. ``PLANT`` selects a planted fault, and each makes the run fail:
 ``tap`` (one coefficient), ``mixer`` (one sign), ``tolerance`` (a wider
 window), ``timeout`` (a dead watchdog), ``reset`` (``out_valid`` forced during
 reset), ``prims`` (a fault in each primitive model), ``delay`` (no lane
-delay), ``offset`` (a wrong window offset), ``nofault`` (the fault knobs left
-off) and ``spacing`` (the odd-sample assertion made stricter).
+delay), ``ratio`` (the nominal block period instead of the measured one,
+whose predicted arm points land 14 words off), ``regrid`` (the grid taken
+from any trigger between blocks), ``offset`` (a wrong window offset),
+``nofault`` (the fault knobs left off) and ``spacing`` (the odd-sample
+assertion made stricter).
 
 Not done
 ~~~~~~~~
@@ -387,3 +493,12 @@ Not done
 * ``ALIGNWD`` of IDDRX2F is not modeled (the unit ties it low), and the
   primitive models follow the behavior described here, not a vendor model.
 * Nothing in the hardware checks ``window_offset``.
+* With ``window_offset`` at its largest, the last window sample of a block is
+  in the word of the next block's trigger, so a next trigger early by a
+  sample cannot start that block, which is voided with cause 4.
+* A capture fault and a fault of the block waiting for its boundary in the
+  same clock report only the first, and the waiting block is then voided as
+  stalled two boundaries later.
+* After power-up the grid anchors on the first trigger on an aligned word,
+  and until two arm points of that grid have been counted, a clock loss
+  loses the boundary.

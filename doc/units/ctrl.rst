@@ -13,7 +13,7 @@ Module              File                   Contents
 =================== ====================== ===========================================
 ``ctrl``            ``ctrl.sv``            register file, counters, event queue, read mux
 ``ctrl_spi_slave``  ``ctrl_spi_slave.sv``  SCK, CS and MOSI sampled at 100 MHz
-``ctrl_seq``        ``ctrl_seq.sv``        sweep slot timer, banks, parts, passes, voids
+``ctrl_seq``        ``ctrl_seq.sv``        arm points, banks, parts, passes, voids
 ``ctrl_coef``       ``ctrl_coef.sv``       table RAM, block words, RVP words, line streams
 ``ctrl_flash``      ``ctrl_flash.sv``      flash SPI master, address guard, CRC-32
 ``ctrl_adc_spi``    ``ctrl_adc_spi.sv``    24-bit write frames to the ADC
@@ -25,16 +25,12 @@ Block sequencer
 Timeline
 ~~~~~~~~
 
-A sweep slot timer counts ``SLOT_CLOCKS`` processing clocks a sweep
-(``4 * SWEEP_SAMPLES``, 10,000 at full size) and ``N_A`` slots a block. Every
-``block_started`` from capture restarts it at slot 0, so the timer follows the
-trigger, and it keeps counting through a capture outage. The block boundary
-of the sequencer is the arm point, half a slot before the end of slot
-``N_A - 1``. Arming half a sweep early means that capture, which starts an
-armed block at its next trigger, starts exactly at the original N_A-sweep
-boundary even with the ±100 ppm clock drift (10 µs a block, a tenth of a
-slot). Capture must therefore accept ``arm`` during the last sweep of the
-previous block and start the new block right after that one ends.
+The block boundary of the sequencer is the arm point, which capture signals
+with ``boundary`` half a sweep before each block boundary that it counts.
+Capture keeps that count through trigger outages and processing resets, and
+a timer carries it through a capture outage (see the Block grid section of
+the capture unit). Capture accepts ``arm`` during the last sweep of the
+previous block and starts the new block on the trigger at the boundary.
 
 Each arm point takes the next 16-bit block number ``n`` (shown in ``BLOCK``),
 whose tag is ``n mod 4`` and whose bank is ``n mod 2``. The arm point is the
@@ -52,10 +48,10 @@ processed when its bank is needed is never overwritten: the new capture block
 is voided and processing goes on.
 
 After a processing-domain reset, and after power-up, the sequencer arms
-nothing until ``START_SLOTS = N_A + 4`` slots have passed. A block that
-capture was running when the reset came has then ended and drained, and it is
-dropped on the way because no tag is accepted. The first block after the
-reset is therefore unambiguous to capture, which arms per block.
+nothing until ``START_SLOTS = N_A + 4`` slots of ``SLOT_CLOCKS`` processing
+clocks (``4 * SWEEP_SAMPLES``) have passed. Capture ends the block that was
+running when the reset came, and its samples already on the way are dropped
+because no tag is accepted.
 
 Passes
 ~~~~~~
@@ -93,7 +89,8 @@ processing-domain reset           everything, registers back to their defaults
 
 The sequencer latches each incoming message and handles one a cycle in this
 order: SRAM reset, capture fault, ``cap_done``, ``pass_done``, block boundary,
-commits. A ``cap_done`` or ``pass_done`` that does not match the live state is
+commits, re-anchor. A re-anchor of the capture grid is reported as an event of
+kind 7 with the last armed block number. A ``cap_done`` or ``pass_done`` that does not match the live state is
 dropped and counted as a stale message.
 
 Binding rules

@@ -19,6 +19,7 @@ module capture
   // processing domain
   input  logic        clk_proc,
   input  logic        rst_proc,
+  input  logic        rst_power,      // power-up only, keeps the watchdog and block grid
   input  logic        capture_reset,  // level, holds the capture domain in reset
   input  logic [11:0] window_offset,
   input  logic [1:0]  trigger_tolerance,
@@ -33,6 +34,8 @@ module capture
 
   output logic        block_started,  // pulse
   output logic        sweep_seen,     // pulse per trigger
+  output logic        boundary,       // pulse, arm point of the next block
+  output logic        reanchored,     // pulse, block grid anchored again after a capture outage
   output logic        fault,          // pulse
   output logic [2:0]  fault_cause,
   output logic [1:0]  fault_block,
@@ -73,11 +76,11 @@ module capture
   ) u_core (
     .clk_capture(clk_capture), .lane_bits(lane_bits),
     .eclk_stop(eclk_stop), .divider_reset(divider_reset),
-    .clk_proc(clk_proc), .rst_proc(rst_proc), .capture_reset(capture_reset),
+    .clk_proc(clk_proc), .rst_proc(rst_proc), .rst_power(rst_power), .capture_reset(capture_reset),
     .window_offset(window_offset), .trigger_tolerance(trigger_tolerance),
     .arm(arm), .arm_block(arm_block),
     .out_valid(out_valid), .out_ready(out_ready), .out_h(out_h), .out_v(out_v), .out_tag(out_tag),
-    .block_started(block_started), .sweep_seen(sweep_seen),
+    .block_started(block_started), .sweep_seen(sweep_seen), .boundary(boundary), .reanchored(reanchored),
     .fault(fault), .fault_cause(fault_cause), .fault_block(fault_block),
     .clock_ok(clock_ok), .aligned(aligned)
   );

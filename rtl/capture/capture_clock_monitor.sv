@@ -13,6 +13,7 @@ module capture_clock_monitor #(
   output logic eclk_stop,
   output logic divider_reset,
   output logic capture_hold,    // asynchronous reset request for the capture domain
+  output logic held,            // the same level, for synchronous use
   output logic clock_ok,
   output logic lost,            // pulse
   output logic reset_start      // pulse, capture_reset while the clock runs
@@ -85,7 +86,7 @@ module capture_clock_monitor #(
 
   // Keep a copy of the hold for synchronous logic, because the hold itself is
   // an asynchronous reset.
-  logic hold_next, held;
+  logic hold_next;
 
   assign hold_next = !(state == CONFIRM || state == RUNNING) || capture_reset;
 

@@ -18,6 +18,7 @@ module capture_core
   // processing domain
   input  logic             clk_proc,
   input  logic             rst_proc,
+  input  logic             rst_power,      // power-up only, keeps the watchdog and block grid
   input  logic             capture_reset,
   input  logic [11:0]      window_offset,
   input  logic [1:0]       trigger_tolerance,
@@ -32,6 +33,8 @@ module capture_core
 
   output logic             block_started,
   output logic             sweep_seen,
+  output logic             boundary,       // arm point of the next block
+  output logic             reanchored,
   output logic             fault,
   output logic [2:0]       fault_cause,
   output logic [1:0]       fault_block,
@@ -51,45 +54,78 @@ module capture_core
   always_ff @(posedge clk_capture) divider <= divider + 1'b1;
 
   // capture domain reset
-  logic capture_hold, rst_capture, lost, reset_fault;
+  logic capture_hold, held, rst_capture, lost, reset_fault;
 
   reset_sync u_capture_reset (.clk(clk_capture), .arst(capture_hold), .rst(rst_capture));
 
   capture_clock_monitor #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES)) u_monitor (
-    .clk(clk_proc), .rst(rst_proc), .toggle(divider[3]), .capture_reset(capture_reset),
-    .eclk_stop(eclk_stop), .divider_reset(divider_reset), .capture_hold(capture_hold),
+    .clk(clk_proc), .rst(rst_power), .toggle(divider[3]), .capture_reset(capture_reset),
+    .eclk_stop(eclk_stop), .divider_reset(divider_reset), .capture_hold(capture_hold), .held(held),
     .clock_ok(clock_ok), .lost(lost), .reset_start(reset_fault)
   );
 
   // Proc-side receivers of capture pulses stay in reset with the capture
   // domain, so a source toggle cleared by that reset is not seen as an event.
+  // They leave the processing reset alone, because the capture domain runs
+  // on through it.
   logic rst_receive;
-  assign rst_receive = rst_proc | capture_hold;
+  assign rst_receive = rst_power | capture_hold;
+
+  // processing reset as seen by the capture domain, released with the FIFO
+  logic drop;
+
+  reset_sync u_drop (.clk(clk_capture), .arst(rst_proc), .rst(drop));
+
+  // block boundary, counted in the capture domain or carried by the timer
+  logic grid_near, grid_anchored, anchored_sync, anchor_free, anchor_free_sync, period_valid;
+
+  capture_boundary #(.BLOCK_CLOCKS((1 << AZ_LOG2) * 4 * SWEEP_SAMPLES)) u_boundary (
+    .clk(clk_proc), .rst(rst_power), .grid_near(grid_near), .grid_anchored(anchored_sync),
+    .boundary(boundary), .period_valid(period_valid)
+  );
+
+  assign anchor_free = ~period_valid;
+
+  sync_bit u_anchored (.clk(clk_proc), .rst(rst_receive), .in(grid_anchored), .out(anchored_sync));
+  sync_bit u_anchor_free (.clk(clk_capture), .rst(rst_capture), .in(anchor_free), .out(anchor_free_sync));
 
   // arm request, four-phase handshake into the capture domain
   typedef struct packed {
     logic [1:0]  block;
     logic [11:0] offset;
     logic [1:0]  tolerance;
+    logic        reanchor;
   } arm_t;
 
   arm_t arm_pending, arm_sent;
-  logic arm_wait, arm_request, arm_ack, arm_ack_sync, arm_request_sync, arm_take;
+  logic arm_wait, arm_request, arm_ack, arm_ack_sync, arm_request_sync, arm_take, arm_send;
+  logic reanchor, arm_refused;
 
+  // An arm at a predicted boundary re-anchors the grid, so it must reach the
+  // capture domain at once. While that domain is held it is refused and its
+  // block voided, because taken later it would anchor on the wrong trigger.
+  assign reanchor    = ~anchored_sync & period_valid;
+  assign arm_refused = arm & reanchor & held;
+  assign arm_send    = ~held & ~arm_request & ~arm_ack_sync & arm_wait;
+
+  // The request drops while the capture domain is held, so an arm taken just
+  // before that reset is not taken again after it. Its block is voided by the
+  // fault of the reset.
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
       arm_wait    <= 1'b0;
       arm_request <= 1'b0;
     end else begin
-      if (arm) arm_wait <= 1'b1;
-      else if (!arm_request && !arm_ack_sync && arm_wait) arm_wait <= 1'b0;
-      if (!arm_request && !arm_ack_sync && arm_wait) arm_request <= 1'b1;
+      if (arm && !arm_refused) arm_wait <= 1'b1;
+      else if (arm_send) arm_wait <= 1'b0;
+      if (held) arm_request <= 1'b0;
+      else if (arm_send) arm_request <= 1'b1;
       else if (arm_ack_sync) arm_request <= 1'b0;
     end
 
   always_ff @(posedge clk_proc) begin
-    if (arm) arm_pending <= {arm_block, window_offset, trigger_tolerance};
-    if (!arm_request && !arm_ack_sync && arm_wait) arm_sent <= arm_pending;
+    if (arm) arm_pending <= {arm_block, window_offset, trigger_tolerance, reanchor};
+    if (arm_send) arm_sent <= arm_pending;
   end
 
   sync_bit u_arm_request (.clk(clk_capture), .rst(rst_capture), .in(arm_request), .out(arm_request_sync));
@@ -116,22 +152,23 @@ module capture_core
   logic [5:0]  ddc_tag, sample_tag;
   logic        sample_valid;
   cplx16_t     sample_data [2];
-  logic        capture_fault, capture_started, capture_sweep;
+  logic        capture_fault, capture_started, capture_sweep, capture_near, capture_anchor;
   logic [2:0]  capture_cause;
   logic [1:0]  capture_block;
 
   capture_framer #(
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES)
   ) u_framer (
-    .clk(clk_capture), .rst(rst_capture),
+    .clk(clk_capture), .rst(rst_capture), .drop(drop),
     .word_valid(word_valid), .word(word), .aligned(word_aligned),
     .arm_take(arm_take), .arm_block(arm_sent.block), .arm_offset(arm_sent.offset),
-    .arm_tolerance(arm_sent.tolerance),
+    .arm_tolerance(arm_sent.tolerance), .arm_reanchor(arm_sent.reanchor), .anchor_free(anchor_free_sync),
     .overflow(overflow), .overflow_block(sample_tag[1:0]),
     .ddc_valid(ddc_valid), .ddc_phase(ddc_phase), .ddc_sample(ddc_sample),
     .ddc_emit(ddc_emit), .ddc_tag(ddc_tag), .kill(kill),
     .fault(capture_fault), .fault_cause(capture_cause), .fault_block(capture_block),
-    .block_started(capture_started), .sweep_seen(capture_sweep)
+    .block_started(capture_started), .sweep_seen(capture_sweep),
+    .boundary_near(capture_near), .reanchored(capture_anchor), .anchored(grid_anchored)
   );
 
   capture_ddc #(.TAG_W(6)) u_ddc (
@@ -180,7 +217,7 @@ module capture_core
     else if (out_valid && out_ready) line_count <= out_tag.line;
 
   // capture faults, four-phase handshake out of the capture domain
-  logic       fault_request, fault_request_sync, fault_ack, fault_ack_sync;
+  logic       fault_request, fault_request_sync, fault_ack, fault_ack_sync, fault_stale;
   logic [2:0] fault_cause_held;
   logic [1:0] fault_block_held;
 
@@ -211,7 +248,13 @@ module capture_core
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) fault_received <= 1'b0;
-    else          fault_received <= fault_request_sync & ~fault_ack;
+    else          fault_received <= fault_request_sync & ~fault_ack & ~fault_stale;
+
+  // Acknowledge a fault raised before a processing reset without reporting
+  // it, because the reset has voided its block already.
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc)                 fault_stale <= 1'b1;
+    else if (!fault_request_sync) fault_stale <= 1'b0;
 
   always_ff @(posedge clk_proc)
     if (fault_request_sync && !fault_ack) begin
@@ -228,13 +271,16 @@ module capture_core
       fault_cause <= '0;
       fault_block <= '0;
     end else begin
-      fault <= lost | reset_fault | fault_received;
+      fault <= lost | reset_fault | arm_refused | fault_received;
       if (lost) begin
         fault_cause <= CAUSE_CLOCK;
         fault_block <= arm_sent.block;
       end else if (reset_fault) begin
         fault_cause <= CAUSE_RESET;
         fault_block <= arm_sent.block;
+      end else if (arm_refused) begin
+        fault_cause <= clock_ok ? CAUSE_RESET : CAUSE_CLOCK;
+        fault_block <= arm_block;
       end else if (fault_received) begin
         fault_cause <= cause_received;
         fault_block <= block_received;
@@ -253,5 +299,15 @@ module capture_core
   );
 
   sync_bit u_aligned (.clk(clk_proc), .rst(rst_receive), .in(word_aligned), .out(aligned));
+
+  sync_pulse u_near (
+    .src_clk(clk_capture), .src_rst(rst_capture), .src_pulse(capture_near),
+    .dst_clk(clk_proc), .dst_rst(rst_receive), .dst_pulse(grid_near)
+  );
+
+  sync_pulse u_anchor (
+    .src_clk(clk_capture), .src_rst(rst_capture), .src_pulse(capture_anchor),
+    .dst_clk(clk_proc), .dst_rst(rst_receive), .dst_pulse(reanchored)
+  );
 
 endmodule

@@ -1,4 +1,4 @@
-// Sweep timing, trigger check and window
+// Sweep timing, block grid, trigger check and window
 
 module capture_framer
   import sar_pkg::*;
@@ -9,6 +9,7 @@ module capture_framer
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              drop,          // processing reset, ends the block without a fault
 
   // words from the deserializer
   input  logic              word_valid,
@@ -20,6 +21,8 @@ module capture_framer
   input  logic [1:0]        arm_block,
   input  logic [11:0]       arm_offset,
   input  logic [1:0]        arm_tolerance,
+  input  logic              arm_reanchor,  // grid lost, take the first trigger within one sweep
+  input  logic              anchor_free,   // no block period measured, anchor on any trigger
 
   // FIFO refused a sample
   input  logic              overflow,
@@ -37,7 +40,10 @@ module capture_framer
   output logic [2:0]        fault_cause,
   output logic [1:0]        fault_block,
   output logic              block_started,
-  output logic              sweep_seen
+  output logic              sweep_seen,
+  output logic              boundary_near, // half a sweep before each counted block boundary
+  output logic              reanchored,
+  output logic              anchored
 );
 
   localparam int N_R        = 1 << RANGE_LOG2;
@@ -47,6 +53,7 @@ module capture_framer
   localparam int HALF_CLOCKS  = SWEEP_CLOCKS / 2;
   localparam int WORD_W  = $clog2(SWEEP_WORDS);
   localparam int CLOCK_W = $clog2(SWEEP_CLOCKS);
+  localparam int WINDOW_W = $clog2(SWEEP_CLOCKS + 1);
 
   localparam logic [2:0] CAUSE_FRAME    = 3'd2;
   localparam logic [2:0] CAUSE_MISSING  = 3'd3;
@@ -54,15 +61,17 @@ module capture_framer
   localparam logic [2:0] CAUSE_OVERFLOW = 3'd5;
 
   // state
-  logic               armed, running, streaming, checking, seen_now, seen_next;
-  logic [1:0]         armed_block, block;
-  logic [11:0]        armed_offset, offset;
-  logic [1:0]         armed_tolerance, tolerance;
-  logic [WORD_W-1:0]  position;       // index n of the next word
-  logic [AZ_LOG2-1:0] sweep;
-  logic [CLOCK_W-1:0] clocks;         // clocks since the block's trigger, mod one sweep
-  logic [AZ_LOG2-1:0] expected;       // triggers expected so far
-  logic               trigger_last;
+  logic                armed, running, streaming, checking, seen_now, seen_next, due;
+  logic [1:0]          armed_block, block;
+  logic [11:0]         armed_offset, offset;
+  logic [1:0]          armed_tolerance, tolerance;
+  logic                armed_reanchor, taken;
+  logic [WORD_W-1:0]   position;       // index n of the next word
+  logic [AZ_LOG2-1:0]  sweep;
+  logic [CLOCK_W-1:0]  clocks;         // clocks since the anchored trigger, mod one sweep
+  logic [AZ_LOG2-1:0]  grid_sweep;     // sweeps since the anchored trigger, mod one block
+  logic [WINDOW_W-1:0] window;         // clocks left to re-anchor in
+  logic                trigger_last;
 
   // word events
   logic good_word, bad_word, edge_seen;
@@ -92,10 +101,23 @@ module capture_framer
   assign decide  = clocks == CLOCK_W'(HALF_CLOCKS - 1);
   assign wrap    = clocks == CLOCK_W'(SWEEP_CLOCKS - 1);
 
+  // counted block boundary, with the armed block's tolerance
+  logic last_sweep, first_sweep, opening, at_boundary, closing;
+
+  assign last_sweep  = grid_sweep == AZ_LOG2'(N_A - 1);
+  assign first_sweep = grid_sweep == '0;
+  assign opening     = anchored & last_sweep & (clocks == CLOCK_W'(SWEEP_CLOCKS - 1 - int'(armed_tolerance)));
+  assign at_boundary = (last_sweep & (clocks >= CLOCK_W'(SWEEP_CLOCKS - int'(armed_tolerance))))
+                     | (first_sweep & (clocks <= CLOCK_W'(armed_tolerance)));
+  assign closing     = first_sweep & decide;
+
   // next state
-  logic       running_d, streaming_d, checking_d, seen_now_d, seen_next_d, start;
-  logic       fault_d, emit_d;
-  logic [2:0] cause_d;
+  logic       running_d, streaming_d, checking_d, seen_now_d, seen_next_d;
+  logic       start, anchor, due_fault, fault_d, emit_d;
+  logic [2:0] cause_d, due_cause;
+  logic       window_open;
+
+  assign window_open = window != '0;
 
   always_comb begin
     streaming_d = streaming;
@@ -120,11 +142,11 @@ module capture_framer
         end
       end
       if (decide) begin
-        if (expected != 0 && !seen_now_d) begin
+        if (grid_sweep != 0 && !seen_now_d) begin
           fault_d = 1'b1;
           cause_d = CAUSE_MISSING;
         end
-        if (expected == AZ_LOG2'(N_A - 1)) checking_d = 1'b0;
+        if (last_sweep) checking_d = 1'b0;
       end
       if (wrap) begin
         seen_now_d  = seen_next_d;
@@ -132,7 +154,7 @@ module capture_framer
       end
     end
 
-    if (overflow) begin
+    if (overflow && !drop) begin
       fault_d = 1'b1;
       cause_d = CAUSE_OVERFLOW;
     end
@@ -141,16 +163,28 @@ module capture_framer
       cause_d = CAUSE_FRAME;
     end
 
-    // void on any fault of the running block
-    if (fault_d) begin
+    // void on any fault of the running block, and end it on a processing reset
+    if (fault_d || drop) begin
       streaming_d = 1'b0;
       checking_d  = 1'b0;
       emit_d      = 1'b0;
     end
     running_d = running & (streaming_d | checking_d);
 
-    // start at the first trigger once armed and idle
-    start = armed & ~running_d & edge_seen;
+    // Start an armed block on the trigger at its counted boundary. Without a
+    // grid, anchor on the first trigger of a re-anchor window, or on any
+    // trigger while no block period has been measured.
+    anchor    = ~anchored & edge_seen & (anchor_free | window_open);
+    start     = ~drop & ((due & edge_seen & at_boundary & ~running_d) | (armed & anchor));
+    due_fault = 1'b0;
+    due_cause = CAUSE_MISSING;
+    if (due && edge_seen && !start) begin
+      due_fault = 1'b1;
+      due_cause = CAUSE_TIMING;
+    end else if ((due && closing) || (armed && !anchored && window == WINDOW_W'(1) && !anchor)) begin
+      due_fault = 1'b1;
+    end
+    if (drop) due_fault = 1'b0;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -161,20 +195,28 @@ module capture_framer
       checking      <= 1'b0;
       seen_now      <= 1'b0;
       seen_next     <= 1'b0;
+      due           <= 1'b0;
+      anchored      <= 1'b0;
+      window        <= '0;
+      taken         <= 1'b0;
       position      <= '0;
       sweep         <= '0;
       clocks        <= '0;
-      expected      <= '0;
+      grid_sweep    <= '0;
       trigger_last  <= 1'b0;
       fault         <= 1'b0;
       kill          <= 1'b0;
       block_started <= 1'b0;
       sweep_seen    <= 1'b0;
+      boundary_near <= 1'b0;
+      reanchored    <= 1'b0;
     end else begin
-      fault         <= fault_d;
-      kill          <= fault_d;
+      fault         <= fault_d | due_fault;
+      kill          <= fault_d | drop;
       block_started <= start;
       sweep_seen    <= edge_seen;
+      boundary_near <= anchored & last_sweep & decide;
+      reanchored    <= anchor & ~anchor_free;
       running       <= running_d;
       streaming     <= streaming_d;
       checking      <= checking_d;
@@ -183,7 +225,7 @@ module capture_framer
 
       if (good_word) trigger_last <= trigger[0];
 
-      // count words and sweeps
+      // count words and sweeps of the block
       if (good_word) begin
         if (position == WORD_W'(SWEEP_WORDS - 1)) begin
           position <= '0;
@@ -193,28 +235,44 @@ module capture_framer
         end
       end
 
-      // count clocks and expected triggers
+      // count the grid, which runs on through trigger outages
       if (wrap) begin
-        clocks   <= '0;
-        expected <= expected + 1'b1;
+        clocks     <= '0;
+        grid_sweep <= grid_sweep + 1'b1;
       end else begin
         clocks <= clocks + 1'b1;
       end
 
       // take an arm, a later one replaces it
       if (arm_take) armed <= 1'b1;
-      else if (start) armed <= 1'b0;
+      else if (start || due_fault || drop) armed <= 1'b0;
+
+      // wait for the boundary once the arm is in before the window opens
+      if (start || due_fault || drop) due <= 1'b0;
+      else if (opening && armed) due <= 1'b1;
+
+      // open a window of one sweep for a re-anchoring arm
+      taken <= arm_take;
+      if (taken && armed_reanchor && !anchored) window <= WINDOW_W'(SWEEP_CLOCKS);
+      else if (anchor || anchored) window <= '0;
+      else if (window_open) window <= window - 1'b1;
+
+      if (anchor) begin
+        anchored   <= 1'b1;
+        clocks     <= CLOCK_W'(1);
+        grid_sweep <= '0;
+      end
 
       if (start) begin
-        running   <= 1'b1;
-        streaming <= 1'b1;
-        checking  <= 1'b1;
-        seen_now  <= 1'b0;
-        seen_next <= 1'b0;
-        position  <= '0;
-        sweep     <= '0;
-        clocks    <= CLOCK_W'(1);
-        expected  <= '0;
+        running    <= 1'b1;
+        streaming  <= 1'b1;
+        checking   <= 1'b1;
+        seen_now   <= 1'b0;
+        seen_next  <= 1'b0;
+        position   <= '0;
+        sweep      <= '0;
+        clocks     <= CLOCK_W'(1);
+        grid_sweep <= '0;
       end
     end
 
@@ -223,6 +281,7 @@ module capture_framer
       armed_block     <= arm_block;
       armed_offset    <= arm_offset;
       armed_tolerance <= arm_tolerance;
+      armed_reanchor  <= arm_reanchor;
     end
     if (start) begin
       block      <= armed_block;
@@ -233,6 +292,9 @@ module capture_framer
     if (fault_d) begin
       fault_cause <= cause_d;
       fault_block <= (cause_d == CAUSE_OVERFLOW) ? overflow_block : block;
+    end else if (due_fault) begin
+      fault_cause <= due_cause;
+      fault_block <= armed_block;
     end
   end
 

@@ -51,6 +51,8 @@ module ctrl
   output logic [1:0]         arm_block,
   input  logic               block_started,
   input  logic               sweep_seen,
+  input  logic               boundary,       // arm point from capture
+  input  logic               reanchored,
   input  logic               capture_fault,
   input  logic [2:0]         fault_cause,
   input  logic [1:0]         fault_block,
@@ -236,7 +238,7 @@ module ctrl
   ) u_seq (
     .clk, .rst,
     .enable(control[0]),
-    .arm, .arm_block, .block_started,
+    .arm, .arm_block, .boundary, .reanchored,
     .capture_fault, .fault_cause, .fault_block,
     .capture_abort, .capture_abort_block,
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
@@ -328,7 +330,7 @@ module ctrl
 
   always_comb begin
     event_set = '0;
-    if (seq_event) event_set[seq_event_word[30:28]] = 1'b1;
+    if (seq_event && seq_event_word[31:28] < 4'd7) event_set[seq_event_word[30:28]] = 1'b1;
     if (flash_busy_last && !flash_busy) event_set[0] = 1'b1;
     if (event_lost || window_refused) event_set[7] = 1'b1;
   end
@@ -444,6 +446,6 @@ module ctrl
   assign status_led = {clock_ok & aligned & sram_ready, |events, control[0]};
 
   logic unused;
-  assign unused = ^{reg_rd, sweep_seen, stream_set};
+  assign unused = ^{reg_rd, block_started, sweep_seen, stream_set};
 
 endmodule

@@ -3,7 +3,7 @@
 module ctrl_seq #(
   parameter int AZ_LOG2     = 10,
   parameter int SLOT_CLOCKS = 10000,           // processing clocks per sweep slot
-  parameter int START_SLOTS = (1 << AZ_LOG2) + 4
+  parameter int START_SLOTS = (1 << AZ_LOG2) + 4 // slots after reset before the first arm
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -12,7 +12,8 @@ module ctrl_seq #(
   // capture
   output logic        arm,
   output logic [1:0]  arm_block,
-  input  logic        block_started,
+  input  logic        boundary,       // arm point, half a sweep before a block boundary
+  input  logic        reanchored,     // block grid anchored again after a capture outage
   input  logic        capture_fault,
   input  logic [2:0]  fault_cause,
   input  logic [1:0]  fault_block,
@@ -72,7 +73,7 @@ module ctrl_seq #(
 
   // event kinds and void causes
   localparam logic [3:0] EV_VOIDED = 4'd1, EV_FAULT = 4'd2, EV_SRAM_DOWN = 4'd3,
-                         EV_REFUSED = 4'd4, EV_RESET = 4'd5, EV_DONE = 4'd6;
+                         EV_REFUSED = 4'd4, EV_RESET = 4'd5, EV_DONE = 4'd6, EV_ANCHOR = 4'd7;
   localparam logic [3:0] VC_BANK_BUSY = 4'd2, VC_NO_RVP = 4'd3, VC_NO_TABLES = 4'd4,
                          VC_SRAM = 4'd5, VC_STALLED = 4'd6;    // 8 + cause for a capture fault
 
@@ -80,36 +81,26 @@ module ctrl_seq #(
   localparam logic [2:0] S_IDLE = 3'd0, S_VOID = 3'd1, S_BIND = 3'd2, S_DEQUEUE = 3'd3,
                          S_SRAM_0 = 3'd4, S_SRAM_1 = 3'd5, S_RESET = 3'd6;
 
-  // sweep slot timer
-  logic [$clog2(SLOT_CLOCKS)-1:0] slot_clock;
-  logic [AZ_LOG2-1:0]             slot;
+  // Wait some slots after reset before the first arm. The block boundary
+  // itself is counted in the capture domain, which a processing reset leaves
+  // running.
+  logic [$clog2(SLOT_CLOCKS)-1:0]   slot_clock;
   logic [$clog2(START_SLOTS+1)-1:0] warm;
 
   wire slot_end  = 32'(slot_clock) == SLOT_CLOCKS - 1;
-  wire arm_point = 32'(slot) == N_A - 1 && 32'(slot_clock) == SLOT_CLOCKS / 2 - 1;
   wire warm_done = 32'(warm) == START_SLOTS;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       slot_clock <= '0;
-      slot       <= '0;
       warm       <= '0;
-    end else begin
-      // resynchronize to the first trigger of each captured block
-      if (block_started) begin
-        slot_clock <= '0;
-        slot       <= '0;
-      end else if (slot_end) begin
-        slot_clock <= '0;
-        slot       <= slot + 1'b1;
-      end else begin
-        slot_clock <= slot_clock + 1'b1;
-      end
-      if (slot_end && !warm_done) warm <= warm + 1'b1;
+    end else if (!warm_done) begin
+      slot_clock <= slot_end ? '0 : slot_clock + 1'b1;
+      if (slot_end) warm <= warm + 1'b1;
     end
 
   // messages wait here while the controller is busy
-  logic        p_arm, p_fault, p_cap_done, p_pass_done, p_sram_down, p_rvp, p_tab;
+  logic        p_arm, p_fault, p_cap_done, p_pass_done, p_sram_down, p_rvp, p_tab, p_anchor;
   logic [2:0]  p_fault_cause;
   logic [1:0]  p_fault_block, p_cap_done_block;
   logic [15:0] p_commit_number;
@@ -180,7 +171,7 @@ module ctrl_seq #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       p_arm <= 1'b0; p_fault <= 1'b0; p_cap_done <= 1'b0; p_pass_done <= 1'b0;
-      p_sram_down <= 1'b0; p_rvp <= 1'b0; p_tab <= 1'b0;
+      p_sram_down <= 1'b0; p_rvp <= 1'b0; p_tab <= 1'b0; p_anchor <= 1'b0;
       p_fault_cause <= '0; p_fault_block <= '0; p_cap_done_block <= '0; p_commit_number <= '0;
       sram_ready_last <= 1'b0;
       state <= S_RESET;
@@ -208,7 +199,8 @@ module ctrl_seq #(
 
       // latch incoming messages
       sram_ready_last <= sram_ready;
-      if (arm_point && enable && warm_done) p_arm <= 1'b1;
+      if (boundary && enable && warm_done) p_arm <= 1'b1;
+      if (reanchored) p_anchor <= 1'b1;
       if (capture_fault) begin
         p_fault <= 1'b1; p_fault_cause <= fault_cause; p_fault_block <= fault_block;
       end
@@ -423,6 +415,13 @@ module ctrl_seq #(
               event_push <= 1'b1;
               event_word <= {EV_REFUSED, 2'd0, p_tab, p_rvp, 6'd0, p_commit_number[1:0], p_commit_number};
             end
+          end
+
+          // grid re-anchored at the boundary of the block armed last
+          else if (p_anchor) begin
+            p_anchor   <= 1'b0;
+            event_push <= 1'b1;
+            event_word <= {EV_ANCHOR, 4'd0, 6'd0, capture_number[1:0], capture_number};
           end
       endcase
     end

@@ -13,6 +13,7 @@ module clock_reset (
   output logic clk_eth,
   output logic clk_eth90,
   output logic rst_proc,
+  output logic rst_power,       // processing clock, power-up and lock loss only
   output logic rst_sram,
   output logic rst_eth,
   output logic sram_arst,       // raw SRAM reset, for local synchronizers
@@ -91,6 +92,7 @@ module clock_reset (
 
   // domain resets
   reset_sync u_rst_proc (.clk(clk_proc), .arst(power_on | ~lock_a | (|proc_stretch)), .rst(rst_proc));
+  reset_sync u_rst_power (.clk(clk_proc), .arst(power_on | ~lock_a), .rst(rst_power));
   assign sram_arst = power_on | ~lock_a | sram_reset;
   reset_sync u_rst_sram (.clk(clk_sram), .arst(sram_arst), .rst(rst_sram));
   reset_sync u_rst_eth  (.clk(clk_eth),  .arst(power_on | ~lock_b | eth_reset),  .rst(rst_eth));

@@ -76,13 +76,13 @@ module focuser_top
 
   // clocks and resets
   logic clk_proc, clk_sram, clk_eth, clk_eth90;
-  logic rst_proc, rst_sram, rst_eth, sram_arst, plls_locked;
+  logic rst_proc, rst_power, rst_sram, rst_eth, sram_arst, plls_locked;
   logic sram_reset, eth_reset, proc_reset_req, capture_reset;
 
   clock_reset u_clock_reset (
     .osc_25m, .sram_reset, .eth_reset, .proc_reset_req,
     .clk_proc, .clk_sram, .clk_eth, .clk_eth90,
-    .rst_proc, .rst_sram, .rst_eth, .sram_arst, .plls_locked
+    .rst_proc, .rst_power, .rst_sram, .rst_eth, .sram_arst, .plls_locked
   );
 
   // control signals
@@ -91,6 +91,7 @@ module focuser_top
   logic               arm;
   logic [1:0]         arm_block;
   logic               block_started, sweep_seen, capture_fault, clock_ok, aligned;
+  logic               boundary, reanchored;
   logic [2:0]         fault_cause;
   logic [1:0]         fault_block;
   block_coef_t [1:0]  rvp_coef;
@@ -130,11 +131,11 @@ module focuser_top
 
   capture #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES)) u_capture (
     .adc_dco, .adc_fco, .adc_data(adc_d), .adc_trigger(adc_trig),
-    .clk_proc, .rst_proc, .capture_reset, .window_offset, .trigger_tolerance,
+    .clk_proc, .rst_proc, .rst_power, .capture_reset, .window_offset, .trigger_tolerance,
     .arm, .arm_block,
     .out_valid(cap_out_valid), .out_ready(cap_out_ready),
     .out_h(cap_out_h), .out_v(cap_out_v), .out_tag(cap_out_tag),
-    .block_started, .sweep_seen, .fault(capture_fault), .fault_cause, .fault_block,
+    .block_started, .sweep_seen, .boundary, .reanchored, .fault(capture_fault), .fault_cause, .fault_block,
     .clock_ok, .aligned, .clk_capture
   );
 
@@ -384,7 +385,7 @@ module focuser_top
     .status_led(status),
     .capture_reset, .sram_reset, .eth_reset, .proc_reset_req,
     .window_offset, .trigger_tolerance, .arm, .arm_block,
-    .block_started, .sweep_seen, .capture_fault, .fault_cause, .fault_block, .clock_ok, .aligned,
+    .block_started, .sweep_seen, .boundary, .reanchored, .capture_fault, .fault_cause, .fault_block, .clock_ok, .aligned,
     .rvp_coef, .rvp_block, .rvp_valid, .capture_abort, .capture_abort_block,
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
     .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done, .sram_ready,

@@ -16,11 +16,12 @@ module tb_capture;
 
   logic        adc_dco, adc_fco, adc_trigger;
   logic [3:0]  adc_data;
-  logic        clk_proc = 1'b0, rst_proc = 1'b1;
+  logic        clk_proc = 1'b0, rst_proc = 1'b1, rst_power = 1'b1;
   logic        capture_reset = 1'b0, arm = 1'b0, out_ready = 1'b0;
   logic [1:0]  arm_block = '0, trigger_tolerance = 2'd2;
   logic [11:0] window_offset = 12'd16;
   logic        out_valid, block_started, sweep_seen, fault, clock_ok, aligned, clk_capture;
+  logic        boundary, reanchored;
   cplx16_t     out_h, out_v;
   tag_t        out_tag;
   logic [2:0]  fault_cause;
@@ -63,7 +64,9 @@ module tb_capture;
       $fdisplay(log_fd, "F %0d %0d", fault_cause, fault_block);
       faults++;
     end
-    if (block_started) $fdisplay(log_fd, "S %0d", adc.last_rise);
+    if (block_started) $fdisplay(log_fd, "S %0d %0d", adc.last_rise, dut.u_core.u_framer.block);
+    if (boundary) $fdisplay(log_fd, "B %0d %0d %0d", adc.word_index, dut.u_core.anchored_sync, clock_ok);
+    if (reanchored) $fdisplay(log_fd, "R %0d", adc.last_rise);
     out_ready <= ($urandom % 100) < ready_percent;
   end
 
@@ -87,11 +90,14 @@ module tb_capture;
   always @(clock_ok) $fdisplay(log_fd, "C %0d %0t", clock_ok, $time);
 
   // stimulus helpers
+  // Drive the arm between clock edges, so that every register of the unit
+  // sees it in the same cycle.
   task automatic arm_now(input int tag);
+    @(negedge clk_proc);
     arm       <= 1'b1;
     arm_block <= 2'(tag);
     $fdisplay(log_fd, "A %0d", tag);
-    @(posedge clk_proc);
+    @(negedge clk_proc);
     arm <= 1'b0;
   endtask
 
@@ -108,6 +114,12 @@ module tb_capture;
     @(posedge clk_proc iff done_blocks[tag] != 0);
   endtask
 
+  task automatic wait_another(input int tag);
+    int earlier;
+    earlier = done_blocks[tag];
+    @(posedge clk_proc iff done_blocks[tag] > earlier);
+  endtask
+
   task automatic wait_fault;
     int earlier;
     earlier = faults;
@@ -121,6 +133,19 @@ module tb_capture;
 
   task automatic sweeps(input real count);
     #(count * SWEEP_NS);
+  endtask
+
+  // arm a block at every arm point, as the sequencer does
+  int next_tag = 0, starts = 0;
+
+  always @(posedge clk_proc) if (block_started) starts++;
+
+  task automatic auto_arm();
+    forever begin
+      @(posedge clk_proc iff boundary);
+      arm_now(next_tag);
+      next_tag = (next_tag + 1) % 4;
+    end
   endtask
 
   initial begin
@@ -144,7 +169,8 @@ module tb_capture;
 
     #100;
     @(posedge clk_proc);
-    rst_proc <= 1'b0;
+    rst_proc  <= 1'b0;
+    rst_power <= 1'b0;
 
     case (scenario)
       "basic", "drift": begin
@@ -229,6 +255,29 @@ module tb_capture;
         ready_percent = 70;
         wait_done(1);
       end
+      "outage": begin
+        // triggers missing for three block boundaries, starting mid-block
+        fork auto_arm(); join_none
+        @(posedge clk_proc iff starts == 1);
+        if (!no_fault) begin
+          adc.drop_sweep = trigger_sweep() + N_A / 2;
+          adc.drop_until = trigger_sweep() + 3 * N_A + N_A / 2;
+        end
+        @(posedge clk_proc iff starts == 2);
+        wait_another(next_tag == 0 ? 3 : next_tag - 1);
+      end
+      "clock_loss": begin
+        // lose the clock for six block periods once the grid period is known
+        fork auto_arm(); join_none
+        @(posedge clk_proc iff starts == 3);
+        sweeps(20.0);
+        if (!no_fault) begin
+          adc.lose_words = longint'(6.3 * N_A * SWEEP_WORDS);
+          adc.lose_word  = adc.word_index + 2;
+        end
+        @(posedge clk_proc iff starts == 4);
+        wait_another(next_tag == 0 ? 3 : next_tag - 1);
+      end
       "full": begin
         arm_when_ready(0);
         wait_started();
@@ -246,7 +295,8 @@ module tb_capture;
   // give up on a hung scenario, sized to what the scenario needs
   initial begin
     #1;
-    #((scenario == "full" ? 24.0 : 4.0 * N_A) * SWEEP_NS + 400000.0);
+    #((scenario == "full" ? 24.0 : scenario == "outage" || scenario == "clock_loss" ? 14.0 * N_A : 4.0 * N_A)
+      * SWEEP_NS + 400000.0);
     $fdisplay(log_fd, "E timeout");
     $fclose(log_fd);
     $finish;

@@ -58,17 +58,18 @@ def expected_block(h, v, rise, sweep_samples, n_range, n_az):
 
 
 def read_log(path):
-    events = {"D": [], "F": [], "S": [], "A": [], "E": [], "C": [], "END": []}
+    """Events by kind, and every numeric event in log order under "order"."""
+    events = {"D": [], "F": [], "S": [], "A": [], "B": [], "R": [], "E": [], "C": [], "END": [], "order": []}
     with open(path) as f:
         for line in f:
             fields = line.split()
             if not fields:
                 continue
             kind = fields[0]
-            if kind == "D":
-                events["D"].append(tuple(int(x) for x in fields[1:]))
-            elif kind in ("F", "S", "A"):
-                events[kind].append(tuple(int(x) for x in fields[1:]))
+            if kind in ("D", "F", "S", "A", "B", "R"):
+                values = tuple(int(x) for x in fields[1:])
+                events[kind].append(values)
+                events["order"].append((kind, values))
             elif kind in events:
                 events[kind].append(line.strip())
     return events

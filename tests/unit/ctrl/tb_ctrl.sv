@@ -49,6 +49,7 @@ module tb_ctrl;
   logic arm;
   logic [1:0] arm_block;
   logic block_started = 1'b0, sweep_seen = 1'b0, capture_fault = 1'b0;
+  logic boundary = 1'b0, reanchored = 1'b0;
   logic [2:0] fault_cause = '0;
   logic [1:0] fault_block = '0;
   block_coef_t [1:0] rvp_coef;
@@ -98,7 +99,7 @@ module tb_ctrl;
     .status_led,
     .capture_reset, .sram_reset, .eth_reset, .proc_reset_req,
     .window_offset, .trigger_tolerance, .arm, .arm_block,
-    .block_started, .sweep_seen, .capture_fault, .fault_cause, .fault_block,
+    .block_started, .sweep_seen, .boundary, .reanchored, .capture_fault, .fault_cause, .fault_block,
     .clock_ok(1'b1), .aligned(1'b1),
     .rvp_coef, .rvp_block, .rvp_valid, .capture_abort, .capture_abort_block,
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
@@ -368,6 +369,19 @@ module tb_ctrl;
     end
   end
 
+  // Arm points come from the capture grid half a slot before every N_A-th
+  // trigger, and run on through every reset of the unit.
+  initial begin
+    @(negedge rst);
+    repeat (137 + BLOCK_CLOCKS - SLOT_CLOCKS / 2) @(posedge clk);
+    forever begin
+      boundary <= 1'b1;
+      @(posedge clk);
+      boundary <= 1'b0;
+      repeat (BLOCK_CLOCKS - 1) @(posedge clk);
+    end
+  end
+
   function automatic bit rvp_hit(input logic [1:0] tag);
     for (int i = 0; i < 2; i++)
       if (rvp_valid[i] && rvp_block[i] == tag && rvp_coef[i].b0[1:0] == 2'd0
@@ -581,6 +595,16 @@ module tb_ctrl;
     check(ev_count[1] == 0, $sformatf("no block voided (%0d)", ev_count[1]));
     check(writes_into_busy == 0, "no capture write into a bank in its passes");
     check(ev_count[6] == blocks_done, "a done event for every block");
+
+    // a re-anchored grid is reported with the block armed last
+    @(posedge clk);
+    reanchored <= 1'b1;
+    @(posedge clk);
+    reanchored <= 1'b0;
+    repeat (20) @(posedge clk);
+    check(ev_count[7] == 1 && ev_log[$][31:28] == 4'd7 && ev_log[$][15:0] == dut.capture_number
+          && ev_log[$][17:16] == dut.capture_number[1:0],
+          $sformatf("re-anchor event %h for block %0d", ev_log[$], dut.capture_number));
     finish_test($sformatf("normal_%0d_blocks", blocks));
   endtask
 
