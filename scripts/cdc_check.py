@@ -18,6 +18,7 @@ COMBINATIONAL = {
     "CCU2C": {"S0": ["A0", "B0", "C0", "D0", "CIN"],
               "S1": ["A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"],
               "COUT": ["A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"]},
+    "DELAYG": {"Z": ["A"]},
 }
 
 # I/O registers: clock pin, pin roles, outputs

@@ -173,9 +173,9 @@ ADC and oscillator clocks, and accepts the count only within 1/1024 of
 ``N_A * 4 * SWEEP_SAMPLES``. Without a grid it pulses ``boundary`` one
 measured period after the last arm point, and again every period. A
 processing reset does not clear it. At 100 ppm a block is 10.24 µs longer or
-shorter than nominal at full size, so an oscillator-counted timer would be a
-sweep off after five blocks. The measured period is exact to one processing
-clock (10 ns) a block.
+shorter than nominal at full size, so a timer of nominal length would be more
+than half a sweep off after five blocks. The measured period is exact to one
+processing clock (10 ns) a block.
 
 An arm given while the grid is lost carries a re-anchor request. If the
 capture domain is still held, the arm is refused and its block voided with
@@ -364,14 +364,13 @@ Clock crossings
 
 The unit's crossings are the FIFO (pointers, read data and resets),
 single-bit synchronizers for the watchdog, ``aligned``, the grid's anchored
-level, the free-anchor level and the two handshakes, four ``sync_pulse``
-cells (``block_started``, ``sweep_seen``, the grid's arm point and the
-re-anchor), the handshake data of the arm (block, offset, tolerance,
+level, the timer's measured-period level and the two handshakes, four
+``sync_pulse`` cells (``block_started``, ``sweep_seen``, the grid's arm point
+and the re-anchor), the handshake data of the arm (block, offset, tolerance,
 re-anchor) and of the faults (cause, block), the capture ``reset_sync``, the
 ``reset_sync`` that carries the processing reset into the framer, and the
-restart sequence into ECLKSYNCB, CLKDIVF and the six IDDRX2F. The count of
-23 from ``scripts/cdc_check.py`` predates the grid and has not been taken
-again on the unit.
+restart sequence into ECLKSYNCB, CLKDIVF and the six IDDRX2F.
+``scripts/cdc_check.py`` models ``DELAYG`` as a buffer from ``A`` to ``Z``.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -380,27 +379,30 @@ Figures are for the full size, from ``tests/unit/capture/ooc`` (Yosys
 ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 ``--85k --package CABGA554
 --speed 8 --out-of-context --placer static``) on ``capture_core``, with
 ``clk_capture`` constrained to 100 MHz and ``clk_proc`` to 133 MHz. ``SEED``
-selects the placer seed. Seeds 1 to 3 were run.
+selects the placer seed. The block grid and its timer were added after the
+three-seed run, and only seed 1 was run again.
 
-==================== =========== ===========
-Figure               Result      Target
-==================== =========== ===========
-LUT4                 1,352       2,800
-TRELLIS_FF           1,868
-DP16KD               2           2
-MULT18X18D           6           8
-Fmax ``clk_capture`` 130.6 MHz   100 MHz
-Fmax ``clk_proc``    187.5 MHz   133 MHz
-==================== =========== ===========
+==================== =========== =========== ===========
+Figure               Seed 1      Before grid Target
+==================== =========== =========== ===========
+LUT4                 1,561       1,352       2,800
+TRELLIS_FF           1,959       1,868
+DP16KD               2           2           2
+MULT18X18D           6           6           8
+Fmax ``clk_capture`` 124.4 MHz   130.6 MHz   100 MHz
+Fmax ``clk_proc``    159.0 MHz   187.5 MHz   133 MHz
+==================== =========== =========== ===========
 
-The Fmax figures are the worst of the three seeds (136.9, 153.2 and
+The figures before the grid are the worst of seeds 1 to 3 (136.9, 153.2 and
 130.6 MHz for the capture clock, 190.0, 187.9 and 187.5 MHz for the
-processing clock). The longest capture path runs from the window compare of
-the framer through the fault logic to its next state. The LUT4 figure is
-nextpnr's count before packing and includes the carry LUTs. The reduced
-configuration synthesizes to 674 LUT4, 315 CCU2C and 1,852 flip-flops with
-the same block RAM and multipliers. The routed delay of every crossing path
-is below 2.7 ns.
+processing clock). The longest capture path now runs from the framer's
+boundary compare through the start decision to the grid counters. The LUT4
+figure is nextpnr's count before packing and includes the carry LUTs. The
+reduced configuration of the whole unit synthesizes to 776 LUT4, 341 CCU2C
+and 1,923 flip-flops with the same block RAM and multipliers.
+``scripts/cdc_check.py`` finds 27 crossings in the unit, all synchronized.
+The routed delays of the crossing paths were below 2.7 ns before the grid
+and have not been measured again.
 
 Verification
 ~~~~~~~~~~~~
@@ -458,7 +460,7 @@ Scenario             Stimulus                                             Faults
 ``capture_reset``    ``capture_reset`` for 2 µs mid-block, arm in the     6
                      first cycle after it
 ``proc_reset``       ``rst_proc`` for 200 ns mid-block, arm in the first  none
-                     cycle after it
+(grid)               cycle after it
 ``full``             full size, first four sweeps of a block              none
 ``outage`` (grid)    a block armed at every arm point, triggers missing   3 for tags 0 to 3
                      from the middle of the first block over the next

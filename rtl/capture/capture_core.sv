@@ -77,17 +77,23 @@ module capture_core
   reset_sync u_drop (.clk(clk_capture), .arst(rst_proc), .rst(drop));
 
   // block boundary, counted in the capture domain or carried by the timer
-  logic grid_near, grid_anchored, anchored_sync, anchor_free, anchor_free_sync, period_valid;
+  logic grid_near, grid_anchored, anchored_sync, anchor_free, period_valid, period_valid_sync;
 
   capture_boundary #(.BLOCK_CLOCKS((1 << AZ_LOG2) * 4 * SWEEP_SAMPLES)) u_boundary (
     .clk(clk_proc), .rst(rst_power), .grid_near(grid_near), .grid_anchored(anchored_sync),
     .boundary(boundary), .period_valid(period_valid)
   );
 
-  assign anchor_free = ~period_valid;
-
   sync_bit u_anchored (.clk(clk_proc), .rst(rst_receive), .in(grid_anchored), .out(anchored_sync));
-  sync_bit u_anchor_free (.clk(clk_capture), .rst(rst_capture), .in(anchor_free), .out(anchor_free_sync));
+
+  // Without a measured period the grid anchors on any trigger. The
+  // synchronizer resets to a valid period, so no trigger is taken as an anchor
+  // while it restarts.
+  sync_bit #(.RESET_VALUE(1'b1)) u_period_valid (
+    .clk(clk_capture), .rst(rst_capture), .in(period_valid), .out(period_valid_sync)
+  );
+
+  assign anchor_free = ~period_valid_sync;
 
   // arm request, four-phase handshake into the capture domain
   typedef struct packed {
@@ -162,7 +168,7 @@ module capture_core
     .clk(clk_capture), .rst(rst_capture), .drop(drop),
     .word_valid(word_valid), .word(word), .aligned(word_aligned),
     .arm_take(arm_take), .arm_block(arm_sent.block), .arm_offset(arm_sent.offset),
-    .arm_tolerance(arm_sent.tolerance), .arm_reanchor(arm_sent.reanchor), .anchor_free(anchor_free_sync),
+    .arm_tolerance(arm_sent.tolerance), .arm_reanchor(arm_sent.reanchor), .anchor_free(anchor_free),
     .overflow(overflow), .overflow_block(sample_tag[1:0]),
     .ddc_valid(ddc_valid), .ddc_phase(ddc_phase), .ddc_sample(ddc_sample),
     .ddc_emit(ddc_emit), .ddc_tag(ddc_tag), .kill(kill),
