@@ -86,7 +86,9 @@ leaves 0.67 ns of setup and 0.66 ns of hold margin. The tap delay and its
 spread over process, voltage and temperature are not known from a data
 sheet here. A spread of a quarter of the delay (±0.18 ns) would still leave
 0.48 ns on each side. No tool run checks this budget, because nextpnr does
-not time the pins against the board.
+not time the pins against the board. Yosys keeps ``DELAYG`` as a black box,
+and ``tests/synth/run`` at commit d4d1d38 packs each of the six into the
+IOLOGIC of its lane's pin with ``DEL_VALUE`` 28.
 
 ``sim/prims/DELAYG.v`` delays every edge by ``DEL_VALUE`` times 25 ps. In
 the unit testbench ``sim/adc_source.sv`` moves the bit clock 0.70 ns late
@@ -371,6 +373,8 @@ re-anchor) and of the faults (cause, block), the capture ``reset_sync``, the
 ``reset_sync`` that carries the processing reset into the framer, and the
 restart sequence into ECLKSYNCB, CLKDIVF and the six IDDRX2F.
 ``scripts/cdc_check.py`` models ``DELAYG`` as a buffer from ``A`` to ``Z``.
+On the full-size netlist of commit d4d1d38 (``tests/unit/cdc/run``) it finds
+71 crossings in the whole design, all synchronized.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
