@@ -7,7 +7,8 @@ module capture
   parameter int AZ_LOG2       = 10,
   parameter int SWEEP_SAMPLES = 2500,
   parameter int FIFO_DEPTH_LOG2 = 9,
-  parameter int TIMEOUT_CYCLES = 200
+  parameter int TIMEOUT_CYCLES = 200,
+  parameter int LANE_DELAY = 28        // DELAYG taps on every lane
 ) (
   // ADC pins after the LVDS input buffers
   input  logic        adc_dco,
@@ -18,6 +19,7 @@ module capture
   // processing domain
   input  logic        clk_proc,
   input  logic        rst_proc,
+  input  logic        rst_power,      // power-up only, keeps the watchdog and block grid
   input  logic        capture_reset,  // level, holds the capture domain in reset
   input  logic [11:0] window_offset,
   input  logic [1:0]  trigger_tolerance,
@@ -32,6 +34,8 @@ module capture
 
   output logic        block_started,  // pulse
   output logic        sweep_seen,     // pulse per trigger
+  output logic        boundary,       // pulse, arm point of the next block
+  output logic        reanchored,     // pulse, block grid anchored again after a capture outage
   output logic        fault,          // pulse
   output logic [2:0]  fault_cause,
   output logic [1:0]  fault_block,
@@ -50,14 +54,18 @@ module capture
   );
 
   // one 1:4 gearbox per lane, the frame and the trigger
-  logic [5:0]      pins;
+  logic [5:0]      pins, delayed;
   logic [5:0][3:0] lane_bits;
 
   assign pins = {adc_trigger, adc_fco, adc_data};
 
+  // Delay every lane by the same fixed amount, because the edge clock reaches
+  // the gearboxes later than the lanes and would sample past the eye's center.
   for (genvar l = 0; l < 6; l++) begin : g_lane
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(LANE_DELAY)) u_delay (.A(pins[l]), .Z(delayed[l]));
+
     IDDRX2F u_iddr (
-      .D(pins[l]), .SCLK(clk_capture), .ECLK(eclk), .RST(divider_reset), .ALIGNWD(1'b0),
+      .D(delayed[l]), .SCLK(clk_capture), .ECLK(eclk), .RST(divider_reset), .ALIGNWD(1'b0),
       .Q0(lane_bits[l][3]), .Q1(lane_bits[l][2]), .Q2(lane_bits[l][1]), .Q3(lane_bits[l][0])
     );
   end
@@ -68,11 +76,11 @@ module capture
   ) u_core (
     .clk_capture(clk_capture), .lane_bits(lane_bits),
     .eclk_stop(eclk_stop), .divider_reset(divider_reset),
-    .clk_proc(clk_proc), .rst_proc(rst_proc), .capture_reset(capture_reset),
+    .clk_proc(clk_proc), .rst_proc(rst_proc), .rst_power(rst_power), .capture_reset(capture_reset),
     .window_offset(window_offset), .trigger_tolerance(trigger_tolerance),
     .arm(arm), .arm_block(arm_block),
     .out_valid(out_valid), .out_ready(out_ready), .out_h(out_h), .out_v(out_v), .out_tag(out_tag),
-    .block_started(block_started), .sweep_seen(sweep_seen),
+    .block_started(block_started), .sweep_seen(sweep_seen), .boundary(boundary), .reanchored(reanchored),
     .fault(fault), .fault_cause(fault_cause), .fault_block(fault_block),
     .clock_ok(clock_ok), .aligned(aligned)
   );
