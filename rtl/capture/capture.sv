@@ -53,15 +53,15 @@ module capture
     .CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_capture)
   );
 
-  // one 1:4 gearbox per lane, the frame and the trigger
-  logic [5:0]      pins, delayed;
+  // one 1:4 gearbox per lane and the frame
+  logic [4:0]      pins, delayed;
   logic [5:0][3:0] lane_bits;
 
-  assign pins = {adc_trigger, adc_fco, adc_data};
+  assign pins = {adc_fco, adc_data};
 
   // Delay every lane by the same fixed amount, because the edge clock reaches
   // the gearboxes later than the lanes and would sample past the eye's center.
-  for (genvar l = 0; l < 6; l++) begin : g_lane
+  for (genvar l = 0; l < 5; l++) begin : g_lane
     DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(LANE_DELAY)) u_delay (.A(pins[l]), .Z(delayed[l]));
 
     IDDRX2F u_iddr (
@@ -69,6 +69,16 @@ module capture
       .Q0(lane_bits[l][3]), .Q1(lane_bits[l][2]), .Q2(lane_bits[l][1]), .Q3(lane_bits[l][0])
     );
   end
+
+  // The trigger enters in bank 3, which the left edge clock cannot reach, so
+  // it is synchronized on the capture clock instead. Its edge is then known
+  // to one capture clock, and the counted grid places every later sweep.
+  logic [1:0] trigger_sync;
+
+  always_ff @(posedge clk_capture)
+    trigger_sync <= {trigger_sync[0], adc_trigger};
+
+  assign lane_bits[5] = {4{trigger_sync[1]}};
 
   capture_core #(
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),
