@@ -33,16 +33,19 @@ after its address leaves the pins. Odd byte parity is added to every write
 and checked on every read, and the data is passed on with one error flag per
 chip.
 
-``sram_pins`` holds the I/O cells of one bank. Address, CE#, WE#, ADV/LD#
-and write data leave through ``ODDRX1F`` with both data inputs equal, so each
-pin is driven from a register in its I/O cell. The DQ output enables come
-from ``OFS1P3BX`` registers that drive the ``T`` input of an instantiated
-``BB``, preset by the SRAM reset so that no pin drives while the controller
-is held. Every DQ input is sampled by an ``IDDRX1F`` (``Q0`` only). The
-three cells of a DQ pin share one reset in the I/O logic, so its ``ODDRX1F``
-and ``IDDRX1F`` take the controller reset as well. Each chip clock is forwarded inverted through an
-``ODDRX1F``, so the chip samples in the middle of the output data eye. ADV/LD#
-is held low, so every access loads its own address and bursts are not used.
+``sram_pins`` holds the I/O cells of one bank. Address, ADV/LD# and write
+data leave through ``ODDRX1F`` with both data inputs equal, so each pin is
+driven from a register in its I/O cell. CE#, WE# and the DQ output enables
+use ``OFS1P3BX``, whose global set and reset presets them high at
+configuration. None of the I/O registers takes the bank reset. The fabric
+registers that feed them are reset, so CE# and WE# load ones and the enables
+release the pins on the first SRAM clock edge of a reset, while the
+forwarded clocks keep running. A single reset flop reaching the LSR input of
+all 98 I/O cells of a bank limited the SRAM clock in the full-design run, and
+this removes that net. Every DQ input is sampled by an ``IDDRX1F`` (``Q0``
+only). Each chip clock is forwarded inverted through an ``ODDRX1F``, so the
+chip samples in the middle of the output data eye. ADV/LD# is held low, so
+every access loads its own address and bursts are not used.
 
 =================== ========== ================================================
 Module              Clock      Contents
@@ -202,8 +205,8 @@ either side's reset clears an ``async_fifo``. ``sram_ready`` falls at once
 the capture port, the write port and the read port accept nothing until
 ``sram_ready`` is high again. The first cycle with ``sram_ready`` high
 accepts a capture sample and a ``pass_start``. The sequencer voids both
-blocks in flight. The I/O cells hold CE# and WE# high and release the DQ pins
-throughout the reset.
+blocks in flight. CE# and WE# are high and the DQ pins released from the first
+SRAM clock edge of the reset until the first access after it.
 
 Clock crossings
 ~~~~~~~~~~~~~~~

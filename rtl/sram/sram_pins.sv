@@ -5,7 +5,6 @@ module sram_pins #(
   parameter int DQ_W   = 72
 ) (
   input  logic              clk,
-  input  logic              rst,
 
   // fabric side, loaded into the I/O registers on the next edge
   input  logic [ADDR_W-1:0] addr,
@@ -29,8 +28,13 @@ module sram_pins #(
     ODDRX1F u_reg (.SCLK(clk), .RST(1'b0), .D0(addr[i]), .D1(addr[i]), .Q(pin_a[i]));
   end
 
-  ODDRX1F u_ce  (.SCLK(clk), .RST(1'b0), .D0(ce_n), .D1(ce_n), .Q(pin_ce_n));
-  ODDRX1F u_we  (.SCLK(clk), .RST(1'b0), .D0(we_n), .D1(we_n), .Q(pin_we_n));
+  // Register CE# and WE# in preset-type cells with no reset net. The global
+  // set and reset presets them at configuration, and the fabric command
+  // register feeds them ones while the bank is in reset, so both pins stay
+  // high from configuration through every reset.
+  OFS1P3BX u_ce (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(ce_n), .Q(pin_ce_n));
+  OFS1P3BX u_we (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(we_n), .Q(pin_we_n));
+
   ODDRX1F u_adv (.SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b0), .Q(pin_adv));
 
   // Forward an inverted clock so that each chip samples in the middle of the
@@ -40,22 +44,21 @@ module sram_pins #(
     ODDRX1F u_reg (.SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(pin_clk[c]));
   end
 
-  // Data pins. The cells of one pin share a reset in the I/O logic, so all
-  // three take the controller reset.
+  // Data pins. No I/O register takes the bank reset, because one reset
+  // flop reaching the LSR of every pad limited the SRAM clock. The enable
+  // register follows the reset fabric write flag one clock later, and the
+  // global set and reset presets it, so a pin drives only for a write.
   for (genvar i = 0; i < DQ_W; i++) begin : g_dq
     logic out_bit, tristate_bit, in_bit, unused_fall;
 
-    ODDRX1F u_out (.SCLK(clk), .RST(rst), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_bit));
-
-    // Preset the enable register on reset so that a pin never drives while
-    // the controller is held, whatever the fabric register holds.
-    OFS1P3BX u_tristate (.SCLK(clk), .SP(1'b1), .PD(rst), .D(dq_tristate), .Q(tristate_bit));
+    ODDRX1F u_out (.SCLK(clk), .RST(1'b0), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_bit));
+    OFS1P3BX u_tristate (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(dq_tristate), .Q(tristate_bit));
 
     // Instantiate the buffer so that the enable register drives T directly
     // and can be placed in the I/O cell.
     BB u_buffer (.I(out_bit), .T(tristate_bit), .O(in_bit), .B(pin_dq[i]));
 
-    IDDRX1F u_in (.SCLK(clk), .RST(rst), .D(in_bit), .Q0(dq_in[i]), .Q1(unused_fall));
+    IDDRX1F u_in (.SCLK(clk), .RST(1'b0), .D(in_bit), .Q0(dq_in[i]), .Q1(unused_fall));
   end
 
 endmodule
