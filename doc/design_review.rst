@@ -146,3 +146,74 @@ Second review
        armed, so framing restarts at a block boundary.
      - ``tests/unit/ctrl`` (processing reset in mid-block), ``tests/top``
        scenario ``resets_proc``
+
+Read-capture review
+-------------------
+
+The change that captures each bank's read data with a clock returned from
+the board was reviewed in the same way, together with the fixes of the
+second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - DQ0 of SRAM A holds its write-data and enable registers on the SRAM
+       clock and its read register on the returned clock, but an I/O cell
+       has one clock, so the packer stops on all 72 data pins of each bank.
+     - high
+     - The output and enable registers stay in the I/O cell on the SRAM
+       clock. Read data is captured on the falling edge of the returned
+       clock in a fabric flop (``g_dq[i].read_capture``) that a pre-place
+       script locks beside its pad, and crosses to the SRAM clock in a
+       capture FIFO written and read on every cycle.
+     - ``tests/unit/sram/ooc`` with ``PINS=1`` (capture flops locked, clocks
+       reported), read budget in ``doc/units/sram.rst`` with the pad-to-flop
+       and insertion delays still assumed
+   * - C2
+     - The capture FIFO start crosses a synchronizer that can resolve a cycle
+       later after one start than another, so every read run takes the word
+       before its first read and drops its last, with good parity.
+     - high
+     - After every start the bank writes a pattern with wrong parity to
+       address 0, reads it back, and counts the read delay before it reports
+       ready.
+     - ``tests/unit/sram`` (start resolved a cycle late, delay trained one
+       longer, planted ``latency``), ``formal/bank_pipeline.m`` (planted
+       ``latency`` and ``gap``)
+   * - C3
+     - A 40 ns processing reset just after 16 reads are issued lets their
+       data into the reopened read data queue, so every later pass is 16
+       words off.
+     - medium
+     - The bank clears its queue heads, stops issuing, drops the data and
+       the done marks of everything issued before, and reports ready only
+       when none is in flight.
+     - ``tests/unit/sram`` (processing reset after a read command, planted
+       ``flush``), ``formal/bank_pipeline.m`` (planted ``flush``),
+       ``tests/top`` scenario ``reset_proc_reads``
+   * - C4
+     - An SRAM reset in a read run holds the clock output, and the chips
+       drive their last two reads on the first edges after it, against a
+       write accepted in the first cycle.
+     - medium
+     - The forwarded clocks and every I/O register run through the reset.
+       CE# stays high for 16 cycles after it, longer than the pipeline depth
+       and a turnaround, and the bank trains before it reports ready.
+     - ``tests/unit/sram`` (one-cycle reset with a read on the bus, capture
+       write in the first ready cycle, idle cycles counted at the pins)
+   * - C5
+     - The processing-domain slot timer drifts 768 capture clocks a block
+       against the trigger timebase and loses the boundary at a processing
+       reset during an outage.
+     - medium
+     - The boundary is counted in the capture domain from the last anchored
+       trigger and carried through an ADC clock loss by a scaled timer that
+       a processing reset does not clear.
+     - ``tests/top`` scenarios ``trigger_outage`` and ``clock_loss_drift``

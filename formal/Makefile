@@ -33,6 +33,7 @@ bank_protocol_mutants:
 	done
 
 PIPELINE_BUILD ?= ../build/sram/formal
+PIPELINE_THREADS ?= 2
 
 .PHONY: bank_pipeline bank_pipeline_planted
 
@@ -44,7 +45,7 @@ bank_pipeline:
 	    -e 's/_DEPTH *: 2;/_DEPTH : 3;/' bank_pipeline.m > $(PIPELINE_BUILD)/bank_pipeline_wide.m
 	@for size in bank_pipeline.m $(PIPELINE_BUILD)/bank_pipeline_wide.m; do \
 	  name=$$(basename $$size .m); \
-	  $(RUMUR) --output $(PIPELINE_BUILD)/$$name.c $$size || exit 1; \
+	  $(RUMUR) --threads $(PIPELINE_THREADS) --output $(PIPELINE_BUILD)/$$name.c $$size || exit 1; \
 	  $(CC) -O2 -mcx16 -o $(PIPELINE_BUILD)/$$name $(PIPELINE_BUILD)/$$name.c -lpthread || exit 1; \
 	  timeout 300 $(PIPELINE_BUILD)/$$name > $(PIPELINE_BUILD)/$$name.log; status=$$?; \
 	  echo "$$name: $$(grep -m1 'states,' $(PIPELINE_BUILD)/$$name.log | sed 's/^[[:space:]]*//')"; \
@@ -56,23 +57,28 @@ PLANT_turnaround = s/    idle := true;/    idle := false;/
 PLANT_credits    = s/ \& credits > 0 \& / \& /
 PLANT_drain      = s/(mine = 0 \& other > 0) | //
 PLANT_barrier    = s/    return write_done;/    return writes_sent = WORDS;/
-PLANT_abort      = s/  if draining \& credits = RETURN_DEPTH \& (!mark_sent | write_done) then/  if draining then/
+PLANT_abort      = s/  if up \& draining \& credits = RETURN_DEPTH \& (!mark_sent | write_done) then/  if up \& draining then/
+PLANT_latency    = s/          trained := count - BASE;/          trained := 0;/
+PLANT_gap        = s/^  GAP       : 5;/  GAP       : 1;/
+PLANT_flush      = s/^  FLUSH     : true;/  FLUSH     : false;/
 
 bank_pipeline_planted:
 	@command -v $(RUMUR) >/dev/null || { echo "rumur not found"; exit 1; }
 	@mkdir -p $(PIPELINE_BUILD)
-	@for p in turnaround credits drain barrier abort; do \
+	@for p in turnaround credits drain barrier abort latency gap flush; do \
 	  case $$p in \
 	    turnaround) expr='$(PLANT_turnaround)';; credits) expr='$(PLANT_credits)';; \
 	    drain) expr='$(PLANT_drain)';; barrier) expr='$(PLANT_barrier)';; abort) expr='$(PLANT_abort)';; \
+	    latency) expr='$(PLANT_latency)';; gap) expr='$(PLANT_gap)';; \
+	    flush) expr='$(PLANT_flush)';; \
 	  esac; \
 	  sed "$$expr" bank_pipeline.m > $(PIPELINE_BUILD)/planted_$$p.m; \
 	  if cmp -s bank_pipeline.m $(PIPELINE_BUILD)/planted_$$p.m; then echo "planted $$p: pattern missing"; exit 1; fi; \
-	  $(RUMUR) --output $(PIPELINE_BUILD)/planted_$$p.c $(PIPELINE_BUILD)/planted_$$p.m || exit 1; \
+	  $(RUMUR) --threads $(PIPELINE_THREADS) --output $(PIPELINE_BUILD)/planted_$$p.c $(PIPELINE_BUILD)/planted_$$p.m || exit 1; \
 	  $(CC) -O2 -mcx16 -o $(PIPELINE_BUILD)/planted_$$p $(PIPELINE_BUILD)/planted_$$p.c -lpthread || exit 1; \
 	  if timeout 300 $(PIPELINE_BUILD)/planted_$$p > $(PIPELINE_BUILD)/planted_$$p.log 2>&1; then \
 	    echo "planted $$p: not caught"; exit 1; \
 	  else \
-	    echo "planted $$p: caught, $$(grep -m1 -iE 'failed|deadlock|liveness|overflow' $(PIPELINE_BUILD)/planted_$$p.log | sed 's/^[[:space:]]*//')"; \
+	    echo "planted $$p: caught, $$(grep -m1 -iE 'failed|deadlock|liveness|overflow|range' $(PIPELINE_BUILD)/planted_$$p.log | sed 's/^[[:space:]]*//')"; \
 	  fi; \
 	done

@@ -3,6 +3,9 @@
 -- One rule firing is one SRAM clock. The block is 2 lines of 2 samples, the
 -- smallest size at which a pass reads one line while it writes the previous
 -- one. Queues hold two entries and the batching threshold is two accesses.
+-- Read data returns through a capture path whose length changes by one
+-- cycle between starts, and the controller trains its capture point after
+-- every start. Either domain can be reset at any cycle.
 
 const
   LINES     : 2;
@@ -13,14 +16,22 @@ const
   RETURN_DEPTH: 2; -- read data queue, sets the read credits
   RUN_LEN   : 2;   -- batching threshold
   WRAP_LINE : 1;   -- pass 3 starts here
+  FLUSH     : true; -- drop reads in flight at a processing reset
+  TRAIN_ADDR: 0;   -- word overwritten by the training pattern
+  PATTERN   : 4;   -- training value, never written by a pass
+  QUIET     : 3;   -- idle cycles after a start, pipeline depth and turnaround
+  GAP       : 5;   -- idle cycles between the training write and read
+  BASE      : 4;   -- training count of the shorter capture path
+  WAIT_MAX  : 6;   -- training read given up after this many cycles
 
 type
   addr_t    : 0..WORDS-1;
-  version_t : 0..3;          -- capture 0, pass 1 writes 1, pass 2 writes 2
+  version_t : 0..4;          -- capture 0, pass 1 writes 1, pass 2 writes 2
   pass_t    : 0..3;          -- 0 is capture
   count_t   : 0..WORDS;
   kind_t    : enum { IDLE, RD, WR };
   owner_t   : enum { NOBODY, FPGA, CHIP };
+  train_t   : enum { T_QUIET, T_WRITE, T_GAP, T_READ, T_WAIT, T_READY };
 
   command_t : record
     kind  : kind_t;
@@ -33,10 +44,14 @@ type
     addr : addr_t;
   end;
 
-  return_entry_t : record
-    addr  : addr_t;          -- for the order check only, the RTL drops it
+  -- one bus cycle as the capture path sees it
+  bus_t : record
+    kind  : kind_t;          -- for the checks only, the RTL sees data alone
+    addr  : addr_t;
     value : version_t;
   end;
+
+  return_entry_t : bus_t;
 
 var
   -- SRAM array
@@ -71,12 +86,25 @@ var
   writing  : boolean;
   run      : 0..RUN_LEN;
 
-  -- pin pipeline: output register, address latched, data slot, capture
+  -- pin pipeline: output register, address latched, data slot
   io_cmd   : command_t;
   latched  : command_t;
   slot     : command_t;
-  captured : command_t;
   last_owner : owner_t;
+
+  -- capture path, one cycle longer after a late start
+  ret      : array [0..1] of bus_t;
+  skew     : 0..1;
+
+  -- controller's read flags beside the pin pipeline and capture path
+  flag_io, flag_latched, flag_slot : boolean;
+  flags    : array [0..1] of boolean;
+
+  -- training and flushing
+  train    : train_t;
+  count    : 0..7;
+  trained  : 0..1;
+  flushing : boolean;        -- processing reset, reads in flight dropped
 
   -- read data queue, processing domain
   return_q : array [0..RETURN_DEPTH-1] of return_entry_t;
@@ -128,6 +156,13 @@ begin
   endif;
 end;
 
+procedure clear_bus(var b : bus_t);
+begin
+  b.kind := IDLE;
+  undefine b.addr;
+  undefine b.value;
+end;
+
 procedure clear_command(var c : command_t);
 begin
   c.kind := IDLE;
@@ -158,6 +193,17 @@ begin
   endif;
 end;
 
+procedure clear_queues();
+begin
+  for i := 0 to READ_DEPTH-1 do undefine read_q[i]; endfor;
+  read_n := 0;
+  for i := 0 to WRITE_DEPTH-1 do clear_command(write_q[i]); endfor;
+  write_n := 0;
+  for i := 0 to RETURN_DEPTH-1 do clear_bus(return_q[i]); endfor;
+  return_n := 0;
+  credits := RETURN_DEPTH;
+end;
+
 function pass_complete() : boolean;
 begin
   if has_writes(pass) then
@@ -167,10 +213,12 @@ begin
   endif;
 end;
 
--- One SRAM clock with the stalls of both engines and an abort chosen freely
-ruleset issue_read : boolean; take_read : boolean; emit_write : boolean; abort : boolean do
+-- One SRAM clock with the stalls of both engines, an abort and the resets
+-- of either domain chosen freely
+ruleset issue_read : boolean; take_read : boolean; emit_write : boolean; abort : boolean;
+        sram_reset : boolean; proc_reset : boolean; late : boolean do
 rule "clock"
-  true
+  !(sram_reset & proc_reset)
 ==>
 var
   issue  : command_t;
@@ -180,6 +228,8 @@ var
   idle   : boolean;
   expect : version_t;
   length : count_t;
+  image  : bus_t;
+  up     : boolean;
 begin
   boundary := false;
 
@@ -192,25 +242,53 @@ begin
   assert !(owner = CHIP & last_owner = FPGA) "FPGA to chip without turnaround";
   last_owner := owner;
 
-  -- push last capture into the read data queue
-  if captured.kind = RD then
+  -- take the capture path's word at the trained point
+  if flags[trained] & !flushing then
     assert return_n < RETURN_DEPTH "read data queue overflow";
-    return_q[return_n].addr := captured.addr;
-    return_q[return_n].value := captured.value;
+    return_q[return_n] := ret[skew];
     return_n := return_n + 1;
   endif;
-  clear_command(captured);
 
-  -- complete the data slot
-  if slot.kind = WR then
-    if slot.value = 0 then expect := 2; else expect := slot.value - 1; endif;
-    assert relaxed | mem[slot.addr] = expect "write not once per pass";
-    mem[slot.addr] := slot.value;
-    if slot.mark then write_done := true; endif;
-  elsif slot.kind = RD then
-    captured := slot;
-    captured.value := mem[slot.addr];
+  -- measure the training read
+  if train = T_WAIT then
+    count := count + 1;
+    if ret[skew].kind != IDLE then
+      if ret[skew].value = PATTERN then
+        if count >= BASE & count <= BASE + 1 then
+          trained := count - BASE;
+          train := T_READY;
+        else
+          train := T_WRITE;
+        endif;
+      endif;
+    endif;
+    if train = T_WAIT & count = WAIT_MAX then train := T_WRITE; endif;
   endif;
+
+  -- complete the data slot, every cycle enters the capture path
+  clear_bus(image);
+  if slot.kind = WR then
+    if slot.value != PATTERN then
+      if slot.value = 0 then expect := 2; else expect := slot.value - 1; endif;
+      assert relaxed | mem[slot.addr] = expect | (slot.value = 0 & mem[slot.addr] = PATTERN)
+        "write not once per pass";
+    endif;
+    mem[slot.addr] := slot.value;
+    if slot.mark & !flushing then write_done := true; endif;
+    image.kind := WR;
+    image.addr := slot.addr;
+    image.value := slot.value;
+  elsif slot.kind = RD then
+    image.kind := RD;
+    image.addr := slot.addr;
+    image.value := mem[slot.addr];
+  endif;
+  ret[1] := ret[0];
+  ret[0] := image;
+  flags[1] := flags[0];
+  flags[0] := flag_slot;
+  flag_slot := flag_latched;
+  flag_latched := flag_io;
 
   -- shift the pin pipeline
   slot := latched;
@@ -218,40 +296,104 @@ begin
 
   -- choose the next command
   clear_command(issue);
-  if writing then mine := write_n; other := read_n;
-  else mine := read_n; other := write_n;
-  endif;
-  -- switch direction with one idle cycle on the bus
-  idle := false;
-  if (mine = 0 & other > 0) | (run = RUN_LEN & other >= RUN_LEN) then
-    writing := !writing;
-    run := 0;
-    idle := true;
-  endif;
-
-  -- issue from the head of the queue in the current direction
-  if writing then mine := write_n; else mine := read_n; endif;
-  if !idle & mine > 0 then
-    if writing then
-      issue := write_q[0];
-      for i := 0 to WRITE_DEPTH-2 do write_q[i] := write_q[i+1]; endfor;
-      clear_command(write_q[WRITE_DEPTH-1]);
-      write_n := write_n - 1;
-    else
-      issue.kind := RD;
-      issue.addr := read_q[0].addr;
-      for i := 0 to READ_DEPTH-2 do read_q[i] := read_q[i+1]; endfor;
-      undefine read_q[READ_DEPTH-1];
-      read_n := read_n - 1;
+  if sram_reset then
+    -- the command register is cleared, the I/O register already loaded
+  elsif train = T_QUIET then
+    count := count + 1;
+    if count = QUIET then train := T_WRITE; count := 0; endif;
+  elsif train = T_WRITE then
+    issue.kind := WR;
+    issue.addr := TRAIN_ADDR;
+    issue.value := PATTERN;
+    train := T_GAP;
+    count := 0;
+  elsif train = T_GAP then
+    count := count + 1;
+    if count = GAP then train := T_READ; count := 0; endif;
+  elsif train = T_READ then
+    issue.kind := RD;
+    issue.addr := TRAIN_ADDR;
+    train := T_WAIT;
+    count := 0;
+  elsif train = T_READY & !flushing then
+    if writing then mine := write_n; other := read_n;
+    else mine := read_n; other := write_n;
     endif;
-    if run < RUN_LEN then run := run + 1; endif;
+    -- switch direction with one idle cycle on the bus
+    idle := false;
+    if (mine = 0 & other > 0) | (run = RUN_LEN & other >= RUN_LEN) then
+      writing := !writing;
+      run := 0;
+      idle := true;
+    endif;
+
+    -- issue from the head of the queue in the current direction
+    if writing then mine := write_n; else mine := read_n; endif;
+    if !idle & mine > 0 then
+      if writing then
+        issue := write_q[0];
+        for i := 0 to WRITE_DEPTH-2 do write_q[i] := write_q[i+1]; endfor;
+        clear_command(write_q[WRITE_DEPTH-1]);
+        write_n := write_n - 1;
+      else
+        issue.kind := RD;
+        issue.addr := read_q[0].addr;
+        for i := 0 to READ_DEPTH-2 do read_q[i] := read_q[i+1]; endfor;
+        undefine read_q[READ_DEPTH-1];
+        read_n := read_n - 1;
+      endif;
+      if run < RUN_LEN then run := run + 1; endif;
+    endif;
   endif;
   io_cmd := issue;
+  flag_io := (issue.kind = RD) & train = T_READY;
 
+  -- End the flush when no read of the old pass is left before its capture
+  -- and no marked write of it can still signal done.
+  if flushing & !flag_io & !flag_latched & !flag_slot & !flags[0] & (trained = 0 | !flags[1])
+     & !io_cmd.mark & !latched.mark & !slot.mark then
+    flushing := false;
+  endif;
+
+  -- An SRAM reset clears the controller and every queue and stops the pass.
+  -- The chips and the capture path run on, and the path may come back a
+  -- cycle longer.
+  if sram_reset then
+    clear_queues();
+    flag_io := false;
+    flag_latched := false;
+    flag_slot := false;
+    flags[0] := false;
+    flags[1] := false;
+    -- the mark pipeline is reset, the writes themselves still reach the chip
+    io_cmd.mark := false;
+    latched.mark := false;
+    slot.mark := false;
+    writing := false;
+    run := 0;
+    flushing := false;
+    train := T_QUIET;
+    count := 0;
+    trained := 0;
+    if late then skew := 1; else skew := 0; endif;
+    start_pass(0);
+    relaxed := true;
+  endif;
+
+  -- A processing reset drops every queued command and stops the pass. The
+  -- bank keeps its training and drops the reads already issued.
+  if proc_reset then
+    clear_queues();
+    if FLUSH then flushing := true; endif;
+    start_pass(0);
+    relaxed := true;
+  endif;
+
+  up := train = T_READY & !flushing & !sram_reset & !proc_reset;
   length := line_length(pass);
 
   -- abort the pass, the engine stops and drops its lines
-  if abort & has_reads(pass) & !draining & !pass_complete() then
+  if up & abort & has_reads(pass) & !draining & !pass_complete() then
     draining := true;
     in_pos := 0;
     out_full := false;
@@ -262,18 +404,19 @@ begin
   -- drop read data while draining
   if draining & return_n > 0 then
     for i := 0 to RETURN_DEPTH-2 do return_q[i] := return_q[i+1]; endfor;
-    undefine return_q[RETURN_DEPTH-1];
+    clear_bus(return_q[RETURN_DEPTH-1]);
     return_n := return_n - 1;
     credits := credits + 1;
   endif;
 
   -- engine takes read data in order
-  if !draining & take_read & return_n > 0 & in_pos < length & in_line < lines_in_pass(pass) then
+  if up & !draining & take_read & return_n > 0 & in_pos < length & in_line < lines_in_pass(pass) then
+    assert return_q[0].kind = RD "read data taken from a cycle that is not a read";
     assert return_q[0].addr = read_addr(pass, reads_used) "read data out of order";
     expect := pass - 1;
     assert return_q[0].value = expect "stale read data";
     for i := 0 to RETURN_DEPTH-2 do return_q[i] := return_q[i+1]; endfor;
-    undefine return_q[RETURN_DEPTH-1];
+    clear_bus(return_q[RETURN_DEPTH-1]);
     return_n := return_n - 1;
     credits := credits + 1;
     reads_used := reads_used + 1;
@@ -281,7 +424,7 @@ begin
   endif;
 
   -- engine hands a finished line to its output side
-  if !draining & has_reads(pass) & in_pos = length & !out_full then
+  if up & !draining & has_reads(pass) & in_pos = length & !out_full then
     if has_writes(pass) then
       out_full := true;
       out_line := in_line;
@@ -292,7 +435,7 @@ begin
   endif;
 
   -- engine writes one output sample
-  if !draining & emit_write & out_full & write_n < WRITE_DEPTH then
+  if up & !draining & emit_write & out_full & write_n < WRITE_DEPTH then
     write_q[write_n].kind := WR;
     write_q[write_n].addr := write_addr(pass, out_line, out_pos);
     write_q[write_n].value := pass;
@@ -314,7 +457,7 @@ begin
   endif;
 
   -- scheduler issues one read against a credit
-  if !draining & issue_read & has_reads(pass) & reads_sent < WORDS & credits > 0 & read_n < READ_DEPTH then
+  if up & !draining & issue_read & has_reads(pass) & reads_sent < WORDS & credits > 0 & read_n < READ_DEPTH then
     read_q[read_n].addr := read_addr(pass, reads_sent);
     read_n := read_n + 1;
     reads_sent := reads_sent + 1;
@@ -323,18 +466,19 @@ begin
 
   -- end the drain with every credit back and no marked write in flight,
   -- then capture the next block over whatever the aborted pass left
-  if draining & credits = RETURN_DEPTH & (!mark_sent | write_done) then
+  if up & draining & credits = RETURN_DEPTH & (!mark_sent | write_done) then
     start_pass(0);
     relaxed := true;
     boundary := true;
   endif;
 
   -- close the pass at the barrier and start the next one
-  if !draining & pass_complete() then
+  if up & !draining & pass_complete() then
     assert read_n = 0 & write_n = 0 & return_n = 0 "pass ends with work queued";
     assert credits = RETURN_DEPTH "credits lost";
     if pass = 3 then
-      assert latched.kind = IDLE & slot.kind = IDLE & captured.kind = IDLE "reads in flight at block end";
+      assert !flag_io & !flag_latched & !flag_slot & !flags[0] & !(flags[1] & trained = 1)
+        "reads in flight at block end";
       start_pass(0);
     else
       start_pass(pass + 1);
@@ -349,19 +493,22 @@ begin
   for a : addr_t do mem[a] := 2; endfor;
   credits := RETURN_DEPTH;
   boundary := false;
-  for i := 0 to READ_DEPTH-1 do undefine read_q[i]; endfor;
-  read_n := 0;
-  for i := 0 to WRITE_DEPTH-1 do clear_command(write_q[i]); endfor;
-  write_n := 0;
-  for i := 0 to RETURN_DEPTH-1 do undefine return_q[i]; endfor;
-  return_n := 0;
+  clear_queues();
   writing := false;
   run := 0;
   clear_command(io_cmd);
   clear_command(latched);
   clear_command(slot);
-  clear_command(captured);
   last_owner := NOBODY;
+  for i := 0 to 1 do clear_bus(ret[i]); flags[i] := false; endfor;
+  flag_io := false;
+  flag_latched := false;
+  flag_slot := false;
+  skew := 0;
+  trained := 0;
+  train := T_QUIET;
+  count := 0;
+  flushing := false;
   relaxed := false;
   start_pass(0);
 end;
@@ -370,7 +517,8 @@ end;
 liveness "pass ends" boundary;
 
 invariant "credits cover the read data in flight"
+  flushing | train != T_READY |
   credits + read_n + return_n
-    + (io_cmd.kind = RD ? 1 : 0) + (latched.kind = RD ? 1 : 0)
-    + (slot.kind = RD ? 1 : 0) + (captured.kind = RD ? 1 : 0)
+    + (flag_io ? 1 : 0) + (flag_latched ? 1 : 0) + (flag_slot ? 1 : 0)
+    + (flags[0] ? 1 : 0) + (flags[1] & trained = 1 ? 1 : 0)
   = RETURN_DEPTH;

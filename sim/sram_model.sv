@@ -6,10 +6,12 @@ module sram_model #(
   parameter int    ADDR_W = 21,
   parameter int    DEPTH  = 2**21,
   parameter int    DQ_W   = 36,
-  parameter real   T_CO   = 6.0,   // clock to data valid, round trip folded in
-  parameter real   T_DOH  = 4.0    // clock to data no longer valid
+  parameter real   T_CO   = 3.0,   // clock to data valid
+  parameter real   T_DOH  = 1.0,   // clock to data no longer valid
+  parameter real   BOARD_DELAY = 0.5  // trace to the FPGA, data and returned clock alike
 ) (
   input  logic              clk,
+  output logic              clk_ret,  // clock continued back to the FPGA
   input  logic              ce_n,
   input  logic              we_n,
   input  logic              adv,      // ADV/LD#, low loads a new address
@@ -35,8 +37,11 @@ module sram_model #(
   logic [DQ_W-1:0] out_value;
   logic            out_enable;
 
+  // The bus is seen at the FPGA pins, so the chip's drive arrives a trace
+  // later, as does the returned clock.
   assign dq      = out_enable ? out_value : 'z;
   assign driving = out_enable;
+  assign #(BOARD_DELAY) clk_ret = clk;
 
   initial begin
     latched    = '0;
@@ -56,13 +61,13 @@ module sram_model #(
     end
 
     // drive the read latched one edge ago, after any earlier write
-    if (out_enable) out_value <= #(T_DOH) GARBAGE;
+    if (out_enable) out_value <= #(T_DOH + BOARD_DELAY) GARBAGE;
     if (latched.valid && !latched.write) begin
-      out_value  <= #(T_CO) mem[latched.addr];
-      out_enable <= #(T_CO) 1'b1;
+      out_value  <= #(T_CO + BOARD_DELAY) mem[latched.addr];
+      out_enable <= #(T_CO + BOARD_DELAY) 1'b1;
       reads = reads + 1;
     end else begin
-      out_enable <= #(T_CO) 1'b0;
+      out_enable <= #(T_CO + BOARD_DELAY) 1'b0;
     end
 
     // latch the next command

@@ -28,10 +28,10 @@ the choice never drives the wide head registers directly. It serves one
 direction until that queue runs dry, or until it has made ``RUN_LEN``
 accesses and the other queue holds at least ``RUN_LEN``. A change of
 direction costs one idle bus cycle. Write data follows its address by two
-cycles, as the late-write SRAM expects, and read data is sampled three cycles
-after its address leaves the pins. Odd byte parity is added to every write
-and checked on every read, and the data is passed on with one error flag per
-chip.
+cycles, as the late-write SRAM expects. Read data comes back through the
+read capture described below and is taken at a delay that the bank measures
+after every start. Odd byte parity is added to every write and checked on
+every read, and the data is passed on with one error flag per chip.
 
 ``sram_pins`` holds the I/O cells of one bank. Address, ADV/LD# and write
 data leave through ``ODDRX1F`` with both data inputs equal, so each pin is
@@ -42,10 +42,52 @@ registers that feed them are reset, so CE# and WE# load ones and the enables
 release the pins on the first SRAM clock edge of a reset, while the
 forwarded clocks keep running. A single reset flop reaching the LSR input of
 all 98 I/O cells of a bank limited the SRAM clock in the full-design run, and
-this removes that net. Every DQ input is sampled by an ``IDDRX1F`` (``Q0``
-only). Each chip clock is forwarded inverted through an ``ODDRX1F``, so the
-chip samples in the middle of the output data eye. ADV/LD# is held low, so
-every access loads its own address and bursts are not used.
+this removes that net. Each chip clock is forwarded inverted through an
+``ODDRX1F``, so the chip samples in the middle of the output data eye. ADV/LD#
+is held low, so every access loads its own address and bursts are not used.
+
+Read capture
+~~~~~~~~~~~~
+
+Chip 0's clock trace of each bank continues back to a PCLK input
+(``sa_clk_ret``, ``sb_clk_ret``), matched in length to the data traces. Read
+data is captured on the falling edge of this returned clock, in one fabric
+flop per DQ pin (``g_dq[i].read_capture``), because an ECP5 I/O cell has one
+clock for its input, output and enable registers and the output side needs the
+SRAM clock. ``tests/unit/sram/place_capture.py`` is a nextpnr pre-place
+script that binds each of these flops to the free fabric flop nearest the pad
+that drives it, and stops the run if any is not driven by a placed pad. The
+falling edge puts the capture point in the middle of the data eye for the
+assumed delays of the I/O budget below.
+
+``sram_read_fifo`` carries the captured words into the SRAM clock domain. It
+is written on every returned cycle and read on every SRAM cycle, whatever the
+bus carries, so its fill never changes while the bank runs. Its read pointer
+starts when the write side is seen running through a two-flop synchronizer.
+That synchronizer can resolve a cycle apart between starts, so the read
+delay through the FIFO can differ by one from one start to the next.
+
+Read delay training
+~~~~~~~~~~~~~~~~~~~
+
+After every start (configuration and every SRAM domain reset) the bank
+measures its read delay before it reports ready:
+
+1. It keeps CE# high for 16 cycles, so that nothing issued before the start
+   is still on the bus or in the capture path, and waits for the capture FIFO
+   to start.
+2. It writes a pattern to address 0 with every parity bit inverted, so that
+   no word written by a pass can match it.
+3. It waits another 16 cycles, because the capture path also sees the
+   pattern while the FPGA drives it for the write.
+4. It reads address 0 and counts the cycles until the pattern reaches the
+   capture register. The count sets the read delay (``read_delay``). A
+   pattern that does not arrive within 19 cycles, or arrives too early,
+   starts the write again.
+
+The pattern overwrites one word of each bank. An SRAM reset voids both blocks
+in flight, and the next capture writes every word, so no result depends on
+it.
 
 =================== ========== ================================================
 Module              Clock      Contents
@@ -54,10 +96,13 @@ Module              Clock      Contents
 ``sram_sched``      processing pass and capture addresses, tags, read credits,
                                pass control, parity error counters
 ``sram_bank``       SRAM       queue heads, batching, command and data
-                               pipeline, parity
+                               pipeline, parity, read delay training,
+                               processing-reset flush
+``sram_read_fifo``  returned,  capture FIFO, eight entries of distributed
+                    SRAM       RAM
 ``sram_skid``       either     two-entry stream register
-``sram_pins``       SRAM       ``ODDRX1F``, ``OFS1P3BX``, ``BB`` and
-                               ``IDDRX1F`` cells
+``sram_pins``       SRAM,      ``ODDRX1F``, ``OFS1P3BX`` and ``BB`` cells,
+                    returned   read capture flops
 =================== ========== ================================================
 
 Ports
@@ -80,7 +125,9 @@ Port                      Dir    Clock      Use
 ``wrap_line``                               drains
 ``pass_abort``            in     processing stops the running pass
 ``pass_done``             out    processing pulse when a pass completes, never for an aborted pass
-``sram_ready``            out    processing low while the SRAM domain is in reset
+``sram_ready``            out    processing low while the SRAM domain is in reset, until both
+                                            banks have trained, and until the reads of
+                                            a processing reset have drained
 ``rd_valid/ready``,       out    processing pass read data and tags
 ``rd_h/v/tag``
 ``wr_valid/ready``,       in     processing pass write data in engine output order, ``wr_tag``
@@ -88,6 +135,8 @@ Port                      Dir    Clock      Use
 ``parity_errors``         out    processing saturating counts, bank A chip 0, A1, B0, B1
 ``bank_busy_cycles``      out    processing accesses per bank modulo 2\ :sup:`16`, since the
                                             SRAM reset
+``sa_clk_ret``,           in     returned   chip 0 clock of each bank returned from the board,
+``sb_clk_ret``                              on a PCLK input
 ``sa_*``, ``sb_*``        pins   SRAM       bank A and bank B buses
 ========================= ====== ========== ====================================================
 
@@ -103,8 +152,8 @@ Parameter        Default Meaning
 ``RETURN_LOG2``  6       log2 depth of each read data queue, which is also the
                          number of read credits
 ``RUN_LEN``      16      accesses before the bus may turn with work waiting
-``READ_DELAY``   6       cycles from the command register to the fabric capture
-                         register
+``DELAY_MAX``    16      longest read delay that training accepts, also the
+                         idle time before and after the training write
 ``TURN_IDLE``    1       idle cycle at every change of direction, 0 only for
                          parts and boards that allow back-to-back turns
 ================ ======= ==========================================================
@@ -132,7 +181,9 @@ Controller pipeline
 -------------------
 
 Cycle 0 is the edge that loads the command register. The chip edge falls half
-a cycle after each internal edge because its clock is inverted.
+a cycle after each internal edge because its clock is inverted. The read
+edges after 2.5 depend on the board and on the synchronizer, and the figures
+are those of the testbench after a normal start (``read_delay`` = 7).
 
 ===== ======================================================================
 Edge  Event
@@ -142,11 +193,13 @@ Edge  Event
 1     address, CE# and WE# in the I/O registers
 1.5   chip latches the address
 2     write data with parity in the fabric register
+2.5   chip drives the read data, valid ``t_CO`` later
 3     write data and output enable in the I/O registers, chip samples at 3.5
-4     ``IDDRX1F`` samples the read data of the command
-5     ``IDDRX1F`` presents it on ``Q0``
-6     fabric capture register, parity check
-7     read data and error flags written into the read data queue
+4     capture flop, falling edge of the returned clock (about 3.9)
+5     capture FIFO entry written (about 4.9)
+7     capture FIFO output register
+8     fabric capture register, parity check
+9     read data and error flags written into the read data queue
 ===== ======================================================================
 
 The marked write of a pass or a capture block signals done when its data
@@ -163,7 +216,7 @@ side never waits for space, because with every credit held the queue can hold
 every read in flight. A credit freed by the engine reaches the queue's write
 side through two SRAM-clock synchronizer flops, while a read issued against
 it first crosses the command queue (two flops and the output register) and
-then the seven edges above, so the space is always seen first. The testbench
+then the nine or more edges above, so the space is always seen first. The testbench
 asserts that the queue is never full when data arrives.
 
 Bus efficiency
@@ -203,10 +256,24 @@ A reset of the SRAM domain alone clears every queue of both banks, because
 either side's reset clears an ``async_fifo``. ``sram_ready`` falls at once
 (asynchronous assertion), the running pass stops without ``pass_done``, and
 the capture port, the write port and the read port accept nothing until
-``sram_ready`` is high again. The first cycle with ``sram_ready`` high
-accepts a capture sample and a ``pass_start``. The sequencer voids both
-blocks in flight. CE# and WE# are high and the DQ pins released from the first
-SRAM clock edge of the reset until the first access after it.
+``sram_ready`` is high again. The forwarded clocks run through the reset,
+so the chips finish the reads they latched before it, while CE# and WE# are
+high and the DQ pins released from the first SRAM clock edge of the reset.
+After the reset each bank keeps CE# high for 16 more cycles and trains its
+read delay (about 60 SRAM cycles in all), and ``sram_ready`` rises when
+both banks are ready. The first cycle with ``sram_ready`` high accepts a
+capture sample and a ``pass_start``. The sequencer voids both blocks in
+flight.
+
+A reset of the processing domain alone clears the command and read data
+queues, because either side's reset clears them, and each bank sees it
+through its own synchronizer (``flush``). The bank then empties its queue
+heads, issues nothing more, and drops the read data and the done marks of
+every access issued before. It reports ready again only when no read and no
+marked write of the stopped pass is in flight, so ``sram_ready`` stays low
+for up to 20 SRAM cycles after the processing reset ends. Writes already on
+their way to the pins still reach the bank. A processing reset voids both
+blocks in flight, so they only change words of voided blocks.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -218,81 +285,132 @@ read and write command queues         ``async_fifo``, processing to SRAM
 read data queues                      ``async_fifo``, SRAM to processing
 marked write done, two per bank       ``sync_pulse``
 access count, per bank                16-bit Gray count, ``sync_bit``
-SRAM reset into processing domain     ``reset_sync``
+SRAM reset and bank ready into        ``reset_sync``, set from the banks'
+processing domain                     ready flops
+processing reset into each bank       ``reset_sync``
+read data, returned to SRAM clock     capture FIFO, written and read every
+                                      cycle two to four entries apart
+capture FIFO start, per bank          ``sync_bit``, one flop
+bank reset into the returned clock    two flops on the falling edge
 ==================================== ======================================
+
+The capture FIFO's data crossing has no handshake. An entry is written two to
+four SRAM cycles before it is read and rewritten eight returned cycles after,
+so the distributed RAM's write-to-read time needs less than one cycle of the
+margin. The routed bound of this crossing belongs to the clock-crossing
+check.
 
 I/O timing at 160 MHz
 ---------------------
 
 Every figure marked (a) is assumed and must be replaced by the SRAM and
-LFE5U-85F data sheet values and the board's trace report before sign-off.
-The period is 6.25 ns.
+LFE5U-85F data sheet values, the board's trace report or the routed design
+before sign-off. The period T is 6.25 ns.
 
-========================================== ========= =========
-Figure                                     Min (ns)  Max (ns)
-========================================== ========= =========
-FPGA clock to pad, I/O register (a)        2.5       4.5
-Skew between pins of one bank, output (a)            0.4
-Trace delay, each direction (a)            0.5       0.5
-Trace mismatch within one bus (a)                    0.1
-SRAM input setup / hold (a)                1.4 / 0.4
-SRAM clock to data valid (a)                         3.0
-SRAM output hold (a)                       1.0
-FPGA input setup / hold, ``IDDRX1F`` (a)   1.0 / 1.0
-========================================== ========= =========
+============================================= ========= =========
+Figure                                        Min (ns)  Max (ns)
+============================================= ========= =========
+FPGA clock to pad, I/O register (a)           2.5       4.5
+Skew between output pins of one bank (a)                0.4
+Trace delay, each direction (a)               0.5       0.5
+Trace mismatch within one bus, including the            0.1
+returned clock (a)
+SRAM input setup / hold (a)                   1.4 / 0.4
+SRAM clock to data valid, t_CO (a)                      3.0
+SRAM output hold, t_DOH (a)                   1.0
+Fabric flop setup / hold (a)                  0.3 / 0.3
+Pad to capture flop, t_PAD (a), to be         0.5       1.0
+bounded from the routed design
+Returned clock insertion, pad to capture      1.5       2.5
+flop, t_INS (a), to be bounded from the
+routed design
+============================================= ========= =========
 
-Outputs. Clock and data leave through the same kind of I/O register, so only
-their skew counts, and the inverted clock puts the chip edge half a period
-after the data changes. Setup margin is 3.125 − 0.4 − 0.1 − 1.4 = 1.2 ns and
-hold margin 3.125 − 0.4 − 0.1 − 0.4 = 2.2 ns, for address, control and write
-data alike.
+Writes
+~~~~~~
 
-Read capture. Data for the command launched at internal edge 0 is valid at
-the FPGA pins from 0.5T + 4.5 + 0.5 + T + 3.0 + 0.5 = 17.9 ns to
-0.5T + 2.5 + 0.5 + 2T + 1.0 + 0.5 = 20.1 ns, and ``IDDRX1F`` samples at
-3T = 18.75 ns. Setup margin is 18.75 − 17.9 − 1.0 = −0.1 ns and hold margin
-20.1 − 18.75 − 1.0 = 0.4 ns. The window is only 0.25 ns wider than the
-input register needs, because the round trip contains the full 2 ns spread
-of the FPGA output delay. The read capture therefore does not close on paper
-with these figures. Moving the capture to a phase-shifted copy of the SRAM
-clock only centers the 0.25 ns. Returning each forwarded chip clock through a
-matched board loop to a clock input, and capturing with it, removes the FPGA
-output spread from the round trip and leaves about 1.7 ns of window, at the
-cost of one pin per bank and one more crossing. ``READ_DELAY`` sets the
-capture cycle.
+Clock and data leave through the same kind of I/O register, so only their
+skew counts, and the inverted clock puts the chip edge half a period after
+the data changes. Setup margin is 3.125 − 0.4 − 0.1 − 1.4 = 1.2 ns and hold
+margin 3.125 − 0.4 − 0.1 − 0.4 = 2.2 ns, for address, control and write data
+alike.
+
+Reads
+~~~~~
+
+The returned clock travels from chip 0 to the FPGA on a trace matched to the
+data traces, so the FPGA output delay and both trace delays drop out of the
+read budget. Take R as the time the returned clock's rising edge for chip
+edge k reaches its pad. The data driven after that chip edge is valid at the
+pads from R + t_CO + 0.1 until R + T + t_DOH − 0.1, and the capture flop
+samples it at R + T/2 + d, where d = t_INS − t_PAD is the returned clock's
+lead over the data inside the FPGA.
+
+* Setup margin is T/2 + d − t_CO − 0.1 − 0.3 = d − 0.275 ns.
+* Hold margin is T/2 + t_DOH − 0.1 − 0.3 − d = 3.725 − d ns.
+
+Any d from 0.275 to 3.725 ns closes, a window of 3.45 ns. With the assumed
+t_PAD and t_INS, d lies between 0.5 and 2.0 ns, which leaves 0.225 ns of
+setup margin and 1.725 ns of hold margin. The setup side is the one to
+watch, and if the routed d is small you can move the capture to the rising
+edge of the returned clock one cycle later, which adds T/2 to the setup side
+and takes it from the hold side. The same figures hold at chip 1 because its
+traces are matched to chip 0's. Before the returned clock, the round trip
+carried the whole 2 ns spread of the FPGA output delay, and the budget
+closed at −0.1 ns.
+
+The capture FIFO adds no budget of its own. The capture flop feeds the
+distributed RAM one returned cycle later, a path that nextpnr times in the
+returned clock domain, and the RAM is read two to four SRAM cycles after it
+is written.
 
 Bank pipeline model
 -------------------
 
 ``formal/bank_pipeline.m`` is a Murphi model of one bank controller, cycle by
-cycle. Run it with ``make -C formal bank_pipeline`` (rumur, under five
-seconds). It holds a block of 2 lines of 2 samples, the smallest at which a
-pass reads one line while the previous line's writes are queued, and a second
-size of 2 lines of 4 samples with three-entry queues. It contains the read
-and write command queues, the batching state with ``RUN_LEN`` of 2, the I/O
-register, the chip's latch and data slot, the capture register, the read data
-queue with its credits, a one-line engine that writes a line only after it has
-read all of it, the pass barrier and an abort at any cycle. Every rule firing
-is one SRAM clock with free stalls on the scheduler, the engine input and the
-engine output.
+cycle. Run it with ``make -C formal bank_pipeline`` (rumur, two threads). It
+holds a block of 2 lines of 2 samples, the smallest at which a pass reads one
+line while the previous line's writes are queued, and a second size of 2
+lines of 4 samples with three-entry queues. It contains the read and write
+command queues, the batching state with ``RUN_LEN`` of 2, the I/O register,
+the chip's latch and data slot, a capture path that sees every bus cycle and
+is one cycle longer after a late start, the controller's read flags beside
+it, the read delay training, the processing-reset flush, the read data queue
+with its credits, a one-line engine that writes a line only after it has
+read all of it, the pass barrier and an abort at any cycle. Every rule
+firing is one SRAM clock with free stalls on the scheduler, the engine input
+and the engine output, and with an SRAM domain reset (its capture path
+choosing its length again) or a processing reset at any cycle. Both resets
+restart the block with a capture over whatever the stopped pass left.
 
 It checks that:
 
 * the FPGA and a chip never drive the data bus in adjacent slots without an
   idle slot (ownership),
-* every read returns the value of the previous pass, and every write lands on
-  an address that holds the previous pass's value (data),
+* every read returns the value of the previous pass, from a cycle that was a
+  read of the expected address, and every write lands on an address that
+  holds the previous pass's value (data),
 * read data reaches the engine in read order, and a pass ends with every
   queue empty and every credit back (order),
 * the read data queue never overflows,
 * a pass can always end from every reachable state (liveness, which also
-  catches deadlock).
+  catches deadlock and a training that never ends).
 
-It leaves out the clock crossings (a push becomes visible one cycle later and
-the stalls cover any rate), the reset of the SRAM domain, the capture stream
-into the other bank, parity, and more than one bank. ``make -C formal
-bank_pipeline_planted`` plants five faults and requires a counterexample for
-each.
+It leaves out the clock crossings other than the capture path's length (a
+push becomes visible one cycle later and the stalls cover any rate), the
+capture stream into the other bank, parity, and more than one bank. An SRAM
+reset lasts one cycle in the model, the shortest case, and the training
+counts are scaled to the model's two-cycle capture path.
+
+====================== ===================== ========================== =========
+Size                   States                Rules fired                Time
+====================== ===================== ========================== =========
+2 lines of 2 samples   27,181                2,609,376                  21 s
+2 lines of 4 samples   199,476               19,149,696                 150 s
+====================== ===================== ========================== =========
+
+``make -C formal bank_pipeline_planted`` plants eight faults and requires a
+counterexample for each.
 
 ============================ ================================ =============================
 Planted fault                Counterexample                   Decision and test
@@ -308,7 +426,25 @@ pass ends when the last      next pass reads before writes    mark the last writ
 write is queued              land                             for its done, ``plant_early``
 drain ends before every      aborted read data reaches the    drain waits for every credit,
 credit returns               next pass                        held start in the testbench
+read delay fixed at the      after a late start the engine    train after every start,
+first start                  takes a cycle that is not a      ``plant_latency``
+                             read
+one idle cycle between the   training sees the write's own    wait 16 cycles after the
+training write and read      pattern, never ends              training write, every start
+                                                              in the testbench trains
+no flush at a processing     a read or marked write of the    flush until none is in
+reset                        stopped pass reaches the next    flight, ``plant_flush``
 ============================ ================================ =============================
+
+Writing the model settled three points of the design. A marked write of the
+stopped pass that is still in the pin pipeline at a processing reset signalled
+done to the capture that followed, so the flush drops marks as well as reads
+and waits for both. The training must wait after its write, because the
+capture path sees every bus cycle, including the FPGA's own write. A quiet
+time after a start shorter than the capture path was not found to be a fault
+in the model, because the training's own wait covers it. The RTL keeps 16
+cycles anyway so that CE# stays high longer than the chip pipeline and a
+turnaround after every reset.
 
 Verification
 ------------
@@ -319,30 +455,46 @@ runs the testbench with four ``sram_model`` chips at the reduced size (64
 lines of 128 samples) and at 16 lines of 32 samples. The testbench captures a
 block with a rejected block tag ahead of it, runs pass 1 while the other bank
 captures, runs passes 2 and 3 with 20% stalls on every engine stream, plants
-one parity error, runs a pass with slow writes, aborts a pass and starts the
-next one during the drain, and resets the SRAM domain in mid-pass with a
-capture running. It compares the bank contents with a reference at every
-``pass_done`` and checks every read word and tag, the turnaround and
-contention on the bus, and the reset rules. ``FULL=1`` adds a run at full
-size (1,024 lines of 2,048 samples) that captures the first and last lines
-and reads three columns from a wrap line near the end, over the whole 21-bit
-address, and ``FULL_BLOCK=1`` runs the capture and passes 1 to 3 of a whole
-full-size block. Planted faults (``+plant=`` and wrong parameters) must each
-fail a check.
+one parity error, runs a pass with slow writes, and aborts a pass and starts
+the next one during the drain. It then runs the reset cases:
 
-=============================================== ============= ===========
-Run                                             Checks        Wall time
-=============================================== ============= ===========
-``tests/unit/sram/run``                         116 passed    5 min
-``FULL_BLOCK=1``, full-size block only          19 passed     23 min
-``make -C formal bank_pipeline``                both sizes    5 s
-=============================================== ============= ===========
+* an SRAM domain reset in mid-pass with a capture running, after which the
+  capture FIFO start resolves a cycle late (``late_resolution``, a
+  testbench knob in ``sram_read_fifo``). Both banks must train one cycle
+  more, and a capture sample and a ``pass_start`` held into the first ready
+  cycle must be accepted and work,
+* a 40 ns processing reset just after a read command is issued in pass 1,
+  then pass 3 started in the first ready cycle, which must read no stale
+  word,
+* a processing reset while the marked last write of pass 2 is in the bank's
+  pipeline, after which no ``pass_done`` may come and the next pass 2 must
+  leave the bank right at its ``pass_done``,
+* a one-cycle SRAM reset while a read is on the bus, then a capture write
+  in the first ready cycle. The bus must stay idle for at least three cycles
+  from the last read to the first access, and the read delays must return
+  to their power-up figures.
+
+It compares the bank contents with a reference at every ``pass_done`` and
+checks every read word and tag, the turnaround and contention on the bus,
+and that no port takes a transfer while either domain is in reset.
+``FULL=1`` adds a run at full size (1,024 lines of 2,048 samples) that
+captures the first and last lines and reads three columns from a wrap line
+near the end, over the whole 21-bit address, and ``FULL_BLOCK=1`` runs the
+capture and passes 1 to 3 of a whole full-size block. Planted faults
+(``+plant=`` and wrong parameters) must each fail a check. ``latency``
+forces bank B's read delay back to its power-up figure after the late start,
+and ``flush`` holds both banks' ``flush`` input low.
+
+RUN_TABLE
 
 The chip model (``sim/sram_model.sv``) latches commands on its clock, commits
 a write with the data two edges later, and drives read data from ``T_CO``
 after the next edge until ``T_DOH`` after the one after, with garbage in
-between. Its 6.0 and 4.0 ns fold the board and FPGA delays of the budget into
-the chip, and the testbench delays each forwarded clock by 0.3 ns.
+between. It returns its clock (``clk_ret``) and drives the bus ``BOARD_DELAY``
+later, as seen at the FPGA pins. The testbench uses 3.0 ns, 1.0 ns and
+0.5 ns, delays each forwarded clock by 0.5 ns and each returned clock by a
+further 1.2 ns, a stand-in for d in the read budget. Chip 0's model of each
+bank drives the returned clock.
 
 Resources and timing
 --------------------

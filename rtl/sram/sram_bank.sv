@@ -4,11 +4,15 @@ module sram_bank #(
   parameter int ADDR_W      = 21,
   parameter int LEVEL_W     = 6,   // width of the queue levels
   parameter int RUN_LEN     = 16,  // accesses before the direction may turn
-  parameter int READ_DELAY  = 6,   // command register to fabric capture register
+  parameter int DELAY_MAX   = 16,  // longest trainable read delay, a power of two
   parameter bit TURN_IDLE   = 1'b1 // idle bus cycle at every change of direction
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               flush,        // processing domain in reset, synchronized
+  input  logic               capture_started,
+  output logic               ready,        // trained and no flush in progress
+  output logic [$clog2(DELAY_MAX)-1:0] read_delay,
 
   // read commands
   input  logic               read_valid,
@@ -50,13 +54,13 @@ module sram_bank #(
   logic [1:0]        wq_mark;
 
   sram_skid #(.WIDTH(ADDR_W)) u_read_head (
-    .clk (clk), .rst (rst), .clear (1'b0),
+    .clk (clk), .rst (rst), .clear (flush),
     .in_valid (read_valid), .in_ready (read_ready), .in_data (read_addr),
     .out_valid (rq_valid), .out_ready (rq_pop), .out_data (rq_addr), .next_valid (rq_next)
   );
 
   sram_skid #(.WIDTH(ADDR_W + 66)) u_write_head (
-    .clk (clk), .rst (rst), .clear (1'b0),
+    .clk (clk), .rst (rst), .clear (flush),
     .in_valid (write_valid), .in_ready (write_ready), .in_data ({write_mark, write_addr, write_data}),
     .out_valid (wq_valid), .out_ready (wq_pop), .out_data ({wq_mark, wq_addr, wq_data}),
     .next_valid (wq_next)
@@ -71,7 +75,7 @@ module sram_bank #(
   logic [RUN_W-1:0]              run;
   logic                          read_enough, write_enough;
   logic                          mine_valid, other_valid, other_enough, run_full;
-  logic                          turn, issue;
+  logic                          turn, issue, open_bus;
 
   assign mine_valid   = writing ? wq_next : rq_next;
   assign other_valid  = writing ? rq_next : wq_next;
@@ -82,9 +86,11 @@ module sram_bank #(
   // waiting. The turn cycle issues nothing, which is the bus turnaround.
   logic next_writing;
 
-  assign turn         = (~mine_valid & other_valid) | (run_full & other_enough);
+  // Issue nothing while training or flushing, nor in a cycle whose edge
+  // clears the heads, because the choice predicts the heads without it.
+  assign turn         = open_bus & ((~mine_valid & other_valid) | (run_full & other_enough));
   assign next_writing = writing ^ turn;
-  assign issue        = TURN_IDLE ? (~turn & mine_valid) : (turn ? other_valid : mine_valid);
+  assign issue        = open_bus & (TURN_IDLE ? (~turn & mine_valid) : (turn ? other_valid : mine_valid));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -118,8 +124,76 @@ module sram_bank #(
       run <= run + 1'b1;
     end
 
+  // Train the read delay after every start. The controller waits until
+  // nothing of an earlier access can still be on the bus or in the capture
+  // path, writes a pattern to address 0, waits the same again so that the
+  // write's own image on the bus has passed the capture path, reads the
+  // pattern back and counts the cycles until it arrives. The pattern has
+  // every parity bit wrong, so no word written by a pass can match it. The
+  // word it overwrites belongs to a block that the SRAM reset voids.
+  localparam int DELAY_W = $clog2(DELAY_MAX);
+  localparam int COUNT_W = DELAY_W + 2;
+  localparam logic [63:0] PATTERN = 64'h3CA5_96C3_5A0F_E187;
+  localparam logic [71:0] PATTERN_WORD = {~sar_pkg::byte_parity(PATTERN[63:32]), PATTERN[63:32],
+                                          ~sar_pkg::byte_parity(PATTERN[31:0]), PATTERN[31:0]};
+
+  typedef enum logic [2:0] { T_QUIET, T_WRITE, T_GAP, T_READ, T_WAIT, T_READY } train_t;
+
+  train_t             train;
+  logic [COUNT_W-1:0] train_count;
+  logic               train_write, train_read, pattern_seen;
+
+  assign train_write = (train == T_WRITE);
+  assign train_read  = (train == T_READ);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      train       <= T_QUIET;
+      train_count <= '0;
+      read_delay  <= '0;
+    end else begin
+      case (train)
+        T_QUIET, T_GAP: begin
+          if (train_count != COUNT_W'(DELAY_MAX)) train_count <= train_count + 1'b1;
+          if (train_count == COUNT_W'(DELAY_MAX) && capture_started) begin
+            train       <= (train == T_QUIET) ? T_WRITE : T_READ;
+            train_count <= '0;
+          end
+        end
+        T_WRITE: train <= T_GAP;
+        T_READ:  train <= T_WAIT;
+        T_WAIT: begin
+          train_count <= train_count + 1'b1;
+          // The match is two edges behind the capture register and the
+          // delay counts from the first read flag, hence the 3.
+          if (pattern_seen && train_count >= 3 && train_count < COUNT_W'(DELAY_MAX + 3)) begin
+            train      <= T_READY;
+            read_delay <= DELAY_W'(train_count - 3);
+          end else if (pattern_seen || train_count == COUNT_W'(DELAY_MAX + 3)) begin
+            train       <= T_WRITE;
+            train_count <= '0;
+          end
+        end
+        default: ;
+      endcase
+    end
+
+  // flush the reads and marks of a processing reset
+  logic flushing, in_flight;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)            flushing <= 1'b0;
+    else if (flush)     flushing <= 1'b1;
+    else if (!in_flight) flushing <= 1'b0;
+
+  assign open_bus = (train == T_READY) & ~flush & ~flushing;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ready <= 1'b0;
+    else     ready <= (train == T_READY) & ~flush & ~flushing;
+
   // command register
-  logic              cmd_valid, cmd_write;
+  logic              cmd_valid, cmd_write, cmd_train;
   logic [1:0]        cmd_mark;
   logic [ADDR_W-1:0] cmd_addr;
   logic [63:0]       cmd_data;
@@ -128,25 +202,27 @@ module sram_bank #(
     if (rst) begin
       cmd_valid <= 1'b0;
       cmd_write <= 1'b0;
+      cmd_train <= 1'b0;
       cmd_mark  <= '0;
     end else begin
-      cmd_valid <= rq_pop | wq_pop;
-      cmd_write <= wq_pop;
+      cmd_valid <= rq_pop | wq_pop | train_write | train_read;
+      cmd_write <= wq_pop | train_write;
+      cmd_train <= train_write | train_read;
       cmd_mark  <= wq_pop ? wq_mark : 2'b00;
     end
 
   always_ff @(posedge clk) begin
-    cmd_addr <= wq_pop ? wq_addr : rq_addr;
-    cmd_data <= wq_data;
+    cmd_addr <= (train_write | train_read) ? '0 : (wq_pop ? wq_addr : rq_addr);
+    cmd_data <= train_write ? PATTERN : wq_data;
   end
 
   assign io_addr = cmd_addr;
   assign io_ce_n = ~cmd_valid;
   assign io_we_n = ~cmd_write;
-  assign access  = cmd_valid;
+  assign access  = cmd_valid & ~cmd_train;
 
   // write data, two cycles behind its address
-  logic        data_write_1, data_write_2;
+  logic        data_write_1, data_write_2, data_train_1;
   logic [1:0]  data_mark_1, data_mark_2;
   logic [63:0] data_1;
   logic [71:0] data_2;
@@ -164,10 +240,12 @@ module sram_bank #(
       data_mark_2  <= data_mark_1;
     end
 
-  // add odd parity per byte
+  // add odd parity per byte, inverted for the training pattern
   always_ff @(posedge clk) begin
-    data_1 <= cmd_data;
-    data_2 <= {byte_parity(data_1[63:32]), data_1[63:32], byte_parity(data_1[31:0]), data_1[31:0]};
+    data_train_1 <= cmd_train;
+    data_1       <= cmd_data;
+    data_2       <= {byte_parity(data_1[63:32]) ^ {4{data_train_1}}, data_1[63:32],
+                     byte_parity(data_1[31:0]) ^ {4{data_train_1}}, data_1[31:0]};
   end
 
   assign io_dq_out      = data_2;
@@ -175,30 +253,44 @@ module sram_bank #(
 
   // The marked write's data is loaded into the pins on the next edge, and
   // every earlier access is ahead of it on the bus.
+  // A mark is dropped during a flush, so that a write of the stopped pass
+  // never signals done to the pass that follows.
   always_ff @(posedge clk or posedge rst)
     if (rst) mark_done <= '0;
-    else     mark_done <= data_mark_2;
+    else     mark_done <= (flush | flushing) ? 2'b00 : data_mark_2;
 
-  // read capture
-  logic [READ_DELAY-1:0] read_pipe;
-  logic [71:0]           captured;
-  logic                  captured_valid;
+  // Read data, delayed to the trained point. The read flags of training
+  // reads stay out of the pipe.
+  logic [DELAY_MAX-1:0] read_pipe;
+  logic [71:0]          captured;
+  logic                 captured_valid;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) read_pipe <= '0;
-    else     read_pipe <= {read_pipe[READ_DELAY-2:0], cmd_valid & ~cmd_write};
+    else     read_pipe <= {read_pipe[DELAY_MAX-2:0], cmd_valid & ~cmd_write & ~cmd_train};
 
-  assign captured_valid = read_pipe[READ_DELAY-1];
+  assign captured_valid = read_pipe[read_delay];
 
   always_ff @(posedge clk)
     captured <= io_dq_in;
 
-  // check parity and pass the data on
+  // compare with the pattern in two steps
+  logic [17:0] pattern_part;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 18; i++) pattern_part[i] <= (captured[4*i +: 4] == PATTERN_WORD[4*i +: 4]);
+    pattern_seen <= &pattern_part;
+  end
+
+  assign in_flight = (|read_pipe) | (cmd_valid & ~cmd_write) | rq_pop | wq_pop
+                   | (|cmd_mark) | (|data_mark_1) | (|data_mark_2);
+
+  // check parity and pass the data on, never a read of a flushed pass
   logic [1:0] parity_error;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) return_valid <= 1'b0;
-    else     return_valid <= captured_valid;
+    else     return_valid <= captured_valid & ~flush & ~flushing;
 
   always_comb begin
     parity_error[0] = (byte_parity(captured[31:0])  != captured[35:32]);

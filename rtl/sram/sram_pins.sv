@@ -5,6 +5,7 @@ module sram_pins #(
   parameter int DQ_W   = 72
 ) (
   input  logic              clk,
+  input  logic              clk_return,  // chip 0 clock returned from the board
 
   // fabric side, loaded into the I/O registers on the next edge
   input  logic [ADDR_W-1:0] addr,
@@ -12,7 +13,7 @@ module sram_pins #(
   input  logic              we_n,
   input  logic [DQ_W-1:0]   dq_out,
   input  logic              dq_tristate,
-  output logic [DQ_W-1:0]   dq_in,       // sampled on the rising edge, one cycle later
+  output logic [DQ_W-1:0]   dq_capture,  // read capture, falling edge of clk_return
 
   // pins
   output logic [ADDR_W-1:0] pin_a,
@@ -49,7 +50,7 @@ module sram_pins #(
   // register follows the reset fabric write flag one clock later, and the
   // global set and reset presets it, so a pin drives only for a write.
   for (genvar i = 0; i < DQ_W; i++) begin : g_dq
-    logic out_bit, tristate_bit, in_bit, unused_fall;
+    logic out_bit, tristate_bit, in_bit;
 
     ODDRX1F u_out (.SCLK(clk), .RST(1'b0), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_bit));
     OFS1P3BX u_tristate (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(dq_tristate), .Q(tristate_bit));
@@ -58,7 +59,16 @@ module sram_pins #(
     // and can be placed in the I/O cell.
     BB u_buffer (.I(out_bit), .T(tristate_bit), .O(in_bit), .B(pin_dq[i]));
 
-    IDDRX1F u_in (.SCLK(clk), .RST(1'b0), .D(in_bit), .Q0(dq_in[i]), .Q1(unused_fall));
+    // Capture read data in a fabric flop on the returned clock. An I/O cell
+    // has one clock for all its registers, and this pin's output registers
+    // need the SRAM clock. The flop is named read_capture in every g_dq
+    // scope so that placement can lock it beside its pad.
+    (* keep *) logic read_capture;
+
+    always_ff @(negedge clk_return)
+      read_capture <= in_bit;
+
+    assign dq_capture[i] = read_capture;
   end
 
 endmodule

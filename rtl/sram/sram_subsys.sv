@@ -8,7 +8,7 @@ module sram_subsys
   parameter int QUEUE_LOG2   = 5,   // read and write command queues
   parameter int RETURN_LOG2  = 6,   // read data queue, sets the read credits
   parameter int RUN_LEN      = 16,
-  parameter int READ_DELAY   = 6,
+  parameter int DELAY_MAX    = 16,  // longest trainable read delay
   parameter bit TURN_IDLE    = 1'b1
 ) (
   input  logic              clk_proc,
@@ -57,6 +57,7 @@ module sram_subsys
   output logic [1:0][15:0]  bank_busy_cycles,
 
   // bank A pins
+  input  logic              sa_clk_ret,    // chip 0 clock returned from the board
   output logic [20:0]       sa_a,
   inout  wire  [71:0]       sa_dq,
   output logic [1:0]        sa_clk,
@@ -65,6 +66,7 @@ module sram_subsys
   output logic              sa_adv,
 
   // bank B pins
+  input  logic              sb_clk_ret,
   output logic [20:0]       sb_a,
   inout  wire  [71:0]       sb_dq,
   output logic [1:0]        sb_clk,
@@ -78,9 +80,11 @@ module sram_subsys
   // SRAM domain reset seen from the processing domain
   logic sram_down;
 
-  // The banks release their own resets, so readiness follows both of them.
-  logic [1:0] bank_reset;
-  reset_sync u_sram_down (.clk(clk_proc), .arst((|bank_reset) | rst_proc), .rst(sram_down));
+  // The banks release their own resets and train their read delays, so
+  // readiness follows both of them. Each bank's ready is a flop that its
+  // reset clears, so it can drive the asynchronous set of the synchronizer.
+  logic [1:0] bank_ready;
+  reset_sync u_sram_down (.clk(clk_proc), .arst(~(&bank_ready) | rst_proc), .rst(sram_down));
 
   assign sram_ready = ~sram_down;
 
@@ -165,7 +169,10 @@ module sram_subsys
     // pins instead of across the device.
     logic              bank_rst;
     reset_sync u_bank_rst (.clk(clk_sram), .arst(arst_sram), .rst(bank_rst));
-    assign bank_reset[b] = bank_rst;
+
+    // processing reset seen by the bank, which flushes its reads in flight
+    logic              proc_down;
+    reset_sync u_proc_down (.clk(clk_sram), .arst(rst_proc), .rst(proc_down));
 
     logic              return_valid, return_ready;
     logic [65:0]       return_data;
@@ -199,20 +206,33 @@ module sram_subsys
       .rd_valid (ret_valid[b]), .rd_ready (ret_ready[b]), .rd_data (ret_data[b]), .rd_level (return_left)
     );
 
-    // controller and I/O cells
+    // controller, read capture and I/O cells
     logic [ADDR_W-1:0] io_addr;
     logic              io_ce_n, io_we_n, io_dq_tristate;
-    logic [71:0]       io_dq_out, io_dq_in;
+    logic [71:0]       io_dq_out, io_dq_in, dq_capture;
+    logic              clk_return, capture_started;
+    logic [$clog2(DELAY_MAX)-1:0] read_delay;
+
+    assign clk_return = (b == 0) ? sa_clk_ret : sb_clk_ret;
+
+    sram_read_fifo #(.WIDTH(72)) u_read_fifo (
+      .clk_return (clk_return), .in_data (dq_capture),
+      .clk (clk_sram), .rst (bank_rst), .out_data (io_dq_in), .started (capture_started)
+    );
 
     sram_bank #(
       .ADDR_W     (ADDR_W),
       .LEVEL_W    (LEVEL_W),
       .RUN_LEN    (RUN_LEN),
-      .READ_DELAY (READ_DELAY),
+      .DELAY_MAX  (DELAY_MAX),
       .TURN_IDLE  (TURN_IDLE)
     ) u_bank (
       .clk            (clk_sram),
       .rst            (bank_rst),
+      .flush          (proc_down),
+      .capture_started (capture_started),
+      .ready          (bank_ready[b]),
+      .read_delay     (read_delay),
       .read_valid     (read_valid),
       .read_ready     (read_ready),
       .read_addr      (read_addr),
@@ -237,17 +257,17 @@ module sram_subsys
 
     if (b == 0) begin : g_pins_a
       sram_pins u_pins (
-        .clk (clk_sram),
+        .clk (clk_sram), .clk_return (clk_return),
         .addr (io_addr), .ce_n (io_ce_n), .we_n (io_we_n),
-        .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_in (io_dq_in),
+        .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_capture (dq_capture),
         .pin_a (pin_a[b]), .pin_dq (sa_dq), .pin_clk (pin_clk[b]),
         .pin_ce_n (pin_ce_n[b]), .pin_we_n (pin_we_n[b]), .pin_adv (pin_adv[b])
       );
     end else begin : g_pins_b
       sram_pins u_pins (
-        .clk (clk_sram),
+        .clk (clk_sram), .clk_return (clk_return),
         .addr (io_addr), .ce_n (io_ce_n), .we_n (io_we_n),
-        .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_in (io_dq_in),
+        .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_capture (dq_capture),
         .pin_a (pin_a[b]), .pin_dq (sb_dq), .pin_clk (pin_clk[b]),
         .pin_ce_n (pin_ce_n[b]), .pin_we_n (pin_we_n[b]), .pin_adv (pin_adv[b])
       );
@@ -283,14 +303,15 @@ module sram_subsys
       for (int i = 14; i >= 0; i--) bank_busy_cycles[b][i] = bank_busy_cycles[b][i+1] ^ busy_gray_sync[i];
     end
 
-`ifndef SYNTHESIS
-    // The read credits must keep the return queue from filling. While the
-    // processing side is in reset the queue refuses every word on purpose.
-    logic proc_down_sram;
-    reset_sync u_proc_down_sram (.clk(clk_sram), .arst(rst_proc), .rst(proc_down_sram));
+    // the delay is visible to the testbench only
+    logic unused_delay;
+    assign unused_delay = ^read_delay;
 
+`ifndef SYNTHESIS
+    // The read credits must keep the return queue from filling. A word in
+    // the cycle that a processing reset starts is dropped on purpose.
     always @(posedge clk_sram)
-      if (return_valid && !return_ready && !proc_down_sram && !rst_sram)
+      if (return_valid && !return_ready && !proc_down && !rst_sram)
         $error("bank %0d: read data queue full", b);
 `endif
   end

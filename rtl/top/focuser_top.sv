@@ -30,6 +30,7 @@ module focuser_top
   output logic        adc_sync,
 
   // SRAM bank A
+  input  logic        sa_clk_ret,
   output logic [20:0] sa_a,
   inout  wire  [71:0] sa_dq,
   output logic [1:0]  sa_clk,
@@ -38,6 +39,7 @@ module focuser_top
   output logic        sa_adv,
 
   // SRAM bank B
+  input  logic        sb_clk_ret,
   output logic [20:0] sb_a,
   inout  wire  [71:0] sb_dq,
   output logic [1:0]  sb_clk,
@@ -199,8 +201,8 @@ module focuser_top
     .rd_valid(sram_rd_valid), .rd_ready(sram_rd_ready), .rd_h(sram_rd_h), .rd_v(sram_rd_v), .rd_tag(sram_rd_tag),
     .wr_valid(sram_wr_valid), .wr_ready(sram_wr_ready), .wr_h(sram_wr_h), .wr_v(sram_wr_v), .wr_tag(sram_wr_tag),
     .parity_errors, .bank_busy_cycles,
-    .sa_a, .sa_dq, .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv,
-    .sb_a, .sb_dq, .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv
+    .sa_clk_ret, .sa_a, .sa_dq, .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv,
+    .sb_clk_ret, .sb_a, .sb_dq, .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv
   );
 
   stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_read_slice (

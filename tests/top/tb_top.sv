@@ -43,6 +43,7 @@ module tb_top
   wire  [71:0] sa_dq, sb_dq;
   logic [1:0]  sa_clk, sb_clk;
   logic        sa_ce_n, sa_we_n, sa_adv, sb_ce_n, sb_we_n, sb_adv;
+  wire         sa_clk_ret, sb_clk_ret, sa_clk_back, sb_clk_back;
   logic        rgmii_txc, rgmii_tx_ctl;
   logic [3:0]  rgmii_txd;
   logic        mdc, phy_rst_n;
@@ -68,8 +69,8 @@ module tb_top
     .osc_25m,
     .adc_dco, .adc_fco, .adc_d, .adc_trig,
     .adc_sclk, .adc_csb, .adc_sdio, .adc_sync,
-    .sa_a, .sa_dq, .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv,
-    .sb_a, .sb_dq, .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv,
+    .sa_clk_ret, .sa_a, .sa_dq, .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv,
+    .sb_clk_ret, .sb_a, .sb_dq, .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .mdc, .mdio, .phy_rst_n,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_irq,
     .flash_cs_n, .flash_mosi, .flash_miso,
@@ -88,20 +89,25 @@ module tb_top
   assign #0.3 sa_clk_board = sa_clk;
   assign #0.3 sb_clk_board = sb_clk;
 
+  // Return chip 0's clock of each bank, with the FPGA clock network's
+  // insertion less the pad delay.
+  assign #1.2 sa_clk_ret = sa_clk_back;
+  assign #1.2 sb_clk_ret = sb_clk_back;
+
   sram_model #(.DEPTH(N_A * N_R)) sram_a0 (
-    .clk(sa_clk_board[0]), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[35:0]),
+    .clk(sa_clk_board[0]), .clk_ret(sa_clk_back), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[35:0]),
     .driving(), .writes(), .reads(), .errors()
   );
   sram_model #(.DEPTH(N_A * N_R)) sram_a1 (
-    .clk(sa_clk_board[1]), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[71:36]),
+    .clk(sa_clk_board[1]), .clk_ret(), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[71:36]),
     .driving(), .writes(), .reads(), .errors()
   );
   sram_model #(.DEPTH(N_A * N_R)) sram_b0 (
-    .clk(sb_clk_board[0]), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a), .dq(sb_dq[35:0]),
+    .clk(sb_clk_board[0]), .clk_ret(sb_clk_back), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a), .dq(sb_dq[35:0]),
     .driving(), .writes(), .reads(), .errors()
   );
   sram_model #(.DEPTH(N_A * N_R)) sram_b1 (
-    .clk(sb_clk_board[1]), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a), .dq(sb_dq[71:36]),
+    .clk(sb_clk_board[1]), .clk_ret(), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a), .dq(sb_dq[71:36]),
     .driving(), .writes(), .reads(), .errors()
   );
 

@@ -1,7 +1,7 @@
 // SRAM subsystem on its pins
 
 module sram_pin_top (
-  input  logic clk_proc, input logic clk_sram, input logic rst_n,
+  input  logic clk_proc, input logic clk_sram, input logic rst_n, input logic sa_clk_ret, sb_clk_ret,
   output logic probe,
   output logic [20:0] sa_a, inout wire [71:0] sa_dq, output logic [1:0] sa_clk, output logic sa_ce_n, sa_we_n, sa_adv,
   output logic [20:0] sb_a, inout wire [71:0] sb_dq, output logic [1:0] sb_clk, output logic sb_ce_n, sb_we_n, sb_adv
@@ -22,7 +22,7 @@ module sram_pin_top (
     .rd_valid, .rd_ready(lfsr[117]), .rd_h, .rd_v, .rd_tag,
     .wr_valid(lfsr[118]), .wr_ready, .wr_h(lfsr[150:119]), .wr_v(lfsr[182:151]), .wr_tag(lfsr[199:183]),
     .parity_errors, .bank_busy_cycles(busy),
-    .sa_a, .sa_dq, .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv, .sb_a, .sb_dq, .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv);
+    .sa_clk_ret, .sb_clk_ret, .sa_a, .sa_dq, .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv, .sb_a, .sb_dq, .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv);
   // fold every output into one pin so that nothing is removed
   always_ff @(posedge clk_proc) probe <= ^{cap_ready, cap_done, cap_done_block, pass_done, sram_ready, rd_valid, rd_h, rd_v, rd_tag, wr_ready, parity_errors, busy};
 endmodule

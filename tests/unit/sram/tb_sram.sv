@@ -7,10 +7,10 @@ module tb_sram;
 
   parameter int RANGE_LOG2 = 7;
   parameter int AZ_LOG2    = 6;
-  parameter int READ_DELAY = 6;
   parameter int RUN_LEN    = 16;
   parameter bit TURN_IDLE  = 1'b1;
-  parameter real CHIP_HOLD = 4.0;
+  parameter real CHIP_HOLD = 1.0;
+  parameter real RETURN_INSERTION = 1.2;   // returned clock insertion less pad delay
 
   localparam int N_R   = 2**RANGE_LOG2;
   localparam int N_A   = 2**AZ_LOG2;
@@ -62,27 +62,30 @@ module tb_sram;
     .RANGE_LOG2 (RANGE_LOG2),
     .AZ_LOG2    (AZ_LOG2),
     .RUN_LEN    (RUN_LEN),
-    .READ_DELAY (READ_DELAY),
     .TURN_IDLE  (TURN_IDLE)
   ) dut (.*, .rst_sram(rst_sram_dut), .arst_sram(rst_sram_dut));
 
-  // Delay the forwarded clocks a little, as the board traces do, so that a
-  // chip never samples its inputs in the same time step as they change.
+  // Delay the forwarded clocks by the board traces, so that a chip never
+  // samples its inputs in the same time step as they change. The returned
+  // clocks also pass the FPGA clock network.
   wire [1:0] sa_clk_board, sb_clk_board;
-  assign #0.3 sa_clk_board = sa_clk;
-  assign #0.3 sb_clk_board = sb_clk;
+  wire       sa_clk_back, sb_clk_back, sa_clk_ret, sb_clk_ret;
+  assign #0.5 sa_clk_board = sa_clk;
+  assign #0.5 sb_clk_board = sb_clk;
+  assign #(RETURN_INSERTION) sa_clk_ret = sa_clk_back;
+  assign #(RETURN_INSERTION) sb_clk_ret = sb_clk_back;
 
   // two chips on each bank
   logic [3:0] chip_driving;
   int         chip_writes [4], chip_reads [4], chip_errors [4];
 
-  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_a0 (.clk(sa_clk_board[0]), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a),
+  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_a0 (.clk(sa_clk_board[0]), .clk_ret(sa_clk_back), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a),
     .dq(sa_dq[35:0]),  .driving(chip_driving[0]), .writes(chip_writes[0]), .reads(chip_reads[0]), .errors(chip_errors[0]));
-  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_a1 (.clk(sa_clk_board[1]), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a),
+  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_a1 (.clk(sa_clk_board[1]), .clk_ret(), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a),
     .dq(sa_dq[71:36]), .driving(chip_driving[1]), .writes(chip_writes[1]), .reads(chip_reads[1]), .errors(chip_errors[1]));
-  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_b0 (.clk(sb_clk_board[0]), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a),
+  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_b0 (.clk(sb_clk_board[0]), .clk_ret(sb_clk_back), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a),
     .dq(sb_dq[35:0]),  .driving(chip_driving[2]), .writes(chip_writes[2]), .reads(chip_reads[2]), .errors(chip_errors[2]));
-  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_b1 (.clk(sb_clk_board[1]), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a),
+  sram_model #(.DEPTH(WORDS), .T_DOH(CHIP_HOLD)) u_b1 (.clk(sb_clk_board[1]), .clk_ret(), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a),
     .dq(sb_dq[71:36]), .driving(chip_driving[3]), .writes(chip_writes[3]), .reads(chip_reads[3]), .errors(chip_errors[3]));
 
 
@@ -178,11 +181,11 @@ module tb_sram;
     accesses[b] = 0; first_access[b] = -1; last_access[b] = 0;
   endtask
 
-  // no transfer while the SRAM domain is held
+  // no transfer while either domain is held
   int reset_transfers = 0, reset_accesses = 0;
 
   always @(posedge clk_proc)
-    if (rst_sram && ((cap_valid && cap_ready) || (wr_valid && wr_ready) || (rd_valid && rd_ready)))
+    if ((rst_sram || rst_proc) && ((cap_valid && cap_ready) || (wr_valid && wr_ready) || (rd_valid && rd_ready)))
       reset_transfers++;
 
   logic rst_sram_seen;
@@ -190,6 +193,42 @@ module tb_sram;
     if (rst_sram && rst_sram_seen && (!sa_ce_n || !sb_ce_n)) reset_accesses++;
     rst_sram_seen <= rst_sram;
   end
+
+  // Count the idle bus cycles before the first access after an SRAM reset,
+  // from the last access before it, because a chip still drives its
+  // pending reads for two cycles.
+  int idle_run [2], reset_gap [2], min_reset_gap = 1000;
+  bit reset_armed [2];
+
+  task automatic watch_reset_gap(input int b, input logic ce_n);
+    if (rst_sram) reset_armed[b] = 1;
+    if (!ce_n) begin
+      if (reset_armed[b] && !rst_sram) begin
+        reset_gap[b] = idle_run[b];
+        if (idle_run[b] < min_reset_gap) min_reset_gap = idle_run[b];
+        reset_armed[b] = 0;
+      end
+      idle_run[b] = 0;
+    end else begin
+      idle_run[b]++;
+    end
+  endtask
+
+  always @(posedge sa_clk_board[0]) watch_reset_gap(0, sa_ce_n);
+  always @(posedge sb_clk_board[0]) watch_reset_gap(1, sb_ce_n);
+
+  // trained read delays, for the checks
+  int delay_a, delay_b;
+
+  task automatic read_delays(output int a, output int b);
+    a = int'(dut.g_bank[0].read_delay);
+    b = int'(dut.g_bank[1].read_delay);
+  endtask
+
+  task automatic set_late_resolution(input bit late);
+    dut.g_bank[0].u_read_fifo.late_resolution = late;
+    dut.g_bank[1].u_read_fifo.late_resolution = late;
+  endtask
 
   // capture one block into a bank
   // Every driver samples at the clock edge and drives 1 ns later, so the
@@ -450,6 +489,142 @@ module tb_sram;
     $finish;
   end
 
+  // Reset the processing domain for 40 ns just after a read command is
+  // issued in pass 1, then read the bank in pass 3. No word of the stopped
+  // pass may lead the new one.
+  int pass_done_count = 0;
+  always @(posedge clk_proc) if (pass_done) pass_done_count++;
+
+  task automatic processing_reset_scenario();
+    bit ok;
+    int n, done_before;
+    $display("processing reset right after a read batch is issued");
+    resync_gold(0);
+    tag_errors = 0; data_errors = 0; lines_waiting = 0; line_fifo.delete();
+    if (plant == "flush") begin
+      force dut.g_bank[0].u_bank.flush = 1'b0;
+      force dut.g_bank[1].u_bank.flush = 1'b0;
+    end
+    pulse_pass(1, 0, 0, 0);
+    fork
+      engine_reader(1, 0, 0, 0);
+      engine_writer(1, 0);
+      begin
+        repeat (WORDS / 5) @(posedge clk_proc);
+        while (!dut.u_sched.read_fire) @(posedge clk_proc);
+        #1;
+        rst_proc    = 1'b1;
+        engine_stop = 1;
+        repeat (4) @(posedge clk_proc);
+        #1 rst_proc = 1'b0;
+      end
+    join
+    engine_stop = 0;
+
+    // start pass 3 in the first cycle the subsystem is ready again
+    #1;
+    rd_ready = 1'b0;
+    wr_valid = 1'b0;
+    pass_num = 2'd3; pass_bank = 1'b0; pass_block = 2'd0; wrap_line = '0;
+    pass_start = 1'b1;
+    n = 0;
+    while (!sram_ready && n < 2000) begin @(posedge clk_proc); n++; end
+    check(sram_ready, "processing reset: sram_ready again");
+    #1 pass_start = 1'b0;
+    resync_gold(0);
+    tag_errors = 0; data_errors = 0; lines_waiting = 0; line_fifo.delete();
+    fork
+      engine_reader(3, 0, 0, 0);
+      wait_done(ok, 40 * WORDS + 10000);
+    join
+    check(ok, "processing reset: pass started in the first ready cycle ends");
+    check(data_errors == 0 && tag_errors == 0,
+          $sformatf("processing reset: no stale read data (%0d data, %0d tag errors)", data_errors, tag_errors));
+    check(reset_transfers == 0, $sformatf("processing reset: no transfer in reset (%0d)", reset_transfers));
+
+    // Reset again while the marked last write of pass 2 is in the bank's
+    // pipeline. Its done must not end the pass that follows.
+    $display("processing reset with the last write of pass 2 in flight");
+    repeat (2) @(posedge clk_proc);
+    done_before = pass_done_count;
+    resync_gold(0);
+    tag_errors = 0; data_errors = 0; lines_waiting = 0; line_fifo.delete();
+    pulse_pass(2, 0, 0, 0);
+    fork
+      engine_reader(2, 0, 0, 0);
+      engine_writer(2, 0);
+      begin
+        n = 0;
+        while (dut.g_bank[0].u_bank.cmd_mark[1] !== 1'b1 && n < 40 * WORDS) begin @(posedge clk_sram); n++; end
+        check(n < 40 * WORDS, "processing reset: marked write seen in the bank");
+        #1;
+        rst_proc    = 1'b1;
+        engine_stop = 1;
+        repeat (4) @(posedge clk_proc);
+        #1 rst_proc = 1'b0;
+      end
+    join
+    engine_stop = 0;
+    while (!sram_ready) @(posedge clk_proc);
+    repeat (20) @(posedge clk_proc);
+    check(pass_done_count == done_before, "processing reset: no pass_done from the stopped pass");
+    resync_gold(0);
+    run_pass(2, 0, 0, 0, "pass 2 after a reset with its mark in flight");
+    if (plant == "flush") begin
+      release dut.g_bank[0].u_bank.flush;
+      release dut.g_bank[1].u_bank.flush;
+    end
+  endtask
+
+  // Reset the SRAM domain for one SRAM cycle while bank A has a read on the
+  // bus, then write a capture sample in the first cycle after the reset.
+  task automatic short_reset_scenario();
+    bit ok;
+    int a, b;
+    logic [71:0] word;
+    $display("one-cycle SRAM reset with reads pending, capture write in the first cycle after");
+    tag_errors = 0; data_errors = 0; lines_waiting = 0; line_fifo.delete();
+    pulse_pass(3, 0, 0, 0);
+    fork
+      engine_reader(3, 0, 0, 0);
+      begin
+        repeat (WORDS / 4) @(posedge clk_proc);
+        while (!(!sa_ce_n && sa_we_n)) @(posedge clk_sram);
+        #1;
+        rst_sram    = 1'b1;
+        engine_stop = 1;
+        @(posedge clk_sram);
+        #1 rst_sram = 1'b0;
+      end
+    join
+    engine_stop = 0;
+    check(data_errors == 0, "short reset: read data before the reset");
+
+    cap_bank[3]   = 1'b0;
+    cap_accept[3] = 1'b1;
+    #1;
+    cap_valid     = 1'b1;
+    cap_h         = 32'h0BAD_F00D;
+    cap_v         = 32'h7E57_CA5E;
+    cap_tag       = '0;
+    cap_tag.sol   = 1'b1;
+    cap_tag.block = 2'd3;
+    rd_ready      = 1'b0;
+    while (!sram_ready) @(posedge clk_proc);
+    check(cap_ready, "short reset: capture accepted in the first cycle after reset");
+    #1 cap_valid = 1'b0;
+    repeat (100) @(posedge clk_proc);
+    word = peek(0, 0);
+    check({word[67:36], word[31:0]} == 64'h7E57_CA5E_0BAD_F00D, "short reset: first write after reset is in the bank");
+    $display("  idle bus cycles around the reset: %0d, trained read delays: A %0d, B %0d", reset_gap[0],
+             int'(dut.g_bank[0].read_delay), int'(dut.g_bank[1].read_delay));
+    check(reset_gap[0] >= 3, $sformatf("short reset: idle cycles from the last read to the first access (%0d)", reset_gap[0]));
+    read_delays(a, b);
+    check(a == delay_a && b == delay_b, "short reset: read delays back to the power-up figures");
+    resync_gold(0);
+    run_pass(3, 0, 0, 0, "pass 3 after the short reset");
+  endtask
+
   // every scenario at a reduced size
   task automatic run_all();
     bit ok;
@@ -532,8 +707,13 @@ module tb_sram;
     resync_gold(1);
     run_pass(1, 1, 1, 0, "pass 1 on bank B");
 
-    // reset the SRAM domain alone in mid-pass, with a capture running
-    $display("SRAM domain reset in mid-pass");
+    // Reset the SRAM domain alone in mid-pass, with a capture running. The
+    // read capture start resolves a cycle late this time, so both banks
+    // must train one cycle more.
+    $display("SRAM domain reset in mid-pass, capture start a cycle late");
+    read_delays(delay_a, delay_b);
+    $display("  trained read delays after power-up: A %0d, B %0d", delay_a, delay_b);
+    set_late_resolution(1);
     tag_errors = 0; data_errors = 0; lines_waiting = 0; line_fifo.delete();
     clear_bus_counts(0);
     pulse_pass(2, 1, 1, 0);
@@ -577,6 +757,14 @@ module tb_sram;
     end
     check(!ok, "reset: no pass_done for the stopped pass");
     check(cap_ready, "reset: capture accepted in the first cycle after reset");
+    begin
+      int a, b;
+      read_delays(a, b);
+      $display("  trained read delays after the late start: A %0d, B %0d", a, b);
+      check(a == delay_a + 1 && b == delay_b + 1, "reset: read delays trained one cycle longer after a late start");
+      // keep the delay of the first start, as a controller without training would
+      if (plant == "latency") force dut.g_bank[1].u_bank.read_delay = 4'(delay_b);
+    end
     #1;
     pass_start = 1'b0;
     cap_valid  = 1'b0;
@@ -594,6 +782,13 @@ module tb_sram;
     check({word[67:36], word[31:0]} == gold[0][0], "reset: first capture write after reset is in the bank");
 
     // bus rules over the whole run
+    if (plant == "latency") release dut.g_bank[1].u_bank.read_delay;
+    set_late_resolution(0);
+
+    processing_reset_scenario();
+    short_reset_scenario();
+
+    check(min_reset_gap >= 3, $sformatf("bus: at least 3 idle cycles around every SRAM reset (%0d)", min_reset_gap));
     check(contention == 0, $sformatf("bus: no contention (%0d)", contention));
     check(bad_turns == 0, $sformatf("bus: idle cycle at every turn (%0d)", bad_turns));
     check(chip_errors[0] + chip_errors[1] + chip_errors[2] + chip_errors[3] == 0, "bus: no bad command at a chip");
