@@ -40,11 +40,14 @@ module sram_bank #(
   output logic               io_ce_n,
   output logic               io_we_n,
   output logic [71:0]        io_dq_out,
-  output logic               io_dq_tristate,
+  output logic [71:0]        io_dq_tristate,
   input  logic [71:0]        io_dq_in
 );
 
   import sar_pkg::byte_parity;
+
+  // held for training or a flush, clears the queue heads
+  logic hold;
 
   // Stage each queue head in a stream register, so that the choice below
   // never reaches back into the queue's read pointer logic.
@@ -54,13 +57,13 @@ module sram_bank #(
   logic [1:0]        wq_mark;
 
   sram_skid #(.WIDTH(ADDR_W)) u_read_head (
-    .clk (clk), .rst (rst), .clear (flush),
+    .clk (clk), .rst (rst), .clear (hold),
     .in_valid (read_valid), .in_ready (read_ready), .in_data (read_addr),
     .out_valid (rq_valid), .out_ready (rq_pop), .out_data (rq_addr), .next_valid (rq_next)
   );
 
   sram_skid #(.WIDTH(ADDR_W + 66)) u_write_head (
-    .clk (clk), .rst (rst), .clear (flush),
+    .clk (clk), .rst (rst), .clear (hold),
     .in_valid (write_valid), .in_ready (write_ready), .in_data ({write_mark, write_addr, write_data}),
     .out_valid (wq_valid), .out_ready (wq_pop), .out_data ({wq_mark, wq_addr, wq_data}),
     .next_valid (wq_next)
@@ -75,22 +78,22 @@ module sram_bank #(
   logic [RUN_W-1:0]              run;
   logic                          read_enough, write_enough;
   logic                          mine_valid, other_valid, other_enough, run_full;
-  logic                          turn, issue, open_bus;
+  logic                          turn, issue;
 
   assign mine_valid   = writing ? wq_next : rq_next;
   assign other_valid  = writing ? rq_next : wq_next;
   assign other_enough = writing ? read_enough : write_enough;
-  assign run_full     = (run == RUN_W'(RUN_LEN));
 
   // Turn when this direction runs dry or after a full run with a full run
   // waiting. The turn cycle issues nothing, which is the bus turnaround.
   logic next_writing;
 
-  // Issue nothing while training or flushing, nor in a cycle whose edge
-  // clears the heads, because the choice predicts the heads without it.
-  assign turn         = open_bus & ((~mine_valid & other_valid) | (run_full & other_enough));
+  // Issue nothing while held for training or a flush. The hold also
+  // clears the heads on the next edge, so no choice predicts a head that
+  // the clear removes.
+  assign turn         = ~hold & ((~mine_valid & other_valid) | (run_full & other_enough));
   assign next_writing = writing ^ turn;
-  assign issue        = open_bus & (TURN_IDLE ? (~turn & mine_valid) : (turn ? other_valid : mine_valid));
+  assign issue        = ~hold & (TURN_IDLE ? (~turn & mine_valid) : (turn ? other_valid : mine_valid));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -113,15 +116,20 @@ module sram_bank #(
       write_enough <= (write_level >= LEVEL_W'(RUN_LEN));
     end
 
+  // Keep run_full in a flop, equal to run reaching RUN_LEN, so that no
+  // compare sits in front of the turn.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      writing <= 1'b0;
-      run     <= '0;
+      writing  <= 1'b0;
+      run      <= '0;
+      run_full <= 1'b0;
     end else if (turn) begin
-      writing <= ~writing;
-      run     <= RUN_W'(issue);
+      writing  <= ~writing;
+      run      <= RUN_W'(issue);
+      run_full <= issue && (RUN_LEN == 1);
     end else if (issue && !run_full) begin
-      run <= run + 1'b1;
+      run      <= run + 1'b1;
+      run_full <= (run == RUN_W'(RUN_LEN - 1));
     end
 
   // Train the read delay after every start. The controller waits until
@@ -186,11 +194,14 @@ module sram_bank #(
     else if (flush)     flushing <= 1'b1;
     else if (!in_flight) flushing <= 1'b0;
 
-  assign open_bus = (train == T_READY) & ~flush & ~flushing;
-
   always_ff @(posedge clk or posedge rst)
-    if (rst) ready <= 1'b0;
-    else     ready <= (train == T_READY) & ~flush & ~flushing;
+    if (rst) begin
+      hold  <= 1'b1;
+      ready <= 1'b0;
+    end else begin
+      hold  <= (train != T_READY) | flush | flushing;
+      ready <= (train == T_READY) & ~flush & ~flushing;
+    end
 
   // command register
   logic              cmd_valid, cmd_write, cmd_train;
@@ -222,20 +233,16 @@ module sram_bank #(
   assign access  = cmd_valid & ~cmd_train;
 
   // write data, two cycles behind its address
-  logic        data_write_1, data_write_2, data_train_1;
+  logic        data_train_1;
   logic [1:0]  data_mark_1, data_mark_2;
   logic [63:0] data_1;
   logic [71:0] data_2;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      data_write_1 <= 1'b0;
-      data_write_2 <= 1'b0;
       data_mark_1  <= '0;
       data_mark_2  <= '0;
     end else begin
-      data_write_1 <= cmd_write;
-      data_write_2 <= data_write_1;
       data_mark_1  <= cmd_mark;
       data_mark_2  <= data_mark_1;
     end
@@ -248,8 +255,26 @@ module sram_bank #(
                      byte_parity(data_1[31:0]) ^ {4{data_train_1}}, data_1[31:0]};
   end
 
-  assign io_dq_out      = data_2;
-  assign io_dq_tristate = ~data_write_2;
+  assign io_dq_out = data_2;
+
+  // Fan the output enable out in two register steps, one flop per group of
+  // nine pins and then one per pin, because a single enable net across a
+  // bank's 72 pads took 4 ns of routing. The pin flops have no reset, so
+  // that no reset net reaches the pads. They start high at configuration
+  // and follow the reset group flops one edge later, in step with the data.
+  logic [7:0]  enable_group_n;
+  // verilator lint_off PROCASSINIT
+  logic [71:0] enable_pin_n = '1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) enable_group_n <= '1;
+    else     enable_group_n <= {8{~cmd_write}};
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 72; i++) enable_pin_n[i] <= enable_group_n[i / 9];
+  // verilator lint_on PROCASSINIT
+
+  assign io_dq_tristate = enable_pin_n;
 
   // The marked write's data is loaded into the pins on the next edge, and
   // every earlier access is ahead of it on the bus.

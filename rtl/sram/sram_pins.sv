@@ -12,7 +12,7 @@ module sram_pins #(
   input  logic              ce_n,
   input  logic              we_n,
   input  logic [DQ_W-1:0]   dq_out,
-  input  logic              dq_tristate,
+  input  logic [DQ_W-1:0]   dq_tristate,
   output logic [DQ_W-1:0]   dq_capture,  // read capture, falling edge of clk_return
 
   // pins
@@ -47,13 +47,13 @@ module sram_pins #(
 
   // Data pins. No I/O register takes the bank reset, because one reset
   // flop reaching the LSR of every pad limited the SRAM clock. The enable
-  // register follows the reset fabric write flag one clock later, and the
-  // global set and reset presets it, so a pin drives only for a write.
+  // registers follow the controller's enable flops one clock later, and the
+  // global set and reset presets them, so a pin drives only for a write.
   for (genvar i = 0; i < DQ_W; i++) begin : g_dq
     logic out_bit, tristate_bit, in_bit;
 
     ODDRX1F u_out (.SCLK(clk), .RST(1'b0), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_bit));
-    OFS1P3BX u_tristate (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(dq_tristate), .Q(tristate_bit));
+    OFS1P3BX u_tristate (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(dq_tristate[i]), .Q(tristate_bit));
 
     // Instantiate the buffer so that the enable register drives T directly
     // and can be placed in the I/O cell.

@@ -185,21 +185,21 @@ module sram_subsys
     logic                   unused_levels;
     assign unused_levels = ^{read_fill, write_fill, return_fill, return_left};
 
-    async_fifo #(.WIDTH(ADDR_W), .DEPTH_LOG2(QUEUE_LOG2)) u_read_queue (
+    async_fifo #(.WIDTH(ADDR_W), .DEPTH_LOG2(QUEUE_LOG2), .FAST_FLAGS(1)) u_read_queue (
       .wr_clk (clk_proc), .wr_rst (rst_proc),
       .wr_valid (rcmd_valid[b]), .wr_ready (rcmd_ready[b]), .wr_data (rcmd_addr), .wr_level (read_fill),
       .rd_clk (clk_sram), .rd_rst (bank_rst),
       .rd_valid (read_valid), .rd_ready (read_ready), .rd_data (read_addr), .rd_level (read_level)
     );
 
-    async_fifo #(.WIDTH(87), .DEPTH_LOG2(QUEUE_LOG2)) u_write_queue (
+    async_fifo #(.WIDTH(87), .DEPTH_LOG2(QUEUE_LOG2), .FAST_FLAGS(1)) u_write_queue (
       .wr_clk (clk_proc), .wr_rst (rst_proc),
       .wr_valid (wcmd_valid[b]), .wr_ready (wcmd_ready[b]), .wr_data (wcmd_data[b]), .wr_level (write_fill),
       .rd_clk (clk_sram), .rd_rst (bank_rst),
       .rd_valid (write_valid), .rd_ready (write_ready), .rd_data (write_entry), .rd_level (write_level)
     );
 
-    async_fifo #(.WIDTH(66), .DEPTH_LOG2(RETURN_LOG2)) u_return_queue (
+    async_fifo #(.WIDTH(66), .DEPTH_LOG2(RETURN_LOG2), .FAST_FLAGS(1)) u_return_queue (
       .wr_clk (clk_sram), .wr_rst (bank_rst),
       .wr_valid (return_valid), .wr_ready (return_ready), .wr_data (return_data), .wr_level (return_fill),
       .rd_clk (clk_proc), .rd_rst (rst_proc),
@@ -208,8 +208,8 @@ module sram_subsys
 
     // controller, read capture and I/O cells
     logic [ADDR_W-1:0] io_addr;
-    logic              io_ce_n, io_we_n, io_dq_tristate;
-    logic [71:0]       io_dq_out, io_dq_in, dq_capture;
+    logic              io_ce_n, io_we_n;
+    logic [71:0]       io_dq_out, io_dq_tristate, io_dq_in, dq_capture;
     logic              clk_return, capture_started;
     logic [$clog2(DELAY_MAX)-1:0] read_delay;
 
