@@ -117,7 +117,12 @@ module sram_bank #(
     end
 
   // Keep run_full in a flop, equal to run reaching RUN_LEN, so that no
-  // compare sits in front of the turn.
+  // compare sits in front of the turn. The count advances on an issue
+  // without a turn, which is decided beside the turn rather than after it.
+  logic advance;
+
+  assign advance = ~hold & mine_valid & ~run_full;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       writing  <= 1'b0;
@@ -127,7 +132,7 @@ module sram_bank #(
       writing  <= ~writing;
       run      <= RUN_W'(issue);
       run_full <= issue && (RUN_LEN == 1);
-    end else if (issue && !run_full) begin
+    end else if (advance) begin
       run      <= run + 1'b1;
       run_full <= (run == RUN_W'(RUN_LEN - 1));
     end
@@ -234,7 +239,7 @@ module sram_bank #(
 
   // write data, two cycles behind its address
   logic        data_train_1;
-  logic [1:0]  data_mark_1, data_mark_2;
+  logic [1:0]  data_mark_1, data_mark_2, data_mark_3;
   logic [63:0] data_1;
   logic [71:0] data_2;
 
@@ -242,9 +247,11 @@ module sram_bank #(
     if (rst) begin
       data_mark_1  <= '0;
       data_mark_2  <= '0;
+      data_mark_3  <= '0;
     end else begin
       data_mark_1  <= cmd_mark;
       data_mark_2  <= data_mark_1;
+      data_mark_3  <= data_mark_2;
     end
 
   // add odd parity per byte, inverted for the training pattern
@@ -276,13 +283,13 @@ module sram_bank #(
 
   assign io_dq_tristate = enable_pin_n;
 
-  // The marked write's data is loaded into the pins on the next edge, and
-  // every earlier access is ahead of it on the bus.
-  // A mark is dropped during a flush, so that a write of the stopped pass
-  // never signals done to the pass that follows.
+  // Signal a marked write when its data enters the I/O registers, with
+  // every earlier access ahead of it on the bus. A mark is dropped during a
+  // flush, so that a write of the stopped pass never signals done to the
+  // pass that follows.
   always_ff @(posedge clk or posedge rst)
     if (rst) mark_done <= '0;
-    else     mark_done <= (flush | flushing) ? 2'b00 : data_mark_2;
+    else     mark_done <= (flush | flushing) ? 2'b00 : data_mark_3;
 
   // Read data, delayed to the trained point. The read flags of training
   // reads stay out of the pipe.
@@ -308,7 +315,7 @@ module sram_bank #(
   end
 
   assign in_flight = (|read_pipe) | (cmd_valid & ~cmd_write) | rq_pop | wq_pop
-                   | (|cmd_mark) | (|data_mark_1) | (|data_mark_2);
+                   | (|cmd_mark) | (|data_mark_1) | (|data_mark_2) | (|data_mark_3);
 
   // check parity and pass the data on, never a read of a flushed pass
   logic [1:0] parity_error;

@@ -7,7 +7,7 @@ module sram_pins #(
   input  logic              clk,
   input  logic              clk_return,  // chip 0 clock returned from the board
 
-  // fabric side, loaded into the I/O registers on the next edge
+  // fabric side, loaded into the I/O registers two edges later
   input  logic [ADDR_W-1:0] addr,
   input  logic              ce_n,
   input  logic              we_n,
@@ -24,17 +24,36 @@ module sram_pins #(
   output logic              pin_adv
 );
 
+  // Register every output once more in the fabric, so that the route from
+  // the controller to the pads is split in two cycles. These flops have no
+  // reset and start inactive at configuration, like the I/O registers, and
+  // follow the controller's reset flops one edge later.
+  // verilator lint_off PROCASSINIT
+  logic [ADDR_W-1:0] addr_stage;
+  logic              ce_n_stage = 1'b1, we_n_stage = 1'b1;
+  logic [DQ_W-1:0]   dq_out_stage;
+  logic [DQ_W-1:0]   tristate_stage = '1;
+
+  always_ff @(posedge clk) begin
+    addr_stage     <= addr;
+    ce_n_stage     <= ce_n;
+    we_n_stage     <= we_n;
+    dq_out_stage   <= dq_out;
+    tristate_stage <= dq_tristate;
+  end
+  // verilator lint_on PROCASSINIT
+
   // address and control registers
   for (genvar i = 0; i < ADDR_W; i++) begin : g_addr
-    ODDRX1F u_reg (.SCLK(clk), .RST(1'b0), .D0(addr[i]), .D1(addr[i]), .Q(pin_a[i]));
+    ODDRX1F u_reg (.SCLK(clk), .RST(1'b0), .D0(addr_stage[i]), .D1(addr_stage[i]), .Q(pin_a[i]));
   end
 
   // Register CE# and WE# in preset-type cells with no reset net. The global
   // set and reset presets them at configuration, and the fabric command
   // register feeds them ones while the bank is in reset, so both pins stay
   // high from configuration through every reset.
-  OFS1P3BX u_ce (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(ce_n), .Q(pin_ce_n));
-  OFS1P3BX u_we (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(we_n), .Q(pin_we_n));
+  OFS1P3BX u_ce (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(ce_n_stage), .Q(pin_ce_n));
+  OFS1P3BX u_we (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(we_n_stage), .Q(pin_we_n));
 
   ODDRX1F u_adv (.SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b0), .Q(pin_adv));
 
@@ -52,8 +71,8 @@ module sram_pins #(
   for (genvar i = 0; i < DQ_W; i++) begin : g_dq
     logic out_bit, tristate_bit, in_bit;
 
-    ODDRX1F u_out (.SCLK(clk), .RST(1'b0), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_bit));
-    OFS1P3BX u_tristate (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(dq_tristate[i]), .Q(tristate_bit));
+    ODDRX1F u_out (.SCLK(clk), .RST(1'b0), .D0(dq_out_stage[i]), .D1(dq_out_stage[i]), .Q(out_bit));
+    OFS1P3BX u_tristate (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(tristate_stage[i]), .Q(tristate_bit));
 
     // Instantiate the buffer so that the enable register drives T directly
     // and can be placed in the I/O cell.

@@ -188,22 +188,28 @@ module tb_sram;
     if ((rst_sram || rst_proc) && ((cap_valid && cap_ready) || (wr_valid && wr_ready) || (rd_valid && rd_ready)))
       reset_transfers++;
 
-  logic rst_sram_seen;
+  // The two accesses already in the output stages may still reach the
+  // pins in the first two cycles of a reset.
+  logic [1:0] rst_sram_seen = '0;
   always @(posedge clk_sram) begin
-    if (rst_sram && rst_sram_seen && (!sa_ce_n || !sb_ce_n)) reset_accesses++;
-    rst_sram_seen <= rst_sram;
+    if (rst_sram && (&rst_sram_seen) && (!sa_ce_n || !sb_ce_n)) reset_accesses++;
+    rst_sram_seen <= {rst_sram_seen[0], rst_sram};
   end
 
   // Count the idle bus cycles before the first access after an SRAM reset,
   // from the last access before it, because a chip still drives its
   // pending reads for two cycles.
-  int idle_run [2], reset_gap [2], min_reset_gap = 1000;
+  int idle_run [2], reset_gap [2], reset_age [2], min_reset_gap = 1000;
   bit reset_armed [2];
 
   task automatic watch_reset_gap(input int b, input logic ce_n);
-    if (rst_sram) reset_armed[b] = 1;
+    reset_age[b]++;
+    if (rst_sram) begin
+      if (!reset_armed[b]) reset_age[b] = 0;
+      reset_armed[b] = 1;
+    end
     if (!ce_n) begin
-      if (reset_armed[b] && !rst_sram) begin
+      if (reset_armed[b] && !rst_sram && reset_age[b] > 2) begin
         reset_gap[b] = idle_run[b];
         if (idle_run[b] < min_reset_gap) min_reset_gap = idle_run[b];
         reset_armed[b] = 0;
