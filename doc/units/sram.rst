@@ -34,17 +34,26 @@ after every start. Odd byte parity is added to every write and checked on
 every read, and the data is passed on with one error flag per chip.
 
 ``sram_pins`` holds the I/O cells of one bank. Address, ADV/LD# and write
-data leave through ``ODDRX1F`` with both data inputs equal, so each pin is
-driven from a register in its I/O cell. CE#, WE# and the DQ output enables
-use ``OFS1P3BX``, whose global set and reset presets them high at
-configuration. None of the I/O registers takes the bank reset. The fabric
-registers that feed them are reset, so CE# and WE# load ones and the enables
-release the pins on the first SRAM clock edge of a reset, while the
-forwarded clocks keep running. A single reset flop reaching the LSR input of
-all 98 I/O cells of a bank limited the SRAM clock in the full-design run, and
-this removes that net. Each chip clock is forwarded inverted through an
-``ODDRX1F``, so the chip samples in the middle of the output data eye. ADV/LD#
-is held low, so every access loads its own address and bursts are not used.
+data leave through ``ODDRX1F`` with both data inputs equal, and CE#, WE# and
+the DQ output enables through ``OFS1P3BX``, so each pin is driven from a
+register in its I/O cell. Each chip clock is forwarded inverted through an
+``ODDRX1F``, so the chip samples in the middle of the output data eye.
+ADV/LD# is held low, so every access loads its own address and bursts are
+not used.
+
+Every address, control, write data and enable bit passes one fabric flop
+(the output stage) before its I/O register, so that the route from the
+controller to the pads has a cycle of its own. The DQ enable is fanned out
+before that through eight group flops, one per nine pins, and one flop per
+pin, because a single enable net across 72 pads took 4 ns of routing.
+
+None of the I/O registers, output stage flops or enable pin flops takes the
+bank reset, because one reset flop reaching the LSR input of all 98 I/O
+cells of a bank limited the SRAM clock in the full-design run. The
+``OFS1P3BX`` cells are preset at configuration and the fabric flops start
+inactive through their initial values. The controller registers that feed
+them are reset, so CE# and WE# are high and the DQ pins released from the
+second SRAM clock edge of a reset, while the forwarded clocks keep running.
 
 Read capture
 ~~~~~~~~~~~~
@@ -183,27 +192,30 @@ Controller pipeline
 Cycle 0 is the edge that loads the command register. The chip edge falls half
 a cycle after each internal edge because its clock is inverted. The read
 edges after 2.5 depend on the board and on the synchronizer, and the figures
-are those of the testbench after a normal start (``read_delay`` = 7).
+are those of the testbench after a normal start (``read_delay`` = 8).
 
 ===== ======================================================================
 Edge  Event
 ===== ======================================================================
 −1    choice of the next access registered
 0     command register loaded, queue head popped
-1     address, CE# and WE# in the I/O registers
-1.5   chip latches the address
-2     write data with parity in the fabric register
-2.5   chip drives the read data, valid ``t_CO`` later
-3     write data and output enable in the I/O registers, chip samples at 3.5
-4     capture flop, falling edge of the returned clock (about 3.9)
-5     capture FIFO entry written (about 4.9)
-7     capture FIFO output register
-8     fabric capture register, parity check
-9     read data and error flags written into the read data queue
+1     address, CE# and WE# in the output stage
+2     address, CE# and WE# in the I/O registers, write data with parity in
+      the controller
+2.5   chip latches the address
+3     write data and output enable in the output stage
+3.5   chip drives the read data, valid ``t_CO`` later
+4     write data and output enable in the I/O registers, marked write done,
+      chip samples the write data at 4.5
+4.4   capture flop, falling edge of the returned clock
+5.4   capture FIFO entry written
+8     capture FIFO output register
+9     fabric capture register, parity check
+10    read data and error flags written into the read data queue
 ===== ======================================================================
 
 The marked write of a pass or a capture block signals done when its data
-enters the I/O registers (edge 3). Every earlier write of that queue is ahead
+enters the I/O registers (edge 4). Every earlier write of that queue is ahead
 of it on the bus, so ``pass_done`` and ``cap_done`` follow only after every
 write is in the bank.
 
@@ -216,7 +228,7 @@ side never waits for space, because with every credit held the queue can hold
 every read in flight. A credit freed by the engine reaches the queue's write
 side through two SRAM-clock synchronizer flops, while a read issued against
 it first crosses the command queue (two flops and the output register) and
-then the nine or more edges above, so the space is always seen first. The testbench
+then the ten or more edges above, so the space is always seen first. The testbench
 asserts that the queue is never full when data arrives.
 
 Bus efficiency
@@ -230,16 +242,19 @@ with 20% random stalls on every engine stream, is below.
 =========================== =================== ====================
 Pass                        Accesses / cycles   Bus efficiency
 =========================== =================== ====================
-Pass 1, reduced size        16,384 / 17,512     93.6%
-Pass 2, reduced size        16,384 / 17,622     93.0%
-Pass 1, full size           4,194,304 /         94.1%
-                            4,458,349
-Pass 2, full size           4,194,304 /         94.0%
-                            4,460,291
+Pass 1, reduced size        16,384 / 17,525     93.5%
+Pass 2, reduced size        16,384 / 17,630     92.9%
+Pass 1, full size           not measured
+Pass 2, full size           not measured
 =========================== =================== ====================
 
-The full-size figures come from the ``FULL_BLOCK=1`` run, whose pass 1 runs
-while the other bank captures a whole block.
+The reduced-size figures come from ``FULL_BLOCK=1 tests/unit/sram/run`` on
+commit 94164eb. Its full-size block had not finished when this was written,
+on a heavily loaded machine, so the full-size figures of this commit are
+missing. Before the returned clock they were 94.1% and 94.0%, and the
+reduced-size figures moved by 0.1% at most. The training
+and the longer read delay cost nothing here, because the read credits
+(64) cover far more than the ten cycles of the read path.
 
 Pass control and resets
 -----------------------
@@ -257,10 +272,13 @@ either side's reset clears an ``async_fifo``. ``sram_ready`` falls at once
 (asynchronous assertion), the running pass stops without ``pass_done``, and
 the capture port, the write port and the read port accept nothing until
 ``sram_ready`` is high again. The forwarded clocks run through the reset,
-so the chips finish the reads they latched before it, while CE# and WE# are
-high and the DQ pins released from the first SRAM clock edge of the reset.
+so the chips finish the accesses they latched before it. The two accesses
+already in the output stages still reach the pins in the first two cycles
+of the reset, and from the second edge CE# and WE# are high and the DQ pins
+released. A write among them stores whatever is on the bus, in a block that
+the reset voids.
 After the reset each bank keeps CE# high for 16 more cycles and trains its
-read delay (about 60 SRAM cycles in all), and ``sram_ready`` rises when
+read delay (about 50 SRAM cycles in all), and ``sram_ready`` rises when
 both banks are ready. The first cycle with ``sram_ready`` high accepts a
 capture sample and a ``pass_start``. The sequencer voids both blocks in
 flight.
@@ -285,8 +303,8 @@ read and write command queues         ``async_fifo``, processing to SRAM
 read data queues                      ``async_fifo``, SRAM to processing
 marked write done, two per bank       ``sync_pulse``
 access count, per bank                16-bit Gray count, ``sync_bit``
-SRAM reset and bank ready into        ``reset_sync``, set from the banks'
-processing domain                     ready flops
+SRAM reset and bank ready             ``reset_sync``, set from the banks'
+                                      ready flops
 processing reset into each bank       ``reset_sync``
 read data, returned to SRAM clock     capture FIFO, written and read every
                                       cycle two to four entries apart
@@ -307,24 +325,23 @@ Every figure marked (a) is assumed and must be replaced by the SRAM and
 LFE5U-85F data sheet values, the board's trace report or the routed design
 before sign-off. The period T is 6.25 ns.
 
-============================================= ========= =========
-Figure                                        Min (ns)  Max (ns)
-============================================= ========= =========
-FPGA clock to pad, I/O register (a)           2.5       4.5
-Skew between output pins of one bank (a)                0.4
-Trace delay, each direction (a)               0.5       0.5
-Trace mismatch within one bus, including the            0.1
-returned clock (a)
-SRAM input setup / hold (a)                   1.4 / 0.4
-SRAM clock to data valid, t_CO (a)                      3.0
-SRAM output hold, t_DOH (a)                   1.0
-Fabric flop setup / hold (a)                  0.3 / 0.3
-Pad to capture flop, t_PAD (a), to be         0.5       1.0
-bounded from the routed design
-Returned clock insertion, pad to capture      1.5       2.5
-flop, t_INS (a), to be bounded from the
-routed design
-============================================= ========= =========
+========================================================== ========= =========
+Figure                                                     Min (ns)  Max (ns)
+========================================================== ========= =========
+FPGA clock to pad, I/O register (a)                        2.5       4.5
+Skew between output pins of one bank (a)                             0.4
+Trace delay, each direction (a)                            0.5       0.5
+Trace mismatch within one bus and its returned clock (a)             0.1
+SRAM input setup / hold (a)                                1.4 / 0.4
+SRAM clock to data valid, t_CO (a)                                   3.0
+SRAM output hold, t_DOH (a)                                1.0
+Fabric flop setup / hold (a)                               0.3 / 0.3
+Pad to capture flop, t_PAD, minimum (a) and routed bound   0.5       1.1
+Returned clock insertion to the capture flop, t_INS (a)    1.5       2.5
+========================================================== ========= =========
+
+Both t_PAD and t_INS are to be bounded from the routed design. The maximum
+of t_PAD is bounded from the routed run below, and the rest is assumed.
 
 Writes
 ~~~~~~
@@ -349,9 +366,15 @@ lead over the data inside the FPGA.
 * Setup margin is T/2 + d − t_CO − 0.1 − 0.3 = d − 0.275 ns.
 * Hold margin is T/2 + t_DOH − 0.1 − 0.3 − d = 3.725 − d ns.
 
-Any d from 0.275 to 3.725 ns closes, a window of 3.45 ns. With the assumed
-t_PAD and t_INS, d lies between 0.5 and 2.0 ns, which leaves 0.225 ns of
-setup margin and 1.725 ns of hold margin. The setup side is the one to
+Any d from 0.275 to 3.725 ns closes, a window of 3.45 ns. With the figures
+above, d lies between 0.4 and 2.0 ns, which leaves 0.125 ns of setup margin
+and 1.725 ns of hold margin. The routed run on the pins (see Resources and
+timing) placed every capture flop within two tiles of its pad, and its
+longest pad-to-flop route is 1.06 ns (bank A, ``g_dq[53]``) and 0.93 ns
+(bank B) in nextpnr's timing model. That model leaves out the input buffer,
+which the returned clock also passes, so the 1.1 ns bound covers the routed
+maximum but the minimum and the returned clock's insertion delay are still
+assumed. nextpnr does not report the insertion delay of a global clock. The setup side is the one to
 watch, and if the routed d is small you can move the capture to the rising
 edge of the returned clock one cycle later, which adds T/2 to the setup side
 and takes it from the hold side. The same figures hold at chip 1 because its
@@ -405,9 +428,14 @@ counts are scaled to the model's two-cycle capture path.
 ====================== ===================== ========================== =========
 Size                   States                Rules fired                Time
 ====================== ===================== ========================== =========
-2 lines of 2 samples   27,181                2,609,376                  21 s
-2 lines of 4 samples   199,476               19,149,696                 150 s
+2 lines of 2 samples   27,181                2,609,376                  30 s
+2 lines of 4 samples   199,476               19,149,696                 202 s
 ====================== ===================== ========================== =========
+
+The times are from ``tests/unit/sram/run`` on a shared, loaded machine with
+two checker threads. The larger size is within the five-minute limit, but
+with a third of it to spare, so a model that grows further must be cut down
+first.
 
 ``make -C formal bank_pipeline_planted`` plants eight faults and requires a
 counterexample for each.
@@ -426,14 +454,14 @@ pass ends when the last      next pass reads before writes    mark the last writ
 write is queued              land                             for its done, ``plant_early``
 drain ends before every      aborted read data reaches the    drain waits for every credit,
 credit returns               next pass                        held start in the testbench
-read delay fixed at the      after a late start the engine    train after every start,
-first start                  takes a cycle that is not a      ``plant_latency``
+fixed read delay             after a late start the engine    train after every start,
+                             takes a cycle that is not a      ``plant_latency``
                              read
-one idle cycle between the   training sees the write's own    wait 16 cycles after the
-training write and read      pattern, never ends              training write, every start
+short training gap           training sees the write's own    wait 16 cycles after the
+                             pattern and never ends           training write, every start
                                                               in the testbench trains
-no flush at a processing     a read or marked write of the    flush until none is in
-reset                        stopped pass reaches the next    flight, ``plant_flush``
+no processing-reset flush    a read or marked write of the    flush until none is in
+                             stopped pass reaches the next    flight, ``plant_flush``
 ============================ ================================ =============================
 
 Writing the model settled three points of the design. A marked write of the
@@ -485,7 +513,18 @@ capture and passes 1 to 3 of a whole full-size block. Planted faults
 forces bank B's read delay back to its power-up figure after the late start,
 and ``flush`` holds both banks' ``flush`` input low.
 
-RUN_TABLE
+=============================================== ============= ===========
+Run (commit 94164eb)                            Checks        Wall time
+=============================================== ============= ===========
+``tests/unit/sram/run``, default part            159 passed    12 min
+``FULL_BLOCK=1``, full-size block only          not finished
+
+``make -C formal bank_pipeline``                both sizes    4 min
+=============================================== ============= ===========
+
+The wall times are from a shared machine under heavy load. The script runs
+its ten planted faults after the full-size block, so on this commit they
+were run by hand on the same builds, each failing its check as listed.
 
 The chip model (``sim/sram_model.sv``) latches commands on its clock, commits
 a write with the data two edges later, and drives read data from ``T_CO``
@@ -500,50 +539,76 @@ Resources and timing
 --------------------
 
 ``tests/unit/sram/ooc`` synthesizes each part with ``synth_ecp5 -nowidelut``
-and places and routes it out of context (``--placer static``, one thread).
-The SRAM side is constrained at 213 MHz and the processing side at 133 MHz.
+and places and routes it out of context (``--placer static``, one thread,
+two runs at a time). The SRAM side, including the returned clocks, is
+constrained at 213 MHz, a third above 160 MHz, and the processing side at
+133 MHz, a third above 100 MHz. The figures below come from
+``PINS=1 tests/unit/sram/ooc`` on commit 94164eb.
 
-================= ===================================== ====== ===== ====== ====
-Part              Fmax, MHz                             LUT4   FF    DP16KD MULT
-================= ===================================== ====== ===== ====== ====
-``sram_bank``     280.6 (SRAM)                          230    608   0      0
-``sram_sched``    184.1 (processing)                    844    333   0      0
-read queue        258.5 (SRAM), 238.1 (processing)      185    72    0      0
-write queue       259.2 (SRAM), 212.6 (processing)      444    138   0      0
-read data queue   230.3 (SRAM), 248.1 (processing)      99     59    2      0
-================= ===================================== ====== ===== ====== ====
+================= ============================================ ====== ===== ====== ====
+Part              Fmax, MHz                                    LUT4   FF    DP16KD MULT
+================= ============================================ ====== ===== ====== ====
+``sram_bank``     265.3 (SRAM)                                 342    661   0      0
+``sram_sched``    184.1 (processing)                           844    333   0      0
+capture FIFO      642.7 (returned), 415.8 (SRAM)               116    84    0      0
+read queue        313.5 (SRAM), 336.5 (processing)             195    96    0      0
+write queue       306.1 (SRAM), 276.2 (processing)             450    162   0      0
+read data queue   302.9 (SRAM), 345.8 (processing)             114    87    2      0
+================= ============================================ ====== ===== ====== ====
 
-Two banks and the scheduler come to about 2,760 LUT4, 2,090 FF, 4 DP16KD
-and no multiplier, plus about 60 LUT4 of synchronizers and busy counters,
-against the budget of 4,500 LUT4, 8 DP16KD and no multiplier. The I/O cells
-add 196 ``ODDRX1F``, 144 ``IDDRX1F`` and 144 output-enable registers, all in
-IOLOGIC. The command queues are in distributed RAM because 32 entries are
-enough for runs of 16 and a 64-entry queue of 87 bits would take three
-DP16KD per bank.
+The queues use ``async_fifo`` with ``FAST_FLAGS`` set, which keeps each
+pointer's successor in a register so that no adder sits in front of the full
+or empty flag. Without it the read and write queues reached 201 and 213 MHz
+on the SRAM side and the read data queue 195 MHz. The option leaves every
+cycle unchanged, and the testbench gives the same access counts with and
+without it.
 
-A second run placed the whole subsystem with both buses on their pins from
-``constraints/focuser.lpf``, its processing ports driven by a shift register
-(build only). Every SRAM pin packed into IOLOGIC (124 IOLOGIC, 72 SIOLOGIC),
-the subsystem used 2,696 LUT4 and 4 DP16KD, and the clocks reached 163.6 MHz
-(SRAM) and 137.4 MHz (processing). The SRAM domain meets 160 MHz there but
-not the 213 MHz margin. Its worst path is inside ``async_fifo``, from the
-read-side Gray compare to the clock enable of the 87-bit output register of
-the write queue, with 2 ns of routing to reach all of it.
+The ``PINS=1`` run places the whole subsystem with both buses on their pins
+from ``constraints/focuser.lpf``, its processing ports driven by a shift
+register, and the capture flops locked by ``place_capture.py``. The pin plan
+has no returned clock yet, so the run puts ``sa_clk_ret`` on PCLKT7_1 (K4)
+and ``sb_clk_ret`` on PCLKT2_1 (K23), and moves the ports that held those
+sites (``sa_a[0]`` to J1, ``sb_dq[42]`` to V26). Every SRAM pin packs into
+IOLOGIC (124 IOLOGIC, 72 SIOLOGIC), and all 144 capture flops are locked,
+the farthest two tiles from its pad.
+
+====================== ============ ============ ============ ============
+Run on the pins, MHz   SRAM         processing   returned A   returned B
+====================== ============ ============ ============ ============
+commit 0494a9e         153.1        147.8        291.5        322.9
+commit 94164eb         222.4        157.4        306.8        304.3
+====================== ============ ============ ============ ============
+
+The subsystem uses 3,228 LUT4, 3,186 FF and 4 DP16KD on the pins, against the
+budget of 4,500 LUT4, 8 DP16KD and no multiplier. Between the two commits
+four worst paths were fixed in turn, each showing once the one before was
+gone: the ``async_fifo`` flag adders, the single DQ enable net across 72 pads,
+the inverted CE# and WE# routed from the controller to the pads, and the
+run-count enable decided after the turn. The worst SRAM path is now the output stage flop of a DQ enable to
+its I/O cell, 4.0 ns of routing. The worst crossing from a returned clock is
+the capture FIFO's running flag (0.91 ns). nextpnr has no timing arc through
+the distributed RAM from its write clock to its read data, so the capture
+FIFO's data crossing rests on the fixed offset only.
 
 What is not done
 ----------------
 
-* The read capture does not close in the I/O budget above, see the I/O timing
-  section. The clock return is a pin plan change.
-* ``sram_pins`` needs pin-constrained I/O, so the out-of-context runs stop at
-  the fabric registers. The I/O register timing is covered by the budget only.
-* Placed on the pins, the SRAM domain reaches 163.6 MHz, short of the 213 MHz
-  margin. The worst path is in the write queue's read side.
-* The bank pipeline model chooses and issues an access in the same cycle. The
-  RTL chooses one cycle ahead from predicted heads, which the model covers
-  only as one more cycle of queue latency.
-* The ``IDDRX1F`` model presents ``Q0`` one cycle after the sampling edge, and
-  ``READ_DELAY`` assumes that latency.
+* The returned clocks have no pins in ``constraints/focuser.lpf`` and the pin
+  plan. The out-of-context run borrows PCLKT7_1 and PCLKT2_1.
+* ``place_capture.py`` runs only in the out-of-context pin run. The full
+  design flow must call it as a pre-place script.
+* The minimum pad-to-flop delay and the returned clock's insertion delay are
+  assumed in the read budget. The setup margin, 0.125 ns, rests on them.
+* The routed delays of the new crossings (capture FIFO data and start, bank
+  reset into the returned domain, processing reset into each bank) belong to
+  the clock-crossing list and are not bounded there yet.
+* The output stage flops and the DQ enable pin flops rely on their
+  configuration-time initial value (``REGSET`` set by Yosys from the
+  declaration) to keep CE#, WE# and the DQ pins inactive until the first
+  clock edges. No simulation of the netlist checks this.
+* The bank pipeline model chooses and issues an access in the same cycle,
+  and has no output stage. The RTL's extra stages are covered only as more
+  cycles of latency.
 * The full-size block run (``FULL_BLOCK=1``, about half an hour) is not part
   of the default run. ``FULL=1`` runs a short full-size check of the address
   width.
