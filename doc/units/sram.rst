@@ -277,6 +277,7 @@ already in the output stages still reach the pins in the first two cycles
 of the reset, and from the second edge CE# and WE# are high and the DQ pins
 released. A write among them stores whatever is on the bus, in a block that
 the reset voids.
+
 After the reset each bank keeps CE# high for 16 more cycles and trains its
 read delay (about 50 SRAM cycles in all), and ``sram_ready`` rises when
 both banks are ready. The first cycle with ``sram_ready`` high accepts a
@@ -290,8 +291,8 @@ heads, issues nothing more, and drops the read data and the done marks of
 every access issued before. It reports ready again only when no read and no
 marked write of the stopped pass is in flight, so ``sram_ready`` stays low
 for up to 20 SRAM cycles after the processing reset ends. Writes already on
-their way to the pins still reach the bank. A processing reset voids both
-blocks in flight, so they only change words of voided blocks.
+their way to the pins still reach the bank, and because a processing reset
+voids both blocks in flight, they only change words of voided blocks.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
