@@ -244,15 +244,16 @@ Pass                        Accesses / cycles   Bus efficiency
 =========================== =================== ====================
 Pass 1, reduced size        16,384 / 17,525     93.5%
 Pass 2, reduced size        16,384 / 17,630     92.9%
-Pass 1, full size           not measured
-Pass 2, full size           not measured
+Pass 1, full size           4,194,304 /         94.1%
+                            4,458,306
+Pass 2, full size           4,194,304 /         94.0%
+                            4,460,168
 =========================== =================== ====================
 
-The reduced-size figures come from ``FULL_BLOCK=1 tests/unit/sram/run`` on
-commit 94164eb. Its full-size block had not finished when this was written,
-on a heavily loaded machine, so the full-size figures of this commit are
-missing. Before the returned clock they were 94.1% and 94.0%, and the
-reduced-size figures moved by 0.1% at most. The training
+The figures come from ``FULL_BLOCK=1 tests/unit/sram/run`` on commit
+94164eb. The full-size pass 1 runs while the other bank captures a whole
+block. Before the returned clock the full-size figures were 94.1% and 94.0%
+as well. The training
 and the longer read delay cost nothing here, because the read credits
 (64) cover far more than the ten cycles of the read path.
 
@@ -517,15 +518,15 @@ and ``flush`` holds both banks' ``flush`` input low.
 =============================================== ============= ===========
 Run (commit 94164eb)                            Checks        Wall time
 =============================================== ============= ===========
-``tests/unit/sram/run``, default part            159 passed    12 min
-``FULL_BLOCK=1``, full-size block only          not finished
+``FULL_BLOCK=1 tests/unit/sram/run``, in all    178 passed    50 min
+default part, of which                          159 passed    12 min
+full-size block, of which                       19 passed     37 min
 
 ``make -C formal bank_pipeline``                both sizes    4 min
 =============================================== ============= ===========
 
-The wall times are from a shared machine under heavy load. The script runs
-its ten planted faults after the full-size block, so on this commit they
-were run by hand on the same builds, each failing its check as listed.
+The wall times are from a shared machine under heavy load. None of the
+178 checks failed, and each of the ten planted faults failed a check.
 
 The chip model (``sim/sram_model.sv``) latches commands on its clock, commits
 a write with the data two edges later, and drives read data from ``T_CO``
