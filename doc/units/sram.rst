@@ -28,21 +28,75 @@ the choice never drives the wide head registers directly. It serves one
 direction until that queue runs dry, or until it has made ``RUN_LEN``
 accesses and the other queue holds at least ``RUN_LEN``. A change of
 direction costs one idle bus cycle. Write data follows its address by two
-cycles, as the late-write SRAM expects, and read data is sampled three cycles
-after its address leaves the pins. Odd byte parity is added to every write
-and checked on every read, and the data is passed on with one error flag per
-chip.
+cycles, as the late-write SRAM expects. Read data comes back through the
+read capture described below and is taken at a delay that the bank measures
+after every start. Odd byte parity is added to every write and checked on
+every read, and the data is passed on with one error flag per chip.
 
-``sram_pins`` holds the I/O cells of one bank. Address, CE#, WE#, ADV/LD#
-and write data leave through ``ODDRX1F`` with both data inputs equal, so each
-pin is driven from a register in its I/O cell. The DQ output enables come
-from ``OFS1P3BX`` registers that drive the ``T`` input of an instantiated
-``BB``, preset by the SRAM reset so that no pin drives while the controller
-is held. Every DQ input is sampled by an ``IDDRX1F`` (``Q0`` only). The
-three cells of a DQ pin share one reset in the I/O logic, so its ``ODDRX1F``
-and ``IDDRX1F`` take the controller reset as well. Each chip clock is forwarded inverted through an
-``ODDRX1F``, so the chip samples in the middle of the output data eye. ADV/LD#
-is held low, so every access loads its own address and bursts are not used.
+``sram_pins`` holds the I/O cells of one bank. Address, ADV/LD# and write
+data leave through ``ODDRX1F`` with both data inputs equal, and CE#, WE# and
+the DQ output enables through ``OFS1P3BX``, so each pin is driven from a
+register in its I/O cell. Each chip clock is forwarded inverted through an
+``ODDRX1F``, so the chip samples in the middle of the output data eye.
+ADV/LD# is held low, so every access loads its own address and bursts are
+not used.
+
+Every address, control, write data and enable bit passes one fabric flop
+(the output stage) before its I/O register, so that the route from the
+controller to the pads has a cycle of its own. The DQ enable is fanned out
+before that through eight group flops, one per nine pins, and one flop per
+pin, because a single enable net across 72 pads took 4 ns of routing.
+
+None of the I/O registers, output stage flops or enable pin flops takes the
+bank reset, because one reset flop reaching the LSR input of all 98 I/O
+cells of a bank limited the SRAM clock in the full-design run. The
+``OFS1P3BX`` cells are preset at configuration and the fabric flops start
+inactive through their initial values. The controller registers that feed
+them are reset, so CE# and WE# are high and the DQ pins released from the
+second SRAM clock edge of a reset, while the forwarded clocks keep running.
+
+Read capture
+~~~~~~~~~~~~
+
+Chip 0's clock trace of each bank continues back to a PCLK input
+(``sa_clk_ret``, ``sb_clk_ret``), matched in length to the data traces. Read
+data is captured on the falling edge of this returned clock, in one fabric
+flop per DQ pin (``g_dq[i].read_capture``), because an ECP5 I/O cell has one
+clock for its input, output and enable registers and the output side needs the
+SRAM clock. ``tests/unit/sram/place_capture.py`` is a nextpnr pre-place
+script that binds each of these flops to the free fabric flop nearest the pad
+that drives it, and stops the run if any is not driven by a placed pad. The
+falling edge puts the capture point in the middle of the data eye for the
+assumed delays of the I/O budget below.
+
+``sram_read_fifo`` carries the captured words into the SRAM clock domain. It
+is written on every returned cycle and read on every SRAM cycle, whatever the
+bus carries, so its fill never changes while the bank runs. Its read pointer
+starts when the write side is seen running through a two-flop synchronizer.
+That synchronizer can resolve a cycle apart between starts, so the read
+delay through the FIFO can differ by one from one start to the next.
+
+Read delay training
+~~~~~~~~~~~~~~~~~~~
+
+After every start (configuration and every SRAM domain reset) the bank
+measures its read delay before it reports ready:
+
+1. It keeps CE# high for 16 cycles, so that nothing issued before the start
+   is still on the bus or in the capture path, and waits for the capture FIFO
+   to start.
+2. It writes a pattern to address 0 with every parity bit inverted, so that
+   no word written by a pass can match it.
+3. It waits another 16 cycles, because the capture path also sees the
+   pattern while the FPGA drives it for the write.
+4. It reads address 0 and counts the cycles until the pattern reaches the
+   capture register. The count sets the read delay (``read_delay``). A
+   pattern that does not arrive within 19 cycles, or arrives too early,
+   starts the write again.
+
+The pattern overwrites one word of each bank. An SRAM reset voids both blocks
+in flight, and the next capture writes every word, so no result depends on
+it.
 
 =================== ========== ================================================
 Module              Clock      Contents
@@ -51,10 +105,13 @@ Module              Clock      Contents
 ``sram_sched``      processing pass and capture addresses, tags, read credits,
                                pass control, parity error counters
 ``sram_bank``       SRAM       queue heads, batching, command and data
-                               pipeline, parity
+                               pipeline, parity, read delay training,
+                               processing-reset flush
+``sram_read_fifo``  returned,  capture FIFO, eight entries of distributed
+                    SRAM       RAM
 ``sram_skid``       either     two-entry stream register
-``sram_pins``       SRAM       ``ODDRX1F``, ``OFS1P3BX``, ``BB`` and
-                               ``IDDRX1F`` cells
+``sram_pins``       SRAM,      ``ODDRX1F``, ``OFS1P3BX`` and ``BB`` cells,
+                    returned   read capture flops
 =================== ========== ================================================
 
 Ports
@@ -77,7 +134,9 @@ Port                      Dir    Clock      Use
 ``wrap_line``                               drains
 ``pass_abort``            in     processing stops the running pass
 ``pass_done``             out    processing pulse when a pass completes, never for an aborted pass
-``sram_ready``            out    processing low while the SRAM domain is in reset
+``sram_ready``            out    processing low while the SRAM domain is in reset, until both
+                                            banks have trained, and until the reads of
+                                            a processing reset have drained
 ``rd_valid/ready``,       out    processing pass read data and tags
 ``rd_h/v/tag``
 ``wr_valid/ready``,       in     processing pass write data in engine output order, ``wr_tag``
@@ -85,6 +144,8 @@ Port                      Dir    Clock      Use
 ``parity_errors``         out    processing saturating counts, bank A chip 0, A1, B0, B1
 ``bank_busy_cycles``      out    processing accesses per bank modulo 2\ :sup:`16`, since the
                                             SRAM reset
+``sa_clk_ret``,           in     returned   chip 0 clock of each bank returned from the board,
+``sb_clk_ret``                              on a PCLK input
 ``sa_*``, ``sb_*``        pins   SRAM       bank A and bank B buses
 ========================= ====== ========== ====================================================
 
@@ -100,8 +161,8 @@ Parameter        Default Meaning
 ``RETURN_LOG2``  6       log2 depth of each read data queue, which is also the
                          number of read credits
 ``RUN_LEN``      16      accesses before the bus may turn with work waiting
-``READ_DELAY``   6       cycles from the command register to the fabric capture
-                         register
+``DELAY_MAX``    16      longest read delay that training accepts, also the
+                         idle time before and after the training write
 ``TURN_IDLE``    1       idle cycle at every change of direction, 0 only for
                          parts and boards that allow back-to-back turns
 ================ ======= ==========================================================
@@ -129,25 +190,32 @@ Controller pipeline
 -------------------
 
 Cycle 0 is the edge that loads the command register. The chip edge falls half
-a cycle after each internal edge because its clock is inverted.
+a cycle after each internal edge because its clock is inverted. The read
+edges after 2.5 depend on the board and on the synchronizer, and the figures
+are those of the testbench after a normal start (``read_delay`` = 8).
 
 ===== ======================================================================
 Edge  Event
 ===== ======================================================================
 −1    choice of the next access registered
 0     command register loaded, queue head popped
-1     address, CE# and WE# in the I/O registers
-1.5   chip latches the address
-2     write data with parity in the fabric register
-3     write data and output enable in the I/O registers, chip samples at 3.5
-4     ``IDDRX1F`` samples the read data of the command
-5     ``IDDRX1F`` presents it on ``Q0``
-6     fabric capture register, parity check
-7     read data and error flags written into the read data queue
+1     address, CE# and WE# in the output stage
+2     address, CE# and WE# in the I/O registers, write data with parity in
+      the controller
+2.5   chip latches the address
+3     write data and output enable in the output stage
+3.5   chip drives the read data, valid ``t_CO`` later
+4     write data and output enable in the I/O registers, marked write done,
+      chip samples the write data at 4.5
+4.4   capture flop, falling edge of the returned clock
+5.4   capture FIFO entry written
+8     capture FIFO output register
+9     fabric capture register, parity check
+10    read data and error flags written into the read data queue
 ===== ======================================================================
 
 The marked write of a pass or a capture block signals done when its data
-enters the I/O registers (edge 3). Every earlier write of that queue is ahead
+enters the I/O registers (edge 4). Every earlier write of that queue is ahead
 of it on the bus, so ``pass_done`` and ``cap_done`` follow only after every
 write is in the bank.
 
@@ -160,7 +228,7 @@ side never waits for space, because with every credit held the queue can hold
 every read in flight. A credit freed by the engine reaches the queue's write
 side through two SRAM-clock synchronizer flops, while a read issued against
 it first crosses the command queue (two flops and the output register) and
-then the seven edges above, so the space is always seen first. The testbench
+then the ten or more edges above, so the space is always seen first. The testbench
 asserts that the queue is never full when data arrives.
 
 Bus efficiency
@@ -174,16 +242,20 @@ with 20% random stalls on every engine stream, is below.
 =========================== =================== ====================
 Pass                        Accesses / cycles   Bus efficiency
 =========================== =================== ====================
-Pass 1, reduced size        16,384 / 17,512     93.6%
-Pass 2, reduced size        16,384 / 17,622     93.0%
+Pass 1, reduced size        16,384 / 17,525     93.5%
+Pass 2, reduced size        16,384 / 17,630     92.9%
 Pass 1, full size           4,194,304 /         94.1%
-                            4,458,349
+                            4,458,306
 Pass 2, full size           4,194,304 /         94.0%
-                            4,460,291
+                            4,460,168
 =========================== =================== ====================
 
-The full-size figures come from the ``FULL_BLOCK=1`` run, whose pass 1 runs
-while the other bank captures a whole block.
+The figures come from ``FULL_BLOCK=1 tests/unit/sram/run`` on commit
+94164eb. The full-size pass 1 runs while the other bank captures a whole
+block. Before the returned clock the full-size figures were 94.1% and 94.0%
+as well. The training
+and the longer read delay cost nothing here, because the read credits
+(64) cover far more than the ten cycles of the read path.
 
 Pass control and resets
 -----------------------
@@ -200,10 +272,28 @@ A reset of the SRAM domain alone clears every queue of both banks, because
 either side's reset clears an ``async_fifo``. ``sram_ready`` falls at once
 (asynchronous assertion), the running pass stops without ``pass_done``, and
 the capture port, the write port and the read port accept nothing until
-``sram_ready`` is high again. The first cycle with ``sram_ready`` high
-accepts a capture sample and a ``pass_start``. The sequencer voids both
-blocks in flight. The I/O cells hold CE# and WE# high and release the DQ pins
-throughout the reset.
+``sram_ready`` is high again. The forwarded clocks run through the reset,
+so the chips finish the accesses they latched before it. The two accesses
+already in the output stages still reach the pins in the first two cycles
+of the reset, and from the second edge CE# and WE# are high and the DQ pins
+released. A write among them stores whatever is on the bus, in a block that
+the reset voids.
+
+After the reset each bank keeps CE# high for 16 more cycles and trains its
+read delay (about 50 SRAM cycles in all), and ``sram_ready`` rises when
+both banks are ready. The first cycle with ``sram_ready`` high accepts a
+capture sample and a ``pass_start``. The sequencer voids both blocks in
+flight.
+
+A reset of the processing domain alone clears the command and read data
+queues, because either side's reset clears them, and each bank sees it
+through its own synchronizer (``flush``). The bank then empties its queue
+heads, issues nothing more, and drops the read data and the done marks of
+every access issued before. It reports ready again only when no read and no
+marked write of the stopped pass is in flight, so ``sram_ready`` stays low
+for up to 20 SRAM cycles after the processing reset ends. Writes already on
+their way to the pins still reach the bank, and because a processing reset
+voids both blocks in flight, they only change words of voided blocks.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -215,81 +305,142 @@ read and write command queues         ``async_fifo``, processing to SRAM
 read data queues                      ``async_fifo``, SRAM to processing
 marked write done, two per bank       ``sync_pulse``
 access count, per bank                16-bit Gray count, ``sync_bit``
-SRAM reset into processing domain     ``reset_sync``
+SRAM reset and bank ready             ``reset_sync``, set from the banks'
+                                      ready flops
+processing reset into each bank       ``reset_sync``
+read data, returned to SRAM clock     capture FIFO, written and read every
+                                      cycle two to four entries apart
+capture FIFO start, per bank          ``sync_bit``, one flop
+bank reset into the returned clock    two flops on the falling edge
 ==================================== ======================================
+
+The capture FIFO's data crossing has no handshake. An entry is written two to
+four SRAM cycles before it is read and rewritten eight returned cycles after,
+so the distributed RAM's write-to-read time needs less than one cycle of the
+margin. The routed bound of this crossing belongs to the clock-crossing
+check.
 
 I/O timing at 160 MHz
 ---------------------
 
 Every figure marked (a) is assumed and must be replaced by the SRAM and
-LFE5U-85F data sheet values and the board's trace report before sign-off.
-The period is 6.25 ns.
+LFE5U-85F data sheet values, the board's trace report or the routed design
+before sign-off. The period T is 6.25 ns.
 
-========================================== ========= =========
-Figure                                     Min (ns)  Max (ns)
-========================================== ========= =========
-FPGA clock to pad, I/O register (a)        2.5       4.5
-Skew between pins of one bank, output (a)            0.4
-Trace delay, each direction (a)            0.5       0.5
-Trace mismatch within one bus (a)                    0.1
-SRAM input setup / hold (a)                1.4 / 0.4
-SRAM clock to data valid (a)                         3.0
-SRAM output hold (a)                       1.0
-FPGA input setup / hold, ``IDDRX1F`` (a)   1.0 / 1.0
-========================================== ========= =========
+========================================================== ========= =========
+Figure                                                     Min (ns)  Max (ns)
+========================================================== ========= =========
+FPGA clock to pad, I/O register (a)                        2.5       4.5
+Skew between output pins of one bank (a)                             0.4
+Trace delay, each direction (a)                            0.5       0.5
+Trace mismatch within one bus and its returned clock (a)             0.1
+SRAM input setup / hold (a)                                1.4 / 0.4
+SRAM clock to data valid, t_CO (a)                                   3.0
+SRAM output hold, t_DOH (a)                                1.0
+Fabric flop setup / hold (a)                               0.3 / 0.3
+Pad to capture flop, t_PAD, minimum (a) and routed bound   0.5       1.1
+Returned clock insertion to the capture flop, t_INS (a)    1.5       2.5
+========================================================== ========= =========
 
-Outputs. Clock and data leave through the same kind of I/O register, so only
-their skew counts, and the inverted clock puts the chip edge half a period
-after the data changes. Setup margin is 3.125 − 0.4 − 0.1 − 1.4 = 1.2 ns and
-hold margin 3.125 − 0.4 − 0.1 − 0.4 = 2.2 ns, for address, control and write
-data alike.
+Both t_PAD and t_INS are to be bounded from the routed design. The maximum
+of t_PAD is bounded from the routed run below, and the rest is assumed.
 
-Read capture. Data for the command launched at internal edge 0 is valid at
-the FPGA pins from 0.5T + 4.5 + 0.5 + T + 3.0 + 0.5 = 17.9 ns to
-0.5T + 2.5 + 0.5 + 2T + 1.0 + 0.5 = 20.1 ns, and ``IDDRX1F`` samples at
-3T = 18.75 ns. Setup margin is 18.75 − 17.9 − 1.0 = −0.1 ns and hold margin
-20.1 − 18.75 − 1.0 = 0.4 ns. The window is only 0.25 ns wider than the
-input register needs, because the round trip contains the full 2 ns spread
-of the FPGA output delay. The read capture therefore does not close on paper
-with these figures. Moving the capture to a phase-shifted copy of the SRAM
-clock only centers the 0.25 ns. Returning each forwarded chip clock through a
-matched board loop to a clock input, and capturing with it, removes the FPGA
-output spread from the round trip and leaves about 1.7 ns of window, at the
-cost of one pin per bank and one more crossing. ``READ_DELAY`` sets the
-capture cycle.
+Writes
+~~~~~~
+
+Clock and data leave through the same kind of I/O register, so only their
+skew counts, and the inverted clock puts the chip edge half a period after
+the data changes. Setup margin is 3.125 − 0.4 − 0.1 − 1.4 = 1.2 ns and hold
+margin 3.125 − 0.4 − 0.1 − 0.4 = 2.2 ns, for address, control and write data
+alike.
+
+Reads
+~~~~~
+
+The returned clock travels from chip 0 to the FPGA on a trace matched to the
+data traces, so the FPGA output delay and both trace delays drop out of the
+read budget. Take R as the time the returned clock's rising edge for chip
+edge k reaches its pad. The data driven after that chip edge is valid at the
+pads from R + t_CO + 0.1 until R + T + t_DOH − 0.1, and the capture flop
+samples it at R + T/2 + d, where d = t_INS − t_PAD is the returned clock's
+lead over the data inside the FPGA.
+
+* Setup margin is T/2 + d − t_CO − 0.1 − 0.3 = d − 0.275 ns.
+* Hold margin is T/2 + t_DOH − 0.1 − 0.3 − d = 3.725 − d ns.
+
+Any d from 0.275 to 3.725 ns closes, a window of 3.45 ns. With the figures
+above, d lies between 0.4 and 2.0 ns, which leaves 0.125 ns of setup margin
+and 1.725 ns of hold margin. The routed run on the pins (see Resources and
+timing) placed every capture flop within two tiles of its pad, and its
+longest pad-to-flop route is 1.06 ns (bank A, ``g_dq[53]``) and 0.93 ns
+(bank B) in nextpnr's timing model. That model leaves out the input buffer,
+which the returned clock also passes, so the 1.1 ns bound covers the routed
+maximum but the minimum and the returned clock's insertion delay are still
+assumed. nextpnr does not report the insertion delay of a global clock. The setup side is the one to
+watch, and if the routed d is small you can move the capture to the rising
+edge of the returned clock one cycle later, which adds T/2 to the setup side
+and takes it from the hold side. The same figures hold at chip 1 because its
+traces are matched to chip 0's. Before the returned clock, the round trip
+carried the whole 2 ns spread of the FPGA output delay, and the budget
+closed at −0.1 ns.
+
+The capture FIFO adds no budget of its own. The capture flop feeds the
+distributed RAM one returned cycle later, a path that nextpnr times in the
+returned clock domain, and the RAM is read two to four SRAM cycles after it
+is written.
 
 Bank pipeline model
 -------------------
 
 ``formal/bank_pipeline.m`` is a Murphi model of one bank controller, cycle by
-cycle. Run it with ``make -C formal bank_pipeline`` (rumur, under five
-seconds). It holds a block of 2 lines of 2 samples, the smallest at which a
-pass reads one line while the previous line's writes are queued, and a second
-size of 2 lines of 4 samples with three-entry queues. It contains the read
-and write command queues, the batching state with ``RUN_LEN`` of 2, the I/O
-register, the chip's latch and data slot, the capture register, the read data
-queue with its credits, a one-line engine that writes a line only after it has
-read all of it, the pass barrier and an abort at any cycle. Every rule firing
-is one SRAM clock with free stalls on the scheduler, the engine input and the
-engine output.
+cycle. Run it with ``make -C formal bank_pipeline`` (rumur, two threads). It
+holds a block of 2 lines of 2 samples, the smallest at which a pass reads one
+line while the previous line's writes are queued, and a second size of 2
+lines of 4 samples with three-entry queues. It contains the read and write
+command queues, the batching state with ``RUN_LEN`` of 2, the I/O register,
+the chip's latch and data slot, a capture path that sees every bus cycle and
+is one cycle longer after a late start, the controller's read flags beside
+it, the read delay training, the processing-reset flush, the read data queue
+with its credits, a one-line engine that writes a line only after it has
+read all of it, the pass barrier and an abort at any cycle. Every rule
+firing is one SRAM clock with free stalls on the scheduler, the engine input
+and the engine output, and with an SRAM domain reset (its capture path
+choosing its length again) or a processing reset at any cycle. Both resets
+restart the block with a capture over whatever the stopped pass left.
 
 It checks that:
 
 * the FPGA and a chip never drive the data bus in adjacent slots without an
   idle slot (ownership),
-* every read returns the value of the previous pass, and every write lands on
-  an address that holds the previous pass's value (data),
+* every read returns the value of the previous pass, from a cycle that was a
+  read of the expected address, and every write lands on an address that
+  holds the previous pass's value (data),
 * read data reaches the engine in read order, and a pass ends with every
   queue empty and every credit back (order),
 * the read data queue never overflows,
 * a pass can always end from every reachable state (liveness, which also
-  catches deadlock).
+  catches deadlock and a training that never ends).
 
-It leaves out the clock crossings (a push becomes visible one cycle later and
-the stalls cover any rate), the reset of the SRAM domain, the capture stream
-into the other bank, parity, and more than one bank. ``make -C formal
-bank_pipeline_planted`` plants five faults and requires a counterexample for
-each.
+It leaves out the clock crossings other than the capture path's length (a
+push becomes visible one cycle later and the stalls cover any rate), the
+capture stream into the other bank, parity, and more than one bank. An SRAM
+reset lasts one cycle in the model, the shortest case, and the training
+counts are scaled to the model's two-cycle capture path.
+
+====================== ===================== ========================== =========
+Size                   States                Rules fired                Time
+====================== ===================== ========================== =========
+2 lines of 2 samples   27,181                2,609,376                  30 s
+2 lines of 4 samples   199,476               19,149,696                 202 s
+====================== ===================== ========================== =========
+
+The times are from ``tests/unit/sram/run`` on a shared, loaded machine with
+two checker threads. The larger size is within the five-minute limit, but
+with a third of it to spare, so a model that grows further must be cut down
+first.
+
+``make -C formal bank_pipeline_planted`` plants eight faults and requires a
+counterexample for each.
 
 ============================ ================================ =============================
 Planted fault                Counterexample                   Decision and test
@@ -305,7 +456,25 @@ pass ends when the last      next pass reads before writes    mark the last writ
 write is queued              land                             for its done, ``plant_early``
 drain ends before every      aborted read data reaches the    drain waits for every credit,
 credit returns               next pass                        held start in the testbench
+fixed read delay             after a late start the engine    train after every start,
+                             takes a cycle that is not a      ``plant_latency``
+                             read
+short training gap           training sees the write's own    wait 16 cycles after the
+                             pattern and never ends           training write, every start
+                                                              in the testbench trains
+no processing-reset flush    a read or marked write of the    flush until none is in
+                             stopped pass reaches the next    flight, ``plant_flush``
 ============================ ================================ =============================
+
+Writing the model settled three points of the design. A marked write of the
+stopped pass that is still in the pin pipeline at a processing reset signalled
+done to the capture that followed, so the flush drops marks as well as reads
+and waits for both. The training must wait after its write, because the
+capture path sees every bus cycle, including the FPGA's own write. A quiet
+time after a start shorter than the capture path was not found to be a fault
+in the model, because the training's own wait covers it. The RTL keeps 16
+cycles anyway so that CE# stays high longer than the chip pipeline and a
+turnaround after every reset.
 
 Verification
 ------------
@@ -316,79 +485,132 @@ runs the testbench with four ``sram_model`` chips at the reduced size (64
 lines of 128 samples) and at 16 lines of 32 samples. The testbench captures a
 block with a rejected block tag ahead of it, runs pass 1 while the other bank
 captures, runs passes 2 and 3 with 20% stalls on every engine stream, plants
-one parity error, runs a pass with slow writes, aborts a pass and starts the
-next one during the drain, and resets the SRAM domain in mid-pass with a
-capture running. It compares the bank contents with a reference at every
-``pass_done`` and checks every read word and tag, the turnaround and
-contention on the bus, and the reset rules. ``FULL=1`` adds a run at full
-size (1,024 lines of 2,048 samples) that captures the first and last lines
-and reads three columns from a wrap line near the end, over the whole 21-bit
-address, and ``FULL_BLOCK=1`` runs the capture and passes 1 to 3 of a whole
-full-size block. Planted faults (``+plant=`` and wrong parameters) must each
-fail a check.
+one parity error, runs a pass with slow writes, and aborts a pass and starts
+the next one during the drain. It then runs the reset cases:
+
+* an SRAM domain reset in mid-pass with a capture running, after which the
+  capture FIFO start resolves a cycle late (``late_resolution``, a
+  testbench knob in ``sram_read_fifo``). Both banks must train one cycle
+  more, and a capture sample and a ``pass_start`` held into the first ready
+  cycle must be accepted and work,
+* a 40 ns processing reset just after a read command is issued in pass 1,
+  then pass 3 started in the first ready cycle, which must read no stale
+  word,
+* a processing reset while the marked last write of pass 2 is in the bank's
+  pipeline, after which no ``pass_done`` may come and the next pass 2 must
+  leave the bank right at its ``pass_done``,
+* a one-cycle SRAM reset while a read is on the bus, then a capture write
+  in the first ready cycle. The bus must stay idle for at least three cycles
+  from the last read to the first access, and the read delays must return
+  to their power-up figures.
+
+It compares the bank contents with a reference at every ``pass_done`` and
+checks every read word and tag, the turnaround and contention on the bus,
+and that no port takes a transfer while either domain is in reset.
+``FULL=1`` adds a run at full size (1,024 lines of 2,048 samples) that
+captures the first and last lines and reads three columns from a wrap line
+near the end, over the whole 21-bit address, and ``FULL_BLOCK=1`` runs the
+capture and passes 1 to 3 of a whole full-size block. Planted faults
+(``+plant=`` and wrong parameters) must each fail a check. ``latency``
+forces bank B's read delay back to its power-up figure after the late start,
+and ``flush`` holds both banks' ``flush`` input low.
 
 =============================================== ============= ===========
-Run                                             Checks        Wall time
+Run (commit 94164eb)                            Checks        Wall time
 =============================================== ============= ===========
-``tests/unit/sram/run``                         116 passed    5 min
-``FULL_BLOCK=1``, full-size block only          19 passed     23 min
-``make -C formal bank_pipeline``                both sizes    5 s
+``FULL_BLOCK=1 tests/unit/sram/run``, in all    178 passed    50 min
+default part, of which                          159 passed    12 min
+full-size block, of which                       19 passed     37 min
+
+``make -C formal bank_pipeline``                both sizes    4 min
 =============================================== ============= ===========
+
+The wall times are from a shared machine under heavy load. None of the
+178 checks failed, and each of the ten planted faults failed a check.
 
 The chip model (``sim/sram_model.sv``) latches commands on its clock, commits
 a write with the data two edges later, and drives read data from ``T_CO``
 after the next edge until ``T_DOH`` after the one after, with garbage in
-between. Its 6.0 and 4.0 ns fold the board and FPGA delays of the budget into
-the chip, and the testbench delays each forwarded clock by 0.3 ns.
+between. It returns its clock (``clk_ret``) and drives the bus ``BOARD_DELAY``
+later, as seen at the FPGA pins. The testbench uses 3.0 ns, 1.0 ns and
+0.5 ns, delays each forwarded clock by 0.5 ns and each returned clock by a
+further 1.2 ns, a stand-in for d in the read budget. Chip 0's model of each
+bank drives the returned clock.
 
 Resources and timing
 --------------------
 
 ``tests/unit/sram/ooc`` synthesizes each part with ``synth_ecp5 -nowidelut``
-and places and routes it out of context (``--placer static``, one thread).
-The SRAM side is constrained at 213 MHz and the processing side at 133 MHz.
+and places and routes it out of context (``--placer static``, one thread,
+two runs at a time). The SRAM side, including the returned clocks, is
+constrained at 213 MHz, a third above 160 MHz, and the processing side at
+133 MHz, a third above 100 MHz. The figures below come from
+``PINS=1 tests/unit/sram/ooc`` on commit 94164eb.
 
-================= ===================================== ====== ===== ====== ====
-Part              Fmax, MHz                             LUT4   FF    DP16KD MULT
-================= ===================================== ====== ===== ====== ====
-``sram_bank``     280.6 (SRAM)                          230    608   0      0
-``sram_sched``    184.1 (processing)                    844    333   0      0
-read queue        258.5 (SRAM), 238.1 (processing)      185    72    0      0
-write queue       259.2 (SRAM), 212.6 (processing)      444    138   0      0
-read data queue   230.3 (SRAM), 248.1 (processing)      99     59    2      0
-================= ===================================== ====== ===== ====== ====
+================= ============================================ ====== ===== ====== ====
+Part              Fmax, MHz                                    LUT4   FF    DP16KD MULT
+================= ============================================ ====== ===== ====== ====
+``sram_bank``     265.3 (SRAM)                                 342    661   0      0
+``sram_sched``    184.1 (processing)                           844    333   0      0
+capture FIFO      642.7 (returned), 415.8 (SRAM)               116    84    0      0
+read queue        313.5 (SRAM), 336.5 (processing)             195    96    0      0
+write queue       306.1 (SRAM), 276.2 (processing)             450    162   0      0
+read data queue   302.9 (SRAM), 345.8 (processing)             114    87    2      0
+================= ============================================ ====== ===== ====== ====
 
-Two banks and the scheduler come to about 2,760 LUT4, 2,090 FF, 4 DP16KD
-and no multiplier, plus about 60 LUT4 of synchronizers and busy counters,
-against the budget of 4,500 LUT4, 8 DP16KD and no multiplier. The I/O cells
-add 196 ``ODDRX1F``, 144 ``IDDRX1F`` and 144 output-enable registers, all in
-IOLOGIC. The command queues are in distributed RAM because 32 entries are
-enough for runs of 16 and a 64-entry queue of 87 bits would take three
-DP16KD per bank.
+The queues use ``async_fifo`` with ``FAST_FLAGS`` set, which keeps each
+pointer's successor in a register so that no adder sits in front of the full
+or empty flag. Without it the read and write queues reached 201 and 213 MHz
+on the SRAM side and the read data queue 195 MHz. The option leaves every
+cycle unchanged, and the testbench gives the same access counts with and
+without it.
 
-A second run placed the whole subsystem with both buses on their pins from
-``constraints/focuser.lpf``, its processing ports driven by a shift register
-(build only). Every SRAM pin packed into IOLOGIC (124 IOLOGIC, 72 SIOLOGIC),
-the subsystem used 2,696 LUT4 and 4 DP16KD, and the clocks reached 163.6 MHz
-(SRAM) and 137.4 MHz (processing). The SRAM domain meets 160 MHz there but
-not the 213 MHz margin. Its worst path is inside ``async_fifo``, from the
-read-side Gray compare to the clock enable of the 87-bit output register of
-the write queue, with 2 ns of routing to reach all of it.
+The ``PINS=1`` run places the whole subsystem with both buses on their pins
+from ``constraints/focuser.lpf``, its processing ports driven by a shift
+register, and the capture flops locked by ``place_capture.py``. The pin plan
+has no returned clock yet, so the run puts ``sa_clk_ret`` on PCLKT7_1 (K4)
+and ``sb_clk_ret`` on PCLKT2_1 (K23), and moves the ports that held those
+sites (``sa_a[0]`` to J1, ``sb_dq[42]`` to V26). Every SRAM pin packs into
+IOLOGIC (124 IOLOGIC, 72 SIOLOGIC), and all 144 capture flops are locked,
+the farthest two tiles from its pad.
+
+====================== ============ ============ ============ ============
+Run on the pins, MHz   SRAM         processing   returned A   returned B
+====================== ============ ============ ============ ============
+commit 0494a9e         153.1        147.8        291.5        322.9
+commit 94164eb         222.4        157.4        306.8        304.3
+====================== ============ ============ ============ ============
+
+The subsystem uses 3,228 LUT4, 3,186 FF and 4 DP16KD on the pins, against the
+budget of 4,500 LUT4, 8 DP16KD and no multiplier. Between the two commits
+four worst paths were fixed in turn, each showing once the one before was
+gone: the ``async_fifo`` flag adders, the single DQ enable net across 72 pads,
+the inverted CE# and WE# routed from the controller to the pads, and the
+run-count enable decided after the turn. The worst SRAM path is now the output stage flop of a DQ enable to
+its I/O cell, 4.0 ns of routing. The worst crossing from a returned clock is
+the capture FIFO's running flag (0.91 ns). nextpnr has no timing arc through
+the distributed RAM from its write clock to its read data, so the capture
+FIFO's data crossing rests on the fixed offset only.
 
 What is not done
 ----------------
 
-* The read capture does not close in the I/O budget above, see the I/O timing
-  section. The clock return is a pin plan change.
-* ``sram_pins`` needs pin-constrained I/O, so the out-of-context runs stop at
-  the fabric registers. The I/O register timing is covered by the budget only.
-* Placed on the pins, the SRAM domain reaches 163.6 MHz, short of the 213 MHz
-  margin. The worst path is in the write queue's read side.
-* The bank pipeline model chooses and issues an access in the same cycle. The
-  RTL chooses one cycle ahead from predicted heads, which the model covers
-  only as one more cycle of queue latency.
-* The ``IDDRX1F`` model presents ``Q0`` one cycle after the sampling edge, and
-  ``READ_DELAY`` assumes that latency.
+* The returned clocks have no pins in ``constraints/focuser.lpf`` and the pin
+  plan. The out-of-context run borrows PCLKT7_1 and PCLKT2_1.
+* ``place_capture.py`` runs only in the out-of-context pin run. The full
+  design flow must call it as a pre-place script.
+* The minimum pad-to-flop delay and the returned clock's insertion delay are
+  assumed in the read budget. The setup margin, 0.125 ns, rests on them.
+* The routed delays of the new crossings (capture FIFO data and start, bank
+  reset into the returned domain, processing reset into each bank) belong to
+  the clock-crossing list and are not bounded there yet.
+* The output stage flops and the DQ enable pin flops rely on their
+  configuration-time initial value (``REGSET`` set by Yosys from the
+  declaration) to keep CE#, WE# and the DQ pins inactive until the first
+  clock edges. No simulation of the netlist checks this.
+* The bank pipeline model chooses and issues an access in the same cycle,
+  and has no output stage. The RTL's extra stages are covered only as more
+  cycles of latency.
 * The full-size block run (``FULL_BLOCK=1``, about half an hour) is not part
   of the default run. ``FULL=1`` runs a short full-size check of the address
   width.

@@ -5,15 +5,15 @@ module sram_pins #(
   parameter int DQ_W   = 72
 ) (
   input  logic              clk,
-  input  logic              rst,
+  input  logic              clk_return,  // chip 0 clock returned from the board
 
-  // fabric side, loaded into the I/O registers on the next edge
+  // fabric side, loaded into the I/O registers two edges later
   input  logic [ADDR_W-1:0] addr,
   input  logic              ce_n,
   input  logic              we_n,
   input  logic [DQ_W-1:0]   dq_out,
-  input  logic              dq_tristate,
-  output logic [DQ_W-1:0]   dq_in,       // sampled on the rising edge, one cycle later
+  input  logic [DQ_W-1:0]   dq_tristate,
+  output logic [DQ_W-1:0]   dq_capture,  // read capture, falling edge of clk_return
 
   // pins
   output logic [ADDR_W-1:0] pin_a,
@@ -24,13 +24,37 @@ module sram_pins #(
   output logic              pin_adv
 );
 
+  // Register every output once more in the fabric, so that the route from
+  // the controller to the pads is split in two cycles. These flops have no
+  // reset and start inactive at configuration, like the I/O registers, and
+  // follow the controller's reset flops one edge later.
+  // verilator lint_off PROCASSINIT
+  logic [ADDR_W-1:0] addr_stage;
+  logic              ce_n_stage = 1'b1, we_n_stage = 1'b1;
+  logic [DQ_W-1:0]   dq_out_stage;
+  logic [DQ_W-1:0]   tristate_stage = '1;
+
+  always_ff @(posedge clk) begin
+    addr_stage     <= addr;
+    ce_n_stage     <= ce_n;
+    we_n_stage     <= we_n;
+    dq_out_stage   <= dq_out;
+    tristate_stage <= dq_tristate;
+  end
+  // verilator lint_on PROCASSINIT
+
   // address and control registers
   for (genvar i = 0; i < ADDR_W; i++) begin : g_addr
-    ODDRX1F u_reg (.SCLK(clk), .RST(1'b0), .D0(addr[i]), .D1(addr[i]), .Q(pin_a[i]));
+    ODDRX1F u_reg (.SCLK(clk), .RST(1'b0), .D0(addr_stage[i]), .D1(addr_stage[i]), .Q(pin_a[i]));
   end
 
-  ODDRX1F u_ce  (.SCLK(clk), .RST(1'b0), .D0(ce_n), .D1(ce_n), .Q(pin_ce_n));
-  ODDRX1F u_we  (.SCLK(clk), .RST(1'b0), .D0(we_n), .D1(we_n), .Q(pin_we_n));
+  // Register CE# and WE# in preset-type cells with no reset net. The global
+  // set and reset presets them at configuration, and the fabric command
+  // register feeds them ones while the bank is in reset, so both pins stay
+  // high from configuration through every reset.
+  OFS1P3BX u_ce (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(ce_n_stage), .Q(pin_ce_n));
+  OFS1P3BX u_we (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(we_n_stage), .Q(pin_we_n));
+
   ODDRX1F u_adv (.SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b0), .Q(pin_adv));
 
   // Forward an inverted clock so that each chip samples in the middle of the
@@ -40,22 +64,30 @@ module sram_pins #(
     ODDRX1F u_reg (.SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(pin_clk[c]));
   end
 
-  // Data pins. The cells of one pin share a reset in the I/O logic, so all
-  // three take the controller reset.
+  // Data pins. No I/O register takes the bank reset, because one reset
+  // flop reaching the LSR of every pad limited the SRAM clock. The enable
+  // registers follow the controller's enable flops one clock later, and the
+  // global set and reset presets them, so a pin drives only for a write.
   for (genvar i = 0; i < DQ_W; i++) begin : g_dq
-    logic out_bit, tristate_bit, in_bit, unused_fall;
+    logic out_bit, tristate_bit, in_bit;
 
-    ODDRX1F u_out (.SCLK(clk), .RST(rst), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_bit));
-
-    // Preset the enable register on reset so that a pin never drives while
-    // the controller is held, whatever the fabric register holds.
-    OFS1P3BX u_tristate (.SCLK(clk), .SP(1'b1), .PD(rst), .D(dq_tristate), .Q(tristate_bit));
+    ODDRX1F u_out (.SCLK(clk), .RST(1'b0), .D0(dq_out_stage[i]), .D1(dq_out_stage[i]), .Q(out_bit));
+    OFS1P3BX u_tristate (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(tristate_stage[i]), .Q(tristate_bit));
 
     // Instantiate the buffer so that the enable register drives T directly
     // and can be placed in the I/O cell.
     BB u_buffer (.I(out_bit), .T(tristate_bit), .O(in_bit), .B(pin_dq[i]));
 
-    IDDRX1F u_in (.SCLK(clk), .RST(rst), .D(in_bit), .Q0(dq_in[i]), .Q1(unused_fall));
+    // Capture read data in a fabric flop on the returned clock. An I/O cell
+    // has one clock for all its registers, and this pin's output registers
+    // need the SRAM clock. The flop is named read_capture in every g_dq
+    // scope so that placement can lock it beside its pad.
+    (* keep *) logic read_capture;
+
+    always_ff @(negedge clk_return)
+      read_capture <= in_bit;
+
+    assign dq_capture[i] = read_capture;
   end
 
 endmodule
