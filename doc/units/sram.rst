@@ -63,7 +63,7 @@ Chip 0's clock trace of each bank continues back to a PCLK input
 data is captured on the falling edge of this returned clock, in one fabric
 flop per DQ pin (``g_dq[i].read_capture``), because an ECP5 I/O cell has one
 clock for its input, output and enable registers and the output side needs the
-SRAM clock. ``tests/unit/sram/place_capture.py`` is a nextpnr pre-place
+SRAM clock. ``flow/place_capture.py`` is a nextpnr pre-place
 script that binds each of these flops to the free fabric flop nearest the pad
 that drives it, and stops the run if any is not driven by a placed pad. The
 falling edge puts the capture point in the middle of the data eye for the
@@ -595,10 +595,8 @@ FIFO's data crossing rests on the fixed offset only.
 What is not done
 ----------------
 
-* The returned clocks have no pins in ``constraints/focuser.lpf`` and the pin
-  plan. The out-of-context run borrows PCLKT7_1 and PCLKT2_1.
-* ``place_capture.py`` runs only in the out-of-context pin run. The full
-  design flow must call it as a pre-place script.
+* The out-of-context run borrows PCLKT7_1 and PCLKT2_1 for the returned
+  clocks, while the pin plan puts them on N6 (PCLKT7_0) and K23 (PCLKT2_1).
 * The minimum pad-to-flop delay and the returned clock's insertion delay are
   assumed in the read budget. The setup margin, 0.125 ns, rests on them.
 * The routed delays of the new crossings (capture FIFO data and start, bank
