@@ -17,9 +17,10 @@ FIFO behind.
 
 #. Stage A holds the sample that was accepted last. A sample that opens a
    line (``sol`` on lane 0) waits there until the next line's words are in
-   the holding register, and is then passed on together with them. The
-   holding register is refilled from the coefficient stream as soon as its
-   word is used, so the following line can start on the next cycle.
+   the holding register, and is then passed on together with them. A spare
+   register sits behind the holding register and refills it on the clock its
+   word is used, so the following line can start on the next cycle while
+   ``coef_ready`` stays a plain register.
 #. ``phase_gen`` keeps the five 52-bit states. Every state and every
    initial sum is split at bit 26. The lower 26 bits and their carries are
    formed one cycle before the upper 26 bits, and each upper adder takes
@@ -131,8 +132,10 @@ A sample is offered at the output about 23 clocks after it is accepted (stage
 A, 3 generator stages, 18 CORDIC stages, FIFO write and FIFO output
 register). The unit accepts one sample per clock indefinitely when
 ``out_ready`` stays high and the coefficient stream delivers each line's words
-before the previous line ends. ``coef_ready`` and ``in_ready`` depend only on
-registers, and every port is held not ready in reset.
+before the previous line ends. ``coef_ready`` and ``out_valid`` are
+registers, and ``in_ready`` is one gate of three registers (room in the FIFO,
+a line start waiting in stage A and the holding register). The reset enters
+none of them as logic.
 
 Abort and reset
 ~~~~~~~~~~~~~~~
@@ -143,9 +146,37 @@ of that block until a sample with ``sol`` of another block is accepted. The
 dropped samples do not use coefficients. The held word for the next line is
 discarded unless the last line that started belongs to another block and was
 not its last line, so the coefficient source must restart with the first line
-of the next block after it aborts a block. When the aborted block sent the
-last live sample, the lane restarts at H. Reset clears the same state and
-holds every port not ready until it ends.
+of the next block after it aborts a block. The spare word is always
+discarded, because the source restarts after the aborted block whatever it
+sent last. A word offered on the abort clock is kept, so the source must
+offer only the restarted stream from that clock on. When the aborted block
+sent the last live sample, the lane restarts at H.
+
+Reset clears the same state. The port flops (``coef_ready``, the FIFO room
+flag behind ``in_ready`` and the FIFO output valid) are reset like any other
+state, so every port goes idle on the first clock edge that samples the
+reset and stays idle until one edge after it ends. A transfer on that first
+edge completes as if it came before the reset. Because every unit of the
+processing domain enters reset on the same edge, the sample is lost with
+the rest of the pipeline contents, as any sample in flight would be.
+
+Coefficient fork
+~~~~~~~~~~~~~~~~
+
+The H and V engines of a pass take the same line words. ``coef_fork`` gives
+every engine its own copy of the coefficient store's stream, so that no
+engine's readiness reaches another engine's logic. Each consumer has a
+register for the word, a flag for room and a flag that it has taken the
+current word. A consumer loads the word when it has room and has not taken
+it, and the source's word retires when every consumer has it. The source's
+``in_ready`` is one gate of the room and taken flags, and a consumer's
+``out_valid`` is its own register, gated by ``abort``.
+
+On ``abort`` every copy is dropped and the taken flags clear. A word that a
+consumer holds is hidden during the abort clock, because the store may still
+offer the aborted block's next word on that clock and the rotator keeps a word
+taken then. A consumer takes at most one word every second clock, which is
+far more than one word per line needs.
 
 Verification
 ~~~~~~~~~~~~
@@ -172,7 +203,10 @@ Case                  Content
 
 At the end of every case the testbench also checks that every input credit
 has come back (``held`` is zero), which catches a FIFO that loses an entry
-without reporting it.
+without reporting it. In the reset cases every port must be idle on each
+reset edge after the first, and a sample that leaves on the first edge counts
+as delivered before the reset. With the room flag held high through reset,
+``reset_1`` fails this check.
 
 Every check was seen to fail on a planted fault. ``PLANT=angle`` (expected
 angle off by one) fails all rotator cases, ``PLANT=p2`` and ``PLANT=b4`` (one LSB on a
@@ -188,6 +222,15 @@ exhaustively. ``carry_cell`` runs it in Verilator, ``carry_cell_icarus`` in
 Icarus, and ``carry_cell_planted`` builds the model with ``PLANT_CCU2C``
 (the upper half reads the lower half's inject setting) and passes only if
 the testbench fails.
+
+After them, ``coef_fork`` runs ``tb_coef_fork`` with two consumers. The source sends
+4,000 words with random stalls on every side, aborts at random (the old word
+still offered on the abort clock) and one reset in mid-traffic. Every
+consumer must receive every word of the current stream exactly once and in
+order, and nothing of an aborted stream after the abort clock.
+``coef_fork_planted`` builds a copy that shows a held word on the abort clock
+and passes only if the testbench fails. Keeping the taken flags through an
+abort, or the room flags high through reset, was also seen to fail it.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

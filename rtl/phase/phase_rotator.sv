@@ -85,7 +85,9 @@ module phase_rotator
   end
 
   // Stage A, waits here for the line words
-  logic              a_valid, a_alive, a_start, a_first, a_go;
+  // No reset enters the port logic. The ready flops drop on the first edge of
+  // a reset and rise one edge after it ends.
+  logic              a_valid, a_alive, a_start, a_first, a_wait, a_go;
   cplx18_t           a_data;
   tag_t              a_tag;
   logic [USER_W-1:0] a_user;
@@ -94,20 +96,24 @@ module phase_rotator
   logic              next_valid, consume;
   line_coef_t        next_coef;
 
-  logic [FIFO_LOG2:0] held;
+  logic [FIFO_LOG2:0] held, held_next;
   logic [1:0]         retire;
+  logic               in_room;
 
-  assign a_go     = a_valid && (!(a_alive && a_start) || next_valid);
-  assign consume  = a_go && a_alive && a_start;
-  assign in_ready = !rst && (held < (FIFO_LOG2+1)'(2**FIFO_LOG2)) && (!a_valid || a_go);
+  assign a_go     = a_valid && (!a_wait || next_valid);
+  assign consume  = a_wait && next_valid;
+  assign in_ready = in_room && (!a_wait || next_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid <= 1'b0;
+      a_wait  <= 1'b0;
     end else if (in_fire) begin
       a_valid <= 1'b1;
-    end else if (a_go) begin
-      a_valid <= 1'b0;
+      a_wait  <= in_alive && in_start;
+    end else if (a_go || (abort && a_tag.block == abort_block)) begin
+      a_valid <= a_valid && !a_go;
+      a_wait  <= 1'b0;
     end
 
     if (in_fire) begin
@@ -123,28 +129,35 @@ module phase_rotator
     end
   end
 
-  // Next line's words
+  // Next line's words, with a spare behind them
   // An abort empties the holding register unless the word belongs to a line
   // of another block that is still running, because the coefficient source
-  // drops the aborted block's words too.
+  // drops the aborted block's words too. The spare always goes, since the
+  // source restarts after the aborted block whatever it last sent.
   logic       last_valid, last_eob;
   logic [1:0] last_block;
+  logic       spare_valid, take, next_free, spare_keep, spare_next;
+  line_coef_t spare_coef;
 
-  assign coef_ready = !rst && (!next_valid || consume);
+  assign take       = coef_valid && coef_ready;
+  assign next_free  = !next_valid || consume ||
+                      (abort && !(last_valid && last_block != abort_block && !last_eob));
+  assign spare_keep = spare_valid && !abort;
+  assign spare_next = !next_free && (spare_keep || take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_valid <= 1'b0;
-      last_valid <= 1'b0;
+      next_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      coef_ready  <= 1'b0;
+      last_valid  <= 1'b0;
     end else begin
-      if (coef_valid && coef_ready) begin
-        next_valid <= 1'b1;
-        next_coef  <= coef_data;
-      end else if (consume) begin
-        next_valid <= 1'b0;
-      end else if (abort && !(last_valid && last_block != abort_block && !last_eob)) begin
-        next_valid <= 1'b0;
+      if (next_free) begin
+        next_valid <= spare_keep || take;
+        next_coef  <= spare_keep ? spare_coef : coef_data;
       end
+      spare_valid <= spare_next;
+      coef_ready  <= !spare_next;
 
       if (consume) begin
         last_valid <= 1'b1;
@@ -152,6 +165,8 @@ module phase_rotator
         last_eob   <= a_tag.eob;
       end
     end
+
+    if (take && !next_free) spare_coef <= coef_data;
   end
 
   // Phase generator
@@ -236,19 +251,30 @@ module phase_rotator
     .retire     (retire)
   );
 
-  assign out_valid = fifo_valid && !rst;
+  assign out_valid = fifo_valid;
   assign {out_tag, out_user, out_data} = fifo_out[ENTRY_W-2:0];
 
   // Count entries between the input and the FIFO head
+  assign held_next = held + (FIFO_LOG2+1)'(in_fire) - (FIFO_LOG2+1)'(retire);
+
   always_ff @(posedge clk)
-    if (rst) held <= '0;
-    else     held <= held + (FIFO_LOG2+1)'(in_fire) - (FIFO_LOG2+1)'(retire);
+    if (rst) begin
+      held    <= '0;
+      in_room <= 1'b0;
+    end else begin
+      held    <= held_next;
+      in_room <= held_next < (FIFO_LOG2+1)'(2**FIFO_LOG2);
+    end
 
   // Flag saturated samples as they leave
   always_ff @(posedge clk)
-    sat <= !rst && out_valid && out_ready && fifo_out[ENTRY_W-1];
+    sat <= out_valid && out_ready && fifo_out[ENTRY_W-1];
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && take)
+      assert (!spare_valid) else $error("phase_rotator: line words taken with the spare full");
+
   always_ff @(posedge clk)
     if (!rst && flow_valid[LATENCY-1])
       assert (flow_block[LATENCY-1] == rot_side[USER_W + $bits(tag_t) - 1 -: $bits(tag_t)][LINE_W +: 2])

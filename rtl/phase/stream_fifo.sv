@@ -37,7 +37,7 @@ module stream_fifo #(
   assign rd_addr = rd_ptr[DEPTH_LOG2-1:0];
   assign empty   = (wr_ptr == rd_ptr);
   assign deliver = rd_valid && rd_ready;
-  assign fetch   = !empty && (!rd_valid || rd_ready) && !rst;
+  assign fetch   = !empty && (!rd_valid || rd_ready);
 
   // The alive flag and the block travel with the data.
   always_ff @(posedge clk)

@@ -259,23 +259,23 @@ module focuser_top
 
   assign image_ready = &det_in_ready;
 
-  // coefficient streams, emptied on an abort because the sequencer restarts them
-  logic       coef0_slice_valid, coef1_slice_valid;
-  line_coef_t coef0_slice_data, coef1_slice_data;
-  logic       coef0_slice_ready, coef1_slice_ready;
+  // coefficient streams, one copy per engine, emptied on an abort because the
+  // sequencer restarts them
+  logic [1:0]              coef0_fork_valid, coef1_fork_valid, coef0_fork_ready, coef1_fork_ready;
+  line_coef_t [1:0]        coef0_fork_data, coef1_fork_data;
 
-  stream_slice #(.WIDTH($bits(line_coef_t))) u_coef0_slice (
+  coef_fork #(.WIDTH($bits(line_coef_t))) u_coef0_fork (
     .clk(clk_proc), .rst(rst_proc),
     .in_valid(coef0_valid), .in_ready(coef0_ready), .in_data(coef0_data),
-    .out_valid(coef0_slice_valid), .out_ready(coef0_slice_ready), .out_data(coef0_slice_data),
-    .abort(engine_abort), .abort_block(engine_abort_block)
+    .out_valid(coef0_fork_valid), .out_ready(coef0_fork_ready), .out_data(coef0_fork_data),
+    .abort(engine_abort)
   );
 
-  stream_slice #(.WIDTH($bits(line_coef_t))) u_coef1_slice (
+  coef_fork #(.WIDTH($bits(line_coef_t))) u_coef1_fork (
     .clk(clk_proc), .rst(rst_proc),
     .in_valid(coef1_valid), .in_ready(coef1_ready), .in_data(coef1_data),
-    .out_valid(coef1_slice_valid), .out_ready(coef1_slice_ready), .out_data(coef1_slice_data),
-    .abort(engine_abort), .abort_block(engine_abort_block)
+    .out_valid(coef1_fork_valid), .out_ready(coef1_fork_ready), .out_data(coef1_fork_data),
+    .abort(engine_abort)
   );
 
   // detection to Ethernet, one slice per channel
@@ -291,7 +291,8 @@ module focuser_top
     ) u_azimuth (
       .clk(clk_proc), .rst(rst_proc),
       .compress(pass_three), .block_c,
-      .coef_valid(coef0_slice_valid & ~pass_two), .coef_ready(az_coef_ready[channel]), .coef_data(coef0_slice_data),
+      .coef_valid(coef0_fork_valid[channel] & ~pass_two), .coef_ready(az_coef_ready[channel]),
+      .coef_data(coef0_fork_data[channel]),
       .in_valid(rd_valid & ~pass_two), .in_ready(az_in_ready[channel]),
       .in_data(rd_pair[channel]), .in_tag(rd_tag),
       .out_valid(az_out_valid[channel]), .out_ready(az_out_ready),
@@ -304,8 +305,10 @@ module focuser_top
     ) u_doppler (
       .clk(clk_proc), .rst(rst_proc),
       .block_a, .block_b,
-      .coef_a_valid(coef0_slice_valid & pass_two), .coef_a_ready(dop_a_ready[channel]), .coef_a_data(coef0_slice_data),
-      .coef_b_valid(coef1_slice_valid & pass_two), .coef_b_ready(dop_b_ready[channel]), .coef_b_data(coef1_slice_data),
+      .coef_a_valid(coef0_fork_valid[channel] & pass_two), .coef_a_ready(dop_a_ready[channel]),
+      .coef_a_data(coef0_fork_data[channel]),
+      .coef_b_valid(coef1_fork_valid[channel] & pass_two), .coef_b_ready(dop_b_ready[channel]),
+      .coef_b_data(coef1_fork_data[channel]),
       .in_valid(rd_valid & pass_two), .in_ready(dop_in_ready[channel]),
       .in_data(rd_pair[channel]), .in_tag(rd_tag),
       .out_valid(dop_out_valid[channel]), .out_ready(wr_ready & pass_two),
@@ -337,8 +340,8 @@ module focuser_top
   // The H and V engines see the same control, so one channel's handshake
   // stands for both; the lockstep assertions below check it.
   assign rd_ready     = pass_two ? &dop_in_ready : &az_in_ready;
-  assign coef0_slice_ready = pass_two ? &dop_a_ready : &az_coef_ready;
-  assign coef1_slice_ready = &dop_b_ready;
+  assign coef0_fork_ready = pass_two ? dop_a_ready : az_coef_ready;
+  assign coef1_fork_ready = dop_b_ready;
   assign az_out_ready      = pass_three ? image_in_ready : wr_ready;
 
   assign wr_valid = pass_two ? dop_out_valid[0] : (az_out_valid[0] & ~pass_three);

@@ -121,6 +121,7 @@ module tb_phase_rotator;
   // drivers
   int  errors = 0, received = 0, next_expect = 0;
   int  abort_cycle [int];
+  int  reset_blocks [$];
   int  cycle = 0;
   int  coef_line = 0;
   bit  aborted_block [int];
@@ -183,7 +184,7 @@ module tb_phase_rotator;
       if (cycle_count == reset_at && s < sample_re.size()) begin
         for (int b = 0; b <= lines[sample_line[s]].block; b++) begin
           aborted_block[b] = 1;
-          abort_cycle[b] = cycle;
+          reset_blocks.push_back(b);
         end
         rst = 1'b1;
         in_valid = 1'b0;
@@ -249,9 +250,15 @@ module tb_phase_rotator;
   // output checker
   bit  sat_due = 0;
 
+  // The ports are registered, so they may still be active on the edge that
+  // first samples the reset, and must be idle on every later edge of it. A
+  // sample that leaves on that first edge counts as delivered before the reset.
+  logic rst_seen = 1'b0;
+
   always @(posedge clk) begin
     cycle++;
-    if (rst && (in_ready || coef_ready || out_valid)) begin
+    rst_seen <= rst;
+    if (rst && rst_seen && (in_ready || coef_ready || out_valid)) begin
       if (errors < 10) $display("  error: port active in reset");
       errors++;
     end
@@ -296,6 +303,10 @@ module tb_phase_rotator;
       foreach (lines[k])
         if (lines[k].tag[1:0] == abort_block && aborted_block.exists(lines[k].block))
           abort_cycle[lines[k].block] = cycle;
+    if (rst && !rst_seen) begin
+      foreach (reset_blocks[k]) abort_cycle[reset_blocks[k]] = cycle;
+      reset_blocks.delete();
+    end
   end
 
   // Flip a bit of the generator state on request, to see the split check fire.
