@@ -132,10 +132,11 @@ A sample is offered at the output about 23 clocks after it is accepted (stage
 A, 3 generator stages, 18 CORDIC stages, FIFO write and FIFO output
 register). The unit accepts one sample per clock indefinitely when
 ``out_ready`` stays high and the coefficient stream delivers each line's words
-before the previous line ends. ``coef_ready`` and ``out_valid`` are
-registers, and ``in_ready`` is one gate of three registers (room in the FIFO,
-a line start waiting in stage A and the holding register). The reset enters
-none of them as logic.
+before the previous line ends. ``in_ready``, ``coef_ready`` and
+``out_valid`` are registers, and the reset enters none of them as logic.
+``in_ready`` is formed from the next state of the credit count, stage A and
+the holding register, so it costs no cycle against the same condition formed
+from the present state.
 
 Abort and reset
 ~~~~~~~~~~~~~~~
@@ -152,10 +153,10 @@ sent last. A word offered on the abort clock is kept, so the source must
 offer only the restarted stream from that clock on. When the aborted block
 sent the last live sample, the lane restarts at H.
 
-Reset clears the same state. The port flops (``coef_ready``, the FIFO room
-flag behind ``in_ready`` and the FIFO output valid) are reset like any other
-state, so every port goes idle on the first clock edge that samples the
-reset and stays idle until one edge after it ends. A transfer on that first
+Reset clears the same state. The port flops (``in_ready``, ``coef_ready``
+and the FIFO output valid) are reset like any other state, so every port
+goes idle on the first clock edge that samples the reset and stays idle
+until one edge after it ends. A transfer on that first
 edge completes as if it came before the reset. Because every unit of the
 processing domain enters reset on the same edge, the sample is lost with
 the rest of the pipeline contents, as any sample in flight would be.
@@ -205,7 +206,7 @@ At the end of every case the testbench also checks that every input credit
 has come back (``held`` is zero), which catches a FIFO that loses an entry
 without reporting it. In the reset cases every port must be idle on each
 reset edge after the first, and a sample that leaves on the first edge counts
-as delivered before the reset. With the room flag held high through reset,
+as delivered before the reset. With ``in_ready`` held high through reset,
 ``reset_1`` fails this check.
 
 Every check was seen to fail on a planted fault. ``PLANT=angle`` (expected

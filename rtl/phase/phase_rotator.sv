@@ -87,7 +87,7 @@ module phase_rotator
   // Stage A, waits here for the line words
   // No reset enters the port logic. The ready flops drop on the first edge of
   // a reset and rise one edge after it ends.
-  logic              a_valid, a_alive, a_start, a_first, a_wait, a_go;
+  logic              a_valid, a_alive, a_start, a_first, a_wait, a_go, a_hit, a_wait_next;
   cplx18_t           a_data;
   tag_t              a_tag;
   logic [USER_W-1:0] a_user;
@@ -98,22 +98,19 @@ module phase_rotator
 
   logic [FIFO_LOG2:0] held, held_next;
   logic [1:0]         retire;
-  logic               in_room;
 
-  assign a_go     = a_valid && (!a_wait || next_valid);
-  assign consume  = a_wait && next_valid;
-  assign in_ready = in_room && (!a_wait || next_valid);
+  assign a_go        = a_valid && (!a_wait || next_valid);
+  assign consume     = a_wait && next_valid;
+  assign a_hit       = abort && a_tag.block == abort_block;
+  assign a_wait_next = in_fire ? in_alive && in_start : a_wait && !a_go && !a_hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid <= 1'b0;
       a_wait  <= 1'b0;
-    end else if (in_fire) begin
-      a_valid <= 1'b1;
-      a_wait  <= in_alive && in_start;
-    end else if (a_go || (abort && a_tag.block == abort_block)) begin
-      a_valid <= a_valid && !a_go;
-      a_wait  <= 1'b0;
+    end else begin
+      a_valid <= in_fire || (a_valid && !a_go);
+      a_wait  <= a_wait_next;
     end
 
     if (in_fire) begin
@@ -124,7 +121,7 @@ module phase_rotator
       a_tag   <= in_tag;
       a_user  <= in_user;
       if (in_start) a_block_coef <= block_coef;
-    end else if (abort && a_tag.block == abort_block) begin
+    end else if (a_hit) begin
       a_alive <= 1'b0;
     end
   end
@@ -136,7 +133,7 @@ module phase_rotator
   // source restarts after the aborted block whatever it last sent.
   logic       last_valid, last_eob;
   logic [1:0] last_block;
-  logic       spare_valid, take, next_free, spare_keep, spare_next;
+  logic       spare_valid, take, next_free, spare_keep, spare_next, next_valid_next;
   line_coef_t spare_coef;
 
   assign take       = coef_valid && coef_ready;
@@ -144,6 +141,7 @@ module phase_rotator
                       (abort && !(last_valid && last_block != abort_block && !last_eob));
   assign spare_keep = spare_valid && !abort;
   assign spare_next = !next_free && (spare_keep || take);
+  assign next_valid_next = next_free ? spare_keep || take : next_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,10 +150,8 @@ module phase_rotator
       coef_ready  <= 1'b0;
       last_valid  <= 1'b0;
     end else begin
-      if (next_free) begin
-        next_valid <= spare_keep || take;
-        next_coef  <= spare_keep ? spare_coef : coef_data;
-      end
+      next_valid <= next_valid_next;
+      if (next_free) next_coef <= spare_keep ? spare_coef : coef_data;
       spare_valid <= spare_next;
       coef_ready  <= !spare_next;
 
@@ -255,15 +251,17 @@ module phase_rotator
   assign {out_tag, out_user, out_data} = fifo_out[ENTRY_W-2:0];
 
   // Count entries between the input and the FIFO head
+  // in_ready is the registered form of room in the FIFO and a free stage A,
+  // formed from the next state of both.
   assign held_next = held + (FIFO_LOG2+1)'(in_fire) - (FIFO_LOG2+1)'(retire);
 
   always_ff @(posedge clk)
     if (rst) begin
-      held    <= '0;
-      in_room <= 1'b0;
+      held     <= '0;
+      in_ready <= 1'b0;
     end else begin
-      held    <= held_next;
-      in_room <= held_next < (FIFO_LOG2+1)'(2**FIFO_LOG2);
+      held     <= held_next;
+      in_ready <= held_next < (FIFO_LOG2+1)'(2**FIFO_LOG2) && (!a_wait_next || next_valid_next);
     end
 
   // Flag saturated samples as they leave
