@@ -261,8 +261,8 @@ module focuser_top
 
   // coefficient streams, one copy per engine, emptied on an abort because the
   // sequencer restarts them
-  logic [1:0]              coef0_fork_valid, coef1_fork_valid, coef0_fork_ready, coef1_fork_ready;
-  line_coef_t [1:0]        coef0_fork_data, coef1_fork_data;
+  logic [1:0]       coef0_fork_valid, coef1_fork_valid, coef0_fork_ready, coef1_fork_ready;
+  line_coef_t [1:0] coef0_fork_data, coef1_fork_data;
 
   coef_fork #(.WIDTH($bits(line_coef_t))) u_coef0_fork (
     .clk(clk_proc), .rst(rst_proc),
@@ -342,7 +342,7 @@ module focuser_top
   assign rd_ready     = pass_two ? &dop_in_ready : &az_in_ready;
   assign coef0_fork_ready = pass_two ? dop_a_ready : az_coef_ready;
   assign coef1_fork_ready = dop_b_ready;
-  assign az_out_ready      = pass_three ? image_in_ready : wr_ready;
+  assign az_out_ready     = pass_three ? image_in_ready : wr_ready;
 
   assign wr_valid = pass_two ? dop_out_valid[0] : (az_out_valid[0] & ~pass_three);
   assign wr_h     = pass_two ? dop_data[0] : az_store[0];
