@@ -181,9 +181,10 @@ Unit                   Chain
                        conversion, H/V pairs out
 ``doppler_chain``      load conversion, phase A, forward ``fft_sdf``,
                        ``fft_reorder``, phase B, store conversion
-``azimuth_engine``     ``compress = 0``: load, forward ``fft_sdf``, store
-                       conversion on ``out_store``. ``compress = 1``: load,
-                       phase C, inverse ``fft_sdf``, ``out_image``
+``azimuth_engine``     ``compress = 0``: load, forward ``fft_sdf``, stream
+                       register, store conversion on ``out_store``.
+                       ``compress = 1``: load, phase C, inverse ``fft_sdf``,
+                       stream register, ``out_image``
 ====================== ========================================================
 
 The range unit converts each 16-bit sample to 18 bits by sign extension and

@@ -17,10 +17,9 @@ FIFO behind.
 
 #. Stage A holds the sample that was accepted last. A sample that opens a
    line (``sol`` on lane 0) waits there until the next line's words are in
-   the holding register, and is then passed on together with them. A spare
-   register sits behind the holding register and refills it on the clock its
-   word is used, so the following line can start on the next cycle while
-   ``coef_ready`` stays a plain register.
+   the holding register, and is then passed on together with them. The
+   holding register is refilled from the coefficient stream on the clock its
+   word is used, so the following line can start on the next cycle.
 #. ``phase_gen`` keeps the five 52-bit states. Every state and every
    initial sum is split at bit 26. The lower 26 bits and their carries are
    formed one cycle before the upper 26 bits, and each upper adder takes
@@ -134,9 +133,10 @@ register). The unit accepts one sample per clock indefinitely when
 ``out_ready`` stays high and the coefficient stream delivers each line's words
 before the previous line ends. ``in_ready``, ``coef_ready`` and
 ``out_valid`` are registers, and the reset enters none of them as logic.
-``in_ready`` is formed from the next state of the credit count, stage A and
-the holding register, so it costs no cycle against the same condition formed
-from the present state.
+Each ready flop is loaded with its condition formed from the next state of
+the credit count, stage A and the holding register, so the handshakes are
+the same on every clock as with the condition formed from the present
+state.
 
 Abort and reset
 ~~~~~~~~~~~~~~~
@@ -147,10 +147,9 @@ of that block until a sample with ``sol`` of another block is accepted. The
 dropped samples do not use coefficients. The held word for the next line is
 discarded unless the last line that started belongs to another block and was
 not its last line, so the coefficient source must restart with the first line
-of the next block after it aborts a block. The spare word is always
-discarded, because the source restarts after the aborted block whatever it
-sent last. A word offered on the abort clock is kept, so the source must
-offer only the restarted stream from that clock on. When the aborted block
+of the next block after it aborts a block. A word taken on the abort clock
+is kept, so the source must offer only the restarted stream from that clock
+on. When the aborted block
 sent the last live sample, the lane restarts at H.
 
 Reset clears the same state. The port flops (``in_ready``, ``coef_ready``
@@ -178,6 +177,17 @@ consumer holds is hidden during the abort clock, because the store may still
 offer the aborted block's next word on that clock and the rotator keeps a word
 taken then. A consumer takes at most one word every second clock, which is
 far more than one word per line needs.
+
+Stream register
+~~~~~~~~~~~~~~~
+
+``stream_register`` is a two-entry register stage (output register and skid)
+that an engine places between two of its blocks where their handshake would
+otherwise form one long path. Both directions leave from flops, and
+``in_ready`` is loaded from the next skid state, so neither the reset nor the
+downstream ready reaches the upstream logic. On ``abort`` it drops every
+word of ``abort_block``, which it finds at ``BLOCK_LSB`` in the data. It adds
+one clock of latency and no bubble.
 
 Verification
 ~~~~~~~~~~~~
@@ -232,6 +242,14 @@ order, and nothing of an aborted stream after the abort clock.
 ``coef_fork_planted`` builds a copy that shows a held word on the abort clock
 and passes only if the testbench fails. Keeping the taken flags through an
 abort, or the room flags high through reset, was also seen to fail it.
+
+``stream_register`` runs ``tb_stream_register``, which sends 6,000 words in
+blocks of 1 to 24 with random stalls, aborts the block being sent or the one
+before it at random and resets once in mid-traffic. Words of live blocks
+must leave in order and complete, and no word of an aborted block may leave
+after the abort clock. ``stream_register_planted`` keeps an aborted word in
+the skid and must fail. An ``in_ready`` held high (overflow) and an output
+register that ignores the abort were also seen to fail it.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

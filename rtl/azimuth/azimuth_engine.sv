@@ -76,12 +76,25 @@ module azimuth_engine
     .abort(abort), .abort_block(abort_block), .sat_events(f_sat)
   );
 
+  // Register the hand-off into the store conversion. Without it the output
+  // buffer of the transform and the store's input decision form one path.
+  logic    s_valid, s_ready;
+  cplx18_t s_data;
+  tag_t    s_tag;
+
+  stream_register #(.WIDTH($bits(cplx18_t) + $bits(tag_t)), .BLOCK_LSB(LINE_W)) store_input (
+    .clk(clk), .rst(rst),
+    .in_valid(f_valid), .in_ready(f_ready), .in_data({f_data, f_tag}),
+    .out_valid(s_valid), .out_ready(s_ready), .out_data({s_data, s_tag}),
+    .abort(abort), .abort_block(abort_block)
+  );
+
   // store conversion for pass 1, plain samples for pass 3
   logic store_sat;
 
   fft_store #(.STORE_SHIFT(STORE_SHIFT)) store (
     .clk(clk), .rst(rst),
-    .in_valid(f_valid), .in_ready(f_ready), .in_data(f_data), .in_tag(f_tag),
+    .in_valid(s_valid), .in_ready(s_ready), .in_data(s_data), .in_tag(s_tag),
     .out_valid(out_valid), .out_ready(out_ready), .out_store(out_store), .out_image(out_image),
     .out_tag(out_tag),
     .abort(abort), .abort_block(abort_block), .sat(store_sat)

@@ -126,34 +126,27 @@ module phase_rotator
     end
   end
 
-  // Next line's words, with a spare behind them
+  // Next line's words
   // An abort empties the holding register unless the word belongs to a line
   // of another block that is still running, because the coefficient source
-  // drops the aborted block's words too. The spare always goes, since the
-  // source restarts after the aborted block whatever it last sent.
+  // drops the aborted block's words too. coef_ready is registered from the
+  // next state, as in_ready is, and equals !next_valid || consume.
   logic       last_valid, last_eob;
   logic [1:0] last_block;
-  logic       spare_valid, take, next_free, spare_keep, spare_next, next_valid_next;
-  line_coef_t spare_coef;
+  logic       take, next_valid_next;
 
-  assign take       = coef_valid && coef_ready;
-  assign next_free  = !next_valid || consume ||
-                      (abort && !(last_valid && last_block != abort_block && !last_eob));
-  assign spare_keep = spare_valid && !abort;
-  assign spare_next = !next_free && (spare_keep || take);
-  assign next_valid_next = next_free ? spare_keep || take : next_valid;
+  assign take            = coef_valid && coef_ready;
+  assign next_valid_next = take || (next_valid && !consume &&
+                           !(abort && !(last_valid && last_block != abort_block && !last_eob)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-      coef_ready  <= 1'b0;
-      last_valid  <= 1'b0;
+      next_valid <= 1'b0;
+      coef_ready <= 1'b0;
+      last_valid <= 1'b0;
     end else begin
       next_valid <= next_valid_next;
-      if (next_free) next_coef <= spare_keep ? spare_coef : coef_data;
-      spare_valid <= spare_next;
-      coef_ready  <= !spare_next;
+      coef_ready <= !next_valid_next || a_wait_next;
 
       if (consume) begin
         last_valid <= 1'b1;
@@ -162,7 +155,7 @@ module phase_rotator
       end
     end
 
-    if (take && !next_free) spare_coef <= coef_data;
+    if (take) next_coef <= coef_data;
   end
 
   // Phase generator
@@ -252,8 +245,16 @@ module phase_rotator
 
   // Count entries between the input and the FIFO head
   // in_ready is the registered form of room in the FIFO and a free stage A,
-  // formed from the next state of both.
-  assign held_next = held + (FIFO_LOG2+1)'(in_fire) - (FIFO_LOG2+1)'(retire);
+  // formed from the next state of both. The room test is made for both
+  // values of in_fire ahead of it, because in_fire arrives late.
+  localparam logic [FIFO_LOG2:0] DEPTH = (FIFO_LOG2+1)'(2**FIFO_LOG2);
+
+  logic [FIFO_LOG2:0] held_kept;
+  logic               room_next;
+
+  assign held_kept = held - (FIFO_LOG2+1)'(retire);
+  assign held_next = held_kept + (FIFO_LOG2+1)'(in_fire);
+  assign room_next = in_fire ? held_kept < DEPTH - 1'b1 : held_kept < DEPTH;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -261,7 +262,7 @@ module phase_rotator
       in_ready <= 1'b0;
     end else begin
       held     <= held_next;
-      in_ready <= held_next < (FIFO_LOG2+1)'(2**FIFO_LOG2) && (!a_wait_next || next_valid_next);
+      in_ready <= room_next && (!a_wait_next || next_valid_next);
     end
 
   // Flag saturated samples as they leave
@@ -271,7 +272,7 @@ module phase_rotator
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst && take)
-      assert (!spare_valid) else $error("phase_rotator: line words taken with the spare full");
+      assert (!next_valid || consume) else $error("phase_rotator: line words taken over a held word");
 
   always_ff @(posedge clk)
     if (!rst && flow_valid[LATENCY-1])
