@@ -295,11 +295,42 @@ also reports a killed output word or a fetched entry killed on the same
 clock as retired. The earlier FIFO lost those credits, and with it the
 ``aborts_1`` case ends two credits short and fails the credit check.
 
+Registered ports
+^^^^^^^^^^^^^^^^
+
+The ports were later made registers (``in_ready`` and ``coef_ready`` loaded
+from the next state, the reset taken out of the port logic). The figures
+below come from ``SEED=n tests/unit/phase/ooc phase_rotator`` and
+``SEED=n tests/unit/phase/ooc phase_rotator CHANNELS=2`` for seeds 1 to 3 at
+commit 383b3a2, against the figures above (commit 8f71756, seeds 1 and 2).
+
+======== ====== ===== ===== ===== ============ ======================
+CHANNELS Design LUT4  CCU2C FF    TRELLIS_COMB Fmax (MHz), seeds 1-3
+======== ====== ===== ===== ===== ============ ======================
+1        before 313   692   2,632 2,151        167.8, 182.5, not run
+1        after  308   698   2,635 2,166        177.4, 183.2, 164.9
+2        before 309   692   2,632 2,147        179.8, 159.7, not run
+2        after  304   698   2,635 2,162        174.1, 177.2, 173.7
+======== ====== ===== ===== ===== ============ ======================
+
+No seed falls below 133 MHz. The worst path of seed 1 with one channel runs
+from the angle (``state_high[0]``) into the CORDIC quarter turn (1.71 ns of
+logic, 3.93 ns of routing), and that of seed 3 lies inside the output FIFO's
+LUT RAM. The six extra carry cells form the credit count less the retiring
+entries, so that the room test waits only for ``in_fire``.
+
+``coef_fork`` with the 120-bit line words and two consumers synthesizes to
+13 LUT4 and 246 FF, where the ``stream_slice`` that it replaces took 129
+LUT4 and 242 FF, because a consumer takes at most one word every second
+clock and needs no skid register. The top level has two forks, so it saves
+232 LUT4. ``stream_register`` at 53 bits takes 65 LUT4 and 109 FF. These
+counts come from ``synth_ecp5 -nowidelut`` on the module alone.
+
 Not done
 ~~~~~~~~
 
 The rounding of ``x`` and ``y`` in the last steps cannot be narrowed exactly,
 because every low bit can carry into the rounded result. The initial sums
 of ``phase_gen`` are still formed in parallel with the states, since lines
-of one sample may start on every clock. Timing has been run on seeds 1 and
-2 only.
+of one sample may start on every clock. The rotator alone has been timed on
+three seeds.

@@ -37,10 +37,10 @@ module azimuth_engine
 
   // Pass 1 bypasses the compression rotator. The mode must only change while
   // the engine is empty, which holds between passes.
-  cplx18_t load_data, c_data, f_in_data;
-  tag_t    c_tag, f_in_tag;
+  cplx18_t load_data, c_data, m_data, f_in_data;
+  tag_t    c_tag, m_tag, f_in_tag;
   logic    c_in_ready, c_valid, c_ready, c_coef_ready, c_sat;
-  logic    f_in_valid, f_in_ready;
+  logic    m_valid, m_ready, f_in_valid, f_in_ready;
 
   assign load_data = {load18(in_data.re, LOAD_SHIFT), load18(in_data.im, LOAD_SHIFT)};
 
@@ -55,11 +55,21 @@ module azimuth_engine
   );
 
   assign coef_ready = compress && c_coef_ready;
-  assign in_ready   = compress ? c_in_ready : f_in_ready;
-  assign c_ready    = compress && f_in_ready;
-  assign f_in_valid = compress ? c_valid : in_valid;
-  assign f_in_data  = compress ? c_data : load_data;
-  assign f_in_tag   = compress ? c_tag : in_tag;
+  assign in_ready   = compress ? c_in_ready : m_ready;
+  assign c_ready    = compress && m_ready;
+  assign m_valid    = compress ? c_valid : in_valid;
+  assign m_data     = compress ? c_data : load_data;
+  assign m_tag      = compress ? c_tag : in_tag;
+
+  // Register the transform's input. Without it the transform's input buffer
+  // decision reaches out to the mode multiplexer and the rotator output, and
+  // its enable is placed away from the buffer.
+  stream_register #(.WIDTH($bits(cplx18_t) + $bits(tag_t)), .BLOCK_LSB(LINE_W)) fft_input (
+    .clk(clk), .rst(rst),
+    .in_valid(m_valid), .in_ready(m_ready), .in_data({m_data, m_tag}),
+    .out_valid(f_in_valid), .out_ready(f_in_ready), .out_data({f_in_data, f_in_tag}),
+    .abort(abort), .abort_block(abort_block)
+  );
 
   // azimuth transform, forward or inverse
   logic       f_valid, f_ready;
