@@ -312,6 +312,75 @@ register, and the store conversion tests overflow from its top bits. On seed 2
 the path still runs from ``head_valid`` through the step decision to the head
 enable (1.8 ns of logic, 6.1 ns of routing).
 
+Doppler chain and azimuth engine timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both engines were placed and routed at full size on seeds 1 to 3, each with
+its own synthesis, by these commands::
+
+   SEED=n tests/unit/fft/ooc doppler_sn doppler_chain 133 RANGE_LOG2=11 SCALE=2046
+   SEED=n tests/unit/fft/ooc azimuth_sn azimuth_engine 133 AZ_LOG2=10 FWD_SCALE=31 INV_SCALE=1020
+
+The figures of three commits are given. At ac3103e the phase rotators have
+registered ports and a spare line-word register. At 383b3a2 the spare is
+gone and the azimuth engine registers the input of its store conversion
+(``stream_register``). At c504bad the azimuth engine also registers the input
+of its transform. The cell counts are the Yosys ones, TRELLIS_COMB and Fmax
+the routed nextpnr ones. Every seed of a commit gave the same TRELLIS_COMB.
+
+================== ======= ===== ===== ===== ====== ==== ============ =====================
+Unit               Commit  LUT4  CCU2C FF    DP16KD MULT TRELLIS_COMB Fmax (MHz), seeds 1-3
+================== ======= ===== ===== ===== ====== ==== ============ =====================
+``doppler_chain``  ac3103e 2,994 2,456 8,539 17     20   9,722        143.7, 142.2, 135.1
+``doppler_chain``  383b3a2 2,725 2,468 8,297 17     20   9,493        152.2, 136.9, 133.7
+``azimuth_engine`` ac3103e 3,446 1,638 5,414 9      16   8,012        124.0, 136.8, 138.2
+``azimuth_engine`` 383b3a2 3,379 1,644 5,402 9      16   7,965        105.0, 135.7, 131.8
+``azimuth_engine`` c504bad 3,445 1,644 5,511 9      16   8,031        138.6, 140.2, 129.6
+================== ======= ===== ===== ===== ====== ==== ============ =====================
+
+The Doppler chain meets 133 MHz on every seed, though seed 3 of 383b3a2 only
+by 0.7 MHz. Its worst paths lie in the transform and at the hand-off from the
+transform's output buffer to the reorder buffer. On seed 3 that path runs
+from the output buffer's head pointer through the push decision into the
+reorder buffer's keep flag and on to the block RAM write enable (1.42 ns of
+logic, 6.05 ns of routing)::
+
+   Info:      logic  0.18  3.45 Source fft.push_slot_LUT4_B_Z_LUT4_D_Z_LUT4_Z_1.F
+   Info:    routing  1.79  5.24 Net fft.push_slot_LUT4_B_Z_LUT4_D_Z[3] (84,26) -> (74,45)
+   Info:    routing  1.93  7.35 Net reorder.keep (74,45) -> (64,70)
+   Info:                          Sink reorder.mem.0.2.WEA
+
+A ``stream_register`` between the transform and the reorder buffer would cut
+it, as it did in the azimuth engine, and has not been tried. Dropping the
+spare word saved 269 LUT4 and 242 FF in the chain's two rotators.
+
+In the azimuth engine the store register moved the worst path of seeds 1
+and 3 into the transform's input buffer, from ``head_valid`` through the
+step decision to the head enable, whose last LUT was placed 1.5 to 2.7 ns of
+routing away from the buffer in each direction::
+
+   Info:      logic  0.18  3.05 Source fft.head_load_LUT4_Z_D_LUT4_Z.F
+   Info:    routing  2.23  5.27 Net in_valid_LUT4_A_Z_LUT4_C_Z[3] (49,24) -> (74,44)
+   Info:                          Sink fft.head_load_LUT4_Z.D
+   Info:      logic  0.18  5.45 Source fft.head_load_LUT4_Z.F
+   Info:    routing  2.67  8.12 Net fft.head_load (74,44) -> (45,23)
+
+The input register of c504bad feeds the transform's data and valid from
+flops instead of from the mode multiplexer and the rotator output. It costs
+66 LUT4 and 109 FF and one clock of latency in each pass. Seeds 1 and 2 then
+meet 133 MHz, and seed 3 misses it at 129.6 MHz on the path that limits the
+azimuth ``fft_sdf`` alone, from the stage 0 input register across the device
+into the stage 0 butterfly and its delay write data (2.71 ns of logic,
+5.00 ns of routing)::
+
+   Info:   clk-to-q  0.40  0.40 Source fft.stage_in_TRELLIS_FF_Q_9.Q
+   Info:    routing  2.15  2.55 Net fft.stage_in[378] (50,66) -> (39,87)
+   Info:                          Sink fft.g_stage[0].bfly.delay.g_ram.write_data_TRELLIS_FF_Q_33.DI
+
+That path lies wholly inside ``fft_sdf``. The azimuth engine therefore meets
+133 MHz on two of three seeds, and the miss stays listed until the stage 0
+butterfly takes its operands from registers placed beside it.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -350,8 +419,8 @@ position counters (one in every butterfly, rotation and twiddle element, about
 logic of the azimuth butterflies and the ``W_8`` stage in logic (about 800
 LUT-eq in each range transform). The azimuth ``fft_sdf`` alone fails 133 MHz on
 seed 1 (125.2 MHz), on a route from the input register to the stage 0
-butterfly across the device, and the engine fails on seed 2 (127.6 MHz). The
-range unit and the Doppler chain were not placed and routed. The block RAM
+butterfly across the device. The engine figures are given under "Doppler
+chain and azimuth engine timing". The range unit was not placed and routed. The block RAM
 count of the six transforms grows by 18. The range unit uses four
 multipliers more than its estimate, and the Doppler chain spends four of its
 spare multipliers on ``W_8``. The largest transform is 4,096 points, the size

@@ -149,14 +149,14 @@ discarded unless the last line that started belongs to another block and was
 not its last line, so the coefficient source must restart with the first line
 of the next block after it aborts a block. A word taken on the abort clock
 is kept, so the source must offer only the restarted stream from that clock
-on. When the aborted block
-sent the last live sample, the lane restarts at H.
+on. When the aborted block sent the last live sample, the lane restarts at
+H.
 
 Reset clears the same state. The port flops (``in_ready``, ``coef_ready``
 and the FIFO output valid) are reset like any other state, so every port
 goes idle on the first clock edge that samples the reset and stays idle
-until one edge after it ends. A transfer on that first
-edge completes as if it came before the reset. Because every unit of the
+until one edge after it ends. A transfer on that first edge completes as if
+it came before the reset. Because every unit of the
 processing domain enters reset on the same edge, the sample is lost with
 the rest of the pipeline contents, as any sample in flight would be.
 
@@ -234,9 +234,10 @@ Icarus, and ``carry_cell_planted`` builds the model with ``PLANT_CCU2C``
 (the upper half reads the lower half's inject setting) and passes only if
 the testbench fails.
 
-After them, ``coef_fork`` runs ``tb_coef_fork`` with two consumers. The source sends
-4,000 words with random stalls on every side, aborts at random (the old word
-still offered on the abort clock) and one reset in mid-traffic. Every
+After them, ``coef_fork`` runs ``tb_coef_fork`` with two consumers. The
+source sends 4,000 words with random stalls on every side, aborts at random
+(the old word still offered on the abort clock) and one reset in
+mid-traffic. Every
 consumer must receive every word of the current stream exactly once and in
 order, and nothing of an aborted stream after the abort clock.
 ``coef_fork_planted`` builds a copy that shows a held word on the abort clock
@@ -298,9 +299,9 @@ clock as retired. The earlier FIFO lost those credits, and with it the
 Registered ports
 ^^^^^^^^^^^^^^^^
 
-The ports were later made registers (``in_ready`` and ``coef_ready`` loaded
-from the next state, the reset taken out of the port logic). The figures
-below come from ``SEED=n tests/unit/phase/ooc phase_rotator`` and
+With the ports registered (``in_ready`` and ``coef_ready`` loaded from the
+next state, the reset taken out of the port logic), the figures below come
+from ``SEED=n tests/unit/phase/ooc phase_rotator`` and
 ``SEED=n tests/unit/phase/ooc phase_rotator CHANNELS=2`` for seeds 1 to 3 at
 commit 383b3a2, against the figures above (commit 8f71756, seeds 1 and 2).
 

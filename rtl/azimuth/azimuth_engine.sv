@@ -61,9 +61,9 @@ module azimuth_engine
   assign m_data     = compress ? c_data : load_data;
   assign m_tag      = compress ? c_tag : in_tag;
 
-  // Register the transform's input. Without it the transform's input buffer
-  // decision reaches out to the mode multiplexer and the rotator output, and
-  // its enable is placed away from the buffer.
+  // Register the transform's input. Without it the head enable of the
+  // transform's input buffer was placed far from the buffer on two of three
+  // seeds and missed 133 MHz.
   stream_register #(.WIDTH($bits(cplx18_t) + $bits(tag_t)), .BLOCK_LSB(LINE_W)) fft_input (
     .clk(clk), .rst(rst),
     .in_valid(m_valid), .in_ready(m_ready), .in_data({m_data, m_tag}),
