@@ -18,7 +18,7 @@ FIFO behind.
 #. Stage A holds the sample that was accepted last. A sample that opens a
    line (``sol`` on lane 0) waits there until the next line's words are in
    the holding register, and is then passed on together with them. The
-   holding register is refilled from the coefficient stream as soon as its
+   holding register is refilled from the coefficient stream on the clock its
    word is used, so the following line can start on the next cycle.
 #. ``phase_gen`` keeps the five 52-bit states. Every state and every
    initial sum is split at bit 26. The lower 26 bits and their carries are
@@ -131,8 +131,12 @@ A sample is offered at the output about 23 clocks after it is accepted (stage
 A, 3 generator stages, 18 CORDIC stages, FIFO write and FIFO output
 register). The unit accepts one sample per clock indefinitely when
 ``out_ready`` stays high and the coefficient stream delivers each line's words
-before the previous line ends. ``coef_ready`` and ``in_ready`` depend only on
-registers, and every port is held not ready in reset.
+before the previous line ends. ``in_ready``, ``coef_ready`` and
+``out_valid`` are registers, and the reset enters none of them as logic.
+Each ready flop is loaded with its condition formed from the next state of
+the credit count, stage A and the holding register, so the handshakes are
+the same on every clock as with the condition formed from the present
+state.
 
 Abort and reset
 ~~~~~~~~~~~~~~~
@@ -143,9 +147,47 @@ of that block until a sample with ``sol`` of another block is accepted. The
 dropped samples do not use coefficients. The held word for the next line is
 discarded unless the last line that started belongs to another block and was
 not its last line, so the coefficient source must restart with the first line
-of the next block after it aborts a block. When the aborted block sent the
-last live sample, the lane restarts at H. Reset clears the same state and
-holds every port not ready until it ends.
+of the next block after it aborts a block. A word taken on the abort clock
+is kept, so the source must offer only the restarted stream from that clock
+on. When the aborted block sent the last live sample, the lane restarts at
+H.
+
+Reset clears the same state. The port flops (``in_ready``, ``coef_ready``
+and the FIFO output valid) are reset like any other state, so every port
+goes idle on the first clock edge that samples the reset and stays idle
+until one edge after it ends. A transfer on that first edge completes as if
+it came before the reset. Because every unit of the
+processing domain enters reset on the same edge, the sample is lost with
+the rest of the pipeline contents, as any sample in flight would be.
+
+Coefficient fork
+~~~~~~~~~~~~~~~~
+
+The H and V engines of a pass take the same line words. ``coef_fork`` gives
+every engine its own copy of the coefficient store's stream, so that no
+engine's readiness reaches another engine's logic. Each consumer has a
+register for the word, a flag for room and a flag that it has taken the
+current word. A consumer loads the word when it has room and has not taken
+it, and the source's word retires when every consumer has it. The source's
+``in_ready`` is one gate of the room and taken flags, and a consumer's
+``out_valid`` is its own register, gated by ``abort``.
+
+On ``abort`` every copy is dropped and the taken flags clear. A word that a
+consumer holds is hidden during the abort clock, because the store may still
+offer the aborted block's next word on that clock and the rotator keeps a word
+taken then. A consumer takes at most one word every second clock, which is
+far more than one word per line needs.
+
+Stream register
+~~~~~~~~~~~~~~~
+
+``stream_register`` is a two-entry register stage (output register and skid)
+that an engine places between two of its blocks where their handshake would
+otherwise form one long path. Both directions leave from flops, and
+``in_ready`` is loaded from the next skid state, so neither the reset nor the
+downstream ready reaches the upstream logic. On ``abort`` it drops every
+word of ``abort_block``, which it finds at ``BLOCK_LSB`` in the data. It adds
+one clock of latency and no bubble.
 
 Verification
 ~~~~~~~~~~~~
@@ -172,7 +214,10 @@ Case                  Content
 
 At the end of every case the testbench also checks that every input credit
 has come back (``held`` is zero), which catches a FIFO that loses an entry
-without reporting it.
+without reporting it. In the reset cases every port must be idle on each
+reset edge after the first, and a sample that leaves on the first edge counts
+as delivered before the reset. With ``in_ready`` held high through reset,
+``reset_1`` fails this check.
 
 Every check was seen to fail on a planted fault. ``PLANT=angle`` (expected
 angle off by one) fails all rotator cases, ``PLANT=p2`` and ``PLANT=b4`` (one LSB on a
@@ -188,6 +233,24 @@ exhaustively. ``carry_cell`` runs it in Verilator, ``carry_cell_icarus`` in
 Icarus, and ``carry_cell_planted`` builds the model with ``PLANT_CCU2C``
 (the upper half reads the lower half's inject setting) and passes only if
 the testbench fails.
+
+After them, ``coef_fork`` runs ``tb_coef_fork`` with two consumers. The
+source sends 4,000 words with random stalls on every side, aborts at random
+(the old word still offered on the abort clock) and one reset in
+mid-traffic. Every
+consumer must receive every word of the current stream exactly once and in
+order, and nothing of an aborted stream after the abort clock.
+``coef_fork_planted`` builds a copy that shows a held word on the abort clock
+and passes only if the testbench fails. Keeping the taken flags through an
+abort, or the room flags high through reset, was also seen to fail it.
+
+``stream_register`` runs ``tb_stream_register``, which sends 6,000 words in
+blocks of 1 to 24 with random stalls, aborts the block being sent or the one
+before it at random and resets once in mid-traffic. Words of live blocks
+must leave in order and complete, and no word of an aborted block may leave
+after the abort clock. ``stream_register_planted`` keeps an aborted word in
+the skid and must fail. An ``in_ready`` held high (overflow) and an output
+register that ignores the abort were also seen to fail it.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -233,11 +296,42 @@ also reports a killed output word or a fetched entry killed on the same
 clock as retired. The earlier FIFO lost those credits, and with it the
 ``aborts_1`` case ends two credits short and fails the credit check.
 
+Registered ports
+^^^^^^^^^^^^^^^^
+
+With the ports registered (``in_ready`` and ``coef_ready`` loaded from the
+next state, the reset taken out of the port logic), the figures below come
+from ``SEED=n tests/unit/phase/ooc phase_rotator`` and
+``SEED=n tests/unit/phase/ooc phase_rotator CHANNELS=2`` for seeds 1 to 3 at
+commit 383b3a2, against the figures above (commit 8f71756, seeds 1 and 2).
+
+======== ====== ===== ===== ===== ============ ======================
+CHANNELS Design LUT4  CCU2C FF    TRELLIS_COMB Fmax (MHz), seeds 1-3
+======== ====== ===== ===== ===== ============ ======================
+1        before 313   692   2,632 2,151        167.8, 182.5, not run
+1        after  308   698   2,635 2,166        177.4, 183.2, 164.9
+2        before 309   692   2,632 2,147        179.8, 159.7, not run
+2        after  304   698   2,635 2,162        174.1, 177.2, 173.7
+======== ====== ===== ===== ===== ============ ======================
+
+No seed falls below 133 MHz. The worst path of seed 1 with one channel runs
+from the angle (``state_high[0]``) into the CORDIC quarter turn (1.71 ns of
+logic, 3.93 ns of routing), and that of seed 3 lies inside the output FIFO's
+LUT RAM. The six extra carry cells form the credit count less the retiring
+entries, so that the room test waits only for ``in_fire``.
+
+``coef_fork`` with the 120-bit line words and two consumers synthesizes to
+13 LUT4 and 246 FF, where the ``stream_slice`` that it replaces took 129
+LUT4 and 242 FF, because a consumer takes at most one word every second
+clock and needs no skid register. The top level has two forks, so it saves
+232 LUT4. ``stream_register`` at 53 bits takes 65 LUT4 and 109 FF. These
+counts come from ``synth_ecp5 -nowidelut`` on the module alone.
+
 Not done
 ~~~~~~~~
 
 The rounding of ``x`` and ``y`` in the last steps cannot be narrowed exactly,
 because every low bit can carry into the rounded result. The initial sums
 of ``phase_gen`` are still formed in parallel with the states, since lines
-of one sample may start on every clock. Timing has been run on seeds 1 and
-2 only.
+of one sample may start on every clock. The rotator alone has been timed on
+three seeds.

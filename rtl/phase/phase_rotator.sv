@@ -85,7 +85,9 @@ module phase_rotator
   end
 
   // Stage A, waits here for the line words
-  logic              a_valid, a_alive, a_start, a_first, a_go;
+  // No reset enters the port logic. The ready flops drop on the first edge of
+  // a reset and rise one edge after it ends.
+  logic              a_valid, a_alive, a_start, a_first, a_wait, a_go, a_hit, a_wait_next;
   cplx18_t           a_data;
   tag_t              a_tag;
   logic [USER_W-1:0] a_user;
@@ -94,20 +96,21 @@ module phase_rotator
   logic              next_valid, consume;
   line_coef_t        next_coef;
 
-  logic [FIFO_LOG2:0] held;
+  logic [FIFO_LOG2:0] held, held_next;
   logic [1:0]         retire;
 
-  assign a_go     = a_valid && (!(a_alive && a_start) || next_valid);
-  assign consume  = a_go && a_alive && a_start;
-  assign in_ready = !rst && (held < (FIFO_LOG2+1)'(2**FIFO_LOG2)) && (!a_valid || a_go);
+  assign a_go        = a_valid && (!a_wait || next_valid);
+  assign consume     = a_wait && next_valid;
+  assign a_hit       = abort && a_tag.block == abort_block;
+  assign a_wait_next = in_fire ? in_alive && in_start : a_wait && !a_go && !a_hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid <= 1'b0;
-    end else if (in_fire) begin
-      a_valid <= 1'b1;
-    end else if (a_go) begin
-      a_valid <= 1'b0;
+      a_wait  <= 1'b0;
+    end else begin
+      a_valid <= in_fire || (a_valid && !a_go);
+      a_wait  <= a_wait_next;
     end
 
     if (in_fire) begin
@@ -118,7 +121,7 @@ module phase_rotator
       a_tag   <= in_tag;
       a_user  <= in_user;
       if (in_start) a_block_coef <= block_coef;
-    end else if (abort && a_tag.block == abort_block) begin
+    end else if (a_hit) begin
       a_alive <= 1'b0;
     end
   end
@@ -126,25 +129,24 @@ module phase_rotator
   // Next line's words
   // An abort empties the holding register unless the word belongs to a line
   // of another block that is still running, because the coefficient source
-  // drops the aborted block's words too.
+  // drops the aborted block's words too. coef_ready is registered from the
+  // next state, as in_ready is, and equals !next_valid || consume.
   logic       last_valid, last_eob;
   logic [1:0] last_block;
+  logic       take, next_valid_next;
 
-  assign coef_ready = !rst && (!next_valid || consume);
+  assign take            = coef_valid && coef_ready;
+  assign next_valid_next = take || (next_valid && !consume &&
+                           !(abort && !(last_valid && last_block != abort_block && !last_eob)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_valid <= 1'b0;
+      coef_ready <= 1'b0;
       last_valid <= 1'b0;
     end else begin
-      if (coef_valid && coef_ready) begin
-        next_valid <= 1'b1;
-        next_coef  <= coef_data;
-      end else if (consume) begin
-        next_valid <= 1'b0;
-      end else if (abort && !(last_valid && last_block != abort_block && !last_eob)) begin
-        next_valid <= 1'b0;
-      end
+      next_valid <= next_valid_next;
+      coef_ready <= !next_valid_next || a_wait_next;
 
       if (consume) begin
         last_valid <= 1'b1;
@@ -152,6 +154,8 @@ module phase_rotator
         last_eob   <= a_tag.eob;
       end
     end
+
+    if (take) next_coef <= coef_data;
   end
 
   // Phase generator
@@ -236,19 +240,40 @@ module phase_rotator
     .retire     (retire)
   );
 
-  assign out_valid = fifo_valid && !rst;
+  assign out_valid = fifo_valid;
   assign {out_tag, out_user, out_data} = fifo_out[ENTRY_W-2:0];
 
   // Count entries between the input and the FIFO head
+  // in_ready is the registered form of room in the FIFO and a free stage A,
+  // formed from the next state of both. The room test is made for both
+  // values of in_fire ahead of it, because in_fire arrives late.
+  localparam logic [FIFO_LOG2:0] DEPTH = (FIFO_LOG2+1)'(2**FIFO_LOG2);
+
+  logic [FIFO_LOG2:0] held_kept;
+  logic               room_next;
+
+  assign held_kept = held - (FIFO_LOG2+1)'(retire);
+  assign held_next = held_kept + (FIFO_LOG2+1)'(in_fire);
+  assign room_next = in_fire ? held_kept < DEPTH - 1'b1 : held_kept < DEPTH;
+
   always_ff @(posedge clk)
-    if (rst) held <= '0;
-    else     held <= held + (FIFO_LOG2+1)'(in_fire) - (FIFO_LOG2+1)'(retire);
+    if (rst) begin
+      held     <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      held     <= held_next;
+      in_ready <= room_next && (!a_wait_next || next_valid_next);
+    end
 
   // Flag saturated samples as they leave
   always_ff @(posedge clk)
-    sat <= !rst && out_valid && out_ready && fifo_out[ENTRY_W-1];
+    sat <= out_valid && out_ready && fifo_out[ENTRY_W-1];
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && take)
+      assert (!next_valid || consume) else $error("phase_rotator: line words taken over a held word");
+
   always_ff @(posedge clk)
     if (!rst && flow_valid[LATENCY-1])
       assert (flow_block[LATENCY-1] == rot_side[USER_W + $bits(tag_t) - 1 -: $bits(tag_t)][LINE_W +: 2])

@@ -277,31 +277,24 @@ module focuser_top
 
   assign image_both_ready = &image_in_ready;
 
-  // coefficient streams, emptied on an abort because the sequencer restarts them
-  logic       coef0_slice_valid, coef1_slice_valid;
-  line_coef_t coef0_slice_data, coef1_slice_data;
-  logic       coef0_slice_ready, coef1_slice_ready;
+  // coefficient streams, one copy per channel, emptied on an abort because
+  // the sequencer restarts them
+  logic [1:0]       coef0_fork_valid, coef1_fork_valid, coef0_fork_ready, coef1_fork_ready;
+  line_coef_t [1:0] coef0_fork_data, coef1_fork_data;
 
-  stream_slice #(.WIDTH($bits(line_coef_t))) u_coef0_slice (
+  coef_fork #(.WIDTH($bits(line_coef_t))) u_coef0_fork (
     .clk(clk_proc), .rst(rst_unit[U_COEF]),
     .in_valid(coef0_valid), .in_ready(coef0_ready), .in_data(coef0_data),
-    .out_valid(coef0_slice_valid), .out_ready(coef0_slice_ready), .out_data(coef0_slice_data),
-    .abort(engine_abort), .abort_block(engine_abort_block)
+    .out_valid(coef0_fork_valid), .out_ready(coef0_fork_ready), .out_data(coef0_fork_data),
+    .abort(engine_abort)
   );
 
-  stream_slice #(.WIDTH($bits(line_coef_t))) u_coef1_slice (
+  coef_fork #(.WIDTH($bits(line_coef_t))) u_coef1_fork (
     .clk(clk_proc), .rst(rst_unit[U_COEF]),
     .in_valid(coef1_valid), .in_ready(coef1_ready), .in_data(coef1_data),
-    .out_valid(coef1_slice_valid), .out_ready(coef1_slice_ready), .out_data(coef1_slice_data),
-    .abort(engine_abort), .abort_block(engine_abort_block)
+    .out_valid(coef1_fork_valid), .out_ready(coef1_fork_ready), .out_data(coef1_fork_data),
+    .abort(engine_abort)
   );
-
-  logic [1:0]             chan_coef0_in_ready, chan_coef1_in_ready;
-  logic [1:0]             chan_coef0_valid, chan_coef1_valid, chan_coef0_ready;
-  line_coef_t [1:0]       chan_coef0_data, chan_coef1_data;
-
-  assign coef0_slice_ready = &chan_coef0_in_ready;
-  assign coef1_slice_ready = &chan_coef1_in_ready;
 
   // detection to Ethernet, one slice per channel
   logic [1:0]      pix_valid, pix_ready;
@@ -322,25 +315,8 @@ module focuser_top
 
     assign chan_rd_ready[channel] = pass_two ? dop_in_ready[channel] : az_in_ready[channel];
 
-    stream_slice #(.WIDTH($bits(line_coef_t))) u_coef0_slice (
-      .clk(clk_proc), .rst(rst_unit[U_COEF]),
-      .in_valid(coef0_slice_valid & coef0_slice_ready), .in_ready(chan_coef0_in_ready[channel]),
-      .in_data(coef0_slice_data),
-      .out_valid(chan_coef0_valid[channel]), .out_ready(chan_coef0_ready[channel]),
-      .out_data(chan_coef0_data[channel]),
-      .abort(engine_abort), .abort_block(engine_abort_block)
-    );
-
-    assign chan_coef0_ready[channel] = pass_two ? dop_a_ready[channel] : az_coef_ready[channel];
-
-    stream_slice #(.WIDTH($bits(line_coef_t))) u_coef1_slice (
-      .clk(clk_proc), .rst(rst_unit[U_COEF]),
-      .in_valid(coef1_slice_valid & coef1_slice_ready), .in_ready(chan_coef1_in_ready[channel]),
-      .in_data(coef1_slice_data),
-      .out_valid(chan_coef1_valid[channel]), .out_ready(dop_b_ready[channel]),
-      .out_data(chan_coef1_data[channel]),
-      .abort(engine_abort), .abort_block(engine_abort_block)
-    );
+    assign coef0_fork_ready[channel] = pass_two ? dop_a_ready[channel] : az_coef_ready[channel];
+    assign coef1_fork_ready[channel] = dop_b_ready[channel];
 
     stream_slice #(.WIDTH(C18 + TW), .BLOCK_LSB(BL)) u_image_slice (
       .clk(clk_proc), .rst(rst_unit[U_DET + channel]),
@@ -357,8 +333,8 @@ module focuser_top
     ) u_azimuth (
       .clk(clk_proc), .rst(rst_unit[U_AZ + channel]),
       .compress(pass_three), .block_c,
-      .coef_valid(chan_coef0_valid[channel] & ~pass_two), .coef_ready(az_coef_ready[channel]),
-      .coef_data(chan_coef0_data[channel]),
+      .coef_valid(coef0_fork_valid[channel] & ~pass_two), .coef_ready(az_coef_ready[channel]),
+      .coef_data(coef0_fork_data[channel]),
       .in_valid(chan_rd_valid[channel] & ~pass_two), .in_ready(az_in_ready[channel]),
       .in_data(chan_rd_data[channel]), .in_tag(chan_rd_tag[channel]),
       .out_valid(az_out_valid[channel]), .out_ready(az_out_ready),
@@ -371,10 +347,10 @@ module focuser_top
     ) u_doppler (
       .clk(clk_proc), .rst(rst_unit[U_DOP + channel]),
       .block_a, .block_b,
-      .coef_a_valid(chan_coef0_valid[channel] & pass_two), .coef_a_ready(dop_a_ready[channel]),
-      .coef_a_data(chan_coef0_data[channel]),
-      .coef_b_valid(chan_coef1_valid[channel] & pass_two), .coef_b_ready(dop_b_ready[channel]),
-      .coef_b_data(chan_coef1_data[channel]),
+      .coef_a_valid(coef0_fork_valid[channel] & pass_two), .coef_a_ready(dop_a_ready[channel]),
+      .coef_a_data(coef0_fork_data[channel]),
+      .coef_b_valid(coef1_fork_valid[channel] & pass_two), .coef_b_ready(dop_b_ready[channel]),
+      .coef_b_data(coef1_fork_data[channel]),
       .in_valid(chan_rd_valid[channel] & pass_two), .in_ready(dop_in_ready[channel]),
       .in_data(chan_rd_data[channel]), .in_tag(chan_rd_tag[channel]),
       .out_valid(dop_out_valid[channel]), .out_ready(wr_ready & pass_two),
