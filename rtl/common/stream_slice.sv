@@ -36,26 +36,36 @@ module stream_slice #(
   assign skid_kill = hit(skid_data);
 
   // Both directions leave from flops, so a stream that crosses the device
-  // has no combinational path from one unit into the next.
-  assign in_ready = ~skid_valid & ~rst;
+  // has no combinational path from one unit into the next. Clear running as
+  // soon as reset asserts, so the port closes without rst in its logic.
+  logic running, advance;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
+
+  assign in_ready = running & ~skid_valid;
+  assign advance  = out_ready || !out_valid;
+
+  always_ff @(posedge clk) begin
+    if (advance) out_data <= skid_valid ? skid_data : in_data;
+    if (!advance && in_valid && in_ready) skid_data <= in_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (out_ready || !out_valid) begin
+    end else if (advance) begin
       if (skid_valid) begin
-        out_data   <= skid_data;
         out_valid  <= ~skid_kill;
         skid_valid <= 1'b0;
       end else begin
-        out_data   <= in_data;
         out_valid  <= in_valid & in_keep;
       end
     end else begin
       if (out_kill) out_valid <= 1'b0;
       if (in_valid && in_ready) begin
-        skid_data  <= in_data;
         skid_valid <= in_keep;
       end else if (skid_kill) begin
         skid_valid <= 1'b0;

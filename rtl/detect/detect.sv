@@ -77,8 +77,15 @@ module detect
   logic               even_sob;
   logic [MAG_LOG2:0]  mag_held;
   logic [1:0]         mag_retire;
+  logic               running;
 
-  assign in_ready    = !rst && (mag_held < (MAG_LOG2+1)'(2**MAG_LOG2));
+  // Clear running as soon as reset asserts, so both ports close without rst
+  // in their logic.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
+
+  assign in_ready    = running && !mag_held[MAG_LOG2];
   assign in_fire     = in_valid && in_ready;
   assign in_position = in_tag.sol ? '0 : position;
   assign in_odd      = in_tag.line[0];
@@ -99,8 +106,7 @@ module detect
       if (in_fire) position <= in_position + 1'b1;
 
       if (abort) begin
-        discard       <= 1'b1;
-        discard_block <= abort_block;
+        discard <= 1'b1;
       end else if (in_fire && in_tag.sol && in_tag.block != discard_block) begin
         discard <= 1'b0;
       end
@@ -108,13 +114,21 @@ module detect
       if (abort && even_block == abort_block) begin
         even_done <= 1'b0;
       end else if (in_fire && in_alive && !in_odd) begin
-        even_done  <= in_last;
-        even_pair  <= in_tag.line[LINE_W-1:1];
-        even_block <= in_tag.block;
-        if (in_tag.sol) even_sob <= in_tag.sob;
+        even_done <= in_last;
       end else if (in_fire && in_alive && in_odd && in_last) begin
         even_done <= 1'b0;
       end
+    end
+  end
+
+  // The fields below are read only while their flag above is set.
+  always_ff @(posedge clk) begin
+    if (abort) discard_block <= abort_block;
+
+    if (!(abort && even_block == abort_block) && in_fire && in_alive && !in_odd) begin
+      even_pair  <= in_tag.line[LINE_W-1:1];
+      even_block <= in_tag.block;
+      if (in_tag.sol) even_sob <= in_tag.sob;
     end
   end
 
@@ -275,20 +289,27 @@ module detect
       reader_busy <= 1'b0;
     end else begin
       if (pair_end) begin
-        write_map    <= !write_map;
-        read_map     <= write_map;
-        reader_busy  <= 1'b1;
-        reader_count <= '0;
-        reader_block <= head.block;
-        reader_pair  <= pair_number;
-        reader_sob   <= pair_sob;
-        reader_eob   <= pair_eob;
+        write_map   <= !write_map;
+        read_map    <= write_map;
+        reader_busy <= 1'b1;
       end else if (abort && reader_block == abort_block) begin
         reader_busy <= 1'b0;
-      end else if (reader_go) begin
-        reader_count <= reader_count + 1'b1;
-        if (reader_count == (K_W+1)'(HALF - 1)) reader_busy <= 1'b0;
+      end else if (reader_go && reader_count == (K_W+1)'(HALF - 1)) begin
+        reader_busy <= 1'b0;
       end
+    end
+  end
+
+  // The readout fields matter only while reader_busy is set.
+  always_ff @(posedge clk) begin
+    if (pair_end) begin
+      reader_count <= '0;
+      reader_block <= head.block;
+      reader_pair  <= pair_number;
+      reader_sob   <= pair_sob;
+      reader_eob   <= pair_eob;
+    end else if (!(abort && reader_block == abort_block) && reader_go) begin
+      reader_count <= reader_count + 1'b1;
     end
   end
 
@@ -407,7 +428,7 @@ module detect
     .retire     (out_retire)
   );
 
-  assign out_valid = pixel_valid && !rst;
+  assign out_valid = pixel_valid && running;
   assign {out_pixel, out_tag} = pixel_word;
 
   always_ff @(posedge clk)

@@ -59,10 +59,16 @@ module fft_reorder
   logic [PW-1:0] write_pos, read_pos;
   tag_t          rec_tag [2];
   tag_t          read_tag, write_tag;
-  logic          pending, accept, keep, issue, room, skip;
+  logic          pending, accept, keep, issue, room, skip, running;
+
+  // Clear running as soon as reset asserts, so the port closes without rst
+  // in its logic.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
 
   assign pending  = written != read;
-  assign in_ready = !rst && (!pending || write_pos < read_pos);
+  assign in_ready = running && (!pending || write_pos < read_pos);
   assign accept   = in_valid && in_ready;
   assign keep     = accept && !(abort && in_tag.block == abort_block)
                     && (write_pos != '0 || in_tag.sol);
@@ -82,12 +88,14 @@ module fft_reorder
       if (keep) begin
         write_pos <= write_pos + 1'b1;
         if (write_pos == PW'(NCH - 1)) written <= written + 1'b1;
-        if (write_pos == '0) rec_tag[written[0]] <= in_tag;
       end
       if (abort && write_pos != '0 && write_tag.block == abort_block)
         write_pos <= '0;
     end
   end
+
+  always_ff @(posedge clk)
+    if (keep && write_pos == '0) rec_tag[written[0]] <= in_tag;
 
   // read side
   typedef struct packed {

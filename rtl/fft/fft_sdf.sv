@@ -90,11 +90,17 @@ module fft_sdf
   } entry_t;
 
   entry_t head, spare, incoming;
-  logic   head_valid, spare_valid, head_pop;
+  logic   head_valid, spare_valid, head_pop, running;
+
+  // Clear running as soon as reset asserts, so the port closes without rst
+  // in its logic. Reset is released on the clock.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
 
   // Two registered entries in front of the stages keep the step decision to
   // a few plain flip-flops.
-  assign in_ready = !rst && !spare_valid;
+  assign in_ready = running && !spare_valid;
   assign incoming = {in_inverse, in_tag, in_data};
 
   entry_t head_next;
@@ -192,9 +198,8 @@ module fft_sdf
 
       // open a real or a dummy frame
       if (step && at_start) begin
-        fill          <= dummy;
-        current_real  <= take;
-        current_block <= head.tag.block;
+        fill         <= dummy;
+        current_real <= take;
         if (take) flush <= head.tag.eob;
       end
       if (step && at_end) fill <= 1'b0;
@@ -209,6 +214,9 @@ module fft_sdf
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (step && at_start) current_block <= head.tag.block;
 
   // output position and record upkeep
   logic [CW-1:0] out_count;
@@ -268,11 +276,15 @@ module fft_sdf
         rec_real[open_index]    <= open_real;
         rec_emit[open_index]    <= open_emit && !(abort && open_tag.block == abort_block);
         rec_inverse[open_index] <= open_inverse;
-        rec_tag[open_index]     <= open_tag;
-        rec_block[open_index]   <= open_tag.block;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (open_frame) begin
+      rec_tag[open_index]   <= open_tag;
+      rec_block[open_index] <= open_tag.block;
+    end
 
   // A fixed direction makes the inverse flags constant in every stage.
   logic [3:0] stage_inverse;

@@ -35,12 +35,18 @@ module fft_store
   entry_t      entry, head;
   logic [16:0] store_re, store_im;
   logic [2:0]  level;
-  logic        held;
+  logic        held, running;
   cplx18_t     held_data;
   tag_t        held_tag;
 
+  // Clear running as soon as reset asserts, so the port closes without rst
+  // in its logic.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
+
   // hold each sample for a clock ahead of the conversion
-  assign in_ready = !rst && 3'(level) + 3'(held) <= 3'd2;
+  assign in_ready = running && 3'(level) + 3'(held) <= 3'd2;
 
   always_ff @(posedge clk) begin
     held      <= !rst && in_valid && in_ready && !(abort && in_tag.block == abort_block);

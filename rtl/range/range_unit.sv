@@ -35,12 +35,25 @@ module range_unit
 );
 
   // split each pair into H then V
-  logic    pair_valid, lane, fwd_ready;
+  logic    pair_valid, lane, fwd_ready, running;
   cplx16_t pair_h, pair_v;
   tag_t    pair_tag, lane_tag;
   cplx18_t lane_data;
 
-  assign in_ready = !rst && (!pair_valid || lane && fwd_ready);
+  // Clear running as soon as reset asserts, so the port closes without rst
+  // in its logic.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
+
+  assign in_ready = running && (!pair_valid || lane && fwd_ready);
+
+  always_ff @(posedge clk)
+    if (in_valid && in_ready) begin
+      pair_h   <= in_h;
+      pair_v   <= in_v;
+      pair_tag <= in_tag;
+    end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,12 +62,7 @@ module range_unit
     end else begin
       if (pair_valid && fwd_ready) lane <= !lane;
       if (pair_valid && fwd_ready && lane) pair_valid <= 1'b0;
-      if (in_valid && in_ready) begin
-        pair_valid <= 1'b1;
-        pair_h     <= in_h;
-        pair_v     <= in_v;
-        pair_tag   <= in_tag;
-      end
+      if (in_valid && in_ready) pair_valid <= 1'b1;
 
       // drop a half-sent pair of an aborted block
       if (abort && pair_valid && pair_tag.block == abort_block
@@ -160,6 +168,19 @@ module range_unit
   assign take_v    = inv_valid && inv_ready && inv_chan && live && h_held;
 
   always_ff @(posedge clk) begin
+    if (take_h) begin
+      h_data <= {store_re[15:0], store_im[15:0]};
+      h_tag  <= inv_tag;
+    end
+    if (take_v) begin
+      out_h       <= h_data;
+      out_v       <= {store_re[15:0], store_im[15:0]};
+      out_tag     <= inv_tag;
+      out_tag.sol <= h_tag.sol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       h_held    <= 1'b0;
       out_valid <= 1'b0;
@@ -167,18 +188,10 @@ module range_unit
     end else begin
       store_sat <= (take_h || take_v) && (store_re[16] || store_im[16]);
       if (out_valid && out_ready) out_valid <= 1'b0;
-      if (take_h) begin
-        h_held <= 1'b1;
-        h_data <= {store_re[15:0], store_im[15:0]};
-        h_tag  <= inv_tag;
-      end
+      if (take_h) h_held <= 1'b1;
       if (take_v) begin
-        h_held      <= 1'b0;
-        out_valid   <= 1'b1;
-        out_h       <= h_data;
-        out_v       <= {store_re[15:0], store_im[15:0]};
-        out_tag     <= inv_tag;
-        out_tag.sol <= h_tag.sol;
+        h_held    <= 1'b0;
+        out_valid <= 1'b1;
       end
 
       // drop held halves of an aborted block
