@@ -58,7 +58,7 @@ module fft_sdf
     for (int s = 0; s < stage; s++) begin
       lag += ((1 << (M - s - 1)) * CHANNELS) + 1;
       if (has_turn(s)) lag += 1;
-      if (has_twiddle(s)) lag += is_w8(s) ? 6 : 5;
+      if (has_twiddle(s)) lag += is_w8(s) ? 7 : 6;
       lag -= 1;
     end
     return lag;
@@ -82,11 +82,10 @@ module fft_sdf
     $error("fft_sdf: latency exceeds three frames");
   end
 
-  // input buffer
+  // input buffer, the tag and direction of each entry
   typedef struct packed {
-    logic    inverse;
-    tag_t    tag;
-    cplx18_t data;
+    logic inverse;
+    tag_t tag;
   } entry_t;
 
   entry_t head, spare, incoming;
@@ -101,7 +100,7 @@ module fft_sdf
   // Two registered entries in front of the stages keep the step decision to
   // a few plain flip-flops.
   assign in_ready = running && !spare_valid;
-  assign incoming = {in_inverse, in_tag, in_data};
+  assign incoming = {in_inverse, in_tag};
 
   entry_t head_next;
   logic   head_load, head_next_valid, spare_next_valid;
@@ -143,6 +142,21 @@ module fft_sdf
     end
   end
 
+  // The samples of the head and the spare sit in two slots, the head's at
+  // head_slot. An input is written to the spare slot, and the head moves by
+  // turning head_slot, so the step never enables the sample registers.
+  cplx18_t [1:0] slot;
+  logic          head_slot;
+  cplx18_t       head_data;
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) slot[!head_slot] <= in_data;
+    if (rst) head_slot <= 1'b0;
+    else if (head_load) head_slot <= !head_slot;
+  end
+
+  assign head_data = slot[head_slot];
+
   // frame records
   logic [3:0] rec_real, rec_emit, rec_inverse;
   tag_t       rec_tag [4];
@@ -167,10 +181,15 @@ module fft_sdf
   assign step     = room && (take || dummy);
   assign head_pop = step && take || discard;
 
+  // Load the first stage on every clock, because stage 0 reads it only after
+  // a step. A step takes the head unless it is a dummy, which is zero, and
+  // that choice needs no step, so the step keeps a small fan-out.
   cplx18_t stage_in [M+1];
+  logic    zero;
 
-  always_ff @(posedge clk)
-    if (step) stage_in[0] <= take ? head.data : '0;
+  assign zero = fill || at_start && !(head_valid && head.tag.sol);
+
+  always_ff @(posedge clk) stage_in[0] <= zero ? '0 : head_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin

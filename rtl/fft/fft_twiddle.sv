@@ -39,21 +39,52 @@ module fft_twiddle
   logic [1:0]       quarter;
   logic [EW-1:0]    exponent;
   logic [2:0]       inverse;
-  logic [35:0]      rom_data, tw;
+  logic [35:0]      tw;
   logic signed [17:0] c, d;
 
   // Table of W_K**e, read at a stride of the largest table. Tables of 24
   // entries and more go to block RAM, which costs far less than the logic.
+  // A block RAM output has no register and a slow clock-to-output, so each
+  // RAM of 512 words feeds a register of its own and the RAMs are selected
+  // after it.
   if (SIZE >= 24) begin : g_block_rom
-    (* rom_style = "block" *) logic [35:0] rom [SIZE];
-    initial for (int i = 0; i < SIZE; i++) rom[i] = fft_twiddle_pkg::TWIDDLE[36 * i * STRIDE +: 36];
+    localparam int ALOG2 = EW < 9 ? EW : 9;
+    localparam int BANKS = (SIZE + 511) / 512;
+    localparam int SW    = EW > 9 ? EW - 9 : 1;
+
+    logic [BANKS-1:0][35:0] bank_data, bank_word;
+    logic [SW-1:0]          select [2];
+
+    for (genvar k = 0; k < BANKS; k++) begin : g_bank
+      localparam int FIRST = 512 * k;
+      localparam int COUNT = SIZE - FIRST < 512 ? SIZE - FIRST : 512;
+
+      (* rom_style = "block" *) logic [35:0] rom [1 << ALOG2];
+      initial for (int i = 0; i < COUNT; i++)
+        rom[i] = fft_twiddle_pkg::TWIDDLE[36 * (FIRST + i) * STRIDE +: 36];
+      always_ff @(posedge clk)
+        if (step) begin
+          bank_data[k] <= rom[exponent[ALOG2-1:0]];
+          bank_word[k] <= bank_data[k];
+        end
+    end
+
     always_ff @(posedge clk)
-      if (step) rom_data <= rom[exponent];
+      if (step) begin
+        select[0] <= SW'(exponent >> 9);
+        select[1] <= select[0];
+      end
+
+    assign tw = bank_word[BANKS > 1 ? select[1] : '0];
   end else begin : g_logic_rom
     logic [35:0] rom [SIZE];
+    logic [35:0] rom_data;
     initial for (int i = 0; i < SIZE; i++) rom[i] = fft_twiddle_pkg::TWIDDLE[36 * i * STRIDE +: 36];
     always_ff @(posedge clk)
-      if (step) rom_data <= rom[exponent];
+      if (step) begin
+        rom_data <= rom[exponent];
+        tw       <= rom_data;
+      end
   end
 
   always_ff @(posedge clk)
@@ -73,7 +104,6 @@ module fft_twiddle
       endcase
       inverse[0] <= rec_inverse[tw_count[CW-1 -: 2]];
       inverse[1] <= inverse[0];
-      tw         <= rom_data;
       inverse[2] <= inverse[1];
 
       // conjugate for the inverse transform
@@ -90,25 +120,24 @@ module fft_twiddle
 
   // Take the frame of each product from the address counter, LEAD steps
   // earlier, to avoid a second counter.
-  logic [LEAD+3:0] real_line;
+  logic [LEAD+4:0] real_line;
 
   always_ff @(posedge clk)
-    if (step) real_line <= {real_line[LEAD+2:0], rec_real[tw_count[CW-1 -: 2]]};
+    if (step) real_line <= {real_line[LEAD+3:0], rec_real[tw_count[CW-1 -: 2]]};
 
-  // sum, then round and clamp
+  // sum, round and clamp, one stage each
   logic signed [36:0] sum_re, sum_im;
   logic signed [21:0] round_re, round_im;
 
-  assign round_re = ($signed(sum_re[36:15]) + 22'sd1) >>> 1;
-  assign round_im = ($signed(sum_im[36:15]) + 22'sd1) >>> 1;
-
   always_ff @(posedge clk) begin
     if (step) begin
-      sum_re <= 37'(ac) - 37'(bd);
-      sum_im <= 37'(ad) + 37'(bc);
-      y      <= {sat18(40'(round_re)), sat18(40'(round_im))};
+      sum_re   <= 37'(ac) - 37'(bd);
+      sum_im   <= 37'(ad) + 37'(bc);
+      round_re <= ($signed(sum_re[36:15]) + 22'sd1) >>> 1;
+      round_im <= ($signed(sum_im[36:15]) + 22'sd1) >>> 1;
+      y        <= {sat18(40'(round_re)), sat18(40'(round_im))};
     end
-    sat <= step && real_line[LEAD+3] && (over18(40'(round_re)) || over18(40'(round_im)));
+    sat <= step && real_line[LEAD+4] && (over18(40'(round_re)) || over18(40'(round_im)));
   end
 
 endmodule

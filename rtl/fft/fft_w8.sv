@@ -18,7 +18,7 @@ module fft_w8
   output logic       sat
 );
 
-  // W_8 = (46341, -46341) and 46341 = 9 * 19 * 271
+  // W_8 = (46341, -46341) and 46341 = 181 * 256 + 5
   localparam int CB = CHANNELS == 2 ? 1 : 0;
   localparam int PW = LOG2N + CB;
   localparam int CW = PW + 2;
@@ -37,78 +37,100 @@ module fft_w8
   assign inverse  = rec_inverse[count[CW-1 -: 2]];
 
   // sum and difference
-  logic signed [19:0] sp, sm;
+  logic signed [19:0] sum, difference;
   logic [1:0]         e1;
   logic               inv1;
-  logic [4:0]         real_line;
+  logic [5:0]         real_line;
   cplx18_t            x1;
 
   always_ff @(posedge clk)
     if (step) begin
-      sp        <= 20'(x.re) + 20'(x.im);
-      sm        <= 20'(x.im) - 20'(x.re);
-      x1        <= x;
-      e1        <= exponent;
-      inv1      <= inverse;
-      real_line <= {real_line[3:0], rec_real[count[CW-1 -: 2]]};
+      sum        <= 20'(x.re) + 20'(x.im);
+      difference <= 20'(x.im) - 20'(x.re);
+      x1         <= x;
+      e1         <= exponent;
+      inv1       <= inverse;
+      real_line  <= {real_line[4:0], rec_real[count[CW-1 -: 2]]};
     end
 
-  // pick the operands, or the trivial result for exponents 0 and 2
-  logic signed [19:0] op_re, op_im;
-  cplx18_t            pass [4];
-  logic [3:0]         bypass, pass_sat;
+  // Pick the operand of each part and defer its sign to the rounding, so
+  // that no negation is built in front of the constant multiplier. The real
+  // part takes the difference for W_8**3 forward and W_8 inverse. Exponents
+  // 0 and 2 pass the sample, with its parts swapped for W_8**2, and enter
+  // the rounding as the product with 65536.
+  logic signed [19:0] u_re, u_im;
+  logic [3:0]         flip_re, flip_im;
+  logic [2:0]         bypass;
+  logic               swap;
+  cplx18_t [2:0]      pass;
+
+  assign swap = inv1 ^ e1[1];
 
   always_ff @(posedge clk)
     if (step) begin
-      case ({inv1, e1[0]})
-        2'b01:   begin op_re <= e1[1] ? sm : sp;  op_im <= e1[1] ? -sp : sm; end
-        2'b11:   begin op_re <= e1[1] ? -sp : -sm; op_im <= e1[1] ? -sm : sp; end
-        default: begin op_re <= '0; op_im <= '0; end
-      endcase
-      bypass[0] <= !e1[0];
-      if (!e1[1]) begin
-        pass[0]     <= x1;
-        pass_sat[0] <= 1'b0;
-      end else if (inv1) begin
-        pass[0]     <= {neg18(x1.im), x1.re};
-        pass_sat[0] <= x1.im == -18'sd131072;
-      end else begin
-        pass[0]     <= {x1.im, neg18(x1.re)};
-        pass_sat[0] <= x1.re == -18'sd131072;
+      u_re       <= swap ? difference : sum;
+      u_im       <= swap ? sum : difference;
+      pass[0]    <= e1[1] ? {x1.im, x1.re} : x1;
+      bypass[0]  <= !e1[0];
+      flip_re[0] <= inv1 && (e1[0] || e1[1]);
+      flip_im[0] <= e1[1] && (e1[0] || !inv1);
+      for (int i = 1; i < 3; i++) begin
+        pass[i]   <= pass[i-1];
+        bypass[i] <= bypass[i-1];
       end
       for (int i = 1; i < 4; i++) begin
-        pass[i]     <= pass[i-1];
-        bypass[i]   <= bypass[i-1];
-        pass_sat[i] <= pass_sat[i-1];
+        flip_re[i] <= flip_re[i-1];
+        flip_im[i] <= flip_im[i-1];
       end
     end
 
-  // multiply by 9, 19 and 271 in turn
-  logic signed [23:0] m9_re, m9_im;
-  logic signed [28:0] m171_re, m171_im;
+  // multiply by 5, then 181, then form 181 * 256 + 5
+  logic signed [22:0] p5_re, p5_im, q5_re, q5_im;
+  logic signed [19:0] u1_re, u1_im;
+  logic signed [27:0] p181_re, p181_im;
   logic signed [36:0] m_re, m_im;
+
+  always_ff @(posedge clk)
+    if (step) begin
+      p5_re   <= (23'(u_re) <<< 2) + 23'(u_re);
+      p5_im   <= (23'(u_im) <<< 2) + 23'(u_im);
+      u1_re   <= u_re;
+      u1_im   <= u_im;
+      p181_re <= (28'(p5_re) <<< 5) + (28'(p5_re) <<< 2) + 28'(u1_re);
+      p181_im <= (28'(p5_im) <<< 5) + (28'(p5_im) <<< 2) + 28'(u1_im);
+      q5_re   <= p5_re;
+      q5_im   <= p5_im;
+      if (bypass[2]) begin
+        m_re <= 37'(pass[2].re) <<< 16;
+        m_im <= 37'(pass[2].im) <<< 16;
+      end else begin
+        m_re <= (37'(p181_re) <<< 8) + 37'(q5_re);
+        m_im <= (37'(p181_im) <<< 8) + 37'(q5_im);
+      end
+    end
+
+  // Round the product or its negation. -m = ~m + 1, and the + 1 carries
+  // into bit 15 only when m[14:0] is zero, so the rounding adds 1 or 2 to
+  // the upper bits and the low bits need no adder.
+  function automatic logic signed [21:0] round_signed(input logic signed [36:0] m, input logic flip);
+    logic carry;
+    logic signed [22:0] w;
+    carry = flip && m[14:0] == '0;
+    w     = 23'($signed(m[36:15] ^ {22{flip}})) + 23'({carry, !carry});
+    return w[22:1];
+  endfunction
+
   logic signed [21:0] round_re, round_im;
 
   always_ff @(posedge clk)
     if (step) begin
-      m9_re   <= (24'(op_re) <<< 3) + 24'(op_re);
-      m9_im   <= (24'(op_im) <<< 3) + 24'(op_im);
-      m171_re <= (29'(m9_re) <<< 4) + (29'(m9_re) <<< 1) + 29'(m9_re);
-      m171_im <= (29'(m9_im) <<< 4) + (29'(m9_im) <<< 1) + 29'(m9_im);
-      m_re    <= (37'(m171_re) <<< 8) + (37'(m171_re) <<< 4) - 37'(m171_re);
-      m_im    <= (37'(m171_im) <<< 8) + (37'(m171_im) <<< 4) - 37'(m171_im);
+      round_re <= round_signed(m_re, flip_re[3]);
+      round_im <= round_signed(m_im, flip_im[3]);
     end
-
-  assign round_re = ($signed(m_re[36:15]) + 22'sd1) >>> 1;
-  assign round_im = ($signed(m_im[36:15]) + 22'sd1) >>> 1;
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      if (bypass[3]) y <= pass[3];
-      else y <= {sat18(40'(round_re)), sat18(40'(round_im))};
-    end
-    sat <= step && real_line[4]
-           && (bypass[3] ? pass_sat[3] : over18(40'(round_re)) || over18(40'(round_im)));
+    if (step) y <= {sat18(40'(round_re)), sat18(40'(round_im))};
+    sat <= step && real_line[5] && (over18(40'(round_re)) || over18(40'(round_im)));
   end
 
 endmodule
