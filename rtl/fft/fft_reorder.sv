@@ -58,7 +58,9 @@ module fft_reorder
   logic [2:0]    written, read;
   logic [PW-1:0] write_pos, read_pos;
   tag_t          rec_tag [2];
-  tag_t          read_tag, write_tag;
+  tag_t          read_tag, open_tag;
+  logic [1:0]    write_block;
+  logic          open_write, open_slot;
   logic          pending, accept, keep, issue, room, skip, running;
 
   // Clear running as soon as reset asserts, so the port closes without rst
@@ -73,8 +75,7 @@ module fft_reorder
   assign keep     = accept && !(abort && in_tag.block == abort_block)
                     && (write_pos != '0 || in_tag.sol);
 
-  assign read_tag  = rec_tag[read[0]];
-  assign write_tag = rec_tag[written[0]];
+  assign read_tag = rec_tag[read[0]];
 
   // write side
   always_ff @(posedge clk)
@@ -89,13 +90,21 @@ module fft_reorder
         write_pos <= write_pos + 1'b1;
         if (write_pos == PW'(NCH - 1)) written <= written + 1'b1;
       end
-      if (abort && write_pos != '0 && write_tag.block == abort_block)
+      if (abort && write_pos != '0 && write_block == abort_block)
         write_pos <= '0;
     end
   end
 
-  always_ff @(posedge clk)
-    if (keep && write_pos == '0) rec_tag[written[0]] <= in_tag;
+  // Write the frame's tag a clock after its first sample, to keep the wide
+  // enable off the handshake. The reader needs it only when the frame is
+  // complete, and the abort test takes the block from its own register.
+  always_ff @(posedge clk) begin
+    open_write <= keep && write_pos == '0;
+    open_slot  <= written[0];
+    open_tag   <= in_tag;
+    if (keep && write_pos == '0) write_block <= in_tag.block;
+    if (open_write) rec_tag[open_slot] <= open_tag;
+  end
 
   // read side
   typedef struct packed {

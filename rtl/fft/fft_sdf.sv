@@ -350,17 +350,31 @@ module fft_sdf
     end
   end
 
-  // count saturated samples, one stage at a time, then in total
+  // Count saturated samples one stage at a time, then by groups of four
+  // neighbouring stages, then in total, so that no sum spans the pipeline in
+  // one clock.
+  localparam int GROUPS = (M + 3) / 4;
+
   logic [1:0] stage_sat [M];
+  logic [3:0] group_sum [GROUPS];
+  logic [3:0] group_sat [GROUPS];
   logic [7:0] sat_sum;
 
   always_ff @(posedge clk)
     for (int s = 0; s < M; s++)
       stage_sat[s] <= 2'(bfly_sat[s][0]) + 2'(bfly_sat[s][1]) + 2'(rot_sat[s]);
 
+  always_comb
+    for (int g = 0; g < GROUPS; g++) begin
+      group_sum[g] = '0;
+      for (int s = 4 * g; s < 4 * g + 4 && s < M; s++) group_sum[g] += 4'(stage_sat[s]);
+    end
+
+  always_ff @(posedge clk) group_sat <= group_sum;
+
   always_comb begin
     sat_sum = '0;
-    for (int s = 0; s < M; s++) sat_sum += 8'(stage_sat[s]);
+    for (int g = 0; g < GROUPS; g++) sat_sum += 8'(group_sat[g]);
   end
 
   always_ff @(posedge clk)

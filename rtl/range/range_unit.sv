@@ -99,6 +99,21 @@ module range_unit
     .abort(abort), .abort_block(abort_block), .sat_events(fwd_sat)
   );
 
+  // Register the stream into the reorder buffer, whose write handshake
+  // otherwise runs through the output buffer of the transform.
+  localparam int TAG_W = $bits(tag_t);
+
+  logic    slice_valid, slice_ready;
+  cplx18_t slice_data;
+  tag_t    slice_tag;
+
+  stream_slice #(.WIDTH($bits(cplx18_t) + TAG_W), .BLOCK_LSB(TAG_W - 6)) forward_slice (
+    .clk(clk), .rst(rst),
+    .in_valid(fwd_valid), .in_ready(fwd_out_ready), .in_data({fwd_data, fwd_tag}),
+    .out_valid(slice_valid), .out_ready(slice_ready), .out_data({slice_data, slice_tag}),
+    .abort(abort), .abort_block(abort_block)
+  );
+
   // centered order
   logic    ctr_valid, ctr_ready;
   cplx18_t ctr_data;
@@ -106,7 +121,7 @@ module range_unit
 
   fft_reorder #(.LOG2N(RANGE_LOG2), .CHANNELS(2)) reorder (
     .clk(clk), .rst(rst),
-    .in_valid(fwd_valid), .in_ready(fwd_out_ready), .in_data(fwd_data), .in_tag(fwd_tag),
+    .in_valid(slice_valid), .in_ready(slice_ready), .in_data(slice_data), .in_tag(slice_tag),
     .out_valid(ctr_valid), .out_ready(ctr_ready), .out_data(ctr_data), .out_tag(ctr_tag),
     .out_pos(), .out_chan(),
     .abort(abort), .abort_block(abort_block)

@@ -16,7 +16,7 @@ FFT_FILES = [
     "rtl/fft/fft_fifo.sv", "rtl/fft/fft_delay.sv", "rtl/fft/fft_bfly.sv",
     "rtl/fft/fft_rotate.sv", "rtl/fft/fft_mult18.sv", "rtl/fft/fft_twiddle.sv",
     "rtl/fft/fft_w8.sv", "rtl/fft/fft_sdf.sv", "rtl/fft/fft_reorder.sv",
-    "sim/prims/MULT18X18D.v",
+    "rtl/common/stream_slice.sv", "sim/prims/MULT18X18D.v",
 ]
 
 
