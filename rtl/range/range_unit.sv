@@ -46,10 +46,15 @@ module range_unit
     if (rst) running <= 1'b0;
     else     running <= 1'b1;
 
-  assign in_ready = running && (!pair_valid || lane && fwd_ready);
+  // Load the pair whenever its slot frees, so that the wide enable does
+  // not wait for the port's own valid and ready.
+  logic pair_free;
+
+  assign pair_free = !pair_valid || lane && fwd_ready;
+  assign in_ready  = running && pair_free;
 
   always_ff @(posedge clk)
-    if (in_valid && in_ready) begin
+    if (pair_free) begin
       pair_h   <= in_h;
       pair_v   <= in_v;
       pair_tag <= in_tag;
@@ -216,8 +221,12 @@ module range_unit
   end
 
   // saturation count, held at its maximum
+  // sum the sources a clock ahead of the count, because they lie far apart
   logic [10:0] sat_step;
-  assign sat_step = 11'(fwd_sat) + 11'(rot_sat) + 11'(inv_sat) + 11'(store_sat);
+
+  always_ff @(posedge clk)
+    if (rst) sat_step <= '0;
+    else sat_step <= 11'(fwd_sat) + 11'(rot_sat) + 11'(inv_sat) + 11'(store_sat);
 
   always_ff @(posedge clk)
     if (rst) sat_count <= '0;
