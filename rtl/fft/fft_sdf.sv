@@ -51,8 +51,9 @@ module fft_sdf
     return W8_LOGIC && has_twiddle(s) && M - s == 2;
   endfunction
 
-  // Stage s steps s + 1 clocks after the input register, so each stage
-  // boundary takes one step less than its register suggests.
+  // Stage s steps s + 2 clocks after the step decision, a clock after the
+  // stage before, so each stage boundary takes one step less than its
+  // register suggests.
   function automatic int stage_lag(int stage);
     int lag = 0;
     for (int s = 0; s < stage; s++) begin
@@ -65,7 +66,7 @@ module fft_sdf
   endfunction
 
   localparam int LATENCY   = stage_lag(M) + 1;
-  localparam int OUT_LOG2  = $clog2(M + 4);
+  localparam int OUT_LOG2  = $clog2(M + 5);
   localparam int OUT_DEPTH = 1 << OUT_LOG2;
 
   if (CHANNELS != 1 && CHANNELS != 2) begin : g_channels_check
@@ -181,15 +182,20 @@ module fft_sdf
   assign step     = room && (take || dummy);
   assign head_pop = step && take || discard;
 
-  // Load the first stage on every clock, because stage 0 reads it only after
-  // a step. A step takes the head unless it is a dummy, which is zero, and
-  // that choice needs no step, so the step keeps a small fan-out.
+  // Load the input registers on every clock, because stage 0 reads them
+  // only two clocks after a step. A step takes the head unless it is a
+  // dummy, which is zero, and that choice needs no step, so the step keeps a
+  // small fan-out.
   cplx18_t stage_in [M+1];
+  cplx18_t input_hold;
   logic    zero;
 
   assign zero = fill || at_start && !(head_valid && head.tag.sol);
 
-  always_ff @(posedge clk) stage_in[0] <= zero ? '0 : head_data;
+  always_ff @(posedge clk) begin
+    input_hold  <= zero ? '0 : head_data;
+    stage_in[0] <= input_hold;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -211,8 +217,8 @@ module fft_sdf
       // Both flags may lag by a clock, which at worst adds a dummy frame or
       // holds a step back for one clock.
       drain <= flush && |rec_emit;
-      // owed counts a step one clock late, hence the margin of three
-      room  <= (OUT_LOG2+2)'(out_level) + (OUT_LOG2+2)'(owed) + (OUT_LOG2+2)'(3)
+      // owed counts a step two clocks late, hence the margin of four
+      room  <= (OUT_LOG2+2)'(out_level) + (OUT_LOG2+2)'(owed) + (OUT_LOG2+2)'(4)
                <= (OUT_LOG2+2)'(OUT_DEPTH);
 
       // open a real or a dummy frame
@@ -247,16 +253,21 @@ module fft_sdf
   assign push      = push_slot && rec_emit[out_frame];
 
   // One step enable per stage, each a clock behind the one before. Stage 0
-  // steps a clock after the input register to keep its load off the step.
+  // steps two clocks after the decision, through a register that stays with
+  // the control, because its own enable is pulled towards the stage.
+  logic step_delayed;
+
   always_ff @(posedge clk)
     if (rst) begin
-      stage_step <= '0;
-      push_slot  <= 1'b0;
-      owed       <= '0;
+      step_delayed <= 1'b0;
+      stage_step   <= '0;
+      push_slot    <= 1'b0;
+      owed         <= '0;
     end else begin
-      stage_step <= {stage_step[M-2:0], step};
-      push_slot  <= stage_step[M-1];
-      owed       <= owed + (OUT_LOG2+1)'(stage_step[0]) - (OUT_LOG2+1)'(push_slot);
+      step_delayed <= step;
+      stage_step   <= {stage_step[M-2:0], step_delayed};
+      push_slot    <= stage_step[M-1];
+      owed         <= owed + (OUT_LOG2+1)'(stage_step[0]) - (OUT_LOG2+1)'(push_slot);
     end
 
   always_ff @(posedge clk)
