@@ -105,7 +105,11 @@ until a sample with ``sol`` of another block is accepted. A pixel line of the
 block that had started to leave is cut short. The look buffer keeps the
 address map of the last complete pair, so a readout of an earlier block
 finishes normally. Reset clears all control state and holds both ports idle
-until it ends.
+until it ends. Both ports close through a ``running`` flop that ``rst`` clears
+at once (an asynchronous clear) and the clock sets again, so ``rst`` enters
+neither ``in_ready`` nor ``out_valid``, and the ports open one clock after the
+reset ends. Sample data, pair fields and readout fields are not reset, because
+their valid flags guard them.
 
 Verification
 ~~~~~~~~~~~~
@@ -182,10 +186,30 @@ the mark with the next read pointer, which put the pop decision in front of
 the mark flags and gave 128.2 MHz, so the mark is now compared with the
 registered read pointer and cleared one clock later.
 
+After the reset change (commit e5cd211, which leaves the arithmetic and the
+pipeline as they were) the full size was placed again on three seeds with the
+FFT out-of-context script, which reads the same sources and runs the same
+``synth_ecp5`` and ``nextpnr-ecp5`` settings::
+
+   SEEDS="1 2 3" tests/unit/fft/ooc detect detect 133 RANGE_LOG2=11 AZ_LOG2=10
+
+============== ======= ===== ===== ===== ====== ============ ===================
+Size           Commit  LUT4  CCU2C FF    DP16KD TRELLIS_COMB Fmax seeds 1, 2, 3
+============== ======= ===== ===== ===== ====== ============ ===================
+AZ_LOG2 = 10   689faa1 498   410   1,501 1      1,662        148.3, 141.6, 150.0
+============== ======= ===== ===== ===== ====== ============ ===================
+
+The detection sources are the same at e5cd211, 689faa1 and 065ff8b. Every
+seed meets 133 MHz, seed 2 with the least margin. Its critical path runs
+from the mantissa register through the log table and the offset subtraction
+into the clipped excess (2.5 ns of logic, 4.6 ns of routing). A register
+between the table and the subtraction would split it, should a later run
+need more margin.
+
 Not done
 ~~~~~~~~
 
 The ``y`` registers of the later vectoring steps keep all 22 bits. A
 narrower ``y`` needs a bound on ``|y|`` that holds with the truncated
-shifts, and that bound has not been derived. Timing has been run on seeds
-1 and 2 only.
+shifts, and that bound has not been derived. The reduced size was not placed
+again after the reset change.

@@ -55,12 +55,16 @@ then pair samples of the same channel only.
 The pipeline advances only on a step, which happens when a sample (or a
 dummy) is available at the input and the output buffer has room for every
 sample still in flight. Every register of stage ``s`` is enabled by
-``stage_step[s]``, which is the input step delayed by ``s + 1`` clocks. Each
+``stage_step[s]``, which is the input step delayed by ``s + 2`` clocks. Each
 stage therefore sees exactly the same sequence of steps as the input
 register, one clock later than the stage before, and the stage boundary
 register is read in the same clock in which it is overwritten. This keeps the
 fan-out of each enable to one stage, and the step decision itself drives only
-the input register, the head of the input buffer and the frame counter. Every
+the tags of the input buffer, the frame counter and one delay register that
+is placed with them. The samples of the input buffer sit in two slots, and
+the head moves by turning a slot pointer. The two input registers load on
+every clock, the head or zero for a dummy, because stage 0 reads the sample
+only two clocks after its step. Every
 element keeps its own position counter, started at reset at minus its lag in
 steps, and looks up the forward or inverse flag of the frame it is working
 on in a four-entry record table. The records hold the tag, the inverse flag
@@ -108,7 +112,7 @@ Port              Dir    Use
 ``in_*``          stream ``cplx18_t`` sample, ``tag_t`` tag, ``in_inverse``
 ``out_*``         stream sample, tag, ``out_pos`` and ``out_chan``
 ``abort``         in     one-cycle pulse with ``abort_block``
-``sat_events``    out    saturated samples, summed per clock two clocks late
+``sat_events``    out    saturated samples, summed per clock three clocks late
 ================= ====== =====================================================
 
 ================= ===========================================================
@@ -125,7 +129,13 @@ Parameter         Use
 ================= ===========================================================
 
 ``in_ready`` depends only on registers, and ``out_ready`` only pops the output
-buffer. No port accepts a transfer while ``rst`` is asserted.
+buffer. No port accepts a transfer while ``rst`` is asserted. Every input port
+of the FFT blocks and the range unit closes through a ``running`` flop that
+``rst`` clears at once (an asynchronous clear) and the clock sets again, so
+the port is shut from the first clock of a reset, ``rst`` enters no ready or
+valid logic, and the port stays closed for the first clock after the reset.
+Only control state (valid flags, counters, the record flags) is reset. Sample
+data, tags, delay lines and block RAM outputs are not.
 
 Twiddles
 ~~~~~~~~
@@ -133,17 +143,32 @@ Twiddles
 ``fft_twiddle`` reads ``{c, d}`` from a ROM of ``3K/4`` entries for
 ``K = 2P``, addressed by the exponent, which runs four steps ahead of the data.
 ROMs of 24 entries and more are placed in block RAM, smaller ones in logic.
-``d`` is negated for inverse frames. The four products ``a*c``, ``b*d``,
+A block RAM ROM is split into RAMs of 512 words, each with a fabric register
+on its output, and the select between them comes after that register. The
+synthesis does not use the ``DP16KD`` output register, and the RAM's own
+clock-to-output of 4.3 ns left too little time for a select in the same
+clock. ``d`` is negated for inverse frames. The four products ``a*c``, ``b*d``,
 ``a*d`` and ``b*c`` come from four ``MULT18X18D`` instances (``fft_mult18``)
 with their input, pipeline and output registers used and enabled by the
-stage step. Two more register stages form the sums and then ``round_16`` and
-the clamp. Exponent 0 goes through the multipliers too, because
-``c = 65536, d = 0`` returns the sample unchanged.
+stage step. Three more register stages form the sums, ``round_16`` and the
+clamp, one each, so that no carry chain feeds the clamp in the same clock.
+Exponent 0 goes through the multipliers too, because ``c = 65536, d = 0``
+returns the sample unchanged. The element takes six steps.
 
-``fft_w8`` builds the ``W_8`` stage without multipliers. ``W_8`` and
-``W_8**3`` reduce to a product of ``a + b`` or ``b - a`` with 46341, which is
-formed as 9 · 19 · 271 in three shift-and-add stages. ``W_8**2`` is the
-trivial rotation. The results equal the general formula exactly.
+``fft_w8`` builds the ``W_8`` stage without multipliers, in seven steps, and
+its results equal the general formula exactly. ``W_8`` and ``W_8**3`` reduce
+to ``±(a + b)`` and ``±(b - a)`` times 46341. The two parts take the sum and
+the difference, swapped for ``W_8**3`` forward and ``W_8`` inverse, and the
+sign is left to the rounding. The product with 46341 = 181 · 256 + 5 takes
+four adders in three stages (``5u``, ``181u = 36 · 5u + u``, then
+``181u · 256 + 5u``). The rounding stage forms ``round_16(m)`` or
+``round_16(-m)``. Because ``-m = ~m + 1`` and the ``+ 1`` reaches bit 15 only
+when ``m[14:0]`` is zero, it adds 1 or 2 to the inverted or plain upper bits
+in one 23-bit adder. Exponents 0 and 2 bypass the multiplier: the sample, with
+its parts swapped for ``W_8**2``, is loaded into the product register shifted
+by 16 bits, and the same rounding negates the part that changes sign and the
+clamp catches -2\ :sup:`17`. The output therefore needs no select, and no
+negation or select sits in front of the constant multiplier.
 
 The ROM contents come from ``model/twiddle.py``. ``scripts/gen_twiddles.py``
 writes ``rtl/fft/fft_twiddle_pkg.sv`` with the table of ``W_4096``, and each
@@ -175,7 +200,8 @@ Engines
 Unit                   Chain
 ====================== ========================================================
 ``range_unit``         H/V pairs split into H then V, forward ``fft_sdf``
-                       (``CHANNELS = 2``), ``fft_reorder``, RVP rotation
+                       (``CHANNELS = 2``), ``stream_slice``,
+                       ``fft_reorder``, RVP rotation
                        (``phase_rotator``, ``CHANNELS = 2``, line words zero),
                        inverse ``fft_sdf`` fed in centered order, store
                        conversion, H/V pairs out
@@ -207,11 +233,11 @@ Latency
 ~~~~~~~
 
 The first sample of an output frame leaves ``N * CHANNELS + E`` steps after
-the first sample of its input frame, with ``E`` = 30 at 2,048 points with two
-channels, 25 at 1,024 points and 19 at 128 points with one channel. At full
-rate the stage stagger and the buffers add ``LOG2N + 2`` clocks, so the first
-output appears 4,139 clocks after the first input at 2,048 points with two
-channels and 1,061 clocks at 1,024 points. The reorder buffer adds
+the first sample of its input frame, with ``E`` = 35 at 2,048 points with two
+channels, 29 at 1,024 points and 22 at 128 points with one channel. At full
+rate the stage stagger and the buffers add ``LOG2N + 3`` clocks, so the first
+output appears 4,145 clocks after the first input at 2,048 points with two
+channels and 1,066 clocks at 1,024 points. The reorder buffer adds
 one frame plus three clocks.
 
 Multipliers and the MULT18X18D model
@@ -311,6 +337,96 @@ register, and the store conversion tests overflow from its top bits. On seed 2
 the path still runs from ``head_valid`` through the step decision to the head
 enable (1.8 ns of logic, 6.1 ns of routing).
 
+Range unit and transform timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The range unit, the range forward transform alone (2,048 points, two
+channels) and the azimuth transform alone (1,024 points, direction per frame)
+are placed out of context at 133 MHz with the flow above. The figures come
+from these commands, run for one seed at a time with two placements at
+once::
+
+   SEEDS="1 2 3" tests/unit/fft/ooc range range_unit 133 RANGE_LOG2=11 FWD_SCALE=2044 INV_SCALE=0 STORE_SHIFT=2
+   SEEDS="1 2 3" tests/unit/fft/ooc fft2048 fft_sdf 133 LOG2N=11 CHANNELS=2 FWD_SCALE=2044 INV_SCALE=2044 'DIRECTION="forward"'
+   SEEDS="1 2 3" tests/unit/fft/ooc fft1024 fft_sdf 133 LOG2N=10 CHANNELS=1 FWD_SCALE=31 INV_SCALE=1020 'DIRECTION="both"'
+
+The script stops with an error for a seed that reports no routed frequency
+and for one below the target. LUT-eq is LUT4 + 2 CCU2C + 2
+``TRELLIS_DPR16X4`` from Yosys, and TRELLIS_COMB is the packed count of
+nextpnr.
+
+==================== ======= ===== ===== ====== ====== ==== ====== ============ ======================
+Configuration        Commit  LUT4  CCU2C FF     DP16KD MULT LUT-eq TRELLIS_COMB Fmax seeds 1, 2, 3
+==================== ======= ===== ===== ====== ====== ==== ====== ============ ======================
+``range_unit``       8f71756 6,121 2,968 9,351  42     32   12,331 14,145       141.0, not run, not run
+``range_unit``       bf01ee4 5,861 2,908 10,028 42     32   11,951 13,745       140.7, 127.8, not run
+``range_unit``       689faa1 5,919 2,907 10,145 42     32   12,017 13,831       147.7, 134.8, not run
+``range_unit``       be927b8 5,919 2,907 10,156 42     32   12,017 13,831       137.0, 145.9, not run
+``range_unit``       065ff8b 5,918 2,907 10,226 42     32   12,016 13,830       154.0, 153.1, 154.8
+``fft_sdf`` 2,048    689faa1 2,229 1,097 3,620  17     16   4,521  5,195        145.2, 159.9, 159.8
+``fft_sdf`` 2,048    065ff8b 2,229 1,097 3,657  17     16   4,521  5,195        159.0, 157.6, 156.8
+``fft_sdf`` 1,024    e5cd211 2,870 914   2,606  9      16   4,794  5,400        117.2, 142.3, not run
+``fft_sdf`` 1,024    bf01ee4 2,892 914   2,813  9      16   4,816  5,422        130.3, stopped, not run
+``fft_sdf`` 1,024    689faa1 2,898 914   2,822  9      16   4,822  5,428        141.1, 124.3, 140.1
+``fft_sdf`` 1,024    065ff8b 2,898 914   2,859  9      16   4,822  5,428        141.2, 143.1, 140.7
+==================== ======= ===== ===== ====== ====== ==== ====== ============ ======================
+
+The runs found the paths below, in this order, and each change keeps every
+output and saturation count bit-exact. The figures in brackets are the logic
+and the routing delay of the path.
+
+========================================== ================== ===============================================
+Critical path                              Run                Change
+========================================== ================== ===============================================
+``W_8`` product through the 22-bit         range unit,        ``fft_w8`` and ``fft_twiddle`` round in a
+rounding adder and the clamp into the      8f71756, seed 1,   stage of their own
+output select (2.3 ns, 4.9 ns)             141.0 MHz
+``head_valid`` through the step decision,  1,024 points,      the input register loads on every clock, so the
+placed between the frame flags and the 36  e5cd211, seed 1,   step enables only the frame counter, the frame
+input registers it enabled (1.5 ns,        117.2 MHz          flags and the input buffer tags
+7.1 ns)
+Twiddle ROM of 1,536 words: block RAM      range unit and     each RAM of 512 words is registered before the
+clock-to-output (4.3 ns) and a select of   2,048 points,      select
+three RAMs (4.6 ns, 2.2 ns)                trees on top of
+                                           e5cd211, seed 1,
+                                           146.3, 148.4 MHz
+Head tag through the head enable of 55     2,048 points,      the samples of the input buffer sit in two
+registers back to ``head_valid`` (1.4 ns,  tree on top of     slots, and only the tags follow the head
+5.5 ns)                                    e5cd211, seed 1,
+                                           144.6 MHz
+Reorder write position through the ready   range unit,        a stream slice feeds the reorder buffer, and
+test, the output buffer of the transform   bf01ee4, seed 2,   the frame tag is written a clock after the
+and the write test into the tag enable     127.8 MHz          first sample
+(1.7 ns, 6.2 ns)
+Stage saturation counts summed across the  1,024 points,      the counts are summed by groups of four stages
+pipeline in one clock (2.0 ns, 5.7 ns)     bf01ee4, seed 1,   first, so ``sat_events`` is a clock later
+                                           130.3 MHz
+Step decision placed beside stage 0,       1,024 points,      the decision feeds a delay register kept with
+whose enable register it fed, and back to  689faa1, seed 2,   the control, and stage 0 steps a clock later
+the frame flags (1.3 ns, 6.8 ns)           124.3 MHz
+Range unit pair enable through its own     range unit,        the pair registers load whenever the slot
+``in_valid`` and ``in_ready`` (0.9 ns,     689faa1, seed 2,   frees, and the saturation sources are summed a
+6.5 ns), and the saturation count          134.8 MHz          clock before the count
+========================================== ================== ===============================================
+
+At 065ff8b every configuration meets 133 MHz on every seed placed, and the
+slowest paths lie inside the butterflies. In the range unit and the
+2,048-point transform they run from a twiddle or rotation output through the
+two chained adders of a halving stage into its saturation flag or delay
+input (about 2.5 ns of logic and 4 ns of routing). In the 1,024-point
+transform they run through the halving chosen per frame in stages 0 and 9,
+where the forward and inverse schedules differ (about 2.7 ns of logic and
+4.3 ns of routing). The 1,024-point run of bf01ee4 on seed 2 was stopped once
+seed 1 had shown the saturation path. The pipelining adds about 870
+flip-flops to the range unit (9,351 to 10,226) and lowers its LUT-eq by 315.
+
+``fft_w8`` alone (``LOG2N`` 11, two channels, direction per frame) went from
+907 to 583 LUT-eq in Yosys. In the Doppler configuration (1 channel, forward,
+``FWD_SCALE`` 2,046), synthesized alone at bf01ee4, the transform with
+``W_8`` in logic is 4,417 LUT-eq against 4,054 with ``W_8`` on multipliers,
+so ``W_8`` in logic now costs 363 LUT-eq and saves four ``MULT18X18D``. At
+e5cd211 the same pair gave 4,612 against 4,063, a difference of 549 LUT-eq.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -321,7 +437,13 @@ clock enables, synchronous and asynchronous reset, input registers on
 channels, with ``W_8`` in logic and on multipliers, and ``fft_reorder``, each
 with free-running streams, random stalls on both sides (30%) and an abort in
 mid-frame. Every stream ends with an ``eob`` line that must drain without
-more input, and frames alternate between forward and inverse. With
+more input, and frames alternate between forward and inverse. Before the
+pipelines it drives ``fft_w8`` alone, with and without 30% stalls, through
+3,200 samples of every exponent in both directions and compares each result
+and saturation flag with ``complex_multiply`` and the ``W_8`` twiddles of the
+model. The samples include every pair of corner values (±2\ :sup:`17`, ±1, 0,
+±2\ :sup:`15`) and pairs whose sum or difference is a multiple of
+2\ :sup:`15`, where the rounding of a negated product carries into bit 15. With
 ``FULL=1`` (the default) it adds ``fft_sdf`` at 2,048 points with two
 channels and 1,024 points with one, and the reorder buffer at 2,048 points.
 ``tests/unit/engines/run`` runs the three engines against the model at the
@@ -333,10 +455,12 @@ After an abort, lines of other blocks must match exactly, and lines of the
 aborted block may only appear as an exact prefix of their reference.
 
 ``PLANT`` plants a fault in the checks themselves: 1 flips a reference bit
-and shortens the expected multiplier latency, 2 adds one to the expected
+(also of the ``W_8`` element) and shortens the expected multiplier latency, 2
+adds one to the expected
 saturation count, 3 adds a wrong row of the aborted block and 4 points the
 testbench at a missing stimulus file. Each setting makes the checks of its
-kind fail.
+kind fail. A copy of ``fft_w8`` whose rounding never carries into bit 15 fails
+both ``W_8`` cases at their eighth sample.
 
 Limits
 ~~~~~~
@@ -347,10 +471,10 @@ target. The Doppler transform reaches 35%. What is left is mostly per-element
 position counters (one in every butterfly, rotation and twiddle element, about
 14 LUT-eq each), the two address counters of every delay, the run-time scale
 logic of the azimuth butterflies and the ``W_8`` stage in logic (about 800
-LUT-eq in each range transform). The azimuth ``fft_sdf`` alone fails 133 MHz on
-seed 1 (125.2 MHz), on a route from the input register to the stage 0
-butterfly across the device, and the engine fails on seed 2 (127.6 MHz). The
-range unit and the Doppler chain were not placed and routed. The block RAM
+LUT-eq in each range transform before it was rebuilt). The azimuth engine
+failed 133 MHz on seed 2 (127.6 MHz). The Doppler chain was not placed and
+routed. The range unit (12,016 LUT-eq) is still above its estimate of 9,700
+LUTs. The block RAM
 count of the six transforms grows by 18. The range unit uses four
 multipliers more than its estimate, and the Doppler chain spends four of its
 spare multipliers on ``W_8``. The largest transform is 4,096 points, the size
