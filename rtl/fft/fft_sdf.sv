@@ -51,21 +51,22 @@ module fft_sdf
     return W8_LOGIC && has_twiddle(s) && M - s == 2;
   endfunction
 
-  // Stage s steps s + 1 clocks after the input register, so each stage
-  // boundary takes one step less than its register suggests.
+  // Stage s steps s + 2 clocks after the step decision, a clock after the
+  // stage before, so each stage boundary takes one step less than its
+  // register suggests.
   function automatic int stage_lag(int stage);
     int lag = 0;
     for (int s = 0; s < stage; s++) begin
       lag += ((1 << (M - s - 1)) * CHANNELS) + 1;
       if (has_turn(s)) lag += 1;
-      if (has_twiddle(s)) lag += is_w8(s) ? 6 : 5;
+      if (has_twiddle(s)) lag += is_w8(s) ? 7 : 6;
       lag -= 1;
     end
     return lag;
   endfunction
 
   localparam int LATENCY   = stage_lag(M) + 1;
-  localparam int OUT_LOG2  = $clog2(M + 4);
+  localparam int OUT_LOG2  = $clog2(M + 5);
   localparam int OUT_DEPTH = 1 << OUT_LOG2;
 
   if (CHANNELS != 1 && CHANNELS != 2) begin : g_channels_check
@@ -82,20 +83,25 @@ module fft_sdf
     $error("fft_sdf: latency exceeds three frames");
   end
 
-  // input buffer
+  // input buffer, the tag and direction of each entry
   typedef struct packed {
-    logic    inverse;
-    tag_t    tag;
-    cplx18_t data;
+    logic inverse;
+    tag_t tag;
   } entry_t;
 
   entry_t head, spare, incoming;
-  logic   head_valid, spare_valid, head_pop;
+  logic   head_valid, spare_valid, head_pop, running;
+
+  // Clear running as soon as reset asserts, so the port closes without rst
+  // in its logic. Reset is released on the clock.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
 
   // Two registered entries in front of the stages keep the step decision to
   // a few plain flip-flops.
-  assign in_ready = !rst && !spare_valid;
-  assign incoming = {in_inverse, in_tag, in_data};
+  assign in_ready = running && !spare_valid;
+  assign incoming = {in_inverse, in_tag};
 
   entry_t head_next;
   logic   head_load, head_next_valid, spare_next_valid;
@@ -137,6 +143,21 @@ module fft_sdf
     end
   end
 
+  // The samples of the head and the spare sit in two slots, the head's at
+  // head_slot. An input is written to the spare slot, and the head moves by
+  // turning head_slot, so the step never enables the sample registers.
+  cplx18_t [1:0] slot;
+  logic          head_slot;
+  cplx18_t       head_data;
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) slot[!head_slot] <= in_data;
+    if (rst) head_slot <= 1'b0;
+    else if (head_load) head_slot <= !head_slot;
+  end
+
+  assign head_data = slot[head_slot];
+
   // frame records
   logic [3:0] rec_real, rec_emit, rec_inverse;
   tag_t       rec_tag [4];
@@ -161,10 +182,20 @@ module fft_sdf
   assign step     = room && (take || dummy);
   assign head_pop = step && take || discard;
 
+  // Load the input registers on every clock, because stage 0 reads them
+  // only two clocks after a step. A step takes the head unless it is a
+  // dummy, which is zero, and that choice needs no step, so the step keeps a
+  // small fan-out.
   cplx18_t stage_in [M+1];
+  cplx18_t input_hold;
+  logic    zero;
 
-  always_ff @(posedge clk)
-    if (step) stage_in[0] <= take ? head.data : '0;
+  assign zero = fill || at_start && !(head_valid && head.tag.sol);
+
+  always_ff @(posedge clk) begin
+    input_hold  <= zero ? '0 : head_data;
+    stage_in[0] <= input_hold;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,15 +217,14 @@ module fft_sdf
       // Both flags may lag by a clock, which at worst adds a dummy frame or
       // holds a step back for one clock.
       drain <= flush && |rec_emit;
-      // owed counts a step one clock late, hence the margin of three
-      room  <= (OUT_LOG2+2)'(out_level) + (OUT_LOG2+2)'(owed) + (OUT_LOG2+2)'(3)
+      // owed counts a step two clocks late, hence the margin of four
+      room  <= (OUT_LOG2+2)'(out_level) + (OUT_LOG2+2)'(owed) + (OUT_LOG2+2)'(4)
                <= (OUT_LOG2+2)'(OUT_DEPTH);
 
       // open a real or a dummy frame
       if (step && at_start) begin
-        fill          <= dummy;
-        current_real  <= take;
-        current_block <= head.tag.block;
+        fill         <= dummy;
+        current_real <= take;
         if (take) flush <= head.tag.eob;
       end
       if (step && at_end) fill <= 1'b0;
@@ -210,6 +240,9 @@ module fft_sdf
     end
   end
 
+  always_ff @(posedge clk)
+    if (step && at_start) current_block <= head.tag.block;
+
   // output position and record upkeep
   logic [CW-1:0] out_count;
   logic [1:0]    out_frame;
@@ -220,16 +253,21 @@ module fft_sdf
   assign push      = push_slot && rec_emit[out_frame];
 
   // One step enable per stage, each a clock behind the one before. Stage 0
-  // steps a clock after the input register to keep its load off the step.
+  // steps two clocks after the decision, through a register that stays with
+  // the control, because its own enable is pulled towards the stage.
+  logic step_delayed;
+
   always_ff @(posedge clk)
     if (rst) begin
-      stage_step <= '0;
-      push_slot  <= 1'b0;
-      owed       <= '0;
+      step_delayed <= 1'b0;
+      stage_step   <= '0;
+      push_slot    <= 1'b0;
+      owed         <= '0;
     end else begin
-      stage_step <= {stage_step[M-2:0], step};
-      push_slot  <= stage_step[M-1];
-      owed       <= owed + (OUT_LOG2+1)'(stage_step[0]) - (OUT_LOG2+1)'(push_slot);
+      step_delayed <= step;
+      stage_step   <= {stage_step[M-2:0], step_delayed};
+      push_slot    <= stage_step[M-1];
+      owed         <= owed + (OUT_LOG2+1)'(stage_step[0]) - (OUT_LOG2+1)'(push_slot);
     end
 
   always_ff @(posedge clk)
@@ -268,11 +306,15 @@ module fft_sdf
         rec_real[open_index]    <= open_real;
         rec_emit[open_index]    <= open_emit && !(abort && open_tag.block == abort_block);
         rec_inverse[open_index] <= open_inverse;
-        rec_tag[open_index]     <= open_tag;
-        rec_block[open_index]   <= open_tag.block;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (open_frame) begin
+      rec_tag[open_index]   <= open_tag;
+      rec_block[open_index] <= open_tag.block;
+    end
 
   // A fixed direction makes the inverse flags constant in every stage.
   logic [3:0] stage_inverse;
@@ -319,17 +361,31 @@ module fft_sdf
     end
   end
 
-  // count saturated samples, one stage at a time, then in total
+  // Count saturated samples one stage at a time, then by groups of four
+  // neighbouring stages, then in total, so that no sum spans the pipeline in
+  // one clock.
+  localparam int GROUPS = (M + 3) / 4;
+
   logic [1:0] stage_sat [M];
+  logic [3:0] group_sum [GROUPS];
+  logic [3:0] group_sat [GROUPS];
   logic [7:0] sat_sum;
 
   always_ff @(posedge clk)
     for (int s = 0; s < M; s++)
       stage_sat[s] <= 2'(bfly_sat[s][0]) + 2'(bfly_sat[s][1]) + 2'(rot_sat[s]);
 
+  always_comb
+    for (int g = 0; g < GROUPS; g++) begin
+      group_sum[g] = '0;
+      for (int s = 4 * g; s < 4 * g + 4 && s < M; s++) group_sum[g] += 4'(stage_sat[s]);
+    end
+
+  always_ff @(posedge clk) group_sat <= group_sum;
+
   always_comb begin
     sat_sum = '0;
-    for (int s = 0; s < M; s++) sat_sum += 8'(stage_sat[s]);
+    for (int g = 0; g < GROUPS; g++) sat_sum += 8'(group_sat[g]);
   end
 
   always_ff @(posedge clk)

@@ -35,12 +35,30 @@ module range_unit
 );
 
   // split each pair into H then V
-  logic    pair_valid, lane, fwd_ready;
+  logic    pair_valid, lane, fwd_ready, running;
   cplx16_t pair_h, pair_v;
   tag_t    pair_tag, lane_tag;
   cplx18_t lane_data;
 
-  assign in_ready = !rst && (!pair_valid || lane && fwd_ready);
+  // Clear running as soon as reset asserts, so the port closes without rst
+  // in its logic.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
+
+  // Load the pair whenever its slot frees, so that the wide enable does
+  // not wait for the port's own valid and ready.
+  logic pair_free;
+
+  assign pair_free = !pair_valid || lane && fwd_ready;
+  assign in_ready  = running && pair_free;
+
+  always_ff @(posedge clk)
+    if (pair_free) begin
+      pair_h   <= in_h;
+      pair_v   <= in_v;
+      pair_tag <= in_tag;
+    end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,12 +67,7 @@ module range_unit
     end else begin
       if (pair_valid && fwd_ready) lane <= !lane;
       if (pair_valid && fwd_ready && lane) pair_valid <= 1'b0;
-      if (in_valid && in_ready) begin
-        pair_valid <= 1'b1;
-        pair_h     <= in_h;
-        pair_v     <= in_v;
-        pair_tag   <= in_tag;
-      end
+      if (in_valid && in_ready) pair_valid <= 1'b1;
 
       // drop a half-sent pair of an aborted block
       if (abort && pair_valid && pair_tag.block == abort_block
@@ -91,6 +104,21 @@ module range_unit
     .abort(abort), .abort_block(abort_block), .sat_events(fwd_sat)
   );
 
+  // Register the stream into the reorder buffer, whose write handshake
+  // otherwise runs through the output buffer of the transform.
+  localparam int TAG_W = $bits(tag_t);
+
+  logic    slice_valid, slice_ready;
+  cplx18_t slice_data;
+  tag_t    slice_tag;
+
+  stream_slice #(.WIDTH($bits(cplx18_t) + TAG_W), .BLOCK_LSB(TAG_W - 6)) forward_slice (
+    .clk(clk), .rst(rst),
+    .in_valid(fwd_valid), .in_ready(fwd_out_ready), .in_data({fwd_data, fwd_tag}),
+    .out_valid(slice_valid), .out_ready(slice_ready), .out_data({slice_data, slice_tag}),
+    .abort(abort), .abort_block(abort_block)
+  );
+
   // centered order
   logic    ctr_valid, ctr_ready;
   cplx18_t ctr_data;
@@ -98,7 +126,7 @@ module range_unit
 
   fft_reorder #(.LOG2N(RANGE_LOG2), .CHANNELS(2)) reorder (
     .clk(clk), .rst(rst),
-    .in_valid(fwd_valid), .in_ready(fwd_out_ready), .in_data(fwd_data), .in_tag(fwd_tag),
+    .in_valid(slice_valid), .in_ready(slice_ready), .in_data(slice_data), .in_tag(slice_tag),
     .out_valid(ctr_valid), .out_ready(ctr_ready), .out_data(ctr_data), .out_tag(ctr_tag),
     .out_pos(), .out_chan(),
     .abort(abort), .abort_block(abort_block)
@@ -160,6 +188,19 @@ module range_unit
   assign take_v    = inv_valid && inv_ready && inv_chan && live && h_held;
 
   always_ff @(posedge clk) begin
+    if (take_h) begin
+      h_data <= {store_re[15:0], store_im[15:0]};
+      h_tag  <= inv_tag;
+    end
+    if (take_v) begin
+      out_h       <= h_data;
+      out_v       <= {store_re[15:0], store_im[15:0]};
+      out_tag     <= inv_tag;
+      out_tag.sol <= h_tag.sol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       h_held    <= 1'b0;
       out_valid <= 1'b0;
@@ -167,18 +208,10 @@ module range_unit
     end else begin
       store_sat <= (take_h || take_v) && (store_re[16] || store_im[16]);
       if (out_valid && out_ready) out_valid <= 1'b0;
-      if (take_h) begin
-        h_held <= 1'b1;
-        h_data <= {store_re[15:0], store_im[15:0]};
-        h_tag  <= inv_tag;
-      end
+      if (take_h) h_held <= 1'b1;
       if (take_v) begin
-        h_held      <= 1'b0;
-        out_valid   <= 1'b1;
-        out_h       <= h_data;
-        out_v       <= {store_re[15:0], store_im[15:0]};
-        out_tag     <= inv_tag;
-        out_tag.sol <= h_tag.sol;
+        h_held    <= 1'b0;
+        out_valid <= 1'b1;
       end
 
       // drop held halves of an aborted block
@@ -188,8 +221,12 @@ module range_unit
   end
 
   // saturation count, held at its maximum
+  // sum the sources a clock ahead of the count, because they lie far apart
   logic [10:0] sat_step;
-  assign sat_step = 11'(fwd_sat) + 11'(rot_sat) + 11'(inv_sat) + 11'(store_sat);
+
+  always_ff @(posedge clk)
+    if (rst) sat_step <= '0;
+    else sat_step <= 11'(fwd_sat) + 11'(rot_sat) + 11'(inv_sat) + 11'(store_sat);
 
   always_ff @(posedge clk)
     if (rst) sat_count <= '0;
