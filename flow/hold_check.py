@@ -5,6 +5,7 @@ import os
 import pathlib
 import re
 import sys
+import time
 
 TIMING = os.environ.get("HOLD_TIMING", "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json")
 REPORT = pathlib.Path(os.environ.get("HOLD_REPORT", "build/hold/hold.txt"))
@@ -19,6 +20,11 @@ BOUNDARY = {"TRELLIS_IO", "EHXPLLL", "DCCA", "DCSC", "ECLKSYNCB", "ECLKBRIDGECS"
 CONSTANT = {"GND", "VCC"}
 EDGE_DRIVERS = {"ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRIDGECS"}
 
+# cells a clock may come from, and the buffers traced through to reach them
+CLOCK_SOURCES = {"EHXPLLL", "TRELLIS_IO", "CLKDIVF", "OSCG", "DCSC", "DCUA", "EXTREFB", "PCSCLKDIV", "DDRDLLA",
+                 "DQSBUFM"} | EDGE_DRIVERS
+CLOCK_BUFFERS = {"DCCA": "CLKI", "ECLKSYNCB": "ECLKI", "TRELLIS_ECLKBUF": "ECLKI", "ECLKBRIDGECS": "CLK0"}
+
 # ODDRX1F has no SetupHold entry in the database. Its TXDATA pins load the
 # same SCLK-side register as ODDRX2F, so that entry is used instead.
 SUBSTITUTE = {"IOLOGIC:MODE=ODDRX1F": "IOLOGIC:MODE=ODDRX2F"}
@@ -26,6 +32,13 @@ SUBSTITUTE = {"IOLOGIC:MODE=ODDRX1F": "IOLOGIC:MODE=ODDRX2F"}
 
 class HoldError(Exception):
     pass
+
+
+class Broken:
+    """Memo entry of an output whose timing failed, so that every later use fails the same way"""
+
+    def __init__(self, error):
+        self.error = error
 
 
 def items(mapping):
@@ -40,6 +53,11 @@ def items(mapping):
 
 def base(pin):
     return re.sub(r"\d+$", "", pin)
+
+
+def number(text):
+    text = str(text).strip()
+    return int(text, 2) if re.fullmatch(r"[01]{8,}", text) else int(text)
 
 
 def constant(net):
@@ -106,7 +124,26 @@ class RoutedDesign:
         self.route = {}
         self.clock_leaf = {}
         self.clock_kind = {}
+        self.clock_origin = {}
+        self.untraced_clocks = {}
         self.read_routing()
+
+    def clock_source(self, net):
+        """Kind of a clock net, after tracing it through the clock buffers to its source"""
+        driver = net.driver.cell
+        kind = "edge" if driver.type in EDGE_DRIVERS else "global" if driver.type == "DCCA" else "fabric"
+        seen = set()
+        while driver is not None and driver.type in CLOCK_BUFFERS and driver.name not in seen:
+            seen.add(driver.name)
+            source = self.ports[driver.name].get(CLOCK_BUFFERS[driver.type])
+            if source is None or source.net is None:
+                return HoldError(f"clock {net.name}: {driver.type} {driver.name} has no input clock")
+            driver = source.net.driver.cell
+        if driver is None or driver.type not in CLOCK_SOURCES:
+            found = "a constant" if driver is None else f"{driver.type} {driver.name}"
+            return HoldError(f"clock {net.name} comes from {found}, which is not a clock source")
+        self.clock_origin[net.name] = f"{driver.type} {driver.name}"
+        return kind
 
     # routed delays of every sink
     def walk(self, net, wires, sink):
@@ -144,9 +181,12 @@ class RoutedDesign:
                 if (cell.name, user.port) in clock_pins:
                     # The global spine above the row buffers is not in the routing, and
                     # nextpnr gives it no delay, so only the leaf part is seen here.
+                    if net.name not in self.clock_kind:
+                        self.clock_kind[net.name] = self.clock_source(net)
+                    if isinstance(self.clock_kind[net.name], HoldError):
+                        self.untraced_clocks[(cell.name, user.port)] = self.clock_kind[net.name]
+                        continue
                     self.clock_leaf[(cell.name, user.port)] = (fastest, slowest, net.name)
-                    self.clock_kind[net.name] = ("edge" if driver.type in EDGE_DRIVERS else
-                                                 "global" if driver.type == "DCCA" else "fabric")
                 elif not complete:
                     raise HoldError(f"routing of {net.name} to {cell.name}.{user.port} is broken")
                 else:
@@ -162,6 +202,29 @@ class RoutedDesign:
                 f"REGMODE_B={parameter(cell, 'REGMODE_B', 'NOREG')}",
                 f"DP16KD:WRITEMODE_A={parameter(cell, 'WRITEMODE_A', 'NORMAL')},"
                 f"WRITEMODE_B={parameter(cell, 'WRITEMODE_B', 'NORMAL')}"]
+
+    def wide(self, cell):
+        return any(number(parameter(cell, f"DATA_WIDTH_{side}", "18")) == 36 for side in "AB")
+
+    def ram_side(self, cell, pin):
+        """Port whose clock times a DP16KD pin"""
+        group = base(pin)
+        # In 36-bit mode port A writes both data buses and port B reads both.
+        if self.wide(cell) and group in ("DIA", "DIB"):
+            return "A"
+        if self.wide(cell) and group in ("DOA", "DOB"):
+            return "B"
+        if group in ("DIA", "ADA", "CSA", "CEA", "WEA", "OCEA", "RSTA", "DOA"):
+            return "A"
+        if group in ("DIB", "ADB", "CSB", "CEB", "WEB", "OCEB", "RSTB", "DOB"):
+            return "B"
+        return None
+
+    def leaf(self, name, clock_pin):
+        """Routed clock of a register pin, or None for a tied or unconnected clock"""
+        if (name, clock_pin) in self.untraced_clocks:
+            raise self.untraced_clocks[(name, clock_pin)]
+        return self.clock_leaf.get((name, clock_pin))
 
     def multiplier_stage(self, cell, operand):
         for stage in (f"INPUT{operand}", "PIPELINE", "OUTPUT"):
@@ -216,13 +279,18 @@ class RoutedDesign:
                 if pin in ("WD", "WRE") or group == "WAD":
                     clock, keys = "WCK", ["SDPRAME"]
             elif cell.type == "DP16KD":
-                side = "A" if pin.startswith(("DIA", "ADA", "CSA")) or pin in ("CEA", "WEA", "OCEA", "RSTA") else \
-                    "B" if pin.startswith(("DIB", "ADB", "CSB")) or pin in ("CEB", "WEB", "OCEB", "RSTB") else None
+                side = self.ram_side(cell, pin)
                 if side is not None:
+                    # A port with a tied or unconnected clock never samples its pins (the spare port of a ROM).
+                    if self.leaf(name, f"CLK{side}") is None:
+                        skipped.append((pin, f"port {side} clock tied or unconnected"))
+                        continue
                     clock, keys = f"CLK{side}", self.ram_keys(cell)
                     if group.startswith("RST") and parameter(cell, "RESETMODE", "SYNC") == "ASYNC":
                         skipped.append((pin, "asynchronous reset"))
                         continue
+                    if group in ("DIA", "DIB") and self.wide(cell):
+                        group = ("DIA", "DIB")
             elif cell.type == "MULT18X18D":
                 operand = group[-1] if group in ("A", "B", "C", "SIGNEDA", "SIGNEDB") else "A"
                 stage, clock = self.multiplier_stage(cell, operand)
@@ -233,6 +301,9 @@ class RoutedDesign:
                         continue
             elif cell.type in ("SIOLOGIC", "IOLOGIC"):
                 clock, keys = "CLK", self.io_keys(cell)
+                # The tristate register of every mode is the SDR one, which only TSREG lists.
+                if group == "TSDATA":
+                    keys = ["IOLOGIC:MODE=TSREG"]
                 if pin == "PADDI":
                     skipped.append((pin, "pad input"))
                     continue
@@ -241,7 +312,8 @@ class RoutedDesign:
                     continue
             if clock is None:
                 continue
-            hold = self.timing.hold(keys, group)
+            holds = [self.timing.hold(keys, g) for g in (group if isinstance(group, tuple) else (group,))]
+            hold = max((h for h in holds if h is not None), default=None)
             if hold is None:
                 skipped.append((pin, "no hold figure"))
                 continue
@@ -256,8 +328,11 @@ class RoutedDesign:
         if cell.type == "TRELLIS_COMB" and self.mode(cell) == "SDPRAME" and port == "F":
             return self.timing.arc(["SDPRAME"], "WCK", "F"), "WCK"
         if cell.type == "DP16KD" and group in ("DOA", "DOB"):
-            side = group[-1]
-            return self.timing.arc(self.ram_keys(cell), f"CLK{side}", group), f"CLK{side}"
+            side = self.ram_side(cell, port)
+            if self.leaf(cell.name, f"CLK{side}") is None:
+                raise HoldError(f"DP16KD {cell.name} drives {port} from port {side}, whose clock is tied or unconnected")
+            # The database has no CLKB to DOA arc, which the 36-bit read uses, so CLKB to DOB stands for it.
+            return self.timing.arc(self.ram_keys(cell), f"CLK{side}", f"DO{side}"), f"CLK{side}"
         if cell.type == "MULT18X18D" and group == "P":
             for stage in ("OUTPUT", "PIPELINE", "INPUTA", "INPUTB"):
                 clock = parameter(cell, f"REG_{stage}_CLK", "NONE")
@@ -297,8 +372,19 @@ class RoutedDesign:
     def output_arrival(self, name, port):
         key = (name, port)
         if key in self.memo:
+            if isinstance(self.memo[key], Broken):
+                raise self.memo[key].error
             return self.memo[key] or {}
         self.memo[key] = None
+        try:
+            result = self.arrival_of(name, port)
+        except HoldError as error:
+            self.memo[key] = Broken(error)
+            raise
+        self.memo[key] = result
+        return result
+
+    def arrival_of(self, name, port):
         cell = self.cells[name]
         result = {}
         if cell.type in BOUNDARY or cell.type in CONSTANT:
@@ -310,9 +396,9 @@ class RoutedDesign:
                 delay, clock_pin = launched
                 if delay is None:
                     raise HoldError(f"no clock-to-out for {cell.type} {name}.{port}")
-                leaf = self.clock_leaf.get((name, clock_pin))
+                leaf = self.leaf(name, clock_pin)
                 if leaf is None:
-                    raise HoldError(f"register {name} has no routed clock on {clock_pin}")
+                    raise HoldError(f"{cell.type} {name} drives {port} but has no routed clock on {clock_pin}")
                 result[leaf[2]] = (leaf[0] + delay, None)
             for pin, delay in self.combinational(cell, port):
                 if delay is None:
@@ -324,7 +410,6 @@ class RoutedDesign:
                 raise HoldError(f"no timing for {cell.type} output {name}.{port}")
         else:
             raise HoldError(f"cell type {cell.type} ({name}) is not modelled")
-        self.memo[key] = result
         return result
 
     def input_arrival(self, name, pin):
@@ -344,7 +429,8 @@ class RoutedDesign:
         while True:
             driver = self.ports[name][pin].net.driver
             name, port = driver.cell.name, driver.port
-            entry = (self.memo.get((name, port)) or {}).get(domain)
+            memo = self.memo.get((name, port))
+            entry = memo.get(domain) if isinstance(memo, dict) else None
             if entry is None:
                 return list(reversed(hops))
             hops.append((f"{name}.{port}", entry[0]))
@@ -358,9 +444,11 @@ def display(net):
 
 
 def main(context):
+    started = time.time()
     print(f"hold check: cell timing from {TIMING}", flush=True)
     sys.setrecursionlimit(max(sys.getrecursionlimit(), 20000))
     failures = []
+    untraced = {}
     domains = {}
     reasons = {}
     kinds = {}
@@ -369,26 +457,38 @@ def main(context):
         timing = CellTiming(TIMING)
         design = RoutedDesign(context, timing)
         print(f"hold check: {len(design.cells)} cells, {len(design.route)} routed data sinks, "
-              f"{len(design.clock_leaf)} clock pins", flush=True)
+              f"{len(design.clock_leaf)} clock pins, {time.time() - started:.0f} s", flush=True)
 
-        # registers of each clock
+        # registers of each clock, and those whose clock cannot be traced
+        for (name, pin), error in sorted(design.untraced_clocks.items()):
+            untraced.setdefault(str(error), []).append(f"{name}.{pin}")
         for (name, pin), (_, _, net) in design.clock_leaf.items():
             domain = domains.setdefault(net, {"kind": design.clock_kind[net], "registers": set(), "endpoints": 0,
-                                              "checked": 0, "crossing": 0, "skipped": 0, "violations": 0,
-                                              "worst": None})
+                                              "checked": 0, "crossing": 0, "pins": 0, "skipped": 0,
+                                              "violations": 0, "worst": None})
             domain["registers"].add(name)
 
         # every register input against its own clock
         for name in sorted(design.cells):
-            captures, skipped = design.captures(name)
+            try:
+                captures, skipped = design.captures(name)
+            except HoldError as error:
+                untraced.setdefault(str(error), []).append(name)
+                continue
             for pin, clock_pin, hold in captures:
-                leaf = design.clock_leaf.get((name, clock_pin))
-                if leaf is None:
-                    raise HoldError(f"register {name}.{pin} has no routed clock on {clock_pin}")
+                try:
+                    leaf = design.leaf(name, clock_pin)
+                    if leaf is None:
+                        raise HoldError(f"{design.cells[name].type} {name}.{pin} has no routed clock on {clock_pin}")
+                    arrivals = design.input_arrival(name, pin)
+                except HoldError as error:
+                    untraced.setdefault(str(error), []).append(f"{name}.{pin}")
+                    continue
                 domain = domains[leaf[2]]
                 domain["endpoints"] += 1
-                arrivals = design.input_arrival(name, pin)
                 domain["crossing"] += sum(1 for d in arrivals if d != leaf[2])
+                if not arrivals:
+                    domain["pins"] += 1
                 if leaf[2] not in arrivals:
                     continue
                 arrival = arrivals[leaf[2]][0]
@@ -411,6 +511,13 @@ def main(context):
     except HoldError as error:
         failures.append(str(error))
 
+    # every cell that could not be traced, once per cause
+    for index, (message, where) in enumerate(sorted(untraced.items())):
+        if index == 40:
+            failures.append(f"{len(untraced) - 40} more causes of untraced register inputs")
+            break
+        failures.append(f"{message} (stops {len(where)} register pin(s), first {where[0]})")
+
     # verdict of each clock
     rows = []
     for net, domain in sorted(domains.items()):
@@ -431,12 +538,16 @@ def main(context):
 
     lines = [f"hold check, uncertainty {UNCERTAINTY_PS:.0f} ps, fallback arcs "
              f"{design.fallback_arcs if design else 0}", "",
-             f"{'clock':<24} {'kind':<7} {'regs':>6} {'inputs':>7} {'checked':>7} {'crossing':>8} {'skipped':>7} "
-             f"{'worst ps':>8}  result"]
+             f"{'clock':<24} {'kind':<7} {'regs':>6} {'inputs':>7} {'checked':>7} {'crossing':>8} {'pins':>5} "
+             f"{'skipped':>7} {'worst ps':>8}  result"]
     for net, domain, result in rows:
         slack = "" if domain["worst"] is None else f"{domain['worst']['slack']:.0f}"
         lines.append(f"{display(net):<24} {domain['kind']:<7} {len(domain['registers']):>6} {domain['endpoints']:>7} "
-                     f"{domain['checked']:>7} {domain['crossing']:>8} {domain['skipped']:>7} {slack:>8}  {result}")
+                     f"{domain['checked']:>7} {domain['crossing']:>8} {domain['pins']:>5} {domain['skipped']:>7} "
+                     f"{slack:>8}  {result}")
+    if design is not None:
+        lines += ["", "clock sources:"]
+        lines += [f"  {display(net):<24} {design.clock_origin.get(net, 'untraced')}" for net, _, _ in rows]
     for net, domain, result in rows:
         worst = domain["worst"]
         if worst is None:
@@ -444,7 +555,7 @@ def main(context):
         lines += ["", f"worst path on {display(net)}: arrival {worst['arrival']:.0f} ps, required {worst['required']:.0f} "
                   f"ps (clock leaf {worst['clock']:.0f}, hold {worst['hold']:.0f}, uncertainty {UNCERTAINTY_PS:.0f}), "
                   f"slack {worst['slack']:.0f} ps"]
-        lines += [f"  {time:>7.0f}  {hop}" for hop, time in worst["path"]]
+        lines += [f"  {at:>7.0f}  {hop}" for hop, at in worst["path"]]
     lines += ["", "register inputs checked: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))]
     lines += ["", "register inputs not checked:"]
     lines += [f"  {count:>6} {kind} {pin}, {reason}" for (kind, pin, reason), count in sorted(reasons.items())]
@@ -452,7 +563,8 @@ def main(context):
     for failure in failures:
         lines.append(f"error: {failure}")
     checked = sum(domain["checked"] for domain in domains.values())
-    lines.append(f"hold check: {checked} register inputs checked on {len(domains)} clocks, {len(failures)} failed")
+    lines.append(f"hold check: {checked} register inputs checked on {len(domains)} clocks in "
+                 f"{time.time() - started:.0f} s, {len(failures)} failed")
     REPORT.parent.mkdir(parents=True, exist_ok=True)
     REPORT.write_text("\n".join(lines) + "\n")
     print("\n".join(lines), flush=True)

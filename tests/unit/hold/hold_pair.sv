@@ -1,6 +1,8 @@
 // Two-clock hold test design
 
-module hold_pair (
+module hold_pair #(
+  parameter int FAULT = 0
+) (
   input  logic       osc_25m,
   input  logic       adc_dco,
   input  logic       adc_lane,
@@ -93,11 +95,28 @@ module hold_pair (
     .P3(product[3]), .P2(product[2]), .P1(product[1]), .P0(product[0])
   );
 
+  // wide ROM read on port B, port A left unclocked
+  logic [3:0] rom_low, rom_high;
+  logic       rom_parity;
+
+  DP16KD #(
+    .DATA_WIDTH_A(FAULT == 2 ? 18 : 36), .DATA_WIDTH_B(FAULT == 2 ? 18 : 36), .GSR("DISABLED")
+  ) u_rom (
+    .CLKA(1'b0), .CEA(1'b0), .OCEA(1'b0), .WEA(1'b0), .RSTA(1'b0),
+    .ADA5(count_a[4]), .ADA6(count_a[5]), .ADA7(count_a[6]), .ADA8(count_a[7]),
+    .CLKB(clk_a), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+    .ADB5(count_a[0]), .ADB6(count_a[1]), .ADB7(count_a[2]), .ADB8(count_a[3]),
+    .DOA0(rom_low[0]), .DOA1(rom_low[1]), .DOA2(rom_low[2]), .DOA3(rom_low[3]),
+    .DOB0(rom_high[0]), .DOB1(rom_high[1]), .DOB2(rom_high[2]), .DOB3(rom_high[3])
+  );
+
+  always_ff @(posedge clk_a) rom_parity <= ^rom_low ^ ^rom_high;
+
   logic product_parity;
 
   always_ff @(posedge clk_a) product_parity <= ^product;
 
-  assign out_product = product_parity;
+  assign out_product = product_parity ^ rom_parity;
 
   // distributed RAM with a registered read in domain A
   logic [3:0] scratch [16];
@@ -113,7 +132,19 @@ module hold_pair (
 
   IFS1P3DX u_in_mode (.SCLK(clk_a), .SP(1'b1), .CD(1'b0), .D(in_mode), .Q(mode_pin));
 
-  assign ram_parity = ^read_a ^ ^scratch_read ^ mode_pin;
+  // register on a clock divided in logic, which no clock check can trace
+  logic slow_bit;
+
+  if (FAULT == 1) begin : g_fabric_clock
+    logic slow = 1'b0;
+
+    always_ff @(posedge clk_a) slow <= ~slow;
+    always_ff @(posedge slow) slow_bit <= stage_a[0][0];
+  end else begin : g_no_fabric_clock
+    assign slow_bit = 1'b0;
+  end
+
+  assign ram_parity = ^read_a ^ ^scratch_read ^ mode_pin ^ slow_bit;
 
   OFS1P3DX u_out_ram (.SCLK(clk_a), .SP(1'b1), .CD(1'b0), .D(ram_parity), .Q(out_ram));
 
