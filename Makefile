@@ -24,14 +24,21 @@ seeds: synth
 	for seed in $(SEEDS); do SEED=$$seed flow/pnr.sh > build/pnr-seed$$seed.out 2>&1 & done; wait
 	$(PYTHON) flow/timing_report.py $(SEEDS)
 
-# routed hold and clock-crossing bounds of each seed
+# routed hold and clock-crossing bounds of each seed, a missing seed fails
 signoff:
+	status=0; \
 	for seed in $(SEEDS); do \
-	  HOLD_REPORT=build/pnr/seed$$seed/hold.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-	    --json build/pnr/seed$$seed/routed.json --lpf constraints/focuser.lpf --run flow/hold_check.py || exit 1; \
-	  CDC_REPORT=build/pnr/seed$$seed/cdc_routed.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-	    --json build/pnr/seed$$seed/routed.json --lpf constraints/focuser.lpf --run flow/cdc_routed.py || exit 1; \
-	done
+	  dir=build/pnr/seed$$seed; \
+	  echo "seed $$seed: hold check"; \
+	  HOLD_REPORT=$$dir/hold.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+	    --json $$dir/routed.json --lpf constraints/focuser.lpf --run flow/hold_check.py > $$dir/hold.log 2>&1 || status=1; \
+	  tail -n 1 $$dir/hold.txt; \
+	  echo "seed $$seed: clock-crossing bounds"; \
+	  CDC_REPORT=$$dir/cdc_routed.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+	    --json $$dir/routed.json --lpf constraints/focuser.lpf --run flow/cdc_routed.py > $$dir/cdc_routed.log 2>&1 || status=1; \
+	  tail -n 1 $$dir/cdc_routed.txt; \
+	done; \
+	exit $$status
 
 quality:
 	$(PYTHON) -m model.quality

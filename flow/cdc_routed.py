@@ -1,10 +1,12 @@
 # Routed bounds of the clock crossings
 
+import hashlib
 import json
 import os
 import pathlib
 import re
 import sys
+import time
 
 ROOT = pathlib.Path(os.environ.get("CDC_ROOT", os.getcwd()))
 sys.path.insert(0, str(ROOT / "scripts"))
@@ -15,7 +17,12 @@ LPF = os.environ.get("CDC_LPF", "constraints/focuser.lpf")
 REPORT = pathlib.Path(os.environ.get("CDC_REPORT", "build/cdc/routed.txt"))
 TIMING = os.environ.get("CDC_TIMING", "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json")
 
+# cells that keep their netlist names through packing
+NAMED = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL"}
+PAD_CELLS = {"TRELLIS_IO", "$_TBUF_", "IOLOGIC", "SIOLOGIC", "BB", "IB", "OB", "OBZ"} | set(cdc_check.IO_REGISTERS)
+
 BOUNDED = {"Gray pointer", "sync_bit bus", "sync_bit", "sync_pulse", "FIFO read data", "handshake data"}
+UNBOUNDED = {"reset_sync", "reset_local", "restart sequence"}
 
 
 def items(mapping):
@@ -79,6 +86,13 @@ class RoutedDesign:
                 self.route[(user.cell.name, user.port)] = context.getNetinfoRouteDelay(net, user)
         self.memo = {}
 
+        # cells split by the packer keep the netlist name before a $
+        self.parts = {}
+        for name in self.cells:
+            for index, character in enumerate(name):
+                if character == "$" and index:
+                    self.parts.setdefault(name[:index], []).append(name)
+
     def sdf_cell(self, cell):
         if cell.type == "TRELLIS_COMB":
             mode = str(dict((k.first, str(k.second)) for k in items(cell.params)).get("MODE", "LOGIC")).strip()
@@ -112,7 +126,9 @@ class RoutedDesign:
         at = self.output_arrival(driver.cell.name, driver.port, sources)
         if at is None:
             return None
-        return at + self.route.get((cell_name, port), 0)
+        if (cell_name, port) not in self.route:
+            raise KeyError(f"no routed delay for {cell_name}.{port}")
+        return at + self.route[(cell_name, port)]
 
     def output_arrival(self, cell_name, port, sources):
         key = (cell_name, port, sources)
@@ -142,7 +158,7 @@ class RoutedDesign:
         return result
 
     def source_cells(self, name):
-        found = [n for n in self.cells if n == name or n.startswith(name + "$")]
+        found = ([name] if name in self.cells else []) + self.parts.get(name, [])
         if not found:
             raise KeyError(f"source {name} is not in the routed design")
         return found
@@ -168,6 +184,23 @@ class RoutedDesign:
         return best
 
 
+def netlist_registers(netlist):
+    """Named cells of the synthesized netlist, and the registers the packer may move into I/O cells"""
+    found, movable = set(), set()
+    for name, cell in netlist.cells.items():
+        if cell["type"] not in NAMED:
+            continue
+        found.add(f"{cell['type']} {name}")
+        loads = netlist.loads.get(netlist.pins(name).get("Q"), [])
+        if cell["type"] == "TRELLIS_FF" and any(netlist.cells[load]["type"] in PAD_CELLS for load, _ in loads):
+            movable.add(f"{cell['type']} {name}")
+    return found, movable
+
+
+def routed_registers(context):
+    return {f"{entry.second.type} {entry.first}" for entry in items(context.cells) if entry.second.type in NAMED}
+
+
 def bound_rule(group, domains, stages_by_fifo):
     source_ns = min(1000.0 / domains[d]["mhz"] for d in group["source_domains"])
     destination_ns = 1000.0 / domains[group["destination_domain"]]["mhz"]
@@ -181,11 +214,29 @@ def bound_rule(group, domains, stages_by_fifo):
 
 
 def main(context):
+    started = time.time()
     print(f"cdc routed: reading {NETLIST}", flush=True)
-    analysis = cdc_check.analyse(NETLIST, LPF)
+    failures = []
+    try:
+        analysis = cdc_check.analyse(NETLIST, LPF)
+    except cdc_check.NetlistError as error:
+        raise RuntimeError(f"cdc routed: {error}")
     domains = {info["name"]: info for info in analysis.domains.values()}
     timing = CellTiming(TIMING)
     design = RoutedDesign(context, timing)
+
+    # the crossing list is only valid for the netlist that was placed
+    expected, movable = netlist_registers(analysis.netlist)
+    present = routed_registers(context)
+    extra, missing = sorted(present - expected), sorted(expected - present - movable)
+    moved = len(expected & movable) - len(present & movable)
+    names = hashlib.sha256("\n".join(sorted(present)).encode()).hexdigest()
+    header = [f"netlist {NETLIST}, sha256 {analysis.netlist.digest}",
+              f"registers: {len(expected)} in the netlist, {len(present)} in the routed design (names sha256 "
+              f"{names[:16]}), {moved} moved into I/O cells, {len(missing)} missing, {len(extra)} unknown"]
+    if missing or extra:
+        failures.append(f"the routed design was not made from {NETLIST}: {len(missing)} register(s) of the netlist "
+                        f"missing (first {missing[:1]}), {len(extra)} not in the netlist (first {extra[:1]})")
 
     # pointer synchronizer depth of each FIFO side
     stages_by_fifo = {}
@@ -195,11 +246,14 @@ def main(context):
             stages_by_fifo[(fifo, group["destination_domain"])] = group["stages"]
 
     rows = []
-    failures = []
     for group in analysis.groups:
         label = f"{group['kind']} {group['instance']}"
-        if group["kind"] not in BOUNDED:
+        if group["kind"] in UNBOUNDED:
             rows.append((group, None, None, None, "not bounded"))
+            continue
+        if group["kind"] not in BOUNDED:
+            failures.append(f"{label}: no bound for this kind")
+            rows.append((group, None, None, None, "no bound"))
             continue
         missing = [d for d in group["source_domains"] + [group["destination_domain"]] if not domains[d]["mhz"]]
         if missing:
@@ -214,7 +268,7 @@ def main(context):
         try:
             delays = [design.bit_delay(b) / 1000.0 for b in bits]
         except KeyError as error:
-            failures.append(f"{label}: {error}")
+            failures.append(f"{label}: {error.args[0]}")
             rows.append((group, None, None, bound, "not found"))
             continue
         worst = max(delays)
@@ -226,12 +280,16 @@ def main(context):
         rows.append((group, worst, skew, bound, "ok" if ok else "VIOLATED"))
 
     # print and keep the table
-    lines = [f"{'kind':<16} {'from':<12} {'to':<12} {'bits':>4} {'delay':>7} {'skew':>7} {'bound':>7}  result  instance"]
+    lines = header + ["", f"{'kind':<16} {'from':<12} {'to':<12} {'bits':>4} {'delay':>7} {'skew':>7} {'bound':>7}  result  instance"]
     for group, worst, skew, bound, result in rows:
         lines.append(f"{group['kind']:<16} {','.join(group['source_domains']):<12} "
                      f"{group['destination_domain'] or '':<12} {group['width']:>4} "
                      f"{'' if worst is None else f'{worst:.3f}':>7} {'' if skew is None else f'{skew:.3f}':>7} "
                      f"{'' if bound is None else f'{bound:.3f}':>7}  {result:<7} {group['instance']}")
+    counts = {}
+    for row in rows:
+        counts[row[4]] = counts.get(row[4], 0) + 1
+    lines += ["", f"{len(rows)} crossings listed: " + ", ".join(f"{count} {result}" for result, count in sorted(counts.items()))]
     unsynchronized = [g for g in analysis.groups if g["kind"] == "UNSYNCHRONIZED"]
     for group in unsynchronized:
         failures.append(f"unsynchronized crossing into {group['instance']} ({group['location']})")
@@ -240,6 +298,7 @@ def main(context):
     for failure in failures:
         lines.append(f"error: {failure}")
     checked = sum(1 for row in rows if row[4] == "ok")
+    lines.append(f"cdc routed: run time {time.time() - started:.0f} s")
     lines.append(f"cdc routed: {checked} within bound, {len(failures)} failed")
     REPORT.parent.mkdir(parents=True, exist_ok=True)
     REPORT.write_text("\n".join(lines) + "\n")

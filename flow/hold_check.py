@@ -301,7 +301,8 @@ class RoutedDesign:
                         continue
             elif cell.type in ("SIOLOGIC", "IOLOGIC"):
                 clock, keys = "CLK", self.io_keys(cell)
-                # The tristate register of every mode is the SDR one, which only TSREG lists.
+                # The packer puts a tristate register in the SDR TS register, whose hold the database
+                # lists only under TSREG, so that figure is used in every mode.
                 if group == "TSDATA":
                     keys = ["IOLOGIC:MODE=TSREG"]
                 if pin == "PADDI":

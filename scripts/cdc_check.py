@@ -46,7 +46,7 @@ IGNORED = {"$scopeinfo", "USRMCLK", "GSR", "SGSR", "PUR", "DTR", "OSCG", "JTAGG"
 PADS = {"$_TBUF_", "TRELLIS_IO", "BB", "IB", "OB", "OBZ", "BBPU", "BBPD", "IBPU", "IBPD", "OBCO", "ILVDS", "OLVDS"}
 
 KIND_ORDER = ["Gray pointer", "FIFO read data", "sync_bit bus", "sync_bit", "sync_pulse", "handshake data",
-              "reset_sync", "restart sequence", "UNSYNCHRONIZED"]
+              "reset_sync", "reset_local", "restart sequence", "UNSYNCHRONIZED"]
 
 
 class NetlistError(Exception):
@@ -201,6 +201,9 @@ class Analysis:
             ctype = cell["type"]
             if ctype in CLOCK_BUFFERS and pin == CLOCK_BUFFERS[ctype][0]:
                 key = self.trace_clock(netlist.pins(name)[CLOCK_BUFFERS[ctype][1]])
+            elif ctype == "TRELLIS_IO" and pin == "O":
+                # take the domain of the pad behind an instantiated input buffer (a returned clock)
+                key = self.trace_clock(netlist.pins(name)["B"])
             elif ctype == "EHXPLLL" and pin in PLL_OUTPUTS:
                 key = f"pll {name} {pin}"
                 if key not in self.domains:
@@ -489,6 +492,23 @@ class Analysis:
             stages += 1
             current = following[0]
 
+    def released_by_reset_sync(self, element, sources):
+        """True when a reset_local stage shifts in a reset that every one of its reset sources also asserts"""
+        domain = self.elements[element]["domain"]
+        current = element
+        for _ in range(8):
+            pins = self.netlist.pins(self.elements[current]["cell"])
+            driver = self.direct_source(pins.get("DI")) or self.direct_source(pins.get("M"))
+            if driver is None or self.elements[driver]["domain"] != domain:
+                return False
+            if self.in_file(driver, "reset_sync.sv"):
+                reset = self.netlist.pins(self.elements[driver]["cell"]).get("LSR")
+                return set(sources) <= set(self.cone(reset))
+            if not self.in_file(driver, "reset_local.sv"):
+                return False
+            current = driver
+        return False
+
     def synchronized_domains(self, element):
         """Domains whose synchronized signals steer a register's enable or data"""
         info = self.elements[element]
@@ -539,6 +559,10 @@ class Analysis:
             result.update(kind="reset_sync",
                           instance=self.instance(element, ["chain", "rst"], [pins.get("Q")]) or
                           self.instance(element, ["arst"], [pins.get(crossing["pin"])]))
+            return result
+        if crossing["role"] == RESET and self.in_file(element, "reset_local.sv") and \
+                self.released_by_reset_sync(element, sources):
+            result.update(kind="reset_local", instance=self.instance(element, ["chain", "rst"], [pins.get("Q")]))
             return result
         if crossing["role"] == RESET:
             result["reason"] = "asynchronous or synchronous reset from another domain without reset_sync"

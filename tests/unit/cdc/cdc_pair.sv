@@ -108,6 +108,16 @@ module cdc_pair #(
 
   always_ff @(posedge clk_b) out_count <= gray_b ^ taken_b;
 
+  // local reset copy in B, asserted from a register in A
+  logic rst_hold_b, rst_local_b, flag_b;
+
+  reset_sync u_rst_hold (.clk(clk_b), .arst(mode_a), .rst(rst_hold_b));
+  reset_local u_local (.clk(clk_b), .arst(mode_a), .rst_in(FAULT == 7 ? rst_b : rst_hold_b), .rst(rst_local_b));
+
+  always_ff @(posedge clk_b or posedge rst_local_b)
+    if (rst_local_b) flag_b <= 1'b0;
+    else             flag_b <= 1'b1;
+
   // planted faults
   logic fault_b;
 
@@ -141,6 +151,6 @@ module cdc_pair #(
     assign fault_b = 1'b0;
   end
 
-  assign out_fault = fault_b;
+  assign out_fault = fault_b ^ flag_b;
 
 endmodule
