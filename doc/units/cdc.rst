@@ -14,10 +14,11 @@ Clock domains
 
 A domain is named after the net at its source. The check traces the clock pin
 of every register back through DCCA and ECLKSYNCB buffers to a PLL output, a
-CLKDIVF or a pin. A clock driven by anything else (a LUT or a register) is an
-error. Frequencies come from the EHXPLLL dividers and the ``FREQUENCY`` lines
-of the LPF. The check also compares each PLL output with its
-``FREQUENCY_PIN`` attribute.
+CLKDIVF or a pin. An instantiated pad buffer (``BB``, as for a returned SRAM
+clock) is traced to its pin. A clock driven by anything else (a LUT or a
+register) is an error. Frequencies come from the EHXPLLL dividers and the
+``FREQUENCY`` lines of the LPF. The check also compares each PLL output with
+its ``FREQUENCY_PIN`` attribute.
 
 =============== ======================================= =========
 Domain          Source                                  MHz
@@ -60,6 +61,11 @@ handshake data    A data input whose register is enabled through a synchronizer 
                   the source domain, while the source register is loaded through a
                   synchronizer from the destination domain (a four-phase handshake).
 reset_sync        The reset input of a ``reset_sync`` stage.
+reset_local       The reset input of a ``reset_local`` stage that shifts in the
+                  output of a ``reset_sync`` of its own domain, directly or
+                  through earlier stages, whose reset is asserted by every
+                  source of this one. The stage then still holds a one when its
+                  own reset is released.
 restart sequence  The STOP of an ECLKSYNCB, the RST of a CLKDIVF, or the RST of an
                   input gearbox on that edge clock, driven directly by a register of
                   the domain that stops the edge clock.
@@ -110,8 +116,8 @@ handshake data                                   that moves the pointer or reque
                                                  the word. The pointer's own routing
                                                  delay is left out as a margin.
 reset_sync,       not bounded                    Reset assertion is asynchronous and its
-restart sequence                                 release is synchronized. The edge clock
-                                                 is stopped during a restart.
+reset_local,                                     release is synchronized. The edge clock
+restart sequence                                 is stopped during a restart.
 ================= ============================== =========================================
 
 FIFO read data that crosses inside a DP16KD has no routed path and is listed
@@ -154,8 +160,15 @@ routing, because nextpnr restores the routing from that file:
 ``CDC_NETLIST`` (default ``build/synth/focuser_top.json``), ``CDC_LPF`` and
 ``CDC_TIMING`` (the Trellis cell timing file) select the inputs. The script
 runs the structural check again on the netlist, so the list it measures
-always matches that netlist. A crossing whose domain has no frequency, or
-whose registers are missing from the routed design, fails the check.
+always matches that netlist. It must be the netlist that was placed, because
+the crossings are found by cell name. The script compares the TRELLIS_FF,
+DP16KD, MULT18X18D and EHXPLLL names of the netlist with those of the routed
+design and fails on any difference. The only exception is a register that
+drives a pad, which the packer may move into the I/O cell. The report gives
+the SHA-256 of the netlist file and of the routed register names. A crossing
+whose domain has no frequency, or whose registers are missing from the routed
+design, fails the check, and so does a kind that is neither bounded nor
+listed as not bounded.
 
 ``tests/unit/cdc/run`` builds a two-clock test design (``cdc_pair``, one
 EHXPLLL at 100 and 160 MHz) with one crossing of every kind except the restart
@@ -164,11 +177,15 @@ each with a planted fault that the check must report: a plain data register,
 a configuration bus, logic ahead of a synchronizer, a reset from the other
 domain, a hand-made two-register synchronizer, and a bus copied under a
 synchronized enable with no acknowledge. It also feeds the check an
-unreadable file, a hierarchical netlist and a register on a gated clock. The
+unreadable file, a hierarchical netlist and a register on a gated clock, and
+it must trace a clock that enters through a ``BB`` to its pin. The
 clean design is placed and routed with a small LPF and must meet every bound.
-It is then routed again with one first stage of the write pointer held in
-the far corner of the device by a pre-place script (``stretch.py``), and the
-check must report that bound as violated. Finally the test checks
+The routed design is then checked against a copy of its netlist in which
+the first stage of ``u_mode`` is renamed, and the check must report both the
+netlist mismatch and that crossing as not found. The clean design is routed
+again with one first stage of the write pointer held in the far corner of the
+device by a pre-place script (``stretch.py``), and the check must report that
+bound as violated. Finally the test checks
 ``focuser_top``, from ``build/synth`` when that netlist matches the RTL and
 otherwise synthesized at the reduced size, which has the same crossings. Each
 of the four FIFOs of the architecture must be found.
@@ -234,7 +251,10 @@ FIFO read data   clk_proc          clk_sram    87   ``u_sram.g_bank[0].u_write_q
 FIFO read data   clk_proc          clk_sram    13   ``u_sram.g_bank[1].u_read_queue``
 FIFO read data   clk_sram          clk_proc    72   ``u_sram.g_bank[1].u_return_queue``
 FIFO read data   clk_proc          clk_sram    87   ``u_sram.g_bank[1].u_write_queue``
+sync_bit bus     clk_proc          clk_eth     192  ``u_eth.u_config_sync``
 sync_bit bus     clk_eth           clk_proc    16   ``u_eth.u_frames_sync``
+sync_bit bus     clk_proc          clk_eth     48   ``u_eth.u_in_sync``
+sync_bit bus     clk_eth           clk_proc    32   ``u_eth.u_lost_sync``
 sync_bit         clk_capture       clk_proc    1    ``u_capture.u_core.u_aligned``
 sync_bit         clk_capture       clk_proc    1    ``u_capture.u_core.u_arm_ack``
 sync_bit         clk_proc          clk_capture 1    ``u_capture.u_core.u_arm_request``
@@ -248,18 +268,21 @@ sync_pulse       clk_sram          clk_proc    1    ``u_sram.g_bank[0].u_cap_mar
 sync_pulse       clk_sram          clk_proc    1    ``u_sram.g_bank[0].u_pass_mark.u_sync``
 sync_pulse       clk_sram          clk_proc    1    ``u_sram.g_bank[1].u_cap_mark.u_sync``
 sync_pulse       clk_sram          clk_proc    1    ``u_sram.g_bank[1].u_pass_mark.u_sync``
-handshake data   clk_capture       clk_proc    5    ``fault_block``
+handshake data   clk_capture       clk_proc    5    ``u_capture.u_core.block_received``
 handshake data   clk_proc          clk_capture 16   ``u_capture.u_core.u_framer.armed_block``
 reset_sync       clk_proc          clk_capture 2    ``u_capture.u_core.u_capture_reset``
 reset_sync       clk_capture       clk_proc    2    ``u_capture.u_core.u_fifo.u_rd_rst``
 reset_sync       clk_proc          clk_capture 2    ``u_capture.u_core.u_fifo.u_wr_rst``
+reset_sync       osc_25m           clk_proc    2    ``u_clock_reset.u_power_on_proc``
 reset_sync       clk_proc, osc_25m clk_eth     2    ``u_clock_reset.u_rst_eth``
 reset_sync       osc_25m           clk_proc    2    ``u_clock_reset.u_rst_proc``
-reset_sync       clk_proc, osc_25m clk_sram    2    ``u_clock_reset.u_rst_sram``
 reset_sync       clk_proc          clk_eth     2    ``u_eth.g_channel[0].u_fifo.u_rd_rst``
 reset_sync       clk_eth           clk_proc    2    ``u_eth.g_channel[0].u_fifo.u_wr_rst``
+reset_sync       clk_proc          clk_eth     1    ``u_eth.u_clear``
+reset_sync       clk_proc, osc_25m clk_sram    2    ``u_sram.g_bank[0].u_bank_rst``
 reset_sync       clk_proc          clk_sram    2    ``u_sram.g_bank[0].u_read_queue.u_rd_rst``
 reset_sync       clk_sram          clk_proc    2    ``u_sram.g_bank[0].u_read_queue.u_wr_rst``
+reset_local      osc_25m           clk_proc    2    ``g_unit_reset[0].u_reset``
 restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[0].u_iddr``
 restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[1].u_iddr``
 restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[2].u_iddr``
@@ -268,8 +291,6 @@ restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[4].u_iddr
 restart sequence clk_proc          clk_capture 1    ``u_capture.g_lane[5].u_iddr``
 restart sequence clk_proc          clk_capture 1    ``u_capture.u_divider``
 restart sequence clk_proc          adc_dco     1    ``u_capture.u_eclk``
-UNSYNCHRONIZED   osc_25m           clk_proc    1    ``u_clock_reset.u_proc_request.toggle``
-UNSYNCHRONIZED   clk_proc          clk_eth     192  ``u_eth.u_tx.next_byte``
 ================ ================= =========== ==== =============================================
 
 .. end generated crossings
@@ -284,6 +305,22 @@ Registers are the TRELLIS_FF cells, distributed RAM writes, the DP16KD ports,
 the MULT18X18D input, pipeline and output stages, and the I/O registers
 (IREG, OREG, TSREG and the DDR gearboxes). Paths between different clocks
 are left to the routed bounds above.
+
+A clock is named after the net at the clock pins. The check traces each clock
+net back through DCCA, ECLKSYNCB and edge clock buffers to its source, which
+must be a PLL output, a CLKDIVF, a pin (such as a returned SRAM clock on a
+PCLK input) or another device clock cell. A register whose clock comes from
+anything else, such as a LUT or a register, fails the check with the clock,
+its driver and the first register on it named. The SPI clock is not a clock
+here, because it is sampled by ``clk_proc`` like any other pin.
+
+A DP16KD port whose clock is tied or unconnected never samples its pins, as
+on the spare port of a ROM. Its inputs are counted as not checked, and an
+output of that port that drives logic fails the check with the cell named. In
+36-bit mode port A writes both data buses and port B reads both, so ``DIA``
+and ``DIB`` are timed against ``CLKA`` and ``DOA`` and ``DOB`` are launched by
+``CLKB``. The database has no ``CLKB`` to ``DOA`` arc, so the ``CLKB`` to
+``DOB`` arc is used for both buses.
 
 The earliest arrival at a register input is the sum of:
 
@@ -334,7 +371,9 @@ edge clock, no fabric path   An ECLKSYNCB clock that reaches only gearbox
 
 Opposite clock edges are timed as if they were the same edge, which can only
 make the slack smaller. Any cell type, I/O mode or arc that the check does
-not model, and a broken routing tree, fail the check.
+not model, and a broken routing tree, fail the check. The check carries on
+after such a cell, so that every clock is still reported, and lists each
+cause once with the number of register pins it stops.
 
 Running the hold check
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -349,13 +388,75 @@ Run it on a routed seed, or add it to a seed run with ``--post-route``:
    HOLD_REPORT=build/pnr/seed1/hold.txt PNR_EXTRA="--post-route flow/hold_check.py" SEED=1 flow/pnr.sh
 
 The report lists each clock with its registers, the inputs checked, the
-inputs fed from other clocks and the worst slack in ps, followed by the worst
-path of each clock. ``HOLD_TIMING`` selects another cell timing file.
+inputs fed from other clocks, the inputs fed only from pins or constants, the
+inputs not checked and the worst slack in ps. The source of each clock and the
+worst path of each clock follow. ``HOLD_TIMING`` selects another cell timing
+file. ``make signoff`` runs the hold check and the routed bounds on every seed
+in ``SEEDS`` and fails when either fails or a seed has no routed design.
 
 ``tests/unit/hold/run`` builds ``hold_pair``, a test design with two PLL
-clocks, a forwarded clock, an edge clock with its divided clock and one
-register of each kind. The routed design must pass. The check must then fail
-with an uncertainty one picosecond above the worst slack of ``clk_a``, with
-every clock on fabric routing (``--no-promote-globals``, which nextpnr's own
-report passes), on a clock whose only register is fed from a pin, and on an
-unreadable or missing timing file.
+clocks, a forwarded clock, an edge clock with its divided clock, a 36-bit ROM
+read on port B with port A unclocked, and one register of each kind. The
+routed design must pass. The check must then fail with an uncertainty one
+picosecond above the worst slack of ``clk_a``, with every clock on fabric
+routing (``--no-promote-globals``, which nextpnr's own report passes), on a
+clock whose only register is fed from a pin, and on an unreadable or missing
+timing file. Two variants of ``hold_pair`` must fail with the cell named: one
+clocks a register from a divided clock made by a register (``FAULT=1``), and
+one reads the ROM in 18-bit mode through its unclocked port A (``FAULT=2``).
+
+Full-design results
+~~~~~~~~~~~~~~~~~~~
+
+Both checks were run on seeds 1 and 3 of the third full-design run, which
+placed and routed the netlist of commit 03720e6 (``runs/pnr-03-full-design.md``),
+with the scripts of commit 6899eba. Each seed was checked with the commands
+of ``make signoff``, with ``CDC_NETLIST`` set to the synthesized netlist that
+the seeds were routed from. Seeds 2 and 4 of that run did not finish routing.
+
+The hold check passed on both seeds. The table gives seed 1. Seed 3 differs
+only in the processing clock (104,072 inputs and 103,962 checked).
+
+======================= ============================ ========= ======= ======= ============= ========== ===============
+Clock                   Source                       Registers Inputs  Checked From another  Worst (ps) Result
+                                                                               clock
+======================= ============================ ========= ======= ======= ============= ========== ===============
+``clk_proc``            ``u_pll_a`` CLKOP            47,490    104,063 103,953 105           +347       met
+``clk_sram``            ``u_pll_a`` CLKOS            1,796     2,962   2,924   254           +347       met
+``clk_eth``             ``u_pll_b`` CLKOP            1,306     1,927   1,707   268           +347       met
+``clk_eth90``           ``u_pll_b`` CLKOS            1         0       0       0                        constant inputs
+``clk_capture``         CLKDIVF ``u_divider``        1,732     2,575   2,547   28            +347       met
+``osc_25m``             pin                          18        26      25      1             +347       met
+``u_capture.eclk``      pin ``adc_dco``, edge clock  6         0       0       0                        no fabric path
+======================= ============================ ========= ======= ======= ============= ========== ===============
+
+The worst path has the same form on every clock: a register that drives the
+``M`` input of a register in a neighbouring slice, arriving at 713 ps against
+a requirement of 366 ps (134 ps clock leaf and 232 ps hold). In all, 111,156
+register inputs were checked on seed 1 and 111,165 on seed 3. The inputs not
+checked are 5,396 asynchronous slice resets, 144 asynchronous I/O resets, 150
+pad inputs and 11 synchronous I/O resets, for which the database has no hold
+figure.
+
+The routed bounds passed on both seeds. The netlist lists 66 crossings. All
+42 bounded ones were found and measured, 5 FIFO read data crossings are
+inside block RAM, and 19 reset and restart crossings are not bounded. Every
+register name of the routed design was found in the netlist, and the 144
+registers missing from it are output-enable registers that the packer moved
+into the I/O cells.
+
+============================================ ================ ================ ========
+Crossing                                     Seed 1 (ns)      Seed 3 (ns)      Bound
+============================================ ================ ================ ========
+Gray pointers, largest delay and skew        1.628 and 0.604  1.897 and 0.984  6.250
+``u_sram.g_bank[1].u_write_queue`` read data 3.361            3.487            12.500
+============================================ ================ ================ ========
+
+A hold check took 248 s and 231 s, and a bounds check 123 s and 103 s, each
+with 3.5 to 3.8 GB, on a machine shared with other runs. About 100 s of each
+is nextpnr reading the routed design.
+
+These seeds predate the returned SRAM clocks and the per-unit processing
+resets, so the read-capture crossings and the ``reset_local`` stages have been
+checked only on the test designs. The hold figures do not include the skew
+of the global spine, for which nextpnr has no figure.
