@@ -26,7 +26,7 @@ seeds: synth
 
 # routed hold and clock-crossing bounds of each seed, a missing seed fails
 signoff:
-	status=0; \
+	@status=0; \
 	for seed in $(SEEDS); do \
 	  dir=build/pnr/seed$$seed; \
 	  echo "seed $$seed: hold check"; \
