@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run every test suite and sum the results"""
+"""Run every test suite side by side and sum the results"""
 
 import argparse
 import os
@@ -7,111 +7,170 @@ import pathlib
 import re
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed(, \d+ skipped)?\s*$")
+KNOWN_LINE = re.compile(r"^(top|mutants)/\S+ \S")
+
+# Cores each suite keeps busy, and its usual length in seconds on an idle
+# machine, which only sets the start order. Longest first, except that the
+# clock-crossing audit waits for the full-size netlist.
+SUITES = {
+    "synth": (1, 660),
+    "top": (6, 600),
+    "mutants": (5, 420),
+    "unit/fft": (1, 340),
+    "unit/eth": (1, 310),
+    "xprop": (1, 230),
+    "unit/sram": (2, 230),
+    "unit/phase": (1, 180),
+    "unit/ctrl": (3, 120),
+    "unit/detect": (1, 110),
+    "unit/engines": (2, 70),
+    "lint": (1, 45),
+    "unit/cdc": (1, 60),
+    "unit/pins": (1, 15),
+    "unit/capture": (3, 15),
+}
+AFTER = {"unit/cdc": "synth"}
+
+print_lock = threading.Lock()
 
 
-def known_failures():
+def say(text):
+    with print_lock:
+        print(text, flush=True)
+
+
+def known_failures_format():
+    """Lines of tests/known_failures.txt that break its fixed format"""
     path = ROOT / "tests" / "known_failures.txt"
-    names = {}
+    bad = []
     if path.exists():
-        for line in path.read_text().splitlines():
-            line = line.strip()
-            if line and not line.startswith("#"):
-                name, _, reason = line.partition(" ")
-                names[name] = reason.strip()
-    return names
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            text = line.strip()
+            if text and not text.startswith("#") and not KNOWN_LINE.match(text):
+                bad.append(f"line {number}: {text[:80]}")
+    return bad
 
 
 def run_suite(name, command, log_dir, timeout):
     log = log_dir / f"{name.replace('/', '_')}.log"
     start = time.time()
     if not pathlib.Path(command[0]).exists():
-        print(f"[{name}] FAIL: {command[0]} does not exist", flush=True)
-        return False, 0, 1
-    print(f"[{name}] running: {' '.join(command)}", flush=True)
+        say(f"[{name}] FAIL: {command[0]} does not exist")
+        return dict(ok=False, passed=0, failed=1, seconds=0, output="")
+    say(f"[{name}] started")
     try:
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                text=True, timeout=timeout)
+                                stdin=subprocess.DEVNULL, text=True, errors="replace", timeout=timeout)
         output, code = result.stdout, result.returncode
     except subprocess.TimeoutExpired as error:
-        output = (error.stdout or b"").decode(errors="replace") if isinstance(error.stdout, bytes) else (error.stdout or "")
+        output = error.stdout.decode(errors="replace") if isinstance(error.stdout, bytes) else (error.stdout or "")
         output += f"\ntimed out after {timeout} s\n"
         code = -1
     log.write_text(output)
     passed = failed = None
     for line in output.splitlines():
-        match = SUMMARY.match(line.strip().split(":")[-1].strip()) or SUMMARY.match(line.strip())
+        match = SUMMARY.match(line.strip())
         if match:
             passed, failed = int(match.group(1)), int(match.group(2))
-    elapsed = time.time() - start
+    seconds = time.time() - start
+
     # A suite without a summary line, or with a non-zero exit, has failed.
     if passed is None:
         passed, failed = 0, 1
-        print(f"[{name}] no summary line found", flush=True)
+        say(f"[{name}] no summary line found")
     if code != 0 and failed == 0:
         failed = 1
     ok = code == 0 and failed == 0
-    tail = "\n".join(output.splitlines()[-15:])
     if not ok:
-        print(tail, flush=True)
-    print(f"[{name}] {'PASS' if ok else 'FAIL'} ({passed} passed, {failed} failed, {elapsed:.0f} s, log {log})",
-          flush=True)
-    return ok, passed, failed
+        say("\n".join(f"[{name}]   {line}" for line in output.splitlines()[-15:]))
+    say(f"[{name}] {'PASS' if ok else 'FAIL'} ({passed} passed, {failed} failed, {seconds:.0f} s, log {log})")
+    return dict(ok=ok, passed=passed, failed=failed, seconds=seconds, output=output)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("suites", nargs="*", help="suite names (default: every tests/unit/*/run and the stages)")
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("suites", nargs="*", help="suite names (default: every stage and tests/unit/*/run)")
+    parser.add_argument("--timeout", type=int, default=3600, help="limit of each suite in seconds")
+    parser.add_argument("--cores", type=int, default=int(os.environ.get("TEST_CORES", os.cpu_count() or 4)),
+                        help="cores that the suites side by side may keep busy")
     args = parser.parse_args()
+    start = time.time()
 
     log_dir = ROOT / "build" / "test-logs"
     log_dir.mkdir(parents=True, exist_ok=True)
 
-    # Synthesis runs early, because the clock-crossing check reads its netlist.
-    suites = []
-    for stage in ("lint", "synth"):
-        suites.append((stage, [str(ROOT / "tests" / stage / "run")]))
+    # suites, longest first
+    commands = {stage: [str(ROOT / "tests" / stage / "run")] for stage in ("lint", "synth", "top", "xprop", "mutants")}
     for run in sorted((ROOT / "tests" / "unit").glob("*/run")):
-        suites.append((f"unit/{run.parent.name}", [str(run)]))
-    for stage in ("top", "xprop", "mutants"):
-        suites.append((stage, [str(ROOT / "tests" / stage / "run")]))
+        commands[f"unit/{run.parent.name}"] = [str(run)]
     if args.suites:
-        suites = [suite for suite in suites if suite[0] in args.suites]
-        if not suites:
+        commands = {name: command for name, command in commands.items() if name in args.suites}
+        if not commands:
             print("no suite matched")
             print("0 passed, 1 failed")
             return 1
+    order = sorted(commands, key=lambda name: -SUITES.get(name, (1, 100))[1])
+    say(f"{len(order)} suites on up to {args.cores} cores: {', '.join(order)}")
 
-    known = known_failures()
-    total_passed = total_failed = 0
-    known_failed = []
-    unexpected = []
-    for name, command in suites:
-        ok, passed, failed = run_suite(name, command, log_dir, args.timeout)
-        total_passed += passed
-        if ok and name in known:
-            print(f"[{name}] listed as a known failure but passed: update tests/known_failures.txt")
-            unexpected.append(name)
-            total_failed += 1
-        elif not ok and name in known:
-            known_failed.append(name)
-        elif not ok:
-            unexpected.append(name)
-            total_failed += failed
+    # start each suite when its cores are free and its input is built
+    results = {}
+    running = {}
+    lock = threading.Condition()
 
-    # Known failures are listed misses: they run every time and are reported,
-    # and only an unlisted failure fails the run.
+    def worker(name):
+        result = run_suite(name, commands[name], log_dir, args.timeout)
+        with lock:
+            results[name] = result
+            del running[name]
+            lock.notify_all()
+
+    waiting = list(order)
+    with lock:
+        while waiting or running:
+            busy = sum(SUITES.get(name, (1, 0))[0] for name in running)
+            started = None
+            for name in waiting:
+                before = AFTER.get(name)
+                if before in commands and before not in results:
+                    continue
+                cores = min(SUITES.get(name, (1, 0))[0], args.cores)
+                if not running or busy + cores <= args.cores:
+                    started = name
+                    break
+            if started:
+                waiting.remove(started)
+                running[started] = threading.Thread(target=worker, args=(started,))
+                running[started].start()
+                continue
+            lock.wait()
+
+    # Known failures are excused by each suite's own runner, entry by entry,
+    # so a failed suite here is always a failure.
+    total_passed = sum(r["passed"] for r in results.values())
+    total_failed = sum(r["failed"] for r in results.values())
+    bad_lines = known_failures_format()
     print()
-    for name in known_failed:
-        print(f"known failure (listed miss): {name}: {known[name]}")
-    if unexpected:
-        print("unexpected results: " + ", ".join(unexpected))
+    for line in bad_lines:
+        print(f"tests/known_failures.txt breaks the format 'top/<scenario> <reason>' or 'mutants/<id> <reason>': {line}")
+    total_failed += len(bad_lines)
+    for name in order:
+        result = results[name]
+        print(f"{name:<14} {'PASS' if result['ok'] else 'FAIL':<5} {result['passed']:>4} passed "
+              f"{result['failed']:>3} failed {result['seconds']:>6.0f} s")
+        for line in result["output"].splitlines():
+            if "listed miss" in line.lower():
+                print(f"{'':<14} {line.strip()}")
+    failed_suites = [name for name in order if not results[name]["ok"]]
+    if failed_suites:
+        print("failed suites: " + ", ".join(failed_suites))
+    print(f"wall time {time.time() - start:.0f} s")
     print(f"{total_passed} passed, {total_failed} failed")
-    return 1 if unexpected else 0
+    return 1 if total_failed or failed_suites else 0
 
 
 if __name__ == "__main__":
