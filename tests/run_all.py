@@ -14,25 +14,28 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed(, \d+ skipped)?\s*$")
 KNOWN_LINE = re.compile(r"^(top|mutants)/\S+ \S")
 
-# Cores each suite keeps busy, and its usual length in seconds on an idle
-# machine, which only sets the start order. Longest first, except that the
-# clock-crossing audit waits for the full-size netlist.
+# Cores each suite keeps busy, and its length in seconds in a clean-checkout
+# run on a loaded machine, which only sets the start order. Longest first,
+# except that the clock-crossing audit waits for the full-size netlist.
 SUITES = {
-    "synth": (1, 660),
-    "top": (6, 600),
-    "mutants": (5, 420),
-    "unit/fft": (1, 340),
-    "unit/eth": (1, 310),
-    "xprop": (1, 230),
-    "unit/sram": (2, 230),
-    "unit/phase": (1, 180),
-    "unit/ctrl": (3, 120),
-    "unit/detect": (1, 110),
-    "unit/engines": (2, 70),
-    "lint": (1, 45),
-    "unit/cdc": (1, 60),
-    "unit/pins": (1, 15),
-    "unit/capture": (3, 15),
+    "synth": (1, 2580),
+    "top": (6, 2460),
+    "unit/engines": (1, 1900),
+    "unit/fft": (1, 1650),
+    "mutants": (3, 1400),
+    "unit/eth": (1, 1340),
+    "xprop": (1, 1100),
+    "unit/sram": (2, 920),
+    "unit/ctrl": (3, 720),
+    "unit/phase": (1, 655),
+    "unit/prims": (1, 500),
+    "unit/detect": (1, 410),
+    "lint": (1, 340),
+    "unit/capture": (3, 215),
+    "unit/cdc": (1, 105),
+    "unit/hold": (1, 65),
+    "unit/common": (1, 60),
+    "unit/pins": (1, 40),
 }
 AFTER = {"unit/cdc": "synth"}
 
