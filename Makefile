@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SEEDS  ?= 1 2 3 4
 
-.PHONY: test synth pnr seeds signoff release model quality netlist config clean
+.PHONY: test synth pnr seeds signoff release model quality netlist full coverage config clean
 
 # everything CI runs
 test: config
@@ -40,10 +40,19 @@ quality:
 netlist:
 	tests/netlist/run
 
+# three image blocks at full size in Verilator
+THREADS ?= 1
+full:
+	THREADS=$(THREADS) tests/full/run
+
+# line coverage of the RTL by every top-level scenario
+coverage:
+	tests/coverage/run
+
 model:
 	$(MAKE) -C formal model
 
-release: test netlist seeds signoff quality model
+release: test netlist seeds signoff quality model full coverage
 
 clean:
 	rm -rf build/*

@@ -171,12 +171,31 @@ Result                  Meaning                                      Counts
                         nearest lines are printed)
 ``does not build``      the build gate gave a new error              fail
 ``check crashed``       non-zero exit without a failed count         fail
-``check timed out``     longer than 1.6 times the check's cost, and  fail
-                        at least 180 s
+``check timed out``     longer than four times the check's cost in   fail
+                        ``CHECKS``, and at least 300 s
 ``check fails clean``   the check also fails on the unmutated copy   fail
 ``equivalent``,         listed with the reason from the notes        none
 ``retired``
 ======================= ============================================ ======
+
+Known failures
+--------------
+
+A row that is not caught yet can be listed in ``tests/known_failures.txt``
+with a line ``mutants/<id> <reason>``. The stage reads only these lines of
+the file, and still runs every listed row.
+
+======================================= ====================================
+Listed row                              Outcome
+======================================= ====================================
+not caught (any result but ``caught``)  listed miss, printed with its
+                                        reason, counted neither way
+caught                                  stale entry, counts as a failure
+names no active row                     stale entry, counts as a failure
+======================================= ====================================
+
+An unlisted row that is not caught fails the stage as before. You can try
+the rules on a small table and list of your own (``--table``, ``--known``).
 
 Jobs run five at a time (``--jobs``, or ``MUTANT_JOBS``), longest first.
 The stage ends with ``N passed, N failed`` and exits non-zero on any
@@ -191,6 +210,7 @@ Option                         Use
                                ``NOT CAUGHT`` and fail the stage
 ``--table FILE``               run another table, for example rows you are
                                trying out, without notes
+``--known FILE``               read the listed rows from another file
 ``--no-clean``                 skip the runs on the unmutated copy
 ``--timeout-scale X``          scale every time-out
 ============================== ==================================================

@@ -1,0 +1,221 @@
+// Full-length run at full size
+
+`timescale 1ns / 1ps
+
+module tb_full
+  import sar_pkg::*;
+  import focuser_config_pkg::*;
+#(
+  parameter int RANGE_LOG2      = FULL_RANGE_LOG2,
+  parameter int AZ_LOG2         = FULL_AZ_LOG2,
+  parameter int SWEEP_SAMPLES   = FULL_SWEEP_SAMPLES,
+  parameter int RANGE_FWD_SCALE = FULL_RANGE_FWD_SCALE,
+  parameter int RANGE_INV_SCALE = FULL_RANGE_INV_SCALE,
+  parameter int DOPPLER_SCALE   = FULL_DOPPLER_SCALE,
+  parameter int AZ_FWD_SCALE    = FULL_AZ_FWD_SCALE,
+  parameter int AZ_INV_SCALE    = FULL_AZ_INV_SCALE,
+  parameter int STORE_SHIFT     = FULL_STORE_SHIFT,
+  parameter int LOAD_SHIFT      = FULL_LOAD_SHIFT
+);
+
+  localparam int    N_R      = 1 << RANGE_LOG2;
+  localparam int    N_A      = 1 << AZ_LOG2;
+  localparam real   SWEEP_NS = 20.0 * 2 * SWEEP_SAMPLES;
+  localparam real   BLOCK_NS = SWEEP_NS * N_A;
+  localparam longint PASS_ACCESSES = 2 * longint'(N_A) * N_R;
+
+  tb_top #(
+    .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),
+    .RANGE_FWD_SCALE(RANGE_FWD_SCALE), .RANGE_INV_SCALE(RANGE_INV_SCALE),
+    .DOPPLER_SCALE(DOPPLER_SCALE), .AZ_FWD_SCALE(AZ_FWD_SCALE), .AZ_INV_SCALE(AZ_INV_SCALE),
+    .STORE_SHIFT(STORE_SHIFT), .LOAD_SHIFT(LOAD_SHIFT)
+  ) tb ();
+
+  // targets, which the plants raise to show that each check can fail
+  real   process_limit = 0.9;
+  real   efficiency_target = 0.85;
+  string plant = "";
+
+  initial begin
+    void'($value$plusargs("full_plant=%s", plant));
+    if (plant == "process") process_limit = 0.1;
+    if (plant == "efficiency") efficiency_target = 1.0;
+  end
+
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(input string name, input bit ok, input string detail);
+    if (ok) passed++;
+    else failed++;
+    $display("[%0t] %s %s: %s", $time, ok ? "PASS" : "FAIL", name, detail);
+  endfunction
+
+  // Start the images at block 1. A whole table set loads in about 21 ms at
+  // full size, well inside one 102.4 ms block, so the warm-up blocks that the
+  // reduced size needs (+first_image=4) would only cost simulation time.
+  int first_image = 1;
+  int last_image;
+
+  initial begin
+    void'($value$plusargs("first_image=%d", first_image));
+    tb.first_image = first_image;
+  end
+
+  // sweeps at the capture output
+
+  real    sweep_start [$];
+  real    worst_jitter = 0.0;
+  int     sweep_samples = 0;
+  int     short_sweeps = 0;
+  int     capture_faults = 0;
+
+  always @(posedge tb.dut.clk_proc) if (!tb.dut.rst_proc) begin
+    if (tb.dut.cap_out_valid && tb.dut.cap_out_ready) begin
+      if (tb.dut.cap_out_tag.sol) begin
+        if (sweep_start.size() != 0) begin
+          real jitter;
+          if (sweep_samples != N_R) short_sweeps++;
+          jitter = $realtime - sweep_start[$] - SWEEP_NS;
+          if (jitter < 0.0) jitter = -jitter;
+          if (jitter > worst_jitter) worst_jitter = jitter;
+        end
+        sweep_start.push_back($realtime);
+        sweep_samples = 0;
+      end
+      sweep_samples++;
+    end
+    if (tb.dut.capture_fault) capture_faults++;
+  end
+
+  // passes, block processing time and bus efficiency of the processed bank
+
+  real    pass_begin [3];
+  real    block_begin;
+  real    process_ns [$];
+  real    pass_ns [3][$];
+  bit     pass_active = 0;
+  int     pass_number = 0;
+  logic   active_bank = 0;
+  int     passes_aborted = 0;
+  longint cycle [2];
+  longint bank_first [2];
+  longint bank_last [2];
+  longint bank_accesses [2];
+  real    efficiency [2][$];
+  longint accesses [2][$];
+
+  always @(posedge tb.dut.clk_proc) if (!tb.dut.rst_proc) begin
+    if (tb.dut.pass_start) begin
+      pass_number = int'(tb.dut.pass_num);
+      active_bank = tb.dut.pass_bank;
+      pass_active = 1;
+      pass_begin[pass_number - 1] = $realtime;
+      if (pass_number == 1) block_begin = $realtime;
+      bank_first[active_bank] = -1;
+      bank_accesses[active_bank] = 0;
+    end
+    if (tb.dut.pass_abort) passes_aborted++;
+    if (tb.dut.pass_done && pass_active) begin
+      pass_active = 0;
+      pass_ns[pass_number - 1].push_back($realtime - pass_begin[pass_number - 1]);
+      if (pass_number <= 2) begin
+        efficiency[pass_number - 1].push_back(real'(bank_accesses[active_bank]) /
+                                              real'(bank_last[active_bank] - bank_first[active_bank] + 1));
+        accesses[pass_number - 1].push_back(bank_accesses[active_bank]);
+      end
+      if (pass_number == 3) begin
+        process_ns.push_back($realtime - block_begin);
+        $display("[%0t] block processed in %0.3f ms (passes %0.3f, %0.3f, %0.3f ms)", $time,
+                 ($realtime - block_begin) / 1.0e6, pass_ns[0][$] / 1.0e6, pass_ns[1][$] / 1.0e6,
+                 pass_ns[2][$] / 1.0e6);
+        $fflush();
+      end
+    end
+  end
+
+  // count accesses from the first to the last of a pass
+  task automatic count_access(input int bank, input logic ce_n);
+    cycle[bank]++;
+    if (pass_active && active_bank == bank && !ce_n) begin
+      if (bank_first[bank] < 0) bank_first[bank] = cycle[bank];
+      bank_last[bank] = cycle[bank];
+      bank_accesses[bank]++;
+    end
+  endtask
+
+  always @(posedge tb.sa_clk_board[0]) count_access(0, tb.sa_ce_n);
+  always @(posedge tb.sb_clk_board[0]) count_access(1, tb.sb_ce_n);
+
+  // progress and end of run
+
+  initial begin
+    forever begin
+      #(SWEEP_NS * 10);
+      $display("[%0t] progress: %0d sweeps captured, %0d blocks processed", $time, sweep_start.size(),
+               process_ns.size());
+      $fflush();
+    end
+  end
+
+  initial begin
+    int blocks;
+    blocks = 3;
+    void'($value$plusargs("blocks=%d", blocks));
+    last_image = first_image + blocks - 1;
+
+    // Wait for the last block's pass 3, then let its lines leave and end the
+    // run through the testbench, which makes its own image checks.
+    while (process_ns.size() < blocks) #(SWEEP_NS);
+    #(20 * SWEEP_NS);
+    tb.finish_run();
+  end
+
+  final begin
+    real   interval, worst_process;
+    int    sweeps;
+    string list;
+
+    $display("full-length figures");
+    sweeps = sweep_start.size();
+    interval = sweeps > 1 ? (sweep_start[sweeps - 1] - sweep_start[0]) / real'(sweeps - 1) : 0.0;
+    // The output of the capture unit lags the pins by a few cycles more or
+    // less, so single intervals are only held to a tenth of a sweep.
+    check($sformatf("sweeps every %0.1f us", SWEEP_NS / 1000.0),
+          sweeps == (last_image - first_image + 1) * N_A && interval > 0.999 * SWEEP_NS && interval < 1.001 * SWEEP_NS
+          && worst_jitter < 0.1 * SWEEP_NS,
+          $sformatf("%0d sweeps, mean interval %0.4f us, worst single interval off by %0.3f us", sweeps,
+                    interval / 1000.0, worst_jitter / 1000.0));
+    check("no capture overrun", short_sweeps == 0 && sweep_samples == N_R && capture_faults == 0 && passes_aborted == 0,
+          $sformatf("%0d short sweeps, %0d capture faults, %0d passes aborted", short_sweeps, capture_faults,
+                    passes_aborted));
+
+    worst_process = 0.0;
+    list = "";
+    foreach (process_ns[i]) begin
+      if (process_ns[i] > worst_process) worst_process = process_ns[i];
+      list = {list, $sformatf(" %0.3f", process_ns[i] / 1.0e6)};
+    end
+    check($sformatf("block processing within %0.0f%% of the block period", 100.0 * process_limit),
+          process_ns.size() >= 2 && worst_process <= process_limit * BLOCK_NS,
+          $sformatf("%0d blocks, ms:%s, limit %0.3f ms", process_ns.size(), list, process_limit * BLOCK_NS / 1.0e6));
+
+    for (int p = 0; p < 2; p++) begin
+      real worst;
+      bit  complete;
+      worst = 1.0;
+      complete = efficiency[p].size() >= 2;
+      list = "";
+      foreach (efficiency[p][i]) begin
+        if (efficiency[p][i] < worst) worst = efficiency[p][i];
+        if (accesses[p][i] != PASS_ACCESSES) complete = 0;
+        list = {list, $sformatf(" %0.2f%% (%0d accesses)", 100.0 * efficiency[p][i], accesses[p][i])};
+      end
+      check($sformatf("bank efficiency of pass %0d", p + 1), complete && worst >= efficiency_target,
+            $sformatf("%s, target %0.0f%%", list, 100.0 * efficiency_target));
+    end
+
+    $display("%0d passed, %0d failed", tb.passed + passed, tb.failed + failed);
+  end
+
+endmodule
