@@ -31,7 +31,7 @@ module tb_full
     .STORE_SHIFT(STORE_SHIFT), .LOAD_SHIFT(LOAD_SHIFT)
   ) tb ();
 
-  // targets, which the plants raise to show that each check can fail
+  // targets, which a plant moves out of reach to show that its check can fail
   real   process_limit = 0.9;
   real   efficiency_target = 0.85;
   string plant = "";
@@ -197,14 +197,14 @@ module tb_full
       list = {list, $sformatf(" %0.3f", process_ns[i] / 1.0e6)};
     end
     check($sformatf("block processing within %0.0f%% of the block period", 100.0 * process_limit),
-          process_ns.size() >= 2 && worst_process <= process_limit * BLOCK_NS,
+          process_ns.size() == last_image - first_image + 1 && worst_process <= process_limit * BLOCK_NS,
           $sformatf("%0d blocks, ms:%s, limit %0.3f ms", process_ns.size(), list, process_limit * BLOCK_NS / 1.0e6));
 
     for (int p = 0; p < 2; p++) begin
       real worst;
       bit  complete;
       worst = 1.0;
-      complete = efficiency[p].size() >= 2;
+      complete = efficiency[p].size() == last_image - first_image + 1;
       list = "";
       foreach (efficiency[p][i]) begin
         if (efficiency[p][i] < worst) worst = efficiency[p][i];
