@@ -67,8 +67,10 @@ period earlier, at about 0.6 s (8 hours).
 ## Result at the reduced size
 
 The same bench at the reduced size (`tests/full/run --config reduced`,
-images from block 4, three image blocks) ran on the bench of commit 0d24db1
-and ended with `29 passed, 0 failed` in 33.5 minutes on the loaded machine.
+images from block 4, three image blocks) ended with `29 passed, 0 failed`
+on the bench of commit c798ecf, in 24.4 minutes on the loaded machine. The
+bench of 0d24db1, which held only two blocks to the rate checks, gave the
+same figures.
 
     PASS sweeps every 6.4 us: 192 sweeps, mean interval 6.4013 us, worst single interval off by 0.010 us
     PASS no capture overrun: 0 short sweeps, 0 capture faults, 0 passes aborted
@@ -83,7 +85,7 @@ first version of the sweep check held the mean to 10 ppm and failed on
 exactly this, which is why the tolerance is now 0.1%.
 
 Each plant moves one target out of reach, and its check fails while every
-other passes:
+other passes (bench of 0d24db1):
 
 | Command | Result |
 |---|---|
