@@ -132,11 +132,13 @@ Second review
      - After a lost trigger, "the next block start" can mean the next sweep
        or the original 1,024-sweep boundary.
      - medium
-     - The next block start is the original boundary. The processing domain
-       keeps the block timeline through a capture outage and reports the
-       block number.
-     - ``tests/unit/ctrl`` (faults at three sweeps, slot timer through an
-       outage)
+     - The next block start is the original boundary. The capture domain
+       counts it from the last anchored trigger through a trigger outage, a
+       scaled timer carries it through a clock loss (row C5), and a
+       re-anchor is reported with its block number.
+     - ``tests/unit/capture`` (trigger outage over three boundaries, clock
+       loss at +100 and -100 ppm), ``tests/unit/ctrl`` (arm on the counted
+       boundary, re-anchor event), ``tests/top`` scenario ``trigger_outage``
    * - S6
      - A reset of the processing domain alone has no defined result and can
        shift the block framing by hundreds of sweeps.
@@ -216,4 +218,6 @@ second review.
      - The boundary is counted in the capture domain from the last anchored
        trigger and carried through an ADC clock loss by a scaled timer that
        a processing reset does not clear.
-     - ``tests/top`` scenarios ``trigger_outage`` and ``clock_loss_drift``
+     - ``tests/unit/capture`` (a trigger outage over three block boundaries,
+       a clock loss of 6.3 blocks at +100 and -100 ppm), ``tests/top``
+       scenarios ``trigger_outage`` and ``clock_loss_drift``
