@@ -135,14 +135,18 @@ cores, of which the build is about two and a half.
 
 To run the ``basic`` scenario on a synthesized netlist, set ``NETLIST``::
 
-   NETLIST=build/synth/focuser_reduced.v tests/top/run
+   NETLIST=build/synth_reduced/focuser_top.v tests/top/run
 
-The netlist must be synthesized at the reduced size. It is read with the
-Yosys ECP5 simulation cells and the primitive models in ``sim/prims``, and the
-checks that look inside the design (lockstep) are left out. The Yosys model of
-``TRELLIS_IO`` compares its enable with Z, which Verilator rejects, so the run
-script renames it in a copy of the cell models and uses the two-state pad in
-``tests/top/netlist_io.v`` instead.
+``make netlist`` synthesizes that netlist and runs it. The netlist must be
+synthesized at the reduced size. It is read with the Yosys ECP5 simulation
+cells and the primitive models in ``sim/prims``, and the checks that look
+inside the design (lockstep) are left out. Where ``sim/prims`` models a cell
+that the Yosys library also declares, the run script renames the Yosys module
+in a copy of the cell models, because Verilator keeps the first of two modules
+with one name. This matters for ``DP16KD``, which the Yosys library declares
+only as an empty black box. The Yosys model of ``TRELLIS_IO`` compares its
+enable with Z, which Verilator rejects, so it is renamed in the same way and
+the two-state pad in ``tests/top/netlist_io.v`` takes its place.
 
 ``+trace`` prints the sequencer's arms, passes and events and the first
 samples of capture, the range unit and detection. It also writes the bank at
