@@ -17,6 +17,10 @@ synth_ecp5 -nowidelut -top $top -json $out/$top.json
 tee -o $out/utilization.txt stat
 
 # gate-level netlist for simulation
+# Split multi-bit wires into single bits first. Verilator otherwise sees a
+# wide wire whose bits feed one another through cells as a combinational
+# loop, and evaluates it again and again in every step.
 if {[info exists ::env(NETLIST)]} {
+  splitnets
   write_verilog -noattr $out/$top.v
 }
