@@ -67,3 +67,64 @@ it already did for `TRELLIS_IO`.
 With the model, the capture unit's netlist passes all 12 reduced scenarios
 of its testbench (`basic`, both drifts, clock stop, both slips, missing,
 early and late triggers, overflow, capture and processing resets).
+
+## Run on the whole top level
+
+The netlist of commit 399deb4 (RTL unchanged from 81219f8) passes the
+`basic` scenario, run as `BUILD_JOBS=3 make netlist`:
+
+    [3189402000] event: block 4 done
+    [3599106000] event: block 5 done
+    [4008754000] event: block 6 done
+    [4073460000] PASS block 6 V image matches vector block 2: 64 of 64 lines, 0 bytes differ
+    [4073460000] PASS SRAM commands: 49152 writes, 49152 reads in bank A
+    basic: 24 passed, 0 failed (571 s, log .../build/top_netlist/basic.log)
+
+The event times and the counts of SRAM accesses and datagrams are those of
+the RTL run of the same scenario, and every image byte matches the model.
+
+The netlist is now written after `splitnets`, so each bit of a wide wire is
+its own net. Verilator had reported 75 of the flattened vectors (CORDIC
+stages, phase generator states) as combinational loops (`UNOPTFLAT`) and
+evaluated them repeatedly, and it reports none now. The netlist grows from 50
+to 87 MB without slowing the build.
+
+| | Before (81219f8) | After (399deb4) |
+|---|---|---|
+| blocks 4, 5 and 6 | voided, causes 6, 6 and 2 | done, images equal to the model |
+| SRAM accesses in bank A | 0 | 49,152 writes, 49,152 reads |
+| datagrams | 14 | 393 |
+| testbench checks | 14 passed, 12 failed | 23 passed, 0 failed |
+| `UNOPTFLAT` warnings | 75 | 0 |
+| simulation | 1,186 s for 5.03 ms (4.3 us/s) | 571 s for 4.08 ms (7.1 us/s) |
+
+The two simulation speeds are not a controlled comparison, because the
+failing run simulated voided blocks and both ran on a shared, loaded machine.
+
+With three compile jobs (`BUILD_JOBS=3`) the parts of a fresh run took
+384 s for synthesis, 1,062 s for the Verilator build and 571 s for the
+scenario, about 34 minutes. An earlier run of the same tree took 1,361 s to
+build and 508 s to synthesize under heavier load, about 41 minutes in all.
+Without `BUILD_JOBS` the build uses one job per core.
+
+## Not checked
+
+Only the `basic` scenario runs on the netlist. The other scenarios, the
+four-state run and the planted faults run on the RTL only.
+
+The `DP16KD` model gives the old data when one port reads a row that the
+other port writes on the same clock edge, where the device leaves the result
+undefined, so a netlist run cannot show such a collision. Every block RAM of
+this netlist ties `RSTA` and `RSTB` low and uses neither the output register
+nor chip select, so those paths of the model are exercised only by
+`tests/unit/prims`, against the behavior described here.
+
+Synthesis warns that `cap_pending_block` in `rtl/sram/sram_sched.sv` has no
+value in the reset branch of its asynchronously reset process. The RTL holds
+the value through a reset and the netlist need not, but the value is
+written again before `cap_pending` lets it be read, so the difference cannot
+reach an output. It was left as it is.
+
+The Verilator build still reports duplicate declarations (`MODDUP`) for the
+flip-flop and pad wrappers of the Yosys library, because two of its files
+include them. The copies are identical.
