@@ -265,32 +265,19 @@ Sweep trigger
 -------------
 
 The trigger is an LVDS pair in bank 3, on the right side, while the ADC lanes
-and their edge clock are in bank 6 on the left. An ``IDDRX2F`` on the trigger
-cannot use the left edge clock. The capture unit at commit 8f71756 still puts
-it there, so ``flow/pnr.sh`` (seed 1, with the LPF of commit 72d9243) stops
-in global routing after placement::
-
-   ERROR: Unable to route edge clock source 'u_capture.eclk' to pin
-   'u_capture.eclk$eclk3_0$buffer.ECLKI' using dedicated routing.
-
-The packing check of CI does not route, so it passes. Two ways remain:
-
-* Bridge the bit clock to the right side. ``ECLKBRIDGECS`` (both inputs on
-  ``adc_dco``) drives a second ``ECLKSYNCB`` in bank 3, and the trigger's
-  ``IDDRX2F`` runs on that edge clock with the left ``CLKDIVF`` output as its
-  ``SCLK``. The pin check places and routes this. The skew of the bridge
-  against the left edge clock and against ``SCLK`` is not in nextpnr's timing
-  model, so the bit position of a trigger edge is not budgeted.
-* Sample the trigger in a register on the 75 MHz capture clock. That clock is
-  global, so any pin can reach it, and the trigger edge is known to one
-  capture clock (13.3 ns, two thirds of a sample at 50 MS/s).
+and their edge clock are in bank 6 on the left. A gearbox on the trigger
+cannot use the left edge clock (nextpnr stops with "Unable to route edge
+clock source"), so the capture unit synchronizes the trigger with two
+flip-flops on the 75 MHz capture clock, which is global. The trigger edge is
+then known to one capture clock (13.3 ns, two thirds of a sample at 50 MS/s),
+and the synchronizer adds a fixed two clocks.
 
 ============================================= ============ ========
 Figure                                        ns           Source
 ============================================= ============ ========
 capture clock period                          13.3         derived
 trigger pulse width at the ADC board          ≥ 40         assumed
-skew of the bridged edge clock                unknown      open
+synchronizer latency                          26.7         derived
 ============================================= ============ ========
 
 Sweep windows are placed by counting 7,500 capture clocks from the block's
