@@ -247,7 +247,7 @@ module tb_detect;
 
   // finish
   initial begin : finish
-    int missing, timeout;
+    int missing, timeout, limit, slowest;
     if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir");
     if (!$value$plusargs("in=%d", in_prob)) in_prob = 100;
     if (!$value$plusargs("out=%d", out_prob)) out_prob = 100;
@@ -260,12 +260,28 @@ module tb_detect;
     log_gain   = 8'(gain_value);
     void'($urandom(seed));
     load_vectors();
-    timeout = 1000 + 20 * sample_re.size() * 100 / (in_prob < out_prob ? in_prob : out_prob);
-    wait (driver_done);
-    repeat (timeout) begin
-      @(posedge clk);
-      if (received_all()) break;
-    end
+    slowest = in_prob < out_prob ? in_prob : out_prob;
+    timeout = 1000 + 20 * sample_re.size() * 100 / slowest;
+
+    // Bound the whole run by its input, so that a stalled output ends the
+    // test as a failure instead of hanging until the stage's time-out.
+    limit = 2000 + 40 * sample_re.size() * 100 / slowest;
+    fork
+      begin
+        wait (driver_done);
+        repeat (timeout) begin
+          @(posedge clk);
+          if (received_all()) break;
+        end
+      end
+      begin
+        wait (cycle_count >= limit);
+        $display("  error: cycle limit of %0d reached with %0d pixels out, input %s", limit, received,
+                 driver_done ? "done" : "not done");
+        errors++;
+      end
+    join_any
+    disable fork;
     repeat (40) @(posedge clk);
 
     missing = 0;
