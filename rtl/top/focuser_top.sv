@@ -13,7 +13,10 @@ module focuser_top
   parameter int AZ_FWD_SCALE    = FULL_AZ_FWD_SCALE,
   parameter int AZ_INV_SCALE    = FULL_AZ_INV_SCALE,
   parameter int STORE_SHIFT     = FULL_STORE_SHIFT,
-  parameter int LOAD_SHIFT      = FULL_LOAD_SHIFT
+  parameter int LOAD_SHIFT      = FULL_LOAD_SHIFT,
+  parameter logic [23:0] GOLDEN_END  = 24'h400000,
+  parameter logic [23:0] UPDATE_BASE = 24'h400000,
+  parameter logic [23:0] UPDATE_SIZE = 24'h400000
 ) (
   input  logic        osc_25m,
 
@@ -376,7 +379,10 @@ module focuser_top
   always_ff @(posedge clk_proc)
     sat_total <= range_sat + az_sat[0] + az_sat[1] + dop_sat[0] + dop_sat[1];
 
-  ctrl #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES)) u_ctrl (
+  ctrl #(
+    .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),
+    .GOLDEN_END(GOLDEN_END), .UPDATE_BASE(UPDATE_BASE), .UPDATE_SIZE(UPDATE_SIZE)
+  ) u_ctrl (
     .clk(clk_proc), .rst(rst_proc),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq(spi_irq),
     .flash_sck, .flash_cs_n, .flash_mosi, .flash_miso,

@@ -23,11 +23,22 @@
   localparam logic [15:0] A_SRC_IP        = 16'h014;
   localparam logic [15:0] A_DST_IP        = 16'h015;
   localparam logic [15:0] A_PORTS         = 16'h016;
+  localparam logic [15:0] A_MDIO          = 16'h017;
+  localparam logic [15:0] A_ADC_SPI       = 16'h018;
   localparam logic [15:0] A_COUNT_FAULT   = 16'h020;
   localparam logic [15:0] A_COUNT_BLOCK   = 16'h024;
+  localparam logic [15:0] A_PARITY_A      = 16'h025;
+  localparam logic [15:0] A_PARITY_B      = 16'h026;
   localparam logic [15:0] A_ETH_COUNT     = 16'h027;
+  localparam logic [15:0] A_SATURATIONS   = 16'h028;
   localparam logic [15:0] A_COMMIT_RVP    = 16'h030;
   localparam logic [15:0] A_COMMIT_TABLES = 16'h031;
+  localparam logic [15:0] A_FLASH_CMD     = 16'h038;
+  localparam logic [15:0] A_FLASH_ADDR    = 16'h039;
+  localparam logic [15:0] A_FLASH_LENGTH  = 16'h03A;
+  localparam logic [15:0] A_FLASH_EXPECT  = 16'h03B;
+  localparam logic [15:0] A_FLASH_CRC     = 16'h03C;
+  localparam logic [15:0] A_PAGE          = 16'h200;
   localparam logic [15:0] A_RVP_WINDOW    = 16'h100;
   localparam logic [15:0] A_BLOCK_WINDOW  = 16'h120;
   localparam logic [15:0] A_LINE_WINDOW   = 16'h4000;
@@ -41,12 +52,16 @@
   localparam int C_ETH_RESET     = 3;
   localparam int C_ETH_ENABLE    = 4;
   localparam int C_PHY_RESET     = 5;
+  localparam int C_ADC_SYNC      = 6;
   localparam int C_PROC_RESET    = 8;
 
   // status bits
   localparam int S_CLOCK_OK   = 0;
   localparam int S_ALIGNED    = 1;
   localparam int S_SRAM_READY = 2;
+  localparam int S_MDIO_BUSY  = 3;
+  localparam int S_FLASH_BUSY = 4;
+  localparam int S_ADC_BUSY   = 5;
   localparam int S_RVP_FREE   = 6;
   localparam int S_TABLE_FREE = 7;
   localparam int S_RVP_FILL   = 8;

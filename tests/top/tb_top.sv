@@ -31,6 +31,11 @@ module tb_top
   localparam real SWEEP_NS    = WORD_NS * SWEEP_WORDS;
   localparam real SLOT_NS     = 10.0 * 4 * SWEEP_SAMPLES;
 
+  // A small update region keeps a verify inside a millisecond.
+  localparam logic [23:0] GOLDEN_END  = 24'h010000;
+  localparam logic [23:0] UPDATE_BASE = 24'h010000;
+  localparam logic [23:0] UPDATE_SIZE = 24'h001000;
+
   `include "tb_registers.svh"
 
   // pins
@@ -62,21 +67,27 @@ module tb_top
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),
     .RANGE_FWD_SCALE(RANGE_FWD_SCALE), .RANGE_INV_SCALE(RANGE_INV_SCALE),
     .DOPPLER_SCALE(DOPPLER_SCALE), .AZ_FWD_SCALE(AZ_FWD_SCALE), .AZ_INV_SCALE(AZ_INV_SCALE),
-    .STORE_SHIFT(STORE_SHIFT), .LOAD_SHIFT(LOAD_SHIFT)
+    .STORE_SHIFT(STORE_SHIFT), .LOAD_SHIFT(LOAD_SHIFT),
+    .GOLDEN_END(GOLDEN_END), .UPDATE_BASE(UPDATE_BASE), .UPDATE_SIZE(UPDATE_SIZE)
   ) dut (
 `endif
     .osc_25m,
-    .adc_dco, .adc_fco, .adc_d, .adc_trig,
+    .adc_dco, .adc_fco, .adc_d, .adc_trig(adc_trig_pin),
     .adc_sclk, .adc_csb, .adc_sdio, .adc_sync,
     .sa_a, .sa_dq, .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv,
     .sb_a, .sb_dq, .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .mdc, .mdio, .phy_rst_n,
-    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_irq,
+    .spi_sck(spi_sck_pin), .spi_cs_n(spi_cs_n_pin), .spi_mosi(spi_mosi_pin), .spi_miso, .spi_irq,
     .flash_cs_n, .flash_mosi, .flash_miso,
     .status
   );
 
   // board models
+
+  // a trigger outage, switched only while the trigger is low
+  logic trigger_blocked = 1'b0;
+  logic adc_trig_pin;
+  assign adc_trig_pin = adc_trig & ~trigger_blocked;
 
   adc_source #(.SWEEP_WORDS(SWEEP_WORDS), .FIRST_RISE(FIRST_RISE)) adc (
     .dco(adc_dco), .fco(adc_fco), .data(adc_d), .trigger(adc_trig)
@@ -105,14 +116,133 @@ module tb_top
     .driving(), .writes(), .reads(), .errors()
   );
 
-  spi_master spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+  // The MISO path through pad, board and master input is the 12 ns that the
+  // register port budget assumes, so a read faster than the port allows fails.
+  logic spi_miso_board;
+  assign #12 spi_miso_board = spi_miso;
+
+  spi_master spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso_board));
+
+  // raw frames of any length take the pins from the master model
+  logic raw_active = 1'b0;
+  logic raw_sck = 1'b0, raw_cs_n = 1'b1, raw_mosi = 1'b0;
+  logic spi_sck_pin, spi_cs_n_pin, spi_mosi_pin;
+  assign spi_sck_pin  = raw_active ? raw_sck  : spi_sck;
+  assign spi_cs_n_pin = raw_active ? raw_cs_n : spi_cs_n;
+  assign spi_mosi_pin = raw_active ? raw_mosi : spi_mosi;
 
   // The flash clock leaves on the dedicated CCLK pin, which has no port.
   assign flash_clock = dut.u_flash_clock.CCLK;
 
-  flash_model flash (.sck(flash_clock), .cs_n(flash_cs_n), .mosi(flash_mosi), .wp_n(1'b0), .miso(flash_miso));
+  // Bottom 64 KB under the block-protect bits, status register locked by WP# low
+  flash_model #(.SIZE_LOG2(18), .INIT_STATUS(8'hA4)) flash (
+    .sck(flash_clock), .cs_n(flash_cs_n), .mosi(flash_mosi), .wp_n(1'b0), .miso(flash_miso)
+  );
 
-  rgmii_sink eth (.txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd));
+  // A PHY held in reset receives nothing.
+  logic phy_tx_ctl;
+  assign phy_tx_ctl = rgmii_tx_ctl & phy_rst_n;
+
+  rgmii_sink eth (.txc(rgmii_txc), .tx_ctl(phy_tx_ctl), .txd(rgmii_txd));
+
+  // PHY management, clause 22, PHY address 1
+  localparam logic [4:0] PHY_ADDRESS = 5'd1;
+
+  logic [15:0] phy_registers [32];
+  logic        phy_drive = 1'b0, phy_out = 1'b1;
+  int          mdio_writes = 0, mdio_reads = 0, mdio_bad = 0;
+  real         mdc_last_rise = 0.0, mdc_period_min = 1.0e9, mdc_period_max = 0.0;
+
+  assign mdio = phy_drive ? phy_out : 1'bz;
+
+  initial begin
+    logic [63:0] frame;
+    int          ones, bits;
+    foreach (phy_registers[i]) phy_registers[i] = 16'(16'h1000 + i);
+    phy_registers[2] = 16'h0141;
+    phy_registers[3] = 16'h0DD1;
+    ones = 0;
+    forever begin
+      // preamble of 32 ones, then start 01
+      @(posedge mdc);
+      if (mdio !== 1'b0) begin
+        ones++;
+        continue;
+      end
+      if (ones < 32) begin
+        ones = 0;
+        continue;
+      end
+      ones = 0;
+      frame = '0;
+      for (bits = 1; bits < 14; bits++) begin
+        @(posedge mdc);
+        frame = {frame[62:0], mdio};
+      end
+      // frame[12:0] = start bit 1, op (2), PHY (5), register (5)
+      if (frame[12] !== 1'b1 || frame[9:5] != PHY_ADDRESS) begin
+        if (frame[12] !== 1'b1) mdio_bad++;
+        continue;
+      end
+      if (frame[11:10] == 2'b01) begin
+        logic [17:0] data;
+        for (int i = 0; i < 18; i++) begin
+          @(posedge mdc);
+          data = {data[16:0], mdio};
+        end
+        if (data[17:16] != 2'b10) mdio_bad++;
+        phy_registers[frame[4:0]] = data[15:0];
+        mdio_writes++;
+      end else if (frame[11:10] == 2'b10) begin
+        logic [15:0] value;
+        value = phy_registers[frame[4:0]];
+        // turnaround: release, then drive 0 and the data, each after a falling MDC
+        @(negedge mdc);
+        @(negedge mdc);
+        #10 phy_drive = 1'b1;
+        phy_out = 1'b0;
+        for (int i = 15; i >= 0; i--) begin
+          @(negedge mdc);
+          #10 phy_out = value[i];
+        end
+        @(negedge mdc);
+        #10 phy_drive = 1'b0;
+        mdio_reads++;
+      end else begin
+        mdio_bad++;
+      end
+    end
+  end
+
+  // periods inside a frame only, MDC stops between frames
+  always @(posedge mdc) begin
+    if (mdc_last_rise > 0.0 && $realtime - mdc_last_rise < 2000.0) begin
+      if ($realtime - mdc_last_rise < mdc_period_min) mdc_period_min = $realtime - mdc_last_rise;
+      if ($realtime - mdc_last_rise > mdc_period_max) mdc_period_max = $realtime - mdc_last_rise;
+    end
+    mdc_last_rise = $realtime;
+  end
+
+  // ADC control port receiver, sampling as the clock rises
+  logic [31:0] adc_frames [$];
+  int          adc_bits = 0;
+  logic [31:0] adc_shift;
+  real         adc_sclk_rise = 0.0, adc_sclk_min = 1.0e9;
+
+  always @(negedge adc_csb) begin
+    adc_bits = 0;
+    adc_shift = '0;
+  end
+
+  always @(posedge adc_sclk) if (!adc_csb) begin
+    adc_shift = {adc_shift[30:0], adc_sdio};
+    adc_bits++;
+    if (adc_sclk_rise > 0.0 && adc_bits > 1 && $realtime - adc_sclk_rise < adc_sclk_min)
+      adc_sclk_min = $realtime - adc_sclk_rise;
+    adc_sclk_rise = $realtime;
+  end
+
+  always @(posedge adc_csb) if (adc_bits != 0) adc_frames.push_back({8'(adc_bits), adc_shift[23:0]});
 
   // results
 
@@ -269,21 +399,91 @@ module tb_top
 
   // register port
 
+  // Every frame goes through one process, in call order. Verilator inlines a
+  // task at each call, and with the master's timed loops inlined at every
+  // register access the testbench took the C++ compiler many minutes.
+  logic [31:0] frame_header [int];
+  int          frame_dummy [int];
+  int          frame_count [int];
+  logic [31:0] frame_tx [int][$];
+  logic [31:0] frame_rx [int][$];
+  int          frames_queued = 0;
+  int          frames_done = 0;
+
+  initial begin
+    logic [31:0] rx[$];
+    forever begin
+      wait (frames_queued > frames_done);
+      spi.frame(frame_header[frames_done], 24, frame_dummy[frames_done], frame_tx[frames_done],
+                frame_count[frames_done], rx);
+      frame_rx[frames_done] = rx;
+      frame_header.delete(frames_done);
+      frame_tx.delete(frames_done);
+      frames_done++;
+    end
+  end
+
+  task automatic spi_frame(input logic [31:0] header, input int dummy, input logic [31:0] tx[$],
+                           input int count, output logic [31:0] rx[$]);
+    int id;
+    id = frames_queued;
+    frame_header[id] = header;
+    frame_dummy[id] = dummy;
+    frame_tx[id] = tx;
+    frame_count[id] = count;
+    frames_queued++;
+    wait (frames_done > id);
+    rx = frame_rx[id];
+    frame_rx.delete(id);
+  endtask
+
   task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
     logic [31:0] tx[$], rx[$];
     tx.push_back(value);
-    spi.frame({8'h00, SPI_WRITE, address}, 24, 0, tx, 1, rx);
+    spi_frame({8'h00, SPI_WRITE, address}, 0, tx, 1, rx);
   endtask
 
   task automatic reg_write_burst(input logic [15:0] address, input logic [31:0] values[$]);
     logic [31:0] rx[$];
-    spi.frame({8'h00, SPI_WRITE, address}, 24, 0, values, values.size(), rx);
+    spi_frame({8'h00, SPI_WRITE, address}, 0, values, values.size(), rx);
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
     logic [31:0] tx[$], rx[$];
-    spi.frame({8'h00, SPI_READ, address}, 24, SPI_READ_DUMMY, tx, 1, rx);
+    spi_frame({8'h00, SPI_READ, address}, SPI_READ_DUMMY, tx, 1, rx);
     value = rx[0];
+  endtask
+
+  task automatic reg_read_burst(input logic [15:0] address, input int count, output logic [31:0] values[$]);
+    logic [31:0] tx[$];
+    spi_frame({8'h00, SPI_READ, address}, SPI_READ_DUMMY, tx, count, values);
+  endtask
+
+  // One frame of any bit count on the pins, in mode 0, with the master model
+  // held off. Returns the MISO bits sampled on each rising edge.
+  task automatic raw_frame(input logic [255:0] bits, input int count, input real sck_ns,
+                           output logic [255:0] sampled);
+    int ticket;
+    ticket = spi.next_ticket++;
+    wait (spi.serving == ticket);
+    raw_active = 1'b1;
+    sampled = '0;
+    raw_cs_n = 1'b0;
+    #20;
+    for (int i = count - 1; i >= 0; i--) begin
+      raw_mosi = bits[i];
+      #(sck_ns / 2.0);
+      raw_sck = 1'b1;
+      sampled = {sampled[254:0], spi_miso_board};
+      #(sck_ns / 2.0);
+      raw_sck = 1'b0;
+    end
+    raw_mosi = 1'b0;
+    #20;
+    raw_cs_n = 1'b1;
+    #60;
+    raw_active = 1'b0;
+    spi.serving++;
   endtask
 
   // geometry
@@ -386,6 +586,7 @@ module tb_top
   int  datagrams = 0;
   int  reset_events = 0;
   int  other_events = 0;
+  int  refused_cause [int];
   int  line_datagrams = 0;
   logic [31:0] last_datagram_number = '1;
   int  sequence_errors = 0;
@@ -464,6 +665,7 @@ module tb_top
       EV_VOIDED: begin
         void_events[number] = void_events.exists(number) ? void_events[number] + 1 : 1;
         void_cause[number]  = int'(word[27:24]);
+        void_times[number].push_back($realtime);
         note($sformatf("event: block %0d voided, cause %0d", number, word[27:24]));
       end
       EV_DONE: begin
@@ -473,6 +675,10 @@ module tb_top
       EV_RESET: begin
         reset_events++;
         note("event: processing reset");
+      end
+      EV_REFUSED: begin
+        refused_cause[number] = int'(word[27:24]);
+        note($sformatf("event: commit for block %0d refused, cause %0d", number, word[27:24]));
       end
       default: begin
         other_events++;
@@ -656,12 +862,13 @@ module tb_top
   bit  geometry_stop = 0;
   int  rvp_next = 0;
   int  table_next = 0;
+  int  rvp_hold = -1;            // a block whose RVP part waits, to commit it late
 
   task automatic geometry_loader();
     logic [31:0] value;
     while (!geometry_stop && (rvp_next <= geometry_last || table_next <= geometry_last)) begin
       reg_read(A_STATUS, value);
-      if (value[S_RVP_FREE] && rvp_next <= geometry_last) begin
+      if (value[S_RVP_FREE] && rvp_next <= geometry_last && rvp_next != rvp_hold) begin
         rvp_fill = int'(value[S_RVP_FILL]);
         load_rvp(rvp_next, geometry_vector[rvp_next]);
         note($sformatf("RVP words of block %0d committed from vector block %0d", rvp_next, geometry_vector[rvp_next]));
@@ -769,6 +976,7 @@ module tb_top
   int first_number = 0;
   int last_number = -1;
   bit lines_allowed [int];       // a voided block whose lines may have left first
+  int expect_cause [int];        // void cause, where the scenario fixes it
   bit partial_image [int];       // a block that may lose lines, checked by its scenario
 
   task automatic final_checks();
@@ -791,6 +999,9 @@ module tb_top
       end else if (expect_block[n] == -1) begin
         check($sformatf("block %0d voided and reported", n), void_events.exists(n),
               void_events.exists(n) ? $sformatf("cause %0d", void_cause[n]) : "no event");
+        if (expect_cause.exists(n) && void_events.exists(n))
+          check($sformatf("block %0d void cause", n), void_cause[n] == expect_cause[n],
+                $sformatf("cause %0d, expected %0d", void_cause[n], expect_cause[n]));
         if (lines_seen.exists(n) && (lines_seen[n][0] + lines_seen[n][1]) != 0)
           check($sformatf("lines of voided block %0d", n),
                 lines_allowed.exists(n) && pixel_errors[n][0] == 0 && pixel_errors[n][1] == 0,
@@ -928,7 +1139,8 @@ module tb_top
   task automatic scenario_resets();
     localparam int F = FIRST_IMAGE;
     int          k0, k1;
-    logic [31:0] value, dropped_before, dropped_after;
+    logic [31:0] value;
+    int          lost_before, lost_after;
     if (reset_domain != "proc") bring_up();
 
     case (reset_domain)
@@ -955,12 +1167,16 @@ module tb_top
         set_control(C_SRAM_RESET, 0);
         reg_read(A_STATUS, value);
         check("SRAM ready after its reset", value[S_SRAM_READY] == 1'b1, $sformatf("status %08x", value));
+`ifndef NETLIST
+        check("no SRAM command while the SRAM domain is in reset", sram_commands_in_reset == 0,
+              $sformatf("%0d commands", sram_commands_in_reset));
+`endif
         wait_image(F + 2, timeout_us);
       end
 
       "eth": begin
         start_blocks('{0, 1, 2}, k0);
-        reg_read(A_ETH_COUNT, dropped_before);
+        lines_lost_counter(lost_before);
         // reset while the first block leaves, then expect the next line datagram whole
         wait_lines(F, IMAGE_LINES / 4, timeout_us);
         excuse_begin();
@@ -979,19 +1195,30 @@ module tb_top
         end
         partial_image[F] = 1;
         wait_image(F + 2, timeout_us);
-        reg_read(A_ETH_COUNT, dropped_after);
-        check_dropped(F, dropped_after[31:16] - dropped_before[31:16]);
+        lines_lost_counter(lost_after);
+        check_dropped(F, lost_after - lost_before);
       end
 
-      "proc": begin
-        probe_proc_reset();
+      "proc", "proc_reads": begin
+        if (reset_domain == "proc") probe_proc_reset();
         bring_up();
         start_blocks('{0, 1, 2}, k0);
         wait_image(F, timeout_us);
 
         // reset while the second block is in its passes and the third is captured
-        while (current_sweep() < k0 + 2 * N_A + N_A / 4) #1000;
+        if (reset_domain == "proc") begin
+          while (current_sweep() < k0 + 2 * N_A + N_A / 4) #1000;
+        end else begin
+`ifndef NETLIST
+          // just after a read batch of pass 1 is issued
+          do @(posedge dut.clk_proc); while (!(dut.pass_start && dut.pass_num == 2'd1));
+          read_seen = 0;
+          wait (read_seen);
+          note($sformatf("processing reset requested in pass 1 of block %0d", F + 1));
+`endif
+        end
         final_checks_epoch("before the processing reset", F, F);
+        reset_time = $realtime;
         geometry_stop = 1;
         excuse_begin();
         reset_and_read();
@@ -1007,15 +1234,83 @@ module tb_top
         first_image = 2;
         start_blocks('{2}, k1);
         wait_image(2, timeout_us);
+        check("blocks in flight at the processing reset reported", proc_reset_losses_reported(F + 1, F + 2),
+              $sformatf("void datagrams after the reset for%s", voids_after_reset()));
+`ifndef NETLIST
+        if (reset_domain == "proc_reads")
+          check("reads in flight when the processing reset asserted", reads_in_flight_at_reset,
+                $sformatf("last read %0.0f ns before it", reset_read_gap));
+`endif
       end
 
       default: $fatal(1, "unknown reset domain %s", reset_domain);
     endcase
   endtask
 
+  // Void datagrams by block number and arrival time, never cleared
+  real void_times [int][$];
+  real reset_time = 0.0;
+
+  // Expected report of the losses at a processing reset: a void datagram for
+  // each block in flight, because every voided block is reported. Change
+  // this function when the interface defines another report.
+  function automatic bit proc_reset_losses_reported(input int first, input int last);
+    for (int n = first; n <= last; n++) begin
+      bit seen;
+      seen = 0;
+      if (void_times.exists(n)) foreach (void_times[n][i]) if (void_times[n][i] > reset_time) seen = 1;
+      if (!seen) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string voids_after_reset();
+    string text;
+    text = "";
+    foreach (void_times[n]) foreach (void_times[n][i]) if (void_times[n][i] > reset_time) text = {text, $sformatf(" %0d", n)};
+    return text == "" ? " none" : text;
+  endfunction
+
+`ifndef NETLIST
+  // SRAM reads at the pins, for the processing reset in flight
+  bit  read_seen = 0;
+  real last_read_time = -1.0e9;
+  bit  reads_in_flight_at_reset = 0;
+  real reset_read_gap = 0.0;
+  int  sram_commands_in_reset = 0;
+
+  always @(posedge sa_clk_board[0]) begin
+    if (!sa_ce_n && sa_we_n) begin
+      read_seen = 1;
+      last_read_time = $realtime;
+    end
+    if (!sa_ce_n && dut.rst_sram) sram_commands_in_reset++;
+  end
+  always @(posedge sb_clk_board[0]) begin
+    if (!sb_ce_n && sb_we_n) begin
+      read_seen = 1;
+      last_read_time = $realtime;
+    end
+    if (!sb_ce_n && dut.rst_sram) sram_commands_in_reset++;
+  end
+
+  // Read data returns 8 to 24 SRAM cycles after the command.
+  always @(posedge dut.rst_proc) if (after_reset) begin
+    reset_read_gap = $realtime - last_read_time;
+    reads_in_flight_at_reset = reset_read_gap < 24 * 6.25;
+  end
+`endif
+
+  // Expected count of the lines lost at an Ethernet reset: the lines dropped
+  // field of ETH_COUNTS. Change this function when the loss gets its own field.
+  task automatic lines_lost_counter(output int value);
+    logic [31:0] word;
+    reg_read(A_ETH_COUNT, word);
+    value = int'(word[31:16]);
+  endtask
+
   // The lines lost to an Ethernet reset form one run in each channel, and
-  // the counted ones (cut or refused) are some of them, because lines queued
-  // in the FIFO are lost uncounted.
+  // every one of them is counted.
   task automatic check_dropped(input int number, input int dropped);
     int missing, runs;
     bit previous;
@@ -1030,8 +1325,10 @@ module tb_top
       end
     end
     check($sformatf("lines of block %0d across the Ethernet reset", number),
-          pixel_errors[number][0] == 0 && pixel_errors[number][1] == 0 && missing >= dropped && runs <= 2 && missing > 0,
-          $sformatf("%0d missing in %0d runs, %0d counted as dropped", missing, runs, dropped));
+          pixel_errors[number][0] == 0 && pixel_errors[number][1] == 0 && runs <= 2 && missing > 0,
+          $sformatf("%0d missing in %0d runs", missing, runs));
+    check("every line lost at the Ethernet reset counted", missing == dropped,
+          $sformatf("%0d missing, %0d counted", missing, dropped));
   endtask
 
   // Find by bisection the first frame start, 10 ns apart, at which an ID
@@ -1072,7 +1369,7 @@ module tb_top
     check("read in the first cycle after the processing reset",
           wrong == 0 && held == 0 && taken == ID_VALUE,
           $sformatf("frame at %0.0f ns read %08x, at %0.0f ns read %08x, %0d wrong", low, held, high, taken, wrong));
-    while (spi.serving != spi.next_ticket) #100;
+    while (frames_done != frames_queued || spi.serving != spi.next_ticket) #100;
     #10000;
   endtask
 
@@ -1106,6 +1403,7 @@ module tb_top
     void_cause.delete();
     lines_allowed.delete();
     partial_image.delete();
+    expect_cause.delete();
     sweep_block.delete();
     sweep_index.delete();
   endfunction
@@ -1115,6 +1413,474 @@ module tb_top
       for (int c = 0; c < 2; c++)
         check($sformatf("block %0d %s image %s", n, c == 0 ? "H" : "V", label),
               lines_seen.exists(n) && lines_seen[n][c] == IMAGE_LINES && pixel_errors[n][c] == 0);
+  endtask
+
+  // sweep trigger faults in block F, then a good block
+
+  string trigger_kind = "missing";
+
+  task automatic scenario_trigger();
+    localparam int F = FIRST_IMAGE;
+    int          k0, k;
+    logic [31:0] value;
+    bring_up();
+    if (trigger_kind == "moved") reg_write(A_WINDOW, {14'd0, 2'd2, 4'd0, vec_window[0]});
+    start_blocks('{0, 1}, k0);
+    k = k0 + N_A / 2;
+    case (trigger_kind)
+      "missing": begin
+        adc.drop_sweep = k;
+        expect_block[F] = -1;
+        expect_cause[F] = VC_CAPTURE + 3;
+      end
+      "early", "late": begin
+        adc.shift_sweep = k;
+        adc.shift_words = trigger_kind == "early" ? -3 : 3;
+        expect_block[F] = -1;
+        expect_cause[F] = VC_CAPTURE + 4;
+      end
+      "moved": begin
+        adc.shift_sweep = k;
+        adc.shift_words = 1;
+      end
+      default: $fatal(1, "unknown trigger fault %s", trigger_kind);
+    endcase
+    note($sformatf("trigger of stream sweep %0d %s", k, trigger_kind));
+    wait_image(F + 1, timeout_us);
+
+    reg_read(16'(A_COUNT_FAULT + 1), value);
+    begin
+      logic [31:0] value_54;
+      reg_read(16'(A_COUNT_FAULT + 2), value_54);
+      case (trigger_kind)
+        "missing": check("missing trigger counted as cause 3", value[31:16] == 1 && value_54[15:0] == 0,
+                         $sformatf("FAULTS_3_2 %08x, FAULTS_5_4 %08x", value, value_54));
+        "moved":   check("no capture fault counted", value == 0 && value_54 == 0,
+                         $sformatf("FAULTS_3_2 %08x, FAULTS_5_4 %08x", value, value_54));
+        default:   check("early or late trigger counted as cause 4", value_54[15:0] == 1 && value[31:16] == 0,
+                         $sformatf("FAULTS_3_2 %08x, FAULTS_5_4 %08x", value, value_54));
+      endcase
+    end
+  endtask
+
+  // geometry committed late, and parts left by a voided block
+
+  string geometry_case = "late";
+
+  task automatic scenario_geometry();
+    localparam int F = FIRST_IMAGE;
+    int k0, k;
+    bring_up();
+    if (geometry_case == "late") begin
+      // the RVP part of block F+1 is committed two sweeps after its arm point
+      rvp_hold = F + 1;
+      start_blocks('{0, 1, 2}, k0);
+      expect_block[F + 1] = -1;
+      expect_cause[F + 1] = VC_NO_RVP;
+      while (current_sweep() < k0 + N_A + 2) #1000;
+      rvp_hold = -1;
+      while (rvp_next <= F + 1) #1000;
+      #(2 * SWEEP_NS);
+      check("late RVP commit refused", refused_cause.exists(F + 1) && refused_cause[F + 1] == 1,
+            refused_cause.exists(F + 1) ? $sformatf("cause %0d", refused_cause[F + 1]) : "no event");
+      wait_image(F + 2, timeout_us);
+    end else begin
+      // Both parts of block F+1 are committed, then a missing trigger voids
+      // it. Blocks F+2 and F+3 must bind their own parts.
+      start_blocks('{0, 1, 2, 3}, k0);
+      expect_block[F + 1] = -1;
+      expect_cause[F + 1] = VC_CAPTURE + 3;
+      while (!(rvp_next > F + 1 && table_next > F + 1) && current_sweep() < k0 + 2 * N_A - 4) #1000;
+      check("parts of block F+1 committed before its void", rvp_next > F + 1 && table_next > F + 1,
+            $sformatf("next RVP %0d, next tables %0d", rvp_next, table_next));
+      k = current_sweep() + 2;
+      if (k < k0 + N_A + 1) k = k0 + N_A + 1;
+      if (k > k0 + 2 * N_A - 1) k = k0 + 2 * N_A - 1;
+      adc.drop_sweep = k;
+      note($sformatf("trigger of stream sweep %0d left out", k));
+      wait_image(F + 3, timeout_us);
+      check("no commit refused", refused_cause.size() == 0, $sformatf("%0d refused", refused_cause.size()));
+    end
+  endtask
+
+  // parity error planted in a word that capture wrote and pass 1 will read
+
+  int parity_target = -1;
+  int parity_bank = -1;
+
+  always @(posedge sa_clk_board[0])
+    if (parity_target >= 0 && parity_bank < 0 && !sa_ce_n && !sa_we_n && int'(sa_a) == parity_target) parity_bank = 0;
+  always @(posedge sb_clk_board[0])
+    if (parity_target >= 0 && parity_bank < 0 && !sb_ce_n && !sb_we_n && int'(sb_a) == parity_target) parity_bank = 1;
+
+  task automatic scenario_parity();
+    localparam int F = FIRST_IMAGE;
+    localparam int TARGET = 9 * N_R + 37;
+    int          k0;
+    logic [31:0] parity_a, parity_b;
+    bring_up();
+    start_blocks('{0, 1}, k0);
+    parity_target = TARGET;
+    wait (parity_bank >= 0);
+    #50;
+    if (parity_bank == 0) sram_a0.mem[TARGET][32] = ~sram_a0.mem[TARGET][32];
+    else                  sram_b0.mem[TARGET][32] = ~sram_b0.mem[TARGET][32];
+    note($sformatf("parity bit of byte 0 flipped in bank %s chip 0 at %0d", parity_bank == 0 ? "A" : "B", TARGET));
+    wait_image(F + 1, timeout_us);
+    reg_read(A_PARITY_A, parity_a);
+    reg_read(A_PARITY_B, parity_b);
+    check("one parity error counted on the chip that holds it",
+          (parity_bank == 0 && parity_a == 32'h1 && parity_b == 0) ||
+          (parity_bank == 1 && parity_b == 32'h1 && parity_a == 0),
+          $sformatf("PARITY_A %08x, PARITY_B %08x", parity_a, parity_b));
+  endtask
+
+`ifndef NETLIST
+  // Pass 3 of block F is held past the arm point of F+2, whose bank it
+  // holds, by stopping the azimuth engines' output to detection.
+  task automatic scenario_overrun();
+    localparam int F = FIRST_IMAGE;
+    int k0, writes_a, writes_b;
+    bring_up();
+    start_blocks('{0, 1, 2}, k0);
+    expect_block[F + 2] = -1;
+    expect_cause[F + 2] = VC_BANK_BUSY;
+    do @(posedge dut.clk_proc); while (!(dut.pass_start && dut.pass_num == 2'd3));
+    @(posedge dut.clk_proc);
+    force dut.az_out_ready = 1'b0;
+    force dut.u_image_slice.in_valid = 1'b0;
+    writes_a = sram_a0.writes;
+    writes_b = sram_b0.writes;
+    note($sformatf("pass 3 of block %0d held from stream sweep %0d", F, current_sweep()));
+    while (current_sweep() < k0 + 2 * N_A + 2) #1000;
+    check("no write into the bank held by pass 3", dut.pass_bank ? sram_b0.writes == writes_b : sram_a0.writes == writes_a,
+          $sformatf("%0d writes in bank A, %0d in bank B", sram_a0.writes - writes_a, sram_b0.writes - writes_b));
+    release dut.az_out_ready;
+    release dut.u_image_slice.in_valid;
+    wait_image(F + 1, timeout_us);
+  endtask
+`endif
+
+  // PHY held in reset while block F leaves, released in its middle
+
+  int  phy_lost_frames = 0;
+
+  always @(posedge rgmii_tx_ctl) if (!phy_rst_n && after_reset) phy_lost_frames++;
+
+  task automatic scenario_phy_reset();
+    localparam int F = FIRST_IMAGE;
+    int          k0, frames_before;
+    logic [31:0] value;
+    bring_up();
+    set_control(C_PHY_RESET, 1);
+    #1000;
+    check("phy_rst_n low while CONTROL bit 5 is set", phy_rst_n == 1'b0);
+    start_blocks('{0, 1}, k0);
+    partial_image[F] = 1;
+    reg_read(A_ETH_COUNT, value);
+    frames_before = int'(value[15:0]);
+    do begin
+      #(SWEEP_NS);
+      reg_read(A_ETH_COUNT, value);
+    end while (int'(value[15:0]) - frames_before < IMAGE_LINES / 2 && $realtime < timeout_us * 1000.0);
+    excuse_begin();
+    set_control(C_PHY_RESET, 0);
+    check("phy_rst_n high after the release", phy_rst_n == 1'b1);
+    excuse_end();
+    note($sformatf("%0d frames sent while the PHY was in reset", phy_lost_frames));
+    wait_image(F + 1, timeout_us);
+    #(4 * SWEEP_NS);
+    reg_read(A_ETH_COUNT, value);
+    check("frames sent = frames received + frames lost in the PHY reset",
+          int'(value[15:0]) - (datagrams + phy_lost_frames) inside {[0:1]},
+          $sformatf("%0d sent, %0d received, %0d lost", value[15:0], datagrams, phy_lost_frames));
+    begin
+      int missing;
+      missing = 0;
+      for (int c = 0; c < 2; c++)
+        for (int j = 0; j < IMAGE_LINES; j++) if (!line_got[F][c][j]) missing++;
+      check($sformatf("lines of block %0d lost in the PHY reset", F),
+            missing > 0 && missing <= phy_lost_frames && pixel_errors[F][0] == 0 && pixel_errors[F][1] == 0,
+            $sformatf("%0d missing, %0d frames lost", missing, phy_lost_frames));
+    end
+  endtask
+
+  // PHY management
+
+  task automatic mdio_wait(output logic [31:0] value);
+    real deadline;
+    deadline = $realtime + 200000.0;
+    do begin
+      #2000;
+      reg_read(A_MDIO, value);
+    end while (value[31] && $realtime < deadline);
+  endtask
+
+  task automatic scenario_mdio();
+    logic [31:0] value, status_value;
+    stop_adc();
+    while ($realtime < 20000.0) #100;
+    after_reset = 1;
+
+    reg_write(A_MDIO, {1'b1, 4'd0, 1'b1, PHY_ADDRESS, 5'd4, 16'h1DE1});
+    reg_read(A_MDIO, value);
+    reg_read(A_STATUS, status_value);
+    check("MDIO busy shown in MDIO and STATUS", value[31] && status_value[S_MDIO_BUSY],
+          $sformatf("MDIO %08x, STATUS %08x", value, status_value));
+    mdio_wait(value);
+    check("MDIO write reaches the PHY", !value[31] && mdio_writes == 1 && phy_registers[4] == 16'h1DE1,
+          $sformatf("%0d writes, register 4 %04x", mdio_writes, phy_registers[4]));
+
+    reg_write(A_MDIO, {1'b1, 4'd0, 1'b0, PHY_ADDRESS, 5'd2, 16'h0});
+    mdio_wait(value);
+    check("MDIO read returns the PHY register", !value[31] && value[15:0] == 16'h0141 && mdio_reads == 1,
+          $sformatf("MDIO %08x", value));
+    reg_write(A_MDIO, {1'b1, 4'd0, 1'b0, PHY_ADDRESS, 5'd4, 16'h0});
+    mdio_wait(value);
+    check("MDIO read back of the written register", value[15:0] == 16'h1DE1, $sformatf("MDIO %08x", value));
+
+    // a start while busy is ignored
+    reg_write(A_MDIO, {1'b1, 4'd0, 1'b1, PHY_ADDRESS, 5'd5, 16'hAAAA});
+    reg_write(A_MDIO, {1'b1, 4'd0, 1'b1, PHY_ADDRESS, 5'd6, 16'h5555});
+    mdio_wait(value);
+    #40000;
+    check("MDIO start while busy is ignored",
+          phy_registers[5] == 16'hAAAA && phy_registers[6] == 16'h1006 && mdio_writes == 2,
+          $sformatf("registers 5 %04x, 6 %04x, %0d writes", phy_registers[5], phy_registers[6], mdio_writes));
+    check("MDC at 2 MHz", mdc_period_min > 499.0 && mdc_period_max < 501.0,
+          $sformatf("period %0.1f to %0.1f ns", mdc_period_min, mdc_period_max));
+    check("MDIO frames well formed", mdio_bad == 0, $sformatf("%0d bad", mdio_bad));
+  endtask
+
+  // ADC control port and sync
+
+  task automatic adc_wait(output logic [31:0] value);
+    real deadline;
+    deadline = $realtime + 50000.0;
+    do begin
+      #1000;
+      reg_read(A_ADC_SPI, value);
+    end while (value[31] && $realtime < deadline);
+  endtask
+
+  task automatic scenario_adc_port();
+    logic [31:0] value, status_value;
+    stop_adc();
+    while ($realtime < 20000.0) #100;
+    after_reset = 1;
+
+    // A frame lasts 1.9 us, shorter than one register read, so busy is read
+    // once in each register.
+    reg_write(A_ADC_SPI, 32'h0000_0000);
+    reg_read(A_STATUS, status_value);
+    adc_wait(value);
+    adc_frames.delete();
+    reg_write(A_ADC_SPI, 32'h00A5_C33C);
+    reg_read(A_ADC_SPI, value);
+    check("ADC port busy shown in ADC_SPI and STATUS", value[31] && status_value[S_ADC_BUSY],
+          $sformatf("ADC_SPI %08x, STATUS %08x", value, status_value));
+    adc_wait(value);
+    check("ADC frame of 24 bits sent MSB first",
+          adc_frames.size() == 1 && adc_frames[0] == {8'd24, 24'hA5_C33C},
+          adc_frames.size() == 0 ? "no frame" : $sformatf("%0d frames, first %08x", adc_frames.size(), adc_frames[0]));
+    check("ADC_SPI reads the last frame", value == 32'h00A5_C33C, $sformatf("read %08x", value));
+    check("ADC port SCLK at 12.5 MHz", adc_sclk_min > 79.0, $sformatf("shortest period %0.1f ns", adc_sclk_min));
+
+    // Back to back writes each send their frame, because a write frame at
+    // 25 MHz outlasts an ADC frame, so a frame while busy cannot be made here.
+    adc_frames.delete();
+    reg_write(A_ADC_SPI, 32'h0011_1111);
+    reg_write(A_ADC_SPI, 32'h0022_2222);
+    adc_wait(value);
+    check("back to back ADC frames both sent",
+          adc_frames.size() == 2 && adc_frames[0] == {8'd24, 24'h11_1111} && adc_frames[1] == {8'd24, 24'h22_2222},
+          $sformatf("%0d frames", adc_frames.size()));
+
+    set_control(C_ADC_SYNC, 1);
+    #100;
+    check("adc_sync high with CONTROL bit 6", adc_sync == 1'b1);
+    set_control(C_ADC_SYNC, 0);
+    #100;
+    check("adc_sync low again", adc_sync == 1'b0);
+  endtask
+
+  // flash update through the register port
+
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
+    crc ^= 32'(data);
+    for (int i = 0; i < 8; i++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    return crc;
+  endfunction
+
+  task automatic flash_command(input logic [2:0] command, output logic [31:0] value);
+    real deadline;
+    reg_write(A_FLASH_CMD, 32'(command));
+    deadline = $realtime + 3000000.0;
+    do begin
+      #2000;
+      reg_read(A_FLASH_CMD, value);
+    end while (value[31] && $realtime < deadline);
+  endtask
+
+  task automatic scenario_flash();
+    localparam logic [23:0] MARK_ADDR = UPDATE_BASE + UPDATE_SIZE - 24'd256;
+    logic [7:0]  image [512];
+    logic [31:0] value, crc, words[$], back[$];
+    int          erases, programs, refused, wrong;
+
+    stop_adc();
+    while ($realtime < 20000.0) #100;
+    after_reset = 1;
+    for (int i = 0; i < 512; i++) image[i] = 8'(i * 7 + 3);
+    for (int i = 0; i < 4096; i++) flash.mem[i] = 8'(i ^ 8'h5A);
+
+    flash_command(3'd6, value);
+    check("flash status read through the engine", value[7:0] == 8'hA4, $sformatf("FLASH_CMD %08x", value));
+    flash_command(3'd5, value);
+    check("mark without a verify refused", value[30], $sformatf("FLASH_CMD %08x", value));
+
+    // erase the update region and program two pages
+    reg_write(A_FLASH_ADDR, 32'(UPDATE_BASE));
+    flash_command(3'd1, value);
+    check("update sector erased", !value[30] && flash.erases == 1, $sformatf("FLASH_CMD %08x", value));
+    for (int p = 0; p < 2; p++) begin
+      words.delete();
+      for (int w = 0; w < 64; w++)
+        words.push_back({image[256 * p + 4 * w], image[256 * p + 4 * w + 1], image[256 * p + 4 * w + 2],
+                         image[256 * p + 4 * w + 3]});
+      reg_write_burst(A_PAGE, words);
+      reg_write(A_FLASH_ADDR, 32'(UPDATE_BASE + 24'(256 * p)));
+      flash_command(3'd2, value);
+    end
+    check("image pages programmed", !value[30] && flash.programs == 2, $sformatf("%0d programs", flash.programs));
+
+    // read the first page back through PAGE
+    reg_write(A_FLASH_ADDR, 32'(UPDATE_BASE));
+    flash_command(3'd3, value);
+    reg_read_burst(A_PAGE, 64, back);
+    wrong = 0;
+    for (int w = 0; w < 64; w++)
+      if (back[w] != {image[4 * w], image[4 * w + 1], image[4 * w + 2], image[4 * w + 3]}) wrong++;
+    check("first page read back", wrong == 0, $sformatf("%0d words differ", wrong));
+
+    // verify the region less its last page, then mark
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < int'(UPDATE_SIZE) - 256; i++) crc = crc32_byte(crc, i < 512 ? image[i] : 8'hFF);
+    crc = ~crc;
+    reg_write(A_FLASH_ADDR, 32'(UPDATE_BASE));
+    reg_write(A_FLASH_LENGTH, 32'(UPDATE_SIZE - 24'd256));
+    reg_write(A_FLASH_EXPECT, crc);
+    flash_command(3'd4, value);
+    reg_read(A_FLASH_CRC, back[0]);
+    check("verify passes with the image CRC", !value[30] && value[29] && back[0] == crc,
+          $sformatf("FLASH_CMD %08x, FLASH_CRC %08x, expected %08x", value, back[0], crc));
+    flash_command(3'd5, value);
+    check("image marked bootable", !value[30] && value[28], $sformatf("FLASH_CMD %08x", value));
+
+    // The payload computer reads the marker before it pulses PROGRAMN.
+    reg_write(A_FLASH_ADDR, 32'(MARK_ADDR));
+    flash_command(3'd3, value);
+    reg_read_burst(A_PAGE, 2, back);
+    check("boot marker read back", back[0] == 32'h5341_5242 && back[1] == crc,
+          $sformatf("%08x %08x", back[0], back[1]));
+
+    // the engine refuses the golden region, an unaligned page and an empty verify
+    erases = flash.erases;
+    programs = flash.programs;
+    refused = flash.refused;
+    wrong = 0;
+    reg_write(A_FLASH_ADDR, 32'h0);
+    flash_command(3'd1, value);
+    if (!value[30]) wrong++;
+    reg_write(A_FLASH_ADDR, 32'h100);
+    flash_command(3'd2, value);
+    if (!value[30]) wrong++;
+    reg_write(A_FLASH_ADDR, 32'(GOLDEN_END - 24'd256));
+    flash_command(3'd2, value);
+    if (!value[30]) wrong++;
+    reg_write(A_FLASH_ADDR, 32'(UPDATE_BASE + 24'h10));
+    flash_command(3'd2, value);
+    if (!value[30]) wrong++;
+    reg_write(A_FLASH_ADDR, 32'(UPDATE_BASE));
+    reg_write(A_FLASH_LENGTH, 32'h0);
+    flash_command(3'd4, value);
+    if (!value[30]) wrong++;
+    check("engine refuses golden, unaligned and empty commands without touching the flash",
+          wrong == 0 && flash.erases == erases && flash.programs == programs && flash.refused == refused,
+          $sformatf("%0d not refused, flash saw %0d erases, %0d programs, %0d refusals", wrong,
+                    flash.erases - erases, flash.programs - programs, flash.refused - refused));
+
+`ifndef NETLIST
+    // with the engine's guard forced open, the protect bits refuse the erase
+    force dut.u_ctrl.u_flash.sector_base = 24'hFF0000;
+    reg_write(A_FLASH_ADDR, 32'h0);
+    flash_command(3'd1, value);
+    release dut.u_ctrl.u_flash.sector_base;
+    check("flash protect bits refuse a golden erase", flash.refused == refused + 1 && flash.erases == erases,
+          $sformatf("%0d refusals, %0d erases", flash.refused - refused, flash.erases - erases));
+`endif
+    wrong = 0;
+    for (int i = 0; i < 4096; i++) if (flash.mem[i] != 8'(i ^ 8'h5A)) wrong++;
+    check("golden region unchanged", wrong == 0, $sformatf("%0d bytes differ", wrong));
+    reg_read(A_EVENTS, value);
+    check("EVENTS bit 0 set by the flash commands", value[0], $sformatf("EVENTS %08x", value));
+  endtask
+
+  // trigger outage of two blocks, then a block on the original boundary
+
+  task automatic wait_trigger_low();
+    while (((adc.word_index - FIRST_RISE - 1) % SWEEP_WORDS) < 20 ||
+           ((adc.word_index - FIRST_RISE - 1) % SWEEP_WORDS) > SWEEP_WORDS - 20) #100;
+  endtask
+
+  task automatic scenario_trigger_outage();
+    localparam int F = FIRST_IMAGE;
+    int k0;
+    bring_up();
+    start_blocks('{0, 1, 2, 3, 4}, k0);
+    expect_block[F + 1] = -1;
+    expect_cause[F + 1] = VC_CAPTURE + 3;
+    expect_block[F + 2] = -1;
+    expect_block[F + 3] = -1;
+    while (current_sweep() < k0 + N_A + N_A / 2) #1000;
+    wait_trigger_low();
+    trigger_blocked = 1'b1;
+    note($sformatf("trigger outage from stream sweep %0d", current_sweep()));
+    while (current_sweep() < k0 + 3 * N_A + N_A / 2) #1000;
+    wait_trigger_low();
+    trigger_blocked = 1'b0;
+    note($sformatf("trigger back at stream sweep %0d", current_sweep()));
+    wait_image(F + 4, timeout_us);
+  endtask
+
+  // ADC clock lost for one block period with the ADC 100 ppm slow
+
+  task automatic scenario_clock_loss();
+    localparam int F = FIRST_IMAGE;
+    int     k0, stop_sweep;
+    longint word;
+    adc.ppm = 100.0;
+    bring_up();
+    start_blocks('{0, 1, 2, 3}, k0);
+    expect_block[F + 1] = -1;
+    expect_cause[F + 1] = VC_CAPTURE + 1;
+    expect_block[F + 2] = -1;
+
+    // Stop for exactly N_A sweeps of ADC time, so that the trigger grid goes
+    // on where it would have been. Block F+3 then starts N_A stream sweeps
+    // early in the stream.
+    stop_sweep = k0 + N_A + N_A / 2;
+    word = FIRST_RISE + 1 + longint'(stop_sweep) * SWEEP_WORDS + SWEEP_WORDS / 2;
+    for (int s = stop_sweep; s < k0 + 4 * N_A; s++) begin
+      sweep_block.delete(s);
+      sweep_index.delete(s);
+    end
+    plan_block(k0 + 2 * N_A, 3);
+    adc.stop_ns = real'(N_A) * SWEEP_NS * (1.0 + adc.ppm * 1.0e-6);
+    adc.stop_word = word;
+    note($sformatf("bit clock stops for %0.0f ns before word %0d, block %0d from stream sweep %0d",
+                   adc.stop_ns, word, F + 3, k0 + 2 * N_A));
+    wait_image(F + 3, timeout_us);
   endtask
 
   task automatic scenario_drift();
@@ -1129,6 +1895,272 @@ module tb_top
       reg_read(A_STATUS, value);
       check("capture clock and alignment held", value[S_CLOCK_OK] && value[S_ALIGNED], $sformatf("status %08x", value));
     end
+  endtask
+
+  // register port
+
+  // Unmapped addresses read as 0 and ignore writes.
+  localparam logic [31:0] UNMAPPED_READ = 32'h0;
+
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] mask;
+  } rw_register_t;
+
+  rw_register_t rw_registers[$] = '{
+    '{A_LOG, 32'h00FF_03FF}, '{A_IRQ_ENABLE, 32'h0000_00FF},
+    '{A_SRC_MAC_LO, 32'hFFFF_FFFF}, '{A_SRC_MAC_HI, 32'h0000_FFFF},
+    '{A_DST_MAC_LO, 32'hFFFF_FFFF}, '{A_DST_MAC_HI, 32'h0000_FFFF},
+    '{A_SRC_IP, 32'hFFFF_FFFF}, '{A_DST_IP, 32'hFFFF_FFFF}, '{A_PORTS, 32'hFFFF_FFFF},
+    '{A_FLASH_ADDR, 32'h00FF_FFFF}, '{A_FLASH_LENGTH, 32'h00FF_FFFF}, '{A_FLASH_EXPECT, 32'hFFFF_FFFF}
+  };
+
+  logic [15:0] unmapped[$] = '{16'h00A, 16'h00F, 16'h019, 16'h01F, 16'h029, 16'h02F, 16'h032,
+                               16'h037, 16'h03D, 16'h03F, 16'h0FF, 16'h300, 16'h3FFF, 16'hFFFF};
+
+  // read a frame of any length through raw_frame
+  task automatic raw_read(input logic [15:0] address, input int count, input real sck_ns,
+                          output logic [31:0] values[$]);
+    logic [255:0] bits, sampled;
+    bits = '0;
+    bits[32 + 32 * count - 1 -: 24] = {SPI_READ, address};
+    raw_frame(bits, 32 + 32 * count, sck_ns, sampled);
+    values.delete();
+    for (int k = count - 1; k >= 0; k--) values.push_back(sampled[32 * k +: 32]);
+  endtask
+
+  task automatic snapshot_rw(output logic [31:0] values[$]);
+    logic [31:0] value;
+    values.delete();
+    foreach (rw_registers[i]) begin
+      reg_read(rw_registers[i].address, value);
+      values.push_back(value);
+    end
+    reg_read(A_WINDOW, value);
+    values.push_back(value);
+    reg_read(A_CONTROL, value);
+    values.push_back(value);
+  endtask
+
+  task automatic stop_adc();
+    adc.stop_word = adc.word_index + 2;
+    adc.stop_ns = 1.0e9;
+  endtask
+
+  task automatic scenario_registers();
+    logic [31:0] value, held_value, values[$], reference[$];
+    logic [255:0] sampled;
+    int          wrong;
+    string       detail;
+
+    stop_adc();
+    while ($realtime < 20000.0) #100;
+    after_reset = 1;
+    reg_read(A_ID, value);
+    check("register port answers with the ID", value == expected_id, $sformatf("read %08x", value));
+
+    // reset values, read in bursts
+    begin
+      logic [31:0] want[int];
+      want[A_CONTROL] = 32'h20;
+      want[A_WINDOW] = 32'h0001_0010;
+      want[A_LOG] = 32'h0010_0000;
+      want[A_IRQ_ENABLE] = 0;
+      want[A_EVENTS] = 32'h20;
+      want[A_BLOCK] = 32'h0000_FFFF;
+      for (int a = 16'h010; a <= 16'h016; a++) want[a] = 0;
+      for (int a = 16'h020; a <= 16'h024; a++) want[a] = 0;
+      for (int a = 16'h038; a <= 16'h03C; a++) want[a] = 0;
+      wrong = 0;
+      detail = "";
+      foreach (want[a]) begin
+        reg_read(16'(a), value);
+        if (value != want[a]) begin
+          wrong++;
+          detail = {detail, $sformatf(" %03x=%08x", a, value)};
+        end
+      end
+      check("registers at their reset values", wrong == 0, wrong == 0 ? "" : {"differ:", detail});
+    end
+
+    // RW, all ones and alternating patterns
+    wrong = 0;
+    detail = "";
+    foreach (rw_registers[i])
+      for (int k = 0; k < 3; k++) begin
+        logic [31:0] pattern;
+        pattern = k == 0 ? 32'hFFFF_FFFF : k == 1 ? 32'hA5C3_5A3C : 32'h5A3C_A5C3;
+        reg_write(rw_registers[i].address, pattern);
+        reg_read(rw_registers[i].address, value);
+        if (value != (pattern & rw_registers[i].mask)) begin
+          wrong++;
+          detail = {detail, $sformatf(" %03x wrote %08x read %08x", rw_registers[i].address, pattern, value)};
+        end
+      end
+    check("RW registers read back what was written", wrong == 0, detail);
+    reg_write(A_IRQ_ENABLE, 0);
+
+    // WINDOW with legal offsets, CONTROL without the reset bits
+    wrong = 0;
+    reg_write(A_WINDOW, 32'hFFFC_F000 | 32'h0002_0020);
+    reg_read(A_WINDOW, value);
+    if (value != 32'h0002_0020) wrong++;
+    reg_write(A_WINDOW, 32'h0003_0011);
+    reg_read(A_WINDOW, held_value);
+    if (held_value != 32'h0003_0011) wrong++;
+    reg_write(A_WINDOW, 32'h0001_0010);
+    check("WINDOW reads back", wrong == 0, $sformatf("read %08x and %08x", value, held_value));
+    reg_write(A_CONTROL, 32'hFFFF_FE70);
+    reg_read(A_CONTROL, value);
+    check("CONTROL reads back its defined bits", value == 32'h70, $sformatf("read %08x", value));
+    check("adc_sync follows CONTROL bit 6", adc_sync == 1'b1);
+    reg_write(A_CONTROL, 32'h20);
+    reg_read(A_CONTROL, value);
+    check("CONTROL back at 20h", value == 32'h20 && adc_sync == 1'b0, $sformatf("read %08x", value));
+
+    // page buffer, 64 words in one burst each way
+    begin
+      logic [31:0] page[$], back[$];
+      for (int i = 0; i < 64; i++) page.push_back(32'h0101_0101 * i ^ 32'hC0DE_0000);
+      reg_write_burst(A_PAGE, page);
+      reg_read_burst(A_PAGE, 64, back);
+      wrong = 0;
+      foreach (page[i]) if (back[i] != page[i]) wrong++;
+      check("PAGE written and read in bursts of 64", wrong == 0, $sformatf("%0d words differ", wrong));
+    end
+
+    // W1C events and the interrupt
+    reg_read(A_EVENTS, value);
+    check("EVENTS bit 5 set by the reset event", value[7:0] == 8'h20, $sformatf("read %08x", value));
+    reg_write(A_IRQ_ENABLE, 32'h20);
+    #200;
+    check("irq high while an enabled event is set", spi_irq == 1'b1);
+    reg_write(A_EVENTS, 32'hFFFF_FF00 | 32'h1F);
+    reg_read(A_EVENTS, value);
+    check("EVENTS keeps bits not written with 1", value[7:0] == 8'h20, $sformatf("read %08x", value));
+    reg_write(A_EVENTS, 32'h20);
+    #100;
+    check("irq low after the write that clears the last enabled event", spi_irq == 1'b0);
+    reg_read(A_EVENTS, value);
+    check("EVENTS cleared by writing 1", value == 0, $sformatf("read %08x", value));
+    reg_write(A_IRQ_ENABLE, 0);
+
+    // RO registers ignore writes
+    wrong = 0;
+    detail = "";
+    for (int i = 0; i < 9; i++) begin
+      logic [15:0] address;
+      address = i == 0 ? A_ID : i == 1 ? A_STATUS : i == 2 ? A_BLOCK : i == 3 ? A_LAST_EVENT :
+                i == 8 ? 16'h03C : 16'(16'h025 + i - 4);
+      reg_read(address, held_value);
+      reg_write(address, ~held_value);
+      reg_read(address, value);
+      if (value != held_value) begin
+        wrong++;
+        detail = {detail, $sformatf(" %03x %08x to %08x", address, held_value, value)};
+      end
+    end
+    check("RO registers ignore writes", wrong == 0, detail);
+
+    // WO registers and windows read 0
+    wrong = 0;
+    reg_write(A_RVP_WINDOW, 32'h1234_5678);
+    for (int i = 0; i < 5; i++) begin
+      logic [15:0] address;
+      address = i == 0 ? A_COMMIT_RVP : i == 1 ? A_COMMIT_TABLES : i == 2 ? A_RVP_WINDOW :
+                i == 3 ? A_BLOCK_WINDOW : A_LINE_WINDOW;
+      reg_read(address, value);
+      if (value != 0) wrong++;
+    end
+    check("WO registers and windows read 0", wrong == 0, $sformatf("%0d nonzero", wrong));
+
+    // unmapped addresses
+    snapshot_rw(reference);
+    wrong = 0;
+    detail = "";
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_read(unmapped[i], value);
+      if (value != UNMAPPED_READ) begin
+        wrong++;
+        detail = {detail, $sformatf(" %04x=%08x", unmapped[i], value)};
+      end
+    end
+    check("unmapped addresses read 0 after a write", wrong == 0, detail);
+    snapshot_rw(values);
+    wrong = 0;
+    foreach (values[i]) if (values[i] != reference[i]) wrong++;
+    check("writes to unmapped addresses change no register", wrong == 0, $sformatf("%0d changed", wrong));
+
+    // malformed frames
+    reg_read(A_WINDOW, held_value);
+    raw_frame({200'd0, 8'h05, A_WINDOW, 32'h0003_0018}, 56, 40.0, sampled);
+    reg_read(A_WINDOW, value);
+    check("a frame with an unknown command is ignored", value == held_value, $sformatf("WINDOW %08x", value));
+
+    reg_write(A_LOG, 32'h0010_0000);
+    reg_write(A_IRQ_ENABLE, 32'h0);
+    raw_frame({180'd0, SPI_WRITE, A_LOG, 32'h0033_0155, 20'hFFFFF}, 76, 40.0, sampled);
+    reg_read(A_LOG, value);
+    reg_read(A_IRQ_ENABLE, held_value);
+    check("a word cut short is discarded and the words before it stand",
+          value == 32'h0033_0155 && held_value == 0, $sformatf("LOG %08x, IRQ_ENABLE %08x", value, held_value));
+
+    raw_frame({246'd0, SPI_WRITE, 2'b00}, 10, 40.0, sampled);
+    raw_frame({232'd0, SPI_READ, A_ID}, 24, 50.0, sampled);
+    raw_frame({208'd0, SPI_READ, A_ID, 8'h00, 16'h0}, 48, 50.0, sampled);
+    reg_read(A_ID, value);
+    check("the frame after cut headers and a cut read is read correctly", value == ID_VALUE,
+          $sformatf("read %08x", value));
+    reg_write(A_LOG, 32'h0010_0000);
+
+    // a counter of the CW class counts a void and clears on any write
+    reg_write(A_CONTROL, 32'h21);
+    begin
+      real deadline;
+      deadline = $realtime + real'(N_A + 8) * SLOT_NS;
+      do begin
+        #(20 * SLOT_NS);
+        reg_read(A_COUNT_BLOCK, value);
+      end while (value[15:0] == 0 && $realtime < deadline);
+    end
+    reg_write(A_CONTROL, 32'h20);
+    check("void counted in BLOCK_COUNTS", value[15:0] != 0, $sformatf("read %08x", value));
+    reg_write(A_COUNT_BLOCK, 32'h0);
+    reg_read(A_COUNT_BLOCK, value);
+    check("BLOCK_COUNTS cleared by a write of 0", value[15:0] == 0, $sformatf("read %08x", value));
+  endtask
+
+  // Register reads at the 25 MHz SCK that the specification allows, each
+  // frame started at a random phase of the processing clock.
+  task automatic scenario_registers_fast();
+    logic [31:0] value, values[$];
+    logic [31:0] page[$];
+    int          wrong, reads;
+
+    stop_adc();
+    while ($realtime < 20000.0) #100;
+    after_reset = 1;
+    wrong = 0;
+    reads = 0;
+    for (int i = 0; i < 40; i++) begin
+      #($urandom_range(0, 99) * 0.1);
+      raw_read(A_ID, 1, 40.0, values);
+      reads++;
+      if (values[0] != ID_VALUE) wrong++;
+    end
+    check("ID read at 25 MHz from every clock phase", wrong == 0, $sformatf("%0d of %0d wrong", wrong, reads));
+
+    for (int i = 0; i < 7; i++) page.push_back(32'h1357_9BDF ^ (32'h1111_1111 * i));
+    reg_write_burst(A_SRC_MAC_LO, page);
+    wrong = 0;
+    for (int i = 0; i < 10; i++) begin
+      #($urandom_range(0, 99) * 0.1);
+      raw_read(A_SRC_MAC_LO, 7, 40.0, values);
+      foreach (values[k])
+        if (values[k] != (page[k] & (k == 1 || k == 3 ? 32'h0000_FFFF : 32'hFFFF_FFFF))) wrong++;
+    end
+    check("burst reads at 25 MHz", wrong == 0, $sformatf("%0d of 70 words wrong", wrong));
   endtask
 
   task automatic scenario_xcheck();
@@ -1163,14 +2195,22 @@ module tb_top
     void'($value$plusargs("domain=%s", reset_domain));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($value$plusargs("plant=%s", plant));
+    void'($value$plusargs("trigger=%s", trigger_kind));
+    void'($value$plusargs("geometry=%s", geometry_case));
 `ifndef NETLIST
     trace = $test$plusargs("trace");
 `endif
     void'($urandom(seed));
     $display("scenario %s, vectors %s, seed %0d", scenario, vector_dir, seed);
 
-    vectors_needed = scenario == "basic" ? block_count : scenario == "drift" ? 2 : scenario == "xcheck" ? 0 :
-                     scenario == "resets" ? 4 : 3;
+    case (scenario)
+      "basic":                                   vectors_needed = block_count;
+      "drift", "trigger", "parity", "phy_reset": vectors_needed = 2;
+      "xcheck", "registers", "registers_fast", "mdio", "adc_port", "flash": vectors_needed = 0;
+      "resets", "geometry", "clock_loss":        vectors_needed = 4;
+      "trigger_outage":                          vectors_needed = 5;
+      default:                                   vectors_needed = 3;
+    endcase
     if (block_count > MAX_BLOCKS - 1) $fatal(1, "at most %0d blocks", MAX_BLOCKS - 1);
     for (int b = 0; b < vectors_needed; b++) begin
       if (!file_exists(block_path(b, "image_h.hex"))) begin
@@ -1195,8 +2235,22 @@ module tb_top
       "basic":         scenario_basic();
       "capture_fault": scenario_capture_fault();
       "resets":        scenario_resets();
-      "drift":         scenario_drift();
-      "xcheck":        scenario_xcheck();
+      "drift":          scenario_drift();
+      "xcheck":         scenario_xcheck();
+      "registers":      scenario_registers();
+      "registers_fast": scenario_registers_fast();
+      "trigger":        scenario_trigger();
+      "geometry":       scenario_geometry();
+      "parity":         scenario_parity();
+`ifndef NETLIST
+      "overrun":        scenario_overrun();
+`endif
+      "phy_reset":      scenario_phy_reset();
+      "mdio":           scenario_mdio();
+      "adc_port":       scenario_adc_port();
+      "flash":          scenario_flash();
+      "trigger_outage": scenario_trigger_outage();
+      "clock_loss":     scenario_clock_loss();
       default:         $fatal(1, "unknown scenario %s", scenario);
     endcase
     finish_run();
@@ -1215,12 +2269,13 @@ module tb_top
   task automatic finish_run();
     if (finishing) return;
     finishing = 1;
-    if (scenario != "xcheck") begin
+    if (!(scenario inside {"xcheck", "registers", "registers_fast", "mdio", "adc_port", "flash"})) begin
       // let trailing events arrive
       #(4 * SWEEP_NS);
       geometry_stop = 1;
       final_checks();
     end
+    if ($test$plusargs("fail_check")) check("planted failure for the run script", 0);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   endtask
