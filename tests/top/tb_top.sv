@@ -1279,19 +1279,26 @@ module tb_top
   real reset_read_gap = 0.0;
   int  sram_commands_in_reset = 0;
 
+  // A command launched in the cycle before the reset asserts reaches the
+  // chips at the first edge after it, so only later edges count.
+  bit sram_reset_held_a = 0;
+  bit sram_reset_held_b = 0;
+
   always @(posedge sa_clk_board[0]) begin
     if (!sa_ce_n && sa_we_n) begin
       read_seen = 1;
       last_read_time = $realtime;
     end
-    if (!sa_ce_n && dut.rst_sram) sram_commands_in_reset++;
+    if (!sa_ce_n && dut.rst_sram && sram_reset_held_a) sram_commands_in_reset++;
+    sram_reset_held_a = dut.rst_sram;
   end
   always @(posedge sb_clk_board[0]) begin
     if (!sb_ce_n && sb_we_n) begin
       read_seen = 1;
       last_read_time = $realtime;
     end
-    if (!sb_ce_n && dut.rst_sram) sram_commands_in_reset++;
+    if (!sb_ce_n && dut.rst_sram && sram_reset_held_b) sram_commands_in_reset++;
+    sram_reset_held_b = dut.rst_sram;
   end
 
   // Read data returns 8 to 24 SRAM cycles after the command.
