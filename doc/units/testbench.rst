@@ -2,7 +2,7 @@ Top-level testbench
 ===================
 
 The top-level testbench (``tests/top/tb_top.sv``) drives ``focuser_top`` at
-the reduced configuration through its pins only and checks every image byte
+the reduced configuration through its pins and checks every image byte
 against the bit-exact model. It runs in Verilator with ``--binary --timing``.
 Around the design it places:
 
@@ -11,16 +11,28 @@ Model                   File                  Connected to
 ======================= ===================== =============================================
 25 MHz oscillator       ``tb_top.sv``         ``osc_25m``, both PLL models run from it
 dual ADC                ``sim/adc_source.sv`` bit clock, frame, four lanes, sweep trigger
+                                              (the trigger can be held low for an outage)
 four SRAM chips         ``sim/sram_model.sv`` both 98-pin buses, chip 0 on DQ[35:0], clocks
                                               delayed 0.3 ns by the board trace
-payload computer        ``sim/spi_master.sv`` SPI slave port and ``irq``
-configuration flash     ``sim/flash_model.sv`` flash pins, clock from the ``USRMCLK`` model
-PHY receiver            ``sim/rgmii_sink.sv`` RGMII transmit pins
+payload computer        ``sim/spi_master.sv`` SPI slave port and ``irq``, MISO delayed 12 ns
+configuration flash     ``sim/flash_model.sv`` flash pins, clock from the ``USRMCLK`` model,
+                                              WP# low, bottom 64 KB under the protect bits
+PHY receiver            ``sim/rgmii_sink.sv`` RGMII transmit pins, deaf while ``phy_rst_n``
+                                              is low
+PHY management          ``tb_top.sv``         ``mdc`` and ``mdio``, clause 22, PHY address 1
+ADC control receiver    ``tb_top.sv``         ``adc_sclk``, ``adc_csb``, ``adc_sdio``
 ======================= ===================== =============================================
 
 The ADC samples, the geometry and the expected images come from the vector
 writer of the bit-exact model (``python3 -m model.vectors``), which the run
 script calls with a fixed seed per scenario into ``build/top/vectors/``.
+
+The 12 ns on MISO is the pad, board and master input share of the register
+port's read budget (Interface, SPI register port, Timing), so a read faster
+than the port supports fails here as it would on the board. The testbench
+sets the flash update region to 64 KB to 68 KB (``GOLDEN_END``,
+``UPDATE_BASE`` and ``UPDATE_SIZE`` of ``focuser_top``), which keeps a verify
+under 1.3 ms of simulated time. The full-size region is 4 MB.
 
 How a run proceeds
 ------------------
@@ -35,66 +47,165 @@ It fails the check ``sweep trigger clear of the arm point`` if a trigger lies
 within 200 ns of the predicted arm point, because the start sweep would then
 be ambiguous. Blocks 0 to 3 are voided by design. They give time to load two
 complete table sets (256 lines, about 1.4 ms each at 25 MHz) before block 4
-needs its tables.
+needs its tables. In the scenarios below, F is this first block with an
+image (block 4).
 
 Geometry is loaded beside the scenario by a process that polls ``STATUS``. It
 writes the RVP words of the next block into the RVP fill buffer as soon as
 that buffer is free, and the block words, wrap line, log scale and table
 lines into the table fill buffer as soon as that is free, and commits each.
-The next block's part is therefore loaded while the current block is in its
-passes. Only the table lines that differ from what the fill buffer already
-holds are sent. The point-target scene of the vector writer uses one
-geometry for every block, so after the first two sets only the block words
-change. Writes run at 25 MHz and reads at 20 MHz, as the Interface document
-(SPI register port, Timing) allows.
+Only the table lines that differ from what the fill buffer already holds are
+sent. Writes run at 25 MHz and reads at 20 MHz, except in
+``registers_fast``. Every register access goes through one process, in call
+order, because Verilator inlines a task at each call and the master's timed
+loops inlined at every access made the testbench take the C++ compiler many
+minutes.
 
 The datagram receiver parses every frame that the RGMII receiver passes. It
 checks the Ethernet, IPv4 and UDP headers (destination, EtherType, header
 checksum, port), the magic and version, and that datagram numbers step by one.
 Each image line is compared byte for byte with the model's image of the
 vector block that the scenario assigned to that block number. Status
-datagrams are sorted into voids, done events and reset events.
+datagrams are sorted into voids (with their cause), done events, refused
+commits and reset events.
 
 Scenarios
 ---------
 
-Each scenario is selected with ``+scenario=`` and runs in its own process.
+Each scenario runs in its own process. ``tests/top/run`` gives each its
+plusargs (``+scenario=`` and the options below).
+
+Blocks and geometry:
 
 ====================== ================================= =====================================================
 Run                    Stimulus                          Expected
 ====================== ================================= =====================================================
 ``basic``              three vector blocks back to back  blocks 4 to 6 exact, blocks 0 to 3 voided (cause 3)
-``capture_fault_stop`` bit clock stopped for 2.3 to      block 4 exact, block 5 voided with a capture cause,
-                       2.9 µs at a random sample in the  block 6 exact from the first trigger after its arm,
-                       middle third of block 5           fault counted in ``FAULTS_*``, ``EVENTS`` bit 1 set
-``capture_fault_slip`` one extra bit before a random     as above
-                       word of block 5
-``resets_capture``     ``capture_reset`` for 5 µs in     block 4 exact, block 5 voided, block 6 exact
-                       the middle of block 5
-``resets_sram``        ``sram_reset`` for 3 µs while     blocks 4 and 5 voided, ``sram_ready`` back at the
-                       block 4 is in pass 1 and block 5  first read after the release, block 6 exact
-                       is captured
-``resets_eth``         ``eth_reset`` for 2 µs after a    the first datagram after the release whole, the
-                       quarter of block 4's lines left   lines of block 4 exact with one gap per channel at
-                                                         least as long as ``lines dropped``, datagram numbers
-                                                         restart at 0, blocks 5 and 6 exact
-``resets_proc``        ``proc_reset`` while block 5 is   block 4 exact before the reset, ``ID`` read 0 during
-                       in its passes and block 6 is      the reset and correctly from the first frame after
-                       captured                          it, ``CONTROL`` at its reset value, then after the
-                                                         ports are programmed again block 2 exact
-``drift_plus``         ADC bit clock +100 ppm            blocks 4 and 5 exact, clock and alignment held
-``drift_minus``        ADC bit clock −100 ppm            as above
-``xcheck``             power-up with random state, two   the same signature of every control output from
-                       seeds                             20 µs to 100 µs
+``geometry_late``      the RVP part of F+1 committed two F+1 voided with cause 3, the late commit refused
+                       sweeps after its arm point        (event kind 4, cause 1), F+2 exact
+``geometry_stale``     both parts of F+1 committed, then F+1 voided with cause 11, no commit refused, F+2
+                       a trigger of F+1 left out         and F+3 exact from their own parts (review case S1)
+``sram_parity``        the parity bit of byte 0 flipped  exactly one error in that chip's ``PARITY_*`` count,
+                       in the SRAM model after capture   every other count 0, F and F+1 exact, because the
+                       wrote the word and before pass 1  data is passed on unchanged
+                       reads it
+``overrun``            pass 3 of F held (azimuth output  F+2 voided with cause 2, no write into F's bank while
+                       ready forced low) past the arm    it is held, F and F+1 exact
+                       point of F+2, which needs F's
+                       bank
 ====================== ================================= =====================================================
 
-Every scenario except ``xcheck`` ends with these checks:
+Sweep trigger and ADC clock:
+
+====================== ================================= =====================================================
+Run                    Stimulus                          Expected
+====================== ================================= =====================================================
+``trigger_missing``    the trigger in the middle of F    F voided with cause 11, one fault of cause 3 counted,
+                       left out                          F+1 exact from the original boundary (S5)
+``trigger_early``      that trigger 3 words (4.5 capture F voided with cause 12, one fault of cause 4, F+1
+                       clocks) early, tolerance 1        exact
+``trigger_late``       that trigger 3 words late         as ``trigger_early``
+``trigger_moved``      that trigger 1 word late,         no void, no fault counted, F and F+1 exact (S3)
+                       tolerance 2
+``trigger_outage``     no trigger from the middle of F+1 F exact, F+1 voided with cause 11, F+2 and F+3
+                       to the middle of F+3              voided, F+4 exact from the original boundary
+``clock_loss_drift``   ADC bit clock 100 ppm slow, lost  F exact, F+1 voided with cause 9, F+2 voided, F+3
+                       from the middle of F+1 for        exact from the original boundary (review case C5)
+                       exactly one block of ADC time
+``capture_fault_stop`` bit clock stopped for 2.3 to      F exact, F+1 voided with a capture cause, F+2 exact
+                       2.9 µs at a random sample in the  from the first trigger after its arm, fault counted,
+                       middle third of F+1               ``EVENTS`` bit 1 set
+``capture_fault_slip`` one extra bit before a random     as above
+                       word of F+1
+``drift_plus``         ADC bit clock +100 ppm            F and F+1 exact, clock and alignment held
+``drift_minus``        ADC bit clock −100 ppm            as above
+====================== ================================= =====================================================
+
+In ``clock_loss_drift`` the clock stops for exactly 64 sweeps of ADC time, so
+the trigger grid resumes where it would have been. F+3 then starts 64
+stream sweeps early in the ADC model's own sweep count, and the testbench
+plans its samples there.
+
+Domain resets:
+
+====================== ================================= =====================================================
+Run                    Stimulus                          Expected
+====================== ================================= =====================================================
+``resets_capture``     ``capture_reset`` for 5 µs in     F exact, F+1 voided, F+2 exact
+                       the middle of F+1
+``resets_sram``        ``sram_reset`` for 3 µs while F   F and F+1 voided, ``sram_ready`` back at the first
+                       is in pass 1 and F+1 is captured  read after the release, no SRAM command at the pins
+                                                         while the SRAM domain is in reset, F+2 exact
+``resets_eth``         ``eth_reset`` for 2 µs after a    the first datagram after the release whole, the
+                       quarter of F's lines left         lines of F exact with one gap per channel, every
+                                                         lost line counted, datagram numbers restart at 0,
+                                                         F+1 and F+2 exact
+``resets_proc``        ``proc_reset`` while F+1 is in    an ``ID`` read in the first cycle after a processing
+                       its passes and F+2 is captured    reset answered, F exact before the reset, ``ID``
+                                                         read 0 during it, ``CONTROL`` at its reset value,
+                                                         the blocks in flight reported voided, then after
+                                                         the ports are programmed again block 2 exact
+``reset_proc_reads``   ``proc_reset`` just after a read  as ``resets_proc`` without the first-cycle search,
+                       batch of pass 1 of F+1 is issued  and SRAM reads in flight when the reset asserted
+                                                         (review case C3)
+``phy_reset``          ``phy_reset`` held while F        ``phy_rst_n`` follows the bit, nothing received
+                       starts to leave, released after   while it is low, frames sent equal frames received
+                       half its lines were sent          plus those lost in the PHY reset, the lost lines of
+                                                         F form one gap, F+1 exact
+====================== ================================= =====================================================
+
+Ports without blocks (the ADC model is stopped, so these run in seconds):
+
+====================== =====================================================================================
+Run                    Expected
+====================== =====================================================================================
+``registers``          reset values of every register, every RW register reads back what was written
+                       under its field mask (all ones and two patterns), ``WINDOW`` and ``CONTROL`` with
+                       their defined bits, ``PAGE`` in 64-word bursts, ``EVENTS`` cleared only by a 1 with
+                       ``irq`` following, RO registers unchanged by a write, WO registers and the windows
+                       read 0, 14 unmapped addresses read 0 and their writes change no register, a frame
+                       with an unknown command ignored, a word cut short discarded while the word before
+                       it stands, cut headers and a cut read leave the next frame intact, and a void
+                       counted in ``BLOCK_COUNTS`` and cleared by a write
+``registers_fast``     40 ``ID`` reads and ten 7-word burst reads at 25 MHz SCK, each frame started at a
+                       random phase of the processing clock
+``mdio``               a write reaches the PHY model, a read returns its register, a start while busy is
+                       ignored, busy shown in ``MDIO`` and ``STATUS``, MDC at 2 MHz
+``adc_port``           a 24-bit frame MSB first at 12.5 MHz, busy shown in ``ADC_SPI`` and ``STATUS``,
+                       back to back frames both sent, ``adc_sync`` follows ``CONTROL`` bit 6
+``flash_update``       status read through the engine, mark refused before a verify, the update sector
+                       erased, two pages programmed and one read back, the region verified with the
+                       image's CRC-32 and marked, the boot marker read back as the payload computer does
+                       before it pulses PROGRAMN, erases and programs of the golden region, an unaligned
+                       program and an empty verify refused by the engine with nothing sent to the flash,
+                       an erase with the engine's guard forced open refused by the protect bits, the golden
+                       region unchanged, ``EVENTS`` bit 0 set
+``xcheck``             the same signature of every control output from 20 µs to 100 µs under two seeds
+====================== =====================================================================================
+
+A frame while the ADC port is busy cannot be made at the pins, because a
+write frame at 25 MHz (2.24 µs) outlasts an ADC frame (1.92 µs). PROGRAMN and
+the device's choice of image are not modeled, so the boot sequence is
+simulated up to the marker read.
+
+Two expectations are not yet fixed by the interface document, and each is
+written in one function of the testbench so that it can follow it:
+
+* ``lines_lost_counter`` reads the count of lines lost at an Ethernet reset
+  from the lines dropped field of ``ETH_COUNTS``. Every missing line must be
+  counted, because the architecture has image lines dropped and counted until
+  the reset ends.
+* ``proc_reset_losses_reported`` expects a void datagram for each block in
+  flight at a processing reset, because every voided block is reported.
+
+Every scenario with blocks ends with these checks:
 
 =============================================== ==============================================================
 Check                                           Fails when
 =============================================== ==============================================================
 ``block n H/V image matches vector block v``    a line is missing or any byte differs
 ``block n voided and reported``                 an expected void has no status datagram
+``block n void cause``                          the void datagram carries another cause than the scenario's
 ``no void of block n``                          a block the scenario ran was voided without cause
 ``no datagram of a block without an image``     a line of a voided or unplanned block arrives
 ``datagram headers``                            a header field is wrong or a line arrives twice
@@ -109,9 +220,8 @@ Check                                           Fails when
 =============================================== ==============================================================
 
 The top level's own lockstep assertions fire as ``$error``. The run script
-lets the simulation go on after them and fails the run if any ``%Error`` line
-appears in its log, so any assertion of the design fails the scenario that
-triggered it.
+fails the scenario if any ``%Error`` line appears in its log, so any
+assertion of the design fails the scenario that triggered it.
 
 Because Verilator is a two-state simulator, the unknown-output check is made
 a second way. The ``xcheck`` scenario is run twice with random initial values
@@ -127,11 +237,22 @@ Run every scenario with::
    tests/top/run
 
 The script generates the vectors, builds once into ``build/top/obj_rtl``,
-runs the scenarios side by side, prints one line per scenario and ends with
-``N passed, N failed``. It exits non-zero on any failure. Each run leaves its
-log in ``build/top/<scenario>.log``. You can name scenarios to run only those
-(``tests/top/run basic drift_plus``). A run takes six to eight minutes on 15 idle
-cores, of which the build is about two and a half.
+runs the scenarios side by side (``--jobs``, which also sets the compile
+jobs), prints one line per scenario and ends with ``N passed, N failed``. It
+exits non-zero on any failure. Each run leaves its log in
+``build/top/<scenario>.log``. You can name scenarios to run only those
+(``tests/top/run basic drift_plus``), and ``--reuse`` runs the binary of the
+last build.
+
+A scenario that fails for a known reason is listed in
+``tests/known_failures.txt`` as ``top/<scenario> <reason>``. The script reads
+those lines and reports a listed scenario that fails as a listed miss, which
+does not count as a failure in its summary line. A listed scenario that passes
+fails the run as a stale entry, and so does a line that names no scenario.
+Any other failing scenario fails the run. The script first checks its own
+tally on four made-up cases (``runner self-test``), and
+``TOP_PLANT_FAIL=<scenario>[,<scenario>]`` adds a failing check to the named
+scenarios, so that you can see an unlisted failure fail the run.
 
 To run the ``basic`` scenario on a synthesized netlist, set ``NETLIST``::
 
@@ -149,6 +270,10 @@ samples of capture, the range unit and detection. It also writes the bank at
 each pass start (``bank_tag<t>_before_pass<p>.hex``, in the format of the
 model's bank files) and the pass 3 output (``pass3_tag<t>.hex``) into the
 working folder, so that a wrong image can be traced to the unit that made it.
+
+The scenarios ``overrun``, ``reset_proc_reads`` and the guard part of
+``flash_update`` force or watch signals inside the design, so they run on the
+RTL only.
 
 Showing that the checks fail
 ----------------------------
@@ -169,11 +294,40 @@ Plant           Fault                                         Check that must fa
                 signature
 =============== ============================================= =========================================
 
+Results
+-------
+
+The figures below come from ``tests/top/run`` with ``BUILD_DIR`` in a build
+folder and three scenarios at a time, on a machine shared with other work
+(load average about 30 on 15 cores), so the wall times are two to three times
+those of an idle machine. The binary was built from commit 572d619 without
+its change to the SRAM reset check, except for ``resets_sram``, ``mdio`` and
+``adc_port``, which ran on a build of commit 572d619 itself. The runs were
+cut short twice by processes ending outside the testbench, so the scenarios
+ran in three groups, the later ones with ``--reuse`` or the run script's
+``run_scenario`` on the same binary. Checks counts are the testbench's own.
+
+RESULTS_TABLE
+
+A listed miss is a scenario in ``tests/known_failures.txt``. Each such
+entry says what is missing, and those marked "feature not yet in the RTL"
+wait for the register port, loss counter and capture boundary changes.
+
+The run script's handling of the list was shown on ``adc_port``:
+RUNNER_DEMO
+
+The four register-port and flash scenarios take seconds to minutes each,
+and a scenario with blocks takes 4 to 8 ms of simulated time, 11 to 21
+minutes at 8 µs of simulated time a second on the loaded machine. With 26
+scenarios on 8 cores the run takes well over the 10 minutes aimed at for CI.
+
 Not covered
 -----------
 
-The flash update engine and the MDIO master are connected but not exercised
-here. The control unit's testbench covers them. The tables of the vector
-scene do not change from block to block, so a table line that a later block
-changes is never loaded while its buffer is free. The control unit's
-testbench covers that case.
+The tables of the vector scene do not change from block to block, so a table
+line that a later block changes is never loaded while its buffer is free. The
+control unit's testbench covers that case. The capture domain's ports are
+not accessed in the first cycle after its reset, and the SRAM read capture
+domains have no reset scenario of their own yet. A committed table part
+arriving after ``cap_done`` (late tables, cause 4) is covered by the control
+unit's testbench only.
