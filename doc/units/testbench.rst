@@ -300,21 +300,64 @@ Results
 The figures below come from ``tests/top/run`` with ``BUILD_DIR`` in a build
 folder and three scenarios at a time, on a machine shared with other work
 (load average about 30 on 15 cores), so the wall times are two to three times
-those of an idle machine. The binary was built from commit 572d619 without
-its change to the SRAM reset check, except for ``resets_sram``, ``mdio`` and
-``adc_port``, which ran on a build of commit 572d619 itself. The runs were
-cut short twice by processes ending outside the testbench, so the scenarios
-ran in three groups, the later ones with ``--reuse`` or the run script's
-``run_scenario`` on the same binary. Checks counts are the testbench's own.
+those of an idle machine. Most scenarios ran on a build of commit 058e38b.
+``resets_sram``, ``mdio`` and ``adc_port`` ran on a build of commit 572d619,
+which changes only the SRAM reset check, and ``registers``,
+``registers_fast`` and ``flash_update`` on an earlier build that differs from
+058e38b only in the ADC port and MDC checks. The runs were cut short twice by
+processes ending outside the testbench, so the scenarios ran in groups, the
+later ones with ``--reuse`` or through the run script's ``run_scenario`` on
+the same binary. The check counts are the testbench's own. ``xcheck`` and
+``--plants`` were not run.
 
-RESULTS_TABLE
+====================== ====== ====== ========= ======== ===============================================
+Scenario               Passed Failed Simulated Wall (s) Result
+====================== ====== ====== ========= ======== ===============================================
+``basic``              24     0      4 ms      493      pass
+``registers``          22     0      1 ms      127      pass
+``registers_fast``     0      2      0.24 ms   26       listed miss, 10 of 40 reads and 7 of 70 burst
+                                                        words wrong
+``geometry_late``      24     0      4 ms      752      pass
+``geometry_stale``     28     0      4 ms      859      pass
+``trigger_missing``    21     0      4 ms      412      pass
+``trigger_early``      21     0      4 ms      369      pass
+``trigger_late``       21     0      4 ms      333      pass
+``trigger_moved``      22     0      4 ms      318      pass
+``trigger_outage``     20     6      8 ms      1,292    listed miss, block 7 starts at the first trigger
+                                                        after the outage, block 8 voided (cause 2)
+``clock_loss_drift``   20     4      5 ms      712      listed miss, block 6 captured, block 7 differs
+                                                        in 2,004 H and 2,008 V bytes
+``sram_parity``        22     0      4 ms      343      pass, ``PARITY_A`` 00000001
+``overrun``            19     5      4 ms      457      listed miss, block 6 voided (cause 2) and its
+                                                        bank not written, but block 4 loses 3 lines
+                                                        and repeats 2 and block 5 differs from line 62
+``phy_reset``          PR_P   PR_F   4 ms      PR_W     PR_R
+``mdio``               7      0      0.22 ms   15       pass
+``adc_port``           7      0      0.05 ms   4        pass
+``flash_update``       12     0      2 ms      189      pass
+``capture_fault_stop`` CS_P   CS_F   4 ms      CS_W     CS_R
+``capture_fault_slip`` CL_P   CL_F   4 ms      CL_W     CL_R
+``resets_capture``     20     2      4 ms      658      listed miss, block 6 differs in 1,514 H and
+                                                        1,560 V bytes
+``resets_sram``        22     0      4 ms      406      pass
+``resets_eth``         24     1      4 ms      793      listed miss, 26 lines missing, 8 counted
+``resets_proc``        23     1      6 ms      1,188    listed miss, no void datagram for blocks 5 and 6
+``reset_proc_reads``   24     1      6 ms      956      listed miss, as ``resets_proc``, with reads in
+                                                        flight at the reset and block 2 exact after it
+``drift_plus``         22     0      3 ms      363      pass
+``drift_minus``        22     0      3 ms      322      pass
+====================== ====== ====== ========= ======== ===============================================
 
 A listed miss is a scenario in ``tests/known_failures.txt``. Each such
 entry says what is missing, and those marked "feature not yet in the RTL"
 wait for the register port, loss counter and capture boundary changes.
 
 The run script's handling of the list was shown on ``adc_port``:
-RUNNER_DEMO
+with ``TOP_PLANT_FAIL=adc_port`` and no entry the run ended ``8 passed, 1
+failed`` and exited 1, with an entry ``top/adc_port`` it reported a listed
+miss and ended ``8 passed, 0 failed`` with exit 0, and with the entry but no
+planted failure it reported a stale entry and ended ``8 passed, 1 failed``
+with exit 1.
 
 The four register-port and flash scenarios take seconds to minutes each,
 and a scenario with blocks takes 4 to 8 ms of simulated time, 11 to 21

@@ -1570,19 +1570,29 @@ module tb_top
 
   // PHY held in reset while block F leaves, released in its middle
 
-  int  phy_lost_frames = 0;
+  int   phy_lost_frames = 0;
+  bit   phy_counting = 0;
+  logic tx_ctl_last = 1'b0;
 
-  always @(posedge rgmii_tx_ctl) if (!phy_rst_n && after_reset) phy_lost_frames++;
+  // frame starts while the PHY is in reset, sampled on TXC
+  always @(posedge rgmii_txc) begin
+    if (rgmii_tx_ctl && !tx_ctl_last && !phy_rst_n && phy_counting) phy_lost_frames++;
+    tx_ctl_last = rgmii_tx_ctl;
+  end
 
   task automatic scenario_phy_reset();
     localparam int F = FIRST_IMAGE;
     int          k0, frames_before;
     logic [31:0] value;
     bring_up();
+    start_blocks('{0, 1}, k0);
+
+    // hold the PHY from the last void before F until half of F's lines left
+    wait (void_events.exists(F - 1));
+    phy_counting = 1;
     set_control(C_PHY_RESET, 1);
     #1000;
     check("phy_rst_n low while CONTROL bit 5 is set", phy_rst_n == 1'b0);
-    start_blocks('{0, 1}, k0);
     partial_image[F] = 1;
     reg_read(A_ETH_COUNT, value);
     frames_before = int'(value[15:0]);
