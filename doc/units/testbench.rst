@@ -331,12 +331,14 @@ Scenario               Passed Failed Simulated Wall (s) Result
 ``overrun``            19     5      4 ms      457      listed miss, block 6 voided (cause 2) and its
                                                         bank not written, but block 4 loses 3 lines
                                                         and repeats 2 and block 5 differs from line 62
-``phy_reset``          PR_P   PR_F   4 ms      PR_W     PR_R
+``phy_reset``          22     1      4 ms      391      listed miss, a void datagram lost in the PHY
+                                                        reset fails the void counter check (build of
+                                                        commit 607f472)
 ``mdio``               7      0      0.22 ms   15       pass
 ``adc_port``           7      0      0.05 ms   4        pass
 ``flash_update``       12     0      2 ms      189      pass
-``capture_fault_stop`` CS_P   CS_F   4 ms      CS_W     CS_R
-``capture_fault_slip`` CL_P   CL_F   4 ms      CL_W     CL_R
+``capture_fault_stop`` 24     0      4 ms      568      pass
+``capture_fault_slip`` 24     0      4 ms      558      pass
 ``resets_capture``     20     2      4 ms      658      listed miss, block 6 differs in 1,514 H and
                                                         1,560 V bytes
 ``resets_sram``        22     0      4 ms      406      pass
