@@ -561,6 +561,13 @@ class Analysis:
                           instance=self.instance(element, ["chain", "rst"], [pins.get("Q")]) or
                           self.instance(element, ["arst"], [pins.get(crossing["pin"])]))
             return result
+        # The read capture FIFO releases its returned-clock side through its own
+        # two-stage chain, because that side runs on the falling edge.
+        if crossing["role"] == RESET and self.in_file(element, "sram_read_fifo.sv") and \
+                self.instance(element, ["return_reset_chain", "return_rst"], [pins.get("Q")]):
+            result.update(kind="reset_sync",
+                          instance=self.instance(element, ["return_reset_chain", "return_rst"], [pins.get("Q")]))
+            return result
         if crossing["role"] == RESET and self.in_file(element, "reset_local.sv") and \
                 self.released_by_reset_sync(element, sources):
             result.update(kind="reset_local", instance=self.instance(element, ["chain", "rst"], [pins.get("Q")]))
@@ -595,7 +602,8 @@ class Analysis:
         if crossing["role"] == DATA:
             fifo = self.fifo_memory_instance(sources)
             if fifo is not None and (crossing["pin"] == "read" or any(
-                    name.startswith(f"{fifo}.rd_data") for name in self.netlist.names.get(pins.get("Q"), []))):
+                    name.startswith(f"{fifo}.rd_data") or name.startswith(f"{fifo}.out_data")
+                    for name in self.netlist.names.get(pins.get("Q"), []))):
                 result.update(kind="FIFO read data", instance=fifo)
                 return result
 
@@ -627,7 +635,7 @@ class Analysis:
         return name.rpartition(".")[0]
 
     def fifo_memory_instance(self, sources):
-        """The async_fifo whose memory holds every source, if there is one"""
+        """The asynchronous or read capture FIFO whose memory holds every source, if there is one"""
         instances = set()
         for source in sources:
             info = self.elements[source]
@@ -642,7 +650,8 @@ class Analysis:
         if len(instances) != 1:
             return None
         instance = instances.pop()
-        return instance if "async_fifo.sv" in self.instance_files().get(instance, set()) else None
+        files = self.instance_files().get(instance, set())
+        return instance if files & {"async_fifo.sv", "sram_read_fifo.sv"} else None
 
     def edge_clock_stopped_by(self, cell, source):
         """True when the source register also drives the STOP of the edge clock behind the cell"""

@@ -109,7 +109,8 @@ module adc_source #(
   // Drive one bit time, the bit clock edge in its middle. Around each bit
   // edge the lanes show the inverse of the new bit for unsettled_ns on each
   // side, which stands for the skew, setup and hold of the eye, so a lane
-  // sampled outside its eye takes a wrong bit.
+  // sampled outside its eye takes a wrong bit. The trigger is a level that
+  // the design synchronizes, so it only holds its old value in that time.
   task automatic send_bit(input logic frame, input logic [3:0] lanes, input logic t);
     real half, blur;
     half = BIT_NS / 2.0 * (1.0 + ppm * 1.0e-6);
@@ -117,7 +118,6 @@ module adc_source #(
     if (blur > 0.0) begin
       fco = ~frame;
       data = ~lanes;
-      trigger = ~t;
       #(2.0 * blur);
     end
     fco = frame;

@@ -71,14 +71,17 @@ module capture
   end
 
   // The trigger enters in bank 3, which the left edge clock cannot reach, so
-  // it is synchronized on the capture clock instead. Its edge is then known
-  // to one capture clock, and the counted grid places every later sweep.
-  logic [1:0] trigger_sync;
+  // one flop samples it on the capture clock instead, in step with the
+  // gearbox outputs, and its sample stands for all four bits of the clock.
+  // A rise in the middle of a word is then seen in the same word as before.
+  // Like the gearbox it replaces, the flop is the first of the registers
+  // that the word assembly puts behind it.
+  logic trigger_sample;
 
   always_ff @(posedge clk_capture)
-    trigger_sync <= {trigger_sync[0], adc_trigger};
+    trigger_sample <= adc_trigger;
 
-  assign lane_bits[5] = {4{trigger_sync[1]}};
+  assign lane_bits[5] = {4{trigger_sample}};
 
   capture_core #(
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),

@@ -8,7 +8,7 @@ module reset_sync #(
   output logic rst
 );
 
-  logic [STAGES-1:0] chain;
+  (* keep *) logic [STAGES-1:0] chain;
 
   // assert at once, release on the clock
   always_ff @(posedge clk or posedge arst)
