@@ -267,17 +267,17 @@ Sweep trigger
 The trigger is an LVDS pair in bank 3, on the right side, while the ADC lanes
 and their edge clock are in bank 6 on the left. A gearbox on the trigger
 cannot use the left edge clock (nextpnr stops with "Unable to route edge
-clock source"), so the capture unit synchronizes the trigger with two
-flip-flops on the 75 MHz capture clock, which is global. The trigger edge is
-then known to one capture clock (13.3 ns, two thirds of a sample at 50 MS/s),
-and the synchronizer adds a fixed two clocks.
+clock source"), so the capture unit samples the trigger with one flip-flop
+on the 75 MHz capture clock, which is global, in step with the lanes'
+gearboxes. The trigger edge is then known to one capture clock (13.3 ns,
+four bits, two thirds of a sample at 50 MS/s), and a block anchors within
+one word of its trigger (the capture unit document, Trigger and sample 0).
 
 ============================================= ============ ========
 Figure                                        ns           Source
 ============================================= ============ ========
 capture clock period                          13.3         derived
 trigger pulse width at the ADC board          ≥ 40         assumed
-synchronizer latency                          26.7         derived
 ============================================= ============ ========
 
 Sweep windows are placed by counting 7,500 capture clocks from the block's

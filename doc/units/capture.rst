@@ -57,7 +57,7 @@ pass training.
 Lane timing
 ~~~~~~~~~~~
 
-Every lane, the frame and the trigger pass a ``DELAYG`` in fixed mode
+Every data lane and the frame pass a ``DELAYG`` in fixed mode
 (``DEL_MODE`` ``USER_DEFINED``, ``DEL_VALUE`` 28) before the gearbox, and the
 bit clock passes none. The edge clock reaches the gearboxes later than the
 lanes, so without the delay the lanes would be sampled after the center of
@@ -101,14 +101,24 @@ faults.
 Trigger and sample 0
 ~~~~~~~~~~~~~~~~~~~~
 
-The trigger enters through its own IDDRX2F and passes the same gearbox, so
-each trigger word lines up with one sample word. A trigger edge is a high bit
-whose previous bit (in the same word, or the last bit of the previous word)
-is low. Sample ``n = 0`` of a sweep is the word that follows the word
-containing that edge. The mapping is exact to the bit when the trigger meets
-the same setup and hold against the bit clock as the data lanes. The
-testbench model raises the trigger in the middle of a word (between bits 2
-and 3) and holds it high for eight words.
+The trigger enters in bank 3, which the left edge clock cannot reach, so it
+has no gearbox. One flip-flop samples it on each capture clock, in step with
+the gearbox outputs, and its sample is repeated for all four bits of that
+clock before the word assembly. A trigger edge is a high bit whose previous
+bit (in the same word, or the last bit of the previous word) is low. Sample
+``n = 0`` of a sweep is the word that follows the word containing that edge.
+
+The trigger is therefore resolved to one capture clock (four bits), and the
+word in which its edge is seen can be one word before or after the word in
+which it rose, depending on where the word boundaries fall within the four
+bits of that clock. A block's anchor is therefore within one word of its
+trigger, and every later sweep of the block is placed from the anchor by
+the count, so the offset is the same for the whole block. The unit test
+accepts an anchor one word either side of the rise and checks every window
+sample from it. The testbench model raises the trigger in the middle of a
+word (between bits 2 and 3) and holds it high for eight words, and with the
+word boundaries of the top-level testbench that rise is seen in its own
+word.
 
 Sweep timing
 ~~~~~~~~~~~~
