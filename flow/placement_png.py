@@ -10,7 +10,8 @@ UNITS = [("u_sram.g_bank[0]", (230, 159, 0)), ("u_sram.g_bank[1]", (230, 159, 0)
          ("u_sram", (240, 200, 80)), ("u_capture", (0, 158, 115)), ("u_range", (213, 94, 0)),
          ("g_channel[0].u_doppler", (0, 114, 178)), ("g_channel[1].u_doppler", (86, 180, 233)),
          ("g_channel[0].u_azimuth", (204, 121, 167)), ("g_channel[1].u_azimuth", (240, 170, 210)),
-         ("g_channel", (120, 120, 120)), ("u_ctrl", (160, 60, 200)), ("u_eth", (40, 40, 40))]
+         ("g_channel", (120, 120, 120)), ("u_ctrl", (160, 60, 200)), ("u_eth", (40, 40, 40)),
+         ("$floorplan_reserved_", (200, 235, 200))]
 OTHER = (180, 180, 180)
 SCALE = 5
 

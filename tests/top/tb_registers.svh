@@ -30,6 +30,7 @@
   localparam logic [15:0] A_PARITY_A      = 16'h025;
   localparam logic [15:0] A_PARITY_B      = 16'h026;
   localparam logic [15:0] A_ETH_COUNT     = 16'h027;
+  localparam logic [15:0] A_ETH_LOSSES    = 16'h029;
   localparam logic [15:0] A_SATURATIONS   = 16'h028;
   localparam logic [15:0] A_COMMIT_RVP    = 16'h030;
   localparam logic [15:0] A_COMMIT_TABLES = 16'h031;

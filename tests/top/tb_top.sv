@@ -1315,12 +1315,13 @@ module tb_top
   end
 `endif
 
-  // Expected count of the lines lost at an Ethernet reset: the lines dropped
-  // field of ETH_COUNTS. Change this function when the loss gets its own field.
+  // Expected count of the lines lost at an Ethernet reset: the lines that the
+  // unit dropped (ETH_COUNTS) and the lines lost at domain resets (ETH_LOSSES).
   task automatic lines_lost_counter(output int value);
-    logic [31:0] word;
-    reg_read(A_ETH_COUNT, word);
-    value = int'(word[31:16]);
+    logic [31:0] counts, losses;
+    reg_read(A_ETH_COUNT, counts);
+    reg_read(A_ETH_LOSSES, losses);
+    value = int'(counts[31:16]) + int'(losses[15:0]);
   endtask
 
   // The lines lost to an Ethernet reset form one run in each channel, and
@@ -1563,16 +1564,14 @@ module tb_top
     expect_cause[F + 2] = VC_BANK_BUSY;
     do @(posedge dut.clk_proc); while (!(dut.pass_start && dut.pass_num == 2'd3));
     @(posedge dut.clk_proc);
-    force dut.az_out_ready = 1'b0;
-    force dut.u_image_slice.in_valid = 1'b0;
+    force dut.image_both_ready = 1'b0;
     writes_a = sram_a0.writes;
     writes_b = sram_b0.writes;
     note($sformatf("pass 3 of block %0d held from stream sweep %0d", F, current_sweep()));
     while (current_sweep() < k0 + 2 * N_A + 2) #1000;
     check("no write into the bank held by pass 3", dut.pass_bank ? sram_b0.writes == writes_b : sram_a0.writes == writes_a,
           $sformatf("%0d writes in bank A, %0d in bank B", sram_a0.writes - writes_a, sram_b0.writes - writes_b));
-    release dut.az_out_ready;
-    release dut.u_image_slice.in_valid;
+    release dut.image_both_ready;
     wait_image(F + 1, timeout_us);
   endtask
 `endif
@@ -1934,14 +1933,14 @@ module tb_top
   } rw_register_t;
 
   rw_register_t rw_registers[$] = '{
-    '{A_LOG, 32'h00FF_03FF}, '{A_IRQ_ENABLE, 32'h0000_00FF},
+    '{A_LOG, 32'h00FF_03FF}, '{A_IRQ_ENABLE, 32'h0000_01FF},
     '{A_SRC_MAC_LO, 32'hFFFF_FFFF}, '{A_SRC_MAC_HI, 32'h0000_FFFF},
     '{A_DST_MAC_LO, 32'hFFFF_FFFF}, '{A_DST_MAC_HI, 32'h0000_FFFF},
     '{A_SRC_IP, 32'hFFFF_FFFF}, '{A_DST_IP, 32'hFFFF_FFFF}, '{A_PORTS, 32'hFFFF_FFFF},
     '{A_FLASH_ADDR, 32'h00FF_FFFF}, '{A_FLASH_LENGTH, 32'h00FF_FFFF}, '{A_FLASH_EXPECT, 32'hFFFF_FFFF}
   };
 
-  logic [15:0] unmapped[$] = '{16'h00A, 16'h00F, 16'h019, 16'h01F, 16'h029, 16'h02F, 16'h032,
+  logic [15:0] unmapped[$] = '{16'h00B, 16'h00F, 16'h019, 16'h01F, 16'h02A, 16'h02F, 16'h032,
                                16'h037, 16'h03D, 16'h03F, 16'h0FF, 16'h300, 16'h3FFF, 16'hFFFF};
 
   // read a frame of any length through raw_frame

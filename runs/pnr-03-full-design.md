@@ -16,9 +16,7 @@ session's runs ended and have no figures.
 
 The Ethernet clock now meets on both seeds and the processing clock gained
 about 9 MHz. The bitstream of seed 1 packs (`ecppack --compress`, 1.7 MB).
-The placement picture is `pnr-03-placement.png` (orange range unit, blue
-Doppler chains, pink azimuth engines, amber SRAM controllers, green capture,
-purple register port, black Ethernet).
+The placement picture of this run was replaced by that of the fourth run.
 
 ## Cause
 
