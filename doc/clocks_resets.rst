@@ -114,7 +114,13 @@ Reset               Clock             Asserted by                               
 =================== ================= =========================================== ==================
 ``rst_proc``        processing        ``power_on``, PLL A unlocked, or a          ``reset_sync`` in
                                       ``proc_reset`` request stretched to 63      ``clock_reset``
-                                      oscillator cycles (2.52 µs)
+                                      oscillator cycles (2.52 µs), held in one
+                                      oscillator flop (``proc_arst``)
+unit resets         processing        ``proc_arst``, released two clocks after    one ``reset_local``
+                                      ``rst_proc``                                per unit, kept apart
+                                                                                  in synthesis
+``rst_power``       processing        ``power_on`` or PLL A unlocked only         ``reset_sync`` in
+                                                                                  ``clock_reset``
 ``rst_sram``        SRAM              ``power_on``, PLL A unlocked, or            ``reset_sync`` in
                                       ``CONTROL.sram_reset``                      ``clock_reset``
 bank resets         SRAM              the same request (``sram_arst``)            one ``reset_sync``
@@ -122,11 +128,12 @@ bank resets         SRAM              the same request (``sram_arst``)          
                                                                                   its pins
 ``rst_eth``         Ethernet          ``power_on``, PLL B unlocked, or            ``reset_sync`` in
                                       ``CONTROL.eth_reset``                       ``clock_reset``
-capture reset       capture           ``rst_proc``, ``CONTROL.capture_reset``, or ``reset_sync`` in
-                                      the clock-loss watchdog until the restart   the capture unit
+capture reset       capture           ``CONTROL.capture_reset`` or the            ``reset_sync`` in
+                                      clock-loss watchdog until the restart       the capture unit
                                       sequence ends
-read capture resets returned clocks   the SRAM domain reset                       to be added with
-                                                                                  the read capture
+read capture resets returned clocks   the bank reset                              two falling-edge
+                                                                                  flops in each read
+                                                                                  capture FIFO
 =================== ================= =========================================== ==================
 
 The ``proc_reset`` request is a one-cycle pulse from a register that the reset
@@ -145,9 +152,9 @@ What each reset does
 Reset               Effect
 =================== ===========================================================================
 processing          Both blocks in flight are voided, every register returns to its reset
-                    value and the geometry must be loaded again. The capture domain is held
-                    and restarted through the restart sequence, and capture resumes at the
-                    next block boundary that it counts. The SRAM domain drops its queued
+                    value and the geometry must be loaded again. The capture domain is not
+                    reset: the running block ends, and capture resumes at the next block
+                    boundary that it counts. The SRAM domain drops its queued
                     commands and discards the data of reads already issued, and its read
                     data FIFO reopens only when none is outstanding. The block boundary
                     timer is not cleared.
@@ -157,8 +164,8 @@ SRAM                Passes in flight stop and both blocks in flight are voided. 
                     latency has been measured again with a known pattern.
 Ethernet            The frame in flight is dropped, and image lines are dropped and counted
                     until the reset ends.
-capture             The partial line of the running block is voided, with no fault for it,
-                    and the arm in flight is kept. The gearbox retrains and capture resumes
+capture             The running block is voided at once as capture fault cause 6, and
+                    the arm in flight is kept. The gearbox retrains and capture resumes
                     at the next arm.
 =================== ===========================================================================
 
