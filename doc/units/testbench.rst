@@ -303,62 +303,45 @@ Plant           Fault                                         Check that must fa
 Results
 -------
 
-The figures below come from ``tests/top/run`` with ``BUILD_DIR`` in a build
-folder and three scenarios at a time, on a machine shared with other work
-(load average about 30 on 15 cores), so the wall times are two to three times
-those of an idle machine. Most scenarios ran on a build of commit 058e38b.
-``resets_sram``, ``mdio`` and ``adc_port`` ran on a build of commit 572d619,
-which changes only the SRAM reset check, and ``registers``,
-``registers_fast`` and ``flash_update`` on an earlier build that differs from
-058e38b only in the ADC port and MDC checks. The runs were cut short twice by
-processes ending outside the testbench, so the scenarios ran in groups, the
-later ones with ``--reuse`` or through the run script's ``run_scenario`` on
-the same binary. The check counts are the testbench's own. ``xcheck`` and
-``--plants`` were not run.
+The figures below come from ``tests/top/run`` at commit d633b92, eight
+scenarios at a time on a machine shared with other work, and for
+``registers``, ``overrun``, ``resets_eth`` and ``capture_fault_slip`` from a
+rerun with the testbench of commit f7321df. The check counts are the
+testbench's own. ``xcheck`` and ``--plants`` were not run.
 
-====================== ====== ====== ========= ======== ===============================================
-Scenario               Passed Failed Simulated Wall (s) Result
-====================== ====== ====== ========= ======== ===============================================
-``basic``              24     0      4 ms      493      pass
-``registers``          22     0      1 ms      127      pass
-``registers_fast``     0      2      0.24 ms   26       listed miss, 10 of 40 reads and 7 of 70 burst
-                                                        words wrong
-``geometry_late``      24     0      4 ms      752      pass
-``geometry_stale``     28     0      4 ms      859      pass
-``trigger_missing``    21     0      4 ms      412      pass
-``trigger_early``      21     0      4 ms      369      pass
-``trigger_late``       21     0      4 ms      333      pass
-``trigger_moved``      22     0      4 ms      318      pass
-``trigger_outage``     20     6      8 ms      1,292    listed miss, block 7 starts at the first trigger
-                                                        after the outage, block 8 voided (cause 2)
-``clock_loss_drift``   20     4      5 ms      712      listed miss, block 6 captured, block 7 differs
-                                                        in 2,004 H and 2,008 V bytes
-``sram_parity``        22     0      4 ms      343      pass, ``PARITY_A`` 00000001
-``overrun``            19     5      4 ms      457      listed miss, block 6 voided (cause 2) and its
-                                                        bank not written, but block 4 loses 3 lines
-                                                        and repeats 2 and block 5 differs from line 62
-``phy_reset``          22     1      4 ms      391      listed miss, a void datagram lost in the PHY
-                                                        reset fails the void counter check (build of
-                                                        commit 607f472)
-``mdio``               7      0      0.22 ms   15       pass
-``adc_port``           7      0      0.05 ms   4        pass
-``flash_update``       12     0      2 ms      189      pass
-``capture_fault_stop`` 24     0      4 ms      568      pass
-``capture_fault_slip`` 24     0      4 ms      558      pass
-``resets_capture``     20     2      4 ms      658      listed miss, block 6 differs in 1,514 H and
-                                                        1,560 V bytes
-``resets_sram``        22     0      4 ms      406      pass
-``resets_eth``         24     1      4 ms      793      listed miss, 26 lines missing, 8 counted
-``resets_proc``        23     1      6 ms      1,188    listed miss, no void datagram for blocks 5 and 6
-``reset_proc_reads``   24     1      6 ms      956      listed miss, as ``resets_proc``, with reads in
-                                                        flight at the reset and block 2 exact after it
-``drift_plus``         22     0      3 ms      363      pass
-``drift_minus``        22     0      3 ms      322      pass
-====================== ====== ====== ========= ======== ===============================================
+====================== ====== ====== ======== ===================================================================
+Scenario               Passed Failed Wall (s) Result
+====================== ====== ====== ======== ===================================================================
+``basic``              25     0      728      pass
+``registers``          22     1      164      listed miss, no void counted without triggers
+``registers_fast``     3      0      32       pass
+``geometry_late``      25     0      746      pass
+``geometry_stale``     29     0      849      pass
+``trigger_missing``    22     0      681      pass
+``trigger_early``      22     0      671      pass
+``trigger_late``       22     0      652      pass
+``trigger_moved``      23     0      613      pass
+``trigger_outage``     26     0      944      pass
+``clock_loss_drift``   25     0      819      pass
+``sram_parity``        23     0      579      pass
+``overrun``            20     5      608      listed miss, block 4 with 62 lines and 2 repeated, block 5 differs
+``phy_reset``          23     1      615      listed miss, a void datagram lost in the PHY reset
+``mdio``               8      0      22       pass
+``adc_port``           8      0      5        pass
+``flash_update``       13     0      254      pass
+``capture_fault_stop`` 25     0      710      pass
+``capture_fault_slip`` 23     2      712      listed miss, block 6 anchored one word off
+``resets_capture``     23     0      750      pass
+``resets_sram``        22     1      771      listed miss, a command at the pins in the first cycles of the reset
+``resets_eth``         26     0      690      pass
+``resets_proc``        24     1      1,096    listed miss, no void datagram for the blocks in flight
+``reset_proc_reads``   25     1      1,097    listed miss, as ``resets_proc``, next block exact
+``drift_plus``         23     0      594      pass
+``drift_minus``        23     0      598      pass
+====================== ====== ====== ======== ===================================================================
 
 A listed miss is a scenario in ``tests/known_failures.txt``. Each such
-entry says what is missing, and those marked "feature not yet in the RTL"
-wait for the register port, loss counter and capture boundary changes.
+entry says what fails and why, as far as it is known.
 
 The run script's handling of the list was shown on ``adc_port``:
 with ``TOP_PLANT_FAIL=adc_port`` and no entry the run ended ``8 passed, 1
