@@ -160,7 +160,12 @@ unit documents):
    (no scenario drove MDIO). The flash, MDIO, ADC port and register
    scenarios added since exercise those units, but `make coverage` has not been
    run on them. Each uncovered line and its reason is in `runs/coverage.md`.
-6. **CI takes longer than the 20-minute aim**: a clean checkout of commit b41e9d8 took 40.9 minutes on a loaded machine (load average 25 to 52), with the suites side by side and each planted fault run only against the check its row names. The full-size synthesis (about 12 minutes under load) and the top-level scenarios (each 10 to 15 minutes of simulation) set the length.
+6. **CI takes longer than the 20-minute aim**: a clean checkout of commit
+   abde27c took 31.7 minutes (`make test` wall time 1,900 s, 1,139 passed,
+   0 failed, seven listed misses), with the suites side by side on 15 cores
+   and each planted fault run only against the check its row names. The
+   top-level scenarios set the length: 26 scenarios of 10 to 18 minutes of
+   simulation each, after a 6-minute build.
 7. **Listed top-level scenarios.** These scenarios of `tests/top/run` fail and
    are listed in `tests/known_failures.txt`, each with its reason:
    * `registers`: with the sequencer enabled and no sweep triggers no block
