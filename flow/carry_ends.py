@@ -6,11 +6,13 @@
 # extra feed-out cell, even when nothing reads that carry-out. Each costs two
 # LUT sites. This step disconnects
 #   * a carry-out that no cell or port reads, and
-#   * a constant carry-in of a chain whose first half never propagates, so
-#     that its carry-out is the half's generate term whatever the carry-in,
-#     and whose first sum is unread.
+#   * a constant carry-in of a chain whose first sum is unread and whose
+#     first half either never propagates or has its propagate and generate
+#     terms on separate INIT bits. The half is then set never to propagate
+#     and to generate the carry-out that the constant carry-in gave, so the
+#     carry-out no longer depends on the carry-in.
 # A port is opened by tying it to x, which nextpnr reads as unconnected.
-# Both edits leave every read signal unchanged, which the step checks for
+# The edits leave every read signal unchanged, which the step checks for
 # each cell by enumerating the inputs of the first half.
 
 import argparse
@@ -37,9 +39,8 @@ def init_bits(value):
     return [int(bit) for bit in reversed(text)]
 
 
-def first_half_blocks(cell):
-    """True when the first half propagates for no input value"""
-    init = init_bits(cell["parameters"].get("INIT0"))
+def input_choices(cell):
+    """Values each input of the first half can take, in the order a, b, c, d"""
     choices = []
     for port in ("A0", "B0", "C0", "D0"):
         bits = cell["connections"].get(port, [])
@@ -47,10 +48,39 @@ def first_half_blocks(cell):
             choices.append((int(bits[0]),))
         else:
             choices.append((0, 1))
-    for a, b, c, d in itertools.product(*choices):
-        if init[(d << 3) | (c << 2) | (b << 1) | a]:
-            return False
-    return True
+    return choices
+
+
+def blocked_first_half(cell, carry_in):
+    """INIT0 whose first half never propagates and carries out as before, or None
+
+    The half propagates with the LUT4 term at index {d, c, b, a} and generates
+    with INIT0[{b, a}]. When no reachable propagate index falls among the
+    generate indices, the propagate terms are cleared and each generate term
+    takes the carry-out that the constant carry-in gave."""
+    init = init_bits(cell["parameters"].get("INIT0"))
+    choices = input_choices(cell)
+    reachable = list(itertools.product(*choices))
+    if all(init[(d << 3) | (c << 2) | (b << 1) | a] == 0 for a, b, c, d in reachable):
+        return init
+    if any((d << 3) | (c << 2) < 4 for a, b, c, d in reachable):
+        return None
+    carry_out = {}
+    for a, b, c, d in reachable:
+        propagate = init[(d << 3) | (c << 2) | (b << 1) | a]
+        carry_out[(a, b)] = carry_in if propagate else init[(b << 1) | a]
+    blocked = list(init)
+    for a, b, c, d in reachable:
+        blocked[(d << 3) | (c << 2) | (b << 1) | a] = 0
+        blocked[(b << 1) | a] = carry_out[(a, b)]
+    # check the rewritten half against the original
+    for a, b, c, d in reachable:
+        index = (d << 3) | (c << 2) | (b << 1) | a
+        old = carry_in if init[index] else init[(b << 1) | a]
+        new = blocked[(b << 1) | a] if not blocked[index] else None
+        if new != old:
+            fail("rewritten first half differs from the original")
+    return blocked
 
 
 def main():
@@ -114,7 +144,9 @@ def main():
         sum_bits = cell["connections"].get("S0", [])
         if sum_bits and not isinstance(sum_bits[0], str) and readers[sum_bits[0]]:
             continue
-        if first_half_blocks(cell):
+        blocked = blocked_first_half(cell, int(bits[0]))
+        if blocked is not None:
+            cell["parameters"]["INIT0"] = "".join(str(bit) for bit in reversed(blocked))
             cell["connections"]["CIN"] = ["x"]
             inputs += 1
 
