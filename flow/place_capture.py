@@ -1,14 +1,18 @@
-# Lock the SRAM read capture flops beside their pads
+# Lock the SRAM read capture and output stage flops beside their pads
 #
 # Run by nextpnr-ecp5 with --pre-place. Every flop named read_capture in a
-# g_dq scope is bound to the free fabric flop nearest the pad that drives it.
-# A capture flop whose driver is not a placed pad stops the run, because an
-# unlocked capture flop leaves the read budget unbounded.
+# g_dq scope is bound to the free fabric flop nearest the pad that drives it,
+# and every output stage flop of a bank to the free fabric flop nearest the
+# I/O cell it feeds. A capture flop whose driver is not a placed pad, or a
+# stage flop that feeds no placed I/O cell, stops the run, because an
+# unlocked flop leaves the read budget or the output path unbounded.
 
 import re
 
 CAPTURE = re.compile(r"g_dq\[(\d+)\]\.read_capture")
+STAGE = re.compile(r"\.u_pins\.(addr|ce_n|we_n|dq_out|tristate)_stage")
 BEL_XY = re.compile(r"X(\d+)/Y(\d+)/")
+IO_CELLS = ("IOLOGIC", "SIOLOGIC")
 
 
 def bel_xy(name):
@@ -18,42 +22,73 @@ def bel_xy(name):
     return int(match.group(1)), int(match.group(2))
 
 
-# find the capture flops and their pads
-captures = []
+def slice_of(bel):
+    return bel.rsplit(".", 1)[0]
+
+
+# find the flops to lock and the I/O site of each
+captures, stages = [], []
 taken = set()
 for name, cell in ctx.cells:
     if cell.type == "TRELLIS_FF" and "BEL" in cell.attrs:
         taken.add(str(cell.attrs["BEL"]))
-    if cell.type != "TRELLIS_FF" or not CAPTURE.search(name):
+    if cell.type != "TRELLIS_FF":
         continue
-    driver = None
-    for port in ("M", "DI"):
-        if port in cell.ports and cell.ports[port].net is not None:
-            driver = cell.ports[port].net.driver.cell
-            break
-    if driver is None or driver.type != "TRELLIS_IO" or "BEL" not in driver.attrs:
-        raise RuntimeError(f"place_capture: {name} is not driven by a placed pad")
-    captures.append((name, cell, bel_xy(str(driver.attrs["BEL"]))))
+    if CAPTURE.search(name):
+        driver = None
+        for port in ("M", "DI"):
+            if port in cell.ports and cell.ports[port].net is not None:
+                driver = cell.ports[port].net.driver.cell
+                break
+        if driver is None or driver.type != "TRELLIS_IO" or "BEL" not in driver.attrs:
+            raise RuntimeError(f"place_capture: {name} is not driven by a placed pad")
+        captures.append((name, cell, bel_xy(str(driver.attrs["BEL"]))))
+    elif STAGE.search(name):
+        net = cell.ports["Q"].net if "Q" in cell.ports else None
+        sites = []
+        if net is not None:
+            for user in net.users:
+                if user.cell.type in IO_CELLS and "BEL" in user.cell.attrs:
+                    sites.append(bel_xy(str(user.cell.attrs["BEL"])))
+        if not sites:
+            raise RuntimeError(f"place_capture: {name} feeds no placed I/O cell")
+        stages.append((name, cell, sites[0]))
 
 if not captures:
     raise RuntimeError("place_capture: no read_capture flop found")
+if not stages:
+    raise RuntimeError("place_capture: no SRAM output stage flop found")
 
 # fabric flops within reach of any pad
-pads = {xy for _, _, xy in captures}
+pads = {xy for _, _, xy in captures + stages}
 candidates = []
 for bel in ctx.getBels():
     if ctx.getBelType(bel) != "TRELLIS_FF":
         continue
     x, y = bel_xy(bel)
-    if any(abs(x - px) + abs(y - py) <= 8 for px, py in pads):
+    if any(abs(x - px) + abs(y - py) <= 10 for px, py in pads):
         candidates.append((x, y, bel))
 
-# bind each flop to the nearest free one
-moved = 0
-for name, cell, (px, py) in sorted(captures, key=lambda c: c[2]):
-    best = min((abs(x - px) + abs(y - py), bel) for x, y, bel in candidates if bel not in taken)
-    cell.setAttr("BEL", best[1])
-    taken.add(best[1])
-    moved = max(moved, best[0])
+# Bind each flop to the nearest free one. The two flops of a slice share
+# their clock, so a slice holds flops of one group only.
+slice_group = {slice_of(bel): None for bel in taken}
 
-print(f"place_capture: {len(captures)} capture flops locked, farthest {moved} tiles from its pad")
+
+def bind(flops, group):
+    farthest = 0
+    for name, cell, (px, py) in sorted(flops, key=lambda f: f[2]):
+        best = min((abs(x - px) + abs(y - py), bel) for x, y, bel in candidates
+                   if bel not in taken and slice_group.get(slice_of(bel), group) == group)
+        cell.setAttr("BEL", best[1])
+        taken.add(best[1])
+        slice_group[slice_of(best[1])] = group
+        farthest = max(farthest, best[0])
+    return farthest
+
+
+for bank in ("g_bank[0]", "g_bank[1]"):
+    moved = bind([f for f in captures if bank in f[0]], ("capture", bank))
+    print(f"place_capture: {bank} read capture flops locked, farthest {moved} tiles from its pad")
+    moved = bind([f for f in stages if bank in f[0]], ("stage", bank))
+    print(f"place_capture: {bank} output stage flops locked, farthest {moved} tiles from its I/O cell")
+print(f"place_capture: {len(captures)} capture and {len(stages)} stage flops locked")

@@ -12,6 +12,14 @@ set cells [file join [file dirname [exec which yosys]] .. share yosys ecp5 cells
 read_slang -D SYNTHESIS -Wno-unconnected-output-port -v $cells -v flow/cells_io_bb.v {*}$files --top $top {*}$params
 hierarchy -check -top $top
 
+# Keep the flops behind kept wires apart, one cell a bit. opt_merge
+# otherwise folds copies that were made on purpose, such as the per-unit
+# reset releases and the SRAM enable fan-out, back into one flop with the
+# fan-out of them all.
+yosys proc
+simplemap {w:*} {a:keep} %i {%ci1:+[Q]} {t:$*dff*} %i
+setattr -set keep 1 {w:*} {a:keep} %i {%ci1:+[Q]} {t:$_*DFF*} %i
+
 # map to the device
 synth_ecp5 -nowidelut -top $top -json $out/$top.json
 tee -o $out/utilization.txt stat

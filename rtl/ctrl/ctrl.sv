@@ -12,7 +12,8 @@ module ctrl
   parameter int ADC_HALF      = 4,
   parameter logic [23:0] GOLDEN_END  = 24'h400000,
   parameter logic [23:0] UPDATE_BASE = 24'h400000,
-  parameter logic [23:0] UPDATE_SIZE = 24'h400000
+  parameter logic [23:0] UPDATE_SIZE = 24'h400000,
+  parameter int ABORT_COPIES  = 1
 ) (
   input  logic               clk,            // processing clock
   input  logic               rst,
@@ -84,6 +85,8 @@ module ctrl
   // engines
   output logic               engine_abort,   // pulse, to the pass engines and detection
   output logic [1:0]         engine_abort_block,
+  output logic [ABORT_COPIES-1:0]      engine_abort_copy,  // the same, one copy per engine group
+  output logic [ABORT_COPIES-1:0][1:0] engine_abort_block_copy,
   output block_coef_t        block_a,
   output block_coef_t        block_b,
   output block_coef_t        block_c,
@@ -281,7 +284,8 @@ module ctrl
   logic [31:0] seq_event_word;
 
   ctrl_seq #(
-    .AZ_LOG2(AZ_LOG2), .SLOT_CLOCKS(SLOT_CLOCKS), .START_SLOTS(START_SLOTS)
+    .AZ_LOG2(AZ_LOG2), .SLOT_CLOCKS(SLOT_CLOCKS), .START_SLOTS(START_SLOTS),
+    .ABORT_COPIES(ABORT_COPIES)
   ) u_seq (
     .clk, .rst,
     .enable(control[0]),
@@ -290,7 +294,7 @@ module ctrl
     .capture_abort, .capture_abort_block,
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
     .pass_start, .pass_num, .pass_bank, .pass_block, .pass_abort, .pass_done, .sram_ready,
-    .engine_abort, .engine_abort_block,
+    .engine_abort, .engine_abort_block, .engine_abort_copy, .engine_abort_block_copy,
     .commit_rvp(wr_hit(A_COMMIT_RVP)), .commit_tables(wr_hit(A_COMMIT_TABLES)),
     .commit_number(reg_wdata[15:0]),
     .rvp_fill, .rvp_fill_free, .rvp_valid, .rvp_block,

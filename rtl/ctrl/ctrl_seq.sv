@@ -3,7 +3,8 @@
 module ctrl_seq #(
   parameter int AZ_LOG2     = 10,
   parameter int SLOT_CLOCKS = 10000,           // processing clocks per sweep slot
-  parameter int START_SLOTS = (1 << AZ_LOG2) + 4 // slots after reset before the first arm
+  parameter int START_SLOTS = (1 << AZ_LOG2) + 4, // slots after reset before the first arm
+  parameter int ABORT_COPIES = 1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -36,6 +37,8 @@ module ctrl_seq #(
   // engines
   output logic        engine_abort,
   output logic [1:0]  engine_abort_block,
+  output logic [ABORT_COPIES-1:0]      engine_abort_copy,
+  output logic [ABORT_COPIES-1:0][1:0] engine_abort_block_copy,
 
   // geometry parts
   input  logic        commit_rvp,
@@ -428,5 +431,38 @@ module ctrl_seq #(
 
   assign seq_status = {1'b0, state, warm_done, proc_active, pass, queued, queued_bank,
                        rvp_fill, tab_fill, rvp_state, tab_state, bank_state, number[7:0]};
+
+  // engine abort copies
+  // Each group of engines takes its own copy of the abort, loaded on the
+  // same condition as engine_abort and kept apart in synthesis, so that no
+  // one flop drives the abort logic of both channels across the device.
+  logic abort_engines;
+
+  assign abort_engines = state == S_VOID && void_banked && bank_state[void_bank] == B_PROCESSING;
+
+  (* keep *) logic [ABORT_COPIES-1:0]      abort_copy;
+  (* keep *) logic [ABORT_COPIES-1:0][1:0] abort_block_copy;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      abort_copy       <= '0;
+      abort_block_copy <= '0;
+    end else begin
+      abort_copy <= {ABORT_COPIES{abort_engines}};
+      if (abort_engines) abort_block_copy <= {ABORT_COPIES{void_number[1:0]}};
+    end
+
+  assign engine_abort_copy       = abort_copy;
+  assign engine_abort_block_copy = abort_block_copy;
+
+`ifndef SYNTHESIS
+  // The copies share the asynchronous reset of engine_abort, so they agree
+  // in and out of reset.
+  always_ff @(posedge clk)
+    if (!$isunknown({abort_copy, engine_abort}))
+      assert (abort_copy == {ABORT_COPIES{engine_abort}}
+              && abort_block_copy == {ABORT_COPIES{engine_abort_block}})
+        else $error("ctrl_seq: an engine abort copy differs from engine_abort");
+`endif
 
 endmodule

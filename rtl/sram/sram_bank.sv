@@ -269,9 +269,10 @@ module sram_bank #(
   // bank's 72 pads took 4 ns of routing. The pin flops have no reset, so
   // that no reset net reaches the pads. They start high at configuration
   // and follow the reset group flops one edge later, in step with the data.
-  logic [7:0]  enable_group_n;
+  // The copies are kept, because synthesis would merge flops with one input.
+  (* keep *) logic [7:0]  enable_group_n;
   // verilator lint_off PROCASSINIT
-  logic [71:0] enable_pin_n = '1;
+  (* keep *) logic [71:0] enable_pin_n = '1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) enable_group_n <= '1;

@@ -32,7 +32,7 @@ module sram_pins #(
   logic [ADDR_W-1:0] addr_stage;
   logic              ce_n_stage = 1'b1, we_n_stage = 1'b1;
   logic [DQ_W-1:0]   dq_out_stage;
-  logic [DQ_W-1:0]   tristate_stage = '1;
+  (* keep *) logic [DQ_W-1:0] tristate_stage = '1;
 
   always_ff @(posedge clk) begin
     addr_stage     <= addr;

@@ -115,6 +115,15 @@ module focuser_top
   logic [1:0]         rvp_valid;
   logic               capture_abort, engine_abort;
   logic [1:0]         capture_abort_block, engine_abort_block;
+
+  // Engine abort copies, one for the central slices and three per channel
+  // (read slice and azimuth engine, Doppler chain and image slice, detection
+  // and pixel slice).
+  localparam int ABORT_COPIES = 7;
+  localparam int A_CENTRAL = 0, A_AZIMUTH = 1, A_DOPPLER = 2, A_DETECT = 3;
+
+  logic [ABORT_COPIES-1:0]      abort_copy;
+  logic [ABORT_COPIES-1:0][1:0] abort_block_copy;
   logic [3:0]         cap_bank, cap_accept;
   logic               cap_done;
   logic [1:0]         cap_done_block;
@@ -224,14 +233,14 @@ module focuser_top
     .clk(clk_proc), .rst(rst_unit[U_SRAM]),
     .in_valid(sram_rd_valid), .in_ready(sram_rd_ready), .in_data({sram_rd_h, sram_rd_v, sram_rd_tag}),
     .out_valid(rd_valid), .out_ready(rd_ready), .out_data({rd_h, rd_v, rd_tag}),
-    .abort(engine_abort), .abort_block(engine_abort_block)
+    .abort(abort_copy[A_CENTRAL]), .abort_block(abort_block_copy[A_CENTRAL])
   );
 
   stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_write_slice (
     .clk(clk_proc), .rst(rst_unit[U_SRAM]),
     .in_valid(wr_valid), .in_ready(wr_ready), .in_data({wr_h, wr_v, wr_tag}),
     .out_valid(sram_wr_valid), .out_ready(sram_wr_ready), .out_data({sram_wr_h, sram_wr_v, sram_wr_tag}),
-    .abort(engine_abort), .abort_block(engine_abort_block)
+    .abort(abort_copy[A_CENTRAL]), .abort_block(abort_block_copy[A_CENTRAL])
   );
 
   // pass routing, the pass number is static while a pass runs
@@ -289,14 +298,14 @@ module focuser_top
     .clk(clk_proc), .rst(rst_unit[U_COEF]),
     .in_valid(coef0_valid), .in_ready(coef0_ready), .in_data(coef0_data),
     .out_valid(coef0_fork_valid), .out_ready(coef0_fork_ready), .out_data(coef0_fork_data),
-    .abort(engine_abort)
+    .abort(abort_copy[A_CENTRAL])
   );
 
   coef_fork #(.WIDTH($bits(line_coef_t))) u_coef1_fork (
     .clk(clk_proc), .rst(rst_unit[U_COEF]),
     .in_valid(coef1_valid), .in_ready(coef1_ready), .in_data(coef1_data),
     .out_valid(coef1_fork_valid), .out_ready(coef1_fork_ready), .out_data(coef1_fork_data),
-    .abort(engine_abort)
+    .abort(abort_copy[A_CENTRAL])
   );
 
   // detection to Ethernet, one slice per channel
@@ -313,7 +322,7 @@ module focuser_top
       .in_data({rd_pair[channel], rd_tag}),
       .out_valid(chan_rd_valid[channel]), .out_ready(chan_rd_ready[channel]),
       .out_data({chan_rd_data[channel], chan_rd_tag[channel]}),
-      .abort(engine_abort), .abort_block(engine_abort_block)
+      .abort(abort_copy[3*channel + A_AZIMUTH]), .abort_block(abort_block_copy[3*channel + A_AZIMUTH])
     );
 
     assign chan_rd_ready[channel] = pass_two ? dop_in_ready[channel] : az_in_ready[channel];
@@ -327,7 +336,7 @@ module focuser_top
       .in_data({az_image[channel], az_tag[0]}),
       .out_valid(image_valid[channel]), .out_ready(det_in_ready[channel]),
       .out_data({image_data[channel], image_tag[channel]}),
-      .abort(engine_abort), .abort_block(engine_abort_block)
+      .abort(abort_copy[3*channel + A_DETECT]), .abort_block(abort_block_copy[3*channel + A_DETECT])
     );
 
     azimuth_engine #(
@@ -342,7 +351,7 @@ module focuser_top
       .in_data(chan_rd_data[channel]), .in_tag(chan_rd_tag[channel]),
       .out_valid(az_out_valid[channel]), .out_ready(az_out_ready),
       .out_store(az_store[channel]), .out_image(az_image[channel]), .out_tag(az_tag[channel]),
-      .abort(engine_abort), .abort_block(engine_abort_block), .sat_count(az_sat[channel])
+      .abort(abort_copy[3*channel + A_AZIMUTH]), .abort_block(abort_block_copy[3*channel + A_AZIMUTH]), .sat_count(az_sat[channel])
     );
 
     doppler_chain #(
@@ -358,7 +367,7 @@ module focuser_top
       .in_data(chan_rd_data[channel]), .in_tag(chan_rd_tag[channel]),
       .out_valid(dop_out_valid[channel]), .out_ready(wr_ready & pass_two),
       .out_data(dop_data[channel]), .out_tag(dop_tag[channel]),
-      .abort(engine_abort), .abort_block(engine_abort_block), .sat_count(dop_sat[channel])
+      .abort(abort_copy[3*channel + A_DOPPLER]), .abort_block(abort_block_copy[3*channel + A_DOPPLER]), .sat_count(dop_sat[channel])
     );
 
     detect #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_detect (
@@ -368,7 +377,7 @@ module focuser_top
       .in_data(image_data[channel]), .in_tag(image_tag[channel]),
       .out_valid(det_out_valid[channel]), .out_ready(det_out_ready[channel]),
       .out_pixel(det_pixel[channel]), .out_tag(det_tag[channel]),
-      .abort(engine_abort), .abort_block(engine_abort_block)
+      .abort(abort_copy[3*channel + A_DETECT]), .abort_block(abort_block_copy[3*channel + A_DETECT])
     );
 
     stream_slice #(.WIDTH(8 + TW), .BLOCK_LSB(BL)) u_pixel_slice (
@@ -377,7 +386,7 @@ module focuser_top
       .in_data({det_pixel[channel], det_tag[channel]}),
       .out_valid(pix_valid[channel]), .out_ready(pix_ready[channel]),
       .out_data({pix_data[channel], pix_tag[channel]}),
-      .abort(engine_abort), .abort_block(engine_abort_block)
+      .abort(abort_copy[3*channel + A_DETECT]), .abort_block(abort_block_copy[3*channel + A_DETECT])
     );
 
   end
@@ -423,7 +432,8 @@ module focuser_top
 
   ctrl #(
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),
-    .GOLDEN_END(GOLDEN_END), .UPDATE_BASE(UPDATE_BASE), .UPDATE_SIZE(UPDATE_SIZE)
+    .GOLDEN_END(GOLDEN_END), .UPDATE_BASE(UPDATE_BASE), .UPDATE_SIZE(UPDATE_SIZE),
+    .ABORT_COPIES(ABORT_COPIES)
   ) u_ctrl (
     .clk(clk_proc), .rst(rst_unit[U_CTRL]),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq(spi_irq),
@@ -437,7 +447,8 @@ module focuser_top
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
     .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done, .sram_ready,
     .parity_errors,
-    .engine_abort, .engine_abort_block, .block_a, .block_b, .block_c,
+    .engine_abort, .engine_abort_block, .engine_abort_copy(abort_copy),
+    .engine_abort_block_copy(abort_block_copy), .block_a, .block_b, .block_c,
     .coef0_valid, .coef0_ready, .coef0_data, .coef1_valid, .coef1_ready, .coef1_data,
     .sat_count(sat_total),
     .log_offset, .log_gain, .block_number, .event_valid, .event_ready, .event_data,
