@@ -30,11 +30,18 @@ module fft_bfly
   logic [CW-1:0] count;
   logic [1:0]    frame;
   logic          half, scale;
-  cplx18_t       fb, v, u, w;
-  logic [1:0]    u_over, v_over;
+  cplx18_t       operand, fb, fb_pass, v, u;
+  logic [1:0]    u_over, v_over, over_hold;
+  logic          counted;
+
+  // Register the stage input beside the adders, because the element that
+  // drives x may be placed far away. The register costs one step, so the
+  // position counter starts a step further back than the input lag.
+  always_ff @(posedge clk)
+    if (step) operand <= x;
 
   always_ff @(posedge clk)
-    if (rst) count <= CW'(-LAG);
+    if (rst) count <= CW'(-(LAG + 1));
     else if (step) count <= count + 1'b1;
 
   assign frame = count[CW-1 -: 2];
@@ -53,7 +60,7 @@ module fft_bfly
   endfunction
 
   // A halved sum lies in range. The halved difference is the halved sum
-  // less x, because 2x is even, and overflows only at +2**17.
+  // less b, because 2b is even, and overflows only at +2**17.
   function automatic logic [18:0] halved_sum(input logic [17:0] a, input logic [17:0] b);
     logic [19:0] t;
     t = {a[17], a, 1'b1} + {b[17], b, 1'b1};
@@ -81,18 +88,18 @@ module fft_bfly
   logic [18:0] u_re, u_im, v_re, v_im;
 
   if (FWD_SCALE == INV_SCALE && FWD_SCALE) begin : g_halve
-    assign u_re = halved_sum(fb.re, x.re);
-    assign u_im = halved_sum(fb.im, x.im);
-    assign v_re = halved_difference(u_re[17:0], x.re);
-    assign v_im = halved_difference(u_im[17:0], x.im);
+    assign u_re = halved_sum(fb.re, operand.re);
+    assign u_im = halved_sum(fb.im, operand.im);
+    assign v_re = halved_difference(u_re[17:0], operand.re);
+    assign v_im = halved_difference(u_im[17:0], operand.im);
   end else if (FWD_SCALE == INV_SCALE) begin : g_full
-    assign u_re = clamp(19'(signed'(fb.re)) + 19'(signed'(x.re)));
-    assign u_im = clamp(19'(signed'(fb.im)) + 19'(signed'(x.im)));
-    assign v_re = clamp(19'(signed'(fb.re)) - 19'(signed'(x.re)));
-    assign v_im = clamp(19'(signed'(fb.im)) - 19'(signed'(x.im)));
+    assign u_re = clamp(19'(signed'(fb.re)) + 19'(signed'(operand.re)));
+    assign u_im = clamp(19'(signed'(fb.im)) + 19'(signed'(operand.im)));
+    assign v_re = clamp(19'(signed'(fb.re)) - 19'(signed'(operand.re)));
+    assign v_im = clamp(19'(signed'(fb.im)) - 19'(signed'(operand.im)));
   end else begin : g_either
-    assign {u_re, v_re} = either(fb.re, x.re, scale);
-    assign {u_im, v_im} = either(fb.im, x.im, scale);
+    assign {u_re, v_re} = either(fb.re, operand.re, scale);
+    assign {u_im, v_im} = either(fb.im, operand.im, scale);
   end
 
   assign u      = {u_re[17:0], u_im[17:0]};
@@ -100,16 +107,40 @@ module fft_bfly
   assign u_over = {u_re[18], u_im[18]};
   assign v_over = {v_re[18], v_im[18]};
 
-  // feed back the difference, pass the sum
-  assign w = half ? v : x;
+  // Feed back the difference and pass the sum. The delay registers the
+  // operand and the difference apart and selects between them after the
+  // registers, which keeps the select out of the adder paths. A delay of one
+  // is two plain registers, so the adders read the operand register directly.
+  if (DELAY == 1) begin : g_pair
+    cplx18_t first_word, second_word;
 
-  fft_delay #(.WIDTH(36), .DEPTH(DELAY), .BLOCK_MIN(BLOCK_MIN)) delay (
-    .clk(clk), .step(step), .d(w), .q(fb)
-  );
+    always_ff @(posedge clk)
+      if (step) begin
+        first_word  <= operand;
+        second_word <= v;
+      end
 
-  always_ff @(posedge clk) begin
-    if (step) y <= half ? u : fb;
-    sat <= step && half && rec_real[frame] ? {|v_over, |u_over} : 2'b00;
+    assign fb      = first_word;
+    assign fb_pass = second_word;
+  end else begin : g_line
+    fft_delay #(.WIDTH(36), .DEPTH(DELAY), .BLOCK_MIN(BLOCK_MIN)) delay (
+      .clk(clk), .step(step), .second(half), .first_data(operand), .second_data(v), .q(fb)
+    );
+
+    assign fb_pass = fb;
   end
+
+  always_ff @(posedge clk)
+    if (step) y <= half ? u : fb_pass;
+
+  // Register the overflow flags before they are qualified, so that only one
+  // LUT follows the difference adder. The flags still appear the clock after
+  // the step.
+  always_ff @(posedge clk) begin
+    over_hold <= {|v_over, |u_over};
+    counted   <= step && half && rec_real[frame];
+  end
+
+  assign sat = counted ? over_hold : 2'b00;
 
 endmodule

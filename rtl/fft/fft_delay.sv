@@ -7,22 +7,37 @@ module fft_delay #(
 ) (
   input  logic             clk,
   input  logic             step,
-  input  logic [WIDTH-1:0] d,
+  input  logic             second,
+  input  logic [WIDTH-1:0] first_data,
+  input  logic [WIDTH-1:0] second_data,
   output logic [WIDTH-1:0] q
 );
 
-  if (DEPTH <= 2) begin : g_regs
-    logic [WIDTH-1:0] line [DEPTH];
+  if (DEPTH < 2) begin : g_depth_check
+    $error("fft_delay: DEPTH must be 2 or more");
+  end
+
+  // Register both inputs and the choice, and select after the registers.
+  logic [WIDTH-1:0] first_hold, second_hold, d;
+  logic             use_second;
+
+  always_ff @(posedge clk)
+    if (step) begin
+      first_hold  <= first_data;
+      second_hold <= second_data;
+      use_second  <= second;
+    end
+
+  assign d = use_second ? second_hold : first_hold;
+
+  if (DEPTH == 2) begin : g_regs
     always_ff @(posedge clk)
-      if (step) begin
-        line[0] <= d;
-        for (int i = 1; i < DEPTH; i++) line[i] <= line[i-1];
-      end
-    assign q = line[DEPTH-1];
+      if (step) q <= d;
 
   end else begin : g_ram
     // Registers around the RAM count towards the delay, so the read address
     // runs ahead of the write address by the RAM size less the remainder.
+    // The input registers take the place of a write register.
     localparam bit BLOCK = DEPTH >= BLOCK_MIN;
     localparam int EXTRA = BLOCK ? 3 : 2;
     localparam int ALOG2 = $clog2(DEPTH);
@@ -30,7 +45,7 @@ module fft_delay #(
     localparam logic [ALOG2-1:0] LEAD = ALOG2'(SIZE - DEPTH + EXTRA);
 
     logic [ALOG2-1:0] write_addr, read_addr;
-    logic [WIDTH-1:0] write_data, read_data;
+    logic [WIDTH-1:0] read_data;
 
     // Only the distance between the pointers matters, so they start from
     // their power-up values instead of a reset.
@@ -41,7 +56,6 @@ module fft_delay #(
 
     always_ff @(posedge clk)
       if (step) begin
-        write_data <= d;
         write_addr <= write_addr + 1'b1;
         read_addr  <= read_addr + 1'b1;
       end
@@ -51,7 +65,7 @@ module fft_delay #(
       (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [SIZE];
       always_ff @(posedge clk)
         if (step) begin
-          mem[write_addr] <= write_data;
+          mem[write_addr] <= d;
           read_data <= mem[read_addr];
           q <= read_data;
         end
@@ -59,7 +73,7 @@ module fft_delay #(
       (* ram_style = "distributed", no_rw_check *) logic [WIDTH-1:0] mem [SIZE];
       always_ff @(posedge clk)
         if (step) begin
-          mem[write_addr] <= write_data;
+          mem[write_addr] <= d;
           read_data <= mem[read_addr];
         end
       assign q = read_data;

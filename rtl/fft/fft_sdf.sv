@@ -53,11 +53,12 @@ module fft_sdf
 
   // Stage s steps s + 2 clocks after the step decision, a clock after the
   // stage before, so each stage boundary takes one step less than its
-  // register suggests.
+  // register suggests. A butterfly takes its delay and two steps for its
+  // input and output registers.
   function automatic int stage_lag(int stage);
     int lag = 0;
     for (int s = 0; s < stage; s++) begin
-      lag += ((1 << (M - s - 1)) * CHANNELS) + 1;
+      lag += ((1 << (M - s - 1)) * CHANNELS) + 2;
       if (has_turn(s)) lag += 1;
       if (has_twiddle(s)) lag += is_w8(s) ? 7 : 6;
       lag -= 1;
@@ -327,7 +328,7 @@ module fft_sdf
 
   for (genvar s = 0; s < M; s++) begin : g_stage
     localparam int LAG_IN  = stage_lag(s);
-    localparam int LAG_MID = LAG_IN + ((1 << (M - s - 1)) * CHANNELS) + 1;
+    localparam int LAG_MID = LAG_IN + ((1 << (M - s - 1)) * CHANNELS) + 2;
     localparam bit FWD_BIT = DIRECTION == "inverse" ? INV_SCALE[s] : FWD_SCALE[s];
     localparam bit INV_BIT = DIRECTION == "forward" ? FWD_SCALE[s] : INV_SCALE[s];
     cplx18_t mid;
