@@ -45,7 +45,12 @@ module stream_register #(
     end
 
     if (move) out_data <= skid_valid ? skid_data : in_data;
-    if (!move && take) skid_data <= in_data;
   end
+
+  // Load the skid on every clock while it is empty, so that its enable is a
+  // flop. Only a marked skid is read. Enabled by the take decision, the
+  // enable followed the upstream buffer's output select and missed timing.
+  always_ff @(posedge clk)
+    if (!skid_valid) skid_data <= in_data;
 
 endmodule
