@@ -107,10 +107,11 @@ module fft_bfly
   assign u_over = {u_re[18], u_im[18]};
   assign v_over = {v_re[18], v_im[18]};
 
-  // Feed back the difference and pass the sum. The delay registers the
-  // operand and the difference apart and selects between them after the
-  // registers, which keeps the select out of the adder paths. A delay of one
-  // is two plain registers, so the adders read the operand register directly.
+  // Feed back the difference and pass the sum. With a run-time scale the
+  // delay registers the operand and the difference apart and selects after
+  // the registers, because the select no longer fits the clamp's LUT. A delay
+  // of one is two plain registers, so the adders read the operand register
+  // directly.
   if (DELAY == 1) begin : g_pair
     cplx18_t first_word, second_word;
 
@@ -123,7 +124,9 @@ module fft_bfly
     assign fb      = first_word;
     assign fb_pass = second_word;
   end else begin : g_line
-    fft_delay #(.WIDTH(36), .DEPTH(DELAY), .BLOCK_MIN(BLOCK_MIN)) delay (
+    fft_delay #(
+      .WIDTH(36), .DEPTH(DELAY), .BLOCK_MIN(BLOCK_MIN), .LATE_SELECT(FWD_SCALE != INV_SCALE)
+    ) delay (
       .clk(clk), .step(step), .second(half), .first_data(operand), .second_data(v), .q(fb)
     );
 

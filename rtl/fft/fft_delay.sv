@@ -1,9 +1,10 @@
 // Step-gated delay line
 
 module fft_delay #(
-  parameter int WIDTH     = 36,
-  parameter int DEPTH     = 8,
-  parameter int BLOCK_MIN = 65
+  parameter int WIDTH       = 36,
+  parameter int DEPTH       = 8,
+  parameter int BLOCK_MIN   = 65,
+  parameter bit LATE_SELECT = 1'b0
 ) (
   input  logic             clk,
   input  logic             step,
@@ -17,18 +18,27 @@ module fft_delay #(
     $error("fft_delay: DEPTH must be 2 or more");
   end
 
-  // Register both inputs and the choice, and select after the registers.
-  logic [WIDTH-1:0] first_hold, second_hold, d;
-  logic             use_second;
+  // Select the input ahead of the write register, or register both inputs
+  // and the choice and select after them, which costs a LUT per bit unless
+  // the select was a LUT of its own anyway.
+  logic [WIDTH-1:0] d;
 
-  always_ff @(posedge clk)
-    if (step) begin
-      first_hold  <= first_data;
-      second_hold <= second_data;
-      use_second  <= second;
-    end
+  if (LATE_SELECT) begin : g_late
+    logic [WIDTH-1:0] first_hold, second_hold;
+    logic             use_second;
 
-  assign d = use_second ? second_hold : first_hold;
+    always_ff @(posedge clk)
+      if (step) begin
+        first_hold  <= first_data;
+        second_hold <= second_data;
+        use_second  <= second;
+      end
+
+    assign d = use_second ? second_hold : first_hold;
+  end else begin : g_early
+    always_ff @(posedge clk)
+      if (step) d <= second ? second_data : first_data;
+  end
 
   if (DEPTH == 2) begin : g_regs
     always_ff @(posedge clk)
@@ -37,7 +47,7 @@ module fft_delay #(
   end else begin : g_ram
     // Registers around the RAM count towards the delay, so the read address
     // runs ahead of the write address by the RAM size less the remainder.
-    // The input registers take the place of a write register.
+    // The input registers serve as the write register.
     localparam bit BLOCK = DEPTH >= BLOCK_MIN;
     localparam int EXTRA = BLOCK ? 3 : 2;
     localparam int ALOG2 = $clog2(DEPTH);
