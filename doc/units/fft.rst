@@ -74,9 +74,22 @@ its frame, which is safe because its first reader, the stage 0 butterfly,
 needs it no earlier than the second half of the frame. Frames stay aligned to
 the input counter, so dummy samples always complete whole frames.
 
+Each butterfly registers its input beside its adders, because the element
+that drives it, or the input register for stage 0, may be placed far away.
+The register costs one step in every stage. In a stage that chooses its
+scale at run time, the delay line registers the operand and the difference
+apart, together with the choice between them, and selects after these
+registers (``LATE_SELECT``), so a single LUT follows the difference adder.
+Other stages select ahead of the write register, where the select shares the
+clamp's LUT. The overflow flags are registered before they are qualified, and
+they still appear in the clock after the step.
+
 Delay lines of ``BLOCK_MIN`` (17) samples and more are ``DP16KD`` block RAM
-with a write register and an extra output register, shorter ones are LUT RAM,
-and delays of one or two samples are registers. ``fft_delay`` runs its read
+with a write register and an extra output register, shorter ones are LUT
+RAM, and delays of two samples are registers. With the late select, the
+registers in front of the select serve as the write register. A delay of one
+sample is a register for the operand and one for the difference, and the
+adders read the operand register directly. ``fft_delay`` runs its read
 address ahead of its write address by the RAM size less the delay plus the
 registers, so the registers count towards the delay. The two pointers never
 meet, so the memories carry ``no_rw_check`` and Yosys builds no
@@ -234,11 +247,11 @@ Latency
 ~~~~~~~
 
 The first sample of an output frame leaves ``N * CHANNELS + E`` steps after
-the first sample of its input frame, with ``E`` = 35 at 2,048 points with two
-channels, 29 at 1,024 points and 22 at 128 points with one channel. At full
+the first sample of its input frame, with ``E`` = 46 at 2,048 points with two
+channels, 39 at 1,024 points and 29 at 128 points with one channel. At full
 rate the stage stagger and the buffers add ``LOG2N + 3`` clocks, so the first
-output appears 4,145 clocks after the first input at 2,048 points with two
-channels and 1,066 clocks at 1,024 points. The reorder buffer adds
+output appears 4,156 clocks after the first input at 2,048 points with two
+channels and 1,076 clocks at 1,024 points. The reorder buffer adds
 one frame plus three clocks.
 
 Multipliers and the MULT18X18D model
@@ -347,20 +360,34 @@ its own synthesis, by these commands::
    SEED=n tests/unit/fft/ooc doppler_sn doppler_chain 133 RANGE_LOG2=11 SCALE=2046
    SEED=n tests/unit/fft/ooc azimuth_sn azimuth_engine 133 AZ_LOG2=10 FWD_SCALE=31 INV_SCALE=1020
 
-The figures of three commits are given. At ac3103e the phase rotators have
+From 82fd7d4 on, the three seeds were given at once (``SEEDS="1 2 3"``),
+which places two at a time.
+
+The figures of six commits are given. At ac3103e the phase rotators have
 registered ports and a spare line-word register. At 383b3a2 the spare is
 gone and the azimuth engine registers the input of its store conversion
 (``stream_register``). At c504bad the azimuth engine also registers the input
-of its transform. The cell counts are the Yosys ones, TRELLIS_COMB and Fmax
-the routed nextpnr ones. Every seed of a commit gave the same TRELLIS_COMB.
+of its transform. From 82fd7d4 on, the flow opens the unused carry chain ends
+after synthesis, as the full-design flow does. At cd51876 every butterfly
+registers its input and selects its delay input after registers, and 65c12e4
+keeps that late select to the stages with a run-time scale, after 86b693d
+made the store register's skid load whenever it is empty. The cell counts
+are the Yosys ones, TRELLIS_COMB and Fmax the routed nextpnr ones. Every seed
+of a commit gave the same TRELLIS_COMB.
 
-================== ======= ===== ===== ===== ====== ==== ============ ==============Unit               Commit  LUT4  CCU2C FF    DP16KD MULT TRELLIS_COMB Fmax (MHz), seeds 1-3
+================== ======= ===== ===== ===== ====== ==== ============ =====================
+Unit               Commit  LUT4  CCU2C FF    DP16KD MULT TRELLIS_COMB Fmax (MHz), seeds 1-3
 ================== ======= ===== ===== ===== ====== ==== ============ =====================
 ``doppler_chain``  ac3103e 2,994 2,456 8,539 17     20   9,722        143.7, 142.2, 135.1
 ``doppler_chain``  383b3a2 2,725 2,468 8,297 17     20   9,493        152.2, 136.9, 133.7
+``doppler_chain``  82fd7d4 2,697 2,467 8,618 17     20   8,537        152.7, 153.7, 148.4
+``doppler_chain``  65c12e4 2,694 2,467 9,061 17     20   8,538        155.6, 158.6, 154.3
 ``azimuth_engine`` ac3103e 3,446 1,638 5,414 9      16   8,012        124.0, 136.8, 138.2
 ``azimuth_engine`` 383b3a2 3,379 1,644 5,402 9      16   7,965        105.0, 135.7, 131.8
 ``azimuth_engine`` c504bad 3,445 1,644 5,511 9      16   8,031        138.6, 140.2, 129.6
+``azimuth_engine`` 82fd7d4 3,470 1,643 5,765 9      16   7,412        146.2, 137.6, 122.3
+``azimuth_engine`` cd51876 3,535 1,643 6,504 9      16   7,493        153.6, 150.8, 153.8
+``azimuth_engine`` 65c12e4 3,433 1,643 6,393 9      16   7,379        154.1, 159.7, 152.3
 ================== ======= ===== ===== ===== ====== ==== ============ =====================
 
 The Doppler chain meets 133 MHz on every seed, though seed 3 of 383b3a2 only
@@ -402,10 +429,66 @@ into the stage 0 butterfly and its delay write data (2.71 ns of logic,
    Info:    routing  2.15  2.55 Net fft.stage_in[378] (50,66) -> (39,87)
    Info:                          Sink fft.g_stage[0].bfly.delay.g_ram.write_data_TRELLIS_FF_Q_33.DI
 
-That path lies wholly inside ``fft_sdf``. The azimuth engine therefore meets
-133 MHz on two of three seeds, and the miss stays listed until the stage 0
-butterfly takes its operands from registers placed beside it.
-=======
+That path lies wholly inside ``fft_sdf``.
+
+With the carry chain ends opened at 82fd7d4, seed 3 of the azimuth engine
+fell to 122.3 MHz on a path from the transform's output buffer head through
+the store register's take decision to the clock enables of its 53 skid
+flip-flops, whose enable LUT was placed 21 columns away from them (1.48 ns
+of logic, 6.70 ns of routing)::
+
+   Info:   clk-to-q  0.40  0.40 Source fft.out_fifo.head_TRELLIS_FF_Q_1.Q
+   Info:      logic  0.18  4.78 Source store_input.in_ready_LUT4_A_1.F
+   Info:    routing  1.73  6.51 Net store_input.in_ready_LUT4_A_1_Z[1] (88,32) -> (66,39)
+   Info:      logic  0.18  6.69 Source store_input.in_ready_LUT4_A_1_Z_LUT4_D.F
+   Info:    routing  1.49  8.18 Net store_input.in_ready_LUT4_A_1_Z_LUT4_D_Z (66,39) -> (87,33)
+   Info:                          Sink store_input.skid_data_TRELLIS_FF_Q_13.CE
+
+Seeds 1 and 2 of 82fd7d4 ended in the stage 1 and stage 8 butterflies, from
+the run-time scale flag through both adders of the halving and the delay
+input select into the delay's write register (2.73 and 2.77 ns of logic,
+4.10 and 4.50 ns of routing).
+
+Three changes remove these paths, and each keeps every output and
+saturation count bit-exact:
+
+* Each butterfly registers its input beside its adders, which costs one step
+  and 36 flip-flops a stage. A run of 82fd7d4 with only this register added,
+  which was not committed, gave 144.3 MHz on seed 1 and 129.9 MHz on seed 3.
+  The path of seed 3 then ran inside the stage 8 butterfly, from the new
+  register through both adders of the run-time halving, the clamp and the
+  delay input select (2.66 ns of logic, 5.04 ns of routing).
+* In a stage with a run-time scale, the delay line registers the operand and
+  the difference apart and selects after the registers, and every butterfly
+  registers its overflow flags before they are qualified, so a single LUT
+  follows the difference adder. At cd51876 every stage selected late, which
+  cost 287 LUT4 in the Doppler chain, whose fixed-scale stages had shared the
+  select with the clamp's LUT.
+* ``stream_register`` loads its skid on every clock while the skid is empty,
+  so the skid's enable comes from a flop.
+
+At 65c12e4 both engines meet 133 MHz on every seed by 19 MHz or more. Most
+worst paths run through the two adders of a halving butterfly into its
+overflow flags or its delay input, as on seed 3 of the azimuth engine
+(2.59 ns of logic, 3.97 ns of routing)::
+
+   Info:   clk-to-q  0.40  0.40 Source fft.g_stage[5].bfly.scale_TRELLIS_FF_Q.Q
+   Info:    routing  1.22  1.61 Net fft.g_stage[5].bfly.scale (32,66) -> (32,76)
+   Info:    routing  1.11  6.27 Net fft.g_stage[5].bfly.v[35] (34,75) -> (31,72)
+   Info:                          Sink fft.g_stage[5].bfly.over_hold_TRELLIS_FF_Q_1.DI
+
+Seed 1 of the Doppler chain ends in the ready register of the phase A
+rotator (2.20 ns of logic, 4.23 ns of routing), and seed 2 runs from the
+output counter through the output buffer's write decision into its live
+flags (1.48 ns, 4.83 ns). Against 82fd7d4 the registers add 628 flip-flops
+to the azimuth engine and 443 to the Doppler chain. Neither LUT4 count
+grows, and TRELLIS_COMB is 33 lower in the azimuth engine and one higher in
+the Doppler chain.
+
+``tests/unit/fft/run``, ``tests/unit/engines/run``, ``tests/unit/phase/run``
+and ``tests/lint/run`` pass at 65c12e4. The top-level scenarios and the
+full-design place and route were not run again with these changes.
+
 Range unit and transform timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -432,12 +515,16 @@ Configuration        Commit  LUT4  CCU2C FF     DP16KD MULT LUT-eq TRELLIS_COMB 
 ``range_unit``       689faa1 5,919 2,907 10,145 42     32   12,017 13,831       147.7, 134.8, not run
 ``range_unit``       be927b8 5,919 2,907 10,156 42     32   12,017 13,831       137.0, 145.9, not run
 ``range_unit``       065ff8b 5,918 2,907 10,226 42     32   12,016 13,830       154.0, 153.1, 154.8
+``range_unit``       82fd7d4 5,916 2,913 10,229 42     32   12,026 12,696       158.8, 150.1, 157.2
+``range_unit``       65c12e4 5,909 2,913 11,039 42     32   12,019 12,689       154.3, 160.8, 147.7
 ``fft_sdf`` 2,048    689faa1 2,229 1,097 3,620  17     16   4,521  5,195        145.2, 159.9, 159.8
 ``fft_sdf`` 2,048    065ff8b 2,229 1,097 3,657  17     16   4,521  5,195        159.0, 157.6, 156.8
+``fft_sdf`` 2,048    65c12e4 2,233 1,097 4,064  17     16   4,525  4,743        150.6, 162.8, 164.5
 ``fft_sdf`` 1,024    e5cd211 2,870 914   2,606  9      16   4,794  5,400        117.2, 142.3, not run
 ``fft_sdf`` 1,024    bf01ee4 2,892 914   2,813  9      16   4,816  5,422        130.3, stopped, not run
 ``fft_sdf`` 1,024    689faa1 2,898 914   2,822  9      16   4,822  5,428        141.1, 124.3, 140.1
 ``fft_sdf`` 1,024    065ff8b 2,898 914   2,859  9      16   4,822  5,428        141.2, 143.1, 140.7
+``fft_sdf`` 1,024    65c12e4 2,870 914   3,487  9      16   4,794  5,026        160.6, 162.5, 159.8
 ==================== ======= ===== ===== ====== ====== ==== ====== ============ ======================
 
 The runs found the paths below, in this order, and each change keeps every
@@ -476,6 +563,16 @@ the frame flags (1.3 ns, 6.8 ns)           124.3 MHz
 Range unit pair enable through its own     range unit,        the pair registers load whenever the slot
 ``in_valid`` and ``in_ready`` (0.9 ns,     689faa1, seed 2,   frees, and the saturation sources are summed a
 6.5 ns), and the saturation count          134.8 MHz          clock before the count
+Stage 0 input register across the device   azimuth engine,    every butterfly registers its input beside its
+into the stage 0 butterfly and its delay   c504bad, seed 3,   adders
+write data (2.7 ns, 5.0 ns)                129.6 MHz
+Transform output buffer head through the   azimuth engine,    the skid loads on every clock while it is empty
+store register's take decision to its      82fd7d4, seed 3,
+skid enables (1.5 ns, 6.7 ns)              122.3 MHz
+Butterfly input register through both      azimuth engine,    run-time scale stages select the delay input
+adders of the run-time halving, the clamp  82fd7d4 with the   after registers, and the overflow flags are
+and the delay input select (2.7 ns,        input register,    registered before they are qualified
+5.0 ns)                                    seed 3, 129.9 MHz
 ========================================== ================== ===============================================
 
 At 065ff8b every configuration meets 133 MHz on every seed placed, and the
@@ -488,6 +585,33 @@ where the forward and inverse schedules differ (about 2.7 ns of logic and
 4.3 ns of routing). The 1,024-point run of bf01ee4 on seed 2 was stopped once
 seed 1 had shown the saturation path. The pipelining adds about 870
 flip-flops to the range unit (9,351 to 10,226) and lowers its LUT-eq by 315.
+
+From 82fd7d4 on, the flow opens the unused carry chain ends after synthesis,
+and the range unit packs into 12,696 TRELLIS_COMB against 13,830 at 065ff8b
+with nearly the same Yosys counts. At
+65c12e4 every butterfly registers its input, which adds 810 flip-flops to the
+range unit and leaves its LUT-eq 7 lower. The range unit meets 133 MHz on
+every seed at both commits. At 65c12e4 seeds 1 and 2 end in halving
+butterflies of the forward transform, from the delay output through both
+adders into the delay input or the overflow flags (about 2.55 ns of logic
+and 3.8 ns of routing). Seed 3 runs from the output buffer head of the
+inverse transform through the unit's output decision into the store
+saturation flag (1.84 ns of logic, 4.94 ns of routing)::
+
+   Info:   clk-to-q  0.40  0.40 Source fft_inverse.out_fifo.head_TRELLIS_FF_Q.Q
+   Info:    routing  1.10  4.60 Net out_ready_LUT4_B_Z[3] (64,28) -> (76,28)
+   Info:      logic  0.18  5.62 Source take_h_LUT4_Z.F
+   Info:      setup  0.00  6.77 Source store_sat_TRELLIS_FF_Q.DI
+
+The transforms alone were placed again at 65c12e4 only. The 1,024-point
+transform rises from 141.2, 143.1 and 140.7 MHz at 065ff8b to 160.6, 162.5
+and 159.8 MHz. Its run-time halving no longer limits it, and every seed ends
+in a halving butterfly through both adders into the overflow flags or the
+delay input (about 2.5 ns of logic and 3.7 ns of routing). The 2,048-point
+transform gives 150.6, 162.8 and 164.5 MHz. Its seed 1 runs from the block
+RAM output register of the stage 4 delay, placed 18 rows from the adders,
+into the overflow flags (2.53 ns of logic, 4.11 ns of routing). The input
+registers add 407 and 628 flip-flops to the two transforms against 065ff8b.
 
 ``fft_w8`` alone (``LOG2N`` 11, two channels, direction per frame) went from
 907 to 583 LUT-eq in Yosys. In the Doppler configuration (1 channel, forward,
@@ -543,9 +667,11 @@ logic of the azimuth butterflies and the ``W_8`` stage in logic (about 800
 LUT-eq in each range transform before it was rebuilt). The azimuth ``fft_sdf``
 alone failed 133 MHz on seed 1 (125.2 MHz) before its input was registered,
 and the engine figures are given under "Doppler chain and azimuth engine
-timing". The range unit (12,016 LUT-eq) is still above its estimate of 9,700
-LUTs. The block RAM
-count of the six transforms grows by 18. The range unit uses four
+timing". The butterfly input registers and the late selects add 443
+flip-flops to each Doppler chain, 628 to each azimuth engine and 810 to the
+range unit, about 2,950 in the design. The range unit (12,019 LUT-eq at
+65c12e4) is still above its estimate of 9,700 LUTs. The block RAM count of
+the six transforms grows by 18. The range unit uses four
 multipliers more than its estimate, and the Doppler chain spends four of its
 spare multipliers on ``W_8``. The largest transform is 4,096 points, the size
 of the twiddle table. Aborted lines that had already entered a stage are

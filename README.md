@@ -110,11 +110,11 @@ unit documents):
 | Unit | Fmax (MHz) | Size | Commit |
 |---|---|---|---|
 | capture, capture / processing side | 124.4 / 159.0 (seed 1) | 1,561 LUT4, 2 DP16KD, 6 MULT18X18D | d4d1d38 |
-| range unit | 154.0, 153.1, 154.8 | 12,016 LUT-eq, 42 DP16KD, 32 MULT18X18D | 065ff8b |
-| 2,048-point FFT (range forward) | 159.0, 157.6, 156.8 | 4,521 LUT-eq | 065ff8b |
-| 1,024-point FFT (azimuth) | 141.2, 143.1, 140.7 | 4,822 LUT-eq | 065ff8b |
-| Doppler-line chain, each | 152.2, 136.9, 133.7 | 2,725 LUT4 and 2,468 CCU2C, 17 DP16KD, 20 MULT18X18D | 383b3a2 |
-| azimuth engine, each | 138.6, 140.2, 129.6 (missed on seed 3) | 3,445 LUT4 and 1,644 CCU2C, 9 DP16KD, 16 MULT18X18D | c504bad |
+| range unit | 154.3, 160.8, 147.7 | 12,019 LUT-eq, 42 DP16KD, 32 MULT18X18D | 65c12e4 |
+| 2,048-point FFT (range forward) | 150.6, 162.8, 164.5 | 4,525 LUT-eq | 65c12e4 |
+| 1,024-point FFT (azimuth) | 160.6, 162.5, 159.8 | 4,794 LUT-eq | 65c12e4 |
+| Doppler-line chain, each | 155.6, 158.6, 154.3 | 2,694 LUT4 and 2,467 CCU2C, 17 DP16KD, 20 MULT18X18D | 65c12e4 |
+| azimuth engine, each | 154.1, 159.7, 152.3 | 3,433 LUT4 and 1,643 CCU2C, 9 DP16KD, 16 MULT18X18D | 65c12e4 |
 | phase rotator, one channel | 177.4, 183.2, 164.9 | 308 LUT4 and 698 CCU2C | 383b3a2 |
 | detection, each | 148.3, 141.6, 150.0 | 1,368 LUT-eq, 1 DP16KD | 689faa1 |
 | SRAM controllers and scheduler on their pins, SRAM / processing / returned | 222.4 / 157.4 / 306.8 and 304.3 | 3,228 LUT4, 4 DP16KD | 94164eb |
@@ -196,12 +196,11 @@ unit documents):
    (`doc/units/capture.rst`). The capture unit test accepts that range; the
    top-level scenarios match the model because the testbench's trigger
    rises mid-word.
-10. **Out-of-context timing misses the one-third margin in three places**:
-    the azimuth engine on seed 3 (129.6 MHz against 133, a route into the
-    first FFT butterfly), the control unit on seeds 1 and 2 (130.3 and 130.2
-    MHz, inside `ctrl_seq`), and the Ethernet unit's 125 MHz side (151.8 and
-    147.9 MHz against 166, the FIFO read side).
-11. **LUT use is above the customer's estimates** for the range unit (12,016
+10. **Out-of-context timing misses the one-third margin in two places**:
+    the control unit on seeds 1 and 2 (130.3 and 130.2 MHz, inside
+    `ctrl_seq`), and the Ethernet unit's 125 MHz side (151.8 and 147.9 MHz
+    against 166, the FIFO read side).
+11. **LUT use is above the customer's estimates** for the range unit (12,019
     against 9,700 LUT-equivalents), the azimuth engines and the register
     port, sequencer and flash engine. The estimates are not targets.
 12. **The Doppler chains build the W_8 stage on multipliers**, where the
