@@ -289,7 +289,11 @@ The figures come from ``tests/unit/fft/ooc NAME TOP 133 PARAM=VALUE ...``,
 which reads the sources as the full-design flow does and runs ``synth_ecp5
 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA554 --speed 8
 --out-of-context --placer static --freq 133 --threads 1``, seed 1 unless
-stated. The cell counts are the Yosys ones. LUT-eq counts LUT4 + 2 CCU2C + 2
+stated. From 82fd7d4 on, it also runs ``flow/carry_ends.py`` on the netlist
+before placement, as ``flow/synth.sh`` does, and redoes the synthesis when
+that script changes. The script stops without a netlist stamp when the step
+fails, which was seen with a copy of the step that always fails. The cell
+counts are the Yosys ones, taken before the step. LUT-eq counts LUT4 + 2 CCU2C + 2
 ``TRELLIS_DPR16X4``. Each ``fft_sdf`` row is the instance of one engine:
 range forward (2,048 points, 2 channels, ``FWD_SCALE`` 2,044), range inverse
 (``INV_SCALE`` 0), Doppler (1 channel, ``W8_LOGIC = 0``, 2,046) and azimuth
