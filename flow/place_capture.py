@@ -27,7 +27,7 @@ def slice_of(bel):
 
 
 # find the flops to lock and the I/O site of each
-captures, stages = [], []
+captures, stages, packed = [], [], []
 taken = set()
 for name, cell in ctx.cells:
     if cell.type == "TRELLIS_FF" and "BEL" in cell.attrs:
@@ -44,6 +44,12 @@ for name, cell in ctx.cells:
             raise RuntimeError(f"place_capture: {name} is not driven by a placed pad")
         captures.append((name, cell, bel_xy(str(driver.attrs["BEL"]))))
     elif STAGE.search(name):
+        # A flop fed by a LUT through DI is packed with that LUT, which the
+        # placer moves as one, so it is left to the placer.
+        data = cell.ports["DI"].net if "DI" in cell.ports else None
+        if data is not None and data.driver.cell is not None and data.driver.cell.type == "TRELLIS_COMB":
+            packed.append(name)
+            continue
         net = cell.ports["Q"].net if "Q" in cell.ports else None
         sites = []
         if net is not None:
@@ -91,4 +97,5 @@ for bank in ("g_bank[0]", "g_bank[1]"):
     print(f"place_capture: {bank} read capture flops locked, farthest {moved} tiles from its pad")
     moved = bind([f for f in stages if bank in f[0]], ("stage", bank))
     print(f"place_capture: {bank} output stage flops locked, farthest {moved} tiles from its I/O cell")
-print(f"place_capture: {len(captures)} capture and {len(stages)} stage flops locked")
+print(f"place_capture: {len(captures)} capture and {len(stages)} stage flops locked, "
+      f"{len(packed)} stage flops packed with their LUT left to the placer")

@@ -193,9 +193,12 @@ of the four FIFOs of the architecture must be found.
 Limits
 ~~~~~~
 
-Yosys merges reset synchronizers that have the same clock and reset, such as
-the write-side ``reset_sync`` of several FIFOs fed from one domain, so the
-table can list fewer of them than the RTL has. Input pins are not crossings
+The full-size flow keeps every ``reset_sync`` and ``reset_local`` chain as
+cells of their own (``flow/synth.tcl``). The reduced netlist that the check
+synthesizes when the full-size one is out of date is mapped without that
+step, and there Yosys merges reset synchronizers that have the same clock and
+reset, such as the write-side ``reset_sync`` of several FIFOs fed from one
+domain, so its table can list fewer of them than the RTL has. Input pins are not crossings
 here. The SPI and MDIO pins enter through
 ``sync_bit``, and the ADC and SRAM inputs are timed by their interface
 budgets. The Gray coding of a ``sync_bit bus`` and the quasi-static use of a

@@ -45,7 +45,10 @@ Every address, control, write data and enable bit passes one fabric flop
 (the output stage) before its I/O register, so that the route from the
 controller to the pads has a cycle of its own. The DQ enable is fanned out
 before that through eight group flops, one per nine pins, and one flop per
-pin, because a single enable net across 72 pads took 4 ns of routing.
+pin, because a single enable net across 72 pads took 4 ns of routing. These
+copies have one input each, so synthesis would merge them back into one flop
+per level. They are declared ``keep``, and ``flow/synth.tcl`` keeps every
+flop behind a kept wire as a cell of its own.
 
 None of the I/O registers, output stage flops or enable pin flops takes the
 bank reset, because one reset flop reaching the LSR input of all 98 I/O
@@ -65,8 +68,12 @@ flop per DQ pin (``g_dq[i].read_capture``), because an ECP5 I/O cell has one
 clock for its input, output and enable registers and the output side needs the
 SRAM clock. ``flow/place_capture.py`` is a nextpnr pre-place
 script that binds each of these flops to the free fabric flop nearest the pad
-that drives it, and stops the run if any is not driven by a placed pad. The
-falling edge puts the capture point in the middle of the data eye for the
+that drives it, and stops the run if any is not driven by a placed pad. It
+also binds every output stage flop of ``sram_pins`` (address, CE#, WE#, write
+data and output enable) beside the I/O cell it feeds, so that the last fabric
+hop to each pad is a few tiles long and the controller is drawn towards its
+pins. The two flops of a slice share a clock, so each slice takes flops of one
+group only. The falling edge puts the capture point in the middle of the data eye for the
 assumed delays of the I/O budget below.
 
 ``sram_read_fifo`` carries the captured words into the SRAM clock domain. It
