@@ -1,89 +1,119 @@
 # Line coverage by the top-level testbench
 
-Command, from the repository root:
+`make coverage` (`tests/coverage/run`) builds the top-level testbench at the
+reduced size with `--coverage-line`, runs every scenario of `tests/top/run`
+and both power-up seeds of the unknown-state check, and merges their
+coverage files with `verilator_coverage`. A line counts as covered when any
+coverage point on it was reached. The figures are per folder of `rtl/`, and
+every folder must reach 90%. Verilator 5.046 still counts no line inside a
+function body, which the runner's probe shows on every run, so the 153
+lines of function bodies are left out.
 
-    make coverage          # tests/coverage/run
+## Run at commit 59d11fa
 
-Run at commit 93e9eee with `tests/coverage/run` as committed in 0d24db1,
-on the scenarios of `tests/top/run` at that commit (nine scenarios and the
-two power-up seeds of the unknown-state check, no plants). The testbench is
-built at the reduced size with `--coverage-line`, every scenario writes its
-own coverage file, and `verilator_coverage` merges them into one lcov file
-(`build/coverage/merged.info`). A line counts as covered when any coverage
-point on it was reached. The figures are per folder of `rtl/`, and every
-folder must reach 90%.
+You can repeat the run from the repository root with:
 
-Verilator puts coverage points into function bodies but never counts them,
-even in a function that runs every cycle. The runner shows this each time
-on a small probe (a saturating function called on every clock edge, whose
-lines read zero) and leaves the 145 lines of function bodies out. If a
-later Verilator counts them, the probe fails the run so that the exclusion
-can be dropped.
+    make coverage          # tests/coverage/run, three scenarios at a time
 
-## Results
+It ran at commit 59d11fa with the default of three scenarios at a time and
+three compile jobs. The build took 332 s and the 28 runs 7 s to 1,011 s
+each, about 95 minutes in all on the shared machine. Every run wrote its
+coverage file. The seven scenarios listed in `tests/known_failures.txt`
+failed their listed checks as before (registers 1, overrun 5, phy_reset 1,
+capture_fault_slip 2, resets_sram 1, resets_proc 1, reset_proc_reads 1),
+and the lines they reach are counted with the rest. The report:
 
-| Unit | Lines | Covered | Percent | 90% |
-|---|---|---|---|---|
-| azimuth | 7 | 7 | 100.0 | met |
-| capture | 313 | 304 | 97.1 | met |
-| common | 59 | 59 | 100.0 | met |
-| ctrl | 725 | 540 | 74.5 | missed |
-| detect | 141 | 141 | 100.0 | met |
-| doppler | 3 | 3 | 100.0 | met |
-| eth | 340 | 295 | 86.8 | missed |
-| fft | 285 | 285 | 100.0 | met |
-| phase | 189 | 189 | 100.0 | met |
-| range | 51 | 48 | 94.1 | met |
-| sram | 244 | 238 | 97.5 | met |
-| top | 20 | 20 | 100.0 | met |
-| all | 2,377 | 2,129 | 89.6 | |
+    function bodies: not counted by Verilator, left out
+    running 28 scenarios, 3 at a time
+    ...
+    ctrl          755      724    95.9%  PASS
+    eth           385      360    93.5%  PASS
+    all          2730     2661    97.5%
+    153 lines inside function bodies left out
+    12 passed, 0 failed
 
-The run ended with `10 passed, 2 failed`. The register port and sequencer
-(`ctrl`) and the Ethernet unit (`eth`) miss the target, because no
-scenario of this testbench uses the flash update engine, the MDIO master or
-the ADC control port. Their unit tests (`tests/unit/ctrl`, `tests/unit/eth`)
-cover them, which this figure does not count. Verilator counts a line once
-per procedural block or branch, so continuous assignments and the
-structural units (the engines are mostly instances) have few lines.
+Every unit now meets 90%. The flash update, MDIO, ADC port and register
+scenarios brought the control unit from 74.5% to 95.9% and the Ethernet
+unit from 86.8% to 93.5%. The trigger, geometry, overrun, parity, clock
+loss and reset scenarios cover most of the sequencer's void paths, which the
+earlier run missed. No stimulus was added, because no unit was below
+90%.
 
-With coverage on, each reduced scenario took 400 to 1,500 s on the loaded
-machine, against 300 to 1,000 s without.
+| Unit | Lines, 93e9eee | Percent, 93e9eee | Lines, 59d11fa | Covered, 59d11fa | Percent, 59d11fa |
+|---|---|---|---|---|---|
+| azimuth | 7 | 100.0 | 7 | 7 | 100.0 |
+| capture | 313 | 97.1 | 380 | 374 | 98.4 |
+| common | 59 | 100.0 | 94 | 94 | 100.0 |
+| ctrl | 725 | 74.5 | 755 | 724 | 95.9 |
+| detect | 141 | 100.0 | 149 | 149 | 100.0 |
+| doppler | 3 | 100.0 | 3 | 3 | 100.0 |
+| eth | 340 | 86.8 | 385 | 360 | 93.5 |
+| fft | 285 | 100.0 | 328 | 328 | 100.0 |
+| phase | 189 | 100.0 | 217 | 217 | 100.0 |
+| range | 51 | 94.1 | 60 | 60 | 100.0 |
+| sram | 244 | 97.5 | 328 | 321 | 97.9 |
+| top | 20 | 100.0 | 24 | 24 | 100.0 |
+| all | 2,377 | 89.6 | 2,730 | 2,661 | 97.5 |
+
+The run at 93e9eee had nine scenarios and the two power-up seeds. The RTL
+has grown by 353 counted lines since then, so the two columns count
+different line sets.
+
+Six lines are covered only by the two unknown-state runs, whose registers
+start from random values before the first reset. These are
+`capture_framer.sv` 158-159 (the overflow fault), `eth_line_writer.sv`
+78-79 and `eth_tx.sv` 199-200 (the PAD states in their combinational
+blocks). Without the two unknown-state runs the figures are 97.3% overall,
+capture 97.9% and Ethernet 92.5%, so every unit still meets 90%. That
+figure was found by merging the 26 scenario files alone and reporting them
+with `tests/coverage/run --report`.
 
 ## Uncovered lines
 
-Every uncovered line is listed here with its reason. The line numbers are
-those of commit 93e9eee. `build/coverage/uncovered.txt` lists each line
-with its text.
+The 69 uncovered lines are listed in `build/coverage/uncovered.txt`. The
+line numbers below are those of commit 59d11fa.
+
+These 24 lines can be reached by legal stimulus, but no scenario gives it:
+
+| File | Lines | Case |
+|---|---|---|
+| `ctrl/ctrl_seq.sv` | 284-290 | a block whose RVP part is committed in time but whose tables are not committed when its passes start (the late-geometry scenario holds back the RVP part) |
+| `ctrl/ctrl_seq.sv` | 302-303 | an SRAM reset while one bank is free (`resets_sram` resets with both banks holding a block) |
+| `ctrl/ctrl_seq.sv` | 383-385 | an arm point that falls inside an SRAM reset |
+| `ctrl/ctrl_seq.sv` | 325-327 | a capture fault reported for a block that is no longer capturing, such as a second fault in one block |
+| `capture/capture_clock_monitor.sv` | 72-74 | the bit clock stopping again while its return is being confirmed |
+| `capture/capture_framer.sv` | 181-183 | the first trigger of an armed block arriving after the tolerance but before mid-sweep |
+| `eth/eth_line_writer.sv` | 110, 112-113 | an Ethernet reset that clears the frame FIFO while a line is being written into it (`resets_eth` resets between lines) |
+
+These 45 lines are defensive, or the design cannot reach them at any size:
 
 | File | Lines | Reason |
 |---|---|---|
-| `ctrl/ctrl_flash.sv` | 59-77, 80-81, 107, 158-162, 166-192, 197-214, 218-233, 237-252, 255-256, 259-272, 276-293, 296-303 (132 lines) | the flash update engine: no scenario writes the flash operation register |
-| `ctrl/ctrl.sv` | 209-210 | flash operation register write, as above |
-| `ctrl/ctrl.sv` | 213-217 | MDIO register write: no scenario starts an MDIO transfer |
-| `ctrl/ctrl.sv` | 220-221 | ADC control frame write: no scenario uses the ADC control port |
-| `ctrl/ctrl.sv` | 438 | read of the flash page window, as above |
-| `ctrl/ctrl_adc_spi.sv` | 24-44 | the ADC control port shifter, as above |
-| `ctrl/ctrl_seq.sv` | 292-298 | a block whose tables are not committed when its processing starts: no late-geometry scenario |
-| `ctrl/ctrl_seq.sv` | 310-311 | an SRAM reset with a bank already free: both banks hold a block in `resets_sram` |
-| `ctrl/ctrl_seq.sv` | 333-335 | a capture fault after its block is already voided: no scenario has two faults in one block |
-| `ctrl/ctrl_seq.sv` | 350-351, 371-372 | a capture-done or pass-done message for a block that is no longer live (stale message) |
-| `ctrl/ctrl_seq.sv` | 391-396 | a block voided at arm because the SRAM is not ready or its bank is still busy: no overrun scenario, and no arm falls inside an SRAM reset |
-| `ctrl/ctrl_seq.sv` | 422-424 | a geometry commit refused: no scenario commits into a busy buffer |
-| `eth/eth_mdio.sv` | 50-76 | the MDIO master, as above |
-| `eth/eth_line_writer.sv` | 71-73, 121-122, 127-133 | a line that ends early (short line padded with zero words): every line in the scenarios is whole |
-| `eth/eth_line_writer.sv` | 107-110 | the frame FIFO cleared under a line by an Ethernet reset while the line is taken |
-| `eth/eth_line_writer.sv` | 139 | the default branch of the state machine, unreachable |
-| `eth/eth_tx.sv` | 191-192, 333 | the frame FIFO running empty during a payload (underrun) |
-| `eth/eth_tx.sv` | 339-340 | padding of a frame shorter than 64 bytes: no datagram is that short at the reduced size |
-| `eth/eth_tx.sv` | 355 | the default branch of the state machine, unreachable |
-| `capture/capture_clock_monitor.sv` | 70-72 | the bit clock stopping again while its return is being confirmed |
-| `capture/capture_framer.sv` | 116-119 | a trigger off the counted grid beyond the tolerance: no trigger-timing scenario |
-| `capture/capture_framer.sv` | 124-125 | a missing trigger: no trigger-outage scenario |
-| `range/range_unit.sv` | 61-63 | an abort that arrives with half of an H and V pair held and no input taken in the same cycle |
-| `sram/sram_sched.sv` | 117, 128-131 | a pass start that arrives while an aborted pass is still draining |
-| `sram/sram_sched.sv` | 354 | a parity error on a read: no scenario injects one |
+| `ctrl/ctrl_seq.sv` | 342-343, 363-364 | a capture-done or pass-done message for a block that is no longer live, which needs the message and the block's void in the same cycles |
+| `ctrl/ctrl_seq.sv` | 375, 377-382, 250-254 | a bank still capturing at the arm point two blocks later; capture ends every block with either its last line or a fault within one block period |
+| `sram/sram_sched.sv` | 117, 128-131 | the drain of an aborted pass; the sequencer voids a block in its passes only after an SRAM reset, which has already sent the scheduler to idle |
+| `sram/sram_bank.sv` | 186-187 | a new read training attempt, needed only with a read latency outside the training window; the SRAM model has a fixed latency |
+| `eth/eth_line_writer.sv` | 72-74, 126-128, 133-141 | a line that ends early and is padded with zero words; detection always sends whole lines |
+| `eth/eth_tx.sv` | 194-195, 338 | the frame FIFO running empty under a payload; a line frame starts only after its whole line is in the FIFO, and an Ethernet reset clears the FIFO and the transmitter together |
+| `eth/eth_tx.sv` | 344-345 | the PAD state; the shortest frame (an event datagram) has 62 bytes before its FCS, above the 60-byte minimum |
+| `eth/eth_line_writer.sv` 148, `eth/eth_tx.sv` 361 | | the default branch of a state machine whose states are all named |
 
-Most of these lines belong to cases that the top-level scenarios do not
-yet reach (flash update, MDIO, ADC control port, trigger faults, late
-geometry, overrun, parity errors). They stay uncovered until such
-scenarios exist, and this record is to be redone then.
+## Rerun of named scenarios
+
+`tests/coverage/run --only NAME ...` rebuilds the testbench, runs only the
+named scenarios and merges them with the other files of the last full run.
+It refuses when a file is missing, when a name is unknown, or when the RTL
+differs from the RTL of the full run, which a SHA-256 digest over the RTL
+sources in `build/coverage/data/rtl.sha256` records. Each refusal was seen
+once on a bad input. The full run above was made with the runner of
+59d11fa, which writes no digest, so the digest for its files was written
+from the runner's own function at commit f1b7f81, whose RTL is that of
+59d11fa.
+
+## Not run
+
+No scenario was extended, so no rerun with new stimulus was made. The
+coverage of the unit tests under `tests/unit/` is not counted. Coverage of
+toggles, branches and expressions was not measured, and Verilator counts a
+line once per procedural block or branch, so continuous assignments and the
+structural units (`azimuth`, `doppler`) have few lines.
