@@ -93,7 +93,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Four-state run after reset (Icarus) | no unknown control output in 2,000 samples | `tests/xprop/run` |
 | Bus efficiency, passes 1 and 2 | 94.1% and 94.0% at full size with 20% engine stalls, returned-clock read capture (target 85%) | `FULL_BLOCK=1 tests/unit/sram/run`, `doc/units/sram.rst` |
 | Block processing time and rates | reduced size only: 0.304 ms a block against 0.369 ms (90% of the period), 93.4% and 91.8% bus efficiency, images exact; not run at full size (known issue 4) | `tests/full/run --config reduced`, `runs/full-length.md` |
-| Line coverage by the top-level scenarios | missed in two units: 89.6% of 2,377 lines overall; capture 97.1%, SRAM 97.5%, range 94.1%, FFT, phase, detection, common and top 100%; control 74.5% and Ethernet 86.8% (known issue 5) | `make coverage`, `runs/coverage.md`, commit 93e9eee, before the flash, MDIO and ADC port scenarios were added |
+| Line coverage by the top-level scenarios | met: 97.5% of 2,730 lines overall; control 95.9%, Ethernet 93.5%, SRAM 97.9%, capture 98.4%, every other unit 100%; 97.3% without the two unknown-state runs (known issue 5) | `make coverage`, `runs/coverage.md`, commit 59d11fa, 26 scenarios and both unknown-state seeds |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard, returned SRAM clocks on PCLK inputs, trigger in bank 3 | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read +0.125 ns setup with the returned clock, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, `doc/units/capture.rst` |
 | Utilization, full size | 63,545 TRELLIS_COMB (76%; 78.6% with the reserved block), 53,092 FF, 161 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins | `runs/pnr-04-full-design.md` |
@@ -154,12 +154,16 @@ unit documents):
    0.369 ms limit, bus efficiency 93.4% and 91.8%). No rate has been shown at
    full size in simulation; the bus efficiency at full size is shown by the
    SRAM unit test (94.1% and 94.0%).
-5. **Line coverage misses 90% in two units.** On the nine scenarios of commit 93e9eee, 89.6% of
-   the RTL's lines are covered overall, with control at 74.5% (no scenario
-   then drove the flash update or the ADC control port) and Ethernet at 86.8%
-   (no scenario drove MDIO). The flash, MDIO, ADC port and register
-   scenarios added since exercise those units, but `make coverage` has not been
-   run on them. Each uncovered line and its reason is in `runs/coverage.md`.
+5. **Line coverage leaves reachable cases uncovered.** On the 26 scenarios
+   and both unknown-state seeds of commit 59d11fa, 97.5% of the RTL's lines
+   are covered and every unit meets 90% (control 95.9%, Ethernet 93.5%).
+   Twenty-four uncovered lines can be reached by legal stimulus that no
+   scenario gives, such as tables committed after their block's passes
+   start, an arm point inside an SRAM reset, a bit clock that stops again
+   while its return is confirmed, and an Ethernet reset under a line. Six
+   lines are counted only from the random power-up state of the
+   unknown-state runs, and without those runs the figure is 97.3%. Each
+   uncovered line and its reason is in `runs/coverage.md`.
 6. **CI takes longer than the 20-minute aim**: a clean checkout of commit
    abde27c took 31.7 minutes (`make test` wall time 1,900 s, 1,139 passed,
    0 failed, seven listed misses), with the suites side by side on 15 cores
