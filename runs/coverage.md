@@ -108,11 +108,15 @@ sources in `build/coverage/data/rtl.sha256` records. Each refusal was seen
 once on a bad input. The full run above was made with the runner of
 59d11fa, which writes no digest, so the digest for its files was written
 from the runner's own function at commit f1b7f81, whose RTL is that of
-59d11fa.
+59d11fa. `tests/coverage/run --only xcheck_seed1 xcheck_seed2` at f1b7f81
+then rebuilt in 357 s, ran the two seeds again and merged them with the 26
+kept files. It gave the same figures and the same 69 uncovered lines, which
+shows the merge path on a passing case.
 
 ## Not run
 
-No scenario was extended, so no rerun with new stimulus was made. The
+No scenario was extended, so no rerun with new stimulus was made, and the
+24 reachable lines above stay uncovered. The
 coverage of the unit tests under `tests/unit/` is not counted. Coverage of
 toggles, branches and expressions was not measured, and Verilator counts a
 line once per procedural block or branch, so continuous assignments and the
