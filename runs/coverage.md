@@ -19,7 +19,7 @@ It ran at commit 59d11fa with the default of three scenarios at a time and
 three compile jobs. The build took 332 s and the 28 runs 7 s to 1,011 s
 each, about 95 minutes in all on the shared machine. Every run wrote its
 coverage file. The seven scenarios listed in `tests/known_failures.txt`
-failed their listed checks as before (registers 1, overrun 5, phy_reset 1,
+failed the checks that file describes (registers 1, overrun 5, phy_reset 1,
 capture_fault_slip 2, resets_sram 1, resets_proc 1, reset_proc_reads 1),
 and the lines they reach are counted with the rest. The report:
 
