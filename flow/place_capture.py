@@ -22,8 +22,8 @@ def bel_xy(name):
     return int(match.group(1)), int(match.group(2))
 
 
-def slice_of(bel):
-    return bel.rsplit(".", 1)[0]
+def tile_of(bel):
+    return bel.split("/SLICE", 1)[0]
 
 
 # find the flops to lock and the I/O site of each
@@ -75,19 +75,19 @@ for bel in ctx.getBels():
     if any(abs(x - px) + abs(y - py) <= 10 for px, py in pads):
         candidates.append((x, y, bel))
 
-# Bind each flop to the nearest free one. The two flops of a slice share
-# their clock, so a slice holds flops of one group only.
-slice_group = {slice_of(bel): None for bel in taken}
+# Bind each flop to the nearest free one. The slices of a logic tile share
+# its clock and set/reset inputs, so a tile holds flops of one group only.
+tile_group = {tile_of(bel): None for bel in taken}
 
 
 def bind(flops, group):
     farthest = 0
     for name, cell, (px, py) in sorted(flops, key=lambda f: f[2]):
         best = min((abs(x - px) + abs(y - py), bel) for x, y, bel in candidates
-                   if bel not in taken and slice_group.get(slice_of(bel), group) == group)
+                   if bel not in taken and tile_group.get(tile_of(bel), group) == group)
         cell.setAttr("BEL", best[1])
         taken.add(best[1])
-        slice_group[slice_of(best[1])] = group
+        tile_group[tile_of(best[1])] = group
         farthest = max(farthest, best[0])
     return farthest
 
