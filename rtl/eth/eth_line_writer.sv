@@ -37,19 +37,19 @@ module eth_line_writer
   logic [COUNT_W-1:0] count;
   logic [23:0]        pack;
   logic               take, room, last_pixel;
-  logic [FIFO_LOG2:0] free;
   logic [COUNT_W-1:0] boundary;
   logic               room_q;
 
   // Judge the room a cycle early to keep the level arithmetic off the
   // write path. One word written meanwhile is allowed for. The FIFO leaves
-  // reset empty, so the flag starts set.
+  // reset empty, so the flag starts set. The level is compared against a
+  // constant rather than subtracted from the depth, which keeps one carry
+  // chain off the path behind the pointer conversion.
   always_ff @(posedge clk or posedge rst)
     if (rst) room_q <= 1'b1;
-    else room_q <= (free >= (FIFO_LOG2 + 1)'(WORDS + 2));
+    else room_q <= (fifo_level <= (FIFO_LOG2 + 1)'(FIFO_WORDS - WORDS - 2));
 
   assign take       = pix_valid & pix_ready;
-  assign free       = (FIFO_LOG2 + 1)'(FIFO_WORDS) - fifo_level;
   assign room       = fifo_ready & room_q;
   assign last_pixel = (count == COUNT_W'(LINE_PIXELS - 1));
   assign pix_ready  = ~rst & (state != PAD);

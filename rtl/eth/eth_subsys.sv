@@ -92,7 +92,7 @@ module eth_subsys
       .fifo_level(line_wr_level[c]), .dropped(line_dropped[c]), .admitted(line_admitted[c])
     );
 
-    async_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_LOG2)) u_fifo (
+    async_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_LOG2), .FAST_FLAGS(1)) u_fifo (
       .wr_clk(clk_proc), .wr_rst(rst_proc), .wr_valid(line_wr_valid[c]), .wr_ready(line_wr_ready[c]),
       .wr_data(line_wr_data[c]), .wr_level(line_wr_level[c]),
       .rd_clk(clk_eth), .rd_rst(rst_eth), .rd_valid(line_rd_valid[c]), .rd_ready(line_rd_ready[c]),
@@ -117,7 +117,7 @@ module eth_subsys
   logic [47:0] event_rd_data;
   logic [EVENT_LOG2:0] event_wr_level, event_rd_level;
 
-  async_fifo #(.WIDTH(48), .DEPTH_LOG2(EVENT_LOG2)) u_event_fifo (
+  async_fifo #(.WIDTH(48), .DEPTH_LOG2(EVENT_LOG2), .FAST_FLAGS(1)) u_event_fifo (
     .wr_clk(clk_proc), .wr_rst(rst_proc), .wr_valid(event_valid), .wr_ready(event_ready),
     .wr_data({block_number, event_data}), .wr_level(event_wr_level),
     .rd_clk(clk_eth), .rd_rst(rst_eth), .rd_valid(event_rd_valid), .rd_ready(event_rd_ready),
