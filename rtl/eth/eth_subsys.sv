@@ -173,23 +173,39 @@ module eth_subsys
 
   sync_bit #(.WIDTH(16)) u_frames_sync (.clk(clk_proc), .rst(rst_proc), .in(frames_gray), .out(frames_gray_sync));
 
-  function automatic logic [15:0] from_gray(input logic [15:0] g);
+  // Decode Gray code in two registered steps, within each nibble and then
+  // across them, because synthesis turns a one-step decode into a ripple of
+  // about ten LUTs however it is written. After the first step, bit 4k holds
+  // the parity of nibble k.
+  function automatic logic [15:0] gray_nibbles(input logic [15:0] g);
     logic [15:0] b;
-    b[15] = g[15];
-    for (int i = 14; i >= 0; i--) b[i] = b[i + 1] ^ g[i];
+    for (int i = 0; i < 16; i++) b[i] = ^(g[4 * (i / 4) +: 4] >> (i % 4));
     return b;
   endfunction
 
-  assign frames_bin = from_gray(frames_gray_sync);
+  function automatic logic [15:0] gray_finish(input logic [15:0] n);
+    logic [15:0] b;
+    for (int i = 0; i < 16; i++) begin
+      b[i] = n[i];
+      for (int k = i / 4 + 1; k < 4; k++) b[i] = b[i] ^ n[4 * k];
+    end
+    return b;
+  endfunction
+
+  logic [15:0] frames_nibbles;
 
   // A reset of the Ethernet domain moves many bits at once, so take a value
   // only when two samples agree.
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
-      frames_last <= '0;
-      frames_sent <= '0;
+      frames_nibbles <= '0;
+      frames_bin     <= '0;
+      frames_last    <= '0;
+      frames_sent    <= '0;
     end else begin
-      frames_last <= frames_bin;
+      frames_nibbles <= gray_nibbles(frames_gray_sync);
+      frames_bin     <= gray_finish(frames_nibbles);
+      frames_last    <= frames_bin;
       if (frames_last == frames_bin) frames_sent <= frames_bin;
     end
 
@@ -239,7 +255,8 @@ module eth_subsys
     .clk(clk_eth), .rst(1'b0), .in({admitted_gray, pushed_gray}), .out(in_gray_eth)
   );
 
-  // decode and add the counts in over two cycles, they settle long before use
+  // decode and add the counts in over three cycles, they settle long before use
+  logic [2:0][15:0] in_nibbles;
   logic [1:0][15:0] admitted_eth;
   logic [15:0]      pushed_eth, lines_in;
 
@@ -247,9 +264,10 @@ module eth_subsys
   wire event_sent = armed_eth & frame_done & ~frame_line;
 
   always_ff @(posedge clk_eth) begin
-    admitted_eth[1] <= from_gray(in_gray_eth[47:32]);
-    admitted_eth[0] <= from_gray(in_gray_eth[31:16]);
-    pushed_eth      <= from_gray(in_gray_eth[15:0]);
+    for (int k = 0; k < 3; k++) in_nibbles[k] <= gray_nibbles(in_gray_eth[16 * k +: 16]);
+    admitted_eth[1] <= gray_finish(in_nibbles[2]);
+    admitted_eth[0] <= gray_finish(in_nibbles[1]);
+    pushed_eth      <= gray_finish(in_nibbles[0]);
     lines_in        <= admitted_eth[0] + admitted_eth[1];
     lines_out       <= lines_out + 16'(line_sent);
     events_out      <= events_out + 16'(event_sent);

@@ -285,11 +285,14 @@ module eth_tx #(
       last <= (left == 11'd1);
 
       case (phase)
-        IDLE:
+        // Load the preamble count on every idle cycle, so that start only
+        // steers the phase and the fields and stays off the counter muxes.
+        IDLE: begin
+          enter(IDLE, 11'd8);
           if (start) begin
+            phase       <= PRE;
             source      <= pick;
             last_source <= pick;
-            enter(PRE, 11'd8);
             if (pick == 2'd2) begin
               type_field    <= TYPE_STATUS;
               block_field   <= event_data[47:32];
@@ -315,6 +318,7 @@ module eth_tx #(
               pad_len       <= 2'((HEADER + LINE_PIXELS < MIN_FRAME) ? MIN_FRAME - HEADER - LINE_PIXELS : 0);
             end
           end
+        end
 
         PRE: begin
           if (last) begin
