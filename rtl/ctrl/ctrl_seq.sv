@@ -128,12 +128,25 @@ module ctrl_seq #(
   logic [1:0]  rvp_arm_match, tab_bind_match, rvp_commit_match, tab_commit_match;
   logic [1:0]  rvp_void_match, tab_void_match;
   logic [15:0] bind_number;
+  logic [1:0][1:0] tab_bank_match;
+
+  // Match the tables against both banks' blocks a cycle ahead of S_DEQUEUE,
+  // which keeps the 16-bit compare off the enables of the registers that
+  // S_DEQUEUE loads. The edge into S_DEQUEUE changes neither the table
+  // numbers nor the bank numbers, and changes a table state only from bound
+  // to free, so the registered match is exact there.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tab_bank_match <= '0;
+    else
+      for (int b = 0; b < 2; b++)
+        for (int i = 0; i < 2; i++)
+          tab_bank_match[b][i] <= tab_state[i] == P_COMMITTED && tab_number[i] == bank_number[b];
 
   always_comb begin
-    bind_number = bank_number[queued_bank];
+    bind_number    = bank_number[queued_bank];
+    tab_bind_match = tab_bank_match[queued_bank];
     for (int i = 0; i < 2; i++) begin
       rvp_arm_match[i]    = rvp_state[i] == P_COMMITTED && rvp_number[i] == number;
-      tab_bind_match[i]   = tab_state[i] == P_COMMITTED && tab_number[i] == bind_number;
       rvp_commit_match[i] = rvp_state[i] != P_FREE && rvp_number[i] == p_commit_number;
       tab_commit_match[i] = tab_state[i] != P_FREE && tab_number[i] == p_commit_number;
       rvp_void_match[i]   = rvp_state[i] != P_FREE && rvp_number[i] == void_number;
@@ -155,6 +168,24 @@ module ctrl_seq #(
                   && bank_number[p_commit_number[0]] == p_commit_number;
   wire tab_ok   = tab_state[tab_fill] == P_FREE && !(|tab_commit_match) && (commit_newer || tab_live);
 
+  // Register the arm and commit decisions' compares. An arm or a commit is
+  // handled only while settled is set, that is when the last edge changed
+  // neither the sequencer state nor the commit number, so the registered
+  // values are exact then. It costs a cycle after any other change.
+  logic [1:0] rvp_arm_match_q;
+  logic       rvp_ok_q, tab_ok_q, settled;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rvp_arm_match_q <= '0;
+      rvp_ok_q        <= 1'b0;
+      tab_ok_q        <= 1'b0;
+    end else begin
+      rvp_arm_match_q <= rvp_arm_match;
+      rvp_ok_q        <= rvp_ok;
+      tab_ok_q        <= tab_ok;
+    end
+
   assign rvp_fill_free = rvp_state[rvp_fill] == P_FREE;
   assign tab_fill_free = tab_state[tab_fill] == P_FREE;
 
@@ -174,6 +205,7 @@ module ctrl_seq #(
       p_sram_down <= 1'b0; p_rvp <= 1'b0; p_tab <= 1'b0; p_anchor <= 1'b0;
       p_fault_cause <= '0; p_fault_block <= '0; p_cap_done_block <= '0; p_commit_number <= '0;
       sram_ready_last <= 1'b0;
+      settled <= 1'b0;
       state <= S_RESET;
       bank_state <= '0; bank_number <= '0;
       number <= '0;
@@ -196,6 +228,7 @@ module ctrl_seq #(
       arm <= 1'b0; capture_abort <= 1'b0; pass_start <= 1'b0; pass_abort <= 1'b0;
       engine_abort <= 1'b0; bind_load <= 1'b0; stream_start <= 1'b0; stream_stop <= 1'b0;
       event_push <= 1'b0; stale_message <= 1'b0;
+      settled <= 1'b0;
 
       // latch incoming messages
       sram_ready_last <= sram_ready;
@@ -366,7 +399,7 @@ module ctrl_seq #(
           end
 
           // block boundary
-          else if (p_arm) begin
+          else if (p_arm && settled) begin
             p_arm       <= 1'b0;
             number      <= number + 16'd1;
             void_number <= number;
@@ -386,11 +419,11 @@ module ctrl_seq #(
             end else if (bank_state[arm_bank] != B_FREE) begin
               void_cause <= VC_BANK_BUSY;
               state      <= S_VOID;
-            end else if (!(|rvp_arm_match)) begin
+            end else if (!(|rvp_arm_match_q)) begin
               void_cause <= VC_NO_RVP;
               state      <= S_VOID;
             end else begin
-              rvp_state[rvp_arm_match[1]] <= P_BOUND;
+              rvp_state[rvp_arm_match_q[1]] <= P_BOUND;
               bank_state[arm_bank]        <= B_CAPTURING;
               bank_number[arm_bank]       <= number;
               cap_accept[number[1:0]]     <= 1'b1;
@@ -399,15 +432,18 @@ module ctrl_seq #(
             end
           end
 
+          // wait a cycle for the registered compares
+          else if (p_arm) settled <= 1'b1;
+
           // geometry commits
-          else if (p_rvp || p_tab) begin
+          else if ((p_rvp || p_tab) && settled) begin
             p_rvp <= 1'b0;
             p_tab <= 1'b0;
-            if (p_rvp && rvp_ok) begin
+            if (p_rvp && rvp_ok_q) begin
               rvp_state[rvp_fill]  <= P_COMMITTED;
               rvp_number[rvp_fill] <= p_commit_number;
               rvp_fill             <= ~rvp_fill;
-            end else if (p_tab && tab_ok) begin
+            end else if (p_tab && tab_ok_q) begin
               tab_state[tab_fill]  <= P_COMMITTED;
               tab_number[tab_fill] <= p_commit_number;
               tab_fill             <= ~tab_fill;
@@ -417,14 +453,40 @@ module ctrl_seq #(
             end
           end
 
+          else if (p_rvp || p_tab) settled <= 1'b1;
+
           // grid re-anchored at the boundary of the block armed last
           else if (p_anchor) begin
             p_anchor   <= 1'b0;
             event_push <= 1'b1;
             event_word <= {EV_ANCHOR, 4'd0, 6'd0, capture_number[1:0], capture_number};
+            settled    <= 1'b1;
           end
+
+          else settled <= 1'b1;
       endcase
+
+      // a new commit number unsettles the commit compares
+      if (commit_rvp || commit_tables) settled <= 1'b0;
     end
+
+`ifndef SYNTHESIS
+  // check the registered table match where it is used
+  always_ff @(posedge clk)
+    if (state == S_DEQUEUE)
+      for (int i = 0; i < 2; i++)
+        assert (tab_bind_match[i] == (tab_state[i] == P_COMMITTED && tab_number[i] == bind_number))
+          else $error("ctrl_seq: registered table match differs at dequeue");
+
+  // check the registered arm and commit compares where they are used
+  always_ff @(posedge clk)
+    if (state == S_IDLE && settled) begin
+      assert (rvp_arm_match_q == rvp_arm_match)
+        else $error("ctrl_seq: registered RVP match differs at an arm");
+      assert (rvp_ok_q == rvp_ok && tab_ok_q == tab_ok)
+        else $error("ctrl_seq: registered commit check differs");
+    end
+`endif
 
   assign seq_status = {1'b0, state, warm_done, proc_active, pass, queued, queued_bank,
                        rvp_fill, tab_fill, rvp_state, tab_state, bank_state, number[7:0]};
