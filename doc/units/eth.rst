@@ -18,6 +18,9 @@ queued whole or not at all, and a datagram never carries part of a line.
 
 In the Ethernet domain each FIFO feeds a two-word output register
 (``eth_word_buffer``), which takes the block RAM output straight into flops.
+The frame and event FIFOs keep their next pointers in registers
+(``FAST_FLAGS``), so that the empty and full flags do not wait for a pointer
+adder.
 The framer (``eth_tx``) starts a datagram only when a complete line is
 queued, so the link can never run dry in mid-frame in normal operation. It
 picks the two channels and the event FIFO round robin, builds the Ethernet,
@@ -234,7 +237,7 @@ Verification
 
 ``tests/unit/eth/run`` lints the unit, runs ``tb_eth`` at the reduced size
 (32 pixels a line, 64-word FIFOs) and at full size (512 pixels, 1,024 words),
-and then runs the reduced testbench on five copies of the unit, each with one
+and then runs the reduced testbench on six copies of the unit, each with one
 planted fault (CRC polynomial, IPv4 checksum inversion, room check, gap
 length, MDIO read alignment, status datagrams counted as lines). Every
 planted fault fails the testbench. The
@@ -266,45 +269,72 @@ Resources and timing
 --------------------
 
 The figures come from ``tests/unit/eth/ooc``: Yosys
-``synth_ecp5 -nowidelut``, then nextpnr-ecp5 ``--out-of-context --placer
-static``, with the Ethernet clocks constrained to 166 MHz and the processing
-clock to 133 MHz. Because an out-of-context run has no pads, the
-script replaces each ``ODDRX1F`` by two flops and turns the MDIO tristate into
-logic. The I/O timing of the RGMII pins belongs to the full-design run.
+``synth_ecp5 -nowidelut``, then ``flow/carry_ends.py`` as in the full-design
+flow, then nextpnr-ecp5 ``--out-of-context --placer static``, with the
+Ethernet clocks constrained to 166 MHz and the processing clock to 133 MHz.
+Because an out-of-context run has no pads, the script replaces each
+``ODDRX1F`` by two flops and turns the MDIO tristate into logic. The I/O
+timing of the RGMII pins belongs to the full-design run. To repeat a run, use
+``SEED=n tests/unit/eth/ooc``.
 
 ============= ======= ==== ============= =============== ===== ===== ====== ==========
 Configuration Commit  Seed Ethernet Fmax Processing Fmax LUT4  FF    DP16KD MULT18X18D
 ============= ======= ==== ============= =============== ===== ===== ====== ==========
+full          5111ce0 1    169.7 MHz     143.1 MHz       2,305 2,330 4      0
+full          5111ce0 2    176.6 MHz     145.5 MHz       2,305 2,330 4      0
+full          5111ce0 3    177.3 MHz     150.6 MHz       2,305 2,330 4      0
+full          018d98b 1    155.0 MHz     141.4 MHz       2,284 2,250 4      0
+full          02711a4 1    147.2 MHz     133.7 MHz       2,281 2,148 4      0
 full          f80296a 1    151.8 MHz     133.7 MHz       2,268 2,148 4      0
 full          f80296a 2    147.9 MHz     133.6 MHz       2,268 2,148 4      0
-full          8f71756 1    158.4 MHz     133.9 MHz       1,985 1,676 4      0
-full          older   1    170.4 MHz     143.5 MHz       1,943 1,284 4      0
-full          older   2    180.1 MHz     146.7 MHz       1,943 1,284 4      0
-full          older   3    170.8 MHz     137.5 MHz       1,943 1,284 4      0
 reduced       older   1    182.1 MHz     167.9 MHz       1,776 1,196 2      0
 ============= ======= ==== ============= =============== ===== ===== ====== ==========
 
 The LUT4 column counts each carry cell as two LUTs and each distributed RAM
-as six, against a budget of 2,500 LUTs and 8 DP16KD. The rows marked older
-were taken before the FIFO and reset changes that precede commit 8f71756,
-and have not been repeated. The Ethernet clock misses 166 MHz on every
-recent run, the loss counts included or not, and on all of them the critical
-path is the FIFO read side: the registered empty flag and ``fetch`` into
-the read pointer adder and the word count of ``eth_word_buffer`` (6.6 ns on
-seed 1). The loss counts add 283 LUTs and 472 flops, most of them in the
-synchronized Gray and loss values. The routed delay of every crossing
-between the two clocks was at most 1.14 ns on the older runs (Gray pointers
-into their first synchronizer flop), and has not been measured since.
+as six, against a budget of 2,500 LUTs and 8 DP16KD. Commit 02711a4 only
+adds the carry-end step to the script. The reduced row was taken before the
+FIFO and reset changes that precede commit 8f71756 and has not been
+repeated.
 
-To repeat a run, use::
+Three causes kept the Ethernet clock below 166 MHz, each exposed once the one
+before was fixed:
 
-   SEED=1 tests/unit/eth/ooc
-   tests/unit/eth/ooc AZ_LOG2=6 FIFO_LOG2=6
+#. The empty flag of each FIFO was registered, but its next value came
+   through ``fetch``, the read pointer adder and the Gray compare (6.6 ns on
+   seed 1 at f80296a). The FIFOs now use ``FAST_FLAGS``, which keeps the
+   next pointer in a register and only selects between two compares.
+#. Yosys builds a 16-bit Gray decode as a ripple of about ten LUTs, however
+   the function is written. The decodes of the line and event counts into
+   the FIFOs (6.5 ns on seed 1 at 018d98b) and of the frame count on the
+   processing side now take two registered steps, within each nibble and
+   then across the nibbles. The counts are read only long after a reset, and
+   ``frames_sent`` follows a cycle later.
+#. The framer's ``start`` reached its phase counters through their muxes,
+   which became the worst path once the first decodes were rewritten. The
+   counters are now loaded on every idle cycle, and ``start`` only selects
+   the phase and the header fields.
+
+On the processing side the line writer compares the FIFO level with a
+constant instead of subtracting it from the depth first, which keeps one
+carry chain off the room check. The worst path of seed 1 at 5111ce0 is now
+the read level of a line FIFO, from the synchronized write pointer through
+its Gray decode and the level subtraction into the level register of
+``eth_word_buffer`` (5.89 ns)::
+
+   Info:   clk-to-q  0.40  0.40 Source g_channel[0].u_fifo.u_wr_gray.chain_TRELLIS_FF_DI_1_Q_TRELLIS_FF_Q_1.Q
+   Info:      logic  0.18  3.99 Source g_channel[0].u_buffer.in_level_CCU2C_S1_B1_LUT4_Z.F
+   Info:      logic  0.33  5.77 Source g_channel[0].u_buffer.in_level_CCU2C_S0$CCU2_COMB0.F
+   Info: 2.20 ns logic, 3.69 ns routing
+
+On the processing side it is the same decode of the read pointer into the
+write level and the room check of the line writer (7.0 ns on seed 1). The
+routed delay of every crossing between the two clocks was at most 1.42 ns on
+the three runs at 5111ce0 (Gray pointers and loss counts into their first
+synchronizer flop).
 
 Not done
 --------
 
-The Ethernet clock misses 166 MHz out of context (151.8 and 147.9 MHz). The
-UDP checksum is not computed (0 is legal for IPv4). There is no
+The UDP checksum is not computed (0 is legal for IPv4). There is no
 receive path, no pause frame handling and no link-state check, and the RGMII
 output timing against the PHY is left to the full-design run.

@@ -118,7 +118,7 @@ unit documents):
 | phase rotator, one channel | 177.4, 183.2, 164.9 | 308 LUT4 and 698 CCU2C | 383b3a2 |
 | detection, each | 148.3, 141.6, 150.0 | 1,368 LUT-eq, 1 DP16KD | 689faa1 |
 | SRAM controllers and scheduler on their pins, SRAM / processing / returned | 222.4 / 157.4 / 306.8 and 304.3 | 3,228 LUT4, 4 DP16KD | 94164eb |
-| Ethernet, 125 MHz / processing side | 151.8 and 147.9 (missed) / 133.7 and 133.6 | 2,268 LUT4, 4 DP16KD | f80296a |
+| Ethernet, 125 MHz / processing side | 169.7, 176.6, 177.3 / 143.1, 145.5, 150.6 | 2,305 LUT4, 4 DP16KD | 5111ce0 |
 | register port, sequencer, coefficient store, flash | 130.3, 130.2 (missed), 137.2 | see `doc/units/ctrl.rst` | f00204a |
 
 ## Known issues
