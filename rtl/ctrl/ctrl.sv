@@ -12,7 +12,8 @@ module ctrl
   parameter int ADC_HALF      = 4,
   parameter logic [23:0] GOLDEN_END  = 24'h400000,
   parameter logic [23:0] UPDATE_BASE = 24'h400000,
-  parameter logic [23:0] UPDATE_SIZE = 24'h400000
+  parameter logic [23:0] UPDATE_SIZE = 24'h400000,
+  parameter int COEF_SLICE_MAX = 11              // log2 of the most lines in a table RAM slice
 ) (
   input  logic               clk,            // processing clock
   input  logic               rst,
@@ -306,7 +307,7 @@ module ctrl
   // coefficient store
   logic window_refused;
 
-  ctrl_coef #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_coef (
+  ctrl_coef #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SLICE_MAX(COEF_SLICE_MAX)) u_coef (
     .clk, .rst,
     .wr_en(reg_take), .wr_addr(reg_addr), .wr_data(reg_wdata),
     .rvp_fill, .rvp_fill_free, .tab_fill, .tab_fill_free, .window_refused,

@@ -4,7 +4,8 @@ module ctrl_coef
   import sar_pkg::*;
 #(
   parameter int RANGE_LOG2 = 11,
-  parameter int AZ_LOG2    = 10
+  parameter int AZ_LOG2    = 10,
+  parameter int SLICE_MAX  = 11     // log2 of the most lines in a table RAM slice
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -46,12 +47,22 @@ module ctrl_coef
   localparam int N_R      = 1 << RANGE_LOG2;
   localparam int SET_LOG2 = $clog2(2 * N_A + N_R);
   localparam int LINE_BITS   = 3 * COEF_W;
-  localparam int LOW_W    = 108;            // three 36-bit columns, the rest in 4-bit columns
+  localparam int LOW_W    = 108;            // bits held in 9-bit columns
 
-  // window decode
-  wire rvp_hit   = wr_addr[15:4] == 12'h010 && wr_addr[3:0] < 4'd10;
-  wire block_hit = wr_addr[15:5] == 11'h009;
-  wire line_hit  = wr_addr[15:14] == 2'b01 && 32'(wr_addr[13:2]) < 2 * N_A + N_R;
+  // Decode the window a cycle ahead, as the register file does. The
+  // address settles many cycles before a word's write arrives.
+  logic rvp_hit, block_hit, line_hit;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rvp_hit   <= 1'b0;
+      block_hit <= 1'b0;
+      line_hit  <= 1'b0;
+    end else begin
+      rvp_hit   <= wr_addr[15:4] == 12'h010 && wr_addr[3:0] < 4'd10;
+      block_hit <= wr_addr[15:5] == 11'h009;
+      line_hit  <= wr_addr[15:14] == 2'b01 && 32'(wr_addr[13:2]) < 2 * N_A + N_R;
+    end
 
   logic [31:0] stage_low;
   logic [2:0][31:0] line_stage;
@@ -136,38 +147,99 @@ module ctrl_coef
       end
     end
 
-  // per-line tables of both sets, split so that the columns pack 54 DP16KD at full size
-  logic [LOW_W-1:0]        line_low  [2 ** (SET_LOG2 + 1)];
-  logic [LINE_BITS-LOW_W-1:0] line_high [2 ** (SET_LOG2 + 1)];
-
+  // per-line tables of both sets
   wire [LINE_BITS-1:0] line_in = {wr_data[23:16], line_stage[2], wr_data[15:8], line_stage[1],
                                wr_data[7:0], line_stage[0]};
   wire [SET_LOG2:0] line_wr_addr = {tab_fill, wr_addr[SET_LOG2+1:2]};
+  wire              line_write   = wr_en && line_hit && wr_addr[1:0] == 2'd3 && tab_fill_free;
 
-  logic [SET_LOG2:0]  rd_addr;
-  logic [LINE_BITS-1:0]  rd_q;
+  logic [SET_LOG2:0]    rd_addr;
+  logic [LINE_BITS-1:0] rd_q;
 
-  always_ff @(posedge clk)
-    if (wr_en && line_hit && wr_addr[1:0] == 2'd3 && tab_fill_free) begin
-      line_low[line_wr_addr]  <= line_in[LOW_W-1:0];
-      line_high[line_wr_addr] <= line_in[LINE_BITS-1:LOW_W];
+  // Keep the low 108 bits in slices of at most 2,048 lines, one 2,048 x 9
+  // block RAM per slice and column at full size, and register every block
+  // RAM output in the fabric before the slices are selected. The outputs
+  // have 4.3 ns of clock to output, too little of the period for the 4 to 1
+  // select and its routes, so a line lands a cycle later. A write goes only
+  // to a free set and the streams read the bound one, so a read never meets
+  // a write to its line, and no_rw_check keeps Yosys from building bypass
+  // logic for that case.
+  localparam int SLICE_LOG2 = (SET_LOG2 + 1 > SLICE_MAX) ? SLICE_MAX : SET_LOG2 + 1;
+  localparam int SLICES     = 2 ** (SET_LOG2 + 1 - SLICE_LOG2);
+
+  logic [LOW_W-1:0] low_held;
+
+  if (SLICES == 1) begin : g_one_slice
+    // keep one array, which packs fewer blocks at the reduced size
+    (* no_rw_check *) logic [LOW_W-1:0] lines [2 ** SLICE_LOG2];
+    logic [LOW_W-1:0] low_q;
+
+    always_ff @(posedge clk)
+      if (line_write) lines[line_wr_addr] <= line_in[LOW_W-1:0];
+
+    always_ff @(posedge clk) begin
+      low_q    <= lines[rd_addr];
+      low_held <= low_q;
+    end
+  end else begin : g_slices
+    localparam int SLICE_W = $clog2(SLICES);
+
+    wire [SLICE_W-1:0] write_slice = line_wr_addr[SET_LOG2 -: SLICE_W];
+    wire [SLICE_W-1:0] read_slice  = rd_addr[SET_LOG2 -: SLICE_W];
+
+    logic [SLICES-1:0][LOW_W-1:0] slice_held;
+    logic [SLICE_W-1:0]           read_slice_q, read_slice_held;
+
+    for (genvar j = 0; j < SLICES; j++) begin : g_slice
+      for (genvar c = 0; c < LOW_W / 9; c++) begin : g_column
+        (* no_rw_check *) logic [8:0] lines [2 ** SLICE_LOG2];
+        logic [8:0] column_q, column_held;
+
+        always_ff @(posedge clk)
+          if (line_write && write_slice == SLICE_W'(j)) lines[line_wr_addr[SLICE_LOG2-1:0]] <= line_in[9*c +: 9];
+
+        always_ff @(posedge clk) begin
+          column_q    <= lines[rd_addr[SLICE_LOG2-1:0]];
+          column_held <= column_q;
+        end
+
+        assign slice_held[j][9*c +: 9] = column_held;
+      end
     end
 
-  always_ff @(posedge clk) begin
-    rd_q[LOW_W-1:0]      <= line_low[rd_addr];
-    rd_q[LINE_BITS-1:LOW_W] <= line_high[rd_addr];
+    always_ff @(posedge clk) begin
+      read_slice_q    <= read_slice;
+      read_slice_held <= read_slice_q;
+    end
+
+    assign low_held = slice_held[read_slice_held];
   end
+
+  // the high bits, in 8,192 x 2 blocks at full size, need no select
+  (* no_rw_check *) logic [LINE_BITS-LOW_W-1:0] line_high [2 ** (SET_LOG2 + 1)];
+  logic [LINE_BITS-LOW_W-1:0] high_q, high_held;
+
+  always_ff @(posedge clk)
+    if (line_write) line_high[line_wr_addr] <= line_in[LINE_BITS-1:LOW_W];
+
+  always_ff @(posedge clk) begin
+    high_q    <= line_high[rd_addr];
+    high_held <= high_q;
+  end
+
+  assign rd_q = {high_held, low_held};
 
   // stream line words in line order from pass start
   logic [SET_LOG2-1:0]   next0, next1;
   logic [RANGE_LOG2:0]   left0, left1;
-  logic                  reading, read_to1, landing, land_to1;
+  logic                  reading, read_to1, landing, land_to1, arriving, arrive_to1;
   logic                  set;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       next0 <= '0; next1 <= '0; left0 <= '0; left1 <= '0;
       reading <= 1'b0; read_to1 <= 1'b0; landing <= 1'b0; land_to1 <= 1'b0;
+      arriving <= 1'b0; arrive_to1 <= 1'b0;
       set <= 1'b0;
       rd_addr <= '0;
       coef0_valid <= 1'b0; coef1_valid <= 1'b0;
@@ -176,12 +248,14 @@ module ctrl_coef
       if (coef0_valid && coef0_ready) coef0_valid <= 1'b0;
       if (coef1_valid && coef1_ready) coef1_valid <= 1'b0;
 
-      landing  <= reading;
-      land_to1 <= read_to1;
-      reading  <= 1'b0;
-      if (landing) begin
-        if (land_to1) begin coef1_data <= rd_q; coef1_valid <= 1'b1; end
-        else           begin coef0_data <= rd_q; coef0_valid <= 1'b1; end
+      landing    <= reading;
+      land_to1   <= read_to1;
+      arriving   <= landing;
+      arrive_to1 <= land_to1;
+      reading    <= 1'b0;
+      if (arriving) begin
+        if (arrive_to1) begin coef1_data <= rd_q; coef1_valid <= 1'b1; end
+        else             begin coef0_data <= rd_q; coef0_valid <= 1'b1; end
       end
 
       if (bind_load) set <= bind_set;
@@ -189,10 +263,10 @@ module ctrl_coef
       if (stream_stop) begin
         left0 <= '0; left1 <= '0;
         coef0_valid <= 1'b0; coef1_valid <= 1'b0;
-        landing <= 1'b0;
+        landing <= 1'b0; arriving <= 1'b0;
       end else if (stream_start) begin
         coef0_valid <= 1'b0; coef1_valid <= 1'b0;
-        landing <= 1'b0;
+        landing <= 1'b0; arriving <= 1'b0;
         if (stream_pass == 2'd2) begin
           next0 <= '0;
           next1 <= SET_LOG2'(N_A);
@@ -203,7 +277,7 @@ module ctrl_coef
           left0 <= (RANGE_LOG2+1)'(N_R);
           left1 <= '0;
         end
-      end else if (!reading && !landing) begin
+      end else if (!reading && !landing && !arriving) begin
         // fill an empty output, one read in flight
         if (left0 != 0 && (!coef0_valid || coef0_ready)) begin
           rd_addr  <= {set, next0};

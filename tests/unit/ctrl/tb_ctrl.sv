@@ -16,6 +16,7 @@ module tb_ctrl;
   parameter int TABLE_SKEW  = 0;     // planted, load another block's tables
   parameter int DUT_START_SLOTS = (1 << AZ_LOG2) + 4;
   parameter int SWEEP_SAMPLES = 2500;
+  parameter int DUT_COEF_SLICE_MAX = 11;
 
   localparam int N_A         = 1 << AZ_LOG2;
   localparam int N_R         = 1 << RANGE_LOG2;
@@ -91,7 +92,7 @@ module tb_ctrl;
 
   ctrl #(
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SLOT_CLOCKS(SLOT_CLOCKS),
-    .START_SLOTS(DUT_START_SLOTS), .SWEEP_SAMPLES(SWEEP_SAMPLES)
+    .START_SLOTS(DUT_START_SLOTS), .SWEEP_SAMPLES(SWEEP_SAMPLES), .COEF_SLICE_MAX(DUT_COEF_SLICE_MAX)
   ) dut (
     .clk, .rst,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq,
