@@ -116,8 +116,14 @@ processing-domain reset           everything, registers back to their defaults
 
 The sequencer latches each incoming message and handles one a cycle in this
 order: SRAM reset, capture fault, ``cap_done``, ``pass_done``, block boundary,
-commits, re-anchor. A re-anchor of the capture grid is reported as an event of
-kind 7 with the last armed block number. A ``cap_done`` or ``pass_done`` that does not match the live state is
+commits, re-anchor. The block number compares of an arm and of a commit are
+registered, so a block boundary or a commit is handled only after an idle
+cycle in which the sequencer handled no other message and no commit arrived.
+Otherwise it waits a cycle, and the messages after it in the order wait with
+it. The table match of a queued block is registered for both banks and needs
+no wait. A re-anchor of
+the capture grid is reported as an event of kind 7 with the last armed block
+number. A ``cap_done`` or ``pass_done`` that does not match the live state is
 dropped and counted as a stale message.
 
 Binding rules
@@ -139,13 +145,22 @@ Coefficient store
 
 The pass tables of both sets are in one RAM of ``2 * 2**ceil(log2(2*N_A + N_R))``
 lines of 120 bits, a set holding table A (``N_A`` lines), table B (``N_A``)
-and table C (``N_R``). The RAM is split into a 108-bit and a 12-bit array so
-that Yosys packs it into 48 DP16KD in 512 x 36 and 6 in 4,096 x 4 at full
-size. Block words of both sets are in a 32 x 40 LUT RAM. RVP words are in
-flip-flops because the range unit reads both buffers at once.
+and table C (``N_R``). At full size the low 108 bits are held in four slices
+of 2,048 lines, one 2,048 x 9 DP16KD for each slice and 9-bit column (48 in
+all), and the high 12 bits in six 8,192 x 2 DP16KD. Every block RAM output
+is registered in the fabric before the slice is selected, because the block
+RAM's 4.3 ns clock to output leaves too little of the period for the select.
+A store of 2,048 lines or fewer (the reduced and small sizes) has one slice.
+Reads and writes never meet on one line, because window writes go only to a
+free set and the streams read the bound one, so the arrays carry
+``no_rw_check`` and Yosys builds no bypass logic for them. Block words of
+both sets are in a 32 x 40 LUT RAM. RVP words are in flip-flops because the
+range unit reads both buffers at once. The window address is decoded a cycle
+ahead of the write, as in the register file.
 
-The streams read one line every two cycles at most, with one read in flight,
-and hold each line until the engine takes it. Pass 2 streams table A on
+The streams read one line every four cycles at most, with one read in
+flight that takes three cycles, and hold each line until the engine takes
+it. Pass 2 streams table A on
 ``coef0`` and table B on ``coef1``, pass 3 streams table C on ``coef0``, in
 line order from line 0.
 
@@ -241,8 +256,12 @@ Verification
 
 ``tests/unit/ctrl/run`` lints the unit, runs ``tb_ctrl`` with ``N_A = 4`` and
 ``N_R = 8`` through all cases, runs the normal case at the reduced size
-(``N_A = 64``, ``N_R = 128``), runs ``tb_flash`` against ``sim/flash_model.sv``
-and synthesizes both sizes. The testbench models capture (triggers, arm,
+(``N_A = 64``, ``N_R = 128``), runs the normal case with the table RAM cut
+into four slices of 8 lines (``DUT_COEF_SLICE_MAX = 3``), so that the slice
+select of the full size is simulated, runs ``tb_flash`` against
+``sim/flash_model.sv`` and synthesizes both sizes. Assertions in
+``ctrl_seq`` compare each registered block number match with its source
+wherever it is used. The testbench models capture (triggers, arm,
 ``block_started``, faults at a chosen sweep), the per-sweep writer
 (``cap_done`` only for accepted tags unless a stale one is planted), the bank
 controllers (pass order and bank ownership) and the engines (every
@@ -265,70 +284,103 @@ burst from writable into refused addresses, writes the window offsets 0, 15,
 frames cut in the address, in a data word, after the header alone and in a
 read, and two unknown commands.
 
-``run --planted`` builds nine planted faults, and each must fail: MISO
+``run --planted`` builds twelve planted faults, and each must fail: MISO
 sampled through 21 ns of delay, tables loaded for the wrong block, an early
 first arm after reset, the engine's address guard removed, the flash's
 protect bits cleared, MISO steered from the second SCK flop as before, a
-refused address not flagged, ``FLASH_CRC`` decoded as writable, and the
-window limit one too high.
+refused address not flagged, ``FLASH_CRC`` decoded as writable, the window
+limit one too high, a commit judged on the commit number before the latest
+(caught by an assertion), the table match of both banks taken from bank 0
+(caught by an assertion), and every table slice written at once. Selecting
+the slice a cycle early is not a fault that can be caught, because the read
+address holds while its line is in flight.
 
 Resources and timing
 --------------------
 
-Out of context at full size, with Yosys 0.69 ``synth_ecp5 -nowidelut`` and
-nextpnr-ecp5 0.11.1 ``--85k --package CABGA554 --speed 8 --out-of-context
---placer static``, the clock constrained to 133 MHz, one thread a run. To
-repeat a run, use ``SEED=n tests/unit/ctrl/ooc``. The parts were synthesized
-alone for their shares before the register port changes below, and only the
-whole unit has been measured since.
+Out of context at full size, with Yosys 0.69 ``synth_ecp5 -nowidelut``,
+``flow/carry_ends.py`` as in the full-design flow, and nextpnr-ecp5 0.11.1
+``--85k --package CABGA554 --speed 8 --out-of-context --placer static``, the
+clock constrained to 133 MHz, one thread a run. To repeat a run, use
+``SEED=n tests/unit/ctrl/ooc``. LUT4 and FF are the Yosys counts. The parts
+were synthesized alone for their shares before the register port changes,
+and since then only the whole unit and, at commit 177c346, the coefficient
+store (``synth_ecp5 -nowidelut -top ctrl_coef``) have been measured.
 
 =============================== ===== ===== ====== ==========
 Part                            LUT4  FF    DP16KD MULT18X18D
 =============================== ===== ===== ====== ==========
+whole unit, commit 177c346      3,189 3,561 55     0
+whole unit, commit a823fa9      3,235 3,365 55     0
+whole unit, commit 02711a4      3,279 3,356 55     0
 whole unit, commit f00204a      3,219 3,365 55     0
-whole unit, commit 8f71756      3,118 3,327 55     0
-coefficient store               559   1,710 54     0
+coefficient store, 177c346      529   1,906 54     0
 sequencer                       698   289   0      0
 flash engine                    491   327   1      0
 SPI slave                       159   174   0      0
 register file, counters, ports  1,211 827   0      0
 =============================== ===== ===== ====== ==========
 
-==== =================== =================== ======
-Seed Fmax at f00204a     Fmax at 8f71756     Target
-==== =================== =================== ======
-1    130.3 MHz           142.2 MHz           133
-2    130.2 MHz           142.7 MHz           133
-3    137.2 MHz           not run             133
-==== =================== =================== ======
+==== =========== =========== =========== =========== ======
+Seed f00204a     02711a4     a823fa9     177c346     Target
+==== =========== =========== =========== =========== ======
+1    130.3 MHz   138.0 MHz   136.5 MHz   146.0 MHz   133
+2    130.2 MHz   134.8 MHz   136.8 MHz   144.3 MHz   133
+3    137.2 MHz   137.6 MHz   142.7 MHz   156.0 MHz   133
+==== =========== =========== =========== =========== ======
 
-Two changes were needed to reach 133 MHz at first. The first run reached
-114 MHz, limited by the page buffer's block RAM output (4.1 ns clock to
-output) into the read mux, so the buffer output now has a second register.
-The second reached 131 MHz through the 36-way read mux, which is now split
-into four registered 16-way groups and a final select. The SPI slave takes
-the read word three cycles after its fetch, well inside the dummy byte.
+Commit 02711a4 changes only the out-of-context script, which now opens the
+unused carry chain ends. That alone moved every seed above 133 MHz, but seed
+2 stayed within 2 MHz of it, limited by a sequencer path from
+``queued_bank`` through ``bank_number[queued_bank]`` and the 16-bit table
+match into the enables of the registers that S_DEQUEUE loads (7.4 ns). With
+only the table match registered, seed 1 was limited the same way by the
+commit checks, from ``p_commit_number`` through the commit compares, so the
+arm and commit compares are registered as well and used only after an idle
+cycle (see Passes). At commit a823fa9 every seed was limited by the
+table RAM instead, from the block RAM output (4.26 ns clock to output)
+through the 4 to 1 depth select into ``coef0_data``::
 
-The MISO steering, the write refusal and the registers ``REFUSED`` and
-``ETH_LOSSES`` added 101 LUT4 and 38 flops, and seeds 1 and 2 now miss
-133 MHz. On the first run of these changes the ``WINDOW`` range compare fed
-every write enable (132.3 MHz on seed 1), so a ``WINDOW`` write is now taken
-a cycle later. Seeds 1 and 2 are then limited by a path inside the sequencer,
-from its own registers through its message handling to the enable of a
-16-bit register (7.7 ns), which the changes did not touch, and seed 3 by the
-coefficient store's block RAM output. The
-sequencer path has not been shortened yet.
+   Info:   clk-to-q  4.26  4.26 Source u_coef.line_low.0.0.DOB3
+   Info:      logic  0.18  5.43 Source u_coef.line_low.0.0_DOB3_LUT4_B.F
+   Info:      setup  0.00  7.33 Source coef0_data_TRELLIS_FF_Q_5.M
+   Info: 4.62 ns logic, 2.70 ns routing
+
+Commit 177c346 registers every block RAM output before the select. The
+unit is then limited by register port and sequencer logic, at 6.4 to 6.9 ns
+with more than two thirds of it in routing. On seed 2 the worst path runs
+from a sequencer register through seven LUTs into the enable of another
+(6.93 ns), and on seed 1 from the register address of the SPI slave through
+the counter clear and its incrementer (6.85 ns)::
+
+   Info:   clk-to-q  0.40  0.40 Source u_spi.addr_TRELLIS_FF_Q_12.Q
+   Info:      setup  0.00  6.85 Source group_value_LUT4_Z_5_D_LUT4_A_B_LUT4_C_Z_LUT4_Z_A_TRELLIS_FF_Q.DI
+   Info: 2.17 ns logic, 4.68 ns routing
+
+Earlier, two changes were needed to reach 133 MHz at first. The first run
+reached 114 MHz, limited by the page buffer's block RAM output into the read
+mux, so the buffer output has a second register. The second reached 131 MHz
+through the 36-way read mux, which is split into four registered 16-way
+groups and a final select. The SPI slave takes the read word three cycles
+after its fetch, well inside the dummy byte. A ``WINDOW`` write is taken a
+cycle after the others, which keeps its range compare off every write
+enable.
 
 Not done
 --------
 
-* Out of context the unit misses 133 MHz on seeds 1 and 2 (130.3 and
-  130.2 MHz) and meets it on seed 3, see above.
-* The register port, sequencer and flash engine use 2,559 LUT4 against the
-  2,000 estimate. The register file with its read mux and counters is the
-  largest part, then the sequencer and the flash engine.
-* Most of the coefficient store's 559 LUT4 form the 16-way depth mux behind
-  the 512 x 36 block RAMs, which the 54-block packing brings with it.
+* The register port, sequencer and flash engine use about 2,660 LUT4
+  (3,189 for the unit less 529 for the coefficient store) against the 2,000
+  estimate. The register file with its read mux and counters is the largest
+  part, then the sequencer and the flash engine, whose shares were last
+  measured before the register port changes.
+* Most of the coefficient store's 529 LUT4 form the 4-way slice select
+  behind its block RAMs.
+* The top-level scenarios have not been run on the changes of commits
+  a823fa9 and 177c346, which add a cycle to an arm or a commit after another
+  message and to each coefficient line. The coefficient streams have valid
+  and ready handshakes, and an arm leaves half a sweep before the block
+  boundary that it is for.
 * The table window is write-only, so a load can be checked only through the
   streams.
 * The full size is synthesized and placed, but simulated only at the small

@@ -119,7 +119,7 @@ unit documents):
 | detection, each | 148.3, 141.6, 150.0 | 1,368 LUT-eq, 1 DP16KD | 689faa1 |
 | SRAM controllers and scheduler on their pins, SRAM / processing / returned | 222.4 / 157.4 / 306.8 and 304.3 | 3,228 LUT4, 4 DP16KD | 94164eb |
 | Ethernet, 125 MHz / processing side | 169.7, 176.6, 177.3 / 143.1, 145.5, 150.6 | 2,305 LUT4, 4 DP16KD | 5111ce0 |
-| register port, sequencer, coefficient store, flash | 130.3, 130.2 (missed), 137.2 | see `doc/units/ctrl.rst` | f00204a |
+| register port, sequencer, coefficient store, flash | 146.0, 144.3, 156.0 | 3,189 LUT4, 55 DP16KD | 177c346 |
 
 ## Known issues
 
@@ -196,11 +196,9 @@ unit documents):
    (`doc/units/capture.rst`). The capture unit test accepts that range; the
    top-level scenarios match the model because the testbench's trigger
    rises mid-word.
-10. **Out-of-context timing misses the one-third margin in three places**:
-    the azimuth engine on seed 3 (129.6 MHz against 133, a route into the
-    first FFT butterfly), the control unit on seeds 1 and 2 (130.3 and 130.2
-    MHz, inside `ctrl_seq`), and the Ethernet unit's 125 MHz side (151.8 and
-    147.9 MHz against 166, the FIFO read side).
+10. **Out-of-context timing misses the one-third margin in one place**: the
+    azimuth engine on seed 3 (129.6 MHz against 133, a route into the first
+    FFT butterfly).
 11. **LUT use is above the customer's estimates** for the range unit (12,016
     against 9,700 LUT-equivalents), the azimuth engines and the register
     port, sequencer and flash engine. The estimates are not targets.
