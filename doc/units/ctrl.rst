@@ -121,10 +121,9 @@ registered, so a block boundary or a commit is handled only after an idle
 cycle in which the sequencer handled no other message and no commit arrived.
 Otherwise it waits a cycle, and the messages after it in the order wait with
 it. The table match of a queued block is registered for both banks and needs
-no wait. A re-anchor of
-the capture grid is reported as an event of kind 7 with the last armed block
-number. A ``cap_done`` or ``pass_done`` that does not match the live state is
-dropped and counted as a stale message.
+no wait. A re-anchor of the capture grid is reported as an event of kind 7
+with the last armed block number. A ``cap_done`` or ``pass_done`` that does
+not match the live state is dropped and counted as a stale message.
 
 Binding rules
 ~~~~~~~~~~~~~
@@ -160,9 +159,8 @@ ahead of the write, as in the register file.
 
 The streams read one line every four cycles at most, with one read in
 flight that takes three cycles, and hold each line until the engine takes
-it. Pass 2 streams table A on
-``coef0`` and table B on ``coef1``, pass 3 streams table C on ``coef0``, in
-line order from line 0.
+it. Pass 2 streams table A on ``coef0`` and table B on ``coef1``, pass 3
+streams table C on ``coef0``, in line order from line 0.
 
 Flash update engine
 -------------------
