@@ -374,11 +374,12 @@ Not done
   measured before the register port changes.
 * Most of the coefficient store's 529 LUT4 form the 4-way slice select
   behind its block RAMs.
-* The top-level scenarios have not been run on the changes of commits
-  a823fa9 and 177c346, which add a cycle to an arm or a commit after another
-  message and to each coefficient line. The coefficient streams have valid
-  and ready handshakes, and an arm leaves half a sweep before the block
-  boundary that it is for.
+* Commits a823fa9 and 177c346 add a cycle to an arm or a commit after
+  another message and to each coefficient line. Of the top-level scenarios,
+  only ``basic``, ``geometry_stale`` and ``resets_eth`` have been run on
+  them (``tests/top/run --jobs 2 basic geometry_stale resets_eth`` on the
+  RTL of commit 177c346, 80 checks passed, every image byte equal to the
+  model). The other 23 have not.
 * The table window is write-only, so a load can be checked only through the
   streams.
 * The full size is synthesized and placed, but simulated only at the small

@@ -335,6 +335,10 @@ synchronizer flop).
 Not done
 --------
 
-The UDP checksum is not computed (0 is legal for IPv4). There is no
+Of the top-level scenarios, only ``basic``, ``geometry_stale`` and
+``resets_eth`` have been run on the changes of commits 018d98b and 5111ce0
+(``tests/top/run --jobs 2 basic geometry_stale resets_eth`` on the RTL of
+commit 177c346, 80 checks passed). The UDP checksum is not computed (0 is
+legal for IPv4). There is no
 receive path, no pause frame handling and no link-state check, and the RGMII
 output timing against the PHY is left to the full-design run.
