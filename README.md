@@ -118,8 +118,8 @@ unit documents):
 | phase rotator, one channel | 177.4, 183.2, 164.9 | 308 LUT4 and 698 CCU2C | 383b3a2 |
 | detection, each | 148.3, 141.6, 150.0 | 1,368 LUT-eq, 1 DP16KD | 689faa1 |
 | SRAM controllers and scheduler on their pins, SRAM / processing / returned | 222.4 / 157.4 / 306.8 and 304.3 | 3,228 LUT4, 4 DP16KD | 94164eb |
-| Ethernet, 125 MHz / processing side | 151.8 and 147.9 (missed) / 133.7 and 133.6 | 2,268 LUT4, 4 DP16KD | f80296a |
-| register port, sequencer, coefficient store, flash | 130.3, 130.2 (missed), 137.2 | see `doc/units/ctrl.rst` | f00204a |
+| Ethernet, 125 MHz / processing side | 169.7, 176.6, 177.3 / 143.1, 145.5, 150.6 | 2,305 LUT4, 4 DP16KD | 5111ce0 |
+| register port, sequencer, coefficient store, flash | 146.0, 144.3, 156.0 | 3,189 LUT4, 55 DP16KD | 177c346 |
 
 ## Known issues
 
@@ -200,11 +200,9 @@ unit documents):
    (`doc/units/capture.rst`). The capture unit test accepts that range; the
    top-level scenarios match the model because the testbench's trigger
    rises mid-word.
-10. **Out-of-context timing misses the one-third margin in two places**:
-    the control unit on seeds 1 and 2 (130.3 and 130.2 MHz, inside
-    `ctrl_seq`), and the Ethernet unit's 125 MHz side (151.8 and 147.9 MHz
-    against 166, the FIFO read side).
-11. **LUT use is above the customer's estimates** for the range unit (12,019
+10. **Out-of-context timing** now meets the one-third margin in every unit
+    on seeds 1 to 3 (unit documents).
+11. **LUT use is above the customer's estimates** for the range unit (12,016
     against 9,700 LUT-equivalents), the azimuth engines and the register
     port, sequencer and flash engine. The estimates are not targets.
 12. **The Doppler chains build the W_8 stage on multipliers**, where the
