@@ -12,14 +12,14 @@ Reserved block
 --------------
 
 The device grid runs from column 0 to 125 and from row 0 (top edge) to row
-94. The reserved block covers columns 55 to 71 and rows 77 to 94, both
-inclusive, 306 tiles in all.
+94. The reserved block covers columns 55 to 71 and rows 83 to 94, both
+inclusive, 204 tiles in all.
 
 ================================ ===========
 Sites in the block               Count
 ================================ ===========
-LUT4 (``TRELLIS_COMB``)          2,176
-flip-flops (``TRELLIS_FF``)      2,176
+LUT4 (``TRELLIS_COMB``)          1,496
+flip-flops (``TRELLIS_FF``)      1,496
 distributed-RAM write ports      kept free with their LUTs
 block RAM and multiplier sites   not reserved
 ================================ ===========
@@ -34,9 +34,12 @@ centre from the block. The check was seen to fail on a routed design with
 the block moved over its logic (``FLOORPLAN_RESERVED``).
 
 The upgrade adds a range-dependent term to the phase generators, which grows
-them by a tenth at most. The seven phase rotators take about 2,150 LUT4 each
-(15,057 in all, see the phase unit document), so the upgrade needs about
-1,506 LUT4 sites, 69% of the block. The term is one more forward-difference
+them by a tenth at most. The seven phase rotators, with their output FIFOs,
+pack to 13,263 ``TRELLIS_COMB`` cells in the netlist of commit 8e2e8b0, so the
+upgrade needs about 1,326 LUT sites, 89% of the block. The block was 18 rows
+(2,176 sites) while the rotators packed to 15,057 LUT4, before the carry chain
+ends were opened; it was cut to 12 rows to give that room back to the
+placement. The term is one more forward-difference
 accumulator chain ahead of each rotator's CORDIC and needs no multiplier, so
 the block holds no multiplier site.
 

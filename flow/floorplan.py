@@ -6,7 +6,7 @@ import re
 # The grid is 126 columns by 95 rows, row 0 at the top edge. The reserved
 # block lies at the bottom center, between the H and V engines, and stays
 # free for the motion-compensation term of the phase generators.
-RESERVED = (55, 77, 71, 94)
+RESERVED = (55, 83, 71, 94)
 if os.environ.get("FLOORPLAN_RESERVED"):
     RESERVED = tuple(int(v) for v in os.environ["FLOORPLAN_RESERVED"].split(","))
 
