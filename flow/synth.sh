@@ -25,7 +25,8 @@ echo "synthesizing $TOP into $OUT_DIR"
 rm -f "$OUT_DIR/inputs.sha"
 TOP=$TOP OUT_DIR=$OUT_DIR yosys -q -l "$OUT_DIR/yosys.log" -c flow/synth.tcl
 
-# open unused carry chain ends
+# open unused carry chain ends, then copy flops whose loads span units
 flow/carry_ends.py --top "$TOP" "$OUT_DIR/$TOP.json"
+flow/replicate.py --top "$TOP" --clock clk_proc "$OUT_DIR/$TOP.json"
 echo "$hash" > "$OUT_DIR/inputs.sha"
 echo "synthesis done"

@@ -35,7 +35,7 @@ SUITES = {
     "unit/cdc": (1, 105),
     "unit/hold": (1, 65),
     "unit/common": (1, 60),
-    "unit/carry": (1, 20),
+    "unit/edits": (1, 40),
     "unit/pins": (1, 40),
 }
 AFTER = {"unit/cdc": "synth"}
