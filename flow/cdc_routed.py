@@ -19,6 +19,7 @@ TIMING = os.environ.get("CDC_TIMING", "/usr/local/share/trellis/database/ECP5/ti
 
 # cells that keep their netlist names through packing
 NAMED = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL"}
+PLACEHOLDER = "$floorplan_reserved_"
 PAD_CELLS = {"TRELLIS_IO", "$_TBUF_", "IOLOGIC", "SIOLOGIC", "BB", "IB", "OB", "OBZ"} | set(cdc_check.IO_REGISTERS)
 
 BOUNDED = {"Gray pointer", "sync_bit bus", "sync_bit", "sync_pulse", "FIFO read data", "handshake data"}
@@ -187,18 +188,23 @@ class RoutedDesign:
 def netlist_registers(netlist):
     """Named cells of the synthesized netlist, and the registers the packer may move into I/O cells"""
     found, movable = set(), set()
+    port_bits = {bit for port in netlist.ports.values() if port["direction"] != "input" for bit in port["bits"]}
     for name, cell in netlist.cells.items():
         if cell["type"] not in NAMED:
             continue
         found.add(f"{cell['type']} {name}")
-        loads = netlist.loads.get(netlist.pins(name).get("Q"), [])
-        if cell["type"] == "TRELLIS_FF" and any(netlist.cells[load]["type"] in PAD_CELLS for load, _ in loads):
+        output = netlist.pins(name).get("Q")
+        loads = netlist.loads.get(output, [])
+        if cell["type"] == "TRELLIS_FF" and (output in port_bits or
+                                             any(netlist.cells[load]["type"] in PAD_CELLS for load, _ in loads)):
             movable.add(f"{cell['type']} {name}")
     return found, movable
 
 
 def routed_registers(context):
-    return {f"{entry.second.type} {entry.first}" for entry in items(context.cells) if entry.second.type in NAMED}
+    # the floorplan's empty placeholder cells are not part of the design
+    return {f"{entry.second.type} {entry.first}" for entry in items(context.cells)
+            if entry.second.type in NAMED and not str(entry.first).startswith(PLACEHOLDER)}
 
 
 def bound_rule(group, domains, stages_by_fifo):

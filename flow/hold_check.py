@@ -308,6 +308,11 @@ class RoutedDesign:
                 if pin == "PADDI":
                     skipped.append((pin, "pad input"))
                     continue
+                # The input delay line hands the pad on through INDD, which the
+                # ADC lane budget times, not the fabric.
+                if info.net.driver.cell is not None and info.net.driver.port == "INDD":
+                    skipped.append((pin, "pad input through the input delay"))
+                    continue
                 if pin == "LSR" and parameter(cell, "SRMODE", "LSR_OVER_CE") == "ASYNC":
                     skipped.append((pin, "asynchronous reset"))
                     continue
