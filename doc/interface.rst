@@ -294,7 +294,7 @@ Kind  Name           Meaning and cause
 3     SRAM down      ``sram_ready`` fell, voids follow
 4     refused        commit refused, cause 1 RVP, 2 tables
 5     reset          the processing domain left reset, number 0
-6     done           the block's pass 3 ended
+6     done           the block's pass 3 ended and its last image sample left the engines
 ===== ============== ===========================================================
 
 ===== ==============================================================

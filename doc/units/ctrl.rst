@@ -91,7 +91,10 @@ copies the 16 block words of the bound set into ``block_a``, ``block_b``,
 ``pass_done`` starts the next pass, and passes 2 and 3 start the coefficient
 stream in the same cycle as ``pass_start``. After pass 3 the bank and the
 table buffer are freed, a done event is sent and the other bank's block
-starts if it is queued. At most one block is queued, because there are two
+starts if it is queued. The SRAM side ends pass 3 at its last read, while the
+azimuth engines still hold up to a line, so the top level passes that
+``pass_done`` on only once the block's last image sample has also left the
+engines. A queued block's pass 1 therefore always finds the engines empty. At most one block is queued, because there are two
 banks.
 
 Voids and aborts

@@ -94,8 +94,10 @@ Offset Bytes Field                   Value
 45     1     type                    1 image line, 2 status
 46     4     datagram number         counts every datagram started since the Ethernet
                                      reset, from 0
-50     2     block number            ``block_number`` at the line's first pixel, or at
-                                     the event
+50     2     block number            the line's block, which is the latest number up
+                                     to ``block_number`` at the line's first pixel
+                                     whose low two bits equal the line's block tag, or
+                                     ``block_number`` at the event
 52     1     channel                 0 H, 1 V, or for status bits 15:8 of the events
                                      lost at resets
 53     1     flags                   bit 0 first line of the block, bit 1 last line,

@@ -55,6 +55,12 @@ module eth_line_writer
   assign pix_ready  = ~rst & (state != PAD);
   assign boundary   = {count[COUNT_W-1:2] + 1'b1, 2'b00};
 
+  // Number each line by its own block tag, counting back from block_number,
+  // because the next block's passes start before the last pixel lines of a
+  // block have left detection.
+  logic [15:0] line_block;
+  assign line_block = block_number - 16'(2'(block_number[1:0] - pix_tag.block));
+
   // header and pixel words
   always_comb begin
     fifo_valid = 1'b0;
@@ -63,7 +69,7 @@ module eth_line_writer
       IDLE:
         if (take && pix_tag.sol && enable && room && !pix_tag.eol) begin
           fifo_valid = 1'b1;
-          fifo_data  = {1'b1, block_number, pix_tag.sob, pix_tag.eob, pix_tag.block, 1'b0, pix_tag.line};
+          fifo_data  = {1'b1, line_block, pix_tag.sob, pix_tag.eob, pix_tag.block, 1'b0, pix_tag.line};
         end
       TAKE:
         if (take && (count[1:0] == 2'd3 || pix_tag.eol)) begin

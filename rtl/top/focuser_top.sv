@@ -118,7 +118,7 @@ module focuser_top
   logic [3:0]         cap_bank, cap_accept;
   logic               cap_done;
   logic [1:0]         cap_done_block;
-  logic               pass_start, pass_bank, pass_abort, pass_done, sram_ready;
+  logic               pass_start, pass_bank, pass_abort, pass_done, sram_pass_done, sram_ready;
   logic [1:0]         pass_num, pass_block;
   logic [AZ_LOG2-1:0] wrap_line;
   logic [3:0][15:0]   parity_errors;
@@ -212,7 +212,7 @@ module focuser_top
     .clk_proc, .rst_proc(rst_unit[U_SRAM]), .clk_sram, .rst_sram, .arst_sram(sram_arst),
     .cap_valid(bank_valid), .cap_ready(bank_ready), .cap_h(bank_h), .cap_v(bank_v), .cap_tag(bank_tag),
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
-    .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done, .sram_ready,
+    .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done(sram_pass_done), .sram_ready,
     .rd_valid(sram_rd_valid), .rd_ready(sram_rd_ready), .rd_h(sram_rd_h), .rd_v(sram_rd_v), .rd_tag(sram_rd_tag),
     .wr_valid(sram_wr_valid), .wr_ready(sram_wr_ready), .wr_h(sram_wr_h), .wr_v(sram_wr_v), .wr_tag(sram_wr_tag),
     .parity_errors, .bank_busy_cycles,
@@ -385,6 +385,22 @@ module focuser_top
   // The H and V engines see the same control, so one channel's handshake
   // stands for both; the lockstep assertions below check it.
   assign az_out_ready = pass_three ? image_both_ready : wr_ready;
+
+  // Hold the end of pass 3 until the last image sample has left the azimuth
+  // engines. The SRAM side ends the pass at its last read, and a queued block
+  // would then start pass 1 on engines that still hold a line of pass 3.
+  logic reads_done, image_done;
+
+  always_ff @(posedge clk_proc)
+    if (rst_unit[U_CTRL] || pass_start || pass_done) begin
+      reads_done <= 1'b0;
+      image_done <= 1'b0;
+    end else begin
+      if (sram_pass_done) reads_done <= 1'b1;
+      if (az_out_valid[0] && az_out_ready && pass_three && az_tag[0].eob && az_tag[0].eol) image_done <= 1'b1;
+    end
+
+  assign pass_done = pass_three ? reads_done && image_done : sram_pass_done;
 
   assign wr_valid = pass_two ? dop_out_valid[0] : (az_out_valid[0] & ~pass_three);
   assign wr_h     = pass_two ? dop_data[0] : az_store[0];

@@ -179,9 +179,6 @@ unit documents):
    * `resets_proc` and `reset_proc_reads`: no void datagram is sent for the
      blocks in flight at a processing reset, although the reads in flight
      are dropped and the next good block matches;
-   * `overrun`: the block whose bank is busy is voided and its bank is not
-     written, but the held block loses two lines and the next block differs
-     from the model; the cause is not found;
    * `phy_reset`: the testbench does not yet allow for a void datagram lost
      while the PHY is held in reset.
 8. **The SRAM read budget rests on assumed figures.** With the returned
