@@ -182,7 +182,7 @@ CONTROL
 ===== =============== ===== ==================================================
 Bit   Name            Reset Effect
 ===== =============== ===== ==================================================
-0     enable          0     the sequencer arms blocks at its block boundaries
+0     enable          0     the sequencer arms blocks at its block boundaries, which exist from the first sweep trigger after power-up
 1     capture_reset   0     holds the capture domain in reset
 2     sram_reset      0     holds the SRAM domain in reset
 3     eth_reset       0     holds the Ethernet domain in reset

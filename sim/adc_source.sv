@@ -16,6 +16,7 @@ module adc_source #(
   real    ppm         = 0.0;
   longint stop_word   = -1;     // stop the bit clock just before this word
   real    stop_ns     = 0.0;
+  bit     resume      = 1'b0;   // end a stop early
   longint slip_word   = -1;     // send one extra bit just before this word
   longint lose_word   = -1;     // stop the bit clock just before this word
   longint lose_words  = 0;      // for this many word times, whose samples are lost
@@ -78,7 +79,12 @@ module adc_source #(
     data = '0;
     trigger = 1'b0;
     forever begin
-      if (word_index == stop_word) #(stop_ns);
+      // Wait out a stop in steps of at most 1 us, so that resume can end it.
+      if (word_index == stop_word) begin
+        real stop_end;
+        stop_end = $realtime + stop_ns;
+        while (!resume && stop_end - $realtime > 0.001) #(stop_end - $realtime < 1000.0 ? stop_end - $realtime : 1000.0);
+      end
 
       // Lose the clock but keep the sweep timing, as when the ADC clock
       // fails while the radar's trigger runs on.

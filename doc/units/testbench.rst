@@ -156,7 +156,8 @@ Run                    Stimulus                          Expected
                                                          F form one gap, F+1 exact
 ====================== ================================= =====================================================
 
-Ports without blocks (the ADC model is stopped, so these run in seconds):
+Ports without blocks (the ADC model is stopped, so these run in seconds, except
+``registers``, which restarts it for its last check):
 
 ====================== =====================================================================================
 Run                    Expected
@@ -167,8 +168,10 @@ Run                    Expected
                        ``irq`` following, RO registers unchanged by a write, WO registers and the windows
                        read 0, 14 unmapped addresses read 0 and their writes change no register, a frame
                        with an unknown command ignored, a word cut short discarded while the word before
-                       it stands, cut headers and a cut read leave the next frame intact, and a void
-                       counted in ``BLOCK_COUNTS`` and cleared by a write
+                       it stands, cut headers and a cut read leave the next frame intact, no void
+                       while the sequencer is enabled before the first sweep trigger, and once the ADC
+                       model restarts, a void (no RVP part) counted in ``BLOCK_COUNTS`` and cleared by
+                       a write
 ``registers_fast``     40 ``ID`` reads and ten 7-word burst reads at 25 MHz SCK, each frame started at a
                        random phase of the processing clock
 ``mdio``               a write reaches the PHY model, a read returns its register, a start while busy is
@@ -296,6 +299,8 @@ Plant           Fault                                         Check that must fa
 ``id``          wrong expected ``ID``                         ``register port answers with the ID``
 ``counter``     expected void count off by one                ``void counter matches``
 ``lockstep``    azimuth ready forced apart for two cycles     ``H and V engines in lockstep``
+``trigger``     ``registers`` with the ADC model left running ``no arm point before the first sweep
+                                                              trigger``
 ``xcheck``      an uninitialized byte mixed into the          the two-seed comparison
                 signature
 =============== ============================================= =========================================

@@ -1978,7 +1978,8 @@ module tb_top
     int          wrong;
     string       detail;
 
-    stop_adc();
+    // The trigger plant leaves the ADC running, so the sequencer finds a grid.
+    if (plant != "trigger") stop_adc();
     while ($realtime < 20000.0) #100;
     after_reset = 1;
     reg_read(A_ID, value);
@@ -2139,11 +2140,19 @@ module tb_top
           $sformatf("read %08x", value));
     reg_write(A_LOG, 32'h0010_0000);
 
-    // a counter of the CW class counts a void and clears on any write
+    // Without a sweep trigger since power-up the capture domain has no block
+    // grid, so the enabled sequencer finds no arm point and voids nothing.
     reg_write(A_CONTROL, 32'h21);
+    #(real'(N_A + 8) * SLOT_NS);
+    reg_read(A_COUNT_BLOCK, value);
+    check("no arm point before the first sweep trigger", value[15:0] == 0, $sformatf("read %08x", value));
+
+    // a counter of the CW class counts a void and clears on any write
+    adc.resume = 1'b1;
+    note("ADC restarted, the first arm point voids its block for want of an RVP part");
     begin
       real deadline;
-      deadline = $realtime + real'(N_A + 8) * SLOT_NS;
+      deadline = $realtime + real'(2 * N_A + 8) * SLOT_NS;
       do begin
         #(20 * SLOT_NS);
         reg_read(A_COUNT_BLOCK, value);

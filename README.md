@@ -168,9 +168,6 @@ unit documents):
    simulation each, after a 6-minute build.
 7. **Listed top-level scenarios.** These scenarios of `tests/top/run` fail and
    are listed in `tests/known_failures.txt`, each with its reason:
-   * `registers`: with the sequencer enabled and no sweep triggers no block
-     is armed, so no void is counted, because arm points now come from the
-     capture domain's counted boundary;
    * `resets_sram`: an SRAM command reaches the pins in the first cycles of
      an SRAM domain reset, through the output stage ahead of the I/O
      registers;
