@@ -187,7 +187,7 @@ Bit   Name            Reset Effect
 2     sram_reset      0     holds the SRAM domain in reset
 3     eth_reset       0     holds the Ethernet domain in reset
 4     eth_enable      0     the Ethernet unit sends image and status datagrams
-5     phy_reset       1     drives the PHY reset pin
+5     phy_reset       1     drives the PHY reset pin, datagrams sent meanwhile are lost (see Losses at resets)
 6     adc_sync        0     drives the ADC sync pin
 8     proc_reset      —     writing 1 requests a processing-domain reset, reads 0
 ===== =============== ===== ==================================================
@@ -339,6 +339,14 @@ voids, and is neither dropped nor counted. The two-word event queue of the
 register file is cleared by a processing reset, and the words in it are not
 counted. The counts are exact when a reset lasts longer than 200 ns, which
 every reset of the design does (a processing reset lasts at least 2.5 µs).
+
+A PHY reset is not a domain reset. The unit goes on sending while
+``CONTROL`` bit 5 holds the PHY in reset, the PHY drops those datagrams, and
+they count as sent in ``ETH_COUNTS`` and not in ``ETH_LOSSES``. You see them
+as a network loss, and ``ETH_COUNTS`` bits 15 to 0 less the datagrams you
+received gives their number. To lose none, clear bit 4 before you set bit 5,
+because queued lines and events wait while bit 4 is low, and set it again
+once the PHY's link is up.
 
 Resets and the first cycle after them
 -------------------------------------

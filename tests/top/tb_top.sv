@@ -1038,7 +1038,23 @@ module tb_top
 `ifndef NETLIST
     check("H and V engines in lockstep", lockstep_errors == 0, $sformatf("%0d cycles apart", lockstep_errors));
 `endif
-    reg_read(A_COUNT_BLOCK, value);
+    // Read the counter until it holds still for 20 us, and only then count
+    // the void datagrams, because a void made while the checks run is
+    // counted at once and its datagram arrives about a microsecond later.
+    begin
+      logic [31:0] earlier;
+      int          reads;
+      reads = 0;
+      reg_read(A_COUNT_BLOCK, value);
+      do begin
+        earlier = value;
+        #20us;
+        reg_read(A_COUNT_BLOCK, value);
+        reads++;
+      end while (value != earlier && reads < 5);
+    end
+    voids = 0;
+    foreach (void_events[n]) voids += void_events[n];
     check("void counter matches the void datagrams", int'(value[15:0]) == voids - voids_before_count,
           $sformatf("counter %0d, datagrams %0d", value[15:0], voids - voids_before_count));
   endtask

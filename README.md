@@ -176,8 +176,6 @@ unit documents):
    * `resets_proc` and `reset_proc_reads`: no void datagram is sent for the
      blocks in flight at a processing reset, although the reads in flight
      are dropped and the next good block matches;
-   * `phy_reset`: the testbench does not yet allow for a void datagram lost
-     while the PHY is held in reset.
 8. **The SRAM read budget rests on assumed figures.** With the returned
    clock the read setup margin is 0.125 ns and the hold margin 1.725 ns
    (`doc/units/sram.rst`), with the minimum pad-to-flip-flop delay and the
@@ -203,9 +201,10 @@ unit documents):
     a chain and would free 4 multipliers; with routing congestion the
     limiting resource, it stays on multipliers (110 of the 140 allowed).
 13. **Some reset losses are not counted**: a line being written when the
-    processing domain resets (its block is voided anyway) and the register
-    file's two-word event queue at a processing reset. The counts are exact
-    for resets longer than 200 ns.
+    processing domain resets (its block is voided anyway), the register
+    file's two-word event queue at a processing reset, and datagrams sent
+    while `CONTROL` bit 5 holds the PHY in reset, which count as sent. The
+    counts are exact for resets longer than 200 ns.
 14. **Capture boundary limits.** The grid does not follow a trigger whose
     phase moves for good (a short capture reset moves it); until two arm
     points have been counted after power-up a clock loss loses the boundary;
