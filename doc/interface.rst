@@ -293,9 +293,19 @@ Kind  Name           Meaning and cause
 2     fault          capture fault that voided nothing, cause 8 + capture cause
 3     SRAM down      ``sram_ready`` fell, voids follow
 4     refused        commit refused, cause 1 RVP, 2 tables
-5     reset          the processing domain left reset, number 0
+5     reset          the processing domain left reset, number 0, blocks in flight voided
 6     done           the block's pass 3 ended and its last image sample left the engines
 ===== ============== ===========================================================
+
+A processing-domain reset voids every block in flight, which is the block in
+capture, a captured block waiting for its passes and the block in its passes.
+No void event is sent for them, because the reset clears the sequencer that
+holds their numbers. The reset event is their report, and it is the first
+status datagram after the reset, because events queued before it are lost
+(and counted). ``BLOCK_COUNTS`` restarts at 0 with the other registers, and
+the first block armed after the reset is numbered 0 again. When the reset
+event arrives, treat every block number that has had neither a done nor a
+void event as void.
 
 ===== ==============================================================
 Cause Reason a block was voided

@@ -114,7 +114,7 @@ capture fault for any other block none, reported as a fault event
 ``sram_ready`` falls              every block in a bank, in bank order
 block boundary                    the new block, for the reasons above
 processing start without tables   that block
-processing-domain reset           everything, registers back to their defaults
+processing-domain reset           everything without a void event (the reset event reports them), registers back to their defaults
 ================================= ==================================================
 
 The sequencer latches each incoming message and handles one a cycle in this

@@ -145,8 +145,10 @@ Run                    Stimulus                          Expected
 ``resets_proc``        ``proc_reset`` while F+1 is in    an ``ID`` read in the first cycle after a processing
                        its passes and F+2 is captured    reset answered, F exact before the reset, ``ID``
                                                          read 0 during it, ``CONTROL`` at its reset value,
-                                                         the blocks in flight reported voided, then after
-                                                         the ports are programmed again block 2 exact
+                                                         the reset event the first status datagram after
+                                                         the reset and no void or done event for the
+                                                         blocks in flight, then after the ports are
+                                                         programmed again block 2 exact
 ``reset_proc_reads``   ``proc_reset`` just after a read  as ``resets_proc`` without the first-cycle search,
                        batch of pass 1 of F+1 is issued  and SRAM reads in flight when the reset asserted
                                                          (review case C3)
@@ -193,15 +195,16 @@ write frame at 25 MHz (2.24 µs) outlasts an ADC frame (1.92 µs). PROGRAMN and
 the device's choice of image are not modeled, so the boot sequence is
 simulated up to the marker read.
 
-Two expectations are not yet fixed by the interface document, and each is
-written in one function of the testbench so that it can follow it:
+Two expectations follow the interface document (Losses at resets, and the
+events), and each is written in one function of the testbench:
 
 * ``lines_lost_counter`` reads the count of lines lost at an Ethernet reset
-  from the lines dropped field of ``ETH_COUNTS``. Every missing line must be
-  counted, because the architecture has image lines dropped and counted until
-  the reset ends.
-* ``proc_reset_losses_reported`` expects a void datagram for each block in
-  flight at a processing reset, because every voided block is reported.
+  from the lines dropped field of ``ETH_COUNTS`` and the lines field of
+  ``ETH_LOSSES``. Every missing line must be counted.
+* ``proc_reset_losses_reported`` expects the reset event as the only report
+  of the blocks in flight at a processing reset. It must be the first status
+  datagram after the reset (taken at the rise of ``rst_proc``), and no void
+  or done event may name a block in flight.
 
 Every scenario with blocks ends with these checks:
 
@@ -302,6 +305,8 @@ Plant           Fault                                         Check that must fa
 ``lockstep``    azimuth ready forced apart for two cycles     ``H and V engines in lockstep``
 ``trigger``     ``registers`` with the ADC model left running ``no arm point before the first sweep
                                                               trigger``
+``report``      ``resets_proc`` taking every event since      ``blocks in flight at the processing reset
+                power-up as after the reset                   reported by the reset event alone``
 ``xcheck``      an uninitialized byte mixed into the          the two-seed comparison
                 signature
 =============== ============================================= =========================================

@@ -662,17 +662,26 @@ module tb_top
     pixel_errors[number][channel] += errors;
   endfunction
 
+  // every status datagram, never cleared
+  typedef struct {
+    real at;
+    int  kind;
+    int  number;
+  } event_record_t;
+
+  event_record_t event_log [$];
+
   function automatic void take_event(input frame_t f);
     logic [31:0] word;
     int          kind, number;
     word   = be32(f, APP + HEADER_APP);
     kind   = int'(word[31:28]);
     number = int'(word[15:0]);
+    event_log.push_back('{at: $realtime, kind: kind, number: number});
     case (kind)
       EV_VOIDED: begin
         void_events[number] = void_events.exists(number) ? void_events[number] + 1 : 1;
         void_cause[number]  = int'(word[27:24]);
-        void_times[number].push_back($realtime);
         note($sformatf("event: block %0d voided, cause %0d", number, word[27:24]));
       end
       EV_DONE: begin
@@ -1257,8 +1266,9 @@ module tb_top
         first_image = 2;
         start_blocks('{2}, k1);
         wait_image(2, timeout_us);
-        check("blocks in flight at the processing reset reported", proc_reset_losses_reported(F + 1, F + 2),
-              $sformatf("void datagrams after the reset for%s", voids_after_reset()));
+        if (plant == "report") reset_time = 0.0;
+        check("blocks in flight at the processing reset reported by the reset event alone",
+              proc_reset_losses_reported(F + 1, F + 2), events_after_reset());
 `ifndef NETLIST
         if (reset_domain == "proc_reads")
           check("reads in flight when the processing reset asserted", reads_in_flight_at_reset,
@@ -1270,28 +1280,34 @@ module tb_top
     endcase
   endtask
 
-  // Void datagrams by block number and arrival time, never cleared
-  real void_times [int][$];
   real reset_time = 0.0;
 
-  // Expected report of the losses at a processing reset: a void datagram for
-  // each block in flight, because every voided block is reported. Change
-  // this function when the interface defines another report.
+  // Expected report of the losses at a processing reset: the reset voids
+  // every block in flight without a void event, so exactly one reset event
+  // is the first status datagram after it, and no void or done event names
+  // a block in flight later. The numbers after the reset start again at 0
+  // and stay below first in this scenario.
   function automatic bit proc_reset_losses_reported(input int first, input int last);
-    for (int n = first; n <= last; n++) begin
-      bit seen;
-      seen = 0;
-      if (void_times.exists(n)) foreach (void_times[n][i]) if (void_times[n][i] > reset_time) seen = 1;
-      if (!seen) return 0;
+    int first_kind, resets, named;
+    first_kind = -1;
+    resets = 0;
+    named = 0;
+    foreach (event_log[i]) if (event_log[i].at > reset_time) begin
+      if (first_kind < 0) first_kind = event_log[i].kind;
+      if (event_log[i].kind == EV_RESET) resets++;
+      if ((event_log[i].kind == EV_VOIDED || event_log[i].kind == EV_DONE) &&
+          event_log[i].number >= first && event_log[i].number <= last)
+        named++;
     end
-    return 1;
+    return first_kind == EV_RESET && resets == 1 && named == 0;
   endfunction
 
-  function automatic string voids_after_reset();
+  function automatic string events_after_reset();
     string text;
     text = "";
-    foreach (void_times[n]) foreach (void_times[n][i]) if (void_times[n][i] > reset_time) text = {text, $sformatf(" %0d", n)};
-    return text == "" ? " none" : text;
+    foreach (event_log[i]) if (event_log[i].at > reset_time)
+      text = {text, $sformatf(" kind %0d block %0d,", event_log[i].kind, event_log[i].number)};
+    return text == "" ? "no event after the reset" : {"events after the reset:", text.substr(0, text.len() - 2)};
   endfunction
 
 `ifndef NETLIST
@@ -1324,8 +1340,11 @@ module tb_top
     sram_reset_held_b = dut.rst_sram;
   end
 
-  // Read data returns 8 to 24 SRAM cycles after the command.
+  // Read data returns 8 to 24 SRAM cycles after the command. Move the reset
+  // time to the reset itself, which asserts a register write after the
+  // scenario takes its time.
   always @(posedge dut.rst_proc) if (after_reset) begin
+    reset_time = $realtime;
     reset_read_gap = $realtime - last_read_time;
     reads_in_flight_at_reset = reset_read_gap < 24 * 6.25;
   end

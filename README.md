@@ -173,9 +173,6 @@ unit documents):
      registers;
    * `capture_fault_slip`: after the bit slip the next good block anchors
      one word off its trigger (known issue 9);
-   * `resets_proc` and `reset_proc_reads`: no void datagram is sent for the
-     blocks in flight at a processing reset, although the reads in flight
-     are dropped and the next good block matches;
 8. **The SRAM read budget rests on assumed figures.** With the returned
    clock the read setup margin is 0.125 ns and the hold margin 1.725 ns
    (`doc/units/sram.rst`), with the minimum pad-to-flip-flop delay and the
