@@ -47,13 +47,16 @@ controller to the pads has a cycle of its own. The DQ enable is fanned out
 before that through eight group flops, one per nine pins, and one flop per
 pin, because a single enable net across 72 pads took 4 ns of routing.
 
-None of the I/O registers, output stage flops or enable pin flops takes the
-bank reset, because one reset flop reaching the LSR input of all 98 I/O
-cells of a bank limited the SRAM clock in the full-design run. The
-``OFS1P3BX`` cells are preset at configuration and the fabric flops start
-inactive through their initial values. The controller registers that feed
-them are reset, so CE# and WE# are high and the DQ pins released from the
-second SRAM clock edge of a reset, while the forwarded clocks keep running.
+None of the I/O registers or enable pin flops takes the bank reset, because
+one reset flop reaching the LSR input of all 98 I/O cells of a bank limited
+the SRAM clock in the full-design run. The ``OFS1P3BX`` cells are preset at
+configuration and the fabric flops start inactive through their initial
+values. Only the two output stage flops of CE# and WE# take the bank reset,
+as an asynchronous preset, so that a command held in the output stage when
+the reset asserts never reaches the chips. CE# and WE# are therefore high
+from the first SRAM clock edge of a reset. The controller registers that feed
+the other stages are reset, so the DQ pins are released from the second edge,
+while the forwarded clocks keep running.
 
 Read capture
 ~~~~~~~~~~~~

@@ -5,6 +5,7 @@ module sram_pins #(
   parameter int DQ_W   = 72
 ) (
   input  logic              clk,
+  input  logic              rst,
   input  logic              clk_return,  // chip 0 clock returned from the board
 
   // fabric side, loaded into the I/O registers two edges later
@@ -25,9 +26,9 @@ module sram_pins #(
 );
 
   // Register every output once more in the fabric, so that the route from
-  // the controller to the pads is split in two cycles. These flops have no
-  // reset and start inactive at configuration, like the I/O registers, and
-  // follow the controller's reset flops one edge later.
+  // the controller to the pads is split in two cycles. These flops start
+  // inactive at configuration, like the I/O registers, and follow the
+  // controller's reset flops one edge later.
   // verilator lint_off PROCASSINIT
   logic [ADDR_W-1:0] addr_stage;
   logic              ce_n_stage = 1'b1, we_n_stage = 1'b1;
@@ -36,11 +37,20 @@ module sram_pins #(
 
   always_ff @(posedge clk) begin
     addr_stage     <= addr;
-    ce_n_stage     <= ce_n;
-    we_n_stage     <= we_n;
     dq_out_stage   <= dq_out;
     tristate_stage <= dq_tristate;
   end
+
+  // Preset CE# and WE# at once when the bank reset asserts. A command held
+  // here would otherwise reach the chips a whole cycle into the reset.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ce_n_stage <= 1'b1;
+      we_n_stage <= 1'b1;
+    end else begin
+      ce_n_stage <= ce_n;
+      we_n_stage <= we_n;
+    end
   // verilator lint_on PROCASSINIT
 
   // address and control registers

@@ -257,7 +257,7 @@ module sram_subsys
 
     if (b == 0) begin : g_pins_a
       sram_pins u_pins (
-        .clk (clk_sram), .clk_return (clk_return),
+        .clk (clk_sram), .rst (bank_rst), .clk_return (clk_return),
         .addr (io_addr), .ce_n (io_ce_n), .we_n (io_we_n),
         .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_capture (dq_capture),
         .pin_a (pin_a[b]), .pin_dq (sa_dq), .pin_clk (pin_clk[b]),
@@ -265,7 +265,7 @@ module sram_subsys
       );
     end else begin : g_pins_b
       sram_pins u_pins (
-        .clk (clk_sram), .clk_return (clk_return),
+        .clk (clk_sram), .rst (bank_rst), .clk_return (clk_return),
         .addr (io_addr), .ce_n (io_ce_n), .we_n (io_we_n),
         .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_capture (dq_capture),
         .pin_a (pin_a[b]), .pin_dq (sb_dq), .pin_clk (pin_clk[b]),

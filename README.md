@@ -166,13 +166,13 @@ unit documents):
    and each planted fault run only against the check its row names. The
    top-level scenarios set the length: 26 scenarios of 10 to 18 minutes of
    simulation each, after a 6-minute build.
-7. **Listed top-level scenarios.** These scenarios of `tests/top/run` fail and
-   are listed in `tests/known_failures.txt`, each with its reason:
-   * `resets_sram`: an SRAM command reaches the pins in the first cycles of
-     an SRAM domain reset, through the output stage ahead of the I/O
-     registers;
-   * `capture_fault_slip`: after the bit slip the next good block anchors
-     one word off its trigger (known issue 9);
+7. **A listed top-level scenario.** `capture_fault_slip` of `tests/top/run`
+   fails and is listed in `tests/known_failures.txt`: after the bit slip the
+   next good block anchors one word off its trigger (known issue 9). Six
+   more were listed until they were traced and fixed (`overrun`,
+   `phy_reset`, `registers`, `resets_proc`, `reset_proc_reads` and
+   `resets_sram`), and `runs/top-listed-scenarios.md` gives each cause and
+   fix.
 8. **The SRAM read budget rests on assumed figures.** With the returned
    clock the read setup margin is 0.125 ns and the hold margin 1.725 ns
    (`doc/units/sram.rst`), with the minimum pad-to-flip-flop delay and the
@@ -219,8 +219,7 @@ unit documents):
 18. **The SRAM output stage relies on configuration values.** The output
     and enable flip-flops ahead of the SRAM I/O registers keep the bus
     inactive after power-up through their initial values, which no netlist
-    simulation checks, and an access may reach the pins in the first two
-    cycles of an SRAM domain reset.
+    simulation checks.
 19. **The netlist smoke test runs one scenario.** `make netlist` passes the
     basic scenario on the synthesized reduced netlist (24 passed, about 35
     minutes, `runs/netlist-smoke.md`); the block RAM model returns old data
