@@ -316,15 +316,22 @@ Results
 
 The figures below come from ``tests/top/run`` at commit d633b92, eight
 scenarios at a time on a machine shared with other work, and for
-``registers``, ``overrun``, ``resets_eth`` and ``capture_fault_slip`` from a
-rerun with the testbench of commit f7321df. The check counts are the
-testbench's own. ``xcheck`` and ``--plants`` were not run.
+``resets_eth`` and ``capture_fault_slip`` from a rerun with the testbench of
+commit f7321df. ``registers``, ``overrun``, ``phy_reset``, ``resets_proc``
+and ``reset_proc_reads`` come from ``tests/top/run basic registers overrun
+phy_reset resets_proc reset_proc_reads --jobs 4`` on the RTL and testbench of
+commit e0c145f, and ``basic`` and ``resets_sram`` from ``tests/top/run
+resets_sram basic --jobs 3`` with the SRAM output stage change on top, four
+scenarios at a time. The other scenarios were not run again after these
+changes. The check counts are the testbench's own. ``xcheck`` and
+``--plants`` were not run, and the plants ``trigger``, ``report`` and
+``counter`` were run alone on the last build, where each failed its check.
 
 ====================== ====== ====== ======== ===================================================================
 Scenario               Passed Failed Wall (s) Result
 ====================== ====== ====== ======== ===================================================================
-``basic``              25     0      728      pass
-``registers``          22     1      164      listed miss, no void counted without triggers
+``basic``              25     0      563      pass
+``registers``          24     0      173      pass
 ``registers_fast``     3      0      32       pass
 ``geometry_late``      25     0      746      pass
 ``geometry_stale``     29     0      849      pass
@@ -335,18 +342,18 @@ Scenario               Passed Failed Wall (s) Result
 ``trigger_outage``     26     0      944      pass
 ``clock_loss_drift``   25     0      819      pass
 ``sram_parity``        23     0      579      pass
-``overrun``            20     5      608      listed miss, block 4 with 62 lines and 2 repeated, block 5 differs
-``phy_reset``          23     1      615      listed miss, a void datagram lost in the PHY reset
+``overrun``            25     0      472      pass
+``phy_reset``          24     0      483      pass
 ``mdio``               8      0      22       pass
 ``adc_port``           8      0      5        pass
 ``flash_update``       13     0      254      pass
 ``capture_fault_stop`` 25     0      710      pass
 ``capture_fault_slip`` 23     2      712      listed miss, block 6 anchored one word off
 ``resets_capture``     23     0      750      pass
-``resets_sram``        22     1      771      listed miss, a command at the pins in the first cycles of the reset
+``resets_sram``        23     0      568      pass
 ``resets_eth``         26     0      690      pass
-``resets_proc``        24     1      1,096    listed miss, no void datagram for the blocks in flight
-``reset_proc_reads``   25     1      1,097    listed miss, as ``resets_proc``, next block exact
+``resets_proc``        25     0      728      pass
+``reset_proc_reads``   26     0      733      pass
 ``drift_plus``         23     0      594      pass
 ``drift_minus``        23     0      598      pass
 ====================== ====== ====== ======== ===================================================================
