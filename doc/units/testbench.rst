@@ -224,8 +224,8 @@ Check                                           Fails when
 ``control outputs known after reset``           a control output is X or Z (only a four-state simulator
                                                 can see this)
 ``H and V engines in lockstep``                 the lockstep conditions of the top level fail in any cycle
-``void counter matches the void datagrams``     ``BLOCK_COUNTS``, read once it has held still for 20 µs, differs
-                                                from the number of void datagrams received by then
+``void counter matches the void datagrams``     ``BLOCK_COUNTS`` differs from the void datagrams received
+                                                between two reads of it 20 µs apart that agree
 =============================================== ==============================================================
 
 The top level's own lockstep assertions fire as ``$error``. The run script

@@ -1047,9 +1047,10 @@ module tb_top
 `ifndef NETLIST
     check("H and V engines in lockstep", lockstep_errors == 0, $sformatf("%0d cycles apart", lockstep_errors));
 `endif
-    // Read the counter until it holds still for 20 us, and only then count
-    // the void datagrams, because a void made while the checks run is
-    // counted at once and its datagram arrives about a microsecond later.
+    // A void is counted at once and its datagram arrives about a microsecond
+    // later. Count the datagrams between two counter reads 20 us apart, and
+    // take them only when both reads agree, so that every void counted by
+    // the first read has arrived and no later one has been made.
     begin
       logic [31:0] earlier;
       int          reads;
@@ -1058,12 +1059,12 @@ module tb_top
       do begin
         earlier = value;
         #20us;
+        voids = 0;
+        foreach (void_events[n]) voids += void_events[n];
         reg_read(A_COUNT_BLOCK, value);
         reads++;
       end while (value != earlier && reads < 5);
     end
-    voids = 0;
-    foreach (void_events[n]) voids += void_events[n];
     check("void counter matches the void datagrams", int'(value[15:0]) == voids - voids_before_count,
           $sformatf("counter %0d, datagrams %0d", value[15:0], voids - voids_before_count));
   endtask

@@ -46,9 +46,13 @@ lines). The failing check raced with the last arm point of the run:
     [3701220000] FAIL void counter matches the void datagrams: counter 6, datagrams 5
 
 The end checks counted the void datagrams first and read `BLOCK_COUNTS`
-microseconds later, after block 7 had been voided and counted. The check now
-reads the counter until it has held still for 20 µs and counts the void
-datagrams after that. The interface document now states that datagrams sent
+microseconds later, after block 7 had been voided and counted. A first fix
+counted the datagrams after the counter had held still for 20 µs, and
+`resets_eth` then failed the other way round (counter 5, datagrams 6), when
+block 8 was voided during the last counter read. The check now counts the
+datagrams between two counter reads 20 µs apart and takes them only when
+both reads agree, so every void counted by the first read has arrived and
+none has been made since. The interface document now states that datagrams sent
 while `CONTROL` bit 5 holds the PHY in reset are lost and count as sent, not
 in `ETH_LOSSES`.
 
