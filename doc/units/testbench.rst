@@ -314,44 +314,54 @@ Plant           Fault                                         Check that must fa
 Results
 -------
 
-The figures below come from ``tests/top/run`` at commit d633b92, eight
-scenarios at a time on a machine shared with other work, and for
-``resets_eth`` and ``capture_fault_slip`` from a rerun with the testbench of
-commit f7321df. ``registers``, ``overrun``, ``phy_reset``, ``resets_proc``
-and ``reset_proc_reads`` come from ``tests/top/run basic registers overrun
-phy_reset resets_proc reset_proc_reads --jobs 4`` on the RTL and testbench of
-commit e0c145f, and ``basic`` and ``resets_sram`` from ``tests/top/run
-resets_sram basic --jobs 3`` with the SRAM output stage change on top, four
-scenarios at a time. The other scenarios were not run again after these
-changes. The check counts are the testbench's own. ``xcheck`` and
-``--plants`` were not run, and the plants ``trigger``, ``report`` and
-``counter`` were run alone on the last build, where each failed its check.
+The figures below come from several runs on a machine shared with other
+work, seeds as in the run script. The check counts are the testbench's own.
+
+* ``basic``, ``registers``, ``phy_reset`` and ``resets_eth``: ``tests/top/run
+  resets_eth phy_reset basic registers --jobs 4`` at commit 90b01cb.
+* ``trigger_missing``, ``trigger_early`` and ``capture_fault_stop``: the
+  binary of that run, started alone with the run script's plusargs, counted
+  as the run script counts (the testbench's checks and one for a clean end).
+* ``resets_sram``: ``tests/top/run resets_sram basic --jobs 3`` at commit
+  525bef6.
+* ``overrun``, ``resets_proc`` and ``reset_proc_reads``: ``tests/top/run basic
+  registers overrun phy_reset resets_proc reset_proc_reads --jobs 4`` on the
+  RTL and testbench of commit e0c145f.
+* ``geometry_late``, ``geometry_stale``, ``trigger_outage``,
+  ``clock_loss_drift`` and ``resets_capture``: ``tests/top/run`` with the
+  other 19 scenarios at commit b1d74b2, stopped after these had ended.
+* The rest: ``tests/top/run`` at commit d633b92, and ``capture_fault_slip``
+  with the testbench of f7321df. They were not run after the changes of
+  c73171e to 90b01cb.
+
+``xcheck`` and ``--plants`` were not run. The plants ``trigger``, ``report``
+and ``counter`` were run alone, and each failed its check.
 
 ====================== ====== ====== ======== ===================================================================
 Scenario               Passed Failed Wall (s) Result
 ====================== ====== ====== ======== ===================================================================
-``basic``              25     0      563      pass
-``registers``          24     0      173      pass
+``basic``              25     0      616      pass
+``registers``          24     0      202      pass
 ``registers_fast``     3      0      32       pass
-``geometry_late``      25     0      746      pass
-``geometry_stale``     29     0      849      pass
-``trigger_missing``    22     0      681      pass
-``trigger_early``      22     0      671      pass
+``geometry_late``      25     0      523      pass
+``geometry_stale``     29     0      596      pass
+``trigger_missing``    22     0      490      pass
+``trigger_early``      22     0      540      pass
 ``trigger_late``       22     0      652      pass
 ``trigger_moved``      23     0      613      pass
-``trigger_outage``     26     0      944      pass
-``clock_loss_drift``   25     0      819      pass
+``trigger_outage``     26     0      666      pass
+``clock_loss_drift``   25     0      581      pass
 ``sram_parity``        23     0      579      pass
 ``overrun``            25     0      472      pass
-``phy_reset``          24     0      483      pass
+``phy_reset``          24     0      584      pass
 ``mdio``               8      0      22       pass
 ``adc_port``           8      0      5        pass
 ``flash_update``       13     0      254      pass
-``capture_fault_stop`` 25     0      710      pass
+``capture_fault_stop`` 25     0      582      pass
 ``capture_fault_slip`` 23     2      712      listed miss, block 6 anchored one word off
-``resets_capture``     23     0      750      pass
+``resets_capture``     23     0      518      pass
 ``resets_sram``        23     0      568      pass
-``resets_eth``         26     0      690      pass
+``resets_eth``         26     0      654      pass
 ``resets_proc``        25     0      728      pass
 ``reset_proc_reads``   26     0      733      pass
 ``drift_plus``         23     0      594      pass

@@ -87,10 +87,12 @@ of a reset. The 98 I/O cells of a bank still take no reset net.
 Before, `overrun` and `phy_reset` come from `tests/top/run overrun` and
 `tests/top/run phy_reset` on the RTL and testbench of 59d11fa (with trace
 probes added), the others from the results table of the testbench document
-(commit d633b92). After, all six and `basic` come from `tests/top/run basic
-registers overrun phy_reset resets_proc reset_proc_reads --jobs 4` at commit
-e0c145f and `tests/top/run resets_sram basic --jobs 3` with the SRAM change
-on top, seeds as in the run script.
+(commit d633b92). After, `phy_reset`, `registers`, `resets_eth` and `basic`
+come from `tests/top/run resets_eth phy_reset basic registers --jobs 4` at
+commit 90b01cb, `resets_sram` from `tests/top/run resets_sram basic --jobs 3`
+at 525bef6, and `overrun`, `resets_proc` and `reset_proc_reads` from
+`tests/top/run basic registers overrun phy_reset resets_proc
+reset_proc_reads --jobs 4` at e0c145f, seeds as in the run script.
 
 | Scenario | Before | After |
 | --- | --- | --- |
@@ -100,12 +102,14 @@ on top, seeds as in the run script.
 | `resets_proc` | 24 passed, 1 failed | 25 passed, 0 failed |
 | `reset_proc_reads` | 25 passed, 1 failed | 26 passed, 0 failed |
 | `resets_sram` | 22 passed, 1 failed | 23 passed, 0 failed |
+| `resets_eth` | 26 passed, 0 failed | 26 passed, 0 failed (25 and 1 at b1d74b2) |
 | `basic` | 25 passed, 0 failed | 25 passed, 0 failed |
 
-The new checks were each seen to fail once, on the last build, with the
-plants `trigger` (`registers`) and `report` (`resets_proc`), and the changed
-void counter check with the plant `counter` (`basic`). The other 19
-scenarios, `xcheck`, the netlist smoke test and the out-of-context timing of
-the changed units were not run after these changes. `tests/unit/eth/run`
-(9 passed) and `tests/lint/run` (2 passed) were run after the line writer
-change.
+The new checks were each seen to fail once with the plants `trigger`
+(`registers`) and `report` (`resets_proc`), and the void counter check with
+the plant `counter` (`basic`). `tests/unit/eth/run` (9 passed),
+`tests/unit/sram/run` (159 passed) and `tests/lint/run` (2 passed) were run
+after the RTL changes. Of the other scenarios, five ran at b1d74b2 and three
+at 90b01cb and passed (see the testbench document), and the rest, `xcheck`,
+the netlist smoke test, synthesis and the out-of-context timing of the
+changed units were not run after these changes.
