@@ -182,12 +182,12 @@ CONTROL
 ===== =============== ===== ==================================================
 Bit   Name            Reset Effect
 ===== =============== ===== ==================================================
-0     enable          0     the sequencer arms blocks at its block boundaries
+0     enable          0     the sequencer arms blocks at its block boundaries, which exist from the first sweep trigger after power-up
 1     capture_reset   0     holds the capture domain in reset
 2     sram_reset      0     holds the SRAM domain in reset
 3     eth_reset       0     holds the Ethernet domain in reset
 4     eth_enable      0     the Ethernet unit sends image and status datagrams
-5     phy_reset       1     drives the PHY reset pin
+5     phy_reset       1     drives the PHY reset pin, datagrams sent meanwhile are lost (see Losses at resets)
 6     adc_sync        0     drives the ADC sync pin
 8     proc_reset      —     writing 1 requests a processing-domain reset, reads 0
 ===== =============== ===== ==================================================
@@ -293,9 +293,19 @@ Kind  Name           Meaning and cause
 2     fault          capture fault that voided nothing, cause 8 + capture cause
 3     SRAM down      ``sram_ready`` fell, voids follow
 4     refused        commit refused, cause 1 RVP, 2 tables
-5     reset          the processing domain left reset, number 0
-6     done           the block's pass 3 ended
+5     reset          the processing domain left reset, number 0, blocks in flight voided
+6     done           the block's pass 3 ended and its last image sample left the engines
 ===== ============== ===========================================================
+
+A processing-domain reset voids every block in flight, which is the block in
+capture, a captured block waiting for its passes and the block in its passes.
+No void event is sent for them, because the reset clears the sequencer that
+holds their numbers. The reset event is their report, and it is the first
+status datagram after the reset, because events queued before it are lost
+(and counted). ``BLOCK_COUNTS`` restarts at 0 with the other registers, and
+the first block armed after the reset is numbered 0 again. When the reset
+event arrives, treat every block number that has had neither a done nor a
+void event as void.
 
 ===== ==============================================================
 Cause Reason a block was voided
@@ -339,6 +349,14 @@ voids, and is neither dropped nor counted. The two-word event queue of the
 register file is cleared by a processing reset, and the words in it are not
 counted. The counts are exact when a reset lasts longer than 200 ns, which
 every reset of the design does (a processing reset lasts at least 2.5 µs).
+
+A PHY reset is not a domain reset. The unit goes on sending while
+``CONTROL`` bit 5 holds the PHY in reset, the PHY drops those datagrams, and
+they count as sent in ``ETH_COUNTS`` and not in ``ETH_LOSSES``. You see them
+as a network loss, and ``ETH_COUNTS`` bits 15 to 0 less the datagrams you
+received gives their number. To lose none, clear bit 4 before you set bit 5,
+because queued lines and events wait while bit 4 is low, and set it again
+once the PHY's link is up.
 
 Resets and the first cycle after them
 -------------------------------------

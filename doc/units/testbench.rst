@@ -145,8 +145,10 @@ Run                    Stimulus                          Expected
 ``resets_proc``        ``proc_reset`` while F+1 is in    an ``ID`` read in the first cycle after a processing
                        its passes and F+2 is captured    reset answered, F exact before the reset, ``ID``
                                                          read 0 during it, ``CONTROL`` at its reset value,
-                                                         the blocks in flight reported voided, then after
-                                                         the ports are programmed again block 2 exact
+                                                         the reset event the first status datagram after
+                                                         the reset and no void or done event for the
+                                                         blocks in flight, then after the ports are
+                                                         programmed again block 2 exact
 ``reset_proc_reads``   ``proc_reset`` just after a read  as ``resets_proc`` without the first-cycle search,
                        batch of pass 1 of F+1 is issued  and SRAM reads in flight when the reset asserted
                                                          (review case C3)
@@ -156,7 +158,8 @@ Run                    Stimulus                          Expected
                                                          F form one gap, F+1 exact
 ====================== ================================= =====================================================
 
-Ports without blocks (the ADC model is stopped, so these run in seconds):
+Ports without blocks (the ADC model is stopped, so these run in seconds, except
+``registers``, which restarts it for its last check):
 
 ====================== =====================================================================================
 Run                    Expected
@@ -167,8 +170,10 @@ Run                    Expected
                        ``irq`` following, RO registers unchanged by a write, WO registers and the windows
                        read 0, 14 unmapped addresses read 0 and their writes change no register, a frame
                        with an unknown command ignored, a word cut short discarded while the word before
-                       it stands, cut headers and a cut read leave the next frame intact, and a void
-                       counted in ``BLOCK_COUNTS`` and cleared by a write
+                       it stands, cut headers and a cut read leave the next frame intact, no void
+                       while the sequencer is enabled before the first sweep trigger, and once the ADC
+                       model restarts, a void (no RVP part) counted in ``BLOCK_COUNTS`` and cleared by
+                       a write
 ``registers_fast``     40 ``ID`` reads and ten 7-word burst reads at 25 MHz SCK, each frame started at a
                        random phase of the processing clock
 ``mdio``               a write reaches the PHY model, a read returns its register, a start while busy is
@@ -190,15 +195,16 @@ write frame at 25 MHz (2.24 µs) outlasts an ADC frame (1.92 µs). PROGRAMN and
 the device's choice of image are not modeled, so the boot sequence is
 simulated up to the marker read.
 
-Two expectations are not yet fixed by the interface document, and each is
-written in one function of the testbench so that it can follow it:
+Two expectations follow the interface document (Losses at resets, and the
+events), and each is written in one function of the testbench:
 
 * ``lines_lost_counter`` reads the count of lines lost at an Ethernet reset
-  from the lines dropped field of ``ETH_COUNTS``. Every missing line must be
-  counted, because the architecture has image lines dropped and counted until
-  the reset ends.
-* ``proc_reset_losses_reported`` expects a void datagram for each block in
-  flight at a processing reset, because every voided block is reported.
+  from the lines dropped field of ``ETH_COUNTS`` and the lines field of
+  ``ETH_LOSSES``. Every missing line must be counted.
+* ``proc_reset_losses_reported`` expects the reset event as the only report
+  of the blocks in flight at a processing reset. It must be the first status
+  datagram after the reset (taken at the rise of ``rst_proc``), and no void
+  or done event may name a block in flight.
 
 Every scenario with blocks ends with these checks:
 
@@ -218,7 +224,8 @@ Check                                           Fails when
 ``control outputs known after reset``           a control output is X or Z (only a four-state simulator
                                                 can see this)
 ``H and V engines in lockstep``                 the lockstep conditions of the top level fail in any cycle
-``void counter matches the void datagrams``     ``BLOCK_COUNTS`` differs from the number of void datagrams
+``void counter matches the void datagrams``     ``BLOCK_COUNTS`` differs from the void datagrams received
+                                                between two reads of it 20 µs apart that agree
 =============================================== ==============================================================
 
 The top level's own lockstep assertions fire as ``$error``. The run script
@@ -296,6 +303,10 @@ Plant           Fault                                         Check that must fa
 ``id``          wrong expected ``ID``                         ``register port answers with the ID``
 ``counter``     expected void count off by one                ``void counter matches``
 ``lockstep``    azimuth ready forced apart for two cycles     ``H and V engines in lockstep``
+``trigger``     ``registers`` with the ADC model left running ``no arm point before the first sweep
+                                                              trigger``
+``report``      ``resets_proc`` taking every event since      ``blocks in flight at the processing reset
+                power-up as after the reset                   reported by the reset event alone``
 ``xcheck``      an uninitialized byte mixed into the          the two-seed comparison
                 signature
 =============== ============================================= =========================================
@@ -303,39 +314,56 @@ Plant           Fault                                         Check that must fa
 Results
 -------
 
-The figures below come from ``tests/top/run`` at commit d633b92, eight
-scenarios at a time on a machine shared with other work, and for
-``registers``, ``overrun``, ``resets_eth`` and ``capture_fault_slip`` from a
-rerun with the testbench of commit f7321df. The check counts are the
-testbench's own. ``xcheck`` and ``--plants`` were not run.
+The figures below come from several runs on a machine shared with other
+work, seeds as in the run script. The check counts are the testbench's own.
+
+* ``basic``, ``registers``, ``phy_reset`` and ``resets_eth``: ``tests/top/run
+  resets_eth phy_reset basic registers --jobs 4`` at commit 90b01cb.
+* ``trigger_missing``, ``trigger_early`` and ``capture_fault_stop``: the
+  binary of that run, started alone with the run script's plusargs, counted
+  as the run script counts (the testbench's checks and one for a clean end).
+* ``resets_sram``: ``tests/top/run resets_sram basic --jobs 3`` at commit
+  525bef6.
+* ``overrun``, ``resets_proc`` and ``reset_proc_reads``: ``tests/top/run basic
+  registers overrun phy_reset resets_proc reset_proc_reads --jobs 4`` on the
+  RTL and testbench of commit e0c145f.
+* ``geometry_late``, ``geometry_stale``, ``trigger_outage``,
+  ``clock_loss_drift`` and ``resets_capture``: ``tests/top/run`` with the
+  other 19 scenarios at commit b1d74b2, stopped after these had ended.
+* The rest: ``tests/top/run`` at commit d633b92, and ``capture_fault_slip``
+  with the testbench of f7321df. They were not run after the changes of
+  c73171e to 90b01cb.
+
+``xcheck`` and ``--plants`` were not run. The plants ``trigger``, ``report``
+and ``counter`` were run alone, and each failed its check.
 
 ====================== ====== ====== ======== ===================================================================
 Scenario               Passed Failed Wall (s) Result
 ====================== ====== ====== ======== ===================================================================
-``basic``              25     0      728      pass
-``registers``          22     1      164      listed miss, no void counted without triggers
+``basic``              25     0      616      pass
+``registers``          24     0      202      pass
 ``registers_fast``     3      0      32       pass
-``geometry_late``      25     0      746      pass
-``geometry_stale``     29     0      849      pass
-``trigger_missing``    22     0      681      pass
-``trigger_early``      22     0      671      pass
+``geometry_late``      25     0      523      pass
+``geometry_stale``     29     0      596      pass
+``trigger_missing``    22     0      490      pass
+``trigger_early``      22     0      540      pass
 ``trigger_late``       22     0      652      pass
 ``trigger_moved``      23     0      613      pass
-``trigger_outage``     26     0      944      pass
-``clock_loss_drift``   25     0      819      pass
+``trigger_outage``     26     0      666      pass
+``clock_loss_drift``   25     0      581      pass
 ``sram_parity``        23     0      579      pass
-``overrun``            20     5      608      listed miss, block 4 with 62 lines and 2 repeated, block 5 differs
-``phy_reset``          23     1      615      listed miss, a void datagram lost in the PHY reset
+``overrun``            25     0      472      pass
+``phy_reset``          24     0      584      pass
 ``mdio``               8      0      22       pass
 ``adc_port``           8      0      5        pass
 ``flash_update``       13     0      254      pass
-``capture_fault_stop`` 25     0      710      pass
+``capture_fault_stop`` 25     0      582      pass
 ``capture_fault_slip`` 23     2      712      listed miss, block 6 anchored one word off
-``resets_capture``     23     0      750      pass
-``resets_sram``        22     1      771      listed miss, a command at the pins in the first cycles of the reset
-``resets_eth``         26     0      690      pass
-``resets_proc``        24     1      1,096    listed miss, no void datagram for the blocks in flight
-``reset_proc_reads``   25     1      1,097    listed miss, as ``resets_proc``, next block exact
+``resets_capture``     23     0      518      pass
+``resets_sram``        23     0      568      pass
+``resets_eth``         26     0      654      pass
+``resets_proc``        25     0      728      pass
+``reset_proc_reads``   26     0      733      pass
 ``drift_plus``         23     0      594      pass
 ``drift_minus``        23     0      598      pass
 ====================== ====== ====== ======== ===================================================================

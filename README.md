@@ -85,7 +85,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Item | Result | Run |
 |---|---|---|
 | Quality, full size, 8 targets near to far range, both swath edges, non-zero centroid, both channels | met: worst loss 0.063 dB, worst phase 0.62 degrees (targets 0.5 dB, 3 degrees) | `make quality`, `runs/quality.md`, tree on top of 00327c5 |
-| RTL against the model, reduced size | 26 scenarios, 19 pass with every image byte equal to the model where they have images; 7 fail and are listed (known issue 7) | `tests/top/run` at commit d633b92, with the testbench fixes of f7321df rerun for four scenarios |
+| RTL against the model, reduced size | 26 scenarios, 25 pass with every image byte equal to the model where they have images; 1 fails and is listed (known issue 7) | `tests/top/run` at commit d633b92, with 16 scenarios rerun between e0c145f and 90b01cb after the fixes of `runs/top-listed-scenarios.md` (the testbench document names each run) |
 | Netlist smoke test, reduced size | met: basic scenario on the synthesized netlist of the whole top level, 24 passed, every image byte equal | `make netlist`, `runs/netlist-smoke.md`, commit 399deb4 |
 | Unit tests against the model | met for every unit at reduced and full size | `make test`, suites under `tests/unit/` |
 | Protocol models | met: no error in the block protocol model and in the bank pipeline model with both resets, reads in flight and the trained read latency; every planted rule gives a counterexample | `make model`, `doc/units/sram.rst` |
@@ -170,24 +170,13 @@ unit documents):
    and each planted fault run only against the check its row names. The
    top-level scenarios set the length: 26 scenarios of 10 to 18 minutes of
    simulation each, after a 6-minute build.
-7. **Listed top-level scenarios.** These scenarios of `tests/top/run` fail and
-   are listed in `tests/known_failures.txt`, each with its reason:
-   * `registers`: with the sequencer enabled and no sweep triggers no block
-     is armed, so no void is counted, because arm points now come from the
-     capture domain's counted boundary;
-   * `resets_sram`: an SRAM command reaches the pins in the first cycles of
-     an SRAM domain reset, through the output stage ahead of the I/O
-     registers;
-   * `capture_fault_slip`: after the bit slip the next good block anchors
-     one word off its trigger (known issue 9);
-   * `resets_proc` and `reset_proc_reads`: no void datagram is sent for the
-     blocks in flight at a processing reset, although the reads in flight
-     are dropped and the next good block matches;
-   * `overrun`: the block whose bank is busy is voided and its bank is not
-     written, but the held block loses two lines and the next block differs
-     from the model; the cause is not found;
-   * `phy_reset`: the testbench does not yet allow for a void datagram lost
-     while the PHY is held in reset.
+7. **A listed top-level scenario.** `capture_fault_slip` of `tests/top/run`
+   fails and is listed in `tests/known_failures.txt`: after the bit slip the
+   next good block anchors one word off its trigger (known issue 9). Six
+   more were listed until they were traced and fixed (`overrun`,
+   `phy_reset`, `registers`, `resets_proc`, `reset_proc_reads` and
+   `resets_sram`), and `runs/top-listed-scenarios.md` gives each cause and
+   fix.
 8. **The SRAM read budget rests on assumed figures.** With the returned
    clock the read setup margin is 0.125 ns and the hold margin 1.725 ns
    (`doc/units/sram.rst`), with the minimum pad-to-flip-flop delay and the
@@ -210,9 +199,10 @@ unit documents):
     a chain and would free 4 multipliers; with routing congestion the
     limiting resource, it stays on multipliers (110 of the 140 allowed).
 13. **Some reset losses are not counted**: a line being written when the
-    processing domain resets (its block is voided anyway) and the register
-    file's two-word event queue at a processing reset. The counts are exact
-    for resets longer than 200 ns.
+    processing domain resets (its block is voided anyway), the register
+    file's two-word event queue at a processing reset, and datagrams sent
+    while `CONTROL` bit 5 holds the PHY in reset, which count as sent. The
+    counts are exact for resets longer than 200 ns.
 14. **Capture boundary limits.** The grid does not follow a trigger whose
     phase moves for good (a short capture reset moves it); until two arm
     points have been counted after power-up a clock loss loses the boundary;
@@ -230,8 +220,7 @@ unit documents):
 18. **The SRAM output stage relies on configuration values.** The output
     and enable flip-flops ahead of the SRAM I/O registers keep the bus
     inactive after power-up through their initial values, which no netlist
-    simulation checks, and an access may reach the pins in the first two
-    cycles of an SRAM domain reset.
+    simulation checks.
 19. **The netlist smoke test runs one scenario.** `make netlist` passes the
     basic scenario on the synthesized reduced netlist (24 passed, about 35
     minutes, `runs/netlist-smoke.md`); the block RAM model returns old data
