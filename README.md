@@ -72,6 +72,15 @@ Full-size and release runs are make targets outside CI:
 | `make model` | the two Murphi models (Debian package `rumur`) |
 | `make release` | everything above from a clean checkout |
 
+Synthesis (`flow/synth.sh`) keeps every flop behind a kept wire as a cell
+of its own, so that copies made on purpose (unit reset releases, the SRAM
+enable fan-out, the engine abort copies) are not merged. Two steps then
+edit the netlist: `flow/carry_ends.py` opens unused carry chain ends that
+nextpnr would otherwise pad with a feed-in and a feed-out cell each, and
+`flow/replicate.py` gives each unit its own copy of a processing-clock flop
+whose loads span several units. `tests/unit/edits` proves both edits
+equivalent on small cases.
+
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh clone. Synthesis is redone only when the content of its
 inputs changes.
@@ -96,13 +105,15 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Line coverage by the top-level scenarios | met: 97.5% of 2,730 lines overall; control 95.9%, Ethernet 93.5%, SRAM 97.9%, capture 98.4%, every other unit 100%; 97.3% without the two unknown-state runs (known issue 5) | `make coverage`, `runs/coverage.md`, commit 59d11fa, 26 scenarios and both unknown-state seeds |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard, returned SRAM clocks on PCLK inputs, trigger in bank 3 | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read +0.125 ns setup with the returned clock, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, `doc/units/capture.rst` |
-| Utilization, full size | 63,545 TRELLIS_COMB (76%; 78.6% with the reserved block), 53,092 FF, 161 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins | `runs/pnr-04-full-design.md` |
-| Capture clock, 75 MHz | not routed on the fourth run: 65.9 to 84.8 MHz estimated after placement; met routed on the third run (90.9 and 95.8 MHz) | same |
-| Processing clock, 100 MHz | missed: 56.8 to 62.5 MHz estimated after placement on the fourth run, 67.2 and 68.1 MHz routed on the third | same |
-| SRAM clock, 160 MHz, and the returned read clocks | missed: 90.0 to 117.7 MHz (SRAM clock) and 117.4 to 205.8 MHz (read capture) estimated after placement on the fourth run | same |
-| Ethernet clock, 125 MHz | not routed on the fourth run: 130.1 to 148.1 MHz estimated after placement; met routed on the third run (129.1 and 136.3 MHz) | same |
-| Hold and routed crossings | not run on the fourth run, which has no routed seed; on the third run every clock passed hold (worst +347 ps) and all 42 bounded crossings held | `make signoff` |
-| Bitstream | not packed from the fourth run; the third run packed (`ecppack --compress`, 1.7 MB) | same |
+| Utilization, full size | 59,940 TRELLIS_COMB with the reserved block (71.7%), 58,336 FF, 161 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins | `runs/pnr-06-full-design.md`, netlist of commit 58c3f8d |
+| Four seeds routed | missed: seed 4 routed, seeds 1 to 3 diverged in the router (known issue 1) | same |
+| Capture clock, 75 MHz | met: 87.0 MHz on seed 4 (79.8 MHz on seed 2 of the fifth run) | same, `runs/pnr-05-full-design.md` |
+| Processing clock, 100 MHz | missed: 66.2 MHz on seed 4 (74.2 MHz on the fifth run) | same |
+| SRAM clock, 160 MHz, and the returned read clocks | SRAM clock missed: 100.0 MHz on seed 4 (135.7 MHz on the fifth run); read capture met, 197.8 and 251.0 MHz | same |
+| Ethernet clock, 125 MHz | missed: 119.7 MHz on seed 4 (111.9 MHz on the fifth run, before the Ethernet FIFO fixes) | same |
+| Hold and routed crossings | met on the routed seed: every clock passes hold (worst +347 ps) and all 51 bounded crossings of 111 listed are within bound, on seed 4 of the sixth run and seed 2 of the fifth | `make signoff` checks |
+| Bitstream | packs from seed 4 (`ecppack --compress`, 1.7 MB) | `runs/pnr-06-full-design.md` |
+| CI, clean checkout | 1,167 passed, 0 failed, one listed miss, 29.3 minutes (known issue 6) | `.ci/run` on a fresh clone of commit 58c3f8d with an empty home |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
 unit documents):
@@ -123,22 +134,31 @@ unit documents):
 
 ## Known issues
 
-1. **Timing is not met at full size.** On the fourth run (netlist of commit 0da8a11, `runs/pnr-04-full-design.md`) no seed finished routing; after placement nextpnr estimated 56.8 to 62.5 MHz for the processing clock and 90.0 to 117.7 MHz for the SRAM clock. The third run (commit 03720e6) routed two seeds at 67.2 and 68.1 MHz (processing) and 66.1 and 59.5 MHz (SRAM), with capture and Ethernet met. The design now packs to
-   63,545 LUT4 cells (76% of the device, 78.6% with the reserved block), above
-   the static placer's 70% target density, and routing congestion is the
-   main obstacle: on the fourth run the router reached its lowest overuse (296 wires on seed 4) after about 35 iterations and then diverged on every seed. Three attempts have changed the design for
-   timing (register slices between units, per-bank SRAM resets, per-unit
-   processing resets with registered readiness and per-channel stream
-   copies), each measured in `runs/pnr-0*.md`. The next steps are LUT
-   reductions in the range unit and the FFTs, and a floorplan that keeps
-   each channel's engines together.
-2. **Hold and the routed crossing bounds are shown on the third run only.**
-   `flow/hold_check.py` now follows every clock of the full design and names
-   any cell it cannot trace, and `flow/cdc_routed.py` checks that the routed
-   design comes from the netlist whose crossings it bounds. On seeds 1 and 3
-   of the third run (RTL 03720e6) every clock passed hold (worst +347 ps) and
-   all 42 bounded crossings were within bound. No seed of the fourth run routed, so neither check has run on the current netlist, and the returned-clock crossings are checked only on the test designs. The hold check
-   does not include clock-spine skew, for which nextpnr has no figure.
+1. **Timing is not met at full size, and three of four seeds do not route.**
+   On the sixth run (netlist of commit 58c3f8d, `runs/pnr-06-full-design.md`)
+   seed 4 routed with capture met (87.0 MHz), processing at 66.2 of 100 MHz,
+   SRAM at 100.0 of 160 MHz and Ethernet at 119.7 of 125 MHz; seeds 1 to 3
+   diverged in router2 after reaching their lowest overuse. The fifth run
+   (8e2e8b0) routed one seed of four at 74.2 MHz processing and 135.7 MHz
+   SRAM. Both runs are limited by single flops routed across the device: the
+   capture abort into the range unit's phase rotator, whose own control is
+   spread over 40 rows, and each SRAM bank's reset into the flops beside its
+   pads. Since the fourth run the packed design fell from 78.6% to 71.7% of
+   the LUT sites, after the carry chain ends were opened and the reserved
+   block cut to what the upgrade needs, and synthesis no longer merges the
+   per-unit resets, the SRAM enable tree and the engine abort copies, which
+   had each been folded into one flop. Out of context every unit meets a
+   third above its clock. Two seeds with the router1 algorithm were started
+   and did not finish in the session. No release has been made, because the
+   four-seed sign-off is not met.
+2. **Hold and the routed crossing bounds are shown on one seed per run.**
+   `flow/hold_check.py` follows every clock of the full design and names any
+   cell it cannot trace, and `flow/cdc_routed.py` checks that the routed
+   design comes from the netlist whose crossings it bounds, with the
+   floorplan's placeholder cells left out. Both pass on seed 4 of the sixth
+   run and on seed 2 of the fifth (whose placement failed nextpnr's validity
+   check at one tile and gives no valid bitstream). The hold check does not
+   include clock-spine skew, for which nextpnr has no figure.
 3. **The floorplan keeps only the reserved block.** The reserved block is
    held free in every run by fixed empty cells. Region constraints for the
    bank controllers, the capture unit and the H and V halves did not place
@@ -165,11 +185,9 @@ unit documents):
    unknown-state runs, and without those runs the figure is 97.3%. Each
    uncovered line and its reason is in `runs/coverage.md`.
 6. **CI takes longer than the 20-minute aim**: a clean checkout of commit
-   abde27c took 31.7 minutes (`make test` wall time 1,900 s, 1,139 passed,
-   0 failed, seven listed misses), with the suites side by side on 15 cores
-   and each planted fault run only against the check its row names. The
-   top-level scenarios set the length: 26 scenarios of 10 to 18 minutes of
-   simulation each, after a 6-minute build.
+   58c3f8d took 29.3 minutes (wall time 1,758 s, 1,167 passed, 0 failed, one
+   listed miss), with the suites side by side on 15 cores. The top-level
+   scenarios and full-size synthesis set the length.
 7. **A listed top-level scenario.** `capture_fault_slip` of `tests/top/run`
    fails and is listed in `tests/known_failures.txt`: after the bit slip the
    next good block anchors one word off its trigger (known issue 9). Six
@@ -191,7 +209,7 @@ unit documents):
    rises mid-word.
 10. **Out-of-context timing** now meets the one-third margin in every unit
     on seeds 1 to 3 (unit documents).
-11. **LUT use is above the customer's estimates** for the range unit (12,016
+11. **LUT use is above the customer's estimates** for the range unit (12,019
     against 9,700 LUT-equivalents), the azimuth engines and the register
     port, sequencer and flash engine. The estimates are not targets.
 12. **The Doppler chains build the W_8 stage on multipliers**, where the

@@ -43,7 +43,7 @@ nextpnr's estimates after placement, not routed figures.
 
 ## Placement of seed 2
 
-`pnr-04-placement.png` shows seed 2 placed without routing (orange range
+A placement picture of seed 2, placed without routing, was kept here until the sixth run replaced it (orange range
 unit, dark and light blue H and V Doppler chains, dark and light pink H and
 V azimuth engines, amber SRAM controllers, green capture, purple register
 port, black Ethernet, grey the rest of each channel, detection included, pale green the reserved block). The
