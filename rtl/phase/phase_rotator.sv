@@ -104,6 +104,9 @@ module phase_rotator
   assign a_hit       = abort && a_tag.block == abort_block;
   assign a_wait_next = in_fire ? in_alive && in_start : a_wait && !a_go && !a_hit;
 
+  // Load the block words with every sample, so that the abort stays off
+  // their wide enable. The generator reads them only with a starting sample,
+  // which is loaded on the same edge.
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid <= 1'b0;
@@ -120,7 +123,7 @@ module phase_rotator
       a_data  <= in_data;
       a_tag   <= in_tag;
       a_user  <= in_user;
-      if (in_start) a_block_coef <= block_coef;
+      a_block_coef <= block_coef;
     end else if (a_hit) begin
       a_alive <= 1'b0;
     end

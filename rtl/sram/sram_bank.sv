@@ -9,6 +9,7 @@ module sram_bank #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_enable,   // copy of rst that leaves reset on the same edge
   input  logic               flush,        // processing domain in reset, synchronized
   input  logic               capture_started,
   output logic               ready,        // trained and no flush in progress
@@ -274,8 +275,8 @@ module sram_bank #(
   // verilator lint_off PROCASSINIT
   (* keep *) logic [71:0] enable_pin_n = '1;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) enable_group_n <= '1;
+  always_ff @(posedge clk or posedge rst_enable)
+    if (rst_enable) enable_group_n <= '1;
     else     enable_group_n <= {8{~cmd_write}};
 
   always_ff @(posedge clk)
