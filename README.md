@@ -105,15 +105,15 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Line coverage by the top-level scenarios | met: 97.5% of 2,730 lines overall; control 95.9%, Ethernet 93.5%, SRAM 97.9%, capture 98.4%, every other unit 100%; 97.3% without the two unknown-state runs (known issue 5) | `make coverage`, `runs/coverage.md`, commit 59d11fa, 26 scenarios and both unknown-state seeds |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard, returned SRAM clocks on PCLK inputs, trigger in bank 3 | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read +0.125 ns setup with the returned clock, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, `doc/units/capture.rst` |
-| Utilization, full size | 59,940 TRELLIS_COMB with the reserved block (71.7%), 58,336 FF, 161 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins | `runs/pnr-06-full-design.md`, netlist of commit 58c3f8d |
-| Four seeds routed | missed: seed 4 routed, seeds 1 to 3 diverged in the router (known issue 1) | same |
-| Capture clock, 75 MHz | met: 87.0 MHz on seed 4 (79.8 MHz on seed 2 of the fifth run) | same, `runs/pnr-05-full-design.md` |
-| Processing clock, 100 MHz | missed: 66.2 MHz on seed 4 (74.2 MHz on the fifth run) | same |
-| SRAM clock, 160 MHz, and the returned read clocks | SRAM clock missed: 100.0 MHz on seed 4 (135.7 MHz on the fifth run); read capture met, 197.8 and 251.0 MHz | same |
-| Ethernet clock, 125 MHz | missed: 119.7 MHz on seed 4 (111.9 MHz on the fifth run, before the Ethernet FIFO fixes) | same |
-| Hold and routed crossings | met on the routed seed: every clock passes hold (worst +347 ps) and all 51 bounded crossings of 111 listed are within bound, on seed 4 of the sixth run and seed 2 of the fifth | `make signoff` checks |
-| Bitstream | packs from seed 4 (`ecppack --compress`, 1.7 MB) | `runs/pnr-06-full-design.md` |
-| CI, clean checkout | 1,167 passed, 0 failed, one listed miss, 29.3 minutes (known issue 6) | `.ci/run` on a fresh clone of commit 58c3f8d with an empty home |
+| Utilization, full size | 59,940 TRELLIS_COMB with the reserved block (71.7%), 58,336 FF, 161 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins | `runs/pnr-07-full-design.md`, netlist of the RTL of commit 58c3f8d |
+| Four seeds routed | missed: seeds 1, 2 and 4 routed with router1, seed 3 still routing when recorded (known issue 1) | `runs/pnr-07-full-design.md` |
+| Capture clock, 75 MHz | met: 104.8, 98.3 and 101.9 MHz on seeds 1, 2 and 4 | same |
+| Processing clock, 100 MHz | missed: 88.4, 84.5 and 83.7 MHz on seeds 1, 2 and 4 | same |
+| SRAM clock, 160 MHz, and the returned read clocks | SRAM clock missed: 126.3, 128.6 and 120.3 MHz on seeds 1, 2 and 4; read capture met, at least 167.9 and 275.9 MHz | same |
+| Ethernet clock, 125 MHz | met: 179.8, 176.0 and 172.4 MHz on seeds 1, 2 and 4 | same |
+| Hold and routed crossings | met on every routed seed: every clock passes hold (worst +347 ps) and all 51 bounded crossings of 111 listed are within bound, on seeds 1, 2 and 4 of the seventh run | `make signoff SEEDS="1 2 4"` |
+| Bitstream | packs from seeds 1, 2 and 4 (`ecppack --compress`) | `runs/pnr-07-full-design.md` |
+| CI, clean checkout | 1,167 passed, 0 failed, one listed miss, 20.4 minutes (known issue 6) | `.ci/run` on a fresh clone of commit 9d310e4 with an empty home |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
 unit documents):
@@ -134,30 +134,26 @@ unit documents):
 
 ## Known issues
 
-1. **Timing is not met at full size, and three of four seeds do not route.**
-   On the sixth run (netlist of commit 58c3f8d, `runs/pnr-06-full-design.md`)
-   seed 4 routed with capture met (87.0 MHz), processing at 66.2 of 100 MHz,
-   SRAM at 100.0 of 160 MHz and Ethernet at 119.7 of 125 MHz; seeds 1 to 3
-   diverged in router2 after reaching their lowest overuse. The fifth run
-   (8e2e8b0) routed one seed of four at 74.2 MHz processing and 135.7 MHz
-   SRAM. Both runs are limited by single flops routed across the device: the
-   capture abort into the range unit's phase rotator, whose own control is
-   spread over 40 rows, and each SRAM bank's reset into the flops beside its
-   pads. Since the fourth run the packed design fell from 78.6% to 71.7% of
-   the LUT sites, after the carry chain ends were opened and the reserved
-   block cut to what the upgrade needs, and synthesis no longer merges the
-   per-unit resets, the SRAM enable tree and the engine abort copies, which
-   had each been folded into one flop. Out of context every unit meets a
-   third above its clock. Two seeds with the router1 algorithm were started
-   and did not finish in the session. No release has been made, because the
-   four-seed sign-off is not met.
-2. **Hold and the routed crossing bounds are shown on one seed per run.**
+1. **The processing and SRAM clocks are not met at full size, and one seed
+   of four had not routed.** On the seventh run (netlist of the RTL of
+   commit 58c3f8d, router1, `runs/pnr-07-full-design.md`) seeds 1, 2 and 4
+   routed with capture, Ethernet and both read capture clocks met,
+   processing at 88.4, 84.5 and 83.7 of 100 MHz and SRAM at 126.3, 128.6
+   and 120.3 of 160 MHz. Seed 3 was still routing when the run was
+   recorded. Router2 had diverged on three of four seeds of the same
+   placement, so `flow/pnr.sh` now uses router1. The limiting paths are
+   the capture abort through the range unit's phase rotator and reorder
+   buffer, and each SRAM bank's reset reaching the flops beside its pads.
+   Commit 9d310e4 changes both the rotator's block-word enable and the bank
+   reset release; it passes the unit tests and CI but has not been placed.
+   The capture abort still reaches the whole range unit from one flop. No
+   release has been made, because the four-seed sign-off is not met.
+2. **Hold and the routed crossing bounds are shown on the routed seeds only.**
    `flow/hold_check.py` follows every clock of the full design and names any
    cell it cannot trace, and `flow/cdc_routed.py` checks that the routed
    design comes from the netlist whose crossings it bounds, with the
-   floorplan's placeholder cells left out. Both pass on seed 4 of the sixth
-   run and on seed 2 of the fifth (whose placement failed nextpnr's validity
-   check at one tile and gives no valid bitstream). The hold check does not
+   floorplan's placeholder cells left out. Both pass on seeds 1, 2 and 4 of
+   the seventh run. The hold check does not
    include clock-spine skew, for which nextpnr has no figure.
 3. **The floorplan keeps only the reserved block.** The reserved block is
    held free in every run by fixed empty cells. Region constraints for the
@@ -185,9 +181,10 @@ unit documents):
    unknown-state runs, and without those runs the figure is 97.3%. Each
    uncovered line and its reason is in `runs/coverage.md`.
 6. **CI takes longer than the 20-minute aim**: a clean checkout of commit
-   58c3f8d took 29.3 minutes (wall time 1,758 s, 1,167 passed, 0 failed, one
-   listed miss), with the suites side by side on 15 cores. The top-level
-   scenarios and full-size synthesis set the length.
+   9d310e4 took 20.4 minutes (1,167 passed, 0 failed, one listed miss),
+   with the suites side by side on 15 cores and two place-and-route runs
+   sharing the machine. The top-level scenarios and full-size synthesis
+   set the length.
 7. **A listed top-level scenario.** `capture_fault_slip` of `tests/top/run`
    fails and is listed in `tests/known_failures.txt`: after the bit slip the
    next good block anchors one word off its trigger (known issue 9). Six

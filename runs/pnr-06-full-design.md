@@ -35,7 +35,7 @@ On seed 4 every clock meets hold (worst +347 ps, 116,468 processing-clock
 register inputs among them) and all 51 bounded crossings are within bound
 (`make signoff` checks, 111 crossings listed). The floorplan check passed
 with no design cell in the reserved block. The bitstream packs
-(`ecppack --compress`, 1.7 MB). `pnr-06-placement.png` shows this seed.
+(`ecppack --compress`, 1.7 MB). The placement picture of this seed was replaced by that of the seventh run.
 
 ## Cause
 
