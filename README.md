@@ -145,7 +145,9 @@ unit documents):
    the capture abort through the range unit's phase rotator and reorder
    buffer, and each SRAM bank's reset reaching the flops beside its pads.
    Commit 9d310e4 changes both the rotator's block-word enable and the bank
-   reset release; it passes the unit tests and CI but has not been placed.
+   reset release. Its netlist routed on all four seeds, with processing met
+   on seeds 2 and 3 (104.4 and 101.3 MHz) and SRAM at 152.3 MHz at best;
+   hold and crossing bounds were not run on those seeds.
    The capture abort still reaches the whole range unit from one flop. No
    release has been made, because the four-seed sign-off is not met.
 2. **Hold and the routed crossing bounds are shown on the routed seeds only.**

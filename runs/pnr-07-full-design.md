@@ -57,3 +57,19 @@ the same edge, one for the controller and one for the pad-side flops.
 Both pass the phase and SRAM unit tests, lint and six top-level scenarios,
 but are not in this run's netlist. The capture abort still needs a copy
 per range sub-block.
+
+## Netlist of commit 9d310e4
+
+The same flow on the netlist of commit 9d310e4 (router1, seeds 1 to 4)
+routed all four seeds. The processing clock is met on seeds 2 and 3, the
+SRAM clock is missed on all four, and capture is missed on seed 1. Hold,
+crossing bounds and the reserved block check were not run on these seeds.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| capture | 75 | 70.9 | 109.3 met | 102.5 met | 103.5 met |
+| processing | 100 | 92.1 | 104.4 met | 101.3 met | 96.0 |
+| SRAM | 160 | 138.4 | 152.3 | 147.4 | 152.0 |
+| SRAM A read capture | 160 | 271.7 met | 241.7 met | 186.0 met | 194.1 met |
+| SRAM B read capture | 160 | 214.1 met | 308.8 met | 306.2 met | 289.3 met |
+| Ethernet | 125 | 174.9 met | 163.3 met | 175.2 met | 165.6 met |
