@@ -242,3 +242,12 @@ unit documents):
     basic scenario on the synthesized reduced netlist (24 passed, about 35
     minutes, `runs/netlist-smoke.md`); the block RAM model returns old data
     on a same-row collision, where the device result is undefined.
+20. **SRAM-side logic misses its out-of-context margin when placed on its
+    pins.** With the controllers locked beside their pads, the SRAM clock
+    reaches 209.2 MHz on the RTL of commit 4b2a81c against the 213 MHz
+    margin (`tests/unit/sram/ooc`), limited by the read queue's level logic
+    in `rtl/common/async_fifo.sv`. Single flops still fan out along each
+    bank's pin run: the read capture FIFO's pointers and the write command
+    flop that drives the eight DQ enable groups and WE#. The same pinned run
+    reports a nextpnr placement validity error at X124/Y35/SLICEA, not yet
+    traced. This run was not repeated on commit 9d310e4.
