@@ -72,6 +72,21 @@ module doppler_chain
     .abort(abort), .abort_block(abort_block), .sat_events(f_sat)
   );
 
+  // Register the stream into the reorder buffer, whose write handshake
+  // otherwise runs through the output buffer of the transform.
+  localparam int TAG_W = $bits(tag_t);
+
+  logic    s_valid, s_ready;
+  cplx18_t s_data;
+  tag_t    s_tag;
+
+  stream_slice #(.WIDTH($bits(cplx18_t) + TAG_W), .BLOCK_LSB(TAG_W - 6)) forward_slice (
+    .clk(clk), .rst(rst),
+    .in_valid(f_valid), .in_ready(f_ready), .in_data({f_data, f_tag}),
+    .out_valid(s_valid), .out_ready(s_ready), .out_data({s_data, s_tag}),
+    .abort(abort), .abort_block(abort_block)
+  );
+
   // centered order
   logic    c_valid, c_ready;
   cplx18_t c_data;
@@ -79,7 +94,7 @@ module doppler_chain
 
   fft_reorder #(.LOG2N(RANGE_LOG2), .CHANNELS(1)) reorder (
     .clk(clk), .rst(rst),
-    .in_valid(f_valid), .in_ready(f_ready), .in_data(f_data), .in_tag(f_tag),
+    .in_valid(s_valid), .in_ready(s_ready), .in_data(s_data), .in_tag(s_tag),
     .out_valid(c_valid), .out_ready(c_ready), .out_data(c_data), .out_tag(c_tag),
     .out_pos(), .out_chan(),
     .abort(abort), .abort_block(abort_block)
