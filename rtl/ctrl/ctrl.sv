@@ -14,7 +14,8 @@ module ctrl
   parameter logic [23:0] UPDATE_BASE = 24'h400000,
   parameter logic [23:0] UPDATE_SIZE = 24'h400000,
   parameter int COEF_SLICE_MAX = 11,             // log2 of the most lines in a table RAM slice
-  parameter int ABORT_COPIES  = 1
+  parameter int ABORT_COPIES  = 1,
+  parameter int CAPTURE_COPIES = 1
 ) (
   input  logic               clk,            // processing clock
   input  logic               rst,
@@ -67,6 +68,8 @@ module ctrl
   output logic [1:0]         rvp_valid,
   output logic               capture_abort,  // pulse, to the range unit
   output logic [1:0]         capture_abort_block,
+  output logic [CAPTURE_COPIES-1:0]      capture_abort_copy,  // the same, one copy per range part
+  output logic [CAPTURE_COPIES-1:0][1:0] capture_abort_block_copy,
 
   // SRAM subsystem
   output logic [3:0]         cap_bank,
@@ -286,13 +289,13 @@ module ctrl
 
   ctrl_seq #(
     .AZ_LOG2(AZ_LOG2), .SLOT_CLOCKS(SLOT_CLOCKS), .START_SLOTS(START_SLOTS),
-    .ABORT_COPIES(ABORT_COPIES)
+    .ABORT_COPIES(ABORT_COPIES), .CAPTURE_COPIES(CAPTURE_COPIES)
   ) u_seq (
     .clk, .rst,
     .enable(control[0]),
     .arm, .arm_block, .boundary, .reanchored,
     .capture_fault, .fault_cause, .fault_block,
-    .capture_abort, .capture_abort_block,
+    .capture_abort, .capture_abort_block, .capture_abort_copy, .capture_abort_block_copy,
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
     .pass_start, .pass_num, .pass_bank, .pass_block, .pass_abort, .pass_done, .sram_ready,
     .engine_abort, .engine_abort_block, .engine_abort_copy, .engine_abort_block_copy,

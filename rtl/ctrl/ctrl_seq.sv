@@ -4,7 +4,8 @@ module ctrl_seq #(
   parameter int AZ_LOG2     = 10,
   parameter int SLOT_CLOCKS = 10000,           // processing clocks per sweep slot
   parameter int START_SLOTS = (1 << AZ_LOG2) + 4, // slots after reset before the first arm
-  parameter int ABORT_COPIES = 1
+  parameter int ABORT_COPIES = 1,
+  parameter int CAPTURE_COPIES = 1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -20,6 +21,8 @@ module ctrl_seq #(
   input  logic [1:0]  fault_block,
   output logic        capture_abort,
   output logic [1:0]  capture_abort_block,
+  output logic [CAPTURE_COPIES-1:0]      capture_abort_copy,
+  output logic [CAPTURE_COPIES-1:0][1:0] capture_abort_block_copy,
 
   // SRAM subsystem
   output logic [3:0]  cap_bank,
@@ -525,6 +528,36 @@ module ctrl_seq #(
       assert (abort_copy == {ABORT_COPIES{engine_abort}}
               && abort_block_copy == {ABORT_COPIES{engine_abort_block}})
         else $error("ctrl_seq: an engine abort copy differs from engine_abort");
+`endif
+
+  // capture abort copies
+  // The same for the capture abort, one copy for each part of the range unit
+  // and for each stream slice around it.
+  logic abort_capture;
+
+  assign abort_capture = state == S_VOID && void_banked && bank_state[void_bank] == B_CAPTURING;
+
+  (* keep *) logic [CAPTURE_COPIES-1:0]      capture_copy;
+  (* keep *) logic [CAPTURE_COPIES-1:0][1:0] capture_block_copy;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      capture_copy       <= '0;
+      capture_block_copy <= '0;
+    end else begin
+      capture_copy <= {CAPTURE_COPIES{abort_capture}};
+      if (abort_capture) capture_block_copy <= {CAPTURE_COPIES{void_number[1:0]}};
+    end
+
+  assign capture_abort_copy       = capture_copy;
+  assign capture_abort_block_copy = capture_block_copy;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!$isunknown({capture_copy, capture_abort}))
+      assert (capture_copy == {CAPTURE_COPIES{capture_abort}}
+              && capture_block_copy == {CAPTURE_COPIES{capture_abort_block}})
+        else $error("ctrl_seq: a capture abort copy differs from capture_abort");
 `endif
 
 endmodule

@@ -281,6 +281,18 @@ module phase_rotator
     if (!rst && flow_valid[LATENCY-1])
       assert (flow_block[LATENCY-1] == rot_side[USER_W + $bits(tag_t) - 1 -: $bits(tag_t)][LINE_W +: 2])
         else $error("phase_rotator: entry flags out of step with the data");
+
+  // Check that every generator load takes the block words of its starting
+  // sample, since stage A reloads them with every sample.
+  block_coef_t start_block_coef;
+
+  always_ff @(posedge clk)
+    if (in_fire && in_start) start_block_coef <= block_coef;
+
+  always_ff @(posedge clk)
+    if (!rst && a_go && a_alive && a_start)
+      assert (a_block_coef == start_block_coef)
+        else $error("phase_rotator: generator loaded block words of another sample");
 `endif
 
 endmodule

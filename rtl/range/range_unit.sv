@@ -7,7 +7,8 @@ module range_unit
   parameter int                    RANGE_LOG2  = 11,
   parameter logic [RANGE_LOG2-1:0] FWD_SCALE   = '1,
   parameter logic [RANGE_LOG2-1:0] INV_SCALE   = '1,
-  parameter int                    STORE_SHIFT = 2
+  parameter int                    STORE_SHIFT = 2,
+  parameter int                    ABORT_COPIES = 1
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -29,10 +30,21 @@ module range_unit
   output cplx16_t           out_v,
   output tag_t              out_tag,
 
-  input  logic              abort,
-  input  logic [1:0]        abort_block,
+  // abort, one copy per part
+  input  logic [ABORT_COPIES-1:0]      abort,
+  input  logic [ABORT_COPIES-1:0][1:0] abort_block,
   output logic [15:0]       sat_count
 );
+
+  // Give each part its own copy of the abort, so that no one flop reaches
+  // across the whole unit. Fewer copies are shared round the parts.
+  localparam int A_PAIR    = 0 % ABORT_COPIES;
+  localparam int A_FORWARD = 1 % ABORT_COPIES;
+  localparam int A_SLICE   = 2 % ABORT_COPIES;
+  localparam int A_REORDER = 3 % ABORT_COPIES;
+  localparam int A_ROTATOR = 4 % ABORT_COPIES;
+  localparam int A_INVERSE = 5 % ABORT_COPIES;
+  localparam int A_STORE   = 6 % ABORT_COPIES;
 
   // split each pair into H then V
   logic    pair_valid, lane, fwd_ready, running;
@@ -70,7 +82,7 @@ module range_unit
       if (in_valid && in_ready) pair_valid <= 1'b1;
 
       // drop a half-sent pair of an aborted block
-      if (abort && pair_valid && pair_tag.block == abort_block
+      if (abort[A_PAIR] && pair_valid && pair_tag.block == abort_block[A_PAIR]
           && !(in_valid && in_ready)) begin
         pair_valid <= 1'b0;
         lane       <= 1'b0;
@@ -101,7 +113,7 @@ module range_unit
     .in_inverse(1'b0),
     .out_valid(fwd_valid), .out_ready(fwd_out_ready), .out_data(fwd_data), .out_tag(fwd_tag),
     .out_pos(), .out_chan(fwd_chan),
-    .abort(abort), .abort_block(abort_block), .sat_events(fwd_sat)
+    .abort(abort[A_FORWARD]), .abort_block(abort_block[A_FORWARD]), .sat_events(fwd_sat)
   );
 
   // Register the stream into the reorder buffer, whose write handshake
@@ -116,7 +128,7 @@ module range_unit
     .clk(clk), .rst(rst),
     .in_valid(fwd_valid), .in_ready(fwd_out_ready), .in_data({fwd_data, fwd_tag}),
     .out_valid(slice_valid), .out_ready(slice_ready), .out_data({slice_data, slice_tag}),
-    .abort(abort), .abort_block(abort_block)
+    .abort(abort[A_SLICE]), .abort_block(abort_block[A_SLICE])
   );
 
   // centered order
@@ -129,7 +141,7 @@ module range_unit
     .in_valid(slice_valid), .in_ready(slice_ready), .in_data(slice_data), .in_tag(slice_tag),
     .out_valid(ctr_valid), .out_ready(ctr_ready), .out_data(ctr_data), .out_tag(ctr_tag),
     .out_pos(), .out_chan(),
-    .abort(abort), .abort_block(abort_block)
+    .abort(abort[A_REORDER]), .abort_block(abort_block[A_REORDER])
   );
 
   // residual video phase, block words picked by the line's block tag
@@ -151,7 +163,7 @@ module range_unit
     .in_user(1'b0),
     .out_valid(rot_valid), .out_ready(rot_ready), .out_data(rot_data), .out_tag(rot_tag),
     .out_user(),
-    .abort(abort), .abort_block(abort_block), .sat(rot_sat)
+    .abort(abort[A_ROTATOR]), .abort_block(abort_block[A_ROTATOR]), .sat(rot_sat)
   );
 
   assign ctr_ready = rvp_in_ready;
@@ -171,7 +183,7 @@ module range_unit
     .in_inverse(1'b1),
     .out_valid(inv_valid), .out_ready(inv_ready), .out_data(inv_data), .out_tag(inv_tag),
     .out_pos(), .out_chan(inv_chan),
-    .abort(abort), .abort_block(abort_block), .sat_events(inv_sat)
+    .abort(abort[A_INVERSE]), .abort_block(abort_block[A_INVERSE]), .sat_events(inv_sat)
   );
 
   // store conversion and pairing
@@ -183,7 +195,7 @@ module range_unit
   assign store_re  = store16(inv_data.re, STORE_SHIFT);
   assign store_im  = store16(inv_data.im, STORE_SHIFT);
   assign inv_ready = inv_chan ? !h_held || !out_valid || out_ready : !h_held;
-  assign live      = !(abort && inv_tag.block == abort_block);
+  assign live      = !(abort[A_STORE] && inv_tag.block == abort_block[A_STORE]);
   assign take_h    = inv_valid && inv_ready && !inv_chan && live;
   assign take_v    = inv_valid && inv_ready && inv_chan && live && h_held;
 
@@ -215,8 +227,8 @@ module range_unit
       end
 
       // drop held halves of an aborted block
-      if (abort && h_held && h_tag.block == abort_block) h_held <= 1'b0;
-      if (abort && out_valid && out_tag.block == abort_block) out_valid <= 1'b0;
+      if (abort[A_STORE] && h_held && h_tag.block == abort_block[A_STORE]) h_held <= 1'b0;
+      if (abort[A_STORE] && out_valid && out_tag.block == abort_block[A_STORE]) out_valid <= 1'b0;
     end
   end
 

@@ -124,6 +124,15 @@ module focuser_top
 
   logic [ABORT_COPIES-1:0]      abort_copy;
   logic [ABORT_COPIES-1:0][1:0] abort_block_copy;
+
+  // Capture abort copies, one for each part of the range unit and one for
+  // each slice around it.
+  localparam int RANGE_COPIES   = 7;
+  localparam int CAPTURE_COPIES = RANGE_COPIES + 2;
+  localparam int C_CAPTURE = RANGE_COPIES, C_BANK = RANGE_COPIES + 1;
+
+  logic [CAPTURE_COPIES-1:0]      capture_copy;
+  logic [CAPTURE_COPIES-1:0][1:0] capture_block_copy;
   logic [3:0]         cap_bank, cap_accept;
   logic               cap_done;
   logic [1:0]         cap_done_block;
@@ -179,7 +188,7 @@ module focuser_top
     .clk(clk_proc), .rst(rst_unit[U_CAPTURE]),
     .in_valid(cap_out_valid), .in_ready(cap_out_ready), .in_data({cap_out_h, cap_out_v, cap_out_tag}),
     .out_valid(cap_in_valid), .out_ready(cap_in_ready), .out_data({cap_in_h, cap_in_v, cap_in_tag}),
-    .abort(capture_abort), .abort_block(capture_abort_block)
+    .abort(capture_copy[C_CAPTURE]), .abort_block(capture_block_copy[C_CAPTURE])
   );
 
   // per-sweep range unit
@@ -189,13 +198,15 @@ module focuser_top
   logic [15:0] range_sat;
 
   range_unit #(
-    .RANGE_LOG2(RANGE_LOG2), .FWD_SCALE(RANGE_FWD), .INV_SCALE(RANGE_INV), .STORE_SHIFT(STORE_SHIFT)
+    .RANGE_LOG2(RANGE_LOG2), .FWD_SCALE(RANGE_FWD), .INV_SCALE(RANGE_INV), .STORE_SHIFT(STORE_SHIFT),
+    .ABORT_COPIES(RANGE_COPIES)
   ) u_range (
     .clk(clk_proc), .rst(rst_unit[U_RANGE]),
     .in_valid(cap_in_valid), .in_ready(cap_in_ready), .in_h(cap_in_h), .in_v(cap_in_v), .in_tag(cap_in_tag),
     .rvp_coef, .rvp_block, .rvp_valid,
     .out_valid(range_valid), .out_ready(range_ready), .out_h(range_h), .out_v(range_v), .out_tag(range_tag),
-    .abort(capture_abort), .abort_block(capture_abort_block), .sat_count(range_sat)
+    .abort(capture_copy[RANGE_COPIES-1:0]), .abort_block(capture_block_copy[RANGE_COPIES-1:0]),
+    .sat_count(range_sat)
   );
 
   logic    bank_valid, bank_ready;
@@ -206,7 +217,7 @@ module focuser_top
     .clk(clk_proc), .rst(rst_unit[U_RANGE]),
     .in_valid(range_valid), .in_ready(range_ready), .in_data({range_h, range_v, range_tag}),
     .out_valid(bank_valid), .out_ready(bank_ready), .out_data({bank_h, bank_v, bank_tag}),
-    .abort(capture_abort), .abort_block(capture_abort_block)
+    .abort(capture_copy[C_BANK]), .abort_block(capture_block_copy[C_BANK])
   );
 
   // SRAM banks and transpose scheduler
@@ -449,7 +460,7 @@ module focuser_top
   ctrl #(
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),
     .GOLDEN_END(GOLDEN_END), .UPDATE_BASE(UPDATE_BASE), .UPDATE_SIZE(UPDATE_SIZE),
-    .ABORT_COPIES(ABORT_COPIES)
+    .ABORT_COPIES(ABORT_COPIES), .CAPTURE_COPIES(CAPTURE_COPIES)
   ) u_ctrl (
     .clk(clk_proc), .rst(rst_unit[U_CTRL]),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq(spi_irq),
@@ -460,6 +471,7 @@ module focuser_top
     .window_offset, .trigger_tolerance, .arm, .arm_block,
     .block_started, .sweep_seen, .boundary, .reanchored, .capture_fault, .fault_cause, .fault_block, .clock_ok, .aligned,
     .rvp_coef, .rvp_block, .rvp_valid, .capture_abort, .capture_abort_block,
+    .capture_abort_copy(capture_copy), .capture_abort_block_copy(capture_block_copy),
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
     .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done, .sram_ready,
     .parity_errors,

@@ -17,6 +17,7 @@ module tb_ctrl;
   parameter int DUT_START_SLOTS = (1 << AZ_LOG2) + 4;
   parameter int SWEEP_SAMPLES = 2500;
   parameter int DUT_COEF_SLICE_MAX = 11;
+  parameter int DUT_CAPTURE_COPIES = 9;
 
   localparam int N_A         = 1 << AZ_LOG2;
   localparam int N_R         = 1 << RANGE_LOG2;
@@ -59,6 +60,8 @@ module tb_ctrl;
   logic [1:0] rvp_valid;
   logic capture_abort;
   logic [1:0] capture_abort_block;
+  logic [DUT_CAPTURE_COPIES-1:0] capture_abort_copy;
+  logic [DUT_CAPTURE_COPIES-1:0][1:0] capture_abort_block_copy;
   logic [3:0] cap_bank, cap_accept;
   logic cap_done = 1'b0;
   logic [1:0] cap_done_block = '0;
@@ -92,7 +95,8 @@ module tb_ctrl;
 
   ctrl #(
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SLOT_CLOCKS(SLOT_CLOCKS),
-    .START_SLOTS(DUT_START_SLOTS), .SWEEP_SAMPLES(SWEEP_SAMPLES), .COEF_SLICE_MAX(DUT_COEF_SLICE_MAX)
+    .START_SLOTS(DUT_START_SLOTS), .SWEEP_SAMPLES(SWEEP_SAMPLES), .COEF_SLICE_MAX(DUT_COEF_SLICE_MAX),
+    .CAPTURE_COPIES(DUT_CAPTURE_COPIES)
   ) dut (
     .clk, .rst,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq,
@@ -104,6 +108,7 @@ module tb_ctrl;
     .block_started, .sweep_seen, .boundary, .reanchored, .capture_fault, .fault_cause, .fault_block,
     .clock_ok(1'b1), .aligned(1'b1),
     .rvp_coef, .rvp_block, .rvp_valid, .capture_abort, .capture_abort_block,
+    .capture_abort_copy, .capture_abort_block_copy,
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
     .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done,
     .sram_ready, .parity_errors('0),
@@ -414,6 +419,13 @@ module tb_ctrl;
   endfunction
 
   always @(posedge clk) if (capture_abort && cap_running && capture_abort_block == cap_tag) cap_running <= 1'b0;
+
+  // capture aborts seen on the original and on every copy
+  int capture_aborts = 0, copy_aborts = 0;
+  always @(posedge clk) begin
+    if (capture_abort) capture_aborts++;
+    if (&capture_abort_copy) copy_aborts++;
+  end
 
   // SRAM model with pass barrier checks, and the engines
   bit sram_busy = 0;
@@ -818,6 +830,8 @@ module tb_ctrl;
     wait_blocks(5.0);
     stop_loader();
     check(void_causes[8 + 2] == 1, $sformatf("faulted block voided (%0d)", void_causes[10]));
+    check(capture_aborts > 0 && copy_aborts == capture_aborts,
+          $sformatf("capture abort on every copy (%0d of %0d)", copy_aborts, capture_aborts));
     check(ev_count[1] == 1, $sformatf("only the faulted block voided (%0d)", ev_count[1]));
     check(blocks_done >= 3, $sformatf("later blocks processed (%0d)", blocks_done));
     read_reg(A_COUNT_BLOCK, v);
