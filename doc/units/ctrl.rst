@@ -106,6 +106,13 @@ buffer committed or bound with the block's number, clears its tag from
 ``capture_abort`` with its tag, and a block in its passes gets
 ``engine_abort``, ``pass_abort`` and a stop of the coefficient streams.
 
+Both aborts also leave as copies, ``engine_abort_copy`` (``ABORT_COPIES``)
+and ``capture_abort_copy`` (``CAPTURE_COPIES``), each with its block tag. A
+copy is a kept flop of its own, loaded on the same clock and condition as the
+original, so that each group of loads can have a copy placed beside it. The
+top level uses seven engine copies and nine capture copies, seven for the
+parts of the range unit and one for each slice beside it.
+
 ================================= ==================================================
 Event                             Blocks voided
 ================================= ==================================================
@@ -262,7 +269,9 @@ into four slices of 8 lines (``DUT_COEF_SLICE_MAX = 3``), so that the slice
 select of the full size is simulated, runs ``tb_flash`` against
 ``sim/flash_model.sv`` and synthesizes both sizes. Assertions in
 ``ctrl_seq`` compare each registered block number match with its source
-wherever it is used. The testbench models capture (triggers, arm,
+wherever it is used, and every abort copy with its original on every clock.
+``tb_ctrl`` builds the sequencer with nine capture copies and checks in the
+capture fault cases that every copy pulses with ``capture_abort``. The testbench models capture (triggers, arm,
 ``block_started``, faults at a chosen sweep), the per-sweep writer
 (``cap_done`` only for accepted tags unless a stale one is planted), the bank
 controllers (pass order and bank ownership) and the engines (every
@@ -285,14 +294,16 @@ burst from writable into refused addresses, writes the window offsets 0, 15,
 frames cut in the address, in a data word, after the header alone and in a
 read, and two unknown commands.
 
-``run --planted`` builds twelve planted faults, and each must fail: MISO
+``run --planted`` builds thirteen planted faults, and each must fail: MISO
 sampled through 21 ns of delay, tables loaded for the wrong block, an early
 first arm after reset, the engine's address guard removed, the flash's
 protect bits cleared, MISO steered from the second SCK flop as before, a
 refused address not flagged, ``FLASH_CRC`` decoded as writable, the window
 limit one too high, a commit judged on the commit number before the latest
 (caught by an assertion), the table match of both banks taken from bank 0
-(caught by an assertion), and every table slice written at once. Selecting
+(caught by an assertion), every table slice written at once, and one
+capture abort copy loaded on every void of a block with a bank instead of a
+capturing one (caught by the copy assertion in the missing geometry case). Selecting
 the slice a cycle early is not a fault that can be caught, because the read
 address holds while its line is in flight.
 

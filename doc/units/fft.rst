@@ -229,7 +229,11 @@ Unit                   Chain
 The range unit converts each 16-bit sample to 18 bits by sign extension and
 picks the RVP block words from ``rvp_coef`` by matching the tag's block
 against a valid ``rvp_block`` entry at the rotator input. Unmatched blocks get
-zero words. Its output is in the order of the specification's table (time
+zero words. The abort enters as ``ABORT_COPIES`` copies of ``abort`` and
+``abort_block``, one for each of its seven parts (pair split, forward
+transform, slice, reorder buffer, rotator, inverse transform and store), and
+fewer copies are shared round the parts. The top level drives seven copies
+from the sequencer, so that no one flop reaches across the unit. Its output is in the order of the specification's table (time
 ``bitrev(q)`` at position ``q``), with ``sol`` taken from the H sample and
 ``eol`` from the V sample. The azimuth engine routes around the rotator while
 ``compress`` is low and sets the inverse flag of each frame from
@@ -502,7 +506,7 @@ are placed out of context at 133 MHz with the flow above. The figures come
 from these commands, run for one seed at a time with two placements at
 once::
 
-   SEEDS="1 2 3" tests/unit/fft/ooc range range_unit 133 RANGE_LOG2=11 FWD_SCALE=2044 INV_SCALE=0 STORE_SHIFT=2
+   SEEDS="1 2 3" tests/unit/fft/ooc range range_unit 133 RANGE_LOG2=11 FWD_SCALE=2044 INV_SCALE=0 STORE_SHIFT=2 ABORT_COPIES=7
    SEEDS="1 2 3" tests/unit/fft/ooc fft2048 fft_sdf 133 LOG2N=11 CHANNELS=2 FWD_SCALE=2044 INV_SCALE=2044 'DIRECTION="forward"'
    SEEDS="1 2 3" tests/unit/fft/ooc fft1024 fft_sdf 133 LOG2N=10 CHANNELS=1 FWD_SCALE=31 INV_SCALE=1020 'DIRECTION="both"'
 
@@ -521,6 +525,7 @@ Configuration        Commit  LUT4  CCU2C FF     DP16KD MULT LUT-eq TRELLIS_COMB 
 ``range_unit``       065ff8b 5,918 2,907 10,226 42     32   12,016 13,830       154.0, 153.1, 154.8
 ``range_unit``       82fd7d4 5,916 2,913 10,229 42     32   12,026 12,696       158.8, 150.1, 157.2
 ``range_unit``       65c12e4 5,909 2,913 11,039 42     32   12,019 12,689       154.3, 160.8, 147.7
+``range_unit``       69b2136 5,917 2,913 11,039 42     32   12,027 12,697       151.4, 136.0, not run
 ``fft_sdf`` 2,048    689faa1 2,229 1,097 3,620  17     16   4,521  5,195        145.2, 159.9, 159.8
 ``fft_sdf`` 2,048    065ff8b 2,229 1,097 3,657  17     16   4,521  5,195        159.0, 157.6, 156.8
 ``fft_sdf`` 2,048    65c12e4 2,233 1,097 4,064  17     16   4,525  4,743        150.6, 162.8, 164.5
@@ -606,6 +611,22 @@ saturation flag (1.84 ns of logic, 4.94 ns of routing)::
    Info:    routing  1.10  4.60 Net out_ready_LUT4_B_Z[3] (64,28) -> (76,28)
    Info:      logic  0.18  5.62 Source take_h_LUT4_Z.F
    Info:      setup  0.00  6.77 Source store_sat_TRELLIS_FF_Q.DI
+
+Runs before 69b2136 placed the unit with a single abort input, and from
+69b2136 on it is placed with ``ABORT_COPIES=7`` as in the top level. The copies
+add 8 LUT4 and 8 TRELLIS_COMB against 65c12e4, and the unit meets 133 MHz on
+seeds 1 and 2 (seed 3 was not run). No abort net lies on either worst path.
+Seed 1 runs inside the rotator's output FIFO, from its distributed RAM output
+through the head register into the read valid flag (1.65 ns of logic,
+4.95 ns of routing). Seed 2 runs from the output buffer head of the inverse
+transform through its push decision and the store's take decision, whose LUT
+was placed 14 columns and 22 rows away, to the clock enable of the held H
+half (1.29 ns of logic, 6.06 ns of routing)::
+
+   Info:   clk-to-q  0.40  0.40 Source fft_inverse.out_fifo.head_TRELLIS_FF_Q_2.Q
+   Info:    routing  2.05  5.81 Net h_held_LUT4_C_D_LUT4_D_Z[3] (68,37) -> (82,15)
+   Info:    routing  1.36  7.35 Net take_h (82,15) -> (73,29)
+   Info:                          Sink h_held_TRELLIS_FF_Q.CE
 
 The transforms alone were placed again at 65c12e4 only. The 1,024-point
 transform rises from 141.2, 143.1 and 140.7 MHz at 065ff8b to 160.6, 162.5

@@ -106,7 +106,7 @@ Ports
 Port             Dir    Use
 ================ ====== ==================================================
 ``clk``, ``rst`` in     processing clock, synchronous reset
-``block_coef``   in     ``b0`` to ``b4``, sampled with the input sample
+``block_coef``   in     ``b0`` to ``b4``, valid with the input sample
                         that carries ``sol`` on lane 0
 ``coef_*``       stream one ``line_coef_t`` (``p0`` to ``p2``) per line,
                         in line order
@@ -224,6 +224,13 @@ angle off by one) fails all rotator cases, ``PLANT=p2`` and ``PLANT=b4`` (one LS
 word) fail the three long-line cases, in which the error reaches the angle,
 and ``PLANT=coef_late`` fails the no-bubble cases. ``CORRUPT=40`` flips one
 bit of a lower state, and the split check in ``phase_gen`` stops the run.
+
+Stage A reloads the block words with every accepted sample, so that the abort
+stays off their wide enable, and the generator reads them only with a
+starting sample. A simulation assertion checks at every generator load that
+the block words in stage A equal those offered with the starting sample. A
+copy of the rotator that loaded them a clock late stopped ``streaming_1`` and
+``streaming_2`` on this assertion. That copy is not part of the run.
 
 The run starts with three carry-cell cases. ``tb_ccu2c`` drives all 512 pin
 states of 24 cells (six table pairs, four inject settings) against its own
