@@ -68,7 +68,7 @@ module ctrl
   output logic [1:0]         rvp_valid,
   output logic               capture_abort,  // pulse, to the range unit
   output logic [1:0]         capture_abort_block,
-  output logic [CAPTURE_COPIES-1:0]      capture_abort_copy,  // the same, one copy per range part
+  output logic [CAPTURE_COPIES-1:0]      capture_abort_copy,  // the same, one copy per range part or slice
   output logic [CAPTURE_COPIES-1:0][1:0] capture_abort_block_copy,
 
   // SRAM subsystem
