@@ -57,7 +57,10 @@ their region, and the HeAP legaliser cannot reach a region more than half its
 size from the solver position.
 
 The bank controllers and the capture unit are pulled to their pins by their
-own nets. The engines are not, and in the unconstrained placement of the
+own nets. The capture unit's six multipliers are the exception, because the
+placer put one of them across the device on seed 1 of the netlist of commit
+9d310e4 (capture clock 70.9 MHz), so ``flow/place_capture.py`` binds them to
+the free multiplier sites nearest the ADC data pads before placement. The engines are not, and in the unconstrained placement of the
 third full-design run about half of each channel's cells sat in the other
 half. The reserved block is therefore beside the phase generators only in
 the sense that every routed run reports their distance from it.

@@ -99,3 +99,35 @@ for bank in ("g_bank[0]", "g_bank[1]"):
     print(f"place_capture: {bank} output stage flops locked, farthest {moved} tiles from its I/O cell")
 print(f"place_capture: {len(captures)} capture and {len(stages)} stage flops locked, "
       f"{len(packed)} stage flops packed with their LUT left to the placer")
+
+# Bind the capture's multipliers to the free multiplier sites nearest the
+# ADC pads. Left to the placer, one landed across the device, and its
+# operand and product routes missed the capture clock.
+adc_pads, multipliers, mult_taken = [], [], set()
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_IO" and name.startswith("adc_d") and "BEL" in cell.attrs:
+        adc_pads.append(bel_xy(str(cell.attrs["BEL"])))
+    elif cell.type == "MULT18X18D":
+        if "BEL" in cell.attrs:
+            mult_taken.add(str(cell.attrs["BEL"]))
+        elif name.startswith("u_capture."):
+            multipliers.append((name, cell))
+if not adc_pads:
+    raise RuntimeError("place_capture: no placed ADC data pad found")
+if not multipliers:
+    raise RuntimeError("place_capture: no capture multiplier found")
+
+ax = sum(x for x, _ in adc_pads) / len(adc_pads)
+ay = sum(y for _, y in adc_pads) / len(adc_pads)
+sites = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "MULT18X18D" and bel not in mult_taken:
+        x, y = bel_xy(bel)
+        sites.append((abs(x - ax) + abs(y - ay), bel))
+sites.sort()
+if len(sites) < len(multipliers):
+    raise RuntimeError("place_capture: too few free multiplier sites for the capture")
+for (name, cell), (distance, bel) in zip(sorted(multipliers), sites):
+    cell.setAttr("BEL", bel)
+print(f"place_capture: {len(multipliers)} capture multipliers locked, farthest "
+      f"{sites[len(multipliers) - 1][0]:.0f} tiles from the ADC pads")
