@@ -3,7 +3,8 @@
 module async_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit FAST_FLAGS = 1'b0   // flags from registered next pointers
+  parameter bit FAST_FLAGS = 1'b0,  // flags from registered next pointers
+  parameter bit LATE_LEVELS = 1'b0  // levels registered, from pointers a clock older
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -49,7 +50,24 @@ module async_fifo #(
 
   assign rd_bin_at_wr  = from_gray(rd_gray_sync);
   assign wr_ready      = ~full & ~wr_side_rst;
-  assign wr_level      = wr_bin - rd_bin_at_wr;
+
+  // Decode the synchronized read pointer in a stage of its own and count
+  // the fill as it will be after this edge. The read pointer only grows, so
+  // the older copy can overstate the fill, never the free space.
+  if (LATE_LEVELS) begin : g_late_wr_level
+    logic [PW-1:0] rd_bin_seen;
+
+    always_ff @(posedge wr_clk or posedge wr_side_rst)
+      if (wr_side_rst) begin
+        rd_bin_seen <= '0;
+        wr_level    <= '0;
+      end else begin
+        rd_bin_seen <= rd_bin_at_wr;
+        wr_level    <= wr_bin + PW'(wr_valid & wr_ready) - rd_bin_seen;
+      end
+  end else begin : g_wr_level
+    assign wr_level = wr_bin - rd_bin_at_wr;
+  end
 
   always_ff @(posedge wr_clk)
     if (wr_valid && wr_ready) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
@@ -105,7 +123,25 @@ module async_fifo #(
 
   assign wr_bin_at_rd = from_gray(wr_gray_sync);
   assign fetch        = ~empty & (~rd_valid | rd_ready) & ~rd_side_rst;
-  assign rd_level     = (wr_bin_at_rd - rd_bin) + PW'(rd_valid);
+
+  // Count the data as it will be after this edge. A fetch moves a word from
+  // the memory to the output register, so only a held output word adds to
+  // the difference of the pointers. The write pointer only grows, so the
+  // older copy can understate the data, never overstate it.
+  if (LATE_LEVELS) begin : g_late_rd_level
+    logic [PW-1:0] wr_bin_seen;
+
+    always_ff @(posedge rd_clk or posedge rd_side_rst)
+      if (rd_side_rst) begin
+        wr_bin_seen <= '0;
+        rd_level    <= '0;
+      end else begin
+        wr_bin_seen <= wr_bin_at_rd;
+        rd_level    <= wr_bin_seen - rd_bin + PW'(rd_valid & !rd_ready);
+      end
+  end else begin : g_rd_level
+    assign rd_level = (wr_bin_at_rd - rd_bin) + PW'(rd_valid);
+  end
 
   always_ff @(posedge rd_clk)
     if (fetch) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
