@@ -26,6 +26,13 @@ def tile_of(bel):
     return bel.split("/SLICE", 1)[0]
 
 
+def reset_of(cell):
+    """Reset net and mode of a flop, which the slices of a tile must share"""
+    net = cell.ports["LSR"].net if "LSR" in cell.ports else None
+    params = {str(key): str(value) for key, value in cell.params}
+    return (net.name if net is not None else None, params.get("SRMODE"), params.get("REGSET"))
+
+
 # find the flops to lock and the I/O site of each
 captures, stages, packed = [], [], []
 taken = set()
@@ -76,18 +83,21 @@ for bel in ctx.getBels():
         candidates.append((x, y, bel))
 
 # Bind each flop to the nearest free one. The slices of a logic tile share
-# its clock and set/reset inputs, so a tile holds flops of one group only.
+# its clock and set/reset inputs, so a tile holds flops of one group and one
+# reset only. A preset CE# or WE# stage flop beside address stage flops
+# without a reset failed nextpnr's placement validity check.
 tile_group = {tile_of(bel): None for bel in taken}
 
 
 def bind(flops, group):
     farthest = 0
     for name, cell, (px, py) in sorted(flops, key=lambda f: f[2]):
+        key = group + reset_of(cell)
         best = min((abs(x - px) + abs(y - py), bel) for x, y, bel in candidates
-                   if bel not in taken and tile_group.get(tile_of(bel), group) == group)
+                   if bel not in taken and tile_group.get(tile_of(bel), key) == key)
         cell.setAttr("BEL", best[1])
         taken.add(best[1])
-        tile_group[tile_of(best[1])] = group
+        tile_group[tile_of(best[1])] = key
         farthest = max(farthest, best[0])
     return farthest
 
