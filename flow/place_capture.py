@@ -29,8 +29,8 @@ def tile_of(bel):
 def reset_of(cell):
     """Reset net and mode of a flop, which the slices of a tile must share"""
     net = cell.ports["LSR"].net if "LSR" in cell.ports else None
-    params = {str(key): str(value) for key, value in cell.params}
-    return (net.name if net is not None else None, params.get("SRMODE"), params.get("REGSET"))
+    modes = tuple(str(cell.params[key]) if key in cell.params else None for key in ("SRMODE", "REGSET"))
+    return (net.name if net is not None else None,) + modes
 
 
 # find the flops to lock and the I/O site of each
