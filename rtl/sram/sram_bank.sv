@@ -105,9 +105,12 @@ module sram_bank #(
       wq_pop <= issue & next_writing;
     end
 
-  // Register the level checks. A level read one cycle late, and without the
+  // Register the level checks. The queues register their levels too, so a
+  // check is two edges behind the queue. A late level, taken without the
   // staged heads, only understates the queue that is not being served, so
-  // the run floor still holds.
+  // the run floor still holds. The levels only choose when to turn, and an
+  // access still needs its head valid, so a late level can cost a turn but
+  // never issue a wrong access.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       read_enough  <= 1'b0;
@@ -155,7 +158,7 @@ module sram_bank #(
 
   train_t             train;
   logic [COUNT_W-1:0] train_count;
-  logic               train_write, train_read, pattern_seen;
+  logic               train_write, train_read, pattern_seen, in_window;
 
   assign train_write = (train == T_WRITE);
   assign train_read  = (train == T_READ);
@@ -180,7 +183,7 @@ module sram_bank #(
           train_count <= train_count + 1'b1;
           // The match is two edges behind the capture register and the
           // delay counts from the first read flag, hence the 3.
-          if (pattern_seen && train_count >= 3 && train_count < COUNT_W'(DELAY_MAX + 3)) begin
+          if (pattern_seen && in_window) begin
             train      <= T_READY;
             read_delay <= DELAY_W'(train_count - 3);
           end else if (pattern_seen || train_count == COUNT_W'(DELAY_MAX + 3)) begin
@@ -191,6 +194,14 @@ module sram_bank #(
         default: ;
       endcase
     end
+
+  // Flag the accepted counts, 3 to DELAY_MAX + 2, one edge ahead, so that
+  // no magnitude compare sits in front of the training state.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                 in_window <= 1'b0;
+    else if (train != T_WAIT) in_window <= 1'b0;
+    else                     in_window <= (train_count == COUNT_W'(2))
+                                        | (in_window & (train_count != COUNT_W'(DELAY_MAX + 2)));
 
   // flush the reads and marks of a processing reset
   logic flushing, in_flight;

@@ -2,6 +2,7 @@
 
 module sram_read_fifo #(
   parameter int WIDTH      = 72,
+  parameter int GROUP_W    = 12,  // bits per pointer copy, divides WIDTH
   parameter int DEPTH_LOG2 = 3
 ) (
   // returned clock, data captured on its falling edge
@@ -10,38 +11,36 @@ module sram_read_fifo #(
 
   input  logic             clk,
   input  logic             rst,
-  output logic [WIDTH-1:0] out_data,
+  output logic [WIDTH-1:0] read_data,
   output logic             started     // read pointer running
 );
 
-  // release the returned-clock side on its own falling edge
-  logic [1:0] return_reset_chain;
-  logic       return_rst;
+  // Release the returned-clock side on its own falling edge. Each group of
+  // GROUP_W bits has its own write and read pointer, kept apart in
+  // synthesis, because one pointer reaching the RAM of a whole pin run took
+  // 3.4 ns of routing. The last stage of the release is copied per group
+  // and loaded from one flop on one edge, a path timed in the returned
+  // domain, so every group writes the same entry on every edge.
+  localparam int GROUPS = WIDTH / GROUP_W;
+
+  logic [1:0]                   return_reset_chain;
+  (* keep *) logic [GROUPS-1:0] return_rst;
 
   always_ff @(negedge clk_return or posedge rst)
-    if (rst) return_reset_chain <= '1;
-    else     return_reset_chain <= {return_reset_chain[0], 1'b0};
-
-  assign return_rst = return_reset_chain[1];
-
-  // Write every returned cycle, so the fill never depends on what the bus
-  // carries. The write pointer needs no handshake because both sides run at
-  // the same rate.
-  logic [WIDTH-1:0]      mem [2**DEPTH_LOG2];
-  logic [DEPTH_LOG2-1:0] write_ptr;
-  logic                  running;
-
-  always_ff @(negedge clk_return or posedge return_rst)
-    if (return_rst) begin
-      write_ptr <= '0;
-      running   <= 1'b0;
+    if (rst) begin
+      return_reset_chain <= '1;
+      return_rst         <= '1;
     end else begin
-      write_ptr <= write_ptr + 1'b1;
-      running   <= 1'b1;
+      return_reset_chain <= {return_reset_chain[0], 1'b0};
+      return_rst         <= {GROUPS{return_reset_chain[1]}};
     end
 
-  always_ff @(negedge clk_return)
-    mem[write_ptr] <= in_data;
+  // set on the edge of the first pointer step
+  logic running;
+
+  always_ff @(negedge clk_return or posedge return_rst[0])
+    if (return_rst[0]) running <= 1'b0;
+    else               running <= 1'b1;
 
   // Start the read pointer once the write side is seen running. The
   // synchronizer can resolve a cycle apart between starts, which moves the
@@ -64,19 +63,44 @@ module sram_read_fifo #(
   assign start_seen = running_sync;
 `endif
 
-  logic [DEPTH_LOG2-1:0] read_ptr;
-
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      read_ptr <= '0;
-      started  <= 1'b0;
-    end else if (start_seen) begin
-      read_ptr <= read_ptr + 1'b1;
-      started  <= 1'b1;
-    end
+    if (rst)             started <= 1'b0;
+    else if (start_seen) started <= 1'b1;
 
-  // read every SRAM cycle, a fixed number of entries behind the writes
+  // Copy the start to every group one edge later. A group read pointer is
+  // held at 1 until its copy is set, which makes up for that edge, so from
+  // the second started cycle on every entry is read on the same cycle as
+  // with one pointer and the read delay is unchanged. The copies need no
+  // reset net along the pin run, because the start is low through a reset.
+  (* keep *) logic [GROUPS-1:0] group_start;
+
   always_ff @(posedge clk)
-    out_data <= mem[read_ptr];
+    group_start <= {GROUPS{start_seen}};
+
+  // Write every returned cycle, so the fill never depends on what the bus
+  // carries. The write pointers need no handshake because both sides run at
+  // the same rate.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [GROUP_W-1:0] mem [2**DEPTH_LOG2];
+    logic [GROUP_W-1:0] out_data;
+    (* keep *) logic [DEPTH_LOG2-1:0] write_ptr;
+    (* keep *) logic [DEPTH_LOG2-1:0] read_ptr;
+
+    always_ff @(negedge clk_return or posedge return_rst[g])
+      if (return_rst[g]) write_ptr <= '0;
+      else               write_ptr <= write_ptr + 1'b1;
+
+    always_ff @(negedge clk_return)
+      mem[write_ptr] <= in_data[g*GROUP_W +: GROUP_W];
+
+    always_ff @(posedge clk)
+      read_ptr <= group_start[g] ? read_ptr + 1'b1 : DEPTH_LOG2'(1);
+
+    // read every SRAM cycle, a fixed number of entries behind the writes
+    always_ff @(posedge clk)
+      out_data <= mem[read_ptr];
+
+    assign read_data[g*GROUP_W +: GROUP_W] = out_data;
+  end
 
 endmodule

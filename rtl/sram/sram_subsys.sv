@@ -191,14 +191,14 @@ module sram_subsys
     logic                   unused_levels;
     assign unused_levels = ^{read_fill, write_fill, return_fill, return_left};
 
-    async_fifo #(.WIDTH(ADDR_W), .DEPTH_LOG2(QUEUE_LOG2), .FAST_FLAGS(1)) u_read_queue (
+    async_fifo #(.WIDTH(ADDR_W), .DEPTH_LOG2(QUEUE_LOG2), .FAST_FLAGS(1), .LATE_LEVELS(1)) u_read_queue (
       .wr_clk (clk_proc), .wr_rst (rst_proc),
       .wr_valid (rcmd_valid[b]), .wr_ready (rcmd_ready[b]), .wr_data (rcmd_addr), .wr_level (read_fill),
       .rd_clk (clk_sram), .rd_rst (bank_rst),
       .rd_valid (read_valid), .rd_ready (read_ready), .rd_data (read_addr), .rd_level (read_level)
     );
 
-    async_fifo #(.WIDTH(87), .DEPTH_LOG2(QUEUE_LOG2), .FAST_FLAGS(1)) u_write_queue (
+    async_fifo #(.WIDTH(87), .DEPTH_LOG2(QUEUE_LOG2), .FAST_FLAGS(1), .LATE_LEVELS(1)) u_write_queue (
       .wr_clk (clk_proc), .wr_rst (rst_proc),
       .wr_valid (wcmd_valid[b]), .wr_ready (wcmd_ready[b]), .wr_data (wcmd_data[b]), .wr_level (write_fill),
       .rd_clk (clk_sram), .rd_rst (bank_rst),
@@ -223,7 +223,7 @@ module sram_subsys
 
     sram_read_fifo #(.WIDTH(72)) u_read_fifo (
       .clk_return (clk_return), .in_data (dq_capture),
-      .clk (clk_sram), .rst (bank_rst), .out_data (io_dq_in), .started (capture_started)
+      .clk (clk_sram), .rst (bank_rst), .read_data (io_dq_in), .started (capture_started)
     );
 
     sram_bank #(
