@@ -81,10 +81,20 @@ assumed delays of the I/O budget below.
 
 ``sram_read_fifo`` carries the captured words into the SRAM clock domain. It
 is written on every returned cycle and read on every SRAM cycle, whatever the
-bus carries, so its fill never changes while the bank runs. Its read pointer
-starts when the write side is seen running through a two-flop synchronizer.
+bus carries, so its fill never changes while the bank runs. Its read pointers
+start when the write side is seen running through a two-flop synchronizer.
 That synchronizer can resolve a cycle apart between starts, so the read
 delay through the FIFO can differ by one from one start to the next.
+
+The FIFO is split into six groups of 12 bits (``GROUP_W``), each with its
+own distributed RAM, write pointer and read pointer, so that no pointer has
+to reach RAM along the whole pin run. The last stage of the returned-side
+reset release is copied per group and loaded from one flop, so every group
+leaves reset on the same returned edge. The start is copied per group one
+SRAM edge late, and each group read pointer is held at 1 until its copy is
+set, which makes up for that edge. From the second cycle after ``started``
+every entry is read on the same cycle as with a single pointer, so the read
+delay is unchanged.
 
 Read delay training
 ~~~~~~~~~~~~~~~~~~~
@@ -118,7 +128,7 @@ Module              Clock      Contents
                                pipeline, parity, read delay training,
                                processing-reset flush
 ``sram_read_fifo``  returned,  capture FIFO, eight entries of distributed
-                    SRAM       RAM
+                    SRAM       RAM in six groups
 ``sram_skid``       either     two-entry stream register
 ``sram_pins``       SRAM,      ``ODDRX1F``, ``OFS1P3BX`` and ``BB`` cells,
                     returned   read capture flops
@@ -533,10 +543,14 @@ default part, of which                          159 passed    12 min
 full-size block, of which                       19 passed     37 min
 
 ``make -C formal bank_pipeline``                both sizes    4 min
+``tests/unit/sram/run`` on commit 5f41ca8       159 passed    8 min
 =============================================== ============= ===========
 
 The wall times are from a shared machine under heavy load. None of the
-178 checks failed, and each of the ten planted faults failed a check.
+178 checks failed, and each of the ten planted faults failed a check. On
+commit 5f41ca8, with the capture FIFO in pointer groups and the late queue
+levels, the default part again passed every check, and the trained read
+delays stayed at 8 after power-up and 9 after the late start.
 
 The chip model (``sim/sram_model.sv``) latches commands on its clock, commits
 a write with the data two edges later, and drives read data from ``T_CO``
@@ -554,18 +568,22 @@ Resources and timing
 and places and routes it out of context (``--placer static``, one thread,
 two runs at a time). The SRAM side, including the returned clocks, is
 constrained at 213 MHz, a third above 160 MHz, and the processing side at
-133 MHz, a third above 100 MHz. The figures below come from
-``PINS=1 tests/unit/sram/ooc`` on commit 94164eb.
+133 MHz, a third above 100 MHz. Like ``flow/synth.tcl``, the script keeps
+every flop behind a kept wire as a cell of its own, so the copied enable,
+reset and pointer flops stay apart. The figures below come from
+``tests/unit/sram/ooc`` on commit 5f41ca8 with the read and write queues
+built with ``LATE_LEVELS``. The bank has more flops than before because its
+72 DQ enable copies are now kept in this run too.
 
 ================= ============================================ ====== ===== ====== ====
 Part              Fmax, MHz                                    LUT4   FF    DP16KD MULT
 ================= ============================================ ====== ===== ====== ====
-``sram_bank``     265.3 (SRAM)                                 342    661   0      0
-``sram_sched``    184.1 (processing)                           844    333   0      0
-capture FIFO      642.7 (returned), 415.8 (SRAM)               116    84    0      0
-read queue        313.5 (SRAM), 336.5 (processing)             195    96    0      0
-write queue       306.1 (SRAM), 276.2 (processing)             450    162   0      0
-read data queue   302.9 (SRAM), 345.8 (processing)             114    87    2      0
+``sram_bank``     258.5 (SRAM)                                 323    740    0      0
+``sram_sched``    184.1 (processing)                           844    333    0      0
+capture FIFO      699.3 (returned), 451.9 (SRAM)               152    126    0      0
+read queue        337.7 (SRAM), 318.9 (processing)             204    120    0      0
+write queue       292.4 (SRAM), 293.6 (processing)             462    186    0      0
+read data queue   286.1 (SRAM), 331.6 (processing)             114    87     2      0
 ================= ============================================ ====== ===== ====== ====
 
 The queues use ``async_fifo`` with ``FAST_FLAGS`` set, which keeps each
@@ -575,38 +593,76 @@ on the SRAM side and the read data queue 195 MHz. The option leaves every
 cycle unchanged, and the testbench gives the same access counts with and
 without it.
 
-The ``PINS=1`` run places the whole subsystem with both buses on their pins
-from ``constraints/focuser.lpf``, its processing ports driven by a shift
-register, and the capture flops locked by ``place_capture.py``. The pin plan
-has no returned clock yet, so the run puts ``sa_clk_ret`` on PCLKT7_1 (K4)
-and ``sb_clk_ret`` on PCLKT2_1 (K23), and moves the ports that held those
-sites (``sa_a[0]`` to J1, ``sb_dq[42]`` to V26). Every SRAM pin packs into
-IOLOGIC (124 IOLOGIC, 72 SIOLOGIC), and all 144 capture flops are locked,
-the farthest two tiles from its pad.
+The read and write command queues also set ``LATE_LEVELS``.
+Their ``rd_level`` is then a register loaded with the level for the state
+after the edge, from a write pointer decoded one edge earlier, so the Gray
+decode and the subtraction take a cycle each. Because the write pointer only
+grows, the older copy can understate the data held but never overstate it,
+and ``wr_level`` likewise can overstate the fill but never the free space.
+The bank compares the levels in one more register, so its run-length check
+sees a queue two edges late. The levels only choose when to turn, and every
+access still needs a valid head, so a late level can cost a turn but never
+issue a wrong access. ``tests/unit/common/run`` asserts both bounds on every
+clock of a random run and requires the levels to settle on the words held
+once traffic stops. The option moves only the turns, and the reduced-size
+bus efficiency stays at 93.5% and 93.0% in passes 1 and 2.
 
-====================== ============ ============ ============ ============
-Run on the pins, MHz   SRAM         processing   returned A   returned B
-====================== ============ ============ ============ ============
-commit 0494a9e         153.1        147.8        291.5        322.9
-commit 94164eb         222.4        157.4        306.8        304.3
-====================== ============ ============ ============ ============
+The ``PINS=1`` run places the whole subsystem with both buses and both
+returned clocks on their pins from ``constraints/focuser.lpf``, its
+processing ports driven by a shift register, and the capture and output
+stage flops locked by ``place_capture.py``. The internal clocks, reset and
+probe take free sites. ``SEED`` sets nextpnr's seed (1 by default). Every
+SRAM pin packs into IOLOGIC (124 IOLOGIC, 72 SIOLOGIC), and all 144 capture
+flops are locked, the farthest two tiles from its pad.
 
-The subsystem uses 3,228 LUT4, 3,186 FF and 4 DP16KD on the pins, against the
-budget of 4,500 LUT4, 8 DP16KD and no multiplier. Between the two commits
-four worst paths were fixed in turn, each showing once the one before was
-gone: the ``async_fifo`` flag adders, the single DQ enable net across 72 pads,
-the inverted CE# and WE# routed from the controller to the pads, and the
-run-count enable decided after the turn. The worst SRAM path is now the output stage flop of a DQ enable to
-its I/O cell, 4.0 ns of routing. The worst crossing from a returned clock is
-the capture FIFO's running flag (0.91 ns). nextpnr has no timing arc through
-the distributed RAM from its write clock to its read data, so the capture
-FIFO's data crossing rests on the fixed offset only.
+========================================= ======= ========== ========== ==========
+Run on the pins, MHz                      SRAM    processing returned A returned B
+========================================= ======= ========== ========== ==========
+commit 94164eb                            222.4   157.4      306.8      304.3
+commit 20f74e0, flops merged              131.7   158.7      284.0      342.8
+commit 20f74e0 RTL, flops kept            219.8   154.5      300.3      322.3
+commit 5f41ca8, nextpnr's own seed        205.3   162.0      371.8      420.2
+commit 5f41ca8 with fb92b49, seed 1       203.2   156.0      412.4      354.5
+BASE_SEED1_ROW
+========================================= ======= ========== ========== ==========
+
+Up to commit 20f74e0 the run did not keep the copied flops, so synthesis
+folded the 72 DQ enable flops of each bank into one, and the worst path
+was that flop's 7.1 ns route to ``g_dq[68]`` across the whole pin run. With
+the copies kept and the returned clocks on their planned sites, the same RTL
+reaches 219.8 MHz, limited by the bank's choice logic (a queue head's
+``move`` through the turn to a run-count enable, five LUTs and 4.55 ns).
+
+The capture FIFO pointer groups shorten the worst returned-clock paths
+from 3.3 ns (a capture flop to the far RAM, bank A) and 3.1 ns (the write
+pointer to the RAM, bank B) to 2.4 and 2.8 ns on seed 1, now the release
+copies of the group resets. The
+SRAM clock is still limited by control logic inside the bank, not by the pin
+run: the turn logic again (4.87 ns) with nextpnr's own seed, and a
+controller flop through five LUTs into the read data queue's registered
+full flag (4.92 ns) on seed 1. Between seeds the SRAM clock moves by more
+than the changes here gain, so these runs neither meet nor clearly miss the
+213 MHz margin.
+
+Until commit fb92b49, ``place_capture.py`` put the preset WE# stage flop of
+bank B in one tile with two address stage flops that have no reset, at
+X124/Y35, and nextpnr reported ``post-placement validity check failed for
+Bel 'X124/Y35/SLICEA.K0'``. Each tile now takes flops of one reset net and
+mode only, and the seed 1 run reports no validity error.
+
+The subsystem uses 3,270 LUT4, 3,636 FF and 4 DP16KD on the pins, against the
+budget of 4,500 LUT4, 8 DP16KD and no multiplier. The worst crossing from a
+returned clock is the capture FIFO's running flag. nextpnr has no timing arc
+through the distributed RAM from its write clock to its read data, so the
+capture FIFO's data crossing rests on the fixed offset only.
 
 What is not done
 ----------------
 
-* The out-of-context run borrows PCLKT7_1 and PCLKT2_1 for the returned
-  clocks, while the pin plan puts them on N6 (PCLKT7_0) and K23 (PCLKT2_1).
+* The SRAM clock of the pinned run is below 213 MHz on both seeds tried
+  after the changes. The remaining worst paths are five-LUT control paths
+  in the bank's choice logic and the read data queue's flag, which need the
+  choice pipeline restructured, and the bank pipeline model updated with it.
 * The minimum pad-to-flop delay and the returned clock's insertion delay are
   assumed in the read budget. The setup margin, 0.125 ns, rests on them.
 * The routed delays of the new crossings (capture FIFO data and start, bank
