@@ -621,17 +621,21 @@ Run on the pins, MHz                      SRAM    processing returned A returned
 commit 94164eb                            222.4   157.4      306.8      304.3
 commit 20f74e0, flops merged              131.7   158.7      284.0      342.8
 commit 20f74e0 RTL, flops kept            219.8   154.5      300.3      322.3
+commit 20f74e0 RTL, flops kept, seed 1    204.8   153.2      316.6      348.3
 commit 5f41ca8, nextpnr's own seed        205.3   162.0      371.8      420.2
 commit 5f41ca8 with fb92b49, seed 1       203.2   156.0      412.4      354.5
-BASE_SEED1_ROW
 ========================================= ======= ========== ========== ==========
 
 Up to commit 20f74e0 the run did not keep the copied flops, so synthesis
 folded the 72 DQ enable flops of each bank into one, and the worst path
 was that flop's 7.1 ns route to ``g_dq[68]`` across the whole pin run. With
 the copies kept and the returned clocks on their planned sites, the same RTL
-reaches 219.8 MHz, limited by the bank's choice logic (a queue head's
-``move`` through the turn to a run-count enable, five LUTs and 4.55 ns).
+reaches 219.8 MHz with nextpnr's own seed, limited by the bank's choice
+logic (a queue head's ``move`` through the turn to a run-count enable, five
+LUTs and 4.55 ns), and 204.8 MHz on seed 1, limited by the read queue's
+level (the synchronized write pointer through the Gray decode, the
+subtraction and the compare into ``read_enough``, 4.88 ns). With
+``LATE_LEVELS`` that path is gone from both runs after the change.
 
 The capture FIFO pointer groups shorten the worst returned-clock paths
 from 3.3 ns (a capture flop to the far RAM, bank A) and 3.1 ns (the write
