@@ -41,8 +41,11 @@ module detect
   localparam int MAG_LOG2  = 5;
   localparam int OUT_LAT   = 9;
   localparam int OUT_LOG2  = 4;
+  localparam int FIFO_LAT  = 2;
 
-  if (MAG_LAT + 3 > 2**MAG_LOG2 || OUT_LAT + 3 > 2**OUT_LOG2) begin : g_depth_check
+  // Size both FIFOs for their block RAM form, which takes one clock more
+  // from write to output than the distributed form.
+  if (MAG_LAT + FIFO_LAT + 2 > 2**MAG_LOG2 || OUT_LAT + FIFO_LAT + 2 > 2**OUT_LOG2) begin : g_depth_check
     $error("detect: FIFO too shallow for full rate");
   end
 
@@ -436,6 +439,10 @@ module detect
     else     out_held <= out_held + (OUT_LOG2+1)'(reader_go) - (OUT_LOG2+1)'(out_retire);
 
 `ifndef SYNTHESIS
+  initial
+    assert (u_mag_fifo.LATENCY <= FIFO_LAT && u_pixel_fifo.LATENCY <= FIFO_LAT)
+      else $error("detect: FIFO slower than sized for");
+
   // Check the look buffer hazards. A read must never meet a write still in
   // flight, and a line's first write to an address must follow the previous
   // line's readout of it.

@@ -39,10 +39,13 @@ module phase_rotator
   localparam int CORDIC_LATENCY = 18;
   localparam int LATENCY        = GEN_LATENCY + CORDIC_LATENCY;
   localparam int FIFO_LOG2      = 5;
+  localparam int FIFO_LATENCY   = 2;
   localparam int SIDE_W         = $bits(tag_t) + USER_W;
   localparam int ENTRY_W        = 1 + SIDE_W + $bits(cplx18_t);
 
-  if (LATENCY + 3 > 2**FIFO_LOG2) begin : g_depth_check
+  // Size the FIFO for its block RAM form, which takes one clock more from
+  // write to output than the distributed form.
+  if (LATENCY + FIFO_LATENCY + 2 > 2**FIFO_LOG2) begin : g_depth_check
     $error("phase_rotator: FIFO too shallow for full rate");
   end
 
@@ -273,6 +276,9 @@ module phase_rotator
     sat <= out_valid && out_ready && fifo_out[ENTRY_W-1];
 
 `ifndef SYNTHESIS
+  initial
+    assert (u_fifo.LATENCY <= FIFO_LATENCY) else $error("phase_rotator: FIFO slower than sized for");
+
   always_ff @(posedge clk)
     if (!rst && take)
       assert (!next_valid || consume) else $error("phase_rotator: line words taken over a held word");

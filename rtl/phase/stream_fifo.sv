@@ -1,8 +1,9 @@
 // Output FIFO with per-block drop
 
 module stream_fifo #(
-  parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 5
+  parameter int    WIDTH      = 32,
+  parameter int    DEPTH_LOG2 = 5,
+  parameter string RAM_STYLE  = "auto"   // "auto", "block" or "distributed"
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -23,27 +24,31 @@ module stream_fifo #(
 );
 
   localparam int DEPTH = 2**DEPTH_LOG2;
+  localparam bit BLOCK = RAM_STYLE == "block" ||
+                         (RAM_STYLE == "auto" && (WIDTH + 3) * DEPTH >= 1024);
+
+  // clocks from a write to rd_valid
+  localparam int LATENCY = BLOCK ? 2 : 1;
+
+  if (RAM_STYLE != "auto" && RAM_STYLE != "block" && RAM_STYLE != "distributed") begin : g_style_check
+    $error("stream_fifo: RAM_STYLE must be auto, block or distributed");
+  end
 
   typedef logic [DEPTH_LOG2:0] pointer_t;
 
-  logic [WIDTH+2:0]      mem [DEPTH];
-  logic [WIDTH+2:0]      head;
   pointer_t              wr_ptr, rd_ptr;
   logic [DEPTH_LOG2-1:0] wr_addr, rd_addr;
-  logic                  empty, fetch, deliver, dead;
+  logic                  empty, take, fetch, deliver, dead;
+  logic                  head_valid;
+  logic [WIDTH+2:0]      head;
   logic [1:0]            out_block, head_block;
+  logic [3:0]            head_dead;
 
-  assign wr_addr = wr_ptr[DEPTH_LOG2-1:0];
-  assign rd_addr = rd_ptr[DEPTH_LOG2-1:0];
-  assign empty   = (wr_ptr == rd_ptr);
-  assign deliver = rd_valid && rd_ready;
-  assign fetch   = !empty && (!rd_valid || rd_ready);
-
-  // The alive flag and the block travel with the data.
-  always_ff @(posedge clk)
-    if (wr_valid) mem[wr_addr] <= {wr_alive, wr_block, wr_data};
-
-  assign head       = mem[rd_addr];
+  assign wr_addr    = wr_ptr[DEPTH_LOG2-1:0];
+  assign rd_addr    = rd_ptr[DEPTH_LOG2-1:0];
+  assign empty      = (wr_ptr == rd_ptr);
+  assign deliver    = rd_valid && rd_ready;
+  assign fetch      = head_valid && (!rd_valid || rd_ready);
   assign head_block = head[WIDTH+1:WIDTH];
 
   // Kill marks
@@ -53,13 +58,13 @@ module stream_fifo #(
   // the mark. The mark is cleared one clock after that, so the comparison
   // stays off the fetch path. A later kill of the same block moves it on.
   pointer_t   kill_mark [4];
-  logic [3:0] killed, at_mark, dead_block;
+  logic [3:0] killed, at_mark, dead_block, kill_now;
 
   always_ff @(posedge clk)
     for (int b = 0; b < 4; b++)
       if (rst) begin
         killed[b] <= 1'b0;
-      end else if (kill && kill_block == 2'(b)) begin
+      end else if (kill_now[b]) begin
         kill_mark[b] <= wr_ptr + pointer_t'(wr_valid);
         killed[b]    <= 1'b1;
       end else if (at_mark[b]) begin
@@ -68,11 +73,55 @@ module stream_fifo #(
 
   always_comb
     for (int b = 0; b < 4; b++) begin
+      kill_now[b]   = kill && kill_block == 2'(b);
       at_mark[b]    = rd_ptr == kill_mark[b];
       dead_block[b] = killed[b] && !at_mark[b];
     end
 
-  assign dead = !head[WIDTH+2] || dead_block[head_block] || (kill && head_block == kill_block);
+  // The alive flag and the block travel with the data.
+  if (BLOCK) begin : g_block
+    // Read one entry ahead into the RAM's own output register, which
+    // becomes the head. Its dead flags are taken when it is read, so the fetch
+    // sees registers only. A read never meets a write to the same entry,
+    // because the writer's credits keep the RAM below DEPTH entries
+    // whenever it writes. The check below stands for that.
+    (* ram_style = "block", no_rw_check *)
+    logic [WIDTH+2:0] mem [DEPTH];
+    logic [WIDTH+2:0] ram_out;
+
+    always_ff @(posedge clk)
+      if (wr_valid) mem[wr_addr] <= {wr_alive, wr_block, wr_data};
+
+    assign take = !empty && (!head_valid || fetch);
+
+    always_ff @(posedge clk)
+      if (take) ram_out <= mem[rd_addr];
+
+    always_ff @(posedge clk) begin
+      head_valid <= !rst && (take || (head_valid && !fetch));
+      head_dead  <= take ? dead_block | kill_now : head_dead | kill_now;
+    end
+
+    assign head = ram_out;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst && wr_valid && take)
+        assert (wr_addr != rd_addr) else $error("stream_fifo: read meets a write to the same entry");
+`endif
+  end else begin : g_distributed
+    logic [WIDTH+2:0] mem [DEPTH];
+
+    always_ff @(posedge clk)
+      if (wr_valid) mem[wr_addr] <= {wr_alive, wr_block, wr_data};
+
+    assign take       = fetch;
+    assign head_valid = !empty;
+    assign head       = mem[rd_addr];
+    assign head_dead  = dead_block;
+  end
+
+  assign dead = !head[WIDTH+2] || head_dead[head_block] || (kill && head_block == kill_block);
 
   // Report departures a cycle late to keep the credit counters off the
   // head lookup. A fetched dead entry leaves at once, and so does a killed
@@ -88,7 +137,7 @@ module stream_fifo #(
       rd_valid <= 1'b0;
     end else begin
       if (wr_valid) wr_ptr <= wr_ptr + 1'b1;
-      if (fetch)    rd_ptr <= rd_ptr + 1'b1;
+      if (take)     rd_ptr <= rd_ptr + 1'b1;
 
       if (fetch) begin
         rd_valid <= !dead;
@@ -107,7 +156,7 @@ module stream_fifo #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst && wr_valid)
-      assert (wr_ptr - rd_ptr != (DEPTH_LOG2+1)'(DEPTH) || fetch)
+      assert (wr_ptr - rd_ptr != (DEPTH_LOG2+1)'(DEPTH) || take)
         else $error("stream_fifo: write to a full FIFO");
 `endif
 
