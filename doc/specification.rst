@@ -252,20 +252,21 @@ Unit documents
 Each unit's own document gives its design, ports, latency, resources and
 timing, and the choices it makes where this document leaves the detail open.
 
-======================== ==================================================
-Document                 Contents
-======================== ==================================================
-``units/geometry.rst``   system parameters, scaling schedules, coefficients
-``units/model.rst``      bit-exact model and test vector format
-``units/capture.rst``    ADC lanes, alignment, down-conversion, sweep timing
-``units/fft.rst``        FFT pipelines, reorder buffer, the three engines
-``units/phase.rst``      phase generator and CORDIC rotator
-``units/detect.rst``     magnitude, looks and log scale
-``units/sram.rst``       bank controllers, scheduler, I/O timing budget
-``units/ctrl.rst``       sequencer, geometry binding, flash and boot policy
-``units/eth.rst``        datagram layout, MAC and RGMII transmit
-``units/pins.rst``       pin and bank plan, clocking
-``units/cdc.rst``        clock-crossing list and routed bounds
-``units/testbench.rst``  top-level testbench scenarios
-``units/mutants.rst``    planted-fault checks
-======================== ==================================================
+========================= ==================================================
+Document                  Contents
+========================= ==================================================
+``units/geometry.rst``    system parameters, scaling schedules, coefficients
+``units/model.rst``       bit-exact model and test vector format
+``units/capture.rst``     ADC lanes, alignment, down-conversion, sweep timing
+``units/fft.rst``         FFT pipelines, reorder buffer, the three engines
+``units/phase.rst``       phase generator and CORDIC rotator
+``units/stream_fifo.rst`` output FIFO with credits and per-block drop
+``units/detect.rst``      magnitude, looks and log scale
+``units/sram.rst``        bank controllers, scheduler, I/O timing budget
+``units/ctrl.rst``        sequencer, geometry binding, flash and boot policy
+``units/eth.rst``         datagram layout, MAC and RGMII transmit
+``units/pins.rst``        pin and bank plan, clocking
+``units/cdc.rst``         clock-crossing list and routed bounds
+``units/testbench.rst``   top-level testbench scenarios
+``units/mutants.rst``     planted-fault checks
+========================= ==================================================

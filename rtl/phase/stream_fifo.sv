@@ -39,17 +39,15 @@ module stream_fifo #(
   pointer_t              wr_ptr, rd_ptr;
   logic [DEPTH_LOG2-1:0] wr_addr, rd_addr;
   logic                  empty, take, fetch, deliver, dead;
-  logic                  head_valid;
-  logic [WIDTH+2:0]      head;
+  logic                  head_valid, head_gone;
+  logic [WIDTH-1:0]      head_data;
   logic [1:0]            out_block, head_block;
-  logic [3:0]            head_dead;
 
-  assign wr_addr    = wr_ptr[DEPTH_LOG2-1:0];
-  assign rd_addr    = rd_ptr[DEPTH_LOG2-1:0];
-  assign empty      = (wr_ptr == rd_ptr);
-  assign deliver    = rd_valid && rd_ready;
-  assign fetch      = head_valid && (!rd_valid || rd_ready);
-  assign head_block = head[WIDTH+1:WIDTH];
+  assign wr_addr = wr_ptr[DEPTH_LOG2-1:0];
+  assign rd_addr = rd_ptr[DEPTH_LOG2-1:0];
+  assign empty   = (wr_ptr == rd_ptr);
+  assign deliver = rd_valid && rd_ready;
+  assign fetch   = head_valid && (!rd_valid || rd_ready);
 
   // Kill marks
   // A kill makes every entry of its block written so far dead. Rather than
@@ -80,29 +78,44 @@ module stream_fifo #(
 
   // The alive flag and the block travel with the data.
   if (BLOCK) begin : g_block
-    // Read one entry ahead into the RAM's own output register, which
-    // becomes the head. Its dead flags are taken when it is read, so the fetch
-    // sees registers only. A read never meets a write to the same entry,
-    // because the writer's credits keep the RAM below DEPTH entries
-    // whenever it writes. The check below stands for that.
+    // Read one entry ahead into the RAM's own output register, which holds
+    // the head. The flags go to a small LUT RAM instead, so that the head's
+    // dead flag can be registered when it is read and the slow block RAM
+    // output reaches the output register only. A read never meets a write
+    // to the same entry, because the writer's credits keep the RAM below
+    // DEPTH entries whenever it writes, so Yosys need not guard the
+    // collision. The check below stands for that.
     (* ram_style = "block", no_rw_check *)
-    logic [WIDTH+2:0] mem [DEPTH];
-    logic [WIDTH+2:0] ram_out;
+    logic [WIDTH-1:0] mem [DEPTH];
+    logic [2:0]       flags [DEPTH];
+    logic [WIDTH-1:0] ram_out;
+    logic             next_alive;
+    logic [1:0]       next_block;
 
     always_ff @(posedge clk)
-      if (wr_valid) mem[wr_addr] <= {wr_alive, wr_block, wr_data};
+      if (wr_valid) begin
+        mem[wr_addr]   <= wr_data;
+        flags[wr_addr] <= {wr_alive, wr_block};
+      end
 
-    assign take = !empty && (!head_valid || fetch);
+    assign take                     = !empty && (!head_valid || fetch);
+    assign {next_alive, next_block} = flags[rd_addr];
 
     always_ff @(posedge clk)
       if (take) ram_out <= mem[rd_addr];
 
+    // Take the head's dead flag as it is read, then add later kills.
     always_ff @(posedge clk) begin
       head_valid <= !rst && (take || (head_valid && !fetch));
-      head_dead  <= take ? dead_block | kill_now : head_dead | kill_now;
+      if (take) begin
+        head_block <= next_block;
+        head_gone  <= !next_alive || dead_block[next_block] || kill_now[next_block];
+      end else begin
+        head_gone  <= head_gone || kill_now[head_block];
+      end
     end
 
-    assign head = ram_out;
+    assign head_data = ram_out;
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
@@ -111,6 +124,7 @@ module stream_fifo #(
 `endif
   end else begin : g_distributed
     logic [WIDTH+2:0] mem [DEPTH];
+    logic [WIDTH+2:0] head;
 
     always_ff @(posedge clk)
       if (wr_valid) mem[wr_addr] <= {wr_alive, wr_block, wr_data};
@@ -118,10 +132,12 @@ module stream_fifo #(
     assign take       = fetch;
     assign head_valid = !empty;
     assign head       = mem[rd_addr];
-    assign head_dead  = dead_block;
+    assign head_data  = head[WIDTH-1:0];
+    assign head_block = head[WIDTH+1:WIDTH];
+    assign head_gone  = !head[WIDTH+2] || dead_block[head_block];
   end
 
-  assign dead = !head[WIDTH+2] || head_dead[head_block] || (kill && head_block == kill_block);
+  assign dead = head_gone || (kill && head_block == kill_block);
 
   // Report departures a cycle late to keep the credit counters off the
   // head lookup. A fetched dead entry leaves at once, and so does a killed
@@ -149,7 +165,7 @@ module stream_fifo #(
 
   always_ff @(posedge clk)
     if (fetch) begin
-      rd_data   <= head[WIDTH-1:0];
+      rd_data   <= head_data;
       out_block <= head_block;
     end
 
