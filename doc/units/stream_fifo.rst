@@ -109,6 +109,37 @@ Instance                           ``WIDTH`` Entries Bits  Form
 The reduced magnitude FIFO is that of ``AZ_LOG2 = 6``, where the look index
 is four bits narrower.
 
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The full design was synthesized with ``flow/synth.sh`` and packed with
+``nextpnr-ecp5 --pack-only`` (as ``tests/synth/run`` does) at commit
+a4ca334, against the netlist of the commit before the block RAM form,
+packed the same way. The seven rotator FIFOs take two ``DP16KD`` each and
+the two full-size magnitude FIFOs one each.
+
+=============== ====== ======
+Figure          Before After
+=============== ====== ======
+DP16KD          161    177
+TRELLIS_DPR16X4 799    599
+LUT4 (Yosys)    27,222 26,829
+TRELLIS_FF      56,851 57,572
+TRELLIS_COMB    58,461 56,868
+=============== ====== ======
+
+The flip-flops grow in the CORDIC side-band stages (``u_cordic.side``) of
+three rotators, the second Doppler-line rotator of both channels and the
+azimuth rotator of channel 1. The earlier netlist keeps 4 or 8 of the 18
+bits of each stage there, and this one keeps 15, because a ``DP16KD``
+column cannot be removed while the other columns of its cell are read.
+The other rows come from the pack report, except the LUT4 count.
+
+Out of context (``tests/unit/phase/ooc``, 133 MHz target), the rotator
+reaches 193.8 MHz on seed 1 and 177.0 MHz on seed 2 with 1,950
+TRELLIS_COMB, and the full-size detection unit 155.5 MHz on seed 1 with
+1,530 TRELLIS_COMB.
+
 Verification
 ~~~~~~~~~~~~
 
