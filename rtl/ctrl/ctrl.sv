@@ -416,7 +416,19 @@ module ctrl
     return c == 16'hFFFF ? c : c + 16'd1;
   endfunction
 
-  wire [15:0] fault_next   = bump(fault_count[fault_cause]);
+  // Count a fault a clock late, from local flops, because the cause comes
+  // from the capture unit's processing side across the device.
+  logic       fault_seen;
+  logic [2:0] fault_seen_cause;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) fault_seen <= 1'b0;
+    else     fault_seen <= capture_fault;
+
+  always_ff @(posedge clk)
+    fault_seen_cause <= fault_cause;
+
+  wire [15:0] fault_next   = bump(fault_count[fault_seen_cause]);
   wire        block_clear  = wr_hit(A_COUNT_BLOCK);
   wire        block_voided = seq_event && seq_event_word[31:28] == 4'd1;
 
@@ -429,7 +441,7 @@ module ctrl
       // a clear and a count in the same cycle leave one, one incrementer serves every cause
       for (int k = 0; k < 8; k++) begin
         if (wr_hit(A_COUNT_FAULT + 16'(k / 2))) fault_count[k] <= '0;
-        if (capture_fault && fault_cause == 3'(k))
+        if (fault_seen && fault_seen_cause == 3'(k))
           fault_count[k] <= wr_hit(A_COUNT_FAULT + 16'(k / 2)) ? 16'd1 : fault_next;
       end
       void_count  <= block_voided  ? bump(block_clear ? 16'd0 : void_count)  : block_clear ? 16'd0 : void_count;
