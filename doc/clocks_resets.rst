@@ -124,8 +124,15 @@ unit resets         processing        ``proc_arst``, released two clocks after  
 ``rst_sram``        SRAM              ``power_on``, PLL A unlocked, or            ``reset_sync`` in
                                       ``CONTROL.sram_reset``                      ``clock_reset``
 bank resets         SRAM              the same request (``sram_arst``)            one ``reset_sync``
-                                                                                  in each bank, by
-                                                                                  its pins
+                                                                                  in each bank, then
+                                                                                  two-stage
+                                                                                  ``reset_local``
+                                                                                  copies released on
+                                                                                  one edge: one for
+                                                                                  the controller, one
+                                                                                  per group of nine
+                                                                                  DQ enables and one
+                                                                                  for CE# and WE#
 ``rst_eth``         Ethernet          ``power_on``, PLL B unlocked, or            ``reset_sync`` in
                                       ``CONTROL.eth_reset``                       ``clock_reset``
 capture reset       capture           ``CONTROL.capture_reset`` or the            ``reset_sync`` in

@@ -89,7 +89,7 @@ Latency and throughput
 
 The unit accepts one sample per clock indefinitely while ``out_ready`` stays
 high, and then sends one pixel line of ``N_A/2`` clocks for every
-``2 * N_A`` input clocks. The first pixel of a line leaves about 31 clocks
+``2 * N_A`` input clocks. The first pixel of a line leaves about 32 clocks
 after the last sample of its pair is accepted (15 to the FIFO, FIFO output,
 the readout start and 12 readout stages). When the output stalls for long, the
 first quarter of the next pair waits for the readout and the input stops.

@@ -127,7 +127,7 @@ Parameter    Default Meaning
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A sample is offered at the output about 23 clocks after it is accepted (stage
+A sample is offered at the output about 24 clocks after it is accepted (stage
 A, 3 generator stages, 18 CORDIC stages, FIFO write and FIFO output
 register). The unit accepts one sample per clock indefinitely when
 ``out_ready`` stays high and the coefficient stream delivers each line's words

@@ -9,7 +9,7 @@ module sram_bank #(
 ) (
   input  logic               clk,
   input  logic               rst,
-  input  logic               rst_enable,   // copy of rst that leaves reset on the same edge
+  input  logic [7:0]         rst_enable,   // copies of rst that leave reset on the same edge
   input  logic               flush,        // processing domain in reset, synchronized
   input  logic               capture_started,
   output logic               ready,        // trained and no flush in progress
@@ -282,13 +282,21 @@ module sram_bank #(
   // that no reset net reaches the pads. They start high at configuration
   // and follow the reset group flops one edge later, in step with the data.
   // The copies are kept, because synthesis would merge flops with one input.
-  (* keep *) logic [7:0]  enable_group_n;
+  logic [7:0]  enable_group_n;
   // verilator lint_off PROCASSINIT
   (* keep *) logic [71:0] enable_pin_n = '1;
 
-  always_ff @(posedge clk or posedge rst_enable)
-    if (rst_enable) enable_group_n <= '1;
-    else     enable_group_n <= {8{~cmd_write}};
+  // Each group flop takes its own reset copy, because one reset net along
+  // the whole pin run limited the SRAM clock.
+  for (genvar g = 0; g < 8; g++) begin : g_enable_group
+    (* keep *) logic group_n;
+
+    always_ff @(posedge clk or posedge rst_enable[g])
+      if (rst_enable[g]) group_n <= 1'b1;
+      else               group_n <= ~cmd_write;
+
+    assign enable_group_n[g] = group_n;
+  end
 
   always_ff @(posedge clk)
     for (int i = 0; i < 72; i++) enable_pin_n[i] <= enable_group_n[i / 9];

@@ -167,14 +167,20 @@ module sram_subsys
     logic [86:0]       write_entry;
     // Each bank releases its own reset, so the reset flops sit by the bank's
     // pins instead of across the device.
-    logic              bank_sync, bank_rst, pins_rst;
+    logic              bank_sync, bank_rst;
+    logic [8:0]        pins_rst;
     reset_sync u_bank_rst (.clk(clk_sram), .arst(arst_sram), .rst(bank_sync));
 
-    // Release the controller and the pad-side flops from two copies that
-    // leave reset on the same edge. One flop reaching both the controller
-    // and the pads crossed the device in one SRAM cycle.
+    // Release the controller and the pad-side flops from copies that leave
+    // reset on the same edge. One flop reaching both the controller and the
+    // pads crossed the device in one SRAM cycle.
     reset_local #(.STAGES(2)) u_core_rst (.clk(clk_sram), .arst(arst_sram), .rst_in(bank_sync), .rst(bank_rst));
-    reset_local #(.STAGES(2)) u_pins_rst (.clk(clk_sram), .arst(arst_sram), .rst_in(bank_sync), .rst(pins_rst));
+
+    // The pad-side flops of one bank span a long pin run, so each enable
+    // group and the CE# and WE# stage take their own copy.
+    for (genvar p = 0; p < 9; p++) begin : g_pins_rst
+      reset_local #(.STAGES(2)) u_pins_rst (.clk(clk_sram), .arst(arst_sram), .rst_in(bank_sync), .rst(pins_rst[p]));
+    end
 
     // processing reset seen by the bank, which flushes its reads in flight
     logic              proc_down;
@@ -235,7 +241,7 @@ module sram_subsys
     ) u_bank (
       .clk            (clk_sram),
       .rst            (bank_rst),
-      .rst_enable     (pins_rst),
+      .rst_enable     (pins_rst[7:0]),
       .flush          (proc_down),
       .capture_started (capture_started),
       .ready          (bank_ready[b]),
@@ -264,7 +270,7 @@ module sram_subsys
 
     if (b == 0) begin : g_pins_a
       sram_pins u_pins (
-        .clk (clk_sram), .rst (pins_rst), .clk_return (clk_return),
+        .clk (clk_sram), .rst (pins_rst[8]), .clk_return (clk_return),
         .addr (io_addr), .ce_n (io_ce_n), .we_n (io_we_n),
         .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_capture (dq_capture),
         .pin_a (pin_a[b]), .pin_dq (sa_dq), .pin_clk (pin_clk[b]),
@@ -272,7 +278,7 @@ module sram_subsys
       );
     end else begin : g_pins_b
       sram_pins u_pins (
-        .clk (clk_sram), .rst (pins_rst), .clk_return (clk_return),
+        .clk (clk_sram), .rst (pins_rst[8]), .clk_return (clk_return),
         .addr (io_addr), .ce_n (io_ce_n), .we_n (io_we_n),
         .dq_out (io_dq_out), .dq_tristate (io_dq_tristate), .dq_capture (dq_capture),
         .pin_a (pin_a[b]), .pin_dq (sb_dq), .pin_clk (pin_clk[b]),

@@ -121,14 +121,14 @@ unit documents):
 | Unit | Fmax (MHz) | Size | Commit |
 |---|---|---|---|
 | capture, capture / processing side | 124.4 / 159.0 (seed 1) | 1,561 LUT4, 2 DP16KD, 6 MULT18X18D | d4d1d38 |
-| range unit | 154.3, 160.8, 147.7 | 12,019 LUT-eq, 42 DP16KD, 32 MULT18X18D | 65c12e4 |
+| range unit, seven capture abort copies | 151.4, 136.0 (seeds 1, 2) | 12,697 TRELLIS_COMB, 42 DP16KD, 32 MULT18X18D | 69b2136 |
 | 2,048-point FFT (range forward) | 150.6, 162.8, 164.5 | 4,525 LUT-eq | 65c12e4 |
 | 1,024-point FFT (azimuth) | 160.6, 162.5, 159.8 | 4,794 LUT-eq | 65c12e4 |
 | Doppler-line chain, each | 155.6, 158.6, 154.3 | 2,694 LUT4 and 2,467 CCU2C, 17 DP16KD, 20 MULT18X18D | 65c12e4 |
 | azimuth engine, each | 154.1, 159.7, 152.3 | 3,433 LUT4 and 1,643 CCU2C, 9 DP16KD, 16 MULT18X18D | 65c12e4 |
-| phase rotator, one channel | 177.4, 183.2, 164.9 | 308 LUT4 and 698 CCU2C | 383b3a2 |
-| detection, each | 148.3, 141.6, 150.0 | 1,368 LUT-eq, 1 DP16KD | 689faa1 |
-| SRAM controllers and scheduler on their pins, SRAM / processing / returned | 222.4 / 157.4 / 306.8 and 304.3 | 3,228 LUT4, 4 DP16KD | 94164eb |
+| phase rotator, one channel, output FIFO in block RAM | 193.8, 177.0 (seeds 1, 2) | 1,950 TRELLIS_COMB | 167494b |
+| detection, each, magnitude FIFO in block RAM | 155.5 (seed 1) | 1,530 TRELLIS_COMB | 167494b |
+| SRAM controllers and scheduler on their pins, SRAM / processing / returned | 205.3 / 162.0 / 371.8 and 420.2 (default seed), 203.2 / 156.0 (seed 1), SRAM missed (known issue 20) | not recorded for this run | 5f41ca8 |
 | Ethernet, 125 MHz / processing side | 169.7, 176.6, 177.3 / 143.1, 145.5, 150.6 | 2,305 LUT4, 4 DP16KD | 5111ce0 |
 | register port, sequencer, coefficient store, flash | 146.0, 144.3, 156.0 | 3,189 LUT4, 55 DP16KD | 177c346 |
 
@@ -206,8 +206,9 @@ unit documents):
    (`doc/units/capture.rst`). The capture unit test accepts that range; the
    top-level scenarios match the model because the testbench's trigger
    rises mid-word.
-10. **Out-of-context timing** now meets the one-third margin in every unit
-    on seeds 1 to 3 (unit documents).
+10. **Out-of-context timing** meets the one-third margin in every unit
+    placed alone on seeds 1 to 3 (unit documents), but not the SRAM
+    subsystem placed on its pins (known issue 20).
 11. **LUT use is above the customer's estimates** for the range unit (12,019
     against 9,700 LUT-equivalents), the azimuth engines and the register
     port, sequencer and flash engine. The estimates are not targets.
@@ -243,11 +244,13 @@ unit documents):
     minutes, `runs/netlist-smoke.md`); the block RAM model returns old data
     on a same-row collision, where the device result is undefined.
 20. **SRAM-side logic misses its out-of-context margin when placed on its
-    pins.** With the controllers locked beside their pads, the SRAM clock
-    reaches 209.2 MHz on the RTL of commit 4b2a81c against the 213 MHz
-    margin (`tests/unit/sram/ooc`), limited by the read queue's level logic
-    in `rtl/common/async_fifo.sv`. Single flops still fan out along each
-    bank's pin run: the read capture FIFO's pointers and the write command
-    flop that drives the eight DQ enable groups and WE#. The same pinned run
-    reports a nextpnr placement validity error at X124/Y35/SLICEA, not yet
-    traced. This run was not repeated on commit 9d310e4.
+    pins.** With the controllers locked beside their pads
+    (`PINS=1 tests/unit/sram/ooc`, 213 MHz margin), the RTL of commit
+    5f41ca8 reaches 205.3 MHz with nextpnr's default seed and 203.2 MHz on
+    seed 1, limited by the bank's choice and turn logic (a control flop
+    through five LUTs into the return queue's full flag, 4.9 ns). The read
+    queue levels, the read capture FIFO pointers and the placement validity
+    error at X124/Y35 (a preset WE# stage flop packed with unreset address
+    flops) are gone from that run. The earlier RTL reached 219.8 and 204.8
+    MHz on the same two seeds, so the change is within the seed spread.
+    The pinned run was not repeated after the per-group pad reset copies.
