@@ -122,22 +122,26 @@ for name, cell in ctx.cells:
             mult_taken.add(str(cell.attrs["BEL"]))
         elif name.startswith("u_capture."):
             multipliers.append((name, cell))
-if not adc_pads:
+# A design without the capture unit, such as the SRAM subsystem placed on
+# its pins, has neither, and only then is this step left out.
+if not adc_pads and not multipliers:
+    print("place_capture: no capture unit in this design, no multiplier locked")
+elif not adc_pads:
     raise RuntimeError("place_capture: no placed ADC data pad found")
-if not multipliers:
+elif not multipliers:
     raise RuntimeError("place_capture: no capture multiplier found")
-
-ax = sum(x for x, _ in adc_pads) / len(adc_pads)
-ay = sum(y for _, y in adc_pads) / len(adc_pads)
-sites = []
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "MULT18X18D" and bel not in mult_taken:
-        x, y = bel_xy(bel)
-        sites.append((abs(x - ax) + abs(y - ay), bel))
-sites.sort()
-if len(sites) < len(multipliers):
-    raise RuntimeError("place_capture: too few free multiplier sites for the capture")
-for (name, cell), (distance, bel) in zip(sorted(multipliers), sites):
-    cell.setAttr("BEL", bel)
-print(f"place_capture: {len(multipliers)} capture multipliers locked, farthest "
-      f"{sites[len(multipliers) - 1][0]:.0f} tiles from the ADC pads")
+else:
+    ax = sum(x for x, _ in adc_pads) / len(adc_pads)
+    ay = sum(y for _, y in adc_pads) / len(adc_pads)
+    sites = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "MULT18X18D" and bel not in mult_taken:
+            x, y = bel_xy(bel)
+            sites.append((abs(x - ax) + abs(y - ay), bel))
+    sites.sort()
+    if len(sites) < len(multipliers):
+        raise RuntimeError("place_capture: too few free multiplier sites for the capture")
+    for (name, cell), (distance, bel) in zip(sorted(multipliers), sites):
+        cell.setAttr("BEL", bel)
+    print(f"place_capture: {len(multipliers)} capture multipliers locked, farthest "
+          f"{sites[len(multipliers) - 1][0]:.0f} tiles from the ADC pads")
