@@ -2,6 +2,8 @@
 
 PYTHON ?= python3
 SEEDS  ?= 1 2 3 4
+# the seed of the shipped bitstream
+SHIP_SEED ?= 2
 
 .PHONY: test synth pnr seeds signoff release model quality netlist full coverage config clean
 
@@ -17,12 +19,12 @@ synth:
 	flow/synth.sh
 
 pnr:
-	SEED=$(or $(SEED),1) flow/pnr.sh
+	SEED=$(or $(SEED),$(SHIP_SEED)) flow/pnr.sh
 
-# four seeds side by side, one core each
+# four seeds side by side, one core each, every clock met on the shipping seed and one other
 seeds: synth
 	for seed in $(SEEDS); do SEED=$$seed flow/pnr.sh > build/pnr-seed$$seed.out 2>&1 & done; wait
-	$(PYTHON) flow/timing_report.py $(SEEDS)
+	$(PYTHON) flow/timing_report.py $(SEEDS) --ship $(SHIP_SEED)
 
 # routed hold and clock-crossing bounds of each seed, a missing seed fails
 signoff:

@@ -29,7 +29,7 @@ on 9 clocks) and all 51 bounded crossings are within bound (`make signoff
 SEEDS="1 2 4"`). The reserved block check passed on every routed seed.
 Utilization is that of the sixth run: 59,940 TRELLIS_COMB (71.7%), 58,336
 TRELLIS_FF, 161 DP16KD, 110 MULT18X18D, 230 I/O cells.
-`pnr-07-placement.png` shows seed 1.
+The placement picture of this run was replaced by that of the eighth run.
 
 ## Cause
 
