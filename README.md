@@ -111,7 +111,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Processing clock, 100 MHz | met on seeds 1 to 3: 101.1, 106.8 and 103.1 MHz; seed 4 95.2 MHz | same |
 | SRAM clock, 160 MHz, and the returned read clocks | met on seeds 1 to 3: 165.3, 171.4 and 167.1 MHz; seed 4 157.9 MHz; read capture met on every seed, at least 239.3 and 240.5 MHz | same |
 | Ethernet clock, 125 MHz | met: 165.2, 169.7, 169.0 and 169.0 MHz on seeds 1 to 4 | same |
-| Hold and routed crossings | met on every routed seed: every clock passes hold (worst +347 ps) and all 51 bounded crossings of 111 listed are within bound, on seeds 1, 2 and 4 of the seventh run | `make signoff SEEDS="1 2 4"` |
+| Hold and routed crossings | met on all four seeds: every clock passes hold (worst +347 ps, about 123,200 register inputs on 9 clocks) and all 61 bounded crossings of the 141 listed are within bound | `make signoff SEEDS="1 2 3 4"` on the eighth run |
 | Bitstream | packs from every seed (`ecppack --compress`); the shipping bitstream is seed 2's | `runs/pnr-08-full-design.md` |
 | CI, clean checkout | 1,167 passed, 0 failed, one listed miss, 20.4 minutes (known issue 6) | `.ci/run` on a fresh clone of commit 9d310e4 with an empty home |
 
@@ -146,13 +146,13 @@ unit documents):
    flop. Seed 1's worst processing path is the same rotator handshake in a
    Doppler chain (9.9 ns). A registered rotator input handshake and one
    training flag copy per byte lane are the next fixes; neither is made.
-2. **Hold and the routed crossing bounds are shown on the routed seeds only.**
-   `flow/hold_check.py` follows every clock of the full design and names any
-   cell it cannot trace, and `flow/cdc_routed.py` checks that the routed
-   design comes from the netlist whose crossings it bounds, with the
-   floorplan's placeholder cells left out. Both pass on seeds 1, 2 and 4 of
-   the seventh run. The hold check does not
-   include clock-spine skew, for which nextpnr has no figure.
+2. **The hold check leaves out clock-spine skew.** `flow/hold_check.py`
+   follows every clock of the full design and names any cell it cannot
+   trace, and `flow/cdc_routed.py` checks that the routed design comes from
+   the netlist whose crossings it bounds, with the floorplan's placeholder
+   cells left out. Both pass on all four seeds of the eighth run. The hold
+   check does not include clock-spine skew, for which nextpnr has no
+   figure.
 3. **The floorplan keeps only the reserved block.** The reserved block is
    held free in every run by fixed empty cells. Region constraints for the
    bank controllers, the capture unit and the H and V halves did not place
