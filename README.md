@@ -87,6 +87,14 @@ inputs changes.
 
 ## Status
 
+This is release 1.0. Its bitstream is seed 2 of the eighth full-design run
+(`runs/pnr-08-full-design.md`), placed and routed from the netlist of
+commit 44dcd76, and the RTL is unchanged from that commit to the one that
+carries this README. Every step of `make release` was run on that RTL
+except the full-length runs at full size (known issue 4): CI on a clean
+clone, the netlist smoke test, four seeds, hold and crossing sign-off, the
+quality run, the Murphi models and line coverage.
+
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 166 MHz for 125 MHz, 100 MHz for 75 MHz), recorded in each unit's document.
@@ -95,14 +103,14 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 |---|---|---|
 | Quality, full size, 8 targets near to far range, both swath edges, non-zero centroid, both channels | met: worst loss 0.063 dB, worst phase 0.62 degrees (targets 0.5 dB, 3 degrees), 33 passed | `make quality`, `runs/quality.md`, commit 8c063d6 |
 | RTL against the model, reduced size | 26 scenarios, 25 pass with every image byte equal to the model where they have images; 1 fails and is listed (known issue 7) | `tests/top/run` at commit d633b92, with 16 scenarios rerun between e0c145f and 90b01cb after the fixes of `runs/top-listed-scenarios.md` (the testbench document names each run) |
-| Netlist smoke test, reduced size | met: basic scenario on the synthesized netlist of the whole top level, 24 passed, every image byte equal | `make netlist`, `runs/netlist-smoke.md`, commit 399deb4 |
+| Netlist smoke test, reduced size | met: basic scenario on the synthesized netlist of the whole top level, 24 passed, every image byte equal | `make netlist`, `runs/netlist-smoke.md`, RTL of commit 44dcd76 |
 | Unit tests against the model | met for every unit at reduced and full size | `make test`, suites under `tests/unit/` |
 | Protocol models | met: no error in the block protocol model (2,122,843 states) and in the bank pipeline model with both resets, reads in flight and the trained read latency (27,181 states, 199,476 in the wide form); every planted rule gives a counterexample | `make model` at commit 8c063d6, `doc/units/sram.rst` |
 | Clock crossings | 141 in the full-size netlist, all synchronized, the read capture FIFO groups included | `tests/unit/cdc/run` in `make test` at commit 44dcd76 |
 | Four-state run after reset (Icarus) | no unknown control output in 2,000 samples | `tests/xprop/run` |
 | Bus efficiency, passes 1 and 2 | 94.1% and 94.0% at full size with 20% engine stalls, returned-clock read capture (target 85%) | `FULL_BLOCK=1 tests/unit/sram/run`, `doc/units/sram.rst` |
 | Block processing time and rates | reduced size only: 0.304 ms a block against 0.369 ms (90% of the period), 93.4% and 91.8% bus efficiency, images exact; not run at full size (known issue 4) | `tests/full/run --config reduced`, `runs/full-length.md` |
-| Line coverage by the top-level scenarios | met: 97.5% of 2,730 lines overall; control 95.9%, Ethernet 93.5%, SRAM 97.9%, capture 98.4%, every other unit 100%; 97.3% without the two unknown-state runs (known issue 5) | `make coverage`, `runs/coverage.md`, commit 59d11fa, 26 scenarios and both unknown-state seeds |
+| Line coverage by the top-level scenarios | met: 97.5% of 2,871 lines overall; control 95.8%, Ethernet 93.6%, SRAM 98.0%, capture 98.4%, every other unit 100% (known issue 5) | `make coverage`, `runs/coverage.md`, RTL of commit 44dcd76, 26 scenarios and both unknown-state seeds |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard, returned SRAM clocks on PCLK inputs, trigger in bank 3 | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read +0.125 ns setup with the returned clock, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, `doc/units/capture.rst` |
 | Utilization, full size | 58,555 TRELLIS_COMB with the reserved block (70.0%), 59,462 FF, 599 LUT RAM cells, 177 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins | `runs/pnr-08-full-design.md`, netlist of commit 44dcd76 |
@@ -168,16 +176,16 @@ unit documents):
    0.369 ms limit, bus efficiency 93.4% and 91.8%). No rate has been shown at
    full size in simulation; the bus efficiency at full size is shown by the
    SRAM unit test (94.1% and 94.0%).
-5. **Line coverage leaves reachable cases uncovered.** On the 26 scenarios
-   and both unknown-state seeds of commit 59d11fa, 97.5% of the RTL's lines
-   are covered and every unit meets 90% (control 95.9%, Ethernet 93.5%).
-   Twenty-four uncovered lines can be reached by legal stimulus that no
-   scenario gives, such as tables committed after their block's passes
+5. **Line coverage leaves reachable cases uncovered.** On the RTL of commit
+   44dcd76, 97.5% of 2,871 lines are covered and every unit meets 90%
+   (control 95.8%, Ethernet 93.6%). Its 72 uncovered lines were not
+   classified again. On commit 59d11fa twenty-four uncovered lines could
+   be reached by legal stimulus that no scenario gives, such as tables committed after their block's passes
    start, an arm point inside an SRAM reset, a bit clock that stops again
    while its return is confirmed, and an Ethernet reset under a line. Six
-   lines are counted only from the random power-up state of the
-   unknown-state runs, and without those runs the figure is 97.3%. Each
-   uncovered line and its reason is in `runs/coverage.md`.
+   lines were counted only from the random power-up state of the
+   unknown-state runs, and without those runs the figure was 97.3%. Each
+   uncovered line of that run and its reason is in `runs/coverage.md`.
 6. **CI takes longer than the 20-minute aim**: a clean checkout of commit
    9d310e4 took 20.4 minutes (1,167 passed, 0 failed, one listed miss),
    with the suites side by side on 15 cores and two place-and-route runs

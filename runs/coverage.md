@@ -68,6 +68,24 @@ capture 97.9% and Ethernet 92.5%, so every unit still meets 90%. That
 figure was found by merging the 26 scenario files alone and reporting them
 with `tests/coverage/run --report`.
 
+## Run at commit c97ae5d
+
+The same run on the RTL of commit 44dcd76 (checkout at c97ae5d), eight
+scenarios at a time (`COVERAGE_JOBS=8 make coverage`), beside the netlist
+smoke test and a CI run, built in 365 s and gave:
+
+    ctrl          819      785    95.8%  PASS
+    eth           391      366    93.6%  PASS
+    sram          343      336    98.0%  PASS
+    capture       380      374    98.4%  PASS
+    all          2871     2799    97.5%
+    158 lines inside function bodies left out
+    12 passed, 0 failed
+
+Every other unit is at 100%. The 72 uncovered lines were not classified
+again line by line. The sections above give the classification at commit
+59d11fa.
+
 ## Uncovered lines
 
 The 69 uncovered lines are listed in `build/coverage/uncovered.txt`. The

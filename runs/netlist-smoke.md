@@ -128,3 +128,9 @@ reach an output. It was left as it is.
 The Verilator build still reports duplicate declarations (`MODDUP`) for the
 flip-flop and pad wrappers of the Yosys library, because two of its files
 include them. The copies are identical.
+
+## Release run
+
+`make netlist` on the RTL of commit 44dcd76 (checkout at c97ae5d), with
+coverage and a CI run on the same machine: synthesis 493 s, netlist build
+1,639 s, and the basic scenario passed, 24 passed, 0 failed, in 2,085 s.
