@@ -121,7 +121,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Ethernet clock, 125 MHz | met: 165.2, 169.7, 169.0 and 169.0 MHz on seeds 1 to 4 | same |
 | Hold and routed crossings | met on all four seeds: every clock passes hold (worst +347 ps, about 123,200 register inputs on 9 clocks) and all 61 bounded crossings of the 141 listed are within bound | `make signoff SEEDS="1 2 3 4"` on the eighth run |
 | Bitstream | packs from every seed (`ecppack --compress`); the shipping bitstream is seed 2's | `runs/pnr-08-full-design.md` |
-| CI, clean checkout | 1,167 passed, 0 failed, one listed miss, 20.4 minutes (known issue 6) | `.ci/run` on a fresh clone of commit 9d310e4 with an empty home |
+| CI, clean checkout | 1,189 passed, 0 failed, one listed miss, 34.6 minutes beside the coverage run and the netlist smoke test (known issue 6) | `.ci/run` on a fresh clone of commit c97ae5d with an empty home |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
 unit documents):
@@ -187,10 +187,10 @@ unit documents):
    unknown-state runs, and without those runs the figure was 97.3%. Each
    uncovered line of that run and its reason is in `runs/coverage.md`.
 6. **CI takes longer than the 20-minute aim**: a clean checkout of commit
-   9d310e4 took 20.4 minutes (1,167 passed, 0 failed, one listed miss),
-   with the suites side by side on 15 cores and two place-and-route runs
-   sharing the machine. The top-level scenarios and full-size synthesis
-   set the length.
+   c97ae5d took 34.6 minutes (1,189 passed, 0 failed, one listed miss)
+   with the coverage run and the netlist smoke test on the same 15 cores,
+   and commit 9d310e4 took 20.4 minutes beside two place-and-route runs.
+   The top-level scenarios and full-size synthesis set the length.
 7. **A listed top-level scenario.** `capture_fault_slip` of `tests/top/run`
    fails and is listed in `tests/known_failures.txt`: after the bit slip the
    next good block anchors one word off its trigger (known issue 9). Six
