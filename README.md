@@ -102,7 +102,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Item | Result | Run |
 |---|---|---|
 | Quality, full size, 8 targets near to far range, both swath edges, non-zero centroid, both channels | met: worst loss 0.063 dB, worst phase 0.62 degrees (targets 0.5 dB, 3 degrees), 33 passed | `make quality`, `runs/quality.md`, commit 8c063d6 |
-| RTL against the model, reduced size | 26 scenarios, 25 pass with every image byte equal to the model where they have images; 1 fails and is listed (known issue 7) | `tests/top/run` at commit d633b92, with 16 scenarios rerun between e0c145f and 90b01cb after the fixes of `runs/top-listed-scenarios.md` (the testbench document names each run) |
+| RTL against the model, reduced size | 26 scenarios, 565 checks passed; 25 scenarios pass with every image byte equal to the model where they have images, 1 fails and is listed (known issue 7) | `tests/top/run` in `.ci/run` on a fresh clone of commit c97ae5d; the fixes behind earlier listed scenarios are in `runs/top-listed-scenarios.md` |
 | Netlist smoke test, reduced size | met: basic scenario on the synthesized netlist of the whole top level, 24 passed, every image byte equal | `make netlist`, `runs/netlist-smoke.md`, RTL of commit 44dcd76 |
 | Unit tests against the model | met for every unit at reduced and full size | `make test`, suites under `tests/unit/` |
 | Protocol models | met: no error in the block protocol model (2,122,843 states) and in the bank pipeline model with both resets, reads in flight and the trained read latency (27,181 states, 199,476 in the wide form); every planted rule gives a counterexample | `make model` at commit 8c063d6, `doc/units/sram.rst` |
