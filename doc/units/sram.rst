@@ -624,6 +624,8 @@ commit 20f74e0 RTL, flops kept            219.8   154.5      300.3      322.3
 commit 20f74e0 RTL, flops kept, seed 1    204.8   153.2      316.6      348.3
 commit 5f41ca8, nextpnr's own seed        205.3   162.0      371.8      420.2
 commit 5f41ca8 with fb92b49, seed 1       203.2   156.0      412.4      354.5
+commit 44dcd76 RTL, seed 1                223.7   151.9      411.5      412.9
+commit 44dcd76 RTL, seed 2                205.7   156.7      351.3      382.9
 ========================================= ======= ========== ========== ==========
 
 Up to commit 20f74e0 the run did not keep the copied flops, so synthesis
@@ -648,6 +650,12 @@ full flag (4.92 ns) on seed 1. Between seeds the SRAM clock moves by more
 than the changes here gain, so these runs neither meet nor clearly miss the
 213 MHz margin.
 
+Commit 44dcd76 gives each DQ enable group and the CE# and WE# stage their
+own reset copy. On seed 1 the pinned run then meets the margin at 223.7 MHz.
+On seed 2 it reaches 205.7 MHz, limited by a read capture FIFO group's
+distributed RAM read into its output register, which the placer put 34
+columns from the RAM (4.86 ns, 3.45 ns of it one route).
+
 Until commit fb92b49, ``place_capture.py`` put the preset WE# stage flop of
 bank B in one tile with two address stage flops that have no reset, at
 X124/Y35, and nextpnr reported ``post-placement validity check failed for
@@ -663,10 +671,10 @@ capture FIFO's data crossing rests on the fixed offset only.
 What is not done
 ----------------
 
-* The SRAM clock of the pinned run is below 213 MHz on both seeds tried
-  after the changes. The remaining worst paths are five-LUT control paths
-  in the bank's choice logic and the read data queue's flag, which need the
-  choice pipeline restructured, and the bank pipeline model updated with it.
+* The SRAM clock of the pinned run meets 213 MHz on seed 1 and misses it
+  on seed 2 (205.7 MHz) at commit 44dcd76. The worst paths on the seeds
+  tried are a read capture FIFO group's RAM read to its output register and
+  five-LUT control paths in the bank's choice logic.
 * The minimum pad-to-flop delay and the returned clock's insertion delay are
   assumed in the read budget. The setup margin, 0.125 ns, rests on them.
 * The routed delays of the new crossings (capture FIFO data and start, bank

@@ -136,7 +136,7 @@ unit documents):
 | azimuth engine, each | 154.1, 159.7, 152.3 | 3,433 LUT4 and 1,643 CCU2C, 9 DP16KD, 16 MULT18X18D | 65c12e4 |
 | phase rotator, one channel, output FIFO in block RAM | 193.8, 177.0 (seeds 1, 2) | 1,950 TRELLIS_COMB | 167494b |
 | detection, each, magnitude FIFO in block RAM | 155.5 (seed 1) | 1,530 TRELLIS_COMB | 167494b |
-| SRAM controllers and scheduler on their pins, SRAM / processing / returned | 205.3 / 162.0 / 371.8 and 420.2 (default seed), 203.2 / 156.0 (seed 1), SRAM missed (known issue 20) | not recorded for this run | 5f41ca8 |
+| SRAM controllers and scheduler on their pins, SRAM / processing / returned | 223.7 / 151.9 / 411.5 and 412.9 (seed 1), 205.7 / 156.7 / 351.3 and 382.9 (seed 2), SRAM missed on seed 2 (known issue 20) | 3,274 TRELLIS_COMB, 3,668 FF, 4 DP16KD (seed 1) | 44dcd76 |
 | Ethernet, 125 MHz / processing side | 169.7, 176.6, 177.3 / 143.1, 145.5, 150.6 | 2,305 LUT4, 4 DP16KD | 5111ce0 |
 | register port, sequencer, coefficient store, flash | 146.0, 144.3, 156.0 | 3,189 LUT4, 55 DP16KD | 177c346 |
 
@@ -247,14 +247,12 @@ unit documents):
     basic scenario on the synthesized reduced netlist (24 passed, about 35
     minutes, `runs/netlist-smoke.md`); the block RAM model returns old data
     on a same-row collision, where the device result is undefined.
-20. **SRAM-side logic misses its out-of-context margin when placed on its
-    pins.** With the controllers locked beside their pads
-    (`PINS=1 tests/unit/sram/ooc`, 213 MHz margin), the RTL of commit
-    5f41ca8 reaches 205.3 MHz with nextpnr's default seed and 203.2 MHz on
-    seed 1, limited by the bank's choice and turn logic (a control flop
-    through five LUTs into the return queue's full flag, 4.9 ns). The read
-    queue levels, the read capture FIFO pointers and the placement validity
-    error at X124/Y35 (a preset WE# stage flop packed with unreset address
-    flops) are gone from that run. The earlier RTL reached 219.8 and 204.8
-    MHz on the same two seeds, so the change is within the seed spread.
-    The pinned run was not repeated after the per-group pad reset copies.
+20. **SRAM-side logic misses its out-of-context margin on one of two seeds
+    when placed on its pins.** With the controllers locked beside their
+    pads (`PINS=1 tests/unit/sram/ooc`, 213 MHz margin), the RTL of commit
+    44dcd76 reaches 223.7 MHz on seed 1 and 205.7 MHz on seed 2. Seed 2 is
+    limited by a read capture FIFO group's distributed RAM read into its
+    output register, placed 34 columns apart (4.86 ns), and earlier runs
+    were limited by five-LUT control paths in the bank's choice logic
+    (`doc/units/sram.rst`). In the full design the SRAM clock meets 160 MHz
+    on three of four seeds.
