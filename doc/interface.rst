@@ -105,10 +105,9 @@ reads fail (``tests/unit/ctrl/run`` and ``tests/unit/ctrl/run --planted``,
 commit 2282df9).
 
 Loading one set of tables at full size (4,096 lines of four words) takes 16,384
-words, 21 ms at 25 MHz in bursts of any length. The later motion-compensation
-upgrade adds per-sweep navigation records to the same port. Assuming a
-16-word record every 100 µs, each takes 21 µs at 25 MHz, so the records and
-one table set a block (21 ms of 102.4 ms) together use about 41% of the port.
+words, 21 ms at 25 MHz, in bursts of any length while motion compensation is
+off and of at most 1,024 words while it is on (see Motion records, which
+also gives the port load with records).
 
 Interrupt
 ~~~~~~~~~
@@ -132,8 +131,8 @@ Address  Name             Access Reset        Contents
 001h     CONTROL          RW     00000020h    see below
 002h     WINDOW           RW     00010010h    [11:0] window offset, 16 to ``SWEEP_SAMPLES - N_R``, [17:16] trigger tolerance
 003h     LOG              RW     00100000h    [9:0] log offset, [23:16] log gain
-004h     IRQ_ENABLE       RW     0            [8:0] one bit per EVENTS bit
-005h     EVENTS           W1C    00000020h    [8:0] sticky event bits, see below, bit 5 from the reset event
+004h     IRQ_ENABLE       RW     0            [11:0] one bit per EVENTS bit
+005h     EVENTS           W1C    00000020h    [11:0] sticky event bits, see below, bit 5 from the reset event
 006h     STATUS           RO     —            see below
 007h     SEQUENCE         RO     —            sequencer state, for diagnosis only
 008h     BLOCK            RO     0000FFFFh    [15:0] last armed block number, [31:16] block in or last out of its passes
@@ -158,23 +157,32 @@ Address  Name             Access Reset        Contents
 027h     ETH_COUNTS       RO     —            [15:0] frames sent, [31:16] lines dropped
 028h     SATURATIONS      RO     —            [15:0] engine saturation count
 029h     ETH_LOSSES       RO     —            [15:0] lines lost at domain resets, [31:16] events lost at domain resets
-030h     COMMIT_RVP       WO     —            [15:0] block number, commits the RVP fill buffer
+030h     COMMIT_RVP       WO     —            [15:0] block number, [16] motion compensation on, commits the RVP fill buffer
 031h     COMMIT_TABLES    WO     —            [15:0] block number, commits the table fill buffer
 038h     FLASH_CMD        RW     0            write: [2:0] command; read: [31] busy, [30] refused, [29] verified, [28] marked, [7:0] last flash status
 039h     FLASH_ADDR       RW     0            [23:0] flash byte address
 03Ah     FLASH_LENGTH     RW     0            [23:0] bytes to verify
 03Bh     FLASH_EXPECT     RW     0            expected CRC-32 of the update region
 03Ch     FLASH_CRC        RO     0            CRC-32 of the last verify
+040h     MOTION_QUEUE     RO     0            [6:0] records held, [8] frame limit in force, [31:16] records used
+041h     MOTION_VOIDS     CW     0            [15:0] blocks voided at a record deadline, [31:16] records with the s2 sum out of range
+042h     MOTION_REFUSED   CW     0            [15:0] records refused with the queue full, [31:16] records cut short
+043h     MOTION_STALE     CW     0            [15:0] stale records, [31:16] duplicate records
+044h     MOTION_UNUSED    CW     0            [15:0] records of voided blocks, [31:16] records of blocks without compensation
+045h     MOTION_FRAMES    CW     0            [15:0] frames over the limit
+046h     MOTION_LAST      RO     0            last block voided at a record deadline, see Motion records
 100h     RVP window       WO     —            RVP block words, see below
 120h     block window     WO     —            pass block words and wrap line
+140h     record window    WO     —            one motion record, see Motion records
 200h     PAGE             RW     —            64 words, the flash page buffer
 4000h    table window     WO     —            pass 2 and pass 3 line words
 ======== ================ ====== ============ ===================================================
 
 Counters saturate at FFFFh. The parity, Ethernet and saturation counters are
 kept by their own units and are cleared only by those units' resets.
-``ETH_COUNTS`` and ``ETH_LOSSES`` wrap instead. ``ETH_LOSSES`` counts from
-power-up and no domain reset clears it (see Losses at resets).
+``ETH_COUNTS``, ``ETH_LOSSES`` and ``MOTION_QUEUE`` bits 31 to 16 wrap
+instead. ``ETH_LOSSES`` counts from power-up and no domain reset clears it
+(see Losses at resets).
 
 CONTROL
 ~~~~~~~
@@ -220,8 +228,11 @@ EVENTS
 Bit ``k`` for ``k`` from 1 to 6 is set by every event word of kind ``k``.
 Bit 0 is set when a flash command ends, and bit 7 when an event word was lost
 because the queue was full or a window write was dropped because its buffer
-was not free. Bit 8 is set when a register write is refused. A bit that is
-set in the same cycle as the write that clears it stays set.
+was not free. Bit 8 is set when a register write is refused. Bit 9 is set by
+every event word of kind 8 and bit 10 by every word of kind 9. Bit 11 is set
+when a motion record is dropped at the head of the record queue, which sends
+no event word. A bit that is set in the same cycle as the write that clears
+it stays set.
 
 Coefficient windows
 -------------------
@@ -269,6 +280,180 @@ longer be bound: an RVP commit must name the next block to be armed or a later
 one, and a table commit must name that, a later block, or a block that is
 capturing or captured and not voided. The table window is write-only.
 
+Motion records
+--------------
+
+With motion compensation, the payload computer sends one navigation record
+for every sweep of a compensated block. A record names its block and sweep
+and holds three phase words, which the focuser adds to the RVP block words
+``b0``, ``b1`` and ``b2`` of that sweep. The specification's section Motion
+compensation gives their meaning and the arithmetic. The upgrade is not
+built in this release, and its registers and window are not decoded yet.
+
+Record window
+~~~~~~~~~~~~~
+
+A record is one write of five words to 140h to 144h, in one frame. The phase
+words use the packing of a line in the table window.
+
+======== ==== ======= ========================================================
+Address  Word Bits    Field
+======== ==== ======= ========================================================
+140h     0    15:0    block number
+              25:16   sweep index in the block, 0 to ``N_A - 1`` (bits 16 to
+                      ``15 + AZ_LOG2``, the rest must be 0)
+141h     1    31:0    ``r0[31:0]``
+142h     2    31:0    ``r1[31:0]``
+143h     3    31:0    ``r2[31:0]``
+144h     4    7:0     ``r0[39:32]``
+              15:8    ``r1[39:32]``
+              23:16   ``r2[39:32]``, this word commits the record
+======== ==== ======= ========================================================
+
+Each word is taken as its 32nd bit is sampled. The record commits when word 4
+is taken after words 0 to 3 of the same frame, and it then enters the record
+queue whole. A frame that ends before word 4 is complete, or that starts
+inside the window after 140h, commits nothing, and so does a processing reset
+in the middle of a record. A write past 144h in the same burst is refused like
+any write to an unmapped address. Reads of the window return 0.
+
+Record queue
+~~~~~~~~~~~~
+
+The queue holds 64 records, 6.4 ms of sweeps, in arrival order. It accepts
+any record while it has room, whatever the block and whether or not that
+block is compensated. A record that finds 64 records held when its word 0 is
+taken is refused as a whole when its word 4 arrives. ``MOTION_QUEUE`` bits 6
+to 0 show the records held.
+
+Only the record at the head is matched. It is used for its sweep, dropped,
+or kept until its block comes, as the specification's section Motion
+compensation defines. Send the records of each block in sweep order and the
+blocks in order, because a record that waits at the head for a later block or
+sweep holds back every record behind it.
+
+Per-block enable
+~~~~~~~~~~~~~~~~
+
+Bit 16 of the ``COMMIT_RVP`` write turns compensation on for the block whose
+number is in bits 15 to 0, and it is committed, bound, refused and freed with
+that RVP part. A block is therefore compensated in every sweep or in none,
+and a change takes effect at a block boundary. A block committed with bit 16
+clear is focused exactly as without the upgrade, and its records are dropped
+at the head.
+
+Record deadline
+~~~~~~~~~~~~~~~
+
+The deadline of sweep ``m`` is the processing clock on which the range unit
+takes the last sample pair of that sweep's window. Counted from the capture
+clock on which the word holding the block's anchoring trigger edge leaves the
+gearbox, it falls
+
+   ``3 * (m * SWEEP_SAMPLES + WINDOW_OFFSET + N_R) + 10`` capture clocks,
+   then 4 to 5 processing clocks,
+
+later, because sample ``n`` of a sweep is the ADC word after its trigger word,
+the last window sample ends on ADC word ``2 * (WINDOW_OFFSET + N_R)``, two
+words take three capture clocks, the capture unit writes a window sample into
+its FIFO ten capture clocks after its odd word, and the FIFO and the slice in
+front of the range unit add three to four and one processing clocks. At full
+size the deadline therefore lies 82.73 to 82.74 us after the counted trigger
+of the sweep with ``WINDOW_OFFSET`` at 16, and 100.17 to 100.18 us with it at
+452. The trigger pin itself lies within one ADC word (20 ns) of the counted
+trigger (see the capture unit's Trigger and sample 0).
+
+A record is on time for sweep ``m`` when its word 4 is taken at least 1,024
+processing clocks (10.24 us) before the deadline and no record ahead of it in
+the queue is waiting for a later sweep or block. It is late when word 4 is
+taken at the deadline or after it. Between the two the order is free: the
+record is used, or the block is voided and the record dropped later. Note
+that a frame of 1,024 words runs 1.31 ms, so keep at least 14 records queued
+ahead of the sweep being captured.
+
+Faults and reports
+~~~~~~~~~~~~~~~~~~
+
+============================= =================================== =============================================
+Fault                         Effect                              Report
+============================= =================================== =============================================
+no usable record at the head  block voided through the capture    event kind 8 with block and sweep,
+at a deadline of a            abort, its records dropped later    ``MOTION_VOIDS`` bits 15 to 0,
+compensated block                                                 ``MOTION_LAST``, ``BLOCK_COUNTS`` bits 15 to 0
+record for that sweep whose   as above, the record is dropped     as above, and ``MOTION_VOIDS`` bits 31 to 16
+``s2`` sum is out of range
+record of a block that is     dropped at the head                 ``MOTION_STALE`` bits 15 to 0, ``EVENTS`` bit 11
+past, or of a sweep before
+the one last used
+record with the block and     dropped at the head                 ``MOTION_STALE`` bits 31 to 16, ``EVENTS`` bit 11
+sweep of the record last used
+record of a voided block      dropped at the head                 ``MOTION_UNUSED`` bits 15 to 0, ``EVENTS`` bit 11
+record of a block bound       dropped at the head                 ``MOTION_UNUSED`` bits 31 to 16, ``EVENTS`` bit 11
+without compensation
+record when the queue is full refused                             event kind 9 cause 1, ``MOTION_REFUSED``
+                                                                  bits 15 to 0
+record cut short              nothing committed                   event kind 9 cause 2, ``MOTION_REFUSED``
+                                                                  bits 31 to 16
+frame over 1,024 words while  the frame's later words are         event kind 9 cause 3, ``MOTION_FRAMES``
+the limit is in force         refused                             bits 15 to 0
+record of a later block, or   kept at the head                    none, ``MOTION_QUEUE`` shows it held
+a later sweep before that
+sweep's deadline
+============================= =================================== =============================================
+
+A record that waits at the head for a later sweep of the block in capture
+does not hide a missing one: the deadline of the missing sweep voids the
+block, and the waiting record is then dropped as a record of a voided block.
+Records of a voided block are dropped as they reach the head, whatever the
+cause of the void, at least one every 8 processing clocks, so a voided block
+never leaves the queue holding its records.
+
+``MOTION_LAST`` holds the last block voided at a record deadline:
+
+======= ======================================================
+Bits    Field
+======= ======================================================
+15:0    block number
+25:16   sweep index (bits 16 to ``15 + AZ_LOG2``)
+31      the head record was for that sweep, but its ``s2`` sum
+        was out of range
+======= ======================================================
+
+Frame limit and port load
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No record can enter while another frame runs, so a frame must not outlast
+the records queued ahead. While ``MOTION_QUEUE`` bit 8 is set, every frame is
+limited to 1,024 data words, read or write. Bit 8 is set while an RVP part
+that is committed or bound has compensation on, and a frame is judged by the
+value of bit 8 when its CS falls. On the first SCK rising edge after the
+1,024th word of a limited frame, the frame is reported (event kind 9, cause
+3) and the port ignores the rest of it until CS goes high, so its later words
+are not written and a read returns zeros. Split table loads and page
+transfers into bursts of 1,024 words or fewer, and send records between
+them.
+
+============================================ ======= ========= ========= =============
+Traffic at 25 MHz SCK, full size             Bits    Time      Period    Share of port
+============================================ ======= ========= ========= =============
+one record (header and five words)           184     7.44 us   100 us    7.4%
+one table set, 16 bursts of 1,024 words      524,672 20.99 ms  102.4 ms  20.5%
+longest frame, 1,024 words                   32,792  1.31 ms
+============================================ ======= ========= ========= =============
+
+The time of a record includes 40 ns of CS high time and the CS setup and
+hold times. Records and one table set a block load the port to about 28%,
+and a frame of the longest length holds records back for 13.1 sweeps,
+against the 64 that the queue holds.
+
+Counters
+~~~~~~~~
+
+``MOTION_QUEUE`` bits 31 to 16 count the records used, and the counters at
+041h to 045h count the faults of the table above. All of them restart at 0
+with a processing reset, which also empties the queue and voids the blocks in
+flight without a kind 8 event.
+
 Events
 ------
 
@@ -295,7 +480,30 @@ Kind  Name           Meaning and cause
 4     refused        commit refused, cause 1 RVP, 2 tables
 5     reset          the processing domain left reset, number 0, blocks in flight voided
 6     done           the block's pass 3 ended and its last image sample left the engines
+8     record missing block voided at a record deadline, layout below
+9     record refused a record or frame refused at the port, layout below
 ===== ============== ===========================================================
+
+Kind 7 is the re-anchor event of the capture unit's Block grid section.
+Kinds 8 and 9 have their own layout:
+
+====== ==================================== ======================================
+Bits   Kind 8                               Kind 9
+====== ==================================== ======================================
+31:28  8                                    9
+27:24  sweep index bits 9 to 6              cause: 1 queue full, 2 cut short,
+                                            3 frame over the limit
+23:18  sweep index bits 5 to 0              0
+17:16  block tag                            bit 16: bits 15 to 0 hold a block number
+15:0   block number                         block number of the record (causes 1 and
+                                            2, once word 0 was taken), or the
+                                            address of the frame's first word (cause 3)
+====== ==================================== ======================================
+
+A kind 8 word is the void report of its block, sent instead of a kind 1 word,
+and it counts in ``BLOCK_COUNTS``. A reduced configuration fills the sweep
+index from bit 18 up. Dropped records send no event word, because a void can
+drop up to 64 records at once and the event queue holds two words.
 
 A processing-domain reset voids every block in flight, which is the block in
 capture, a captured block waiting for its passes and the block in its passes.
@@ -305,7 +513,7 @@ status datagram after the reset, because events queued before it are lost
 (and counted). ``BLOCK_COUNTS`` restarts at 0 with the other registers, and
 the first block armed after the reset is numbered 0 again. When the reset
 event arrives, treat every block number that has had neither a done nor a
-void event as void.
+void event (kind 1 or 8) as void.
 
 ===== ==============================================================
 Cause Reason a block was voided
@@ -390,6 +598,11 @@ image lines            both         every line that starts is dropped and      a
                                                                                after an Ethernet reset a line that starts in
                                                                                the next two processing cycles is dropped and
                                                                                counted, because the FIFO opens then
+record window          processing   nothing taken, a partial record is         a record whose CS falls in this cycle or later is
+                                    dropped without a count                    taken into the empty queue
+record queue           processing   emptied, the motion counters and           empty and all 0, no block is compensated until
+                                    ``MOTION_LAST`` held at 0                  one armed after the reset binds an RVP part
+                                                                               with the enable
 ADC lanes and trigger  capture      nothing captured, the block in capture     alignment retrains, capture starts at the next
                                     voided                                     block start after an arm
 SRAM buses             SRAM         CE# and WE# high, DQ released              CE# high for the pipeline depth and a
@@ -435,6 +648,21 @@ either reset and a datagram in flight                   the datagram is cut and 
 ``ETH_LOSSES`` read and a reset                         order free, the totals change once, within 100 ns after the FIFOs
                                                         reopen
 two SPI frames                                          cannot overlap, CS delimits them
+record word 4 and the deadline of its sweep             the deadline is handled first, the block is voided and the record is
+                                                        later dropped as a record of a voided block
+record word 4 less than 1,024 clocks before the         order free, the record is used or the block voided
+deadline of its sweep
+record word 0 with 64 records held and a record         the record is refused, because the queue is judged before the head
+leaving the head                                        record leaves
+record committed and a void of its block                the record enters and is dropped at the head as a record of a voided
+                                                        block
+two records with the same block and sweep               the first is used and the second dropped as a duplicate
+record and the ``COMMIT_RVP`` of its block              order free, a record is matched against the enable that the block
+                                                        bound at its arm point
+capture fault and a record deadline of the same block   the fault is handled first, the block is voided with its capture cause
+                                                        and no kind 8 word is sent
+record deadline and a processing reset                  the reset is handled first, no kind 8 word is sent
+``COMMIT_RVP`` with bit 16 during a frame               the frame keeps the limit judged when its CS fell
 ======================================================= =====================================================================
 
 Flash update
