@@ -246,6 +246,358 @@ pairs. Per-line phase coefficients arrive on their own stream, one
 ``line_coef_t`` per line in line order, and each phase generator holds the
 next line's words while it works on the current one.
 
+Motion compensation
+-------------------
+
+The motion-compensation upgrade corrects every sweep of a compensated block
+for the antenna's line-of-sight deviation from the nominal track. The payload
+computer sends one record a sweep over the register port (see the interface's
+Motion records). The new unit ``motion_comp`` adds each record's three words
+to the RVP block words ``b0`` to ``b2`` once a sweep and hands the sums to the
+range unit, whose RVP rotation applies them between the range FFT and the
+inverse transform, where every sample is one range bin of one sweep. The
+phase generator, CORDIC and rotator keep their netlist. Both channels share
+one phase centre, so one record serves H and V. A block committed without
+compensation is focused exactly as by release 1.0.
+
+Nothing of the upgrade is built yet. This section and the interface fix what
+it must do.
+
+Record words
+~~~~~~~~~~~~
+
+A record carries the 16-bit block number, the sweep index and the words
+``r0``, ``r1`` and ``r2`` in the format of ``p0``, ``p1`` and ``p2`` of
+``line_coef_t`` (40-bit two's complement, LSBs ``2**-40``, ``2**-40`` and
+``2**-44`` of a cycle). For sweep ``m`` of a compensated block the RVP
+generator loads, at the sweep's first centered bin,
+
+================= ================================================
+State             Initial value
+================= ================================================
+``s0``            ``(b0 + r0)<<12``
+``s1``            ``(b1 + r1)<<12``
+``s2``            ``(b2 + r2)<<8``
+``s3``, ``s4``    ``b3<<4``, ``b4``, as without compensation
+================= ================================================
+
+so the record adds ``r0*2**-40 + r1*2**-40*q + r2*2**-44*q*(q-1)/2`` cycles
+to the phase of centered position ``q``, modulo one cycle. The payload computer fits the
+phase that removes the line-of-sight change ``dr(q)`` of the sweep,
+``-2*dr(q)/lambda`` cycles, over the bins of the swath in the generator's
+forward-difference basis, as the RVP words are fitted (rounded from the
+highest order down, whole cycles dropped). ``dr(q)`` is taken at the centre of
+the sweep's window. The model applies the same sums.
+
+The sum carry
+~~~~~~~~~~~~~
+
+Each sum of a 40-bit block word and a 40-bit record word needs 41 bits. The
+generator's inputs stay 40 bits wide, and the sums are carried as follows.
+
+* ``b0 + r0`` and ``b1 + r1`` are formed modulo ``2**40``. Both words are
+  placed at bit 12 of the 52-bit state, so the 40 bits span one whole cycle
+  (``s0``) or one whole cycle a sample (``s1``). The dropped 41st bit is a
+  whole number of cycles in every sample's angle, so the wrap is exact.
+* ``b2 + r2`` is formed in 41 bits and must fit in 40. The word is placed at
+  bit 8, so its 40 bits span only 1/16 of a cycle a sample squared, and a
+  wrap there would add ``q*(q-1)/32`` cycles to position ``q``. Saturation
+  would be wrong by the clipped amount. A record whose ``s2`` sum does not
+  fit in 40 bits is therefore not used, and its sweep is treated as missing
+  (the block is voided and reported). The limit is the ``p2`` range of the
+  geometry document, a second difference within +-1/32 cycle. At full size
+  the RVP ``b2`` is 7.45e-5 cycle (1/420 of the limit) and the records at
+  the motion bounds below add 1.2e-9 cycle, so only a malformed record
+  reaches it.
+
+This keeps the generator netlist unchanged and exact. Widening ``b2`` to 41
+bits would also be exact, but it changes the generator's sign extension in
+every phase rotator of the design.
+
+Queue, retire and match
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Committed records wait in a 64-record queue in arrival order. The unit
+learns every block from the sequencer: at each arm point it gets the block
+number, whether the block was armed or voided there, and the enable of the
+RVP part bound to it, and it gets every later void with its number. It learns
+the sweeps of a compensated block from the range unit's input stream: the
+deadline of sweep ``m`` is the clock on which the range unit takes the last
+pair of that sweep's window (the interface's Record deadline gives it against
+the trigger). The block level therefore follows the counted grid of the
+capture domain through trigger outages and voided blocks, because the arm
+points come from it, and the sweep level follows the very samples that the
+sums rotate, so a record can never slip by a sweep.
+
+The unit holds the blocks of the last two arm points, which are the only
+ones that can still have deadlines, each with its state and its next sweep
+``m`` (0 at the arm point, ``N_A`` after the last deadline). It looks only at
+the head record (block ``b``, sweep ``s``) and retires at least one record
+every 8 processing clocks:
+
+================================================= ============================
+Head record                                       Action
+================================================= ============================
+``b`` is a held block, armed with compensation    used at the deadline of
+and not voided, and ``s = m``                     ``m``
+as above, ``s = m - 1``                           dropped, duplicate
+as above, ``s < m - 1``                           dropped, stale
+as above, ``s > m``                               kept, so the deadline of
+                                                  ``m`` finds no record
+``b`` is a held block that is voided, at its arm  dropped, voided block
+point or later
+``b`` is a held block armed without compensation  dropped, not compensated
+``b`` is older than both held blocks              dropped, stale
+``b`` is newer than the last arm point            kept
+================================================= ============================
+
+Block numbers are compared modulo ``2**16``, so "newer" means less than
+``2**15`` ahead. A processing reset empties the queue and forgets every
+block.
+
+At the deadline of sweep ``m`` of a compensated block, the head record must
+be ``(b, m)`` with an ``s2`` sum that fits. The unit then reads its words,
+adds them to ``b0`` to ``b2`` of that block's bound RVP words, and writes the
+three sums into entry ``m mod 2`` of its sum register with the block tag and
+``m``, within 64 processing clocks. Otherwise it asks the sequencer to void
+the block, which sends the kind 8 event with the block and sweep and aborts
+the block's capture as for any capture void. The void then drops the block's
+records as they reach the head.
+
+The range unit picks ``b0`` to ``b2`` at its rotator input from the entry
+whose block tag and sweep equal the line's tag, and otherwise from the RVP
+buffer of the line's block, as it does today. ``b3`` and ``b4`` always come
+from the RVP buffer. The sum is needed when the rotator takes the sweep's
+first centered sample. The forward transform puts out the first sample of a
+frame ``N_R * 2 + 46`` steps after its first input at full size, and the
+reorder buffer reads a frame only once the whole frame is in and three clocks
+later. After the deadline the rotator therefore waits at least the range
+FFT's latency, 4,142 steps for the rest of the frame and three clocks, which
+is 4,145 processing clocks (41.45 us) at full rate, against the 64 that the
+unit takes. Two entries are enough, because the range unit cannot take the
+last pair of sweep ``m`` until its rotator has taken the first sample of
+sweep ``m - 2``: the reorder buffer writes frame ``m - 1`` only into places
+that frame ``m - 2`` has been read from, and the transform stops within its
+16-entry output buffer, 62 steps into frame ``m``, when it cannot write.
+
+The architecture (section Motion compensation) places the deadline a sweep
+and the range FFT's latency after the trigger. That point falls after the
+load of the last sweep of every block, which the transform drains at full
+rate after ``eob``, whenever the window sits earlier in the sweep than its
+last position. The deadline is therefore the end of the window, and the range
+FFT's latency is the time in which the sum is formed and handed over.
+
+Motion bounds
+~~~~~~~~~~~~~
+
+The 3 degree phase bar holds for the whole chain, so the upgrade may spend
+only what the shipping design leaves. The release quality run
+(``runs/quality.md``) measured 0.62 degrees, on the weak target. The rest is
+split between the record fit and the terms that the records leave
+uncorrected, and the motion bounds follow from those shares. The errors are
+added, not combined in quadrature, because they can line up on one target.
+
+The geometry document gives the figures used: a wavelength of 3.189 mm, so
+1 mm of line of sight is 0.627 cycle (225.8 degrees) of two-way phase, range
+bins of 12.21 kHz and 0.915 m, a swath from 349,288 m to 350,712 m and a look
+angle of 20 degrees at 350 km, which puts the orbit 328,892 m above a flat
+scene. The look angle then runs from 19.68 to 20.32 degrees across the swath.
+A cross-track displacement ``y`` (towards the swath) and a vertical one
+``z`` (up) change the range of a bin at look angle ``theta`` by
+``dr = -y*sin(theta) + z*cos(theta)``.
+
+Record fit
+   A quadratic fit of ``-2*dr/lambda`` over the 1,557 swath bins leaves
+   0.083 degrees per metre of ``y`` and 0.0007 degrees per metre of ``z``
+   (least squares in the generator basis), and the word rounding leaves
+   0.0002 degrees.
+
+Look angle within the beam
+   The record is fitted on the beam centre, while a target is seen up to
+   ``lambda * (1.2 kHz + 4.7 kHz) / (2 * 7,500 m/s) = 1.25 mrad`` away in
+   azimuth, which scales ``dr`` by ``cos`` of that angle. The error is
+   ``7.9e-7 * dr``, 0.18 degrees per metre of line of sight.
+
+Residual envelope shift
+   The records correct the phase but do not move the echo, so a target
+   stays ``dr / 0.915 m`` bins off its place. At a fixed sample this costs up
+   to half a cycle per bin of shift, 196.7 degrees per metre of line of
+   sight. Motion within a sweep adds a beat of ``2 * v / lambda`` for a
+   line-of-sight rate ``v``, a shift of ``2 * v / (lambda * 12.21 kHz)``
+   bins, 9.25 degrees per m/s. Because ``dr`` is taken at the window centre,
+   that term leaves no phase at the centre beyond the shift.
+
+============================== ======= ====================== =================
+Term                           Share   Rate                   At the bounds
+============================== ======= ====================== =================
+shipping design                0.62    measured               0.62
+record fit and word rounding   0.10    0.083 per m of ``y``   0.001
+look angle within the beam     0.10    0.18 per m             0.001
+envelope shift, displacement   1.35    196.7 per m            1.33
+envelope shift, rate           0.45    9.25 per m/s           0.39
+reserve                        0.38
+total                          3.00                           2.34
+============================== ======= ====================== =================
+
+All figures are degrees. The envelope shares give a line-of-sight bound of
+1.35 / 196.7 = 6.86 mm and a rate bound of 0.45 / 9.25 = 48.7 mm/s. With
+``sin(theta)`` at most 0.3472 and ``cos(theta)`` at most 0.9416 across the
+swath, the bounds are met by
+
+============================ ================ =============
+Motion, each at its worst    Displacement     Rate
+============================ ================ =============
+cross-track ``y``            10.0 mm          62.8 mm/s
+vertical ``z``               3.5 mm           22.0 mm/s
+line of sight, both at once  6.77 mm          42.5 mm/s
+============================ ================ =============
+
+which is 3.1 and 1.1 wavelengths. Their loss is below 0.002 dB, because
+``sinc`` of the 0.0096-bin shift is 0.9998. The quality run moves the
+antenna by ``y(t) = -10 mm * sin(2*pi*t/1 s + phi)`` and
+``z(t) = 3.5 mm * sin(2*pi*t/1 s + phi)``, with ``t`` from the block centre,
+in one block with ``phi = 0`` (the largest rate at the centre) and one with
+``phi = pi/2`` (the largest displacement). With the records every target must
+meet 0.5 dB and 3 degrees. Without them the first block shifts every target
+by a Doppler of 26.7 Hz, 0.27 s of azimuth at 100.8 Hz/s, out of its place,
+and the second rotates every target by the two-way phase of the
+displacement at the block centre, 4.18 to 4.24 cycles across the swath (65
+to 85 degrees beyond whole cycles), less the curvature over the block, so
+both fail visibly.
+
+The ``motion_comp`` unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``motion_comp`` runs in the processing domain, so the upgrade adds no clock
+crossing, pin or clock.
+
+======================= === ===================== ==========================================================
+Port                    Dir Width                 Use
+======================= === ===================== ==========================================================
+``clk``, ``rst``        in  1                     processing clock, unit reset
+``record_valid``        in  1                     a word of the record window was taken, one cycle
+``record_index``        in  3                     its word, 0 to 4 (address less 140h)
+``record_data``         in  32                    the word
+``frame_start``         in  1                     CS fell, one cycle
+``frame_end``           in  1                     CS rose, or the port ended the frame, one cycle
+``registers``           out 7 × 32                ``MOTION_QUEUE`` (less bit 8) to ``MOTION_LAST`` as read
+``counter_clear``       in  5                     a write to ``MOTION_VOIDS`` to ``MOTION_FRAMES``
+``frame_over``          in  1                     a limited frame passed 1,024 words, with ``frame_address``
+``frame_address``       in  16                    the address of that frame's first word
+``refuse_valid``        out 1                     a kind 9 event word on ``refuse_data``, held until taken
+``refuse_ready``        in  1                     the register file's event queue took it
+``refuse_data``         out 32                    the kind 9 word
+``dropped``             out 1                     a record was dropped at the head, one cycle (``EVENTS``
+                                                  bit 11)
+``slot``                in  1                     the sequencer decided an arm point, one cycle
+``slot_number``         in  16                    the block number taken there
+``slot_armed``          in  1                     the block was armed, not voided at its arm point
+``slot_compensated``    in  1                     bit 16 of the RVP part bound to it
+``void``                in  1                     a later void of a block, one cycle
+``void_number``         in  16                    its number
+``miss``                out 1                     a compensated block has no usable record at a deadline,
+                                                  held until taken
+``miss_ready``          in  1                     the sequencer took the miss into its void state
+``miss_number``         out 16                    the block number
+``miss_sweep``          out ``AZ_LOG2``           the sweep index
+``miss_range``          out 1                     the record was there but its ``s2`` sum did not fit
+``sweep_end``           in  1                     the range unit took a pair with ``eol``, one cycle
+``sweep_end_tag``       in  ``tag_t``             its tag (block tag and sweep index)
+``rvp_coef``            in  2 × ``block_coef_t``  the RVP words of up to two blocks, as given to the range
+                                                  unit
+``rvp_block``           in  2 × 2                 their block tags
+``rvp_valid``           in  2                     entry holds a bound part
+``sum_words``           out 2 × ``line_coef_t``   ``b0 + r0``, ``b1 + r1`` and ``b2 + r2`` in the ``p0`` to
+                                                  ``p2`` fields, from registers
+``sum_block``           out 2 × 2                 block tag of each entry
+``sum_line``            out 2 × ``AZ_LOG2``       sweep index of each entry
+``sum_valid``           out 2                     entry holds a sum
+``abort``               in  1                     a capture abort copy, clears the entries of that block
+``abort_block``         in  2                     its block tag
+======================= === ===================== ==========================================================
+
+The register file decodes the record window and the motion registers, keeps
+its read multiplexer, and forms ``MOTION_QUEUE`` bit 8 and the frame limit
+from the enables of its own RVP buffers. The sequencer voids a block on
+``miss`` through its void state, sending the kind 8 word in place of a kind 1
+word. The top level takes ``sweep_end`` from the range unit's input handshake,
+so the range unit's ports change only by the sum entries.
+
+During a processing reset every output of the unit is low and no input is
+taken. In the first cycle after it ``sum_valid`` and ``miss`` are low, the
+queue is empty and the registers read 0. A record whose CS falls in that
+cycle or later is taken. The sequencer arms no block for ``N_A + 4`` slots
+after the reset, so no deadline of a compensated block can come before the
+first arm point. ``sweep_end`` pulses for blocks that the unit does not know
+are ignored.
+
+The queue is one DP16KD as 512 × 36. Record ``k`` occupies rows ``8k`` to
+``8k + 4``, one SPI word a row, so every word is written as it arrives and
+the commit only moves the write pointer. A record is refused when all 64
+slots are held at its word 0, because its words would otherwise overwrite
+the head. The sums leave through registers, since they change once a sweep
+and their latency is free.
+
+The added cells (window decode, queue control, retire and match, the adder
+and the sum registers) must stay within a tenth of the phase generator units,
+which packed to 13,263 ``TRELLIS_COMB`` with their FIFOs in the shipping
+netlist, so 1,326, and use no multiplier. Except for the word select in the
+range unit, they are placed in the reserved block of ``floorplan.rst``
+(1,496 LUT sites) by a pre-place step, and the DP16KD is bound to
+``X62/Y82/EBR2``, a free site nearest the block's centre column (63, with
+``X64/Y82/EBR3`` as near) in the shipping placement (seed 2 of the eighth full-design run, netlist of commit
+44dcd76, where row 82 above the block has free sites at columns 55, 58, 60,
+62, 64 and 71). The device total becomes 178 of 208 DP16KD. The rest of the
+design keeps the shipping floorplan.
+
+Verification
+~~~~~~~~~~~~
+
+None of these exist yet. ``tests/unit/motion/run`` will test ``motion_comp``
+against the model's record arithmetic with a behavioral sequencer and range
+unit, in these cases:
+
+===================== ======================================================================
+Case                  Content
+===================== ======================================================================
+``record_window``     whole records, frames cut in every word, frames that start at 141h to
+                      144h, a burst past 144h, all at 25 MHz SCK
+``queue_full``        64 records held, the 65th refused, a record taken as the head leaves
+``retire``            every row of the head table, records of two held blocks, block numbers
+                      across the ``2**16`` wrap
+``deadline``          a record taken 1,024 clocks, one clock and zero clocks before its
+                      deadline, sums compared with the model
+``sum_carry``         ``b0 + r0`` and ``b1 + r1`` across the 40-bit wrap, ``b2 + r2`` at
+                      both ends of its range and one past them
+``void_drain``        a void with 64 records of its block queued, the queue empty of them
+                      within 512 clocks
+``reset``             a processing reset in a record frame and with records queued, a record
+                      and a deadline in the first cycle after it
+===================== ======================================================================
+
+``tests/unit/phase/run`` will add ``generator_sums``, which loads the sums
+through the block word input and compares every angle with the 52-bit
+recurrence of the specification, so the generator's netlist is checked
+unchanged in use. The top-level testbench will gain the scenarios below,
+each at the reduced size against the model.
+
+==================== ========================================================================
+Scenario             Content
+==================== ========================================================================
+``mc_on``            compensated blocks with a record every sweep, images equal to the model
+``mc_off``           records sent for blocks committed without compensation, images equal to
+                     release 1.0 and every record counted as not compensated
+``mc_trigger_fault`` a trigger fault at a mid-block sweep with 64 records queued, the next
+                     block compensated and equal to the model
+``mc_tables_burst``  a table set loaded in 1,024-word bursts beside a record every sweep, no
+                     block voided, and a 1,025-word frame reported
+``mc_toggle``        compensation switched on and off between blocks, every block good
+``mc_faults``        a missing, a late, a stale, a duplicate and a cut record, a full queue
+                     and an ``s2`` sum out of range, each with its report
+``mc_reset``         a processing reset with records queued and in a record frame, a record
+                     taken in the first cycle after it
+==================== ========================================================================
+
 Unit documents
 --------------
 
