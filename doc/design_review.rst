@@ -221,3 +221,91 @@ second review.
      - ``tests/unit/capture`` (a trigger outage over three block boundaries,
        a clock loss of 6.3 blocks at +100 and -100 ppm), ``tests/top``
        scenarios ``trigger_outage`` and ``clock_loss_drift``
+
+Motion-compensation review
+--------------------------
+
+The upgrade was reviewed in the same way before its design, with the
+requirements and the plan of the upgrade alone. The fixes are in the
+specification's Motion compensation section and the interface's Motion
+records. The upgrade is not built, so no row is covered yet, and each names
+the test or run that will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC1
+     - Block k is compensated with 64 records queued when a trigger fault
+       at sweep 100 voids it. Records dropped only at a start of sweep of a
+       compensated block stay queued for the 924 sweeps left, the full queue
+       refuses k+1:0 to 63, and block k+1 is voided as well.
+     - high
+     - The unit learns every block from the sequencer's arm points, which
+       follow the counted capture grid through outages and voids, and drops
+       the records of a voided block as they reach the head, whatever the
+       cause, at least one every 8 clocks.
+     - not yet built: ``tests/unit/motion`` cases ``void_drain`` and
+       ``retire``, ``tests/top`` scenario ``mc_trigger_fault`` (trigger fault
+       at sweep 100 with 64 records queued, block k+1 equal to the model)
+   * - MC2
+     - The range unit ties the generator's line words to zero, so synthesis
+       removed their logic. Driving them adds two 40-bit accumulators and
+       about 320 flops to the range unit, ahead of the CORDIC and outside
+       the reserved block, and a 64-record queue in LUT RAM takes about
+       1,088 of the block's 1,496 LUT sites.
+     - high
+     - ``motion_comp`` adds each record to ``b0`` to ``b2`` once a sweep in
+       the reserved block and hands the sums to the range unit's block word
+       select through registers. The ``s0`` and ``s1`` sums wrap exactly at
+       40 bits, and an ``s2`` sum that does not fit voids the block. The queue
+       is one DP16KD at ``X62/Y82/EBR2`` (178 of 208).
+     - not yet built: ``tests/unit/phase`` case ``generator_sums``,
+       ``tests/unit/motion`` case ``sum_carry``, ``tests/synth`` (generator
+       netlist equal to the shipping one, added cells within 1,326
+       ``TRELLIS_COMB``, no multiplier), the floorplan check of a routed run
+       (added cells in the block)
+   * - MC3
+     - A table set sent in one SPI frame takes 19.7 ms at 25 MHz, while 64
+       records last 6.4 ms, so the queue runs dry during the frame and every
+       compensated block that loads a set is voided.
+     - high
+     - While a committed or bound RVP part has compensation on, every frame
+       is limited to 1,024 words (1.31 ms, 13.1 sweeps). A longer frame is
+       cut and reported (event kind 9, cause 3), and records interleave with
+       the table bursts (7.4% and 20.5% of the port).
+     - not yet built: ``tests/top`` scenario ``mc_tables_burst`` (a set in
+       1,024-word bursts beside a record every sweep, no block voided, a
+       1,025-word frame reported), ``tests/unit/motion`` case
+       ``record_window``
+   * - MC4
+     - Block k was bound compensated and the enable is cleared at sweep 500
+       for block k+1. Records refused while it is clear never enter from
+       k:564 on, so block k is voided there. Setting it again refuses k+1's
+       records until its capture starts.
+     - medium
+     - The enable is ``COMMIT_RVP`` bit 16, committed and bound with the RVP
+       part and its block number. The queue takes any record while it has
+       room, and records of blocks bound without compensation are dropped
+       and counted.
+     - not yet built: ``tests/top`` scenarios ``mc_toggle`` (compensation
+       switched on and off between blocks, every block good) and ``mc_off``
+       (images equal to release 1.0)
+   * - MC5
+     - The record fit was allowed the whole 3 degrees on top of the 0.62
+       degrees that the shipping design spends, with the envelope shift and
+       the look angle within the beam left uncorrected, so targets at the
+       stated motion could exceed the bar.
+     - medium
+     - The bar is split: 0.62 shipping, 0.10 fit and rounding, 0.10 look
+       angle, 1.35 envelope shift by displacement, 0.45 by rate, 0.38
+       reserve. This bounds the line of sight to 6.86 mm and 48.7 mm/s, met
+       by 10 mm cross-track and 3.5 mm vertical at a 1 s period.
+     - not yet built: ``make quality`` with motion at those bounds in two
+       blocks, within 0.5 dB and 3 degrees with the records and failing
+       without them
