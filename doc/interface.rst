@@ -346,22 +346,27 @@ Record deadline
 ~~~~~~~~~~~~~~~
 
 The deadline of sweep ``m`` is the processing clock on which the range unit
-takes the last sample pair of that sweep's window. Counted from the capture
-clock on which the word holding the block's anchoring trigger edge leaves the
-gearbox, it falls
+takes the last sample pair of that sweep's window. That sample enters the
+capture unit's FIFO
 
-   ``3 * (m * SWEEP_SAMPLES + WINDOW_OFFSET + N_R) + 10`` capture clocks,
-   then 4 to 5 processing clocks,
+   ``3 * (m * SWEEP_SAMPLES + WINDOW_OFFSET + N_R) + 9`` capture clocks
 
-later, because sample ``n`` of a sweep is the ADC word after its trigger word,
-the last window sample ends on ADC word ``2 * (WINDOW_OFFSET + N_R)``, two
-words take three capture clocks, the capture unit writes a window sample into
-its FIFO ten capture clocks after its odd word, and the FIFO and the slice in
-front of the range unit add three to four and one processing clocks. At full
-size the deadline therefore lies 82.73 to 82.74 us after the counted trigger
-of the sweep with ``WINDOW_OFFSET`` at 16, and 100.17 to 100.18 us with it at
-452. The trigger pin itself lies within one ADC word (20 ns) of the counted
-trigger (see the capture unit's Trigger and sample 0).
+after the capture clock on which the framer sees the edge of the block's
+anchoring trigger. The window's last sample is formed from ADC word
+``2 * (WINDOW_OFFSET + N_R)`` after the edge word, two words take three
+capture clocks, and the decimator adds nine. The FIFO offers the sample 30 to
+50 ns after its write, and the slice in front of the range unit adds one
+processing clock, so the range unit takes it 40 to 60 ns after the write
+unless the range unit is stalled. At full size the deadline therefore lies
+82.72 to 82.74 us after the counted trigger of the sweep with
+``WINDOW_OFFSET`` at 16, and 100.16 to 100.18 us with it at 452. The trigger
+pin lies within one ADC word (20 ns) of the word in which its edge is seen
+(see the capture unit's Trigger and sample 0).
+
+``tests/unit/capture/latency`` measures 441 capture clocks at the reduced
+size and 6,201 at full size, both with ``WINDOW_OFFSET`` at 16, and 48 ns
+through the FIFO (commit 96dfd66, 8 passed, and with ``PLANT=latency`` it
+fails).
 
 A record is on time for sweep ``m`` when its word 4 is taken at least 1,024
 processing clocks (10.24 us) before the deadline and no record ahead of it in
