@@ -301,7 +301,7 @@ Address  Word Bits    Field
 ======== ==== ======= ========================================================
 140h     0    15:0    block number
               25:16   sweep index in the block, 0 to ``N_A - 1`` (bits 16 to
-                      ``15 + AZ_LOG2``, the rest must be 0)
+                      ``15 + AZ_LOG2``, the rest are ignored)
 141h     1    31:0    ``r0[31:0]``
 142h     2    31:0    ``r1[31:0]``
 143h     3    31:0    ``r2[31:0]``
@@ -323,8 +323,9 @@ Record queue
 The queue holds 64 records, 6.4 ms of sweeps, in arrival order. It accepts
 any record while it has room, whatever the block and whether or not that
 block is compensated. A record that finds 64 records held when its word 0 is
-taken is refused as a whole when its word 4 arrives. ``MOTION_QUEUE`` bits 6
-to 0 show the records held.
+taken is refused as a whole when its word 4 arrives, and counted as cut short
+if its frame ends before that. ``MOTION_QUEUE`` bits 6 to 0 show the records
+held.
 
 Only the record at the head is matched. It is used for its sweep, dropped,
 or kept until its block comes, as the specification's section Motion
