@@ -27,6 +27,8 @@ seeds: synth
 	$(PYTHON) flow/timing_report.py $(SEEDS) --ship $(SHIP_SEED)
 
 # routed hold and clock-crossing bounds of each seed, a missing seed fails
+# six read capture FIFO groups in each of the two banks
+READ_FIFO_GROUPS ?= 12
 signoff:
 	@status=0; \
 	for seed in $(SEEDS); do \
@@ -36,8 +38,9 @@ signoff:
 	    --json $$dir/routed.json --lpf constraints/focuser.lpf --run flow/hold_check.py > $$dir/hold.log 2>&1 || status=1; \
 	  tail -n 1 $$dir/hold.txt; \
 	  echo "seed $$seed: clock-crossing bounds"; \
-	  CDC_REPORT=$$dir/cdc_routed.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+	  CDC_REPORT=$$dir/cdc_routed.txt CDC_READ_FIFO_GROUPS=$(READ_FIFO_GROUPS) nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
 	    --json $$dir/routed.json --lpf constraints/focuser.lpf --run flow/cdc_routed.py > $$dir/cdc_routed.log 2>&1 || status=1; \
+	  sed -n '/^read capture FIFO:/,/^$$/p' $$dir/cdc_routed.txt; \
 	  tail -n 1 $$dir/cdc_routed.txt; \
 	done; \
 	exit $$status
