@@ -16,7 +16,7 @@ Interface                    Clock      Setup    Hold     Status
 ADC lanes, ``DEL_VALUE`` 28  150 MHz    +0.67    +0.67    met
 ADC lanes, no delay          150 MHz    +1.37    −0.04    missed
 SRAM write, address, control 160 MHz    +1.2     +2.2     met
-SRAM read, returned clock    160 MHz    open     open     open
+SRAM read, returned clock    160 MHz    −0.51    +1.17    missed
 RGMII transmit               125 MHz    +0.5     +0.7     met
 SPI slave inputs             100 MHz    +0.5     +1.0     met
 SPI slave MISO at 20 MHz     100 MHz    +8                met
@@ -26,8 +26,10 @@ ADC control port             12.5 MHz   +37      +37      met
 Sweep trigger                75 MHz     open     open     open
 ============================ ========== ======== ======== ========
 
-Margins are in ns. The two open rows depend on routed delays that are not
-measured yet, and their sections give the range that those delays must meet.
+Margins are in ns. The open row depends on routed delays that are not
+measured yet, and its section gives the range that those delays must meet.
+The SRAM read row takes its data-side delays from the routed design and its
+clock insertion delay from an assumption.
 
 ADC lanes
 ---------
@@ -137,9 +139,40 @@ one of them together, and the spread of ``S`` over the 72 pins and the process
 corners must stay below 2.65 ns. A global clock's insertion delay is usually
 longer than the path from a pad to a register beside it, so ``S`` is expected
 to be positive and the falling edge the likely choice, or a ``DELAYG`` on the
-data inputs, which lowers ``S`` by 0.025 ns a step (assumed). The row stays
-open until the routed ``S`` of both banks is bounded, which the SRAM unit
-document records.
+data inputs, which lowers ``S`` by 0.025 ns a step (assumed).
+
+The routed design gives the data side of ``S`` for every pin and part of the
+clock side. Both are counted from the input buffers, which are LVCMOS25 on the
+data pins and on the returned clocks and drop out. On the four seeds of the
+eighth full-design run (netlist of commit 44dcd76, ``make signoff``), the
+routed delay from a data pin's buffer to its capture flop is 0.35 to 1.33 ns,
+and nextpnr routes 0.25 ns from the clock pad to its global buffer and 0.12 to
+0.13 ns from the row buffer to each flop. The global buffer, the spine and the
+row buffers have no delay in nextpnr's model, so the clock side stays assumed
+at 1.5 to 2.5 ns, the insertion delay of the SRAM unit document. ``S`` then
+lies between 1.5 ns less the slowest data route and 2.5 ns less the fastest.
+
+====== ============== ============== ==================== ========
+Seed   Slowest data   Fastest data   S (ns)               Setup /
+       route (ns)     route (ns)                          hold
+====== ============== ============== ==================== ========
+1      1.08           0.35           0.42 to 2.15         −0.26 /
+                                                          +1.17
+2      1.30           0.35           0.20 to 2.15         −0.48 /
+                                                          +1.17
+3      1.33           0.35           0.17 to 2.15         −0.51 /
+                                                          +1.17
+4      1.17           0.35           0.33 to 2.15         −0.35 /
+                                                          +1.17
+====== ============== ============== ==================== ========
+
+The slowest routes are chip 1 pins on every seed, so the falling-edge range
+of 0.68 to 3.33 ns is missed at its lower end by up to 0.51 ns, and the
+summary row gives the worst seed. Chip 0 alone needs ``S`` of at least
+0.28 ns and meets it on every seed, by 0.15 ns at least (SRAM unit document).
+The row is met once the real insertion delay exceeds the slowest data route
+by 0.68 ns, or the skew between the two forwarded clocks is smaller than
+assumed.
 
 Compared with capture on the internal SRAM clock (a window of 0.25 ns more
 than the register needs, −0.1 ns setup margin in the SRAM unit document), the

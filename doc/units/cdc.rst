@@ -115,6 +115,11 @@ handshake data                                   that moves the pointer or reque
                                                  synchronizer, and one more edge loads
                                                  the word. The pointer's own routing
                                                  delay is left out as a margin.
+read capture FIFO write side, RAM write to read  The read pointers of ``sram_read_fifo``
+                  and read path below            start ``S`` destination edges after its
+                  ``S * T_dst``                  write side is seen running, so every
+                                                 entry is read ``S * T_dst`` and a little
+                                                 more after it is written.
 reset_sync,       not bounded                    Reset assertion is asynchronous and its
 reset_local,                                     release is synchronized. The edge clock
 restart sequence                                 is stopped during a restart.
@@ -123,6 +128,54 @@ restart sequence                                 is stopped during a restart.
 FIFO read data that crosses inside a DP16KD has no routed path and is listed
 as "inside block RAM". A handshake uses two stages for ``S``, which is the
 shortest synchronizer in the design and therefore the tightest bound.
+
+Read capture FIFO
+^^^^^^^^^^^^^^^^^
+
+The structural check lists each pointer group of ``sram_read_fifo`` as FIFO
+read data, but the FIFO has no pointer crossing. It is written on every
+returned clock edge and read on every SRAM clock edge at an offset fixed at
+each start, and the SRAM unit document (Clock crossings) derives its minimum
+write-to-read interval, ``S * T_dst`` with ``S`` the stages of its
+``u_running`` synchronizer. The routed check labels these groups
+``read capture`` and times, for every output register, the sum of:
+
+- the latest write input of its RAM cell (write address, write data and write
+  enable), from the clock-to-out of the returned-clock register that drives it
+  through the routed nets and the RAM's write port cell, plus its setup time,
+- the RAM's write-to-read delay,
+- the routed read path from the RAM output to the register, plus its setup time.
+
+nextpnr has no arc from the write clock of a distributed RAM to its output.
+In its ECP5 architecture (``ecp5/arch.cc``), ``getPortTimingClass`` makes
+``WCK`` of a ``TRELLIS_COMB`` a clock input and its write pins register
+inputs, and ``getCellDelay`` gives that cell arcs only from its LUT, carry and
+mux inputs. The check therefore takes the write-to-read delay from the
+``SDPRAME`` entries of the Trellis speed grade 8 ``cells.json``: ``WCK`` to
+``F0`` 706, 710 and 714 ps and ``WCK`` to ``F1`` 708, 712 and 717 ps, of which
+it uses 717 ps. The same file gives the write address and data no setup time
+and the write enable 266 ps, and the write port cell (``SRAMWB``) passes each
+pin with 0 ps. Constant write inputs, such as the tied write enable and the
+unused top address bit, are left out.
+
+The write-side paths are added on top of the write edge, although the
+returned clock already times them within its own period, so the figure
+overstates the delay by their length. Clock skew within each clock is left
+out, as for every routed bound. The check fails when a group's RAM cells,
+output registers, write launch or ``u_running`` synchronizer are not found,
+when a RAM of ``sram_read_fifo`` is in no group, when the two sides have
+different frequencies, when an arc or setup time is missing from the timing
+file, and when the number of groups differs from ``CDC_READ_FIFO_GROUPS``
+(12 in ``make signoff``). A write input driven by anything but registers of
+the RAM's own write clock and edge, LUTs or the write port cell also fails.
+
+The report gives each group's worst bit with its write, RAM and read parts,
+its total and its slack. It also lists, per returned clock and chip, the
+routed delay from each pad to its read capture flop (``g_dq[i].read_capture``)
+and the parts of the returned clock's insertion delay that nextpnr routes,
+which the read budget in the SRAM unit document uses. A capture flop that is
+missing, or is not driven by a pad, or whose clock does not come from a pad
+through a global buffer, fails the check.
 
 Running the checks
 ~~~~~~~~~~~~~~~~~~
@@ -185,7 +238,20 @@ the first stage of ``u_mode`` is renamed, and the check must report both the
 netlist mismatch and that crossing as not found. The clean design is routed
 again with one first stage of the write pointer held in the far corner of the
 device by a pre-place script (``stretch.py``), and the check must report that
-bound as violated. Finally the test checks
+bound as violated.
+
+A second test design, ``read_pair``, carries ``sram_read_fifo`` in two groups
+of four bits from a returned clock on bank A's PCLK pin to a 160 MHz PLL clock,
+with its capture flops named as in ``sram_pins``. Its routed design must meet
+the read capture bound with positive slack and list the pad and clock delays
+of its eight capture flops. The check must fail on the same routed design
+when ``CDC_READ_FIFO_GROUPS`` is 3 and when the timing file has no ``WCK``
+arc for ``SDPRAME``. The design is then routed again with one group's RAM held
+in the far corner and its capture flops and output registers held near the
+pads (``stretch_read.py``), and the check must report that group as violated.
+On seed 1 the clean groups total 2.79 and 2.97 ns and the stretched group
+16.86 ns (8.52 ns write side, 7.63 ns read path) against 12.5 ns. Finally the
+test checks
 ``focuser_top``, from ``build/synth`` when that netlist matches the RTL and
 otherwise synthesized at the reduced size, which has the same crossings. Each
 of the four FIFOs of the architecture must be found.
@@ -410,6 +476,44 @@ one reads the ROM in 18-bit mode through its unclocked port A (``FAULT=2``).
 
 Full-design results
 ~~~~~~~~~~~~~~~~~~~
+
+Eighth run
+^^^^^^^^^^
+
+``make signoff SEEDS="1 2 3 4"`` with the scripts of commit 19c86de checked
+the four seeds of the eighth full-design run, which placed and routed the
+netlist of commit 44dcd76 (``runs/pnr-08-full-design.md``), on copies of its
+routed designs. Every seed passed both checks. The hold check covered 123,211
+to 123,238 register inputs on 9 clocks. The routed bounds found all 141
+crossings of the netlist, of which 61 are within bound, 5 are inside block RAM
+and 75 are reset or restart crossings that are not bounded. The 61 include the
+12 read capture FIFO groups, each within its 12.5 ns read offset. Their totals
+(write side, RAM write to read and read path, in ns) are below.
+
+============== ====== ====== ====== ======
+Bank and group Seed 1 Seed 2 Seed 3 Seed 4
+============== ====== ====== ====== ======
+A, group 0     3.66   3.15   3.65   3.68
+A, group 1     3.28   3.87   4.54   4.00
+A, group 2     3.75   4.19   4.57   4.36
+A, group 3     4.65   5.38   5.69   6.00
+A, group 4     5.44   5.56   5.82   6.25
+A, group 5     6.03   6.02   6.42   5.57
+B, group 0     3.50   3.02   4.29   3.37
+B, group 1     4.24   3.35   3.43   3.09
+B, group 2     3.91   3.25   3.73   3.69
+B, group 3     5.52   4.74   5.16   4.45
+B, group 4     5.86   4.94   5.44   5.01
+B, group 5     6.01   3.83   6.17   4.80
+============== ====== ====== ====== ======
+
+The least slack is 6.08 ns (seed 3, bank A group 5). The parts of each worst
+path and the routed delays of the read capture pads are in the SRAM unit
+document. A bounds check took 29 to 34 s after nextpnr had read the routed
+design, and a hold check 132 to 225 s.
+
+Third run
+^^^^^^^^^
 
 Both checks were run on seeds 1 and 3 of the third full-design run, which
 placed and routed the netlist of commit 03720e6 (``runs/pnr-03-full-design.md``),

@@ -334,11 +334,28 @@ capture FIFO start, per bank          ``sync_bit``, one flop
 bank reset into the returned clock    two flops on the falling edge
 ==================================== ======================================
 
-The capture FIFO's data crossing has no handshake. An entry is written two to
-four SRAM cycles before it is read and rewritten eight returned cycles after,
-so the distributed RAM's write-to-read time needs less than one cycle of the
-margin. The routed bound of this crossing belongs to the clock-crossing
-check.
+The capture FIFO's data crossing has no handshake, so its timing rests on
+the read offset. Take W\ :sub:`0` as the falling edge of the returned clock
+that sets ``running``. On that edge every group writes entry 0 and starts its
+write pointer, so entry e is written on W\ :sub:`e` = W\ :sub:`0` + eT, with
+T = 6.25 ns for both clocks. Take s\ :sub:`0` as the SRAM clock edge on which
+the first stage of ``u_running`` takes the new value. The second stage follows
+on s\ :sub:`1`, the start copies on s\ :sub:`2`, and from then on the output
+register loads entry e on s\ :sub:`e+2`. Every entry is therefore read
+
+   s\ :sub:`0` − W\ :sub:`0` + 2T
+
+after it is written, the same for every entry until the next start.
+s\ :sub:`0` comes after W\ :sub:`0`, because ``running`` changes at least
+0.33 ns (its fastest clock-to-out) after W\ :sub:`0` and the first stage needs
+its input held for only 0.23 ns, and it comes within about two periods, one
+more if the first stage resolves late. The minimum write-to-read interval is
+therefore 2T = 12.5 ns, from the returned clock edge at the RAM to the SRAM
+clock edge at the output register, with the skew within each clock left out.
+An entry is rewritten 8T after it is written, at least four periods after it
+is read, so its old contents need no bound. ``flow/cdc_routed.py`` holds the
+write side, the RAM's write-to-read delay and the read path of every group to
+these 12.5 ns (Resources and timing).
 
 I/O timing at 160 MHz
 ---------------------
@@ -358,12 +375,19 @@ SRAM input setup / hold (a)                                1.4 / 0.4
 SRAM clock to data valid, t_CO (a)                                   3.0
 SRAM output hold, t_DOH (a)                                1.0
 Fabric flop setup / hold (a)                               0.3 / 0.3
-Pad to capture flop, t_PAD, minimum (a) and routed bound   0.5       1.1
-Returned clock insertion to the capture flop, t_INS (a)    1.5       2.5
+Pad to capture flop after the input buffer, t_PAD, routed  0.35      1.33
+Returned clock insertion after the input buffer, t_INS (a) 1.5       2.5
 ========================================================== ========= =========
 
-Both t_PAD and t_INS are to be bounded from the routed design. The maximum
-of t_PAD is bounded from the routed run below, and the rest is assumed.
+Both t_PAD and t_INS are counted from the output of the pad's input buffer.
+The data pins and the returned clocks are all LVCMOS25, whose buffer takes
+0.83 to 0.88 ns in the Trellis speed grade 8 tables, so it drops out of the
+read budget. t_PAD is nextpnr's routed delay from that buffer to each capture
+flop, over both banks and the four seeds of the eighth full-design run (see
+Reads). Of t_INS, nextpnr routes the path from the clock pad to its global
+buffer (0.25 ns) and the leaf from the row buffer to the flop (0.12 to
+0.13 ns), the same on every seed. The global buffer, the spine and the row
+buffers have no delay in nextpnr's model, so t_INS stays assumed as a whole.
 
 Writes
 ~~~~~~
@@ -388,26 +412,46 @@ lead over the data inside the FPGA.
 * Setup margin is T/2 + d − t_CO − 0.1 − 0.3 = d − 0.275 ns.
 * Hold margin is T/2 + t_DOH − 0.1 − 0.3 − d = 3.725 − d ns.
 
-Any d from 0.275 to 3.725 ns closes, a window of 3.45 ns. With the figures
-above, d lies between 0.4 and 2.0 ns, which leaves 0.125 ns of setup margin
-and 1.725 ns of hold margin. The routed run on the pins (see Resources and
-timing) placed every capture flop within two tiles of its pad, and its
-longest pad-to-flop route is 1.06 ns (bank A, ``g_dq[53]``) and 0.93 ns
-(bank B) in nextpnr's timing model. That model leaves out the input buffer,
-which the returned clock also passes, so the 1.1 ns bound covers the routed
-maximum but the minimum and the returned clock's insertion delay are still
-assumed. nextpnr does not report the insertion delay of a global clock. The setup side is the one to
-watch, and if the routed d is small you can move the capture to the rising
-edge of the returned clock one cycle later, which adds T/2 to the setup side
-and takes it from the hold side. The same figures hold at chip 1 because its
-traces are matched to chip 0's. Before the returned clock, the round trip
-carried the whole 2 ns spread of the FPGA output delay, and the budget
-closed at −0.1 ns.
+Any d from 0.275 to 3.725 ns closes, a window of 3.45 ns. Chip 1 is clocked
+by the other forwarded clock, whose pin can lead or lag chip 0's by the 0.4 ns
+output skew of one bank, while its data is still captured on chip 0's
+returned clock. Its window therefore shrinks by 0.4 ns at each end, to d from
+0.675 to 3.325 ns. With t_INS assumed, d lies between 1.5 − t_PAD,max and
+2.5 − t_PAD,min.
+
+The routed t_PAD of each chip comes from ``make signoff`` on the eighth
+full-design run (netlist of commit 44dcd76), which lists it per returned clock
+and chip in ``cdc_routed.txt``. The figures below are the worse bank of each
+chip, with the margins that follow from the assumed t_INS.
+
+====== ============= ============= ============= =============
+Seed   t_PAD chip 0  t_PAD chip 1  Setup, chip   Hold, chip
+       (ns)          (ns)          0 / 1 (ns)    0 / 1 (ns)
+====== ============= ============= ============= =============
+1      0.58 to 1.01  0.35 to 1.08  +0.21 / −0.26 +1.80 / +1.17
+2      0.53 to 1.07  0.35 to 1.30  +0.15 / −0.48 +1.75 / +1.17
+3      0.35 to 0.98  0.35 to 1.33  +0.25 / −0.51 +1.57 / +1.17
+4      0.53 to 1.01  0.35 to 1.17  +0.21 / −0.35 +1.75 / +1.17
+====== ============= ============= ============= =============
+
+Chip 0 meets setup on every seed, by 0.15 ns at least, and both chips meet
+hold by more than 1.1 ns. Chip 1 misses setup on every seed, by 0.48 ns on
+the shipping seed 2, whose slowest chip 1 pin is bank B's ``g_dq[49]``
+(1.30 ns from its buffer). ``place_capture.py`` binds every capture flop to
+the free flop nearest its pad, yet some chip 1 routes are longer than any of
+chip 0's. Without the 0.4 ns clock skew chip 1 would still miss by 0.08 and
+0.11 ns on seeds 2 and 3. The budget then needs a returned clock that leads
+the data by at least 0.675 ns at chip 1, that is a real t_INS of at least
+t_PAD,max + 0.675 ns (2.0 ns on seed 3), or a smaller skew between the
+forwarded clocks. Capture on the rising edge does not help, because the hold
+side has only 1.17 ns to give and would lose T/2. Before the returned clock,
+the round trip carried the whole 2 ns spread of the FPGA output delay, and the
+budget closed at −0.1 ns.
 
 The capture FIFO adds no budget of its own. The capture flop feeds the
 distributed RAM one returned cycle later, a path that nextpnr times in the
-returned clock domain, and the RAM is read two to four SRAM cycles after it
-is written.
+returned clock domain, and the RAM is read at least 12.5 ns after it is
+written, which the routed clock-crossing check bounds (Clock crossings).
 
 Bank pipeline model
 -------------------
@@ -664,9 +708,30 @@ mode only, and the seed 1 run reports no validity error.
 
 The subsystem uses 3,270 LUT4, 3,636 FF and 4 DP16KD on the pins, against the
 budget of 4,500 LUT4, 8 DP16KD and no multiplier. The worst crossing from a
-returned clock is the capture FIFO's running flag. nextpnr has no timing arc
-through the distributed RAM from its write clock to its read data, so the
-capture FIFO's data crossing rests on the fixed offset only.
+returned clock is the capture FIFO's running flag.
+
+nextpnr has no timing arc through the distributed RAM from its write clock to
+its read data, so it does not time the capture FIFO's data crossing. The
+routed clock-crossing check (``flow/cdc_routed.py``) does, for every group of
+both banks, against the 12.5 ns read offset derived under Clock crossings. It
+adds the write side, the RAM's write-to-read delay (0.717 ns, from the Trellis
+tables) and the read path with the output register's setup time. The figures
+below come from ``make signoff`` on the four seeds of the eighth full-design
+run (netlist of commit 44dcd76) with the check of commit 19c86de, and give the
+worst group of each bank.
+
+====== ================================== ================================== ==========
+Seed   Bank A, ns (write + RAM + read)    Bank B, ns (write + RAM + read)    Least
+                                                                             slack, ns
+====== ================================== ================================== ==========
+1      6.03, group 5 (1.94 + 0.72 + 3.37) 6.01, group 5 (2.01 + 0.72 + 3.29) 6.47
+2      6.02, group 5 (2.35 + 0.72 + 2.95) 4.94, group 4 (1.78 + 0.72 + 2.44) 6.48
+3      6.42, group 5 (2.27 + 0.72 + 3.43) 6.17, group 5 (2.05 + 0.72 + 3.41) 6.08
+4      6.25, group 4 (1.77 + 0.72 + 3.75) 5.01, group 4 (2.04 + 0.72 + 2.26) 6.26
+====== ================================== ================================== ==========
+
+Every group has at least 6.08 ns of slack. The read path from the RAM to the
+output register makes up most of the worst totals, up to 3.75 ns of routing.
 
 What is not done
 ----------------
@@ -675,11 +740,12 @@ What is not done
   on seed 2 (205.7 MHz) at commit 44dcd76. The worst paths on the seeds
   tried are a read capture FIFO group's RAM read to its output register and
   five-LUT control paths in the bank's choice logic.
-* The minimum pad-to-flop delay and the returned clock's insertion delay are
-  assumed in the read budget. The setup margin, 0.125 ns, rests on them.
-* The routed delays of the new crossings (capture FIFO data and start, bank
-  reset into the returned domain, processing reset into each bank) belong to
-  the clock-crossing list and are not bounded there yet.
+* The returned clock's delay through its global buffer, spine and row
+  buffers has no figure in nextpnr, so t_INS is assumed in the read budget.
+  With it, chip 1 misses read setup on every seed of the eighth run, by up to
+  0.51 ns, and chip 0 meets it by 0.15 ns at least.
+* The reset crossings into the returned domain and into each bank are
+  ``reset_sync`` stages, which the routed check does not bound.
 * The output stage flops and the DQ enable pin flops rely on their
   configuration-time initial value (``REGSET`` set by Yosys from the
   declaration) to keep CE#, WE# and the DQ pins inactive until the first
