@@ -240,6 +240,14 @@ again with one first stage of the write pointer held in the far corner of the
 device by a pre-place script (``stretch.py``), and the check must report that
 bound as violated.
 
+``read_offset_tb.sv`` simulates ``sram_read_fifo`` with the SRAM clock 0.05,
+1, 3.125 and 6.2 ns behind the returned clock. From the second word after the
+start, every word must be read exactly ``2 * T_dst`` after its write plus the
+time from the edge that starts the write side to the SRAM edge whose first
+synchronizer stage takes it, and one period more after a late start. The
+bench must fail when it resolves late but expects the normal offset
+(``+plant``).
+
 A second test design, ``read_pair``, carries ``sram_read_fifo`` in two groups
 of four bits from a returned clock on bank A's PCLK pin to a 160 MHz PLL clock,
 with its capture flops named as in ``sram_pins``. Its routed design must meet

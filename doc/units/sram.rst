@@ -352,10 +352,15 @@ its input held for only 0.23 ns, and it comes within about two periods, one
 more if the first stage resolves late. The minimum write-to-read interval is
 therefore 2T = 12.5 ns, from the returned clock edge at the RAM to the SRAM
 clock edge at the output register, with the skew within each clock left out.
-An entry is rewritten 8T after it is written, at least four periods after it
-is read, so its old contents need no bound. ``flow/cdc_routed.py`` holds the
-write side, the RAM's write-to-read delay and the read path of every group to
-these 12.5 ns (Resources and timing).
+The word loaded on s\ :sub:`2` comes from the read pointer held at 1 and is
+read only T + s\ :sub:`0` − W\ :sub:`0` after its write, but the bank reads no
+data until it trains, at least 16 cycles after the start. An entry is
+rewritten 8T after it is written, at least four periods after it is read, so
+its old contents need no bound. ``tests/unit/cdc/read_offset_tb.sv`` checks
+the offset in simulation for SRAM clock phases from 0.05 to 6.2 ns and for a
+late start, and ``flow/cdc_routed.py`` holds the write side, the RAM's
+write-to-read delay and the read path of every group to these 12.5 ns
+(Resources and timing).
 
 I/O timing at 160 MHz
 ---------------------
