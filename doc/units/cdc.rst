@@ -171,8 +171,8 @@ the RAM's own write clock and edge, LUTs or the write port cell also fails.
 
 The report gives each group's worst bit with its write, RAM and read parts,
 its total and its slack. It also lists, per returned clock and chip, the
-routed delay from each pad to its read capture flop (``g_dq[i].read_capture``)
-and the parts of the returned clock's insertion delay that nextpnr routes,
+routed delay from each pad's input buffer to its read capture flop
+(``g_dq[i].read_capture``) and the parts of the returned clock's insertion delay that nextpnr routes,
 which the read budget in the SRAM unit document uses. A capture flop that is
 missing, or is not driven by a pad, or whose clock does not come from a pad
 through a global buffer, fails the check.
