@@ -2252,6 +2252,10 @@ module tb_top
     check("control outputs known after reset", unknown_controls == 0);
   endtask
 
+`ifdef SRAM_IDLE
+  `include "sram_idle.svh"
+
+`endif
   // main
 
   initial begin
@@ -2345,6 +2349,9 @@ module tb_top
       geometry_stop = 1;
       final_checks();
     end
+`ifdef SRAM_IDLE
+    idle_final();
+`endif
     if ($test$plusargs("fail_check")) check("planted failure for the run script", 0);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
