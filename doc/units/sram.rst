@@ -54,7 +54,9 @@ None of the I/O registers or enable pin flops takes the bank reset, because
 one reset flop reaching the LSR input of all 98 I/O cells of a bank limited
 the SRAM clock in the full-design run. The ``OFS1P3BX`` cells are preset at
 configuration and the fabric flops start inactive through their initial
-values. Only the two output stage flops of CE# and WE# take the bank reset,
+values, which Yosys turns into each flop's ``REGSET``. The netlist smoke test
+checks that the bus stays inactive from configuration to the first access
+(Verification). Only the two output stage flops of CE# and WE# take the bank reset,
 as an asynchronous preset, so that a command held in the output stage when
 the reset asserts never reaches the chips. CE# and WE# are therefore high
 from the first SRAM clock edge of a reset. The controller registers that feed
@@ -552,6 +554,23 @@ commit 5f41ca8, with the capture FIFO in pointer groups and the late queue
 levels, the default part again passed every check, and the trained read
 delays stayed at 8 after power-up and 9 after the late start.
 
+The netlist smoke test (``make netlist``, ``runs/netlist-smoke.md``) checks
+the bus after configuration on the synthesized reduced netlist. Every flop
+starts at its ``REGSET`` value, as the device loads it, and the testbench
+forces none. A bank's first access is the first time its CE# pin is low.
+From time 0 until then CE# and WE# must be high and the ``T`` input of each of
+its 72 DQ pads must be 1, and the first access must be the training write to
+address 0. ``+plant=enable_init`` starts one DQ enable output stage flop of
+bank B at 0 and must fail the check.
+
+=================================== ====================================
+Run (commit 6568116)                Result
+=================================== ====================================
+first access, bank A and bank B     10,367.5 ns, after 1,636 SRAM clocks
+CE#, WE# and DQ pads until then     inactive in both banks
+``+plant=enable_init``              DQ 0 of bank B driven at 142.5 ns
+=================================== ====================================
+
 The chip model (``sim/sram_model.sv``) latches commands on its clock, commits
 a write with the data two edges later, and drives read data from ``T_CO``
 after the next edge until ``T_DOH`` after the one after, with garbage in
@@ -683,7 +702,9 @@ What is not done
 * The output stage flops and the DQ enable pin flops rely on their
   configuration-time initial value (``REGSET`` set by Yosys from the
   declaration) to keep CE#, WE# and the DQ pins inactive until the first
-  clock edges. No simulation of the netlist checks this.
+  clock edges. The netlist smoke test checks this on the synthesized
+  netlist only. No test reads the ``REGSET`` of the I/O registers back from
+  the routed design, and the bus is not checked on a board.
 * The bank pipeline model chooses and issues an access in the same cycle,
   and has no output stage. The RTL's extra stages are covered only as more
   cycles of latency.

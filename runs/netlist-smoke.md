@@ -134,3 +134,87 @@ include them. The copies are identical.
 `make netlist` on the RTL of commit 44dcd76 (checkout at c97ae5d), with
 coverage and a CI run on the same machine: synthesis 493 s, netlist build
 1,639 s, and the basic scenario passed, 24 passed, 0 failed, in 2,085 s.
+
+## SRAM bus after configuration
+
+The output stage flops and the DQ enable flops of both SRAM banks have no
+reset, and only their configuration values keep CE#, WE# and the DQ pads
+inactive until the controllers drive them. The netlist run now checks this
+on the synthesized reduced netlist (`tests/top/sram_idle.svh`, compiled
+into the testbench with `SRAM_IDLE`).
+
+The simulation starts from the values that the device loads. Yosys sets each
+`TRELLIS_FF`'s `REGSET` from the declared initial value, and the device's
+configuration reset loads every flop with its `REGSET`, whatever its `GSR`
+setting. The Yosys `TRELLIS_FF` model starts at the same value with
+`initial Q = srval`, and Verilator keeps it over its own random initial
+state. `sim/prims` needs no flop model of its own, because synthesis maps
+the `OFS1P3BX` and `BB` instances of `sram_pins` to `TRELLIS_FF` and
+`TRELLIS_IO` cells, which are the Yosys flop and the two-state pad of
+`tests/top/netlist_io.v`. `tests/unit/prims` now builds the Yosys
+`TRELLIS_FF` as the netlist run does and checks that 64 flops in every
+`REGSET`, `SRMODE` and `CEMUX` setting hold their configuration value from
+time 0 to the first clock edge, starting from a random state (Verilator) and
+from X (Icarus). A library copy without the `initial` line fails it.
+
+The testbench forces no value. From time 0 it samples both banks' pins at
+every change. A bank's first access is the first time its CE# pin is seen
+low, and until then:
+
+* CE# and WE# must be high, and CE# must be high at time 0,
+* the `T` input of all 72 DQ pads (`TRELLIS_IO`, `g_dq[i].u_buffer`) must
+  be 1, so that the FPGA drives no DQ bit,
+* the first access must be the training write to address 0.
+
+`tests/top/run` finds the 144 DQ pads in the netlist by their `B` pin and
+writes one line per pad (`build/top_netlist/sram_idle_pads.svh`). The build
+fails if a pad is missing or found twice, and the run fails if the check is
+never reported, for example because a bank made no access. CE# and WE# have
+no pad cell in the netlist, because nextpnr adds output buffers, so they are
+checked at the pin only. `+plant=enable_init` starts the output stage flop
+`tristate_stage[0]` of bank B at 0, written into the flop at time 0, and
+`tests/netlist/run` runs it after the scenario, 100 us long.
+
+### Run
+
+`BUILD_JOBS=3 make netlist` on commit 6568116 (RTL unchanged from e15047b)
+passed, with the netlist synthesized from the same inputs just before (about
+9 minutes):
+
+    SRAM idle check: 144 pads found, plant flop \u_sram.g_bank[1].g_pins_b.u_pins.tristate_stage_TRELLIS_FF_Q_59
+    build netlist: done in 1861 s
+    basic: PASS SRAM bus idle from configuration to the first access: bank A first CE# low at 10367.500 ns after 1636 clocks, write address 000000, bank B first CE# low at 10367.500 ns after 1636 clocks, write address 000000, CE# and WE# high and 144 DQ pads released until then
+    basic: PASS first SRAM access of each bank is the training write: bank A write, bank B write
+    basic: 26 passed, 0 failed (1162 s)
+    plant_enable_init: [10369000] FAIL SRAM bus idle from configuration to the first access: bank B DQ 0 driven at 142.500 ns (...)
+    plant enable_init: caught by 'SRAM bus idle from configuration to the first access' (124 s)
+    27 passed, 0 failed
+
+The SRAM clock's first edge comes at 142.5 ns, when the PLL model locks, and
+both banks make their training write at 10.37 us, 1,636 clocks later. The
+planted flop drives its pad's enable register low at that first edge, so DQ 0
+of bank B is driven for one cycle, 10.2 us before any access.
+
+| | Before (e15047b) | After (6568116) |
+|---|---|---|
+| bus after configuration | not checked | checked to the first access in both banks |
+| basic scenario checks | 24 | 26 |
+| plants on the netlist | none | 1, caught |
+| first access (both banks) | not reported | 10,367.5 ns, training write to address 0 |
+
+The other figures of the basic scenario match the RTL of e15047b: blocks 4,
+5 and 6 done at 3,198, 3,608 and 4,018 us, every image byte equal to the
+model, 393 datagrams, and 49,153 writes and 49,153 reads in bank A. The whole
+`make netlist` took 52 minutes on the shared machine (build 31 minutes,
+scenario 19 minutes, plant 2 minutes).
+
+### Not checked
+
+The check covers the synthesized netlist, in which every flop starts from
+`REGSET`. It does not read the routed design or the bitstream, so a flop
+whose `REGSET` nextpnr dropped while packing it into an I/O cell would not be
+seen. CE# and WE# are checked at the pins, without an output buffer. The
+device's loading of `REGSET` at configuration is taken from the Yosys and
+nextpnr treatment of ECP5 flops, not shown on a board. The bus is checked only
+from configuration, not after an SRAM domain reset, which the RTL scenario
+`resets_sram` and the SRAM unit test cover.
