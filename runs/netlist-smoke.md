@@ -202,9 +202,12 @@ of bank B is driven for one cycle, 10.2 us before any access.
 | plants on the netlist | none | 1, caught |
 | first access (both banks) | not reported | 10,367.5 ns, training write to address 0 |
 
-The other figures of the basic scenario match the RTL of e15047b: blocks 4,
-5 and 6 done at 3,198, 3,608 and 4,018 us, every image byte equal to the
-model, 393 datagrams, and 49,153 writes and 49,153 reads in bank A. The whole
+The other figures of the basic scenario are those of the RTL: blocks 4, 5
+and 6 done at 3,198, 3,608 and 4,018 us, every image byte equal to the
+model, 393 datagrams, and 49,153 writes and 49,153 reads in bank A. The RTL
+of the same commit, built by hand with `SRAM_IDLE` defined (no run script
+does this), gave the same event times, counts and idle check line, 26 passed
+in 677 s. The whole
 `make netlist` took 52 minutes on the shared machine (build 31 minutes,
 scenario 19 minutes, plant 2 minutes).
 
