@@ -101,24 +101,68 @@ faults.
 Trigger and sample 0
 ~~~~~~~~~~~~~~~~~~~~
 
-The trigger enters in bank 3, which the left edge clock cannot reach, so it
-has no gearbox. One flip-flop samples it on each capture clock, in step with
-the gearbox outputs, and its sample is repeated for all four bits of that
-clock before the word assembly. A trigger edge is a high bit whose previous
-bit (in the same word, or the last bit of the previous word) is low. Sample
-``n = 0`` of a sweep is the word that follows the word containing that edge.
+The trigger is sampled once in every ADC bit time, like a data lane, and
+passes the gearbox as a sixth lane. Its bits are therefore cut into words at
+the cut positions of the data and lose the same bits on a slip. The trigger
+enters in bank 3, which the left edge clock cannot reach, so an
+``ECLKBRIDGECS`` carries ``adc_dco`` to a second ``ECLKSYNCB`` on the right
+side, and the trigger's ``IDDRX2F`` runs on that edge clock and on
+``clk_capture``.
 
-The trigger is therefore resolved to one capture clock (four bits), and the
-word in which its edge is seen can be one word before or after the word in
-which it rose, depending on where the word boundaries fall within the four
-bits of that clock. A block's anchor is therefore within one word of its
-trigger, and every later sweep of the block is placed from the anchor by
-the count, so the offset is the same for the whole block. The unit test
-accepts an anchor one word either side of the rise and checks every window
-sample from it. The testbench model raises the trigger in the middle of a
-word (between bits 2 and 3) and holds it high for eight words, and with the
-word boundaries of the top-level testbench that rise is seen in its own
-word.
+Number the bit times of the ADC's serial stream in the order in which the
+ADC sends them. Word ``w`` is the six bit times that the ADC frames as
+sample ``w`` of each channel, with the frame lane high in the first three.
+The trigger level of bit time ``j`` is the level at the instant at which the
+data lanes are sampled in that bit time. Sample 0 of a block is then given
+by the following rule:
+
+* The trigger rises in bit time ``j`` when it is high in ``j`` and low in
+  ``j - 1``.
+* If ``j`` is bit ``b`` of word ``w`` (``j = 6w + b``, ``b`` from 0 to 5),
+  sample ``n = 0`` of the sweep is word ``w + 1``. Sample 0 is thus the first
+  word that begins after the bit time of the rise.
+* The rule does not depend on where the gearbox cuts words, on the phase of
+  the capture clock against the bit stream, or on the slips since the last
+  restart.
+
+A rise that moves by one bit time moves sample 0 only if it crosses a word
+boundary, and then by exactly one word (one sample at 50 MS/s, 20 ns):
+
+========================== ========= ======== ============
+Rise in bit time ``j``     Word      Bit      Sample 0
+========================== ========= ======== ============
+``6w - 1``                 ``w - 1`` 5        word ``w``
+``6w``                     ``w``     0        word ``w + 1``
+``6w + 1`` to ``6w + 4``   ``w``     1 to 4   word ``w + 1``
+``6w + 5``                 ``w``     5        word ``w + 1``
+``6w + 6``                 ``w + 1`` 0        word ``w + 2``
+========================== ========= ======== ============
+
+The rule applies to the trigger that starts a block and to the trigger that
+anchors the block grid. A rise is seen only in a word that the gearbox
+passes as aligned with the frame word ``111000``. The bit before the first
+bit of such a word is the last trigger bit of the previous such word, so
+after training, the first good word is judged against the last good word
+before the training (or against a low level after a capture reset). Later
+triggers of a block never move sample 0 and are checked in capture clocks
+(see Sweep timing).
+
+In hardware the trigger's sampling instant trails that of the data lanes by
+the lane delay (0.70 ns), which the trigger does not pass, plus the extra
+insertion delay of the bridged edge clock (see the trigger section of the
+external interface budgets). A trigger edge within that offset before
+the lanes' sampling instant of bit time ``j`` is therefore taken in ``j + 1``.
+The offset is fixed for a board and an image, so the rule keeps sample 0 on
+the same ADC sample through every slip and restart. In simulation the offset
+is zero, because ``sim/adc_source.sv`` changes the trigger together with the
+lanes and the bridge model adds no delay.
+
+``sim/adc_source.sv`` raises the trigger of sweep ``k`` in bit time
+``6 (FIRST_RISE + k * SWEEP_WORDS) + rise_bit`` (``rise_bit`` is 3 by
+default, and 6 or more reaches into the next word), holds it high for
+``TRIGGER_HIGH`` words, and records in ``last_rise`` the word ``w`` of the
+latest rise. The extra bit time of a slip (``slip_word``) belongs to no
+word, and it repeats the trigger level of the bit time before it.
 
 Sweep timing
 ~~~~~~~~~~~~
@@ -452,6 +496,8 @@ Knob                             Effect
 ``lose_word``, ``lose_words``    bit clock stopped for that many word times before that
                                  word, their samples lost and the trigger timing kept
 ``shift_sweep``, ``shift_words`` that sweep's trigger moved by whole words
+``rise_bit``                     bit time of every rise, counted from the first bit of
+                                 its word (3, see Trigger and sample 0)
 ``clock_lag_ns``                 bit clock edges moved later, as by the edge-clock insertion
 ``unsettled_ns``                 each lane at the wrong level this long on each side of a
                                  bit edge
