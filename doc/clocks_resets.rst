@@ -18,7 +18,9 @@ Clock            MHz    Source                                 Contents
 ``osc_25m``      25     pin H24 (``PCLKT3_1``), board          both PLL references, power-on
                         oscillator                             counter, processing reset stretch
 ``adc_dco``      150    pin H3 (``PCLKT6_1``), ADC bit clock   edge clock of the ``IDDRX2F`` lanes
-                        (DDR), through ``ECLKSYNCB``
+                        (DDR), through ``ECLKSYNCB``, and      and, on the right side, of the
+                        through ``ECLKBRIDGECS`` to a right    trigger's ``IDDRX2F``
+                        ``ECLKSYNCB``
 ``clk_capture``  75     ``CLKDIVF`` ÷2 of the edge clock       gearbox, alignment, down-conversion,
                                                                sweep framing
 ``clk_proc``     100    PLL A ``CLKOP``                        per-sweep range unit, engines,

@@ -23,7 +23,7 @@ SPI slave MISO at 20 MHz     100 MHz    +8                met
 Configuration flash          25 MHz     +6                met
 MDIO                         2 MHz      +179     +10      met
 ADC control port             12.5 MHz   +37      +37      met
-Sweep trigger                75 MHz     open     open     open
+Sweep trigger                150 MHz    open              open
 ============================ ========== ======== ======== ========
 
 Margins are in ns. The two open rows depend on routed delays that are not
@@ -267,22 +267,44 @@ Sweep trigger
 The trigger is an LVDS pair in bank 3, on the right side, while the ADC lanes
 and their edge clock are in bank 6 on the left. A gearbox on the trigger
 cannot use the left edge clock (nextpnr stops with "Unable to route edge
-clock source"), so the capture unit samples the trigger with one flip-flop
-on the 75 MHz capture clock, which is global, in step with the lanes'
-gearboxes. The trigger edge is then known to one capture clock (13.3 ns,
-four bits, two thirds of a sample at 50 MS/s), and a block anchors within
-one word of its trigger (the capture unit document, Trigger and sample 0).
+clock source"), so an ``ECLKBRIDGECS`` carries ``adc_dco`` to an
+``ECLKSYNCB`` on the right side. The trigger's ``IDDRX2F`` samples it on that
+edge clock once in every bit time and hands its four bits to ``clk_capture``
+with the lanes' bits. The gearbox then cuts the trigger into words with the
+data, which gives the anchor rule of the capture unit document (Trigger and
+sample 0).
+
+The trigger is not synchronous to the bit clock, so it has no setup or hold
+target. An edge inside the setup and hold window of a sampling instant is
+taken in that bit time or the next, and the registers of the gearbox behind
+the ``IDDRX2F`` give a metastable sample time to settle. The budget must
+instead keep the trigger's bits numbered like the lanes' bits, always with
+the same offset.
 
 ============================================= ============ ========
 Figure                                        ns           Source
 ============================================= ============ ========
-capture clock period                          13.3         derived
+unit interval, half edge clock period         3.33         derived
+lane delay, which the trigger does not pass   0.70         derived
+right edge clock lag behind the left, ``d``   not known
+``IDDRX2F`` edge-to-divided clock transfer    not known
+setup, ``t``
 trigger pulse width at the ADC board          ≥ 40         assumed
 ============================================= ============ ========
 
+The trigger is sampled ``0.70 + d`` after the lanes in every bit time. Its
+``IDDRX2F`` takes its four bits from the right edge clock half an edge clock
+period before the ``clk_capture`` edge, so it transfers the same bit times as
+the lanes' gearboxes while ``3.33 − d − t`` is positive. That is the margin
+of this interface, and it stays open until the bridge's insertion delay and
+the transfer setup are known from the device's timing data, because nextpnr
+times neither. A larger ``d`` that still meets it only moves the sampling
+instant, so sample 0 stays on the same ADC sample for a board and an image.
+In simulation ``d`` and ``t`` are zero.
+
+The place-and-route check of the capture unit on its pins
+(``tests/unit/capture/ooc``) shows that nextpnr promotes both edge clocks,
+the left one to bank 6 and the bridged one to bank 3, and routes the unit.
 Sweep windows are placed by counting 7,500 capture clocks from the block's
-first trigger, and later triggers only check that count against a tolerance.
-A trigger that lands one capture clock late therefore moves the whole block's
-grid by one capture clock, and never a single sweep. Either way works within
-that rule, but the capture unit documents which one it uses and how the
-anchoring trigger maps to sample 0.
+first trigger, and later triggers only check that count against a tolerance
+in capture clocks.

@@ -15,9 +15,12 @@ Design
 ================================ ========== ==================================================
 Block                            Clock      Content
 ================================ ========== ==================================================
-DELAYG × 6                       pins       fixed delay of ``LANE_DELAY`` taps (28) on every lane
-ECLKSYNCB, CLKDIVF ÷2            pins       150 MHz edge clock from ``adc_dco``, 75 MHz
+DELAYG × 5                       pins       fixed delay of ``LANE_DELAY`` taps (28) on the four
+                                            data lanes and the frame
+ECLKSYNCB, CLKDIVF ÷2            pins       150 MHz left edge clock from ``adc_dco``, 75 MHz
                                             ``clk_capture``
+ECLKBRIDGECS, ECLKSYNCB          pins       150 MHz right edge clock from ``adc_dco`` for the
+                                            trigger in bank 3
 IDDRX2F × 6                      capture    data lanes H0, H1, V0, V1, the frame and the
                                             trigger, four bits a clock each
 ``capture_deserializer``         capture    4-to-6 gearbox with bit slip, frame training
@@ -59,7 +62,7 @@ Lane timing
 
 Every data lane and the frame pass a ``DELAYG`` in fixed mode
 (``DEL_MODE`` ``USER_DEFINED``, ``DEL_VALUE`` 28) before the gearbox, and the
-bit clock passes none. The edge clock reaches the gearboxes later than the
+bit clock and the trigger pass none. The edge clock reaches the gearboxes later than the
 lanes, so without the delay the lanes would be sampled after the center of
 their eye. Delaying the clock instead would move the sampling point the wrong
 way. Figures marked (a) are assumed and must be replaced by the ADC data
@@ -311,8 +314,10 @@ is given.
 The edge clock and divider are left running while the clock is lost, so the
 watchdog can see the clock return. After 8 edges without a timeout the
 processing domain runs the restart sequence, each step 8 processing clocks
-long: ``STOP`` of the ECLKSYNCB high, ``RST`` of the CLKDIVF and the IDDRX2Fs
-high, ``RST`` low, ``STOP`` low. The capture reset is then released and the
+long: ``STOP`` of both ECLKSYNCBs high, ``RST`` of the CLKDIVF and the six
+IDDRX2Fs high, ``RST`` low, ``STOP`` low. Because both edge clocks are
+stopped while the reset is released, the trigger's gearbox groups its bits
+like the lanes' gearboxes. The capture reset is then released and the
 watchdog waits for 8 more edges before it sets ``clock_ok``. The gearbox
 retrains, and capture resumes at the next arm. The same sequence runs after
 ``rst_power``, so the capture domain starts cleanly at power-up.
@@ -425,7 +430,7 @@ level, the timer's measured-period level and the two handshakes, four
 and the re-anchor), the handshake data of the arm (block, offset, tolerance,
 re-anchor) and of the faults (cause, block), the capture ``reset_sync``, the
 ``reset_sync`` that carries the processing reset into the framer, and the
-restart sequence into ECLKSYNCB, CLKDIVF and the six IDDRX2F.
+restart sequence into both ECLKSYNCB, the CLKDIVF and the six IDDRX2F.
 ``scripts/cdc_check.py`` models ``DELAYG`` as a buffer from ``A`` to ``Z``.
 On the full-size netlist of commit d4d1d38 (``tests/unit/cdc/run``) it finds
 71 crossings in the whole design, all synchronized.
@@ -465,12 +470,13 @@ and have not been measured again.
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/capture/run`` tests the four primitive models in Icarus, lints
+``tests/unit/capture/run`` tests the five primitive models in Icarus, lints
 the unit with ``verilator -Wall``, and runs the testbench (``tb_capture``
 with ``sim/adc_source.sv``) in Verilator at the reduced size (160 samples a
 sweep, ``N_R`` 128, ``N_A`` 64) and at full size. Every window sample is
 compared with ``downconvert()`` of ``model/fixedpoint.py``, together with
-its tag. Each block is checked from its own starting trigger. Expected
+its tag. Each block is checked from its own starting trigger, with sample 0
+exactly the word after the word of the rise. Expected
 faults are compared exactly, and a transfer while either reset is asserted
 fails the run. The input is random with full-scale bursts that saturate Q in
 both directions. The output is ready 70% of the time. In the scenarios
@@ -512,6 +518,8 @@ Scenario             Stimulus                                             Faults
 (grid)
 ``clock_stop``       bit clock stopped 5 µs mid-sweep, then a good block  1
 ``slip``             one extra bit on every lane mid-block                2
+``anchor``           rise in bit 0 of its word, a slip, rise in bit 5, a  2 for tags 0 and 1
+                     slip, rise in bit 0 again
 ``short_slip``       clock stopped 1 µs with a slip                       2
 ``missing`` (grid)   trigger of sweep 5 left out                          3
 ``early``, ``late``  trigger of sweep 7 moved 3 samples                   4
@@ -542,8 +550,9 @@ reset), ``prims`` (a fault in each primitive model), ``delay`` (no lane
 delay), ``ratio`` (the nominal block period instead of the measured one,
 whose predicted arm points land 14 words off), ``regrid`` (the grid taken
 from any trigger between blocks), ``offset`` (a wrong window offset),
-``nofault`` (the fault knobs left off) and ``spacing`` (the odd-sample
-assertion made stricter).
+``nofault`` (the fault knobs left off), ``spacing`` (the odd-sample
+assertion made stricter) and ``anchor`` (the trigger sampled by one flip-flop
+on each capture clock, its sample standing for all four bits).
 
 Not done
 ~~~~~~~~
@@ -554,6 +563,8 @@ Not done
   length and sweep counters are covered at the reduced size only.
 * ``ALIGNWD`` of IDDRX2F is not modeled (the unit ties it low), and the
   primitive models follow the behavior described here, not a vendor model.
+  The ``ECLKBRIDGECS`` model adds no delay, so simulation does not show the
+  right edge clock's lag (see the trigger budget).
 * Nothing in the hardware checks ``window_offset``.
 * With ``window_offset`` at its largest, the last window sample of a block is
   in the word of the next block's trigger, so a next trigger early by a

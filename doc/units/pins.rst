@@ -112,11 +112,11 @@ free, including the ``LRC_GPLL0`` pair. The trigger is not one of the ADC's
 own pairs, and its timing rests on the counted sweep grid of the capture unit,
 so it does not need to sit beside the bit clock. Note that an ``IDDRX2F``
 on the trigger cannot use the left edge clock of the ADC lanes, because
-nextpnr has no dedicated route from it to bank 3. The check design bridges
-``adc_dco`` to a second ``ECLKSYNCB`` on the right side with ``ECLKBRIDGECS``
-to show that the pin still allows an ``IDDRX2F``. The trigger budget in the
-external interface budgets gives the other way, a register on the capture
-clock.
+nextpnr has no dedicated route from it to bank 3. The capture unit
+therefore bridges ``adc_dco`` to a second ``ECLKSYNCB`` on the right side
+with ``ECLKBRIDGECS`` and clocks the trigger's ``IDDRX2F`` from it, and the
+check design below does the same (see the trigger budget in the external
+interface budgets).
 
 Configuration flash
 -------------------

@@ -44,7 +44,7 @@ module capture
   output logic        clk_capture
 );
 
-  logic eclk, eclk_stop, divider_reset;
+  logic eclk, eclk_bridged, eclk_right, eclk_stop, divider_reset;
 
   // edge clock and the divided capture clock
   ECLKSYNCB u_eclk (.ECLKI(adc_dco), .STOP(eclk_stop), .ECLKO(eclk));
@@ -53,7 +53,15 @@ module capture
     .CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_capture)
   );
 
-  // one 1:4 gearbox per lane and the frame
+  // The trigger is in bank 3, which the left edge clock cannot reach, so a
+  // bridged copy of the bit clock drives a right edge clock for its gearbox.
+  // Both edge clocks stop together, so the restart sequence sets the same
+  // bit grouping in all six gearboxes.
+  ECLKBRIDGECS u_bridge (.CLK0(adc_dco), .CLK1(adc_dco), .SEL(1'b0), .ECSOUT(eclk_bridged));
+
+  ECLKSYNCB u_eclk_right (.ECLKI(eclk_bridged), .STOP(eclk_stop), .ECLKO(eclk_right));
+
+  // one 1:4 gearbox per lane, the frame and the trigger
   logic [4:0]      pins, delayed;
   logic [5:0][3:0] lane_bits;
 
@@ -70,18 +78,12 @@ module capture
     );
   end
 
-  // The trigger enters in bank 3, which the left edge clock cannot reach, so
-  // one flop samples it on the capture clock instead, in step with the
-  // gearbox outputs, and its sample stands for all four bits of the clock.
-  // A rise in the middle of a word is then seen in the same word as before.
-  // Like the gearbox it replaces, the flop is the first of the registers
-  // that the word assembly puts behind it.
-  logic trigger_sample;
-
-  always_ff @(posedge clk_capture)
-    trigger_sample <= adc_trigger;
-
-  assign lane_bits[5] = {4{trigger_sample}};
+  // The trigger is asynchronous to the bit clock, and the registers of its
+  // gearbox and of the word assembly behind it act as its synchronizer.
+  IDDRX2F u_trigger_iddr (
+    .D(adc_trigger), .SCLK(clk_capture), .ECLK(eclk_right), .RST(divider_reset), .ALIGNWD(1'b0),
+    .Q0(lane_bits[5][3]), .Q1(lane_bits[5][2]), .Q2(lane_bits[5][1]), .Q3(lane_bits[5][0])
+  );
 
   capture_core #(
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),

@@ -206,6 +206,22 @@ module tb_capture;
         arm_now(1);
         wait_done(1);
       end
+      "anchor": begin
+        // Rise in the first and last bit of a word, each after a slip that
+        // moves the word boundaries against the capture clock.
+        adc.rise_bit = 6;
+        arm_when_ready(0);
+        wait_started();
+        for (int tag = 1; tag <= 2; tag++) begin
+          sweeps(6.6);
+          if (!no_fault) adc.slip_word = adc.word_index + 2;
+          wait_fault();
+          adc.rise_bit = tag == 1 ? 5 : 6;
+          arm_now(tag);
+          wait_started();
+        end
+        wait_done(2);
+      end
       "missing", "early", "late": begin
         arm_when_ready(0);
         wait_started();
