@@ -442,30 +442,45 @@ Figures are for the full size, from ``tests/unit/capture/ooc`` (Yosys
 ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 ``--85k --package CABGA554
 --speed 8 --out-of-context --placer static``) on ``capture_core``, with
 ``clk_capture`` constrained to 100 MHz and ``clk_proc`` to 133 MHz. ``SEED``
-selects the placer seed. The block grid and its timer were added after the
-three-seed run, and only seed 1 was run again.
+selects the placer seed. Seeds 1 and 2 were run on commit acd7d4f
+(``SEED=1`` and ``SEED=2 tests/unit/capture/ooc``), side by side.
 
-==================== =========== =========== ===========
-Figure               Seed 1      Before grid Target
-==================== =========== =========== ===========
-LUT4                 1,561       1,352       2,800
-TRELLIS_FF           1,959       1,868
-DP16KD               2           2           2
-MULT18X18D           6           6           8
-Fmax ``clk_capture`` 124.4 MHz   130.6 MHz   100 MHz
-Fmax ``clk_proc``    159.0 MHz   187.5 MHz   133 MHz
-==================== =========== =========== ===========
+==================== =========== =========== =========== ===========
+Figure               Seed 1      Seed 2      Before grid Target
+==================== =========== =========== =========== ===========
+LUT4                 1,563       1,563       1,352       2,800
+TRELLIS_FF           1,959       1,959       1,868
+DP16KD               2           2           2           2
+MULT18X18D           6           6           6           8
+Fmax ``clk_capture`` 119.3 MHz   128.5 MHz   130.6 MHz   100 MHz
+Fmax ``clk_proc``    160.4 MHz   157.4 MHz   187.5 MHz   133 MHz
+==================== =========== =========== =========== ===========
 
-The figures before the grid are the worst of seeds 1 to 3 (136.9, 153.2 and
-130.6 MHz for the capture clock, 190.0, 187.9 and 187.5 MHz for the
-processing clock). The longest capture path now runs from the framer's
-boundary compare through the start decision to the grid counters. The LUT4
-figure is nextpnr's count before packing and includes the carry LUTs. The
-reduced configuration of the whole unit synthesizes to 776 LUT4, 341 CCU2C
-and 1,923 flip-flops with the same block RAM and multipliers.
-``scripts/cdc_check.py`` finds 27 crossings in the unit, all synchronized.
-The routed delays of the crossing paths were below 2.7 ns before the grid
-and have not been measured again.
+The bit-resolution trigger changed only the primitives in ``capture``, so
+``capture_core`` is the same logic as before it. The seed 1 figure of the
+earlier run was 124.4 MHz for the capture clock and 159.0 MHz for the
+processing clock. The figures before the grid are the worst of seeds 1 to 3
+(136.9, 153.2 and 130.6 MHz for the capture clock, 190.0, 187.9 and 187.5
+MHz for the processing clock). The longest capture path runs from the
+framer's boundary compare through the start decision to the grid counters.
+The LUT4 figure is nextpnr's count before packing and includes the carry
+LUTs. The reduced configuration of the whole unit synthesizes to 773 LUT4,
+341 CCU2C and 1,923 flip-flops with the same block RAM and multipliers.
+``scripts/cdc_check.py`` finds 28 crossings in the unit, all synchronized,
+among them the restart sequence into both edge clocks and the trigger's
+``IDDRX2F``. The routed delays of the crossing paths were below 2.7 ns
+before the grid and have not been measured again.
+
+The same script then places the whole unit on its pins (``capture_pins``
+in ``tests/unit/capture``, pins and I/O types from ``constraints/focuser.lpf``,
+the oscillator pin standing in for a 100 MHz processing clock) and fails
+unless nextpnr promotes ``eclk`` to a bank 6 edge clock and ``eclk_right``
+to a bank 3 edge clock. Both seeds pass, with 111.4 and 113.3 MHz for the
+capture clock and 112.3 and 105.4 MHz for the processing clock. With the
+trigger's ``IDDRX2F`` moved to the left edge clock, the run stops::
+
+   ERROR: Unable to route edge clock source 'u_capture.eclk' to pin
+   'u_capture.eclk$eclk6_0$buffer.ECLKI' using dedicated routing.
 
 Verification
 ~~~~~~~~~~~~

@@ -317,9 +317,12 @@ Results
 The figures below come from several runs on a machine shared with other
 work, seeds as in the run script. The check counts are the testbench's own.
 
-* ``basic``, ``registers``, ``phy_reset`` and ``resets_eth``: ``tests/top/run
+* ``basic``, ``capture_fault_stop`` and ``capture_fault_slip``:
+  ``tests/top/run capture_fault_stop capture_fault_slip basic --jobs 3`` at
+  commit acd7d4f.
+* ``registers``, ``phy_reset`` and ``resets_eth``: ``tests/top/run
   resets_eth phy_reset basic registers --jobs 4`` at commit 90b01cb.
-* ``trigger_missing``, ``trigger_early`` and ``capture_fault_stop``: the
+* ``trigger_missing`` and ``trigger_early``: the
   binary of that run, started alone with the run script's plusargs, counted
   as the run script counts (the testbench's checks and one for a clean end).
 * ``resets_sram``: ``tests/top/run resets_sram basic --jobs 3`` at commit
@@ -330,9 +333,8 @@ work, seeds as in the run script. The check counts are the testbench's own.
 * ``geometry_late``, ``geometry_stale``, ``trigger_outage``,
   ``clock_loss_drift`` and ``resets_capture``: ``tests/top/run`` with the
   other 19 scenarios at commit b1d74b2, stopped after these had ended.
-* The rest: ``tests/top/run`` at commit d633b92, and ``capture_fault_slip``
-  with the testbench of f7321df. They were not run after the changes of
-  c73171e to 90b01cb.
+* The rest: ``tests/top/run`` at commit d633b92. They were not run after
+  the changes of c73171e to 90b01cb.
 
 ``xcheck`` and ``--plants`` were not run. The plants ``trigger``, ``report``
 and ``counter`` were run alone, and each failed its check.
@@ -340,7 +342,7 @@ and ``counter`` were run alone, and each failed its check.
 ====================== ====== ====== ======== ===================================================================
 Scenario               Passed Failed Wall (s) Result
 ====================== ====== ====== ======== ===================================================================
-``basic``              25     0      616      pass
+``basic``              25     0      915      pass
 ``registers``          24     0      202      pass
 ``registers_fast``     3      0      32       pass
 ``geometry_late``      25     0      523      pass
@@ -357,8 +359,8 @@ Scenario               Passed Failed Wall (s) Result
 ``mdio``               8      0      22       pass
 ``adc_port``           8      0      5        pass
 ``flash_update``       13     0      254      pass
-``capture_fault_stop`` 25     0      582      pass
-``capture_fault_slip`` 23     2      712      listed miss, block 6 anchored one word off
+``capture_fault_stop`` 25     0      937      pass
+``capture_fault_slip`` 25     0      938      pass
 ``resets_capture``     23     0      518      pass
 ``resets_sram``        23     0      568      pass
 ``resets_eth``         26     0      654      pass

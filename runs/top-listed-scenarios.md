@@ -3,7 +3,7 @@
 Seven scenarios of `tests/top/run` were listed in `tests/known_failures.txt`
 at commit 59d11fa. This record covers the six that were traced and fixed:
 `overrun`, `phy_reset`, `registers`, `resets_proc`, `reset_proc_reads` and
-`resets_sram`. `capture_fault_slip` stays listed.
+`resets_sram`, and, last, `capture_fault_slip`.
 
 ## overrun
 
@@ -113,3 +113,40 @@ after the RTL changes. Of the other scenarios, five ran at b1d74b2 and three
 at 90b01cb and passed (see the testbench document), and the rest, `xcheck`,
 the netlist smoke test, synthesis and the out-of-context timing of the
 changed units were not run after these changes.
+
+## capture_fault_slip
+
+The scenario slips one bit on every lane before a random word of block F+1
+(word 152,618 with seed 3). The frame error voids that block as it should,
+but block 6, the next good one, differed from the model in 1,724 H and 1,704
+V bytes. The whole image was shifted by one range sample.
+
+The trigger enters in bank 3, which the left edge clock cannot reach, and one
+flip-flop sampled it on each capture clock, its sample standing for the
+four bits of that clock. The first capture clock that sees the rise can
+begin up to three bits before it. The slip moved the word boundaries by one
+bit against the capture clock, and that clock's first bit then fell in the
+word before the rise. Block 6 took sample 0 one word early. The capture unit
+test accepted an anchor one word either side of the rise, so it could not
+see this.
+
+The trigger now has its own `IDDRX2F` on a right-side edge clock, which
+`ECLKBRIDGECS` takes from `adc_dco`. Its bits pass the gearbox as a sixth
+lane and are cut and slipped with the data, so sample 0 is the word after
+the word of the rise for every alignment. The unit test requires exactly
+that word and gained the `anchor` scenario, with rises in the first and last
+bit of a word around two slips. The old flip-flop, kept as `PLANT=anchor`,
+fails `slip`, `short_slip` and `anchor`.
+
+| Run, sources of acd7d4f | Flip-flop | Bridged `IDDRX2F` |
+| --- | --- | --- |
+| `tests/top/run capture_fault_slip` | 23 passed, 2 failed | 25 passed, 0 failed (938 s) |
+| `tests/top/run capture_fault_stop` | 25 passed, 0 failed | 25 passed, 0 failed (937 s) |
+| `tests/top/run basic` | 25 passed, 0 failed | 25 passed, 0 failed (915 s) |
+| `tests/unit/capture/run`, exact anchor | 22 passed, 3 failed (`PLANT=anchor`) | 25 passed, 0 failed |
+
+The before column of the top-level rows is from the testbench document. The
+three top-level scenarios ran together with `--jobs 3`. The bridged edge
+clock's lag and the transfer into the capture clock are not timed (the
+trigger budget in the external interface budgets), and the other top-level
+scenarios were not run after this change.
