@@ -433,7 +433,9 @@ re-anchor) and of the faults (cause, block), the capture ``reset_sync``, the
 restart sequence into both ECLKSYNCB, the CLKDIVF and the six IDDRX2F.
 ``scripts/cdc_check.py`` models ``DELAYG`` as a buffer from ``A`` to ``Z``.
 On the full-size netlist of commit d4d1d38 (``tests/unit/cdc/run``) it finds
-71 crossings in the whole design, all synchronized.
+71 crossings in the whole design, all synchronized. With the trigger's edge
+clock, the same test synthesized the reduced configuration of commit acd7d4f
+and found 95 crossings, all synchronized (46 checks passed).
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
