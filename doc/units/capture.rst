@@ -110,7 +110,10 @@ the cut positions of the data and lose the same bits on a slip. The trigger
 enters in bank 3, which the left edge clock cannot reach, so an
 ``ECLKBRIDGECS`` carries ``adc_dco`` to a second ``ECLKSYNCB`` on the right
 side, and the trigger's ``IDDRX2F`` runs on that edge clock and on
-``clk_capture``.
+``clk_capture``. A trigger sampled once per capture clock would know the
+rise only to four bits, and even with the gearbox's word phase taken into
+account, a rise in the first bit or the last two bits of a word would then
+give one of two samples, depending on the phase of the capture clock.
 
 Number the bit times of the ADC's serial stream in the order in which the
 ADC sends them. Word ``w`` is the six bit times that the ADC frames as
