@@ -90,8 +90,11 @@ spread over process, voltage and temperature are not known from a data
 sheet here. A spread of a quarter of the delay (±0.18 ns) would still leave
 0.48 ns on each side. No tool run checks this budget, because nextpnr does
 not time the pins against the board. Yosys keeps ``DELAYG`` as a black box,
-and ``tests/synth/run`` at commit d4d1d38 packs each of the six into the
-IOLOGIC of its lane's pin with ``DEL_VALUE`` 28.
+and ``tests/synth/run`` at commit d4d1d38 packs each into the IOLOGIC of
+its lane's pin with ``DEL_VALUE`` 28. On the RTL of commit 311959e the same
+run (10 passed, 11 minutes) keeps five ``DELAYG``, six ``IDDRX2F``, two
+``ECLKSYNCB`` and the ``ECLKBRIDGECS``, and the packer promotes ``eclk`` to
+bank 6 ``ECLK0`` and ``eclk_right`` to bank 3 ``ECLK1``.
 
 ``sim/prims/DELAYG.v`` delays every edge by ``DEL_VALUE`` times 25 ps. In
 the unit testbench ``sim/adc_source.sv`` moves the bit clock 0.70 ns late
