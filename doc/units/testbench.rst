@@ -320,9 +320,13 @@ work, seeds as in the run script. The check counts are the testbench's own.
 * ``basic``, ``capture_fault_stop`` and ``capture_fault_slip``:
   ``tests/top/run capture_fault_stop capture_fault_slip basic --jobs 3`` at
   commit acd7d4f.
+* ``trigger_early``, ``trigger_moved`` and ``resets_capture``: ``tests/top/run
+  --reuse --jobs 3 trigger_early trigger_moved resets_capture`` with the
+  binary of that run, at commit cb65966, whose RTL and testbench are those
+  of acd7d4f.
 * ``registers``, ``phy_reset`` and ``resets_eth``: ``tests/top/run
   resets_eth phy_reset basic registers --jobs 4`` at commit 90b01cb.
-* ``trigger_missing`` and ``trigger_early``: the
+* ``trigger_missing``: the
   binary of that run, started alone with the run script's plusargs, counted
   as the run script counts (the testbench's checks and one for a clean end).
 * ``resets_sram``: ``tests/top/run resets_sram basic --jobs 3`` at commit
@@ -331,7 +335,7 @@ work, seeds as in the run script. The check counts are the testbench's own.
   registers overrun phy_reset resets_proc reset_proc_reads --jobs 4`` on the
   RTL and testbench of commit e0c145f.
 * ``geometry_late``, ``geometry_stale``, ``trigger_outage``,
-  ``clock_loss_drift`` and ``resets_capture``: ``tests/top/run`` with the
+  and ``clock_loss_drift``: ``tests/top/run`` with the
   other 19 scenarios at commit b1d74b2, stopped after these had ended.
 * The rest: ``tests/top/run`` at commit d633b92. They were not run after
   the changes of c73171e to 90b01cb.
@@ -348,9 +352,9 @@ Scenario               Passed Failed Wall (s) Result
 ``geometry_late``      25     0      523      pass
 ``geometry_stale``     29     0      596      pass
 ``trigger_missing``    22     0      490      pass
-``trigger_early``      22     0      540      pass
+``trigger_early``      22     0      633      pass
 ``trigger_late``       22     0      652      pass
-``trigger_moved``      23     0      613      pass
+``trigger_moved``      23     0      637      pass
 ``trigger_outage``     26     0      666      pass
 ``clock_loss_drift``   25     0      581      pass
 ``sram_parity``        23     0      579      pass
@@ -361,7 +365,7 @@ Scenario               Passed Failed Wall (s) Result
 ``flash_update``       13     0      254      pass
 ``capture_fault_stop`` 25     0      937      pass
 ``capture_fault_slip`` 25     0      938      pass
-``resets_capture``     23     0      518      pass
+``resets_capture``     23     0      691      pass
 ``resets_sram``        23     0      568      pass
 ``resets_eth``         26     0      654      pass
 ``resets_proc``        25     0      728      pass

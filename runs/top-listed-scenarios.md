@@ -146,7 +146,9 @@ fails `slip`, `short_slip` and `anchor`.
 | `tests/unit/capture/run`, exact anchor | 22 passed, 3 failed (`PLANT=anchor`) | 25 passed, 0 failed |
 
 The before column of the top-level rows is from the testbench document. The
-three top-level scenarios ran together with `--jobs 3`. The bridged edge
+three top-level scenarios ran together with `--jobs 3`. The same binary then
+passed `trigger_early` (22 checks), `trigger_moved` (23) and
+`resets_capture` (23). The bridged edge
 clock's lag and the transfer into the capture clock are not timed (the
-trigger budget in the external interface budgets), and the other top-level
-scenarios were not run after this change.
+trigger budget in the external interface budgets), and the other 20
+top-level scenarios were not run after this change.
