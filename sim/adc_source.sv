@@ -24,12 +24,13 @@ module adc_source #(
   int     drop_until  = -1;     // and those up to this sweep
   int     shift_sweep = -1;     // move the trigger of this sweep
   int     shift_words = 0;      // by this many words, later if positive
+  int     rise_bit    = 3;      // bit time of every rise, from the first bit of its word
   real    clock_lag_ns = 0.0;   // bit clock edge moved later, as by edge-clock insertion
   real    unsettled_ns = 0.0;   // each side of a bit edge where a lane shows the wrong level
 
   // progress
   longint word_index = 0;
-  longint last_rise  = -1;      // word in which the latest trigger rose
+  longint last_rise  = -1;      // word of the bit time of the latest rise
 
   logic [11:0] queue_h [$];
   logic [11:0] queue_v [$];
@@ -49,17 +50,17 @@ module adc_source #(
     $fclose(fd);
   endtask
 
-  // Trigger level for bit b of word w. The trigger of sweep k rises in the
-  // middle of word FIRST_RISE + k * SWEEP_WORDS, so the word after it is
-  // sample 0 of that sweep.
+  // Trigger level for bit b of word w. The trigger of sweep k rises in bit
+  // time 6 (FIRST_RISE + k * SWEEP_WORDS) + rise_bit, so with rise_bit from
+  // 0 to 5 the word after word FIRST_RISE + k * SWEEP_WORDS is sample 0.
   function automatic logic trigger_bit(input longint w, input int b);
-    longint nearest, rise;
+    longint nearest, rise, bit_time;
+    bit_time = 6 * w + longint'(b);
     nearest = (w - FIRST_RISE) / SWEEP_WORDS;
     for (longint k = nearest - 1; k <= nearest + 1; k++) begin
-      rise = FIRST_RISE + k * SWEEP_WORDS + (k == shift_sweep ? shift_words : 0);
+      rise = 6 * (FIRST_RISE + k * SWEEP_WORDS + (k == shift_sweep ? shift_words : 0)) + longint'(rise_bit);
       if (k >= 0 && !(k >= drop_sweep && k <= (drop_until > drop_sweep ? drop_until : drop_sweep)))
-        if ((w == rise && b >= 3) || (w > rise && w < rise + TRIGGER_HIGH) ||
-            (w == rise + TRIGGER_HIGH && b < 3))
+        if (bit_time >= rise && bit_time < rise + 6 * TRIGGER_HIGH)
           return 1'b1;
     end
     return 1'b0;

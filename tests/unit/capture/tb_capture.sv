@@ -89,6 +89,44 @@ module tb_capture;
 
   always @(clock_ok) $fdisplay(log_fd, "C %0d %0t", clock_ok, $time);
 
+  // Watch the pins at the model's own sampling instant, which the lane delay
+  // gives the gearboxes too. A bit is counted from the rise of the frame, so
+  // the extra bit of a slip counts as bit 6.
+  longint rise_word = -1;
+  int     rise_position = -1, bit_count = 0;
+  logic   frame_last = 1'b0, trigger_last = 1'b0;
+
+  always @(adc.dco_source) begin
+    bit_count = adc_fco && !frame_last ? 0 : bit_count + 1;
+    if (adc_trigger && !trigger_last) begin
+      rise_word     = adc.word_index;
+      rise_position = bit_count;
+    end
+    frame_last   = adc_fco;
+    trigger_last = adc_trigger;
+  end
+
+  // Take the first four words of each block at the down-converter's input,
+  // with the rise seen at the pins before them. The word after block_started
+  // is sample 0.
+  int          taking = 0;
+  int          first_phase;
+  logic [11:0] first_h [4], first_v [4];
+
+  always @(posedge dut.clk_capture) begin
+    if (dut.u_core.u_framer.block_started) taking = 4;
+    if (taking != 0 && dut.u_core.u_framer.ddc_valid) begin
+      if (taking == 4) first_phase = int'(dut.u_core.u_framer.ddc_phase);
+      first_h[4 - taking] = dut.u_core.u_framer.ddc_sample[0];
+      first_v[4 - taking] = dut.u_core.u_framer.ddc_sample[1];
+      taking--;
+      if (taking == 0)
+        $fdisplay(log_fd, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", rise_word, rise_position,
+                  adc.rise_bit, first_phase, first_h[0], first_v[0], first_h[1], first_v[1],
+                  first_h[2], first_v[2], first_h[3], first_v[3]);
+    end
+  end
+
   // stimulus helpers
   // Drive the arm between clock edges, so that every register of the unit
   // sees it in the same cycle.
@@ -206,6 +244,30 @@ module tb_capture;
         arm_now(1);
         wait_done(1);
       end
+      "rise_bits": begin
+        // Rise in every bit from 0 to 6 under four gearbox alignments. The
+        // last block of each round takes a slip, which moves the word
+        // boundaries by one bit against the capture clock. Change rise_bit
+        // half a sweep into a block's last sweep, after its last trigger
+        // check, so only the next block's first trigger moves.
+        adc.rise_bit = 0;
+        arm_when_ready(0);
+        wait_started();
+        for (int b = 0; b < 28; b++) begin
+          longint change;
+          change = adc.last_rise + longint'((N_A - 1) * SWEEP_WORDS + SWEEP_WORDS / 2);
+          arm_now((b + 1) % 4);
+          if (b % 7 == 6 && !no_fault) begin
+            sweeps(2.5);
+            adc.slip_word = adc.word_index + 2;
+            wait_fault();
+          end
+          while (adc.word_index < change) #100;
+          adc.rise_bit = b == 27 ? 3 : (b + 1) % 7;
+          wait_started();
+        end
+        wait_another(0);
+      end
       "missing", "early", "late": begin
         arm_when_ready(0);
         wait_started();
@@ -295,7 +357,8 @@ module tb_capture;
   // give up on a hung scenario, sized to what the scenario needs
   initial begin
     #1;
-    #((scenario == "full" ? 24.0 : scenario == "outage" || scenario == "clock_loss" ? 14.0 * N_A : 4.0 * N_A)
+    #((scenario == "full" ? 24.0 : scenario == "outage" || scenario == "clock_loss" ? 14.0 * N_A :
+       scenario == "rise_bits" ? 31.0 * N_A : 4.0 * N_A)
       * SWEEP_NS + 400000.0);
     $fdisplay(log_fd, "E timeout");
     $fclose(log_fd);

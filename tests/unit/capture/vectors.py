@@ -59,14 +59,15 @@ def expected_block(h, v, rise, sweep_samples, n_range, n_az):
 
 def read_log(path):
     """Events by kind, and every numeric event in log order under "order"."""
-    events = {"D": [], "F": [], "S": [], "A": [], "B": [], "R": [], "E": [], "C": [], "END": [], "order": []}
+    events = {"D": [], "F": [], "S": [], "A": [], "B": [], "R": [], "P": [], "E": [], "C": [], "END": [],
+              "order": []}
     with open(path) as f:
         for line in f:
             fields = line.split()
             if not fields:
                 continue
             kind = fields[0]
-            if kind in ("D", "F", "S", "A", "B", "R"):
+            if kind in ("D", "F", "S", "A", "B", "R", "P"):
                 values = tuple(int(x) for x in fields[1:])
                 events[kind].append(values)
                 events["order"].append((kind, values))
