@@ -121,7 +121,33 @@ Run                    Stimulus                          Expected
                        word of F+1
 ``drift_plus``         ADC bit clock +100 ppm            F and F+1 exact, clock and alignment held
 ``drift_minus``        ADC bit clock −100 ppm            as above
+``trigger_bits``       every rise in bit 0 of its word   F, F+1 and F+2 exact, sample 0 of each block the
+                       during F, in bit 5 during F+1 and word after the word of its rise, so F+2 one word
+                       in bit 0 of the next word during  later against its trigger than F+1, tolerance 2
+                       F+2
+``trigger_bits_slip``  as ``capture_fault_slip``, with   as ``capture_fault_slip``, and sample 0 of each
+                       every rise in bit 0 of the next   block the word after the word of its rise
+                       word
 ====================== ================================= =====================================================
+
+The trigger scenarios place each rise with the ADC model's ``rise_bit``
+(capture unit, Trigger and sample 0). When a rise moves into the next word,
+the testbench queues one filler word ahead of the block's samples, so that
+the vector block still begins at the sample 0 that the rule gives and the
+images can be compared. ``trigger_bits`` moves the rise a quarter sweep
+before the first trigger of F+1 and of F+2, after the last trigger check of
+the block before. ``trigger_bits_slip`` queues the filler word at power-up.
+
+With ``+probe_anchor`` the testbench judges sample 0 directly. It watches
+the ADC pins at the model's own sampling instant and notes the word and bit
+of each trigger rise and the samples of every word. A hierarchical probe on
+the capture framer takes the first four words that it passes to the
+down-converter after each block start. The word at the pins that carries
+those four samples in a row must be the word after the word of the rise, at
+mixer phase 0, and the rise must lie in the bit that ``rise_bit`` sets. The
+check ``sample 0 is the word after the word of the trigger's rise`` is made
+for every block start that the scenario planned, and ``sample 0 judged at
+every planned block start`` fails if any was missed.
 
 In ``clock_loss_drift`` the clock stops for exactly 64 sweeps of ADC time, so
 the trigger grid resumes where it would have been. F+3 then starts 64
@@ -307,6 +333,8 @@ Plant           Fault                                         Check that must fa
                                                               trigger``
 ``report``      ``resets_proc`` taking every event since      ``blocks in flight at the processing reset
                 power-up as after the reset                   reported by the reset event alone``
+``anchor_word`` ``trigger_bits`` expecting sample 0 one word  ``sample 0 is the word after the word of
+                later                                         the trigger's rise``
 ``xcheck``      an uninitialized byte mixed into the          the two-seed comparison
                 signature
 =============== ============================================= =========================================

@@ -1516,6 +1516,120 @@ module tb_top
     end
   endtask
 
+  // rises in bits 0 and 5 of a word, then in bit 0 of the next word
+
+  task automatic scenario_trigger_bits();
+    localparam int F = FIRST_IMAGE;
+    int k0;
+    bring_up();
+    reg_write(A_WINDOW, {14'd0, 2'd2, 4'd0, vec_window[0]});
+    adc.rise_bit = 0;
+    start_blocks('{0, 1, 2}, k0);
+    move_rise(k0 + N_A, 5);
+    move_rise(k0 + 2 * N_A, 6);
+    wait_image(F + 2, timeout_us);
+  endtask
+
+  // Set rise_bit a quarter sweep before the trigger of stream sweep k, after
+  // the last trigger check of the block before. A rise that moves into the
+  // next word moves sample 0 by one word, so one filler word goes ahead of
+  // sweep k's samples to keep its vector block on sample 0.
+  task automatic move_rise(input int k, input int position);
+    if (position / 6 != adc.rise_bit / 6) begin
+      while (next_sweep < k) #100;
+      if (next_sweep != k) $fatal(1, "stream sweep %0d queued before its filler word", k);
+      adc.push(12'h000, 12'h000);
+    end
+    while (adc.word_index < longint'(FIRST_RISE + k * SWEEP_WORDS - SWEEP_WORDS / 4)) #100;
+    adc.rise_bit = position;
+    note($sformatf("triggers from stream sweep %0d on rise in bit time %0d of their word", k, position));
+  endtask
+
+  // Watch the ADC pins at the model's sampling instant: the bit of each word
+  // from the rise of the frame (a slip's extra bit is bit 6), the latest
+  // trigger rise, and the samples of the last 64 words.
+  bit          probe_anchor = 0;
+  int          anchors_judged = 0;
+  longint      rise_word = -1;
+  int          rise_position = -1, bit_count = 0;
+  logic        frame_last = 1'b0, trigger_last = 1'b0;
+  logic [11:0] word_h, word_v;
+  longint      recent_word [64];
+  logic [11:0] recent_h [64], recent_v [64];
+
+  always @(adc.dco_source) if (probe_anchor) begin
+    bit_count = adc_fco && !frame_last ? 0 : bit_count + 1;
+    if (adc_trig_pin && !trigger_last) begin
+      rise_word     = adc.word_index;
+      rise_position = bit_count;
+    end
+    if (bit_count < 6) begin
+      word_h[11 - bit_count] = adc_d[0];
+      word_h[5 - bit_count]  = adc_d[1];
+      word_v[11 - bit_count] = adc_d[2];
+      word_v[5 - bit_count]  = adc_d[3];
+    end
+    if (bit_count == 5) begin
+      recent_word[int'(adc.word_index % 64)] = adc.word_index;
+      recent_h[int'(adc.word_index % 64)]    = word_h;
+      recent_v[int'(adc.word_index % 64)]    = word_v;
+    end
+    frame_last   = adc_fco;
+    trigger_last = adc_trig_pin;
+  end
+
+  // Find the word whose samples the down-converter took as sample 0, from
+  // four words in a row, and judge it against the rise before it.
+  logic [11:0] first_h [4], first_v [4];
+  int          first_phase;
+
+  function automatic void judge_anchor();
+    int     sweep, found;
+    longint taken, expected;
+    sweep = int'((rise_word - FIRST_RISE) / SWEEP_WORDS);
+    if (!sweep_index.exists(sweep) || sweep_index[sweep] != 0) begin
+      note($sformatf("block start after the rise in word %0d is no planned block, not judged", rise_word));
+      return;
+    end
+    found = 0;
+    taken = -1;
+    for (longint w = rise_word - 3; w <= rise_word + 5; w++) begin
+      bit same;
+      same = 1;
+      for (int i = 0; i < 4; i++)
+        if (recent_word[int'((w + i) % 64)] != w + i || recent_h[int'((w + i) % 64)] != first_h[i] ||
+            recent_v[int'((w + i) % 64)] != first_v[i]) same = 0;
+      if (same) begin
+        found++;
+        taken = w;
+      end
+    end
+    expected = rise_word + (plant == "anchor_word" ? 2 : 1);
+    anchors_judged++;
+    check("sample 0 is the word after the word of the trigger's rise",
+          found == 1 && taken == expected && first_phase == 0 && rise_position == adc.rise_bit % 6,
+          $sformatf("stream sweep %0d, vector block %0d: rise in bit %0d of word %0d (rise_bit %0d), %s, expected word %0d",
+                    sweep, sweep_block[sweep], rise_position, rise_word, adc.rise_bit,
+                    found == 1 ? $sformatf("sample 0 is word %0d at phase %0d", taken, first_phase)
+                                 : $sformatf("%0d words carry sample 0", found), expected));
+  endfunction
+
+`ifndef NETLIST
+  // the first four words of each block at the down-converter's input
+  int taking = 0;
+
+  always @(posedge dut.clk_capture) if (probe_anchor) begin
+    if (dut.u_capture.u_core.u_framer.block_started) taking = 4;
+    if (taking != 0 && dut.u_capture.u_core.u_framer.ddc_valid) begin
+      if (taking == 4) first_phase = int'(dut.u_capture.u_core.u_framer.ddc_phase);
+      first_h[4 - taking] = dut.u_capture.u_core.u_framer.ddc_sample[0];
+      first_v[4 - taking] = dut.u_capture.u_core.u_framer.ddc_sample[1];
+      taking--;
+      if (taking == 0) judge_anchor();
+    end
+  end
+`endif
+
   // geometry committed late, and parts left by a voided block
 
   string geometry_case = "late";
@@ -2256,6 +2370,7 @@ module tb_top
 
   initial begin
     real start_wall;
+    int  rise;
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("vectors=%s", vector_dir));
     void'($value$plusargs("blocks=%d", block_count));
@@ -2267,6 +2382,12 @@ module tb_top
     void'($value$plusargs("plant=%s", plant));
     void'($value$plusargs("trigger=%s", trigger_kind));
     void'($value$plusargs("geometry=%s", geometry_case));
+    probe_anchor = $test$plusargs("probe_anchor");
+    // A rise in the next word moves sample 0 and the samples behind it.
+    if ($value$plusargs("rise_bit=%d", rise)) begin
+      adc.rise_bit = rise;
+      repeat (rise / 6) adc.push(12'h000, 12'h000);
+    end
 `ifndef NETLIST
     trace = $test$plusargs("trace");
 `endif
@@ -2321,8 +2442,12 @@ module tb_top
       "flash":          scenario_flash();
       "trigger_outage": scenario_trigger_outage();
       "clock_loss":     scenario_clock_loss();
+      "trigger_bits":   scenario_trigger_bits();
       default:         $fatal(1, "unknown scenario %s", scenario);
     endcase
+    if (probe_anchor)
+      check("sample 0 judged at every planned block start", anchors_judged == vectors_needed,
+            $sformatf("%0d judged, %0d planned", anchors_judged, vectors_needed));
     finish_run();
   end
 
