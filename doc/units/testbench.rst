@@ -311,8 +311,8 @@ model's bank files) and the pass 3 output (``pass3_tag<t>.hex``) into the
 working folder, so that a wrong image can be traced to the unit that made it.
 
 The scenarios ``overrun``, ``reset_proc_reads`` and the guard part of
-``flash_update`` force or watch signals inside the design, so they run on the
-RTL only.
+``flash_update`` force or watch signals inside the design, and so does
+``+probe_anchor``, so they run on the RTL only.
 
 Showing that the checks fail
 ----------------------------
@@ -358,12 +358,26 @@ work, seeds as in the run script. The check counts are the testbench's own.
 * ``geometry_late``, ``geometry_stale``, ``trigger_outage``,
   ``clock_loss_drift`` and ``resets_capture``: ``tests/top/run`` with the
   other 19 scenarios at commit b1d74b2, stopped after these had ended.
-* The rest: ``tests/top/run`` at commit d633b92, and ``capture_fault_slip``
-  with the testbench of f7321df. They were not run after the changes of
-  c73171e to 90b01cb.
+* ``trigger_bits``, ``trigger_bits_slip`` and ``capture_fault_slip``:
+  ``tests/top/run trigger_bits trigger_bits_slip capture_fault_slip --jobs 3``
+  at commit 89db468, which holds the capture RTL of b933754.
+  ``capture_fault_slip`` passed there and is still listed, so the run
+  reported its entry as stale.
+* The rest: ``tests/top/run`` at commit d633b92. They were not run after the
+  changes of c73171e to 90b01cb.
 
 ``xcheck`` and ``--plants`` were not run. The plants ``trigger``, ``report``
-and ``counter`` were run alone, and each failed its check.
+and ``counter`` were run alone, and each failed its check. The plant
+``anchor_word`` was run alone on the binary of 89db468 and failed its check
+at all three block starts (25 passed, 3 failed).
+
+The two new scenarios also ran on the capture RTL of 7f5154e, which samples
+the trigger once per capture clock (the same testbench, built from a copy of
+the tree with that ``capture.sv``). ``trigger_bits`` failed 6 checks: sample
+0 of F and of F+2 (rise in bit 0) was the word of the rise, one word early,
+and both images of F and F+2 differed in about 1,700 bytes, while F+1 (rise
+in bit 5) was exact. ``trigger_bits_slip`` failed 7 checks: all three blocks
+anchored one word early, and the images of F and F+2 differed.
 
 ====================== ====== ====== ======== ===================================================================
 Scenario               Passed Failed Wall (s) Result
@@ -386,7 +400,9 @@ Scenario               Passed Failed Wall (s) Result
 ``adc_port``           8      0      5        pass
 ``flash_update``       13     0      254      pass
 ``capture_fault_stop`` 25     0      582      pass
-``capture_fault_slip`` 23     2      712      listed miss, block 6 anchored one word off
+``capture_fault_slip`` 25     0      936      pass, still listed (stale entry)
+``trigger_bits``       29     0      931      pass
+``trigger_bits_slip``  29     0      935      pass
 ``resets_capture``     23     0      518      pass
 ``resets_sram``        23     0      568      pass
 ``resets_eth``         26     0      654      pass
