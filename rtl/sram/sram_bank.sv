@@ -75,11 +75,10 @@ module sram_bank #(
   // off the choice logic.
   localparam int RUN_W = $clog2(RUN_LEN + 1);
 
-  logic                          writing;
-  logic [RUN_W-1:0]              run;
-  logic                          read_enough, write_enough;
-  logic                          mine_valid, other_valid, other_enough, run_full;
-  logic                          turn, issue;
+  logic read_enough, write_enough;
+  logic writing, run_full, run_almost;
+  logic mine_valid, other_valid, other_enough;
+  logic dry, full, turn, issue;
 
   assign mine_valid   = writing ? wq_next : rq_next;
   assign other_valid  = writing ? rq_next : wq_next;
@@ -87,23 +86,43 @@ module sram_bank #(
 
   // Turn when this direction runs dry or after a full run with a full run
   // waiting. The turn cycle issues nothing, which is the bus turnaround.
-  logic next_writing;
-
   // Issue nothing while held for training or a flush. The hold also
   // clears the heads on the next edge, so no choice predicts a head that
   // the clear removes.
-  assign turn         = ~hold & ((~mine_valid & other_valid) | (run_full & other_enough));
-  assign next_writing = writing ^ turn;
-  assign issue        = ~hold & (TURN_IDLE ? (~turn & mine_valid) : (turn ? other_valid : mine_valid));
+  assign dry          = ~mine_valid & other_valid;
+  assign full         = run_full & other_enough;
+  assign turn         = ~hold & (dry | full);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      rq_pop <= 1'b0;
-      wq_pop <= 1'b0;
-    end else begin
-      rq_pop <= issue & ~next_writing;
-      wq_pop <= issue & next_writing;
-    end
+  // A valid head of this direction never turns it dry, so with the idle
+  // turn an issue needs only the head, the hold and the full-run check,
+  // and it keeps the direction. Each pop is written from its own head so
+  // that it does not wait for the other one.
+  if (TURN_IDLE) begin : g_issue_idle
+    assign issue = ~hold & mine_valid & ~full;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        rq_pop <= 1'b0;
+        wq_pop <= 1'b0;
+      end else begin
+        rq_pop <= ~hold & ~writing & rq_next & ~full;
+        wq_pop <= ~hold & writing & wq_next & ~full;
+      end
+  end else begin : g_issue_turning
+    logic next_writing;
+
+    assign next_writing = writing ^ turn;
+    assign issue        = ~hold & (turn ? other_valid : mine_valid);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        rq_pop <= 1'b0;
+        wq_pop <= 1'b0;
+      end else begin
+        rq_pop <= issue & ~next_writing;
+        wq_pop <= issue & next_writing;
+      end
+  end
 
   // Register the level checks. The queues register their levels too, so a
   // check is two edges behind the queue. A late level, taken without the
@@ -120,26 +139,62 @@ module sram_bank #(
       write_enough <= (write_level >= LEVEL_W'(RUN_LEN));
     end
 
-  // Keep run_full in a flop, equal to run reaching RUN_LEN, so that no
-  // compare sits in front of the turn. The count advances on an issue
-  // without a turn, which is decided beside the turn rather than after it.
-  logic advance;
+  // Keep run_full in a flop, equal to the run reaching RUN_LEN, so that no
+  // compare sits in front of the turn. A turn clears it, and an issue
+  // without a turn advances the run. The next value is written per case of
+  // the hold and run_full, which lets synthesis map it in three LUT levels
+  // from the flops.
+  logic run_full_next;
 
-  assign advance = ~hold & mine_valid & ~run_full;
+  always_comb
+    if (hold)          run_full_next = run_full;
+    else if (run_full) run_full_next = ~(dry | other_enough);
+    else               run_full_next = mine_valid & run_almost;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)       writing <= 1'b0;
+    else if (turn) writing <= ~writing;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) run_full <= 1'b0;
+    else     run_full <= run_full_next;
+
+  // Count the run one edge late, from the registered issue and turn, so
+  // that the counter sits behind flops instead of behind the turn. While
+  // run_full is low every issue since the turn has advanced the run, so
+  // the run is the late count plus the issue of the last edge, or that
+  // issue alone right after a turn. The late count can wrap once run_full
+  // is set, when it is not used.
+  logic             issued, turned;
+  logic [RUN_W-1:0] run_late;
+  logic             late_last, late_second_last;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      writing  <= 1'b0;
-      run      <= '0;
-      run_full <= 1'b0;
-    end else if (turn) begin
-      writing  <= ~writing;
-      run      <= RUN_W'(issue);
-      run_full <= issue && (RUN_LEN == 1);
-    end else if (advance) begin
-      run      <= run + 1'b1;
-      run_full <= (run == RUN_W'(RUN_LEN - 1));
+      issued           <= 1'b0;
+      turned           <= 1'b0;
+      run_late         <= '0;
+      late_last        <= 1'b0;
+      late_second_last <= 1'b0;
+    end else begin
+      issued   <= issue;
+      turned   <= turn;
+      run_late <= (turned ? RUN_W'(0) : run_late) + RUN_W'(issued);
+      if (turned) begin
+        late_last        <= (RUN_W'(issued) == RUN_W'(RUN_LEN - 1));
+        late_second_last <= (RUN_W'(issued) == RUN_W'(RUN_LEN - 2));
+      end else begin
+        late_last        <= (run_late == RUN_W'(RUN_LEN - 1 - int'(issued)));
+        late_second_last <= (run_late == RUN_W'(RUN_LEN - 2 - int'(issued)));
+      end
     end
+
+  assign run_almost = turned ? (RUN_W'(issued) == RUN_W'(RUN_LEN - 1))
+                             : (issued ? late_second_last : late_last);
+
+  if (RUN_LEN < 2) begin : g_run_len_check
+    $error("RUN_LEN must be at least 2");
+  end
 
   // Train the read delay after every start. The controller waits until
   // nothing of an earlier access can still be on the bus or in the capture
@@ -221,7 +276,7 @@ module sram_bank #(
     end
 
   // command register
-  logic              cmd_valid, cmd_write, cmd_train;
+  logic              cmd_valid, cmd_write, cmd_train, cmd_read;
   logic [1:0]        cmd_mark;
   logic [ADDR_W-1:0] cmd_addr;
   logic [63:0]       cmd_data;
@@ -231,11 +286,13 @@ module sram_bank #(
       cmd_valid <= 1'b0;
       cmd_write <= 1'b0;
       cmd_train <= 1'b0;
+      cmd_read  <= 1'b0;
       cmd_mark  <= '0;
     end else begin
       cmd_valid <= rq_pop | wq_pop | train_write | train_read;
       cmd_write <= wq_pop | train_write;
       cmd_train <= train_write | train_read;
+      cmd_read  <= rq_pop;
       cmd_mark  <= wq_pop ? wq_mark : 2'b00;
     end
 
@@ -250,7 +307,6 @@ module sram_bank #(
   assign access  = cmd_valid & ~cmd_train;
 
   // write data, two cycles behind its address
-  logic        data_train_1;
   logic [1:0]  data_mark_1, data_mark_2, data_mark_3;
   logic [63:0] data_1;
   logic [71:0] data_2;
@@ -266,12 +322,17 @@ module sram_bank #(
       data_mark_3  <= data_mark_2;
     end
 
-  // add odd parity per byte, inverted for the training pattern
+  // Add odd parity per byte, inverted for the training pattern. Each byte
+  // lane takes its own kept copy of the training flag, because one flop
+  // reaching the parity of all eight lanes along the pin run took 5.1 ns
+  // of routing.
+  (* keep *) logic [7:0] data_train_1;
+
   always_ff @(posedge clk) begin
-    data_train_1 <= cmd_train;
+    data_train_1 <= {8{cmd_train}};
     data_1       <= cmd_data;
-    data_2       <= {byte_parity(data_1[63:32]) ^ {4{data_train_1}}, data_1[63:32],
-                     byte_parity(data_1[31:0]) ^ {4{data_train_1}}, data_1[31:0]};
+    data_2       <= {byte_parity(data_1[63:32]) ^ data_train_1[7:4], data_1[63:32],
+                     byte_parity(data_1[31:0]) ^ data_train_1[3:0], data_1[31:0]};
   end
 
   assign io_dq_out = data_2;
@@ -314,44 +375,69 @@ module sram_bank #(
 
   // Read data, delayed to the trained point. The read flags of training
   // reads stay out of the pipe.
-  logic [DELAY_MAX-1:0] read_pipe;
+  logic [DELAY_MAX-1:0] read_pipe, read_ahead, delay_select;
   logic [71:0]          captured;
   logic                 captured_valid;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) read_pipe <= '0;
-    else     read_pipe <= {read_pipe[DELAY_MAX-2:0], cmd_valid & ~cmd_write & ~cmd_train};
+    else     read_pipe <= {read_pipe[DELAY_MAX-2:0], cmd_read};
 
-  assign captured_valid = read_pipe[read_delay];
+  // Select the flag one edge ahead through a one-hot copy of the delay, so
+  // that the select takes three LUT levels in a cycle of its own. The copy
+  // follows the delay one edge late, which is harmless because no read is
+  // in flight when training sets the delay. The flag flop always equals
+  // read_pipe[read_delay], so in_flight still covers it.
+  assign read_ahead = {read_pipe[DELAY_MAX-2:0], cmd_read};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      delay_select   <= '0;
+      captured_valid <= 1'b0;
+    end else begin
+      delay_select   <= DELAY_MAX'(1) << read_delay;
+      captured_valid <= |(read_ahead & delay_select);
+    end
 
   always_ff @(posedge clk)
     captured <= io_dq_in;
 
-  // compare with the pattern in two steps
+  // Compare with the pattern in three steps, the first beside the capture
+  // register, so that the match is two edges behind that register.
   logic [17:0] pattern_part;
+  logic [5:0]  pattern_group;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 18; i++) pattern_part[i] <= (captured[4*i +: 4] == PATTERN_WORD[4*i +: 4]);
-    pattern_seen <= &pattern_part;
+    for (int i = 0; i < 18; i++) pattern_part[i] <= (io_dq_in[4*i +: 4] == PATTERN_WORD[4*i +: 4]);
+    for (int i = 0; i < 6; i++) pattern_group[i] <= &pattern_part[3*i +: 3];
+    pattern_seen <= &pattern_group;
   end
 
   assign in_flight = (|read_pipe) | (cmd_valid & ~cmd_write) | rq_pop | wq_pop
                    | (|cmd_mark) | (|data_mark_1) | (|data_mark_2) | (|data_mark_3);
 
-  // check parity and pass the data on, never a read of a flushed pass
-  logic [1:0] parity_error;
+  // Check parity per byte lane and then per chip, one register step each,
+  // because the captured word lies along the whole pin run. Pass the data
+  // on, never a read of a flushed pass. The steps come after the capture
+  // register, so the trained read delay does not change.
+  logic        checked_valid;
+  logic [7:0]  lane_error;
+  logic [63:0] checked_data;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) return_valid <= 1'b0;
-    else     return_valid <= captured_valid & ~flush & ~flushing;
+    if (rst) begin
+      checked_valid <= 1'b0;
+      return_valid  <= 1'b0;
+    end else begin
+      checked_valid <= captured_valid & ~flush & ~flushing;
+      return_valid  <= checked_valid;
+    end
 
-  always_comb begin
-    parity_error[0] = (byte_parity(captured[31:0])  != captured[35:32]);
-    parity_error[1] = (byte_parity(captured[67:36]) != captured[71:68]);
+  always_ff @(posedge clk) begin
+    lane_error   <= {byte_parity(captured[67:36]) ^ captured[71:68], byte_parity(captured[31:0]) ^ captured[35:32]};
+    checked_data <= {captured[67:36], captured[31:0]};
+    return_data  <= {|lane_error[7:4], |lane_error[3:0], checked_data};
   end
-
-  always_ff @(posedge clk)
-    return_data <= {parity_error, captured[67:36], captured[31:0]};
 
 `ifndef SYNTHESIS
   // a pop always finds its head, as the choice predicted
