@@ -3,14 +3,18 @@
 # Run by nextpnr-ecp5 with --pre-place. Every flop named read_capture in a
 # g_dq scope is bound to the free fabric flop nearest the pad that drives it,
 # and every output stage flop of a bank to the free fabric flop nearest the
-# I/O cell it feeds. A capture flop whose driver is not a placed pad, or a
-# stage flop that feeds no placed I/O cell, stops the run, because an
-# unlocked flop leaves the read budget or the output path unbounded.
+# I/O cell it feeds. The output register of each capture FIFO group is bound
+# beside the pads of its group, which draws the group's distributed RAM there
+# too. A capture flop whose driver is not a placed pad, a stage flop that
+# feeds no placed I/O cell, or a FIFO group without its output register
+# stops the run, because an unlocked flop leaves the read budget or the
+# output path unbounded.
 
 import re
 
 CAPTURE = re.compile(r"g_dq\[(\d+)\]\.read_capture")
 STAGE = re.compile(r"\.u_pins\.(addr|ce_n|we_n|dq_out|tristate)_stage")
+FIFO_OUT = re.compile(r"(g_bank\[\d+\])\.u_read_fifo\.g_group\[(\d+)\]\.out_data")
 BEL_XY = re.compile(r"X(\d+)/Y(\d+)/")
 IO_CELLS = ("IOLOGIC", "SIOLOGIC")
 
@@ -34,7 +38,7 @@ def reset_of(cell):
 
 
 # find the flops to lock and the I/O site of each
-captures, stages, packed = [], [], []
+captures, stages, packed, fifo_outs = [], [], [], []
 taken = set()
 for name, cell in ctx.cells:
     if cell.type == "TRELLIS_FF" and "BEL" in cell.attrs:
@@ -66,6 +70,8 @@ for name, cell in ctx.cells:
         if not sites:
             raise RuntimeError(f"place_capture: {name} feeds no placed I/O cell")
         stages.append((name, cell, sites[0]))
+    elif FIFO_OUT.search(name):
+        fifo_outs.append((name, cell))
 
 if not captures:
     raise RuntimeError("place_capture: no read_capture flop found")
@@ -107,8 +113,39 @@ for bank in ("g_bank[0]", "g_bank[1]"):
     print(f"place_capture: {bank} read capture flops locked, farthest {moved} tiles from its pad")
     moved = bind([f for f in stages if bank in f[0]], ("stage", bank))
     print(f"place_capture: {bank} output stage flops locked, farthest {moved} tiles from its I/O cell")
-print(f"place_capture: {len(captures)} capture and {len(stages)} stage flops locked, "
-      f"{len(packed)} stage flops packed with their LUT left to the placer")
+
+# Bind each capture FIFO group's output register beside the middle of its
+# group's pads. The group's RAM lies between its capture flops and this
+# register, so the placer keeps it there. Left free, the register of one
+# group was placed 34 columns from its RAM, 3.45 ns of routing. A group's
+# width is its number of output flops, and group g holds bits g * width up.
+pad_of_bit = {}
+for name, _, xy in captures:
+    bank = re.search(r"g_bank\[\d+\]", name).group(0)
+    pad_of_bit[(bank, int(CAPTURE.search(name).group(1)))] = xy
+groups = {}
+for name, cell in fifo_outs:
+    match = FIFO_OUT.search(name)
+    groups.setdefault((match.group(1), int(match.group(2))), []).append((name, cell))
+for bank in ("g_bank[0]", "g_bank[1]"):
+    bits = sorted(bit for b, bit in pad_of_bit if b == bank)
+    widths = {len(flops) for (b, _), flops in groups.items() if b == bank}
+    if len(widths) != 1:
+        raise RuntimeError(f"place_capture: {bank} capture FIFO groups not found or of unequal width")
+    width = widths.pop()
+    if len(bits) % width or len([g for b, g in groups if b == bank]) != len(bits) // width:
+        raise RuntimeError(f"place_capture: {bank} capture FIFO groups do not cover its {len(bits)} pads")
+    farthest = 0
+    for group in range(len(bits) // width):
+        pads = [pad_of_bit[(bank, bit)] for bit in range(group * width, (group + 1) * width)]
+        middle = (round(sum(x for x, _ in pads) / width), round(sum(y for _, y in pads) / width))
+        flops = [(name, cell, middle) for name, cell in groups[(bank, group)]]
+        farthest = max(farthest, bind(flops, ("fifo", bank)))
+    print(f"place_capture: {bank} capture FIFO output flops locked in {len(bits) // width} groups, "
+          f"farthest {farthest} tiles from its group's middle")
+
+print(f"place_capture: {len(captures)} capture, {len(stages)} stage and {len(fifo_outs)} FIFO output "
+      f"flops locked, {len(packed)} stage flops packed with their LUT left to the placer")
 
 # Bind the capture's multipliers to the free multiplier sites nearest the
 # ADC pads. Left to the placer, one landed across the device, and its
