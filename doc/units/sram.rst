@@ -33,6 +33,15 @@ read capture described below and is taken at a delay that the bank measures
 after every start. Odd byte parity is added to every write and checked on
 every read, and the data is passed on with one error flag per chip.
 
+The choice is written for three LUT levels from the flops. The run count
+is kept one edge late, from the registered issue and turn, with flags for
+the two counts that end a run, and ``run_full`` is loaded from those flags.
+The late count plus the last registered issue equals the run while
+``run_full`` is low, so the choice makes the same access on every cycle as
+a count kept beside the turn. The read check takes two register steps after
+the capture register, one per byte lane and one per chip, so the trained
+read delay is unchanged and the read data reaches its queue one edge later.
+
 ``sram_pins`` holds the I/O cells of one bank. Address, ADV/LD# and write
 data leave through ``ODDRX1F`` with both data inputs equal, and CE#, WE# and
 the DQ output enables through ``OFS1P3BX``, so each pin is driven from a
@@ -48,7 +57,8 @@ before that through eight group flops, one per nine pins, and one flop per
 pin, because a single enable net across 72 pads took 4 ns of routing. These
 copies have one input each, so synthesis would merge them back into one flop
 per level. They are declared ``keep``, and ``flow/synth.tcl`` keeps every
-flop behind a kept wire as a cell of its own.
+flop behind a kept wire as a cell of its own. The training flag that inverts
+the write parity is copied the same way, one kept flop per byte lane.
 
 None of the I/O registers or enable pin flops takes the bank reset, because
 one reset flop reaching the LSR input of all 98 I/O cells of a bank limited
@@ -75,9 +85,12 @@ that drives it, and stops the run if any is not driven by a placed pad. It
 also binds every output stage flop of ``sram_pins`` (address, CE#, WE#, write
 data and output enable) beside the I/O cell it feeds, so that the last fabric
 hop to each pad is a few tiles long and the controller is drawn towards its
-pins. The two flops of a slice share a clock, so each slice takes flops of one
-group only. The falling edge puts the capture point in the middle of the data eye for the
-assumed delays of the I/O budget below.
+pins. Last, it binds the output register of each capture FIFO group (see
+below) beside the middle of its group's pads, so that the group's
+distributed RAM, which lies between its capture flops and this register, is
+placed there as well. The two flops of a slice share a clock, so each slice
+takes flops of one group only. The falling edge puts the capture point in
+the middle of the data eye for the assumed delays of the I/O budget below.
 
 ``sram_read_fifo`` carries the captured words into the SRAM clock domain. It
 is written on every returned cycle and read on every SRAM cycle, whatever the
@@ -230,8 +243,9 @@ Edge  Event
 4.4   capture flop, falling edge of the returned clock
 5.4   capture FIFO entry written
 8     capture FIFO output register
-9     fabric capture register, parity check
-10    read data and error flags written into the read data queue
+9     fabric capture register
+10    parity checked per byte lane
+11    read data and error flags written into the read data queue
 ===== ======================================================================
 
 The marked write of a pass or a capture block signals done when its data
@@ -248,7 +262,7 @@ side never waits for space, because with every credit held the queue can hold
 every read in flight. A credit freed by the engine reaches the queue's write
 side through two SRAM-clock synchronizer flops, while a read issued against
 it first crosses the command queue (two flops and the output register) and
-then the ten or more edges above, so the space is always seen first. The testbench
+then the eleven or more edges above, so the space is always seen first. The testbench
 asserts that the queue is never full when data arrives.
 
 Bus efficiency
@@ -262,20 +276,21 @@ with 20% random stalls on every engine stream, is below.
 =========================== =================== ====================
 Pass                        Accesses / cycles   Bus efficiency
 =========================== =================== ====================
-Pass 1, reduced size        16,384 / 17,525     93.5%
-Pass 2, reduced size        16,384 / 17,630     92.9%
+Pass 1, reduced size        16,384 / 17,509     93.6%
+Pass 2, reduced size        16,384 / 17,624     93.0%
 Pass 1, full size           4,194,304 /         94.1%
-                            4,458,306
+                            4,458,310
 Pass 2, full size           4,194,304 /         94.0%
-                            4,460,168
+                            4,460,331
 =========================== =================== ====================
 
 The figures come from ``FULL_BLOCK=1 tests/unit/sram/run`` on commit
-94164eb. The full-size pass 1 runs while the other bank captures a whole
-block. Before the returned clock the full-size figures were 94.1% and 94.0%
-as well. The training
-and the longer read delay cost nothing here, because the read credits
-(64) cover far more than the ten cycles of the read path.
+6b2dee5. The full-size pass 1 runs while the other bank captures a whole
+block. On commit 94164eb, with the read data one edge earlier, the figures
+were 93.5%, 92.9%, 94.1% and 94.0%, and before the returned clock the
+full-size figures were 94.1% and 94.0% as well. The training, the longer
+read delay and the parity step cost nothing here, because the read credits
+(64) cover far more than the eleven cycles of the read path.
 
 Pass control and resets
 -----------------------
@@ -536,21 +551,29 @@ forces bank B's read delay back to its power-up figure after the late start,
 and ``flush`` holds both banks' ``flush`` input low.
 
 =============================================== ============= ===========
-Run (commit 94164eb)                            Checks        Wall time
+Run (commit 6b2dee5)                            Checks        Wall time
 =============================================== ============= ===========
-``FULL_BLOCK=1 tests/unit/sram/run``, in all    178 passed    50 min
+``FULL_BLOCK=1 tests/unit/sram/run``, in all    178 passed    41 min
 default part, of which                          159 passed    12 min
-full-size block, of which                       19 passed     37 min
+full-size block, of which                       19 passed     28 min
 
-``make -C formal bank_pipeline``                both sizes    4 min
-``tests/unit/sram/run`` on commit 5f41ca8       159 passed    8 min
+``make model``, both models                     no error      4 min
 =============================================== ============= ===========
 
 The wall times are from a shared machine under heavy load. None of the
-178 checks failed, and each of the ten planted faults failed a check. On
-commit 5f41ca8, with the capture FIFO in pointer groups and the late queue
-levels, the default part again passed every check, and the trained read
-delays stayed at 8 after power-up and 9 after the late start.
+178 checks failed, each of the ten planted faults failed a check, and the
+trained read delays stayed at 8 after power-up and 9 after the late start.
+The same run on commit 94164eb also passed 178 checks. ``make model``
+found no error in the block protocol model (2,122,843 states) or in the
+bank pipeline model at either size (27,181 and 199,476 states). The model
+is unchanged, because the bank makes the same accesses on the same cycles
+and only its read data reaches the queue one edge later, which the credits
+cover. The top-level scenarios that work the SRAM subsystem hardest,
+``tests/top/run basic sram_parity resets_sram reset_proc_reads`` on the same
+commit, passed 97 checks (25, 23, 23 and 26) with none failed. ``tests/unit/cdc/run``
+passed 46 checks. With no full-size netlist in its build folder it checked
+``focuser_top`` at the reduced size, where all 93 crossings are
+synchronized, so the full-size crossing list was not checked again.
 
 The chip model (``sim/sram_model.sv``) latches commands on its clock, commits
 a write with the data two edges later, and drives read data from ``T_CO``
@@ -572,13 +595,16 @@ constrained at 213 MHz, a third above 160 MHz, and the processing side at
 every flop behind a kept wire as a cell of its own, so the copied enable,
 reset and pointer flops stay apart. The figures below come from
 ``tests/unit/sram/ooc`` on commit 5f41ca8 with the read and write queues
-built with ``LATE_LEVELS``. The bank has more flops than before because its
-72 DQ enable copies are now kept in this run too.
+built with ``LATE_LEVELS``, except the bank row, which comes from commit
+6b2dee5 (258.5 MHz, 323 LUT4 and 740 FF on commit 5f41ca8). The other parts
+give the same figures on commit 6b2dee5. The bank has more flops than
+before because its 72 DQ enable copies are kept in this run too, and
+because of the parity step and the other registers below.
 
 ================= ============================================ ====== ===== ====== ====
 Part              Fmax, MHz                                    LUT4   FF    DP16KD MULT
 ================= ============================================ ====== ===== ====== ====
-``sram_bank``     258.5 (SRAM)                                 323    740    0      0
+``sram_bank``     307.4 (SRAM)                                 343    848    0      0
 ``sram_sched``    184.1 (processing)                           844    333    0      0
 capture FIFO      699.3 (returned), 451.9 (SRAM)               152    126    0      0
 read queue        337.7 (SRAM), 318.9 (processing)             204    120    0      0
@@ -609,11 +635,11 @@ bus efficiency stays at 93.5% and 93.0% in passes 1 and 2.
 
 The ``PINS=1`` run places the whole subsystem with both buses and both
 returned clocks on their pins from ``constraints/focuser.lpf``, its
-processing ports driven by a shift register, and the capture and output
-stage flops locked by ``place_capture.py``. The internal clocks, reset and
-probe take free sites. ``SEED`` sets nextpnr's seed (1 by default). Every
-SRAM pin packs into IOLOGIC (124 IOLOGIC, 72 SIOLOGIC), and all 144 capture
-flops are locked, the farthest two tiles from its pad.
+processing ports driven by a shift register, and the capture, output stage
+and capture FIFO output flops locked by ``place_capture.py``. The internal
+clocks, reset and probe take free sites. ``SEED`` sets nextpnr's seed (1 by
+default). Every SRAM pin packs into IOLOGIC (124 IOLOGIC, 72 SIOLOGIC), and
+all 144 capture flops are locked, the farthest two tiles from its pad.
 
 ========================================= ======= ========== ========== ==========
 Run on the pins, MHz                      SRAM    processing returned A returned B
@@ -626,6 +652,9 @@ commit 5f41ca8, nextpnr's own seed        205.3   162.0      371.8      420.2
 commit 5f41ca8 with fb92b49, seed 1       203.2   156.0      412.4      354.5
 commit 44dcd76 RTL, seed 1                223.7   151.9      411.5      412.9
 commit 44dcd76 RTL, seed 2                205.7   156.7      351.3      382.9
+commit 6b2dee5, seed 1                    228.7   160.6      340.7      414.8
+commit 6b2dee5, seed 2                    244.0   159.2      290.3      412.9
+commit 6b2dee5, seed 3                    243.1   160.7      296.0      424.3
 ========================================= ======= ========== ========== ==========
 
 Up to commit 20f74e0 the run did not keep the copied flops, so synthesis
@@ -656,25 +685,75 @@ On seed 2 it reaches 205.7 MHz, limited by a read capture FIFO group's
 distributed RAM read into its output register, which the placer put 34
 columns from the RAM (4.86 ns, 3.45 ns of it one route).
 
+Commits 01e2ead and 6b2dee5 remove both causes and the paths that followed
+them:
+
+* ``place_capture.py`` binds each capture FIFO group's output register
+  beside the middle of its group's pads, at most four tiles from it. The
+  group's RAM lies between its capture flops and that register, so the
+  placer puts it there too, and the long route moves to the flop-to-flop
+  hop into the bank's capture register.
+* The bank counts the run one edge late and loads ``run_full`` from flags
+  of that count, and each pop is written from its own head, so that the
+  choice takes at most three LUT levels from the flops when the bank is
+  synthesized alone (four on a few endpoints in the subsystem netlist,
+  where synthesis trades depth for area on paths it does not see as
+  critical).
+* The read parity is checked per byte lane and then per chip in two
+  register steps, the read flag is selected a cycle ahead through a one-hot
+  copy of ``read_delay``, and the training pattern compare starts from the
+  FIFO output beside the capture register. The last two keep every cycle as
+  it was. The parity steps delay the read data by one edge after the capture
+  register, so the trained read delay is unchanged.
+* Each byte lane has its own kept copy of the training flag that inverts the
+  write parity.
+
+An uncommitted state with the FIFO outputs locked and the choice and parity
+changed, but not the read flag select and the pattern compare, reached
+223.0 MHz on seed 1, limited by the read flag's 16-to-1 select (five LUTs,
+4.48 ns), and 218.7 MHz on seed 2, limited by the pattern compare's
+18-input AND along the pin run (4.57 ns). At commit 6b2dee5 the pinned run meets the margin on all three seeds, with
+at least 15.7 MHz to spare. The worst SRAM paths are then the write queue's
+fetch into its read pointer logic in ``async_fifo`` (five LUTs, 4.37 ns,
+seed 1), the WE# command flop's 2.5 ns route to the first DQ enable group
+flop (4.10 ns, seed 2) and the read flags through the ``in_flight`` OR into
+the enable of ``flushing`` (four LUTs, 4.11 ns, seed 3). Each run is
+``PARTS=0 PINS=1 SEED=n tests/unit/sram/ooc``.
+
+The re-encoded choice, the one-hot read flag select and the pattern compare
+were checked against the bank of commit 44dcd76 with a Yosys miter and a
+bounded proof (``sat -seq 28``) at ``RUN_LEN`` 4 and ``DELAY_MAX`` 2, the old
+bank's read data delayed by one edge. Every output agrees on every cycle
+from reset, through training, runs and turns. A planted off-by-one in the
+late run count gives a counterexample within the same bound. The proof is
+not part of any test.
+
 Until commit fb92b49, ``place_capture.py`` put the preset WE# stage flop of
 bank B in one tile with two address stage flops that have no reset, at
 X124/Y35, and nextpnr reported ``post-placement validity check failed for
 Bel 'X124/Y35/SLICEA.K0'``. Each tile now takes flops of one reset net and
 mode only, and the seed 1 run reports no validity error.
 
-The subsystem uses 3,270 LUT4, 3,636 FF and 4 DP16KD on the pins, against the
-budget of 4,500 LUT4, 8 DP16KD and no multiplier. The worst crossing from a
-returned clock is the capture FIFO's running flag. nextpnr has no timing arc
+At commit 6b2dee5 the subsystem uses 3,304 TRELLIS_COMB, 3,884 FF and 4
+DP16KD on the pins (3,274 and 3,668 at commit 44dcd76), against the budget
+of 4,500 LUT4, 8 DP16KD and no multiplier. The new flops are the parity
+step, the one-hot delay, the pattern groups and the training flag copies.
+The worst crossing from a returned clock is the capture FIFO's running
+flag. nextpnr has no timing arc
 through the distributed RAM from its write clock to its read data, so the
 capture FIFO's data crossing rests on the fixed offset only.
 
 What is not done
 ----------------
 
-* The SRAM clock of the pinned run meets 213 MHz on seed 1 and misses it
-  on seed 2 (205.7 MHz) at commit 44dcd76. The worst paths on the seeds
-  tried are a read capture FIFO group's RAM read to its output register and
-  five-LUT control paths in the bank's choice logic.
+* The pinned run meets 213 MHz on seeds 1 to 3 at commit 6b2dee5, but the
+  whole design has not been placed and routed with these changes, so the
+  SRAM paths of the eighth full-design run (the training flag on seed 4
+  and the parity check on seed 1) are fixed in the RTL and not yet shown
+  fixed on the device.
+* In the subsystem netlist synthesis maps a few choice endpoints in four
+  LUT levels (through the head register's ``move``) and the read data
+  queue's full flag in five. Neither limits the pinned runs.
 * The minimum pad-to-flop delay and the returned clock's insertion delay are
   assumed in the read budget. The setup margin, 0.125 ns, rests on them.
 * The routed delays of the new crossings (capture FIFO data and start, bank
