@@ -722,8 +722,9 @@ the enable of ``flushing`` (four LUTs, 4.11 ns, seed 3). Each run is
 
 The re-encoded choice, the one-hot read flag select and the pattern compare
 were checked against the bank of commit 44dcd76 with a Yosys miter and a
-bounded proof (``sat -seq 28``) at ``RUN_LEN`` 4 and ``DELAY_MAX`` 2, the old
-bank's read data delayed by one edge. Every output agrees on every cycle
+bounded proof (``sat -seq 28``) at ``DELAY_MAX`` 2 and ``RUN_LEN`` 4, 2 and
+3, the last with ``TURN_IDLE`` 0, the old bank's read data delayed by one
+edge. Every output agrees on every cycle
 from reset, through training, runs and turns. A planted off-by-one in the
 late run count gives a counterexample within the same bound. The proof is
 not part of any test.
