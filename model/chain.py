@@ -9,6 +9,16 @@ from model.config import Config
 
 ZERO_LINE = (0, 0, 0)
 ZERO_BLOCK = (0, 0, 0, 0, 0)
+S2_LIMIT = 1 << (fp.COEF_W - 1)
+
+
+class BlockVoided(Exception):
+    """A compensated block found no usable record at a sweep's deadline"""
+
+    def __init__(self, sweep, cause):
+        super().__init__(f"block voided at sweep {sweep}: {cause}")
+        self.sweep = sweep
+        self.cause = cause
 
 
 @dataclass
@@ -24,6 +34,7 @@ class Registers:
     window_offset: int = None
     log_offset: int = None
     log_gain: int = None
+    motion: bool = False
 
     def resolved(self, cfg):
         n_az, n_range = cfg.n_az, cfg.n_range
@@ -38,7 +49,8 @@ class Registers:
             wrap_line=int(self.wrap_line) % n_az,
             window_offset=cfg.window_offset if self.window_offset is None else int(self.window_offset),
             log_offset=cfg.log_offset if self.log_offset is None else int(self.log_offset),
-            log_gain=cfg.log_gain if self.log_gain is None else int(self.log_gain))
+            log_gain=cfg.log_gain if self.log_gain is None else int(self.log_gain),
+            motion=bool(self.motion))
 
 
 def _table(table, lines):
@@ -48,6 +60,32 @@ def _table(table, lines):
     if table.shape != (lines, 3):
         raise ValueError(f"coefficient table must be {lines} x 3, got {table.shape}")
     return table
+
+
+def motion_words(cfg, rvp, records):
+    """RVP words of every sweep of a compensated block, [N_A, 5]
+
+    records holds r0, r1 and r2 of each sweep, or None where no record came.
+    Sweeps run in order, so the first sweep without a usable record voids
+    the block."""
+    if records is None:
+        raise BlockVoided(0, "missing")
+    if len(records) != cfg.n_az:
+        raise ValueError(f"records must cover {cfg.n_az} sweeps, got {len(records)}")
+    b0, b1, b2, b3, b4 = (int(fp.sign_extend(w, fp.COEF_W)) for w in rvp)
+    words = np.zeros((cfg.n_az, 5), dtype=np.int64)
+    words[:, 3], words[:, 4] = b3, b4
+    for sweep, record in enumerate(records):
+        if record is None:
+            raise BlockVoided(sweep, "missing")
+        r0, r1, r2 = (int(fp.sign_extend(w, fp.COEF_W)) for w in record)
+
+        # s0 and s1 wrap whole cycles, a wrapped s2 would not
+        s2 = b2 + r2
+        if not -S2_LIMIT <= s2 < S2_LIMIT:
+            raise BlockVoided(sweep, "range")
+        words[sweep, :3] = ((b0 + r0) & fp.COEF_MASK, (b1 + r1) & fp.COEF_MASK, s2 & fp.COEF_MASK)
+    return words
 
 
 def _rotate(re, im, line_words, block_words, n):
@@ -81,6 +119,7 @@ def capture(cfg, adc, window_offset=None):
 # Per-sweep range unit, [channel, sweep, time] to bank [channel, sweep, sample]
 
 def range_unit(cfg, re, im, rvp_words):
+    """rvp_words is one set of block words, or one set a sweep [N_A, 5]"""
     sat = {}
     m = cfg.range_log2
 
@@ -89,7 +128,11 @@ def range_unit(cfg, re, im, rvp_words):
     re, im = fp.reorder_centered(re, im)
 
     # remove residual video phase
-    re, im, clamped = _rotate(re, im, ZERO_LINE, tuple(rvp_words), cfg.n_range)
+    if isinstance(rvp_words, np.ndarray) and rvp_words.ndim == 2:
+        block_words = rvp_words
+    else:
+        block_words = tuple(rvp_words)
+    re, im, clamped = _rotate(re, im, ZERO_LINE, block_words, cfg.n_range)
     sat["range_rvp"] = clamped.sum(axis=-1)
 
     # inverse transform in centered order, bit-reversed time out
@@ -187,18 +230,20 @@ UNIT_STAGES = {
 }
 
 
-def run(cfg: Config, adc_h, adc_v, registers: Registers):
+def run(cfg: Config, adc_h, adc_v, registers: Registers, records=None):
+    """Focus one block; records are used only when registers.motion is set"""
     regs = registers.resolved(cfg)
+    rvp = motion_words(cfg, regs.rvp, records) if regs.motion else regs.rvp
     adc = np.stack((np.asarray(adc_h), np.asarray(adc_v)))
     if adc.shape[1] != cfg.n_az:
         raise ValueError(f"block must hold {cfg.n_az} sweeps")
-    out = {"registers": regs}
+    out = {"registers": regs, "motion_words": rvp if regs.motion else None}
     sat = {}
 
     re, im = capture(cfg, adc, regs.window_offset)
     out["capture"] = (re, im)
 
-    re, im, counts = range_unit(cfg, re, im, regs.rvp)
+    re, im, counts = range_unit(cfg, re, im, rvp)
     out["bank0"] = (re, im)
     sat.update(counts)
 

@@ -151,6 +151,60 @@ def fit_error(exact, table, block):
     return float(np.abs(_wrap_half(generated - exact)).max() * 360.0)
 
 
+# Motion records, the payload computer's fit
+
+def swath_positions(config, geometry, margin=9.5e6):
+    """Centered positions q whose beat lies inside the swath"""
+    lay = Layout(config, geometry)
+    return np.flatnonzero(np.abs(lay.beat(np.arange(config.n_range))) <= margin)
+
+
+def sweep_times(config, geometry):
+    """Centre of each sweep's window, from the block centre"""
+    lay = Layout(config, geometry)
+    centre = lay.window_start + (config.n_range - 1) / (2 * lay.complex_rate)
+    return np.arange(config.n_az) * lay.sweep_period + centre - lay.block_center
+
+
+def motion_phases(config, geometry, motion):
+    """Phase that removes each sweep's line-of-sight change, cycles [N_A, N_R]"""
+    lay = Layout(config, geometry)
+    cross, up = motion.offset(sweep_times(config, geometry))
+    slant = lay.range_of(np.arange(config.n_range))
+    change = lay.line_of_sight(slant[None, :], cross[:, None], up[:, None])
+    return -2 * change / lay.wavelength
+
+
+def fit_records(phase, positions):
+    """Quadratic words r0, r1, r2 of each sweep, fitted over the given positions"""
+    phase = np.atleast_2d(phase)[:, positions]
+    basis = _binomial_basis(int(positions.max()) + 1, 2)[positions]
+
+    # quantize from the highest order down, refitting the rest each time
+    coef = _solve(basis, phase)
+    r2, value = _word(coef[:, 2], 44, True)
+    residue = phase - value[:, None] * basis[:, 2]
+    coef = _solve(basis[:, :2], residue)
+    r1, value = _word(coef[:, 1], 40, True)
+    residue = residue - value[:, None] * basis[:, 1]
+    r0, _ = _word(residue.mean(axis=1), 40, True)
+    return np.stack((r0, r1, r2), axis=1)
+
+
+def motion_records(config, geometry, motion):
+    """Record words of every sweep, [N_A, 3], signed"""
+    positions = swath_positions(config, geometry)
+    return fit_records(motion_phases(config, geometry, motion), positions)
+
+
+def record_error(config, geometry, motion, records):
+    """Worst generated-minus-exact record phase over the swath, degrees"""
+    positions = swath_positions(config, geometry)
+    exact = motion_phases(config, geometry, motion)[:, positions]
+    generated = generated_phase(np.asarray(records), (0, 0, 0, 0, 0), config.n_range)[:, positions]
+    return float(np.abs(_wrap_half(generated - exact)).max() * 360.0)
+
+
 # Entry point
 
 def fit(config, geometry):

@@ -12,13 +12,19 @@ import numpy as np
 from model import chain, coefgen, reference
 from model import fixedpoint as fp
 from model.config import CONFIGS
-from model.scene import LIGHT, Layout, Target, geometry_for, simulate
+from model.scene import LIGHT, Layout, Motion, Target, geometry_for, simulate
 
 LOSS_LIMIT = 0.5
 PHASE_LIMIT = 3.0
 POSITION_LIMIT = 0.25
 WIDTH_LIMIT = 0.10
 OVERSAMPLE = 16
+
+# Without the records every target must miss a bar by this factor at least.
+MOTION_MARGIN = 3.0
+
+# motion at the specification's bounds, largest rate then largest offset
+MOTION_BLOCKS = (("rate", 0.0), ("offset", math.pi / 2))
 
 
 def cordic_gain():
@@ -37,9 +43,10 @@ def chain_gain(config):
     return cordic_gain() ** 4 * 2.0 ** (shifts - halvings)
 
 
-def run_chain(config, geometry, adc_h, adc_v):
+def run_chain(config, geometry, adc_h, adc_v, records=None):
     coefficients = coefgen.coefficients(config, geometry)
-    out = chain.run(config, adc_h, adc_v, chain.Registers(**coefficients))
+    registers = chain.Registers(**coefficients, motion=records is not None)
+    out = chain.run(config, adc_h, adc_v, registers, records)
     re, im = out["pass3"]
     order = fp.bitrev_indices(config.az_log2)
     image = np.take(re + 1j * im, order, axis=-1)
@@ -229,11 +236,71 @@ def full_scale_target(config, geometry):
     return [Target(slant, block / 2 - lay.beam_offset(slant), (2047.0 - 4 * geometry.noise,) * 2)]
 
 
+def bound_motion(phase):
+    """Cross-track and vertical motion at the specification's Motion bounds"""
+    return Motion(cross_track=-0.010, vertical=0.0035, period=1.0, phase=phase)
+
+
+def _peak_offset(image, line, sample, reach=4):
+    """Lines and samples from (line, sample) to the largest cell nearby"""
+    lines = (line + np.arange(-reach, reach + 1)) % image.shape[0]
+    samples = (sample + np.arange(-reach, reach + 1)) % image.shape[1]
+    patch = np.abs(image[np.ix_(lines, samples)])
+    i, j = np.unravel_index(np.argmax(patch), patch.shape)
+    return int(i) - reach, int(j) - reach
+
+
+def motion_figures(config, geometry, targets, truth, seed=1, log=print):
+    """Rows of each motion block, focused with and without the records"""
+    gain = chain_gain(config)
+    results = []
+    for name, phase in MOTION_BLOCKS:
+        motion = bound_motion(phase)
+        log(f"motion block '{name}': simulating raw data")
+        adc_h, adc_v = simulate(config, geometry, targets, seed=seed, motion=motion)
+        records = coefgen.motion_records(config, geometry, motion)
+        error = coefgen.record_error(config, geometry, motion, records)
+        log(f"motion block '{name}': worst record fit error {error:.4f} deg, "
+            f"largest |r2| {int(np.abs(records[:, 2]).max())}")
+        for compensated in (True, False):
+            log(f"motion block '{name}': running the chain {'with' if compensated else 'without'} records")
+            image, _ = run_chain(config, geometry, adc_h, adc_v, records if compensated else None)
+            rows = measure(config, geometry, targets, image, truth, gain)
+            for row in rows:
+                row["chain_peak"] = _peak_offset(image["HV".index(row["channel"])], row["line"], row["sample"])
+            results.append((name, compensated, rows))
+    return results
+
+
+def motion_report(results):
+    """Print the motion rows, returns (checks, failed)"""
+    checks = failed = 0
+    print(f"{'block':>6} {'rec':>3} {'tgt':>3} {'ch':>2} {'beat MHz':>8} {'loss dB':>8} {'phase deg':>9} "
+          f"{'peak dp':>7} {'peak dm':>7}")
+    for name, compensated, rows in results:
+        for row in rows:
+            loss, phase = row["loss"], row["phase"]
+            if compensated:
+                bad = abs(loss) > LOSS_LIMIT or abs(phase) > PHASE_LIMIT
+                note = "  LOSS OR PHASE" if bad else ""
+            else:
+                # the records must be needed, by a clear margin
+                bad = abs(loss) <= MOTION_MARGIN * LOSS_LIMIT and abs(phase) <= MOTION_MARGIN * PHASE_LIMIT
+                note = "  NOT TOLD APART" if bad else ""
+            failed += bad
+            checks += 1
+            print(f"{name:>6} {'yes' if compensated else 'no':>3} {row['target']:3d} {row['channel']:>2} "
+                  f"{row['beat'] / 1e6:8.2f} {loss:8.3f} {phase:9.3f} {row['chain_peak'][0]:7d} "
+                  f"{row['chain_peak'][1]:7d}{note}")
+    return checks, failed
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="bit-exact chain against the double-precision focus")
     parser.add_argument("--config", default="full", choices=sorted(CONFIGS))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--noise", type=float, help="ADC noise, LSB rms")
+    parser.add_argument("--no-motion", action="store_true", help="leave out the motion blocks")
     args = parser.parse_args(argv)
     cfg = CONFIGS[args.config]
     geo = geometry_for(cfg)
@@ -249,7 +316,7 @@ def main(argv=None):
     log("worst fit error, deg: " + ", ".join(f"{k} {v:.4f}" for k, v in errors.items()))
 
     targets = quality_targets(cfg, geo)
-    rows, out, _ = evaluate(cfg, geo, targets, seed=args.seed, log=log)
+    rows, out, (_, _, _, truth) = evaluate(cfg, geo, targets, seed=args.seed, log=log)
     theory = azimuth_theory(cfg, geo)
     log(f"theory -3 dB azimuth width {theory:.3f} sweeps")
     print(f"{'tgt':>3} {'ch':>2} {'beat MHz':>8} {'line':>5} {'sample':>6} {'loss dB':>8} "
@@ -286,6 +353,13 @@ def main(argv=None):
         + ", ".join(f"{k} {v:+.1f} dB" for k, v in figures.items()))
     log(f"thermal noise {sigma:.2f} LSB rms per component at the pass 3 output, "
         f"image noise {excess:+.2f} dB over it")
+
+    if not args.no_motion:
+        log("motion at the bounds, against the focus of the scene without motion")
+        results = motion_figures(cfg, geo, targets, truth, seed=args.seed, log=log)
+        motion_checks, motion_failed = motion_report(results)
+        checks += motion_checks
+        failed += motion_failed
 
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     log(f"working tree on top of {head}")

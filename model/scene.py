@@ -23,6 +23,23 @@ class Geometry:
     doppler_centroid: float = 1200.0
     antenna_length: float = 3.2
     noise: float = 8.0
+    look_angle: float = 20.0
+
+
+@dataclass(frozen=True)
+class Motion:
+    """Antenna offset from the nominal track, sinusoidal along the block
+
+    Cross-track is positive towards the swath and vertical is positive up.
+    Time runs from the block centre."""
+    cross_track: float = 0.0
+    vertical: float = 0.0
+    period: float = 1.0
+    phase: float = 0.0
+
+    def offset(self, time):
+        wave = np.sin(2 * np.pi * np.asarray(time, dtype=np.float64) / self.period + self.phase)
+        return self.cross_track * wave, self.vertical * wave
 
 
 @dataclass(frozen=True)
@@ -38,7 +55,8 @@ class Target:
 GEOMETRIES = {
     "full": Geometry(),
     "reduced": Geometry(reference_range=120.0 - 0.704e-6 * LIGHT / 2, beat_offset=-22.0e6,
-                        deskew_delay=0.4e-6, doppler_centroid=20.0e3, antenna_length=0.45),
+                        deskew_delay=0.4e-6, doppler_centroid=20.0e3, antenna_length=0.45,
+                        look_angle=60.0),
 }
 
 
@@ -69,6 +87,10 @@ class Layout:
         self.doppler_spacing = self.prf / n_az
         self.wrap_start = int(round(g.doppler_centroid / self.doppler_spacing)) - n_az // 2
         self.wrap_line = self.wrap_start % n_az
+
+        # flat scene below the track, look angle given at the swath center
+        self.height = self.center_range * np.cos(np.radians(g.look_angle))
+        self.block_center = n_az * self.sweep_period / 2
 
     # range axis, centered position q
     def beat(self, position):
@@ -107,6 +129,14 @@ class Layout:
         lost = max(delay - self.geometry.deskew_delay, 0.0) * self.complex_rate
         return self.config.n_range - lost
 
+    def look_cosine(self, slant_range):
+        return self.height / np.asarray(slant_range, dtype=np.float64)
+
+    def line_of_sight(self, slant_range, cross_track, vertical):
+        """Range change of a point at zero Doppler, first order in the offsets"""
+        cosine = self.look_cosine(slant_range)
+        return -cross_track * np.sqrt(1.0 - cosine ** 2) + vertical * cosine
+
     def swath(self, margin=9.5e6):
         """Slant ranges whose beat lies inside +-margin"""
         low = self.geometry.reference_range + LIGHT * self.delay(-margin) / 2
@@ -129,7 +159,19 @@ def geometry_for(config):
     return GEOMETRIES["reduced"]
 
 
-def echo(config, geometry, target, channel):
+def _offset_range(lay, target, t, motion):
+    """Closest-approach range with the antenna moved, less the nominal one
+
+    The antenna at (y, z) off the track sees the target at ground range G
+    and height H at R**2 = (G - y)**2 + (H + z)**2 across track. The
+    difference is formed without cancellation."""
+    cross, up = motion.offset(t - lay.block_center)
+    ground = np.sqrt(target.range ** 2 - lay.height ** 2)
+    change = -2 * ground * cross + cross ** 2 + 2 * lay.height * up + up ** 2
+    return change / (np.sqrt(target.range ** 2 + change) + target.range)
+
+
+def echo(config, geometry, target, channel, motion=None):
     """Noise-free real IF signal of one target, [sweep, ADC sample]"""
     lay = Layout(config, geometry)
     g = geometry
@@ -150,8 +192,14 @@ def echo(config, geometry, target, channel):
 
     # continuous-motion range, differenced against the reference first
     along = g.speed * (t - target.time)
-    slant = np.sqrt(target.range ** 2 + along ** 2)
-    excess = (target.range - g.reference_range) + along ** 2 / (slant + target.range)
+    if motion is None:
+        slant = np.sqrt(target.range ** 2 + along ** 2)
+        excess = (target.range - g.reference_range) + along ** 2 / (slant + target.range)
+    else:
+        shift = _offset_range(lay, target, t, motion)
+        closest = target.range + shift
+        slant = np.sqrt(closest ** 2 + along ** 2)
+        excess = (target.range - g.reference_range) + shift + along ** 2 / (slant + closest)
     delay = 2 * excess / LIGHT
 
     # dechirped phase, cycles
@@ -170,7 +218,7 @@ def echo(config, geometry, target, channel):
     return out
 
 
-def simulate(config, geometry, targets, seed=1, noise=None):
+def simulate(config, geometry, targets, seed=1, noise=None, motion=None):
     """ADC samples of both channels, two int16 arrays [sweep, 2 * sweep_samples]"""
     rng = np.random.default_rng(seed)
     sigma = geometry.noise if noise is None else noise
@@ -178,7 +226,7 @@ def simulate(config, geometry, targets, seed=1, noise=None):
     for channel in range(2):
         signal = np.zeros((config.n_az, 2 * config.sweep_samples))
         for target in targets:
-            signal += echo(config, geometry, target, channel)
+            signal += echo(config, geometry, target, channel, motion)
         if sigma > 0:
             signal += rng.normal(0.0, sigma, signal.shape)
         samples = np.clip(np.floor(signal + 0.5), ADC_MIN, ADC_MAX)

@@ -101,7 +101,7 @@ def synthetic_scene(cfg, rng):
     return adc[0], adc[1], registers
 
 
-def coefgen_scene(cfg, rng):
+def coefgen_scene(cfg, rng, motion=None):
     coefgen = importlib.import_module("model.coefgen")
     scene = importlib.import_module("model.scene")
     geometry = scene.geometry_for(cfg)
@@ -118,7 +118,7 @@ def coefgen_scene(cfg, rng):
             range=slant, time=center - float(lay.beam_offset(slant)),
             amplitude=tuple(float(a) for a in rng.uniform(150, 400, size=2)),
             phase=tuple(float(p) for p in rng.uniform(0, 2 * np.pi, size=2))))
-    adc_h, adc_v = scene.simulate(cfg, geometry, targets, seed=int(rng.integers(1 << 31)))
+    adc_h, adc_v = scene.simulate(cfg, geometry, targets, seed=int(rng.integers(1 << 31)), motion=motion)
 
     words = coefgen.coefficients(cfg, geometry)
     registers = chain.Registers(
@@ -127,6 +127,25 @@ def coefgen_scene(cfg, rng):
         table_c=words["table_c"], wrap_line=words["wrap_line"],
         window_offset=words["window_offset"])
     return adc_h.astype(np.int64), adc_v.astype(np.int64), registers
+
+
+def block_motion(cfg, rng):
+    """Motion at the specification's bounds, in a phase of its own
+
+    The reduced block lasts 0.41 ms, so its period is cut to two blocks to
+    let the records change along the block."""
+    scene = importlib.import_module("model.scene")
+    lay = scene.layout(cfg)
+    period = 1.0 if cfg.n_range == CONFIGS["full"].n_range else 4 * lay.block_center
+    return scene.Motion(cross_track=-0.010, vertical=0.0035, period=period,
+                        phase=float(rng.uniform(0, 2 * np.pi)))
+
+
+def motion_pattern(text):
+    pattern = text.split(",")
+    if not pattern or any(item not in ("on", "off") for item in pattern):
+        raise argparse.ArgumentTypeError("give on and off, separated by commas")
+    return [item == "on" for item in pattern]
 
 
 def coefgen_ready():
@@ -225,6 +244,13 @@ def write_block(directory, cfg, adc_h, adc_v, regs, out):
                  for stage, count in out["saturation"].items()])
 
 
+def write_motion(directory, cfg, records, enable, out):
+    write_lines(directory / "motion.txt", [f"enable {int(enable)}"])
+    write_lines(directory / "records.hex", [packed(row) for row in records])
+    if enable:
+        write_lines(directory / "sums.hex", [packed(row[:3]) for row in out["motion_words"]])
+
+
 def levels(out):
     lines = []
     for name in ("capture", "bank0", "bank1", "bank2", "pass3"):
@@ -245,6 +271,9 @@ def main(argv=None):
                         help="use the synthetic scene even when model.coefgen is present")
     parser.add_argument("--scales", help="hex schedules in place of the configuration's: "
                         + ",".join(SCALE_FIELDS))
+    parser.add_argument("--motion", type=motion_pattern, metavar="on,off,...",
+                        help="move the antenna, write the records, and compensate the blocks "
+                        "marked on (the pattern repeats over the blocks)")
     args = parser.parse_args(argv)
 
     cfg = CONFIGS[args.config]
@@ -253,22 +282,36 @@ def main(argv=None):
         cfg = replace(cfg, **dict(zip(SCALE_FIELDS, values, strict=True)))
     use_coefgen = not args.synthetic and coefgen_ready()
     source = "coefgen" if use_coefgen else "synthetic"
-    print(f"vectors: config {args.config}, seed {args.seed}, {args.blocks} block(s), {source} scene")
+    if args.motion and not use_coefgen:
+        parser.error("--motion needs the point-target scene")
+    print(f"vectors: config {args.config}, seed {args.seed}, {args.blocks} block(s), {source} scene"
+          + (", motion " + ",".join("on" if on else "off" for on in args.motion) if args.motion else ""))
 
     args.out.mkdir(parents=True, exist_ok=True)
     config_lines = [f"config {args.config}", f"seed {args.seed}", f"blocks {args.blocks}",
                     f"scene {source}"]
     config_lines += [f"{key} {getattr(cfg, key)}" for key in cfg.__dataclass_fields__]
+    if args.motion:
+        config_lines.append("motion " + ",".join("on" if on else "off" for on in args.motion))
     write_lines(args.out / "config.txt", config_lines)
 
     for block in range(args.blocks):
         start = time.time()
         rng = np.random.default_rng([args.seed, block])
-        scene = coefgen_scene if use_coefgen else synthetic_scene
-        adc_h, adc_v, regs = scene(cfg, rng)
+        records = None
+        if args.motion:
+            motion = block_motion(cfg, np.random.default_rng([args.seed, block, 1]))
+            adc_h, adc_v, regs = coefgen_scene(cfg, rng, motion)
+            coefgen = importlib.import_module("model.coefgen")
+            geometry = importlib.import_module("model.scene").geometry_for(cfg)
+            records = coefgen.motion_records(cfg, geometry, motion)
+            regs.motion = args.motion[block % len(args.motion)]
+        else:
+            scene = coefgen_scene if use_coefgen else synthetic_scene
+            adc_h, adc_v, regs = scene(cfg, rng)
 
         # set the log scale from the focused block
-        out = chain.run(cfg, adc_h, adc_v, regs)
+        out = chain.run(cfg, adc_h, adc_v, regs, records)
         if regs.log_offset is None and regs.log_gain is None:
             offset, gain = log_registers(out["look_sum"])
             out["registers"].log_offset, out["registers"].log_gain = offset, gain
@@ -276,6 +319,10 @@ def main(argv=None):
         regs = out["registers"]
 
         write_block(args.out / f"block{block}", cfg, adc_h, adc_v, regs, out)
+        if records is not None:
+            write_motion(args.out / f"block{block}", cfg, records, regs.motion, out)
+            print(f"block {block}: motion phase {motion.phase:.3f} rad, compensation "
+                  f"{'on' if regs.motion else 'off'}, largest |r2| {int(np.abs(records[:, 2]).max())}")
         print(f"block {block}: wrap line {regs.wrap_line}, log offset {regs.log_offset}, "
               f"gain {regs.log_gain}, {time.time() - start:.1f} s")
         for line in levels(out):

@@ -54,9 +54,10 @@ index), and ``sat`` flags each sample. Line words are either a tuple
 Running the chain
 -----------------
 
-``chain.run(cfg, adc_h, adc_v, registers)`` takes the ADC samples of both
-channels as arrays of ``N_A`` sweeps by ``2 * SWEEP_SAMPLES`` and a
-``chain.Registers`` with these fields:
+``chain.run(cfg, adc_h, adc_v, registers, records=None)`` takes the ADC
+samples of both channels as arrays of ``N_A`` sweeps by
+``2 * SWEEP_SAMPLES``, a ``chain.Registers`` with the fields below, and the
+motion records of the block, which are used only when ``motion`` is set.
 
 ================= ============ ============================================
 Field             Shape        Meaning
@@ -72,6 +73,8 @@ Field             Shape        Meaning
 ``window_offset`` integer      taken from the configuration if not given
 ``log_offset``    integer      taken from the configuration if not given
 ``log_gain``      integer      taken from the configuration if not given
+``motion``        boolean      compensation enable committed with the RVP
+                               part, off if not given
 ================= ============ ============================================
 
 It returns a dictionary. Channel H is index 0 and V index 1 of every array.
@@ -88,6 +91,8 @@ Key              Shape                   Contents
 ``look_sum``     2 x N_R/2 x N_A/2       look sums
 ``image``        2 x N_R/2 x N_A/2       pixels, pixel line j, pixel i
 ``saturation``   dictionary of 2 counts  events per stage and per unit
+``motion_words`` N_A x 5 or ``None``     RVP words of each sweep of a
+                                         compensated block
 ================ ======================= ==================================
 
 A bank array is indexed ``[channel, line, sample]``, so its SRAM address is
@@ -95,6 +100,39 @@ A bank array is indexed ``[channel, line, sample]``, so its SRAM address is
 ``range_unit``, ``pass1``, ``pass2``, ``pass3`` and ``detect``, for unit
 testbenches. A full-size block of both channels took 49.5 s and 0.97 GB of
 memory.
+
+Motion records
+--------------
+
+``records`` holds one row ``(r0, r1, r2)`` for every sweep of the block, or
+``None`` in place of a row where no usable record reaches the head of the
+queue by that sweep's deadline. ``chain.motion_words(cfg, rvp, records)``
+forms the RVP words of every sweep as the specification's section Motion
+compensation gives them:
+
+============ ==============================================================
+Word         Sweep ``m`` of a compensated block
+============ ==============================================================
+``b0``       ``(b0 + r0) mod 2**40``
+``b1``       ``(b1 + r1) mod 2**40``
+``b2``       ``b2 + r2``, both sign-extended, which must lie in
+             ``-2**39 .. 2**39 - 1``
+``b3, b4``   the RVP words, unchanged
+============ ==============================================================
+
+The range unit then rotates sweep ``m`` with row ``m``. The sweeps are
+taken in order, and the first sweep without a record, or whose ``b2`` sum
+does not fit, raises ``chain.BlockVoided`` with the sweep index and the
+cause (``missing`` or ``range``). A voided block has no image. With
+``motion`` clear the records are not looked at, and every output equals
+that of ``chain.run`` without them, byte for byte.
+
+The payload computer's side is in ``model/coefgen.py``.
+``coefgen.motion_records(cfg, geometry, motion)`` evaluates the phase
+``-2 * dr(q) / lambda`` of every sweep at the centre of its window and fits
+the three words over the swath, and ``coefgen.record_error`` gives the
+worst difference between the generated and the exact phase. The geometry
+document describes the motion.
 
 Readings of the specification
 -----------------------------
@@ -119,6 +157,8 @@ and the RTL must do the same.
 * The azimuth samples ``2i`` and ``2i+1`` of a look are azimuth times, which
   arrive at positions ``q`` and ``q + N_A/2`` of the pass 3 output. Pixel line
   ``j`` covers range lines ``2j`` and ``2j+1``.
+* A record of a compensated block changes only the RVP rotation of its own
+  sweep, and both channels take the same sums.
 * The CORDIC and magnitude registers never overflow 22 bits for 18-bit inputs
   (the largest is about ``2**19 * 1.414 * 1.647``), so their width needs no
   wrap or clamp rule.
@@ -145,6 +185,16 @@ range inverse, Doppler, azimuth forward, azimuth inverse), and the values
 used are written to ``config.txt``. The testbench must be built with the same
 schedules.
 
+``--motion on,off,...`` moves the antenna in every block, writes the
+records, and sets the compensation enable of each block from the pattern,
+which repeats over the blocks (``--motion on`` compensates every block,
+``--motion on,off`` every other one). The motion has the amplitudes of the
+specification's Motion bounds, 10 mm cross-track and 3.5 mm vertical, in a
+phase drawn from the seed and the block number. Its period is 1 s at full
+size and two blocks at the reduced size, so that the records change along
+the short block. The targets, noise and coefficients are those that the
+same seed gives without ``--motion``.
+
 Each block is written to ``DIR/blockK``. Every value is hexadecimal without a
 prefix, in two's complement at its field width.
 
@@ -167,6 +217,12 @@ File                Lines      Line contents
 ``image_h.hex``     N_R N_A/4  one pixel of H, pixel lines ``j``, pixels ``i``
 ``image_v.hex``     N_R N_A/4  the same for V
 ``saturation.txt``  16         ``stage count_h count_v``, in decimal
+``motion.txt``      1          ``enable 1`` or ``enable 0``, with ``--motion``
+``records.hex``     N_A        the record of sweep ``m`` on line ``m``, 30
+                               digits ``{r2,r1,r0}``, with ``--motion``
+``sums.hex``        N_A        ``b0 + r0``, ``b1 + r1`` and ``b2 + r2`` of sweep
+                               ``m``, 30 digits ``{s2,s1,s0}``, for a block
+                               with ``enable 1``
 =================== ========== ===============================================
 
 An SRAM word is ``{parity[3:0], re[15:0], im[15:0]}`` with odd parity of each
@@ -175,6 +231,13 @@ byte, as in the SRAM word section of the specification. The keys of
 (``AZ_LOG2`` bits), ``log_offset`` (10 bits), ``log_gain`` (8 bits) and the
 block words ``rvp``, ``block_a``, ``block_b`` and ``block_c``, each one
 ``block_coef_t`` of 50 digits ``{b4,b3,b2,b1,b0}``.
+
+The words of a record line are those of the record window in the
+interface's Motion records: ``r0[31:0]`` is word 1 and ``r0[39:32]`` the low
+byte of word 4, and so on. The testbench adds word 0 with its own block
+number and the sweep index. Every record of a vector block is usable, so
+the expected outputs with ``enable 1`` are those of the compensated block,
+and with ``enable 0`` those of release 1.0 on the same ADC samples.
 
 Scaling and signal level
 ------------------------
@@ -212,9 +275,26 @@ log scale                              Python integer arithmetic, exact
 chain stages                           float transforms and rotations, RMS
                                        error within the rounding noise
 vector files                           sizes and odd parity of every word
+record sums of ``s0`` and ``s1``       the difference chain loaded with the
+                                       block and record words apart, exact
+record sums of ``s2``                  both ends of the 40-bit range fit,
+                                       one past either end voids
+missing record                         voids at its own sweep
+compensation off                       every stage equal to the chain
+                                       without records
+compensated range unit                 float transforms, record ``m``
+                                       rotating sweep ``m``
+record fit at full size                the line-of-sight phase at the
+                                       bounds, within 0.002 degrees
+moved echo                             two-way phase of the exact range
+                                       change, within 0.002 cycle
+vector files with motion               sums recomputed from
+                                       ``registers.txt`` and ``records.hex``
 ====================================== =====================================
 
 To confirm that the checks catch faults, set ``MODEL_TEST_PLANT`` to one of
 ``tap`` (one tap off by one), ``twiddle`` (conjugated twiddles), ``order``
-(centered order left natural) or ``angle`` (one CORDIC angle off by 40).
-Each one makes at least one check fail.
+(centered order left natural), ``angle`` (one CORDIC angle off by 40),
+``carry`` (the ``b2`` sum wrapped like the others instead of voiding) or
+``slip`` (each record applied one sweep late). Each one makes at least one
+check fail.
