@@ -197,6 +197,14 @@ def motion_records(config, geometry, motion):
     return fit_records(motion_phases(config, geometry, motion), positions)
 
 
+def record_phase(records, n):
+    """Cycles that each record adds at centered positions 0 .. n-1, unrounded"""
+    words = fp.sign_extend(np.asarray(records, dtype=np.int64), fp.COEF_W).astype(np.float64)
+    basis = _binomial_basis(n, 2)
+    scale = np.array([2.0 ** -40, 2.0 ** -40, 2.0 ** -44])
+    return (words * scale) @ basis.T
+
+
 def record_error(config, geometry, motion, records):
     """Worst generated-minus-exact record phase over the swath, degrees"""
     positions = swath_positions(config, geometry)

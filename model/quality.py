@@ -12,7 +12,7 @@ import numpy as np
 from model import chain, coefgen, reference
 from model import fixedpoint as fp
 from model.config import CONFIGS
-from model.scene import LIGHT, Layout, Motion, Target, geometry_for, simulate
+from model.scene import LIGHT, Layout, Motion, Target, geometry_for, simulate, thermal_noise
 
 LOSS_LIMIT = 0.5
 PHASE_LIMIT = 3.0
@@ -251,8 +251,18 @@ def _peak_offset(image, line, sample, reach=4):
 
 
 def motion_figures(config, geometry, targets, truth, seed=1, log=print):
-    """Rows of each motion block, focused with and without the records"""
+    """Rows of each motion block, focused with and without the records
+
+    The truth is the focus of the scene at rest with the same noise. The
+    records rotate the receiver noise along with the echoes, so a
+    compensated block is compared with a truth whose noise has passed the
+    same rotation. Otherwise the two noise fields would differ, and the
+    weak target would be judged on thermal noise that no focuser removes."""
     gain = chain_gain(config)
+    phases = coefgen.exact_phases(config, geometry)
+    noise = thermal_noise(config, geometry, seed)
+    if noise[0] is not None:
+        still = np.stack([reference.focus(config, geometry, n, phases) for n in noise])
     results = []
     for name, phase in MOTION_BLOCKS:
         motion = bound_motion(phase)
@@ -262,10 +272,15 @@ def motion_figures(config, geometry, targets, truth, seed=1, log=print):
         error = coefgen.record_error(config, geometry, motion, records)
         log(f"motion block '{name}': worst record fit error {error:.4f} deg, "
             f"largest |r2| {int(np.abs(records[:, 2]).max())}")
+        rotated = truth
+        if noise[0] is not None:
+            turned = dict(phases, rvp=phases["rvp"][None, :] + coefgen.record_phase(records, config.n_range))
+            moved = np.stack([reference.focus(config, geometry, n, turned) for n in noise])
+            rotated = truth - still + moved
         for compensated in (True, False):
             log(f"motion block '{name}': running the chain {'with' if compensated else 'without'} records")
             image, _ = run_chain(config, geometry, adc_h, adc_v, records if compensated else None)
-            rows = measure(config, geometry, targets, image, truth, gain)
+            rows = measure(config, geometry, targets, image, rotated if compensated else truth, gain)
             for row in rows:
                 row["chain_peak"] = _peak_offset(image["HV".index(row["channel"])], row["line"], row["sample"])
             results.append((name, compensated, rows))
@@ -275,6 +290,8 @@ def motion_figures(config, geometry, targets, truth, seed=1, log=print):
 def motion_report(results):
     """Print the motion rows, returns (checks, failed)"""
     checks = failed = 0
+    worst_loss = worst_phase = 0.0
+    least_miss = math.inf
     print(f"{'block':>6} {'rec':>3} {'tgt':>3} {'ch':>2} {'beat MHz':>8} {'loss dB':>8} {'phase deg':>9} "
           f"{'peak dp':>7} {'peak dm':>7}")
     for name, compensated, rows in results:
@@ -283,15 +300,21 @@ def motion_report(results):
             if compensated:
                 bad = abs(loss) > LOSS_LIMIT or abs(phase) > PHASE_LIMIT
                 note = "  LOSS OR PHASE" if bad else ""
+                worst_loss = max(worst_loss, abs(loss))
+                worst_phase = max(worst_phase, abs(phase))
             else:
                 # the records must be needed, by a clear margin
-                bad = abs(loss) <= MOTION_MARGIN * LOSS_LIMIT and abs(phase) <= MOTION_MARGIN * PHASE_LIMIT
+                miss = max(abs(loss) / LOSS_LIMIT, abs(phase) / PHASE_LIMIT)
+                least_miss = min(least_miss, miss)
+                bad = miss <= MOTION_MARGIN
                 note = "  NOT TOLD APART" if bad else ""
             failed += bad
             checks += 1
             print(f"{name:>6} {'yes' if compensated else 'no':>3} {row['target']:3d} {row['channel']:>2} "
                   f"{row['beat'] / 1e6:8.2f} {loss:8.3f} {phase:9.3f} {row['chain_peak'][0]:7d} "
                   f"{row['chain_peak'][1]:7d}{note}")
+    print(f"with the records: worst loss {worst_loss:.3f} dB, worst phase {worst_phase:.3f} deg; "
+          f"without them the least miss is {least_miss:.1f} times a bar (must exceed {MOTION_MARGIN:.0f})")
     return checks, failed
 
 

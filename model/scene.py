@@ -218,17 +218,23 @@ def echo(config, geometry, target, channel, motion=None):
     return out
 
 
-def simulate(config, geometry, targets, seed=1, noise=None, motion=None):
-    """ADC samples of both channels, two int16 arrays [sweep, 2 * sweep_samples]"""
+def thermal_noise(config, geometry, seed=1, noise=None):
+    """The receiver noise that simulate adds to each channel, or None"""
     rng = np.random.default_rng(seed)
     sigma = geometry.noise if noise is None else noise
+    shape = (config.n_az, 2 * config.sweep_samples)
+    return [rng.normal(0.0, sigma, shape) if sigma > 0 else None for _ in range(2)]
+
+
+def simulate(config, geometry, targets, seed=1, noise=None, motion=None):
+    """ADC samples of both channels, two int16 arrays [sweep, 2 * sweep_samples]"""
     channels = []
-    for channel in range(2):
+    for channel, thermal in enumerate(thermal_noise(config, geometry, seed, noise)):
         signal = np.zeros((config.n_az, 2 * config.sweep_samples))
         for target in targets:
             signal += echo(config, geometry, target, channel, motion)
-        if sigma > 0:
-            signal += rng.normal(0.0, sigma, signal.shape)
+        if thermal is not None:
+            signal += thermal
         samples = np.clip(np.floor(signal + 0.5), ADC_MIN, ADC_MAX)
         channels.append(samples.astype(np.int16))
     return channels[0], channels[1]

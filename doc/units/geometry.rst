@@ -28,6 +28,7 @@ Deskew delay             ``deskew_delay``             0.6 us
 Doppler centroid         ``doppler_centroid``         1.2 kHz
 Antenna length           ``antenna_length``           3.2 m
 Thermal noise            ``noise``                    8 LSB rms
+Look angle at 350 km     ``look_angle``               20 degrees
 ======================== ============================ ==============
 
 You can focus another geometry by building a ``Geometry`` with other
@@ -107,6 +108,17 @@ exact. G is the two-way pattern sinc^2(L (sin theta - sin theta_c) / lambda)
 with sin theta_c = lambda f_dc / (2 V), and the signal is zero outside
 dt <= t < T + dt. Gaussian noise is added, and the sum is rounded and
 clipped to the 12-bit range.
+
+The scene is flat and the track runs at the height
+350 km x cos 20 degrees = 328,892 m, so the look angle runs from 19.68 to
+20.32 degrees across the swath. ``scene.Motion`` moves the antenna off the
+track by y(t) across (positive towards the swath) and z(t) up, both the
+same sinusoid with its own amplitude, period and phase, with t counted
+from the block center. The simulator then takes the closest approach at
+every ADC sample from R0^2 = (G - y)^2 + (H + z)^2, with G the target's
+ground range and H the height, so the echo carries the exact line-of-sight
+change, the change of look angle across the swath and the motion within
+the sweep.
 
 A target is given by its slant range at closest approach R0, its
 zero-Doppler time eta0 (seconds from the first sweep of the block), and an
@@ -204,6 +216,20 @@ Key                 Shape      Contents
 Words are signed integers within 40 bits, and ``coefgen.unsigned_words``
 gives the same contents as unsigned register words.
 
+Motion records
+--------------
+
+``coefgen.motion_records(config, geometry, motion)`` is the payload
+computer's fit. For every sweep it takes the motion at the centre of the
+sweep's window, forms ``-2 dr(q) / lambda`` with
+``dr = -y sin(theta) + z cos(theta)`` at the look angle of each centered
+range bin, and fits r0, r1 and r2 over the 1,557 bins of the swath in the
+basis (1, q, q(q-1)/2) of centered position q, rounded from the highest
+order down with whole cycles dropped. r0 carries no half angle step,
+because ``b0`` already does. At the motion bounds of the specification the
+generated phase is within 0.0012 degrees of ``-2 dr / lambda`` over the
+swath, and the largest r2 is 20,040 (about 4e-8 of its range).
+
 Scaling
 -------
 
@@ -295,11 +321,20 @@ azimuth width is about 20% above ``quality.azimuth_theory``. The images
 still focus, and the top-level testbench sees pass 3 levels near half of
 full scale.
 
+The reduced swath spans 74 m to 166 m of slant range, so its look angle of
+60 degrees at 120 m (a height of 60 m) runs from 37 to 69 degrees across
+it. A quadratic then fits the line-of-sight phase poorly (67 degrees at the
+swath edges for the motion at the bounds), so motion vectors at the reduced
+size check the arithmetic byte for byte and not the focus.
+
 Running
 -------
 
 To print the fit errors, run ``python3 -m model.coefgen --config full``.
 To run the quality comparison, run ``python3 -m model.quality --config full``
-from the repository root. It takes a few minutes and ends with a
-``passed, failed`` line. ``tests/unit/physics/run`` runs the fast checks at
+(or ``make quality``) from the repository root. It takes a few minutes and
+ends with a ``passed, failed`` line. Besides the scene at rest it focuses
+the same targets, with the same noise, moved at the specification's Motion
+bounds in two blocks, and compares both with the double-precision focus of
+the scene at rest. ``--no-motion`` leaves the motion blocks out. ``tests/unit/physics/run`` runs the fast checks at
 the reduced size.
