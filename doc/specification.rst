@@ -399,7 +399,11 @@ Motion bounds
 
 The 3 degree phase bar holds for the whole chain, so the upgrade may spend
 only what the shipping design leaves. The release quality run
-(``runs/quality.md``) measured 0.62 degrees, on the weak target. The rest is
+(``runs/quality.md``) measured 0.62 degrees, on the weak target. That error
+is rounding noise against a target 40 dB above the thermal noise, so it
+changes with the noise. Seeds 1 to 4 of the same run
+(``python3 -m model.quality --seed N``, commit 55da878) gave 0.27 to 0.84
+degrees as their worst, and the reserve below covers the difference. The rest is
 split between the record fit and the terms that the records leave
 uncorrected, and the motion bounds follow from those shares. The errors are
 added, not combined in quadrature, because they can line up on one target.
@@ -459,18 +463,31 @@ vertical ``z``               3.5 mm           22.0 mm/s
 line of sight, both at once  6.77 mm          42.5 mm/s
 ============================ ================ =============
 
-which is 3.1 and 1.1 wavelengths. Their loss is below 0.002 dB, because
-``sinc`` of the 0.0096-bin shift is 0.9998. The quality run moves the
+which is 3.1 and 1.1 wavelengths. At the peak of a target the envelope
+shift costs below 0.002 dB, because ``sinc`` of the 0.0096-bin shift is
+0.9998. The quality run measures at the sample nearest the target, which
+can lie half a bin from the peak. There the slope of the response,
+``pi*cot(pi*x) - 1/x`` per bin at ``x = 0.5``, is 2 per bin, so the shift
+costs up to ``20*log10(1 + 2*0.0096) = 0.17 dB``, well inside 0.5 dB. The
+quality run moves the
 antenna by ``y(t) = -10 mm * sin(2*pi*t/1 s + phi)`` and
 ``z(t) = 3.5 mm * sin(2*pi*t/1 s + phi)``, with ``t`` from the block centre,
 in one block with ``phi = 0`` (the largest rate at the centre) and one with
 ``phi = pi/2`` (the largest displacement). With the records every target must
 meet 0.5 dB and 3 degrees. Without them the first block shifts every target
-by a Doppler of 26.7 Hz, 0.27 s of azimuth at 100.8 Hz/s, out of its place,
+by a Doppler of 26.7 Hz, 0.265 ms (2.65 sweeps) of azimuth at 100.8 kHz/s,
+out of its place,
 and the second rotates every target by the two-way phase of the
 displacement at the block centre, 4.18 to 4.24 cycles across the swath (65
 to 85 degrees beyond whole cycles), less the curvature over the block, so
-both fail visibly.
+both fail visibly. The run counts a target as failing visibly only when it
+misses a bar by three times or more (1.5 dB or 9 degrees).
+
+The bounds hold in the full-size run (``runs/quality.md``, seeds 1 to 4).
+With the records the worst target lost 0.113 dB and turned 1.76 degrees,
+and the strong targets of the displacement block turned 1.17 to 1.31
+degrees, as the envelope shift term predicts. Without the records every
+target missed a bar by 19 times or more.
 
 The ``motion_comp`` unit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,7 +577,12 @@ design keeps the shipping floorplan.
 Verification
 ~~~~~~~~~~~~
 
-None of these exist yet. ``tests/unit/motion/run`` will test ``motion_comp``
+The model side exists. ``chain.motion_words`` forms the sums and the voids
+of a compensated block, ``chain.run`` focuses it, and
+``python3 -m model.vectors --motion on,off`` writes the records, the sums
+and the expected images of compensated and plain blocks (see the model
+document). The RTL and its testbenches do not exist yet.
+``tests/unit/motion/run`` will test ``motion_comp``
 against the model's record arithmetic with a behavioral sequencer and range
 unit, in these cases:
 
