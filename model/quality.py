@@ -250,7 +250,7 @@ def _peak_offset(image, line, sample, reach=4):
     return int(i) - reach, int(j) - reach
 
 
-def motion_figures(config, geometry, targets, truth, seed=1, log=print):
+def motion_figures(config, geometry, targets, truth, seed=1, log=print, plant=None):
     """Rows of each motion block, focused with and without the records
 
     The truth is the focus of the scene at rest with the same noise. The
@@ -269,6 +269,8 @@ def motion_figures(config, geometry, targets, truth, seed=1, log=print):
         log(f"motion block '{name}': simulating raw data")
         adc_h, adc_v = simulate(config, geometry, targets, seed=seed, motion=motion)
         records = coefgen.motion_records(config, geometry, motion)
+        if plant == "sign":
+            records = -records
         error = coefgen.record_error(config, geometry, motion, records)
         log(f"motion block '{name}': worst record fit error {error:.4f} deg, "
             f"largest |r2| {int(np.abs(records[:, 2]).max())}")
@@ -324,6 +326,7 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--noise", type=float, help="ADC noise, LSB rms")
     parser.add_argument("--no-motion", action="store_true", help="leave out the motion blocks")
+    parser.add_argument("--plant", choices=["sign"], help="negate the records, which must fail")
     args = parser.parse_args(argv)
     cfg = CONFIGS[args.config]
     geo = geometry_for(cfg)
@@ -379,7 +382,9 @@ def main(argv=None):
 
     if not args.no_motion:
         log("motion at the bounds, against the focus of the scene without motion")
-        results = motion_figures(cfg, geo, targets, truth, seed=args.seed, log=log)
+        if args.plant:
+            log(f"planted fault: {args.plant}")
+        results = motion_figures(cfg, geo, targets, truth, seed=args.seed, log=log, plant=args.plant)
         motion_checks, motion_failed = motion_report(results)
         checks += motion_checks
         failed += motion_failed
