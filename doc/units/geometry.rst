@@ -336,5 +336,7 @@ To run the quality comparison, run ``python3 -m model.quality --config full``
 ends with a ``passed, failed`` line. Besides the scene at rest it focuses
 the same targets, with the same noise, moved at the specification's Motion
 bounds in two blocks, and compares both with the double-precision focus of
-the scene at rest. ``--no-motion`` leaves the motion blocks out. ``tests/unit/physics/run`` runs the fast checks at
+the scene at rest. ``--no-motion`` leaves the motion blocks out, and
+``--plant sign`` negates the records, which must make every compensated
+target fail. ``tests/unit/physics/run`` runs the fast checks at
 the reduced size.

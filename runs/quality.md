@@ -129,6 +129,14 @@ gave it 0.84 degrees at rest. That leaves 1.24 degrees of the bar, so the
 derived bounds hold and the specification's budget (2.34 degrees at the
 bounds) is not exceeded.
 
+The check was seen to fail on a planted fault.
+`python3 -m model.quality --plant sign` at commit 2ba9739 negates the
+records, which doubles the motion instead of removing it, and ended with
+`65 passed, 32 failed`: all 32 compensated targets fail, for example
+
+    rate yes   3  H     0.00   58.110  -174.969       0      -4  LOSS OR PHASE
+    offset yes   3  H     0.00    0.407   136.549       0       0  LOSS OR PHASE
+
 ### First comparison and fix
 
 The first motion run compared the compensated blocks with the focus of the
