@@ -403,8 +403,8 @@ only what the shipping design leaves. The release quality run
 is rounding noise against a target 40 dB above the thermal noise, so it
 changes with the noise. Seeds 1 to 4 of the same run
 (``python3 -m model.quality --seed N``, commit 55da878) gave 0.27 to 0.84
-degrees as their worst, and the reserve below covers the difference. The rest is
-split between the record fit and the terms that the records leave
+degrees as their worst, and the reserve below covers the difference. The
+rest is split between the record fit and the terms that the records leave
 uncorrected, and the motion bounds follow from those shares. The errors are
 added, not combined in quadrature, because they can line up on one target.
 
@@ -468,19 +468,19 @@ shift costs below 0.002 dB, because ``sinc`` of the 0.0096-bin shift is
 0.9998. The quality run measures at the sample nearest the target, which
 can lie half a bin from the peak. There the slope of the response,
 ``pi*cot(pi*x) - 1/x`` per bin at ``x = 0.5``, is 2 per bin, so the shift
-costs up to ``20*log10(1 + 2*0.0096) = 0.17 dB``, well inside 0.5 dB. The
-quality run moves the
-antenna by ``y(t) = -10 mm * sin(2*pi*t/1 s + phi)`` and
+costs up to ``20*log10(1 + 2*0.0096) = 0.17 dB``, well inside 0.5 dB.
+
+The quality run moves the antenna by
+``y(t) = -10 mm * sin(2*pi*t/1 s + phi)`` and
 ``z(t) = 3.5 mm * sin(2*pi*t/1 s + phi)``, with ``t`` from the block centre,
 in one block with ``phi = 0`` (the largest rate at the centre) and one with
 ``phi = pi/2`` (the largest displacement). With the records every target must
 meet 0.5 dB and 3 degrees. Without them the first block shifts every target
 by a Doppler of 26.7 Hz, 0.265 ms (2.65 sweeps) of azimuth at 100.8 kHz/s,
-out of its place,
-and the second rotates every target by the two-way phase of the
-displacement at the block centre, 4.18 to 4.24 cycles across the swath (65
-to 85 degrees beyond whole cycles), less the curvature over the block, so
-both fail visibly. The run counts a target as failing visibly only when it
+out of its place, and the second rotates every target by the two-way phase
+of the displacement at the block centre, 4.18 to 4.24 cycles across the
+swath (65 to 85 degrees beyond whole cycles), less the curvature over the
+block, so both fail visibly. The run counts a target as failing visibly only when it
 misses a bar by three times or more (1.5 dB or 9 degrees).
 
 The bounds hold in the full-size run (``runs/quality.md``, seeds 1 to 4).

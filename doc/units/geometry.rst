@@ -323,8 +323,8 @@ full scale.
 
 The reduced swath spans 74 m to 166 m of slant range, so its look angle of
 60 degrees at 120 m (a height of 60 m) runs from 37 to 69 degrees across
-it. A quadratic then fits the line-of-sight phase poorly (67 degrees at the
-swath edges for the motion at the bounds), so motion vectors at the reduced
+it. A quadratic then fits the line-of-sight phase poorly (up to 67 degrees
+over the swath for the motion at the bounds), so motion vectors at the reduced
 size check the arithmetic byte for byte and not the focus.
 
 Running
@@ -335,8 +335,10 @@ To run the quality comparison, run ``python3 -m model.quality --config full``
 (or ``make quality``) from the repository root. It takes a few minutes and
 ends with a ``passed, failed`` line. Besides the scene at rest it focuses
 the same targets, with the same noise, moved at the specification's Motion
-bounds in two blocks, and compares both with the double-precision focus of
-the scene at rest. ``--no-motion`` leaves the motion blocks out, and
+bounds in two blocks, and compares them with the double-precision focus of
+the scene at rest. For a compensated block that focus takes the noise
+through the record phases, because the records rotate the noise too.
+``--no-motion`` leaves the motion blocks out, and
 ``--plant sign`` negates the records, which must make every compensated
 target fail. ``tests/unit/physics/run`` runs the fast checks at
 the reduced size.
