@@ -228,8 +228,8 @@ Motion-compensation review
 The upgrade was reviewed in the same way before its design, with the
 requirements and the plan of the upgrade alone. The fixes are in the
 specification's Motion compensation section and the interface's Motion
-records. The upgrade is not built, so no row is covered yet, and each names
-the test or run that will cover it.
+records. The upgrade is not built, so only MC5, which the model covers, is
+covered yet, and each other row names the test or run that will cover it.
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +306,8 @@ the test or run that will cover it.
        angle, 1.35 envelope shift by displacement, 0.45 by rate, 0.38
        reserve. This bounds the line of sight to 6.86 mm and 48.7 mm/s, met
        by 10 mm cross-track and 3.5 mm vertical at a 1 s period.
-     - not yet built: ``make quality`` with motion at those bounds in two
-       blocks, within 0.5 dB and 3 degrees with the records and failing
-       without them
+     - ``make quality`` with motion at those bounds in two blocks
+       (``runs/quality.md``, commit 55da878, seeds 1 to 4): with the records
+       at most 0.113 dB and 1.76 degrees, without them every target misses
+       a bar by 19 times or more, and with ``--plant sign`` every
+       compensated target fails
