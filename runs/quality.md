@@ -71,7 +71,9 @@ Run on 2026-12-23 at commit 55da878 (the same command as above, which now
 adds two motion blocks). It took 7 minutes and ended with
 `97 passed, 0 failed`: the 33 checks above, unchanged to the last digit,
 and 64 motion checks. `python3 -m model.quality --seed N` for seeds 2, 3
-and 4 at the same commit also ended with `97 passed, 0 failed`.
+and 4 at the same commit also ended with `97 passed, 0 failed`. The same
+`make quality` repeated at c6529e5, after the planted-fault option was
+added, printed the same figures to the last digit.
 
 The same targets and noise are moved by `y(t) = -10 mm sin(2 pi t / 1 s + phi)`
 cross-track and `z(t) = 3.5 mm sin(2 pi t / 1 s + phi)` vertically, the
