@@ -49,10 +49,11 @@ quality:
 netlist:
 	tests/netlist/run
 
-# three image blocks at full size in Verilator
+# two image blocks at full size in Verilator, about three hours
 THREADS ?= 1
+BLOCKS ?= 2
 full:
-	THREADS=$(THREADS) tests/full/run
+	THREADS=$(THREADS) tests/full/run --blocks $(BLOCKS)
 
 # line coverage of the RTL by every top-level scenario
 coverage:

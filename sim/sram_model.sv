@@ -8,7 +8,9 @@ module sram_model #(
   parameter int    DQ_W   = 36,
   parameter real   T_CO   = 3.0,   // clock to data valid
   parameter real   T_DOH  = 1.0,   // clock to data no longer valid
-  parameter real   BOARD_DELAY = 0.5  // trace to the FPGA, data and returned clock alike
+  parameter real   BOARD_DELAY = 0.5, // trace to the FPGA, data and returned clock alike
+  parameter real   RETURN_DELAY = BOARD_DELAY,
+  parameter bit    DRIVE_BUS = 1'b1   // 0 when the testbench resolves dq from out_value and out_enable
 ) (
   input  logic              clk,
   output logic              clk_ret,  // clock continued back to the FPGA
@@ -39,9 +41,16 @@ module sram_model #(
 
   // The bus is seen at the FPGA pins, so the chip's drive arrives a trace
   // later, as does the returned clock.
-  assign dq      = out_enable ? out_value : 'z;
+  if (DRIVE_BUS) begin : g_drive
+    assign dq = out_enable ? out_value : 'z;
+  end
   assign driving = out_enable;
-  assign #(BOARD_DELAY) clk_ret = clk;
+
+  if (RETURN_DELAY > 0.0) begin : g_return
+    assign #(RETURN_DELAY) clk_ret = clk;
+  end else begin : g_return_now
+    assign clk_ret = clk;
+  end
 
   initial begin
     latched    = '0;

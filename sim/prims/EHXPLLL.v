@@ -137,7 +137,8 @@ module EHXPLLL #(
   reg os3 = 1'b0;
   integer op_epoch, os_epoch, os2_epoch, os3_epoch;
 
-  // output dividers
+  // Output dividers. A disabled output never toggles, so that its edges add
+  // no time steps to a simulation.
   always begin
     op = 1'b0;
     wait (running);
@@ -166,7 +167,7 @@ module EHXPLLL #(
 
   always begin
     os2 = 1'b0;
-    wait (running);
+    wait (running && CLKOS2_ENABLE == "ENABLED");
     os2_epoch = epoch;
     #(first_edge(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
     while (running && epoch == os2_epoch) begin
@@ -179,7 +180,7 @@ module EHXPLLL #(
 
   always begin
     os3 = 1'b0;
-    wait (running);
+    wait (running && CLKOS3_ENABLE == "ENABLED");
     os3_epoch = epoch;
     #(first_edge(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
     while (running && epoch == os3_epoch) begin

@@ -23,12 +23,19 @@ module tb_full
   localparam real   SWEEP_NS = 20.0 * 2 * SWEEP_SAMPLES;
   localparam real   BLOCK_NS = SWEEP_NS * N_A;
   localparam longint PASS_ACCESSES = 2 * longint'(N_A) * N_R;
+  localparam int    SWEEP_WORDS = 2 * SWEEP_SAMPLES;
+
+  // Hold the first trigger back by eight sweeps and 40 us. The sequencer
+  // arms nothing until N_A + 4 slots after reset, and the block grid counts
+  // from the first trigger, so its first arm point then comes just after
+  // the warm-up instead of almost a block later.
+  localparam int    FIRST_RISE = 8 * SWEEP_WORDS + 2000;
 
   tb_top #(
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),
     .RANGE_FWD_SCALE(RANGE_FWD_SCALE), .RANGE_INV_SCALE(RANGE_INV_SCALE),
     .DOPPLER_SCALE(DOPPLER_SCALE), .AZ_FWD_SCALE(AZ_FWD_SCALE), .AZ_INV_SCALE(AZ_INV_SCALE),
-    .STORE_SHIFT(STORE_SHIFT), .LOAD_SHIFT(LOAD_SHIFT)
+    .STORE_SHIFT(STORE_SHIFT), .LOAD_SHIFT(LOAD_SHIFT), .FIRST_RISE(FIRST_RISE), .SPLIT_PADS(1'b1)
   ) tb ();
 
   // targets, which a plant moves out of reach to show that its check can fail
@@ -51,16 +58,35 @@ module tb_full
     $display("[%0t] %s %s: %s", $time, ok ? "PASS" : "FAIL", name, detail);
   endfunction
 
-  // Start the images at block 1. A whole table set loads in about 21 ms at
-  // full size, well inside one 102.4 ms block, so the warm-up blocks that the
+  // Start the images at block 0. A whole table set loads in about 21 ms at
+  // full size, well inside the warm-up, so the voided blocks that the
   // reduced size needs (+first_image=4) would only cost simulation time.
-  int first_image = 1;
+  int first_image = 0;
   int last_image;
 
   initial begin
     void'($value$plusargs("first_image=%d", first_image));
     tb.first_image = first_image;
   end
+
+  // Predict the first arm point, the first grid point after the warm-up,
+  // and check it against the boundary that the sequencer takes. Block 0's
+  // sweeps are planned from the prediction when it has an image.
+  real predicted_arm = -1.0;
+  real first_arm = -1.0;
+
+  initial begin
+    int j;
+    wait (tb.dut.u_ctrl.u_seq.warm_done);
+    j = 1;
+    while (tb.trigger_time(j * N_A) - SWEEP_NS / 2.0 < $realtime) j++;
+    predicted_arm = tb.trigger_time(j * N_A) - SWEEP_NS / 2.0;
+    $display("[%0t] warm-up done, first arm point expected at %0.3f us", $time, predicted_arm / 1000.0);
+    tb.predicted_arm = predicted_arm;
+  end
+
+  always @(posedge tb.dut.clk_proc)
+    if (first_arm < 0.0 && predicted_arm >= 0.0 && tb.dut.boundary) first_arm = $realtime;
 
   // sweeps at the capture output
 
@@ -164,10 +190,12 @@ module tb_full
     void'($value$plusargs("blocks=%d", blocks));
     last_image = first_image + blocks - 1;
 
-    // Wait for the last block's pass 3, then let its lines leave and end the
-    // run through the testbench, which makes its own image checks.
+    // Wait for the last block's pass 3 and its last line, at most a quarter
+    // block more, then end the run through the testbench, which makes its
+    // own image checks.
     while (process_ns.size() < blocks) #(SWEEP_NS);
-    #(20 * SWEEP_NS);
+    tb.wait_image(last_image, ($realtime + BLOCK_NS / 4.0) / 1000.0);
+    #(2 * SWEEP_NS);
     tb.finish_run();
   end
 
@@ -177,6 +205,9 @@ module tb_full
     string list;
 
     $display("full-length figures");
+    check("first arm point as predicted", first_arm >= 0.0 && first_arm - predicted_arm < SWEEP_NS / 4.0
+          && predicted_arm - first_arm < SWEEP_NS / 4.0,
+          $sformatf("predicted %0.3f us, taken %0.3f us", predicted_arm / 1000.0, first_arm / 1000.0));
     sweeps = sweep_start.size();
     interval = sweeps > 1 ? (sweep_start[sweeps - 1] - sweep_start[0]) / real'(sweeps - 1) : 0.0;
     // The output of the capture unit lags the pins by a few cycles more or

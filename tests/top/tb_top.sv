@@ -14,7 +14,9 @@ module tb_top
   parameter int AZ_FWD_SCALE    = REDUCED_AZ_FWD_SCALE,
   parameter int AZ_INV_SCALE    = REDUCED_AZ_INV_SCALE,
   parameter int STORE_SHIFT     = REDUCED_STORE_SHIFT,
-  parameter int LOAD_SHIFT      = REDUCED_LOAD_SHIFT
+  parameter int LOAD_SHIFT      = REDUCED_LOAD_SHIFT,
+  parameter int FIRST_RISE      = 120,   // word in which the first trigger rises
+  parameter bit SPLIT_PADS      = 1'b0   // resolve the SRAM buses here, with BB_SPLIT defined
 );
 
   localparam int N_R          = 1 << RANGE_LOG2;
@@ -26,7 +28,6 @@ module tb_top
   localparam int IMAGE_PIXELS = IMAGE_LINES * LINE_PIXELS;
   localparam int TABLE_LINES  = 2 * N_A + N_R;
   localparam int MAX_BLOCKS   = 6;
-  localparam int FIRST_RISE   = 120;
   localparam real WORD_NS     = 20.0;
   localparam real SWEEP_NS    = WORD_NS * SWEEP_WORDS;
   localparam real SLOT_NS     = 10.0 * 4 * SWEEP_SAMPLES;
@@ -101,26 +102,54 @@ module tb_top
   assign #0.3 sb_clk_board = sb_clk;
 
   // Return chip 0's clock of each bank, with the FPGA clock network's
-  // insertion less the pad delay.
-  assign #1.2 sa_clk_ret = sa_clk_back;
-  assign #1.2 sb_clk_ret = sb_clk_back;
+  // insertion less the pad delay. With SPLIT_PADS the chip's own return
+  // trace is added here, which saves a time step on every edge.
+  localparam real CHIP_RETURN_NS = SPLIT_PADS ? 0.0 : 0.5;
 
-  sram_model #(.DEPTH(N_A * N_R)) sram_a0 (
+  assign #(1.2 + 0.5 - CHIP_RETURN_NS) sa_clk_ret = sa_clk_back;
+  assign #(1.2 + 0.5 - CHIP_RETURN_NS) sb_clk_ret = sb_clk_back;
+
+  sram_model #(.DEPTH(N_A * N_R), .RETURN_DELAY(CHIP_RETURN_NS), .DRIVE_BUS(!SPLIT_PADS)) sram_a0 (
     .clk(sa_clk_board[0]), .clk_ret(sa_clk_back), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[35:0]),
     .driving(), .writes(), .reads(), .errors()
   );
-  sram_model #(.DEPTH(N_A * N_R)) sram_a1 (
+  sram_model #(.DEPTH(N_A * N_R), .RETURN_DELAY(CHIP_RETURN_NS), .DRIVE_BUS(!SPLIT_PADS)) sram_a1 (
     .clk(sa_clk_board[1]), .clk_ret(), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[71:36]),
     .driving(), .writes(), .reads(), .errors()
   );
-  sram_model #(.DEPTH(N_A * N_R)) sram_b0 (
+  sram_model #(.DEPTH(N_A * N_R), .RETURN_DELAY(CHIP_RETURN_NS), .DRIVE_BUS(!SPLIT_PADS)) sram_b0 (
     .clk(sb_clk_board[0]), .clk_ret(sb_clk_back), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a), .dq(sb_dq[35:0]),
     .driving(), .writes(), .reads(), .errors()
   );
-  sram_model #(.DEPTH(N_A * N_R)) sram_b1 (
+  sram_model #(.DEPTH(N_A * N_R), .RETURN_DELAY(CHIP_RETURN_NS), .DRIVE_BUS(!SPLIT_PADS)) sram_b1 (
     .clk(sb_clk_board[1]), .clk_ret(), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a), .dq(sb_dq[71:36]),
     .driving(), .writes(), .reads(), .errors()
   );
+
+`ifndef NETLIST
+  // Resolve each SRAM bus once from the pads' outputs and enables and the
+  // chips' drive, as the tristate resolution would, since 144 single-bit
+  // tristate drivers cost a large part of a long run.
+  if (SPLIT_PADS) begin : g_split_pads
+    logic [71:0] out_a, out_b, drive_a, drive_b;
+
+`ifndef BB_SPLIT
+    initial $fatal(1, "SPLIT_PADS needs BB_SPLIT defined");
+`endif
+
+    for (genvar i = 0; i < 72; i++) begin : g_pad
+      assign out_a[i]   = dut.u_sram.g_bank[0].g_pins_a.u_pins.g_dq[i].out_bit;
+      assign drive_a[i] = !dut.u_sram.g_bank[0].g_pins_a.u_pins.g_dq[i].tristate_bit;
+      assign out_b[i]   = dut.u_sram.g_bank[1].g_pins_b.u_pins.g_dq[i].out_bit;
+      assign drive_b[i] = !dut.u_sram.g_bank[1].g_pins_b.u_pins.g_dq[i].tristate_bit;
+    end
+
+    assign sa_dq = (drive_a & out_a) | {{36{sram_a1.out_enable}} & sram_a1.out_value,
+                                        {36{sram_a0.out_enable}} & sram_a0.out_value};
+    assign sb_dq = (drive_b & out_b) | {{36{sram_b1.out_enable}} & sram_b1.out_value,
+                                        {36{sram_b0.out_enable}} & sram_b0.out_value};
+  end
+`endif
 
   // The master model samples MISO through the whole path that the register
   // port budget assumes, so a read faster than the port allows fails.
@@ -416,17 +445,21 @@ module tb_top
   logic [31:0] frame_rx [int][$];
   int          frames_queued = 0;
   int          frames_done = 0;
+  event        frame_queued, frame_done;
 
+  // Wait on an event rather than on the counters. A wait on an expression
+  // becomes a trigger for each inlined call, evaluated at every time step.
   initial begin
     logic [31:0] rx[$];
     forever begin
-      wait (frames_queued > frames_done);
+      while (frames_queued <= frames_done) @(frame_queued);
       spi.frame(frame_header[frames_done], 24, frame_dummy[frames_done], frame_tx[frames_done],
                 frame_count[frames_done], rx);
       frame_rx[frames_done] = rx;
       frame_header.delete(frames_done);
       frame_tx.delete(frames_done);
       frames_done++;
+      ->frame_done;
     end
   end
 
@@ -439,7 +472,8 @@ module tb_top
     frame_tx[id] = tx;
     frame_count[id] = count;
     frames_queued++;
-    wait (frames_done > id);
+    ->frame_queued;
+    while (frames_done <= id) @(frame_done);
     rx = frame_rx[id];
     frame_rx.delete(id);
   endtask
@@ -931,21 +965,28 @@ module tb_top
   // leaves time for the first two table sets. The void of block 0 raises the
   // interrupt, which gives the phase of the block slots and so the stream
   // sweep at which block FIRST_IMAGE will start.
+  // With first_image 0 no void marks the slots, and the arm point of block 0
+  // comes from predicted_arm, which a wrapping testbench sets.
   localparam int FIRST_IMAGE = 4;
-  int first_image = FIRST_IMAGE;
+  int  first_image = FIRST_IMAGE;
+  real predicted_arm = -1.0;
 
   task automatic align(output int first_sweep);
     real deadline, t_void, t_arm, t_before, t_after;
     int  k;
 
-    deadline = $realtime + real'(2 * N_A + 8) * SLOT_NS;
-    while (!spi_irq && $realtime < deadline) #20;
-    check("void interrupt of the first block", spi_irq == 1'b1);
-    t_void = $realtime;
-    reg_write(A_EVENTS, 32'hFF);
-    for (int n = 0; n < first_image; n++) expect_block[n] = -1;
-
-    t_arm = t_void - 60.0 + real'(first_image * N_A) * SLOT_NS;
+    if (first_image == 0) begin
+      while (predicted_arm < 0.0) #(SWEEP_NS / 8);
+      t_arm = predicted_arm;
+    end else begin
+      deadline = $realtime + real'(2 * N_A + 8) * SLOT_NS;
+      while (!spi_irq && $realtime < deadline) #20;
+      check("void interrupt of the first block", spi_irq == 1'b1);
+      t_void = $realtime;
+      reg_write(A_EVENTS, 32'hFF);
+      for (int n = 0; n < first_image; n++) expect_block[n] = -1;
+      t_arm = t_void - 60.0 + real'(first_image * N_A) * SLOT_NS;
+    end
     k = current_sweep();
     while (trigger_time(k) < t_arm + 150.0) k++;
     t_before = trigger_time(k - 1);
