@@ -35,18 +35,20 @@ module tb_full
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES),
     .RANGE_FWD_SCALE(RANGE_FWD_SCALE), .RANGE_INV_SCALE(RANGE_INV_SCALE),
     .DOPPLER_SCALE(DOPPLER_SCALE), .AZ_FWD_SCALE(AZ_FWD_SCALE), .AZ_INV_SCALE(AZ_INV_SCALE),
-    .STORE_SHIFT(STORE_SHIFT), .LOAD_SHIFT(LOAD_SHIFT), .FIRST_RISE(FIRST_RISE), .SPLIT_PADS(1'b1)
+    .STORE_SHIFT(STORE_SHIFT), .LOAD_SHIFT(LOAD_SHIFT), .FIRST_RISE(FIRST_RISE), .LONG_RUN(1'b1)
   ) tb ();
 
   // targets, which a plant moves out of reach to show that its check can fail
   real   process_limit = 0.9;
   real   efficiency_target = 0.85;
+  real   arm_tolerance = SWEEP_NS / 4.0;
   string plant = "";
 
   initial begin
     void'($value$plusargs("full_plant=%s", plant));
     if (plant == "process") process_limit = 0.1;
     if (plant == "efficiency") efficiency_target = 1.0;
+    if (plant == "arm") arm_tolerance = 0.0;
   end
 
   int passed = 0;
@@ -205,9 +207,10 @@ module tb_full
     string list;
 
     $display("full-length figures");
-    check("first arm point as predicted", first_arm >= 0.0 && first_arm - predicted_arm < SWEEP_NS / 4.0
-          && predicted_arm - first_arm < SWEEP_NS / 4.0,
-          $sformatf("predicted %0.3f us, taken %0.3f us", predicted_arm / 1000.0, first_arm / 1000.0));
+    check("first arm point as predicted", first_arm >= 0.0 && first_arm - predicted_arm < arm_tolerance
+          && predicted_arm - first_arm < arm_tolerance,
+          $sformatf("predicted %0.3f us, taken %0.3f us, tolerance %0.3f us", predicted_arm / 1000.0,
+                    first_arm / 1000.0, arm_tolerance / 1000.0));
     sweeps = sweep_start.size();
     interval = sweeps > 1 ? (sweep_start[sweeps - 1] - sweep_start[0]) / real'(sweeps - 1) : 0.0;
     // The output of the capture unit lags the pins by a few cycles more or
