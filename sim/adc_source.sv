@@ -4,8 +4,7 @@ module adc_source #(
   parameter real BIT_NS       = 10.0 / 3.0,   // 300 Mb/s per lane
   parameter int  SWEEP_WORDS  = 5000,
   parameter int  FIRST_RISE   = 100,          // word in which the first trigger rises
-  parameter int  TRIGGER_HIGH = 8,            // words
-  parameter bit  GRID_EDGES   = 1'b0          // edges at exact multiples of half a bit, see send_bit
+  parameter int  TRIGGER_HIGH = 8             // words
 ) (
   output logic       dco,
   output logic       fco,
@@ -71,9 +70,7 @@ module adc_source #(
 
   initial dco = 1'b0;
 
-  always @(dco_source)
-    if (GRID_EDGES && clock_lag_ns == 0.0) dco <= dco_source;
-    else dco <= #(clock_lag_ns) dco_source;
+  always @(dco_source) dco <= #(clock_lag_ns) dco_source;
 
   initial begin
     logic [11:0] h, v;
@@ -120,18 +117,10 @@ module adc_source #(
   // side, which stands for the skew, setup and hold of the eye, so a lane
   // sampled outside its eye takes a wrong bit. The trigger is a level that
   // the design synchronizes, so it only holds its old value in that time.
-  //
-  // With GRID_EDGES each edge is placed at its exact time, rounded to the
-  // picosecond, instead of after a rounded delay. The bits then keep their
-  // nominal rate, and every third edge meets an edge of the 5 ns grid of the
-  // processing clock, which saves time steps in a long run.
-  real edge_time = 0.0;
-
   task automatic send_bit(input logic frame, input logic [3:0] lanes, input logic t);
     real half, blur;
     half = BIT_NS / 2.0 * (1.0 + ppm * 1.0e-6);
     blur = unsettled_ns;
-    if (GRID_EDGES && (edge_time - $realtime > 0.001 || $realtime - edge_time > 0.001)) edge_time = $realtime;
     if (blur > 0.0) begin
       fco = ~frame;
       data = ~lanes;
@@ -140,17 +129,9 @@ module adc_source #(
     fco = frame;
     data = lanes;
     trigger = t;
-    if (GRID_EDGES) begin
-      edge_time += half;
-      #(edge_time + blur - $realtime);
-      dco_source = ~dco_source;
-      edge_time += half;
-      #(edge_time - $realtime);
-    end else begin
-      #(half - blur);
-      dco_source = ~dco_source;
-      #(half - blur);
-    end
+    #(half - blur);
+    dco_source = ~dco_source;
+    #(half - blur);
   endtask
 
 endmodule

@@ -16,7 +16,7 @@ module tb_top
   parameter int STORE_SHIFT     = REDUCED_STORE_SHIFT,
   parameter int LOAD_SHIFT      = REDUCED_LOAD_SHIFT,
   parameter int FIRST_RISE      = 120,   // word in which the first trigger rises
-  parameter bit LONG_RUN        = 1'b0   // fewer time steps, see the board models; needs BB_SPLIT
+  parameter bit LONG_RUN        = 1'b0   // SRAM buses resolved here, fewer time steps; needs BB_SPLIT
 );
 
   localparam int N_R          = 1 << RANGE_LOG2;
@@ -91,7 +91,7 @@ module tb_top
   logic adc_trig_pin;
   assign adc_trig_pin = adc_trig & ~trigger_blocked;
 
-  adc_source #(.SWEEP_WORDS(SWEEP_WORDS), .FIRST_RISE(FIRST_RISE), .GRID_EDGES(LONG_RUN)) adc (
+  adc_source #(.SWEEP_WORDS(SWEEP_WORDS), .FIRST_RISE(FIRST_RISE)) adc (
     .dco(adc_dco), .fco(adc_fco), .data(adc_d), .trigger(adc_trig)
   );
 
@@ -102,16 +102,12 @@ module tb_top
   assign #0.3 sb_clk_board = sb_clk;
 
   // Return chip 0's clock of each bank, with the FPGA clock network's
-  // insertion less the pad delay. A long run returns it half an SRAM clock
-  // after the chip's clock instead of 1.7 ns, so that its edges fall on the
-  // chips' clock edges and add no time steps. The FPGA then captures a read
-  // 6.25 ns after the chip's edge rather than 4.825 ns, still inside the
-  // data's valid time of 3.5 to 7.75 ns.
+  // insertion less the pad delay. A long run adds the chip's own return
+  // trace here, which saves a time step on every edge.
   localparam real CHIP_RETURN_NS = LONG_RUN ? 0.0 : 0.5;
-  localparam real RETURN_NS      = LONG_RUN ? 3.125 : 1.2;
 
-  assign #(RETURN_NS) sa_clk_ret = sa_clk_back;
-  assign #(RETURN_NS) sb_clk_ret = sb_clk_back;
+  assign #(1.2 + 0.5 - CHIP_RETURN_NS) sa_clk_ret = sa_clk_back;
+  assign #(1.2 + 0.5 - CHIP_RETURN_NS) sb_clk_ret = sb_clk_back;
 
   sram_model #(.DEPTH(N_A * N_R), .RETURN_DELAY(CHIP_RETURN_NS), .DRIVE_BUS(!LONG_RUN)) sram_a0 (
     .clk(sa_clk_board[0]), .clk_ret(sa_clk_back), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[35:0]),

@@ -4,7 +4,8 @@ The full-length run drives the whole design at full size through its pins,
 as the top-level testbench does at the reduced size, and shows the rates
 that the block timing depends on. `tests/full/tb_full.sv` wraps
 `tests/top/tb_top.sv` at the full-size parameters, runs its `basic`
-scenario with three image blocks, and adds these checks:
+scenario with two image blocks, so that block 1 is captured while block 0
+is processed, and adds these checks:
 
 | Check | Measured at | Target |
 |---|---|---|
@@ -12,91 +13,131 @@ scenario with three image blocks, and adds these checks:
 | No capture overrun | capture output, sequencer | every sweep 2,048 samples, no capture fault, no pass aborted |
 | Block processing time | `pass_start` of pass 1 to `pass_done` of pass 3 | at most 92.16 ms (90% of 102.4 ms) for every image block |
 | Bank efficiency, passes 1 and 2 | chip select of the processed bank, at its forwarded clock | at least 85% from the first to the last access of the pass, with all 4,194,304 accesses |
+| First arm point | first `boundary` after the sequencer's warm-up | within a quarter sweep of the bench's prediction |
 | Images | every line datagram of every image block | equal to `model.vectors --config full`, byte for byte (the testbench's own checks) |
-
-The images start at block 1 instead of block 4. A whole table set loads in
-about 21 ms at full size, well inside a block, so the three warm-up blocks
-that the reduced size needs would only cost simulation time. Geometry is
-loaded over SPI as in every other scenario.
 
 You start it with
 
-    make full              # tests/full/run, one simulation thread
-    tests/full/run --config reduced            # the same bench at the reduced size
-    tests/full/run --config reduced --plant process      # a target out of reach
+    make full                                            # tests/full/run --blocks 2, about five hours
+    tests/full/run --config reduced                      # the same bench at the reduced size, about 2 minutes
+    tests/full/run --config reduced --plant process      # a target out of reach, fails one check
+    tests/full/run --config reduced --plant efficiency   # fails both efficiency checks
+    tests/full/run --config reduced --plant arm          # fails the arm-point check
+
+The build goes to `build/full/`, the log of a run to
+`build/full/run_<config>.log`, each line stamped with the wall-clock
+seconds since the start.
+
+## Lead-in
+
+At full size the images start at block 0. The sequencer arms nothing until
+N_A + 4 sweep slots after the processing reset (102.8 ms), and the block
+grid counts from the first trigger. With the first trigger in word 120 the
+first arm point after the warm-up came almost a block later, at about
+205 ms, and block 0 was voided for want of geometry, so the images began
+near 307 ms. The bench now holds the first trigger back by eight sweeps and
+40 us (word 42,000, 840 us), so that the first arm point falls 0.4 ms after
+the warm-up, and loads the geometry of blocks 0 and 1 during the warm-up.
+A table set loads in about 21 ms at full size.
+
+Since no void marks the block slots, the bench predicts the first arm point
+from the trigger times once `warm_done` rises, plans block 0's sweeps from
+it, and checks it against the `boundary` that the sequencer takes. At the
+reduced size a table set outlasts a block, so images still start at block
+4 there, after the void of block 0, and the prediction is checked on that
+void.
+
+The run then lasts about 103 ms of lead-in, 204.8 ms for the two blocks
+and 76 ms for the processing of block 1, about 0.39 s of simulated time
+instead of 0.6 to 0.71 s.
 
 ## Simulation speed
 
-The full-size run was started with `make full` (one simulation thread) on
-commit 93e9eee plus the working tree of 0d24db1, while the machine also ran
-a clean-checkout CI run and other work (load average 17 to 38 on 15
-cores). It was stopped after 44.7 minutes, at 18 ms of simulated time,
-still before the first block, because it could not finish in the time
-left. Reading the three vector blocks took 4 minutes.
+The earlier bench ran at 3 to 22 us of simulated time per wall second. A
+profile of it at the reduced size (`perf record`, bench of commit e15047b)
+showed almost no time in the design's logic:
 
-| Load average | Wall seconds per simulated ms | Simulated time per wall second |
+| Function | Share |
+|---|---|
+| trigger evaluation (`_eval_triggers_vec__act`) | 16.1% |
+| coroutine wake-ups (`VlTriggerScheduler`, vector clears) | 20.8% |
+| `VL_GTS_III`, compares inside the triggers | 9.0% |
+| `VL_SHIFTL_WWI` and `sram_pins` act logic, the SRAM tristate enables | 13.3% |
+| `_eval_act`, `_timing_ready`, `_timing_resume` | 12.3% |
+
+Of the 653 triggers of the model, 475 were the `wait (frames_done > id)` of
+the register port, one for each call of `spi_frame` that Verilator inlines,
+and every trigger is evaluated at every time step. The bench now makes
+these changes, none of them in `rtl/`:
+
+| Change | Where | Gain |
 |---|---|---|
-| 35 to 38 | 250 to 344 | 2.9 to 4 us |
-| 17 to 25 | 46 to 62 | 16 to 22 us |
-| about 30 | 130 | 8 us |
+| Register frames wait on two events instead of on the counters | `tests/top/tb_top.sv` | 653 triggers down to 176 |
+| The SRAM buses are resolved once from the pads' outputs and enables and the chips' drive (`BB_SPLIT`, `LONG_RUN`) | `sim/prims/BB.v`, `sim/sram_model.sv`, `tb_top.sv` | no tristate resolution of 144 single-bit drivers |
+| Disabled PLL outputs do not toggle | `sim/prims/EHXPLLL.v` | no time steps for the two unused dividers of each PLL |
+| The chip's return trace (0.5 ns) is added to the testbench's return delay (1.2 ns) instead of being a delay of its own (`LONG_RUN`) | `tb_top.sv`, `sram_model.sv` | one time step per SRAM clock edge |
+| Block 0 has an image and the first trigger meets the end of the warm-up | `tb_full.sv` | 0.39 s of simulated time instead of 0.6 s |
 
-An earlier start with three simulation threads (`--threads 3`, load about
-25) had not reached 2 ms after 7 minutes, no faster than one thread. Its
-profile showed three quarters of the time spent in threads waiting for
-each other, because each time step carries little work, so the target uses
-one thread (`THREADS=1`). With one thread, about 27% of the profile is the
-scheduler and about 28% the tristate resolution of the two 72-bit SRAM
-data buses (`_vl_insert_WW` and the `sram_pins` input logic). Every clock of
-the design and the ADC bit clock (two edges per bit at 300 Mb/s) run at
-their own rates, which makes an estimated 2,000 time steps per simulated
-microsecond at either size.
+Every change takes effect only in this bench (`LONG_RUN=1`, `BB_SPLIT`
+defined), except the register frames, which behave the same way, and the
+PLL outputs, which stay low as before.
 
-## Length
+Every edge keeps the time it has in the top-level testbench. Two further
+cuts were tried on commit 95261da: the returned SRAM clock moved onto the
+chips' clock edges (3.125 ns after the chip's clock instead of 1.7 ns, a
+read still captured inside the data's valid time) and the ADC's edges put
+at exact times, every third on the 5 ns grid of the processing clock. They
+gained nothing measurable at full size, 26.4 against 26.9 wall seconds per
+simulated millisecond side by side in the lead-in, so they were taken out
+again and the board timing stays that of the top-level scenarios. Once the
+triggers are gone, most of the time is spent evaluating the design at its
+clock edges (about 53% of the profile at full size), not in the number of
+time steps.
 
-At the reduced size the first block starts about two block periods after
-the capture is enabled (the void of block 0 is seen at 826 us). At full
-size the run therefore needs about 205 ms before block 0, 102.4 ms for
-block 0 (voided, since it has no geometry), 307 ms for the three image
-blocks and 92 ms to process the last one, about 0.71 s of simulated time.
-At 20 us a second that is about 10 hours, far past the 2.5 hours allowed
-for it. Loading the geometry through a backdoor would not shorten it,
-because the SPI load takes 21 ms inside a block and is not on the path.
-With two image blocks (`tests/full/run --blocks 2`) the run ends one block
-period earlier, at about 0.6 s (8 hours).
+## Checkpoints
+
+A run cannot be saved and resumed. Verilator 5.046 refuses `--savable`
+together with `--timing` ("Unsupported: --timing and --savable not
+supported together"), and the bench needs `--timing` for its delays,
+events and the clock and ADC models. A bench without `--timing` would need
+every board model and the whole register and datagram side of `tb_top.sv`
+rewritten as clocked logic or in C++, which is not done. A full-size run
+must therefore finish within one session.
 
 ## Result at the reduced size
 
-The same bench at the reduced size (`tests/full/run --config reduced`,
-images from block 4, three image blocks) ended with `29 passed, 0 failed`
-on the bench of commit c798ecf, in 24.4 minutes on the loaded machine. The
-bench of 0d24db1, which held only two blocks to the rate checks, gave the
-same figures.
+`tests/full/run --config reduced` (images from block 4, three image blocks)
+ended with `30 passed, 0 failed` in 2.2 minutes on the bench of commit
+FINAL_COMMIT, beside other work (load average 6 to 14 on 15 cores). The bench
+of commit c798ecf took 24.4 minutes for the same run. Every image byte of
+blocks 4 to 6 matched the model on both channels.
 
+    PASS first arm point as predicted: predicted 497.700 us, taken 497.790 us, tolerance 1.600 us
     PASS sweeps every 6.4 us: 192 sweeps, mean interval 6.4013 us, worst single interval off by 0.010 us
     PASS no capture overrun: 0 short sweeps, 0 capture faults, 0 passes aborted
-    PASS block processing within 90% of the block period: 3 blocks, ms: 0.304 0.304 0.303, limit 0.369 ms
-    PASS bank efficiency of pass 1:  93.43% (16384 accesses) 93.43% (16384 accesses) 93.46% (16384 accesses), target 85%
-    PASS bank efficiency of pass 2:  91.80% (16384 accesses) 91.80% (16384 accesses) 91.80% (16384 accesses), target 85%
+    PASS block processing within 90% of the block period: 3 blocks, ms: 0.305 0.305 0.305, limit 0.369 ms
+    PASS bank efficiency of pass 1:  93.31% (16384 accesses) 93.33% (16384 accesses) 93.32% (16384 accesses), target 85%
+    PASS bank efficiency of pass 2:  91.74% (16384 accesses) 91.70% (16384 accesses) 91.74% (16384 accesses), target 85%
 
-Every image byte of blocks 4 to 6 matched the model on both channels. The
-mean sweep interval is 0.02% long because the ADC model rounds its half bit
-of 1.6667 ns to the 1 ps precision, which the 0.1% tolerance allows. The
-first version of the sweep check held the mean to 10 ppm and failed on
-exactly this, which is why the tolerance is now 0.1%.
+The processing time and the efficiencies differ from the earlier bench's
+(0.304 ms, 93.43% and 91.80%) in the last digit, because the first trigger
+moved and with it the phase of the ADC against the other clocks. The mean
+sweep interval is 0.02% long because the ADC model rounds its half bit of
+1.6667 ns to the 1 ps precision, which the 0.1% tolerance allows.
 
 Each plant moves one target out of reach, and its check fails while every
-other passes (bench of 0d24db1):
+other passes (bench of FINAL_COMMIT):
 
 | Command | Result |
 |---|---|
-| `tests/full/run --config reduced --no-build --plant process` | `28 passed, 1 failed`, processing time 0.304 ms against a limit of 0.041 ms |
-| `tests/full/run --config reduced --no-build --plant efficiency` | `27 passed, 2 failed`, both passes below a target of 100% |
+| `tests/full/run --config reduced --no-build --plant process` | `29 passed, 1 failed`, processing time 0.305 ms against a limit of 0.041 ms |
+| `tests/full/run --config reduced --no-build --plant efficiency` | `28 passed, 2 failed`, both passes below a target of 100% |
+| `tests/full/run --config reduced --no-build --plant arm` | `29 passed, 1 failed`, arm point taken 90 ns after the prediction against a tolerance of 0 |
 
-At the reduced size a block is 409.6 us, pass 1 and 2 take 0.110 and
-0.112 ms and pass 3 0.082 ms, 74% of the block in all.
+The top-level `basic` scenario with the default parameters, which the
+changes to `tb_top.sv` and the models must leave as they were, still ends
+with `25 passed, 0 failed` (`tests/top/run basic`).
 
 ## Result at full size
 
-Not run to the end. The rates at full size therefore remain unshown at the
-top level. The bus efficiency at full size is known only from the SRAM unit
-test (94.1% and 94.0% in passes 1 and 2, `doc/units/sram.rst`).
+Not finished yet; see the status below.
