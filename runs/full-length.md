@@ -108,7 +108,7 @@ must therefore finish within one session.
 
 `tests/full/run --config reduced` (images from block 4, three image blocks)
 ended with `30 passed, 0 failed` in 2.2 minutes on the bench of commit
-FINAL_COMMIT, beside other work (load average 6 to 14 on 15 cores). The bench
+9cba1c2, beside other work (load average 6 to 14 on 15 cores). The bench
 of commit c798ecf took 24.4 minutes for the same run. Every image byte of
 blocks 4 to 6 matched the model on both channels.
 
@@ -126,7 +126,7 @@ sweep interval is 0.02% long because the ADC model rounds its half bit of
 1.6667 ns to the 1 ps precision, which the 0.1% tolerance allows.
 
 Each plant moves one target out of reach, and its check fails while every
-other passes (bench of FINAL_COMMIT):
+other passes (bench of 9cba1c2):
 
 | Command | Result |
 |---|---|
