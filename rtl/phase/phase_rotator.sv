@@ -99,7 +99,7 @@ module phase_rotator
   logic              next_valid, consume;
   line_coef_t        next_coef;
 
-  logic [FIFO_LOG2:0] held, held_next;
+  logic [FIFO_LOG2:0] held;
   logic [1:0]         retire;
 
   assign a_go        = a_valid && (!a_wait || next_valid);
@@ -251,23 +251,27 @@ module phase_rotator
 
   // Count entries between the input and the FIFO head
   // in_ready is the registered form of room in the FIFO and a free stage A,
-  // formed from the next state of both. The room test is made for both
-  // values of in_fire ahead of it, because in_fire arrives late.
+  // formed from the next state of both. The count takes each accepted
+  // sample a clock late through fired, so that in_fire, which comes from the
+  // sample source, enters no carry chain and only selects between the two
+  // room tests at the end. Taking it into the count placed in_fire beside
+  // the counter, far from stage A, and the handshake missed 100 MHz.
   localparam logic [FIFO_LOG2:0] DEPTH = (FIFO_LOG2+1)'(2**FIFO_LOG2);
 
   logic [FIFO_LOG2:0] held_kept;
-  logic               room_next;
+  logic               fired, room_next;
 
-  assign held_kept = held - (FIFO_LOG2+1)'(retire);
-  assign held_next = held_kept + (FIFO_LOG2+1)'(in_fire);
+  assign held_kept = held + (FIFO_LOG2+1)'(fired) - (FIFO_LOG2+1)'(retire);
   assign room_next = in_fire ? held_kept < DEPTH - 1'b1 : held_kept < DEPTH;
 
   always_ff @(posedge clk)
     if (rst) begin
       held     <= '0;
+      fired    <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      held     <= held_next;
+      held     <= held_kept;
+      fired    <= in_fire;
       in_ready <= room_next && (!a_wait_next || next_valid_next);
     end
 
