@@ -138,6 +138,13 @@ the credit count, stage A and the holding register, so the handshakes are
 the same on every clock as with the condition formed from the present
 state.
 
+The credit count (``held``) takes each accepted sample one clock late, from
+the ``fired`` flop, and the room test adds it back. The count that
+``in_ready`` is formed from is therefore the same as if the sample were
+counted on its own clock, but ``in_fire``, which comes from the sample
+source, enters no carry chain. It only selects between two finished
+comparisons and sets the next state of stage A.
+
 Abort and reset
 ~~~~~~~~~~~~~~~
 
@@ -333,6 +340,41 @@ LUT4 and 242 FF, because a consumer takes at most one word every second
 clock and needs no skid register. The top level has two forks, so it saves
 232 LUT4. ``stream_register`` at 53 bits takes 65 LUT4 and 109 FF. These
 counts come from ``synth_ecp5 -nowidelut`` on the module alone.
+
+Late credit count
+^^^^^^^^^^^^^^^^^
+
+On the eighth full-design run (``runs/pnr-08-full-design.md``) the worst
+processing path of seed 4 ran from the range unit's reorder buffer through the
+RVP rotator's ``in_fire`` into the adder of the credit count and back to the
+``in_ready`` flop (1.65 ns of logic, 8.85 ns of routing). Because ``in_fire``
+was an input of that adder, its LUT was placed beside the counter, about 40
+columns from stage A and the ready flops, and the path crossed that distance
+twice. Seed 1's worst path (9.9 ns) has the same form in the phase B rotator of
+a Doppler chain and ends in ``coef_ready``::
+
+   Info:    routing  3.18  5.42 Net u_range.rvp.in_fire_LUT4_Z_D[2] (72,2) -> (30,33)
+   Info:    routing  2.52  8.11 Net u_range.rvp.held_next_CCU2C_S1_2_B1_CCU2C_S1_COUT_CCU2C_CIN_S1[2] (30,33) -> (48,3)
+   Info:      setup  0.00  10.51 Source u_range.rvp.in_ready_TRELLIS_FF_Q.DI
+
+The count now takes ``in_fire`` a clock late (see "Latency and throughput").
+The latency, the throughput and every handshake are unchanged, so no user of
+the rotator needs a change. The figures below come from
+``SEED=n tests/unit/phase/ooc phase_rotator`` (one channel), before at commit
+e15047b and after at commit 3c0a7d7.
+
+======== ===== ===== ===== ============ ==========================
+Design   LUT4  CCU2C FF    TRELLIS_COMB Fmax (MHz), seeds 1 and 2
+======== ===== ===== ===== ============ ==========================
+before   260   698   2,639 1,950        193.8, 177.0
+after    262   695   2,640 1,942        178.2, 195.5
+======== ===== ===== ===== ============ ==========================
+
+Seed 1 now ends in the credit count itself, from ``fired`` through the
+count's adder and the room comparison into ``in_ready`` (2.18 ns of logic,
+3.43 ns of routing), a path that starts and ends in the rotator's own flops.
+Seed 2 is limited by the clock-to-output time of the output FIFO's block
+RAM (4.26 ns). ``tests/unit/phase/run`` passes at 3c0a7d7 (39 passed).
 
 Not done
 ~~~~~~~~
