@@ -28,15 +28,6 @@ module fft_fifo #(
   logic [DEPTH_LOG2-1:0] head, tail;
   logic                  occupied, pop, write;
 
-  // Step the level by selecting a finished increment or decrement, so that
-  // pop and write, which come from the reader's ready and the writer's push,
-  // enter no carry chain. As an adder input they placed its cells far from
-  // the head and limited the range unit out of context.
-  logic [DEPTH_LOG2:0] level_up, level_down;
-
-  assign level_up   = level + 1'b1;
-  assign level_down = level - 1'b1;
-
   assign occupied  = level != '0;
   assign out_valid = occupied && live[head];
   assign out_data  = data[head];
@@ -61,8 +52,7 @@ module fft_fifo #(
     end else begin
       if (pop) head <= head + 1'b1;
       if (write) tail <= tail + 1'b1;
-      if (write && !pop) level <= level_up;
-      if (pop && !write) level <= level_down;
+      level <= level + (DEPTH_LOG2+1)'(write) - (DEPTH_LOG2+1)'(pop);
 
       // mark entries of an aborted block
       for (int i = 0; i < DEPTH; i++)
