@@ -526,6 +526,8 @@ Configuration        Commit  LUT4  CCU2C FF     DP16KD MULT LUT-eq TRELLIS_COMB 
 ``range_unit``       82fd7d4 5,916 2,913 10,229 42     32   12,026 12,696       158.8, 150.1, 157.2
 ``range_unit``       65c12e4 5,909 2,913 11,039 42     32   12,019 12,689       154.3, 160.8, 147.7
 ``range_unit``       69b2136 5,917 2,913 11,039 42     32   12,027 12,697       151.4, 136.0, not run
+``range_unit``       e15047b 5,873 2,913 11,043 44     32   11,927 12,485       159.1, 159.2, not run
+``range_unit``       3c0a7d7 5,881 2,910 11,044 44     32   11,929 12,485       130.7, 160.7, not run
 ``fft_sdf`` 2,048    689faa1 2,229 1,097 3,620  17     16   4,521  5,195        145.2, 159.9, 159.8
 ``fft_sdf`` 2,048    065ff8b 2,229 1,097 3,657  17     16   4,521  5,195        159.0, 157.6, 156.8
 ``fft_sdf`` 2,048    65c12e4 2,233 1,097 4,064  17     16   4,525  4,743        150.6, 162.8, 164.5
@@ -627,6 +629,29 @@ half (1.29 ns of logic, 6.06 ns of routing)::
    Info:    routing  2.05  5.81 Net h_held_LUT4_C_D_LUT4_D_Z[3] (68,37) -> (82,15)
    Info:    routing  1.36  7.35 Net take_h (82,15) -> (73,29)
    Info:                          Sink h_held_TRELLIS_FF_Q.CE
+
+From 167494b the rotator's output FIFO lies in block RAM, which adds two
+``DP16KD`` to the unit. At e15047b, the first placement with it, seeds 1 and 2
+end in halving butterflies of the forward transform (about 2.55 ns of logic
+and 3.7 ns of routing). At 3c0a7d7 the rotator's credit count takes
+``in_fire`` a clock late (``doc/units/phase.rst``, "Late credit count"). Seed 2
+then gives 160.7 MHz, and seed 1 misses the margin at 130.7 MHz on a path that
+does not touch the rotator. It runs from the forward transform's output FIFO
+head through the pop decision into the adder of the FIFO level, whose carry
+cells were placed 26 columns away (2.03 ns of logic, 5.61 ns of routing)::
+
+   Info:   clk-to-q  0.40  0.40 Source fft_forward.out_fifo.head_TRELLIS_FF_Q.Q
+   Info:    routing  2.20  6.79 Net fft_forward.out_fifo.level_TRELLIS_FF_Q_DI_CCU2C_S1_B1 (69,72) -> (95,63)
+   Info:      setup  0.00  7.65 Source fft_forward.out_fifo.level_TRELLIS_FF_Q_4.DI
+
+Stepping the level by a selected increment or decrement keeps pop out of the
+carry chain, and with it seed 1 reached 162.4 MHz (commit b67869e). The same
+change altered the order of Yosys's optimization across the transform, and
+the overflow hold logic of every butterfly mapped to about twice as many LUT4
+(75 to 141 in stage 7). The 2,048-point transform alone grew from 2,233 to
+2,842 LUT4 and the range unit from 5,881 to 6,520, so the change was
+withdrawn at 8e848e7 and the FIFO level is unchanged. ``tests/unit/engines/run``
+(51 passed) and the top-level ``basic`` scenario (25 passed) pass at 3c0a7d7.
 
 The transforms alone were placed again at 65c12e4 only. The 1,024-point
 transform rises from 141.2, 143.1 and 140.7 MHz at 065ff8b to 160.6, 162.5
