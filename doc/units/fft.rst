@@ -527,7 +527,7 @@ Configuration        Commit  LUT4  CCU2C FF     DP16KD MULT LUT-eq TRELLIS_COMB 
 ``range_unit``       65c12e4 5,909 2,913 11,039 42     32   12,019 12,689       154.3, 160.8, 147.7
 ``range_unit``       69b2136 5,917 2,913 11,039 42     32   12,027 12,697       151.4, 136.0, not run
 ``range_unit``       e15047b 5,873 2,913 11,043 44     32   11,927 12,485       159.1, 159.2, not run
-``range_unit``       3c0a7d7 5,881 2,910 11,044 44     32   11,929 12,485       130.7, 160.7, not run
+``range_unit``       3c0a7d7 5,881 2,910 11,044 44     32   11,929 12,485       130.7, 160.7, 149.1
 ``fft_sdf`` 2,048    689faa1 2,229 1,097 3,620  17     16   4,521  5,195        145.2, 159.9, 159.8
 ``fft_sdf`` 2,048    065ff8b 2,229 1,097 3,657  17     16   4,521  5,195        159.0, 157.6, 156.8
 ``fft_sdf`` 2,048    65c12e4 2,233 1,097 4,064  17     16   4,525  4,743        150.6, 162.8, 164.5
@@ -635,7 +635,8 @@ From 167494b the rotator's output FIFO lies in block RAM, which adds two
 end in halving butterflies of the forward transform (about 2.55 ns of logic
 and 3.7 ns of routing). At 3c0a7d7 the rotator's credit count takes
 ``in_fire`` a clock late (``doc/units/phase.rst``, "Late credit count"). Seed 2
-then gives 160.7 MHz, and seed 1 misses the margin at 130.7 MHz on a path that
+then gives 160.7 MHz and seed 3 149.1 MHz, and seed 1 misses the margin at
+130.7 MHz on a path that
 does not touch the rotator. It runs from the forward transform's output FIFO
 head through the pop decision into the adder of the FIFO level, whose carry
 cells were placed 26 columns away (2.03 ns of logic, 5.61 ns of routing)::

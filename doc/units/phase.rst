@@ -363,18 +363,33 @@ the rotator needs a change. The figures below come from
 ``SEED=n tests/unit/phase/ooc phase_rotator`` (one channel), before at commit
 e15047b and after at commit 3c0a7d7.
 
-======== ===== ===== ===== ============ ==========================
-Design   LUT4  CCU2C FF    TRELLIS_COMB Fmax (MHz), seeds 1 and 2
-======== ===== ===== ===== ============ ==========================
-before   260   698   2,639 1,950        193.8, 177.0
-after    262   695   2,640 1,942        178.2, 195.5
-======== ===== ===== ===== ============ ==========================
+======== ====== ===== ===== ===== ============ ==========================
+CHANNELS Design LUT4  CCU2C FF    TRELLIS_COMB Fmax (MHz), seeds 1 and 2
+======== ====== ===== ===== ===== ============ ==========================
+1        before 260   698   2,639 1,950        193.8, 177.0
+1        after  262   695   2,640 1,942        178.2, 195.5
+2        before 253   698   2,639 1,943        192.4, 183.8
+2        after  265   695   2,640 1,945        183.9, 183.0
+======== ====== ===== ===== ===== ============ ==========================
+
+The two-channel rows, the form of the range unit's rotator, come from
+``SEED=n tests/unit/phase/ooc phase_rotator CHANNELS=2`` at the same two
+commits. Every figure is above 133 MHz.
 
 Seed 1 now ends in the credit count itself, from ``fired`` through the
 count's adder and the room comparison into ``in_ready`` (2.18 ns of logic,
 3.43 ns of routing), a path that starts and ends in the rotator's own flops.
 Seed 2 is limited by the clock-to-output time of the output FIFO's block
 RAM (4.26 ns). ``tests/unit/phase/run`` passes at 3c0a7d7 (39 passed).
+
+In the full-size netlist of ``tests/synth/run`` on the RTL of 3c0a7d7 (run at
+8e848e7, 10 passed) no carry cell lies within six LUTs after ``in_fire`` in
+any of the seven rotators. In the release netlist the first cell of the
+count's adder lies there in the range unit's rotator and in phase B of the
+channel 1 Doppler chain, the two that were checked. The packed design takes
+57,068 TRELLIS_COMB and 57,974 TRELLIS_FF, against 57,059 and 57,966 for the
+release netlist. The whole design has not been placed and routed with the
+change.
 
 Not done
 ~~~~~~~~
