@@ -165,29 +165,33 @@ module EHXPLLL #(
     end
   end
 
-  always begin
-    os2 = 1'b0;
-    wait (running && CLKOS2_ENABLE == "ENABLED");
-    os2_epoch = epoch;
-    #(first_edge(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
-    while (running && epoch == os2_epoch) begin
-      os2 = 1'b1;
-      #(vco_period * CLKOS2_DIV / 2.0);
+  if (CLKOS2_ENABLE == "ENABLED") begin : g_os2
+    always begin
       os2 = 1'b0;
-      #(vco_period * CLKOS2_DIV / 2.0);
+      wait (running);
+      os2_epoch = epoch;
+      #(first_edge(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
+      while (running && epoch == os2_epoch) begin
+        os2 = 1'b1;
+        #(vco_period * CLKOS2_DIV / 2.0);
+        os2 = 1'b0;
+        #(vco_period * CLKOS2_DIV / 2.0);
+      end
     end
   end
 
-  always begin
-    os3 = 1'b0;
-    wait (running && CLKOS3_ENABLE == "ENABLED");
-    os3_epoch = epoch;
-    #(first_edge(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
-    while (running && epoch == os3_epoch) begin
-      os3 = 1'b1;
-      #(vco_period * CLKOS3_DIV / 2.0);
+  if (CLKOS3_ENABLE == "ENABLED") begin : g_os3
+    always begin
       os3 = 1'b0;
-      #(vco_period * CLKOS3_DIV / 2.0);
+      wait (running);
+      os3_epoch = epoch;
+      #(first_edge(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
+      while (running && epoch == os3_epoch) begin
+        os3 = 1'b1;
+        #(vco_period * CLKOS3_DIV / 2.0);
+        os3 = 1'b0;
+        #(vco_period * CLKOS3_DIV / 2.0);
+      end
     end
   end
 
