@@ -220,6 +220,20 @@ module focuser_top
     .abort(capture_copy[C_BANK]), .abort_block(capture_block_copy[C_BANK])
   );
 
+  // Register the capture stream again beside the scheduler. Its bank choice
+  // reached the write queue enables straight from the range slice, across
+  // the die (9.7 ns on one seed of the eighth run).
+  logic    sched_valid, sched_ready;
+  cplx16_t sched_h, sched_v;
+  tag_t    sched_tag;
+
+  stream_slice #(.WIDTH(2*C16 + TW), .BLOCK_LSB(BL)) u_bank_slice (
+    .clk(clk_proc), .rst(rst_unit[U_SRAM]),
+    .in_valid(bank_valid), .in_ready(bank_ready), .in_data({bank_h, bank_v, bank_tag}),
+    .out_valid(sched_valid), .out_ready(sched_ready), .out_data({sched_h, sched_v, sched_tag}),
+    .abort(capture_copy[C_BANK]), .abort_block(capture_block_copy[C_BANK])
+  );
+
   // SRAM banks and transpose scheduler
   logic    rd_valid, rd_ready, wr_valid, wr_ready;
   cplx16_t rd_h, rd_v, wr_h, wr_v;
@@ -230,7 +244,7 @@ module focuser_top
 
   sram_subsys #(.RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2)) u_sram (
     .clk_proc, .rst_proc(rst_unit[U_SRAM]), .clk_sram, .rst_sram, .arst_sram(sram_arst),
-    .cap_valid(bank_valid), .cap_ready(bank_ready), .cap_h(bank_h), .cap_v(bank_v), .cap_tag(bank_tag),
+    .cap_valid(sched_valid), .cap_ready(sched_ready), .cap_h(sched_h), .cap_v(sched_v), .cap_tag(sched_tag),
     .cap_bank, .cap_accept, .cap_done, .cap_done_block,
     .pass_start, .pass_num, .pass_bank, .pass_block, .wrap_line, .pass_abort, .pass_done(sram_pass_done), .sram_ready,
     .rd_valid(sram_rd_valid), .rd_ready(sram_rd_ready), .rd_h(sram_rd_h), .rd_v(sram_rd_v), .rd_tag(sram_rd_tag),
