@@ -1,15 +1,19 @@
 # Lock the SRAM read capture and output stage flops beside their pads
 #
 # Run by nextpnr-ecp5 with --pre-place. Every flop named read_capture in a
-# g_dq scope is bound to the free fabric flop nearest the pad that drives it,
-# and every output stage flop of a bank to the free fabric flop nearest the
-# I/O cell it feeds. The output register of each capture FIFO group is bound
+# g_dq scope is bound to a free fabric flop that its pad reaches by the
+# shortest route, searched on the device's routing graph, and the run stops
+# if any pad reaches no free flop within CAPTURE_ROUTE_MAX_NS. Every output
+# stage flop of a bank is then bound to the free fabric flop nearest the I/O
+# cell it feeds. The output register of each capture FIFO group is bound
 # beside the pads of its group, which draws the group's distributed RAM there
 # too. A capture flop whose driver is not a placed pad, a stage flop that
 # feeds no placed I/O cell, or a FIFO group without its output register
 # stops the run, because an unlocked flop leaves the read budget or the
 # output path unbounded.
 
+import heapq
+import os
 import re
 
 CAPTURE = re.compile(r"g_dq\[(\d+)\]\.read_capture")
@@ -108,9 +112,87 @@ def bind(flops, group):
     return farthest
 
 
+# Search the routing graph from each capture pad for the flop inputs it
+# reaches soonest. The nearest flop by distance is often not one of them,
+# because the four pads of a left or right I/O site enter the fabric on
+# different rows, and routes to it detoured by up to 0.4 ns.
+ROUTE_MAX_NS = float(os.environ.get("CAPTURE_ROUTE_MAX_NS", "0.825"))
+SEARCH_TILES = 5
+
+
+def reachable(pad_bel):
+    px, py = bel_xy(pad_bel)
+    start = ctx.getBelPinWire(pad_bel, "O")
+    best = {str(start): (0.0, None)}
+    heap = [(0.0, str(start), start)]
+    done, flops = set(), {}
+    while heap:
+        delay, key, wire = heapq.heappop(heap)
+        if key in done:
+            continue
+        done.add(key)
+        for pin in ctx.getWireBelPins(wire):
+            if str(pin.pin) == "M" and ctx.getBelType(pin.bel) == "TRELLIS_FF":
+                flops.setdefault(str(pin.bel), (delay, key))
+        for pip in ctx.getPipsDownhill(wire):
+            sink = ctx.getPipDstWire(pip)
+            name = str(sink)
+            match = BEL_XY.match(name)
+            if match and (abs(int(match.group(1)) - px) > SEARCH_TILES or abs(int(match.group(2)) - py) > SEARCH_TILES):
+                continue
+            total = delay + ctx.getDelayNS(ctx.getPipDelay(pip).maxDelay())
+            if total <= ROUTE_MAX_NS and name not in done and total < best.get(name, (9e9,))[0]:
+                best[name] = (total, key)
+                heapq.heappush(heap, (total, name, sink))
+
+    # keep the wires of each flop's route, to keep routes of two pads apart
+    routes = {}
+    for bel, (delay, key) in flops.items():
+        wires = []
+        while key is not None:
+            wires.append(key)
+            key = best[key][1]
+        routes[bel] = (delay, wires)
+    return routes
+
+
+# Bind the capture flop with the slowest best route first. A flop is taken
+# only if its route shares no wire with an earlier capture route, so that
+# the router can give every pad its own shortest route.
+def bind_captures(flops, group):
+    options = {}
+    for name, cell, _ in flops:
+        driver = cell.ports["M"].net.driver.cell if "M" in cell.ports and cell.ports["M"].net else \
+            cell.ports["DI"].net.driver.cell
+        options[name] = (cell, sorted((delay, bel, wires) for bel, (delay, wires) in
+                                      reachable(str(driver.attrs["BEL"])).items()))
+    used_wires = set()
+    slowest = 0.0
+    while options:
+        picks = []
+        for name, (cell, routes) in options.items():
+            key = group + reset_of(cell)
+            found = next(((delay, bel, wires) for delay, bel, wires in routes
+                          if bel not in taken and tile_group.get(tile_of(bel), key) == key
+                          and not used_wires.intersection(wires)), None)
+            if found is None:
+                raise RuntimeError(f"place_capture: {name} reaches no free flop within {ROUTE_MAX_NS} ns of its pad")
+            picks.append((found[0], name, found))
+        delay, name, (_, bel, wires) = max(picks)
+        cell = options.pop(name)[0]
+        cell.setAttr("BEL", bel)
+        taken.add(bel)
+        tile_group[tile_of(bel)] = group + reset_of(cell)
+        used_wires.update(wires)
+        slowest = max(slowest, delay)
+    return slowest
+
+
 for bank in ("g_bank[0]", "g_bank[1]"):
-    moved = bind([f for f in captures if bank in f[0]], ("capture", bank))
-    print(f"place_capture: {bank} read capture flops locked, farthest {moved} tiles from its pad")
+    slowest = bind_captures([f for f in captures if bank in f[0]], ("capture", bank))
+    print(f"place_capture: {bank} read capture flops locked, slowest shortest route {slowest:.3f} ns "
+          f"(limit {ROUTE_MAX_NS} ns)")
+for bank in ("g_bank[0]", "g_bank[1]"):
     moved = bind([f for f in stages if bank in f[0]], ("stage", bank))
     print(f"place_capture: {bank} output stage flops locked, farthest {moved} tiles from its I/O cell")
 

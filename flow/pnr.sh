@@ -20,7 +20,7 @@ echo "placing and routing seed $SEED into $OUT_DIR"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$SYNTH_DIR/focuser_top.json" --lpf "$LPF" \
   --placer static --router "${ROUTER:-router1}" --seed "$SEED" "${floorplan[@]}" \
-  --pre-place flow/place_capture.py \
+  --pre-place flow/place_capture.py --pre-route flow/route_capture.py \
   --report "$OUT_DIR/report.json" --detailed-timing-report \
   --textcfg "$OUT_DIR/focuser.config" \
   --write "$OUT_DIR/routed.json" \
