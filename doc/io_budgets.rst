@@ -174,6 +174,13 @@ The row is met once the real insertion delay exceeds the slowest data route
 by 0.68 ns, or the skew between the two forwarded clocks is smaller than
 assumed.
 
+Since commit 8930135 each capture flop is bound where its pad reaches it
+soonest and its route is locked. On the pinned subsystem run
+(``PARTS=0 PINS=1 tests/unit/sram/ooc``, seeds 1 and 2) the slowest data route
+is then 0.747 ns on chip 0 and 0.722 ns on chip 1, which meets the row with
++0.10 ns of setup on chip 1 and +1.17 ns of hold. The summary row stays at
+the full-design figures until the full design is routed with this change.
+
 Compared with capture on the internal SRAM clock (a window of 0.25 ns more
 than the register needs, −0.1 ns setup margin in the SRAM unit document), the
 returned clock leaves 2.65 ns of room for ``S``.

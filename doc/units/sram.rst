@@ -82,9 +82,14 @@ data is captured on the falling edge of this returned clock, in one fabric
 flop per DQ pin (``g_dq[i].read_capture``), because an ECP5 I/O cell has one
 clock for its input, output and enable registers and the output side needs the
 SRAM clock. ``flow/place_capture.py`` is a nextpnr pre-place
-script that binds each of these flops to the free fabric flop nearest the pad
-that drives it, and stops the run if any is not driven by a placed pad. It
-also binds every output stage flop of ``sram_pins`` (address, CE#, WE#, write
+script that binds each of these flops where its pad reaches it soonest. It
+searches the routing graph from every pad, binds the pad with the slowest
+best route first, and gives no two pads a route through the same wire. The
+capture flops are bound before any other flop, and the run stops if a flop is
+not driven by a placed pad or its pad reaches no free flop within 0.825 ns.
+``flow/route_capture.py``, a pre-route script, then locks each of those
+routes, so the router cannot lengthen them. The script also binds every
+output stage flop of ``sram_pins`` (address, CE#, WE#, write
 data and output enable) beside the I/O cell it feeds, so that the last fabric
 hop to each pad is a few tiles long and the controller is drawn towards its
 pins. Last, it binds the output register of each capture FIFO group (see
@@ -397,7 +402,7 @@ SRAM input setup / hold (a)                                1.4 / 0.4
 SRAM clock to data valid, t_CO (a)                                   3.0
 SRAM output hold, t_DOH (a)                                1.0
 Fabric flop setup / hold (a)                               0.3 / 0.3
-Pad to capture flop after the input buffer, t_PAD, routed  0.35      1.33
+Pad to capture flop after the input buffer, t_PAD, routed  0.35      0.75
 Returned clock insertion after the input buffer, t_INS (a) 1.5       2.5
 ========================================================== ========= =========
 
@@ -405,8 +410,9 @@ Both t_PAD and t_INS are counted from the output of the pad's input buffer.
 The data pins and the returned clocks are all LVCMOS25, whose buffer takes
 0.83 to 0.88 ns in the Trellis speed grade 8 tables, so it drops out of the
 read budget. t_PAD is nextpnr's routed delay from that buffer to each capture
-flop, over both banks and the four seeds of the eighth full-design run (see
-Reads). Of t_INS, nextpnr routes the path from the clock pad to its global
+flop, over both banks of the pinned run on seeds 1 and 2 at commit 8930135
+(see Reads). The eighth full-design run, placed before that change, routed
+up to 1.33 ns. Of t_INS, nextpnr routes the path from the clock pad to its global
 buffer (0.25 ns) and the leaf from the row buffer to the flop (0.12 to
 0.13 ns), the same on every seed. The global buffer, the spine and the row
 buffers have no delay in nextpnr's model, so t_INS stays assumed as a whole.
@@ -441,10 +447,14 @@ returned clock. Its window therefore shrinks by 0.4 ns at each end, to d from
 0.675 to 3.325 ns. With t_INS assumed, d lies between 1.5 − t_PAD,max and
 2.5 − t_PAD,min.
 
-The routed t_PAD of each chip comes from ``make signoff`` on the eighth
-full-design run (netlist of commit 44dcd76), which lists it per returned clock
-and chip in ``cdc_routed.txt``. The figures below are the worse bank of each
-chip, with the margins that follow from the assumed t_INS.
+The limit on t_PAD therefore follows from the least t_INS. Chip 0 closes
+setup for t_PAD up to 1.5 − 0.275 = 1.225 ns and chip 1 up to
+1.5 − 0.675 = 0.825 ns. Hold closes for any t_PAD,min above zero.
+
+On the eighth full-design run (netlist of commit 44dcd76, ``make signoff``,
+``cdc_routed.txt``) chip 1 missed setup on every seed. The worse bank of each
+chip gave the figures below, with the margins that follow from the assumed
+t_INS.
 
 ====== ============= ============= ============= =============
 Seed   t_PAD chip 0  t_PAD chip 1  Setup, chip   Hold, chip
@@ -456,19 +466,62 @@ Seed   t_PAD chip 0  t_PAD chip 1  Setup, chip   Hold, chip
 4      0.53 to 1.01  0.35 to 1.17  +0.21 / −0.35 +1.75 / +1.17
 ====== ============= ============= ============= =============
 
-Chip 0 meets setup on every seed, by 0.15 ns at least, and both chips meet
-hold by more than 1.1 ns. Chip 1 misses setup on every seed, by 0.48 ns on
-the shipping seed 2, whose slowest chip 1 pin is bank B's ``g_dq[49]``
-(1.30 ns from its buffer). ``place_capture.py`` binds every capture flop to
-the free flop nearest its pad, yet some chip 1 routes are longer than any of
-chip 0's. Without the 0.4 ns clock skew chip 1 would still miss by 0.08 and
-0.11 ns on seeds 2 and 3. The budget then needs a returned clock that leads
-the data by at least 0.675 ns at chip 1, that is a real t_INS of at least
-t_PAD,max + 0.675 ns (2.0 ns on seed 3), or a smaller skew between the
-forwarded clocks. Capture on the rising edge does not help, because the hold
-side has only 1.17 ns to give and would lose T/2. Before the returned clock,
-the round trip carried the whole 2 ns spread of the FPGA output delay, and the
-budget closed at −0.1 ns.
+Two things made these routes long. First, the flop nearest a pad by tile
+distance is often not one that the pad's input wire reaches directly. The
+four pads of a left or right I/O site enter the fabric on different rows and
+the top pads two rows down, so ``X0/Y44/PIOD`` reaches a flop in
+``X3/Y45`` in 0.714 ns but the nearest one, in ``X2/Y44``, in 0.803 ns at
+best. The old binding put all four pads of a site into the tile of the pad's
+own row, where they competed for its inputs. Second, nothing times a route
+from a pad to its capture flop, so the router lengthens it freely. With the
+shortest-route binding alone, the pad ``X6/Y0/PIOA`` routed 0.972 ns to a flop
+it reaches in 0.729 ns.
+
+Since commit 8930135 both are fixed, and every pad's shortest route is at
+most 0.729 ns (top pads) on the graph. The limit that ``place_capture.py``
+applies is set by ``CAPTURE_ROUTE_MAX_NS``, and at 0.7 ns the script stops
+on bank A's ``g_dq[9]``, a top pad. ``tests/unit/sram/capture_pads.py``
+runs after routing in ``PINS=1 tests/unit/sram/ooc``, lists every capture
+flop's t_PAD with the routing walk of ``flow/cdc_routed.py`` and fails the
+run if the slowest flop of a chip exceeds its limit. The table gives the
+slowest flop of each bank and chip on the pinned run. The first rows come
+from commit 8745ea9 with only the measurement added, and the
+``ROUTE_CAPTURE=0`` row (commit 8930135) binds the flops by the new rule but
+leaves their routes to the router.
+
+========================== ==== ======= ======= ======= ======= ========
+Run, ``PARTS=0 PINS=1``    Seed A, chip A, chip B, chip B, chip Result
+                                0 (ns)  1 (ns)  0 (ns)  1 (ns)
+========================== ==== ======= ======= ======= ======= ========
+commit 8745ea9             1    0.999   1.178   0.834   0.941   fails
+commit 8745ea9             2    0.926   1.164   0.977   0.925   fails
+``ROUTE_CAPTURE=0``        1    0.972   0.858   0.972   0.786   fails
+commit 8930135             1    0.747   0.721   0.747   0.722   passes
+commit 8930135             2    0.747   0.721   0.747   0.722   passes
+========================== ==== ======= ======= ======= ======= ========
+
+The fastest flop of every chip stays at 0.35 ns (0.62 ns on bank B chip 0)
+on the fast corner. At commit 8930135 the read setup margin is then +0.48 ns
+on chip 0 and +0.10 ns on chip 1 on both seeds, and hold +1.57 and +1.17 ns.
+These are pinned runs. The full design has not been routed with this
+placement, and its own t_PAD must be read from ``cdc_routed.txt`` of the next
+run. Chip 1's 0.10 ns still rests on the assumed t_INS of 1.5 ns and the
+assumed 0.4 ns skew between the forwarded clocks. If the real insertion
+delay is shorter than 1.4 ns, chip 1 needs one of these:
+
+* A second returned clock per bank, from chip 1's clock trace, for chip 1's
+  capture flops. Its window then loses the skew term at both ends and the
+  t_PAD limit rises to 1.225 ns, as for chip 0, but it needs one more
+  ``PCLKT`` pin per bank and a board trace.
+* A ``DELAYG`` on the returned clock input, which moves the capture point
+  later and trades chip 1's hold margin (1.17 ns) for setup. Whether the
+  delayed clock still reaches its global buffer on the dedicated path is not
+  checked, and a fabric route there would add delay of its own.
+* A smaller skew figure between the two forwarded clocks of a bank, from
+  the data sheet. Each 0.1 ns less gives chip 1 0.1 ns of setup margin.
+
+A ``DELAYG`` on the data pins only helps hold, which has margin already, and
+capture on the rising edge costs T/2 on the hold side.
 
 The capture FIFO adds no budget of its own. The capture flop feeds the
 distributed RAM one returned cycle later, a path that nextpnr times in the
@@ -707,7 +760,8 @@ processing ports driven by a shift register, and the capture, output stage
 and capture FIFO output flops locked by ``place_capture.py``. The internal
 clocks, reset and probe take free sites. ``SEED`` sets nextpnr's seed (1 by
 default). Every SRAM pin packs into IOLOGIC (124 IOLOGIC, 72 SIOLOGIC), and
-all 144 capture flops are locked, the farthest two tiles from its pad.
+all 144 capture flops are locked where their pads reach them soonest,
+with their routes (see Reads).
 
 ========================================= ======= ========== ========== ==========
 Run on the pins, MHz                      SRAM    processing returned A returned B
@@ -723,6 +777,8 @@ commit 44dcd76 RTL, seed 2                205.7   156.7      351.3      382.9
 commit 6b2dee5, seed 1                    228.7   160.6      340.7      414.8
 commit 6b2dee5, seed 2                    244.0   159.2      290.3      412.9
 commit 6b2dee5, seed 3                    243.1   160.7      296.0      424.3
+commit 8930135, seed 1                    231.9   156.6      292.7      410.7
+commit 8930135, seed 2                    226.7   160.3      364.0      412.4
 ========================================= ======= ========== ========== ==========
 
 Up to commit 20f74e0 the run did not keep the copied flops, so synthesis
@@ -788,6 +844,14 @@ flop (4.10 ns, seed 2) and the read flags through the ``in_flight`` OR into
 the enable of ``flushing`` (four LUTs, 4.11 ns, seed 3). Each run is
 ``PARTS=0 PINS=1 SEED=n tests/unit/sram/ooc``.
 
+At commit 8930135 the capture flops and their routes are locked first, the
+output stage flops then lie up to four tiles from their I/O cells and the
+FIFO output registers up to five from their groups' middles (three and four
+before). Seed 1 gains 3.2 MHz on the SRAM clock and seed 2 loses 17.3 MHz, to
+226.7 MHz, limited by a bank's ``hold`` flop through the write queue's
+``fetch`` into its read pointer logic (five LUTs, 4.41 ns), away from the pin
+run. Both still meet 213 MHz. Seed 3 was not run.
+
 The re-encoded choice, the one-hot read flag select and the pattern compare
 were checked against the bank of commit 44dcd76 with a Yosys miter and a
 bounded proof (``sat -seq 28``) at ``DELAY_MAX`` 2 and ``RUN_LEN`` 4, 2 and
@@ -846,8 +910,14 @@ What is not done
   queue's full flag in five. Neither limits the pinned runs.
 * The returned clock's delay through its global buffer, spine and row
   buffers has no figure in nextpnr, so t_INS is assumed in the read budget.
-  With it, chip 1 misses read setup on every seed of the eighth run, by up to
-  0.51 ns, and chip 0 meets it by 0.15 ns at least.
+  With it, chip 1 missed read setup on every seed of the eighth run, by up to
+  0.51 ns. The pinned run at commit 8930135 meets it by 0.10 ns, but the full
+  design has not been routed with the new capture placement.
+* ``route_capture.py`` locks the capture routes before the global clocks are
+  routed. Its routes use no global wire in the pinned runs, but a route that
+  blocks a clock would only show as a routing failure. The tiles beside the
+  capture flops are not reserved, so the placer may still put other logic
+  there.
 * The reset crossings into the returned domain and into each bank are
   ``reset_sync`` stages, which the routed check does not bound.
 * The output stage flops and the DQ enable pin flops rely on their
