@@ -115,7 +115,7 @@ def bind(flops, group):
 # Search the routing graph from each capture pad for the flop inputs it
 # reaches soonest. The nearest flop by distance is often not one of them,
 # because the four pads of a left or right I/O site enter the fabric on
-# different rows, and routes to it detoured by up to 0.4 ns.
+# different rows, and bound to it, a chip 1 pad routed 1.18 ns.
 ROUTE_MAX_NS = float(os.environ.get("CAPTURE_ROUTE_MAX_NS", "0.825"))
 SEARCH_TILES = 5
 
