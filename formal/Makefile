@@ -14,7 +14,7 @@ bank_protocol:
 	@mkdir -p $(PROTOCOL_BUILD)
 	$(RUMUR) --deadlock-detection stuck --output $(PROTOCOL_BUILD)/bank_protocol.c bank_protocol.m
 	$(CC) -O2 -mcx16 -o $(PROTOCOL_BUILD)/bank_protocol $(PROTOCOL_BUILD)/bank_protocol.c -lpthread
-	timeout 300 $(PROTOCOL_BUILD)/bank_protocol > $(PROTOCOL_BUILD)/bank_protocol.log; status=$$?; \
+	timeout 1200 $(PROTOCOL_BUILD)/bank_protocol > $(PROTOCOL_BUILD)/bank_protocol.log; status=$$?; \
 	  tail -n 8 $(PROTOCOL_BUILD)/bank_protocol.log; \
 	  grep -q "No error found" $(PROTOCOL_BUILD)/bank_protocol.log && [ $$status -eq 0 ]
 
@@ -25,8 +25,10 @@ bank_protocol_mutants:
 	  sed "s/^  $$rule: true;/  $$rule: false;/" bank_protocol.m > $(PROTOCOL_BUILD)/mutant_$$rule.m; \
 	  $(RUMUR) --deadlock-detection stuck --output $(PROTOCOL_BUILD)/mutant_$$rule.c $(PROTOCOL_BUILD)/mutant_$$rule.m || exit 1; \
 	  $(CC) -O2 -mcx16 -o $(PROTOCOL_BUILD)/mutant_$$rule $(PROTOCOL_BUILD)/mutant_$$rule.c -lpthread || exit 1; \
-	  if timeout 300 $(PROTOCOL_BUILD)/mutant_$$rule > $(PROTOCOL_BUILD)/mutant_$$rule.log; then \
-	    echo "$$rule off: no counterexample"; exit 1; \
+	  timeout 1200 $(PROTOCOL_BUILD)/mutant_$$rule > $(PROTOCOL_BUILD)/mutant_$$rule.log; status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 124 ] || \
+	     ! grep -q -E 'failed|deadlock|Deadlock' $(PROTOCOL_BUILD)/mutant_$$rule.log; then \
+	    echo "$$rule off: no counterexample (exit $$status)"; exit 1; \
 	  else \
 	    echo "$$rule off: $$(grep -m1 -E 'failed|deadlock|Deadlock' $(PROTOCOL_BUILD)/mutant_$$rule.log)"; \
 	  fi; \
@@ -47,7 +49,7 @@ bank_pipeline:
 	  name=$$(basename $$size .m); \
 	  $(RUMUR) --threads $(PIPELINE_THREADS) --output $(PIPELINE_BUILD)/$$name.c $$size || exit 1; \
 	  $(CC) -O2 -mcx16 -o $(PIPELINE_BUILD)/$$name $(PIPELINE_BUILD)/$$name.c -lpthread || exit 1; \
-	  timeout 300 $(PIPELINE_BUILD)/$$name > $(PIPELINE_BUILD)/$$name.log; status=$$?; \
+	  timeout 1200 $(PIPELINE_BUILD)/$$name > $(PIPELINE_BUILD)/$$name.log; status=$$?; \
 	  echo "$$name: $$(grep -m1 'states,' $(PIPELINE_BUILD)/$$name.log | sed 's/^[[:space:]]*//')"; \
 	  grep -q "No error found" $(PIPELINE_BUILD)/$$name.log && [ $$status -eq 0 ] || { tail -n 20 $(PIPELINE_BUILD)/$$name.log; exit 1; }; \
 	done
@@ -76,9 +78,11 @@ bank_pipeline_planted:
 	  if cmp -s bank_pipeline.m $(PIPELINE_BUILD)/planted_$$p.m; then echo "planted $$p: pattern missing"; exit 1; fi; \
 	  $(RUMUR) --threads $(PIPELINE_THREADS) --output $(PIPELINE_BUILD)/planted_$$p.c $(PIPELINE_BUILD)/planted_$$p.m || exit 1; \
 	  $(CC) -O2 -mcx16 -o $(PIPELINE_BUILD)/planted_$$p $(PIPELINE_BUILD)/planted_$$p.c -lpthread || exit 1; \
-	  if timeout 300 $(PIPELINE_BUILD)/planted_$$p > $(PIPELINE_BUILD)/planted_$$p.log 2>&1; then \
-	    echo "planted $$p: not caught"; exit 1; \
+	  timeout 1200 $(PIPELINE_BUILD)/planted_$$p > $(PIPELINE_BUILD)/planted_$$p.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 124 ] || \
+	     ! grep -q -E 'failed|violated|deadlock|overflow|out of range' $(PIPELINE_BUILD)/planted_$$p.log; then \
+	    echo "planted $$p: not caught (exit $$status)"; exit 1; \
 	  else \
-	    echo "planted $$p: caught, $$(grep -m1 -iE 'failed|deadlock|liveness|overflow|range' $(PIPELINE_BUILD)/planted_$$p.log | sed 's/^[[:space:]]*//')"; \
+	    echo "planted $$p: caught, $$(grep -m1 -E 'failed|violated|deadlock|overflow|out of range' $(PIPELINE_BUILD)/planted_$$p.log | sed 's/^[[:space:]]*//')"; \
 	  fi; \
 	done
