@@ -16,7 +16,7 @@ Interface                    Clock      Setup    Hold     Status
 ADC lanes, ``DEL_VALUE`` 28  150 MHz    +0.67    +0.67    met
 ADC lanes, no delay          150 MHz    +1.37    −0.04    missed
 SRAM write, address, control 160 MHz    +1.2     +2.2     met
-SRAM read, returned clock    160 MHz    −0.51    +1.17    missed
+SRAM read, returned clock    160 MHz    +0.10    +1.17    met
 RGMII transmit               125 MHz    +0.5     +0.7     met
 SPI slave inputs             100 MHz    +0.5     +1.0     met
 SPI slave MISO at 20 MHz     100 MHz    +8                met
@@ -178,8 +178,11 @@ Since commit 8930135 each capture flop is bound where its pad reaches it
 soonest and its route is locked. On the pinned subsystem run
 (``PARTS=0 PINS=1 tests/unit/sram/ooc``, seeds 1 and 2) the slowest data route
 is then 0.747 ns on chip 0 and 0.722 ns on chip 1, which meets the row with
-+0.10 ns of setup on chip 1 and +1.17 ns of hold. The summary row stays at
-the full-design figures until the full design is routed with this change.
++0.10 ns of setup on chip 1 and +1.17 ns of hold. The ninth full-design run
+(netlist of commit f84bdae, flow of commit 1c285b7) routed the same delays on
+all four seeds, so the summary row gives these margins. They rest on the
+assumed insertion delay of at least 1.5 ns and the assumed 0.4 ns skew
+between the forwarded clocks.
 
 Compared with capture on the internal SRAM clock (a window of 0.25 ns more
 than the register needs, −0.1 ns setup margin in the SRAM unit document), the

@@ -503,9 +503,10 @@ commit 8930135             2    0.747   0.721   0.747   0.722   passes
 The fastest flop of every chip stays at 0.35 ns (0.62 ns on bank B chip 0)
 on the fast corner. At commit 8930135 the read setup margin is then +0.48 ns
 on chip 0 and +0.10 ns on chip 1 on both seeds, and hold +1.57 and +1.17 ns.
-These are pinned runs. The full design has not been routed with this
-placement, and its own t_PAD must be read from ``cdc_routed.txt`` of the next
-run. Chip 1's 0.10 ns still rests on the assumed t_INS of 1.5 ns and the
+The ninth full-design run (netlist of commit f84bdae, flow of commit
+1c285b7, ``runs/pnr-09-full-design.md``) routed the same figures on all four
+seeds, 0.349 to 0.747 ns on chip 0 and 0.349 to 0.722 ns on chip 1 in
+``cdc_routed.txt``, because the routes are locked. Chip 1's 0.10 ns still rests on the assumed t_INS of 1.5 ns and the
 assumed 0.4 ns skew between the forwarded clocks. If the real insertion
 delay is shorter than 1.4 ns, chip 1 needs one of these:
 
