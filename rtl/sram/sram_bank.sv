@@ -236,12 +236,12 @@ module sram_bank #(
         T_READ:  train <= T_WAIT;
         T_WAIT: begin
           train_count <= train_count + 1'b1;
-          // The match is two edges behind the capture register and the
-          // delay counts from the first read flag, hence the 3.
+          // The match is three edges behind the capture register and the
+          // delay counts from the first read flag, hence the 4.
           if (pattern_seen && in_window) begin
             train      <= T_READY;
-            read_delay <= DELAY_W'(train_count - 3);
-          end else if (pattern_seen || train_count == COUNT_W'(DELAY_MAX + 3)) begin
+            read_delay <= DELAY_W'(train_count - 4);
+          end else if (pattern_seen || train_count == COUNT_W'(DELAY_MAX + 4)) begin
             train       <= T_WRITE;
             train_count <= '0;
           end
@@ -250,13 +250,13 @@ module sram_bank #(
       endcase
     end
 
-  // Flag the accepted counts, 3 to DELAY_MAX + 2, one edge ahead, so that
+  // Flag the accepted counts, 4 to DELAY_MAX + 3, one edge ahead, so that
   // no magnitude compare sits in front of the training state.
   always_ff @(posedge clk or posedge rst)
     if (rst)                 in_window <= 1'b0;
     else if (train != T_WAIT) in_window <= 1'b0;
-    else                     in_window <= (train_count == COUNT_W'(2))
-                                        | (in_window & (train_count != COUNT_W'(DELAY_MAX + 2)));
+    else                     in_window <= (train_count == COUNT_W'(3))
+                                        | (in_window & (train_count != COUNT_W'(DELAY_MAX + 3)));
 
   // flush the reads and marks of a processing reset
   logic flushing, in_flight;
@@ -402,15 +402,19 @@ module sram_bank #(
   always_ff @(posedge clk)
     captured <= io_dq_in;
 
-  // Compare with the pattern in three steps, the first beside the capture
-  // register, so that the match is two edges behind that register.
+  // Compare with the pattern in four steps, the first beside the capture
+  // register, so that the match is three edges behind that register. The
+  // six groups lie along the whole pin run, so they are joined in adjacent
+  // pairs first and no path crosses the run through more than one LUT.
   logic [17:0] pattern_part;
   logic [5:0]  pattern_group;
+  logic [2:0]  pattern_pair;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 18; i++) pattern_part[i] <= (io_dq_in[4*i +: 4] == PATTERN_WORD[4*i +: 4]);
     for (int i = 0; i < 6; i++) pattern_group[i] <= &pattern_part[3*i +: 3];
-    pattern_seen <= &pattern_group;
+    for (int i = 0; i < 3; i++) pattern_pair[i] <= &pattern_group[2*i +: 2];
+    pattern_seen <= &pattern_pair;
   end
 
   assign in_flight = (|read_pipe) | (cmd_valid & ~cmd_write) | rq_pop | wq_pop
