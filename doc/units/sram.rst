@@ -131,8 +131,8 @@ measures its read delay before it reports ready:
    pattern while the FPGA drives it for the write.
 4. It reads address 0 and counts the cycles until the pattern reaches the
    capture register. The count sets the read delay (``read_delay``). A
-   pattern that does not arrive within 19 cycles, or arrives too early,
-   starts the write again.
+   pattern that arrives too early or too late for a read delay of 0 to
+   ``DELAY_MAX`` - 1, or not at all, starts the write again.
 
 The pattern overwrites one word of each bank. An SRAM reset voids both blocks
 in flight, and the next capture writes every word, so no result depends on
@@ -564,7 +564,9 @@ It leaves out the clock crossings other than the capture path's length (a
 push becomes visible one cycle later and the stalls cover any rate), the
 capture stream into the other bank, parity, and more than one bank. An SRAM
 reset lasts one cycle in the model, the shortest case, and the training
-counts are scaled to the model's two-cycle capture path.
+counts are scaled to the model's two-cycle capture path. The model compares
+the pattern as it leaves the capture path, so the register steps of the
+RTL's compare and the matching offset of its training counts are not in it.
 
 ====================== ===================== ========================== =========
 Size                   States                Rules fired                Time
@@ -679,6 +681,15 @@ passed 46 checks. With no full-size netlist in its build folder it checked
 ``focuser_top`` at the reduced size, where all 93 crossings are
 synchronized, so the full-size crossing list was not checked again.
 
+After the pattern compare step of commit e30cbab (Resources and timing), the
+default part of ``tests/unit/sram/run`` passed 159 checks with none failed,
+every planted fault was caught, and the trained read delays were again 8
+after power-up and 9 after the late start. ``make model`` found no error,
+with the same state counts as above, because the model does not contain
+the compare. ``tests/top/run resets_sram reset_proc_reads basic`` passed 74
+checks (23, 26 and 25) with none failed. ``sram_parity`` and
+``tests/unit/cdc/run`` were not run on that commit.
+
 The netlist smoke test (``make netlist``, ``runs/netlist-smoke.md``) checks
 the bus after configuration on the synthesized reduced netlist. Every flop
 starts at its ``REGSET`` value, as the device loads it, and the testbench
@@ -779,6 +790,8 @@ commit 6b2dee5, seed 2                    244.0   159.2      290.3      412.9
 commit 6b2dee5, seed 3                    243.1   160.7      296.0      424.3
 commit 8930135, seed 1                    231.9   156.6      292.7      410.7
 commit 8930135, seed 2                    226.7   160.3      364.0      412.4
+commit e30cbab, seed 1                    219.2   152.2      334.6      346.0
+commit e30cbab, seed 2                    220.6   157.2      255.8      382.9
 ========================================= ======= ========== ========== ==========
 
 Up to commit 20f74e0 the run did not keep the copied flops, so synthesis
@@ -852,6 +865,36 @@ before). Seed 1 gains 3.2 MHz on the SRAM clock and seed 2 loses 17.3 MHz, to
 ``fetch`` into its read pointer logic (five LUTs, 4.41 ns), away from the pin
 run. Both still meet 213 MHz. Seed 3 was not run.
 
+Seed 1 of the ninth full-design run (netlist of commit f84bdae, placed with
+the capture FIFO output registers locked) missed the SRAM clock on the
+training pattern compare, 7.36 ns against 6.25 ns. The path ran from a
+``pattern_group`` flop of bank A through a 2.42 ns route and a LUT, then a
+4.07 ns route and a second LUT into ``pattern_seen``. The six groups follow
+the pin run around the bank's corner, because group g compares the bits of
+capture FIFO group g, so no placement of a six-input AND is near all of them.
+
+Commit e30cbab adds a register step. Adjacent groups are joined in pairs
+(``pattern_pair``), and ``pattern_seen`` is the AND of the three pairs, so
+every path of the compare has one LUT between flops. The match is then three
+edges behind the capture register, and the training counts move by one edge
+with it. The read delay is the count less 4, the accepted counts are 4 to
+``DELAY_MAX`` + 3, and the read is given up at ``DELAY_MAX`` + 4, so a given
+board delay trains the same ``read_delay`` as before (8 after power-up and 9
+after the late start in the testbench). Each bank gains three flops and the
+subsystem uses 3,313 TRELLIS_COMB and 3,890 FF on the pins.
+
+The pinned runs at commit e30cbab (``PARTS=0 PINS=1 SEED=n
+tests/unit/sram/ooc``) still meet 213 MHz but lose 12.7 MHz on seed 1 and
+6.1 MHz on seed 2 against commit 8930135. On both seeds the SRAM clock is
+limited by the path that limited seed 2 before, bank B's ``hold`` flop
+through the write queue's ``fetch`` into its read pointer logic (five LUTs,
+4.56 ns and 4.53 ns), away from the pin run. That path does not touch the
+compare, so the loss comes from its placement. Returned clock A drops to
+255.8 MHz on seed 2, limited by the 3.23 ns route of a capture FIFO reset
+release copy to group 5's write pointer. The compare itself is not reported,
+because nextpnr prints only the worst path of each clock, and the fix is not
+yet shown in a full-design run.
+
 The re-encoded choice, the one-hot read flag select and the pattern compare
 were checked against the bank of commit 44dcd76 with a Yosys miter and a
 bounded proof (``sat -seq 28``) at ``DELAY_MAX`` 2 and ``RUN_LEN`` 4, 2 and
@@ -900,6 +943,9 @@ output register makes up most of the worst totals, up to 3.75 ns of routing.
 What is not done
 ----------------
 
+* The pattern compare step of commit e30cbab is checked in the pinned runs
+  and the testbench only. The ninth full-design run's failing path is not
+  yet shown fixed on the device.
 * The pinned run meets 213 MHz on seeds 1 to 3 at commit 6b2dee5, but the
   whole design has not been placed and routed with these changes, so the
   SRAM paths of the eighth full-design run (the training flag on seed 4
