@@ -688,7 +688,11 @@ after power-up and 9 after the late start. ``make model`` found no error,
 with the same state counts as above, because the model does not contain
 the compare. ``tests/top/run resets_sram reset_proc_reads basic`` passed 74
 checks (23, 26 and 25) with none failed. ``sram_parity`` and
-``tests/unit/cdc/run`` were not run on that commit.
+``tests/unit/cdc/run`` were not run on that commit. A copy of the bank with
+the read delay still taken as the count less 3 trains 9 after power-up, and
+the tiny-size testbench (``+seed=2``) fails 14 of its 68 checks on read data
+and parity, so the count offset is covered. That copy is not kept as a
+planted fault.
 
 The netlist smoke test (``make netlist``, ``runs/netlist-smoke.md``) checks
 the bus after configuration on the synthesized reduced netlist. Every flop
