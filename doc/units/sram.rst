@@ -796,6 +796,7 @@ commit 8930135, seed 1                    231.9   156.6      292.7      410.7
 commit 8930135, seed 2                    226.7   160.3      364.0      412.4
 commit e30cbab, seed 1                    219.2   152.2      334.6      346.0
 commit e30cbab, seed 2                    220.6   157.2      255.8      382.9
+commit e30cbab, seed 3                    222.4   155.7      318.1      407.5
 ========================================= ======= ========== ========== ==========
 
 Up to commit 20f74e0 the run did not keep the copied flops, so synthesis
@@ -888,12 +889,14 @@ after the late start in the testbench). Each bank gains three flops and the
 subsystem uses 3,313 TRELLIS_COMB and 3,890 FF on the pins.
 
 The pinned runs at commit e30cbab (``PARTS=0 PINS=1 SEED=n
-tests/unit/sram/ooc``) still meet 213 MHz but lose 12.7 MHz on seed 1 and
-6.1 MHz on seed 2 against commit 8930135. On both seeds the SRAM clock is
-limited by the path that limited seed 2 before, bank B's ``hold`` flop
-through the write queue's ``fetch`` into its read pointer logic (five LUTs,
-4.56 ns and 4.53 ns), away from the pin run. That path does not touch the
-compare, so the loss comes from its placement. Returned clock A drops to
+tests/unit/sram/ooc``) still meet 213 MHz on seeds 1 to 3 but lose 12.7 MHz
+on seed 1 and 6.1 MHz on seed 2 against commit 8930135. On both seeds the
+SRAM clock is limited by the path that limited seed 2 before, bank B's
+``hold`` flop through the write queue's ``fetch`` into its read pointer
+logic (five LUTs, 4.56 ns and 4.53 ns), away from the pin run. That path
+does not touch the compare, so the loss comes from its placement. Seed 3
+reaches 222.4 MHz, limited by bank A's turn logic through a queue head's
+``move`` (five LUTs, 4.50 ns). Returned clock A drops to
 255.8 MHz on seed 2, limited by the 3.23 ns route of a capture FIFO reset
 release copy to group 5's write pointer. The compare itself is not reported,
 because nextpnr prints only the worst path of each clock, and the fix is not
