@@ -885,8 +885,10 @@ edges behind the capture register, and the training counts move by one edge
 with it. The read delay is the count less 4, the accepted counts are 4 to
 ``DELAY_MAX`` + 3, and the read is given up at ``DELAY_MAX`` + 4, so a given
 board delay trains the same ``read_delay`` as before (8 after power-up and 9
-after the late start in the testbench). Each bank gains three flops and the
-subsystem uses 3,313 TRELLIS_COMB and 3,890 FF on the pins.
+after the late start in the testbench). Training ends one SRAM clock later,
+so each bank reports ready one clock later after every start. Each bank
+gains three flops, and the subsystem uses 3,313 TRELLIS_COMB and 3,890 FF on
+the pins.
 
 The pinned runs at commit e30cbab (``PARTS=0 PINS=1 SEED=n
 tests/unit/sram/ooc``) still meet 213 MHz on seeds 1 to 3 but lose 12.7 MHz
@@ -909,7 +911,9 @@ bounded proof (``sat -seq 28``) at ``DELAY_MAX`` 2 and ``RUN_LEN`` 4, 2 and
 edge. Every output agrees on every cycle
 from reset, through training, runs and turns. A planted off-by-one in the
 late run count gives a counterexample within the same bound. The proof is
-not part of any test.
+not part of any test, and it predates the pattern compare step of commit
+e30cbab, after which training ends one clock later and the outputs no longer
+agree cycle for cycle.
 
 Until commit fb92b49, ``place_capture.py`` put the preset WE# stage flop of
 bank B in one tile with two address stage flops that have no reset, at
@@ -950,9 +954,10 @@ output register makes up most of the worst totals, up to 3.75 ns of routing.
 What is not done
 ----------------
 
-* The pattern compare step of commit e30cbab is checked in the pinned runs
-  and the testbench only. The ninth full-design run's failing path is not
-  yet shown fixed on the device.
+* The pattern compare step of commit e30cbab is checked in the testbench
+  and timed in the pinned runs only, where nextpnr reports just the worst
+  path of each clock. The ninth full-design run's failing path is not yet
+  shown fixed on the device.
 * The pinned run meets 213 MHz on seeds 1 to 3 at commit 6b2dee5, but the
   whole design has not been placed and routed with these changes, so the
   SRAM paths of the eighth full-design run (the training flag on seed 4
