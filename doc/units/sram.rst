@@ -681,8 +681,9 @@ passed 46 checks. With no full-size netlist in its build folder it checked
 ``focuser_top`` at the reduced size, where all 93 crossings are
 synchronized, so the full-size crossing list was not checked again.
 
-After the pattern compare step of commit e30cbab (Resources and timing), the
-default part of ``tests/unit/sram/run`` passed 159 checks with none failed,
+After the pattern compare step of commit e30cbab (Resources and timing),
+``FULL_BLOCK=1 tests/unit/sram/run`` passed 178 checks with none failed
+(159 in the default part and 19 in the full-size block, 38 min in all),
 every planted fault was caught, and the trained read delays were again 8
 after power-up and 9 after the late start. ``make model`` found no error,
 with the same state counts as above, because the model does not contain
