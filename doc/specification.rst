@@ -500,7 +500,7 @@ Port                    Dir Width                 Use
 ``slot_number``         in  16                    the block number taken there
 ``slot_armed``          in  1                     the block was armed, not voided at its arm point
 ``slot_compensated``    in  1                     bit 16 of the RVP part bound to it
-``void``                in  1                     a later void of a block, one cycle
+``void_valid``          in  1                     a later void of a block, one cycle
 ``void_number``         in  16                    its number
 ``miss``                out 1                     a compensated block has no usable record at a deadline,
                                                   held until taken
