@@ -127,7 +127,32 @@ module ctrl
   input  logic [15:0]        frames_sent,
   input  logic [15:0]        lines_dropped,
   input  logic [15:0]        lines_lost,     // at domain resets, since power-up
-  input  logic [15:0]        events_lost
+  input  logic [15:0]        events_lost,
+
+  // motion compensation unit
+  output logic               record_valid,
+  output logic [2:0]         record_index,
+  output logic [31:0]        record_data,
+  output logic               frame_start,
+  output logic               frame_end,
+  input  logic [6:0][31:0]   motion_registers,
+  output logic [4:0]         motion_clear,
+  output logic               frame_over,
+  output logic [15:0]        frame_address,
+  input  logic               refuse_valid,
+  output logic               refuse_ready,
+  input  logic [31:0]        refuse_data,
+  input  logic               record_dropped,
+  output logic               slot,
+  output logic [15:0]        slot_number,
+  output logic               slot_armed,
+  output logic               slot_compensated,
+  output logic               void_valid,
+  output logic [15:0]        void_number,
+  input  logic               miss,
+  output logic               miss_ready,
+  input  logic [15:0]        miss_number,
+  input  logic [AZ_LOG2-1:0] miss_sweep
 );
 
   localparam logic [31:0] ID = 32'h5AF0_0001;
@@ -145,36 +170,42 @@ module ctrl
                           A_COUNT_FAULT = 16'h020, A_COUNT_BLOCK = 16'h024,
                           A_COMMIT_RVP = 16'h030, A_COMMIT_TABLES = 16'h031,
                           A_FLASH_CMD = 16'h038, A_FLASH_ADDR = 16'h039, A_FLASH_LENGTH = 16'h03A,
-                          A_FLASH_EXPECT = 16'h03B;
+                          A_FLASH_EXPECT = 16'h03B, A_MOTION_VOIDS = 16'h041;
 
   // register port
   logic        reg_wr, reg_rd;
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata, reg_rdata;
+  logic        motion_limit;
 
   ctrl_spi_slave u_spi (
     .clk, .rst,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
-    .wr_en(reg_wr), .rd_en(reg_rd), .addr(reg_addr), .wr_data(reg_wdata), .rd_data(reg_rdata)
+    .wr_en(reg_wr), .rd_en(reg_rd), .addr(reg_addr), .wr_data(reg_wdata), .rd_data(reg_rdata),
+    .frame_limit(motion_limit), .frame_start, .frame_end, .frame_over, .frame_address
   );
 
   // Decode the address a cycle ahead. It is set at the end of the address
   // field and steps after each word, so it has long settled when a word's
   // write arrives.
-  logic writable, window_addr;
+  logic writable, window_addr, record_addr;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       writable    <= 1'b0;
       window_addr <= 1'b0;
+      record_addr <= 1'b0;
     end else begin
       writable <= (reg_addr[15:6] == 10'h000 && reg_addr[5:0] inside
                     {[6'h01:6'h05], [6'h10:6'h18], [6'h20:6'h24], 6'h30, 6'h31, [6'h38:6'h3B]})
+               || (reg_addr[15:3] == 13'h008 && reg_addr[2:0] inside {[3'd1:3'd5]})
                || (reg_addr[15:4] == 12'h010 && reg_addr[3:0] < 4'd10)
                || reg_addr[15:5] == 11'h009
+               || (reg_addr[15:3] == 13'h028 && reg_addr[2:0] <= 3'd4)
                || reg_addr[15:6] == 10'h008
                || (reg_addr[15:14] == 2'b01 && 32'(reg_addr[13:2]) < 2 * N_A + N_R);
       window_addr <= reg_addr == A_WINDOW;
+      record_addr <= reg_addr[15:3] == 13'h028;
     end
 
   // Judge a WINDOW write a cycle late, which keeps the range compare off
@@ -203,9 +234,24 @@ module ctrl
     return reg_take && reg_addr == a;
   endfunction
 
+  // Pass record words and counter clears on from flops, because the
+  // motion unit sits in its own block away from the register port.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      record_valid <= 1'b0;
+      record_index <= '0;
+      record_data  <= '0;
+      motion_clear <= '0;
+    end else begin
+      record_valid <= reg_take && record_addr;
+      record_index <= reg_addr[2:0];
+      record_data  <= reg_wdata;
+      for (int k = 0; k < 5; k++) motion_clear[k] <= wr_hit(A_MOTION_VOIDS + 16'(k));
+    end
+
   // control registers
   logic [6:0]  control;
-  logic [8:0]  irq_enable;
+  logic [11:0] irq_enable;
   logic [23:0] flash_addr_reg, flash_length_reg;
   logic [31:0] flash_expect_reg;
   logic        adc_start, flash_start;
@@ -250,7 +296,7 @@ module ctrl
         log_offset <= reg_wdata[9:0];
         log_gain   <= reg_wdata[23:16];
       end
-      if (wr_hit(A_IRQ_ENABLE))   irq_enable           <= reg_wdata[8:0];
+      if (wr_hit(A_IRQ_ENABLE))   irq_enable           <= reg_wdata[11:0];
       if (wr_hit(A_SRC_MAC_LO))   src_mac[31:0]        <= reg_wdata;
       if (wr_hit(A_SRC_MAC_HI))   src_mac[47:32]       <= reg_wdata[15:0];
       if (wr_hit(A_DST_MAC_LO))   dst_mac[31:0]        <= reg_wdata;
@@ -300,13 +346,15 @@ module ctrl
     .pass_start, .pass_num, .pass_bank, .pass_block, .pass_abort, .pass_done, .sram_ready,
     .engine_abort, .engine_abort_block, .engine_abort_copy, .engine_abort_block_copy,
     .commit_rvp(wr_hit(A_COMMIT_RVP)), .commit_tables(wr_hit(A_COMMIT_TABLES)),
-    .commit_number(reg_wdata[15:0]),
+    .commit_number(reg_wdata[15:0]), .commit_compensated(reg_wdata[16]),
     .rvp_fill, .rvp_fill_free, .rvp_valid, .rvp_block,
     .tab_fill, .tab_fill_free,
     .bind_load, .bind_set, .bind_done,
     .stream_start, .stream_stop, .stream_set,
     .capture_number, .proc_number, .seq_status,
-    .event_push(seq_event), .event_word(seq_event_word), .stale_message
+    .event_push(seq_event), .event_word(seq_event_word), .stale_message,
+    .motion_limit, .slot, .slot_number, .slot_armed, .slot_compensated, .void_valid, .void_number,
+    .miss, .miss_ready, .miss_number, .miss_sweep
   );
 
   assign block_number = proc_number;
@@ -363,6 +411,14 @@ module ctrl
 
   wire pop = event_valid && event_ready;
 
+  // A record refusal waits for a cycle without a sequencer event.
+  logic        event_push;
+  logic [31:0] event_word;
+
+  assign refuse_ready = !seq_event;
+  assign event_push   = seq_event || refuse_valid;
+  assign event_word   = seq_event ? seq_event_word : refuse_data;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       event_queue <= '0;
@@ -372,26 +428,29 @@ module ctrl
     end else begin
       event_lost <= 1'b0;
       if (pop) event_queue[0] <= event_queue[1];
-      if (seq_event) begin
-        last_event <= seq_event_word;
+      if (event_push) begin
+        last_event <= event_word;
         if (event_count == 2'd2 && !pop) event_lost <= 1'b1;
-        else event_queue[event_count - {1'b0, pop}] <= seq_event_word;
+        else event_queue[event_count - {1'b0, pop}] <= event_word;
       end
-      event_count <= event_count + {1'b0, seq_event && !(event_count == 2'd2 && !pop)} - {1'b0, pop};
+      event_count <= event_count + {1'b0, event_push && !(event_count == 2'd2 && !pop)} - {1'b0, pop};
     end
 
-  // sticky events, bit k for event kind k
-  logic [8:0] event_set;
+  // sticky events, bit k for event kind k, bits 9 and 10 for kinds 8 and 9
+  logic [11:0] event_set;
 
   always_comb begin
     event_set = '0;
-    if (seq_event && seq_event_word[31:28] < 4'd7) event_set[{1'b0, seq_event_word[30:28]}] = 1'b1;
+    if (event_push && event_word[31:28] < 4'd7) event_set[4'(event_word[30:28])] = 1'b1;
+    if (event_push && event_word[31:28] == 4'd8) event_set[9] = 1'b1;
+    if (event_push && event_word[31:28] == 4'd9) event_set[10] = 1'b1;
     if (flash_busy_last && !flash_busy) event_set[0] = 1'b1;
     if (event_lost || window_refused) event_set[7] = 1'b1;
     if (reg_refused) event_set[8] = 1'b1;
+    if (record_dropped) event_set[11] = 1'b1;
   end
 
-  logic [8:0]  events;
+  logic [11:0] events;
   logic [16:0] refused;
 
   always_ff @(posedge clk or posedge rst)
@@ -402,7 +461,7 @@ module ctrl
       irq             <= 1'b0;
     end else begin
       flash_busy_last <= flash_busy;
-      events <= (events & ~(wr_hit(A_EVENTS) ? reg_wdata[8:0] : 9'd0)) | event_set;
+      events <= (events & ~(wr_hit(A_EVENTS) ? reg_wdata[11:0] : 12'd0)) | event_set;
       irq    <= |(events & irq_enable);
       if (bad_address) refused <= {1'b0, reg_addr};
       else if (bad_value) refused <= {1'b1, A_WINDOW};
@@ -430,7 +489,7 @@ module ctrl
 
   wire [15:0] fault_next   = bump(fault_count[fault_seen_cause]);
   wire        block_clear  = wr_hit(A_COUNT_BLOCK);
-  wire        block_voided = seq_event && seq_event_word[31:28] == 4'd1;
+  wire        block_voided = seq_event && (seq_event_word[31:28] == 4'd1 || seq_event_word[31:28] == 4'd8);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -458,8 +517,8 @@ module ctrl
       4'h1: group_value[0] = {25'd0, control};
       4'h2: group_value[0] = {14'd0, trigger_tolerance, 4'd0, window_offset};
       4'h3: group_value[0] = {8'd0, log_gain, 6'd0, log_offset};
-      4'h4: group_value[0] = {23'd0, irq_enable};
-      4'h5: group_value[0] = {23'd0, events};
+      4'h4: group_value[0] = {20'd0, irq_enable};
+      4'h5: group_value[0] = {20'd0, events};
       4'h6: group_value[0] = {22'd0, tab_fill, rvp_fill, tab_fill_free, rvp_fill_free,
                               adc_busy, flash_busy, mdio_busy, sram_ready, aligned, clock_ok};
       4'h7: group_value[0] = seq_status;
@@ -503,16 +562,28 @@ module ctrl
     endcase
   end
 
+  // motion registers, MOTION_QUEUE bit 8 from the RVP buffers here
+  logic [31:0] motion_value;
+
+  always_comb begin
+    motion_value = reg_addr[2:0] == 3'd7 ? 32'd0 : motion_registers[reg_addr[2:0]];
+    if (reg_addr[2:0] == 3'd0) motion_value[8] = motion_limit;
+  end
+
   logic [3:0][31:0] group_q;
+  logic [31:0]      motion_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       group_q   <= '0;
+      motion_q  <= '0;
       reg_rdata <= '0;
     end else begin
-      group_q <= group_value;
+      group_q  <= group_value;
+      motion_q <= motion_value;
       if (reg_addr[15:6] == 10'h008)      reg_rdata <= page_rdata;
       else if (reg_addr[15:6] == 10'h000) reg_rdata <= group_q[reg_addr[5:4]];
+      else if (reg_addr[15:3] == 13'h008) reg_rdata <= motion_q;
       else                                reg_rdata <= '0;
     end
 

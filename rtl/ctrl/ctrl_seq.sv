@@ -47,6 +47,7 @@ module ctrl_seq #(
   input  logic        commit_rvp,
   input  logic        commit_tables,
   input  logic [15:0] commit_number,
+  input  logic        commit_compensated,  // COMMIT_RVP bit 16
   output logic        rvp_fill,
   output logic        rvp_fill_free,
   output logic [1:0]  rvp_valid,
@@ -59,6 +60,19 @@ module ctrl_seq #(
   output logic        stream_start,   // pulse, with pass_num
   output logic        stream_stop,
   output logic        stream_set,
+
+  // motion compensation
+  output logic        motion_limit,   // a committed or bound RVP part has compensation on
+  output logic        slot,           // arm point decided, one cycle
+  output logic [15:0] slot_number,
+  output logic        slot_armed,
+  output logic        slot_compensated,
+  output logic        void_valid,     // a block voided, one cycle
+  output logic [15:0] void_number,
+  input  logic        miss,
+  output logic        miss_ready,
+  input  logic [15:0] miss_number,
+  input  logic [AZ_LOG2-1:0] miss_sweep,
 
   // status
   output logic [15:0] capture_number, // block being captured, or last armed
@@ -79,7 +93,8 @@ module ctrl_seq #(
 
   // event kinds and void causes
   localparam logic [3:0] EV_VOIDED = 4'd1, EV_FAULT = 4'd2, EV_SRAM_DOWN = 4'd3,
-                         EV_REFUSED = 4'd4, EV_RESET = 4'd5, EV_DONE = 4'd6, EV_ANCHOR = 4'd7;
+                         EV_REFUSED = 4'd4, EV_RESET = 4'd5, EV_DONE = 4'd6, EV_ANCHOR = 4'd7,
+                         EV_MISSING = 4'd8;
   localparam logic [3:0] VC_BANK_BUSY = 4'd2, VC_NO_RVP = 4'd3, VC_NO_TABLES = 4'd4,
                          VC_SRAM = 4'd5, VC_STALLED = 4'd6;    // 8 + cause for a capture fault
 
@@ -110,6 +125,7 @@ module ctrl_seq #(
   logic [2:0]  p_fault_cause;
   logic [1:0]  p_fault_block, p_cap_done_block;
   logic [15:0] p_commit_number;
+  logic        p_commit_compensated;
   logic        sram_ready_last;
 
   // sequencer state
@@ -121,10 +137,12 @@ module ctrl_seq #(
   logic [1:0]       pass;
   logic [1:0][1:0]  rvp_state, tab_state;
   logic [1:0][15:0] rvp_number, tab_number;
+  logic [1:0]       rvp_compensated;
 
   // the block being voided, and where to go after it
-  logic [15:0]      void_number;
   logic [3:0]       void_cause;
+  logic             void_missing;   // at a record deadline, reported as kind 8
+  logic [9:0]       void_sweep;
   logic             void_banked, void_bank;
   logic [1:0]       after_void;
 
@@ -165,6 +183,8 @@ module ctrl_seq #(
   wire       fault_bank = p_fault_block[0];
   wire       fault_live = bank_state[fault_bank] == B_CAPTURING && bank_number[fault_bank][1:0] == p_fault_block;
   wire       arm_bank   = number[0];
+  wire       miss_bank  = miss_number[0];
+  wire       miss_live  = bank_state[miss_bank] == B_CAPTURING && bank_number[miss_bank] == miss_number;
   wire       sram_bank  = state == S_SRAM_1;
 
   // a commit is taken only for a block that can still be bound
@@ -201,6 +221,18 @@ module ctrl_seq #(
       rvp_block[i] = rvp_number[i][1:0];
     end
 
+  always_comb begin
+    motion_limit = 1'b0;
+    for (int i = 0; i < 2; i++)
+      if (rvp_state[i] != P_FREE && rvp_compensated[i]) motion_limit = 1'b1;
+  end
+
+  // A miss is taken where the idle state would reach it, after an SRAM
+  // reset and a capture fault.
+  assign miss_ready = !(state inside {S_VOID, S_BIND, S_DEQUEUE, S_SRAM_0, S_SRAM_1, S_RESET})
+                      && !p_sram_down && !p_fault;
+  assign void_valid = state == S_VOID;
+
   assign cap_bank       = 4'b1010;
   assign capture_number = number - 16'd1;
   assign stream_set     = bind_set;
@@ -210,6 +242,7 @@ module ctrl_seq #(
       p_arm <= 1'b0; p_fault <= 1'b0; p_cap_done <= 1'b0; p_pass_done <= 1'b0;
       p_sram_down <= 1'b0; p_rvp <= 1'b0; p_tab <= 1'b0; p_anchor <= 1'b0;
       p_fault_cause <= '0; p_fault_block <= '0; p_cap_done_block <= '0; p_commit_number <= '0;
+      p_commit_compensated <= 1'b0;
       sram_ready_last <= 1'b0;
       settled <= 1'b0;
       state <= S_RESET;
@@ -217,9 +250,11 @@ module ctrl_seq #(
       number <= '0;
       proc_active <= 1'b0; proc_bank <= 1'b0; pass_out <= 1'b0; queued <= 1'b0; queued_bank <= 1'b0;
       pass <= '0;
-      rvp_state <= '0; tab_state <= '0; rvp_number <= '0; tab_number <= '0;
+      rvp_state <= '0; tab_state <= '0; rvp_number <= '0; tab_number <= '0; rvp_compensated <= '0;
       rvp_fill <= 1'b0; tab_fill <= 1'b0;
       void_number <= '0; void_cause <= '0; void_banked <= 1'b0; void_bank <= 1'b0; after_void <= AV_IDLE;
+      void_missing <= 1'b0; void_sweep <= '0;
+      slot <= 1'b0; slot_number <= '0; slot_armed <= 1'b0; slot_compensated <= 1'b0;
       cap_accept <= '0;
       arm <= 1'b0; arm_block <= '0;
       capture_abort <= 1'b0; capture_abort_block <= '0;
@@ -235,6 +270,7 @@ module ctrl_seq #(
       engine_abort <= 1'b0; bind_load <= 1'b0; stream_start <= 1'b0; stream_stop <= 1'b0;
       event_push <= 1'b0; stale_message <= 1'b0;
       settled <= 1'b0;
+      slot <= 1'b0;
 
       // latch incoming messages
       sram_ready_last <= sram_ready;
@@ -249,6 +285,7 @@ module ctrl_seq #(
       if (pass_done) p_pass_done <= 1'b1;
       if (sram_ready_last && !sram_ready) p_sram_down <= 1'b1;
       if (commit_rvp || commit_tables) p_commit_number <= commit_number;
+      if (commit_rvp) p_commit_compensated <= commit_compensated;
       if (commit_rvp) p_rvp <= 1'b1;
       if (commit_tables) p_tab <= 1'b1;
 
@@ -262,8 +299,10 @@ module ctrl_seq #(
 
         // void one block, free its parts at once, and its bank if it has one
         S_VOID: begin
-          event_push <= 1'b1;
-          event_word <= {EV_VOIDED, void_cause, 6'd0, void_number[1:0], void_number};
+          event_push   <= 1'b1;
+          event_word   <= void_missing ? {EV_MISSING, void_sweep, void_number[1:0], void_number}
+                                       : {EV_VOIDED, void_cause, 6'd0, void_number[1:0], void_number};
+          void_missing <= 1'b0;
           cap_accept[void_number[1:0]] <= 1'b0;
           for (int i = 0; i < 2; i++) begin
             if (rvp_void_match[i]) rvp_state[i] <= P_FREE;
@@ -367,6 +406,19 @@ module ctrl_seq #(
             end
           end
 
+          // no usable motion record at a deadline, voids the block while it is capturing
+          else if (miss) begin
+            if (miss_live) begin
+              void_number  <= miss_number;
+              void_missing <= 1'b1;
+              void_sweep   <= 10'(miss_sweep);
+              void_banked  <= 1'b1;
+              void_bank    <= miss_bank;
+              after_void   <= AV_IDLE;
+              state        <= S_VOID;
+            end
+          end
+
           // last line of a capture block is in its bank
           else if (p_cap_done) begin
             p_cap_done <= 1'b0;
@@ -408,6 +460,10 @@ module ctrl_seq #(
           else if (p_arm && settled) begin
             p_arm       <= 1'b0;
             number      <= number + 16'd1;
+            slot             <= 1'b1;
+            slot_number      <= number;
+            slot_armed       <= 1'b0;
+            slot_compensated <= rvp_compensated[rvp_arm_match_q[1]];
             void_number <= number;
             void_banked <= 1'b0;
             after_void  <= AV_IDLE;
@@ -430,6 +486,7 @@ module ctrl_seq #(
               state      <= S_VOID;
             end else begin
               rvp_state[rvp_arm_match_q[1]] <= P_BOUND;
+              slot_armed                    <= 1'b1;
               bank_state[arm_bank]        <= B_CAPTURING;
               bank_number[arm_bank]       <= number;
               cap_accept[number[1:0]]     <= 1'b1;
@@ -448,6 +505,7 @@ module ctrl_seq #(
             if (p_rvp && rvp_ok_q) begin
               rvp_state[rvp_fill]  <= P_COMMITTED;
               rvp_number[rvp_fill] <= p_commit_number;
+              rvp_compensated[rvp_fill] <= p_commit_compensated;
               rvp_fill             <= ~rvp_fill;
             end else if (p_tab && tab_ok_q) begin
               tab_state[tab_fill]  <= P_COMMITTED;

@@ -13,7 +13,14 @@ module ctrl_spi_slave (
   output logic        rd_en,
   output logic [15:0] addr,
   output logic [31:0] wr_data,
-  input  logic [31:0] rd_data     // valid three cycles after rd_en
+  input  logic [31:0] rd_data,    // valid three cycles after rd_en
+
+  // frames, for the record window and the frame limit
+  input  logic        frame_limit,   // judged when CS falls
+  output logic        frame_start,
+  output logic        frame_end,
+  output logic        frame_over,
+  output logic [15:0] frame_address
 );
 
   localparam logic [7:0] CMD_WRITE = 8'h02;
@@ -50,7 +57,12 @@ module ctrl_spi_slave (
     if (rst) idle_seen <= 1'b0;
     else if (cs_s) idle_seen <= 1'b1;
 
-  wire rise = sck_s & ~sck_last & ~cs_s & idle_seen;
+  // A limited frame is cut at the first SCK rising edge after its
+  // 1,024th data word, and the port ignores it from there until CS rises.
+  logic cs_last, in_frame, limited, cut, zero_next;
+  logic [10:0] data_words;
+
+  wire rise = sck_s & ~sck_last & ~cs_s & idle_seen & ~cut;
 
   logic [4:0]  count;
   logic [1:0]  phase;
@@ -63,6 +75,8 @@ module ctrl_spi_slave (
 
   wire [31:0] next_in   = {shift_in[30:0], mosi_s};
   wire        is_read   = command == CMD_READ;
+  wire        counted   = limited && (is_read || command == CMD_WRITE);
+  wire        over      = counted && phase == PH_DATA && data_words == 11'd1024;
   wire        field_end = (phase == PH_CMD   && count == 5'd7)
                        || (phase == PH_ADDR  && count == 5'd15)
                        || (phase == PH_DUMMY && count == 5'd7)
@@ -133,11 +147,51 @@ module ctrl_spi_slave (
                 wr_data <= next_in;
               end
               if (is_read) begin
-                shift_out <= read_word;
+                shift_out <= zero_next ? 32'd0 : read_word;
                 advance   <= 1'b1;
               end
             end
         endcase
+      end
+    end
+
+  // frame boundaries and the data word count
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cs_last       <= 1'b1;
+      in_frame      <= 1'b0;
+      limited       <= 1'b0;
+      cut           <= 1'b0;
+      zero_next     <= 1'b0;
+      data_words    <= '0;
+      frame_start   <= 1'b0;
+      frame_end     <= 1'b0;
+      frame_over    <= 1'b0;
+      frame_address <= '0;
+    end else begin
+      cs_last     <= cs_s;
+      zero_next   <= counted && data_words == 11'd1023;
+      frame_start <= 1'b0;
+      frame_end   <= 1'b0;
+      frame_over  <= 1'b0;
+      if (cs_last && !cs_s && idle_seen) begin
+        frame_start <= 1'b1;
+        in_frame    <= 1'b1;
+        limited     <= frame_limit;
+        data_words  <= '0;
+      end
+      if (!cs_last && cs_s) begin
+        cut       <= 1'b0;
+        in_frame  <= 1'b0;
+        frame_end <= in_frame;
+      end
+      if (rise && phase == PH_ADDR && field_end) frame_address <= next_in[15:0];
+      if (rise && phase == PH_DATA && field_end && data_words != 11'd1024) data_words <= data_words + 11'd1;
+      if (rise && over) begin
+        cut        <= 1'b1;
+        in_frame   <= 1'b0;
+        frame_end  <= 1'b1;
+        frame_over <= 1'b1;
       end
     end
 
@@ -150,11 +204,11 @@ module ctrl_spi_slave (
 
   wire pending   = (sck_sample & ~sck_s) | (sck_s & ~sck_last);
   wire word_last = (phase == PH_DUMMY && count == 5'd7) || (phase == PH_DATA && count == 5'd31 && is_read);
-  wire bit_next  = word_last ? read_word[31] : shift_out[30];
+  wire bit_next  = word_last ? read_word[31] & ~zero_next : shift_out[30];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) miso_q <= 1'b0;
-    else miso_q <= ~cs_s & (pending ? bit_next : shift_out[31]);
+    else miso_q <= ~cs_s & ~cut & (pending ? bit_next : shift_out[31]);
 
   assign spi_miso = miso_q;
 

@@ -52,17 +52,435 @@ module motion_comp
   input  logic [1:0]              abort_block
 );
 
-  assign registers = '0;
-  assign refuse_valid = 1'b0;
-  assign refuse_data = '0;
-  assign dropped = 1'b0;
-  assign miss = 1'b0;
-  assign miss_number = '0;
-  assign miss_sweep = '0;
-  assign miss_range = 1'b0;
-  assign sum_words = '0;
-  assign sum_block = '0;
-  assign sum_line = '0;
-  assign sum_valid = '0;
+  localparam int SLOTS_LOG2 = 6;
+  localparam int SLOTS      = 1 << SLOTS_LOG2;
+
+  // Queue, 512 x 32 in one block RAM, record k in rows 8k to 8k + 4
+  logic [SLOTS_LOG2-1:0] write_slot, head_slot;
+  logic [SLOTS_LOG2:0]   held_count;
+  logic [8:0]            read_row;
+  logic [31:0]           read_word;
+  logic                  queue_write, commit, retire;
+
+  (* ram_style = "block", no_rw_check *) logic [31:0] queue [8 * SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (queue_write) queue[{write_slot, record_index}] <= record_data;
+    read_word <= queue[read_row];
+  end
+
+  // Record window
+  // Words are written as they arrive and word 4 only moves the write slot.
+  // A record that finds the queue full at word 0 writes nothing, because
+  // its slot is the head's.
+  logic [2:0]  next_index;
+  logic        record_open, record_broken, record_full, record_numbered;
+  logic [15:0] record_block;
+  logic        refuse_full, refuse_cut;
+
+  wire in_order   = record_valid && !record_broken && record_index == next_index;
+  wire queue_full = held_count == (SLOTS_LOG2 + 1)'(SLOTS);
+  wire last_word  = in_order && record_index == 3'd4;
+  wire open_next  = (record_open || record_valid) && !last_word;
+
+  assign queue_write = in_order && !(record_index == 3'd0 ? queue_full : record_full);
+  assign commit      = last_word && !record_full;
+  assign refuse_full = last_word && record_full;
+  assign refuse_cut  = frame_end && open_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      next_index      <= '0;
+      record_open     <= 1'b0;
+      record_broken   <= 1'b0;
+      record_full     <= 1'b0;
+      record_numbered <= 1'b0;
+      record_block    <= '0;
+      write_slot      <= '0;
+    end else begin
+      if (record_valid) begin
+        if (in_order) next_index <= next_index + 3'd1;
+        else record_broken <= 1'b1;
+      end
+      if (in_order && record_index == 3'd0) begin
+        record_full     <= queue_full;
+        record_numbered <= 1'b1;
+        record_block    <= record_data[15:0];
+      end
+      record_open <= open_next;
+      if (commit) write_slot <= write_slot + 1'b1;
+
+      // start every frame afresh
+      if (frame_start || frame_end) begin
+        next_index      <= '0;
+        record_open     <= 1'b0;
+        record_broken   <= 1'b0;
+        record_numbered <= 1'b0;
+      end
+    end
+
+  // Blocks of the last two arm points, [1] the later
+  typedef struct packed {
+    logic               valid;
+    logic               compensated;   // armed with compensation
+    logic               voided;        // at its arm point or later
+    logic [15:0]        number;
+    logic [AZ_LOG2:0]   next_sweep;
+  } block_t;
+
+  block_t [1:0] held;
+
+  // Head record classes
+  localparam logic [2:0] DROP_NONE = 3'd0, DROP_STALE = 3'd1, DROP_DUPLICATE = 3'd2,
+                         DROP_VOIDED = 3'd3, DROP_OFF = 3'd4;
+
+  logic [15:0]        head_block;
+  logic [AZ_LOG2-1:0] head_sweep;
+  logic [1:0]         head_hit;
+  logic [2:0]         head_class;
+  logic [15:0]        ahead;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) head_hit[i] = held[i].valid && held[i].number == head_block;
+    ahead      = head_block - held[1].number;
+    head_class = DROP_NONE;
+    for (int i = 0; i < 2; i++)
+      if (head_hit[i]) begin
+        if (held[i].voided)                                            head_class = DROP_VOIDED;
+        else if (!held[i].compensated)                                 head_class = DROP_OFF;
+        else if ((AZ_LOG2 + 1)'(head_sweep) + 1'b1 == held[i].next_sweep) head_class = DROP_DUPLICATE;
+        else if ((AZ_LOG2 + 1)'(head_sweep) < held[i].next_sweep)         head_class = DROP_STALE;
+      end
+    // a block older than both held blocks
+    if (!(|head_hit) && held[1].valid && ahead[15]) head_class = DROP_STALE;
+  end
+
+  // Deadline of a sweep of a compensated block
+  logic               deadline, deadline_live;
+  logic [1:0]         deadline_tag;
+  logic [AZ_LOG2-1:0] deadline_sweep;
+  logic [1:0]         deadline_hit;
+  logic               deadline_index, deadline_match;
+  logic               end_live;
+
+  always_comb begin
+    end_live = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      if (held[i].valid && held[i].number[1:0] == sweep_end_tag.block
+          && held[i].compensated && !held[i].voided)
+        end_live = 1'b1;
+      deadline_hit[i] = held[i].valid && held[i].number[1:0] == deadline_tag
+                        && held[i].compensated && !held[i].voided;
+    end
+    deadline_live  = |deadline_hit;
+    deadline_index = deadline_hit[1];
+    deadline_match = head_hit[deadline_index] && head_sweep == deadline_sweep;
+  end
+
+  // RVP words of the deadline's block
+  block_coef_t block_words;
+
+  always_comb begin
+    block_words = rvp_coef[0];
+    if (rvp_valid[1] && rvp_block[1] == deadline_tag) block_words = rvp_coef[1];
+  end
+
+  // Head engine
+  // A head record takes four clocks from its first read to a drop, and a
+  // deadline reads words 4, 1, 2 and 3 and adds one word a clock.
+  localparam logic [2:0] E_IDLE = 3'd0, E_FETCH = 3'd1, E_LOAD = 3'd2, E_HEAD = 3'd3, E_WORDS = 3'd4;
+
+  logic [2:0]  engine;
+  logic [2:0]  word_step;
+  logic [23:0] record_high;
+  logic        sum_fits;
+  logic        entry;
+  logic [2:0]  drop_class;
+  logic        range_drop, used;
+
+  assign entry = deadline_sweep[0];
+
+  // Decide a deadline where it is taken. A pending miss holds the next
+  // deadline back, which the sweep period leaves ample time for.
+  logic deadline_turn, deadline_start, miss_head, miss_empty, finish, used_now, miss_now, drop_now;
+
+  always_comb begin
+    deadline_turn  = deadline && !miss && deadline_live;
+    deadline_start = engine == E_HEAD && deadline_turn && deadline_match;
+    miss_head      = engine == E_HEAD && deadline_turn && !deadline_match;
+    miss_empty     = engine == E_IDLE && deadline_turn && held_count == 0;
+    finish         = engine == E_WORDS && word_step == 3'd5 && deadline_live;
+    used_now       = finish && sum_fits;
+    miss_now       = miss_head || miss_empty || finish && !sum_fits;
+    drop_now       = engine == E_HEAD && !deadline_turn && head_class != DROP_NONE;
+  end
+
+  assign retire = drop_now || finish;
+
+  // add one record word to its block word
+  logic [COEF_W-1:0] add_block, add_record, add_sum;
+  logic              add_over;
+
+  always_comb begin
+    case (word_step)
+      3'd2:    begin add_block = block_words.b0; add_record = {record_high[7:0],   read_word}; end
+      3'd3:    begin add_block = block_words.b1; add_record = {record_high[15:8],  read_word}; end
+      default: begin add_block = block_words.b2; add_record = {record_high[23:16], read_word}; end
+    endcase
+    add_sum  = add_block + add_record;
+    add_over = add_block[COEF_W-1] == add_record[COEF_W-1] && add_sum[COEF_W-1] != add_block[COEF_W-1];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      engine         <= E_IDLE;
+      word_step      <= '0;
+      read_row       <= '0;
+      head_slot      <= '0;
+      head_block     <= '0;
+      head_sweep     <= '0;
+      record_high    <= '0;
+      sum_fits       <= 1'b0;
+      deadline       <= 1'b0;
+      deadline_tag   <= '0;
+      deadline_sweep <= '0;
+      drop_class     <= DROP_NONE;
+      range_drop     <= 1'b0;
+      used           <= 1'b0;
+      sum_words      <= '0;
+      sum_block      <= '0;
+      sum_line       <= '0;
+      sum_valid      <= '0;
+    end else begin
+      drop_class <= drop_now ? head_class : DROP_NONE;
+      range_drop <= finish && !sum_fits;
+      used       <= used_now;
+
+      // forget a deadline whose block was voided meanwhile, or that was decided
+      if (deadline && !deadline_live && engine != E_WORDS || miss_now || used_now) deadline <= 1'b0;
+      if (sweep_end && end_live) begin
+        deadline       <= 1'b1;
+        deadline_tag   <= sweep_end_tag.block;
+        deadline_sweep <= AZ_LOG2'(sweep_end_tag.line);
+      end
+
+      case (engine)
+        E_IDLE: begin
+          read_row <= {head_slot, 3'd0};
+          if (held_count != 0) engine <= E_FETCH;
+        end
+
+        E_FETCH: engine <= E_LOAD;
+
+        E_LOAD: begin
+          head_block <= read_word[15:0];
+          head_sweep <= read_word[16 +: AZ_LOG2];
+          engine     <= E_HEAD;
+        end
+
+        E_HEAD:
+          if (deadline_start) begin
+            read_row         <= {head_slot, 3'd4};
+            word_step        <= '0;
+            sum_valid[entry] <= 1'b0;
+            engine           <= E_WORDS;
+          end else if (drop_now) begin
+            head_slot <= head_slot + 1'b1;
+            engine    <= E_IDLE;
+          end
+
+        // Leave the head in place when its block was voided during the
+        // reads, so that it is dropped and counted as such.
+        default: begin
+          word_step <= word_step + 3'd1;
+          read_row  <= {head_slot, word_step == 3'd0 ? 3'd1 : word_step == 3'd1 ? 3'd2 : 3'd3};
+          if (word_step == 3'd1) record_high <= read_word[23:0];
+          if (word_step == 3'd2) sum_words[entry].p0 <= add_sum;
+          if (word_step == 3'd3) sum_words[entry].p1 <= add_sum;
+          if (word_step == 3'd4) begin
+            sum_words[entry].p2 <= add_sum;
+            sum_fits            <= !add_over;
+          end
+          if (word_step == 3'd5) begin
+            engine <= deadline_live ? E_IDLE : E_HEAD;
+            if (finish) head_slot <= head_slot + 1'b1;
+            if (used_now) begin
+              sum_valid[entry] <= 1'b1;
+              sum_block[entry] <= deadline_tag;
+              sum_line[entry]  <= deadline_sweep;
+            end
+          end
+        end
+      endcase
+
+      // clear the entries of an aborted block, and of the block four back at an arm point
+      for (int e = 0; e < 2; e++)
+        if (abort && sum_block[e] == abort_block || slot && sum_block[e] == slot_number[1:0])
+          sum_valid[e] <= 1'b0;
+    end
+
+  // Held blocks
+  // A miss voids its block here at once, the sequencer's void follows.
+  block_t [1:0] held_next;
+
+  always_comb begin
+    held_next = held;
+    for (int i = 0; i < 2; i++) begin
+      if (void_valid && held[i].valid && held[i].number == void_number) held_next[i].voided = 1'b1;
+      if (deadline_hit[i] && (miss_now || used_now))
+        held_next[i].next_sweep = (AZ_LOG2 + 1)'(deadline_sweep) + 1'b1;
+      if (deadline_hit[i] && miss_now) held_next[i].voided = 1'b1;
+    end
+    if (slot) begin
+      held_next[0] = held_next[1];
+      held_next[1] = '{valid: 1'b1, compensated: slot_armed && slot_compensated, voided: !slot_armed,
+                       number: slot_number, next_sweep: '0};
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) held <= '0;
+    else     held <= held_next;
+
+  // Miss towards the sequencer, withdrawn if its block is voided first
+  logic [15:0] miss_number_next;
+
+  always_comb begin
+    miss_number_next = held[0].number;
+    if (deadline_hit[1]) miss_number_next = held[1].number;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      miss        <= 1'b0;
+      miss_number <= '0;
+      miss_sweep  <= '0;
+      miss_range  <= 1'b0;
+    end else begin
+      if (miss && miss_ready) miss <= 1'b0;
+      else if (miss && void_valid && void_number == miss_number) miss <= 1'b0;
+      if (miss_now) begin
+        miss        <= 1'b1;
+        miss_number <= miss_number_next;
+        miss_sweep  <= deadline_sweep;
+        miss_range  <= finish;
+      end
+    end
+
+  // Queue fill
+  always_ff @(posedge clk or posedge rst)
+    if (rst) held_count <= '0;
+    else     held_count <= held_count + (SLOTS_LOG2 + 1)'(commit) - (SLOTS_LOG2 + 1)'(retire);
+
+  // Refusals, one word of each source held until taken
+  logic        frame_held, record_held, record_flag;
+  logic [1:0]  record_cause;
+  logic [15:0] frame_held_address, record_number;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frame_held         <= 1'b0;
+      record_held        <= 1'b0;
+      record_flag        <= 1'b0;
+      record_cause       <= '0;
+      frame_held_address <= '0;
+      record_number      <= '0;
+    end else begin
+      if (refuse_ready && frame_held) frame_held <= 1'b0;
+      else if (refuse_ready) record_held <= 1'b0;
+      if (frame_over) begin
+        frame_held         <= 1'b1;
+        frame_held_address <= frame_address;
+      end
+      if (refuse_full || refuse_cut) begin
+        record_held   <= 1'b1;
+        record_cause  <= refuse_full ? 2'd1 : 2'd2;
+        record_flag   <= record_numbered;
+        record_number <= record_block;
+      end
+    end
+
+  assign refuse_valid = frame_held || record_held;
+  assign refuse_data  = {refuse_valid, 2'd0, refuse_valid, frame_held ? 4'd3 : {2'd0, record_cause}, 7'd0,
+                         !frame_held && record_flag,
+                         frame_held ? frame_held_address : record_flag ? record_number : 16'd0};
+
+  // Counters
+  // Each counter clears through the flops' synchronous reset and stops at
+  // FFFFh on its incrementer's carry, so it needs no multiplexer. A count
+  // that meets a clear is added on the next clock. No counter is hit on two
+  // clocks in a row, so that count cannot meet another.
+  localparam int COUNTERS = 9;
+  localparam int C_VOIDS_MISSING = 0, C_VOIDS_RANGE = 1, C_REFUSED_FULL = 2, C_REFUSED_CUT = 3,
+                 C_STALE = 4, C_DUPLICATE = 5, C_UNUSED_VOIDED = 6, C_UNUSED_OFF = 7, C_FRAMES = 8;
+
+  logic [COUNTERS-1:0][15:0] counter;
+  logic [COUNTERS-1:0]       counter_hit, counter_late, counter_reset;
+  logic [15:0]               used_count;
+  logic [31:0]               last_void;
+  logic                      miss_taken;
+
+  assign miss_taken = miss && miss_ready;
+
+  always_comb begin
+    counter_hit = '0;
+    counter_hit[C_VOIDS_MISSING] = miss_taken;
+    counter_hit[C_VOIDS_RANGE]   = range_drop;
+    counter_hit[C_REFUSED_FULL]  = refuse_full;
+    counter_hit[C_REFUSED_CUT]   = refuse_cut;
+    counter_hit[C_STALE]         = drop_class == DROP_STALE;
+    counter_hit[C_DUPLICATE]     = drop_class == DROP_DUPLICATE;
+    counter_hit[C_UNUSED_VOIDED] = drop_class == DROP_VOIDED;
+    counter_hit[C_UNUSED_OFF]    = drop_class == DROP_OFF;
+    counter_hit[C_FRAMES]        = frame_over;
+    for (int k = 0; k < COUNTERS; k++) counter_reset[k] = counter_clear[k == C_FRAMES ? 4 : k / 2];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) counter_late <= '0;
+    else     counter_late <= counter_hit & counter_reset;
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic [16:0] next;
+    logic        step;
+
+    assign next = {1'b0, counter[k]} + 17'd1;
+    assign step = (counter_hit[k] || counter_late[k]) && !next[16];
+
+    always_ff @(posedge clk)
+      if (rst || counter_reset[k]) counter[k] <= '0;
+      else if (step)                counter[k] <= next[15:0];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      used_count <= '0;
+      last_void  <= '0;
+      dropped    <= 1'b0;
+    end else begin
+      if (used) used_count <= used_count + 16'd1;
+      if (miss_taken) last_void <= {miss_range, 5'd0, 10'(miss_sweep), miss_number};
+      dropped <= drop_class != DROP_NONE;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) assert (!(|(counter_hit & counter_late))) else $error("motion_comp: a counter hit on two clocks in a row");
+`endif
+
+  assign registers[0] = {used_count, 9'd0, held_count};
+  assign registers[1] = {counter[C_VOIDS_RANGE], counter[C_VOIDS_MISSING]};
+  assign registers[2] = {counter[C_REFUSED_CUT], counter[C_REFUSED_FULL]};
+  assign registers[3] = {counter[C_DUPLICATE], counter[C_STALE]};
+  assign registers[4] = {counter[C_UNUSED_OFF], counter[C_UNUSED_VOIDED]};
+  assign registers[5] = {16'd0, counter[C_FRAMES]};
+  assign registers[6] = last_void;
+
+`ifndef SYNTHESIS
+  // A sweep's deadline must be handled before the next sweep ends.
+  always_ff @(posedge clk)
+    if (sweep_end && end_live)
+      assert (!deadline) else $error("motion_comp: a deadline arrived with another one pending");
+`endif
 
 endmodule

@@ -5,6 +5,7 @@ module range_unit
   import fft_pkg::*;
 #(
   parameter int                    RANGE_LOG2  = 11,
+  parameter int                    AZ_LOG2     = 10,
   parameter logic [RANGE_LOG2-1:0] FWD_SCALE   = '1,
   parameter logic [RANGE_LOG2-1:0] INV_SCALE   = '1,
   parameter int                    STORE_SHIFT = 2,
@@ -23,6 +24,12 @@ module range_unit
   input  block_coef_t [1:0] rvp_coef,
   input  logic [1:0][1:0]   rvp_block,
   input  logic [1:0]        rvp_valid,
+
+  // motion-compensated b0 to b2, one entry per sweep
+  input  line_coef_t [1:0]             sum_words,
+  input  logic [1:0][1:0]              sum_block,
+  input  logic [1:0][AZ_LOG2-1:0]      sum_line,
+  input  logic [1:0]                   sum_valid,
 
   output logic              out_valid,
   input  logic              out_ready,
@@ -144,7 +151,8 @@ module range_unit
     .abort(abort[A_REORDER]), .abort_block(abort_block[A_REORDER])
   );
 
-  // residual video phase, block words picked by the line's block tag
+  // residual video phase, block words picked by the line's block tag, b0 to b2
+  // from the motion sum entry of the line where one matches
   block_coef_t rvp_words;
   logic        rvp_in_ready, rot_valid, rot_ready, rot_sat;
   cplx18_t     rot_data;
@@ -154,6 +162,9 @@ module range_unit
     rvp_words = '0;
     for (int i = 0; i < 2; i++)
       if (rvp_valid[i] && rvp_block[i] == ctr_tag.block) rvp_words = rvp_coef[i];
+    for (int i = 0; i < 2; i++)
+      if (sum_valid[i] && sum_block[i] == ctr_tag.block && LINE_W'(sum_line[i]) == ctr_tag.line)
+        {rvp_words.b2, rvp_words.b1, rvp_words.b0} = sum_words[i];
   end
 
   phase_rotator #(.CHANNELS(2), .USER_W(1)) rvp (

@@ -92,9 +92,9 @@ module focuser_top
 
   // Release the processing reset locally for each unit. One flop driving the
   // whole domain was the worst path of the full design.
-  localparam int UNITS = 12;
+  localparam int UNITS = 13;
   localparam int U_CAPTURE = 0, U_RANGE = 1, U_SRAM = 2, U_COEF = 3, U_AZ = 4, U_DOP = 6, U_DET = 8,
-                 U_ETH = 10, U_CTRL = 11;
+                 U_ETH = 10, U_CTRL = 11, U_MOTION = 12;
   logic [UNITS-1:0] rst_unit;
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit_reset
@@ -125,11 +125,11 @@ module focuser_top
   logic [ABORT_COPIES-1:0]      abort_copy;
   logic [ABORT_COPIES-1:0][1:0] abort_block_copy;
 
-  // Capture abort copies, one for each part of the range unit and one for
-  // each slice around it.
+  // Capture abort copies, one for each part of the range unit, one for
+  // each slice around it and one for the motion unit.
   localparam int RANGE_COPIES   = 7;
-  localparam int CAPTURE_COPIES = RANGE_COPIES + 2;
-  localparam int C_CAPTURE = RANGE_COPIES, C_BANK = RANGE_COPIES + 1;
+  localparam int CAPTURE_COPIES = RANGE_COPIES + 3;
+  localparam int C_CAPTURE = RANGE_COPIES, C_BANK = RANGE_COPIES + 1, C_MOTION = RANGE_COPIES + 2;
 
   logic [CAPTURE_COPIES-1:0]      capture_copy;
   logic [CAPTURE_COPIES-1:0][1:0] capture_block_copy;
@@ -191,6 +191,43 @@ module focuser_top
     .abort(capture_copy[C_CAPTURE]), .abort_block(capture_block_copy[C_CAPTURE])
   );
 
+  // motion compensation, sums of the record and RVP words
+  logic                    record_valid, frame_start, frame_end, frame_over;
+  logic [2:0]              record_index;
+  logic [31:0]             record_data, refuse_data;
+  logic [15:0]             frame_address, slot_number, void_number, miss_number;
+  logic [6:0][31:0]        motion_registers;
+  logic [4:0]              motion_clear;
+  logic                    refuse_valid, refuse_ready, record_dropped;
+  logic                    slot, slot_armed, slot_compensated, void_valid, miss, miss_ready, miss_range;
+  logic [AZ_LOG2-1:0]      miss_sweep;
+  logic                    sweep_end;
+  tag_t                    sweep_end_tag;
+  line_coef_t [1:0]        sum_words;
+  logic [1:0][1:0]         sum_block;
+  logic [1:0][AZ_LOG2-1:0] sum_line;
+  logic [1:0]              sum_valid;
+
+  // Take a sweep's deadline from the range unit's input, a clock late.
+  always_ff @(posedge clk_proc or posedge rst_unit[U_MOTION])
+    if (rst_unit[U_MOTION]) sweep_end <= 1'b0;
+    else                    sweep_end <= cap_in_valid && cap_in_ready && cap_in_tag.eol;
+
+  always_ff @(posedge clk_proc)
+    sweep_end_tag <= cap_in_tag;
+
+  motion_comp #(.AZ_LOG2(AZ_LOG2)) u_motion (
+    .clk(clk_proc), .rst(rst_unit[U_MOTION]),
+    .record_valid, .record_index, .record_data, .frame_start, .frame_end,
+    .registers(motion_registers), .counter_clear(motion_clear), .frame_over, .frame_address,
+    .refuse_valid, .refuse_ready, .refuse_data, .dropped(record_dropped),
+    .slot, .slot_number, .slot_armed, .slot_compensated, .void_valid, .void_number,
+    .miss, .miss_ready, .miss_number, .miss_sweep, .miss_range,
+    .sweep_end, .sweep_end_tag, .rvp_coef, .rvp_block, .rvp_valid,
+    .sum_words, .sum_block, .sum_line, .sum_valid,
+    .abort(capture_copy[C_MOTION]), .abort_block(capture_block_copy[C_MOTION])
+  );
+
   // per-sweep range unit
   logic        range_valid, range_ready;
   cplx16_t     range_h, range_v;
@@ -198,12 +235,12 @@ module focuser_top
   logic [15:0] range_sat;
 
   range_unit #(
-    .RANGE_LOG2(RANGE_LOG2), .FWD_SCALE(RANGE_FWD), .INV_SCALE(RANGE_INV), .STORE_SHIFT(STORE_SHIFT),
-    .ABORT_COPIES(RANGE_COPIES)
+    .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .FWD_SCALE(RANGE_FWD), .INV_SCALE(RANGE_INV),
+    .STORE_SHIFT(STORE_SHIFT), .ABORT_COPIES(RANGE_COPIES)
   ) u_range (
     .clk(clk_proc), .rst(rst_unit[U_RANGE]),
     .in_valid(cap_in_valid), .in_ready(cap_in_ready), .in_h(cap_in_h), .in_v(cap_in_v), .in_tag(cap_in_tag),
-    .rvp_coef, .rvp_block, .rvp_valid,
+    .rvp_coef, .rvp_block, .rvp_valid, .sum_words, .sum_block, .sum_line, .sum_valid,
     .out_valid(range_valid), .out_ready(range_ready), .out_h(range_h), .out_v(range_v), .out_tag(range_tag),
     .abort(capture_copy[RANGE_COPIES-1:0]), .abort_block(capture_block_copy[RANGE_COPIES-1:0]),
     .sat_count(range_sat)
@@ -482,7 +519,12 @@ module focuser_top
     .log_offset, .log_gain, .block_number, .event_valid, .event_ready, .event_data,
     .eth_enable, .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
     .mdio_start, .mdio_write, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_rdata, .mdio_busy, .phy_reset,
-    .frames_sent, .lines_dropped, .lines_lost, .events_lost
+    .frames_sent, .lines_dropped, .lines_lost, .events_lost,
+    .record_valid, .record_index, .record_data, .frame_start, .frame_end,
+    .motion_registers, .motion_clear, .frame_over, .frame_address,
+    .refuse_valid, .refuse_ready, .refuse_data, .record_dropped,
+    .slot, .slot_number, .slot_armed, .slot_compensated, .void_valid, .void_number,
+    .miss, .miss_ready, .miss_number, .miss_sweep
   );
 
   // flash clock through the configuration clock pin

@@ -120,7 +120,12 @@ module tb_ctrl;
     .eth_enable, .src_mac, .dst_mac, .src_ip, .dst_ip, .src_port, .dst_port,
     .mdio_start, .mdio_write, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_rdata(16'hBEEF),
     .mdio_busy(1'b0), .phy_reset,
-    .frames_sent(16'd3), .lines_dropped(16'd4), .lines_lost(16'd5), .events_lost(16'd6)
+    .frames_sent(16'd3), .lines_dropped(16'd4), .lines_lost(16'd5), .events_lost(16'd6),
+    .record_valid(), .record_index(), .record_data(), .frame_start(), .frame_end(),
+    .motion_registers('0), .motion_clear(), .frame_over(), .frame_address(),
+    .refuse_valid(1'b0), .refuse_ready(), .refuse_data('0), .record_dropped(1'b0),
+    .slot(), .slot_number(), .slot_armed(), .slot_compensated(), .void_valid(), .void_number(),
+    .miss(1'b0), .miss_ready(), .miss_number('0), .miss_sweep('0)
   );
 
   // trace with +trace
@@ -594,11 +599,11 @@ module tb_ctrl;
     rw_t rw [$];
     reset_all();
     #(100);
-    write_reg(A_EVENTS, 32'h1FF);
+    write_reg(A_EVENTS, 32'hFFF);
 
     // read-write registers read back what was written, within their fields
     rw = '{'{A_WINDOW, 32'hFFFC_0021, 32'h0003_0FFF}, '{A_LOG, 32'hFFFF_FFFF, 32'h00FF_03FF},
-           '{A_IRQ_ENABLE, 32'hFFFF_FE00, 32'h0000_01FF}, '{16'h010, 32'hDEAD_BEEF, 32'hFFFF_FFFF},
+           '{A_IRQ_ENABLE, 32'hFFFF_FE00, 32'h0000_0FFF}, '{16'h010, 32'hDEAD_BEEF, 32'hFFFF_FFFF},
            '{16'h011, 32'h1234_5678, 32'h0000_FFFF}, '{16'h012, 32'h0BAD_CAFE, 32'hFFFF_FFFF},
            '{16'h013, 32'hFFFF_0A0B, 32'h0000_FFFF}, '{16'h014, 32'hC0A8_0102, 32'hFFFF_FFFF},
            '{16'h015, 32'hC0A8_0103, 32'hFFFF_FFFF}, '{16'h016, 32'h4000_4001, 32'hFFFF_FFFF},
@@ -659,7 +664,7 @@ module tb_ctrl;
     // writes to read-only or unmapped addresses are refused and change nothing
     read_reg(16'h009, last_before);
     refused_addr = '{16'h000, 16'h006, 16'h009, 16'h025, 16'h029, 16'h03C, 16'h00B, 16'h019, 16'h02A, 16'h10A,
-                     16'h140, 16'h300, 16'(16'h4000 + 4 * (2 * N_A + N_R)), 16'hFFFF};
+                     16'h145, 16'h300, 16'(16'h4000 + 4 * (2 * N_A + N_R)), 16'hFFFF};
     foreach (refused_addr[i]) begin
       logic [15:0] a;
       a = refused_addr[i];

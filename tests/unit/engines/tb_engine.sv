@@ -91,6 +91,7 @@ module tb_engine;
     ) dut (
       .clk, .rst, .in_valid, .in_ready, .in_h, .in_v, .in_tag,
       .rvp_coef({words[1], words[0]}), .rvp_block({2'd2, 2'd1}), .rvp_valid(2'b11),
+      .sum_words('0), .sum_block('0), .sum_line('0), .sum_valid('0),
       .out_valid, .out_ready, .out_h, .out_v, .out_tag, .abort, .abort_block, .sat_count
     );
     assign coef_ready = '0;

@@ -19,6 +19,7 @@ module tb_latency;
   range_unit #(.RANGE_LOG2(RANGE_LOG2), .ABORT_COPIES(7)) dut (
     .clk, .rst, .in_valid, .in_ready, .in_h, .in_v, .in_tag,
     .rvp_coef('0), .rvp_block('0), .rvp_valid('0),
+    .sum_words('0), .sum_block('0), .sum_line('0), .sum_valid('0),
     .out_valid, .out_ready(1'b1), .out_h, .out_v, .out_tag,
     .abort('0), .abort_block('0), .sat_count
   );
