@@ -98,12 +98,22 @@ module tb_motion;
 
   // results
   int passed = 0, failed = 0, errors = 0;
+  int reset_errors = 0;
+  int sums_checked = 0, no_sums_checked = 0;
   int sum_file = 0;
 
   task automatic check(input bit ok, input string what);
     if (!ok) begin
       errors++;
       if (errors <= 30) $display("    error: %s (cycle %0d)", what, cycle);
+    end
+  endtask
+
+  // outputs in and just after every reset, reported once at the end
+  task automatic reset_check(input bit ok, input string what);
+    if (!ok) begin
+      reset_errors++;
+      if (reset_errors <= 10) $display("    error: %s (cycle %0d)", what, cycle);
     end
   endtask
 
@@ -207,9 +217,12 @@ module tb_motion;
   logic [1:0] exp_sum_block [2];
   logic [15:0] exp_sum_line [2];
   line_coef_t exp_sum_words [2];
+  logic exp_sum_any [2];
 
   bit aborted [logic [15:0]];
   longint sum_open_until = 0;
+  longint slot_clear_until = 0;
+  logic [1:0] slot_clear_tag;
   int drop_count = 0;
   longint drop_times [$];
   bit miss_auto = 1'b1;
@@ -232,6 +245,7 @@ module tb_motion;
       exp_sum_block[e] = '0;
       exp_sum_line[e] = '0;
       exp_sum_words[e] = '0;
+      exp_sum_any[e] = 1'b0;
     end
     aborted.delete();
     drop_count = 0;
@@ -276,7 +290,7 @@ module tb_motion;
       if (kind == 0) break;
       case (kind)
         1: exp_stale++;
-        2: exp_dup++;
+        2: if (PLANT == "dup_as_stale") exp_stale++; else exp_dup++;
         3: exp_unused_void++;
         4: exp_unused_off++;
       endcase
@@ -324,12 +338,16 @@ module tb_motion;
       if (registers != '0 || refuse_valid || refuse_data != '0 || dropped || miss || miss_number != '0
           || miss_sweep != '0 || miss_range || dut_sum_words != '0 || dut_sum_block != '0
           || dut_sum_line != '0 || dut_sum_valid != '0)
-        check(1'b0, "an output is not low in reset");
+        reset_check(1'b0, $sformatf("outputs not low in reset: registers %b, refuse %0d, dropped %0d, miss %0d, sums %0d",
+              {registers[6] != 0, registers[5] != 0, registers[4] != 0, registers[3] != 0, registers[2] != 0,
+               registers[1] != 0, registers[0] != 0}, refuse_valid || refuse_data != '0, dropped,
+              miss || miss_number != '0 || miss_sweep != '0 || miss_range,
+              dut_sum_words != '0 || dut_sum_block != '0 || dut_sum_line != '0 || dut_sum_valid != '0));
     end else begin
       if (prev_rst) begin
-        check(sum_valid == '0, "sum_valid low in the first cycle after reset");
-        check(!miss, "miss low in the first cycle after reset");
-        check(registers == '0, "registers read 0 in the first cycle after reset");
+        reset_check(sum_valid == '0, "sum_valid low in the first cycle after reset");
+        reset_check(!miss, "miss low in the first cycle after reset");
+        reset_check(registers == '0, "registers read 0 in the first cycle after reset");
       end
 
       // dropped records and their deadlines
@@ -354,7 +372,8 @@ module tb_motion;
         for (int e = 0; e < 2; e++)
           if (sum_valid[e] != prev_valid[e] || (sum_valid[e] && (sum_words[e] != prev_words[e]
               || sum_block[e] != prev_block[e] || sum_line[e] != prev_line[e])))
-            check(1'b0, $sformatf("sum entry %0d changed outside a write", e));
+            if (!(cycle <= slot_clear_until && !sum_valid[e] && prev_block[e] == slot_clear_tag))
+              check(1'b0, $sformatf("sum entry %0d changed outside a write", e));
     end
     prev_rst <= rst;
     prev_valid <= sum_valid;
@@ -380,6 +399,11 @@ module tb_motion;
     held[0] = held[1];
     held[1] = '{1'b1, number, armed, comp, !armed, 1'b0, 16'd0, coef};
     model_retire(cycle);
+
+    // an entry left by the block four back may be cleared or kept
+    slot_clear_tag = number[1:0];
+    slot_clear_until = cycle + 4;
+    for (int e = 0; e < 2; e++) if (exp_sum_block[e] == number[1:0]) exp_sum_any[e] = 1'b1;
     @(negedge clk);
     slot = 1'b0;
   endtask
@@ -416,9 +440,11 @@ module tb_motion;
 
   task automatic check_sums(input longint due, input string what);
     wait_until(due);
+    sums_checked++;
     for (int e = 0; e < 2; e++) begin
-      check(sum_valid[e] == exp_sum_valid[e], $sformatf("%s: entry %0d valid %0d, expected %0d", what, e,
-            sum_valid[e], exp_sum_valid[e]));
+      if (!(exp_sum_any[e] && !sum_valid[e]))
+        check(sum_valid[e] == exp_sum_valid[e], $sformatf("%s: entry %0d valid %0d, expected %0d", what, e,
+              sum_valid[e], exp_sum_valid[e]));
       if (exp_sum_valid[e] && sum_valid[e]) begin
         check(sum_block[e] == exp_sum_block[e] && sum_line[e] == exp_sum_line[e][AZ_LOG2-1:0],
               $sformatf("%s: entry %0d tag %0d line %0d, expected %0d and %0d", what, e, sum_block[e],
@@ -431,6 +457,7 @@ module tb_motion;
 
   task automatic check_no_sum(input logic [1:0] tag, input logic [15:0] m, input longint due, input string what);
     wait_until(due);
+    no_sums_checked++;
     for (int e = 0; e < 2; e++)
       check(!(sum_valid[e] && sum_block[e] == tag && sum_line[e] == m[AZ_LOG2-1:0]),
             $sformatf("%s: entry %0d offers a sum to tag %0d sweep %0d", what, e, tag, m));
@@ -456,6 +483,7 @@ module tb_motion;
         held[h].next = m + 1;
         e = entry_of(m);
         exp_sum_valid[e] = 1'b1;
+        exp_sum_any[e] = 1'b0;
         exp_sum_block[e] = number[1:0];
         exp_sum_line[e] = m;
         exp_sum_words[e] = s;
@@ -465,6 +493,8 @@ module tb_motion;
         model_retire(t + SUM_CLOCKS);
         return;
       end
+      // reported by MOTION_VOIDS alone, as the fault table gives it
+      void'(model_queue.pop_front());
       expect_miss.push_back('{number, m, 1'b1, 1'b0, t + SUM_CLOCKS});
       exp_range++;
       exp_last = last_word(1'b1, m, number);
@@ -735,6 +765,8 @@ module tb_motion;
     port_busy = 1'b0;
     miss_auto = 1'b1;
     bench_fault = 1'b0;
+    sums_checked = 0;
+    no_sums_checked = 0;
     model_clear();
     idle(clocks);
     rst = 1'b0;
@@ -948,37 +980,30 @@ module tb_motion;
     finish_test("retire_wrap");
   endtask
 
-  // records taken 1,024, one and zero clocks before their deadline
-  task automatic test_deadline();
+  // records taken 1,024, one and zero clocks before their deadline, and late
+  task automatic deadline_case(input int offset, input bit order_free, input string name);
     longint d;
     reset_unit();
     pulse_slot(10, 1'b1, 1'b1, rvp_of(10));
     d = cycle + 2000;
-    send_record_at(record_of(10, 0), d - 1024);
-    wait_until(d - 1);
-    pulse_deadline(10, 0);
-    d = cycle + 2000;
     fork
-      send_record_at(record_of(10, 1), d);
+      send_record_at(record_of(10, 0), d + offset);
       begin
         wait_until(d - 1);
-        pulse_deadline(10, 1);
-      end
-    join
-    check_state("taken 1,024 clocks before used, taken at the deadline voids");
-
-    pulse_slot(11, 1'b1, 1'b1, rvp_of(11));
-    d = cycle + 2000;
-    fork
-      send_record_at(record_of(11, 0), d - 1);
-      begin
-        wait_until(d - 1);
-        pulse_deadline(11, 0, 1'b1);
+        pulse_deadline(10, 0, order_free);
       end
     join
     idle(SUM_CLOCKS + 10);
-    check_state("taken one clock before");
-    finish_test("deadline");
+    check_state(name);
+    finish_test(name);
+  endtask
+
+  task automatic test_deadline();
+    deadline_case(-1024, 1'b0, "deadline_on_time");
+    deadline_case(-1, 1'b1, "deadline_order_free");
+    deadline_case(0, 1'b0, "deadline_at");
+    deadline_case(1, 1'b0, "deadline_late_1");
+    deadline_case(16, 1'b0, "deadline_late_16");
   endtask
 
   // s0 and s1 wrap at 40 bits, s2 fits in 40 bits or voids
@@ -1034,6 +1059,45 @@ module tb_motion;
     finish_test("sum_carry");
   endtask
 
+  // no record for a late sweep of the block
+  task automatic test_missing();
+    int gap;
+    gap = N_A - 3;
+    reset_unit();
+    pulse_slot(30, 1'b1, 1'b1, rvp_of(30));
+    for (int m = 0; m <= gap; m++) begin
+      if (m < gap) send_record(record_of(30, m));
+      else idle(800);
+      idle(400);
+      if (m >= 1) pulse_deadline(30, m - 1);
+    end
+    idle(1200);
+    pulse_deadline(30, gap);
+    check_state("missing record voids the block with its sweep");
+    check(exp_voids == 1 && exp_last[16 +: AZ_LOG2] == gap, "bench: one miss at the gap");
+    finish_test("missing");
+  endtask
+
+  // counters stop at FFFFh
+  task automatic test_saturate();
+    reset_unit();
+    for (int i = 0; i < 65537; i++) begin
+      record_t r;
+      r = record_of(1, 0);
+      send_record(r, 4, 4);
+      if (got_refuse.size() > 0) begin
+        check((got_refuse[0] & refuse_mask[0]) == (expect_refuse[0] & refuse_mask[0]),
+              $sformatf("refuse word %h, expected %h", got_refuse[0], expect_refuse[0]));
+        void'(got_refuse.pop_front());
+        void'(expect_refuse.pop_front());
+        void'(refuse_mask.pop_front());
+      end
+    end
+    exp_cut = 16'hffff;
+    check_state("cut short count saturated");
+    finish_test("saturate");
+  endtask
+
   // MC1: a trigger fault with 64 records of the block queued
   task automatic test_void_drain();
     int first, n;
@@ -1066,6 +1130,8 @@ module tb_motion;
       end
     join
     check_state("block after the voided one used in every sweep");
+    $display("    %0d sums checked, first of the voided block's records dropped %0d clocks after the void, last %0d",
+             sums_checked, drop_times[first] - void_edge, drop_times[first + QUEUE - 1] - void_edge);
     check(exp_used == 20 + N_A && exp_voids == 0, $sformatf("bench: %0d used", exp_used));
     finish_test("void_drain");
   endtask
@@ -1077,8 +1143,12 @@ module tb_motion;
     grid_fault = new[8];
     grid_comp = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
     grid_fault = '{-1, -1, -1, -1, -1, -1, -1, -1};
+    sums_checked = 0;
+    no_sums_checked = 0;
     run_grid(200, 8, QUEUE);
     check_state("every block compensated in every sweep or in none");
+    $display("    %0d sums checked, %0d sweeps of uncompensated blocks checked without a sum", sums_checked,
+             no_sums_checked);
     check(exp_used == 3 * N_A && exp_unused_off == 5 * N_A && exp_voids == 0,
           $sformatf("bench: %0d used, %0d not compensated", exp_used, exp_unused_off));
     finish_test("enable");
@@ -1190,8 +1260,12 @@ module tb_motion;
     if (want("deadline")) test_deadline();
     if (want("sum_carry")) test_sum_carry();
     if (want("reset")) test_reset();
+    if (want("missing")) test_missing();
+    if (TESTS != "all" && want("saturate")) test_saturate();
     if (want("void_drain")) test_void_drain();
     if (want("enable")) test_enable();
+    errors = reset_errors;
+    finish_test("outputs_in_reset");
     if (sum_file != 0) $fclose(sum_file);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
