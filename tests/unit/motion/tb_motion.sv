@@ -5,13 +5,16 @@
 module tb_motion;
   import sar_pkg::*;
 
-  parameter int AZ_LOG2        = 7;
-  parameter int SWEEP_CLOCKS   = 1000;
-  parameter int DEADLINE_DELAY = 1017;   // clocks from a sweep's trigger to its deadline
-  parameter int SCK_CLOCKS     = 4;      // 25 MHz SCK
-  parameter string TESTS       = "all";
-  parameter string PLANT       = "none";
-  parameter string SUM_LOG     = "";
+  parameter int AZ_LOG2      = 7;
+  parameter int SWEEP_CLOCKS = 1000;
+  parameter int SCK_CLOCKS   = 4;      // 25 MHz SCK
+
+  // run options: +tests=<case,...> +plant=<fault> +delay=<clocks> +sums=<file>
+  string TESTS = "all";
+  string PLANT = "none";
+  string SUM_LOG = "";
+  int DEADLINE_DELAY = 1017;   // clocks from a sweep's trigger to its deadline
+  bit late_plant = 1'b0;
 
   localparam int N_A           = 1 << AZ_LOG2;
   localparam int QUEUE         = 64;
@@ -90,7 +93,7 @@ module tb_motion;
     for (int i = 1; i < SUM_CLOCKS; i++) sum_delay[i] <= sum_delay[i - 1];
   end
   always_comb begin
-    if (PLANT == "late_sums")
+    if (late_plant)
       {sum_words, sum_block, sum_line, sum_valid} = sum_delay[SUM_CLOCKS - 1];
     else
       {sum_words, sum_block, sum_line, sum_valid} = {dut_sum_words, dut_sum_block, dut_sum_line, dut_sum_valid};
@@ -1250,6 +1253,11 @@ module tb_motion;
   endfunction
 
   initial begin
+    void'($value$plusargs("tests=%s", TESTS));
+    void'($value$plusargs("plant=%s", PLANT));
+    void'($value$plusargs("delay=%d", DEADLINE_DELAY));
+    void'($value$plusargs("sums=%s", SUM_LOG));
+    late_plant = PLANT == "late_sums";
     if (SUM_LOG != "") sum_file = $fopen(SUM_LOG, "w");
     $display("motion_comp testbench, N_A %0d, sweep %0d clocks, deadline %0d clocks after the trigger, plant %s",
              N_A, SWEEP_CLOCKS, DEADLINE_DELAY, PLANT);
