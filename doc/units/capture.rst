@@ -15,9 +15,12 @@ Design
 ================================ ========== ==================================================
 Block                            Clock      Content
 ================================ ========== ==================================================
-DELAYG × 6                       pins       fixed delay of ``LANE_DELAY`` taps (28) on every lane
-ECLKSYNCB, CLKDIVF ÷2            pins       150 MHz edge clock from ``adc_dco``, 75 MHz
+DELAYG × 5                       pins       fixed delay of ``LANE_DELAY`` taps (28) on the four
+                                            data lanes and the frame
+ECLKSYNCB, CLKDIVF ÷2            pins       150 MHz left edge clock from ``adc_dco``, 75 MHz
                                             ``clk_capture``
+ECLKBRIDGECS, ECLKSYNCB          pins       150 MHz right edge clock from ``adc_dco`` for the
+                                            trigger in bank 3
 IDDRX2F × 6                      capture    data lanes H0, H1, V0, V1, the frame and the
                                             trigger, four bits a clock each
 ``capture_deserializer``         capture    4-to-6 gearbox with bit slip, frame training
@@ -59,7 +62,7 @@ Lane timing
 
 Every data lane and the frame pass a ``DELAYG`` in fixed mode
 (``DEL_MODE`` ``USER_DEFINED``, ``DEL_VALUE`` 28) before the gearbox, and the
-bit clock passes none. The edge clock reaches the gearboxes later than the
+bit clock and the trigger pass none. The edge clock reaches the gearboxes later than the
 lanes, so without the delay the lanes would be sampled after the center of
 their eye. Delaying the clock instead would move the sampling point the wrong
 way. Figures marked (a) are assumed and must be replaced by the ADC data
@@ -87,8 +90,11 @@ spread over process, voltage and temperature are not known from a data
 sheet here. A spread of a quarter of the delay (±0.18 ns) would still leave
 0.48 ns on each side. No tool run checks this budget, because nextpnr does
 not time the pins against the board. Yosys keeps ``DELAYG`` as a black box,
-and ``tests/synth/run`` at commit d4d1d38 packs each of the six into the
-IOLOGIC of its lane's pin with ``DEL_VALUE`` 28.
+and ``tests/synth/run`` at commit d4d1d38 packs each into the IOLOGIC of
+its lane's pin with ``DEL_VALUE`` 28. On the RTL of commit 311959e the same
+run (10 passed, 11 minutes) keeps five ``DELAYG``, six ``IDDRX2F``, two
+``ECLKSYNCB`` and the ``ECLKBRIDGECS``, and the packer promotes ``eclk`` to
+bank 6 ``ECLK0`` and ``eclk_right`` to bank 3 ``ECLK1``.
 
 ``sim/prims/DELAYG.v`` delays every edge by ``DEL_VALUE`` times 25 ps. In
 the unit testbench ``sim/adc_source.sv`` moves the bit clock 0.70 ns late
@@ -101,24 +107,71 @@ faults.
 Trigger and sample 0
 ~~~~~~~~~~~~~~~~~~~~
 
-The trigger enters in bank 3, which the left edge clock cannot reach, so it
-has no gearbox. One flip-flop samples it on each capture clock, in step with
-the gearbox outputs, and its sample is repeated for all four bits of that
-clock before the word assembly. A trigger edge is a high bit whose previous
-bit (in the same word, or the last bit of the previous word) is low. Sample
-``n = 0`` of a sweep is the word that follows the word containing that edge.
+The trigger is sampled once in every ADC bit time, like a data lane, and
+passes the gearbox as a sixth lane. Its bits are therefore cut into words at
+the cut positions of the data and lose the same bits on a slip. The trigger
+enters in bank 3, which the left edge clock cannot reach, so an
+``ECLKBRIDGECS`` carries ``adc_dco`` to a second ``ECLKSYNCB`` on the right
+side, and the trigger's ``IDDRX2F`` runs on that edge clock and on
+``clk_capture``. A trigger sampled once per capture clock would know the
+rise only to four bits, and even with the gearbox's word phase taken into
+account, a rise in the first bit or the last two bits of a word would then
+give one of two samples, depending on the phase of the capture clock.
 
-The trigger is therefore resolved to one capture clock (four bits), and the
-word in which its edge is seen can be one word before or after the word in
-which it rose, depending on where the word boundaries fall within the four
-bits of that clock. A block's anchor is therefore within one word of its
-trigger, and every later sweep of the block is placed from the anchor by
-the count, so the offset is the same for the whole block. The unit test
-accepts an anchor one word either side of the rise and checks every window
-sample from it. The testbench model raises the trigger in the middle of a
-word (between bits 2 and 3) and holds it high for eight words, and with the
-word boundaries of the top-level testbench that rise is seen in its own
-word.
+Number the bit times of the ADC's serial stream in the order in which the
+ADC sends them. Word ``w`` is the six bit times that the ADC frames as
+sample ``w`` of each channel, with the frame lane high in the first three.
+The trigger level of bit time ``j`` is the level at the instant at which the
+data lanes are sampled in that bit time. Sample 0 of a block is then given
+by the following rule:
+
+* The trigger rises in bit time ``j`` when it is high in ``j`` and low in
+  ``j - 1``.
+* If ``j`` is bit ``b`` of word ``w`` (``j = 6w + b``, ``b`` from 0 to 5),
+  sample ``n = 0`` of the sweep is word ``w + 1``. Sample 0 is thus the first
+  word that begins after the bit time of the rise.
+* The rule does not depend on where the gearbox cuts words, on the phase of
+  the capture clock against the bit stream, or on the slips since the last
+  restart.
+
+A rise that moves by one bit time moves sample 0 only if it crosses a word
+boundary, and then by exactly one word (one sample at 50 MS/s, 20 ns):
+
+========================== ========= ======== ============
+Rise in bit time ``j``     Word      Bit      Sample 0
+========================== ========= ======== ============
+``6w - 1``                 ``w - 1`` 5        word ``w``
+``6w``                     ``w``     0        word ``w + 1``
+``6w + 1`` to ``6w + 4``   ``w``     1 to 4   word ``w + 1``
+``6w + 5``                 ``w``     5        word ``w + 1``
+``6w + 6``                 ``w + 1`` 0        word ``w + 2``
+========================== ========= ======== ============
+
+The rule applies to the trigger that starts a block and to the trigger that
+anchors the block grid. A rise is seen only in a word that the gearbox
+passes as aligned with the frame word ``111000``. The bit before the first
+bit of such a word is the last trigger bit of the previous such word, so
+after training, the first good word is judged against the last good word
+before the training (or against a low level after a capture reset). Later
+triggers of a block never move sample 0 and are checked in capture clocks
+(see Sweep timing).
+
+In hardware the trigger's sampling instant trails that of the data lanes by
+the lane delay (0.70 ns), which the trigger does not pass, plus the extra
+insertion delay of the bridged edge clock (see the trigger section of the
+external interface budgets). A trigger edge within that offset before
+the lanes' sampling instant of bit time ``j`` is therefore taken in ``j + 1``.
+The offset is fixed for a board and an image, so the rule keeps sample 0 on
+the same ADC sample through every slip and restart. In simulation the offset
+is zero, because ``sim/adc_source.sv`` changes the trigger together with the
+lanes and the bridge model adds no delay.
+
+``sim/adc_source.sv`` raises the trigger of sweep ``k`` in bit time
+``6 (FIRST_RISE + k * SWEEP_WORDS) + rise_bit`` (``rise_bit`` is 3 by
+default, and 6 or more reaches into the next word), holds it high for
+``TRIGGER_HIGH`` words, and records in ``last_rise`` the word ``w`` of the
+latest rise. The extra bit time of a slip (``slip_word``) belongs to no
+word, and it repeats the trigger level of the bit time before it.
 
 Sweep timing
 ~~~~~~~~~~~~
@@ -267,8 +320,10 @@ is given.
 The edge clock and divider are left running while the clock is lost, so the
 watchdog can see the clock return. After 8 edges without a timeout the
 processing domain runs the restart sequence, each step 8 processing clocks
-long: ``STOP`` of the ECLKSYNCB high, ``RST`` of the CLKDIVF and the IDDRX2Fs
-high, ``RST`` low, ``STOP`` low. The capture reset is then released and the
+long: ``STOP`` of both ECLKSYNCBs high, ``RST`` of the CLKDIVF and the six
+IDDRX2Fs high, ``RST`` low, ``STOP`` low. Because both edge clocks are
+stopped while the reset is released, the trigger's gearbox groups its bits
+like the lanes' gearboxes. The capture reset is then released and the
 watchdog waits for 8 more edges before it sets ``clock_ok``. The gearbox
 retrains, and capture resumes at the next arm. The same sequence runs after
 ``rst_power``, so the capture domain starts cleanly at power-up.
@@ -381,10 +436,12 @@ level, the timer's measured-period level and the two handshakes, four
 and the re-anchor), the handshake data of the arm (block, offset, tolerance,
 re-anchor) and of the faults (cause, block), the capture ``reset_sync``, the
 ``reset_sync`` that carries the processing reset into the framer, and the
-restart sequence into ECLKSYNCB, CLKDIVF and the six IDDRX2F.
+restart sequence into both ECLKSYNCB, the CLKDIVF and the six IDDRX2F.
 ``scripts/cdc_check.py`` models ``DELAYG`` as a buffer from ``A`` to ``Z``.
 On the full-size netlist of commit d4d1d38 (``tests/unit/cdc/run``) it finds
-71 crossings in the whole design, all synchronized.
+71 crossings in the whole design, all synchronized. With the trigger's edge
+clock, the same test synthesized the reduced configuration of commit acd7d4f
+and found 95 crossings, all synchronized (46 checks passed).
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -393,40 +450,56 @@ Figures are for the full size, from ``tests/unit/capture/ooc`` (Yosys
 ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 ``--85k --package CABGA554
 --speed 8 --out-of-context --placer static``) on ``capture_core``, with
 ``clk_capture`` constrained to 100 MHz and ``clk_proc`` to 133 MHz. ``SEED``
-selects the placer seed. The block grid and its timer were added after the
-three-seed run, and only seed 1 was run again.
+selects the placer seed. Seeds 1 and 2 were run on commit acd7d4f
+(``SEED=1`` and ``SEED=2 tests/unit/capture/ooc``), side by side.
 
-==================== =========== =========== ===========
-Figure               Seed 1      Before grid Target
-==================== =========== =========== ===========
-LUT4                 1,561       1,352       2,800
-TRELLIS_FF           1,959       1,868
-DP16KD               2           2           2
-MULT18X18D           6           6           8
-Fmax ``clk_capture`` 124.4 MHz   130.6 MHz   100 MHz
-Fmax ``clk_proc``    159.0 MHz   187.5 MHz   133 MHz
-==================== =========== =========== ===========
+==================== =========== =========== =========== ===========
+Figure               Seed 1      Seed 2      Before grid Target
+==================== =========== =========== =========== ===========
+LUT4                 1,563       1,563       1,352       2,800
+TRELLIS_FF           1,959       1,959       1,868
+DP16KD               2           2           2           2
+MULT18X18D           6           6           6           8
+Fmax ``clk_capture`` 119.3 MHz   128.5 MHz   130.6 MHz   100 MHz
+Fmax ``clk_proc``    160.4 MHz   157.4 MHz   187.5 MHz   133 MHz
+==================== =========== =========== =========== ===========
 
-The figures before the grid are the worst of seeds 1 to 3 (136.9, 153.2 and
-130.6 MHz for the capture clock, 190.0, 187.9 and 187.5 MHz for the
-processing clock). The longest capture path now runs from the framer's
-boundary compare through the start decision to the grid counters. The LUT4
-figure is nextpnr's count before packing and includes the carry LUTs. The
-reduced configuration of the whole unit synthesizes to 776 LUT4, 341 CCU2C
-and 1,923 flip-flops with the same block RAM and multipliers.
-``scripts/cdc_check.py`` finds 27 crossings in the unit, all synchronized.
-The routed delays of the crossing paths were below 2.7 ns before the grid
-and have not been measured again.
+The bit-resolution trigger changed only the primitives in ``capture``, so
+``capture_core`` is the same logic as before it. The seed 1 figure of the
+earlier run was 124.4 MHz for the capture clock and 159.0 MHz for the
+processing clock. The figures before the grid are the worst of seeds 1 to 3
+(136.9, 153.2 and 130.6 MHz for the capture clock, 190.0, 187.9 and 187.5
+MHz for the processing clock). The longest capture path runs from the
+framer's boundary compare through the start decision to the grid counters.
+The LUT4 figure is nextpnr's count before packing and includes the carry
+LUTs. The reduced configuration of the whole unit synthesizes to 773 LUT4,
+341 CCU2C and 1,923 flip-flops with the same block RAM and multipliers.
+``scripts/cdc_check.py`` finds 28 crossings in the unit, all synchronized,
+among them the restart sequence into both edge clocks and the trigger's
+``IDDRX2F``. The routed delays of the crossing paths were below 2.7 ns
+before the grid and have not been measured again.
+
+The same script then places the whole unit on its pins (``capture_pins``
+in ``tests/unit/capture``, pins and I/O types from ``constraints/focuser.lpf``,
+the oscillator pin standing in for a 100 MHz processing clock) and fails
+unless nextpnr promotes ``eclk`` to a bank 6 edge clock and ``eclk_right``
+to a bank 3 edge clock. Both seeds pass, with 111.4 and 113.3 MHz for the
+capture clock and 112.3 and 105.4 MHz for the processing clock. With the
+trigger's ``IDDRX2F`` moved to the left edge clock, the run stops::
+
+   ERROR: Unable to route edge clock source 'u_capture.eclk' to pin
+   'u_capture.eclk$eclk6_0$buffer.ECLKI' using dedicated routing.
 
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/capture/run`` tests the four primitive models in Icarus, lints
+``tests/unit/capture/run`` tests the five primitive models in Icarus, lints
 the unit with ``verilator -Wall``, and runs the testbench (``tb_capture``
 with ``sim/adc_source.sv``) in Verilator at the reduced size (160 samples a
 sweep, ``N_R`` 128, ``N_A`` 64) and at full size. Every window sample is
 compared with ``downconvert()`` of ``model/fixedpoint.py``, together with
-its tag. Each block is checked from its own starting trigger. Expected
+its tag. Each block is checked from its own starting trigger, with sample 0
+exactly the word after the word of the rise. Expected
 faults are compared exactly, and a transfer while either reset is asserted
 fails the run. The input is random with full-scale bursts that saturate Q in
 both directions. The output is ready 70% of the time. In the scenarios
@@ -452,6 +525,8 @@ Knob                             Effect
 ``lose_word``, ``lose_words``    bit clock stopped for that many word times before that
                                  word, their samples lost and the trigger timing kept
 ``shift_sweep``, ``shift_words`` that sweep's trigger moved by whole words
+``rise_bit``                     bit time of every rise, counted from the first bit of
+                                 its word (3, see Trigger and sample 0)
 ``clock_lag_ns``                 bit clock edges moved later, as by the edge-clock insertion
 ``unsettled_ns``                 each lane at the wrong level this long on each side of a
                                  bit edge
@@ -466,6 +541,8 @@ Scenario             Stimulus                                             Faults
 (grid)
 ``clock_stop``       bit clock stopped 5 µs mid-sweep, then a good block  1
 ``slip``             one extra bit on every lane mid-block                2
+``anchor``           rise in bit 0 of its word, a slip, rise in bit 5, a  2 for tags 0 and 1
+                     slip, rise in bit 0 again
 ``short_slip``       clock stopped 1 µs with a slip                       2
 ``missing`` (grid)   trigger of sweep 5 left out                          3
 ``early``, ``late``  trigger of sweep 7 moved 3 samples                   4
@@ -496,8 +573,9 @@ reset), ``prims`` (a fault in each primitive model), ``delay`` (no lane
 delay), ``ratio`` (the nominal block period instead of the measured one,
 whose predicted arm points land 14 words off), ``regrid`` (the grid taken
 from any trigger between blocks), ``offset`` (a wrong window offset),
-``nofault`` (the fault knobs left off) and ``spacing`` (the odd-sample
-assertion made stricter).
+``nofault`` (the fault knobs left off), ``spacing`` (the odd-sample
+assertion made stricter) and ``anchor`` (the trigger sampled by one flip-flop
+on each capture clock, its sample standing for all four bits).
 
 Not done
 ~~~~~~~~
@@ -508,6 +586,8 @@ Not done
   length and sweep counters are covered at the reduced size only.
 * ``ALIGNWD`` of IDDRX2F is not modeled (the unit ties it low), and the
   primitive models follow the behavior described here, not a vendor model.
+  The ``ECLKBRIDGECS`` model adds no delay, so simulation does not show the
+  right edge clock's lag (see the trigger budget).
 * Nothing in the hardware checks ``window_offset``.
 * With ``window_offset`` at its largest, the last window sample of a block is
   in the word of the next block's trigger, so a next trigger early by a

@@ -33,6 +33,15 @@ read capture described below and is taken at a delay that the bank measures
 after every start. Odd byte parity is added to every write and checked on
 every read, and the data is passed on with one error flag per chip.
 
+The choice is written for three LUT levels from the flops. The run count
+is kept one edge late, from the registered issue and turn, with flags for
+the two counts that end a run, and ``run_full`` is loaded from those flags.
+The late count plus the last registered issue equals the run while
+``run_full`` is low, so the choice makes the same access on every cycle as
+a count kept beside the turn. The read check takes two register steps after
+the capture register, one per byte lane and one per chip, so the trained
+read delay is unchanged and the read data reaches its queue one edge later.
+
 ``sram_pins`` holds the I/O cells of one bank. Address, ADV/LD# and write
 data leave through ``ODDRX1F`` with both data inputs equal, and CE#, WE# and
 the DQ output enables through ``OFS1P3BX``, so each pin is driven from a
@@ -48,7 +57,8 @@ before that through eight group flops, one per nine pins, and one flop per
 pin, because a single enable net across 72 pads took 4 ns of routing. These
 copies have one input each, so synthesis would merge them back into one flop
 per level. They are declared ``keep``, and ``flow/synth.tcl`` keeps every
-flop behind a kept wire as a cell of its own.
+flop behind a kept wire as a cell of its own. The training flag that inverts
+the write parity is copied the same way, one kept flop per byte lane.
 
 None of the I/O registers or enable pin flops takes the bank reset, because
 one reset flop reaching the LSR input of all 98 I/O cells of a bank limited
@@ -72,14 +82,22 @@ data is captured on the falling edge of this returned clock, in one fabric
 flop per DQ pin (``g_dq[i].read_capture``), because an ECP5 I/O cell has one
 clock for its input, output and enable registers and the output side needs the
 SRAM clock. ``flow/place_capture.py`` is a nextpnr pre-place
-script that binds each of these flops to the free fabric flop nearest the pad
-that drives it, and stops the run if any is not driven by a placed pad. It
-also binds every output stage flop of ``sram_pins`` (address, CE#, WE#, write
+script that binds each of these flops where its pad reaches it soonest. It
+searches the routing graph from every pad, binds the pad with the slowest
+best route first, and gives no two pads a route through the same wire. The
+capture flops are bound before any other flop, and the run stops if a flop is
+not driven by a placed pad or its pad reaches no free flop within 0.825 ns.
+``flow/route_capture.py``, a pre-route script, then locks each of those
+routes, so the router cannot lengthen them. The script also binds every
+output stage flop of ``sram_pins`` (address, CE#, WE#, write
 data and output enable) beside the I/O cell it feeds, so that the last fabric
 hop to each pad is a few tiles long and the controller is drawn towards its
-pins. The two flops of a slice share a clock, so each slice takes flops of one
-group only. The falling edge puts the capture point in the middle of the data eye for the
-assumed delays of the I/O budget below.
+pins. Last, it binds the output register of each capture FIFO group (see
+below) beside the middle of its group's pads, so that the group's
+distributed RAM, which lies between its capture flops and this register, is
+placed there as well. The two flops of a slice share a clock, so each slice
+takes flops of one group only. The falling edge puts the capture point in
+the middle of the data eye for the assumed delays of the I/O budget below.
 
 ``sram_read_fifo`` carries the captured words into the SRAM clock domain. It
 is written on every returned cycle and read on every SRAM cycle, whatever the
@@ -232,8 +250,9 @@ Edge  Event
 4.4   capture flop, falling edge of the returned clock
 5.4   capture FIFO entry written
 8     capture FIFO output register
-9     fabric capture register, parity check
-10    read data and error flags written into the read data queue
+9     fabric capture register
+10    parity checked per byte lane
+11    read data and error flags written into the read data queue
 ===== ======================================================================
 
 The marked write of a pass or a capture block signals done when its data
@@ -250,7 +269,7 @@ side never waits for space, because with every credit held the queue can hold
 every read in flight. A credit freed by the engine reaches the queue's write
 side through two SRAM-clock synchronizer flops, while a read issued against
 it first crosses the command queue (two flops and the output register) and
-then the ten or more edges above, so the space is always seen first. The testbench
+then the eleven or more edges above, so the space is always seen first. The testbench
 asserts that the queue is never full when data arrives.
 
 Bus efficiency
@@ -264,20 +283,21 @@ with 20% random stalls on every engine stream, is below.
 =========================== =================== ====================
 Pass                        Accesses / cycles   Bus efficiency
 =========================== =================== ====================
-Pass 1, reduced size        16,384 / 17,525     93.5%
-Pass 2, reduced size        16,384 / 17,630     92.9%
+Pass 1, reduced size        16,384 / 17,509     93.6%
+Pass 2, reduced size        16,384 / 17,624     93.0%
 Pass 1, full size           4,194,304 /         94.1%
-                            4,458,306
+                            4,458,310
 Pass 2, full size           4,194,304 /         94.0%
-                            4,460,168
+                            4,460,331
 =========================== =================== ====================
 
 The figures come from ``FULL_BLOCK=1 tests/unit/sram/run`` on commit
-94164eb. The full-size pass 1 runs while the other bank captures a whole
-block. Before the returned clock the full-size figures were 94.1% and 94.0%
-as well. The training
-and the longer read delay cost nothing here, because the read credits
-(64) cover far more than the ten cycles of the read path.
+6b2dee5. The full-size pass 1 runs while the other bank captures a whole
+block. On commit 94164eb, with the read data one edge earlier, the figures
+were 93.5%, 92.9%, 94.1% and 94.0%, and before the returned clock the
+full-size figures were 94.1% and 94.0% as well. The training, the longer
+read delay and the parity step cost nothing here, because the read credits
+(64) cover far more than the eleven cycles of the read path.
 
 Pass control and resets
 -----------------------
@@ -382,7 +402,7 @@ SRAM input setup / hold (a)                                1.4 / 0.4
 SRAM clock to data valid, t_CO (a)                                   3.0
 SRAM output hold, t_DOH (a)                                1.0
 Fabric flop setup / hold (a)                               0.3 / 0.3
-Pad to capture flop after the input buffer, t_PAD, routed  0.35      1.33
+Pad to capture flop after the input buffer, t_PAD, routed  0.35      0.75
 Returned clock insertion after the input buffer, t_INS (a) 1.5       2.5
 ========================================================== ========= =========
 
@@ -390,8 +410,9 @@ Both t_PAD and t_INS are counted from the output of the pad's input buffer.
 The data pins and the returned clocks are all LVCMOS25, whose buffer takes
 0.83 to 0.88 ns in the Trellis speed grade 8 tables, so it drops out of the
 read budget. t_PAD is nextpnr's routed delay from that buffer to each capture
-flop, over both banks and the four seeds of the eighth full-design run (see
-Reads). Of t_INS, nextpnr routes the path from the clock pad to its global
+flop, over both banks of the pinned run on seeds 1 and 2 at commit 8930135
+(see Reads). The eighth full-design run, placed before that change, routed
+up to 1.33 ns. Of t_INS, nextpnr routes the path from the clock pad to its global
 buffer (0.25 ns) and the leaf from the row buffer to the flop (0.12 to
 0.13 ns), the same on every seed. The global buffer, the spine and the row
 buffers have no delay in nextpnr's model, so t_INS stays assumed as a whole.
@@ -426,10 +447,14 @@ returned clock. Its window therefore shrinks by 0.4 ns at each end, to d from
 0.675 to 3.325 ns. With t_INS assumed, d lies between 1.5 − t_PAD,max and
 2.5 − t_PAD,min.
 
-The routed t_PAD of each chip comes from ``make signoff`` on the eighth
-full-design run (netlist of commit 44dcd76), which lists it per returned clock
-and chip in ``cdc_routed.txt``. The figures below are the worse bank of each
-chip, with the margins that follow from the assumed t_INS.
+The limit on t_PAD therefore follows from the least t_INS. Chip 0 closes
+setup for t_PAD up to 1.5 − 0.275 = 1.225 ns and chip 1 up to
+1.5 − 0.675 = 0.825 ns. Hold closes for any t_PAD,min above zero.
+
+On the eighth full-design run (netlist of commit 44dcd76, ``make signoff``,
+``cdc_routed.txt``) chip 1 missed setup on every seed. The worse bank of each
+chip gave the figures below, with the margins that follow from the assumed
+t_INS.
 
 ====== ============= ============= ============= =============
 Seed   t_PAD chip 0  t_PAD chip 1  Setup, chip   Hold, chip
@@ -441,19 +466,62 @@ Seed   t_PAD chip 0  t_PAD chip 1  Setup, chip   Hold, chip
 4      0.53 to 1.01  0.35 to 1.17  +0.21 / −0.35 +1.75 / +1.17
 ====== ============= ============= ============= =============
 
-Chip 0 meets setup on every seed, by 0.15 ns at least, and both chips meet
-hold by more than 1.1 ns. Chip 1 misses setup on every seed, by 0.48 ns on
-the shipping seed 2, whose slowest chip 1 pin is bank B's ``g_dq[49]``
-(1.30 ns from its buffer). ``place_capture.py`` binds every capture flop to
-the free flop nearest its pad, yet some chip 1 routes are longer than any of
-chip 0's. Without the 0.4 ns clock skew chip 1 would still miss by 0.08 and
-0.11 ns on seeds 2 and 3. The budget then needs a returned clock that leads
-the data by at least 0.675 ns at chip 1, that is a real t_INS of at least
-t_PAD,max + 0.675 ns (2.0 ns on seed 3), or a smaller skew between the
-forwarded clocks. Capture on the rising edge does not help, because the hold
-side has only 1.17 ns to give and would lose T/2. Before the returned clock,
-the round trip carried the whole 2 ns spread of the FPGA output delay, and the
-budget closed at −0.1 ns.
+Two things made these routes long. First, the flop nearest a pad by tile
+distance is often not one that the pad's input wire reaches directly. The
+four pads of a left or right I/O site enter the fabric on different rows and
+the top pads two rows down, so ``X0/Y44/PIOD`` reaches a flop in
+``X3/Y45`` in 0.714 ns but the nearest one, in ``X2/Y44``, in 0.803 ns at
+best. The old binding put all four pads of a site into the tile of the pad's
+own row, where they competed for its inputs. Second, nothing times a route
+from a pad to its capture flop, so the router lengthens it freely. With the
+shortest-route binding alone, the pad ``X6/Y0/PIOA`` routed 0.972 ns to a flop
+it reaches in 0.729 ns.
+
+Since commit 8930135 both are fixed, and every pad's shortest route is at
+most 0.729 ns (top pads) on the graph. The limit that ``place_capture.py``
+applies is set by ``CAPTURE_ROUTE_MAX_NS``, and at 0.7 ns the script stops
+on bank A's ``g_dq[9]``, a top pad. ``tests/unit/sram/capture_pads.py``
+runs after routing in ``PINS=1 tests/unit/sram/ooc``, lists every capture
+flop's t_PAD with the routing walk of ``flow/cdc_routed.py`` and fails the
+run if the slowest flop of a chip exceeds its limit. The table gives the
+slowest flop of each bank and chip on the pinned run. The first rows come
+from commit 8745ea9 with only the measurement added, and the
+``ROUTE_CAPTURE=0`` row (commit 8930135) binds the flops by the new rule but
+leaves their routes to the router.
+
+========================== ==== ======= ======= ======= ======= ========
+Run, ``PARTS=0 PINS=1``    Seed A, chip A, chip B, chip B, chip Result
+                                0 (ns)  1 (ns)  0 (ns)  1 (ns)
+========================== ==== ======= ======= ======= ======= ========
+commit 8745ea9             1    0.999   1.178   0.834   0.941   fails
+commit 8745ea9             2    0.926   1.164   0.977   0.925   fails
+``ROUTE_CAPTURE=0``        1    0.972   0.858   0.972   0.786   fails
+commit 8930135             1    0.747   0.721   0.747   0.722   passes
+commit 8930135             2    0.747   0.721   0.747   0.722   passes
+========================== ==== ======= ======= ======= ======= ========
+
+The fastest flop of every chip stays at 0.35 ns (0.62 ns on bank B chip 0)
+on the fast corner. At commit 8930135 the read setup margin is then +0.48 ns
+on chip 0 and +0.10 ns on chip 1 on both seeds, and hold +1.57 and +1.17 ns.
+These are pinned runs. The full design has not been routed with this
+placement, and its own t_PAD must be read from ``cdc_routed.txt`` of the next
+run. Chip 1's 0.10 ns still rests on the assumed t_INS of 1.5 ns and the
+assumed 0.4 ns skew between the forwarded clocks. If the real insertion
+delay is shorter than 1.4 ns, chip 1 needs one of these:
+
+* A second returned clock per bank, from chip 1's clock trace, for chip 1's
+  capture flops. Its window then loses the skew term at both ends and the
+  t_PAD limit rises to 1.225 ns, as for chip 0, but it needs one more
+  ``PCLKT`` pin per bank and a board trace.
+* A ``DELAYG`` on the returned clock input, which moves the capture point
+  later and trades chip 1's hold margin (1.17 ns) for setup. Whether the
+  delayed clock still reaches its global buffer on the dedicated path is not
+  checked, and a fabric route there would add delay of its own.
+* A smaller skew figure between the two forwarded clocks of a bank, from
+  the data sheet. Each 0.1 ns less gives chip 1 0.1 ns of setup margin.
+
+A ``DELAYG`` on the data pins only helps hold, which has margin already, and
+capture on the rising edge costs T/2 on the hold side.
 
 The capture FIFO adds no budget of its own. The capture flop feeds the
 distributed RAM one returned cycle later, a path that nextpnr times in the
@@ -587,21 +655,29 @@ forces bank B's read delay back to its power-up figure after the late start,
 and ``flush`` holds both banks' ``flush`` input low.
 
 =============================================== ============= ===========
-Run (commit 94164eb)                            Checks        Wall time
+Run (commit 6b2dee5)                            Checks        Wall time
 =============================================== ============= ===========
-``FULL_BLOCK=1 tests/unit/sram/run``, in all    178 passed    50 min
+``FULL_BLOCK=1 tests/unit/sram/run``, in all    178 passed    41 min
 default part, of which                          159 passed    12 min
-full-size block, of which                       19 passed     37 min
+full-size block, of which                       19 passed     28 min
 
-``make -C formal bank_pipeline``                both sizes    4 min
-``tests/unit/sram/run`` on commit 5f41ca8       159 passed    8 min
+``make model``, both models                     no error      4 min
 =============================================== ============= ===========
 
 The wall times are from a shared machine under heavy load. None of the
-178 checks failed, and each of the ten planted faults failed a check. On
-commit 5f41ca8, with the capture FIFO in pointer groups and the late queue
-levels, the default part again passed every check, and the trained read
-delays stayed at 8 after power-up and 9 after the late start.
+178 checks failed, each of the ten planted faults failed a check, and the
+trained read delays stayed at 8 after power-up and 9 after the late start.
+The same run on commit 94164eb also passed 178 checks. ``make model``
+found no error in the block protocol model (2,122,843 states) or in the
+bank pipeline model at either size (27,181 and 199,476 states). The model
+is unchanged, because the bank makes the same accesses on the same cycles
+and only its read data reaches the queue one edge later, which the credits
+cover. The top-level scenarios that work the SRAM subsystem hardest,
+``tests/top/run basic sram_parity resets_sram reset_proc_reads`` on the same
+commit, passed 97 checks (25, 23, 23 and 26) with none failed. ``tests/unit/cdc/run``
+passed 46 checks. With no full-size netlist in its build folder it checked
+``focuser_top`` at the reduced size, where all 93 crossings are
+synchronized, so the full-size crossing list was not checked again.
 
 The netlist smoke test (``make netlist``, ``runs/netlist-smoke.md``) checks
 the bus after configuration on the synthesized reduced netlist. Every flop
@@ -640,13 +716,16 @@ constrained at 213 MHz, a third above 160 MHz, and the processing side at
 every flop behind a kept wire as a cell of its own, so the copied enable,
 reset and pointer flops stay apart. The figures below come from
 ``tests/unit/sram/ooc`` on commit 5f41ca8 with the read and write queues
-built with ``LATE_LEVELS``. The bank has more flops than before because its
-72 DQ enable copies are now kept in this run too.
+built with ``LATE_LEVELS``, except the bank row, which comes from commit
+6b2dee5 (258.5 MHz, 323 LUT4 and 740 FF on commit 5f41ca8). The other parts
+give the same figures on commit 6b2dee5. The bank has more flops than
+before because its 72 DQ enable copies are kept in this run too, and
+because of the parity step and the other registers below.
 
 ================= ============================================ ====== ===== ====== ====
 Part              Fmax, MHz                                    LUT4   FF    DP16KD MULT
 ================= ============================================ ====== ===== ====== ====
-``sram_bank``     258.5 (SRAM)                                 323    740    0      0
+``sram_bank``     307.4 (SRAM)                                 343    848    0      0
 ``sram_sched``    184.1 (processing)                           844    333    0      0
 capture FIFO      699.3 (returned), 451.9 (SRAM)               152    126    0      0
 read queue        337.7 (SRAM), 318.9 (processing)             204    120    0      0
@@ -677,11 +756,12 @@ bus efficiency stays at 93.5% and 93.0% in passes 1 and 2.
 
 The ``PINS=1`` run places the whole subsystem with both buses and both
 returned clocks on their pins from ``constraints/focuser.lpf``, its
-processing ports driven by a shift register, and the capture and output
-stage flops locked by ``place_capture.py``. The internal clocks, reset and
-probe take free sites. ``SEED`` sets nextpnr's seed (1 by default). Every
-SRAM pin packs into IOLOGIC (124 IOLOGIC, 72 SIOLOGIC), and all 144 capture
-flops are locked, the farthest two tiles from its pad.
+processing ports driven by a shift register, and the capture, output stage
+and capture FIFO output flops locked by ``place_capture.py``. The internal
+clocks, reset and probe take free sites. ``SEED`` sets nextpnr's seed (1 by
+default). Every SRAM pin packs into IOLOGIC (124 IOLOGIC, 72 SIOLOGIC), and
+all 144 capture flops are locked where their pads reach them soonest,
+with their routes (see Reads).
 
 ========================================= ======= ========== ========== ==========
 Run on the pins, MHz                      SRAM    processing returned A returned B
@@ -694,6 +774,11 @@ commit 5f41ca8, nextpnr's own seed        205.3   162.0      371.8      420.2
 commit 5f41ca8 with fb92b49, seed 1       203.2   156.0      412.4      354.5
 commit 44dcd76 RTL, seed 1                223.7   151.9      411.5      412.9
 commit 44dcd76 RTL, seed 2                205.7   156.7      351.3      382.9
+commit 6b2dee5, seed 1                    228.7   160.6      340.7      414.8
+commit 6b2dee5, seed 2                    244.0   159.2      290.3      412.9
+commit 6b2dee5, seed 3                    243.1   160.7      296.0      424.3
+commit 8930135, seed 1                    231.9   156.6      292.7      410.7
+commit 8930135, seed 2                    226.7   160.3      364.0      412.4
 ========================================= ======= ========== ========== ==========
 
 Up to commit 20f74e0 the run did not keep the copied flops, so synthesis
@@ -724,15 +809,70 @@ On seed 2 it reaches 205.7 MHz, limited by a read capture FIFO group's
 distributed RAM read into its output register, which the placer put 34
 columns from the RAM (4.86 ns, 3.45 ns of it one route).
 
+Commits 01e2ead and 6b2dee5 remove both causes and the paths that followed
+them:
+
+* ``place_capture.py`` binds each capture FIFO group's output register
+  beside the middle of its group's pads, at most four tiles from it. The
+  group's RAM lies between its capture flops and that register, so the
+  placer puts it there too, and the long route moves to the flop-to-flop
+  hop into the bank's capture register.
+* The bank counts the run one edge late and loads ``run_full`` from flags
+  of that count, and each pop is written from its own head, so that the
+  choice takes at most three LUT levels from the flops when the bank is
+  synthesized alone (four on a few endpoints in the subsystem netlist,
+  where synthesis trades depth for area on paths it does not see as
+  critical).
+* The read parity is checked per byte lane and then per chip in two
+  register steps, the read flag is selected a cycle ahead through a one-hot
+  copy of ``read_delay``, and the training pattern compare starts from the
+  FIFO output beside the capture register. The last two keep every cycle as
+  it was. The parity steps delay the read data by one edge after the capture
+  register, so the trained read delay is unchanged.
+* Each byte lane has its own kept copy of the training flag that inverts the
+  write parity.
+
+An uncommitted state with the FIFO outputs locked and the choice and parity
+changed, but not the read flag select and the pattern compare, reached
+223.0 MHz on seed 1, limited by the read flag's 16-to-1 select (five LUTs,
+4.48 ns), and 218.7 MHz on seed 2, limited by the pattern compare's
+18-input AND along the pin run (4.57 ns). At commit 6b2dee5 the pinned run meets the margin on all three seeds, with
+at least 15.7 MHz to spare. The worst SRAM paths are then the write queue's
+fetch into its read pointer logic in ``async_fifo`` (five LUTs, 4.37 ns,
+seed 1), the WE# command flop's 2.5 ns route to the first DQ enable group
+flop (4.10 ns, seed 2) and the read flags through the ``in_flight`` OR into
+the enable of ``flushing`` (four LUTs, 4.11 ns, seed 3). Each run is
+``PARTS=0 PINS=1 SEED=n tests/unit/sram/ooc``.
+
+At commit 8930135 the capture flops and their routes are locked first, the
+output stage flops then lie up to four tiles from their I/O cells and the
+FIFO output registers up to five from their groups' middles (three and four
+before). Seed 1 gains 3.2 MHz on the SRAM clock and seed 2 loses 17.3 MHz, to
+226.7 MHz, limited by a bank's ``hold`` flop through the write queue's
+``fetch`` into its read pointer logic (five LUTs, 4.41 ns), away from the pin
+run. Both still meet 213 MHz. Seed 3 was not run.
+
+The re-encoded choice, the one-hot read flag select and the pattern compare
+were checked against the bank of commit 44dcd76 with a Yosys miter and a
+bounded proof (``sat -seq 28``) at ``DELAY_MAX`` 2 and ``RUN_LEN`` 4, 2 and
+3, the last with ``TURN_IDLE`` 0, the old bank's read data delayed by one
+edge. Every output agrees on every cycle
+from reset, through training, runs and turns. A planted off-by-one in the
+late run count gives a counterexample within the same bound. The proof is
+not part of any test.
+
 Until commit fb92b49, ``place_capture.py`` put the preset WE# stage flop of
 bank B in one tile with two address stage flops that have no reset, at
 X124/Y35, and nextpnr reported ``post-placement validity check failed for
 Bel 'X124/Y35/SLICEA.K0'``. Each tile now takes flops of one reset net and
 mode only, and the seed 1 run reports no validity error.
 
-The subsystem uses 3,270 LUT4, 3,636 FF and 4 DP16KD on the pins, against the
-budget of 4,500 LUT4, 8 DP16KD and no multiplier. The worst crossing from a
-returned clock is the capture FIFO's running flag.
+At commit 6b2dee5 the subsystem uses 3,304 TRELLIS_COMB, 3,884 FF and 4
+DP16KD on the pins (3,274 and 3,668 at commit 44dcd76), against the budget
+of 4,500 LUT4, 8 DP16KD and no multiplier. The new flops are the parity
+step, the one-hot delay, the pattern groups and the training flag copies.
+The worst crossing from a returned clock is the capture FIFO's running
+flag.
 
 nextpnr has no timing arc through the distributed RAM from its write clock to
 its read data, so it does not time the capture FIFO's data crossing. The
@@ -760,14 +900,24 @@ output register makes up most of the worst totals, up to 3.75 ns of routing.
 What is not done
 ----------------
 
-* The SRAM clock of the pinned run meets 213 MHz on seed 1 and misses it
-  on seed 2 (205.7 MHz) at commit 44dcd76. The worst paths on the seeds
-  tried are a read capture FIFO group's RAM read to its output register and
-  five-LUT control paths in the bank's choice logic.
+* The pinned run meets 213 MHz on seeds 1 to 3 at commit 6b2dee5, but the
+  whole design has not been placed and routed with these changes, so the
+  SRAM paths of the eighth full-design run (the training flag on seed 4
+  and the parity check on seed 1) are fixed in the RTL and not yet shown
+  fixed on the device.
+* In the subsystem netlist synthesis maps a few choice endpoints in four
+  LUT levels (through the head register's ``move``) and the read data
+  queue's full flag in five. Neither limits the pinned runs.
 * The returned clock's delay through its global buffer, spine and row
   buffers has no figure in nextpnr, so t_INS is assumed in the read budget.
-  With it, chip 1 misses read setup on every seed of the eighth run, by up to
-  0.51 ns, and chip 0 meets it by 0.15 ns at least.
+  With it, chip 1 missed read setup on every seed of the eighth run, by up to
+  0.51 ns. The pinned run at commit 8930135 meets it by 0.10 ns, but the full
+  design has not been routed with the new capture placement.
+* ``route_capture.py`` locks the capture routes before the global clocks are
+  routed. Its routes use no global wire in the pinned runs, but a route that
+  blocks a clock would only show as a routing failure. The tiles beside the
+  capture flops are not reserved, so the placer may still put other logic
+  there.
 * The reset crossings into the returned domain and into each bank are
   ``reset_sync`` stages, which the routed check does not bound.
 * The output stage flops and the DQ enable pin flops rely on their

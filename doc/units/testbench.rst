@@ -121,7 +121,33 @@ Run                    Stimulus                          Expected
                        word of F+1
 ``drift_plus``         ADC bit clock +100 ppm            F and F+1 exact, clock and alignment held
 ``drift_minus``        ADC bit clock −100 ppm            as above
+``trigger_bits``       every rise in bit 0 of its word   F, F+1 and F+2 exact, sample 0 of each block the
+                       during F, in bit 5 during F+1 and word after the word of its rise, so F+2 one word
+                       in bit 0 of the next word during  later against its trigger than F+1, tolerance 2
+                       F+2
+``trigger_bits_slip``  as ``capture_fault_slip``, with   as ``capture_fault_slip``, and sample 0 of each
+                       every rise in bit 0 of the next   block the word after the word of its rise
+                       word
 ====================== ================================= =====================================================
+
+The trigger scenarios place each rise with the ADC model's ``rise_bit``
+(capture unit, Trigger and sample 0). When a rise moves into the next word,
+the testbench queues one filler word ahead of the block's samples, so that
+the vector block still begins at the sample 0 that the rule gives and the
+images can be compared. ``trigger_bits`` moves the rise a quarter sweep
+before the first trigger of F+1 and of F+2, after the last trigger check of
+the block before. ``trigger_bits_slip`` queues the filler word at power-up.
+
+With ``+probe_anchor`` the testbench judges sample 0 directly. It watches
+the ADC pins at the model's own sampling instant and notes the word and bit
+of each trigger rise and the samples of every word. A hierarchical probe on
+the capture framer takes the first four words that it passes to the
+down-converter after each block start. The word at the pins that carries
+those four samples in a row must be the word after the word of the rise, at
+mixer phase 0, and the rise must lie in the bit that ``rise_bit`` sets. The
+check ``sample 0 is the word after the word of the trigger's rise`` is made
+for every block start that the scenario planned, and ``sample 0 judged at
+every planned block start`` fails if any was missed.
 
 In ``clock_loss_drift`` the clock stops for exactly 64 sweeps of ADC time, so
 the trigger grid resumes where it would have been. F+3 then starts 64
@@ -285,8 +311,8 @@ model's bank files) and the pass 3 output (``pass3_tag<t>.hex``) into the
 working folder, so that a wrong image can be traced to the unit that made it.
 
 The scenarios ``overrun``, ``reset_proc_reads`` and the guard part of
-``flash_update`` force or watch signals inside the design, so they run on the
-RTL only.
+``flash_update`` force or watch signals inside the design, and so does
+``+probe_anchor``, so they run on the RTL only.
 
 Showing that the checks fail
 ----------------------------
@@ -307,6 +333,8 @@ Plant           Fault                                         Check that must fa
                                                               trigger``
 ``report``      ``resets_proc`` taking every event since      ``blocks in flight at the processing reset
                 power-up as after the reset                   reported by the reset event alone``
+``anchor_word`` ``trigger_bits`` expecting sample 0 one word  ``sample 0 is the word after the word of
+                later                                         the trigger's rise``
 ``xcheck``      an uninitialized byte mixed into the          the two-seed comparison
                 signature
 =============== ============================================= =========================================
@@ -317,9 +345,16 @@ Results
 The figures below come from several runs on a machine shared with other
 work, seeds as in the run script. The check counts are the testbench's own.
 
-* ``basic``, ``registers``, ``phy_reset`` and ``resets_eth``: ``tests/top/run
+* ``basic``, ``capture_fault_stop`` and ``capture_fault_slip``:
+  ``tests/top/run capture_fault_stop capture_fault_slip basic --jobs 3`` at
+  commit acd7d4f.
+* ``trigger_early``, ``trigger_moved`` and ``resets_capture``: ``tests/top/run
+  --reuse --jobs 3 trigger_early trigger_moved resets_capture`` with the
+  binary of that run, at commit cb65966, whose RTL and testbench are those
+  of acd7d4f.
+* ``registers``, ``phy_reset`` and ``resets_eth``: ``tests/top/run
   resets_eth phy_reset basic registers --jobs 4`` at commit 90b01cb.
-* ``trigger_missing``, ``trigger_early`` and ``capture_fault_stop``: the
+* ``trigger_missing``: the
   binary of that run, started alone with the run script's plusargs, counted
   as the run script counts (the testbench's checks and one for a clean end).
 * ``resets_sram``: ``tests/top/run resets_sram basic --jobs 3`` at commit
@@ -328,27 +363,40 @@ work, seeds as in the run script. The check counts are the testbench's own.
   registers overrun phy_reset resets_proc reset_proc_reads --jobs 4`` on the
   RTL and testbench of commit e0c145f.
 * ``geometry_late``, ``geometry_stale``, ``trigger_outage``,
-  ``clock_loss_drift`` and ``resets_capture``: ``tests/top/run`` with the
+  and ``clock_loss_drift``: ``tests/top/run`` with the
   other 19 scenarios at commit b1d74b2, stopped after these had ended.
-* The rest: ``tests/top/run`` at commit d633b92, and ``capture_fault_slip``
-  with the testbench of f7321df. They were not run after the changes of
-  c73171e to 90b01cb.
+* ``trigger_bits`` and ``trigger_bits_slip``: ``tests/top/run trigger_bits
+  trigger_bits_slip capture_fault_slip --jobs 3`` at commit 89db468, which
+  holds the capture RTL of b933754. ``capture_fault_slip`` passed there too
+  (25 passed, 0 failed, 936 s).
+* The rest: ``tests/top/run`` at commit d633b92. They were not run after
+  the changes of c73171e to 90b01cb.
 
 ``xcheck`` and ``--plants`` were not run. The plants ``trigger``, ``report``
-and ``counter`` were run alone, and each failed its check.
+and ``counter`` were run alone, and each failed its check. The plant
+``anchor_word`` was run alone on the binary of 89db468 and failed its check
+at all three block starts (25 passed, 3 failed).
+
+The two new scenarios also ran on the capture RTL of 7f5154e, which samples
+the trigger once per capture clock (the same testbench, built from a copy of
+the tree with that ``capture.sv``). ``trigger_bits`` failed 6 checks: sample
+0 of F and of F+2 (rise in bit 0) was the word of the rise, one word early,
+and both images of F and F+2 differed in about 1,700 bytes, while F+1 (rise
+in bit 5) was exact. ``trigger_bits_slip`` failed 7 checks: all three blocks
+anchored one word early, and the images of F and F+2 differed.
 
 ====================== ====== ====== ======== ===================================================================
 Scenario               Passed Failed Wall (s) Result
 ====================== ====== ====== ======== ===================================================================
-``basic``              25     0      616      pass
+``basic``              25     0      915      pass
 ``registers``          24     0      202      pass
 ``registers_fast``     3      0      32       pass
 ``geometry_late``      25     0      523      pass
 ``geometry_stale``     29     0      596      pass
 ``trigger_missing``    22     0      490      pass
-``trigger_early``      22     0      540      pass
+``trigger_early``      22     0      633      pass
 ``trigger_late``       22     0      652      pass
-``trigger_moved``      23     0      613      pass
+``trigger_moved``      23     0      637      pass
 ``trigger_outage``     26     0      666      pass
 ``clock_loss_drift``   25     0      581      pass
 ``sram_parity``        23     0      579      pass
@@ -357,9 +405,11 @@ Scenario               Passed Failed Wall (s) Result
 ``mdio``               8      0      22       pass
 ``adc_port``           8      0      5        pass
 ``flash_update``       13     0      254      pass
-``capture_fault_stop`` 25     0      582      pass
-``capture_fault_slip`` 23     2      712      listed miss, block 6 anchored one word off
-``resets_capture``     23     0      518      pass
+``capture_fault_stop`` 25     0      937      pass
+``capture_fault_slip`` 25     0      938      pass
+``trigger_bits``       29     0      931      pass
+``trigger_bits_slip``  29     0      935      pass
+``resets_capture``     23     0      691      pass
 ``resets_sram``        23     0      568      pass
 ``resets_eth``         26     0      654      pass
 ``resets_proc``        25     0      728      pass

@@ -137,7 +137,8 @@ module EHXPLLL #(
   reg os3 = 1'b0;
   integer op_epoch, os_epoch, os2_epoch, os3_epoch;
 
-  // output dividers
+  // Output dividers. A disabled output never toggles, so that its edges add
+  // no time steps to a simulation.
   always begin
     op = 1'b0;
     wait (running);
@@ -164,29 +165,33 @@ module EHXPLLL #(
     end
   end
 
-  always begin
-    os2 = 1'b0;
-    wait (running);
-    os2_epoch = epoch;
-    #(first_edge(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
-    while (running && epoch == os2_epoch) begin
-      os2 = 1'b1;
-      #(vco_period * CLKOS2_DIV / 2.0);
+  if (CLKOS2_ENABLE == "ENABLED") begin : g_os2
+    always begin
       os2 = 1'b0;
-      #(vco_period * CLKOS2_DIV / 2.0);
+      wait (running);
+      os2_epoch = epoch;
+      #(first_edge(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
+      while (running && epoch == os2_epoch) begin
+        os2 = 1'b1;
+        #(vco_period * CLKOS2_DIV / 2.0);
+        os2 = 1'b0;
+        #(vco_period * CLKOS2_DIV / 2.0);
+      end
     end
   end
 
-  always begin
-    os3 = 1'b0;
-    wait (running);
-    os3_epoch = epoch;
-    #(first_edge(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
-    while (running && epoch == os3_epoch) begin
-      os3 = 1'b1;
-      #(vco_period * CLKOS3_DIV / 2.0);
+  if (CLKOS3_ENABLE == "ENABLED") begin : g_os3
+    always begin
       os3 = 1'b0;
-      #(vco_period * CLKOS3_DIV / 2.0);
+      wait (running);
+      os3_epoch = epoch;
+      #(first_edge(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
+      while (running && epoch == os3_epoch) begin
+        os3 = 1'b1;
+        #(vco_period * CLKOS3_DIV / 2.0);
+        os3 = 1'b0;
+        #(vco_period * CLKOS3_DIV / 2.0);
+      end
     end
   end
 

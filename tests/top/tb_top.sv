@@ -14,7 +14,9 @@ module tb_top
   parameter int AZ_FWD_SCALE    = REDUCED_AZ_FWD_SCALE,
   parameter int AZ_INV_SCALE    = REDUCED_AZ_INV_SCALE,
   parameter int STORE_SHIFT     = REDUCED_STORE_SHIFT,
-  parameter int LOAD_SHIFT      = REDUCED_LOAD_SHIFT
+  parameter int LOAD_SHIFT      = REDUCED_LOAD_SHIFT,
+  parameter int FIRST_RISE      = 120,   // word in which the first trigger rises
+  parameter bit LONG_RUN        = 1'b0   // SRAM buses resolved here, fewer time steps; needs BB_SPLIT
 );
 
   localparam int N_R          = 1 << RANGE_LOG2;
@@ -26,7 +28,6 @@ module tb_top
   localparam int IMAGE_PIXELS = IMAGE_LINES * LINE_PIXELS;
   localparam int TABLE_LINES  = 2 * N_A + N_R;
   localparam int MAX_BLOCKS   = 6;
-  localparam int FIRST_RISE   = 120;
   localparam real WORD_NS     = 20.0;
   localparam real SWEEP_NS    = WORD_NS * SWEEP_WORDS;
   localparam real SLOT_NS     = 10.0 * 4 * SWEEP_SAMPLES;
@@ -101,26 +102,54 @@ module tb_top
   assign #0.3 sb_clk_board = sb_clk;
 
   // Return chip 0's clock of each bank, with the FPGA clock network's
-  // insertion less the pad delay.
-  assign #1.2 sa_clk_ret = sa_clk_back;
-  assign #1.2 sb_clk_ret = sb_clk_back;
+  // insertion less the pad delay. A long run adds the chip's own return
+  // trace here, which saves a time step on every edge.
+  localparam real CHIP_RETURN_NS = LONG_RUN ? 0.0 : 0.5;
 
-  sram_model #(.DEPTH(N_A * N_R)) sram_a0 (
+  assign #(1.2 + 0.5 - CHIP_RETURN_NS) sa_clk_ret = sa_clk_back;
+  assign #(1.2 + 0.5 - CHIP_RETURN_NS) sb_clk_ret = sb_clk_back;
+
+  sram_model #(.DEPTH(N_A * N_R), .RETURN_DELAY(CHIP_RETURN_NS), .DRIVE_BUS(!LONG_RUN)) sram_a0 (
     .clk(sa_clk_board[0]), .clk_ret(sa_clk_back), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[35:0]),
     .driving(), .writes(), .reads(), .errors()
   );
-  sram_model #(.DEPTH(N_A * N_R)) sram_a1 (
+  sram_model #(.DEPTH(N_A * N_R), .RETURN_DELAY(CHIP_RETURN_NS), .DRIVE_BUS(!LONG_RUN)) sram_a1 (
     .clk(sa_clk_board[1]), .clk_ret(), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .a(sa_a), .dq(sa_dq[71:36]),
     .driving(), .writes(), .reads(), .errors()
   );
-  sram_model #(.DEPTH(N_A * N_R)) sram_b0 (
+  sram_model #(.DEPTH(N_A * N_R), .RETURN_DELAY(CHIP_RETURN_NS), .DRIVE_BUS(!LONG_RUN)) sram_b0 (
     .clk(sb_clk_board[0]), .clk_ret(sb_clk_back), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a), .dq(sb_dq[35:0]),
     .driving(), .writes(), .reads(), .errors()
   );
-  sram_model #(.DEPTH(N_A * N_R)) sram_b1 (
+  sram_model #(.DEPTH(N_A * N_R), .RETURN_DELAY(CHIP_RETURN_NS), .DRIVE_BUS(!LONG_RUN)) sram_b1 (
     .clk(sb_clk_board[1]), .clk_ret(), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .a(sb_a), .dq(sb_dq[71:36]),
     .driving(), .writes(), .reads(), .errors()
   );
+
+`ifndef NETLIST
+  // Resolve each SRAM bus once from the pads' outputs and enables and the
+  // chips' drive, as the tristate resolution would, since 144 single-bit
+  // tristate drivers cost a large part of a long run.
+  if (LONG_RUN) begin : g_split_pads
+    logic [71:0] out_a, out_b, drive_a, drive_b;
+
+`ifndef BB_SPLIT
+    initial $fatal(1, "LONG_RUN needs BB_SPLIT defined");
+`endif
+
+    for (genvar i = 0; i < 72; i++) begin : g_pad
+      assign out_a[i]   = dut.u_sram.g_bank[0].g_pins_a.u_pins.g_dq[i].out_bit;
+      assign drive_a[i] = !dut.u_sram.g_bank[0].g_pins_a.u_pins.g_dq[i].tristate_bit;
+      assign out_b[i]   = dut.u_sram.g_bank[1].g_pins_b.u_pins.g_dq[i].out_bit;
+      assign drive_b[i] = !dut.u_sram.g_bank[1].g_pins_b.u_pins.g_dq[i].tristate_bit;
+    end
+
+    assign sa_dq = (drive_a & out_a) | {{36{sram_a1.out_enable}} & sram_a1.out_value,
+                                        {36{sram_a0.out_enable}} & sram_a0.out_value};
+    assign sb_dq = (drive_b & out_b) | {{36{sram_b1.out_enable}} & sram_b1.out_value,
+                                        {36{sram_b0.out_enable}} & sram_b0.out_value};
+  end
+`endif
 
   // The master model samples MISO through the whole path that the register
   // port budget assumes, so a read faster than the port allows fails.
@@ -416,17 +445,21 @@ module tb_top
   logic [31:0] frame_rx [int][$];
   int          frames_queued = 0;
   int          frames_done = 0;
+  event        frame_queued, frame_done;
 
+  // Wait on an event rather than on the counters. A wait on an expression
+  // becomes a trigger for each inlined call, evaluated at every time step.
   initial begin
     logic [31:0] rx[$];
     forever begin
-      wait (frames_queued > frames_done);
+      while (frames_queued <= frames_done) @(frame_queued);
       spi.frame(frame_header[frames_done], 24, frame_dummy[frames_done], frame_tx[frames_done],
                 frame_count[frames_done], rx);
       frame_rx[frames_done] = rx;
       frame_header.delete(frames_done);
       frame_tx.delete(frames_done);
       frames_done++;
+      ->frame_done;
     end
   end
 
@@ -439,7 +472,8 @@ module tb_top
     frame_tx[id] = tx;
     frame_count[id] = count;
     frames_queued++;
-    wait (frames_done > id);
+    ->frame_queued;
+    while (frames_done <= id) @(frame_done);
     rx = frame_rx[id];
     frame_rx.delete(id);
   endtask
@@ -931,21 +965,28 @@ module tb_top
   // leaves time for the first two table sets. The void of block 0 raises the
   // interrupt, which gives the phase of the block slots and so the stream
   // sweep at which block FIRST_IMAGE will start.
+  // With first_image 0 no void marks the slots, and the arm point of block 0
+  // comes from predicted_arm, which a wrapping testbench sets.
   localparam int FIRST_IMAGE = 4;
-  int first_image = FIRST_IMAGE;
+  int  first_image = FIRST_IMAGE;
+  real predicted_arm = -1.0;
 
   task automatic align(output int first_sweep);
     real deadline, t_void, t_arm, t_before, t_after;
     int  k;
 
-    deadline = $realtime + real'(2 * N_A + 8) * SLOT_NS;
-    while (!spi_irq && $realtime < deadline) #20;
-    check("void interrupt of the first block", spi_irq == 1'b1);
-    t_void = $realtime;
-    reg_write(A_EVENTS, 32'hFF);
-    for (int n = 0; n < first_image; n++) expect_block[n] = -1;
-
-    t_arm = t_void - 60.0 + real'(first_image * N_A) * SLOT_NS;
+    if (first_image == 0) begin
+      while (predicted_arm < 0.0) #(SWEEP_NS / 8);
+      t_arm = predicted_arm;
+    end else begin
+      deadline = $realtime + real'(2 * N_A + 8) * SLOT_NS;
+      while (!spi_irq && $realtime < deadline) #20;
+      check("void interrupt of the first block", spi_irq == 1'b1);
+      t_void = $realtime;
+      reg_write(A_EVENTS, 32'hFF);
+      for (int n = 0; n < first_image; n++) expect_block[n] = -1;
+      t_arm = t_void - 60.0 + real'(first_image * N_A) * SLOT_NS;
+    end
     k = current_sweep();
     while (trigger_time(k) < t_arm + 150.0) k++;
     t_before = trigger_time(k - 1);
@@ -1515,6 +1556,120 @@ module tb_top
       endcase
     end
   endtask
+
+  // rises in bits 0 and 5 of a word, then in bit 0 of the next word
+
+  task automatic scenario_trigger_bits();
+    localparam int F = FIRST_IMAGE;
+    int k0;
+    bring_up();
+    reg_write(A_WINDOW, {14'd0, 2'd2, 4'd0, vec_window[0]});
+    adc.rise_bit = 0;
+    start_blocks('{0, 1, 2}, k0);
+    move_rise(k0 + N_A, 5);
+    move_rise(k0 + 2 * N_A, 6);
+    wait_image(F + 2, timeout_us);
+  endtask
+
+  // Set rise_bit a quarter sweep before the trigger of stream sweep k, after
+  // the last trigger check of the block before. A rise that moves into the
+  // next word moves sample 0 by one word, so one filler word goes ahead of
+  // sweep k's samples to keep its vector block on sample 0.
+  task automatic move_rise(input int k, input int position);
+    if (position / 6 != adc.rise_bit / 6) begin
+      while (next_sweep < k) #100;
+      if (next_sweep != k) $fatal(1, "stream sweep %0d queued before its filler word", k);
+      adc.push(12'h000, 12'h000);
+    end
+    while (adc.word_index < longint'(FIRST_RISE + k * SWEEP_WORDS - SWEEP_WORDS / 4)) #100;
+    adc.rise_bit = position;
+    note($sformatf("triggers from stream sweep %0d on rise in bit time %0d of their word", k, position));
+  endtask
+
+  // Watch the ADC pins at the model's sampling instant: the bit of each word
+  // from the rise of the frame (a slip's extra bit is bit 6), the latest
+  // trigger rise, and the samples of the last 64 words.
+  bit          probe_anchor = 0;
+  int          anchors_judged = 0;
+  longint      rise_word = -1;
+  int          rise_position = -1, bit_count = 0;
+  logic        frame_last = 1'b0, trigger_last = 1'b0;
+  logic [11:0] word_h, word_v;
+  longint      recent_word [64];
+  logic [11:0] recent_h [64], recent_v [64];
+
+  always @(adc.dco_source) if (probe_anchor) begin
+    bit_count = adc_fco && !frame_last ? 0 : bit_count + 1;
+    if (adc_trig_pin && !trigger_last) begin
+      rise_word     = adc.word_index;
+      rise_position = bit_count;
+    end
+    if (bit_count < 6) begin
+      word_h[11 - bit_count] = adc_d[0];
+      word_h[5 - bit_count]  = adc_d[1];
+      word_v[11 - bit_count] = adc_d[2];
+      word_v[5 - bit_count]  = adc_d[3];
+    end
+    if (bit_count == 5) begin
+      recent_word[int'(adc.word_index % 64)] = adc.word_index;
+      recent_h[int'(adc.word_index % 64)]    = word_h;
+      recent_v[int'(adc.word_index % 64)]    = word_v;
+    end
+    frame_last   = adc_fco;
+    trigger_last = adc_trig_pin;
+  end
+
+  // Find the word whose samples the down-converter took as sample 0, from
+  // four words in a row, and judge it against the rise before it.
+  logic [11:0] first_h [4], first_v [4];
+  int          first_phase;
+
+  function automatic void judge_anchor();
+    int     sweep, found;
+    longint taken, expected;
+    sweep = int'((rise_word - FIRST_RISE) / SWEEP_WORDS);
+    if (!sweep_index.exists(sweep) || sweep_index[sweep] != 0) begin
+      note($sformatf("block start after the rise in word %0d is no planned block, not judged", rise_word));
+      return;
+    end
+    found = 0;
+    taken = -1;
+    for (longint w = rise_word - 3; w <= rise_word + 5; w++) begin
+      bit same;
+      same = 1;
+      for (int i = 0; i < 4; i++)
+        if (recent_word[int'((w + i) % 64)] != w + i || recent_h[int'((w + i) % 64)] != first_h[i] ||
+            recent_v[int'((w + i) % 64)] != first_v[i]) same = 0;
+      if (same) begin
+        found++;
+        taken = w;
+      end
+    end
+    expected = rise_word + (plant == "anchor_word" ? 2 : 1);
+    anchors_judged++;
+    check("sample 0 is the word after the word of the trigger's rise",
+          found == 1 && taken == expected && first_phase == 0 && rise_position == adc.rise_bit % 6,
+          $sformatf("stream sweep %0d, vector block %0d: rise in bit %0d of word %0d (rise_bit %0d), %s, expected word %0d",
+                    sweep, sweep_block[sweep], rise_position, rise_word, adc.rise_bit,
+                    found == 1 ? $sformatf("sample 0 is word %0d at phase %0d", taken, first_phase)
+                                 : $sformatf("%0d words carry sample 0", found), expected));
+  endfunction
+
+`ifndef NETLIST
+  // the first four words of each block at the down-converter's input
+  int taking = 0;
+
+  always @(posedge dut.clk_capture) if (probe_anchor) begin
+    if (dut.u_capture.u_core.u_framer.block_started) taking = 4;
+    if (taking != 0 && dut.u_capture.u_core.u_framer.ddc_valid) begin
+      if (taking == 4) first_phase = int'(dut.u_capture.u_core.u_framer.ddc_phase);
+      first_h[4 - taking] = dut.u_capture.u_core.u_framer.ddc_sample[0];
+      first_v[4 - taking] = dut.u_capture.u_core.u_framer.ddc_sample[1];
+      taking--;
+      if (taking == 0) judge_anchor();
+    end
+  end
+`endif
 
   // geometry committed late, and parts left by a voided block
 
@@ -2260,6 +2415,7 @@ module tb_top
 
   initial begin
     real start_wall;
+    int  rise;
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("vectors=%s", vector_dir));
     void'($value$plusargs("blocks=%d", block_count));
@@ -2271,6 +2427,12 @@ module tb_top
     void'($value$plusargs("plant=%s", plant));
     void'($value$plusargs("trigger=%s", trigger_kind));
     void'($value$plusargs("geometry=%s", geometry_case));
+    probe_anchor = $test$plusargs("probe_anchor");
+    // A rise in the next word moves sample 0 and the samples behind it.
+    if ($value$plusargs("rise_bit=%d", rise)) begin
+      adc.rise_bit = rise;
+      repeat (rise / 6) adc.push(12'h000, 12'h000);
+    end
 `ifndef NETLIST
     trace = $test$plusargs("trace");
 `endif
@@ -2325,8 +2487,12 @@ module tb_top
       "flash":          scenario_flash();
       "trigger_outage": scenario_trigger_outage();
       "clock_loss":     scenario_clock_loss();
+      "trigger_bits":   scenario_trigger_bits();
       default:         $fatal(1, "unknown scenario %s", scenario);
     endcase
+    if (probe_anchor)
+      check("sample 0 judged at every planned block start", anchors_judged == vectors_needed,
+            $sformatf("%0d judged, %0d planned", anchors_judged, vectors_needed));
     finish_run();
   end
 
