@@ -566,7 +566,9 @@ module ctrl
   logic [31:0] motion_value;
 
   always_comb begin
-    motion_value = reg_addr[2:0] == 3'd7 ? 32'd0 : motion_registers[reg_addr[2:0]];
+    motion_value = '0;
+    for (int k = 0; k < 7; k++)
+      if (reg_addr[2:0] == 3'(k)) motion_value = motion_value | motion_registers[k];
     if (reg_addr[2:0] == 3'd0) motion_value[8] = motion_limit;
   end
 

@@ -76,7 +76,7 @@ module ctrl_spi_slave (
   wire [31:0] next_in   = {shift_in[30:0], mosi_s};
   wire        is_read   = command == CMD_READ;
   wire        counted   = limited && (is_read || command == CMD_WRITE);
-  wire        over      = counted && phase == PH_DATA && data_words == 11'd1024;
+  wire        over      = counted && phase == PH_DATA && data_words[10];
   wire        field_end = (phase == PH_CMD   && count == 5'd7)
                        || (phase == PH_ADDR  && count == 5'd15)
                        || (phase == PH_DUMMY && count == 5'd7)
@@ -170,7 +170,7 @@ module ctrl_spi_slave (
       frame_address <= '0;
     end else begin
       cs_last     <= cs_s;
-      zero_next   <= counted && data_words == 11'd1023;
+      zero_next   <= counted && &data_words[9:0];
       frame_start <= 1'b0;
       frame_end   <= 1'b0;
       frame_over  <= 1'b0;
@@ -186,7 +186,7 @@ module ctrl_spi_slave (
         frame_end <= in_frame;
       end
       if (rise && phase == PH_ADDR && field_end) frame_address <= next_in[15:0];
-      if (rise && phase == PH_DATA && field_end && data_words != 11'd1024) data_words <= data_words + 11'd1;
+      if (rise && phase == PH_DATA && field_end && !data_words[10]) data_words <= data_words + 11'd1;
       if (rise && over) begin
         cut        <= 1'b1;
         in_frame   <= 1'b0;

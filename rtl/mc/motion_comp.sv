@@ -139,20 +139,21 @@ module motion_comp
   logic [1:0]         head_hit;
   logic [2:0]         head_class;
   logic [15:0]        ahead;
+  block_t             head_held;
 
   always_comb begin
     for (int i = 0; i < 2; i++) head_hit[i] = held[i].valid && held[i].number == head_block;
+    head_held  = head_hit[1] ? held[1] : held[0];
     ahead      = head_block - held[1].number;
     head_class = DROP_NONE;
-    for (int i = 0; i < 2; i++)
-      if (head_hit[i]) begin
-        if (held[i].voided)                                            head_class = DROP_VOIDED;
-        else if (!held[i].compensated)                                 head_class = DROP_OFF;
-        else if ((AZ_LOG2 + 1)'(head_sweep) + 1'b1 == held[i].next_sweep) head_class = DROP_DUPLICATE;
-        else if ((AZ_LOG2 + 1)'(head_sweep) < held[i].next_sweep)         head_class = DROP_STALE;
-      end
+    if (|head_hit) begin
+      if (head_held.voided)                                                  head_class = DROP_VOIDED;
+      else if (!head_held.compensated)                                       head_class = DROP_OFF;
+      else if ((AZ_LOG2 + 1)'(head_sweep) + 1'b1 == head_held.next_sweep)    head_class = DROP_DUPLICATE;
+      else if ((AZ_LOG2 + 1)'(head_sweep) < head_held.next_sweep)            head_class = DROP_STALE;
+    end
     // a block older than both held blocks
-    if (!(|head_hit) && held[1].valid && ahead[15]) head_class = DROP_STALE;
+    else if (held[1].valid && ahead[15]) head_class = DROP_STALE;
   end
 
   // Deadline of a sweep of a compensated block
