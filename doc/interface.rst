@@ -287,8 +287,9 @@ With motion compensation, the payload computer sends one navigation record
 for every sweep of a compensated block. A record names its block and sweep
 and holds three phase words, which the focuser adds to the RVP block words
 ``b0``, ``b1`` and ``b2`` of that sweep. The specification's section Motion
-compensation gives their meaning and the arithmetic. The upgrade is not
-built in this release, and its registers and window are not decoded yet.
+compensation gives their meaning and the arithmetic. Release 1.0 does not
+have the upgrade, and in it the registers at 040h to 046h and the record
+window are not decoded.
 
 Record window
 ~~~~~~~~~~~~~

@@ -260,8 +260,8 @@ phase generator, CORDIC and rotator keep their netlist. Both channels share
 one phase centre, so one record serves H and V. A block committed without
 compensation is focused exactly as by release 1.0.
 
-Nothing of the upgrade is built yet. This section and the interface fix what
-it must do.
+The RTL of the upgrade is built (``units/motion.rst``). Its tests and the
+placement step below are not written yet.
 
 Record words
 ~~~~~~~~~~~~
@@ -560,7 +560,7 @@ design keeps the shipping floorplan.
 Verification
 ~~~~~~~~~~~~
 
-None of these exist yet. ``tests/unit/motion/run`` will test ``motion_comp``
+None of these tests exist yet. ``tests/unit/motion/run`` will test ``motion_comp``
 against the model's record arithmetic with a behavioral sequencer and range
 unit, in these cases:
 
@@ -623,6 +623,7 @@ Document                  Contents
 ``units/detect.rst``      magnitude, looks and log scale
 ``units/sram.rst``        bank controllers, scheduler, I/O timing budget
 ``units/ctrl.rst``        sequencer, geometry binding, flash and boot policy
+``units/motion.rst``      motion records, queue, retire and match, sums
 ``units/eth.rst``         datagram layout, MAC and RGMII transmit
 ``units/pins.rst``        pin and bank plan, clocking
 ``units/cdc.rst``         clock-crossing list and routed bounds

@@ -38,6 +38,12 @@ fetched a whole word ahead (at the end of the address field, then at the
 start of each word), and the read mux needs three cycles, so it is ready long
 before its first bit is due.
 
+While the frame limit is in force at the fall of CS, the slave counts the
+data words of a read or write frame. On the first rising edge of SCK after
+the 1,024th word it pulses ``frame_over`` and ignores the frame until CS
+rises, and MISO stays low from the first bit of word 1,025 on. The slave also
+pulses ``frame_start`` and ``frame_end`` for the record window.
+
 The register file decodes the address one cycle after the slave sets or
 steps it, which is many cycles before the word's write arrives, so the
 refusal of read-only and unmapped addresses adds only an AND to the write
@@ -110,14 +116,16 @@ Both aborts also leave as copies, ``engine_abort_copy`` (``ABORT_COPIES``)
 and ``capture_abort_copy`` (``CAPTURE_COPIES``), each with its block tag. A
 copy is a kept flop of its own, loaded on the same clock and condition as the
 original, so that each group of loads can have a copy placed beside it. The
-top level uses seven engine copies and nine capture copies, seven for the
-parts of the range unit and one for each slice beside it.
+top level uses seven engine copies and ten capture copies, seven for the
+parts of the range unit, one for each slice beside it and one for the motion
+compensation unit.
 
 ================================= ==================================================
 Event                             Blocks voided
 ================================= ==================================================
 capture fault for the live block  that block, capture_abort
 capture fault for any other block none, reported as a fault event
+motion record miss                that block while it is capturing, capture_abort, kind 8 word
 ``sram_ready`` falls              every block in a bank, in bank order
 block boundary                    the new block, for the reasons above
 processing start without tables   that block
@@ -125,8 +133,11 @@ processing-domain reset           everything without a void event (the reset eve
 ================================= ==================================================
 
 The sequencer latches each incoming message and handles one a cycle in this
-order: SRAM reset, capture fault, ``cap_done``, ``pass_done``, block boundary,
-commits, re-anchor. The block number compares of an arm and of a commit are
+order: SRAM reset, capture fault, motion record miss, ``cap_done``,
+``pass_done``, block boundary, commits, re-anchor. The miss is not latched.
+``miss_ready`` is high whenever the sequencer would reach the miss in that
+order, and the motion unit holds the miss until then (see
+``units/motion.rst``). The block number compares of an arm and of a commit are
 registered, so a block boundary or a commit is handled only after an idle
 cycle in which the sequencer handled no other message and no commit arrived.
 Otherwise it waits a cycle, and the messages after it in the order wait with
@@ -148,6 +159,14 @@ no longer be bound: for the RVP part ``m`` must not be older than the next
 block number, and for the tables ``m`` must be that or newer, or a block that
 is capturing or captured and not voided. A refused commit leaves the buffer
 free, so a late load for a voided block never occupies a buffer.
+
+Each RVP buffer also keeps ``COMMIT_RVP`` bit 16, the motion compensation
+enable, from its commit until it is freed. ``MOTION_QUEUE`` bit 8 and the
+SPI frame limit are set while either buffer is not free and has the enable.
+At every arm point the sequencer pulses ``slot`` with the block number,
+whether it was armed, and the enable of the buffer that it bound, and in
+every cycle of its void state it pulses ``void_valid`` with the number of the
+block being voided.
 
 Coefficient store
 -----------------

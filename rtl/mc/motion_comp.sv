@@ -59,14 +59,17 @@ module motion_comp
   logic [SLOTS_LOG2-1:0] write_slot, head_slot;
   logic [SLOTS_LOG2:0]   held_count;
   logic [8:0]            read_row;
-  logic [31:0]           read_word;
-  logic                  queue_write, commit, retire;
+  logic [31:0]           read_word, read_data;
+  logic                  queue_write, commit, queue_empty;
 
   (* ram_style = "block", no_rw_check *) logic [31:0] queue [8 * SLOTS];
 
+  // Register the read data once more, because the block RAM's own output
+  // is late in the clock.
   always_ff @(posedge clk) begin
     if (queue_write) queue[{write_slot, record_index}] <= record_data;
     read_word <= queue[read_row];
+    read_data <= read_word;
   end
 
   // Record window
@@ -187,36 +190,41 @@ module motion_comp
   end
 
   // Head engine
-  // A head record takes four clocks from its first read to a drop, and a
+  // A head record takes six clocks from its first read to a drop, and a
   // deadline reads words 4, 1, 2 and 3 and adds one word a clock.
-  localparam logic [2:0] E_IDLE = 3'd0, E_FETCH = 3'd1, E_LOAD = 3'd2, E_HEAD = 3'd3, E_WORDS = 3'd4;
+  localparam logic [2:0] E_IDLE = 3'd0, E_FETCH = 3'd1, E_READ = 3'd2, E_LOAD = 3'd3, E_HEAD = 3'd4,
+                         E_WORDS = 3'd5;
 
   logic [2:0]  engine;
   logic [2:0]  word_step;
   logic [23:0] record_high;
   logic        sum_fits;
   logic        entry;
-  logic [2:0]  drop_class;
-  logic        range_drop, used;
+  logic [2:0]  drop_class, head_class_q;
+  logic        head_ready, range_drop, used, retire_q;
 
   assign entry = deadline_sweep[0];
 
   // Decide a deadline where it is taken. A pending miss holds the next
-  // deadline back, which the sweep period leaves ample time for.
+  // deadline back, which the sweep period leaves ample time for. A drop
+  // follows the head's class of the clock before, which is safe because a
+  // record that is to be dropped never becomes one to keep.
   logic deadline_turn, deadline_start, miss_head, miss_empty, finish, used_now, miss_now, drop_now;
 
   always_comb begin
     deadline_turn  = deadline && !miss && deadline_live;
     deadline_start = engine == E_HEAD && deadline_turn && deadline_match;
     miss_head      = engine == E_HEAD && deadline_turn && !deadline_match;
-    miss_empty     = engine == E_IDLE && deadline_turn && held_count == 0;
-    finish         = engine == E_WORDS && word_step == 3'd5 && deadline_live;
+    miss_empty     = engine == E_IDLE && deadline_turn && queue_empty;
+    finish         = engine == E_WORDS && word_step == 3'd6 && deadline_live;
     used_now       = finish && sum_fits;
     miss_now       = miss_head || miss_empty || finish && !sum_fits;
-    drop_now       = engine == E_HEAD && !deadline_turn && head_class != DROP_NONE;
+    drop_now       = engine == E_HEAD && head_ready && !deadline_turn && head_class_q != DROP_NONE;
   end
 
-  assign retire = drop_now || finish;
+  // Count a record out a clock after it leaves, from flops.
+  assign retire_q    = drop_class != DROP_NONE || range_drop || used;
+  assign queue_empty = held_count == (SLOTS_LOG2 + 1)'(retire_q);
 
   // add one record word to its block word
   logic [COEF_W-1:0] add_block, add_record, add_sum;
@@ -224,9 +232,9 @@ module motion_comp
 
   always_comb begin
     case (word_step)
-      3'd2:    begin add_block = block_words.b0; add_record = {record_high[7:0],   read_word}; end
-      3'd3:    begin add_block = block_words.b1; add_record = {record_high[15:8],  read_word}; end
-      default: begin add_block = block_words.b2; add_record = {record_high[23:16], read_word}; end
+      3'd3:    begin add_block = block_words.b0; add_record = {record_high[7:0],   read_data}; end
+      3'd4:    begin add_block = block_words.b1; add_record = {record_high[15:8],  read_data}; end
+      default: begin add_block = block_words.b2; add_record = {record_high[23:16], read_data}; end
     endcase
     add_sum  = add_block + add_record;
     add_over = add_block[COEF_W-1] == add_record[COEF_W-1] && add_sum[COEF_W-1] != add_block[COEF_W-1];
@@ -246,6 +254,8 @@ module motion_comp
       deadline_tag   <= '0;
       deadline_sweep <= '0;
       drop_class     <= DROP_NONE;
+      head_class_q   <= DROP_NONE;
+      head_ready     <= 1'b0;
       range_drop     <= 1'b0;
       used           <= 1'b0;
       sum_words      <= '0;
@@ -253,9 +263,11 @@ module motion_comp
       sum_line       <= '0;
       sum_valid      <= '0;
     end else begin
-      drop_class <= drop_now ? head_class : DROP_NONE;
-      range_drop <= finish && !sum_fits;
-      used       <= used_now;
+      drop_class   <= drop_now ? head_class_q : DROP_NONE;
+      head_class_q <= head_class;
+      head_ready   <= engine == E_HEAD && !drop_now;
+      range_drop   <= finish && !sum_fits;
+      used         <= used_now;
 
       // forget a deadline whose block was voided meanwhile, or that was decided
       if (deadline && !deadline_live && engine != E_WORDS || miss_now || used_now) deadline <= 1'b0;
@@ -268,14 +280,16 @@ module motion_comp
       case (engine)
         E_IDLE: begin
           read_row <= {head_slot, 3'd0};
-          if (held_count != 0) engine <= E_FETCH;
+          if (!queue_empty) engine <= E_FETCH;
         end
 
-        E_FETCH: engine <= E_LOAD;
+        E_FETCH: engine <= E_READ;
+
+        E_READ: engine <= E_LOAD;
 
         E_LOAD: begin
-          head_block <= read_word[15:0];
-          head_sweep <= read_word[16 +: AZ_LOG2];
+          head_block <= read_data[15:0];
+          head_sweep <= read_data[16 +: AZ_LOG2];
           engine     <= E_HEAD;
         end
 
@@ -295,14 +309,14 @@ module motion_comp
         default: begin
           word_step <= word_step + 3'd1;
           read_row  <= {head_slot, word_step == 3'd0 ? 3'd1 : word_step == 3'd1 ? 3'd2 : 3'd3};
-          if (word_step == 3'd1) record_high <= read_word[23:0];
-          if (word_step == 3'd2) sum_words[entry].p0 <= add_sum;
-          if (word_step == 3'd3) sum_words[entry].p1 <= add_sum;
-          if (word_step == 3'd4) begin
+          if (word_step == 3'd2) record_high <= read_data[23:0];
+          if (word_step == 3'd3) sum_words[entry].p0 <= add_sum;
+          if (word_step == 3'd4) sum_words[entry].p1 <= add_sum;
+          if (word_step == 3'd5) begin
             sum_words[entry].p2 <= add_sum;
             sum_fits            <= !add_over;
           end
-          if (word_step == 3'd5) begin
+          if (word_step == 3'd6) begin
             engine <= deadline_live ? E_IDLE : E_HEAD;
             if (finish) head_slot <= head_slot + 1'b1;
             if (used_now) begin
@@ -371,7 +385,7 @@ module motion_comp
   // Queue fill
   always_ff @(posedge clk or posedge rst)
     if (rst) held_count <= '0;
-    else     held_count <= held_count + (SLOTS_LOG2 + 1)'(commit) - (SLOTS_LOG2 + 1)'(retire);
+    else     held_count <= held_count + (SLOTS_LOG2 + 1)'(commit) - (SLOTS_LOG2 + 1)'(retire_q);
 
   // Refusals, one word of each source held until taken
   logic        frame_held, record_held, record_flag;
