@@ -509,10 +509,12 @@ module tb_motion;
     held[h].missed = 1'b1;
   endtask
 
-  task automatic pulse_deadline(input logic [15:0] number, input logic [15:0] m, input bit order_free = 1'b0);
+  task automatic pulse_deadline(input logic [15:0] number, input logic [15:0] m, input bit order_free = 1'b0,
+                                input bit after_void = 1'b0);
     int h;
     longint t;
     @(negedge clk);
+    if (after_void) #1;
     t = cycle;
     sweep_end = 1'b1;
     sweep_end_tag = '0;
@@ -1081,6 +1083,67 @@ module tb_motion;
     finish_test("missing");
   endtask
 
+  // a capture void meets a deadline or a commit of its block
+  task automatic test_fault_first();
+    longint d;
+    reset_unit();
+    pulse_slot(50, 1'b1, 1'b1, rvp_of(50));
+    send_record(record_of(50, 0));
+    idle(1200);
+    pulse_deadline(50, 0);
+    idle(200);
+
+    // the void and the deadline of the missing sweep 1 in one cycle
+    fork
+      pulse_void(50, 1'b1);
+      pulse_deadline(50, 1, 1'b0, 1'b1);
+    join
+    idle(200);
+    check_state("void first, no miss");
+
+    // the void in the cycle of word 4 of a record of the block
+    pulse_slot(51, 1'b1, 1'b1, rvp_of(51));
+    d = cycle + 2000;
+    fork
+      send_record_at(record_of(51, 0), d);
+      begin
+        wait_until(d - 1);
+        pulse_void(51, 1'b1);
+      end
+    join
+    check_state("record committed with the void of its block dropped as voided");
+    finish_test("fault_first");
+  endtask
+
+  // a counter clear in the cycle of the count, or before it, leaves the count
+  task automatic test_clear_meets_count();
+    reset_unit();
+    for (int offset = -2; offset <= 2; offset++) begin
+      longint target;
+      fork
+        send_record(record_of(60, 0), 0, 1);
+        begin
+          wait (record_valid && record_index == 1);
+          target = cycle + 2 * SCK_CLOCKS + 1 + offset;
+          wait_until(target - 1);
+          pulse_clear(1);
+        end
+      join
+      idle(50);
+      $display("    clear %0d clocks from the frame end: cut short count %0d", offset, registers[2][31:16]);
+      if (offset <= 0) begin
+        check(registers[2][31:16] == 1, $sformatf("clear %0d clocks from the frame end: cut short count %0d, expected 1",
+              offset, registers[2][31:16]));
+      end else begin
+        check(registers[2][31:16] <= 1, $sformatf("clear %0d clocks after the frame end: cut short count %0d",
+              offset, registers[2][31:16]));
+        exp_cut = registers[2][31:16];
+      end
+    end
+    check_state("clears against counts");
+    finish_test("clear_meets_count");
+  endtask
+
   // counters stop at FFFFh
   task automatic test_saturate();
     reset_unit();
@@ -1269,6 +1332,8 @@ module tb_motion;
     if (want("sum_carry")) test_sum_carry();
     if (want("reset")) test_reset();
     if (want("missing")) test_missing();
+    if (want("fault_first")) test_fault_first();
+    if (want("clear_meets_count")) test_clear_meets_count();
     if (TESTS != "all" && want("saturate")) test_saturate();
     if (want("void_drain")) test_void_drain();
     if (want("enable")) test_enable();
