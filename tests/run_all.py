@@ -32,7 +32,7 @@ SUITES = {
     "unit/detect": (1, 410),
     "lint": (1, 340),
     "unit/capture": (3, 215),
-    "unit/motion": (3, 480),
+    "unit/motion": (3, 260),
     "unit/cdc": (1, 105),
     "unit/hold": (1, 65),
     "unit/common": (1, 60),

@@ -135,6 +135,103 @@ Resources
 
 RESOURCES_TABLE
 
+Unit tests
+----------
+
+``tests/unit/motion/run`` tests the unit alone against the specification
+and the interface. The testbench (``tb_motion.sv``) plays the register port,
+the sequencer and the range unit. It writes every record word at 25 MHz SCK,
+pulses the arm points and voids on a counted sweep grid, takes each ``miss``
+three clocks after it rises and voids the block with a capture abort, and
+pulses ``sweep_end`` at each deadline. A reference model in the testbench
+keeps the queue, the two held blocks and the head table, and retires the
+head as soon as the table allows. From it the testbench expects every
+register, every ``dropped`` pulse, every refusal word and every miss, and the
+sums of each used record in entry ``m mod 2`` with its tag and sweep within
+64 clocks of the deadline. It also checks that no entry offers a sum to a
+sweep of an uncompensated or unknown block, that an entry changes only when
+it is written, aborted or cleared at an arm point of its tag, that each
+dropped record leaves within 8 clocks per record of what made it droppable
+(64 more after a deadline), and that every output is low during a reset and
+in its first cycle after it. The sums of every record that reaches a
+deadline are written to a log and compared with ``chain.motion_words`` of
+the bit-exact model.
+
+===================== ==================================================================
+Case                  Content
+===================== ==================================================================
+``record_window``     a whole record, frames cut after words 0 to 3, frames that start at
+                      141h to 144h, a frame over the limit, a refusal word held until
+                      taken, counter clears, ignored sweep index bits
+``queue_full``        64 records held, the 65th refused and one cut short, a record whose
+                      word 0 found the queue full refused after the head left, the next
+                      one taken
+``retire``            used, a record behind a waiting head, stale, duplicate, a later
+                      sweep kept until its deadline misses, voided block, not compensated,
+                      older than both held blocks, voided at its arm point, no longer
+                      held, a newer block holding back the block being armed
+``retire_wrap``       the same rows with block numbers across the ``2**16`` wrap
+``deadline_*``        word 4 taken 1,024 clocks and one clock before the deadline, at
+                      it, and 1 and 16 clocks after it
+``sum_carry``         ``s0`` and ``s1`` across the 40-bit wrap, ``s2`` at both ends of
+                      its range and one past them, 40 records of full-range words
+``reset``             a reset with records queued, a record frame open and a miss held,
+                      a record frame and a deadline in the first cycle after it
+``missing``           no record for sweep ``N_A - 3``
+``fault_first``       a capture void in the cycle of a deadline and in the cycle of word 4
+``clear_meets_count`` a counter clear 2 clocks before to 2 clocks after a count
+``void_drain``        a trigger fault at sweep 20 with 64 records of the block queued, the
+                      next block compensated in every sweep
+``enable``            eight blocks switched on, off four times, on, off and on, with a
+                      record for every sweep of every block
+``saturate``          65,537 cut records, the count held at FFFFh
+``outputs_in_reset``  the reset checks of every case above
+===================== ==================================================================
+
+The runner builds the testbench at 128 sweeps a block and at the full 1,024,
+and runs every case with each block's last deadline 17 clocks after the next
+arm point, then ``void_drain`` and ``enable`` again with deadlines inside the
+sweep. Run it with ``tests/unit/motion/run``. A case list, a plant and the
+deadline delay can be given to a build directly, for example
+``build/unit/motion/reduced/tb_motion +tests=retire +plant=entry``. Four
+planted faults must each make their case fail: ``s2_wrap`` expects ``b2 +
+r2`` wrapped at 40 bits, ``entry`` expects sweep ``m`` in entry ``m + 1 mod
+2``, ``late_sums`` shows the sums to the testbench 64 clocks late, and
+``dup_as_stale`` counts duplicates as stale.
+
+Test results
+~~~~~~~~~~~~
+
+``tests/unit/motion/run`` at commit f681337 (RTL of commit c0f8c1b) gave 35
+passed and 5 failed. The lint, the model comparison (716 sums and 6
+out-of-range records, none different), the four plants and every case pass
+except these:
+
+================================ ============================================================
+Failing check                    Cause
+================================ ============================================================
+``deadline_at``, both sizes      A record whose word 4 is taken in the cycle of its deadline is
+                                 used. The interface requires the deadline to be handled first,
+                                 so the block must be voided and the record dropped later.
+                                 Words taken one and 16 clocks after the deadline void the block
+                                 as required.
+``outputs_in_reset``, every run  ``MOTION_VOIDS`` to ``MOTION_LAST`` still read their counts in
+                                 the first cycle of a reset, because the counters clear on the
+                                 first clock edge of the reset (see Reset above). The
+                                 specification requires every output low during a reset. Every
+                                 other output is low, and all are 0 from the second cycle on.
+================================ ============================================================
+
+Both are faults of the RTL against the specification. Where the fault table
+leaves room, the testbench reads it as the unit does: a record whose ``s2``
+sum does not fit leaves the queue at its deadline and counts only in
+``MOTION_VOIDS`` bits 31 to 16, with no ``dropped`` pulse.
+
+Not tested here: the order of a word 0 and a head record leaving in the same
+cycle (only a word 0 well before the leave), a burst past 144h and the frame
+limit itself, which belong to the register port, and ``MOTION_QUEUE`` bits 31
+to 16 across their wrap.
+
 Not yet done
 ------------
 
