@@ -560,7 +560,7 @@ design keeps the shipping floorplan.
 Verification
 ~~~~~~~~~~~~
 
-None of these tests exist yet. ``tests/unit/motion/run`` will test ``motion_comp``
+None of these exist yet. ``tests/unit/motion/run`` will test ``motion_comp``
 against the model's record arithmetic with a behavioral sequencer and range
 unit, in these cases:
 

@@ -345,6 +345,7 @@ whole unit, commit 177c346      3,189 3,561 55     0
 whole unit, commit a823fa9      3,235 3,365 55     0
 whole unit, commit 02711a4      3,279 3,356 55     0
 whole unit, commit f00204a      3,219 3,365 55     0
+whole unit, commit c0f8c1b      3,579 3,722 55     0
 coefficient store, 177c346      529   1,906 54     0
 sequencer                       698   289   0      0
 flash engine                    491   327   1      0
@@ -352,13 +353,18 @@ SPI slave                       159   174   0      0
 register file, counters, ports  1,211 827   0      0
 =============================== ===== ===== ====== ==========
 
-==== =========== =========== =========== =========== ======
-Seed f00204a     02711a4     a823fa9     177c346     Target
-==== =========== =========== =========== =========== ======
-1    130.3 MHz   138.0 MHz   136.5 MHz   146.0 MHz   133
-2    130.2 MHz   134.8 MHz   136.8 MHz   144.3 MHz   133
-3    137.2 MHz   137.6 MHz   142.7 MHz   156.0 MHz   133
-==== =========== =========== =========== =========== ======
+==== =========== =========== =========== =========== =========== ======
+Seed f00204a     02711a4     a823fa9     177c346     c0f8c1b     Target
+==== =========== =========== =========== =========== =========== ======
+1    130.3 MHz   138.0 MHz   136.5 MHz   146.0 MHz   140.4 MHz   133
+2    130.2 MHz   134.8 MHz   136.8 MHz   144.3 MHz   145.7 MHz   133
+3    137.2 MHz   137.6 MHz   142.7 MHz   156.0 MHz   not run     133
+==== =========== =========== =========== =========== =========== ======
+
+Commit c0f8c1b adds the motion compensation decode, the motion register
+reads, the frame limit and the record miss (``units/motion.rst``), 374 LUT4
+and 151 FF more than the same synthesis of commit 41fbc9c. The read
+multiplexer of the seven motion registers is about 170 of those LUT4.
 
 Commit 02711a4 changes only the out-of-context script, which now opens the
 unused carry chain ends. That alone moved every seed above 133 MHz, but seed

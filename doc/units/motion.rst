@@ -104,7 +104,8 @@ The refusal words wait in the unit until a cycle in which the sequencer
 sends no event word, and then enter the register file's two-word event queue
 like any other event (``EVENTS`` bit 10, ``LAST_EVENT``, status datagram).
 Two refusals of one source come at least one SPI word apart, so the loss in
-the table needs an event queue held back for that long.
+the table needs the sequencer to send an event word on every clock of that
+word.
 
 Reset
 ~~~~~
@@ -133,14 +134,68 @@ frame drives MISO low and ignores SCK until CS rises. It reports the cut with
 Resources
 ---------
 
-RESOURCES_TABLE
+The unit alone, out of context at full size (``SEED=n tests/unit/motion/ooc``
+at commit c0f8c1b, Yosys 0.69 ``synth_ecp5 -nowidelut``, ``flow/carry_ends.py``,
+nextpnr-ecp5 0.11.1 ``--out-of-context --placer static`` with the clock at
+133 MHz), packs to the same cells on every seed. Yosys counts 540 LUT4 and
+144 CCU2C.
+
+==== ============ ========== ====== ========== ==========
+Seed TRELLIS_COMB TRELLIS_FF DP16KD MULT18X18D Fmax (MHz)
+==== ============ ========== ====== ========== ==========
+1    838          753        1      0          136.1
+2    838          753        1      0          139.3
+3    838          753        1      0          138.0
+==== ============ ========== ====== ========== ==========
+
+The whole design was synthesized and packed at full size by
+``BUILD_DIR=build/synth tests/synth/run`` at commit c0f8c1b, and the same
+synthesis and ``nextpnr-ecp5 --pack-only`` were run on an export of commit
+41fbc9c, the commit before the upgrade. The difference is every cell that
+the upgrade adds.
+
+============================ ========== ========== ======= =================
+Cell                         41fbc9c    c0f8c1b    Added   Limit
+============================ ========== ========== ======= =================
+TRELLIS_COMB                 57,059     58,572     1,513   1,326, not met
+TRELLIS_FF                   57,966     58,901     935
+LUT RAM (TRELLIS_RAMW)       599        599        0
+DP16KD                       177        178        1       178 of 208
+MULT18X18D                   110        110        0       0
+============================ ========== ========== ======= =================
+
+The added cells split as follows. The unit's share is its packed count out
+of context. The register port's share is the difference of the control
+unit's out-of-context synthesis (``tests/unit/ctrl/ooc``) between the two
+commits, and the range unit's share is the LUT4 that carry its instance
+name in the two netlists. The rest, about 60, is the sweep end flops of the
+top level and the differences of technology mapping elsewhere.
+
+====================================================== ================
+Part                                                   TRELLIS_COMB
+====================================================== ================
+``motion_comp``, in the reserved block                 838
+register port: read multiplexer of 040h to 046h        about 170
+register port: decode, frame limit, events, sequencer  about 210
+range unit: word select of ``b0`` to ``b2``            about 230
+====================================================== ================
+
+The limit of a tenth of the phase generators (1,326) is missed by 187. The
+unit itself fits the reserved block's 1,496 LUT and flip-flop sites. Three
+parts are set by the specification's ports rather than by the design: the
+word select picks among two sum entries and two RVP buffers, so it takes
+three LUT4 a bit where the RVP select took one; the adder takes its block
+word from two RVP buffers and three words, a 6 to 1 multiplexer of 40 bits
+(about 190 LUT4); and the seven 32-bit motion registers are read in
+parallel. The 16-bit fault counters take about 200 more.
 
 Not yet done
 ------------
 
 * The pre-place step that puts the unit into the reserved block and its
-  block RAM at ``X62/Y82/EBR2`` is not written, so a place-and-route run
-  places the new cells freely and the floorplan check reports them.
+  block RAM at ``X62/Y82/EBR2`` is not written. Until it is, the floorplan's
+  placeholders still fill the block, so a place-and-route run puts the new
+  cells outside it.
 * The unit tests of the specification's Verification section
   (``tests/unit/motion/run``), the phase unit's ``generator_sums`` and the
   top-level ``mc_*`` scenarios are not written. Only a smoke run against a
