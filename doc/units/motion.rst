@@ -256,8 +256,8 @@ r2`` wrapped at 40 bits, ``entry`` expects sweep ``m`` in entry ``m + 1 mod
 Test results
 ~~~~~~~~~~~~
 
-``tests/unit/motion/run`` at commit f681337 (RTL of commit c0f8c1b) gave 35
-passed and 5 failed. The lint, the model comparison (716 sums and 6
+``tests/unit/motion/run`` at commit afc399d (RTL of commit c0f8c1b, which
+b36b141 leaves unchanged) gave 35 passed and 5 failed. The lint, the model comparison (716 sums and 6
 out-of-range records, none different), the four plants and every case pass
 except these:
 
