@@ -166,6 +166,8 @@ module motion_comp
   logic [1:0]         deadline_hit;
   logic               deadline_index, deadline_match;
   logic               end_live;
+  logic               deadline_late;
+  logic [SLOTS_LOG2-1:0] late_slot;
 
   always_comb begin
     end_live = 1'b0;
@@ -178,7 +180,8 @@ module motion_comp
     end
     deadline_live  = |deadline_hit;
     deadline_index = deadline_hit[1];
-    deadline_match = head_hit[deadline_index] && head_sweep == deadline_sweep;
+    deadline_match = head_hit[deadline_index] && head_sweep == deadline_sweep
+                     && !(deadline_late && head_slot == late_slot);
   end
 
   // RVP words of the deadline's block
@@ -253,6 +256,8 @@ module motion_comp
       deadline       <= 1'b0;
       deadline_tag   <= '0;
       deadline_sweep <= '0;
+      deadline_late  <= 1'b0;
+      late_slot      <= '0;
       drop_class     <= DROP_NONE;
       head_class_q   <= DROP_NONE;
       head_ready     <= 1'b0;
@@ -271,10 +276,14 @@ module motion_comp
 
       // forget a deadline whose block was voided meanwhile, or that was decided
       if (deadline && !deadline_live && engine != E_WORDS || miss_now || used_now) deadline <= 1'b0;
+      // Mark a record committed in the deadline's own clock, because the
+      // deadline is handled first and must not use it.
       if (sweep_end && end_live) begin
         deadline       <= 1'b1;
         deadline_tag   <= sweep_end_tag.block;
         deadline_sweep <= AZ_LOG2'(sweep_end_tag.line);
+        deadline_late  <= commit;
+        late_slot      <= write_slot;
       end
 
       case (engine)
@@ -483,12 +492,18 @@ module motion_comp
     if (!rst) assert (!(|(counter_hit & counter_late))) else $error("motion_comp: a counter hit on two clocks in a row");
 `endif
 
+  // Gate the counters with the reset, because their flops clear only on
+  // its first clock edge and every output must read 0 during a reset.
+  logic [COUNTERS-1:0][15:0] counter_out;
+
+  assign counter_out = rst ? '0 : counter;
+
   assign registers[0] = {used_count, 9'd0, held_count};
-  assign registers[1] = {counter[C_VOIDS_RANGE], counter[C_VOIDS_MISSING]};
-  assign registers[2] = {counter[C_REFUSED_CUT], counter[C_REFUSED_FULL]};
-  assign registers[3] = {counter[C_DUPLICATE], counter[C_STALE]};
-  assign registers[4] = {counter[C_UNUSED_OFF], counter[C_UNUSED_VOIDED]};
-  assign registers[5] = {16'd0, counter[C_FRAMES]};
+  assign registers[1] = {counter_out[C_VOIDS_RANGE], counter_out[C_VOIDS_MISSING]};
+  assign registers[2] = {counter_out[C_REFUSED_CUT], counter_out[C_REFUSED_FULL]};
+  assign registers[3] = {counter_out[C_DUPLICATE], counter_out[C_STALE]};
+  assign registers[4] = {counter_out[C_UNUSED_OFF], counter_out[C_UNUSED_VOIDED]};
+  assign registers[5] = {16'd0, counter_out[C_FRAMES]};
   assign registers[6] = last_void;
 
 `ifndef SYNTHESIS

@@ -2124,7 +2124,7 @@ module tb_top
   } rw_register_t;
 
   rw_register_t rw_registers[$] = '{
-    '{A_LOG, 32'h00FF_03FF}, '{A_IRQ_ENABLE, 32'h0000_01FF},
+    '{A_LOG, 32'h00FF_03FF}, '{A_IRQ_ENABLE, 32'h0000_0FFF},
     '{A_SRC_MAC_LO, 32'hFFFF_FFFF}, '{A_SRC_MAC_HI, 32'h0000_FFFF},
     '{A_DST_MAC_LO, 32'hFFFF_FFFF}, '{A_DST_MAC_HI, 32'h0000_FFFF},
     '{A_SRC_IP, 32'hFFFF_FFFF}, '{A_DST_IP, 32'hFFFF_FFFF}, '{A_PORTS, 32'hFFFF_FFFF},
