@@ -184,23 +184,18 @@ module motion_comp
                      && !(deadline_late && head_slot == late_slot);
   end
 
-  // RVP words of the deadline's block
-  block_coef_t block_words;
-
-  always_comb begin
-    block_words = rvp_coef[0];
-    if (rvp_valid[1] && rvp_block[1] == deadline_tag) block_words = rvp_coef[1];
-  end
 
   // Head engine
   // A head record takes six clocks from its first read to a drop, and a
-  // deadline reads words 4, 1, 2 and 3 and adds one word a clock.
+  // deadline reads words 4, 1, 2 and 3 and adds all three on the last.
   localparam logic [2:0] E_IDLE = 3'd0, E_FETCH = 3'd1, E_READ = 3'd2, E_LOAD = 3'd3, E_HEAD = 3'd4,
                          E_WORDS = 3'd5;
 
   logic [2:0]  engine;
   logic [2:0]  word_step;
   logic [23:0] record_high;
+  logic [31:0] record_r0, record_r1;
+  logic        buffer_pick;
   logic        sum_fits;
   logic        entry;
   logic [2:0]  drop_class, head_class_q;
@@ -229,19 +224,28 @@ module motion_comp
   assign retire_q    = drop_class != DROP_NONE || range_drop || used;
   assign queue_empty = held_count == (SLOTS_LOG2 + 1)'(retire_q);
 
-  // add one record word to its block word
-  logic [COEF_W-1:0] add_block, add_record, add_sum;
-  logic              add_over;
+  // Add the three record words to the block words in three carry chains.
+  // Each chain's cells also pick the RVP buffer of the deadline's block,
+  // so that no multiplexer stands in front of the adders.
+  localparam logic [15:0] ADD_PICKED = 16'h569A;   // a + (b ? d : c)
 
-  always_comb begin
-    case (word_step)
-      3'd3:    begin add_block = block_words.b0; add_record = {record_high[7:0],   read_data}; end
-      3'd4:    begin add_block = block_words.b1; add_record = {record_high[15:8],  read_data}; end
-      default: begin add_block = block_words.b2; add_record = {record_high[23:16], read_data}; end
-    endcase
-    add_sum  = add_block + add_record;
-    add_over = add_block[COEF_W-1] == add_record[COEF_W-1] && add_sum[COEF_W-1] != add_block[COEF_W-1];
+  logic [2:0][COEF_W-1:0] add_record, add_sum;
+  logic                   add_over, block_sign;
+
+  assign add_record[0] = {record_high[7:0],   record_r0};
+  assign add_record[1] = {record_high[15:8],  record_r1};
+  assign add_record[2] = {record_high[23:16], read_data};
+
+  for (genvar k = 0; k < 3; k++) begin : g_add
+    carry_chain #(.WIDTH(COEF_W), .INIT(ADD_PICKED)) u_add (
+      .a(add_record[k]), .b({COEF_W{buffer_pick}}),
+      .c(rvp_coef[0][k*COEF_W +: COEF_W]), .d(rvp_coef[1][k*COEF_W +: COEF_W]),
+      .carry_in(1'b0), .sum(add_sum[k])
+    );
   end
+
+  assign block_sign = buffer_pick ? rvp_coef[1].b2[COEF_W-1] : rvp_coef[0].b2[COEF_W-1];
+  assign add_over   = block_sign == add_record[2][COEF_W-1] && add_sum[2][COEF_W-1] != block_sign;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -252,6 +256,9 @@ module motion_comp
       head_block     <= '0;
       head_sweep     <= '0;
       record_high    <= '0;
+      record_r0      <= '0;
+      record_r1      <= '0;
+      buffer_pick    <= 1'b0;
       sum_fits       <= 1'b0;
       deadline       <= 1'b0;
       deadline_tag   <= '0;
@@ -273,6 +280,7 @@ module motion_comp
       head_ready   <= engine == E_HEAD && !drop_now;
       range_drop   <= finish && !sum_fits;
       used         <= used_now;
+      buffer_pick  <= rvp_valid[1] && rvp_block[1] == deadline_tag;
 
       // forget a deadline whose block was voided meanwhile, or that was decided
       if (deadline && !deadline_live && engine != E_WORDS || miss_now || used_now) deadline <= 1'b0;
@@ -319,11 +327,11 @@ module motion_comp
           word_step <= word_step + 3'd1;
           read_row  <= {head_slot, word_step == 3'd0 ? 3'd1 : word_step == 3'd1 ? 3'd2 : 3'd3};
           if (word_step == 3'd2) record_high <= read_data[23:0];
-          if (word_step == 3'd3) sum_words[entry].p0 <= add_sum;
-          if (word_step == 3'd4) sum_words[entry].p1 <= add_sum;
+          if (word_step == 3'd3) record_r0 <= read_data;
+          if (word_step == 3'd4) record_r1 <= read_data;
           if (word_step == 3'd5) begin
-            sum_words[entry].p2 <= add_sum;
-            sum_fits            <= !add_over;
+            sum_words[entry] <= add_sum;
+            sum_fits         <= !add_over;
           end
           if (word_step == 3'd6) begin
             engine <= deadline_live ? E_IDLE : E_HEAD;
