@@ -135,7 +135,8 @@ module ctrl
   output logic [31:0]        record_data,
   output logic               frame_start,
   output logic               frame_end,
-  input  logic [6:0][31:0]   motion_registers,
+  output logic [2:0]         motion_select,
+  input  logic [31:0]        motion_read,
   output logic [4:0]         motion_clear,
   output logic               frame_over,
   output logic [15:0]        frame_address,
@@ -562,30 +563,25 @@ module ctrl
     endcase
   end
 
-  // motion registers, MOTION_QUEUE bit 8 from the RVP buffers here
-  logic [31:0] motion_value;
+  // Motion registers, read through the unit's own registered multiplexer,
+  // with MOTION_QUEUE bit 8 from the RVP buffers added here.
+  logic motion_limit_q;
 
-  always_comb begin
-    motion_value = '0;
-    for (int k = 0; k < 7; k++)
-      if (reg_addr[2:0] == 3'(k)) motion_value = motion_value | motion_registers[k];
-    if (reg_addr[2:0] == 3'd0) motion_value[8] = motion_limit;
-  end
+  assign motion_select = reg_addr[2:0];
 
   logic [3:0][31:0] group_q;
-  logic [31:0]      motion_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      group_q   <= '0;
-      motion_q  <= '0;
-      reg_rdata <= '0;
+      group_q        <= '0;
+      motion_limit_q <= 1'b0;
+      reg_rdata      <= '0;
     end else begin
-      group_q  <= group_value;
-      motion_q <= motion_value;
+      group_q        <= group_value;
+      motion_limit_q <= motion_limit && reg_addr[2:0] == 3'd0;
       if (reg_addr[15:6] == 10'h008)      reg_rdata <= page_rdata;
       else if (reg_addr[15:6] == 10'h000) reg_rdata <= group_q[reg_addr[5:4]];
-      else if (reg_addr[15:3] == 13'h008) reg_rdata <= motion_q;
+      else if (reg_addr[15:3] == 13'h008) reg_rdata <= motion_read | {23'd0, motion_limit_q, 8'd0};
       else                                reg_rdata <= '0;
     end
 

@@ -16,7 +16,8 @@ module motion_comp
   input  logic                    frame_end,
 
   // registers 040h to 046h and their reports
-  output logic [6:0][31:0]        registers,
+  input  logic [2:0]              read_select,
+  output logic [31:0]             read_value,
   input  logic [4:0]              counter_clear,
   input  logic                    frame_over,
   input  logic [15:0]             frame_address,
@@ -500,19 +501,30 @@ module motion_comp
     if (!rst) assert (!(|(counter_hit & counter_late))) else $error("motion_comp: a counter hit on two clocks in a row");
 `endif
 
-  // Gate the counters with the reset, because their flops clear only on
-  // its first clock edge and every output must read 0 during a reset.
-  logic [COUNTERS-1:0][15:0] counter_out;
-
-  assign counter_out = rst ? '0 : counter;
+  // Registers 040h to 046h
+  // Read them through one registered multiplexer. Its flops reset
+  // asynchronously, so a read returns 0 from the first cycle of a reset,
+  // although the counters clear only on the reset's first clock edge.
+  logic [6:0][31:0] registers;
+  logic [31:0]      read_next;
 
   assign registers[0] = {used_count, 9'd0, held_count};
-  assign registers[1] = {counter_out[C_VOIDS_RANGE], counter_out[C_VOIDS_MISSING]};
-  assign registers[2] = {counter_out[C_REFUSED_CUT], counter_out[C_REFUSED_FULL]};
-  assign registers[3] = {counter_out[C_DUPLICATE], counter_out[C_STALE]};
-  assign registers[4] = {counter_out[C_UNUSED_OFF], counter_out[C_UNUSED_VOIDED]};
-  assign registers[5] = {16'd0, counter_out[C_FRAMES]};
+  assign registers[1] = {counter[C_VOIDS_RANGE], counter[C_VOIDS_MISSING]};
+  assign registers[2] = {counter[C_REFUSED_CUT], counter[C_REFUSED_FULL]};
+  assign registers[3] = {counter[C_DUPLICATE], counter[C_STALE]};
+  assign registers[4] = {counter[C_UNUSED_OFF], counter[C_UNUSED_VOIDED]};
+  assign registers[5] = {16'd0, counter[C_FRAMES]};
   assign registers[6] = last_void;
+
+  always_comb begin
+    read_next = '0;
+    for (int k = 0; k < 7; k++)
+      if (read_select == 3'(k)) read_next = registers[k];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) read_value <= '0;
+    else     read_value <= read_next;
 
 `ifndef SYNTHESIS
   // A sweep's deadline must be handled before the next sweep ends.

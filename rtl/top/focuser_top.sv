@@ -196,7 +196,8 @@ module focuser_top
   logic [2:0]              record_index;
   logic [31:0]             record_data, refuse_data;
   logic [15:0]             frame_address, slot_number, void_number, miss_number;
-  logic [6:0][31:0]        motion_registers;
+  logic [2:0]              motion_select;
+  logic [31:0]             motion_read;
   logic [4:0]              motion_clear;
   logic                    refuse_valid, refuse_ready, record_dropped;
   logic                    slot, slot_armed, slot_compensated, void_valid, miss, miss_ready, miss_range;
@@ -219,7 +220,7 @@ module focuser_top
   motion_comp #(.AZ_LOG2(AZ_LOG2)) u_motion (
     .clk(clk_proc), .rst(rst_unit[U_MOTION]),
     .record_valid, .record_index, .record_data, .frame_start, .frame_end,
-    .registers(motion_registers), .counter_clear(motion_clear), .frame_over, .frame_address,
+    .read_select(motion_select), .read_value(motion_read), .counter_clear(motion_clear), .frame_over, .frame_address,
     .refuse_valid, .refuse_ready, .refuse_data, .dropped(record_dropped),
     .slot, .slot_number, .slot_armed, .slot_compensated, .void_valid, .void_number,
     .miss, .miss_ready, .miss_number, .miss_sweep, .miss_range,
@@ -535,7 +536,7 @@ module focuser_top
     .mdio_start, .mdio_write, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_rdata, .mdio_busy, .phy_reset,
     .frames_sent, .lines_dropped, .lines_lost, .events_lost,
     .record_valid, .record_index, .record_data, .frame_start, .frame_end,
-    .motion_registers, .motion_clear, .frame_over, .frame_address,
+    .motion_select, .motion_read, .motion_clear, .frame_over, .frame_address,
     .refuse_valid, .refuse_ready, .refuse_data, .record_dropped,
     .slot, .slot_number, .slot_armed, .slot_compensated, .void_valid, .void_number,
     .miss, .miss_ready, .miss_number, .miss_sweep

@@ -122,7 +122,7 @@ module tb_ctrl;
     .mdio_busy(1'b0), .phy_reset,
     .frames_sent(16'd3), .lines_dropped(16'd4), .lines_lost(16'd5), .events_lost(16'd6),
     .record_valid(), .record_index(), .record_data(), .frame_start(), .frame_end(),
-    .motion_registers('0), .motion_clear(), .frame_over(), .frame_address(),
+    .motion_select(), .motion_read('0), .motion_clear(), .frame_over(), .frame_address(),
     .refuse_valid(1'b0), .refuse_ready(), .refuse_data('0), .record_dropped(1'b0),
     .slot(), .slot_number(), .slot_armed(), .slot_compensated(), .void_valid(), .void_number(),
     .miss(1'b0), .miss_ready(), .miss_number('0), .miss_sweep('0)

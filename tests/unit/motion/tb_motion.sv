@@ -34,7 +34,8 @@ module tb_motion;
   logic [2:0]              record_index = '0;
   logic [31:0]             record_data = '0;
   logic                    frame_start = 1'b0, frame_end = 1'b0;
-  logic [6:0][31:0]        registers;
+  logic [2:0]              read_select = '0;
+  logic [31:0]             read_value;
   logic [4:0]              counter_clear = '0;
   logic                    frame_over = 1'b0;
   logic [15:0]             frame_address = '0;
@@ -67,7 +68,7 @@ module tb_motion;
   motion_comp #(.AZ_LOG2(AZ_LOG2)) dut (
     .clk, .rst,
     .record_valid, .record_index, .record_data, .frame_start, .frame_end,
-    .registers, .counter_clear, .frame_over, .frame_address,
+    .read_select, .read_value, .counter_clear, .frame_over, .frame_address,
     .refuse_valid, .refuse_ready, .refuse_data, .dropped,
     .slot, .slot_number, .slot_armed, .slot_compensated, .void_valid, .void_number,
     .miss, .miss_ready, .miss_number, .miss_sweep, .miss_range,
@@ -335,22 +336,32 @@ module tb_motion;
   logic [31:0] prev_refuse_data;
   logic prev_rst = 1'b1;
 
+  // Scan the register read port one register a clock into a copy of all
+  // seven, which lags the unit by at most eight clocks.
+  logic [6:0][31:0] registers = '0;
+  logic [2:0]       read_shown = '0;
+
+  always @(negedge clk) begin
+    registers[read_select] = read_value;
+    read_shown = read_select;
+    read_select = read_select == 3'd6 ? 3'd0 : read_select + 3'd1;
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       // every output low in reset
-      if (registers != '0 || refuse_valid || refuse_data != '0 || dropped || miss || miss_number != '0
+      if (read_value != '0 || refuse_valid || refuse_data != '0 || dropped || miss || miss_number != '0
           || miss_sweep != '0 || miss_range || dut_sum_words != '0 || dut_sum_block != '0
           || dut_sum_line != '0 || dut_sum_valid != '0)
-        reset_check(1'b0, $sformatf("outputs not low in reset: registers %b, refuse %0d, dropped %0d, miss %0d, sums %0d",
-              {registers[6] != 0, registers[5] != 0, registers[4] != 0, registers[3] != 0, registers[2] != 0,
-               registers[1] != 0, registers[0] != 0}, refuse_valid || refuse_data != '0, dropped,
+        reset_check(1'b0, $sformatf("outputs not low in reset: register %03xh %h, refuse %0d, dropped %0d, miss %0d, sums %0d",
+              12'h040 + read_shown, read_value, refuse_valid || refuse_data != '0, dropped,
               miss || miss_number != '0 || miss_sweep != '0 || miss_range,
               dut_sum_words != '0 || dut_sum_block != '0 || dut_sum_line != '0 || dut_sum_valid != '0));
     end else begin
       if (prev_rst) begin
         reset_check(sum_valid == '0, "sum_valid low in the first cycle after reset");
         reset_check(!miss, "miss low in the first cycle after reset");
-        reset_check(registers == '0, "registers read 0 in the first cycle after reset");
+        reset_check(read_value == '0, "registers read 0 in the first cycle after reset");
       end
 
       // dropped records and their deadlines
