@@ -157,14 +157,20 @@ module range_unit
   logic        rvp_in_ready, rot_valid, rot_ready, rot_sat;
   cplx18_t     rot_data;
   tag_t        rot_tag;
+  logic        sum_entry, sum_hit;
 
+  // Compare only entry m mod 2, which is the only one the motion unit
+  // writes with sweep m. Two separate enables map to fewer cells than one
+  // select of the entry.
   always_comb begin
     rvp_words = '0;
     for (int i = 0; i < 2; i++)
       if (rvp_valid[i] && rvp_block[i] == ctr_tag.block) rvp_words = rvp_coef[i];
-    for (int i = 0; i < 2; i++)
-      if (sum_valid[i] && sum_block[i] == ctr_tag.block && LINE_W'(sum_line[i]) == ctr_tag.line)
-        {rvp_words.b2, rvp_words.b1, rvp_words.b0} = sum_words[i];
+    sum_entry = ctr_tag.line[0];
+    sum_hit   = sum_valid[sum_entry] && sum_block[sum_entry] == ctr_tag.block
+                && LINE_W'(sum_line[sum_entry]) == ctr_tag.line;
+    if (sum_hit && sum_entry)  {rvp_words.b2, rvp_words.b1, rvp_words.b0} = sum_words[1];
+    if (sum_hit && !sum_entry) {rvp_words.b2, rvp_words.b1, rvp_words.b0} = sum_words[0];
   end
 
   phase_rotator #(.CHANNELS(2), .USER_W(1)) rvp (
