@@ -315,8 +315,11 @@ Each word is taken as its 32nd bit is sampled. The record commits when word 4
 is taken after words 0 to 3 of the same frame, and it then enters the record
 queue whole. A frame that ends before word 4 is complete, or that starts
 inside the window after 140h, commits nothing, and so does a processing reset
-in the middle of a record. A write past 144h in the same burst is refused like
-any write to an unmapped address. Reads of the window return 0.
+in the middle of a record. Both kinds of frame are counted as records cut
+short when the frame ends, and the kind 9 word carries the block number only
+if word 0 was taken. A frame that starts at 141h to 144h therefore reports
+bit 16 clear. A write past 144h in the same burst is refused like any write to
+an unmapped address. Reads of the window return 0.
 
 Record queue
 ~~~~~~~~~~~~
@@ -387,8 +390,8 @@ Fault                         Effect                              Report
 no usable record at the head  block voided through the capture    event kind 8 with block and sweep,
 at a deadline of a            abort, its records dropped later    ``MOTION_VOIDS`` bits 15 to 0,
 compensated block                                                 ``MOTION_LAST``, ``BLOCK_COUNTS`` bits 15 to 0
-record for that sweep whose   as above, the record is dropped     as above, and ``MOTION_VOIDS`` bits 31 to 16
-``s2`` sum is out of range
+record for that sweep whose   as above, the record leaves the     as above, and ``MOTION_VOIDS`` bits 31 to 16,
+``s2`` sum is out of range    queue at the deadline               but not ``EVENTS`` bit 11
 record of a block that is     dropped at the head                 ``MOTION_STALE`` bits 15 to 0, ``EVENTS`` bit 11
 past, or of a sweep before
 the one last used

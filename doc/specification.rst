@@ -260,8 +260,8 @@ phase generator, CORDIC and rotator keep their netlist. Both channels share
 one phase centre, so one record serves H and V. A block committed without
 compensation is focused exactly as by release 1.0.
 
-The RTL of the upgrade is built (``units/motion.rst``). Its tests and the
-placement step below are not written yet.
+The RTL of the upgrade and its unit tests are built (``units/motion.rst``).
+The placement step below is not written yet.
 
 Record words
 ~~~~~~~~~~~~
@@ -304,7 +304,10 @@ generator's inputs stay 40 bits wide, and the sums are carried as follows.
   wrap there would add ``q*(q-1)/32`` cycles to position ``q``. Saturation
   would be wrong by the clipped amount. A record whose ``s2`` sum does not
   fit in 40 bits is therefore not used, and its sweep is treated as missing
-  (the block is voided and reported). The limit is the ``p2`` range of the
+  (the block is voided and reported). The record leaves the queue at the
+  deadline and is counted in ``MOTION_VOIDS`` bits 31 to 16 only. It is not a
+  dropped record, so it sets no ``EVENTS`` bit 11 and no ``MOTION_STALE`` or
+  ``MOTION_UNUSED`` count. The limit is the ``p2`` range of the
   geometry document, a second difference within +-1/32 cycle. At full size
   the RVP ``b2`` is 7.45e-5 cycle (1/420 of the limit) and the records at
   the motion bounds below add 1.2e-9 cycle, so only a malformed record
@@ -359,7 +362,9 @@ At the deadline of sweep ``m`` of a compensated block, the head record must
 be ``(b, m)`` with an ``s2`` sum that fits. The unit then reads its words,
 adds them to ``b0`` to ``b2`` of that block's bound RVP words, and writes the
 three sums into entry ``m mod 2`` of its sum register with the block tag and
-``m``, within 64 processing clocks. Otherwise it asks the sequencer to void
+``m``, within 64 processing clocks. An entry stays valid until it is written
+again, until its block is aborted, or until the arm point of the next block
+with the same tag (the block four later), whichever comes first. Otherwise it asks the sequencer to void
 the block, which sends the kind 8 event with the block and sweep and aborts
 the block's capture as for any capture void. The void then drops the block's
 records as they reach the head.
@@ -581,9 +586,9 @@ The model side exists. ``chain.motion_words`` forms the sums and the voids
 of a compensated block, ``chain.run`` focuses it, and
 ``python3 -m model.vectors --motion on,off`` writes the records, the sums
 and the expected images of compensated and plain blocks (see the model
-document). None of these tests exist yet. ``tests/unit/motion/run`` will test ``motion_comp``
-against the model's record arithmetic with a behavioral sequencer and range
-unit, in these cases:
+document). ``tests/unit/motion/run`` tests ``motion_comp`` against the
+model's record arithmetic with a behavioral sequencer and range unit, in
+these cases:
 
 ===================== ======================================================================
 Case                  Content

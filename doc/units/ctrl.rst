@@ -364,7 +364,11 @@ Seed f00204a     02711a4     a823fa9     177c346     c0f8c1b     Target
 Commit c0f8c1b adds the motion compensation decode, the motion register
 reads, the frame limit and the record miss (``units/motion.rst``), 374 LUT4
 and 151 FF more than the same synthesis of commit 41fbc9c. The read
-multiplexer of the seven motion registers is about 170 of those LUT4.
+multiplexer of the seven motion registers is about 170 of those LUT4. Commit
+c28cd3b moves that multiplexer into the motion unit, which registers its
+output, and leaves the register file only the select and ``MOTION_QUEUE``
+bit 8. The same synthesis (Yosys only) then counts 3,450 LUT4 and 3,691 FF,
+against 3,579 LUT4 and 3,722 FF at commit fd52043.
 
 Commit 02711a4 changes only the out-of-context script, which now opens the
 unused carry chain ends. That alone moved every seed above 133 MHz, but seed

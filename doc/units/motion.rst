@@ -35,16 +35,22 @@ The unit has four parts.
    becomes one to keep. The record count of ``MOTION_QUEUE`` falls a clock
    after a record leaves, so a word 0 in that clock still finds the queue
    full.
-#. At a deadline the engine reads words 4, 1, 2 and 3 of the head record and
-   forms ``b0 + r0``, ``b1 + r1`` and ``b2 + r2`` in one 40-bit adder, a
-   word a clock, straight into entry ``m mod 2`` of the sum register. The
-   entry becomes valid with its block tag and sweep when the ``s2`` sum
-   fits.
+#. At a deadline the engine reads words 4, 1, 2 and 3 of the head record,
+   holds the first three, and on the clock of word 3 forms ``b0 + r0``,
+   ``b1 + r1`` and ``b2 + r2`` at once in three 40-bit carry chains
+   (``carry_chain``), straight into entry ``m mod 2`` of the sum register.
+   Each chain cell computes ``a + (b ? d : c)`` with the record bit on
+   ``a``, the bits of both RVP buffers on ``c`` and ``d`` and the buffer of
+   the deadline's block on ``b``, so no multiplexer stands in front of the
+   adders. The entry becomes valid with its block tag and sweep when the
+   ``s2`` sum fits.
 
-The range unit compares both entries with the tag and sweep index of the
-line at its rotator input and takes ``b0`` to ``b2`` from the entry that
-matches. This compare and multiplexer are the only cells of the upgrade
-outside the unit. ``b3`` and ``b4`` always come from the RVP buffer.
+The range unit compares entry ``m mod 2`` (the line's lowest sweep bit)
+with the tag and sweep index of the line at its rotator input and takes
+``b0`` to ``b2`` from it when it matches. The other entry can never match,
+because the unit writes sweep ``m`` only into entry ``m mod 2``. This compare
+and multiplexer are the only cells of the upgrade in the range unit.
+``b3`` and ``b4`` always come from the RVP buffer.
 
 Blocks and deadlines
 ~~~~~~~~~~~~~~~~~~~~
@@ -64,7 +70,10 @@ pending until the engine decides it:
   valid 10 clocks after the range unit took the last pair, or 14 when a head
   read is in progress. The specification allows 64.
 * With another record at the head, or an empty queue, the unit raises
-  ``miss`` and marks the block voided at once. The head record is then
+  ``miss`` and marks the block voided at once. A record whose word 4 is
+  taken in the clock of the deadline counts as another record, because the
+  interface handles the deadline first. The unit notes its queue slot with
+  the deadline and never matches it. The head record is then
   dropped as a record of a voided block on the next clock, unless it belongs
   to another block.
 * With an ``s2`` sum that does not fit, the record is dropped, counted in
@@ -87,17 +96,12 @@ These points are not fixed by the specification or the interface.
 =========================================== ====================================================
 Case                                        Behavior
 =========================================== ====================================================
-a frame that writes words of the window     counted as cut short (kind 9 cause 2) when the frame
-but does not commit a record, including a   ends, with bit 16 set only if word 0 was taken
-frame that starts at 141h to 144h
 a frame cut at its 1,025th word inside a    the frame word (cause 3) is sent first, then the cut
 record                                      record word (cause 2)
 a second refusal of the same source before  the older word is lost, the counters count both
 the first one leaves for the event queue
 ``sweep_end`` of a block that is held but   ignored, and the block's records are dropped at the
 voided or not compensated                   head
-a sum entry of a block four back            cleared at the arm point of the block with the same
-                                            tag, so a new block never matches it
 =========================================== ====================================================
 
 The refusal words wait in the unit until a cycle in which the sequencer
@@ -111,12 +115,14 @@ Reset
 ~~~~~
 
 The unit resets with its own copy of the processing reset. The queue
-pointers, the held blocks, the sum entries, ``miss`` and the refusal words
-clear asynchronously. The nine fault counters clear through the flops'
-synchronous reset on the first clock edge of the reset, because the same
-reset input serves the counter clear (a write to 041h to 045h) and so needs
-no multiplexer. A count that meets a clear is added on the next clock, so the
-counter reads 1 as the interface requires. The block RAM contents are not
+pointers, the held blocks, the sum entries, ``miss``, the refusal words and
+the register read flops clear asynchronously. The nine fault counters clear
+through the flops' synchronous reset on the first clock edge of the reset,
+because the same reset input serves the counter clear (a write to 041h to
+045h) and so needs no multiplexer. A read returns 0 from the first cycle of
+the reset all the same, because it passes the read flops. A count that meets
+a clear is added on the next clock, so the counter reads 1 as the interface
+requires. The block RAM contents are not
 cleared, because no row is read before a record commits it again.
 
 Register port changes
@@ -124,9 +130,12 @@ Register port changes
 
 The register file decodes 041h to 045h and the record window as writable,
 passes the record words and the counter clears to the unit through flops,
-reads 040h to 046h from the unit's outputs with ``MOTION_QUEUE`` bit 8 added
-from the sequencer's RVP buffers, and takes ``EVENTS`` and ``IRQ_ENABLE`` to
-12 bits. The SPI slave judges the frame limit at the fall of CS, counts the
+and takes ``EVENTS`` and ``IRQ_ENABLE`` to 12 bits. For a read of 040h to
+046h it sends the address bits 2 to 0 to the unit (``read_select``), which
+returns the register from one registered multiplexer (``read_value``) a
+clock later. The register file adds ``MOTION_QUEUE`` bit 8 from the
+sequencer's RVP buffers and registers the word once more, so the read takes
+the same two clocks as every other register. The SPI slave judges the frame limit at the fall of CS, counts the
 data words of read and write frames, and after the 1,024th word of a limited
 frame drives MISO low and ignores SCK until CS rises. It reports the cut with
 ``frame_over`` and the address of the frame's first word.
@@ -199,8 +208,10 @@ pulses the arm points and voids on a counted sweep grid, takes each ``miss``
 three clocks after it rises and voids the block with a capture abort, and
 pulses ``sweep_end`` at each deadline. A reference model in the testbench
 keeps the queue, the two held blocks and the head table, and retires the
-head as soon as the table allows. From it the testbench expects every
-register, every ``dropped`` pulse, every refusal word and every miss, and the
+head as soon as the table allows. The testbench reads the registers through
+the read port, one a clock in turn, so its copy of each lags by at most
+eight clocks. From the model it expects every register, every ``dropped``
+pulse, every refusal word and every miss, and the
 sums of each used record in entry ``m mod 2`` with its tag and sweep within
 64 clocks of the deadline. It also checks that no entry offers a sum to a
 sweep of an uncompensated or unknown block, that an entry changes only when
