@@ -267,30 +267,35 @@ r2`` wrapped at 40 bits, ``entry`` expects sweep ``m`` in entry ``m + 1 mod
 Test results
 ~~~~~~~~~~~~
 
-``tests/unit/motion/run`` at commit afc399d (RTL of commit c0f8c1b, which
-b36b141 leaves unchanged) gave 35 passed and 5 failed. The lint, the model comparison (716 sums and 6
-out-of-range records, none different), the four plants and every case pass
-except these:
+``tests/unit/motion/run`` at commit c28cd3b gave 40 passed and 0 failed:
+the lint, every case at both sizes, the model comparison (716 sums and 6
+out-of-range records, none different) and the four plants. Commit afc399d
+(RTL of commit c0f8c1b) had given 35 passed and 5 failed, from two faults of
+the RTL that the later commits fix:
 
 ================================ ============================================================
-Failing check                    Cause
+Failing check at afc399d         Cause and fix
 ================================ ============================================================
-``deadline_at``, both sizes      A record whose word 4 is taken in the cycle of its deadline is
-                                 used. The interface requires the deadline to be handled first,
-                                 so the block must be voided and the record dropped later.
-                                 Words taken one and 16 clocks after the deadline void the block
-                                 as required.
+``deadline_at``, both sizes      A record whose word 4 was taken in the cycle of its deadline
+                                 was used, where the interface handles the deadline first.
+                                 The unit now notes the slot of a record committed in the
+                                 deadline's clock and never matches it (commit fd52043).
 ``outputs_in_reset``, every run  ``MOTION_VOIDS`` to ``MOTION_LAST`` still read their counts in
                                  the first cycle of a reset, because the counters clear on the
-                                 first clock edge of the reset (see Reset above). The
-                                 specification requires every output low during a reset. Every
-                                 other output is low, and all are 0 from the second cycle on.
+                                 first clock edge of the reset. Reads now pass a flop that
+                                 resets asynchronously (commit c28cd3b).
 ================================ ============================================================
 
-Both are faults of the RTL against the specification. Where the fault table
-leaves room, the testbench reads it as the unit does: a record whose ``s2``
-sum does not fit leaves the queue at its deadline and counts only in
-``MOTION_VOIDS`` bits 31 to 16, with no ``dropped`` pulse.
+The reset check was seen to fail on the new read path. The reduced
+testbench, built against ``motion_comp.sv`` of commit c28cd3b with the reset
+taken off the read flops and run with ``+tests=reset``, reported ``outputs
+not low in reset: register 040h 0000000a`` and failed ``outputs_in_reset``.
+That plant is not kept in the runner.
+
+Where the fault table leaves room, the testbench reads it as the
+specification now states it: a record whose ``s2`` sum does not fit leaves
+the queue at its deadline and counts only in ``MOTION_VOIDS`` bits 31 to 16,
+with no ``dropped`` pulse.
 
 Not tested here: the order of a word 0 and a head record leaving in the same
 cycle (only a word 0 well before the leave), a burst past 144h and the frame
@@ -304,10 +309,7 @@ Not yet done
   block RAM at ``X62/Y82/EBR2`` is not written. Until it is, the floorplan's
   placeholders still fill the block, so a place-and-route run puts the new
   cells outside it.
-* The unit tests of the specification's Verification section
-  (``tests/unit/motion/run``), the phase unit's ``generator_sums`` and the
-  top-level ``mc_*`` scenarios are not written. Only a smoke run against a
-  scratch testbench was made (a record used, an ``s2`` sum out of range, a
-  missing record, drops of every class, a full queue, a cut record, an abort
-  and a frame over the limit).
+* The phase unit's ``generator_sums`` and the top-level ``mc_*`` scenarios
+  of the specification's Verification section are not written, so the sums
+  have not yet been seen through the range unit's word select.
 * No routed timing of the whole design with the unit has been run.

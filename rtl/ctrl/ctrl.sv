@@ -564,20 +564,23 @@ module ctrl
   end
 
   // Motion registers, read through the unit's own registered multiplexer,
-  // with MOTION_QUEUE bit 8 from the RVP buffers added here.
+  // with MOTION_QUEUE bit 8 from the RVP buffers added here. Send the select
+  // from a flop, because the unit sits in its own block away from the port.
+  // The read still ends in time, because the SPI slave takes the word three
+  // cycles after the address and the other groups need only two.
   logic motion_limit_q;
-
-  assign motion_select = reg_addr[2:0];
 
   logic [3:0][31:0] group_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       group_q        <= '0;
+      motion_select  <= '0;
       motion_limit_q <= 1'b0;
       reg_rdata      <= '0;
     end else begin
       group_q        <= group_value;
+      motion_select  <= reg_addr[2:0];
       motion_limit_q <= motion_limit && reg_addr[2:0] == 3'd0;
       if (reg_addr[15:6] == 10'h008)      reg_rdata <= page_rdata;
       else if (reg_addr[15:6] == 10'h000) reg_rdata <= group_q[reg_addr[5:4]];

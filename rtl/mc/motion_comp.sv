@@ -185,7 +185,6 @@ module motion_comp
                      && !(deadline_late && head_slot == late_slot);
   end
 
-
   // Head engine
   // A head record takes six clocks from its first read to a drop, and a
   // deadline reads words 4, 1, 2 and 3 and adds all three on the last.

@@ -2217,6 +2217,18 @@ module tb_top
     check("RW registers read back what was written", wrong == 0, detail);
     reg_write(A_IRQ_ENABLE, 0);
 
+    // Queue one motion record, then read 040h to 046h in one burst. A read
+    // path a clock too slow or too fast shifts the count to 03Fh or 041h.
+    begin
+      logic [31:0] record[$], motion[$];
+      record = '{32'h0000_0007, 32'h1, 32'h2, 32'h3, 32'h0};
+      reg_write_burst(16'h140, record);
+      reg_read_burst(16'h040, 7, motion);
+      check("motion registers read in one burst, one record held",
+            motion.size() == 7 && (motion[0] & ~32'h100) == 32'h1 && motion[1] == 0 && motion[2] == 0
+            && motion[3] == 0 && motion[4] == 0 && motion[5] == 0 && motion[6] == 0, $sformatf("read %p", motion));
+    end
+
     // WINDOW with legal offsets, CONTROL without the reset bits
     wrong = 0;
     reg_write(A_WINDOW, 32'hFFFC_F000 | 32'h0002_0020);
