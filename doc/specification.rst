@@ -509,7 +509,10 @@ Port                    Dir Width                 Use
 ``record_data``         in  32                    the word
 ``frame_start``         in  1                     CS fell, one cycle
 ``frame_end``           in  1                     CS rose, or the port ended the frame, one cycle
-``registers``           out 7 × 32                ``MOTION_QUEUE`` (less bit 8) to ``MOTION_LAST`` as read
+``read_select``         in  3                     the register to read, 0 for ``MOTION_QUEUE`` to 6 for
+                                                  ``MOTION_LAST``
+``read_value``          out 32                    that register (``MOTION_QUEUE`` less bit 8) a clock
+                                                  later, from flops
 ``counter_clear``       in  5                     a write to ``MOTION_VOIDS`` to ``MOTION_FRAMES``
 ``frame_over``          in  1                     a limited frame passed 1,024 words, with ``frame_address``
 ``frame_address``       in  16                    the address of that frame's first word
@@ -545,8 +548,8 @@ Port                    Dir Width                 Use
 ``abort_block``         in  2                     its block tag
 ======================= === ===================== ==========================================================
 
-The register file decodes the record window and the motion registers, keeps
-its read multiplexer, and forms ``MOTION_QUEUE`` bit 8 and the frame limit
+The register file decodes the record window and the motion registers, sends
+the read select from a flop, and forms ``MOTION_QUEUE`` bit 8 and the frame limit
 from the enables of its own RVP buffers. The sequencer voids a block on
 ``miss`` through its void state, sending the kind 8 word in place of a kind 1
 word. The top level takes ``sweep_end`` from the range unit's input handshake,
@@ -567,7 +570,7 @@ slots are held at its word 0, because its words would otherwise overwrite
 the head. The sums leave through registers, since they change once a sweep
 and their latency is free.
 
-The added cells (window decode, queue control, retire and match, the adder
+The added cells (window decode, queue control, retire and match, the adders
 and the sum registers) must stay within a tenth of the phase generator units,
 which packed to 13,263 ``TRELLIS_COMB`` with their FIFOs in the shipping
 netlist, so 1,326, and use no multiplier. Except for the word select in the

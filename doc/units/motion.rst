@@ -146,8 +146,8 @@ Resources
 The unit alone, out of context at full size (``SEED=n tests/unit/motion/ooc``
 at commit c0f8c1b, Yosys 0.69 ``synth_ecp5 -nowidelut``, ``flow/carry_ends.py``,
 nextpnr-ecp5 0.11.1 ``--out-of-context --placer static`` with the clock at
-133 MHz), packs to the same cells on every seed. Yosys counts 540 LUT4 and
-144 CCU2C.
+133 MHz), packed to the same cells on every seed. Yosys counted 540 LUT4 and
+144 CCU2C. These figures predate the fixes and reductions below.
 
 ==== ============ ========== ====== ========== ==========
 Seed TRELLIS_COMB TRELLIS_FF DP16KD MULT18X18D Fmax (MHz)
@@ -157,46 +157,69 @@ Seed TRELLIS_COMB TRELLIS_FF DP16KD MULT18X18D Fmax (MHz)
 3    838          753        1      0          138.0
 ==== ============ ========== ====== ========== ==========
 
-The whole design was synthesized and packed at full size by
-``BUILD_DIR=build/synth tests/synth/run`` at commit c0f8c1b, and the same
-synthesis and ``nextpnr-ecp5 --pack-only`` were run on an export of commit
-41fbc9c, the commit before the upgrade. The difference is every cell that
-the upgrade adds.
+At commit c28cd3b the same Yosys synthesis counts 503 LUT4 and 184 CCU2C
+(about 871 packed). The unit now holds the read multiplexer of 040h to 046h
+(about 127 LUT4) that the register file held before, and the three carry
+chains take 40 CCU2C more than one adder while the block word multiplexer in
+front of the one adder is gone.
 
-============================ ========== ========== ======= =================
-Cell                         41fbc9c    c0f8c1b    Added   Limit
-============================ ========== ========== ======= =================
-TRELLIS_COMB                 57,059     58,572     1,513   1,326, not met
-TRELLIS_FF                   57,966     58,901     935
-LUT RAM (TRELLIS_RAMW)       599        599        0
-DP16KD                       177        178        1       178 of 208
-MULT18X18D                   110        110        0       0
-============================ ========== ========== ======= =================
+The whole design is measured by synthesizing and packing it at full size
+with ``BUILD_DIR=<dir> tests/synth/run`` (``flow/synth.sh``, then
+``nextpnr-ecp5 --pack-only``), on the branch and on exports of the commits
+without the upgrade. Commit 41fbc9c is the commit before the upgrade. Commit
+1c285b7 is the later state of the design without the upgrade, which holds
+every other change of the branch (the read capture and SRAM work), so the
+difference against it is the upgrade alone.
 
-The added cells split as follows. The unit's share is its packed count out
-of context. The register port's share is the difference of the control
-unit's out-of-context synthesis (``tests/unit/ctrl/ooc``) between the two
-commits, and the range unit's share is the LUT4 that carry its instance
-name in the two netlists. The rest, about 60, is the sweep end flops of the
-top level and the differences of technology mapping elsewhere.
+=============== ============ ========== =========== ====== ==========
+Commit          TRELLIS_COMB TRELLIS_FF TRELLIS_RAMW DP16KD MULT18X18D
+=============== ============ ========== =========== ====== ==========
+41fbc9c         57,059       57,966     599         177    110
+1c285b7         57,173       58,353     599         177    110
+c0f8c1b         58,572       58,901     599         178    110
+fd52043         58,717       59,295     599         178    110
+c28cd3b         58,593       59,362     599         178    110
+709ea1f         58,581       59,358     599         178    110
+=============== ============ ========== =========== ====== ==========
 
-====================================================== ================
-Part                                                   TRELLIS_COMB
-====================================================== ================
-``motion_comp``, in the reserved block                 838
-register port: read multiplexer of 040h to 046h        about 170
-register port: decode, frame limit, events, sequencer  about 210
-range unit: word select of ``b0`` to ``b2``            about 230
-====================================================== ================
+Commit c0f8c1b is the first RTL of the upgrade, on the older base. Commit
+fd52043 adds the two fixes of the unit tests, with the counters gated by the
+reset (about 30 more cells once the register file's multiplexer absorbs most
+of the gating). Commit c28cd3b replaces the gating by the registered read
+path and the one adder by three carry chains (124 fewer). Commit 709ea1f
+narrows the range unit's entry compare, which saves 126 LUT4 in a synthesis
+of the select alone but only 12 cells in the whole design, where Yosys had
+already mapped the old select better.
 
-The limit of a tenth of the phase generators (1,326) is missed by 187. The
-unit itself fits the reserved block's 1,496 LUT and flip-flop sites. Three
-parts are set by the specification's ports rather than by the design: the
-word select picks among two sum entries and two RVP buffers, so it takes
-three LUT4 a bit where the RVP select took one; the adder takes its block
-word from two RVP buffers and three words, a 6 to 1 multiplexer of 40 bits
-(about 190 LUT4); and the seven 32-bit motion registers are read in
-parallel. The 16-bit fault counters take about 200 more.
+=================================== =========== ================= =========
+Upgrade at commit 709ea1f            TRELLIS_COMB Limit            Margin
+=================================== =========== ================= =========
+against 1c285b7 (upgrade alone)      1,408       1,326             82 over
+against 41fbc9c (method of c0f8c1b)  1,522       1,326             196 over
+=================================== =========== ================= =========
+
+The limit of a tenth of the phase generators (1,326 TRELLIS_COMB) is not
+met. Against commit 1c285b7 the upgrade also adds 1,005 TRELLIS_FF, one
+DP16KD (178 of 208) and no multiplier. What remains is mostly set by the specification's registers and
+ports:
+
+* The nine 16-bit fault counters and ``MOTION_QUEUE`` bits 31 to 16 take
+  about 300 cells with their share of the read multiplexer (measured by
+  removing the counters from the unit's synthesis: 871 down to 574). Each
+  counter needs its own incrementer because several can count in one
+  clock.
+* The read multiplexer of seven 32-bit registers takes about 127 LUT4
+  wherever it sits, because about 190 bits of counts meet in 32.
+* The range unit's word select picks among two RVP buffers and a sum entry
+  for each bit of ``b0`` to ``b2``, where the RVP select took one LUT4 a
+  bit.
+
+Further savings that were not made: counting in LUT RAM with one shared
+incrementer and the RAM's read port as the read multiplexer (an estimated
+150 cells, but it queues coincident counts and so changes when a count
+becomes visible), and zeroing only the two leading bits of the word after
+the 1,024th in the SPI slave instead of all 32 (about 30, in a path that no
+test exercises yet).
 
 Unit tests
 ----------
