@@ -250,9 +250,10 @@ covered yet, and each other row names the test or run that will cover it.
        follow the counted capture grid through outages and voids, and drops
        the records of a voided block as they reach the head, whatever the
        cause, at least one every 8 clocks.
-     - not yet built: ``tests/unit/motion`` cases ``void_drain`` and
-       ``retire``, ``tests/top`` scenario ``mc_trigger_fault`` (trigger fault
-       at sweep 100 with 64 records queued, block k+1 equal to the model)
+     - ``tests/unit/motion`` cases ``void_drain`` and ``retire`` (commit
+       c28cd3b, 40 passed). Not yet built: ``tests/top`` scenario
+       ``mc_trigger_fault`` (trigger fault at sweep 100 with 64 records
+       queued, block k+1 equal to the model)
    * - MC2
      - The range unit ties the generator's line words to zero, so synthesis
        removed their logic. Driving them adds two 40-bit accumulators and
@@ -265,11 +266,12 @@ covered yet, and each other row names the test or run that will cover it.
        select through registers. The ``s0`` and ``s1`` sums wrap exactly at
        40 bits, and an ``s2`` sum that does not fit voids the block. The queue
        is one DP16KD at ``X62/Y82/EBR2`` (178 of 208).
-     - not yet built: ``tests/unit/phase`` case ``generator_sums``,
-       ``tests/unit/motion`` case ``sum_carry``, ``tests/synth`` (generator
-       netlist equal to the shipping one, added cells within 1,326
-       ``TRELLIS_COMB``, no multiplier), the floorplan check of a routed run
-       (added cells in the block)
+     - ``tests/unit/motion`` case ``sum_carry`` (commit c28cd3b). The added
+       cells were measured at 1,408 ``TRELLIS_COMB``, over the 1,326 limit
+       (``units/motion.rst``). Not yet built: ``tests/unit/phase`` case
+       ``generator_sums``, a ``tests/synth`` check of the generator netlist
+       and the added cells, the floorplan check of a routed run (added cells
+       in the block)
    * - MC3
      - A table set sent in one SPI frame takes 19.7 ms at 25 MHz, while 64
        records last 6.4 ms, so the queue runs dry during the frame and every
@@ -281,8 +283,8 @@ covered yet, and each other row names the test or run that will cover it.
        the table bursts (7.4% and 20.5% of the port).
      - not yet built: ``tests/top`` scenario ``mc_tables_burst`` (a set in
        1,024-word bursts beside a record every sweep, no block voided, a
-       1,025-word frame reported), ``tests/unit/motion`` case
-       ``record_window``
+       1,025-word frame reported). ``tests/unit/motion`` case
+       ``record_window`` is built (commit c28cd3b)
    * - MC4
      - Block k was bound compensated and the enable is cleared at sweep 500
        for block k+1. Records refused while it is clear never enter from
