@@ -171,16 +171,17 @@ without the upgrade. Commit 41fbc9c is the commit before the upgrade. Commit
 every other change of the branch (the read capture and SRAM work), so the
 difference against it is the upgrade alone.
 
-=============== ============ ========== =========== ====== ==========
+=============== ============ ========== ============ ====== ==========
 Commit          TRELLIS_COMB TRELLIS_FF TRELLIS_RAMW DP16KD MULT18X18D
-=============== ============ ========== =========== ====== ==========
-41fbc9c         57,059       57,966     599         177    110
-1c285b7         57,173       58,353     599         177    110
-c0f8c1b         58,572       58,901     599         178    110
-fd52043         58,717       59,295     599         178    110
-c28cd3b         58,593       59,362     599         178    110
-709ea1f         58,581       59,358     599         178    110
-=============== ============ ========== =========== ====== ==========
+=============== ============ ========== ============ ====== ==========
+41fbc9c         57,059       57,966     599          177    110
+1c285b7         57,173       58,353     599          177    110
+c0f8c1b         58,572       58,901     599          178    110
+fd52043         58,717       59,295     599          178    110
+c28cd3b         58,593       59,362     599          178    110
+709ea1f         58,581       59,358     599          178    110
+7deb7c1         58,607       59,361     599          178    110
+=============== ============ ========== ============ ====== ==========
 
 Commit c0f8c1b is the first RTL of the upgrade, on the older base. Commit
 fd52043 adds the two fixes of the unit tests, with the counters gated by the
@@ -189,17 +190,20 @@ of the gating). Commit c28cd3b replaces the gating by the registered read
 path and the one adder by three carry chains (124 fewer). Commit 709ea1f
 narrows the range unit's entry compare, which saves 126 LUT4 in a synthesis
 of the select alone but only 12 cells in the whole design, where Yosys had
-already mapped the old select better.
+already mapped the old select better. Commit 7deb7c1 sends the read select
+from a flop in the register file, so that no path crosses from the register
+port to the unit without one. That adds 3 flops and, through a different
+mapping elsewhere, 26 cells.
 
-=================================== =========== ================= =========
-Upgrade at commit 709ea1f            TRELLIS_COMB Limit            Margin
-=================================== =========== ================= =========
-against 1c285b7 (upgrade alone)      1,408       1,326             82 over
-against 41fbc9c (method of c0f8c1b)  1,522       1,326             196 over
-=================================== =========== ================= =========
+=================================== ============ ====== ==========
+Upgrade at commit 7deb7c1           TRELLIS_COMB Limit  Margin
+=================================== ============ ====== ==========
+against 1c285b7 (upgrade alone)     1,434        1,326  108 over
+against 41fbc9c (method of c0f8c1b) 1,548        1,326  222 over
+=================================== ============ ====== ==========
 
 The limit of a tenth of the phase generators (1,326 TRELLIS_COMB) is not
-met. Against commit 1c285b7 the upgrade also adds 1,005 TRELLIS_FF, one
+met. Against commit 1c285b7 the upgrade also adds 1,008 TRELLIS_FF, one
 DP16KD (178 of 208) and no multiplier. What remains is mostly set by the specification's registers and
 ports:
 
@@ -290,9 +294,16 @@ r2`` wrapped at 40 bits, ``entry`` expects sweep ``m`` in entry ``m + 1 mod
 Test results
 ~~~~~~~~~~~~
 
-``tests/unit/motion/run`` at commit c28cd3b gave 40 passed and 0 failed:
-the lint, every case at both sizes, the model comparison (716 sums and 6
-out-of-range records, none different) and the four plants. Commit afc399d
+``tests/unit/motion/run`` at commits c28cd3b and 7deb7c1 (the same unit)
+gave 40 passed and 0 failed: the lint, every case at both sizes, the model
+comparison (716 sums and 6 out-of-range records, none different) and the
+four plants. At commit 7deb7c1 ``tests/unit/ctrl/run`` gave 30 passed,
+``tests/lint/run`` 2 passed and ``tests/top/run registers basic`` 50 passed
+(25 and 25), all without a failure. ``tests/unit/engines/run`` gave 51
+passed at commit d473e24, the last change of the range unit. The registers
+scenario reads 040h to 046h in one burst with one record held, and with the
+select delayed by one more flop it read the count at 041h and failed, so the
+read path has no clock to spare. Commit afc399d
 (RTL of commit c0f8c1b) had given 35 passed and 5 failed, from two faults of
 the RTL that the later commits fix:
 
