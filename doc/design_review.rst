@@ -267,8 +267,8 @@ covered yet, and each other row names the test or run that will cover it.
        40 bits, and an ``s2`` sum that does not fit voids the block. The queue
        is one DP16KD at ``X62/Y82/EBR2`` (178 of 208).
      - ``tests/unit/motion`` case ``sum_carry`` (commit c28cd3b). The added
-       cells were measured at 1,408 ``TRELLIS_COMB``, over the 1,326 limit
-       (``units/motion.rst``). Not yet built: ``tests/unit/phase`` case
+       cells were measured at 1,434 ``TRELLIS_COMB`` at commit 7deb7c1, over
+       the 1,326 limit (``units/motion.rst``). Not yet built: ``tests/unit/phase`` case
        ``generator_sums``, a ``tests/synth`` check of the generator netlist
        and the added cells, the floorplan check of a routed run (added cells
        in the block)
