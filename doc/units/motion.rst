@@ -157,8 +157,12 @@ Seed TRELLIS_COMB TRELLIS_FF DP16KD MULT18X18D Fmax (MHz)
 3    838          753        1      0          138.0
 ==== ============ ========== ====== ========== ==========
 
-At commit c28cd3b the same Yosys synthesis counts 503 LUT4 and 184 CCU2C
-(about 871 packed). The unit now holds the read multiplexer of 040h to 046h
+At commit 7deb7c1 the same run counts 503 LUT4 and 184 CCU2C and packs to
+885 TRELLIS_COMB and 857 TRELLIS_FF on every seed. The routed clock reached
+133.2, 133.2 and 132.8 MHz on seeds 1 to 3, so seed 3 misses the 133 MHz
+target of the out-of-context run by 0.2 MHz. Its critical path runs from the
+held blocks through the head classification into ``head_class_q``. The
+processing clock is 100 MHz. The unit now holds the read multiplexer of 040h to 046h
 (about 127 LUT4) that the register file held before, and the three carry
 chains take 40 CCU2C more than one adder while the block word multiplexer in
 front of the one adder is gone.
