@@ -260,8 +260,8 @@ phase generator, CORDIC and rotator keep their netlist. Both channels share
 one phase centre, so one record serves H and V. A block committed without
 compensation is focused exactly as by release 1.0.
 
-Nothing of the upgrade is built yet. This section and the interface fix what
-it must do.
+The RTL of the upgrade and its unit tests are built (``units/motion.rst``).
+The placement step below is not written yet.
 
 Record words
 ~~~~~~~~~~~~
@@ -304,7 +304,10 @@ generator's inputs stay 40 bits wide, and the sums are carried as follows.
   wrap there would add ``q*(q-1)/32`` cycles to position ``q``. Saturation
   would be wrong by the clipped amount. A record whose ``s2`` sum does not
   fit in 40 bits is therefore not used, and its sweep is treated as missing
-  (the block is voided and reported). The limit is the ``p2`` range of the
+  (the block is voided and reported). The record leaves the queue at the
+  deadline and is counted in ``MOTION_VOIDS`` bits 31 to 16 only. It is not a
+  dropped record, so it sets no ``EVENTS`` bit 11 and no ``MOTION_STALE`` or
+  ``MOTION_UNUSED`` count. The limit is the ``p2`` range of the
   geometry document, a second difference within +-1/32 cycle. At full size
   the RVP ``b2`` is 7.45e-5 cycle (1/420 of the limit) and the records at
   the motion bounds below add 1.2e-9 cycle, so only a malformed record
@@ -359,7 +362,9 @@ At the deadline of sweep ``m`` of a compensated block, the head record must
 be ``(b, m)`` with an ``s2`` sum that fits. The unit then reads its words,
 adds them to ``b0`` to ``b2`` of that block's bound RVP words, and writes the
 three sums into entry ``m mod 2`` of its sum register with the block tag and
-``m``, within 64 processing clocks. Otherwise it asks the sequencer to void
+``m``, within 64 processing clocks. An entry stays valid until it is written
+again, until its block is aborted, or until the arm point of the next block
+with the same tag (the block four later), whichever comes first. Otherwise it asks the sequencer to void
 the block, which sends the kind 8 event with the block and sweep and aborts
 the block's capture as for any capture void. The void then drops the block's
 records as they reach the head.
@@ -504,7 +509,10 @@ Port                    Dir Width                 Use
 ``record_data``         in  32                    the word
 ``frame_start``         in  1                     CS fell, one cycle
 ``frame_end``           in  1                     CS rose, or the port ended the frame, one cycle
-``registers``           out 7 × 32                ``MOTION_QUEUE`` (less bit 8) to ``MOTION_LAST`` as read
+``read_select``         in  3                     the register to read, 0 for ``MOTION_QUEUE`` to 6 for
+                                                  ``MOTION_LAST``
+``read_value``          out 32                    that register (``MOTION_QUEUE`` less bit 8) a clock
+                                                  later, from flops
 ``counter_clear``       in  5                     a write to ``MOTION_VOIDS`` to ``MOTION_FRAMES``
 ``frame_over``          in  1                     a limited frame passed 1,024 words, with ``frame_address``
 ``frame_address``       in  16                    the address of that frame's first word
@@ -517,7 +525,7 @@ Port                    Dir Width                 Use
 ``slot_number``         in  16                    the block number taken there
 ``slot_armed``          in  1                     the block was armed, not voided at its arm point
 ``slot_compensated``    in  1                     bit 16 of the RVP part bound to it
-``void``                in  1                     a later void of a block, one cycle
+``void_valid``          in  1                     a later void of a block, one cycle
 ``void_number``         in  16                    its number
 ``miss``                out 1                     a compensated block has no usable record at a deadline,
                                                   held until taken
@@ -540,8 +548,8 @@ Port                    Dir Width                 Use
 ``abort_block``         in  2                     its block tag
 ======================= === ===================== ==========================================================
 
-The register file decodes the record window and the motion registers, keeps
-its read multiplexer, and forms ``MOTION_QUEUE`` bit 8 and the frame limit
+The register file decodes the record window and the motion registers, sends
+the read select from a flop, and forms ``MOTION_QUEUE`` bit 8 and the frame limit
 from the enables of its own RVP buffers. The sequencer voids a block on
 ``miss`` through its void state, sending the kind 8 word in place of a kind 1
 word. The top level takes ``sweep_end`` from the range unit's input handshake,
@@ -562,7 +570,7 @@ slots are held at its word 0, because its words would otherwise overwrite
 the head. The sums leave through registers, since they change once a sweep
 and their latency is free.
 
-The added cells (window decode, queue control, retire and match, the adder
+The added cells (window decode, queue control, retire and match, the adders
 and the sum registers) must stay within a tenth of the phase generator units,
 which packed to 13,263 ``TRELLIS_COMB`` with their FIFOs in the shipping
 netlist, so 1,326, and use no multiplier. Except for the word select in the
@@ -581,10 +589,9 @@ The model side exists. ``chain.motion_words`` forms the sums and the voids
 of a compensated block, ``chain.run`` focuses it, and
 ``python3 -m model.vectors --motion on,off`` writes the records, the sums
 and the expected images of compensated and plain blocks (see the model
-document). The RTL and its testbenches do not exist yet.
-``tests/unit/motion/run`` will test ``motion_comp``
-against the model's record arithmetic with a behavioral sequencer and range
-unit, in these cases:
+document). ``tests/unit/motion/run`` tests ``motion_comp`` against the
+model's record arithmetic with a behavioral sequencer and range unit, in
+these cases:
 
 ===================== ======================================================================
 Case                  Content
@@ -645,6 +652,7 @@ Document                  Contents
 ``units/detect.rst``      magnitude, looks and log scale
 ``units/sram.rst``        bank controllers, scheduler, I/O timing budget
 ``units/ctrl.rst``        sequencer, geometry binding, flash and boot policy
+``units/motion.rst``      motion records, queue, retire and match, sums
 ``units/eth.rst``         datagram layout, MAC and RGMII transmit
 ``units/pins.rst``        pin and bank plan, clocking
 ``units/cdc.rst``         clock-crossing list and routed bounds

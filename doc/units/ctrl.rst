@@ -38,6 +38,12 @@ fetched a whole word ahead (at the end of the address field, then at the
 start of each word), and the read mux needs three cycles, so it is ready long
 before its first bit is due.
 
+While the frame limit is in force at the fall of CS, the slave counts the
+data words of a read or write frame. On the first rising edge of SCK after
+the 1,024th word it pulses ``frame_over`` and ignores the frame until CS
+rises, and MISO stays low from the first bit of word 1,025 on. The slave also
+pulses ``frame_start`` and ``frame_end`` for the record window.
+
 The register file decodes the address one cycle after the slave sets or
 steps it, which is many cycles before the word's write arrives, so the
 refusal of read-only and unmapped addresses adds only an AND to the write
@@ -110,14 +116,16 @@ Both aborts also leave as copies, ``engine_abort_copy`` (``ABORT_COPIES``)
 and ``capture_abort_copy`` (``CAPTURE_COPIES``), each with its block tag. A
 copy is a kept flop of its own, loaded on the same clock and condition as the
 original, so that each group of loads can have a copy placed beside it. The
-top level uses seven engine copies and nine capture copies, seven for the
-parts of the range unit and one for each slice beside it.
+top level uses seven engine copies and ten capture copies, seven for the
+parts of the range unit, one for each slice beside it and one for the motion
+compensation unit.
 
 ================================= ==================================================
 Event                             Blocks voided
 ================================= ==================================================
 capture fault for the live block  that block, capture_abort
 capture fault for any other block none, reported as a fault event
+motion record miss                that block while it is capturing, capture_abort, kind 8 word
 ``sram_ready`` falls              every block in a bank, in bank order
 block boundary                    the new block, for the reasons above
 processing start without tables   that block
@@ -125,8 +133,11 @@ processing-domain reset           everything without a void event (the reset eve
 ================================= ==================================================
 
 The sequencer latches each incoming message and handles one a cycle in this
-order: SRAM reset, capture fault, ``cap_done``, ``pass_done``, block boundary,
-commits, re-anchor. The block number compares of an arm and of a commit are
+order: SRAM reset, capture fault, motion record miss, ``cap_done``,
+``pass_done``, block boundary, commits, re-anchor. The miss is not latched.
+``miss_ready`` is high whenever the sequencer would reach the miss in that
+order, and the motion unit holds the miss until then (see
+``units/motion.rst``). The block number compares of an arm and of a commit are
 registered, so a block boundary or a commit is handled only after an idle
 cycle in which the sequencer handled no other message and no commit arrived.
 Otherwise it waits a cycle, and the messages after it in the order wait with
@@ -148,6 +159,14 @@ no longer be bound: for the RVP part ``m`` must not be older than the next
 block number, and for the tables ``m`` must be that or newer, or a block that
 is capturing or captured and not voided. A refused commit leaves the buffer
 free, so a late load for a voided block never occupies a buffer.
+
+Each RVP buffer also keeps ``COMMIT_RVP`` bit 16, the motion compensation
+enable, from its commit until it is freed. ``MOTION_QUEUE`` bit 8 and the
+SPI frame limit are set while either buffer is not free and has the enable.
+At every arm point the sequencer pulses ``slot`` with the block number,
+whether it was armed, and the enable of the buffer that it bound, and in
+every cycle of its void state it pulses ``void_valid`` with the number of the
+block being voided.
 
 Coefficient store
 -----------------
@@ -326,6 +345,7 @@ whole unit, commit 177c346      3,189 3,561 55     0
 whole unit, commit a823fa9      3,235 3,365 55     0
 whole unit, commit 02711a4      3,279 3,356 55     0
 whole unit, commit f00204a      3,219 3,365 55     0
+whole unit, commit c0f8c1b      3,579 3,722 55     0
 coefficient store, 177c346      529   1,906 54     0
 sequencer                       698   289   0      0
 flash engine                    491   327   1      0
@@ -333,13 +353,22 @@ SPI slave                       159   174   0      0
 register file, counters, ports  1,211 827   0      0
 =============================== ===== ===== ====== ==========
 
-==== =========== =========== =========== =========== ======
-Seed f00204a     02711a4     a823fa9     177c346     Target
-==== =========== =========== =========== =========== ======
-1    130.3 MHz   138.0 MHz   136.5 MHz   146.0 MHz   133
-2    130.2 MHz   134.8 MHz   136.8 MHz   144.3 MHz   133
-3    137.2 MHz   137.6 MHz   142.7 MHz   156.0 MHz   133
-==== =========== =========== =========== =========== ======
+==== =========== =========== =========== =========== =========== ======
+Seed f00204a     02711a4     a823fa9     177c346     c0f8c1b     Target
+==== =========== =========== =========== =========== =========== ======
+1    130.3 MHz   138.0 MHz   136.5 MHz   146.0 MHz   140.4 MHz   133
+2    130.2 MHz   134.8 MHz   136.8 MHz   144.3 MHz   145.7 MHz   133
+3    137.2 MHz   137.6 MHz   142.7 MHz   156.0 MHz   not run     133
+==== =========== =========== =========== =========== =========== ======
+
+Commit c0f8c1b adds the motion compensation decode, the motion register
+reads, the frame limit and the record miss (``units/motion.rst``), 374 LUT4
+and 151 FF more than the same synthesis of commit 41fbc9c. The read
+multiplexer of the seven motion registers is about 170 of those LUT4. Commit
+c28cd3b moves that multiplexer into the motion unit, which registers its
+output, and leaves the register file only the select and ``MOTION_QUEUE``
+bit 8. The same synthesis (Yosys only) then counts 3,450 LUT4 and 3,691 FF,
+against 3,579 LUT4 and 3,722 FF at commit fd52043.
 
 Commit 02711a4 changes only the out-of-context script, which now opens the
 unused carry chain ends. That alone moved every seed above 133 MHz, but seed

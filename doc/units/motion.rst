@@ -1,0 +1,353 @@
+Motion compensation unit
+========================
+
+``motion_comp`` (``rtl/mc/motion_comp.sv``) holds the navigation records
+that the payload computer sends through the record window, matches each one
+to the sweep that it corrects, and adds its three words to the RVP block
+words ``b0`` to ``b2`` of that sweep's block. The range unit's RVP rotator
+then takes the sums in place of the block words. The unit runs in the
+processing domain and has its own local reset release (``U_MOTION`` in the
+top level). The specification's section Motion compensation gives the record
+arithmetic, the head table and the port table, and the interface's section
+Motion records gives what you see at the register port. This document covers
+how the unit does it and the choices it makes where those leave the detail
+open.
+
+Design
+------
+
+The unit has four parts.
+
+#. The window intake takes the words of the record window (140h to 144h) as
+   the register port writes them, and writes each word at once into the
+   queue slot after the last committed record. Word 4 commits the record by
+   moving the write slot, so a cut record leaves nothing behind.
+#. The queue is one block RAM as 512 words of 32 bits. Record ``k`` of the
+   64 slots occupies rows ``8k`` to ``8k + 4``. A record whose word 0 finds
+   64 records held writes nothing, because its slot is the head's. The read
+   data passes one more register in the fabric, because the block RAM's own
+   output comes 4.1 ns into the clock.
+#. The head engine reads word 0 of the head record, classifies it against
+   the blocks of the last two arm points and drops it, keeps it, or uses it
+   at a deadline. A drop takes six clocks from the read of one head record
+   to the read of the next. The drop follows the head's class of the clock
+   before, which is safe because a record that is to be dropped never
+   becomes one to keep. The record count of ``MOTION_QUEUE`` falls a clock
+   after a record leaves, so a word 0 in that clock still finds the queue
+   full.
+#. At a deadline the engine reads words 4, 1, 2 and 3 of the head record,
+   holds the first three, and on the clock of word 3 forms ``b0 + r0``,
+   ``b1 + r1`` and ``b2 + r2`` at once in three 40-bit carry chains
+   (``carry_chain``), straight into entry ``m mod 2`` of the sum register.
+   Each chain cell computes ``a + (b ? d : c)`` with the record bit on
+   ``a``, the bits of both RVP buffers on ``c`` and ``d`` and the buffer of
+   the deadline's block on ``b``, so no multiplexer stands in front of the
+   adders. The entry becomes valid with its block tag and sweep when the
+   ``s2`` sum fits.
+
+The range unit compares entry ``m mod 2`` (the line's lowest sweep bit)
+with the tag and sweep index of the line at its rotator input and takes
+``b0`` to ``b2`` from it when it matches. The other entry can never match,
+because the unit writes sweep ``m`` only into entry ``m mod 2``. This compare
+and multiplexer are the only cells of the upgrade in the range unit.
+``b3`` and ``b4`` always come from the RVP buffer.
+
+Blocks and deadlines
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer pulses ``slot`` at every arm point that it decides, armed or
+voided, with the block number and ``COMMIT_RVP`` bit 16 of the RVP part that
+it bound. It pulses ``void_valid`` on every void that it makes afterwards.
+The unit keeps the last two arm points, each with its number, whether it was
+armed with compensation, whether it is voided, and its next sweep ``m``.
+
+The top level registers the range unit's input handshake and pulses
+``sweep_end`` one clock after the range unit takes the pair with ``eol``.
+A deadline of a block that is held, compensated and not voided is kept
+pending until the engine decides it:
+
+* With the head record at the block and sweep of the deadline, the entry is
+  valid 10 clocks after the range unit took the last pair, or 14 when a head
+  read is in progress. The specification allows 64.
+* With another record at the head, or an empty queue, the unit raises
+  ``miss`` and marks the block voided at once. A record whose word 4 is
+  taken in the clock of the deadline counts as another record, because the
+  interface handles the deadline first. The unit notes its queue slot with
+  the deadline and never matches it. The head record is then
+  dropped as a record of a voided block on the next clock, unless it belongs
+  to another block.
+* With an ``s2`` sum that does not fit, the record is dropped, counted in
+  ``MOTION_VOIDS`` bits 31 to 16, and ``miss`` is raised with
+  ``miss_range`` set.
+
+``miss`` is held until the sequencer takes it. The sequencer takes it in its
+idle state behind an SRAM reset and a capture fault, and voids the block with
+a kind 8 word if the block is still capturing. The unit withdraws a miss
+that is still held when a void of the same block arrives, so a capture fault
+handled first sends no kind 8 word. ``MOTION_VOIDS`` bits 15 to 0 and
+``MOTION_LAST`` change when the sequencer takes the miss. While a miss is
+held, the next deadline waits, which the sweep period leaves ample time for.
+
+Choices
+~~~~~~~
+
+These points are not fixed by the specification or the interface.
+
+=========================================== ====================================================
+Case                                        Behavior
+=========================================== ====================================================
+a frame cut at its 1,025th word inside a    the frame word (cause 3) is sent first, then the cut
+record                                      record word (cause 2)
+a second refusal of the same source before  the older word is lost, the counters count both
+the first one leaves for the event queue
+``sweep_end`` of a block that is held but   ignored, and the block's records are dropped at the
+voided or not compensated                   head
+=========================================== ====================================================
+
+The refusal words wait in the unit until a cycle in which the sequencer
+sends no event word, and then enter the register file's two-word event queue
+like any other event (``EVENTS`` bit 10, ``LAST_EVENT``, status datagram).
+Two refusals of one source come at least one SPI word apart, so the loss in
+the table needs the sequencer to send an event word on every clock of that
+word.
+
+Reset
+~~~~~
+
+The unit resets with its own copy of the processing reset. The queue
+pointers, the held blocks, the sum entries, ``miss``, the refusal words and
+the register read flops clear asynchronously. The nine fault counters clear
+through the flops' synchronous reset on the first clock edge of the reset,
+because the same reset input serves the counter clear (a write to 041h to
+045h) and so needs no multiplexer. A read returns 0 from the first cycle of
+the reset all the same, because it passes the read flops. A count that meets
+a clear is added on the next clock, so the counter reads 1 as the interface
+requires. The block RAM contents are not
+cleared, because no row is read before a record commits it again.
+
+Register port changes
+---------------------
+
+The register file decodes 041h to 045h and the record window as writable,
+passes the record words and the counter clears to the unit through flops,
+and takes ``EVENTS`` and ``IRQ_ENABLE`` to 12 bits. For a read of 040h to
+046h it sends the address bits 2 to 0 to the unit (``read_select``), which
+returns the register from one registered multiplexer (``read_value``) a
+clock later. The register file adds ``MOTION_QUEUE`` bit 8 from the
+sequencer's RVP buffers and registers the word once more, so the read takes
+the same two clocks as every other register. The SPI slave judges the frame limit at the fall of CS, counts the
+data words of read and write frames, and after the 1,024th word of a limited
+frame drives MISO low and ignores SCK until CS rises. It reports the cut with
+``frame_over`` and the address of the frame's first word.
+
+Resources
+---------
+
+The unit alone, out of context at full size (``SEED=n tests/unit/motion/ooc``
+at commit c0f8c1b, Yosys 0.69 ``synth_ecp5 -nowidelut``, ``flow/carry_ends.py``,
+nextpnr-ecp5 0.11.1 ``--out-of-context --placer static`` with the clock at
+133 MHz), packed to the same cells on every seed. Yosys counted 540 LUT4 and
+144 CCU2C. These figures predate the fixes and reductions below.
+
+==== ============ ========== ====== ========== ==========
+Seed TRELLIS_COMB TRELLIS_FF DP16KD MULT18X18D Fmax (MHz)
+==== ============ ========== ====== ========== ==========
+1    838          753        1      0          136.1
+2    838          753        1      0          139.3
+3    838          753        1      0          138.0
+==== ============ ========== ====== ========== ==========
+
+At commit 7deb7c1 the same run counts 503 LUT4 and 184 CCU2C and packs to
+885 TRELLIS_COMB and 857 TRELLIS_FF on every seed. The routed clock reached
+133.2, 133.2 and 132.8 MHz on seeds 1 to 3, so seed 3 misses the 133 MHz
+target of the out-of-context run by 0.2 MHz. Its critical path runs from the
+held blocks through the head classification into ``head_class_q``. The
+processing clock is 100 MHz. The unit now holds the read multiplexer of 040h to 046h
+(about 127 LUT4) that the register file held before, and the three carry
+chains take 40 CCU2C more than one adder while the block word multiplexer in
+front of the one adder is gone.
+
+The whole design is measured by synthesizing and packing it at full size
+with ``BUILD_DIR=<dir> tests/synth/run`` (``flow/synth.sh``, then
+``nextpnr-ecp5 --pack-only``), on the branch and on exports of the commits
+without the upgrade. Commit 41fbc9c is the commit before the upgrade. Commit
+1c285b7 is the later state of the design without the upgrade, which holds
+every other change of the branch (the read capture and SRAM work), so the
+difference against it is the upgrade alone.
+
+=============== ============ ========== ============ ====== ==========
+Commit          TRELLIS_COMB TRELLIS_FF TRELLIS_RAMW DP16KD MULT18X18D
+=============== ============ ========== ============ ====== ==========
+41fbc9c         57,059       57,966     599          177    110
+1c285b7         57,173       58,353     599          177    110
+c0f8c1b         58,572       58,901     599          178    110
+fd52043         58,717       59,295     599          178    110
+c28cd3b         58,593       59,362     599          178    110
+709ea1f         58,581       59,358     599          178    110
+7deb7c1         58,607       59,361     599          178    110
+=============== ============ ========== ============ ====== ==========
+
+Commit c0f8c1b is the first RTL of the upgrade, on the older base. Commit
+fd52043 adds the two fixes of the unit tests, with the counters gated by the
+reset (about 30 more cells once the register file's multiplexer absorbs most
+of the gating). Commit c28cd3b replaces the gating by the registered read
+path and the one adder by three carry chains (124 fewer). Commit 709ea1f
+narrows the range unit's entry compare, which saves 126 LUT4 in a synthesis
+of the select alone but only 12 cells in the whole design, where Yosys had
+already mapped the old select better. Commit 7deb7c1 sends the read select
+from a flop in the register file, so that no path crosses from the register
+port to the unit without one. That adds 3 flops and, through a different
+mapping elsewhere, 26 cells.
+
+=================================== ============ ====== ==========
+Upgrade at commit 7deb7c1           TRELLIS_COMB Limit  Margin
+=================================== ============ ====== ==========
+against 1c285b7 (upgrade alone)     1,434        1,326  108 over
+against 41fbc9c (method of c0f8c1b) 1,548        1,326  222 over
+=================================== ============ ====== ==========
+
+The limit of a tenth of the phase generators (1,326 TRELLIS_COMB) is not
+met. Against commit 1c285b7 the upgrade also adds 1,008 TRELLIS_FF, one
+DP16KD (178 of 208) and no multiplier. What remains is mostly set by the specification's registers and
+ports:
+
+* The nine 16-bit fault counters and ``MOTION_QUEUE`` bits 31 to 16 take
+  about 300 cells with their share of the read multiplexer (measured by
+  removing the counters from the unit's synthesis: 871 down to 574). Each
+  counter needs its own incrementer because several can count in one
+  clock.
+* The read multiplexer of seven 32-bit registers takes about 127 LUT4
+  wherever it sits, because about 190 bits of counts meet in 32.
+* The range unit's word select picks among two RVP buffers and a sum entry
+  for each bit of ``b0`` to ``b2``, where the RVP select took one LUT4 a
+  bit.
+
+Further savings that were not made: counting in LUT RAM with one shared
+incrementer and the RAM's read port as the read multiplexer (an estimated
+150 cells, but it queues coincident counts and so changes when a count
+becomes visible), and zeroing only the two leading bits of the word after
+the 1,024th in the SPI slave instead of all 32 (about 30, in a path that no
+test exercises yet).
+
+Unit tests
+----------
+
+``tests/unit/motion/run`` tests the unit alone against the specification
+and the interface. The testbench (``tb_motion.sv``) plays the register port,
+the sequencer and the range unit. It writes every record word at 25 MHz SCK,
+pulses the arm points and voids on a counted sweep grid, takes each ``miss``
+three clocks after it rises and voids the block with a capture abort, and
+pulses ``sweep_end`` at each deadline. A reference model in the testbench
+keeps the queue, the two held blocks and the head table, and retires the
+head as soon as the table allows. The testbench reads the registers through
+the read port, one a clock in turn, so its copy of each lags by at most
+eight clocks. From the model it expects every register, every ``dropped``
+pulse, every refusal word and every miss, and the
+sums of each used record in entry ``m mod 2`` with its tag and sweep within
+64 clocks of the deadline. It also checks that no entry offers a sum to a
+sweep of an uncompensated or unknown block, that an entry changes only when
+it is written, aborted or cleared at an arm point of its tag, that each
+dropped record leaves within 8 clocks per record of what made it droppable
+(64 more after a deadline), and that every output is low during a reset and
+in its first cycle after it. The sums of every record that reaches a
+deadline are written to a log and compared with ``chain.motion_words`` of
+the bit-exact model.
+
+===================== ==================================================================
+Case                  Content
+===================== ==================================================================
+``record_window``     a whole record, frames cut after words 0 to 3, frames that start at
+                      141h to 144h, a frame over the limit, a refusal word held until
+                      taken, counter clears, ignored sweep index bits
+``queue_full``        64 records held, the 65th refused and one cut short, a record whose
+                      word 0 found the queue full refused after the head left, the next
+                      one taken
+``retire``            used, a record behind a waiting head, stale, duplicate, a later
+                      sweep kept until its deadline misses, voided block, not compensated,
+                      older than both held blocks, voided at its arm point, no longer
+                      held, a newer block holding back the block being armed
+``retire_wrap``       the same rows with block numbers across the ``2**16`` wrap
+``deadline_*``        word 4 taken 1,024 clocks and one clock before the deadline, at
+                      it, and 1 and 16 clocks after it
+``sum_carry``         ``s0`` and ``s1`` across the 40-bit wrap, ``s2`` at both ends of
+                      its range and one past them, 40 records of full-range words
+``reset``             a reset with records queued, a record frame open and a miss held,
+                      a record frame and a deadline in the first cycle after it
+``missing``           no record for sweep ``N_A - 3``
+``fault_first``       a capture void in the cycle of a deadline and in the cycle of word 4
+``clear_meets_count`` a counter clear 2 clocks before to 2 clocks after a count
+``void_drain``        a trigger fault at sweep 20 with 64 records of the block queued, the
+                      next block compensated in every sweep
+``enable``            eight blocks switched on, off four times, on, off and on, with a
+                      record for every sweep of every block
+``saturate``          65,537 cut records, the count held at FFFFh
+``outputs_in_reset``  the reset checks of every case above
+===================== ==================================================================
+
+The runner builds the testbench at 128 sweeps a block and at the full 1,024,
+and runs every case with each block's last deadline 17 clocks after the next
+arm point, then ``void_drain`` and ``enable`` again with deadlines inside the
+sweep. Run it with ``tests/unit/motion/run``. A case list, a plant and the
+deadline delay can be given to a build directly, for example
+``build/unit/motion/reduced/tb_motion +tests=retire +plant=entry``. Four
+planted faults must each make their case fail: ``s2_wrap`` expects ``b2 +
+r2`` wrapped at 40 bits, ``entry`` expects sweep ``m`` in entry ``m + 1 mod
+2``, ``late_sums`` shows the sums to the testbench 64 clocks late, and
+``dup_as_stale`` counts duplicates as stale.
+
+Test results
+~~~~~~~~~~~~
+
+``tests/unit/motion/run`` at commits c28cd3b and 7deb7c1 (the same unit)
+gave 40 passed and 0 failed: the lint, every case at both sizes, the model
+comparison (716 sums and 6 out-of-range records, none different) and the
+four plants. At commit 7deb7c1 ``tests/unit/ctrl/run`` gave 30 passed,
+``tests/lint/run`` 2 passed and ``tests/top/run registers basic`` 50 passed
+(25 and 25), all without a failure. ``tests/unit/engines/run`` gave 51
+passed at commit d473e24, the last change of the range unit. The registers
+scenario reads 040h to 046h in one burst with one record held, and with the
+select delayed by one more flop it read the count at 041h and failed, so the
+read path has no clock to spare. Commit afc399d
+(RTL of commit c0f8c1b) had given 35 passed and 5 failed, from two faults of
+the RTL that the later commits fix:
+
+================================ ============================================================
+Failing check at afc399d         Cause and fix
+================================ ============================================================
+``deadline_at``, both sizes      A record whose word 4 was taken in the cycle of its deadline
+                                 was used, where the interface handles the deadline first.
+                                 The unit now notes the slot of a record committed in the
+                                 deadline's clock and never matches it (commit fd52043).
+``outputs_in_reset``, every run  ``MOTION_VOIDS`` to ``MOTION_LAST`` still read their counts in
+                                 the first cycle of a reset, because the counters clear on the
+                                 first clock edge of the reset. Reads now pass a flop that
+                                 resets asynchronously (commit c28cd3b).
+================================ ============================================================
+
+The reset check was seen to fail on the new read path. The reduced
+testbench, built against ``motion_comp.sv`` of commit c28cd3b with the reset
+taken off the read flops and run with ``+tests=reset``, reported ``outputs
+not low in reset: register 040h 0000000a`` and failed ``outputs_in_reset``.
+That plant is not kept in the runner.
+
+Where the fault table leaves room, the testbench reads it as the
+specification now states it: a record whose ``s2`` sum does not fit leaves
+the queue at its deadline and counts only in ``MOTION_VOIDS`` bits 31 to 16,
+with no ``dropped`` pulse.
+
+Not tested here: the order of a word 0 and a head record leaving in the same
+cycle (only a word 0 well before the leave), a burst past 144h and the frame
+limit itself, which belong to the register port, and ``MOTION_QUEUE`` bits 31
+to 16 across their wrap.
+
+Not yet done
+------------
+
+* The pre-place step that puts the unit into the reserved block and its
+  block RAM at ``X62/Y82/EBR2`` is not written. Until it is, the floorplan's
+  placeholders still fill the block, so a place-and-route run puts the new
+  cells outside it.
+* The phase unit's ``generator_sums`` and the top-level ``mc_*`` scenarios
+  of the specification's Verification section are not written, so the sums
+  have not yet been seen through the range unit's word select.
+* No routed timing of the whole design with the unit has been run.
