@@ -62,11 +62,11 @@ Full-size and release runs are make targets outside CI:
 | Target | What it does |
 |---|---|
 | `make synth` | full-size synthesis into `build/synth/` |
-| `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/` with the floorplan, and pack its bitstream; seed 2, the shipping seed, by default |
+| `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/` with the floorplan, and pack its bitstream; seed 3, the shipping seed, by default |
 | `make seeds` | seeds 1 to 4 side by side and a timing summary per clock, which fails unless every seed routed and every clock is met on the shipping seed and on one other |
 | `make signoff` | the routed hold check and clock-crossing bounds of each seed |
-| `make netlist` | the basic scenario on the synthesized reduced netlist (about 35 minutes) |
-| `make full` | the top level at full size in Verilator for three image blocks, with the rate checks |
+| `make netlist` | the basic scenario on the synthesized reduced netlist with the SRAM idle check and its plant (about 52 minutes) |
+| `make full` | the top level at full size in Verilator for two image blocks from block 0, with the rate checks (about 3.3 hours) |
 | `make coverage` | line coverage of the RTL by the top-level scenarios, per unit |
 | `make quality` | the full-size point-target quality run (about 4 minutes) |
 | `make model` | the two Murphi models (Debian package `rumur`) |
@@ -87,13 +87,23 @@ inputs changes.
 
 ## Status
 
-This is release 1.0. Its bitstream is seed 2 of the eighth full-design run
-(`runs/pnr-08-full-design.md`), placed and routed from the netlist of
-commit 44dcd76, and the RTL is unchanged from that commit to the one that
-carries this README. Every step of `make release` was run on that RTL
-except the full-length runs at full size (known issue 4): CI on a clean
-clone, the netlist smoke test, four seeds, hold and crossing sign-off, the
-quality run, the Murphi models and line coverage.
+Release 1.0 is commit 44dcd76, whose bitstream is seed 2 of the eighth
+full-design run (`runs/pnr-08-full-design.md`). Its figures are kept in
+that record, `runs/coverage.md`, `runs/netlist-smoke.md` and
+`runs/quality.md`.
+
+The main branch carries the fixes made after it, placed and routed as the
+ninth full-design run (`runs/pnr-09-full-design.md`) from the netlist of
+commit f84bdae with the flow of commit 1c285b7. Its candidate bitstream is
+seed 3 of that run. The fixes close the clock margin on three of four seeds,
+sample the trigger at bit resolution, bound the SRAM read capture FIFO in
+the routed crossing check, lock the read capture routes, and check the SRAM
+bus from configuration in the netlist run. One more register step in the
+SRAM training match came after that run and is not placed yet. The main
+branch also holds the motion-compensation upgrade as far as it is built
+(known issue 3), which is not part of any routed run. No release after 1.0
+is stated, because the full-length run at full size still fails (known
+issue 1).
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
@@ -102,117 +112,137 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Item | Result | Run |
 |---|---|---|
 | Quality, full size, 8 targets near to far range, both swath edges, non-zero centroid, both channels | met: worst loss 0.063 dB, worst phase 0.62 degrees (targets 0.5 dB, 3 degrees), 33 passed | `make quality`, `runs/quality.md`, commit 8c063d6 |
-| RTL against the model, reduced size | 26 scenarios, 565 checks passed; 25 scenarios pass with every image byte equal to the model where they have images, 1 fails and is listed (known issue 7) | `tests/top/run` in `.ci/run` on a fresh clone of commit c97ae5d; the fixes behind earlier listed scenarios are in `runs/top-listed-scenarios.md` |
-| Netlist smoke test, reduced size | met: basic scenario on the synthesized netlist of the whole top level, 24 passed, every image byte equal | `make netlist`, `runs/netlist-smoke.md`, RTL of commit 44dcd76 |
-| Unit tests against the model | met for every unit at reduced and full size | `make test`, suites under `tests/unit/` |
-| Protocol models | met: no error in the block protocol model (2,122,843 states) and in the bank pipeline model with both resets, reads in flight and the trained read latency (27,181 states, 199,476 in the wide form); every planted rule gives a counterexample | `make model` at commit 8c063d6, `doc/units/sram.rst` |
-| Clock crossings | 141 in the full-size netlist, all synchronized, the read capture FIFO groups included | `tests/unit/cdc/run` in `make test` at commit 44dcd76 |
+| Quality with line-of-sight motion, full size, same targets | met with the records: worst loss 0.113 dB, worst phase 1.76 degrees over seeds 1 to 4; without them every target misses by at least 19 times the phase bar (97 passed) | `make quality`, `runs/quality.md`, commit 55da878 |
+| RTL against the model, reduced size | 28 scenarios, 625 checks passed, none listed; every image byte equal to the model where a scenario has images | `tests/top/run` in `.ci/run` on a fresh clone of commit 1c285b7 |
+| Netlist smoke test, reduced size | met: basic scenario on the synthesized netlist, 26 passed with every image byte equal, and the SRAM bus inactive from configuration to each bank's first access (10.37 us), a planted enable flop caught | `make netlist`, `runs/netlist-smoke.md`, RTL of commit e15047b |
+| Unit tests against the model | met for every unit at reduced and full size including the motion unit, whose top-level scenarios are not written (known issue 3) | `make test`, suites under `tests/unit/` |
+| Protocol models | met: no error in the block protocol model (2,122,843 states) and in the bank pipeline model with both resets, reads in flight and the trained read latency (27,181 states, 199,476 in the wide form); every planted rule gives a counterexample | `make model`, `doc/units/sram.rst` |
+| Clock crossings | 143 in the full-size netlist, all synchronized | `tests/unit/cdc/run` in `.ci/run` on commit 1c285b7 |
 | Four-state run after reset (Icarus) | no unknown control output in 2,000 samples | `tests/xprop/run` |
-| Bus efficiency, passes 1 and 2 | 94.1% and 94.0% at full size with 20% engine stalls, returned-clock read capture (target 85%) | `FULL_BLOCK=1 tests/unit/sram/run`, `doc/units/sram.rst` |
-| Block processing time and rates | reduced size only: 0.304 ms a block against 0.369 ms (90% of the period), 93.4% and 91.8% bus efficiency, images exact; not run at full size (known issue 4) | `tests/full/run --config reduced`, `runs/full-length.md` |
-| Line coverage by the top-level scenarios | met: 97.5% of 2,871 lines overall; control 95.8%, Ethernet 93.6%, SRAM 98.0%, capture 98.4%, every other unit 100% (known issue 5) | `make coverage`, `runs/coverage.md`, RTL of commit 44dcd76, 26 scenarios and both unknown-state seeds |
+| Bus efficiency, passes 1 and 2 | 94.1% and 94.0% at full size with 20% engine stalls, returned-clock read capture (target 85%) | `FULL_BLOCK=1 tests/unit/sram/run`, `doc/units/sram.rst`, commit 6b2dee5 |
+| Block processing time and rates, full size | block 0 processed in 76.7 ms (74.9% of the block, limit 90%), but block 1 voided by a capture FIFO overflow at the block change, so not met (known issue 1); at the reduced size 0.304 ms against 0.369 ms | `tests/full/run`, `runs/full-length.md` |
+| Line coverage by the top-level scenarios | 97.5% of 2,871 lines, every unit at least 90% (known issue 8) | `make coverage`, `runs/coverage.md`, RTL of commit 44dcd76, not rerun since |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard, returned SRAM clocks on PCLK inputs, trigger in bank 3 | `tests/unit/pins/run`, `doc/units/pins.rst` |
-| External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read +0.125 ns setup with the returned clock, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, `doc/units/capture.rst` |
-| Utilization, full size | 58,555 TRELLIS_COMB with the reserved block (70.0%), 59,462 FF, 599 LUT RAM cells, 177 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins | `runs/pnr-08-full-design.md`, netlist of commit 44dcd76 |
-| Four seeds routed, every clock met on the shipping seed and one other | met: all four seeds routed; every clock met on seeds 1, 2 (shipping) and 3; seed 4 misses processing and SRAM (known issue 1) | `make seeds`, `flow/timing_report.py 1 2 3 4 --ship 2`, `runs/pnr-08-full-design.md` |
-| Capture clock, 75 MHz | met: 93.9, 96.8, 103.4 and 106.1 MHz on seeds 1 to 4 | same |
-| Processing clock, 100 MHz | met on seeds 1 to 3: 101.1, 106.8 and 103.1 MHz; seed 4 95.2 MHz | same |
-| SRAM clock, 160 MHz, and the returned read clocks | met on seeds 1 to 3: 165.3, 171.4 and 167.1 MHz; seed 4 157.9 MHz; read capture met on every seed, at least 239.3 and 240.5 MHz | same |
-| Ethernet clock, 125 MHz | met: 165.2, 169.7, 169.0 and 169.0 MHz on seeds 1 to 4 | same |
-| Hold and routed crossings | met on all four seeds: every clock passes hold (worst +347 ps, about 123,200 register inputs on 9 clocks) and all 61 bounded crossings of the 141 listed are within bound | `make signoff SEEDS="1 2 3 4"` on the eighth run |
-| Bitstream | packs from every seed (`ecppack --compress`); the shipping bitstream is seed 2's | `runs/pnr-08-full-design.md` |
-| CI, clean checkout | 1,189 passed, 0 failed, one listed miss, 34.6 minutes beside the coverage run and the netlist smoke test (known issue 6) | `.ci/run` on a fresh clone of commit c97ae5d with an empty home |
+| External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read setup +0.48 ns (chip 0) and +0.10 ns (chip 1) with routed pad delays and the assumed clock insertion, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, ninth run |
+| Utilization, full size | 58,669 TRELLIS_COMB with the reserved block (70.1%), 59,849 FF, 599 LUT RAM cells, 177 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins | `runs/pnr-09-full-design.md`, netlist of commit f84bdae |
+| Four seeds routed, every clock met on the shipping seed and one other | met: all four seeds routed; every clock met on seeds 1, 3 (shipping) and 4; seed 2 misses processing (known issue 2) | `make seeds`, `flow/timing_report.py 1 2 3 4 --ship 3`, `runs/pnr-09-full-design.md` |
+| Capture clock, 75 MHz | met: 112.0, 93.7, 98.2 and 87.2 MHz on seeds 1 to 4 | same |
+| Processing clock, 100 MHz | met on seeds 1, 3 and 4: 104.7, 108.0 and 106.5 MHz; seed 2 95.0 MHz | same |
+| SRAM clock, 160 MHz, and the returned read clocks | met: 171.3, 179.2, 213.0 and 188.0 MHz; read capture at least 211.2 and 230.8 MHz | same |
+| Ethernet clock, 125 MHz | met: 169.4, 167.0, 172.1 and 176.0 MHz | same |
+| Hold and routed crossings | met on every seed: hold on about 123,800 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.8 ns inside its 12.5 ns read offset | `make signoff` commands on the ninth run |
+| Bitstream | packs from every seed (`ecppack --compress`); the candidate is seed 3's | `runs/pnr-09-full-design.md` |
+| CI, clean checkout | 1,318 passed, 0 failed, none listed, 21.5 minutes beside a full-size simulation; the top-level scenarios took 966 s (known issue 9) | `.ci/run` on a fresh clone of commit a88a879 with an empty home |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
 unit documents):
 
 | Unit | Fmax (MHz) | Size | Commit |
 |---|---|---|---|
-| capture, capture / processing side | 124.4 / 159.0 (seed 1) | 1,561 LUT4, 2 DP16KD, 6 MULT18X18D | d4d1d38 |
-| range unit, seven capture abort copies | 151.4, 136.0 (seeds 1, 2) | 12,697 TRELLIS_COMB, 42 DP16KD, 32 MULT18X18D | 69b2136 |
+| capture, capture / processing side | 119.3 / 160.4 (seed 1), 128.5 / 157.4 (seed 2) | 1,563 LUT4, 2 DP16KD, 6 MULT18X18D | acd7d4f |
+| range unit, late rotator credit count | 130.7 (seed 1, missed), 160.7 (seed 2), 149.1 (seed 3) | 12,697 TRELLIS_COMB, 42 DP16KD, 32 MULT18X18D | 3c0a7d7 |
 | 2,048-point FFT (range forward) | 150.6, 162.8, 164.5 | 4,525 LUT-eq | 65c12e4 |
 | 1,024-point FFT (azimuth) | 160.6, 162.5, 159.8 | 4,794 LUT-eq | 65c12e4 |
 | Doppler-line chain, each | 155.6, 158.6, 154.3 | 2,694 LUT4 and 2,467 CCU2C, 17 DP16KD, 20 MULT18X18D | 65c12e4 |
 | azimuth engine, each | 154.1, 159.7, 152.3 | 3,433 LUT4 and 1,643 CCU2C, 9 DP16KD, 16 MULT18X18D | 65c12e4 |
-| phase rotator, one channel, output FIFO in block RAM | 193.8, 177.0 (seeds 1, 2) | 1,950 TRELLIS_COMB | 167494b |
+| phase rotator, one channel, late credit count | 178.2, 195.5 (seeds 1, 2) | 1,942 TRELLIS_COMB | 3c0a7d7 |
 | detection, each, magnitude FIFO in block RAM | 155.5 (seed 1) | 1,530 TRELLIS_COMB | 167494b |
-| SRAM controllers and scheduler on their pins, SRAM / processing / returned | 223.7 / 151.9 / 411.5 and 412.9 (seed 1), 205.7 / 156.7 / 351.3 and 382.9 (seed 2), SRAM missed on seed 2 (known issue 20) | 3,274 TRELLIS_COMB, 3,668 FF, 4 DP16KD (seed 1) | 44dcd76 |
+| SRAM controllers and scheduler on their pins, SRAM / returned | 231.9 / 292.7 and 410.7 (seed 1), 226.7 / 364.0 and 412.4 (seed 2); processing side 160.6 and 159.2 at 6b2dee5 | 3,304 TRELLIS_COMB, 3,884 FF, 4 DP16KD | 1c285b7 |
 | Ethernet, 125 MHz / processing side | 169.7, 176.6, 177.3 / 143.1, 145.5, 150.6 | 2,305 LUT4, 4 DP16KD | 5111ce0 |
 | register port, sequencer, coefficient store, flash | 146.0, 144.3, 156.0 | 3,189 LUT4, 55 DP16KD | 177c346 |
+| motion unit | 136.1, 139.3, 138.0 | 838 TRELLIS_COMB, 753 FF, 1 DP16KD | c0f8c1b |
 
 ## Known issues
 
-1. **Seed 4 of four misses two clocks.** On the eighth run (netlist of
-   commit 44dcd76, `runs/pnr-08-full-design.md`) every seed routed and
-   seeds 1, 2 and 3 meet every clock, which meets the sign-off rule with
-   seed 2 as the shipping seed. Seed 4 reaches 95.2 of 100 MHz on the
-   processing clock, limited by the range unit's residual video phase
-   rotator, whose input handshake runs from the reorder buffer's output
-   FIFO through a carry chain to its `in_ready` flop (10.5 ns, 8.9 ns of
-   routing), and 157.9 of 160 MHz on the SRAM clock, limited by the write
-   training flag that reaches all eight byte-lane parity bits from one
-   flop. Seed 1's worst processing path is the same rotator handshake in a
-   Doppler chain (9.9 ns). A registered rotator input handshake and one
-   training flag copy per byte lane are the next fixes; neither is made.
-2. **The hold check leaves out clock-spine skew.** `flow/hold_check.py`
+1. **The full-length run at full size fails.** `make full` now runs the
+   top level at full size in about 3.3 hours for two image blocks (31 to
+   36 us of simulated time a second, against 3 to 22 before), with block 0
+   made an image block. On its first run block 0 was captured and processed
+   in 76.7 ms (74.9% of the block, limit 90%) with every line equal to the
+   model as it arrived, but block 1 was voided by a capture FIFO overflow
+   (void cause 13) 43 us after its first trigger: something downstream of
+   the capture unit held its stream for more than the FIFO's 20 us at the
+   change from block 0 to block 1. The same change passes at the reduced
+   size. The rates of capture beside processing are therefore not shown at
+   full size, and the cause is not yet found (`runs/full-length.md`).
+2. **Seed 2 of four misses the processing clock.** On the ninth run
+   (netlist of commit f84bdae, `runs/pnr-09-full-design.md`) every seed
+   routed and seeds 1, 3 and 4 meet every clock, which meets the sign-off
+   rule with seed 3 as the shipping seed. Seed 2 reaches 95.0 of 100 MHz,
+   limited by an azimuth engine's output FIFO level (10.5 ns). The range
+   unit's reorder buffer and its residual video phase rotator are still
+   placed far apart, and the same netlist without the locked capture routes
+   missed processing on seed 1 through that gap (11.4 ns) and SRAM on seed 1
+   through the training pattern match across the pin run (7.36 ns). A
+   register slice before the rotator is the next fix and is not made. The
+   pattern match has one more register step since commit e30cbab, which no
+   full-design run has placed yet.
+3. **The motion-compensation upgrade is built only as far as its unit.**
+   `motion_comp` and its register window, queue, retire and match, sums,
+   events and the range unit's word select are in the RTL, and its unit
+   tests from the specification pass (`tests/unit/motion/run`, 40 passed).
+   The model applies the records and `make quality` shows the motion bounds
+   (`runs/quality.md`). Not built: the top-level `mc_*` scenarios, the
+   phase unit's `generator_sums` test, the pre-place step into the reserved
+   block, planted-fault rows for the unit, and any routed run with it, so
+   release 1.1 is not stated. The upgrade adds 1,434 TRELLIS_COMB against
+   the limit of 1,326 (a tenth of the phase generator units), 108 over,
+   mostly in its nine counters and their read multiplexer
+   (`doc/units/motion.rst`). The unit alone reaches 133.2, 133.2 and
+   132.8 MHz out of context against 133 MHz. The SPI frame limit of 1,024
+   words while compensation is on is not exercised by any test.
+4. **The SRAM read budget rests on assumed clock figures.** The ninth run
+   locks every capture route, and its routed pad-to-flop delays (0.35 to
+   0.75 ns) leave read setup margins of +0.48 ns at chip 0 and +0.10 ns at
+   chip 1, with the returned clock's insertion delay assumed at 1.5 to
+   2.5 ns and the skew between the two forwarded clocks at 0.4 ns. nextpnr
+   gives no delay for the global buffer, spine and row buffers. If the real
+   insertion delay is below 1.4 ns chip 1 misses, and `doc/units/sram.rst`
+   lists what would close it. The read capture FIFO groups are held to
+   their 12.5 ns read offset by `flow/cdc_routed.py`, at least 7.8 ns inside
+   it on every seed.
+5. **The trigger's bridged edge clock is not timed.** An `IDDRX2F` samples
+   the trigger once a bit time on a bank 3 edge clock that `ECLKBRIDGECS`
+   takes from `adc_dco`, so sample 0 is the word after the word of the rise
+   whatever the word alignment (`doc/units/capture.rst`, Trigger and
+   sample 0). The bridged clock's lag and the `IDDRX2F` transfer setup are
+   not known and nextpnr times neither, so the trigger budget in
+   `doc/io_budgets.rst` stays open. In simulation the trigger's sampling
+   instant equals the lanes'; in hardware it trails them by a fixed offset.
+6. **The hold check leaves out clock-spine skew.** `flow/hold_check.py`
    follows every clock of the full design and names any cell it cannot
    trace, and `flow/cdc_routed.py` checks that the routed design comes from
    the netlist whose crossings it bounds, with the floorplan's placeholder
-   cells left out. Both pass on all four seeds of the eighth run. The hold
+   cells left out. Both pass on all four seeds of the ninth run. The hold
    check does not include clock-spine skew, for which nextpnr has no
    figure.
-3. **The floorplan keeps only the reserved block.** The reserved block is
+7. **The floorplan keeps only the reserved block.** The reserved block is
    held free in every run by fixed empty cells. Region constraints for the
    bank controllers, the capture unit and the H and V halves did not place
    in five attempts with both nextpnr placers (`runs/floorplan-regions.md`),
    so the engines are not kept to their halves and the block is not
    guaranteed to lie beside the phase generators; each routed run reports
    their distance from it.
-4. **Full-length runs at full size are not done.** `make full` runs the top
-   level at full size with the rate checks, but a full-size simulation runs
-   at 3 to 22 us of simulated time per second on this machine, so three image
-   blocks (about 0.71 s) need about ten hours (`runs/full-length.md`). The
-   same bench at the reduced size passes (processing 0.304 ms against a
-   0.369 ms limit, bus efficiency 93.4% and 91.8%). No rate has been shown at
-   full size in simulation; the bus efficiency at full size is shown by the
-   SRAM unit test (94.1% and 94.0%).
-5. **Line coverage leaves reachable cases uncovered.** On the RTL of commit
-   44dcd76, 97.5% of 2,871 lines are covered and every unit meets 90%
-   (control 95.8%, Ethernet 93.6%). Its 72 uncovered lines were not
-   classified again. On commit 59d11fa twenty-four uncovered lines could
-   be reached by legal stimulus that no scenario gives, such as tables committed after their block's passes
-   start, an arm point inside an SRAM reset, a bit clock that stops again
-   while its return is confirmed, and an Ethernet reset under a line. Six
-   lines were counted only from the random power-up state of the
-   unknown-state runs, and without those runs the figure was 97.3%. Each
-   uncovered line of that run and its reason is in `runs/coverage.md`.
-6. **CI takes longer than the 20-minute aim**: a clean checkout of commit
-   c97ae5d took 34.6 minutes (1,189 passed, 0 failed, one listed miss)
-   with the coverage run and the netlist smoke test on the same 15 cores,
-   and commit 9d310e4 took 20.4 minutes beside two place-and-route runs.
-   The top-level scenarios and full-size synthesis set the length.
-7. **A listed top-level scenario.** `capture_fault_slip` of `tests/top/run`
-   fails and is listed in `tests/known_failures.txt`: after the bit slip the
-   next good block anchors one word off its trigger (known issue 9). Six
-   more were listed until they were traced and fixed (`overrun`,
-   `phy_reset`, `registers`, `resets_proc`, `reset_proc_reads` and
-   `resets_sram`), and `runs/top-listed-scenarios.md` gives each cause and
-   fix.
-8. **The SRAM read budget rests on assumed figures.** With the returned
-   clock the read setup margin is 0.125 ns and the hold margin 1.725 ns
-   (`doc/units/sram.rst`), with the minimum pad-to-flip-flop delay and the
-   returned clock's insertion delay assumed. The read capture FIFO's data
-   path through distributed RAM is not timed by nextpnr and rests on the
-   fixed read offset, which training measures after every start.
-9. **The trigger is resolved to one capture clock.** The trigger pair moved
-   to bank 3, which the ADC edge clock cannot reach, so it is sampled once
-   per capture clock and a block anchors within one word of its trigger
-   (`doc/units/capture.rst`). The capture unit test accepts that range; the
-   top-level scenarios match the model because the testbench's trigger
-   rises mid-word.
+8. **Line coverage was not rerun after release 1.0.** On the RTL of commit
+   44dcd76, 97.5% of 2,871 lines were covered and every unit met 90%
+   (`runs/coverage.md`). Its 72 uncovered lines were not classified again,
+   and the RTL since (bit-resolution trigger, SRAM training and parity
+   steps, the motion unit) has no coverage figure.
+9. **CI takes slightly longer than the 20-minute aim.** A clean checkout
+   of commit a88a879 took 21.5 minutes (1,318 passed, 0 failed) beside one
+   full-size simulation, against 34.6 minutes for commit c97ae5d. The
+   top-level scenarios now take 966 s instead of about 1,840 s, because the
+   testbench's register calls wait on an event instead of a wait expression
+   that was evaluated at every time step. The motion unit tests waited for
+   free cores until synthesis ended and finished last, 402 s later; their
+   start now follows their measured length, which no CI run has timed yet.
 10. **Out-of-context timing** meets the one-third margin in every unit
-    placed alone on seeds 1 to 3 (unit documents), but not the SRAM
-    subsystem placed on its pins (known issue 20).
+    placed alone except the range unit on seed 1 (130.7 MHz against 133,
+    from the forward transform's output FIFO into its level adder, commit
+    3c0a7d7; seeds 2 and 3 reach 160.7 and 149.1 MHz) and the motion unit on
+    seed 3 (132.8 MHz). Stepping the FIFO level by a finished increment
+    met 162.4 MHz but grew the 2,048-point transform by 609 LUT4, and was
+    withdrawn (`doc/units/fft.rst`).
 11. **LUT use is above the customer's estimates** for the range unit (12,019
     against 9,700 LUT-equivalents), the azimuth engines and the register
     port, sequencer and flash engine. The estimates are not targets.
@@ -239,20 +269,18 @@ unit documents):
     only.** The capture and read capture domains have no port that the
     testbench can reach in the first cycle after their reset, and the
     register-driven ports (ADC port, flash engine) need a whole SPI frame.
-18. **The SRAM output stage relies on configuration values.** The output
-    and enable flip-flops ahead of the SRAM I/O registers keep the bus
-    inactive after power-up through their initial values, which no netlist
-    simulation checks.
+18. **The SRAM bus after configuration is checked on the netlist only.**
+    The output and enable flip-flops ahead of the SRAM I/O registers keep
+    the bus inactive after power-up through their initial values. `make
+    netlist` checks this on the synthesized netlist: from configuration to
+    each bank's first access (10.37 us, the training write) CE# and WE# stay
+    high and all 144 DQ pads stay released, and a planted enable flop that
+    starts at 0 fails the check (`runs/netlist-smoke.md`). No test reads
+    these values back from the routed design, and the bus is not checked
+    after an SRAM-domain reset.
 19. **The netlist smoke test runs one scenario.** `make netlist` passes the
-    basic scenario on the synthesized reduced netlist (24 passed, about 35
-    minutes, `runs/netlist-smoke.md`); the block RAM model returns old data
-    on a same-row collision, where the device result is undefined.
-20. **SRAM-side logic misses its out-of-context margin on one of two seeds
-    when placed on its pins.** With the controllers locked beside their
-    pads (`PINS=1 tests/unit/sram/ooc`, 213 MHz margin), the RTL of commit
-    44dcd76 reaches 223.7 MHz on seed 1 and 205.7 MHz on seed 2. Seed 2 is
-    limited by a read capture FIFO group's distributed RAM read into its
-    output register, placed 34 columns apart (4.86 ns), and earlier runs
-    were limited by five-LUT control paths in the bank's choice logic
-    (`doc/units/sram.rst`). In the full design the SRAM clock meets 160 MHz
-    on three of four seeds.
+    basic scenario on the synthesized reduced netlist (26 passed and one
+    plant caught, about 52 minutes, on the RTL of commit e15047b,
+    `runs/netlist-smoke.md`), not rerun on the RTL since; the block RAM
+    model returns old data on a same-row collision, where the device result
+    is undefined.
