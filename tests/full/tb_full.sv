@@ -175,6 +175,45 @@ module tb_full
   always @(posedge tb.sa_clk_board[0]) count_access(0, tb.sa_ce_n);
   always @(posedge tb.sb_clk_board[0]) count_access(1, tb.sb_ce_n);
 
+  // Report every stream stall longer than 2 us with +full_diag, so that an
+  // overflow can be traced to the port that held the stream.
+  localparam int STALL_PORTS = 6;
+  bit  diag = 0;
+  real stall_begin [STALL_PORTS];
+  real stall_worst [STALL_PORTS];
+  bit  stall_on [STALL_PORTS];
+  string stall_name [STALL_PORTS] = '{"capture output", "range input", "range output", "bank write port",
+                                      "bank A write queue", "bank B write queue"};
+
+  initial diag = $test$plusargs("full_diag");
+
+  always @(posedge tb.dut.clk_proc) if (diag && !tb.dut.rst_proc) begin
+    logic [STALL_PORTS-1:0] stalled;
+    stalled = {tb.dut.u_sram.wcmd_valid[1] & ~tb.dut.u_sram.wcmd_ready[1],
+               tb.dut.u_sram.wcmd_valid[0] & ~tb.dut.u_sram.wcmd_ready[0],
+               tb.dut.bank_valid & ~tb.dut.bank_ready, tb.dut.range_valid & ~tb.dut.range_ready,
+               tb.dut.cap_in_valid & ~tb.dut.cap_in_ready, tb.dut.cap_out_valid & ~tb.dut.cap_out_ready};
+    for (int i = 0; i < STALL_PORTS; i++) begin
+      if (stalled[i] && !stall_on[i]) stall_begin[i] = $realtime;
+      if (!stalled[i] && stall_on[i]) begin
+        if ($realtime - stall_begin[i] > stall_worst[i]) stall_worst[i] = $realtime - stall_begin[i];
+        if ($realtime - stall_begin[i] > 2000.0)
+          $display("[%0t] stall: %s held %0.3f us from %0.3f us", $time, stall_name[i],
+                   ($realtime - stall_begin[i]) / 1000.0, stall_begin[i] / 1000.0);
+      end
+      stall_on[i] = stalled[i];
+    end
+    if (tb.dut.pass_start)
+      $display("[%0t] diag: pass %0d start on bank %0d", $time, tb.dut.pass_num, tb.dut.pass_bank);
+    if (tb.dut.capture_fault)
+      $display("[%0t] diag: capture fault cause %0d block %0d, stalled ports %b", $time, tb.dut.fault_cause,
+               tb.dut.fault_block, stalled);
+  end
+
+  final if (diag)
+    for (int i = 0; i < STALL_PORTS; i++)
+      $display("diag: longest stall of %s %0.3f us", stall_name[i], stall_worst[i] / 1000.0);
+
   // progress and end of run
 
   initial begin

@@ -140,4 +140,55 @@ with `25 passed, 0 failed` (`tests/top/run basic`).
 
 ## Result at full size
 
-Not finished yet; see the status below.
+`tests/full/run --config full --blocks 2 --jobs 4` was started at 03:21 UTC
+on the bench of commit 16bc547 (later commits rename its parameter to
+`LONG_RUN` and add the arm plant, with no change in behavior), one
+simulation thread, beside other work. It builds in 9.7 minutes and reads
+the two vector blocks in 41 s. Its log is `build/full/run_full.log`.
+
+| Phase | Simulated time | Wall seconds per simulated ms | Simulated time per wall second | Load average |
+|---|---|---|---|---|
+| geometry load over SPI | 2 to 42 ms | 32.7 | 31 us | 14 to 18 |
+| rest of the warm-up | 42 to 103 ms | 27.6 | 36 us | 6 to 15 |
+| capture of block 0 | 103 to 205 ms | 27.5 | 36 us | 6 to 16 |
+| passes of block 0 | 205 to 283 ms | 32 | 31 us | 11 to 16 |
+
+A `perf stat` on the running process showed one CPU fully used and about
+51,000 time steps a second in the warm-up, so a time step costs about
+20 us. With capture and passes side by side in the second block, the
+whole two-block run takes about 3.3 hours on this machine, against about
+ten hours for the earlier bench.
+
+The run met the lead-in as planned:
+
+    [102810300000] warm-up done, first arm point expected at 103210.560 us
+    [102810900000] PASS sweep trigger clear of the arm point: trigger 50000 ns before and 50000 ns after
+    [102810900000] block 0 expected to start at stream sweep 1024
+
+Block 0 was captured whole (1,024 sweeps at the capture output) and
+processed in time:
+
+    [282554640000] block processed in 76.725 ms (passes 27.860, 27.882, 20.983 ms)
+
+which is 74.9% of the 102.4 ms block against the 90% limit, the same share
+as at the reduced size. No line of block 0 differed from the model as it
+arrived (the testbench notes the first wrong byte of each block at once).
+
+Block 1 failed. The capture unit voided it with a FIFO overflow (void cause
+13, capture fault cause 5) 0.1 ms after it started, the moment block 0's
+pass 1 began on the other bank:
+
+    [205703434000] event: block 1 voided, cause 13
+
+The capture FIFO holds 20 us of window stream, so something downstream of
+the capture unit held `out_ready` low for more than 20 us. At the reduced
+size the same step (block 5 captured while block 4's pass 1 starts) passes,
+so the stall grows with the block size. Because only one image block is
+processed, the bench waits for a second one until its watchdog at 512 ms,
+and its final checks must fail. A second run with `--diag`, which reports
+every stream stall of more than 2 us and the stalled ports at a capture
+fault, was started at 05:30 UTC into `build/full3/`.
+
+The rate at full size is therefore shown for block processing (74.9%)
+and the sweep timing of one block, but not for capture beside processing,
+which is the case the block timing depends on.
