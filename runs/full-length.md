@@ -175,15 +175,17 @@ as at the reduced size. No line of block 0 differed from the model as it
 arrived (the testbench notes the first wrong byte of each block at once).
 
 Block 1 failed. The capture unit voided it with a FIFO overflow (void cause
-13, capture fault cause 5) 0.1 ms after it started, the moment block 0's
-pass 1 began on the other bank:
+13, capture fault cause 5) 43 us after its first trigger (205,660.6 us),
+and 0.13 ms before block 0's pass 1 began (205.83 ms, from the processing
+time), while the range unit still had block 0's last sweep in flight:
 
     [205703434000] event: block 1 voided, cause 13
 
 The capture FIFO holds 20 us of window stream, so something downstream of
-the capture unit held `out_ready` low for more than 20 us. At the reduced
-size the same step (block 5 captured while block 4's pass 1 starts) passes,
-so the stall grows with the block size. Because only one image block is
+the capture unit held `out_ready` low for more than 20 us at the change
+from block 0 to block 1. Block 0's start, with the range unit empty, gave
+no overflow. At the reduced size the same back-to-back change (blocks 4 to
+5 and 5 to 6) passes, so the stall seems to grow with the block size. Because only one image block is
 processed, the bench waits for a second one until its watchdog at 512 ms,
 and its final checks must fail. A second run with `--diag`, which reports
 every stream stall of more than 2 us and the stalled ports at a capture
