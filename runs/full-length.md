@@ -187,10 +187,31 @@ from block 0 to block 1. Block 0's start, with the range unit empty, gave
 no overflow. At the reduced size the same back-to-back change (blocks 4 to
 5 and 5 to 6) passes, so the stall seems to grow with the block size. Because only one image block is
 processed, the bench waits for a second one until its watchdog at 512 ms,
-and its final checks must fail. A second run with `--diag`, which reports
-every stream stall of more than 2 us and the stalled ports at a capture
-fault, was started at 05:30 UTC into `build/full3/`.
+and its final checks must fail.
+
+A second run with `--diag` (`BUILD_DIR=build/full3 tests/full/run --config
+full --blocks 2 --diag`, bench of commit 41d1972), which reports every
+stream stall of more than 2 us and the stalled ports at a capture fault,
+repeated the fault to the nanosecond and showed where the stream stopped:
+
+    [205702730000] diag: capture fault cause 5 block 1, stalled ports 000011
+    [205702770000] stall: capture output held 20.580 us from 205682.190 us
+    [205702770000] stall: range input held 20.650 us from 205682.120 us
+    [205829590000] diag: pass 1 start on bank 0
+
+The range unit held its input (`in_ready` low) for 20.65 us from
+205,682.1 us, 21.6 us after block 1's first trigger, while its output, the
+bank write port and both bank write queues were not held. No stall of more
+than 2 us occurred in the 1,024 sweeps of block 0. The stall therefore lies
+inside the range unit, at the change from the last sweep of one block to
+the first sweep of the next, and not in the SRAM path. Which of its stages
+(forward transform, reorder buffer, residual video phase rotator, inverse
+transform) holds the stream is not yet traced. The diagnostic run was
+stopped after the fault.
 
 The rate at full size is therefore shown for block processing (74.9%)
-and the sweep timing of one block, but not for capture beside processing,
-which is the case the block timing depends on.
+and the capture of one block, but not for capture beside processing,
+which is the case the block timing depends on. The range unit's stall at a
+block change is a design fault at full size until shown otherwise, and
+the next step is a range unit test at full size with two blocks back to
+back.
