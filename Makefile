@@ -49,7 +49,7 @@ quality:
 netlist:
 	tests/netlist/run
 
-# two image blocks at full size in Verilator, about three hours
+# two image blocks at full size in Verilator, about 3.5 hours
 THREADS ?= 1
 BLOCKS ?= 2
 full:

@@ -18,7 +18,7 @@ is processed, and adds these checks:
 
 You start it with
 
-    make full                                            # tests/full/run --blocks 2, about five hours
+    make full                                            # tests/full/run --blocks 2, about 3.5 hours
     tests/full/run --config reduced                      # the same bench at the reduced size, about 2 minutes
     tests/full/run --config reduced --plant process      # a target out of reach, fails one check
     tests/full/run --config reduced --plant efficiency   # fails both efficiency checks
