@@ -145,6 +145,7 @@ on the bench of commit 16bc547 (later commits rename its parameter to
 `LONG_RUN` and add the arm plant, with no change in behavior), one
 simulation thread, beside other work. It builds in 9.7 minutes and reads
 the two vector blocks in 41 s. Its log is `build/full/run_full.log`.
+It ran for 243.9 minutes.
 
 | Phase | Simulated time | Wall seconds per simulated ms | Simulated time per wall second | Load average |
 |---|---|---|---|---|
@@ -208,6 +209,25 @@ the first sweep of the next, and not in the SRAM path. Which of its stages
 (forward transform, reorder buffer, residual video phase rotator, inverse
 transform) holds the stream is not yet traced. The diagnostic run was
 stopped after the fault.
+
+The run ended at its watchdog (512 ms, 243.9 minutes, Verilator's own
+figure 35.1 us/s) with `14 passed, 9 failed`. Block 0's image matched the
+model byte for byte on both channels (1,024 of 1,024 lines each), and its
+figures are good. The failures all follow from block 1's void:
+
+    PASS block 0 H image matches vector block 0: 1024 of 1024 lines, 0 bytes differ
+    PASS block 0 V image matches vector block 0: 1024 of 1024 lines, 0 bytes differ
+    FAIL block 1 H image matches vector block 1: 0 of 1024 lines, 0 bytes differ
+    FAIL no void of block 1: cause 13
+    PASS first arm point as predicted: predicted 103210.560 us, taken 103210.730 us
+    FAIL sweeps every 100.0 us: 1025 sweeps, mean interval 100.0200 us, worst single interval off by 0.020 us
+    FAIL no capture overrun: 0 short sweeps, 1 capture faults, 0 passes aborted
+    FAIL block processing within 90% of the block period: 1 blocks, ms: 76.725, limit 92.160 ms
+    FAIL bank efficiency of pass 1:  94.09% (4194304 accesses), target 85%
+    FAIL bank efficiency of pass 2:  94.02% (4194304 accesses), target 85%
+
+The efficiencies of block 0 (94.09% and 94.02%) agree with the SRAM unit
+test's 94.1% and 94.0%.
 
 The rate at full size is therefore shown for block processing (74.9%)
 and the capture of one block, but not for capture beside processing,
