@@ -18,7 +18,7 @@ is processed, and adds these checks:
 
 You start it with
 
-    make full                                            # tests/full/run --blocks 2, about five hours
+    make full                                            # tests/full/run --blocks 2, about 3.5 hours
     tests/full/run --config reduced                      # the same bench at the reduced size, about 2 minutes
     tests/full/run --config reduced --plant process      # a target out of reach, fails one check
     tests/full/run --config reduced --plant efficiency   # fails both efficiency checks
@@ -140,4 +140,98 @@ with `25 passed, 0 failed` (`tests/top/run basic`).
 
 ## Result at full size
 
-Not finished yet; see the status below.
+`tests/full/run --config full --blocks 2 --jobs 4` was started at 03:21 UTC
+on the bench of commit 16bc547 (later commits rename its parameter to
+`LONG_RUN` and add the arm plant, with no change in behavior), one
+simulation thread, beside other work. It builds in 9.7 minutes and reads
+the two vector blocks in 41 s. Its log is `build/full/run_full.log`.
+It ran for 243.9 minutes.
+
+| Phase | Simulated time | Wall seconds per simulated ms | Simulated time per wall second | Load average |
+|---|---|---|---|---|
+| geometry load over SPI | 2 to 42 ms | 32.7 | 31 us | 14 to 18 |
+| rest of the warm-up | 42 to 103 ms | 27.6 | 36 us | 6 to 15 |
+| capture of block 0 | 103 to 205 ms | 27.5 | 36 us | 6 to 16 |
+| passes of block 0 | 205 to 283 ms | 32 | 31 us | 11 to 16 |
+
+A `perf stat` on the running process showed one CPU fully used and about
+51,000 time steps a second in the warm-up, so a time step costs about
+20 us. With capture and passes side by side in the second block, the
+whole two-block run takes about 3.3 hours on this machine, against about
+ten hours for the earlier bench.
+
+The run met the lead-in as planned:
+
+    [102810300000] warm-up done, first arm point expected at 103210.560 us
+    [102810900000] PASS sweep trigger clear of the arm point: trigger 50000 ns before and 50000 ns after
+    [102810900000] block 0 expected to start at stream sweep 1024
+
+Block 0 was captured whole (1,024 sweeps at the capture output) and
+processed in time:
+
+    [282554640000] block processed in 76.725 ms (passes 27.860, 27.882, 20.983 ms)
+
+which is 74.9% of the 102.4 ms block against the 90% limit, the same share
+as at the reduced size. No line of block 0 differed from the model as it
+arrived (the testbench notes the first wrong byte of each block at once).
+
+Block 1 failed. The capture unit voided it with a FIFO overflow (void cause
+13, capture fault cause 5) 43 us after its first trigger (205,660.6 us),
+and 0.13 ms before block 0's pass 1 began (205.83 ms, from the processing
+time), while the range unit still had block 0's last sweep in flight:
+
+    [205703434000] event: block 1 voided, cause 13
+
+The capture FIFO holds 20 us of window stream, so something downstream of
+the capture unit held `out_ready` low for more than 20 us at the change
+from block 0 to block 1. Block 0's start, with the range unit empty, gave
+no overflow. At the reduced size the same back-to-back change (blocks 4 to
+5 and 5 to 6) passes, so the stall seems to grow with the block size. Because only one image block is
+processed, the bench waits for a second one until its watchdog at 512 ms,
+and its final checks must fail.
+
+A second run with `--diag` (`BUILD_DIR=build/full3 tests/full/run --config
+full --blocks 2 --diag`, bench of commit 41d1972), which reports every
+stream stall of more than 2 us and the stalled ports at a capture fault,
+repeated the fault to the nanosecond and showed where the stream stopped:
+
+    [205702730000] diag: capture fault cause 5 block 1, stalled ports 000011
+    [205702770000] stall: capture output held 20.580 us from 205682.190 us
+    [205702770000] stall: range input held 20.650 us from 205682.120 us
+    [205829590000] diag: pass 1 start on bank 0
+
+The range unit held its input (`in_ready` low) for 20.65 us from
+205,682.1 us, 21.6 us after block 1's first trigger, while its output, the
+bank write port and both bank write queues were not held. No stall of more
+than 2 us occurred in the 1,024 sweeps of block 0. The stall therefore lies
+inside the range unit, at the change from the last sweep of one block to
+the first sweep of the next, and not in the SRAM path. Which of its stages
+(forward transform, reorder buffer, residual video phase rotator, inverse
+transform) holds the stream is not yet traced. The diagnostic run was
+stopped after the fault.
+
+The run ended at its watchdog (512 ms, 243.9 minutes, Verilator's own
+figure 35.1 us/s) with `14 passed, 9 failed`. Block 0's image matched the
+model byte for byte on both channels (1,024 of 1,024 lines each), and its
+figures are good. The failures all follow from block 1's void:
+
+    PASS block 0 H image matches vector block 0: 1024 of 1024 lines, 0 bytes differ
+    PASS block 0 V image matches vector block 0: 1024 of 1024 lines, 0 bytes differ
+    FAIL block 1 H image matches vector block 1: 0 of 1024 lines, 0 bytes differ
+    FAIL no void of block 1: cause 13
+    PASS first arm point as predicted: predicted 103210.560 us, taken 103210.730 us
+    FAIL sweeps every 100.0 us: 1025 sweeps, mean interval 100.0200 us, worst single interval off by 0.020 us
+    FAIL no capture overrun: 0 short sweeps, 1 capture faults, 0 passes aborted
+    FAIL block processing within 90% of the block period: 1 blocks, ms: 76.725, limit 92.160 ms
+    FAIL bank efficiency of pass 1:  94.09% (4194304 accesses), target 85%
+    FAIL bank efficiency of pass 2:  94.02% (4194304 accesses), target 85%
+
+The efficiencies of block 0 (94.09% and 94.02%) agree with the SRAM unit
+test's 94.1% and 94.0%.
+
+The rate at full size is therefore shown for block processing (74.9%)
+and the capture of one block, but not for capture beside processing,
+which is the case the block timing depends on. The range unit's stall at a
+block change is a design fault at full size until shown otherwise, and
+the next step is a range unit test at full size with two blocks back to
+back.
