@@ -90,7 +90,9 @@ inputs changes.
 Release 1.0 is commit 44dcd76, whose bitstream is seed 2 of the eighth
 full-design run (`runs/pnr-08-full-design.md`). Its figures are kept in
 that record, `runs/coverage.md`, `runs/netlist-smoke.md` and
-`runs/quality.md`.
+`runs/quality.md`. Its full-length run at full size was not done for the
+release. Run since on its RTL, it voids the second of two back-to-back
+blocks (known issue 1).
 
 The main branch carries the fixes made after it, placed and routed as the
 ninth full-design run (`runs/pnr-09-full-design.md`) from the netlist of
@@ -120,7 +122,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Clock crossings | 143 in the full-size netlist, all synchronized | `tests/unit/cdc/run` in `.ci/run` on commit 1c285b7 |
 | Four-state run after reset (Icarus) | no unknown control output in 2,000 samples | `tests/xprop/run` |
 | Bus efficiency, passes 1 and 2 | 94.1% and 94.0% at full size with 20% engine stalls, returned-clock read capture (target 85%) | `FULL_BLOCK=1 tests/unit/sram/run`, `doc/units/sram.rst`, commit 6b2dee5 |
-| Block processing time and rates, full size | block 0 processed in 76.7 ms (74.9% of the block, limit 90%), but block 1 voided by a capture FIFO overflow at the block change, so not met (known issue 1); at the reduced size 0.304 ms against 0.369 ms | `tests/full/run`, `runs/full-length.md` |
+| Block processing time and rates, full size | block 0 processed in 76.7 ms (74.9% of the block, limit 90%) with 94.1% and 94.0% bus efficiency and an exact image, but block 1 voided by a capture FIFO overflow at the block change, so not met (known issue 1); at the reduced size 0.304 ms against 0.369 ms | `make full` on the bench of commit 16bc547 and RTL of e15047b, 14 passed, 9 failed, `runs/full-length.md` |
 | Line coverage by the top-level scenarios | 97.5% of 2,871 lines, every unit at least 90% (known issue 8) | `make coverage`, `runs/coverage.md`, RTL of commit 44dcd76, not rerun since |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard, returned SRAM clocks on PCLK inputs, trigger in bank 3 | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read setup +0.48 ns (chip 0) and +0.10 ns (chip 1) with routed pad delays and the assumed clock insertion, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, ninth run |
@@ -154,17 +156,23 @@ unit documents):
 
 ## Known issues
 
-1. **The full-length run at full size fails.** `make full` now runs the
-   top level at full size in about 3.3 hours for two image blocks (31 to
-   36 us of simulated time a second, against 3 to 22 before), with block 0
-   made an image block. On its first run block 0 was captured and processed
-   in 76.7 ms (74.9% of the block, limit 90%) with every line equal to the
-   model as it arrived, but block 1 was voided by a capture FIFO overflow
-   (void cause 13) 43 us after its first trigger: something downstream of
-   the capture unit held its stream for more than the FIFO's 20 us at the
-   change from block 0 to block 1. The same change passes at the reduced
-   size. The rates of capture beside processing are therefore not shown at
-   full size, and the cause is not yet found (`runs/full-length.md`).
+1. **The full-length run at full size voids its second block.** `make
+   full` now runs the top level at full size for two image blocks in about
+   3.5 hours (31 to 36 us of simulated time a second, against 3 to 22
+   before), with block 0 made an image block. It processed block 0 in
+   76.7 ms against 92.16 ms (74.9% of the block), with 94.1% and 94.0% bus
+   efficiency in passes 1 and 2 and an image equal to the model, but block
+   1 was voided by a capture FIFO overflow 43 us after its first trigger
+   (14 passed, 9 failed, all nine from that void). A run with stream-stall
+   diagnostics shows the range unit holding its input for 20.65 us at the
+   change from block 0's last sweep to block 1's first, against the capture
+   FIFO's 20 us, while its output and the SRAM write path were not held.
+   The same change passes at the reduced size, so the hold grows with the
+   block; the stage inside the range unit that holds it is not traced yet
+   (`runs/full-length.md`). Capture beside processing is therefore not
+   shown at full size. Verilator 5.046 refuses `--savable` with `--timing`,
+   so a full-size run cannot resume from a checkpoint and must finish
+   within one session.
 2. **Seed 2 of four misses the processing clock.** On the ninth run
    (netlist of commit f84bdae, `runs/pnr-09-full-design.md`) every seed
    routed and seeds 1, 3 and 4 meet every clock, which meets the sign-off
