@@ -235,3 +235,92 @@ which is the case the block timing depends on. The range unit's stall at a
 block change is a design fault at full size until shown otherwise, and
 the next step is a range unit test at full size with two blocks back to
 back.
+
+## Cause of the block-change hold
+
+The hold comes from the forward transform's flush. When the range unit's
+forward `fft_sdf` opens the last frame of a block, it sets `flush` from the
+frame's `eob` (`rtl/fft/fft_sdf.sv` line 229). With `flush` set and a frame
+record still owed (`drain`, line 220), the next frame start with no input
+waiting opens a dummy frame of zeros (`dummy`, line 181) to push the last
+frame's tail out. That dummy frame opens on the clock after the block's last
+window sample and then runs for a whole frame, because `fill` clears only at
+the frame end (lines 227 and 231) and `take` refuses every head while `fill`
+is set (line 180). The first sample of the next block therefore waits in
+the input buffer, whose spare entry fills, so `in_ready` falls (line 104)
+and the pair stage in `range_unit.sv` closes the unit's port behind it.
+
+A frame is 2 × 2,048 steps at one step a clock, 40.96 us. The windows are
+2,048 of the 2,500 samples of a 100 us sweep, so only 452 samples (18.08 us)
+separate the last window of one block from the first window of the next.
+The hold is the difference, 40.96 − 18.08 = 22.88 us, or 572 pairs at
+25 M pairs a second against the capture FIFO's 512 entries. At the reduced
+size the frame is 2.56 us and the gap 32 samples (1.28 us), so the hold is
+only 1.28 us (32 pairs). The hold grows with the frame length and the gap
+does not, which is why only the full size fails. Within a block `flush` is
+clear, so no dummy frame is opened and every frame waits for the next
+sweep's first sample. The top-level diagnostic run saw 20.65 us only because
+the capture fault voided block 1 and emptied the stream before the hold
+ended.
+
+### Probe
+
+`tests/unit/engines/hold` (testbench `tb_hold.sv`, commit 7023f49) feeds
+two blocks of three sweeps into the range unit from a source that runs free
+of `in_ready`, as the capture unit does: a pair every four clocks, a sweep
+every 10,000 clocks at full size (640 at the reduced size). The backlog
+stands for the capture FIFO. Every hold longer than 1 us is logged with the
+clock at which each internal handshake last fell. It is a by-hand probe and
+is not run by `make test`.
+
+    BUILD_DIR=build/hold tests/unit/engines/hold
+    LOG2N=7 BUILD_DIR=build/hold tests/unit/engines/hold
+
+The full-size log shows the forward transform opening a dummy frame at the
+end of block 0's last window, 1,808 clocks before block 1's first window,
+and taking block 1's first frame only when the dummy frame ends:
+
+    [28207] forward dummy frame opens
+    [30014] window of line 3 starts
+    [32307] forward frame opens, line 0
+    [32309] HOLD 2286 clocks (22.86 us) from 30023, backlog 572 pairs
+        forward in_ready   0, last fell at 30018
+        forward take       0, last fell at 28207
+        forward no dummy   0, last fell at 28208
+        slice in_ready     1, last fell at 28268
+        reorder in_ready   1, last fell at 28267
+        rotator in_ready   1, last fell at -1
+        inverse in_ready   1, last fell at -1
+
+The forward transform's input was the first port to close, and the reorder
+buffer, the rotator and the inverse transform were ready when the hold
+began. The inverse transform's own dummy frames (at 36492 and
+40588) fall two sweeps after the block change, when its input is idle, and
+hold nothing.
+
+| Size | Frame (2N clocks) | Window gap | Hold | Backlog | Against 512 entries |
+|---|---|---|---|---|---|
+| full, N 2,048 | 40.96 us | 18.08 us | 22.86 us | 572 pairs | FAIL |
+| reduced, N 128 | 2.56 us | 1.28 us | 1.22 us | 31 pairs | pass |
+
+### Fix options
+
+| Option | Effect | Cost |
+|---|---|---|
+| Capture FIFO of 1,024 entries (`FIFO_DEPTH_LOG2` 10) | holds 40.96 us against the 22.88 us hold, 18 us margin | 70 bits in 1K × 18 mode take 4 DP16KD instead of 2, so 179 of 208 against the ninth run's 177. The range unit clears the backlog within the same window, since it takes a pair every 20 ns. Needs a new place and route and its crossing check. |
+| Flush only when no block follows | no hold at a back-to-back change | A change to `fft_sdf`, which the Doppler chain and the azimuth engine share. The last line of a block leaves the range unit a sweep later (about 0.1 ms of the 102.4 ms block, against 76.7 ms used). The transform cannot know by itself that no block follows, so it needs a signal from the capture unit's arm state. |
+| Flush after an idle time-out | no hold at a back-to-back change | A counter in `fft_sdf`. Not safe alone, because a block armed a sweep or two after the time-out meets a dummy frame of up to 81.92 us (two frames at full size, where the transform's latency exceeds a frame). |
+
+A dummy frame cannot be cut short, because the next frame must start on a
+frame boundary for the stage delay lines, and draining the last frame takes
+more than a frame of steps (the probe opens two dummy frames after the last
+block at both sizes). Flushing earlier does not help
+either, since the dummy frame already starts on the clock after the last
+window sample.
+
+The idle time-out was tried on a scratch copy of `fft_sdf.sv` in the build
+folder (drain held until the head has been empty at a frame start for
+2^14 clocks), not committed. The probe then showed no hold and a backlog of
+1 pair at both sizes. Its data were not checked against the model, and the
+deeper FIFO was not simulated or placed. The top-level run at full size was
+not repeated.
