@@ -256,12 +256,12 @@ separate the last window of one block from the first window of the next.
 The hold is the difference, 40.96 − 18.08 = 22.88 us, or 572 pairs at
 25 M pairs a second against the capture FIFO's 512 entries. At the reduced
 size the frame is 2.56 us and the gap 32 samples (1.28 us), so the hold is
-only 1.28 us (32 pairs). The hold grows with the frame length and the gap
-does not, which is why only the full size fails. Within a block `flush` is
+only 1.28 us (32 pairs). The frame grows with the range size much faster than the gap between
+windows, which is why only the full size fails. Within a block `flush` is
 clear, so no dummy frame is opened and every frame waits for the next
-sweep's first sample. The top-level diagnostic run saw 20.65 us only because
-the capture fault voided block 1 and emptied the stream before the hold
-ended.
+sweep's first sample. The top-level diagnostic run most likely saw 20.65 us
+rather than 22.88 us because the capture fault voided block 1 and emptied
+the stream before the hold ended.
 
 ### Probe
 
