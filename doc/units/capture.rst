@@ -27,7 +27,7 @@ IDDRX2F × 6                      capture    data lanes H0, H1, V0, V1, the fram
 ``capture_framer``               capture    arm, sweep and window counters, trigger check,
                                             capture faults
 ``capture_ddc``                  capture    fs/4 mixer, half-band filter, decimation by 2
-``async_fifo`` (512 × 70)        both       crossing to the processing domain, 2 DP16KD
+``async_fifo`` (1,024 × 70)      both       crossing to the processing domain, 4 DP16KD
 ``capture_clock_monitor``        processing bit clock watchdog and restart sequence
 ``capture_boundary``             processing block boundary timer through a capture outage
 handshakes, ``sync_pulse``       both       arm, faults, ``block_started``, ``sweep_seen``
@@ -302,10 +302,16 @@ sweep ``N_A - 1`` and ``block`` from the arm. ``window_offset`` must lie in
 the specification's range (16 to ``SWEEP_SAMPLES - N_R``). The hardware does
 not check it.
 
-The FIFO carries the two samples and the flags, 70 bits, so that it fits two
-DP16KD. Its 512 entries fill in 20 µs of window stream (25 M pairs a
-second), so you can hold ``out_ready`` low for at most that long before an
-overflow. The read side rebuilds ``line``, which restarts at 0 on a line
+The FIFO carries the two samples and the flags, 70 bits. It holds
+``2**(RANGE_LOG2 - 1)`` entries and at least 512: 1,024 in four DP16KD at
+full size, which fill in 40.96 µs of window stream (25 M pairs a second),
+and 512 at the reduced size. You can hold ``out_ready`` low for at most that
+long before an overflow. The depth follows the range size because the range
+unit's forward transform refuses input for one zero frame of
+``2 * 2**RANGE_LOG2`` processing clocks after a block's last line, and the
+next block's first window can meet it (22.88 µs at full size,
+``runs/full-length.md``). With 512 entries the full-size design overflowed
+there. The read side rebuilds ``line``, which restarts at 0 on a line
 start with ``sob`` and counts up by one at every other line start.
 
 Clock loss and restart
@@ -415,7 +421,7 @@ Port                  Dir Clock      Meaning
 ===================== === ========== ====================================================
 
 The parameters are ``RANGE_LOG2``, ``AZ_LOG2``, ``SWEEP_SAMPLES``,
-``FIFO_DEPTH_LOG2`` (9) and ``TIMEOUT_CYCLES`` (200).
+``FIFO_DEPTH_LOG2`` (``RANGE_LOG2 - 1``, at least 9) and ``TIMEOUT_CYCLES`` (200).
 
 Latency
 ~~~~~~~

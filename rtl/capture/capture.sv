@@ -6,7 +6,10 @@ module capture
   parameter int RANGE_LOG2    = 11,
   parameter int AZ_LOG2       = 10,
   parameter int SWEEP_SAMPLES = 2500,
-  parameter int FIFO_DEPTH_LOG2 = 9,
+  // The FIFO must hold the forward transform's zero frame after a block's
+  // last line (2 * 2**RANGE_LOG2 clocks, a pair every four), which the
+  // next block's first window can meet. 512 entries at the reduced size.
+  parameter int FIFO_DEPTH_LOG2 = (RANGE_LOG2 - 1 > 9) ? RANGE_LOG2 - 1 : 9,
   parameter int TIMEOUT_CYCLES = 200,
   parameter int LANE_DELAY = 28        // DELAYG taps on every lane
 ) (

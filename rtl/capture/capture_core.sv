@@ -6,7 +6,7 @@ module capture_core
   parameter int RANGE_LOG2      = 11,
   parameter int AZ_LOG2         = 10,
   parameter int SWEEP_SAMPLES   = 2500,
-  parameter int FIFO_DEPTH_LOG2 = 9,
+  parameter int FIFO_DEPTH_LOG2 = (RANGE_LOG2 - 1 > 9) ? RANGE_LOG2 - 1 : 9,
   parameter int TIMEOUT_CYCLES  = 200
 ) (
   // capture domain
