@@ -167,10 +167,14 @@ unit documents):
    diagnostics shows the range unit holding its input for 20.65 us at the
    change from block 0's last sweep to block 1's first, against the capture
    FIFO's 20 us, while its output and the SRAM write path were not held.
-   The same change passes at the reduced size, so the hold grows with the
-   block; the stage inside the range unit that holds it is not traced yet
-   (`runs/full-length.md`). Capture beside processing is therefore not
-   shown at full size. Verilator 5.046 refuses `--savable` with `--timing`,
+   The hold comes from the forward transform, which after a block's last
+   line runs one frame of zeros (40.96 us at full size) and refuses input
+   22.88 us into the next block's first window, 572 pairs against 512
+   entries (`tests/unit/engines/hold`, `runs/full-length.md`). Since commit
+   57f3879 the capture FIFO holds `2**(RANGE_LOG2 - 1)` entries, 1,024 at
+   full size in two more DP16KD, but neither the full-length run nor a
+   place and route has included it yet, so capture beside processing is
+   not shown at full size. Verilator 5.046 refuses `--savable` with `--timing`,
    so a full-size run cannot resume from a checkpoint and must finish
    within one session.
 2. **Seed 2 of four misses the processing clock.** On the ninth run

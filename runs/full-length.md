@@ -324,3 +324,15 @@ folder (drain held until the head has been empty at a frame start for
 1 pair at both sizes. Its data were not checked against the model, and the
 deeper FIFO was not simulated or placed. The top-level run at full size was
 not repeated.
+
+### Fix made
+
+Commit 57f3879 takes the first option. The capture FIFO now holds
+`2**(RANGE_LOG2 - 1)` entries and at least 512, which is 1,024 at full size
+and leaves the reduced size at 512. The FIFO then covers the whole dummy
+frame whatever the window gap. The probe checks the backlog against that
+depth, and at full size it ends with `3 passed, 0 failed` (572 pairs within
+1,024). `tests/unit/capture/run` passes (26 passed). The full-size
+top-level run was not repeated with the fix, and no place and route has
+included it, so the full-length result above still stands until both are
+done.
