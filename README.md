@@ -101,11 +101,11 @@ seed 3 of that run. The fixes close the clock margin on three of four seeds,
 sample the trigger at bit resolution, bound the SRAM read capture FIFO in
 the routed crossing check, lock the read capture routes, and check the SRAM
 bus from configuration in the netlist run. One more register step in the
-SRAM training match came after that run and is not placed yet. The main
-branch also holds the motion-compensation upgrade as far as it is built
-(known issue 3), which is not part of any routed run. No release after 1.0
-is stated, because the full-length run at full size still fails (known
-issue 1).
+SRAM training match and a capture FIFO twice as deep at full size came
+after that run and are not placed yet. The main branch also holds the
+motion-compensation upgrade as far as it is built (known issue 3), which is
+not part of any routed run. No release after 1.0 is stated, because the
+full-length run at full size has not yet passed (known issue 1).
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
