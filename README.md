@@ -134,7 +134,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Ethernet clock, 125 MHz | met: 169.4, 167.0, 172.1 and 176.0 MHz | same |
 | Hold and routed crossings | met on every seed: hold on about 123,800 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.8 ns inside its 12.5 ns read offset | `make signoff` commands on the ninth run |
 | Bitstream | packs from every seed (`ecppack --compress`); the candidate is seed 3's | `runs/pnr-09-full-design.md` |
-| CI, clean checkout | 1,318 passed, 0 failed, none listed, 21.5 minutes beside a full-size simulation; the top-level scenarios took 966 s (known issue 9) | `.ci/run` on a fresh clone of commit a88a879 with an empty home |
+| CI, clean checkout, 20-minute aim | met: 1,318 passed, 0 failed, none listed, 18.5 minutes on an otherwise idle machine (34.6 minutes for commit c97ae5d); the top-level scenarios took 921 s, because the testbench's register calls now wait on an event instead of a wait expression evaluated at every time step | `.ci/run` on a fresh clone of commit 57f3879 with an empty home |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
 unit documents):
@@ -240,48 +240,40 @@ unit documents):
    (`runs/coverage.md`). Its 72 uncovered lines were not classified again,
    and the RTL since (bit-resolution trigger, SRAM training and parity
    steps, the motion unit) has no coverage figure.
-9. **CI takes slightly longer than the 20-minute aim.** A clean checkout
-   of commit a88a879 took 21.5 minutes (1,318 passed, 0 failed) beside one
-   full-size simulation, against 34.6 minutes for commit c97ae5d. The
-   top-level scenarios now take 966 s instead of about 1,840 s, because the
-   testbench's register calls wait on an event instead of a wait expression
-   that was evaluated at every time step. The motion unit tests waited for
-   free cores until synthesis ended and finished last, 402 s later; their
-   start now follows their measured length, which no CI run has timed yet.
-10. **Out-of-context timing** meets the one-third margin in every unit
+9. **Out-of-context timing** meets the one-third margin in every unit
     placed alone except the range unit on seed 1 (130.7 MHz against 133,
     from the forward transform's output FIFO into its level adder, commit
     3c0a7d7; seeds 2 and 3 reach 160.7 and 149.1 MHz) and the motion unit on
     seed 3 (132.8 MHz). Stepping the FIFO level by a finished increment
     met 162.4 MHz but grew the 2,048-point transform by 609 LUT4, and was
     withdrawn (`doc/units/fft.rst`).
-11. **LUT use is above the customer's estimates** for the range unit (12,019
+10. **LUT use is above the customer's estimates** for the range unit (12,019
     against 9,700 LUT-equivalents), the azimuth engines and the register
     port, sequencer and flash engine. The estimates are not targets.
-12. **The Doppler chains build the W_8 stage on multipliers**, where the
+11. **The Doppler chains build the W_8 stage on multipliers**, where the
     architecture puts it in LUTs. In logic it now costs 363 LUT-equivalents
     a chain and would free 4 multipliers; with routing congestion the
     limiting resource, it stays on multipliers (110 of the 140 allowed).
-13. **Some reset losses are not counted**: a line being written when the
+12. **Some reset losses are not counted**: a line being written when the
     processing domain resets (its block is voided anyway), the register
     file's two-word event queue at a processing reset, and datagrams sent
     while `CONTROL` bit 5 holds the PHY in reset, which count as sent. The
     counts are exact for resets longer than 200 ns.
-14. **Capture boundary limits.** The grid does not follow a trigger whose
+13. **Capture boundary limits.** The grid does not follow a trigger whose
     phase moves for good (a short capture reset moves it); until two arm
     points have been counted after power-up a clock loss loses the boundary;
     two faults in one clock void one block two boundaries late; and the
     re-anchor event sets no `EVENTS` bit, so it raises no interrupt.
-15. **The golden-image fallback is not simulated**, because it is a device
+14. **The golden-image fallback is not simulated**, because it is a device
     behavior. `doc/units/ctrl.rst` states its assumptions.
-16. **The top-level testbench images start at block 4.** A full table set
+15. **The top-level testbench images start at block 4.** A full table set
     takes 1.4 ms to load at 25 MHz, longer than a 410 us block at the reduced
     size, so blocks 0 to 3 are voided in every scenario.
-17. **First-cycle accesses after a reset are made in the processing domain
+16. **First-cycle accesses after a reset are made in the processing domain
     only.** The capture and read capture domains have no port that the
     testbench can reach in the first cycle after their reset, and the
     register-driven ports (ADC port, flash engine) need a whole SPI frame.
-18. **The SRAM bus after configuration is checked on the netlist only.**
+17. **The SRAM bus after configuration is checked on the netlist only.**
     The output and enable flip-flops ahead of the SRAM I/O registers keep
     the bus inactive after power-up through their initial values. `make
     netlist` checks this on the synthesized netlist: from configuration to
@@ -290,7 +282,7 @@ unit documents):
     starts at 0 fails the check (`runs/netlist-smoke.md`). No test reads
     these values back from the routed design, and the bus is not checked
     after an SRAM-domain reset.
-19. **The netlist smoke test runs one scenario.** `make netlist` passes the
+18. **The netlist smoke test runs one scenario.** `make netlist` passes the
     basic scenario on the synthesized reduced netlist (26 passed and one
     plant caught, about 52 minutes, on the RTL of commit e15047b,
     `runs/netlist-smoke.md`), not rerun on the RTL since; the block RAM
