@@ -4,6 +4,7 @@
 import argparse
 import collections
 import hashlib
+import itertools
 import json
 import os
 import pathlib
@@ -69,14 +70,57 @@ def digest(*parts):
     return hashlib.sha256("\x1f".join(str(p) for p in parts).encode()).hexdigest()[:24]
 
 
+LUT_INPUTS = ("A", "B", "C", "D")
+ORDERS = list(itertools.permutations(range(4)))
+
+
+def lut_table(cell):
+    value = cell["parameters"]["INIT"]
+    return int(value, 2) if isinstance(value, str) else int(value)
+
+
+def reordered(table, order):
+    """Table of a LUT4 whose input k is the old input order[k]"""
+    result = 0
+    for index in range(16):
+        old = sum(((index >> k) & 1) << order[k] for k in range(4))
+        result |= ((table >> old) & 1) << index
+    return result
+
+
 def fingerprint(module):
     """Cell counts and a hash of the netlist with every name and attribute left out
 
     Cells and nets get labels from their type and parameters, module port
     bits from the port name and index, and each round folds the labels of
-    the neighbours in, until the partition stops splitting."""
+    the neighbours in, until the partition stops splitting. ABC orders the
+    inputs of a LUT by the names around it, so a LUT4 is taken in the input
+    order that gives its smallest table."""
     cells = {name: cell for name, cell in module["cells"].items() if cell["type"] != "$scopeinfo"}
     counts = collections.Counter(cell["type"] for cell in cells.values())
+
+    def label_of(bit, net_label):
+        return net_label[bit] if isinstance(bit, int) else f"const {bit}"
+
+    # Give each LUT4 its smallest table over all input orders, and each input
+    # the lowest place that it takes in any order giving that table. Inputs
+    # that the table lets trade places then share a place.
+    luts = {}
+    for name, cell in cells.items():
+        if cell["type"] == "LUT4":
+            choices = [(reordered(lut_table(cell), order), order) for order in ORDERS]
+            table = min(choice[0] for choice in choices)
+            orders = [order for value, order in choices if value == table]
+            places = [(f"I{min(order.index(k) for order in orders)}", 0, cell["connections"][pin][0])
+                      for k, pin in enumerate(LUT_INPUTS)]
+            luts[name] = (table, places + [("Z", 0, cell["connections"]["Z"][0])])
+
+    def pins(name, cell):
+        if name in luts:
+            return luts[name]
+        return (sorted(cell.get("parameters", {}).items()),
+                [(port, index, bit) for port in sorted(cell["connections"])
+                 for index, bit in enumerate(cell["connections"][port])])
 
     # initial labels
     net_label = collections.defaultdict(lambda: "net")
@@ -84,27 +128,22 @@ def fingerprint(module):
         for index, bit in enumerate(info["bits"]):
             if isinstance(bit, int):
                 net_label[bit] = digest(net_label[bit], "port", port, index, info["direction"])
-    cell_label = {name: digest(cell["type"], sorted(cell.get("parameters", {}).items()))
-                  for name, cell in cells.items()}
-
-    def pins(cell):
-        for port in sorted(cell["connections"]):
-            for index, bit in enumerate(cell["connections"][port]):
-                yield port, index, bit
+    cell_label = {name: digest(cell["type"], pins(name, cell)[0]) for name, cell in cells.items()}
+    nets = sorted({bit for cell in cells.values() for bits in cell["connections"].values()
+                   for bit in bits if isinstance(bit, int)} | {b for b in net_label if isinstance(b, int)})
 
     loads = collections.defaultdict(list)
     for name, cell in cells.items():
-        for port, index, bit in pins(cell):
+        for port, index, bit in pins(name, cell)[1]:
             if isinstance(bit, int):
                 loads[bit].append((name, port, index))
-    nets = sorted(set(loads) | {b for b in net_label if isinstance(b, int)})
 
     # refine until the number of classes stops growing
     classes = -1
     rounds = 0
     while True:
-        cell_label = {name: digest(cell_label[name], [(port, index, net_label[bit] if isinstance(bit, int) else f"const {bit}")
-                                                     for port, index, bit in pins(cell)])
+        cell_label = {name: digest(cell_label[name], sorted((port, index, label_of(bit, net_label))
+                                                            for port, index, bit in pins(name, cell)[1]))
                       for name, cell in cells.items()}
         net_label = collections.defaultdict(lambda: "net", {
             bit: digest(net_label[bit], sorted((cell_label[name], port, index) for name, port, index in loads[bit]))
@@ -115,7 +154,7 @@ def fingerprint(module):
             break
         classes = count
 
-    ports = [(port, index, net_label[bit] if isinstance(bit, int) else f"const {bit}")
+    ports = [(port, index, label_of(bit, net_label))
              for port, info in sorted(module["ports"].items()) for index, bit in enumerate(info["bits"])]
     netlist_hash = hashlib.sha256(json.dumps([sorted(cell_label.values()), ports]).encode()).hexdigest()
     return {"cells": dict(sorted(counts.items())), "hash": netlist_hash, "rounds": rounds}
@@ -125,9 +164,11 @@ def yosys_version():
     return subprocess.check_output(["yosys", "-V"], text=True).strip()
 
 
-def fingerprints(tree, out, plant=None):
+def fingerprints(tree, out, plant=None, only=None):
     result = {}
     for top, parameters in modules(tree, plant).items():
+        if only and top not in only:
+            continue
         label = top + "".join(f" {k}={v}" for k, v in parameters.items())
         say(f"synthesizing {label}")
         module = synthesize(tree, top, parameters, out)
@@ -157,8 +198,8 @@ def generate(out):
     say(f"wrote {REFERENCE.relative_to(ROOT)}")
 
 
-def planted_tree(out):
-    """Copy of the sources with b1 placed one bit low in the generator"""
+def edited_tree(out, edits):
+    """Copy of the sources with text replaced in the generator"""
     tree = out / "tree"
     shutil.rmtree(tree, ignore_errors=True)
     shutil.copytree(ROOT / "rtl", tree / "rtl")
@@ -166,14 +207,23 @@ def planted_tree(out):
     shutil.copy(ROOT / "flow" / "cells_io_bb.v", tree / "flow")
     source = tree / "rtl" / "phase" / "phase_gen.sv"
     text = source.read_text()
-    planted = text.replace("place(block_coef.b1, 12)", "place(block_coef.b1, 11)")
-    if planted == text:
-        raise SystemExit("planted fault not applied")
-    source.write_text(planted)
+    for old, new in edits:
+        if old not in text:
+            raise SystemExit(f"edit not applied: {old}")
+        text = text.replace(old, new)
+    source.write_text(text)
     return tree
 
 
-def check(out, plant):
+# b1 placed one bit low, which keeps every cell count of the generator
+PLANTED = [("place(block_coef.b1, 12)", "place(block_coef.b1, 11)")]
+
+# signals renamed and lines moved, which must leave every hash unchanged
+RENAMED = [("state_low", "lower_state"), ("init_carry", "carry_init"),
+           ("// Stage 1: lower halves of the initial sums", "\n\n// Stage 1: lower halves of the initial sums")]
+
+
+def check(out, plant, renamed, only):
     """Fingerprints of this tree against the reference, one line per module"""
     if not REFERENCE.exists():
         say(f"FAIL reference {REFERENCE.relative_to(ROOT)} missing")
@@ -183,8 +233,10 @@ def check(out, plant):
     if reference.get("yosys") != yosys_version():
         say(f"FAIL Yosys version: reference made with {reference.get('yosys')}, this run has {yosys_version()}")
         failed += 1
-    tree = planted_tree(out) if plant == "shift" else ROOT
-    current = fingerprints(tree, out, plant)
+    tree = ROOT
+    if plant == "shift" or renamed:
+        tree = edited_tree(out, (PLANTED if plant == "shift" else []) + (RENAMED if renamed else []))
+    current = fingerprints(tree, out, plant, only)
     for top, entry in current.items():
         expected = reference["modules"].get(top)
         if expected is None:
@@ -212,6 +264,10 @@ def main():
     parser.add_argument("--plant", choices=PLANTS, default=os.environ.get("FINGERPRINT_PLANT") or None,
                         help="channels: synthesize the rotator with the other channel count, "
                              "shift: place b1 one bit low in a copy of the generator")
+    parser.add_argument("--renamed", action="store_true",
+                        help="synthesize a copy of the generator with signals renamed and lines moved")
+    parser.add_argument("--modules", nargs="+", choices=("phase_gen", "cordic_rotate", "phase_rotator"),
+                        help="check only these modules")
     parser.add_argument("--out", type=pathlib.Path,
                         default=pathlib.Path(os.environ.get("BUILD_DIR", ROOT / "build" / "synth")) / "fingerprint")
     args = parser.parse_args()
@@ -223,9 +279,9 @@ def main():
     if args.generate:
         generate(args.out / "reference")
         return 0
-    out = args.out / (args.plant or "design")
+    out = args.out / (args.plant or ("renamed" if args.renamed else "design"))
     out.mkdir(parents=True, exist_ok=True)
-    return check(out, args.plant)
+    return check(out, args.plant, args.renamed, args.modules)
 
 
 if __name__ == "__main__":
