@@ -205,21 +205,22 @@ vectors from ``model/fixedpoint.py`` (``phase_angles`` and
 samples, and compares every output sample, tag, user field and ``sat``
 pulse. It prints one line per case and ends with ``N passed, N failed``.
 
-===================== ==================================================
-Case                  Content
-===================== ==================================================
-``streaming_1/2``     lines of 1 to 40 pairs, no stalls, no bubble allowed
-``short_lines_1/2``   lines of 1 to 3 pairs back to back, no bubble allowed
-``stalls_1/2``        random input, output and coefficient stalls
-``aborts_1/2``        three blocks of six aborted at random samples, stale
-                      samples sent after each abort
-``aborts_fast_1``     four aborts in eight short blocks at full rate
-``reduced_lines_2``   128-pair lines, no bubble allowed
-``full_lines_1/2``    2,048-sample lines (1,024 pairs with two channels)
-``reset_1/2``         reset in mid-traffic, first access right after it
-``generator_sums``    motion sums on the block word input of the rotator
-                      as the range unit ties it, 2,048-pair lines
-===================== ==================================================
+========================== ==================================================
+Case                       Content
+========================== ==================================================
+``streaming_1/2``          lines of 1 to 40 pairs, no stalls, no bubble allowed
+``short_lines_1/2``        lines of 1 to 3 pairs back to back, no bubble allowed
+``stalls_1/2``             random input, output and coefficient stalls
+``aborts_1/2``             three blocks of six aborted at random samples, stale
+                           samples sent after each abort
+``aborts_fast_1``          four aborts in eight short blocks at full rate
+``reduced_lines_2``        128-pair lines, no bubble allowed
+``full_lines_1/2``         2,048-sample lines (1,024 pairs with two channels)
+``reset_1/2``              reset in mid-traffic, first access right after it
+``generator_sums``         motion sums on the block word input of the rotator
+                           as the range unit ties it, 2,048-pair lines
+``generator_sums_netlist`` the same vectors on the rotator's Yosys netlist
+========================== ==================================================
 
 At the end of every case the testbench also checks that every input credit
 has come back (``held`` is zero), which catches a FIFO that loses an entry
@@ -282,6 +283,10 @@ words as the specification does, ``b0 + r0`` and ``b1 + r1`` modulo
 five 52-bit states itself, one update a pair, instead of using the model's
 closed form. The testbench compares the angle at the CORDIC input with that
 recurrence for every sample, and the rotated sample with ``cordic_rotate``.
+``generator_sums_netlist`` runs the same vectors on the rotator synthesized
+by Yosys (``synth_ecp5 -nowidelut``, the Yosys cell models with the carry
+cell and block RAM of ``sim/prims``). The netlist has no angle to probe, so
+there the angles are checked only through the rotated samples.
 
 =========== ===============================================================
 Lines       Content
@@ -296,15 +301,15 @@ block 2     block words near the bottom, ``s0`` and ``s1`` wrapped downwards,
             ``s2`` at ``-2**39``, a line of plain block words
 =========== ===============================================================
 
-Before the vectors are written, the script checks that every loaded state
-equals the state of the plain block words plus the record's term
-``r0*2**-40 + r1*2**-40*q + r2*2**-44*q*(q-1)/2`` modulo one cycle, so the
-wrap is shown exact in the test's own arithmetic as well.
+Before the vectors are written, the script checks that the 52-bit phase of
+every position ``q`` equals the phase of the plain block words plus the
+record's term ``r0*2**-40 + r1*2**-40*q + r2*2**-44*q*(q-1)/2`` modulo one
+cycle, so the wrap is shown exact in the test's own arithmetic as well.
 
 ``PLANT=sum_bit`` flips bit 20 of one expected ``b1 + r1``, and
 ``PLANT=saturate`` clamps the expected ``b0 + r0`` and ``b1 + r1`` to the
-40-bit range instead of wrapping them. Both fail the case, and so do
-``PLANT=angle``, ``b4`` and ``p2``. An expectation that forms ``b0 + r0`` or
+40-bit range instead of wrapping them. Both fail both cases, and
+``PLANT=angle``, ``b4`` and ``p2`` fail ``generator_sums``. An expectation that forms ``b0 + r0`` or
 ``b1 + r1`` in 41 bits without the wrap gives the same angles, because the
 dropped bit is a whole cycle, so it cannot serve as a plant.
 

@@ -18,7 +18,11 @@ module tb_generator_sums;
 
   // Tie the line words and the user field as the range unit does, so that
   // only the block word input carries the sums.
+`ifdef NETLIST
+  phase_rotator dut (
+`else
   phase_rotator #(.CHANNELS(2), .USER_W(1)) dut (
+`endif
     .clk(clk), .rst(rst),
     .block_coef(block_coef), .coef_valid(1'b1), .coef_ready(), .coef_data('0),
     .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data), .in_tag(in_tag),
@@ -151,6 +155,7 @@ module tb_generator_sums;
   bit sat_due = 0;
 
   always @(posedge clk) begin
+`ifndef NETLIST
     if (!rst && dut.flow_valid[2]) begin
       tag_t t;
       logic [19:0] want;
@@ -171,6 +176,7 @@ module tb_generator_sums;
       end
       angle_count++;
     end
+`endif
 
     // rotated samples in order
     if (sat !== sat_due) begin
@@ -209,10 +215,12 @@ module tb_generator_sums;
     end
     repeat (40) @(posedge clk);
 
+`ifndef NETLIST
     if (angle_count != sample_re.size()) begin
       $display("  error: %0d angles seen for %0d samples", angle_count, sample_re.size());
       errors++;
     end
+`endif
     if (received != expect_re.size()) begin
       $display("  error: %0d samples out of %0d", received, expect_re.size());
       errors++;
