@@ -26,15 +26,11 @@ def signed(word):
     return word - (1 << WORD) if word >> (WORD - 1) else word
 
 
-def wrapped(value):
-    return signed(value)
-
-
 def saturated(value):
     return min(max(value, BOTTOM), TOP)
 
 
-def motion_sums(block, record, combine=wrapped):
+def motion_sums(block, record, combine=signed):
     """b0 + r0 and b1 + r1 modulo 2**40, b2 + r2 in 41 bits, which must fit in 40"""
     b0, b1, b2 = (signed(w) for w in block[:3])
     r0, r1, r2 = (signed(w) for w in record)
@@ -45,7 +41,7 @@ def motion_sums(block, record, combine=wrapped):
 
 
 def recurrence(words, pairs, p2=0):
-    """Angles of the specification's five 52-bit states, one update a pair"""
+    """s0 of the specification's five 52-bit states at every pair, p2 being the line word"""
     b0, b1, b2, b3, b4 = (signed(w) for w in words)
     state = [(b0 << 12) & PHASE_MASK, (b1 << 12) & PHASE_MASK, ((b2 + p2) << 8) & PHASE_MASK,
              (b3 << 4) & PHASE_MASK, b4 & PHASE_MASK]
