@@ -294,11 +294,12 @@ Lines       Content
 block 0     sweeps 0, 1, 2, 511 and 1,023 of a full-size block at the motion
             bounds, RVP words from ``coefgen``, records from
             ``coefgen.motion_records``, sums equal to ``chain.motion_words``
-block 1     block words near the top of the 40-bit range, random ``b3`` and
-            ``b4``; ``s0`` and ``s1`` wrapped upwards, ``s2`` at
-            ``2**39 - 1``, a line of plain block words, a random record
-block 2     block words near the bottom, ``s0`` and ``s1`` wrapped downwards,
-            ``s2`` at ``-2**39``, a line of plain block words
+block 1     ``b0`` to ``b2`` near the top of the 40-bit range and random
+            ``b3`` and ``b4``, with ``s0`` and ``s1`` wrapped upwards, ``s2``
+            at ``2**39 - 1``, a line of plain block words and a random record
+block 2     ``b0`` to ``b2`` near the bottom and random ``b3`` and ``b4``, with
+            ``s0`` and ``s1`` wrapped downwards, ``s2`` at ``-2**39`` and a
+            line of plain block words
 =========== ===============================================================
 
 Before the vectors are written, the script checks that the 52-bit phase of
@@ -309,9 +310,10 @@ cycle, so the wrap is shown exact in the test's own arithmetic as well.
 ``PLANT=sum_bit`` flips bit 20 of one expected ``b1 + r1``, and
 ``PLANT=saturate`` clamps the expected ``b0 + r0`` and ``b1 + r1`` to the
 40-bit range instead of wrapping them. Both fail both cases, and
-``PLANT=angle``, ``b4`` and ``p2`` fail ``generator_sums``. An expectation that forms ``b0 + r0`` or
-``b1 + r1`` in 41 bits without the wrap gives the same angles, because the
-dropped bit is a whole cycle, so it cannot serve as a plant.
+``PLANT=angle``, ``b4`` and ``p2`` fail ``generator_sums``. An expectation
+that forms ``b0 + r0`` or ``b1 + r1`` in 41 bits without the wrap gives the
+same angles, because the dropped bit is a whole cycle, so it cannot serve as
+a plant.
 
 Netlist against commit 1c285b7
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
