@@ -52,11 +52,14 @@ quality:
 netlist:
 	tests/netlist/run
 
-# two image blocks at full size in Verilator, about 3.5 hours
+# two image blocks at full size in Verilator, about 3.5 hours, with a
+# motion record every sweep and compensation on (MOTION=off sends the
+# records for blocks without compensation, MOTION= sends none)
 THREADS ?= 1
 BLOCKS ?= 2
+MOTION ?= on
 full:
-	THREADS=$(THREADS) tests/full/run --blocks $(BLOCKS)
+	THREADS=$(THREADS) tests/full/run --blocks $(BLOCKS) $(if $(MOTION),--motion $(MOTION))
 
 # line coverage of the RTL by every top-level scenario
 coverage:

@@ -63,6 +63,74 @@ process, in call order, because Verilator inlines a task at each call and
 the master's timed loops inlined at every access made the testbench take the
 C++ compiler many minutes.
 
+Motion records
+~~~~~~~~~~~~~~
+
+With ``+scenario=motion``, or ``+feed_records`` on any block scenario, the
+testbench also sends the navigation records. The vectors must then come from
+``python3 -m model.vectors --motion``. The RVP part of each image block is
+committed with ``COMMIT_RVP`` bit 16 as the vector block's ``motion.txt``
+gives it, and a feeder process sends the record of every sweep of every image
+block through the record window, one five-word frame a record, with the
+model's words and the block number and sweep in word 0. Its frames go through
+the same register port process as every other access, so they never overlap
+a table burst or a register read.
+
+The record of stream sweep ``k`` is sent at the trigger of sweep
+``k - 56`` (``+record_lead``), so at most 57 records are held and the queue
+never refuses one. When its frame has ended, the feeder compares the time
+with the record deadline of the interface, taken at its latest (the trigger,
+then ``2 * (WINDOW_OFFSET + N_R)`` ADC words, 9 capture clocks and 60 ns),
+and counts the record late if less than 10.24 µs (1,024 processing clocks)
+remain. From the first commit with bit 16 set, every frame is counted
+against the 1,024-word limit. Table lines are sent in bursts of
+``+table_burst`` words (64 by default, 1,024 in the motion runs, which at the
+reduced size is one whole table set in one frame). ``STATUS`` is polled every
+50 µs instead of every sweep while records are sent, because a poll every
+reduced sweep takes 40% of the port.
+
+At the reduced size a record frame (7.5 µs) outlasts a sweep (6.4 µs), so
+the feeder lives on its lead of 358 µs and loses about 1.4 µs a sweep to the
+records and the polls. The two whole table sets take 2.7 ms of the port, and
+they must be in before the records of the first compensated block are due,
+so the motion runs start their images at block 6 (``+first_image=6``). At
+full size a record takes 7.4% of the port, and the 56 sweeps of lead cover a
+1,024-word burst (13.1 sweeps) four times over.
+
+The feeder's tasks can be reused by other scenarios. Per-record changes are
+keyed by ``record_key(number, sweep)`` and must be set before the feeder
+reaches that sweep.
+
+==================================================== ===========================================================
+Name                                                 Use
+==================================================== ===========================================================
+``feed_blocks(first, vectors, first_sweep)``         feeds the blocks of ``run_blocks`` in order, started by it
+                                                     when ``feed_records`` is set
+``feed_block(number, vector, first_sweep)``          the records of one block number from one vector block,
+                                                     block sweep ``m`` timed on stream sweep ``first_sweep + m``
+``send_record(number, sweep, stream_sweep, vector)`` one record frame, counted and judged against its deadline
+``feed_block_off[number]``                           a block number that gets no records
+``rvp_motion[number]``                               the enable committed with the block's RVP part, set from
+                                                     the vectors by ``start_geometry``
+``record_skip[key]``                                 the record is not sent
+``record_replace[key]``                              five words sent in place of the model's record
+``record_xor[key]``                                  bits flipped in the five words (word ``w`` in bits
+                                                     ``32w + 31`` to ``32w``)
+``record_delay[key]``                                nanoseconds added to the send time, and the record is not
+                                                     judged late
+``record_copies[key]``                               how many times the record is sent (2 for a duplicate)
+``record_words[key]``                                how many words are sent (fewer than 5 cut the record)
+``record_lead``                                      sweeps ahead of its own that a record is sent
+``motion_plain``                                     cleared by a scenario that checks the motion counters
+                                                     itself
+==================================================== ===========================================================
+
+Every kind 8 word is taken as the void of its block, with the testbench cause
+16 (``VC_RECORD``) and its sweep in ``record_miss_sweep``, and every kind 9
+word is kept in ``record_refusals``. On the RTL, every sum entry that the
+motion unit writes is compared, as it is written, with the model's
+``sums.hex`` of the block and sweep that it names.
+
 The datagram receiver parses every frame that the RGMII receiver passes. It
 checks the Ethernet, IPv4 and UDP headers (destination, EtherType, header
 checksum, port), the magic and version, and that datagram numbers step by one.
@@ -182,6 +250,27 @@ Run                    Stimulus                          Expected
                        starts to leave, released after   while it is low, frames sent equal frames received
                        half its lines were sent          plus those lost in the PHY reset, the lost lines of
                                                          F form one gap, F+1 exact
+====================== ================================= =====================================================
+
+Motion compensation, both on seed 6 with images from block 6 (F = 6) and two
+image blocks:
+
+====================== ================================= =====================================================
+Run                    Stimulus                          Expected
+====================== ================================= =====================================================
+``mc_on``              antenna motion in both blocks     F and F+1 exact against the model's compensated
+                       (``--motion on``), both committed images, every sum entry equal to the model's in
+                       with compensation, a record every every sweep, 128 records used, the queue empty
+                       sweep, tables in 1,024-word       and every motion counter 0 at the end, no kind 8 or
+                       bursts                            9 word, ``EVENTS`` bit 11 clear, ``MOTION_QUEUE``
+                                                         bit 8 set, no frame over 1,024 words, every record
+                                                         committed 1,024 clocks before its deadline
+``mc_off``             the same blocks and records       F and F+1 exact against the model's images without
+                       (``--motion off``), committed     compensation (those of release 1.0), no sum entry
+                       without compensation              written, 128 records counted in ``MOTION_UNUSED``
+                                                         bits 31 to 16 and none used, every other motion
+                                                         counter 0, ``EVENTS`` bit 11 set, ``MOTION_QUEUE``
+                                                         bit 8 clear
 ====================== ================================= =====================================================
 
 Ports without blocks (the ADC model is stopped, so these run in seconds, except
@@ -318,7 +407,8 @@ Showing that the checks fail
 ----------------------------
 
 ``tests/top/run --plants`` adds runs with a planted fault, and each must make
-its check fail:
+its check fail. With scenario names, only the plants of those scenarios run
+(``tests/top/run mc_on --plants``), and at most ``--jobs`` runs at a time:
 
 =============== ============================================= =========================================
 Plant           Fault                                         Check that must fail
@@ -335,6 +425,10 @@ Plant           Fault                                         Check that must fa
                 power-up as after the reset                   reported by the reset event alone``
 ``anchor_word`` ``trigger_bits`` expecting sample 0 one word  ``sample 0 is the word after the word of
                 later                                         the trigger's rise``
+``record``      ``mc_on`` with bit 31 of ``r0`` flipped in    ``block 6 H image matches``
+                the record of sweep 32 of block 6
+``sum``         ``mc_on`` expecting each sum entry to hold    ``block 6 sums match the model``
+                the sums of the next sweep
 ``xcheck``      an uninitialized byte mixed into the          the two-seed comparison
                 signature
 =============== ============================================= =========================================

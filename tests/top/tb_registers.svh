@@ -39,9 +39,17 @@
   localparam logic [15:0] A_FLASH_LENGTH  = 16'h03A;
   localparam logic [15:0] A_FLASH_EXPECT  = 16'h03B;
   localparam logic [15:0] A_FLASH_CRC     = 16'h03C;
+  localparam logic [15:0] A_MOTION_QUEUE  = 16'h040;
+  localparam logic [15:0] A_MOTION_VOIDS  = 16'h041;
+  localparam logic [15:0] A_MOTION_REFUSED = 16'h042;
+  localparam logic [15:0] A_MOTION_STALE  = 16'h043;
+  localparam logic [15:0] A_MOTION_UNUSED = 16'h044;
+  localparam logic [15:0] A_MOTION_FRAMES = 16'h045;
+  localparam logic [15:0] A_MOTION_LAST   = 16'h046;
   localparam logic [15:0] A_PAGE          = 16'h200;
   localparam logic [15:0] A_RVP_WINDOW    = 16'h100;
   localparam logic [15:0] A_BLOCK_WINDOW  = 16'h120;
+  localparam logic [15:0] A_RECORD_WINDOW = 16'h140;
   localparam logic [15:0] A_LINE_WINDOW   = 16'h4000;
 
   localparam logic [31:0] ID_VALUE = 32'h5AF0_0001;
@@ -68,6 +76,13 @@
   localparam int S_RVP_FILL   = 8;
   localparam int S_TABLE_FILL = 9;
 
+  // motion compensation bits and limits
+  localparam int COMMIT_MOTION   = 16;     // COMMIT_RVP
+  localparam int MQ_LIMIT        = 8;      // MOTION_QUEUE
+  localparam int EB_RECORD_DROP  = 11;     // EVENTS
+  localparam int FRAME_LIMIT     = 1024;   // data words a frame while the limit is in force
+  localparam int RECORD_AHEAD_NS = 10240;  // 1,024 processing clocks before the deadline
+
   // event word kinds and void causes
   localparam int EV_VOIDED    = 1;
   localparam int EV_FAULT     = 2;
@@ -75,12 +90,17 @@
   localparam int EV_REFUSED   = 4;
   localparam int EV_RESET     = 5;
   localparam int EV_DONE      = 6;
+  localparam int EV_RECORD_MISSING = 8;
+  localparam int EV_RECORD_REFUSED = 9;
   localparam int VC_BANK_BUSY  = 2;
   localparam int VC_NO_RVP     = 3;
   localparam int VC_NO_TABLES  = 4;
   localparam int VC_SRAM       = 5;
   localparam int VC_STALLED    = 6;
   localparam int VC_CAPTURE    = 8;     // plus the fault cause
+  // Kind 8 words carry a sweep where the cause would be, so the testbench
+  // files their voids under a cause of its own, past the 4-bit range.
+  localparam int VC_RECORD     = 16;
 
   // datagrams
   localparam int          APP         = 42;     // Ethernet, IPv4 and UDP headers

@@ -326,6 +326,15 @@ module tb_top
   logic [9:0]   vec_log_offset [MAX_BLOCKS];
   logic [7:0]   vec_log_gain   [MAX_BLOCKS];
 
+  // motion records, with the compensation enable that the model assumed
+  typedef logic [COEF_W*3-1:0] record_words_t;
+
+  record_words_t vec_records [MAX_BLOCKS][N_A];
+  record_words_t vec_sums    [MAX_BLOCKS][N_A];
+  bit            vec_motion  [MAX_BLOCKS];
+  bit            vec_has_records [MAX_BLOCKS];
+  record_words_t record_buffer [N_A];
+
   logic [11:0]  adc_buffer   [BLOCK_WORDS];
   logic [7:0]   image_buffer [IMAGE_PIXELS];
   line_words_t  table_buffer_a [N_A];
@@ -384,6 +393,24 @@ module tb_top
     end
     $fclose(fd);
     if (count != 8) $fatal(1, "%s holds %0d registers, not 8", block_path(b, "registers.txt"), count);
+
+    // records and sums, written only with --motion
+    vec_motion[b] = 0;
+    vec_has_records[b] = file_exists(block_path(b, "records.hex"));
+    if (vec_has_records[b]) begin
+      int enable;
+      $readmemh(block_path(b, "records.hex"), record_buffer);
+      foreach (record_buffer[i]) vec_records[b][i] = record_buffer[i];
+      fd = $fopen(block_path(b, "motion.txt"), "r");
+      if (fd == 0 || $fscanf(fd, "%s %d", key, enable) != 2 || key != "enable")
+        $fatal(1, "cannot read %s", block_path(b, "motion.txt"));
+      $fclose(fd);
+      vec_motion[b] = enable != 0;
+      if (vec_motion[b]) begin
+        $readmemh(block_path(b, "sums.hex"), record_buffer);
+        foreach (record_buffer[i]) vec_sums[b][i] = record_buffer[i];
+      end
+    end
   endtask
 
   // ADC feed, one sweep ahead of the pins
@@ -447,12 +474,23 @@ module tb_top
   int          frames_done = 0;
   event        frame_queued, frame_done;
 
+  // frames sent once a compensated RVP part was committed
+  bit          limit_in_force = 0;
+  int          limited_frames = 0;
+  int          limited_largest = 0;
+  int          limited_over = 0;
+
   // Wait on an event rather than on the counters. A wait on an expression
   // becomes a trigger for each inlined call, evaluated at every time step.
   initial begin
     logic [31:0] rx[$];
     forever begin
       while (frames_queued <= frames_done) @(frame_queued);
+      if (limit_in_force) begin
+        limited_frames++;
+        if (frame_count[frames_done] > limited_largest) limited_largest = frame_count[frames_done];
+        if (frame_count[frames_done] > FRAME_LIMIT) limited_over++;
+      end
       spi.frame(frame_header[frames_done], 24, frame_dummy[frames_done], frame_tx[frames_done],
                 frame_count[frames_done], rx);
       frame_rx[frames_done] = rx;
@@ -534,6 +572,7 @@ module tb_top
   bit          held_valid [2][TABLE_LINES];
   int          table_fill = 0;
   int          rvp_fill = 0;
+  int          table_burst_lines = 16;
 
   function automatic logic [31:0] word_of(input logic [COEF_W*5-1:0] words, input int k, input int half);
     logic [COEF_W-1:0] w;
@@ -541,14 +580,23 @@ module tb_top
     return half == 0 ? w[31:0] : {24'd0, w[COEF_W-1:32]};
   endfunction
 
+  // compensation enable of each block number, committed with its RVP part
+  bit rvp_motion [int];
+
   task automatic load_rvp(input int number, input int b);
     logic [31:0] values[$];
+    logic [31:0] commit;
     for (int k = 0; k < 5; k++) begin
       values.push_back(word_of(vec_rvp[b], k, 0));
       values.push_back(word_of(vec_rvp[b], k, 1));
     end
     reg_write_burst(A_RVP_WINDOW, values);
-    reg_write(A_COMMIT_RVP, 32'(number));
+    commit = 32'(number);
+    if (rvp_motion.exists(number) && rvp_motion[number]) begin
+      commit[COMMIT_MOTION] = 1'b1;
+      limit_in_force = 1;
+    end
+    reg_write(A_COMMIT_RVP, commit);
     rvp_fill ^= 1;
   endtask
 
@@ -588,7 +636,7 @@ module tb_top
     for (int i = 0; i <= TABLE_LINES; i++) begin
       bit send;
       send = i < TABLE_LINES && (whole || !held_valid[table_fill][i] || held_table[table_fill][i] != vec_table[b][i]);
-      if (send && first >= 0 && i - first == 16) begin
+      if (send && first >= 0 && i - first == table_burst_lines) begin
         send_lines(b, first, i);
         lines += i - first;
         first = -1;
@@ -628,6 +676,8 @@ module tb_top
   int  reset_events = 0;
   int  other_events = 0;
   int  refused_cause [int];
+  int  record_miss_sweep [int];  // sweep of each kind 8 void
+  logic [31:0] record_refusals [$];
   int  line_datagrams = 0;
   logic [31:0] last_datagram_number = '1;
   int  sequence_errors = 0;
@@ -729,6 +779,17 @@ module tb_top
       EV_REFUSED: begin
         refused_cause[number] = int'(word[27:24]);
         note($sformatf("event: commit for block %0d refused, cause %0d", number, word[27:24]));
+      end
+      EV_RECORD_MISSING: begin
+        void_events[number] = void_events.exists(number) ? void_events[number] + 1 : 1;
+        void_cause[number]  = VC_RECORD;
+        record_miss_sweep[number] = int'(word[27:18]);
+        note($sformatf("event: block %0d voided at the record deadline of sweep %0d", number, word[27:18]));
+      end
+      EV_RECORD_REFUSED: begin
+        record_refusals.push_back(word);
+        note($sformatf("event: record refused, cause %0d, %s %0d", word[27:24],
+                       word[16] ? "block" : "frame address", word[15:0]));
       end
       default: begin
         other_events++;
@@ -866,6 +927,15 @@ module tb_top
     if (dut.range_valid && dut.range_ready && dut.range_tag.sol && dut.range_tag.line < 2)
       note($sformatf("trace: range line %0d starts %h %h", dut.range_tag.line, dut.range_h, dut.range_v));
     if (dut.event_valid && dut.event_ready) note($sformatf("trace: event %08x", dut.event_data));
+    if (dut.slot)
+      note($sformatf("trace: motion slot block %0d armed %b compensated %b", dut.slot_number, dut.slot_armed,
+                     dut.slot_compensated));
+    if (dut.u_motion.commit) note($sformatf("trace: record committed, %0d held", dut.u_motion.held_count));
+    if (dut.u_motion.drop_class != 0)
+      note($sformatf("trace: record of block %0d sweep %0d dropped, class %0d, held blocks %0d and %0d",
+                     dut.u_motion.head_block, dut.u_motion.head_sweep, dut.u_motion.drop_class,
+                     dut.u_motion.held[0].number, dut.u_motion.held[1].number));
+    if (dut.miss && dut.miss_ready) note($sformatf("trace: record miss, block %0d sweep %0d", dut.miss_number, dut.miss_sweep));
   end
   always @(dut.clock_ok or dut.aligned or dut.rst_proc or dut.rst_sram or dut.rst_eth)
     if (trace) note($sformatf("trace: clock_ok %b aligned %b resets proc %b sram %b eth %b",
@@ -913,6 +983,7 @@ module tb_top
   int  rvp_next = 0;
   int  table_next = 0;
   int  rvp_hold = -1;            // a block whose RVP part waits, to commit it late
+  real geometry_poll_ns = SWEEP_NS;
 
   task automatic geometry_loader();
     logic [31:0] value;
@@ -928,7 +999,7 @@ module tb_top
         load_tables(table_next, geometry_vector[table_next], 0);
         table_next++;
       end else begin
-        #(SWEEP_NS);
+        #(geometry_poll_ns);
       end
     end
   endtask
@@ -953,7 +1024,10 @@ module tb_top
   task automatic start_geometry(input int first, input int vectors[$]);
     geometry_first = first;
     geometry_last = first + vectors.size() - 1;
-    foreach (vectors[i]) geometry_vector[first + i] = vectors[i];
+    foreach (vectors[i]) begin
+      geometry_vector[first + i] = vectors[i];
+      rvp_motion[first + i] = vec_motion[vectors[i]];
+    end
     rvp_next = first;
     table_next = first;
     geometry_stop = 0;
@@ -1026,6 +1100,212 @@ module tb_top
     real deadline;
     deadline = limit_us * 1000.0;
     while ($realtime < deadline && !(lines_seen.exists(number) && lines_seen[number][0] >= count)) #100;
+  endtask
+
+
+  // motion records
+
+  // The feeder sends one record a sweep through the record window, each
+  // record_lead sweeps ahead on the trigger grid, so that at most
+  // record_lead + 1 records are held. Scenarios change single records by
+  // block number and sweep (record_key) before the feeder reaches them.
+  bit  feed_records = 0;
+  int  record_lead = 56;
+  bit  feed_block_off [int];                    // block numbers sent no records
+  bit  record_skip [int];                       // record not sent
+  logic [159:0] record_replace [int];           // five words sent in place of the model's
+  logic [159:0] record_xor [int];               // bits flipped in the five words
+  real record_delay [int];                      // ns added to the send time
+  int  record_copies [int];                     // times sent, 2 for a duplicate
+  int  record_words [int];                      // words sent, below 5 for a cut record
+  int  record_vector [int];                     // vector block of each fed block number
+  int  record_tag_number [4];                   // fed block number of each tag
+  int  records_sent [int];
+  int  records_late = 0;
+  int  records_timed = 0;
+  real record_margin_min = 1.0e12;
+  bit  feeding = 0;
+  bit  queue_sampled = 0;
+  logic [31:0] queue_mid_block;                 // MOTION_QUEUE halfway through the first fed block
+
+  function automatic int record_key(input int number, input int sweep);
+    return number * N_A + sweep;
+  endfunction
+
+  function automatic logic [159:0] record_frame(input int number, input int sweep, input record_words_t words);
+    return {8'd0, words[119:112], words[79:72], words[39:32], words[111:80], words[71:40], words[31:0],
+            6'd0, 10'(sweep), 16'(number)};
+  endfunction
+
+  // last sample pair of the sweep's window taken by the range unit, at its latest
+  function automatic real record_deadline(input int k);
+    return trigger_time(k) + WORD_NS * real'(2 * (int'(vec_window[0]) + N_R)) + 9.0 * 40.0 / 3.0 + 60.0;
+  endfunction
+
+  task automatic send_record(input int number, input int sweep, input int stream_sweep, input int vector);
+    logic [159:0] record;
+    logic [31:0]  values[$];
+    int           key, words;
+    real          margin;
+    key = record_key(number, sweep);
+    // A conditional operator that picks between an associative array
+    // element and a function call returns zeros in Verilator 5.046, so use if.
+    if (record_replace.exists(key)) record = record_replace[key];
+    else                            record = record_frame(number, sweep, vec_records[vector][sweep]);
+    if (record_xor.exists(key)) record ^= record_xor[key];
+    words = record_words.exists(key) ? record_words[key] : 5;
+    for (int w = 0; w < words; w++) values.push_back(record[32 * w +: 32]);
+    reg_write_burst(A_RECORD_WINDOW, values);
+    records_sent[number] = records_sent.exists(number) ? records_sent[number] + 1 : 1;
+
+    // judge the commit against the deadline of the interface
+    if (words == 5 && !record_delay.exists(key)) begin
+      margin = record_deadline(stream_sweep) - $realtime;
+      records_timed++;
+      if (margin < record_margin_min) record_margin_min = margin;
+      if (margin < real'(RECORD_AHEAD_NS)) begin
+        records_late++;
+        if (records_late <= 3)
+          note($sformatf("record of block %0d sweep %0d committed %0.0f ns before its deadline", number, sweep, margin));
+      end
+    end
+  endtask
+
+  task automatic feed_block(input int number, input int vector, input int first_sweep);
+    if (!vec_has_records[vector]) $fatal(1, "vector block %0d has no records, generate it with --motion", vector);
+    record_vector[number] = vector;
+    record_tag_number[number % 4] = number;
+    for (int m = 0; m < N_A; m++) begin
+      int  key;
+      real at;
+      key = record_key(number, m);
+      if (record_skip.exists(key)) continue;
+      at = trigger_time(first_sweep + m - record_lead) + (record_delay.exists(key) ? record_delay[key] : 0.0);
+      if (at > $realtime) #(at - $realtime);
+      repeat (record_copies.exists(key) ? record_copies[key] : 1) send_record(number, m, first_sweep + m, vector);
+
+      // sample the queue and the limit once, halfway through the first block
+      if (!queue_sampled && m == N_A / 2) begin
+        reg_read(A_MOTION_QUEUE, queue_mid_block);
+        queue_sampled = 1;
+        note($sformatf("MOTION_QUEUE %08x at sweep %0d of block %0d", queue_mid_block, m, number));
+      end
+    end
+    note($sformatf("records of block %0d sent", number));
+  endtask
+
+  task automatic feed_blocks(input int first, input int vectors[$], input int first_sweep);
+    feeding = 1;
+    foreach (vectors[i])
+      if (!feed_block_off.exists(first + i)) feed_block(first + i, vectors[i], first_sweep + i * N_A);
+    feeding = 0;
+  endtask
+
+`ifndef NETLIST
+  // Check every sum entry that the motion unit writes against the model's
+  // sums of the block and sweep that it names.
+  int sum_checked [int];
+  int sum_errors [int];
+  int sum_unexpected = 0;
+  bit sum_seen [int];
+  bit sum_wrong_record = 0;                     // plant: expect the sums of the next sweep
+  logic [2 + AZ_LOG2 + 3 * COEF_W:0] sum_last [2];
+
+  always @(posedge dut.clk_proc) if (!dut.rst_proc && feed_records) begin
+    for (int e = 0; e < 2; e++) begin
+      logic [2 + AZ_LOG2 + 3 * COEF_W:0] now;
+      now = {dut.sum_valid[e], dut.sum_block[e], dut.sum_line[e], dut.sum_words[e]};
+      if (now != sum_last[e] && dut.sum_valid[e]) judge_sum(int'(dut.sum_block[e]), int'(dut.sum_line[e]), dut.sum_words[e]);
+      sum_last[e] = now;
+    end
+  end
+
+  function automatic void judge_sum(input int tag, input int sweep, input record_words_t got);
+    int number, vector, line;
+    record_words_t want;
+    number = record_tag_number[tag];
+    if (!record_vector.exists(number) || !rvp_motion.exists(number) || !rvp_motion[number]) begin
+      sum_unexpected++;
+      note($sformatf("sum entry of tag %0d sweep %0d, which names no compensated block", tag, sweep));
+      return;
+    end
+    vector = record_vector[number];
+    line = sum_wrong_record ? (sweep + 1) % N_A : sweep;
+    want = vec_sums[vector][line];
+    if (!sum_checked.exists(number)) begin
+      sum_checked[number] = 0;
+      sum_errors[number] = 0;
+    end
+    sum_checked[number]++;
+    sum_seen[record_key(number, sweep)] = 1;
+    if (got !== want) begin
+      if (sum_errors[number] < 3)
+        note($sformatf("block %0d sweep %0d sums %030x, expected %030x", number, sweep, got, want));
+      sum_errors[number]++;
+    end
+  endfunction
+`endif
+
+  // Plain runs expect every record of a compensated block used and every
+  // record of a block without compensation dropped as such. Fault
+  // scenarios clear motion_plain and check their own counts.
+  bit motion_plain = 1;
+
+  task automatic motion_checks();
+    logic [31:0] regs[$], events;
+    int          used, not_compensated, compensated_blocks;
+    real         deadline;
+
+    deadline = $realtime + 1.0e6;
+    while (feeding && $realtime < deadline) #(SWEEP_NS);
+    check("records of every fed block sent", !feeding);
+    check("records committed 1,024 clocks before their deadlines", records_late == 0 && records_timed != 0,
+          $sformatf("%0d of %0d late, least margin %0.2f us", records_late, records_timed, record_margin_min / 1000.0));
+    check("frames within 1,024 words while the limit is in force", limited_over == 0,
+          $sformatf("%0d frames, the longest %0d words, %0d over", limited_frames, limited_largest, limited_over));
+
+    used = 0;
+    not_compensated = 0;
+    compensated_blocks = 0;
+    foreach (records_sent[n])
+      if (rvp_motion.exists(n) && rvp_motion[n]) begin
+        used += records_sent[n];
+        compensated_blocks++;
+      end else begin
+        not_compensated += records_sent[n];
+      end
+    check("frame limit in force exactly while compensation is committed",
+          queue_sampled && queue_mid_block[MQ_LIMIT] == (compensated_blocks != 0),
+          $sformatf("MOTION_QUEUE %08x", queue_mid_block));
+    if (!motion_plain) return;
+
+    reg_read_burst(A_MOTION_QUEUE, 7, regs);
+    reg_read(A_EVENTS, events);
+    note($sformatf("motion registers %08x %08x %08x %08x %08x %08x %08x, events %03x",
+                   regs[0], regs[1], regs[2], regs[3], regs[4], regs[5], regs[6], events[11:0]));
+    check("records used", int'(regs[0][31:16]) == used, $sformatf("%0d counted, %0d expected", regs[0][31:16], used));
+    check("record queue empty", regs[0][6:0] == 0, $sformatf("%0d held", regs[0][6:0]));
+    check("records of blocks without compensation counted", int'(regs[4][31:16]) == not_compensated,
+          $sformatf("%0d counted, %0d sent", regs[4][31:16], not_compensated));
+    check("no record void, refusal, stale record or long frame counted",
+          regs[1] == 0 && regs[2] == 0 && regs[3] == 0 && regs[4][15:0] == 0 && regs[5] == 0 && regs[6] == 0,
+          $sformatf("041h to 046h %08x %08x %08x %08x %08x %08x", regs[1], regs[2], regs[3], regs[4], regs[5], regs[6]));
+    check("no record event", record_miss_sweep.size() == 0 && record_refusals.size() == 0,
+          $sformatf("%0d kind 8, %0d kind 9", record_miss_sweep.size(), record_refusals.size()));
+    check("dropped-record flag", events[EB_RECORD_DROP] == (not_compensated != 0), $sformatf("events %03x", events[11:0]));
+`ifndef NETLIST
+    foreach (records_sent[n]) begin
+      int seen;
+      if (!(rvp_motion.exists(n) && rvp_motion[n])) continue;
+      seen = 0;
+      for (int m = 0; m < N_A; m++) seen += sum_seen.exists(record_key(n, m));
+      check($sformatf("block %0d sums match the model in every sweep", n),
+            seen == N_A && sum_errors.exists(n) && sum_errors[n] == 0,
+            $sformatf("%0d of %0d sweeps, %0d entries checked, %0d wrong", seen, N_A,
+                      sum_checked.exists(n) ? sum_checked[n] : 0, sum_errors.exists(n) ? sum_errors[n] : 0));
+    end
+    check("no sum formed for a block without compensation", sum_unexpected == 0, $sformatf("%0d entries", sum_unexpected));
+`endif
   endtask
 
   // end checks
@@ -1108,6 +1388,7 @@ module tb_top
     end
     check("void counter matches the void datagrams", int'(value[15:0]) == voids - voids_before_count,
           $sformatf("counter %0d, datagrams %0d", value[15:0], voids - voids_before_count));
+    if (feed_records) motion_checks();
   endtask
 
   // Frame errors from the start of a reset to the first good frame after it
@@ -1148,6 +1429,7 @@ module tb_top
     end
     if (plant == "void") expect_block[first] = -1;
     last_number = first + vectors.size() - 1;
+    if (feed_records) fork feed_blocks(first, vectors, first_sweep); join_none
   endtask
 
   task automatic scenario_basic();
@@ -1156,6 +1438,14 @@ module tb_top
     bring_up();
     start_blocks(list, k0);
     wait_image(FIRST_IMAGE + block_count - 1, timeout_us);
+  endtask
+
+  task automatic scenario_motion();
+    int k0, list[$];
+    for (int b = 0; b < block_count; b++) list.push_back(b);
+    bring_up();
+    start_blocks(list, k0);
+    wait_image(first_image + block_count - 1, timeout_us);
   endtask
 
   task automatic scenario_capture_fault();
@@ -2440,6 +2730,16 @@ module tb_top
     void'($value$plusargs("trigger=%s", trigger_kind));
     void'($value$plusargs("geometry=%s", geometry_case));
     probe_anchor = $test$plusargs("probe_anchor");
+    void'($value$plusargs("first_image=%d", first_image));
+    feed_records = scenario == "motion" || $test$plusargs("feed_records");
+    void'($value$plusargs("record_lead=%d", record_lead));
+    begin
+      int words;
+      if ($value$plusargs("table_burst=%d", words)) table_burst_lines = words / 4;
+    end
+    // Poll STATUS at most every 50 us beside the records, because a poll
+    // every reduced sweep takes 40% of the port.
+    if (feed_records && geometry_poll_ns < 50000.0) geometry_poll_ns = 50000.0;
     // A rise in the next word moves sample 0 and the samples behind it.
     if ($value$plusargs("rise_bit=%d", rise)) begin
       adc.rise_bit = rise;
@@ -2452,7 +2752,7 @@ module tb_top
     $display("scenario %s, vectors %s, seed %0d", scenario, vector_dir, seed);
 
     case (scenario)
-      "basic":                                   vectors_needed = block_count;
+      "basic", "motion":                         vectors_needed = block_count;
       "drift", "trigger", "parity", "phy_reset": vectors_needed = 2;
       "xcheck", "registers", "registers_fast", "mdio", "adc_port", "flash": vectors_needed = 0;
       "resets", "geometry", "clock_loss":        vectors_needed = 4;
@@ -2475,6 +2775,10 @@ module tb_top
     if (plant == "header") expected_port = DST_PORT + 1;
     if (plant == "id") expected_id = ID_VALUE ^ 32'h1;
     if (plant == "counter") voids_before_count = -1;
+    if (plant == "record") record_xor[record_key(first_image, N_A / 2)] = 160'(1) << 63;
+`ifndef NETLIST
+    if (plant == "sum") sum_wrong_record = 1;
+`endif
 `ifndef NETLIST
     if (plant == "lockstep") fork begin #60us; plant_lockstep(); end join_none
 `endif
@@ -2500,6 +2804,7 @@ module tb_top
       "trigger_outage": scenario_trigger_outage();
       "clock_loss":     scenario_clock_loss();
       "trigger_bits":   scenario_trigger_bits();
+      "motion":         scenario_motion();
       default:         $fatal(1, "unknown scenario %s", scenario);
     endcase
     if (probe_anchor)
