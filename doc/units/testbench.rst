@@ -97,6 +97,14 @@ so the motion runs start their images at block 6 (``+first_image=6``). At
 full size a record takes 7.4% of the port, and the 56 sweeps of lead cover a
 1,024-word burst (13.1 sweeps) four times over.
 
+The full-length bench uses the same feeder. ``tests/full/run --motion on``
+writes the vectors with the model's ``--motion on``, passes
+``+feed_records`` and ``+table_burst=1024``, and so commits compensation for
+every image block, and ``--motion off`` sends the same records for blocks
+without compensation. ``make full`` runs with ``MOTION=on``. At the reduced
+size that bench's block grid lies 335 µs earlier, which would put the first
+records under the second table set, so its images start at block 7.
+
 The feeder's tasks can be reused by other scenarios. Per-record changes are
 keyed by ``record_key(number, sweep)`` and must be set before the feeder
 reaches that sweep.
@@ -463,6 +471,11 @@ work, seeds as in the run script. The check counts are the testbench's own.
   trigger_bits_slip capture_fault_slip --jobs 3`` at commit 89db468, which
   holds the capture RTL of b933754. ``capture_fault_slip`` passed there too
   (25 passed, 0 failed, 936 s).
+* ``mc_on`` and ``mc_off``: ``tests/top/run --jobs 3 mc_on mc_off basic
+  registers`` at commit 5fff8b8, where ``basic`` passed 25 in 234 s and
+  ``registers`` 25 in 96 s. In both the least margin of a record before its
+  deadline was 220 µs, and in ``mc_on`` 145 frames were sent under the limit,
+  the longest of 1,024 words.
 * The rest: ``tests/top/run`` at commit d633b92. They were not run after
   the changes of c73171e to 90b01cb.
 
@@ -510,6 +523,8 @@ Scenario               Passed Failed Wall (s) Result
 ``reset_proc_reads``   26     0      733      pass
 ``drift_plus``         23     0      594      pass
 ``drift_minus``        23     0      598      pass
+``mc_on``              37     0      287      pass
+``mc_off``             35     0      259      pass
 ====================== ====== ====== ======== ===================================================================
 
 A listed miss is a scenario in ``tests/known_failures.txt``. Each such
@@ -537,3 +552,9 @@ not accessed in the first cycle after its reset, and the SRAM read capture
 domains have no reset scenario of their own yet. A committed table part
 arriving after ``cap_done`` (late tables, cause 4) is covered by the control
 unit's testbench only.
+
+Of the motion cases only the plain ones run at the top level. Records across
+a trigger fault, missing, late, stale, duplicate and cut records, a full
+queue, a frame over the limit and a processing reset with records queued are
+covered by the motion unit's testbench only. A 1,024-word frame under the
+limit is exercised (the table sets of ``mc_on``), a 1,025-word frame is not.
