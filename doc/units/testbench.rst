@@ -479,7 +479,16 @@ work, seeds as in the run script. The check counts are the testbench's own.
 * The rest: ``tests/top/run`` at commit d633b92. They were not run after
   the changes of c73171e to 90b01cb.
 
-``xcheck`` and ``--plants`` were not run. The plants ``trigger``, ``report``
+The plants ``record`` and ``sum`` were run with ``tests/top/run --reuse
+--jobs 2 mc_on --plants`` on the binary of commit 5fff8b8, and each failed its
+check. With ``record``, 901 bytes of the H image and 910 of the V image of
+block 6 differed, and the sum entry of sweep 32 with them. With ``sum``,
+every one of the 128 entries differed from the sums of the next sweep.
+``tests/full/run --config reduced --motion on`` (three compensated blocks
+from block 7) passed 47 checks and ``--motion off`` 44, at commit 0ec67da
+with the bench of 5fff8b8, with a least record margin of 31 µs.
+
+``xcheck`` and the other plants were not run. The plants ``trigger``, ``report``
 and ``counter`` were run alone, and each failed its check. The plant
 ``anchor_word`` was run alone on the binary of 89db468 and failed its check
 at all three block starts (25 passed, 3 failed).
