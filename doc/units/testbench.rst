@@ -63,6 +63,82 @@ process, in call order, because Verilator inlines a task at each call and
 the master's timed loops inlined at every access made the testbench take the
 C++ compiler many minutes.
 
+Motion records
+~~~~~~~~~~~~~~
+
+With ``+scenario=motion``, or ``+feed_records`` on any block scenario, the
+testbench also sends the navigation records. The vectors must then come from
+``python3 -m model.vectors --motion``. The RVP part of each image block is
+committed with ``COMMIT_RVP`` bit 16 as the vector block's ``motion.txt``
+gives it, and a feeder process sends the record of every sweep of every image
+block through the record window, one five-word frame a record, with the
+model's words and the block number and sweep in word 0. Its frames go through
+the same register port process as every other access, so they never overlap
+a table burst or a register read.
+
+The record of stream sweep ``k`` is sent at the trigger of sweep
+``k - 56`` (``+record_lead``), so at most 57 records are held and the queue
+never refuses one. When its frame has ended, the feeder compares the time
+with the record deadline of the interface, taken at its latest (the trigger,
+then ``2 * (WINDOW_OFFSET + N_R)`` ADC words, 9 capture clocks and 60 ns),
+and counts the record late if less than 10.24 µs (1,024 processing clocks)
+remain. From the first commit with bit 16 set, every frame is counted
+against the 1,024-word limit. Table lines are sent in bursts of
+``+table_burst`` words (64 by default, 1,024 in the motion runs, which at the
+reduced size is one whole table set in one frame). ``STATUS`` is polled every
+50 µs instead of every sweep while records are sent, because a poll every
+reduced sweep takes 40% of the port.
+
+At the reduced size a record frame (7.5 µs) outlasts a sweep (6.4 µs), so
+the feeder lives on its lead of 358 µs and loses about 1.4 µs a sweep to the
+records and the polls. The two whole table sets take 2.7 ms of the port, and
+they must be in before the records of the first compensated block are due,
+so the motion runs start their images at block 6 (``+first_image=6``). At
+full size a record takes 7.4% of the port, and the 56 sweeps of lead cover a
+1,024-word burst (13.1 sweeps) four times over.
+
+The full-length bench uses the same feeder. ``tests/full/run --motion on``
+writes the vectors with the model's ``--motion on``, passes
+``+feed_records`` and ``+table_burst=1024``, and so commits compensation for
+every image block, and ``--motion off`` sends the same records for blocks
+without compensation. ``make full`` runs with ``MOTION=on``. At the reduced
+size that bench's block grid lies 335 µs earlier, which would put the first
+records under the second table set, so its images start at block 7.
+
+The feeder's tasks can be reused by other scenarios. Per-record changes are
+keyed by ``record_key(number, sweep)`` and must be set before the feeder
+reaches that sweep.
+
+==================================================== ===========================================================
+Name                                                 Use
+==================================================== ===========================================================
+``feed_blocks(first, vectors, first_sweep)``         feeds the blocks of ``run_blocks`` in order, started by it
+                                                     when ``feed_records`` is set
+``feed_block(number, vector, first_sweep)``          the records of one block number from one vector block,
+                                                     block sweep ``m`` timed on stream sweep ``first_sweep + m``
+``send_record(number, sweep, stream_sweep, vector)`` one record frame, counted and judged against its deadline
+``feed_block_off[number]``                           a block number that gets no records
+``rvp_motion[number]``                               the enable committed with the block's RVP part, set from
+                                                     the vectors by ``start_geometry``
+``record_skip[key]``                                 the record is not sent
+``record_replace[key]``                              five words sent in place of the model's record
+``record_xor[key]``                                  bits flipped in the five words (word ``w`` in bits
+                                                     ``32w + 31`` to ``32w``)
+``record_delay[key]``                                nanoseconds added to the send time, and the record is not
+                                                     judged late
+``record_copies[key]``                               how many times the record is sent (2 for a duplicate)
+``record_words[key]``                                how many words are sent (fewer than 5 cut the record)
+``record_lead``                                      sweeps ahead of its own that a record is sent
+``motion_plain``                                     cleared by a scenario that checks the motion counters
+                                                     itself
+==================================================== ===========================================================
+
+Every kind 8 word is taken as the void of its block, with the testbench cause
+16 (``VC_RECORD``) and its sweep in ``record_miss_sweep``, and every kind 9
+word is kept in ``record_refusals``. On the RTL, every sum entry that the
+motion unit writes is compared, as it is written, with the model's
+``sums.hex`` of the block and sweep that it names.
+
 The datagram receiver parses every frame that the RGMII receiver passes. It
 checks the Ethernet, IPv4 and UDP headers (destination, EtherType, header
 checksum, port), the magic and version, and that datagram numbers step by one.
@@ -182,6 +258,27 @@ Run                    Stimulus                          Expected
                        starts to leave, released after   while it is low, frames sent equal frames received
                        half its lines were sent          plus those lost in the PHY reset, the lost lines of
                                                          F form one gap, F+1 exact
+====================== ================================= =====================================================
+
+Motion compensation, both on seed 6 with images from block 6 (F = 6) and two
+image blocks:
+
+====================== ================================= =====================================================
+Run                    Stimulus                          Expected
+====================== ================================= =====================================================
+``mc_on``              antenna motion in both blocks     F and F+1 exact against the model's compensated
+                       (``--motion on``), both committed images, every sum entry equal to the model's in
+                       with compensation, a record every every sweep, 128 records used, the queue empty
+                       sweep, tables in 1,024-word       and every motion counter 0 at the end, no kind 8 or
+                       bursts                            9 word, ``EVENTS`` bit 11 clear, ``MOTION_QUEUE``
+                                                         bit 8 set, no frame over 1,024 words, every record
+                                                         committed 1,024 clocks before its deadline
+``mc_off``             the same blocks and records       F and F+1 exact against the model's images without
+                       (``--motion off``), committed     compensation (those of release 1.0), no sum entry
+                       without compensation              written, 128 records counted in ``MOTION_UNUSED``
+                                                         bits 31 to 16 and none used, every other motion
+                                                         counter 0, ``EVENTS`` bit 11 set, ``MOTION_QUEUE``
+                                                         bit 8 clear
 ====================== ================================= =====================================================
 
 Ports without blocks (the ADC model is stopped, so these run in seconds, except
@@ -318,7 +415,8 @@ Showing that the checks fail
 ----------------------------
 
 ``tests/top/run --plants`` adds runs with a planted fault, and each must make
-its check fail:
+its check fail. With scenario names, only the plants of those scenarios run
+(``tests/top/run mc_on --plants``), and at most ``--jobs`` runs at a time:
 
 =============== ============================================= =========================================
 Plant           Fault                                         Check that must fail
@@ -335,6 +433,10 @@ Plant           Fault                                         Check that must fa
                 power-up as after the reset                   reported by the reset event alone``
 ``anchor_word`` ``trigger_bits`` expecting sample 0 one word  ``sample 0 is the word after the word of
                 later                                         the trigger's rise``
+``record``      ``mc_on`` with bit 31 of ``r0`` flipped in    ``block 6 H image matches``
+                the record of sweep 32 of block 6
+``sum``         ``mc_on`` expecting each sum entry to hold    ``block 6 sums match the model``
+                the sums of the next sweep
 ``xcheck``      an uninitialized byte mixed into the          the two-seed comparison
                 signature
 =============== ============================================= =========================================
@@ -369,10 +471,24 @@ work, seeds as in the run script. The check counts are the testbench's own.
   trigger_bits_slip capture_fault_slip --jobs 3`` at commit 89db468, which
   holds the capture RTL of b933754. ``capture_fault_slip`` passed there too
   (25 passed, 0 failed, 936 s).
+* ``mc_on`` and ``mc_off``: ``tests/top/run --jobs 3 mc_on mc_off basic
+  registers`` at commit 5fff8b8, where ``basic`` passed 25 in 234 s and
+  ``registers`` 25 in 96 s. In both the least margin of a record before its
+  deadline was 220 µs, and in ``mc_on`` 145 frames were sent under the limit,
+  the longest of 1,024 words.
 * The rest: ``tests/top/run`` at commit d633b92. They were not run after
   the changes of c73171e to 90b01cb.
 
-``xcheck`` and ``--plants`` were not run. The plants ``trigger``, ``report``
+The plants ``record`` and ``sum`` were run with ``tests/top/run --reuse
+--jobs 2 mc_on --plants`` on the binary of commit 5fff8b8, and each failed its
+check. With ``record``, 901 bytes of the H image and 910 of the V image of
+block 6 differed, and the sum entry of sweep 32 with them. With ``sum``,
+every one of the 128 entries differed from the sums of the next sweep.
+``tests/full/run --config reduced --motion on`` (three compensated blocks
+from block 7) passed 47 checks and ``--motion off`` 44, at commit 0ec67da
+with the bench of 5fff8b8, with a least record margin of 31 µs.
+
+``xcheck`` and the other plants were not run. The plants ``trigger``, ``report``
 and ``counter`` were run alone, and each failed its check. The plant
 ``anchor_word`` was run alone on the binary of 89db468 and failed its check
 at all three block starts (25 passed, 3 failed).
@@ -416,6 +532,8 @@ Scenario               Passed Failed Wall (s) Result
 ``reset_proc_reads``   26     0      733      pass
 ``drift_plus``         23     0      594      pass
 ``drift_minus``        23     0      598      pass
+``mc_on``              37     0      287      pass
+``mc_off``             35     0      259      pass
 ====================== ====== ====== ======== ===================================================================
 
 A listed miss is a scenario in ``tests/known_failures.txt``. Each such
@@ -443,3 +561,9 @@ not accessed in the first cycle after its reset, and the SRAM read capture
 domains have no reset scenario of their own yet. A committed table part
 arriving after ``cap_done`` (late tables, cause 4) is covered by the control
 unit's testbench only.
+
+Of the motion cases only the plain ones run at the top level. Records across
+a trigger fault, missing, late, stale, duplicate and cut records, a full
+queue, a frame over the limit and a processing reset with records queued are
+covered by the motion unit's testbench only. A 1,024-word frame under the
+limit is exercised (the table sets of ``mc_on``), a 1,025-word frame is not.
