@@ -567,7 +567,9 @@ module ctrl
   // with MOTION_QUEUE bit 8 from the RVP buffers added here. Send the select
   // from a flop, because the unit sits in its own block away from the port.
   // The read still ends in time, because the SPI slave takes the word three
-  // cycles after the address and the other groups need only two.
+  // cycles after the address and the other groups need only two. Outside
+  // 040h to 047h the select is 7, which reads 0, so the unit's word is ORed
+  // into every path instead of taking a leg of its own.
   logic motion_limit_q;
 
   logic [3:0][31:0] group_q;
@@ -580,12 +582,11 @@ module ctrl
       reg_rdata      <= '0;
     end else begin
       group_q        <= group_value;
-      motion_select  <= reg_addr[2:0];
-      motion_limit_q <= motion_limit && reg_addr[2:0] == 3'd0;
-      if (reg_addr[15:6] == 10'h008)      reg_rdata <= page_rdata;
-      else if (reg_addr[15:6] == 10'h000) reg_rdata <= group_q[reg_addr[5:4]];
-      else if (reg_addr[15:3] == 13'h008) reg_rdata <= motion_read | {23'd0, motion_limit_q, 8'd0};
-      else                                reg_rdata <= '0;
+      motion_select  <= reg_addr[15:3] == 13'h008 ? reg_addr[2:0] : 3'd7;
+      motion_limit_q <= motion_limit && reg_addr == 16'h040;
+      if (reg_addr[15:6] == 10'h008)      reg_rdata <= page_rdata | motion_read;
+      else if (reg_addr[15:6] == 10'h000) reg_rdata <= group_q[reg_addr[5:4]] | motion_read;
+      else                                reg_rdata <= motion_read | {23'd0, motion_limit_q, 8'd0};
     end
 
   // status LEDs

@@ -146,8 +146,11 @@ module ctrl_spi_slave (
                 wr_en   <= 1'b1;
                 wr_data <= next_in;
               end
+              // Zero only bits 31 and 30 of the word after the 1,024th.
+              // The cut comes on the next rising edge and holds MISO low
+              // before bit 29 can reach it.
               if (is_read) begin
-                shift_out <= zero_next ? 32'd0 : read_word;
+                shift_out <= {read_word[31:30] & ~{2{zero_next}}, read_word[29:0]};
                 advance   <= 1'b1;
               end
             end

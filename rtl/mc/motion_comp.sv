@@ -129,7 +129,7 @@ module motion_comp
     logic               compensated;   // armed with compensation
     logic               voided;        // at its arm point or later
     logic [15:0]        number;
-    logic [AZ_LOG2:0]   next_sweep;
+    logic [AZ_LOG2:0]   last_sweep;    // decided last, -1 before the first
   } block_t;
 
   block_t [1:0] held;
@@ -153,8 +153,8 @@ module motion_comp
     if (|head_hit) begin
       if (head_held.voided)                                                  head_class = DROP_VOIDED;
       else if (!head_held.compensated)                                       head_class = DROP_OFF;
-      else if ((AZ_LOG2 + 1)'(head_sweep) + 1'b1 == head_held.next_sweep)    head_class = DROP_DUPLICATE;
-      else if ((AZ_LOG2 + 1)'(head_sweep) < head_held.next_sweep)            head_class = DROP_STALE;
+      else if ((AZ_LOG2 + 1)'(head_sweep) == head_held.last_sweep)           head_class = DROP_DUPLICATE;
+      else if ($signed({1'b0, head_sweep}) < $signed(head_held.last_sweep))   head_class = DROP_STALE;
     end
     // a block older than both held blocks
     else if (held[1].valid && ahead[15]) head_class = DROP_STALE;
@@ -360,13 +360,13 @@ module motion_comp
     for (int i = 0; i < 2; i++) begin
       if (void_valid && held[i].valid && held[i].number == void_number) held_next[i].voided = 1'b1;
       if (deadline_hit[i] && (miss_now || used_now))
-        held_next[i].next_sweep = (AZ_LOG2 + 1)'(deadline_sweep) + 1'b1;
+        held_next[i].last_sweep = (AZ_LOG2 + 1)'(deadline_sweep);
       if (deadline_hit[i] && miss_now) held_next[i].voided = 1'b1;
     end
     if (slot) begin
       held_next[0] = held_next[1];
       held_next[1] = '{valid: 1'b1, compensated: slot_armed && slot_compensated, voided: !slot_armed,
-                       number: slot_number, next_sweep: '0};
+                       number: slot_number, last_sweep: '1};
     end
   end
 
@@ -446,9 +446,16 @@ module motion_comp
   localparam int C_VOIDS_MISSING = 0, C_VOIDS_RANGE = 1, C_REFUSED_FULL = 2, C_REFUSED_CUT = 3,
                  C_STALE = 4, C_DUPLICATE = 5, C_UNUSED_VOIDED = 6, C_UNUSED_OFF = 7, C_FRAMES = 8;
 
+  // The head engine counts at most once in six clocks, so its counters
+  // (the range voids, the four drop classes and the records used) share
+  // one incrementer, and a count that meets a clear still has it to itself
+  // on the next clock.
+  localparam logic [COUNTERS-1:0] SHARED = 9'b0_1111_0010;
+
   logic [COUNTERS-1:0][15:0] counter;
   logic [COUNTERS-1:0]       counter_hit, counter_late, counter_reset;
-  logic [15:0]               used_count;
+  logic [15:0]               used_count, shared_in;
+  logic [16:0]               shared_next;
   logic [31:0]               last_void;
   logic                      miss_taken;
 
@@ -472,11 +479,25 @@ module motion_comp
     if (rst) counter_late <= '0;
     else     counter_late <= counter_hit & counter_reset;
 
+  // pick the counter that the head engine counts, or the records used
+  always_comb begin
+    shared_in = used ? used_count : '0;
+    for (int k = 0; k < COUNTERS; k++)
+      if (SHARED[k] && (counter_hit[k] || counter_late[k])) shared_in |= counter[k];
+  end
+
+  assign shared_next = {1'b0, shared_in} + 17'd1;
+
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic [16:0] next;
     logic        step;
 
-    assign next = {1'b0, counter[k]} + 17'd1;
+    if (SHARED[k]) begin : g_shared
+      assign next = shared_next;
+    end else begin : g_own
+      assign next = {1'b0, counter[k]} + 17'd1;
+    end
+
     assign step = (counter_hit[k] || counter_late[k]) && !next[16];
 
     always_ff @(posedge clk)
@@ -490,14 +511,18 @@ module motion_comp
       last_void  <= '0;
       dropped    <= 1'b0;
     end else begin
-      if (used) used_count <= used_count + 16'd1;
+      if (used) used_count <= shared_next[15:0];
       if (miss_taken) last_void <= {miss_range, 5'd0, 10'(miss_sweep), miss_number};
       dropped <= drop_class != DROP_NONE;
     end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst) assert (!(|(counter_hit & counter_late))) else $error("motion_comp: a counter hit on two clocks in a row");
+    if (!rst) begin
+      assert (!(|(counter_hit & counter_late))) else $error("motion_comp: a counter hit on two clocks in a row");
+      assert ($countones({used, counter_hit & SHARED, counter_late & SHARED}) <= 1)
+        else $error("motion_comp: two counts at the shared incrementer");
+    end
 `endif
 
   // Registers 040h to 046h
