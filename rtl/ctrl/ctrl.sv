@@ -577,7 +577,7 @@ module ctrl
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       group_q        <= '0;
-      motion_select  <= '0;
+      motion_select  <= 3'd7;
       motion_limit_q <= 1'b0;
       reg_rdata      <= '0;
     end else begin
