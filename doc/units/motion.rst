@@ -59,7 +59,10 @@ The sequencer pulses ``slot`` at every arm point that it decides, armed or
 voided, with the block number and ``COMMIT_RVP`` bit 16 of the RVP part that
 it bound. It pulses ``void_valid`` on every void that it makes afterwards.
 The unit keeps the last two arm points, each with its number, whether it was
-armed with compensation, whether it is voided, and its next sweep ``m``.
+armed with compensation, whether it is voided, and the sweep it decided
+last (``m - 1``, held as -1 from the arm point to the first deadline). A
+head record at that sweep is a duplicate and one below it is stale, so
+neither compare needs an adder.
 
 The top level registers the range unit's input handshake and pulses
 ``sweep_end`` one clock after the range unit takes the pair with ``eol``.
@@ -111,6 +114,18 @@ Two refusals of one source come at least one SPI word apart, so the loss in
 the table needs the sequencer to send an event word on every clock of that
 word.
 
+Counters
+~~~~~~~~
+
+The head engine's six counters (``MOTION_QUEUE`` bits 31 to 16,
+``MOTION_VOIDS`` bits 31 to 16, ``MOTION_STALE`` and ``MOTION_UNUSED``)
+share one incrementer. The engine counts at most once in six clocks, so the
+count that follows a clear on the next clock never meets another, and every
+count shows on the same clock as with an incrementer of its own. The other
+four counters can count together (a frame cut inside a record counts a frame
+and a cut record at once, and the sequencer takes a miss at any time), so
+each keeps its own.
+
 Reset
 ~~~~~
 
@@ -133,101 +148,115 @@ passes the record words and the counter clears to the unit through flops,
 and takes ``EVENTS`` and ``IRQ_ENABLE`` to 12 bits. For a read of 040h to
 046h it sends the address bits 2 to 0 to the unit (``read_select``), which
 returns the register from one registered multiplexer (``read_value``) a
-clock later. The register file adds ``MOTION_QUEUE`` bit 8 from the
-sequencer's RVP buffers and registers the word once more, so the read takes
-the same two clocks as every other register. The SPI slave judges the frame limit at the fall of CS, counts the
-data words of read and write frames, and after the 1,024th word of a limited
-frame drives MISO low and ignores SCK until CS rises. It reports the cut with
-``frame_over`` and the address of the frame's first word.
+clock later. For every other address it sends 7, which reads 0, so the
+unit's word is ORed into each leg of the register file's read multiplexer
+instead of taking a leg of its own. The register file adds ``MOTION_QUEUE``
+bit 8 from the sequencer's RVP buffers and registers the word once more, so
+the read takes the same two clocks as every other register.
+
+The SPI slave judges the frame limit at the fall of CS, counts the data
+words of read and write frames, and after the 1,024th word of a limited
+frame drives MISO low and ignores SCK until CS rises. It reports the cut
+with ``frame_over`` and the address of the frame's first word. Of the word
+fetched after the 1,024th it zeroes only bits 31 and 30. Bit 31 goes out
+after the last edge of the 1,024th word and is sampled on the edge that cuts
+the frame, and bit 30 would follow for the two clocks before the cut takes
+MISO low, so no later bit reaches the pin.
 
 Resources
 ---------
 
+The added cells are measured on the whole design. You synthesize and pack
+it at full size with ``BUILD_DIR=<dir> tests/synth/run`` (``flow/synth.sh``,
+then ``nextpnr-ecp5 --pack-only``), once on the branch and once on an export
+of a commit without the upgrade, and take the difference of the packed
+counts. Commit 1c285b7 is the design without the upgrade that holds the
+read capture and SRAM work of the same time. The main branch has since
+deepened the capture FIFO and added a step to the SRAM training pattern
+match, which are not part of the upgrade, so the export is now commit
+1c285b7 with those two changes (``git archive 1c285b7``, then ``git diff
+7deb7c1 8faaddd -- rtl/capture rtl/sram`` applied). The difference against
+it is the upgrade alone.
+
+===================================== ============ ========== ============ ====== ==========
+Design                                TRELLIS_COMB TRELLIS_FF TRELLIS_RAMW DP16KD MULT18X18D
+===================================== ============ ========== ============ ====== ==========
+1c285b7                               57,173       58,353     599          177    110
+1c285b7 with the capture and SRAM     57,223       58,366     599          179    110
+changes of 8faaddd
+7deb7c1                               58,607       59,361     599          178    110
+8faaddd                               58,606       59,375     599          180    110
+8faaddd with the register port        58,551       59,380     599          180    110
+changes of 14980a3
+14980a3                               58,501       59,376     599          180    110
+6ae5a80                               58,501       59,378     599          180    110
+===================================== ============ ========== ============ ====== ==========
+
+=================================================== ============ ====== ==========
+Upgrade at commit 6ae5a80                           TRELLIS_COMB Limit  Margin
+=================================================== ============ ====== ==========
+against 1c285b7 with the capture and SRAM changes   1,278        1,326  48 under
+against 1c285b7 alone                               1,328        1,326  2 over
+=================================================== ============ ====== ==========
+
+The limit of a tenth of the phase generators (1,326 TRELLIS_COMB) is met by
+the upgrade alone. The second row also counts the 50 cells that the capture
+and SRAM changes add to the design without the upgrade. Against the export
+the upgrade adds 1,012 TRELLIS_FF, one DP16KD (180 of 208 with the deeper
+capture FIFO) and no multiplier.
+
+At commit 7deb7c1 the upgrade took 1,434 cells against commit 1c285b7, 108
+over the limit, and 1,383 against the export. Commit 14980a3 saves 105:
+
+* The SPI slave zeroes bits 31 and 30 of the word after the 1,024th
+  instead of all 32, and the register file ORs the unit's word into its read
+  multiplexer (see Register port changes). Together they save 55 cells in
+  the whole design, and the two changes below in the unit save the other
+  50.
+* The head engine's six counters share one incrementer (44 CCU2C fewer, 33
+  packed cells fewer in the unit alone).
+* The held blocks keep the sweep decided last instead of the next one, so
+  the duplicate and stale compares need no adder (12 CCU2C fewer, 21 cells
+  fewer in the unit alone).
+
+Commit 6ae5a80 only changes the reset value of the read select.
+
 The unit alone, out of context at full size (``SEED=n tests/unit/motion/ooc``
-at commit c0f8c1b, Yosys 0.69 ``synth_ecp5 -nowidelut``, ``flow/carry_ends.py``,
-nextpnr-ecp5 0.11.1 ``--out-of-context --placer static`` with the clock at
-133 MHz), packed to the same cells on every seed. Yosys counted 540 LUT4 and
-144 CCU2C. These figures predate the fixes and reductions below.
+at commit 6ae5a80, Yosys 0.69 ``synth_ecp5 -nowidelut``,
+``flow/carry_ends.py``, nextpnr-ecp5 0.11.1 ``--out-of-context --placer
+static`` with the clock at 133 MHz), packs to the same cells on every seed.
+Yosys counts 566 LUT4 and 128 CCU2C.
 
 ==== ============ ========== ====== ========== ==========
 Seed TRELLIS_COMB TRELLIS_FF DP16KD MULT18X18D Fmax (MHz)
 ==== ============ ========== ====== ========== ==========
-1    838          753        1      0          136.1
-2    838          753        1      0          139.3
-3    838          753        1      0          138.0
+1    836          857        1      0          134.8
+2    836          857        1      0          138.4
+3    836          857        1      0          138.4
 ==== ============ ========== ====== ========== ==========
 
-At commit 7deb7c1 the same run counts 503 LUT4 and 184 CCU2C and packs to
-885 TRELLIS_COMB and 857 TRELLIS_FF on every seed. The routed clock reached
-133.2, 133.2 and 132.8 MHz on seeds 1 to 3, so seed 3 misses the 133 MHz
-target of the out-of-context run by 0.2 MHz. Its critical path runs from the
-held blocks through the head classification into ``head_class_q``. The
-processing clock is 100 MHz. The unit now holds the read multiplexer of 040h to 046h
-(about 127 LUT4) that the register file held before, and the three carry
-chains take 40 CCU2C more than one adder while the block word multiplexer in
-front of the one adder is gone.
+Commit 7deb7c1 packed to 885 cells and reached 133.2, 133.2 and 132.8 MHz.
+The processing clock is 100 MHz. In the unit the largest parts are now the
+read multiplexer of 040h to 046h (about 140 cells, measured by removing it),
+the three 40-bit carry chains (120), the four counters with incrementers of
+their own and the shared incrementer with its multiplexer. Outside the unit,
+the range unit's word select picks among two RVP buffers and a sum entry for
+each bit of ``b0`` to ``b2``, where the RVP select took one LUT4 a bit.
 
-The whole design is measured by synthesizing and packing it at full size
-with ``BUILD_DIR=<dir> tests/synth/run`` (``flow/synth.sh``, then
-``nextpnr-ecp5 --pack-only``), on the branch and on exports of the commits
-without the upgrade. Commit 41fbc9c is the commit before the upgrade. Commit
-1c285b7 is the later state of the design without the upgrade, which holds
-every other change of the branch (the read capture and SRAM work), so the
-difference against it is the upgrade alone.
+These savings were tried and not kept:
 
-=============== ============ ========== ============ ====== ==========
-Commit          TRELLIS_COMB TRELLIS_FF TRELLIS_RAMW DP16KD MULT18X18D
-=============== ============ ========== ============ ====== ==========
-41fbc9c         57,059       57,966     599          177    110
-1c285b7         57,173       58,353     599          177    110
-c0f8c1b         58,572       58,901     599          178    110
-fd52043         58,717       59,295     599          178    110
-c28cd3b         58,593       59,362     599          178    110
-709ea1f         58,581       59,358     599          178    110
-7deb7c1         58,607       59,361     599          178    110
-=============== ============ ========== ============ ====== ==========
-
-Commit c0f8c1b is the first RTL of the upgrade, on the older base. Commit
-fd52043 adds the two fixes of the unit tests, with the counters gated by the
-reset (about 30 more cells once the register file's multiplexer absorbs most
-of the gating). Commit c28cd3b replaces the gating by the registered read
-path and the one adder by three carry chains (124 fewer). Commit 709ea1f
-narrows the range unit's entry compare, which saves 126 LUT4 in a synthesis
-of the select alone but only 12 cells in the whole design, where Yosys had
-already mapped the old select better. Commit 7deb7c1 sends the read select
-from a flop in the register file, so that no path crosses from the register
-port to the unit without one. That adds 3 flops and, through a different
-mapping elsewhere, 26 cells.
-
-=================================== ============ ====== ==========
-Upgrade at commit 7deb7c1           TRELLIS_COMB Limit  Margin
-=================================== ============ ====== ==========
-against 1c285b7 (upgrade alone)     1,434        1,326  108 over
-against 41fbc9c (method of c0f8c1b) 1,548        1,326  222 over
-=================================== ============ ====== ==========
-
-The limit of a tenth of the phase generators (1,326 TRELLIS_COMB) is not
-met. Against commit 1c285b7 the upgrade also adds 1,008 TRELLIS_FF, one
-DP16KD (178 of 208) and no multiplier. What remains is mostly set by the specification's registers and
-ports:
-
-* The nine 16-bit fault counters and ``MOTION_QUEUE`` bits 31 to 16 take
-  about 300 cells with their share of the read multiplexer (measured by
-  removing the counters from the unit's synthesis: 871 down to 574). Each
-  counter needs its own incrementer because several can count in one
-  clock.
-* The read multiplexer of seven 32-bit registers takes about 127 LUT4
-  wherever it sits, because about 190 bits of counts meet in 32.
-* The range unit's word select picks among two RVP buffers and a sum entry
-  for each bit of ``b0`` to ``b2``, where the RVP select took one LUT4 a
-  bit.
-
-Further savings that were not made: counting in LUT RAM with one shared
-incrementer and the RAM's read port as the read multiplexer (an estimated
-150 cells, but it queues coincident counts and so changes when a count
-becomes visible), and zeroing only the two leading bits of the word after
-the 1,024th in the SPI slave instead of all 32 (about 30, in a path that no
-test exercises yet).
+* The head engine's counters in LUT RAM, one copy for the incrementer and
+  one for each half of the register read, with a flag that reads a cleared
+  counter as 0. The twelve DPR16X4 pack to 48 cells and 12 TRELLIS_RAMW, and
+  the unit alone came out only 18 cells smaller. One RAM for all nine
+  counters, with its read port as the read multiplexer, would queue counts
+  that arrive together and so change the clock on which a count shows.
+* The shared incrementer's multiplexer as part of the register read, with
+  ``read_value`` held for the clock in which a count takes it. The port
+  table gives ``read_value`` a clock after ``read_select``.
+* Block numbers of voids compared by their tags (about 40 cells in the unit
+  alone). That relies on the sequencer voiding no block four or more arm
+  points back, which the specification does not state.
 
 Unit tests
 ----------
@@ -307,7 +336,20 @@ four plants. At commit 7deb7c1 ``tests/unit/ctrl/run`` gave 30 passed,
 passed at commit d473e24, the last change of the range unit. The registers
 scenario reads 040h to 046h in one burst with one record held, and with the
 select delayed by one more flop it read the count at 041h and failed, so the
-read path has no clock to spare. Commit afc399d
+read path has no clock to spare.
+
+At commit 6ae5a80 ``tests/unit/motion/run`` gave 40 passed, ``tests/unit/ctrl/run``
+30 passed and ``tests/top/run registers basic`` 50 passed (25 and 25), all
+without a failure. The unit asserts in simulation that no two counts meet
+at the shared incrementer, and the assertion held in every case. The unit
+tests do not reach the clear-meets-count case on a shared counter, and no
+suite runs a limited frame past its 1,024th word. The SPI slave's change was compared by hand instead: a testbench (not
+kept) ran the slaves of commits 8faaddd and 14980a3 side by side through twelve
+read and write frames of 1,023 to 1,030 words, limited and not, and found MISO
+and every other output equal on all 2,055,524 clocks. With only bit 31 zeroed
+the same testbench found MISO different on 8 clocks.
+
+Commit afc399d
 (RTL of commit c0f8c1b) had given 35 passed and 5 failed, from two faults of
 the RTL that the later commits fix:
 
