@@ -339,8 +339,8 @@ select delayed by one more flop it read the count at 041h and failed, so the
 read path has no clock to spare.
 
 At commit 6ae5a80 ``tests/unit/motion/run`` gave 40 passed, ``tests/unit/ctrl/run``
-30 passed and ``tests/top/run registers basic`` 50 passed (25 and 25), all
-without a failure. The unit asserts in simulation that no two counts meet
+30 passed, ``tests/lint/run`` 2 passed and ``tests/top/run registers basic``
+50 passed (25 and 25), all without a failure. The unit asserts in simulation that no two counts meet
 at the shared incrementer, and the assertion held in every case. The unit
 tests do not reach the clear-meets-count case on a shared counter, and no
 suite runs a limited frame past its 1,024th word. The SPI slave's change was compared by hand instead: a testbench (not
