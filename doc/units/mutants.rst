@@ -70,6 +70,7 @@ Files                                        Check
 ``rtl/capture/``                             ``tests/unit/capture/run``
 ``rtl/detect/``, ``stream_fifo``             ``tests/unit/detect/run``
 ``rtl/phase/``                               ``tests/unit/phase/run``
+``rtl/mc/``                                  ``tests/unit/motion/run``
 ``rtl/ctrl/``                                ``tests/unit/ctrl/run``
 ``rtl/sram/``                                ``tests/unit/sram/run``
 ``rtl/fft/``                                 ``tests/unit/fft/run``

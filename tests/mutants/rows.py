@@ -23,6 +23,7 @@ CHECKS = [
     ("tests/unit/ctrl/run", 150, ["rtl/ctrl/*.sv"]),
     ("tests/unit/sram/run", 200, ["rtl/sram/*.sv"]),
     ("tests/unit/phase/run", 250, ["rtl/phase/*.sv"]),
+    ("tests/unit/motion/run", 300, ["rtl/mc/*.sv"]),
     ("tests/unit/fft/run", 300, ["rtl/fft/*.sv"]),
     ("tests/unit/engines/run", 350, ["rtl/range/*.sv", "rtl/doppler/*.sv", "rtl/azimuth/*.sv"]),
     ("tests/unit/eth/run", 360, ["rtl/eth/*.sv"]),
