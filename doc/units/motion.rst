@@ -182,12 +182,10 @@ it is the upgrade alone.
 Design                                TRELLIS_COMB TRELLIS_FF TRELLIS_RAMW DP16KD MULT18X18D
 ===================================== ============ ========== ============ ====== ==========
 1c285b7                               57,173       58,353     599          177    110
-1c285b7 with the capture and SRAM     57,223       58,366     599          179    110
-changes of 8faaddd
+1c285b7, capture and SRAM of 8faaddd  57,223       58,366     599          179    110
 7deb7c1                               58,607       59,361     599          178    110
 8faaddd                               58,606       59,375     599          180    110
-8faaddd with the register port        58,551       59,380     599          180    110
-changes of 14980a3
+8faaddd, register port of 14980a3     58,551       59,380     599          180    110
 14980a3                               58,501       59,376     599          180    110
 6ae5a80                               58,501       59,378     599          180    110
 ===================================== ============ ========== ============ ====== ==========
