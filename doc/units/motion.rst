@@ -186,7 +186,7 @@ Design                                TRELLIS_COMB TRELLIS_FF TRELLIS_RAMW DP16K
 7deb7c1                               58,607       59,361     599          178    110
 8faaddd                               58,606       59,375     599          180    110
 8faaddd, register port of 14980a3     58,551       59,380     599          180    110
-14980a3                               58,501       59,376     599          180    110
+14980a3                               58,501       59,378     599          180    110
 6ae5a80                               58,501       59,378     599          180    110
 ===================================== ============ ========== ============ ====== ==========
 
