@@ -347,6 +347,13 @@ read and write frames of 1,023 to 1,030 words, limited and not, and found MISO
 and every other output equal on all 2,055,524 clocks. With only bit 31 zeroed
 the same testbench found MISO different on 8 clocks.
 
+The planted-fault stage now checks ``rtl/mc`` with ``tests/unit/motion/run``.
+Rows M011 to M013 (seed 4133) stick the block word's sign of the ``s2`` fit
+test at 0, restart a frame only when CS falls and rises in one clock, and
+set a held refusal word in reset. ``tests/mutants/run --only M011 M012 M013
+--jobs 1`` at commit 62fca7b caught all three (14, 16 and 34 checks failed),
+and the unmutated copy passed.
+
 Commit afc399d
 (RTL of commit c0f8c1b) had given 35 passed and 5 failed, from two faults of
 the RTL that the later commits fix:
