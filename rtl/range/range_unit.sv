@@ -151,10 +151,24 @@ module range_unit
     .abort(abort[A_REORDER]), .abort_block(abort_block[A_REORDER])
   );
 
+  // Register the stream into the rotator and pick its block words from the
+  // registered tag, because the reorder buffer and the rotator are placed far
+  // apart. The slice shares the rotator's abort copy.
+  logic    rot_in_valid, rvp_in_ready;
+  cplx18_t rot_in_data;
+  tag_t    rot_in_tag;
+
+  stream_slice #(.WIDTH($bits(cplx18_t) + TAG_W), .BLOCK_LSB(TAG_W - 6)) rotator_slice (
+    .clk(clk), .rst(rst),
+    .in_valid(ctr_valid), .in_ready(ctr_ready), .in_data({ctr_data, ctr_tag}),
+    .out_valid(rot_in_valid), .out_ready(rvp_in_ready), .out_data({rot_in_data, rot_in_tag}),
+    .abort(abort[A_ROTATOR]), .abort_block(abort_block[A_ROTATOR])
+  );
+
   // residual video phase, block words picked by the line's block tag, b0 to b2
   // from the motion sum entry of the line where one matches
   block_coef_t rvp_words;
-  logic        rvp_in_ready, rot_valid, rot_ready, rot_sat;
+  logic        rot_valid, rot_ready, rot_sat;
   cplx18_t     rot_data;
   tag_t        rot_tag;
   logic        sum_entry, sum_hit;
@@ -165,10 +179,10 @@ module range_unit
   always_comb begin
     rvp_words = '0;
     for (int i = 0; i < 2; i++)
-      if (rvp_valid[i] && rvp_block[i] == ctr_tag.block) rvp_words = rvp_coef[i];
-    sum_entry = ctr_tag.line[0];
-    sum_hit   = sum_valid[sum_entry] && sum_block[sum_entry] == ctr_tag.block
-                && LINE_W'(sum_line[sum_entry]) == ctr_tag.line;
+      if (rvp_valid[i] && rvp_block[i] == rot_in_tag.block) rvp_words = rvp_coef[i];
+    sum_entry = rot_in_tag.line[0];
+    sum_hit   = sum_valid[sum_entry] && sum_block[sum_entry] == rot_in_tag.block
+                && LINE_W'(sum_line[sum_entry]) == rot_in_tag.line;
     if (sum_hit && sum_entry)  {rvp_words.b2, rvp_words.b1, rvp_words.b0} = sum_words[1];
     if (sum_hit && !sum_entry) {rvp_words.b2, rvp_words.b1, rvp_words.b0} = sum_words[0];
   end
@@ -176,14 +190,12 @@ module range_unit
   phase_rotator #(.CHANNELS(2), .USER_W(1)) rvp (
     .clk(clk), .rst(rst),
     .block_coef(rvp_words), .coef_valid(1'b1), .coef_ready(), .coef_data('0),
-    .in_valid(ctr_valid), .in_ready(rvp_in_ready), .in_data(ctr_data), .in_tag(ctr_tag),
+    .in_valid(rot_in_valid), .in_ready(rvp_in_ready), .in_data(rot_in_data), .in_tag(rot_in_tag),
     .in_user(1'b0),
     .out_valid(rot_valid), .out_ready(rot_ready), .out_data(rot_data), .out_tag(rot_tag),
     .out_user(),
     .abort(abort[A_ROTATOR]), .abort_block(abort_block[A_ROTATOR]), .sat(rot_sat)
   );
-
-  assign ctr_ready = rvp_in_ready;
 
   // inverse transform in centered order
   logic       inv_valid, inv_ready, inv_chan;

@@ -37,8 +37,8 @@ module tb_latency;
 
   always @(posedge clk) begin
     if (in_valid && in_ready && in_tag.eol) window_end[line_index(in_tag)] = cycle;
-    if (dut.ctr_valid && dut.ctr_ready && dut.ctr_tag.sol)
-      rotator_start[line_index(dut.ctr_tag)] = cycle;
+    if (dut.rot_in_valid && dut.rvp_in_ready && dut.rot_in_tag.sol)
+      rotator_start[line_index(dut.rot_in_tag)] = cycle;
   end
 
   initial begin
