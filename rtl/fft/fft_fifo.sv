@@ -33,8 +33,13 @@ module fft_fifo #(
   assign out_data  = data[head];
 
   // drop a killed head without a transfer
-  assign pop   = occupied && (!live[head] || out_ready);
-  assign write = push && level != (DEPTH_LOG2+1)'(DEPTH);
+  assign pop = occupied && (!live[head] || out_ready);
+
+  // Write on every push without a full test. Every user holds its pushes back
+  // by its own count of free entries, and the test put the level into the
+  // write enable, a loop that missed 100 MHz once the level and the push logic
+  // were placed apart.
+  assign write = push;
 
   always_ff @(posedge clk) begin
     if (write) begin
@@ -60,5 +65,11 @@ module fft_fifo #(
       if (write) live[tail] <= !(kill && push_block == kill_block);
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && push)
+      assert (level != (DEPTH_LOG2+1)'(DEPTH)) else $error("fft_fifo: push into a full buffer");
+`endif
 
 endmodule
