@@ -20,6 +20,10 @@ module tb_engine;
   logic [1:0]  abort_block;
   logic [15:0] sat_count;
   block_coef_t words [3];
+  line_coef_t [1:0]        sum_words;
+  logic [1:0][1:0]         sum_block;
+  logic [1:0][9:0]         sum_line;
+  logic [1:0]              sum_valid;
   logic [1:0]  coef_valid, coef_ready;
   line_coef_t  coef_data [2];
 
@@ -69,6 +73,28 @@ module tb_engine;
         endcase
       end
 
+    // motion sum entries of the range unit, b0 to b2 each
+    for (int e = 0; e < 2; e++) begin
+      string key;
+      logic [39:0] value;
+      int number;
+      for (int w = 0; w < 3; w++) begin
+        key = $sformatf("sum%0d_%0d=%%h", e, w);
+        if (!$value$plusargs(key, value)) value = '0;
+        case (w)
+          0: sum_words[e].p0 = value;
+          1: sum_words[e].p1 = value;
+          default: sum_words[e].p2 = value;
+        endcase
+      end
+      key = $sformatf("sum%0d_block=%%d", e);
+      if (!$value$plusargs(key, number)) number = 0;
+      sum_block[e] = 2'(number);
+      key = $sformatf("sum%0d_line=%%d", e);
+      sum_valid[e] = $value$plusargs(key, number);
+      sum_line[e]  = 10'(number);
+    end
+
     // per-line words of streams A and B
     for (int s = 0; s < 2; s++) begin
       coef_name = "";
@@ -91,7 +117,7 @@ module tb_engine;
     ) dut (
       .clk, .rst, .in_valid, .in_ready, .in_h, .in_v, .in_tag,
       .rvp_coef({words[1], words[0]}), .rvp_block({2'd2, 2'd1}), .rvp_valid(2'b11),
-      .sum_words('0), .sum_block('0), .sum_line('0), .sum_valid('0),
+      .sum_words, .sum_block, .sum_line, .sum_valid,
       .out_valid, .out_ready, .out_h, .out_v, .out_tag, .abort, .abort_block, .sat_count
     );
     assign coef_ready = '0;
