@@ -151,40 +151,69 @@ module range_unit
     .abort(abort[A_REORDER]), .abort_block(abort_block[A_REORDER])
   );
 
-  // Register the stream into the rotator and pick its block words from the
-  // registered tag, because the reorder buffer and the rotator are placed far
-  // apart. The slice shares the rotator's abort copy.
+  // residual video phase, block words picked by the line's block tag, b0 to b2
+  // from the motion sum entry of the line where one matches
+  typedef struct packed {
+    logic [1:0] sum;    // b0 to b2 from this sum entry
+    logic [1:0] low;    // b0 to b2 from this RVP buffer
+    logic [1:0] high;   // b3 and b4 from this RVP buffer
+  } pick_t;
+
+  pick_t pick;
+  logic  sum_entry, sum_hit;
+
+  // Compare only entry m mod 2, which is the only one the motion unit
+  // writes with sweep m.
+  always_comb begin
+    pick.high = '0;
+    for (int i = 0; i < 2; i++)
+      if (rvp_valid[i] && rvp_block[i] == ctr_tag.block) pick.high = 2'(1 << i);
+    sum_entry = ctr_tag.line[0];
+    sum_hit   = sum_valid[sum_entry] && sum_block[sum_entry] == ctr_tag.block
+                && LINE_W'(sum_line[sum_entry]) == ctr_tag.line;
+    pick.sum  = {sum_hit && sum_entry, sum_hit && !sum_entry};
+    pick.low  = sum_hit ? 2'b00 : pick.high;
+  end
+
+  // Register the stream into the rotator with the word choice made as each
+  // sample enters, because the reorder buffer and the rotator are placed far
+  // apart and the choice fans out to all 200 word bits. The choice holds while
+  // a sample waits, which is safe because a line's RVP buffer and sum entry
+  // stay unchanged from long before its first sample reaches the rotator until
+  // after the rotator takes it, unless its block is aborted. The slice shares
+  // the rotator's abort copy.
   logic    rot_in_valid, rvp_in_ready;
   cplx18_t rot_in_data;
   tag_t    rot_in_tag;
+  pick_t   rot_in_pick;
 
-  stream_slice #(.WIDTH($bits(cplx18_t) + TAG_W), .BLOCK_LSB(TAG_W - 6)) rotator_slice (
+  stream_slice #(
+    .WIDTH($bits(cplx18_t) + TAG_W + $bits(pick_t)), .BLOCK_LSB($bits(pick_t) + TAG_W - 6)
+  ) rotator_slice (
     .clk(clk), .rst(rst),
-    .in_valid(ctr_valid), .in_ready(ctr_ready), .in_data({ctr_data, ctr_tag}),
-    .out_valid(rot_in_valid), .out_ready(rvp_in_ready), .out_data({rot_in_data, rot_in_tag}),
+    .in_valid(ctr_valid), .in_ready(ctr_ready), .in_data({ctr_data, ctr_tag, pick}),
+    .out_valid(rot_in_valid), .out_ready(rvp_in_ready),
+    .out_data({rot_in_data, rot_in_tag, rot_in_pick}),
     .abort(abort[A_ROTATOR]), .abort_block(abort_block[A_ROTATOR])
   );
 
-  // residual video phase, block words picked by the line's block tag, b0 to b2
-  // from the motion sum entry of the line where one matches
-  block_coef_t rvp_words;
-  logic        rot_valid, rot_ready, rot_sat;
-  cplx18_t     rot_data;
-  tag_t        rot_tag;
-  logic        sum_entry, sum_hit;
+  // select the words
+  block_coef_t             rvp_words;
+  logic [2*COEF_W-1:0]     high_words;
+  logic [3*COEF_W-1:0]     low_words;
+  logic                    rot_valid, rot_ready, rot_sat;
+  cplx18_t                 rot_data;
+  tag_t                    rot_tag;
 
-  // Compare only entry m mod 2, which is the only one the motion unit
-  // writes with sweep m. Two separate enables map to fewer cells than one
-  // select of the entry.
   always_comb begin
-    rvp_words = '0;
-    for (int i = 0; i < 2; i++)
-      if (rvp_valid[i] && rvp_block[i] == rot_in_tag.block) rvp_words = rvp_coef[i];
-    sum_entry = rot_in_tag.line[0];
-    sum_hit   = sum_valid[sum_entry] && sum_block[sum_entry] == rot_in_tag.block
-                && LINE_W'(sum_line[sum_entry]) == rot_in_tag.line;
-    if (sum_hit && sum_entry)  {rvp_words.b2, rvp_words.b1, rvp_words.b0} = sum_words[1];
-    if (sum_hit && !sum_entry) {rvp_words.b2, rvp_words.b1, rvp_words.b0} = sum_words[0];
+    high_words = '0;
+    low_words  = '0;
+    for (int i = 0; i < 2; i++) begin
+      high_words |= {2*COEF_W{rot_in_pick.high[i]}} & {rvp_coef[i].b4, rvp_coef[i].b3};
+      low_words  |= {3*COEF_W{rot_in_pick.low[i]}} & {rvp_coef[i].b2, rvp_coef[i].b1, rvp_coef[i].b0}
+                  | {3*COEF_W{rot_in_pick.sum[i]}} & sum_words[i];
+    end
+    rvp_words = {high_words, low_words};
   end
 
   phase_rotator #(.CHANNELS(2), .USER_W(1)) rvp (
