@@ -32,6 +32,7 @@ module tb_engine;
   line_coef_t coefs [2][$];
   int in_stall, out_stall, coef_stall, seed, out_fd, n, index, outputs, idle, endless;
   int coef_index [2];
+  int sum_late;
 
   initial begin
     string name, out_name, coef_name;
@@ -94,6 +95,8 @@ module tb_engine;
       sum_valid[e] = $value$plusargs(key, number);
       sum_line[e]  = 10'(number);
     end
+    if (!$value$plusargs("sum_late=%d", sum_late)) sum_late = -1;
+    if (sum_late >= 0) sum_valid[0] = 1'b0;
 
     // per-line words of streams A and B
     for (int s = 0; s < 2; s++) begin
@@ -147,6 +150,15 @@ module tb_engine;
     );
     assign out_v         = '0;
     assign coef_ready[1] = 1'b0;
+  end
+
+  // Validate entry 0 only as the first sample of line sum_late enters the
+  // range unit's rotator slice, which the unit's word choice check must catch.
+  if (ENGINE == 0) begin : g_sum_late
+    always @(posedge clk)
+      if (sum_late >= 0 && g_range.dut.ctr_valid && g_range.dut.ctr_ready && g_range.dut.ctr_tag.sol
+          && int'(g_range.dut.ctr_tag.line) == sum_late)
+        sum_valid[0] <= 1'b1;
   end
 
   // coefficient streams, endless zeros when asked
