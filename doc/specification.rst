@@ -374,23 +374,26 @@ whose block tag and sweep equal the line's tag, and otherwise from the RVP
 buffer of the line's block, as it does today. ``b3`` and ``b4`` always come
 from the RVP buffer. The sum is needed when the rotator takes the sweep's
 first centered sample. The forward transform puts out the first sample of a
-frame ``N_R * 2 + 46`` steps after its first input at full size, and the
-reorder buffer reads a frame only once the whole frame is in and three clocks
-later. After the deadline the rotator therefore waits at least the range
-FFT's latency, the rest of the frame through the transform and the reorder
-buffer's three clocks: ``2 * N_R + 3`` processing clocks at any size, and
-4,145 (41.45 us) at full size, where 46 more steps pass before the first
-output. The unit takes 64. ``tests/unit/engines/latency`` sends two blocks of
-four lines at the sweep rate and back to back, and measures at least 4,163
-clocks at full size and 301 at the reduced size (commit 6a943aa, 62 passed,
-and with ``PLANT=1`` the bounds are raised by 100 and it fails).
+frame ``N_R * 2 + 46`` steps after its first input at full size, the reorder
+buffer reads a frame only once the whole frame is in and three clocks later,
+and a register slice between the reorder buffer and the rotator adds one
+clock. After the deadline the rotator therefore waits at least the range FFT's
+latency, the rest of the frame through the transform, the reorder buffer's
+three clocks and the slice's one: ``2 * N_R + 4`` processing clocks at any
+size, and 4,146 (41.46 us) at full size, where 46 more steps pass before the
+first output. The unit takes 64. ``tests/unit/engines/latency`` sends two
+blocks of four lines at the sweep rate and back to back, and measures at least
+4,164 clocks at full size and 302 at the reduced size at the rotator's input
+(commit bd33809, 62 passed, and with ``PLANT=1`` the bounds are raised by 100
+and it fails).
 
 Two sum entries are enough, because the range unit cannot take the last pair
 of sweep ``m`` until its rotator has taken the first sample of sweep
 ``m - 2``. The reorder buffer writes frame ``m - 1`` only into places that
-frame ``m - 2`` has been read from, and the transform stops within its
-16-entry output buffer, about 62 steps into frame ``m``, when it cannot
-write. The same probe checks this order at every window end.
+frame ``m - 2`` has been read from, the slice behind it holds at most two
+samples, and the transform stops within its 16-entry output buffer, about 62
+steps into frame ``m``, when it cannot write. The same probe checks this order
+at every window end.
 
 The architecture (section Motion compensation) places the deadline a sweep
 and the range FFT's latency after the trigger. That point falls after the

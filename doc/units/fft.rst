@@ -115,6 +115,16 @@ pads the partial input frame with dummies if it belongs to that block, and
 then drains the earlier frames like an ``eob``. Input resumes at the next
 ``sol`` of any block.
 
+The small output buffers (``fft_fifo``, in the transform, the reorder buffer
+and the store conversion) write on every push and do not test for a full
+buffer, because each user holds its pushes back by its own count of free
+entries. The full test had put the level into the write enable, a loop that
+limited seed 2 of the ninth full-design run to 95.0 MHz through an azimuth
+transform's output buffer (1.85 ns of logic, 8.67 ns of routing). In
+simulation an assertion stops on a push into a full buffer, and
+``tests/unit/fft/run`` shows it firing on one push too many
+(``tb_fifo_full``).
+
 Ports and parameters
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -214,7 +224,7 @@ Unit                   Chain
 ====================== ========================================================
 ``range_unit``         H/V pairs split into H then V, forward ``fft_sdf``
                        (``CHANNELS = 2``), ``stream_slice``,
-                       ``fft_reorder``, RVP rotation
+                       ``fft_reorder``, ``stream_slice``, RVP rotation
                        (``phase_rotator``, ``CHANNELS = 2``, line words zero),
                        inverse ``fft_sdf`` fed in centered order, store
                        conversion, H/V pairs out
@@ -229,18 +239,38 @@ Unit                   Chain
 The range unit converts each 16-bit sample to 18 bits by sign extension and
 picks the RVP block words from ``rvp_coef`` by matching the tag's block
 against a valid ``rvp_block`` entry at the rotator input. Unmatched blocks get
-zero words. The abort enters as ``ABORT_COPIES`` copies of ``abort`` and
-``abort_block``, one for each of its seven parts (pair split, forward
-transform, slice, reorder buffer, rotator, inverse transform and store), and
-fewer copies are shared round the parts. The top level drives seven copies
-from the sequencer, so that no one flop reaches across the unit. Its output is in the order of the specification's table (time
+zero words. Its output is in the order of the specification's table (time
 ``bitrev(q)`` at position ``q``), with ``sol`` taken from the H sample and
 ``eol`` from the V sample. The azimuth engine routes around the rotator while
-``compress`` is low and sets the inverse flag of each frame from
-``compress``. ``compress`` must change only while the engine is empty, which
-holds between passes. The control of every engine depends only on valid,
-ready, tags and aborts, never on sample values, so the H and V engines of a
-pass stay in lockstep.
+``compress`` is low and sets the inverse flag of each frame from ``compress``.
+``compress`` must change only while the engine is empty, which holds between
+passes. The control of every engine depends only on valid, ready, tags and
+aborts, never on sample values, so the H and V engines of a pass stay in
+lockstep.
+
+The rotator's input is the output of a register slice (``rotator_slice``)
+behind the reorder buffer. The choice of words (RVP buffer for ``b3`` and
+``b4``, RVP buffer or motion sum entry for ``b0`` to ``b2``) is made from the
+tag as a sample enters the slice and travels through the slice with it, so no
+path runs from the reorder buffer's read side to the rotator's block words in
+one clock, and six registered choice bits drive the word select. The rotator
+loads the words with every sample and keeps those of a line's first sample.
+The choice is made at least a clock before the rotator takes the sample, and
+longer while the rotator stalls. This is exact because a line's RVP buffer is
+bound from its block's arm point until the block's last line is stored, and
+its sum entry is written at most 64 clocks after the line's deadline, while
+the line's first sample enters the slice at least ``2 * N_R + 3`` clocks after
+it. The entry is not written again until the rotator has taken that sample
+(specification, section Motion compensation). Only a voided block's buffer or
+entry can change earlier, and its samples are then dropped.
+
+The abort enters the range unit as ``ABORT_COPIES`` copies of ``abort`` and
+``abort_block``, one for each of its seven parts (pair split, forward
+transform, slice, reorder buffer, rotator with its slice, inverse transform
+and store), and fewer copies are shared round the parts. The top level drives
+seven copies from the sequencer, so that no one flop reaches across the unit.
+Both slices drop the aborted block's samples on the abort clock, as the other
+parts do, so the rotator slice adds no abort latency.
 
 ``sat_count`` counts saturated samples and holds at 65,535. A sample counts
 once per stage at which it saturates (a butterfly output, a rotation, a
@@ -256,7 +286,8 @@ channels, 39 at 1,024 points and 29 at 128 points with one channel. At full
 rate the stage stagger and the buffers add ``LOG2N + 3`` clocks, so the first
 output appears 4,156 clocks after the first input at 2,048 points with two
 channels and 1,076 clocks at 1,024 points. The reorder buffer adds
-one frame plus three clocks.
+one frame plus three clocks, and in the range unit the slice in front of the
+rotator adds one clock more.
 
 Multipliers and the MULT18X18D model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,6 +559,9 @@ Configuration        Commit  LUT4  CCU2C FF     DP16KD MULT LUT-eq TRELLIS_COMB 
 ``range_unit``       69b2136 5,917 2,913 11,039 42     32   12,027 12,697       151.4, 136.0, not run
 ``range_unit``       e15047b 5,873 2,913 11,043 44     32   11,927 12,485       159.1, 159.2, not run
 ``range_unit``       3c0a7d7 5,881 2,910 11,044 44     32   11,929 12,485       130.7, 160.7, 149.1
+``range_unit``       8faaddd 6,138 2,910 11,044 44     32   12,186 12,742       128.2, 134.4, 140.0
+``range_unit``       6f58091 6,460 2,910 11,152 44     32   12,508 13,064       123.2, 151.7, 154.5
+``range_unit``       971264e 6,223 2,910 11,164 44     32   12,271 12,827       140.5, 157.6, 159.3
 ``fft_sdf`` 2,048    689faa1 2,229 1,097 3,620  17     16   4,521  5,195        145.2, 159.9, 159.8
 ``fft_sdf`` 2,048    065ff8b 2,229 1,097 3,657  17     16   4,521  5,195        159.0, 157.6, 156.8
 ``fft_sdf`` 2,048    65c12e4 2,233 1,097 4,064  17     16   4,525  4,743        150.6, 162.8, 164.5
@@ -654,6 +688,32 @@ the overflow hold logic of every butterfly mapped to about twice as many LUT4
 withdrawn at 8e848e7 and the FIFO level is unchanged. ``tests/unit/engines/run``
 (51 passed) and the top-level ``basic`` scenario (25 passed) pass at 3c0a7d7.
 
+The motion sum select (from f642740) put the choice of block words on the
+path from the reorder buffer's read side into the rotator. At 8faaddd seeds
+1 and 3 run from the reorder buffer's output FIFO read through the block and
+sweep compares and the word select into the rotator's block word register
+(1.65 ns of logic and 6.14 or 5.49 ns of routing), and seed 2 through the
+pair enable (1.76 ns, 5.68 ns)::
+
+   Info:   clk-to-q  0.40  0.40 Source reorder.out_fifo.pop_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+   Info:    routing  0.51  2.15 Net ctr_tag[0] (71,51) -> (71,51)
+   Info:    routing  2.07  5.77 Net sum_valid_LUT4_B_Z_LUT4_D_Z[3] (71,50) -> (54,61)
+   Info:      setup  0.00  7.80 Source rvp.a_block_coef_TRELLIS_FF_Q_60.DI
+
+At 6f58091 a register slice stands between the reorder buffer and the
+rotator, and the words are selected from its registered tag. Seed 1 fell to
+123.2 MHz, from the slice's tag through the compares and out to the 200 word
+bits of the rotator's block word register, with two hops of 2.2 and 2.3 ns
+(1.48 ns of logic, 6.64 ns of routing). At 971264e the choice is made as a
+sample enters the slice and travels with it, so the slice's six choice bits
+drive the word select alone. Every seed then meets 133 MHz. Seed 1 ends in
+the compares between the reorder buffer's read and the slice (1.65 ns of
+logic, 5.46 ns of routing), and seeds 2 and 3 in halving butterflies of the
+forward transform (about 2.5 ns of logic and 3.8 ns of routing). Against
+8faaddd the unit grows by 85 TRELLIS_COMB and 120 flip-flops. 971264e also
+holds the output buffer change of ``fft_fifo`` (no full test), and bd33809
+adds only a simulation check, so its netlist is the same.
+
 The transforms alone were placed again at 65c12e4 only. The 1,024-point
 transform rises from 141.2, 143.1 and 140.7 MHz at 065ff8b to 160.6, 162.5
 and 159.8 MHz. Its run-time halving no longer limits it, and every seed ends
@@ -692,7 +752,13 @@ model. The samples include every pair of corner values (±2\ :sup:`17`, ±1, 0,
 channels and 1,024 points with one, and the reorder buffer at 2,048 points.
 ``tests/unit/engines/run`` runs the three engines against the model at the
 reduced sizes (with stalls on data and coefficient streams and an abort) and
-at full size (with stalls). References are ``fft_r22``, ``reorder_centered``,
+at full size (with stalls). At the reduced size the range unit also runs with
+two motion sum entries that match two of six lines, while three other lines
+miss an entry by block or by sweep, and the model replaces ``b0`` to ``b2``
+of the matching lines. With ``PLANT=5`` each sum sits in the other entry and
+the data check fails. With ``PLANT=6`` an entry becomes valid only as its
+line enters the rotator slice, and the unit's word choice check stops the
+simulation. References are ``fft_r22``, ``reorder_centered``,
 ``phase_angles``, ``cordic_rotate``, ``store16`` and ``load18`` of
 ``model/fixedpoint.py``. Outputs and saturation counts must match exactly.
 After an abort, lines of other blocks must match exactly, and lines of the
