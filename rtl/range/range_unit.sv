@@ -159,24 +159,21 @@ module range_unit
     logic [1:0] high;   // b3 and b4 from this RVP buffer
   } pick_t;
 
+  pick_t pick;
+  logic  sum_entry, sum_hit;
+
   // Compare only entry m mod 2, which is the only one the motion unit
   // writes with sweep m.
-  function automatic pick_t choose(input tag_t tag);
-    pick_t choice;
-    logic  entry, hit;
-    choice.high = '0;
+  always_comb begin
+    pick.high = '0;
     for (int i = 0; i < 2; i++)
-      if (rvp_valid[i] && rvp_block[i] == tag.block) choice.high = 2'(1 << i);
-    entry       = tag.line[0];
-    hit         = sum_valid[entry] && sum_block[entry] == tag.block
-                  && LINE_W'(sum_line[entry]) == tag.line;
-    choice.sum  = {hit && entry, hit && !entry};
-    choice.low  = hit ? 2'b00 : choice.high;
-    return choice;
-  endfunction
-
-  pick_t pick;
-  assign pick = choose(ctr_tag);
+      if (rvp_valid[i] && rvp_block[i] == ctr_tag.block) pick.high = 2'(1 << i);
+    sum_entry = ctr_tag.line[0];
+    sum_hit   = sum_valid[sum_entry] && sum_block[sum_entry] == ctr_tag.block
+                && LINE_W'(sum_line[sum_entry]) == ctr_tag.line;
+    pick.sum  = {sum_hit && sum_entry, sum_hit && !sum_entry};
+    pick.low  = sum_hit ? 2'b00 : pick.high;
+  end
 
   // Register the stream into the rotator with the word choice made as each
   // sample enters, because the reorder buffer and the rotator are placed far
@@ -222,6 +219,20 @@ module range_unit
 `ifndef SYNTHESIS
   // Check that the choice carried through the slice is still the one the
   // line's tag gives when the rotator takes its first sample.
+  function automatic pick_t choose(input tag_t tag);
+    pick_t choice;
+    logic  entry, hit;
+    choice.high = '0;
+    for (int i = 0; i < 2; i++)
+      if (rvp_valid[i] && rvp_block[i] == tag.block) choice.high = 2'(1 << i);
+    entry       = tag.line[0];
+    hit         = sum_valid[entry] && sum_block[entry] == tag.block
+                  && LINE_W'(sum_line[entry]) == tag.line;
+    choice.sum  = {hit && entry, hit && !entry};
+    choice.low  = hit ? 2'b00 : choice.high;
+    return choice;
+  endfunction
+
   always_ff @(posedge clk)
     if (!rst && rot_in_valid && rvp_in_ready && rot_in_tag.sol
         && !(abort[A_ROTATOR] && abort_block[A_ROTATOR] == rot_in_tag.block))
