@@ -427,6 +427,8 @@ Unit               Commit  LUT4  CCU2C FF    DP16KD MULT TRELLIS_COMB Fmax (MHz)
 ``azimuth_engine`` 82fd7d4 3,470 1,643 5,765 9      16   7,412        146.2, 137.6, 122.3
 ``azimuth_engine`` cd51876 3,535 1,643 6,504 9      16   7,493        153.6, 150.8, 153.8
 ``azimuth_engine`` 65c12e4 3,433 1,643 6,393 9      16   7,379        154.1, 159.7, 152.3
+``azimuth_engine`` 8faaddd 3,392 1,640 6,398 11     16   7,162        157.5, 157.0, 154.3
+``azimuth_engine`` f246046 3,396 1,640 6,398 11     16   7,166        155.1, 135.3, 149.3
 ================== ======= ===== ===== ===== ====== ==== ============ =====================
 
 The Doppler chain meets 133 MHz on every seed, though seed 3 of 383b3a2 only
@@ -527,6 +529,15 @@ the Doppler chain.
 ``tests/unit/fft/run``, ``tests/unit/engines/run``, ``tests/unit/phase/run``
 and ``tests/lint/run`` pass at 65c12e4. The top-level scenarios and the
 full-design place and route were not run again with these changes.
+
+At f246046 the transform's output buffer writes without a full test (section
+Stream rules above). Out of context the azimuth engine did not gain from it,
+because the level loop showed only in the full design. Seeds 1 and 3 end in
+halving butterflies as before, and seed 2 fell from 157.0 to 135.3 MHz on
+a path outside the buffer, from the compression rotator's late credit flag
+``fired`` to its ``in_ready`` (2.20 ns of logic, 5.19 ns of routing, 2.71 ns
+of it in one hop), which 8faaddd showed on seed 1 at 157.5 MHz. The
+full-design run has not been repeated with the change.
 
 Range unit and transform timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,8 +722,14 @@ the compares between the reorder buffer's read and the slice (1.65 ns of
 logic, 5.46 ns of routing), and seeds 2 and 3 in halving butterflies of the
 forward transform (about 2.5 ns of logic and 3.8 ns of routing). Against
 8faaddd the unit grows by 85 TRELLIS_COMB and 120 flip-flops. 971264e also
-holds the output buffer change of ``fft_fifo`` (no full test), and bd33809
-adds only a simulation check, so its netlist is the same.
+holds the output buffer change of ``fft_fifo`` (no full test). a6687a5 adds
+only a simulation check, and its netlist equals that of 971264e apart from
+source positions. At a6687a5 ``tests/unit/engines/run`` passes with ``FULL=0`` (39
+passed, and 54 at full size on bd33809, whose logic is the same),
+``tests/unit/engines/latency`` passes (62 passed on bd33809), and
+``tests/top/run basic registers resets_proc`` gives 75 passed, 0 failed.
+``tests/unit/fft/run`` passes at 5f3ef8a (115 passed) and ``tests/lint/run``
+at a6687a5. The full-design place and route was not run with these changes.
 
 The transforms alone were placed again at 65c12e4 only. The 1,024-point
 transform rises from 141.2, 143.1 and 140.7 MHz at 065ff8b to 160.6, 162.5
