@@ -1,11 +1,13 @@
-# Floorplan, run by nextpnr before placement and again on the routed design
+# Floorplan and motion unit placement, run by nextpnr before packing, before
+# placement and again on the routed design
 
+import json
 import os
 import re
 
 # The grid is 126 columns by 95 rows, row 0 at the top edge. The reserved
-# block lies at the bottom center, between the H and V engines, and stays
-# free for the motion-compensation term of the phase generators.
+# block lies at the bottom center, between the H and V engines, and holds
+# the motion-compensation unit.
 RESERVED = (55, 83, 71, 94)
 if os.environ.get("FLOORPLAN_RESERVED"):
     RESERVED = tuple(int(v) for v in os.environ["FLOORPLAN_RESERVED"].split(","))
@@ -16,6 +18,18 @@ if os.environ.get("FLOORPLAN_RESERVED"):
 KEPT_FREE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 HELD = ("TRELLIS_COMB", "TRELLIS_FF")
 PLACEHOLDER = "$floorplan_reserved_"
+
+# the unit, its queue RAM and the RAM's site
+UNIT = "u_motion"
+UNIT_SOURCE = "rtl/mc/"
+QUEUE_SITE = os.environ.get("FLOORPLAN_QUEUE_SITE", "X62/Y82/EBR2")
+MODE = os.environ.get("FLOORPLAN_MODE", "reserve")
+PLAN = os.environ.get("FLOORPLAN_PLAN", "")
+
+TILE_PARAMS = ("SRMODE", "CLKMUX", "LSRMUX", "GSR")
+SLICE_PARAMS = ("CEMUX",)
+FF_PARAMS = ("SRMODE", "REGSET", "CLKMUX", "LSRMUX", "CEMUX", "GSR")
+SLICE_LETTERS = "ABCD"
 
 
 def items(sequence):
@@ -32,19 +46,445 @@ def reserved(x, y):
     return RESERVED[0] <= x <= RESERVED[2] and RESERVED[1] <= y <= RESERVED[3]
 
 
+def fail(message):
+    raise SystemExit(f"floorplan: {message}")
+
+
+def block_bels(ctx):
+    found = []
+    for bel in items(ctx.getBels()):
+        kind = ctx.getBelType(bel)
+        loc = ctx.getBelLocation(bel)
+        if kind in HELD and reserved(loc.x, loc.y):
+            found.append((loc.x, loc.y, loc.z, str(bel), kind))
+    return sorted(found)
+
+
+def net_of(cell, port):
+    if port in cell.ports and cell.ports[port].net is not None:
+        return cell.ports[port].net
+    return None
+
+
+def net_name(cell, port):
+    net = net_of(cell, port)
+    return net.name if net is not None else None
+
+
+def param(cell, name):
+    return str(cell.params[name]).strip() if name in cell.params else None
+
+
+def attr(cell, name):
+    return str(cell.attrs[name]) if name in cell.attrs else ""
+
+
+def tile_key(ff):
+    return (net_name(ff, "CLK"), net_name(ff, "LSR")) + tuple(param(ff, name) for name in TILE_PARAMS)
+
+
+def slice_key(ff):
+    return tile_key(ff) + (net_name(ff, "CE"),) + tuple(param(ff, name) for name in SLICE_PARAMS)
+
+
+# Unit membership on the packed netlist
+#
+# Flattening and LUT mapping name most cells after a net, often one of
+# another unit, so a name does not tell where a cell came from. A flip-flop
+# keeps the source line of its register, and an instantiated primitive its
+# hierarchical name, so those seed the unit. A LUT or a carry chain then
+# belongs to the unit when every cell that it feeds belongs to it. A cell
+# that the packer has joined to a unit cell (a LUT and the flip-flop that it
+# feeds directly) has to sit in the same slice, so it joins the unit too.
+def unit_members(ctx):
+    cells = {kv.first: kv.second for kv in items(ctx.cells)}
+    unit = set()
+    for name, cell in cells.items():
+        hierarchy = attr(cell, "hdlname").split(" ")[0]
+        source = attr(cell, "src")
+        if name.startswith(PLACEHOLDER):
+            continue
+        if hierarchy == UNIT:
+            unit.add(name)
+        elif cell.type == "TRELLIS_FF" and source.startswith(UNIT_SOURCE):
+            unit.add(name)
+        elif cell.type == "DP16KD" and name.startswith(UNIT + "."):
+            unit.add(name)
+
+    # carry chains move as one
+    chains = carry_chains(cells)
+    chain_of = {}
+    for index, chain in enumerate(chains):
+        for cell in chain:
+            chain_of[cell.name] = index
+
+    def group(name):
+        if name in chain_of:
+            return [cell.name for cell in chains[chain_of[name]]]
+        return [name]
+
+    def outputs(names):
+        loads = set()
+        for name in names:
+            for port in items(cells[name].ports):
+                net = port.second.net
+                if net is None or net.driver.cell is None or net.driver.cell.name != name:
+                    continue
+                for user in items(net.users):
+                    if not user.cell.name.startswith(PLACEHOLDER):
+                        loads.add(user.cell.name)
+        return loads - set(names)
+
+    def drivers(names):
+        found = set()
+        for name in names:
+            for port in items(cells[name].ports):
+                net = port.second.net
+                if net is None or net.driver.cell is None or net.driver.cell.name == name:
+                    continue
+                if net.driver.cell.type == "TRELLIS_COMB":
+                    found.add(net.driver.cell.name)
+        return found
+
+    # grow the unit backwards through the logic that only it uses
+    work = sorted(drivers(unit))
+    seen = set()
+    while work:
+        name = work.pop()
+        if name in unit or name in seen:
+            continue
+        members = group(name)
+        loads = outputs(members)
+        if loads and loads <= unit:
+            unit.update(members)
+            seen.difference_update(drivers(members))
+            work.extend(sorted(drivers(members) - unit))
+        else:
+            seen.add(name)
+
+    # whole chains, and the LUT and flip-flop pairs of the packer
+    joined = []
+    changed = True
+    while changed:
+        changed = False
+        for name in sorted(unit):
+            for other in group(name):
+                if other not in unit:
+                    unit.add(other)
+                    joined.append(other)
+                    changed = True
+        for name, cell in cells.items():
+            if cell.type != "TRELLIS_FF" or param(cell, "SD") != "1":
+                continue
+            driver = net_of(cell, "DI").driver.cell if net_of(cell, "DI") is not None else None
+            if driver is None:
+                continue
+            if (name in unit) != (driver.name in unit):
+                for other in [name] + group(driver.name):
+                    if other not in unit:
+                        unit.add(other)
+                        joined.append(other)
+                changed = True
+    return cells, unit, joined, chains
+
+
+def stable_names(chains):
+    """Names of the packer's own carry cells by their offset from a named cell of the chain"""
+    # The packer numbers the carry cells it adds in an order that the
+    # placeholders change, so a plan names them by their chain instead.
+    names = {}
+    for chain in chains:
+        anchor = next((index for index, cell in enumerate(chain) if not cell.name.startswith("$nextpnr_")), None)
+        for index, cell in enumerate(chain):
+            if cell.name.startswith("$nextpnr_") and anchor is not None:
+                names[cell.name] = f"{chain[anchor].name}@{index - anchor}"
+    return names
+
+
+def carry_chains(cells):
+    chains = []
+    for name, cell in sorted(cells.items()):
+        if cell.type != "TRELLIS_COMB" or param(cell, "MODE") != "CCU2":
+            continue
+        carry_in = net_of(cell, "FCI")
+        if carry_in is not None and carry_in.driver.cell is not None and carry_in.driver.cell.type == "TRELLIS_COMB":
+            continue
+        chain = [cell]
+        while True:
+            carry_out = net_of(chain[-1], "FCO")
+            following = [user.cell for user in items(carry_out.users) if user.port == "FCI"] if carry_out else []
+            if not following:
+                break
+            chain.append(following[0])
+        chains.append(chain)
+    return chains
+
+
+# Plan: the unit's slices in the tiles of the block nearest its RAM
+def plan(ctx):
+    cells, unit, joined, chains = unit_members(ctx)
+    kinds = {}
+    for name in unit:
+        kinds[cells[name].type] = kinds.get(cells[name].type, 0) + 1
+    print(f"floorplan: unit {UNIT} has " + ", ".join(f"{n} {kind}" for kind, n in sorted(kinds.items()))
+          + f", {len(joined)} cells joined by packing")
+    for kind in kinds:
+        if kind not in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"):
+            fail(f"unit cell type {kind} has no place in the block")
+    if kinds.get("DP16KD", 0) != 1:
+        fail(f"unit has {kinds.get('DP16KD', 0)} DP16KD, one expected")
+
+    # the flip-flop that each LUT feeds directly
+    paired = {}
+    for name in unit:
+        cell = cells[name]
+        if cell.type == "TRELLIS_FF" and param(cell, "SD") == "1":
+            paired[net_of(cell, "DI").driver.cell.name] = cell
+
+    fanout = {}
+
+    def users(net):
+        if net.name not in fanout:
+            fanout[net.name] = [user.cell.name for user in items(net.users)]
+        return fanout[net.name]
+
+    # order cells by their distance in nets from the queue RAM
+    queue = next(name for name in unit if cells[name].type == "DP16KD")
+    order = {queue: 0}
+    frontier = [queue]
+    while frontier:
+        following = []
+        for name in frontier:
+            for port in items(cells[name].ports):
+                net = port.second.net
+                if net is None or len(users(net)) > 64:
+                    continue
+                ends = list(users(net))
+                if net.driver.cell is not None:
+                    ends.append(net.driver.cell.name)
+                for other in sorted(ends):
+                    if other in unit and other not in order:
+                        order[other] = len(order)
+                        following.append(other)
+        frontier = following
+    for name in sorted(unit):
+        order.setdefault(name, len(order))
+
+    # slices of the carry chains, with the flip-flops they feed
+    chain_slices = []
+    in_chain = set()
+    for chain in chains:
+        if chain[0].name not in unit:
+            continue
+        if len(chain) % 2:
+            fail(f"carry chain at {chain[0].name} has an odd length")
+        slices = []
+        for index in range(0, len(chain), 2):
+            combs = [chain[index], chain[index + 1]]
+            ffs = [paired.get(comb.name) for comb in combs]
+            keys = {slice_key(ff) for ff in ffs if ff is not None}
+            if len(keys) > 1:
+                fail(f"carry chain at {chain[0].name} has flip-flops of two controls in one slice")
+            slices.append({"comb": [c.name for c in combs], "ff": [f.name if f else None for f in ffs],
+                           "key": keys.pop() if keys else None})
+            in_chain.update(c.name for c in combs)
+        tiles = {key[:len(key) - 1 - len(SLICE_PARAMS)] for key in (s["key"] for s in slices) if key}
+        if len(tiles) > 1:
+            fail(f"carry chain at {chain[0].name} has flip-flops of two resets")
+        chain_slices.append((min(order[c.name] for c in chain), slices, tiles.pop() if tiles else None))
+    chain_slices.sort(key=lambda chain: (-len(chain[1]), chain[0]))
+
+    # slices of the other flip-flops, two of one control each, each with the LUT that feeds it
+    groups = {}
+    for name in sorted(unit, key=lambda n: order[n]):
+        cell = cells[name]
+        if cell.type != "TRELLIS_FF":
+            continue
+        driver = net_of(cell, "DI").driver.cell.name if param(cell, "SD") == "1" else None
+        if driver in in_chain:
+            continue
+        groups.setdefault(slice_key(cell), []).append((driver, name))
+    ff_slices = []
+    for key, members in groups.items():
+        for index in range(0, len(members), 2):
+            pair = members[index:index + 2] + [(None, None)] * (2 - len(members[index:index + 2]))
+            ff_slices.append({"comb": [pair[0][0], pair[1][0]], "ff": [pair[0][1], pair[1][1]], "key": key,
+                              "order": order[members[index][1]]})
+    ff_slices.sort(key=lambda s: s["order"])
+    placed_combs = in_chain | {c for s in ff_slices for c in s["comb"] if c}
+    loose = sorted((n for n in unit if cells[n].type == "TRELLIS_COMB" and n not in placed_combs),
+                   key=lambda n: order[n])
+
+    # logic tiles of the block, those in the rows next to the RAM first
+    queue_x, queue_y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)/", QUEUE_SITE).groups())
+    bels = block_bels(ctx)
+    logic = sorted({(x, y) for x, y, _, _, kind in bels if kind == "TRELLIS_COMB"},
+                   key=lambda t: (abs(t[1] - queue_y), abs(t[0] - queue_x), t[0]))
+    logic_set = set(logic)
+    tiles = {}
+
+    def fresh(x, y):
+        return (x, y) in logic_set and (x, y) not in tiles
+
+    def open_tile(x, y, key):
+        tiles[(x, y)] = {"key": key, "slices": [None] * 4}
+        return tiles[(x, y)]
+
+    # Place each carry chain in fresh tiles of one row, from slice A, so
+    # that its carry runs through slices A to D and on to the next column.
+    for _, slices, key in chain_slices:
+        count = (len(slices) + 3) // 4
+        start = next(((x, y) for x, y in logic if all(fresh(x + i, y) for i in range(count))), None)
+        if start is None:
+            fail(f"no {count} free tiles in a row for a carry chain of {len(slices)} slices")
+        for index, record in enumerate(slices):
+            tile = tiles.get((start[0] + index // 4, start[1])) or open_tile(start[0] + index // 4, start[1], key)
+            tile["slices"][index % 4] = record
+
+    # fill the free slices of tiles of the same reset, then fresh tiles
+    for record in ff_slices:
+        key = record["key"][:len(record["key"]) - 1 - len(SLICE_PARAMS)]
+        spot = None
+        for position in logic:
+            tile = tiles.get(position)
+            if tile is not None and tile["key"] in (key, None) and None in tile["slices"]:
+                spot = position
+                break
+        if spot is None:
+            spot = next((position for position in logic if position not in tiles), None)
+            if spot is None:
+                fail("the block has too few tiles for the unit's flip-flops")
+            open_tile(*spot, key)
+        tile = tiles[spot]
+        tile["key"] = key
+        tile["slices"][tile["slices"].index(None)] = record
+
+    # bels of the planned slices
+    where = {}
+    for (x, y), tile in tiles.items():
+        for index, record in enumerate(tile["slices"]):
+            if record is None:
+                continue
+            for half in (0, 1):
+                if record["comb"][half]:
+                    where[record["comb"][half]] = f"X{x}/Y{y}/SLICE{SLICE_LETTERS[index]}.K{half}"
+                if record["ff"][half]:
+                    where[record["ff"][half]] = f"X{x}/Y{y}/SLICE{SLICE_LETTERS[index]}.FF{half}"
+
+    # Put each remaining LUT on the free LUT site nearest the cells it
+    # connects to, opening a tile next to the used ones when none is left.
+    def neighbours(name):
+        found = []
+        for port in items(cells[name].ports):
+            net = port.second.net
+            if net is None or len(users(net)) > 16:
+                continue
+            ends = list(users(net))
+            if net.driver.cell is not None:
+                ends.append(net.driver.cell.name)
+            found += [where[other] for other in ends if other in where and other != name]
+        return found
+
+    taken = set(where.values())
+    for name in loose:
+        free = [f"X{x}/Y{y}/SLICE{SLICE_LETTERS[index]}.K{half}"
+                for (x, y), tile in tiles.items() for index in range(4) for half in (0, 1)]
+        free = [bel for bel in free if bel not in taken]
+        if not free:
+            spot = next((position for position in logic if position not in tiles), None)
+            if spot is None:
+                fail("the block has too few LUT sites for the unit")
+            open_tile(*spot, None)
+            free = [f"X{spot[0]}/Y{spot[1]}/SLICE{letter}.K{half}" for letter in SLICE_LETTERS for half in (0, 1)]
+        near = [tuple(int(v) for v in re.match(r"X(\d+)/Y(\d+)/", bel).groups()) for bel in neighbours(name)]
+        if near:
+            cx = sum(p[0] for p in near) / len(near)
+            cy = sum(p[1] for p in near) / len(near)
+        else:
+            cx, cy = queue_x, queue_y + 1
+        best = min(free, key=lambda bel: (abs(int(bel.split("/")[0][1:]) - cx) + abs(int(bel.split("/")[1][1:]) - cy), bel))
+        where[name] = best
+        taken.add(best)
+    where[queue] = QUEUE_SITE
+
+    # Give every flip-flop site left in a unit tile a spare flip-flop with
+    # the tile's clock and reset, and the slice's clock enable, because a
+    # plain placeholder there would break the slice rules and a free site
+    # would let other cells in.
+    spares = []
+    for (x, y), tile in sorted(tiles.items()):
+        for index, record in enumerate(tile["slices"]):
+            for half in (0, 1):
+                bel = f"X{x}/Y{y}/SLICE{SLICE_LETTERS[index]}.FF{half}"
+                if bel in taken or tile["key"] is None:
+                    continue
+                mate = record["ff"][1 - half] if record is not None else None
+                reference = cells[mate] if mate else None
+                spare = {"bel": bel, "CLK": tile["key"][0], "LSR": tile["key"][1],
+                         "params": dict(zip(TILE_PARAMS, tile["key"][2:]))}
+                if reference is not None:
+                    spare["CE"] = net_name(reference, "CE")
+                    spare["params"].update({name: param(reference, name) for name in FF_PARAMS})
+                spares.append(spare)
+    unit_bels = sorted(where.values())
+    if len(set(unit_bels)) != len(unit_bels):
+        fail("two unit cells planned on one site")
+    stable = stable_names(chains)
+    result = {"block": RESERVED, "queue_site": QUEUE_SITE,
+              "unit": dict(sorted((stable.get(name, name), bel) for name, bel in where.items())),
+              "tiles": sorted(f"X{x}/Y{y}" for x, y in tiles), "spares": spares}
+    comb = sum(1 for n in unit if cells[n].type == "TRELLIS_COMB")
+    ff = sum(1 for n in unit if cells[n].type == "TRELLIS_FF")
+    print(f"floorplan: unit planned in {len(tiles)} of {len(logic)} logic tiles of the block: "
+          f"{comb} of {8 * len(tiles)} LUT sites, {ff} of {8 * len(tiles)} flip-flop sites, "
+          f"{len(spares)} spare flip-flops, RAM at {QUEUE_SITE}")
+    return result, where
+
+
+def validate(ctx, result, where, spares):
+    """Bind the planned cells for a moment and ask nextpnr whether each site is legal"""
+    cells = {kv.first: kv.second for kv in items(ctx.cells)}
+    bound = []
+    for name, bel in where.items():
+        ctx.bindBel(bel, cells[name], STRENGTH_WEAK)  # noqa: F821
+        bound.append(bel)
+    for name, cell in cells.items():
+        if spares and name.startswith(PLACEHOLDER) and "BEL" in cell.attrs and cell.bel is None:
+            bel = str(cell.attrs["BEL"])
+            loc = ctx.getBelLocation(bel)
+            if f"X{loc.x}/Y{loc.y}" in result["tiles"]:
+                ctx.bindBel(bel, cell, STRENGTH_WEAK)  # noqa: F821
+                bound.append(bel)
+    illegal = [bel for bel in bound if not ctx.isBelLocationValid(bel, False)]
+    for bel in bound:
+        ctx.unbindBel(bel)
+    if illegal:
+        fail(f"{len(illegal)} planned sites break the slice rules, first {illegal[:5]}")
+
+
 def reserve(ctx):
-    """Fill every logic site of the reserved block with an empty cell fixed there"""
+    """Fill every logic site of the block that the unit does not take with a fixed cell"""
     # Both placers spread their first solution without looking at regions, so
     # region constraints leave cells far outside their region for the
-    # legaliser. A fixed empty cell on every site keeps the block free
-    # instead, and the analytic placer sees the block as full from the start.
-    # The cells are made before packing, so that the packer gives them the
-    # same form as the design's own.
+    # legaliser. A fixed cell on every site keeps the block free instead,
+    # and the analytic placer sees the block as full from the start. The
+    # cells are made before packing, so that the packer gives them the same
+    # form as the design's own.
+    result = {"unit": {}, "spares": []}
+    if MODE == "place":
+        if not PLAN:
+            fail("FLOORPLAN_PLAN is not set")
+        with open(PLAN) as handle:
+            result = json.load(handle)
+        if tuple(result["block"]) != RESERVED:
+            fail(f"plan {PLAN} is for block {result['block']}, not {RESERVED}")
+    unit_bels = set(result["unit"].values())
+    spares = {spare["bel"]: spare for spare in result["spares"]}
+    nets = {kv.first for kv in items(ctx.nets)}
     count = {kind: 0 for kind in HELD}
-    for bel in ctx.getBels():
-        loc = ctx.getBelLocation(bel)
-        kind = ctx.getBelType(bel)
-        if kind not in HELD or not reserved(loc.x, loc.y):
+    keyed = 0
+    for x, y, z, bel, kind in block_bels(ctx):
+        if bel in unit_bels:
             continue
         name = f"{PLACEHOLDER}{kind}_{count[kind]}"
         if kind == "TRELLIS_COMB":
@@ -52,35 +492,119 @@ def reserve(ctx):
             cell.setParam("INIT", "0000000000000000")
         else:
             cell = ctx.createCell(name, "TRELLIS_FF")
-        cell.setAttr("BEL", ctx.getBelName(bel) if hasattr(ctx, "getBelName") else str(bel))
+            spare = spares.get(bel)
+            if spare is not None:
+                for port in ("CLK", "LSR", "CE"):
+                    net = spare.get(port)
+                    if net is None:
+                        continue
+                    net = net.replace("$glbnet$", "")
+                    if net not in nets:
+                        fail(f"net {net} of the spare flip-flop at {bel} not found")
+                    cell.addInput(port)
+                    ctx.connectPort(net, name, port)
+                # A value such as "1" would read as a bit string, so it
+                # keeps the trailing space that marks a string.
+                for key, value in spare["params"].items():
+                    if value is not None:
+                        cell.setParam(key, value + " " if set(value) <= set("01") else value)
+                keyed += 1
+        cell.setAttr("BEL", bel)
         count[kind] += 1
     tiles = (RESERVED[2] - RESERVED[0] + 1) * (RESERVED[3] - RESERVED[1] + 1)
     print(f"floorplan: columns {RESERVED[0]} to {RESERVED[2]}, rows {RESERVED[1]} to {RESERVED[3]} "
-          f"({tiles} tiles) kept free: " + ", ".join(f"{n} {kind}" for kind, n in count.items()))
-    if count["TRELLIS_COMB"] == 0:
-        raise SystemExit("floorplan: no logic site found in the reserved block")
+          f"({tiles} tiles), held: " + ", ".join(f"{n} {kind}" for kind, n in count.items())
+          + f" ({keyed} flip-flops with the unit's controls), {len(unit_bels)} sites left to the unit")
+    if count["TRELLIS_COMB"] == 0 and not unit_bels:
+        fail("no logic site found in the reserved block")
+
+
+def place(ctx):
+    """Bind every cell of the unit to the site of the plan"""
+    if not PLAN:
+        fail("FLOORPLAN_PLAN is not set")
+    with open(PLAN) as handle:
+        result = json.load(handle)
+    cells, unit, joined, chains = unit_members(ctx)
+    stable = stable_names(chains)
+    actual = {stable.get(name, name): name for name in unit}
+    planned = set(result["unit"])
+    missing = sorted(set(actual) - planned)
+    extra = sorted(planned - set(actual))
+    if missing or extra:
+        fail(f"the packed unit does not match the plan: {len(missing)} cells not planned "
+             f"{missing[:5]}, {len(extra)} planned cells not in the unit {extra[:5]}")
+    where = {actual[name]: bel for name, bel in result["unit"].items()}
+    validate(ctx, result, where, True)
+    for name, bel in where.items():
+        cells[name].setAttr("BEL", bel)
+    print(f"floorplan: {len(result['unit'])} unit cells bound in {len(result['tiles'])} tiles, "
+          f"RAM at {result['queue_site']}, {len(joined)} joined by packing")
 
 
 def check(ctx):
-    """On the routed design, no cell of the design sits in the reserved block"""
-    intruders = []
+    """On the routed design, the unit sits in the block and nothing else does"""
+    cells, unit, joined, _ = unit_members(ctx)
+
+    # Move one cell before checking, to see the check fail: a LUT of the
+    # unit to the first free LUT site two rows above the block, or a design
+    # LUT onto a placeholder's site in the block.
+    plant = os.environ.get("FLOORPLAN_PLANT", "")
+    if plant not in ("", "unit-outside", "design-inside"):
+        fail(f"unknown plant {plant}")
+    if plant == "unit-outside":
+        name = next(n for n in sorted(unit) if cells[n].type == "TRELLIS_COMB")
+        site = next(bel for bel in items(ctx.getBels()) if ctx.getBelType(bel) == "TRELLIS_COMB"
+                    and ctx.getBelLocation(bel).y == RESERVED[1] - 2 and ctx.checkBelAvail(bel))
+    elif plant == "design-inside":
+        name = next(n for n in sorted(cells) if n not in unit and not n.startswith(PLACEHOLDER)
+                    and cells[n].type == "TRELLIS_COMB" and cells[n].bel is not None)
+        site = next(str(cells[n].bel) for n in sorted(cells) if n.startswith(PLACEHOLDER)
+                    and cells[n].type == "TRELLIS_COMB" and cells[n].bel is not None)
+        ctx.unbindBel(site)
+    if plant:
+        ctx.unbindBel(cells[name].bel)
+        ctx.bindBel(site, cells[name], STRENGTH_USER)  # noqa: F821
+        print(f"floorplan: plant {plant}, {name} moved to {site}")
+
+    outside, intruders, unplaced = [], [], []
     placeholders = 0
+    queue = []
     rotators = {}
-    for name, cell in items(ctx.cells):
+    for name, cell in cells.items():
         if cell.bel is None:
+            if name in unit:
+                unplaced.append(name)
             continue
         loc = ctx.getBelLocation(cell.bel)
+        x, y = loc.x, loc.y
         rotator = re.match(r"(.*\.(phase_[abc]|rvp))\.", name)
         if rotator:
-            rotators.setdefault(rotator.group(1), []).append((loc.x, loc.y))
-        if not reserved(loc.x, loc.y):
+            rotators.setdefault(rotator.group(1), []).append((x, y))
+        if name in unit:
+            if cell.type == "DP16KD":
+                queue.append(str(cell.bel))
+            elif not reserved(x, y):
+                outside.append(f"{name} ({cell.type}) at ({x}, {y})")
+            continue
+        if not reserved(x, y):
             continue
         if name.startswith(PLACEHOLDER):
             placeholders += 1
         elif cell.type in KEPT_FREE:
-            intruders.append(f"{name} ({cell.type}) at ({loc.x}, {loc.y})")
-    lines = [f"placeholders in the reserved block: {placeholders}",
-             f"design cells in the reserved block: {len(intruders)}"]
+            intruders.append(f"{name} ({cell.type}) at ({x}, {y})")
+
+    kinds = {}
+    for name in unit:
+        kinds[cells[name].type] = kinds.get(cells[name].type, 0) + 1
+    lines = [f"unit {UNIT}: " + ", ".join(f"{n} {kind}" for kind, n in sorted(kinds.items()))
+             + f", {len(joined)} joined by packing",
+             f"unit RAM at {', '.join(queue) or 'none'} (planned {QUEUE_SITE})",
+             f"unit cells outside the block: {len(outside)}"]
+    lines += outside[:20]
+    lines += [f"unit cells not placed: {len(unplaced)}"] + unplaced[:20]
+    lines += [f"placeholders in the reserved block: {placeholders}",
+              f"other design cells in the reserved block: {len(intruders)}"]
     lines += intruders[:20]
 
     # where the phase generators ended up, against the block
@@ -91,19 +615,34 @@ def check(ctx):
         dy = max(RESERVED[1] - y, 0, y - RESERVED[3])
         lines.append(f"phase generator {rotator}: {len(locs)} cells, centre ({x:.0f}, {y:.0f}), "
                      f"{dx + dy:.0f} tiles from the block")
-    ok = placeholders > 0 and not intruders
+    ok = (placeholders > 0 and not intruders and not outside and not unplaced
+          and len(queue) == 1 and queue[0] == QUEUE_SITE and kinds.get("TRELLIS_COMB", 0) > 0)
     lines.append("floorplan " + ("PASS" if ok else "FAIL"))
     text = "\n".join(lines) + "\n"
     report = os.environ.get("FLOORPLAN_REPORT")
     if report:
         with open(report, "w") as handle:
             handle.write(text)
+    members = os.environ.get("FLOORPLAN_UNIT_LIST")
+    if members:
+        with open(members, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in sorted(unit)))
     print(text)
     if not ok:
         raise SystemExit("floorplan check failed")
 
 
-if os.environ.get("FLOORPLAN_MODE", "reserve") == "check":
-    check(ctx)
-else:
-    reserve(ctx)
+packed = any(kv.second.type == "TRELLIS_COMB" for kv in items(ctx.cells))  # noqa: F821
+if MODE == "check":
+    check(ctx)  # noqa: F821
+elif not packed:
+    reserve(ctx)  # noqa: F821
+elif MODE == "plan":
+    result, where = plan(ctx)  # noqa: F821
+    validate(ctx, result, where, False)  # noqa: F821
+    with open(PLAN, "w") as handle:
+        json.dump(result, handle, indent=1)
+    print(f"floorplan: plan written to {PLAN}", flush=True)
+    os._exit(0)
+elif MODE == "place":
+    place(ctx)  # noqa: F821

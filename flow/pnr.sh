@@ -11,10 +11,22 @@ mkdir -p "$OUT_DIR"
 
 OUT_DIR=$SYNTH_DIR flow/synth.sh || exit 1
 
-# The floorplan fills the reserved block before packing, so it runs as a
-# pre-pack script. FLOORPLAN=0 leaves it out for comparison runs only.
+# Plan the motion unit's sites in the reserved block on the packed design.
+# The floorplan then fills the rest of the block before packing and binds
+# the unit before placement. FLOORPLAN=0 leaves it out for comparison runs
+# only.
 floorplan=()
-[[ ${FLOORPLAN:-1} == 1 ]] && floorplan=(--pre-pack flow/floorplan.py)
+if [[ ${FLOORPLAN:-1} == 1 ]]; then
+  echo "planning the reserved block"
+  FLOORPLAN_MODE=plan FLOORPLAN_PLAN=$OUT_DIR/floorplan_plan.json \
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    --json "$SYNTH_DIR/focuser_top.json" --lpf "$LPF" \
+    --pre-pack flow/floorplan.py --pre-place flow/floorplan.py \
+    --log "$OUT_DIR/floorplan_plan.log" > "$OUT_DIR/floorplan_plan.out" 2>&1 || exit 1
+  grep "^floorplan" "$OUT_DIR/floorplan_plan.out"
+  export FLOORPLAN_MODE=place FLOORPLAN_PLAN=$OUT_DIR/floorplan_plan.json
+  floorplan=(--pre-pack flow/floorplan.py --pre-place flow/floorplan.py)
+fi
 
 echo "placing and routing seed $SEED into $OUT_DIR"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
@@ -35,7 +47,7 @@ fi
 
 if [[ ${FLOORPLAN:-1} == 1 && -f $OUT_DIR/routed.json ]]; then
   echo "checking the reserved block"
-  FLOORPLAN_MODE=check FLOORPLAN_REPORT=$OUT_DIR/floorplan.txt \
+  FLOORPLAN_MODE=check FLOORPLAN_REPORT=$OUT_DIR/floorplan.txt FLOORPLAN_UNIT_LIST=$OUT_DIR/unit_cells.txt \
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$OUT_DIR/routed.json" --lpf "$LPF" \
     --run flow/floorplan.py > "$OUT_DIR/floorplan.log" 2>&1 || status=1
 fi
