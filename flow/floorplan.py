@@ -220,6 +220,149 @@ def carry_chains(cells):
     return chains
 
 
+# Improve the plan by annealing on the wire length of the unit's own nets.
+# Whole slices move between tiles of the same controls, loose LUTs between
+# LUT sites that no packed pair holds, and carry chains stay where they are.
+def anneal(cells, unit, tiles, loose_pos, chain_names, fixed, users):
+    import math
+    import random
+
+    rng = random.Random(int(os.environ.get("FLOORPLAN_ANNEAL_SEED", "1")))
+    position = {}
+    slice_of = {}
+    for (x, y), tile in tiles.items():
+        for index, record in enumerate(tile["slices"]):
+            if record is None:
+                continue
+            for name in record["comb"] + record["ff"]:
+                if name:
+                    position[name] = (x, y)
+                    slice_of[name] = (x, y, index)
+    for name, (x, y, index, half) in loose_pos.items():
+        position[name] = (x, y)
+    position.update(fixed)
+
+    # nets of the unit, with no more than 64 users, and the nets of each cell
+    nets = {}
+    cell_nets = {}
+    for name in unit:
+        for port in items(cells[name].ports):
+            net = port.second.net
+            if net is None or len(users(net)) > 64 or net.name in nets:
+                continue
+            ends = set(users(net))
+            if net.driver.cell is not None:
+                ends.add(net.driver.cell.name)
+            ends = sorted(end for end in ends if end in position)
+            if len(ends) < 2:
+                continue
+            nets[net.name] = ends
+            for end in ends:
+                cell_nets.setdefault(end, []).append(net.name)
+
+    def length(net):
+        xs = [position[end][0] for end in nets[net]]
+        ys = [position[end][1] for end in nets[net]]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    # movable slices and loose LUT sites
+    movable = [(x, y, index) for (x, y), tile in tiles.items() for index, record in enumerate(tile["slices"])
+               if record is None or not any(name in chain_names for name in record["comb"] if name)]
+    by_key = {}
+    for spot in movable:
+        by_key.setdefault(tiles[spot[:2]]["key"], []).append(spot)
+    lut_sites = [(x, y, index, half) for x, y, index in movable for half in (0, 1)]
+    at_site = {site: name for name, site in loose_pos.items()}
+    loose = sorted(loose_pos)
+
+    def touched(names):
+        found = set()
+        for name in names:
+            found.update(cell_nets.get(name, ()))
+        return found
+
+    def slice_cells(spot):
+        record = tiles[spot[:2]]["slices"][spot[2]]
+        names = [n for n in (record["comb"] + record["ff"] if record else []) if n]
+        names += [at_site[(spot[0], spot[1], spot[2], half)] for half in (0, 1)
+                  if (spot[0], spot[1], spot[2], half) in at_site]
+        return names
+
+    def swap_slices(a, b):
+        ta, tb = tiles[a[:2]], tiles[b[:2]]
+        ta["slices"][a[2]], tb["slices"][b[2]] = tb["slices"][b[2]], ta["slices"][a[2]]
+        moved = {}
+        for half in (0, 1):
+            na, nb = at_site.pop(a + (half,), None), at_site.pop(b + (half,), None)
+            if na:
+                moved[na] = b + (half,)
+            if nb:
+                moved[nb] = a + (half,)
+        for name, site in moved.items():
+            at_site[site] = name
+            loose_pos[name] = site
+        for spot in (a, b):
+            for name in slice_cells(spot):
+                position[name] = spot[:2]
+
+    def move_lut(name, site):
+        old = loose_pos[name]
+        other = at_site.get(site)
+        del at_site[old]
+        if other:
+            at_site[old] = other
+            loose_pos[other] = old
+            position[other] = old[:2]
+        at_site[site] = name
+        loose_pos[name] = site
+        position[name] = site[:2]
+
+    start = sum(length(net) for net in nets)
+    total = start
+    span = max(RESERVED[2] - RESERVED[0], RESERVED[3] - RESERVED[1])
+    temperature = 2.0
+    moves = int(os.environ.get("FLOORPLAN_ANNEAL_MOVES", "1000000"))
+    accepted = 0
+    for step in range(moves):
+        fraction = step / moves
+        temperature = 2.0 * (1 - fraction) + 0.01
+        reach = max(1, int(span * (1 - fraction)))
+        if loose and rng.random() < 0.5:
+            name = rng.choice(loose)
+            site = rng.choice(lut_sites)
+            if site == loose_pos[name] or abs(site[0] - loose_pos[name][0]) + abs(site[1] - loose_pos[name][1]) > reach:
+                continue
+            record = tiles[site[:2]]["slices"][site[2]]
+            if record is not None and record["comb"][site[3]]:
+                continue
+            other = at_site.get(site)
+            affected = touched([name] + ([other] if other else []))
+            before = sum(length(net) for net in affected)
+            old = loose_pos[name]
+            move_lut(name, site)
+            delta = sum(length(net) for net in affected) - before
+            if delta > 0 and rng.random() >= math.exp(-delta / temperature):
+                move_lut(name, old)
+                continue
+        else:
+            a = rng.choice(movable)
+            group = by_key[tiles[a[:2]]["key"]]
+            b = rng.choice(group)
+            if a == b or abs(a[0] - b[0]) + abs(a[1] - b[1]) > reach:
+                continue
+            affected = touched(slice_cells(a) + slice_cells(b))
+            before = sum(length(net) for net in affected)
+            swap_slices(a, b)
+            delta = sum(length(net) for net in affected) - before
+            if delta > 0 and rng.random() >= math.exp(-delta / temperature):
+                swap_slices(a, b)
+                continue
+        total += delta
+        accepted += 1
+    print(f"floorplan: annealed {len(nets)} unit nets, wire length {start} to {total} tiles, "
+          f"{accepted} of {moves} moves taken")
+
+
 # Plan: the unit's slices in the tiles of the block nearest its RAM
 def plan(ctx):
     cells, unit, joined, chains = unit_members(ctx)
@@ -405,6 +548,27 @@ def plan(ctx):
         best = min(free, key=lambda bel: (abs(int(bel.split("/")[0][1:]) - cx) + abs(int(bel.split("/")[1][1:]) - cy), bel))
         where[name] = best
         taken.add(best)
+
+    # anneal, then take the sites of every planned cell again
+    site_form = re.compile(r"X(\d+)/Y(\d+)/SLICE([ABCD])\.K([01])")
+    loose_pos = {}
+    for name in loose:
+        x, y, letter, half = site_form.match(where[name]).groups()
+        loose_pos[name] = (int(x), int(y), SLICE_LETTERS.index(letter), int(half))
+    anneal(cells, unit, tiles, loose_pos, in_chain, {queue: (queue_x, queue_y)}, users)
+    where = {}
+    for (x, y), tile in tiles.items():
+        for index, record in enumerate(tile["slices"]):
+            if record is None:
+                continue
+            for half in (0, 1):
+                if record["comb"][half]:
+                    where[record["comb"][half]] = f"X{x}/Y{y}/SLICE{SLICE_LETTERS[index]}.K{half}"
+                if record["ff"][half]:
+                    where[record["ff"][half]] = f"X{x}/Y{y}/SLICE{SLICE_LETTERS[index]}.FF{half}"
+    for name, (x, y, index, half) in loose_pos.items():
+        where[name] = f"X{x}/Y{y}/SLICE{SLICE_LETTERS[index]}.K{half}"
+    taken = set(where.values())
     where[queue] = QUEUE_SITE
 
     # Give every flip-flop site left in a unit tile a spare flip-flop with
