@@ -260,8 +260,8 @@ phase generator, CORDIC and rotator keep their netlist. Both channels share
 one phase centre, so one record serves H and V. A block committed without
 compensation is focused exactly as by release 1.0.
 
-The RTL of the upgrade and its unit tests are built (``units/motion.rst``).
-The placement step below is not written yet.
+The RTL of the upgrade, its unit tests and the step that places it in the
+reserved block are built (``units/motion.rst``, ``floorplan.rst``).
 
 Record words
 ~~~~~~~~~~~~
@@ -614,11 +614,12 @@ Case                  Content
                       and a deadline in the first cycle after it
 ===================== ======================================================================
 
-``tests/unit/phase/run`` will add ``generator_sums``, which loads the sums
+``tests/unit/phase/run`` has ``generator_sums``, which loads the sums
 through the block word input and compares every angle with the 52-bit
 recurrence of the specification, so the generator's netlist is checked
-unchanged in use. The top-level testbench will gain the scenarios below,
-each at the reduced size against the model.
+unchanged in use (``units/phase.rst``). The top-level testbench has the
+scenarios below, each at the reduced size against the model
+(``units/testbench.rst``).
 
 ==================== ========================================================================
 Scenario             Content

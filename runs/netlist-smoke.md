@@ -221,3 +221,26 @@ device's loading of `REGSET` at configuration is taken from the Yosys and
 nextpnr treatment of ECP5 flops, not shown on a board. The bus is checked only
 from configuration, not after an SRAM domain reset, which the RTL scenario
 `resets_sram` and the SRAM unit test cover.
+
+## Run with motion compensation on
+
+`tests/netlist/run` now runs `mc_on` beside `basic` on the same netlist.
+`mc_on` sends a record every sweep and commits compensation for blocks 6
+and 7. Its check of the motion unit's sum entries reads RTL signals, so it
+is left out of the netlist build, and the images carry the result instead.
+
+`make netlist` on a clean clone of commit 385277e (RTL of commit f750688,
+motion unit included) passed in about 25 minutes of scenarios after 8.5
+minutes of synthesis:
+
+    basic: 26 passed, 0 failed (786 s)
+    mc_on: PASS block 6 H image matches vector block 0: 64 of 64 lines, 0 bytes differ
+    mc_on: PASS block 7 V image matches vector block 1: 64 of 64 lines, 0 bytes differ
+    mc_on: 35 passed, 0 failed (908 s)
+    plant enable_init: caught by 'SRAM bus idle from configuration to the first access' (67 s)
+    62 passed, 0 failed
+
+Both scenarios also passed the SRAM idle check from configuration, with
+each bank's first access at 10,367.5 ns. The block RAM model still returns
+old data on a same-row read and write, where the device result is
+undefined.
