@@ -230,8 +230,8 @@ and 7. Its check of the motion unit's sum entries reads RTL signals, so it
 is left out of the netlist build, and the images carry the result instead.
 
 `make netlist` on a clean clone of commit 385277e (RTL of commit f750688,
-motion unit included) passed in about 25 minutes of scenarios after 8.5
-minutes of synthesis:
+motion unit included) passed. Synthesis took 8.5 minutes, the netlist build
+19 minutes and the two scenarios, side by side, 16 minutes:
 
     basic: 26 passed, 0 failed (786 s)
     mc_on: PASS block 6 H image matches vector block 0: 64 of 64 lines, 0 bytes differ
