@@ -479,6 +479,7 @@ module tb_top
   int          limited_frames = 0;
   int          limited_largest = 0;
   int          limited_over = 0;
+  int          limited_over_planned = 0;
 
   // Wait on an event rather than on the counters. A wait on an expression
   // becomes a trigger for each inlined call, evaluated at every time step.
@@ -983,6 +984,7 @@ module tb_top
   int  rvp_next = 0;
   int  table_next = 0;
   int  rvp_hold = -1;            // a block whose RVP part waits, to commit it late
+  int  table_hold = -1;          // a block whose tables the scenario loads itself
   real geometry_poll_ns = SWEEP_NS;
 
   task automatic geometry_loader();
@@ -994,7 +996,7 @@ module tb_top
         load_rvp(rvp_next, geometry_vector[rvp_next]);
         note($sformatf("RVP words of block %0d committed from vector block %0d", rvp_next, geometry_vector[rvp_next]));
         rvp_next++;
-      end else if (value[S_TABLE_FREE] && table_next <= geometry_last) begin
+      end else if (value[S_TABLE_FREE] && table_next <= geometry_last && table_next != table_hold) begin
         table_fill = int'(value[S_TABLE_FILL]);
         load_tables(table_next, geometry_vector[table_next], 0);
         table_next++;
@@ -1027,6 +1029,7 @@ module tb_top
     foreach (vectors[i]) begin
       geometry_vector[first + i] = vectors[i];
       rvp_motion[first + i] = vec_motion[vectors[i]];
+      if (plant == "enable" && i == 1) rvp_motion[first + i] = !rvp_motion[first + i];
     end
     rvp_next = first;
     table_next = first;
@@ -1118,6 +1121,8 @@ module tb_top
   real record_delay [int];                      // ns added to the send time
   int  record_copies [int];                     // times sent, 2 for a duplicate
   int  record_words [int];                      // words sent, below 5 for a cut record
+  logic [159:0] record_before [int];            // a frame sent just before the record
+  int  record_before_words [int];               // its words
   int  record_vector [int];                     // vector block of each fed block number
   int  record_tag_number [4];                   // fed block number of each tag
   int  records_sent [int];
@@ -1171,6 +1176,17 @@ module tb_top
     end
   endtask
 
+  task automatic send_before(input int key);
+    logic [31:0] values[$];
+    for (int w = 0; w < record_before_words[key]; w++) values.push_back(record_before[key][32 * w +: 32]);
+    reg_write_burst(A_RECORD_WINDOW, values);
+  endtask
+
+  // send a block's records earlier, where the port cannot keep the lead
+  function automatic void send_early(input int number, input int sweeps);
+    for (int m = 0; m < N_A; m++) record_delay[record_key(number, m)] = -real'(sweeps) * SWEEP_NS;
+  endfunction
+
   task automatic feed_block(input int number, input int vector, input int first_sweep);
     if (!vec_has_records[vector]) $fatal(1, "vector block %0d has no records, generate it with --motion", vector);
     record_vector[number] = vector;
@@ -1182,6 +1198,7 @@ module tb_top
       if (record_skip.exists(key)) continue;
       at = trigger_time(first_sweep + m - record_lead) + (record_delay.exists(key) ? record_delay[key] : 0.0);
       if (at > $realtime) #(at - $realtime);
+      if (record_before.exists(key)) send_before(key);
       repeat (record_copies.exists(key) ? record_copies[key] : 1) send_record(number, m, first_sweep + m, vector);
 
       // sample the queue and the limit once, halfway through the first block
@@ -1261,7 +1278,7 @@ module tb_top
     check("records of every fed block sent", !feeding);
     check("records committed 1,024 clocks before their deadlines", records_late == 0 && records_timed != 0,
           $sformatf("%0d of %0d late, least margin %0.2f us", records_late, records_timed, record_margin_min / 1000.0));
-    check("frames within 1,024 words while the limit is in force", limited_over == 0,
+    check("frames within 1,024 words while the limit is in force", limited_over == limited_over_planned,
           $sformatf("%0d frames, the longest %0d words, %0d over", limited_frames, limited_largest, limited_over));
 
     used = 0;
@@ -2709,6 +2726,411 @@ module tb_top
     check("control outputs known after reset", unknown_controls == 0);
   endtask
 
+  // motion compensation faults
+
+  task automatic read_motion(output logic [31:0] regs[$]);
+    reg_read_burst(A_MOTION_QUEUE, 7, regs);
+    note($sformatf("motion registers %08x %08x %08x %08x %08x %08x %08x",
+                   regs[0], regs[1], regs[2], regs[3], regs[4], regs[5], regs[6]));
+  endtask
+
+  // sums of sweeps 0 to sweeps - 1 seen and right, none after them
+  function automatic void check_sums(input int number, input int sweeps);
+`ifndef NETLIST
+    int seen, after;
+    seen = 0;
+    after = 0;
+    for (int m = 0; m < N_A; m++)
+      if (sum_seen.exists(record_key(number, m))) begin
+        if (m < sweeps) seen++;
+        else after++;
+      end
+    check($sformatf("block %0d sums match the model in sweeps 0 to %0d and no later", number, sweeps - 1),
+          seen == sweeps && after == 0 && sum_errors.exists(number) && sum_errors[number] == 0,
+          $sformatf("%0d of %0d sweeps, %0d later, %0d wrong", seen, sweeps, after,
+                    sum_errors.exists(number) ? sum_errors[number] : 0));
+`endif
+  endfunction
+
+  function automatic int refusals_of(input int cause, input int number);
+    int count;
+    count = 0;
+    foreach (record_refusals[i])
+      if (record_refusals[i][27:24] == 4'(cause) && record_refusals[i][16] && record_refusals[i][15:0] == 16'(number))
+        count++;
+    return count;
+  endfunction
+
+  // Trigger fault in the middle of a compensated block, with the queue as
+  // far ahead as the port allows. The records of F are sent early, because
+  // at the reduced size a record frame outlasts a sweep.
+  task automatic scenario_mc_trigger_fault();
+    int          k0, fault, F;
+    logic [31:0] queue, events, regs[$];
+    F = first_image;
+    motion_plain = 0;
+    send_early(F, 20);
+    if (plant == "fault_drop") record_copies[record_key(F, 40)] = 2;
+    bring_up();
+    start_blocks('{0, 1}, k0);
+    expect_block[F] = -1;
+    expect_cause[F] = VC_CAPTURE + 3;
+    fault = k0 + N_A / 2;
+    adc.drop_sweep = fault;
+    note($sformatf("trigger of stream sweep %0d (sweep %0d of block %0d) left out", fault, N_A / 2, F));
+
+    while (current_sweep() < fault - 1) #100;
+    reg_read(A_MOTION_QUEUE, queue);
+    check("queue at least 56 records ahead at the trigger fault", queue[6:0] >= 56,
+          $sformatf("%0d held in sweep %0d", queue[6:0], current_sweep() - k0));
+    wait_image(F + 1, timeout_us);
+
+    read_motion(regs);
+    reg_read(A_EVENTS, events);
+    check("records of the voided block dropped and counted",
+          regs[4] == 32'(N_A / 2) && events[EB_RECORD_DROP], $sformatf("MOTION_UNUSED %08x, events %03x", regs[4], events[11:0]));
+    check("records used before the fault and in the next block", int'(regs[0][31:16]) == N_A / 2 + N_A,
+          $sformatf("%0d used", regs[0][31:16]));
+    check("record queue empty", regs[0][6:0] == 0, $sformatf("%0d held", regs[0][6:0]));
+    check("no record void, refusal, stale record or long frame counted",
+          regs[1] == 0 && regs[2] == 0 && regs[3] == 0 && regs[5] == 0 && regs[6] == 0,
+          $sformatf("041h to 046h %08x %08x %08x %08x %08x %08x", regs[1], regs[2], regs[3], regs[4], regs[5], regs[6]));
+    check("no record event", record_miss_sweep.size() == 0 && record_refusals.size() == 0,
+          $sformatf("%0d kind 8, %0d kind 9", record_miss_sweep.size(), record_refusals.size()));
+    check_sums(F, N_A / 2);
+    check_sums(F + 1, N_A);
+  endtask
+
+  // A whole table set in 16-line bursts between the records of block F,
+  // before F starts, since the records alone fill the port at this size.
+  int  burst_records = 0;
+  real burst_start = 0.0, burst_end = 0.0;
+
+  task automatic load_beside_records(input int number);
+    logic [31:0] value;
+    int          sent_first;
+    while (!records_sent.exists(number - 1)) #1000;
+    do begin
+      reg_read(A_STATUS, value);
+      if (!value[S_TABLE_FREE]) #(SWEEP_NS);
+    end while (!value[S_TABLE_FREE]);
+    table_fill = int'(value[S_TABLE_FILL]);
+    sent_first = records_sent[number - 1];
+    burst_start = $realtime;
+    load_tables(number, geometry_vector[number], 1);
+    burst_end = $realtime;
+    burst_records = records_sent[number - 1] - sent_first;
+    table_next = number + 1;
+    table_hold = -1;
+  endtask
+
+  task automatic scenario_mc_tables_burst();
+    int          k0, F;
+    logic [31:0] regs[$];
+    F = first_image;
+    motion_plain = 0;
+    table_hold = F + 1;
+    send_early(F, 240);
+    bring_up();
+    fork load_beside_records(F + 1); join_none
+    start_blocks('{0, 1}, k0);
+    wait_image(F + 1, timeout_us);
+
+    check($sformatf("table set of block %0d loaded in %0d-word bursts between records", F + 1, 4 * table_burst_lines),
+          burst_end > burst_start && burst_records >= TABLE_LINES / table_burst_lines - 1,
+          $sformatf("%0.1f us, %0d records of block %0d between its bursts, longest frame %0d words",
+                    (burst_end - burst_start) / 1000.0, burst_records, F, limited_largest));
+    read_motion(regs);
+    check("every record used", int'(regs[0][31:16]) == 2 * N_A && regs[0][6:0] == 0,
+          $sformatf("%0d used, %0d held", regs[0][31:16], regs[0][6:0]));
+    check("no record void, refusal, stale record or long frame counted",
+          regs[1] == 0 && regs[2] == 0 && regs[3] == 0 && regs[4] == 0 && regs[5] == 0 && regs[6] == 0,
+          $sformatf("041h to 046h %08x %08x %08x %08x %08x %08x", regs[1], regs[2], regs[3], regs[4], regs[5], regs[6]));
+    check("no record event", record_miss_sweep.size() == 0 && record_refusals.size() == 0,
+          $sformatf("%0d kind 8, %0d kind 9", record_miss_sweep.size(), record_refusals.size()));
+    check_sums(F, N_A);
+    check_sums(F + 1, N_A);
+  endtask
+
+  // Frames around the 1,024-word limit, without blocks. A read from FC00h
+  // wraps to ID at its 1,025th word, which shows whether the frame was cut.
+  task automatic scenario_mc_frame_limit();
+    logic [31:0] value, rx[$], regs[$];
+    stop_adc();
+    bring_up();
+    reg_read(A_MOTION_QUEUE, value);
+    check("no frame limit without compensation", value[MQ_LIMIT] == 1'b0, $sformatf("MOTION_QUEUE %08x", value));
+    reg_read_burst(16'hFC00, FRAME_LIMIT + 1, rx);
+    check("1,025-word frame whole without the limit", rx.size() == FRAME_LIMIT + 1 && rx[FRAME_LIMIT] == ID_VALUE,
+          $sformatf("last word %08x", rx[rx.size() - 1]));
+
+    // an RVP part committed with compensation sets the limit
+    rvp_motion[3] = 1;
+    load_rvp(3, 0);
+    reg_read(A_MOTION_QUEUE, value);
+    check("frame limit in force with a compensated part committed", value[MQ_LIMIT] == 1'b1,
+          $sformatf("MOTION_QUEUE %08x", value));
+    reg_read_burst(16'hFC01, FRAME_LIMIT, rx);
+    check("1,024-word frame whole under the limit", rx.size() == FRAME_LIMIT && rx[FRAME_LIMIT - 1] == ID_VALUE,
+          $sformatf("last word %08x", rx[rx.size() - 1]));
+    reg_read_burst(16'hFC00, plant == "frame_limit" ? FRAME_LIMIT : FRAME_LIMIT + 1, rx);
+    #20us;
+    reg_read(A_LAST_EVENT, value);
+    check("1,025-word frame cut and reported",
+          rx.size() == FRAME_LIMIT + 1 && rx[FRAME_LIMIT] == 0 && value == {4'(EV_RECORD_REFUSED), 4'd3, 8'd0, 16'hFC00}
+          && record_refusals.size() == 1 && record_refusals[0] == value,
+          $sformatf("%0d words, last %08x, LAST_EVENT %08x, %0d kind 9 datagrams", rx.size(), rx[rx.size() - 1], value,
+                    record_refusals.size()));
+    reg_read(A_ID, value);
+    check("next frame taken after the cut", value == ID_VALUE, $sformatf("read %08x", value));
+    read_motion(regs);
+    check("frame over the limit counted", regs[5] == 1 && regs[1] == 0 && regs[2] == 0 && regs[3] == 0 && regs[4] == 0,
+          $sformatf("041h to 045h %08x %08x %08x %08x %08x", regs[1], regs[2], regs[3], regs[4], regs[5]));
+  endtask
+
+  // compensation on, off and on again, records sent for every block
+  task automatic scenario_mc_toggle();
+    int k0, F;
+    F = first_image;
+    send_early(F, 20);
+    bring_up();
+    start_blocks('{0, 1, 2}, k0);
+    wait_image(F + 2, timeout_us);
+  endtask
+
+  // A record missing in F, F+1 good, and an s2 sum out of range in F+2 at
+  // sweep 62 with no record behind it, so that nothing else is dropped.
+  task automatic scenario_mc_faults_void();
+    int            k0, F, miss;
+    logic [31:0]   events, regs[$];
+    logic [39:0]   b2;
+    record_words_t words;
+    real           deadline;
+    F = first_image;
+    motion_plain = 0;
+    send_early(F, 20);
+    miss = plant == "miss_sweep" ? 19 : 20;
+    record_skip[record_key(F, miss)] = 1;
+    b2 = vec_rvp[2][2 * COEF_W +: COEF_W];
+    if (b2 == 0) $fatal(1, "b2 of vector block 2 is 0, no r2 can take the sum out of range");
+    words = vec_records[2][62];
+    words[2 * COEF_W +: COEF_W] = b2[39] ? 40'h80_0000_0000 : 40'h7F_FFFF_FFFF;
+    record_replace[record_key(F + 2, 62)] = record_frame(F + 2, 62, words);
+    record_skip[record_key(F + 2, 63)] = 1;
+    bring_up();
+    start_blocks('{0, 1, 2}, k0);
+    expect_block[F] = -1;
+    expect_cause[F] = VC_RECORD;
+    expect_block[F + 2] = -1;
+    expect_cause[F + 2] = VC_RECORD;
+
+    // clear the dropped-record flag of F's records once F+2 runs
+    while (current_sweep() < k0 + 2 * N_A + 4) #1000;
+    reg_write(A_EVENTS, 32'(1 << EB_RECORD_DROP));
+    wait_image(F + 1, timeout_us);
+    deadline = $realtime + 1.0e6;
+    while (!record_miss_sweep.exists(F + 2) && $realtime < deadline) #1000;
+    reg_read(A_EVENTS, events);
+    read_motion(regs);
+
+    check($sformatf("kind 8 word of block %0d names sweep 20", F),
+          record_miss_sweep.exists(F) && record_miss_sweep[F] == 20,
+          record_miss_sweep.exists(F) ? $sformatf("sweep %0d", record_miss_sweep[F]) : "no kind 8 word");
+    check($sformatf("kind 8 word of block %0d names sweep 62", F + 2),
+          record_miss_sweep.exists(F + 2) && record_miss_sweep[F + 2] == 62,
+          record_miss_sweep.exists(F + 2) ? $sformatf("sweep %0d", record_miss_sweep[F + 2]) : "no kind 8 word");
+    check("blocks voided at a record deadline counted, one for the s2 sum", regs[1] == {16'd1, 16'd2},
+          $sformatf("MOTION_VOIDS %08x", regs[1]));
+    check("last record void names the s2 sum", regs[6] == {1'b1, 5'd0, 10'd62, 16'(F + 2)},
+          $sformatf("MOTION_LAST %08x", regs[6]));
+    check("records of the voided block dropped and counted", regs[4] == 32'(N_A - 21),
+          $sformatf("MOTION_UNUSED %08x", regs[4]));
+    check("s2 record sets no dropped-record flag", events[EB_RECORD_DROP] == 1'b0, $sformatf("events %03x", events[11:0]));
+    check("records used", int'(regs[0][31:16]) == 20 + N_A + 62 && regs[0][6:0] == 0,
+          $sformatf("%0d used, %0d held", regs[0][31:16], regs[0][6:0]));
+    check("no stale, refused or long frame counted", regs[2] == 0 && regs[3] == 0 && regs[5] == 0,
+          $sformatf("042h %08x, 043h %08x, 045h %08x", regs[2], regs[3], regs[5]));
+    check("no kind 9 word", record_refusals.size() == 0, $sformatf("%0d", record_refusals.size()));
+    check_sums(F, 20);
+    check_sums(F + 1, N_A);
+    check_sums(F + 2, 62);
+  endtask
+
+  // F with a duplicate, a stale and a cut record, F+1 plain and sent no
+  // records, and F+2's records queued during F+1 until one is refused.
+  task automatic scenario_mc_faults_queue();
+    int          k0, F;
+    logic [31:0] events, regs[$], during[$];
+    real         deadline;
+    int          sweep_seen;
+    F = first_image;
+    motion_plain = 0;
+    if (plant != "duplicate") record_copies[record_key(F, 10)] = 2;
+    record_before[record_key(F, 30)] = record_frame(F, 3, vec_records[0][3]);
+    record_before_words[record_key(F, 30)] = 5;
+    record_before[record_key(F, 40)] = record_frame(F, 40, vec_records[0][40]);
+    record_before_words[record_key(F, 40)] = 3;
+    feed_block_off[F + 1] = 1;
+    send_early(F + 2, 35);
+    record_copies[record_key(F + 2, N_A - 1)] = 2;
+    bring_up();
+    start_blocks('{0, 1, 2}, k0);
+
+    // the queue while F+1 runs, after the refusal
+    deadline = $realtime + 3.0e6;
+    while (!(records_sent.exists(F + 2) && records_sent[F + 2] == N_A + 1) && $realtime < deadline) #1000;
+    sweep_seen = current_sweep() - k0;
+    read_motion(during);
+    check($sformatf("records of block %0d held while block %0d runs", F + 2, F + 1),
+          during[0][6:0] == N_A && during[4] == 0 && sweep_seen >= N_A && sweep_seen < 2 * N_A,
+          $sformatf("%0d held in stream sweep %0d of the blocks, MOTION_UNUSED %08x", during[0][6:0], sweep_seen, during[4]));
+    wait_image(F + 2, timeout_us);
+
+    read_motion(regs);
+    reg_read(A_EVENTS, events);
+    check("duplicate and stale records counted", regs[3] == {16'd1, 16'd1}, $sformatf("MOTION_STALE %08x", regs[3]));
+    check("cut record and refused record counted", regs[2] == {16'd1, 16'd1}, $sformatf("MOTION_REFUSED %08x", regs[2]));
+    check($sformatf("kind 9 word for the cut record of block %0d", F), refusals_of(2, F) == 1,
+          $sformatf("%0d kind 9 words", record_refusals.size()));
+    check($sformatf("kind 9 word for the refused record of block %0d", F + 2), refusals_of(1, F + 2) == 1,
+          $sformatf("%0d kind 9 words", record_refusals.size()));
+    check("no other kind 9 word", record_refusals.size() == 2, $sformatf("%0d", record_refusals.size()));
+    check("records used", int'(regs[0][31:16]) == 2 * N_A && regs[0][6:0] == 0,
+          $sformatf("%0d used, %0d held", regs[0][31:16], regs[0][6:0]));
+    check("no record void, unused record or long frame counted", regs[1] == 0 && regs[4] == 0 && regs[5] == 0 && regs[6] == 0,
+          $sformatf("041h %08x, 044h %08x, 045h %08x, 046h %08x", regs[1], regs[4], regs[5], regs[6]));
+    check("dropped-record flag", events[EB_RECORD_DROP] == 1'b1, $sformatf("events %03x", events[11:0]));
+    check("no kind 8 word", record_miss_sweep.size() == 0, $sformatf("%0d", record_miss_sweep.size()));
+    check_sums(F, N_A);
+    check_sums(F + 2, N_A);
+`ifndef NETLIST
+    check("no sum formed for the block without compensation", sum_unexpected == 0, $sformatf("%0d entries", sum_unexpected));
+`endif
+  endtask
+
+`ifndef NETLIST
+  // A processing reset at a time of the testbench's choosing, entered where
+  // the CONTROL request enters the oscillator stretch, so that it can meet
+  // an open record frame. A frame cannot carry both.
+  real pulse_time = 0.0;
+  real release_time = 0.0;
+
+  real cs_fall_time = 0.0;
+
+  always @(negedge dut.rst_proc) release_time = $realtime;
+  always @(negedge spi_cs_n_pin) cs_fall_time = $realtime;
+
+  task automatic pulse_proc_reset();
+    @(negedge osc_25m);
+    pulse_time = $realtime;
+    force dut.u_clock_reset.proc_request = 1'b1;
+    @(negedge osc_25m);
+    release dut.u_clock_reset.proc_request;
+  endtask
+
+  // one record frame on the pins, CS falling at the call
+  task automatic raw_record(input int number, input int sweep, input int vector, output real cs_time);
+    logic [255:0] bits, sampled;
+    logic [159:0] record;
+    record = record_frame(number, sweep, vec_records[vector][sweep]);
+    bits = '0;
+    bits[183:0] = {SPI_WRITE, A_RECORD_WINDOW, record[31:0], record[63:32], record[95:64], record[127:96],
+                   record[159:128]};
+    raw_frame(bits, 184, 40.0, sampled);
+    cs_time = cs_fall_time;
+  endtask
+
+  task automatic scenario_mc_reset();
+    int          k1, length_ns;
+    real         cs_time, hold_ns;
+    logic [31:0] value, regs[$];
+    logic [159:0] record;
+    motion_plain = 0;
+    bring_up();
+
+    // block 1 compensated, with all its records queued
+    rvp_motion[1] = 1;
+    record_vector[1] = 0;
+    record_tag_number[1] = 1;
+    load_rvp(1, 0);
+    set_control(C_ENABLE, 1);
+    for (int m = 0; m < N_A; m++) begin
+      logic [31:0] values[$];
+      record = record_frame(1, m, vec_records[0][m]);
+      values.delete();
+      for (int w = 0; w < 5; w++) values.push_back(record[32 * w +: 32]);
+      reg_write_burst(A_RECORD_WINDOW, values);
+    end
+    do @(posedge dut.clk_proc); while (!(dut.slot && dut.slot_number == 16'd1 && dut.slot_armed));
+    #(10 * SWEEP_NS);
+    reg_read(A_MOTION_QUEUE, value);
+    check("block 1 compensated with records queued before the reset",
+          value[31:16] >= 8 && value[6:0] >= 48 && sum_errors.exists(1) && sum_errors[1] == 0,
+          $sformatf("MOTION_QUEUE %08x, %0d sums checked", value, sum_checked.exists(1) ? sum_checked[1] : 0));
+
+    // reset in the middle of a record frame
+    geometry_stop = 1;
+    excuse_begin();
+    fork
+      raw_record(1, 60, 0, cs_time);
+      begin
+        #3000;
+        pulse_proc_reset();
+      end
+    join
+    hold_ns = release_time - pulse_time;
+    note($sformatf("processing reset held %0.0f ns from the request, record frame from %0.0f ns before it to %0.0f ns after",
+                   hold_ns, pulse_time - cs_time, cs_time + 7440.0 - release_time));
+    read_motion(regs);
+    check("reset in a record frame empties the queue and commits nothing",
+          regs[0] == 0 && regs[1] == 0 && regs[2] == 0 && regs[3] == 0 && regs[4] == 0 && regs[5] == 0 && regs[6] == 0,
+          $sformatf("040h to 046h %08x %08x %08x %08x %08x %08x %08x", regs[0], regs[1], regs[2], regs[3], regs[4],
+                    regs[5], regs[6]));
+
+    // a record frame that begins in the reset, its first SCK edge after it
+    pulse_proc_reset();
+    #(pulse_time + hold_ns - 30.0 - $realtime);
+    raw_record(4, 0, 1, cs_time);
+    read_motion(regs);
+    check("record frame begun in the processing reset ignored",
+          cs_time < release_time && regs[0] == 0 && regs[2] == 0,
+          $sformatf("CS fell %0.0f ns before the reset ended, MOTION_QUEUE %08x, MOTION_REFUSED %08x",
+                    release_time - cs_time, regs[0], regs[2]));
+
+    // the record of sweep 0 of the next compensated block, in the first cycle after the reset
+    pulse_proc_reset();
+    #(pulse_time + hold_ns + (plant == "reset_record" ? -1000.0 : 1.0) - $realtime);
+    raw_record(4, 0, 1, cs_time);
+    read_motion(regs);
+    check("record written in the first cycle after the reset taken",
+          cs_time >= release_time && cs_time < release_time + 10.0 && regs[0] == 32'd1 && regs[2] == 0,
+          $sformatf("CS fell %0.0f ns after the reset ended, MOTION_QUEUE %08x, MOTION_REFUSED %08x",
+                    cs_time - release_time, regs[0], regs[2]));
+
+    // start again from block 0, block 4 compensated from that record on
+    clear_expectations();
+    program_ethernet();
+    excuse_end();
+    reg_write(A_WINDOW, {14'd0, 2'd1, 4'd0, vec_window[0]});
+    reg_write(A_IRQ_ENABLE, 32'(1 << EV_VOIDED));
+    foreach (held_valid[i, j]) held_valid[i][j] = 0;
+    first_image = 4;
+    record_skip[record_key(4, 0)] = 1;
+    start_blocks('{1}, k1);
+    wait_image(4, timeout_us);
+
+    read_motion(regs);
+    check("every record of block 4 used, the first-cycle one too", int'(regs[0][31:16]) == N_A && regs[0][6:0] == 0,
+          $sformatf("%0d used, %0d held", regs[0][31:16], regs[0][6:0]));
+    check("no record fault counted after the reset",
+          regs[1] == 0 && regs[2] == 0 && regs[3] == 0 && regs[4] == 0 && regs[5] == 0 && regs[6] == 0,
+          $sformatf("041h to 046h %08x %08x %08x %08x %08x %08x", regs[1], regs[2], regs[3], regs[4], regs[5], regs[6]));
+    check("no record event", record_miss_sweep.size() == 0 && record_refusals.size() == 0,
+          $sformatf("%0d kind 8, %0d kind 9", record_miss_sweep.size(), record_refusals.size()));
+    check_sums(4, N_A);
+  endtask
+`endif
+
 `ifdef SRAM_IDLE
   `include "sram_idle.svh"
 
@@ -2754,7 +3176,7 @@ module tb_top
     case (scenario)
       "basic", "motion":                         vectors_needed = block_count;
       "drift", "trigger", "parity", "phy_reset": vectors_needed = 2;
-      "xcheck", "registers", "registers_fast", "mdio", "adc_port", "flash": vectors_needed = 0;
+      "xcheck", "registers", "registers_fast", "mdio", "adc_port", "flash", "mc_frame_limit": vectors_needed = 0;
       "resets", "geometry", "clock_loss":        vectors_needed = 4;
       "trigger_outage":                          vectors_needed = 5;
       default:                                   vectors_needed = 3;
@@ -2805,6 +3227,15 @@ module tb_top
       "clock_loss":     scenario_clock_loss();
       "trigger_bits":   scenario_trigger_bits();
       "motion":         scenario_motion();
+      "mc_trigger_fault": scenario_mc_trigger_fault();
+      "mc_tables_burst":  scenario_mc_tables_burst();
+      "mc_frame_limit":   scenario_mc_frame_limit();
+      "mc_toggle":        scenario_mc_toggle();
+      "mc_faults_void":   scenario_mc_faults_void();
+      "mc_faults_queue":  scenario_mc_faults_queue();
+`ifndef NETLIST
+      "mc_reset":         scenario_mc_reset();
+`endif
       default:         $fatal(1, "unknown scenario %s", scenario);
     endcase
     if (probe_anchor)
@@ -2826,7 +3257,7 @@ module tb_top
   task automatic finish_run();
     if (finishing) return;
     finishing = 1;
-    if (!(scenario inside {"xcheck", "registers", "registers_fast", "mdio", "adc_port", "flash"})) begin
+    if (!(scenario inside {"xcheck", "registers", "registers_fast", "mdio", "adc_port", "flash", "mc_frame_limit"})) begin
       // let trailing events arrive
       #(4 * SWEEP_NS);
       geometry_stop = 1;
