@@ -281,6 +281,88 @@ Run                    Stimulus                          Expected
                                                          bit 8 clear
 ====================== ================================= =====================================================
 
+The motion fault scenarios use the same feeder with ``+record_lead=63`` (60 in
+``mc_faults_queue``), the largest lead at which a record never finds 64
+records held. At the reduced size a record frame (7.5 µs) outlasts a sweep
+(6.4 µs), so the port carries only about 0.85 records a sweep. Where a
+scenario needs the queue full or the port free, the records of one block are
+sent earlier (``send_early``) and are not judged against their deadlines.
+Their vectors are seed 6 with every block compensated (``--motion on``) or
+seed 7 with compensation on, off and on again (``--motion on,off``). Each
+scenario clears ``motion_plain`` except ``mc_toggle`` and checks the motion
+registers itself. F is block 7 in ``mc_trigger_fault`` and
+``mc_tables_burst`` and block 6 in the others.
+
+====================== ================================= =====================================================
+Run                    Stimulus                          Expected
+====================== ================================= =====================================================
+``mc_trigger_fault``   F and F+1 compensated, F's        at least 56 records held in the sweep before the
+                       records sent 20 sweeps early, the fault, F voided with cause 11 and no kind 8 word,
+                       trigger of sweep 32 of F left out the 32 records of sweeps 32 to 63 counted in
+                       (sweep 100 of 1,024 at full size  ``MOTION_UNUSED`` bits 15 to 0 with ``EVENTS``
+                       becomes the middle of a 64-sweep  bit 11, 96 records used, the queue empty, F's sums
+                       block)                            equal to the model up to sweep 31 and none later,
+                                                         F+1 exact with every sum equal (review case MC1)
+``mc_tables_burst``    F+1's whole table set (1,024      F and F+1 exact with every sum, no void, no kind 8
+                       words) in 16 bursts of 64 words,  or 9 word, 128 records used, every motion counter
+                       queued between F's records, which 0, every frame within 1,024 words (MC3)
+                       are sent 240 sweeps early
+``mc_frame_limit``     1,025-word reads from FC00h,      without the limit the frame is whole (its 1,025th
+                       which wrap to ``ID``, with the    word reads ``ID``), with a compensated RVP part
+                       limit
+                       off and on, and a 1,024-word      committed a 1,024-word frame is whole and a
+                       read from FC01h under the limit   1,025-word frame is cut (its last word reads 0),
+                                                         event kind 9 cause 3 with address FC00h in
+                                                         ``LAST_EVENT`` and a datagram, ``MOTION_FRAMES`` 1,
+                                                         the next frame taken
+``mc_toggle``          F compensated, F+1 without, F+2   all three exact against the model's images (plain
+                       compensated, records for all      for F+1), the checks of ``mc_off`` and ``mc_on``
+                       three                             together: 128 records used, 64 counted in
+                                                         ``MOTION_UNUSED`` bits 31 to 16, no sum for F+1
+                                                         (MC4)
+``mc_faults_void``     F's record of sweep 20 not sent,  F voided with a kind 8 word naming sweep 20, its 43
+                       F+1 plain compensated, F+2's      later records counted as of a voided block, F+1
+                       record of sweep 62 with ``r2`` at exact, F+2 voided with a kind 8 word naming sweep
+                       the end of its range that takes   62, ``MOTION_VOIDS`` 00010002h, ``MOTION_LAST``
+                       ``b2 + r2`` out of 40 bits, and   with bit 31, sweep 62 and F+2, ``EVENTS`` bit 11
+                       no record of sweep 63             cleared before F+2 and still clear after its void,
+                                                         146 records used, sums up to the void and none
+                                                         after
+``mc_faults_queue``    F's record of sweep 10 sent       F, F+1 and F+2 exact, ``MOTION_STALE`` and
+                       twice, a record of sweep 3        ``MOTION_REFUSED`` 00010001h, a kind 9 word cause 2
+                       before that of sweep 30, three    for F and cause 1 for F+2 (both with bit 16), 64
+                       words of the record of sweep 40   records held while F+1 runs and none dropped,
+                       before the whole one, F+1 plain   128 used, no kind 8 word, no sum for F+1
+                       without records, F+2's records
+                       sent 35 sweeps early and its last
+                       one twice
+``mc_reset``           block 1 compensated with its 64   sums of block 1 equal before the reset, the queue
+                       records queued, a processing      and every motion register 0 after a reset in a
+                       reset 10 sweeps into it in the    record frame that runs on past the reset, a record
+                       middle of a record frame, then    frame begun 30 ns before the reset ends ignored, a
+                       two more resets, then blocks from record frame begun in the first processing cycle
+                       0 again with block 4 compensated  after it taken (1 held), block 4 exact with that
+                                                         record used in sweep 0 and every sum equal, 64
+                                                         used and no fault counted
+====================== ================================= =====================================================
+
+The reset of ``mc_reset`` is requested by forcing the request pulse into the
+oscillator stretch of the clock and reset unit (``proc_request``), which is
+where a ``CONTROL`` write enters it. The force is needed because one SPI
+frame cannot both request the reset and hold a record frame open. The
+scenario measures the time from the request to the fall of ``rst_proc`` in
+the first reset and places the record frames of the next two against it,
+and each check states where CS fell against that fall. It runs on the RTL
+only.
+
+At the reduced size a 1,024-word burst (1.31 ms) outlasts the whole 64-record
+queue (410 µs), so no compensated block can survive one. ``mc_tables_burst``
+therefore uses bursts of 64 words, which hold the records back for 12.8
+reduced sweeps, as a 1,024-word burst does for 13.1 sweeps at full size. The
+records of F go out between the bursts before F starts, because the port
+cannot carry a record every sweep at this size. The limit itself is shown by
+``mc_frame_limit``.
+
 Ports without blocks (the ADC model is stopped, so these run in seconds, except
 ``registers``, which restarts it for its last check):
 
@@ -418,28 +500,39 @@ Showing that the checks fail
 its check fail. With scenario names, only the plants of those scenarios run
 (``tests/top/run mc_on --plants``), and at most ``--jobs`` runs at a time:
 
-=============== ============================================= =========================================
-Plant           Fault                                         Check that must fail
-=============== ============================================= =========================================
-``image``       one expected pixel of block 4 flipped         ``block 4 H image matches``
-``void``        block 4 expected void                         ``block 4 voided and reported``
-``header``      wrong expected destination port               ``datagram headers``
-``id``          wrong expected ``ID``                         ``register port answers with the ID``
-``counter``     expected void count off by one                ``void counter matches``
-``lockstep``    azimuth ready forced apart for two cycles     ``H and V engines in lockstep``
-``trigger``     ``registers`` with the ADC model left running ``no arm point before the first sweep
-                                                              trigger``
-``report``      ``resets_proc`` taking every event since      ``blocks in flight at the processing reset
-                power-up as after the reset                   reported by the reset event alone``
-``anchor_word`` ``trigger_bits`` expecting sample 0 one word  ``sample 0 is the word after the word of
-                later                                         the trigger's rise``
-``record``      ``mc_on`` with bit 31 of ``r0`` flipped in    ``block 6 H image matches``
-                the record of sweep 32 of block 6
-``sum``         ``mc_on`` expecting each sum entry to hold    ``block 6 sums match the model``
-                the sums of the next sweep
-``xcheck``      an uninitialized byte mixed into the          the two-seed comparison
-                signature
-=============== ============================================= =========================================
+================ ============================================= =========================================
+Plant            Fault                                         Check that must fail
+================ ============================================= =========================================
+``image``        one expected pixel of block 4 flipped         ``block 4 H image matches``
+``void``         block 4 expected void                         ``block 4 voided and reported``
+``header``       wrong expected destination port               ``datagram headers``
+``id``           wrong expected ``ID``                         ``register port answers with the ID``
+``counter``      expected void count off by one                ``void counter matches``
+``lockstep``     azimuth ready forced apart for two cycles     ``H and V engines in lockstep``
+``trigger``      ``registers`` with the ADC model left running ``no arm point before the first sweep
+                                                               trigger``
+``report``       ``resets_proc`` taking every event since      ``blocks in flight at the processing reset
+                 power-up as after the reset                   reported by the reset event alone``
+``anchor_word``  ``trigger_bits`` expecting sample 0 one word  ``sample 0 is the word after the word of
+                 later                                         the trigger's rise``
+``record``       ``mc_on`` with bit 31 of ``r0`` flipped in    ``block 6 H image matches``
+                 the record of sweep 32 of block 6
+``sum``          ``mc_on`` expecting each sum entry to hold    ``block 6 sums match the model``
+                 the sums of the next sweep
+``fault_drop``   ``mc_trigger_fault`` with the record of       ``records of the voided block dropped and
+                 sweep 40 of F sent twice                      counted``
+``frame_limit``  ``mc_frame_limit`` with the last frame of     ``1,025-word frame cut and reported``
+                 1,024 words
+``enable``       ``mc_toggle`` with F+1 committed with         ``block 7 H image matches``
+                 compensation against its plain vectors
+``miss_sweep``   ``mc_faults_void`` leaving out the record of  ``kind 8 word of block 6 names sweep 20``
+                 sweep 19 instead of 20
+``duplicate``    ``mc_faults_queue`` without the duplicate     ``duplicate and stale records counted``
+``reset_record`` ``mc_reset`` with the first-cycle record      ``record written in the first cycle after
+                 begun 1 µs before the reset ends              the reset taken``
+``xcheck``       an uninitialized byte mixed into the          the two-seed comparison
+                 signature
+================ ============================================= =========================================
 
 Results
 -------
