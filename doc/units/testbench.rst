@@ -520,7 +520,7 @@ Plant            Fault                                         Check that must f
 ``sum``          ``mc_on`` expecting each sum entry to hold    ``block 6 sums match the model``
                  the sums of the next sweep
 ``fault_drop``   ``mc_trigger_fault`` with the record of       ``records of the voided block dropped and
-                 sweep 40 of F sent twice                      counted``
+                 sweep 40 of F left out                        counted``
 ``frame_limit``  ``mc_frame_limit`` with the last frame of     ``1,025-word frame cut and reported``
                  1,024 words
 ``enable``       ``mc_toggle`` with F+1 committed with         ``block 7 H image matches``
@@ -655,8 +655,12 @@ domains have no reset scenario of their own yet. A committed table part
 arriving after ``cap_done`` (late tables, cause 4) is covered by the control
 unit's testbench only.
 
-Of the motion cases only the plain ones run at the top level. Records across
-a trigger fault, missing, late, stale, duplicate and cut records, a full
-queue, a frame over the limit and a processing reset with records queued are
-covered by the motion unit's testbench only. A 1,024-word frame under the
-limit is exercised (the table sets of ``mc_on``), a 1,025-word frame is not.
+A late record (word 4 taken at its deadline or after it) and a record frame
+that starts inside the window after 140h are covered by the motion unit's
+testbench only. The top level misses a record by leaving it out. At the
+reduced size the port cannot carry a record every sweep, so the scenarios
+never run a compensated block on records that arrive one a sweep for longer
+than the lead lasts, and no table burst longer than 64 words meets a
+compensated block. The reduced full-length run (``tests/full/run --config
+reduced --motion on``) also loads its whole table sets before its first
+records are due.

@@ -2770,7 +2770,7 @@ module tb_top
     F = first_image;
     motion_plain = 0;
     send_early(F, 20);
-    if (plant == "fault_drop") record_copies[record_key(F, 40)] = 2;
+    if (plant == "fault_drop") record_skip[record_key(F, 40)] = 1;
     bring_up();
     start_blocks('{0, 1}, k0);
     expect_block[F] = -1;
