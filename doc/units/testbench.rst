@@ -6,22 +6,22 @@ the reduced configuration through its pins and checks every image byte
 against the bit-exact model. It runs in Verilator with ``--binary --timing``.
 Around the design it places:
 
-======================= ===================== =============================================
-Model                   File                  Connected to
-======================= ===================== =============================================
-25 MHz oscillator       ``tb_top.sv``         ``osc_25m``, both PLL models run from it
-dual ADC                ``sim/adc_source.sv`` bit clock, frame, four lanes, sweep trigger
-                                              (the trigger can be held low for an outage)
-four SRAM chips         ``sim/sram_model.sv`` both 98-pin buses, chip 0 on DQ[35:0], clocks
-                                              delayed 0.3 ns by the board trace
-payload computer        ``sim/spi_master.sv`` SPI slave port and ``irq``, MISO delayed 12 ns
+======================= ===================== ==============================================
+Model                   File                   Connected to
+======================= ===================== ==============================================
+25 MHz oscillator       ``tb_top.sv``          ``osc_25m``, both PLL models run from it
+dual ADC                ``sim/adc_source.sv``  bit clock, frame, four lanes, sweep trigger
+                                               (the trigger can be held low for an outage)
+four SRAM chips         ``sim/sram_model.sv``  both 98-pin buses, chip 0 on DQ[35:0], clocks
+                                               delayed 0.3 ns by the board trace
+payload computer        ``sim/spi_master.sv``  SPI slave port and ``irq``, MISO delayed 12 ns
 configuration flash     ``sim/flash_model.sv`` flash pins, clock from the ``USRMCLK`` model,
-                                              WP# low, bottom 64 KB under the protect bits
-PHY receiver            ``sim/rgmii_sink.sv`` RGMII transmit pins, deaf while ``phy_rst_n``
-                                              is low
-PHY management          ``tb_top.sv``         ``mdc`` and ``mdio``, clause 22, PHY address 1
-ADC control receiver    ``tb_top.sv``         ``adc_sclk``, ``adc_csb``, ``adc_sdio``
-======================= ===================== =============================================
+                                               WP# low, bottom 64 KB under the protect bits
+PHY receiver            ``sim/rgmii_sink.sv``  RGMII transmit pins, deaf while ``phy_rst_n``
+                                               is low
+PHY management          ``tb_top.sv``          ``mdc`` and ``mdio``, clause 22, PHY address 1
+ADC control receiver    ``tb_top.sv``          ``adc_sclk``, ``adc_csb``, ``adc_sdio``
+======================= ===================== ==============================================
 
 The ADC samples, the geometry and the expected images come from the vector
 writer of the bit-exact model (``python3 -m model.vectors``), which the run
@@ -569,6 +569,15 @@ work, seeds as in the run script. The check counts are the testbench's own.
   ``registers`` 25 in 96 s. In both the least margin of a record before its
   deadline was 220 µs, and in ``mc_on`` 145 frames were sent under the limit,
   the longest of 1,024 words.
+* The motion fault scenarios: ``tests/top/run --reuse --jobs 3 --plants
+  mc_trigger_fault mc_tables_burst mc_frame_limit mc_toggle mc_faults_void
+  mc_faults_queue mc_reset`` at commit 5155280 on the binary of fa07a20,
+  whose testbench differs only in the ``fault_drop`` plant. In
+  ``mc_trigger_fault`` 59 records were held in the sweep before the fault. In
+  ``mc_tables_burst`` the table set took 1.55 ms with 18 records of F between
+  its bursts, and the least record margin was 335 µs. In ``mc_reset`` the
+  reset ended 2,600 ns after the request, and the first reset met a record
+  frame 3,020 ns into it that ran on 1,820 ns past the reset.
 * The rest: ``tests/top/run`` at commit d633b92. They were not run after
   the changes of c73171e to 90b01cb.
 
@@ -580,6 +589,12 @@ every one of the 128 entries differed from the sums of the next sweep.
 ``tests/full/run --config reduced --motion on`` (three compensated blocks
 from block 7) passed 47 checks and ``--motion off`` 44, at commit 0ec67da
 with the bench of 5fff8b8, with a least record margin of 31 µs.
+
+The plants ``frame_limit``, ``enable``, ``miss_sweep``, ``duplicate`` and
+``reset_record`` each failed their check in that run. ``fault_drop`` first
+sent a second copy of a record of F and missed its check, because the copy
+found the queue full and was refused (the refusal and kind 9 checks failed
+instead). It now leaves a record out.
 
 ``xcheck`` and the other plants were not run. The plants ``trigger``, ``report``
 and ``counter`` were run alone, and each failed its check. The plant
@@ -627,6 +642,13 @@ Scenario               Passed Failed Wall (s) Result
 ``drift_minus``        23     0      598      pass
 ``mc_on``              37     0      287      pass
 ``mc_off``             35     0      259      pass
+``mc_trigger_fault``   36     0      362      pass
+``mc_tables_burst``    35     0      388      pass
+``mc_frame_limit``     9      0      246      pass
+``mc_toggle``          40     0      368      pass
+``mc_faults_void``     41     0      451      pass
+``mc_faults_queue``    44     0      488      pass
+``mc_reset``           31     0      444      pass
 ====================== ====== ====== ======== ===================================================================
 
 A listed miss is a scenario in ``tests/known_failures.txt``. Each such
