@@ -6,9 +6,9 @@ the reduced configuration through its pins and checks every image byte
 against the bit-exact model. It runs in Verilator with ``--binary --timing``.
 Around the design it places:
 
-======================= ===================== ==============================================
+======================= ====================== ==============================================
 Model                   File                   Connected to
-======================= ===================== ==============================================
+======================= ====================== ==============================================
 25 MHz oscillator       ``tb_top.sv``          ``osc_25m``, both PLL models run from it
 dual ADC                ``sim/adc_source.sv``  bit clock, frame, four lanes, sweep trigger
                                                (the trigger can be held low for an outage)
@@ -21,7 +21,7 @@ PHY receiver            ``sim/rgmii_sink.sv``  RGMII transmit pins, deaf while `
                                                is low
 PHY management          ``tb_top.sv``          ``mdc`` and ``mdio``, clause 22, PHY address 1
 ADC control receiver    ``tb_top.sv``          ``adc_sclk``, ``adc_csb``, ``adc_sdio``
-======================= ===================== ==============================================
+======================= ====================== ==============================================
 
 The ADC samples, the geometry and the expected images come from the vector
 writer of the bit-exact model (``python3 -m model.vectors``), which the run
