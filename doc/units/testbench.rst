@@ -594,7 +594,12 @@ The plants ``frame_limit``, ``enable``, ``miss_sweep``, ``duplicate`` and
 ``reset_record`` each failed their check in that run. ``fault_drop`` first
 sent a second copy of a record of F and missed its check, because the copy
 found the queue full and was refused (the refusal and kind 9 checks failed
-instead). It now leaves a record out.
+instead). It now leaves a record out, and ``tests/top/run --reuse --jobs 2
+--plants mc_trigger_fault`` on the binary of 5d96233 caught it (31 of the 32
+records counted) beside a passing ``mc_trigger_fault`` (36 passed, 432 s).
+After these changes ``tests/top/run --jobs 3 mc_on mc_off basic`` at commit
+5d96233 passed ``basic`` with 25 checks (269 s), ``mc_on`` with 37 (336 s)
+and ``mc_off`` with 35 (306 s), after a build of 780 s.
 
 ``xcheck`` and the other plants were not run. The plants ``trigger``, ``report``
 and ``counter`` were run alone, and each failed its check. The plant
