@@ -619,7 +619,9 @@ through the block word input and compares every angle with the 52-bit
 recurrence of the specification, so the generator's netlist is checked
 unchanged in use (``units/phase.rst``). The top-level testbench has the
 scenarios below, each at the reduced size against the model
-(``units/testbench.rst``).
+(``units/testbench.rst``). At the reduced size a record frame (7.5 us) is
+longer than a sweep (6.4 us), so the table bursts beside records are 64
+words long and a late record is not made at the top level.
 
 ==================== ========================================================================
 Scenario             Content
@@ -627,13 +629,16 @@ Scenario             Content
 ``mc_on``            compensated blocks with a record every sweep, images equal to the model
 ``mc_off``           records sent for blocks committed without compensation, images equal to
                      release 1.0 and every record counted as not compensated
-``mc_trigger_fault`` a trigger fault at a mid-block sweep with 64 records queued, the next
-                     block compensated and equal to the model
-``mc_tables_burst``  a table set loaded in 1,024-word bursts beside a record every sweep, no
-                     block voided, and a 1,025-word frame reported
+``mc_trigger_fault`` a trigger fault at a mid-block sweep with at least 56 records queued, the
+                     next block compensated and equal to the model
+``mc_tables_burst``  a table set loaded in bursts beside a record every sweep, no block
+                     voided
+``mc_frame_limit``   a 1,025-word frame cut and reported
 ``mc_toggle``        compensation switched on and off between blocks, every block good
-``mc_faults``        a missing, a late, a stale, a duplicate and a cut record, a full queue
-                     and an ``s2`` sum out of range, each with its report
+``mc_faults_void``   a missing record and an ``s2`` sum out of range, each voiding its block
+                     with its report, the next block good
+``mc_faults_queue``  a stale, a duplicate, a cut and a future record, a full queue, each with
+                     its report
 ``mc_reset``         a processing reset with records queued and in a record frame, a record
                      taken in the first cycle after it
 ==================== ========================================================================
