@@ -228,8 +228,7 @@ Motion-compensation review
 The upgrade was reviewed in the same way before its design, with the
 requirements and the plan of the upgrade alone. The fixes are in the
 specification's Motion compensation section and the interface's Motion
-records. The upgrade is not built, so only MC5, which the model covers, is
-covered yet, and each other row names the test or run that will cover it.
+records. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +249,11 @@ covered yet, and each other row names the test or run that will cover it.
        follow the counted capture grid through outages and voids, and drops
        the records of a voided block as they reach the head, whatever the
        cause, at least one every 8 clocks.
-     - ``tests/unit/motion`` cases ``void_drain`` and ``retire`` (commit
-       c28cd3b, 40 passed). Not yet built: ``tests/top`` scenario
-       ``mc_trigger_fault`` (trigger fault at sweep 100 with 64 records
-       queued, block k+1 equal to the model)
+     - ``tests/unit/motion`` cases ``void_drain`` and ``retire`` (40
+       passed). ``tests/top`` scenario ``mc_trigger_fault``: a trigger
+       fault at sweep 32 of 64 with 59 records queued, the voided block's
+       records dropped and counted, the next block equal to the model (36
+       passed, plant ``fault_drop`` caught)
    * - MC2
      - The range unit ties the generator's line words to zero, so synthesis
        removed their logic. Driving them adds two 40-bit accumulators and
@@ -266,12 +266,14 @@ covered yet, and each other row names the test or run that will cover it.
        select through registers. The ``s0`` and ``s1`` sums wrap exactly at
        40 bits, and an ``s2`` sum that does not fit voids the block. The queue
        is one DP16KD at ``X62/Y82/EBR2`` (178 of 208).
-     - ``tests/unit/motion`` case ``sum_carry`` (commit c28cd3b). The added
-       cells were measured at 1,434 ``TRELLIS_COMB`` at commit 7deb7c1, over
-       the 1,326 limit (``units/motion.rst``). Not yet built: ``tests/unit/phase`` case
-       ``generator_sums``, a ``tests/synth`` check of the generator netlist
-       and the added cells, the floorplan check of a routed run (added cells
-       in the block)
+     - ``tests/unit/motion`` case ``sum_carry``. ``tests/unit/phase`` cases
+       ``generator_sums`` and ``generator_sums_netlist`` (the sums through
+       the rotator against the 52-bit recurrence) and the ``tests/synth``
+       fingerprint of the generator, CORDIC and rotator against commit
+       1c285b7. The added cells are 1,278 ``TRELLIS_COMB`` against the
+       1,326 limit (``units/motion.rst``). The floorplan check of the
+       tenth full-design run places every unit cell in the block
+       (``runs/pnr-10-full-design.md``)
    * - MC3
      - A table set sent in one SPI frame takes 19.7 ms at 25 MHz, while 64
        records last 6.4 ms, so the queue runs dry during the frame and every
@@ -281,10 +283,12 @@ covered yet, and each other row names the test or run that will cover it.
        is limited to 1,024 words (1.31 ms, 13.1 sweeps). A longer frame is
        cut and reported (event kind 9, cause 3), and records interleave with
        the table bursts (7.4% and 20.5% of the port).
-     - not yet built: ``tests/top`` scenario ``mc_tables_burst`` (a set in
-       1,024-word bursts beside a record every sweep, no block voided, a
-       1,025-word frame reported). ``tests/unit/motion`` case
-       ``record_window`` is built (commit c28cd3b)
+     - ``tests/top`` scenarios ``mc_tables_burst`` (a set in 64-word
+       bursts beside a record every sweep, no block voided, because a
+       1,024-word burst outlasts the reduced queue) and ``mc_frame_limit``
+       (a 1,025-word frame cut and reported, plant ``frame_limit``
+       caught), ``tests/unit/motion`` case ``record_window``. The full-size
+       1,024-word bursts run only in ``make full`` with compensation on
    * - MC4
      - Block k was bound compensated and the enable is cleared at sweep 500
        for block k+1. Records refused while it is clear never enter from
@@ -295,9 +299,10 @@ covered yet, and each other row names the test or run that will cover it.
        part and its block number. The queue takes any record while it has
        room, and records of blocks bound without compensation are dropped
        and counted.
-     - not yet built: ``tests/top`` scenarios ``mc_toggle`` (compensation
-       switched on and off between blocks, every block good) and ``mc_off``
-       (images equal to release 1.0)
+     - ``tests/top`` scenarios ``mc_toggle`` (compensation switched on and
+       off between blocks, every block good, plant ``enable`` caught) and
+       ``mc_off`` (images equal to the uncompensated model, every record
+       counted as not compensated)
    * - MC5
      - The record fit was allowed the whole 3 degrees on top of the 0.62
        degrees that the shipping design spends, with the envelope shift and
