@@ -336,3 +336,31 @@ depth, and at full size it ends with `3 passed, 0 failed` (572 pairs within
 top-level run was not repeated with the fix, and no place and route has
 included it, so the full-length result above still stands until both are
 done.
+
+## Result at full size with the deeper capture FIFO
+
+`make full` (two image blocks from block 0, compensation off) on a clean
+clone of commit 8faaddd, which holds the 1,024-entry capture FIFO and the
+motion unit, passed every check. The model took 170 s, the build 509 s and
+the simulation 204.3 minutes on one thread:
+
+    [384934180000] block processed in 76.725 ms (passes 27.860, 27.882, 20.983 ms)
+    PASS block 1 H image matches vector block 1: 1024 of 1024 lines, 0 bytes differ
+    PASS block 1 not voided
+    PASS no capture overrun: 0 short sweeps, 0 capture faults, 0 passes aborted
+    PASS block processing within 90% of the block period: 2 blocks, ms: 76.725 76.725, limit 92.160 ms
+    PASS bank efficiency of pass 1:  94.09% (4194304 accesses) 94.09% (4194304 accesses), target 85%
+    PASS bank efficiency of pass 2:  94.02% (4194304 accesses) 94.02% (4194304 accesses), target 85%
+    22 passed, 0 failed
+
+| | RTL of e15047b | commit 8faaddd |
+|---|---|---|
+| block 0 | processed in 76.7 ms, image exact | processed in 76.725 ms, image exact |
+| block 1 | voided by a capture FIFO overflow | processed in 76.725 ms, image exact |
+| checks | 14 passed, 9 failed | 22 passed, 0 failed |
+| datagrams | | 4,100, 0 bad |
+| sweep grid | | 2,048 sweeps, worst interval off by 0.020 us |
+
+The void counted once is the warm-up block before the first arm point. The
+same run with compensation on, which sends a record every sweep and loads
+its tables in 1,024-word bursts, is listed separately.
