@@ -1,19 +1,21 @@
 Floorplan
 =========
 
-The floorplan keeps a block of the device free for the motion-compensation
-upgrade and leaves the rest of the placement to nextpnr. The block lies at
-the bottom center, between the halves in which the H and V engines are meant
-to sit. ``flow/floorplan.py`` runs as a pre-pack script in every
-place-and-route run of ``flow/pnr.sh``, and again on the routed design as a
-check.
+The floorplan keeps a block of the device for the motion-compensation unit
+(``motion_comp``, instance ``u_motion`` of the top level) and leaves the
+rest of the placement to nextpnr. The block lies at the bottom center,
+between the halves in which the H and V engines are meant to sit, and the
+unit's queue RAM sits on the block RAM row just above it. ``flow/pnr.sh``
+runs ``flow/floorplan.py`` in every place-and-route run, first in a short
+plan pass and then before packing and before placement, and runs it again on
+the routed design as a check.
 
 Reserved block
 --------------
 
 The device grid runs from column 0 to 125 and from row 0 (top edge) to row
 94. The reserved block covers columns 55 to 71 and rows 83 to 94, both
-inclusive, 204 tiles in all.
+inclusive, 204 tiles in all, 187 of them logic tiles.
 
 ================================ ===========
 Sites in the block               Count
@@ -21,27 +23,153 @@ Sites in the block               Count
 LUT4 (``TRELLIS_COMB``)          1,496
 flip-flops (``TRELLIS_FF``)      1,496
 distributed-RAM write ports      kept free with their LUTs
-block RAM and multiplier sites   not reserved
+block RAM and multiplier sites   not in the block
 ================================ ===========
 
-Before packing, the script creates an empty LUT and an empty flip-flop for
-every logic site of the block and fixes each to its site. Both placers treat
+Every logic site of the block holds either a cell of the unit or a
+placeholder, an empty LUT or flip-flop fixed to its site. Both placers treat
 fixed cells as occupied from their first analytic solution on, so the block
-stays free without region constraints. After routing, the check mode
-(``FLOORPLAN_MODE=check``) fails if any design cell sits in the block or if
-no placeholder is found, and reports the distance of each phase generator's
-centre from the block. The check was seen to fail on a routed design with
-the block moved over its logic (``FLOORPLAN_RESERVED``).
+stays closed to the rest of the design without region constraints (see
+Unit placement below for why those were not used).
 
-The upgrade adds a range-dependent term to the phase generators, which grows
-them by a tenth at most. The seven phase rotators, with their output FIFOs,
-pack to 13,263 ``TRELLIS_COMB`` cells in the netlist of commit 8e2e8b0, so the
-upgrade needs about 1,326 LUT sites, 89% of the block. The block was 18 rows
-(2,176 sites) while the rotators packed to 15,057 LUT4, before the carry chain
-ends were opened; it was cut to 12 rows to give that room back to the
-placement. The term is one more forward-difference
-accumulator chain ahead of each rotator's CORDIC and needs no multiplier, so
-the block holds no multiplier site.
+The unit must stay within a tenth of the phase generators, which packed to
+13,263 ``TRELLIS_COMB`` cells with their FIFOs in the netlist of commit
+8e2e8b0, so about 1,326 LUT sites, 89% of the block. The block was 18 rows
+(2,176 sites) while the rotators packed to 15,057 LUT4, before the carry
+chain ends were opened, and was cut to 12 rows to give that room back to the
+placement.
+
+Motion unit
+-----------
+
+Flattening and LUT mapping name most cells after a net, often a net of
+another unit, so a cell's name does not say where it came from. The script
+therefore decides membership on the packed netlist as follows.
+
+#. A flip-flop belongs to the unit when its source line is in
+   ``rtl/mc/``, an instantiated primitive (the carry cells of
+   ``carry_chain``) when its hierarchical name starts with ``u_motion``, and
+   the queue's DP16KD by its name.
+#. A LUT or a whole carry chain belongs to the unit when every cell that it
+   drives belongs to it. The unit grows backwards from its registers until
+   nothing more joins.
+#. A cell that the packer has joined to a unit cell joins too, because the
+   two must share a slice: every cell of a carry chain, and a LUT with the
+   flip-flop that it feeds directly (``SD`` = 1).
+
+The range unit's word select takes the sums from the unit's registers and
+feeds only the range unit, so it stays outside.
+
+The placement is planned on the packed design, in three steps.
+
+#. The plan pass (``FLOORPLAN_MODE=plan``) packs the design with the whole
+   block held, finds the unit, and writes ``floorplan_plan.json`` into the
+   run's directory. Each carry chain with the flip-flops that it feeds goes
+   into fresh tiles of one row from slice A on, so that its carry runs
+   through slices A to D and on to the next column. The other flip-flops go
+   two to a slice by clock, reset and clock enable, each with the LUT that
+   feeds it, and four slices to a tile of one clock and reset. The remaining
+   LUTs go on the free LUT site nearest the unit cells they connect to. Tiles
+   are taken in the order of their distance from the RAM site
+   ``X62/Y82/EBR2``, and cells in the order of their distance in nets from
+   the RAM. The pass binds the plan for a moment and asks nextpnr whether
+   every site obeys the slice rules.
+#. Before packing (``FLOORPLAN_MODE=place``), every site of the block that
+   the plan does not give to the unit gets a placeholder. A flip-flop site
+   left over in a unit tile gets a spare flip-flop with the tile's clock and
+   reset and the slice's clock enable, because the slices of a tile share
+   their reset and the two flip-flops of a slice share their clock enable,
+   so an empty placeholder there would be illegal and a free site would let
+   other flip-flops in.
+#. Before placement, the unit is found again on the packed design and each
+   of its cells is bound to its planned site, the DP16KD to ``X62/Y82/EBR2``.
+
+The packer numbers the carry cells it adds in an order that the
+placeholders change, so the plan names them by their offset from a named
+cell of their chain. The run stops with an error when the unit found before
+placement differs from the plan by any cell, when a carry chain has an odd
+length or flip-flops of two controls in one slice, when the block has too
+few tiles, or when nextpnr finds a planned site illegal. No unit cell is
+left to the placer.
+
+The plan of the run below:
+
+=============================== ==================================
+Item                            Value
+=============================== ==================================
+unit cells                      775 ``TRELLIS_COMB``, 851 ``TRELLIS_FF``, 1 DP16KD
+cells joined by packing         3
+tiles used                      127 of 187, rows 83 to 90
+LUT sites used                  775 of 1,016 in those tiles
+flip-flop sites used            851 of 1,016, and 125 spares
+RAM site                        ``X62/Y82/EBR2``
+=============================== ==================================
+
+Routed check
+------------
+
+After routing, ``FLOORPLAN_MODE=check`` finds the unit on the routed design
+in the same way and fails if any of these holds:
+
+* a cell of the unit lies outside the block or is not placed (each listed),
+* another design cell lies on a logic site of the block (each listed),
+* the unit's DP16KD is not at ``X62/Y82/EBR2``,
+* the unit or the placeholders are not found.
+
+It writes ``floorplan.txt`` with these counts and the distance of each
+phase generator's centre from the block, and ``unit_cells.txt`` with the
+unit's cells. ``FLOORPLAN_PLANT`` moves one cell of the loaded design
+before the check, so that you can see it fail. ``unit-outside`` moves a LUT
+of the unit two rows above the block, and ``design-inside`` moves a design
+LUT onto a placeholder's site in the block. For a seed ``n``::
+
+    FLOORPLAN_MODE=check FLOORPLAN_PLANT=unit-outside \
+      nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+      --json build/pnr/seedn/routed.json --lpf constraints/focuser.lpf \
+      --run flow/floorplan.py
+
+To draw the placement with the unit in its own colour (crimson, and
+placeholders pale green)::
+
+    PLACEMENT_CSV=build/pnr/seedn/placement.csv nextpnr-ecp5 --85k \
+      --package CABGA554 --speed 8 --json build/pnr/seedn/routed.json \
+      --lpf constraints/focuser.lpf --run flow/placement_dump.py
+    flow/placement_png.py build/pnr/seedn/placement.csv \
+      build/pnr/seedn/placement.png build/pnr/seedn/unit_cells.txt
+
+The check was seen to fail with each plant on the routed seed below (one unit
+LUT listed outside, and one design cell listed inside), and it passes on that
+seed without a plant.
+
+Routed result
+-------------
+
+``SEED=3 flow/pnr.sh`` at commit 7258abe, netlist of commit 8faaddd, placed
+with ``--placer static`` and routed with router1:
+
+=============================== ==================================
+Item                            Result
+=============================== ==================================
+``TRELLIS_COMB``                59,327 of 83,640, with 721 placeholders
+``TRELLIS_FF``                  60,020 of 83,640, with 645 placeholders and spares
+DP16KD                          180 of 208
+MULT18X18D                      110 of 156
+unit cells outside the block    0
+other cells in the block        0
+unit RAM                        ``X62/Y82/EBR2``
+capture clock                   92.7 MHz (75 MHz target)
+processing clock                94.1 MHz, misses 100 MHz
+SRAM clock                      180.0 MHz (160 MHz target)
+Ethernet clock                  169.7 MHz (125 MHz target)
+=============================== ==================================
+
+The processing clock's critical path (10.62 ns) lies in the unit, from the
+miss logic through the held-block compare into ``held_next``. It crosses the
+block from column 51 to 72 and back, with 8.43 ns of routing. Some of its
+LUTs are shared with other logic and so do not count as the unit's, and the
+placer put them just outside the block at column 51. The plan spreads the
+unit over the whole width of rows 83 to 90 and places the remaining LUTs
+without regard to timing, so this path is what the step has to improve next.
 
 Unit placement
 --------------
@@ -54,13 +182,15 @@ attempts with region constraints did not place, and the run record
 solve the first placement without regard to regions, the static placer's
 legaliser does not finish when tens of thousands of cells start far from
 their region, and the HeAP legaliser cannot reach a region more than half its
-size from the solver position.
+size from the solver position. The motion unit avoids this because none of
+its cells is left to the placer.
 
 The bank controllers and the capture unit are pulled to their pins by their
 own nets. The capture unit's six multipliers are the exception, because the
 placer put one of them across the device on seed 1 of the netlist of commit
 9d310e4 (capture clock 70.9 MHz), so ``flow/place_capture.py`` binds them to
-the free multiplier sites nearest the ADC data pads before placement. The engines are not, and in the unconstrained placement of the
-third full-design run about half of each channel's cells sat in the other
-half. The reserved block is therefore beside the phase generators only in
-the sense that every routed run reports their distance from it.
+the free multiplier sites nearest the ADC data pads before placement. The
+engines are not, and in the unconstrained placement of the third
+full-design run about half of each channel's cells sat in the other half.
+The reserved block is therefore beside the phase generators only in the
+sense that every routed run reports their distance from it.

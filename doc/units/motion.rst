@@ -344,9 +344,11 @@ Not yet done
 ------------
 
 * The pre-place step that puts the unit into the reserved block and its
-  block RAM at ``X62/Y82/EBR2`` is not written. Until it is, the floorplan's
-  placeholders still fill the block, so a place-and-route run puts the new
-  cells outside it.
+  block RAM at ``X62/Y82/EBR2`` (see the floorplan document) has placed and
+  routed one seed only, seed 3 of the netlist of commit 8faaddd. On it the
+  processing clock reaches 94.1 MHz against 100 MHz, limited by a path
+  within the unit that crosses the block. The other three seeds with it are
+  not run yet.
 * The phase unit's ``generator_sums`` and the top-level ``mc_*`` scenarios
   of the specification's Verification section are not written, so the sums
   have not yet been seen through the range unit's word select.
