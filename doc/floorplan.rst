@@ -72,8 +72,14 @@ The placement is planned on the packed design, in three steps.
    LUTs go on the free LUT site nearest the unit cells they connect to. Tiles
    are taken in the order of their distance from the RAM site
    ``X62/Y82/EBR2``, and cells in the order of their distance in nets from
-   the RAM. The pass binds the plan for a moment and asks nextpnr whether
-   every site obeys the slice rules.
+   the RAM. The plan is then annealed on the wire length of the unit's own
+   nets (nets of up to 64 loads, by tile): whole slices swap between tiles
+   of one clock and reset, loose LUTs move between LUT sites that no packed
+   pair holds, and carry chains stay in place. One million moves with a
+   fixed random seed take about two minutes
+   (``FLOORPLAN_ANNEAL_MOVES``, ``FLOORPLAN_ANNEAL_SEED``). The pass binds
+   the plan for a moment and asks nextpnr whether every site obeys the
+   slice rules.
 #. Before packing (``FLOORPLAN_MODE=place``), every site of the block that
    the plan does not give to the unit gets a placeholder. A flip-flop site
    left over in a unit tile gets a spare flip-flop with the tile's clock and
