@@ -177,6 +177,14 @@ placer put them just outside the block at column 51. The plan spreads the
 unit over the whole width of rows 83 to 90 and places the remaining LUTs
 without regard to timing, so this path is what the step has to improve next.
 
+The plan is now annealed on the unit's wire length before it is bound. On
+the tenth full-design run (netlist of commit f750688, flow of commit
+876dcd1, ``runs/pnr-10-full-design.md``) the unit took 119 tiles, its nets
+shortened from 7,946 to 4,729 tiles, and seed 1 met every clock, the
+processing clock at 102.7 MHz with its critical path still inside the unit
+(9.74 ns). The check passed there with 0 unit cells outside and 0 other
+cells inside.
+
 Unit placement
 --------------
 

@@ -387,16 +387,15 @@ cycle (only a word 0 well before the leave), a burst past 144h and the frame
 limit itself, which belong to the register port, and ``MOTION_QUEUE`` bits 31
 to 16 across their wrap.
 
-Not yet done
-------------
+Placement
+---------
 
-* The pre-place step that puts the unit into the reserved block and its
-  block RAM at ``X62/Y82/EBR2`` (see the floorplan document) has placed and
-  routed one seed only, seed 3 of the netlist of commit 8faaddd. On it the
-  processing clock reaches 94.1 MHz against 100 MHz, limited by a path
-  within the unit that crosses the block. The other three seeds with it are
-  not run yet.
-* The phase unit's ``generator_sums`` and the top-level ``mc_*`` scenarios
-  of the specification's Verification section are not written, so the sums
-  have not yet been seen through the range unit's word select.
-* No routed timing of the whole design with the unit has been run.
+The unit is bound into the reserved block before placement, as the
+floorplan document describes, and the routed check fails if any of its
+cells lies outside the block or any other cell inside it. On the tenth
+full-design run (netlist of commit f750688, ``runs/pnr-10-full-design.md``)
+the unit packed to 723 ``TRELLIS_COMB``, 851 ``TRELLIS_FF`` and its DP16KD
+at ``X62/Y82/EBR2``, in 119 of the block's 187 logic tiles. Bound there, its
+head classification into the ``used_now`` decision is the processing
+clock's critical path on seed 1 (9.74 ns, 102.7 MHz), against about 7.4 ns
+when the unit is placed alone.
