@@ -139,3 +139,36 @@ coverage of the unit tests under `tests/unit/` is not counted. Coverage of
 toggles, branches and expressions was not measured, and Verilator counts a
 line once per procedural block or branch, so continuous assignments and the
 structural units (`azimuth`, `doppler`) have few lines.
+
+## Run at commit fb6c3a9, with the motion-compensation unit
+
+`COVERAGE_JOBS=8 tests/coverage/run` at commit fb6c3a9 (RTL of commit
+f750688) ran the 37 scenarios of `tests/top/run`, nine of them with motion
+records on their own vector sets, and both seeds of the unknown-state
+check. The build took 642 s and the whole run 44 minutes beside four
+place-and-route seeds. Every scenario passed its checks and wrote its
+coverage file.
+
+    unit        lines  covered  percent
+    capture       378      372    98.4%  PASS
+    ctrl          900      866    96.2%  PASS
+    eth           391      366    93.6%  PASS
+    mc            235      234    99.6%  PASS
+    sram          374      367    98.1%  PASS
+    all          3239     3166    97.7%
+    170 lines inside function bodies left out
+    13 passed, 0 failed
+
+Every other folder is at 100%. The one uncovered line of the motion unit
+marks a record word that arrives out of order, from a frame that starts
+inside the record window after 140h (`motion_comp.sv` line 107). The unit
+test case `record_window` sends such frames and the top-level scenarios do
+not. The other 72 uncovered lines were not classified again
+against the table above.
+
+| | RTL of 44dcd76 | RTL of f750688 |
+|---|---|---|
+| lines counted | 2,871 | 3,239 |
+| covered | 97.5% | 97.7% |
+| least unit | 93.5% (eth) | 93.6% (eth) |
+| motion unit | not built | 99.6% |
