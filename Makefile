@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SEEDS  ?= 1 2 3 4
 # the seed of the shipped bitstream
-SHIP_SEED ?= 3
+SHIP_SEED ?= 4
 
 .PHONY: test synth pnr seeds signoff release model quality netlist full coverage config clean
 

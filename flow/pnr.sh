@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-SEED=${SEED:-3}
+SEED=${SEED:-4}
 SYNTH_DIR=${SYNTH_DIR:-build/synth}
 OUT_DIR=${OUT_DIR:-build/pnr/seed$SEED}
 LPF=${LPF:-constraints/focuser.lpf}

@@ -62,7 +62,7 @@ Full-size and release runs are make targets outside CI:
 | Target | What it does |
 |---|---|
 | `make synth` | full-size synthesis into `build/synth/` |
-| `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/` with the floorplan, and pack its bitstream; seed 3, the shipping seed, by default |
+| `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/` with the floorplan, and pack its bitstream; seed 4, the shipping seed, by default |
 | `make seeds` | seeds 1 to 4 side by side and a timing summary per clock, which fails unless every seed routed and every clock is met on the shipping seed and on one other |
 | `make signoff` | the routed hold check and clock-crossing bounds of each seed |
 | `make netlist` | the basic scenario on the synthesized reduced netlist with the SRAM idle check and its plant (about 52 minutes) |
@@ -91,21 +91,17 @@ Release 1.0 is commit 44dcd76, whose bitstream is seed 2 of the eighth
 full-design run (`runs/pnr-08-full-design.md`). Its figures are kept in
 that record, `runs/coverage.md`, `runs/netlist-smoke.md` and
 `runs/quality.md`. Its full-length run at full size was not done for the
-release. Run since on its RTL, it voids the second of two back-to-back
-blocks (known issue 1).
+release, and run later on its RTL it voided the second of two back-to-back
+blocks. The deeper capture FIFO since fixes that: commit 8faaddd processes
+both blocks with exact images (`runs/full-length.md`).
 
-The main branch carries the fixes made after it, placed and routed as the
-ninth full-design run (`runs/pnr-09-full-design.md`) from the netlist of
-commit f84bdae with the flow of commit 1c285b7. Its candidate bitstream is
-seed 3 of that run. The fixes close the clock margin on three of four seeds,
-sample the trigger at bit resolution, bound the SRAM read capture FIFO in
-the routed crossing check, lock the read capture routes, and check the SRAM
-bus from configuration in the netlist run. One more register step in the
-SRAM training match and a capture FIFO twice as deep at full size came
-after that run and are not placed yet. The main branch also holds the
-motion-compensation upgrade as far as it is built (known issue 3), which is
-not part of any routed run. No release after 1.0 is stated, because the
-full-length run at full size has not yet passed (known issue 1).
+The main branch holds the motion-compensation upgrade: the record window
+and registers, the `motion_comp` unit, the range unit's word select, the
+model and quality run with motion, unit tests, nine top-level scenarios
+with records, the check that the phase generator netlists are unchanged,
+and a pre-place step that binds the unit into the reserved block. Its RTL
+is that of commit f750688, placed and routed as the tenth full-design run
+(`runs/pnr-10-full-design.md`). Release 1.1 is not stated (known issue 1).
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
@@ -115,26 +111,27 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 |---|---|---|
 | Quality, full size, 8 targets near to far range, both swath edges, non-zero centroid, both channels | met: worst loss 0.063 dB, worst phase 0.62 degrees (targets 0.5 dB, 3 degrees), 33 passed | `make quality`, `runs/quality.md`, commit 8c063d6 |
 | Quality with line-of-sight motion, full size, same targets | met with the records: worst loss 0.113 dB, worst phase 1.76 degrees over seeds 1 to 4; without them every target misses by at least 19 times the phase bar (97 passed) | `make quality`, `runs/quality.md`, commit 55da878 |
-| RTL against the model, reduced size | 28 scenarios, 625 checks passed, none listed; every image byte equal to the model where a scenario has images | `tests/top/run` in `.ci/run` on a fresh clone of commit 1c285b7 |
-| Netlist smoke test, reduced size | met: basic scenario on the synthesized netlist, 26 passed with every image byte equal, and the SRAM bus inactive from configuration to each bank's first access (10.37 us), a planted enable flop caught | `make netlist`, `runs/netlist-smoke.md`, RTL of commit e15047b |
-| Unit tests against the model | met for every unit at reduced and full size including the motion unit, whose top-level scenarios are not written (known issue 3) | `make test`, suites under `tests/unit/` |
+| RTL against the model, reduced size | 37 scenarios, 9 of them with motion records, 934 passed with the plants, none failed or listed; every image byte equal to the model where a scenario has images | `tests/top/run` in `.ci/run` on a fresh clone of commit 9a18dc4 |
+| Netlist smoke test, reduced size | met: `basic` (26 passed) and `mc_on` with compensation on (35 passed) on the synthesized netlist with every image byte equal, and the SRAM bus inactive from configuration to each bank's first access (10.37 us), a planted enable flop caught | `make netlist` on a clean clone of commit 385277e (RTL of f750688), `runs/netlist-smoke.md` |
+| Unit tests against the model | met for every unit at reduced and full size, including the motion unit (40 passed) and the phase generator with motion sums against the 52-bit recurrence (`generator_sums`, on the RTL and on its netlist) | `make test`, suites under `tests/unit/` |
 | Protocol models | met: no error in the block protocol model (2,122,843 states) and in the bank pipeline model with both resets, reads in flight and the trained read latency (27,181 states, 199,476 in the wide form); every planted rule gives a counterexample | `make model`, `doc/units/sram.rst` |
 | Clock crossings | 143 in the full-size netlist, all synchronized | `tests/unit/cdc/run` in `.ci/run` on commit 1c285b7 |
 | Four-state run after reset (Icarus) | no unknown control output in 2,000 samples | `tests/xprop/run` |
 | Bus efficiency, passes 1 and 2 | 94.1% and 94.0% at full size with 20% engine stalls, returned-clock read capture (target 85%) | `FULL_BLOCK=1 tests/unit/sram/run`, `doc/units/sram.rst`, commit 6b2dee5 |
-| Block processing time and rates, full size | block 0 processed in 76.7 ms (74.9% of the block, limit 90%) with 94.1% and 94.0% bus efficiency and an exact image, but block 1 voided by a capture FIFO overflow at the block change, so not met (known issue 1); at the reduced size 0.304 ms against 0.369 ms | `make full` on the bench of commit 16bc547 and RTL of e15047b, 14 passed, 9 failed, `runs/full-length.md` |
-| Line coverage by the top-level scenarios | 97.5% of 2,871 lines, every unit at least 90% (known issue 8) | `make coverage`, `runs/coverage.md`, RTL of commit 44dcd76, not rerun since |
+| Block processing time and rates, full size, compensation off | met: two back-to-back blocks each processed in 76.725 ms (74.9% of the block, limit 90%), 94.09% and 94.02% bus efficiency in passes 1 and 2, both images exact, no capture overrun, 22 passed, 0 failed (before the deeper capture FIFO the second block was voided); at the reduced size 0.304 ms against 0.369 ms | `make full` on a clean clone of commit 8faaddd, which had no record feeder, `runs/full-length.md` |
+| Block processing time and rates, full size, compensation on | met: two back-to-back compensated blocks with a record every sweep (2,048 used, none late, least margin 524.9 us) and the tables in 1,024-word bursts (2,094 frames, none over the limit), each processed in 76.725 ms, 94.09% and 94.02% bus efficiency, images and every sweep's sums equal to the model, 35 passed, 0 failed, 216 minutes | `make full` (compensation on) on a clean clone of commit f750688, `runs/full-length.md` |
+| Line coverage by the top-level scenarios | met: 97.7% of 3,239 lines, every unit at least 90% (least 93.6%, Ethernet), the motion unit 99.6% | `make coverage` at commit fb6c3a9 (RTL of f750688), `runs/coverage.md` |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard, returned SRAM clocks on PCLK inputs, trigger in bank 3 | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read setup +0.48 ns (chip 0) and +0.10 ns (chip 1) with routed pad delays and the assumed clock insertion, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, ninth run |
-| Utilization, full size | 58,669 TRELLIS_COMB with the reserved block (70.1%), 59,849 FF, 599 LUT RAM cells, 177 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins | `runs/pnr-09-full-design.md`, netlist of commit f84bdae |
-| Four seeds routed, every clock met on the shipping seed and one other | met: all four seeds routed; every clock met on seeds 1, 3 (shipping) and 4; seed 2 misses processing (known issue 2) | `make seeds`, `flow/timing_report.py 1 2 3 4 --ship 3`, `runs/pnr-09-full-design.md` |
-| Capture clock, 75 MHz | met: 112.0, 93.7, 98.2 and 87.2 MHz on seeds 1 to 4 | same |
-| Processing clock, 100 MHz | met on seeds 1, 3 and 4: 104.7, 108.0 and 106.5 MHz; seed 2 95.0 MHz | same |
-| SRAM clock, 160 MHz, and the returned read clocks | met: 171.3, 179.2, 213.0 and 188.0 MHz; read capture at least 211.2 and 230.8 MHz | same |
-| Ethernet clock, 125 MHz | met: 169.4, 167.0, 172.1 and 176.0 MHz | same |
-| Hold and routed crossings | met on every seed: hold on about 123,800 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.8 ns inside its 12.5 ns read offset | `make signoff` commands on the ninth run |
-| Bitstream | packs from every seed (`ecppack --compress`); the candidate is seed 3's | `runs/pnr-09-full-design.md` |
-| CI, clean checkout, 20-minute aim | met: 1,318 passed, 0 failed, none listed, 18.5 minutes on an otherwise idle machine (34.6 minutes for commit c97ae5d); the top-level scenarios took 921 s, because the testbench's register calls now wait on an event instead of a wait expression evaluated at every time step | `.ci/run` on a fresh clone of commit 57f3879 with an empty home |
+| Utilization, full size | 59,365 TRELLIS_COMB with the reserved block's placeholders (71.0%), 60,134 FF, 599 LUT RAM cells, 180 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins; the motion unit 723 TRELLIS_COMB, 851 FF and 1 DP16KD inside the block | `runs/pnr-10-full-design.md`, netlist of commit f750688 |
+| Seeds routed, every clock met on the shipping seed and one other | met for the rule, not for four seeds: seeds 1, 2 and 4 routed, every clock met on seeds 1 and 4 (shipping), seed 2 misses processing, seed 3 did not finish routing (known issue 2) | `make seeds`, `flow/timing_report.py 1 2 4 --ship 4`, `runs/pnr-10-full-design.md` |
+| Capture clock, 75 MHz | met: 96.8, 92.9 and 91.1 MHz on seeds 1, 2 and 4 | same |
+| Processing clock, 100 MHz | met on seeds 1 and 4: 102.7 and 103.6 MHz; seed 2 94.6 MHz | same |
+| SRAM clock, 160 MHz, and the returned read clocks | met: 210.1, 189.7 and 217.2 MHz; read capture at least 185.9 MHz | same |
+| Ethernet clock, 125 MHz | met: 148.3, 165.4 and 159.1 MHz | same |
+| Hold and routed crossings | met on seeds 1, 2 and 4: hold on about 126,200 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.9 ns inside its 12.5 ns read offset | `make signoff` commands on the tenth run |
+| Bitstream | packs from seeds 1, 2 and 4 (`ecppack --compress`); the candidate is seed 4's | `runs/pnr-10-full-design.md` |
+| CI, clean checkout, 20-minute aim | 1,644 passed, 0 failed, none listed, in 32.2 minutes while four place-and-route seeds and two full-length runs shared the machine, so the aim is not shown (known issue 9); commit 57f3879 took 18.5 minutes on an idle machine with 1,318 tests | `.ci/run` on a fresh clone of commit 9a18dc4 with an empty home |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
 unit documents):
@@ -142,69 +139,58 @@ unit documents):
 | Unit | Fmax (MHz) | Size | Commit |
 |---|---|---|---|
 | capture, capture / processing side | 119.3 / 160.4 (seed 1), 128.5 / 157.4 (seed 2) | 1,563 LUT4, 2 DP16KD, 6 MULT18X18D | acd7d4f |
-| range unit, late rotator credit count | 130.7 (seed 1, missed), 160.7 (seed 2), 149.1 (seed 3) | 12,697 TRELLIS_COMB, 42 DP16KD, 32 MULT18X18D | 3c0a7d7 |
+| range unit, slice before the RVP rotator, motion word select | 140.5, 157.6, 159.3 | 12,827 TRELLIS_COMB, 11,164 FF | 971264e |
 | 2,048-point FFT (range forward) | 150.6, 162.8, 164.5 | 4,525 LUT-eq | 65c12e4 |
 | 1,024-point FFT (azimuth) | 160.6, 162.5, 159.8 | 4,794 LUT-eq | 65c12e4 |
 | Doppler-line chain, each | 155.6, 158.6, 154.3 | 2,694 LUT4 and 2,467 CCU2C, 17 DP16KD, 20 MULT18X18D | 65c12e4 |
-| azimuth engine, each | 154.1, 159.7, 152.3 | 3,433 LUT4 and 1,643 CCU2C, 9 DP16KD, 16 MULT18X18D | 65c12e4 |
+| azimuth engine, each, output buffers written without a full test | 155.1, 135.3, 149.3 | 7,166 TRELLIS_COMB, 9 DP16KD, 16 MULT18X18D | f246046 |
 | phase rotator, one channel, late credit count | 178.2, 195.5 (seeds 1, 2) | 1,942 TRELLIS_COMB | 3c0a7d7 |
 | detection, each, magnitude FIFO in block RAM | 155.5 (seed 1) | 1,530 TRELLIS_COMB | 167494b |
 | SRAM controllers and scheduler on their pins, SRAM / returned | 231.9 / 292.7 and 410.7 (seed 1), 226.7 / 364.0 and 412.4 (seed 2); processing side 160.6 and 159.2 at 6b2dee5 | 3,304 TRELLIS_COMB, 3,884 FF, 4 DP16KD | 1c285b7 |
 | Ethernet, 125 MHz / processing side | 169.7, 176.6, 177.3 / 143.1, 145.5, 150.6 | 2,305 LUT4, 4 DP16KD | 5111ce0 |
 | register port, sequencer, coefficient store, flash | 146.0, 144.3, 156.0 | 3,189 LUT4, 55 DP16KD | 177c346 |
-| motion unit | 136.1, 139.3, 138.0 | 838 TRELLIS_COMB, 753 FF, 1 DP16KD | c0f8c1b |
+| motion unit, shared counter incrementer | 134.8, 138.4, 138.4 | 836 TRELLIS_COMB, 1 DP16KD | 6ae5a80 |
 
 ## Known issues
 
-1. **The full-length run at full size voids its second block.** `make
-   full` now runs the top level at full size for two image blocks in about
-   3.5 hours (31 to 36 us of simulated time a second, against 3 to 22
-   before), with block 0 made an image block. It processed block 0 in
-   76.7 ms against 92.16 ms (74.9% of the block), with 94.1% and 94.0% bus
-   efficiency in passes 1 and 2 and an image equal to the model, but block
-   1 was voided by a capture FIFO overflow 43 us after its first trigger
-   (14 passed, 9 failed, all nine from that void). A run with stream-stall
-   diagnostics shows the range unit holding its input for 20.65 us at the
-   change from block 0's last sweep to block 1's first, against the capture
-   FIFO's 20 us, while its output and the SRAM write path were not held.
-   The hold comes from the forward transform, which after a block's last
-   line runs one frame of zeros (40.96 us at full size) and refuses input
-   22.88 us into the next block's first window, 572 pairs against 512
-   entries (`tests/unit/engines/hold`, `runs/full-length.md`). Since commit
-   57f3879 the capture FIFO holds `2**(RANGE_LOG2 - 1)` entries, 1,024 at
-   full size in two more DP16KD, but neither the full-length run nor a
-   place and route has included it yet, so capture beside processing is
-   not shown at full size. Verilator 5.046 refuses `--savable` with `--timing`,
-   so a full-size run cannot resume from a checkpoint and must finish
-   within one session.
-2. **Seed 2 of four misses the processing clock.** On the ninth run
-   (netlist of commit f84bdae, `runs/pnr-09-full-design.md`) every seed
-   routed and seeds 1, 3 and 4 meet every clock, which meets the sign-off
-   rule with seed 3 as the shipping seed. Seed 2 reaches 95.0 of 100 MHz,
-   limited by an azimuth engine's output FIFO level (10.5 ns). The range
-   unit's reorder buffer and its residual video phase rotator are still
-   placed far apart, and the same netlist without the locked capture routes
-   missed processing on seed 1 through that gap (11.4 ns) and SRAM on seed 1
-   through the training pattern match across the pin run (7.36 ns). A
-   register slice before the rotator is the next fix and is not made. The
-   pattern match has one more register step since commit e30cbab, which no
-   full-design run has placed yet.
-3. **The motion-compensation upgrade is built only as far as its unit.**
-   `motion_comp` and its register window, queue, retire and match, sums,
-   events and the range unit's word select are in the RTL, and its unit
-   tests from the specification pass (`tests/unit/motion/run`, 40 passed).
-   The model applies the records and `make quality` shows the motion bounds
-   (`runs/quality.md`). Not built: the top-level `mc_*` scenarios, the
-   phase unit's `generator_sums` test, the pre-place step into the reserved
-   block, planted-fault rows for the unit, and any routed run with it, so
-   release 1.1 is not stated. The upgrade adds 1,434 TRELLIS_COMB against
-   the limit of 1,326 (a tenth of the phase generator units), 108 over,
-   mostly in its nine counters and their read multiplexer
-   (`doc/units/motion.rst`). The unit alone reaches 133.2, 133.2 and
-   132.8 MHz out of context against 133 MHz. The SPI frame limit of 1,024
-   words while compensation is on is not exercised by any test.
-4. **The SRAM read budget rests on assumed clock figures.** The ninth run
-   locks every capture route, and its routed pad-to-flop delays (0.35 to
+1. **Release 1.1 is not stated.** Its runs were made one by one on the
+   RTL of commit f750688, not as one `make release` from a clean checkout,
+   and the tenth run has three seeds of four (known issue 2). Met on that
+   RTL: CI (commit 9a18dc4), the netlist smoke test with compensation on
+   (385277e), line coverage (fb6c3a9), the full-length run with
+   compensation on, every clock on the shipping seed 4 and on seed 1, hold
+   and crossings on the routed seeds, and the bitstream. The Murphi models
+   and the quality run were not rerun on this RTL; neither model covers the
+   motion unit, and `make quality` ran with motion at commit 55da878.
+2. **Seed 3 of the tenth run did not finish, and seed 2 misses
+   processing.** The tenth run (netlist of commit f750688,
+   `runs/pnr-10-full-design.md`) routed seeds 1, 2 and 4 in 1,902 to 8,373 s
+   of router time, against 1,466 to 3,921 s for the ninth run. Seed 3 had
+   about 51,000 arcs left after 10,000 s and was stopped. Seed 2 reaches
+   94.6 MHz, limited by the SRAM scheduler's capture target flop. Seeds 1
+   and 4 meet every clock with 2.7 and 3.6 MHz of processing margin, their
+   critical paths inside the motion unit (known issue 7).
+3. **Motion compensation is not tested everywhere at full size.** At the
+   reduced size a record frame (7.5 us) outlasts a sweep (6.4 us) and a
+   1,024-word burst (1.31 ms) outlasts the 64-record queue, so
+   `mc_tables_burst` loads its tables in 64-word bursts and the 1,025-word
+   cut has its own scenario (`mc_frame_limit`). Table loads in 1,024-word
+   bursts beside a record every sweep run only in `make full` with
+   compensation on. No top-level scenario sends a record late (a missing
+   record is made by leaving it out), `mc_reset` reaches the reset by
+   forcing the reset request, because one SPI frame cannot both request it
+   and hold a record frame open, and the check of the sum entries reads RTL
+   signals, so the netlist run checks the images only. The phase netlist
+   check hashes the generator, CORDIC and rotator synthesized alone; in the
+   whole design the rotator keeps its cell counts but maps differently, and
+   the hash is a fingerprint, not an equivalence proof. The upgrade adds
+   1,278 TRELLIS_COMB against the limit of 1,326, measured against commit
+   1c285b7 with the capture and SRAM changes of the same RTL; against the
+   plain figure of 1c285b7 it is 1,328, because those changes add 50 cells
+   of their own (`doc/units/motion.rst`). The device uses 180 DP16KD, the
+   unit's one and the capture FIFO's two more included.
+4. **The SRAM read budget rests on assumed clock figures.** The ninth and tenth runs
+   lock every capture route, and their routed pad-to-flop delays (0.35 to
    0.75 ns) leave read setup margins of +0.48 ns at chip 0 and +0.10 ns at
    chip 1, with the returned clock's insertion delay assumed at 1.5 to
    2.5 ns and the skew between the two forwarded clocks at 0.4 ns. nextpnr
@@ -225,28 +211,31 @@ unit documents):
    follows every clock of the full design and names any cell it cannot
    trace, and `flow/cdc_routed.py` checks that the routed design comes from
    the netlist whose crossings it bounds, with the floorplan's placeholder
-   cells left out. Both pass on all four seeds of the ninth run. The hold
+   cells left out. Both pass on every routed seed of the ninth and tenth runs. The hold
    check does not include clock-spine skew, for which nextpnr has no
    figure.
-7. **The floorplan keeps only the reserved block.** The reserved block is
-   held free in every run by fixed empty cells. Region constraints for the
-   bank controllers, the capture unit and the H and V halves did not place
-   in five attempts with both nextpnr placers (`runs/floorplan-regions.md`),
-   so the engines are not kept to their halves and the block is not
-   guaranteed to lie beside the phase generators; each routed run reports
-   their distance from it.
-8. **Line coverage was not rerun after release 1.0.** On the RTL of commit
-   44dcd76, 97.5% of 2,871 lines were covered and every unit met 90%
-   (`runs/coverage.md`). Its 72 uncovered lines were not classified again,
-   and the RTL since (bit-resolution trigger, SRAM training and parity
-   steps, the motion unit) has no coverage figure.
-9. **Out-of-context timing** meets the one-third margin in every unit
-    placed alone except the range unit on seed 1 (130.7 MHz against 133,
-    from the forward transform's output FIFO into its level adder, commit
-    3c0a7d7; seeds 2 and 3 reach 160.7 and 149.1 MHz) and the motion unit on
-    seed 3 (132.8 MHz). Stepping the FIFO level by a finished increment
-    met 162.4 MHz but grew the 2,048-point transform by 609 LUT4, and was
-    withdrawn (`doc/units/fft.rst`).
+7. **The floorplan keeps only the reserved block and the motion unit.**
+   The unit is bound into the reserved block by a plan that packs its
+   slices and anneals them on wire length, not on timing, so its own logic
+   limits the processing clock on seed 1 of the tenth run (9.74 ns, against
+   7.4 ns out of context). Region constraints for the bank controllers, the
+   capture unit and the H and V halves did not place in five attempts with
+   both nextpnr placers (`runs/floorplan-regions.md`), so the engines are
+   not kept to their halves; each routed run reports the phase generators'
+   distance from the block.
+8. **Line coverage leaves 73 lines.** On the RTL of commit f750688,
+   97.7% of 3,239 lines are covered and every unit meets 90%
+   (`runs/coverage.md`). The one uncovered line of the motion unit is
+   reached by its unit test only, and the other 72 were not classified
+   again since release 1.0.
+9. **The CI time on an idle machine is not measured for the current
+   tests.** A clean clone of commit 9a18dc4 passed `.ci/run` (1,644 passed,
+   0 failed) in 32.2 minutes while four place-and-route seeds, two
+   full-length runs and other test runs shared the machine. The nine
+   motion scenarios add about 45 minutes of one core to the top-level
+   suite and `generator_sums` about 3 minutes to the phase unit, so the
+   20-minute aim, met at 18.5 minutes by commit 57f3879, may no longer be
+   met on an idle machine.
 10. **LUT use is above the customer's estimates** for the range unit (12,019
     against 9,700 LUT-equivalents), the azimuth engines and the register
     port, sequencer and flash engine. The estimates are not targets.
@@ -268,7 +257,9 @@ unit documents):
     behavior. `doc/units/ctrl.rst` states its assumptions.
 15. **The top-level testbench images start at block 4.** A full table set
     takes 1.4 ms to load at 25 MHz, longer than a 410 us block at the reduced
-    size, so blocks 0 to 3 are voided in every scenario.
+    size, so blocks 0 to 3 are voided in every scenario, and
+    in the scenarios with records, which need both table sets before the
+    first record is due, the images start at block 6.
 16. **First-cycle accesses after a reset are made in the processing domain
     only.** The capture and read capture domains have no port that the
     testbench can reach in the first cycle after their reset, and the
@@ -282,9 +273,8 @@ unit documents):
     starts at 0 fails the check (`runs/netlist-smoke.md`). No test reads
     these values back from the routed design, and the bus is not checked
     after an SRAM-domain reset.
-18. **The netlist smoke test runs one scenario.** `make netlist` passes the
-    basic scenario on the synthesized reduced netlist (26 passed and one
-    plant caught, about 52 minutes, on the RTL of commit e15047b,
-    `runs/netlist-smoke.md`), not rerun on the RTL since; the block RAM
-    model returns old data on a same-row collision, where the device result
-    is undefined.
+18. **The netlist smoke test runs two scenarios.** `make netlist` passes
+    `basic` and `mc_on` on the synthesized reduced netlist (26 and 35
+    passed, one plant caught, on commit 385277e, `runs/netlist-smoke.md`);
+    the block RAM model returns old data on a same-row collision, where the
+    device result is undefined.

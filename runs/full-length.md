@@ -361,6 +361,25 @@ the simulation 204.3 minutes on one thread:
 | datagrams | | 4,100, 0 bad |
 | sweep grid | | 2,048 sweeps, worst interval off by 0.020 us |
 
-The void counted once is the warm-up block before the first arm point. The
-same run with compensation on, which sends a record every sweep and loads
-its tables in 1,024-word bursts, is listed separately.
+The void counted once is the warm-up block before the first arm point.
+
+## Result at full size with motion compensation on
+
+`make full` (`MOTION ?= on`) on a clean clone of commit f750688 commits both
+image blocks with compensation, sends the model's record for every sweep
+through the record window and loads the tables in 1,024-word bursts. It
+passed every check. The model took 184 s and the simulation 216.2 minutes:
+
+    PASS block 1 H image matches vector block 1: 1024 of 1024 lines, 0 bytes differ
+    PASS records committed 1,024 clocks before their deadlines: 0 of 2048 late, least margin 524.94 us
+    PASS frames within 1,024 words while the limit is in force: 2094 frames, the longest 1024 words, 0 over
+    PASS records used: 2048 counted, 2048 expected
+    PASS block 1 sums match the model in every sweep: 1024 of 1024 sweeps, 1024 entries checked, 0 wrong
+    PASS block processing within 90% of the block period: 2 blocks, ms: 76.725 76.725, limit 92.160 ms
+    PASS bank efficiency of pass 1:  94.09% (4194304 accesses) 94.09% (4194304 accesses), target 85%
+    35 passed, 0 failed
+
+The motion counters 041h to 046h read zero at the end and no kind 8 or
+kind 9 event was sent. Block processing time and bus efficiency are those
+of the run without compensation, because the records change only the
+block words of the range unit's rotator.

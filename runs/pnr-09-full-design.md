@@ -92,5 +92,5 @@ groups now lie along the whole pin run beside the capture FIFO output
 registers. One more register step in that reduction is the next fix; it
 costs training one clock.
 
-`pnr-09-placement.png` shows seed 3, one color per unit, with the reserved
-block in pale green.
+The picture of seed 3 was replaced by the tenth run's
+(`pnr-10-placement.png`).
