@@ -68,7 +68,10 @@ coverage:
 model:
 	$(MAKE) -C formal model
 
-release: test netlist seeds signoff quality model full coverage
+# every result of a release from one checkout, about six hours; the table
+# of every piece is in build/release/summary.txt
+release:
+	flow/release.sh
 
 clean:
 	rm -rf build/*

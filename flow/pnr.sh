@@ -28,8 +28,15 @@ if [[ ${FLOORPLAN:-1} == 1 ]]; then
   floorplan=(--pre-pack flow/floorplan.py --pre-place flow/floorplan.py)
 fi
 
+# PNR_TIME_LIMIT (seconds) stops a run that is still placing or routing;
+# the seed then has no result and fails every later check.
+limit=()
+if [[ ${PNR_TIME_LIMIT:-0} != 0 ]]; then
+  limit=(timeout "$PNR_TIME_LIMIT")
+fi
+
 echo "placing and routing seed $SEED into $OUT_DIR"
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+"${limit[@]}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$SYNTH_DIR/focuser_top.json" --lpf "$LPF" \
   --placer static --router "${ROUTER:-router1}" --seed "$SEED" "${floorplan[@]}" \
   --pre-place flow/place_capture.py --pre-route flow/route_capture.py \
@@ -38,6 +45,9 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --write "$OUT_DIR/routed.json" \
   --log "$OUT_DIR/nextpnr.log" ${PNR_EXTRA:-}
 status=$?
+if [[ $status == 124 && ${#limit[@]} != 0 ]]; then
+  echo "seed $SEED stopped at the time limit of $PNR_TIME_LIMIT s" | tee -a "$OUT_DIR/nextpnr.log"
+fi
 
 # A seed that misses a clock still routes, and its bitstream still packs.
 if [[ -f $OUT_DIR/focuser.config ]]; then
