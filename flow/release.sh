@@ -62,7 +62,7 @@ for name in netlist test quality model seeds signoff full coverage; do
   fi
   read -r code seconds < "$OUT/$name.status"
   last=$(grep -E '[0-9]+ passed, [0-9]+ failed' "$OUT/$name.log" | tail -n 1)
-  [[ -n $last ]] || last=$(grep -v '^\s*$' "$OUT/$name.log" | tail -n 1)
+  [[ -n $last ]] || last=$(grep -v -e '^\s*$' -e '^make\[[0-9]*\]: ' "$OUT/$name.log" | tail -n 1)
   last=${last:0:100}
   result=PASS
   if [[ $code != 0 ]]; then

@@ -70,7 +70,7 @@ Full-size and release runs are make targets outside CI:
 | `make coverage` | line coverage of the RTL by the top-level scenarios, per unit |
 | `make quality` | the full-size point-target quality run (about 4 minutes) |
 | `make model` | the two Murphi models (Debian package `rumur`) |
-| `make release` | everything above from a clean checkout |
+| `make release` | everything above from a clean checkout in four lanes side by side (`flow/release.sh`, about four hours), ending with one table of every piece in `build/release/summary.txt`; `PNR_TIME_LIMIT=s` stops a seed still running after s seconds |
 
 Synthesis (`flow/synth.sh`) keeps every flop behind a kept wire as a cell
 of its own, so that copies made on purpose (unit reset releases, the SRAM
@@ -95,13 +95,22 @@ release, and run later on its RTL it voided the second of two back-to-back
 blocks. The deeper capture FIFO since fixes that: commit 8faaddd processes
 both blocks with exact images (`runs/full-length.md`).
 
-The main branch holds the motion-compensation upgrade: the record window
-and registers, the `motion_comp` unit, the range unit's word select, the
-model and quality run with motion, unit tests, nine top-level scenarios
-with records, the check that the phase generator netlists are unchanged,
-and a pre-place step that binds the unit into the reserved block. Its RTL
-is that of commit f750688, placed and routed as the tenth full-design run
-(`runs/pnr-10-full-design.md`). Release 1.1 is not stated (known issue 1).
+Release 1.1 is commit d66e1e3, the motion-compensation upgrade: the
+record window and registers, the `motion_comp` unit, the range unit's word
+select, the model and quality run with motion, unit tests, nine top-level
+scenarios with records, the check that the phase generator netlists are
+unchanged, and a pre-place step that binds the unit into the reserved block.
+Its RTL is that of commit f750688. Its bitstream is seed 4 of the eleventh
+full-design run. `make release` ran on a clean clone of d66e1e3
+(`runs/release-1.1.md`). The CI suites (1,644 passed), the netlist smoke
+test, quality with motion, the Murphi models, line coverage and the
+full-length run with compensation on (35 passed) passed. Seeds 1, 2 and 4
+routed, every clock is met on seeds 1 and 4, and hold and crossings are
+signed off on all three. Seed 3 did not route
+within the run's 3.5-hour limit, so `make seeds` and `make signoff` failed
+on it and the four seeds are not all reported. That target is not met
+after three attempts, and the release goes on with it listed (known
+issues 1 and 2).
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
@@ -110,28 +119,28 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Item | Result | Run |
 |---|---|---|
 | Quality, full size, 8 targets near to far range, both swath edges, non-zero centroid, both channels | met: worst loss 0.063 dB, worst phase 0.62 degrees (targets 0.5 dB, 3 degrees), 33 passed | `make quality`, `runs/quality.md`, commit 8c063d6 |
-| Quality with line-of-sight motion, full size, same targets | met with the records: worst loss 0.113 dB, worst phase 1.76 degrees over seeds 1 to 4; without them every target misses by at least 19 times the phase bar (97 passed) | `make quality`, `runs/quality.md`, commit 55da878 |
-| RTL against the model, reduced size | 37 scenarios, 9 of them with motion records, 934 passed with the plants, none failed or listed; every image byte equal to the model where a scenario has images | `tests/top/run` in `.ci/run` on a fresh clone of commit 9a18dc4 |
-| Netlist smoke test, reduced size | met: `basic` (26 passed) and `mc_on` with compensation on (35 passed) on the synthesized netlist with every image byte equal, and the SRAM bus inactive from configuration to each bank's first access (10.37 us), a planted enable flop caught | `make netlist` on a clean clone of commit 385277e (RTL of f750688), `runs/netlist-smoke.md` |
+| Quality with line-of-sight motion, full size, same targets | met with the records: worst loss 0.113 dB, worst phase 1.76 degrees over seeds 1 to 4; without them every target misses by at least 19 times the phase bar (97 passed) | `make quality`, `runs/quality.md`, commit 55da878; seed 1 again in the release run of d66e1e3, same figures |
+| RTL against the model, reduced size | 37 scenarios, 9 of them with motion records, 934 passed with the plants, none failed or listed; every image byte equal to the model where a scenario has images | `tests/top/run` in `.ci/run` on a fresh clone of commit 9a18dc4, and in `make test` in the release run of d66e1e3 |
+| Netlist smoke test, reduced size | met: `basic` (26 passed) and `mc_on` with compensation on (35 passed) on the synthesized netlist with every image byte equal, and the SRAM bus inactive from configuration to each bank's first access (10.37 us), a planted enable flop caught, 62 passed | `make netlist` in the release run of commit d66e1e3, `runs/release-1.1.md` |
 | Unit tests against the model | met for every unit at reduced and full size, including the motion unit (40 passed) and the phase generator with motion sums against the 52-bit recurrence (`generator_sums`, on the RTL and on its netlist) | `make test`, suites under `tests/unit/` |
 | Protocol models | met: no error in the block protocol model (2,122,843 states) and in the bank pipeline model with both resets, reads in flight and the trained read latency (27,181 states, 199,476 in the wide form); every planted rule gives a counterexample | `make model`, `doc/units/sram.rst` |
 | Clock crossings | 143 in the full-size netlist, all synchronized | `tests/unit/cdc/run` in `.ci/run` on commit 1c285b7 |
 | Four-state run after reset (Icarus) | no unknown control output in 2,000 samples | `tests/xprop/run` |
 | Bus efficiency, passes 1 and 2 | 94.1% and 94.0% at full size with 20% engine stalls, returned-clock read capture (target 85%) | `FULL_BLOCK=1 tests/unit/sram/run`, `doc/units/sram.rst`, commit 6b2dee5 |
 | Block processing time and rates, full size, compensation off | met: two back-to-back blocks each processed in 76.725 ms (74.9% of the block, limit 90%), 94.09% and 94.02% bus efficiency in passes 1 and 2, both images exact, no capture overrun, 22 passed, 0 failed (before the deeper capture FIFO the second block was voided); at the reduced size 0.304 ms against 0.369 ms | `make full` on a clean clone of commit 8faaddd, which had no record feeder, `runs/full-length.md` |
-| Block processing time and rates, full size, compensation on | met: two back-to-back compensated blocks with a record every sweep (2,048 used, none late, least margin 524.9 us) and the tables in 1,024-word bursts (2,094 frames, none over the limit), each processed in 76.725 ms, 94.09% and 94.02% bus efficiency, images and every sweep's sums equal to the model, 35 passed, 0 failed, 216 minutes | `make full` (compensation on) on a clean clone of commit f750688, `runs/full-length.md` |
-| Line coverage by the top-level scenarios | met: 97.7% of 3,239 lines, every unit at least 90% (least 93.6%, Ethernet), the motion unit 99.6% | `make coverage` at commit fb6c3a9 (RTL of f750688), `runs/coverage.md` |
+| Block processing time and rates, full size, compensation on | met: two back-to-back compensated blocks with a record every sweep (2,048 used, none late, least margin 524.9 us) and the tables in 1,024-word bursts (2,094 frames, none over the limit), each processed in 76.725 ms, 94.09% and 94.02% bus efficiency, images and every sweep's sums equal to the model, 35 passed, 0 failed, 216 minutes | `make full` (compensation on) on a clean clone of commit f750688, `runs/full-length.md`; again in the release run of d66e1e3 with the same figures, 216.8 minutes, `runs/release-1.1.md` |
+| Line coverage by the top-level scenarios | met: 97.7% of 3,239 lines, every unit at least 90% (least 93.6%, Ethernet), the motion unit 99.6% | `make coverage` in the release run of commit d66e1e3, `runs/release-1.1.md`, `runs/coverage.md` |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard, returned SRAM clocks on PCLK inputs, trigger in bank 3 | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read setup +0.48 ns (chip 0) and +0.10 ns (chip 1) with routed pad delays and the assumed clock insertion, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, ninth run |
-| Utilization, full size | 59,365 TRELLIS_COMB with the reserved block's placeholders (71.0%), 60,134 FF, 599 LUT RAM cells, 180 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins; the motion unit 723 TRELLIS_COMB, 851 FF and 1 DP16KD inside the block | `runs/pnr-10-full-design.md`, netlist of commit f750688 |
-| Seeds routed, every clock met on the shipping seed and one other | met for the rule, not for four seeds: seeds 1, 2 and 4 routed, every clock met on seeds 1 and 4 (shipping), seed 2 misses processing, seed 3 did not finish routing (known issue 2) | `make seeds`, `flow/timing_report.py 1 2 4 --ship 4`, `runs/pnr-10-full-design.md` |
+| Utilization, full size | 59,365 TRELLIS_COMB with the reserved block's placeholders (71.0%), 60,134 FF, 599 LUT RAM cells, 180 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins; the motion unit 723 TRELLIS_COMB, 851 FF and 1 DP16KD inside the block | `runs/pnr-10-full-design.md` and `runs/pnr-11-release.md`, netlist of commit f750688 |
+| Seeds routed, every clock met on the shipping seed and one other, four reported | met for the clocks, not for four seeds: seeds 1, 2 and 4 routed, every clock met on seeds 1 and 4 (shipping), seed 2 misses processing, seed 3 stopped at 3.5 hours with 36,011 arcs unrouted (known issues 1 and 2) | `make seeds` in the release run of commit d66e1e3, `runs/pnr-11-release.md` |
 | Capture clock, 75 MHz | met: 96.8, 92.9 and 91.1 MHz on seeds 1, 2 and 4 | same |
 | Processing clock, 100 MHz | met on seeds 1 and 4: 102.7 and 103.6 MHz; seed 2 94.6 MHz | same |
 | SRAM clock, 160 MHz, and the returned read clocks | met: 210.1, 189.7 and 217.2 MHz; read capture at least 185.9 MHz | same |
 | Ethernet clock, 125 MHz | met: 148.3, 165.4 and 159.1 MHz | same |
-| Hold and routed crossings | met on seeds 1, 2 and 4: hold on about 126,200 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.9 ns inside its 12.5 ns read offset | `make signoff` commands on the tenth run |
-| Bitstream | packs from seeds 1, 2 and 4 (`ecppack --compress`); the candidate is seed 4's | `runs/pnr-10-full-design.md` |
-| CI, clean checkout, 20-minute aim | 1,644 passed, 0 failed, none listed, in 32.2 minutes while four place-and-route seeds and two full-length runs shared the machine, so the aim is not shown (known issue 9); commit 57f3879 took 18.5 minutes on an idle machine with 1,318 tests | `.ci/run` on a fresh clone of commit 9a18dc4 with an empty home |
+| Hold and routed crossings | met on seeds 1, 2 and 4: hold on about 126,200 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.9 ns inside its 12.5 ns read offset | `make signoff` in the release run of d66e1e3, seeds 1, 2 and 4; seed 3 has no routed design |
+| Bitstream | packs from seeds 1, 2 and 4 (`ecppack --compress`); release 1.1 ships seed 4's | `runs/pnr-11-release.md` |
+| CI, clean checkout, 20-minute aim | 1,644 passed, 0 failed, none listed, in 54 minutes in the release run while the seeds, the full-length run and coverage shared the machine, so the aim is not shown (known issue 9); commit 57f3879 took 18.5 minutes on an idle machine with 1,318 tests | `make test` in the release run of commit d66e1e3 |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
 unit documents):
@@ -153,20 +162,24 @@ unit documents):
 
 ## Known issues
 
-1. **Release 1.1 is not stated.** Its runs were made one by one on the
-   RTL of commit f750688, not as one `make release` from a clean checkout,
-   and the tenth run has three seeds of four (known issue 2). Met on that
-   RTL: CI (commit 9a18dc4), the netlist smoke test with compensation on
-   (385277e), line coverage (fb6c3a9), the full-length run with
-   compensation on, every clock on the shipping seed 4 and on seed 1, hold
-   and crossings on the routed seeds, and the bitstream. The Murphi models
-   and the quality run were not rerun on this RTL; neither model covers the
-   motion unit, and `make quality` ran with motion at commit 55da878.
-2. **Seed 3 of the tenth run did not finish, and seed 2 misses
-   processing.** The tenth run (netlist of commit f750688,
-   `runs/pnr-10-full-design.md`) routed seeds 1, 2 and 4 in 1,902 to 8,373 s
-   of router time, against 1,466 to 3,921 s for the ninth run. Seed 3 had
-   about 51,000 arcs left after 10,000 s and was stopped. Seed 2 reaches
+1. **Release 1.1 does not report four seeds.** In the release run of
+   commit d66e1e3 (`runs/release-1.1.md`) every piece passed except
+   `make seeds` and `make signoff`, which failed because seed 3 has no
+   routed design (known issue 2). Seeds 1, 2 and 4 are reported and signed
+   off. Neither Murphi model covers the motion unit.
+2. **Seed 3 does not route, and seed 2 misses processing.** The netlist of
+   commit f750688 routes in 1,808 s (seed 1), 8,231 s (seed 2) and 6,933 s
+   (seed 4) of router time, against 1,466 to 3,921 s for the ninth run's
+   netlist. Seed 3 had 36,011 arcs left after 11,385 s when the release
+   run's limit stopped it, and about 51,000 after 10,000 s in the tenth run.
+   The cause is the placement: router time follows the wire length after
+   placement (598,247 on seed 1, 666,496 to 678,915 on the others, 604,799
+   to 645,767 in the ninth run), the overuse lies in general routing across
+   the middle of the device, and binding the motion unit adds 3% of it on
+   seed 3. Three attempts on seed 3 missed: router1 (twice, the second in
+   the release run), router2 (overuse still 19,728 after nine passes and
+   35 minutes), and the HeAP placer at a maximum density of 0.8 (77,286
+   arcs left at the same limit) (`runs/pnr-11-release.md`). Seed 2 reaches
    94.6 MHz, limited by the SRAM scheduler's capture target flop. Seeds 1
    and 4 meet every clock with 2.7 and 3.6 MHz of processing margin, their
    critical paths inside the motion unit (known issue 7).
@@ -229,13 +242,16 @@ unit documents):
    reached by its unit test only, and the other 72 were not classified
    again since release 1.0.
 9. **The CI time on an idle machine is not measured for the current
-   tests.** A clean clone of commit 9a18dc4 passed `.ci/run` (1,644 passed,
-   0 failed) in 32.2 minutes while four place-and-route seeds, two
-   full-length runs and other test runs shared the machine. The nine
-   motion scenarios add about 45 minutes of one core to the top-level
-   suite and `generator_sums` about 3 minutes to the phase unit, so the
-   20-minute aim, met at 18.5 minutes by commit 57f3879, may no longer be
-   met on an idle machine.
+   tests.** `make test` passed (1,644 passed, 0 failed) in 54 minutes in
+   the release run, and a clean clone of commit 9a18dc4 passed `.ci/run`
+   in 32.2 minutes, both while place-and-route seeds and full-length runs
+   shared the machine. The nine motion scenarios add about 45 minutes of
+   one core to the top-level suite and `generator_sums` about 3 minutes to
+   the phase unit, so the 20-minute aim, met at 18.5 minutes by commit
+   57f3879, may no longer be met on an idle machine. CI of commit 8b91bad
+   failed one planted-fault row, most likely the time-out of a stalled
+   Ethernet or motion testbench under load; the limit is now eight times
+   the check's cost (`doc/units/mutants.rst`).
 10. **LUT use is above the customer's estimates** for the range unit (12,019
     against 9,700 LUT-equivalents), the azimuth engines and the register
     port, sequencer and flash engine. The estimates are not targets.

@@ -383,3 +383,7 @@ The motion counters 041h to 046h read zero at the end and no kind 8 or
 kind 9 event was sent. Block processing time and bus efficiency are those
 of the run without compensation, because the records change only the
 block words of the range unit's rotator.
+
+The same `make full` in the release run of commit d66e1e3 (same RTL,
+`runs/release-1.1.md`) passed the same 35 checks with the same figures in
+216.8 minutes of simulation.

@@ -93,4 +93,5 @@ registers. One more register step in that reduction is the next fix; it
 costs training one clock.
 
 The picture of seed 3 was replaced by the tenth run's
-(`pnr-10-placement.png`).
+(`pnr-10-placement.png`), and that by the eleventh run's
+(`pnr-11-placement.png`).

@@ -91,5 +91,6 @@ scheduler's capture target flop (`u_sram.u_sched.cap_target`), 10.57 ns.
 The next step for the unit is a plan that weighs its nets by timing, or a
 register step in the head classification. Neither is made.
 
-`pnr-10-placement.png` shows seed 1, one color per unit, the motion unit in
-crimson at the top of the reserved block and the placeholders in pale green.
+The picture of seed 1 that this run kept was replaced by the eleventh run's
+picture of seed 4 (`pnr-11-placement.png`); the eleventh run places the
+same netlist to the same wire length.

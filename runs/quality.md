@@ -75,6 +75,10 @@ and 4 at the same commit also ended with `97 passed, 0 failed`. The same
 `make quality` repeated at c6529e5, after the planted-fault option was
 added, printed the same figures to the last digit.
 
+`make quality` in the release run of commit d66e1e3 (`runs/release-1.1.md`)
+again ended with `97 passed, 0 failed` and the same figures to the last
+digit.
+
 The same targets and noise are moved by `y(t) = -10 mm sin(2 pi t / 1 s + phi)`
 cross-track and `z(t) = 3.5 mm sin(2 pi t / 1 s + phi)` vertically, the
 bounds of the specification's Motion bounds, in a block with `phi = 0` (rate
