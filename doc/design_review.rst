@@ -272,8 +272,9 @@ records. Each row names the test or run that covers it.
        fingerprint of the generator, CORDIC and rotator against commit
        1c285b7. The added cells are 1,278 ``TRELLIS_COMB`` against the
        1,326 limit (``units/motion.rst``). The floorplan check of the
-       tenth full-design run places every unit cell in the block
-       (``runs/pnr-10-full-design.md``)
+       tenth full-design run and of the release run's seeds 1, 2 and 4
+       places every unit cell in the block (``runs/pnr-10-full-design.md``,
+       ``runs/pnr-11-release.md``)
    * - MC3
      - A table set sent in one SPI frame takes 19.7 ms at 25 MHz, while 64
        records last 6.4 ms, so the queue runs dry during the frame and every

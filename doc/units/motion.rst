@@ -398,4 +398,6 @@ the unit packed to 723 ``TRELLIS_COMB``, 851 ``TRELLIS_FF`` and its DP16KD
 at ``X62/Y82/EBR2``, in 119 of the block's 187 logic tiles. Bound there, its
 head classification into the ``used_now`` decision is the processing
 clock's critical path on seed 1 (9.74 ns, 102.7 MHz), against about 7.4 ns
-when the unit is placed alone.
+when the unit is placed alone. The release run of commit d66e1e3 placed the
+same netlist with the same results on seeds 1, 2 and 4
+(``runs/pnr-11-release.md``).
