@@ -140,7 +140,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Ethernet clock, 125 MHz | met: 148.3, 165.4 and 159.1 MHz | same |
 | Hold and routed crossings | met on seeds 1, 2 and 4: hold on about 126,200 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.9 ns inside its 12.5 ns read offset | `make signoff` in the release run of d66e1e3, seeds 1, 2 and 4; seed 3 has no routed design |
 | Bitstream | packs from seeds 1, 2 and 4 (`ecppack --compress`); release 1.1 ships seed 4's | `runs/pnr-11-release.md` |
-| CI, clean checkout, 20-minute aim | 1,644 passed, 0 failed, none listed, in 54 minutes in the release run while the seeds, the full-length run and coverage shared the machine, so the aim is not shown (known issue 9); commit 57f3879 took 18.5 minutes on an idle machine with 1,318 tests | `make test` in the release run of commit d66e1e3 |
+| CI, clean checkout, 20-minute aim | not met: 1,644 passed, 0 failed, none listed, in 23.2 minutes on an otherwise idle machine (known issue 9); 54 minutes as `make test` inside the release run | `.ci/run` on a fresh clone of commit a6890e4 with an empty home |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
 unit documents):
@@ -241,14 +241,12 @@ unit documents):
    (`runs/coverage.md`). The one uncovered line of the motion unit is
    reached by its unit test only, and the other 72 were not classified
    again since release 1.0.
-9. **The CI time on an idle machine is not measured for the current
-   tests.** `make test` passed (1,644 passed, 0 failed) in 54 minutes in
-   the release run, and a clean clone of commit 9a18dc4 passed `.ci/run`
-   in 32.2 minutes, both while place-and-route seeds and full-length runs
-   shared the machine. The nine motion scenarios add about 45 minutes of
-   one core to the top-level suite and `generator_sums` about 3 minutes to
-   the phase unit, so the 20-minute aim, met at 18.5 minutes by commit
-   57f3879, may no longer be met on an idle machine. CI of commit 8b91bad
+9. **CI takes 23.2 minutes, above the 20-minute aim.** A clean clone of
+   commit a6890e4 passed `.ci/run` with an empty home (1,644 passed, 0
+   failed) in 1,392 s with nothing else running on the machine; commit
+   57f3879 took 18.5 minutes with 1,318 tests. The nine motion scenarios
+   add about 45 minutes of one core to the top-level suite and
+   `generator_sums` about 3 minutes to the phase unit. CI of commit 8b91bad
    failed one planted-fault row, most likely the time-out of a stalled
    Ethernet or motion testbench under load; the limit is now eight times
    the check's cost (`doc/units/mutants.rst`).
