@@ -5,6 +5,7 @@ import argparse
 import os
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 import threading
@@ -103,11 +104,22 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="limit of each suite in seconds")
     parser.add_argument("--cores", type=int, default=int(os.environ.get("TEST_CORES", os.cpu_count() or 4)),
                         help="cores that the suites side by side may keep busy")
+    parser.add_argument("--min-free", type=float, default=float(os.environ.get("TEST_MIN_FREE_GIB", 20)),
+                        help="free space in GiB under build/ below which the run fails at once")
     args = parser.parse_args()
     start = time.time()
 
     log_dir = ROOT / "build" / "test-logs"
     log_dir.mkdir(parents=True, exist_ok=True)
+
+    # The suites write netlists, models and logs under build/; a disk that
+    # cannot hold them fails the run here, plainly, rather than part-way.
+    free = shutil.disk_usage(log_dir).free / 2**30
+    if free < args.min_free:
+        print(f"only {free:.1f} GiB free under {log_dir}, below the {args.min_free:.0f} GiB that the suites need")
+        print("0 passed, 1 failed")
+        return 1
+    say(f"{free:.0f} GiB free under {log_dir}")
 
     # suites, longest first
     commands = {stage: [str(ROOT / "tests" / stage / "run")] for stage in ("lint", "synth", "top", "xprop", "mutants")}
@@ -128,7 +140,15 @@ def main():
     lock = threading.Condition()
 
     def worker(name):
-        result = run_suite(name, commands[name], log_dir, args.timeout)
+        # Any error in the runner itself, such as a full disk while a log is
+        # written, fails the suite and frees its cores; it never leaves the
+        # scheduler waiting.
+        try:
+            result = run_suite(name, commands[name], log_dir, args.timeout)
+        except Exception as error:  # noqa: BLE001 - reported as a failure
+            say(f"[{name}] FAIL: the runner stopped: {type(error).__name__}: {error}")
+            result = dict(ok=False, passed=0, failed=1, seconds=0,
+                          output=f"runner error: {type(error).__name__}: {error}\n")
         with lock:
             results[name] = result
             del running[name]
