@@ -356,7 +356,9 @@ point or later
 
 Block numbers are compared modulo ``2**16``, so "newer" means less than
 ``2**15`` ahead. A processing reset empties the queue and forgets every
-block.
+block. Until the next arm point the unit then holds no block, so every
+record that arrives is kept, and that arm point makes the records of older
+blocks stale (``formal/record_queue.m``).
 
 At the deadline of sweep ``m`` of a compensated block, the head record must
 be ``(b, m)`` with an ``s2`` sum that fits. The unit then reads its words,
@@ -621,7 +623,8 @@ unchanged in use (``units/phase.rst``). The top-level testbench has the
 scenarios below, each at the reduced size against the model
 (``units/testbench.rst``). At the reduced size a record frame (7.5 us) is
 longer than a sweep (6.4 us), so the table bursts beside records are 64
-words long and a late record is not made at the top level.
+words long, and after a late record the block's later records are not sent,
+because a backlog would make the next block's records late too.
 
 ==================== ========================================================================
 Scenario             Content
@@ -637,6 +640,8 @@ Scenario             Content
 ``mc_toggle``        compensation switched on and off between blocks, every block good
 ``mc_faults_void``   a missing record and an ``s2`` sum out of range, each voiding its block
                      with its report, the next block good
+``mc_record_late``   a record sent after its deadline, its block voided with its report and the
+                     record dropped as a record of a voided block, the next block good
 ``mc_faults_queue``  a stale, a duplicate, a cut and a future record, a full queue, each with
                      its report
 ``mc_reset``         a processing reset with records queued and in a record frame, a record

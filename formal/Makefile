@@ -5,7 +5,7 @@ CC ?= cc
 
 .PHONY: model bank_protocol bank_protocol_mutants
 
-model: bank_protocol bank_pipeline
+model: bank_protocol bank_pipeline record_queue
 
 PROTOCOL_BUILD ?= ../build/ctrl/formal
 
@@ -85,4 +85,53 @@ bank_pipeline_planted:
 	  else \
 	    echo "planted $$p: caught, $$(grep -m1 -E 'failed|violated|deadlock|overflow|out of range' $(PIPELINE_BUILD)/planted_$$p.log | sed 's/^[[:space:]]*//')"; \
 	  fi; \
+	done
+
+QUEUE_BUILD ?= ../build/mc/formal
+QUEUE_THREADS ?= 4
+# the faulty sender at a smaller size: three blocks, two queue places, three records
+QUEUE_FAULTY = -e 's/^  GOOD: true;/  GOOD: false;/' -e 's/^  NB: 4; /  NB: 3; /' \
+               -e 's/^  Q: 3; /  Q: 2; /' -e 's/^  MAX_BAD: 4; /  MAX_BAD: 3; /'
+
+.PHONY: record_queue record_queue_planted
+
+# record_queue: the motion record queue with a good sender and with any sender
+record_queue:
+	@command -v $(RUMUR) >/dev/null || { echo "rumur not found"; exit 1; }
+	@mkdir -p $(QUEUE_BUILD)
+	cp record_queue.m $(QUEUE_BUILD)/record_queue_good.m
+	sed $(QUEUE_FAULTY) record_queue.m > $(QUEUE_BUILD)/record_queue_faulty.m
+	@if cmp -s record_queue.m $(QUEUE_BUILD)/record_queue_faulty.m; then echo "faulty sender: pattern missing"; exit 1; fi
+	@for name in record_queue_good record_queue_faulty; do \
+	  $(RUMUR) --threads $(QUEUE_THREADS) --deadlock-detection stuck --output $(QUEUE_BUILD)/$$name.c \
+	    $(QUEUE_BUILD)/$$name.m || exit 1; \
+	  $(CC) -O2 -mcx16 -o $(QUEUE_BUILD)/$$name $(QUEUE_BUILD)/$$name.c -lpthread || exit 1; \
+	  timeout 1200 $(QUEUE_BUILD)/$$name > $(QUEUE_BUILD)/$$name.log; status=$$?; \
+	  echo "$$name: $$(grep -m1 'states,' $(QUEUE_BUILD)/$$name.log | sed 's/^[[:space:]]*//')"; \
+	  grep -q "No error found" $(QUEUE_BUILD)/$$name.log && [ $$status -eq 0 ] || { tail -n 20 $(QUEUE_BUILD)/$$name.log; exit 1; }; \
+	done
+
+# record_queue_planted: each rule switched off gives a counterexample with
+# the good sender or with any sender
+record_queue_planted:
+	@command -v $(RUMUR) >/dev/null || { echo "rumur not found"; exit 1; }
+	@mkdir -p $(QUEUE_BUILD)
+	@for rule in DROP_VOIDED DROP_OLD DROP_DUPLICATE VOID_ON_MISS; do \
+	  caught=""; \
+	  for mode in good faulty; do \
+	    if [ $$mode = good ]; then sed "s/^  $$rule: true;/  $$rule: false;/" record_queue.m; \
+	    else sed "s/^  $$rule: true;/  $$rule: false;/" record_queue.m | sed $(QUEUE_FAULTY); fi \
+	      > $(QUEUE_BUILD)/planted_$${rule}_$$mode.m; \
+	    if ! grep -q "^  $$rule: false;" $(QUEUE_BUILD)/planted_$${rule}_$$mode.m; then echo "$$rule: pattern missing"; exit 1; fi; \
+	    $(RUMUR) --threads $(QUEUE_THREADS) --deadlock-detection stuck --output $(QUEUE_BUILD)/planted_$${rule}_$$mode.c \
+	      $(QUEUE_BUILD)/planted_$${rule}_$$mode.m || exit 1; \
+	    $(CC) -O2 -mcx16 -o $(QUEUE_BUILD)/planted_$${rule}_$$mode $(QUEUE_BUILD)/planted_$${rule}_$$mode.c -lpthread || exit 1; \
+	    timeout 1200 $(QUEUE_BUILD)/planted_$${rule}_$$mode > $(QUEUE_BUILD)/planted_$${rule}_$$mode.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && [ $$status -ne 124 ] && \
+	       grep -q -E 'failed|deadlock' $(QUEUE_BUILD)/planted_$${rule}_$$mode.log; then \
+	      caught="$$caught $$mode: $$(grep -m1 -E 'failed|deadlock' $(QUEUE_BUILD)/planted_$${rule}_$$mode.log | sed 's/^[[:space:]]*//')"; \
+	    fi; \
+	  done; \
+	  if [ -z "$$caught" ]; then echo "$$rule off: no counterexample"; exit 1; fi; \
+	  echo "$$rule off:$$caught"; \
 	done

@@ -256,6 +256,54 @@ These savings were tried and not kept:
   alone). That relies on the sequencer voiding no block four or more arm
   points back, which the specification does not state.
 
+Record queue model
+------------------
+
+``formal/record_queue.m`` (``make -C formal record_queue``, part of ``make
+model``) is a Murphi model of the queue at the level of its messages: the
+port commits records in arrival order, the sequencer arms blocks in order
+(with compensation, without, or voided at the arm point) and voids one held
+block at any time, and the range unit gives the deadline of every sweep in
+order, at most one block behind the capture. The unit holds the last two
+arm points and matches, drops or keeps the head record by the
+specification's head table. It was written after the RTL, from the
+specification, and runs in two forms:
+
+* A good sender: the payload computer sends the records of every block that
+  it committed with compensation, in order, each before its sweep's deadline
+  and never into a full queue, with every plan of compensation and arm-point
+  voids over four blocks of three sweeps and a queue of three. A deadline
+  that misses fails an assertion, so a voided block's queued records
+  (MC1), blocks without compensation and blocks voided at their arm point
+  never cost the next block a sweep. Deadlines are taken only when the head
+  is not a record to drop: the unit drops one every 8 processing clocks at
+  most, so 64 records leave in 512 clocks, less than a sweep at either size.
+  462,852 states.
+* Any sender: three records of any block and sweep, one processing reset
+  before the last arm point, three blocks and a queue of two. 7,137,632
+  states in about 15 s on 4 threads.
+
+Both check that a held block with compensation that is not voided has used
+one record for each sweep it has decided, and only the record of that block
+and sweep; that a record stays at the head only while it is for a later
+sweep of such a block or for a block newer than the last arm point (the head
+table restated); and that at the end the queue drains. The stuck-state
+deadlock check finds no state without a move before the end.
+
+Four rules have a switch. ``make -C formal record_queue_planted`` turns each
+off and expects a counterexample in either form: keeping records of a voided
+block (both forms), of a block older than both held blocks, or a duplicate
+(any sender, the head invariant), and not voiding a block in the unit at its
+miss (any sender, the use invariant).
+
+Writing the model settled one point that the specification leaves implicit:
+after a processing reset the unit knows no block until the next arm point,
+so it keeps every record until then, and only that arm point makes records
+of older blocks stale. The model leaves out clock-level timing inside the
+engine (a record committed in the deadline's own clock, the 64-clock sum
+hand-over, the two sum entries), the ``s2`` overflow (a miss like any
+other), block numbers modulo ``2**16``, refusals, cut frames and counters.
+
 Unit tests
 ----------
 

@@ -328,6 +328,13 @@ Run                    Stimulus                          Expected
                        no record of sweep 63             cleared before F+2 and still clear after its void,
                                                          146 records used, sums up to the void and none
                                                          after
+``mc_record_late``     F's record of sweep 20 scheduled  F voided with a kind 8 word naming sweep 20, the
+                       three sweeps after its trigger,   late record's frame ended after the deadline (the
+                       after its deadline, F's later     check prints by how much), the late record counted
+                       records not sent (a backlog would in ``MOTION_UNUSED`` bits 15 to 0 with ``EVENTS``
+                       also make F+1's late, since a     bit 11, ``MOTION_VOIDS`` 1, ``MOTION_LAST`` sweep 20
+                       frame outlasts a sweep at this    and F, 84 records used, F+1 exact with every sum,
+                       size), F+1 compensated            no stale, refused or long frame
 ``mc_faults_queue``    F's record of sweep 10 sent       F, F+1 and F+2 exact, ``MOTION_STALE`` and
                        twice, a record of sweep 3        ``MOTION_REFUSED`` 00010001h, a kind 9 word cause 2
                        before that of sweep 30, three    for F and cause 1 for F+2 (both with bit 16), 64
@@ -527,6 +534,8 @@ Plant            Fault                                         Check that must f
                  compensation against its plain vectors
 ``miss_sweep``   ``mc_faults_void`` leaving out the record of  ``kind 8 word of block 6 names sweep 20``
                  sweep 19 instead of 20
+``record_late``  ``mc_record_late`` with the record of sweep   ``record of block 6 sweep 20 sent after
+                 20 sent on time                               its deadline``
 ``duplicate``    ``mc_faults_queue`` without the duplicate     ``duplicate and stale records counted``
 ``reset_record`` ``mc_reset`` with the first-cycle record      ``record written in the first cycle after
                  begun 1 µs before the reset ends              the reset taken``
@@ -578,6 +587,10 @@ work, seeds as in the run script. The check counts are the testbench's own.
   its bursts, and the least record margin was 335 µs. In ``mc_reset`` the
   reset ended 2,600 ns after the request, and the first reset met a record
   frame 3,020 ns into it that ran on 1,820 ns past the reset.
+* ``mc_record_late``: ``tests/top/run --plants mc_record_late`` on the
+  working tree of commit 4642ed6 with this scenario added, 38 passed with
+  its plant. The late record's frame ended 148.42 µs after its deadline,
+  and F+1's records had a least margin of 56.20 µs.
 * The rest: ``tests/top/run`` at commit d633b92. They were not run after
   the changes of c73171e to 90b01cb.
 
@@ -653,6 +666,7 @@ Scenario               Passed Failed Wall (s) Result
 ``mc_toggle``          40     0      368      pass
 ``mc_faults_void``     41     0      451      pass
 ``mc_faults_queue``    44     0      488      pass
+``mc_record_late``     37     0      127      pass (run alone, see below)
 ``mc_reset``           31     0      444      pass
 ====================== ====== ====== ======== ===================================================================
 

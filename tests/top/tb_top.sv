@@ -1126,6 +1126,7 @@ module tb_top
   int  record_vector [int];                     // vector block of each fed block number
   int  record_tag_number [4];                   // fed block number of each tag
   int  records_sent [int];
+  real record_sent_at [int];                    // time each record's frame ended, by record_key
   int  records_late = 0;
   int  records_timed = 0;
   real record_margin_min = 1.0e12;
@@ -1162,6 +1163,7 @@ module tb_top
     for (int w = 0; w < words; w++) values.push_back(record[32 * w +: 32]);
     reg_write_burst(A_RECORD_WINDOW, values);
     records_sent[number] = records_sent.exists(number) ? records_sent[number] + 1 : 1;
+    record_sent_at[key] = $realtime;
 
     // judge the commit against the deadline of the interface
     if (words == 5 && !record_delay.exists(key)) begin
@@ -2956,6 +2958,58 @@ module tb_top
     check_sums(F + 2, 62);
   endtask
 
+  // The record of sweep 20 of F scheduled three sweeps after its sweep's
+  // trigger, after its deadline (the check prints by how much, since the
+  // feeder may already trail its schedule), and F's later records not sent,
+  // as from a payload computer that stalled:
+  // at the reduced size a record frame (7.5 us) outlasts a sweep (6.4 us), so
+  // a backlog of F's records would also make F+1's late. F is voided at the
+  // deadline of sweep 20, the late record is dropped as a record of a voided
+  // block, and F+1 is compensated and good. The feeder then trails its
+  // schedule by 22 sweeps and loses 1.1 us a record, so a third block's
+  // records would be late too.
+  task automatic scenario_mc_record_late();
+    int          k0, F, late_key;
+    logic [31:0] events, regs[$];
+    real         due;
+    F = first_image;
+    motion_plain = 0;
+    send_early(F, 20);
+    late_key = record_key(F, 20);
+    // the feeder sends record m of F at the trigger of stream sweep
+    // m - record_lead - 20 plus its delay
+    if (plant != "record_late") record_delay[late_key] = real'(record_lead + 20 + 3) * SWEEP_NS;
+    for (int m = 21; m < N_A; m++) record_skip[record_key(F, m)] = 1;
+    bring_up();
+    start_blocks('{0, 1}, k0);
+    expect_block[F] = -1;
+    expect_cause[F] = VC_RECORD;
+    wait_image(F + 1, timeout_us);
+
+    due = record_deadline(k0 + 20);
+    check($sformatf("record of block %0d sweep 20 sent after its deadline", F),
+          record_sent_at.exists(late_key) && record_sent_at[late_key] > due,
+          record_sent_at.exists(late_key) ? $sformatf("frame ended %0.2f us after the deadline",
+                                                      (record_sent_at[late_key] - due) / 1000.0) : "not sent");
+    read_motion(regs);
+    reg_read(A_EVENTS, events);
+    check($sformatf("kind 8 word of block %0d names sweep 20", F),
+          record_miss_sweep.exists(F) && record_miss_sweep[F] == 20,
+          record_miss_sweep.exists(F) ? $sformatf("sweep %0d", record_miss_sweep[F]) : "no kind 8 word");
+    check("one block voided at a record deadline", regs[1] == {16'd0, 16'd1}, $sformatf("MOTION_VOIDS %08x", regs[1]));
+    check("last record void names the block and sweep", regs[6] == {1'b0, 5'd0, 10'd20, 16'(F)},
+          $sformatf("MOTION_LAST %08x", regs[6]));
+    check("late record dropped as a record of a voided block",
+          regs[4] == 32'd1 && events[EB_RECORD_DROP], $sformatf("MOTION_UNUSED %08x, events %03x", regs[4], events[11:0]));
+    check("records used", int'(regs[0][31:16]) == 20 + N_A && regs[0][6:0] == 0,
+          $sformatf("%0d used, %0d held", regs[0][31:16], regs[0][6:0]));
+    check("no stale, refused or long frame counted", regs[2] == 0 && regs[3] == 0 && regs[5] == 0,
+          $sformatf("042h %08x, 043h %08x, 045h %08x", regs[2], regs[3], regs[5]));
+    check("no kind 9 word", record_refusals.size() == 0, $sformatf("%0d", record_refusals.size()));
+    check_sums(F, 20);
+    check_sums(F + 1, N_A);
+  endtask
+
   // F with a duplicate, a stale and a cut record, F+1 plain and sent no
   // records, and F+2's records queued during F+1 until one is refused.
   task automatic scenario_mc_faults_queue();
@@ -3232,6 +3286,7 @@ module tb_top
       "mc_frame_limit":   scenario_mc_frame_limit();
       "mc_toggle":        scenario_mc_toggle();
       "mc_faults_void":   scenario_mc_faults_void();
+      "mc_record_late":   scenario_mc_record_late();
       "mc_faults_queue":  scenario_mc_faults_queue();
 `ifndef NETLIST
       "mc_reset":         scenario_mc_reset();
