@@ -1,0 +1,29 @@
+# CI runs of `.ci/run` on clean clones
+
+## A full disk (commit f0db393)
+
+`.ci/run` on a clean clone of f0db393 failed with exit 1 after 10,814 s.
+Its disk was full: the machine also held the results of the release run
+of d66e1e3 (seeds, full-length run, coverage). `flow/carry_ends.py` could
+not write the netlist, so `synth` failed, and the test runner's worker
+thread for another suite raised `OSError` while writing its log. That thread
+never gave its result back, so `tests/run_all.py` waited until the run's
+own time limit.
+
+Fix (commit 4642ed6): a runner error fails its suite and frees its cores,
+and the run fails at once, with the free space named, when `build/` has
+less than 20 GiB free. Both were seen to fail: a log path made a folder
+gave `unit/edits FAIL ... IsADirectoryError` and `0 passed, 1 failed` in
+3 s, and `TEST_MIN_FREE_GIB=100000` stopped the run before any suite.
+
+## Clean clones with an empty home
+
+| Commit | Passed | Failed | `.ci/run` (s) | Top suite (s) | `build/` | Beside it |
+|---|---|---|---|---|---|---|
+| a6890e4 | 1,644 | 0 | 1,392 | | | nothing, an earlier machine |
+| 4642ed6 | 1,644 | 0 | 935 | 932 | 12 GB | one place-and-route run on one core |
+| fe99530 | 1,681 | 0 | 962 | 962 | 12 GB | the same |
+
+The top-level suite sets the length: its Verilator build takes 420 to 448 s
+and its longest scenarios 160 to 230 s each on 12 jobs. The disk in use rose
+from 12.6 to 24.5 GB during the run of 4642ed6.
