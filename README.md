@@ -136,7 +136,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Bus efficiency, passes 1 and 2 | 94.1% and 94.0% at full size with 20% engine stalls, returned-clock read capture (target 85%) | `FULL_BLOCK=1 tests/unit/sram/run`, `doc/units/sram.rst`, commit 6b2dee5 |
 | Block processing time and rates, full size, compensation off | met: two back-to-back blocks each processed in 76.725 ms (74.9% of the block, limit 90%), 94.09% and 94.02% bus efficiency in passes 1 and 2, both images exact, no capture overrun, 22 passed, 0 failed (before the deeper capture FIFO the second block was voided); at the reduced size 0.304 ms against 0.369 ms | `make full` on a clean clone of commit 8faaddd, which had no record feeder, `runs/full-length.md` |
 | Block processing time and rates, full size, compensation on | met: two back-to-back compensated blocks with a record every sweep (2,048 used, none late, least margin 524.9 us) and the tables in 1,024-word bursts (2,094 frames, none over the limit), each processed in 76.725 ms, 94.09% and 94.02% bus efficiency, images and every sweep's sums equal to the model, 35 passed, 0 failed, 216 minutes | `make full` (compensation on) on a clean clone of commit f750688, `runs/full-length.md`; again in the release run of d66e1e3 with the same figures, 216.8 minutes, `runs/release-1.1.md` |
-| Line coverage by the top-level scenarios | met: 97.7% of 3,239 lines, every unit at least 90% (least 93.6%, Ethernet), the motion unit 99.6% | `make coverage` in the release run of commit d66e1e3, `runs/release-1.1.md`, `runs/coverage.md` |
+| Line coverage by the top-level scenarios | met: 97.7% of 3,239 lines, every unit at least 90% (least 93.6%, Ethernet), the motion unit 99.6%; the 73 uncovered lines classified (known issue 8) | `make coverage` in the release run of commit d66e1e3, `runs/release-1.1.md`; again at commit dafb66a with `mc_record_late`, same figures, `runs/coverage.md` |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard, returned SRAM clocks on PCLK inputs, trigger in bank 3 | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read setup +0.48 ns (chip 0) and +0.10 ns (chip 1) with routed pad delays and the assumed clock insertion, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, ninth run |
 | Utilization, full size | 59,365 TRELLIS_COMB with the reserved block's placeholders (71.0%), 60,134 FF, 599 LUT RAM cells, 180 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins; the motion unit 723 TRELLIS_COMB, 851 FF and 1 DP16KD inside the block | `runs/pnr-10-full-design.md` and `runs/pnr-11-release.md`, netlist of commit f750688 |
@@ -244,11 +244,16 @@ unit documents):
    both nextpnr placers (`runs/floorplan-regions.md`), so the engines are
    not kept to their halves; each routed run reports the phase generators'
    distance from the block.
-8. **Line coverage leaves 73 lines.** On the RTL of commit f750688,
-   97.7% of 3,239 lines are covered and every unit meets 90%
-   (`runs/coverage.md`). The one uncovered line of the motion unit is
-   reached by its unit test only, and the other 72 were not classified
-   again since release 1.0.
+8. **Line coverage leaves 73 lines, 26 of them reached by no test.** On
+   the RTL of commit f750688, 97.7% of 3,239 lines are covered and every
+   unit meets 90% (`make coverage` at commit dafb66a, `runs/coverage.md`).
+   Of the 73 lines the top level leaves, 26 are reached by a unit test
+   and 21 cannot be reached. The other 26 are reached by no test: a clock
+   that stops again while its return is confirmed, a trigger of an armed
+   block outside the boundary tolerance, the sequencer's void of a bank
+   still capturing from two arm points back, an arm point during an SRAM
+   reset, an SRAM reset with a bank free, an arm point that waits for its
+   compares, and a failed read training attempt.
 9. **LUT use is above the customer's estimates** for the range unit (12,019
    against 9,700 LUT-equivalents), the azimuth engines and the register
    port, sequencer and flash engine. The estimates are not targets.

@@ -172,3 +172,55 @@ against the table above.
 | covered | 97.5% | 97.7% |
 | least unit | 93.5% (eth) | 93.6% (eth) |
 | motion unit | not built | 99.6% |
+
+## Uncovered lines at commit dafb66a
+
+`make coverage` (`tests/coverage/run`) at commit dafb66a ran all 38
+top-level scenarios and both power-up seeds of the unknown-state check, and
+merged their files with `verilator_coverage`. It covered 3,166 of 3,239
+lines (97.7%), and the 170 lines inside function bodies were left out
+because Verilator 5.046 counts none. Capture covered 372 of 378 lines, ctrl
+866 of 900, eth 366 of 391, mc 234 of 235 and sram 367 of 374, and every
+other unit covered all of its lines. The table classifies the 73 uncovered
+lines, with the line numbers of commit dafb66a.
+
+To check the unit tests, their testbenches were built again under `build/`
+with the flags of their runners and `--coverage-line`, and the annotated
+sources were read at each line below. The ctrl cases `missing`,
+`registers` and `fault` were run alone through the `TESTS` parameter, and
+the whole ctrl set once. The Ethernet testbench was run at both sizes, the
+SRAM testbench at the tiny size with seed 2, the motion case
+`record_window` alone, and the 17 reduced-size capture cases. The unit
+runners themselves were not run, and no unit-test coverage is counted in
+the figures above.
+
+| File | Lines | Case | Class | Reason |
+|---|---|---|---|---|
+| `capture/capture_clock_monitor.sv` | 72-74 | the bit clock times out again while its return is being confirmed | not reached | The clock would have to stop for longer than the timeout within the eight divided-clock edges that confirm its return, and no top-level or capture unit case stops the clock again in that time. |
+| `capture/capture_framer.sv` | 181-183 | a trigger while an armed block is due, outside the boundary tolerance | not reached | A first trigger of an armed block that comes later than the tolerance but before mid-sweep would reach it, while the early and late cases of both testbenches move a trigger in the middle of a running block. |
+| `ctrl/ctrl_seq.sv` | 328-332 | the void of the new block after a stalled bank | not reached | These lines run only after lines 470-477, so they need the same stimulus. |
+| `ctrl/ctrl_seq.sv` | 362-368 | a captured block whose tables are not committed when its passes are due | unit test | `missing_geometry` in `tests/unit/ctrl/tb_ctrl.sv` never loads the tables of block 1, so its dequeue finds no match. Run alone, it reached the lines. |
+| `ctrl/ctrl_seq.sv` | 380-381 | a bank that is free when an SRAM reset is handled | not reached | Every SRAM reset in the top-level and ctrl unit cases comes with both banks holding a block, and an SRAM reset before the first arm or while one bank is free would reach it. |
+| `ctrl/ctrl_seq.sv` | 403-405 | a capture fault for a block that is not capturing | unit test | `register_port` pulses a capture fault for block 2 while no block is capturing, to check the fault counter and event. Run alone, it reached the lines. |
+| `ctrl/ctrl_seq.sv` | 433-434 | a capture-done for a block that is no longer live | unit test | `capture_fault_sweep_1`, `_2` and `_4` send a capture-done for the block that their fault voided (`stale_cap_done`). The first, run alone, reached the lines. |
+| `ctrl/ctrl_seq.sv` | 454-455 | a pass-done while no pass is out | unit test | The nine `sram_reset_pass_*` cases pulse `pass_done` in the cycle after `sram_ready` falls. They run only in the whole ctrl set, which reached the lines nine times. |
+| `ctrl/ctrl_seq.sv` | 470, 472-477 | an arm point whose bank still holds a capturing block from two arm points back | not reached | A capture reset or clock loss in the last half sweep of a block, after the next block was armed, would reach it, because that fault names the newer block (`arm_sent`) and the older one never sends its capture-done. |
+| `ctrl/ctrl_seq.sv` | 478-480 | an arm point during an SRAM reset | not reached | An SRAM reset or retraining that is still in progress at an arm point would reach it, and no SRAM reset in either testbench spans an arm point. |
+| `ctrl/ctrl_seq.sv` | 499 | an arm point that waits a cycle for the registered compares | not reached | The compares settle in every idle cycle, so the branch needs an arm point in the same cycle as another message or a commit, or while the sequencer binds a block. |
+| `ctrl/ctrl_seq.sv` | 585 | the `$isunknown` guard of the engine-abort copy check | unreachable | The only coverage point on the line is the implied else of a simulation-only guard, and `$isunknown` is always false in two-state Verilator simulation. |
+| `ctrl/ctrl_seq.sv` | 615 | the `$isunknown` guard of the capture-abort copy check | unreachable | The same guard as line 585. |
+| `eth/eth_line_writer.sv` | 78-80 | the last word of a line that ends off a four-pixel boundary | unreachable | Detection sends every line as exactly `LINE_PIXELS` pixels from `sol` to `eol`, and a line cut by an abort loses its `eol`, so the writer never sees `eol` before the last pixel. |
+| `eth/eth_line_writer.sv` | 116, 118-119 | the frame FIFO cleared under a line that is being written | unit test | Phase 4 of `tests/unit/eth/tb_eth.sv` resets the Ethernet domain while lines are written, and the FIFO clears its write side on either domain's reset. Both sizes were run and reached the lines on both channels. |
+| `eth/eth_line_writer.sv` | 132-134 | a line that ends early | unreachable | The same reason as lines 78-80. |
+| `eth/eth_line_writer.sv` | 139-147 | the PAD state after a short line | unreachable | PAD is entered only from lines 132-134. |
+| `eth/eth_line_writer.sv` | 154 | the default branch of the line state | unreachable | The two-bit state has all four values named. |
+| `eth/eth_tx.sv` | 194-195, 342 | the frame FIFO running empty under a payload | unit test | Phase 5 of `tb_eth.sv` resets the processing domain in mid-frame, which clears the FIFO read side and the word buffer while the transmitter, reset only with the Ethernet domain, sends the payload. Both sizes were run and reached the lines once each. |
+| `eth/eth_tx.sv` | 348-349 | the PAD state of the transmitter | unreachable | `pad_len` is zero for both frame kinds, because the shortest frame (an event datagram) has 62 bytes before its FCS, so PAD is never entered. |
+| `eth/eth_tx.sv` | 365 | the default branch of the frame phase | unreachable | The phase is only ever loaded with one of its seven named values. |
+| `mc/motion_comp.sv` | 107 | a record word out of order | unit test | `record_window` in `tests/unit/motion/tb_motion.sv` sends frames that begin at words 1 to 4, and each of their words breaks the record. Run alone, it reached the line ten times, once for each such word. |
+| `sram/sram_bank.sv` | 245-246 | a read training attempt that fails and starts again | not reached | A training read whose pattern arrives late or corrupted would reach it, for example one flipped data bit on the first training read after a reset, and in both testbenches the SRAM model returned the pattern within the window on every attempt. |
+| `sram/sram_sched.sv` | 117 | the drain of an aborted pass | unit test | The case "pass 1 on bank B, aborted, then pass 2 on bank A" in `tests/unit/sram/tb_sram.sv` raises `pass_abort` in mid-pass. In the top-level run the only pass abort followed an SRAM reset, which had already sent the scheduler to idle. |
+| `sram/sram_sched.sv` | 128-131 | a pass start held while a drain runs | unit test | The same case checks that the scheduler is still draining and then starts pass 2 on bank A, which the scheduler holds until the drain ends. The run reached lines 117 and 128-131. |
+
+Of the 73 lines, 26 are reached by a unit test, 21 are unreachable and 26
+are reachable but not reached by any test.
