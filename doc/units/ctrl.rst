@@ -313,6 +313,38 @@ burst from writable into refused addresses, writes the window offsets 0, 15,
 frames cut in the address, in a data word, after the header alone and in a
 read, and two unknown commands.
 
+The cases below reach the sequencer's void paths that the other cases miss.
+Each checks the event words, ``BLOCK_COUNTS``, the aborts and the
+pass starts against ``interface.rst``, and checks that the blocks after the
+fault are processed without a void.
+
+=============================== =======================================================================
+Case                            Content
+=============================== =======================================================================
+``sram_down_at_arm``            ``sram_ready`` falls with block 0 in its passes and block 1 capturing,
+                                and stays low past block 2's arm point. Blocks 0 and 1 are voided in
+                                bank order with cause 5, block 2 is voided with cause 5 and never
+                                armed, and blocks 3 and 4 are good.
+``sram_ready_at_arm``           as above, with ``sram_ready`` rising in the cycle of block 2's arm
+                                point, so block 2 is armed and good
+``sram_reset_before_arm``       an SRAM reset with a ``pass_done`` in it before the first arm point,
+                                no void, one stale message, blocks 0 to 2 good
+``sram_reset_bank_1_free``      the same while block 0 captures, block 0 voided with cause 5 and
+                                aborted, no pass for it, blocks 1 and 2 good
+``sram_reset_bank_0_free``      the same while block 1 captures after block 0 is done, block 1 voided
+                                with cause 5, blocks 2 and 3 good
+``stalled_after_fault_cause_6`` a capture reset in block 0's last half sweep after block 1 was armed.
+                                The fault names block 1, which is voided with cause 14, and block 0
+                                sends no ``cap_done``. At block 2's arm point block 0 is voided as
+                                stalled (cause 6) and block 2 with cause 2, only blocks 1 and 0 get
+                                ``capture_abort``, and blocks 3 and 4 are good.
+``stalled_after_fault_cause_1`` the same with a clock loss, block 1 voided with cause 9
+=============================== =======================================================================
+
+Each of these cases was also run once with a wrong expected cause or count,
+or without its fault or its stale ``pass_done``, and failed. Those runs are
+not part of ``run --planted``.
+
 ``run --planted`` builds thirteen planted faults, and each must fail: MISO
 sampled through 21 ns of delay, tables loaded for the wrong block, an early
 first arm after reset, the engine's address guard removed, the flash's

@@ -334,9 +334,66 @@ module tb_ctrl;
       ev_log.push_back(event_data);
     end
 
+  // log arms, pass starts and aborts
+  logic [1:0]  arm_log [$];
+  logic [15:0] start_log [$];
+  logic [1:0]  abort_log [$];
+  logic [1:0]  engine_log [$];
+  int arms_unready = 0;
+
+  always @(posedge clk) begin
+    if (arm) begin
+      arm_log.push_back(arm_block);
+      if (!sram_ready) arms_unready++;
+    end
+    if (pass_start && pass_num == 2'd1) start_log.push_back(block_number);
+    if (capture_abort) abort_log.push_back(capture_abort_block);
+    if (engine_abort) engine_log.push_back(engine_abort_block);
+  end
+
   task automatic clear_events();
     for (int i = 0; i < 16; i++) begin ev_count[i] = 0; void_causes[i] = 0; end
     ev_log.delete();
+    arm_log.delete();
+    start_log.delete();
+    abort_log.delete();
+    engine_log.delete();
+    arms_unready = 0;
+  endtask
+
+  // find an event word of one block, or -1
+  function automatic int event_at(input logic [3:0] kind, input logic [3:0] cause, input int n);
+    foreach (ev_log[i])
+      if (ev_log[i][31:24] == {kind, cause} && ev_log[i][17:0] == {2'(n), 16'(n)}) return i;
+    return -1;
+  endfunction
+
+  // find the SRAM down event
+  function automatic int sram_down_at();
+    foreach (ev_log[i]) if (ev_log[i] == {4'd3, 28'd0}) return i;
+    return -1;
+  endfunction
+
+  // look up a pass 1 start
+  function automatic bit started(input int n);
+    foreach (start_log[i]) if (start_log[i] == 16'(n)) return 1;
+    return 0;
+  endfunction
+
+  // wait for a block's done event
+  task automatic wait_done(input int n, input real limit);
+    longint deadline;
+    deadline = cycle + longint'(limit * BLOCK_CLOCKS);
+    while (event_at(4'd6, 4'd0, n) < 0 && cycle < deadline) @(posedge clk);
+  endtask
+
+  // check blocks done, never voided
+  task automatic check_good(input int first, input int last);
+    for (int n = first; n <= last; n++) begin
+      check(event_at(4'd6, 4'd0, n) >= 0, $sformatf("done event for block %0d", n));
+      for (int c = 0; c < 16; c++)
+        check(event_at(4'd1, 4'(c), n) < 0, $sformatf("block %0d not voided, cause %0d", n, c));
+    end
   endtask
 
   // capture and per-sweep writer model
@@ -402,6 +459,8 @@ module tb_ctrl;
     end
   end
 
+  bit ready_with_boundary = 0;
+
   // Arm points come from the capture grid half a slot before every N_A-th
   // trigger, and run on through every reset of the unit.
   initial begin
@@ -409,6 +468,12 @@ module tb_ctrl;
     repeat (137 + BLOCK_CLOCKS - SLOT_CLOCKS / 2) @(posedge clk);
     forever begin
       boundary <= 1'b1;
+
+      // raise SRAM ready on request
+      if (ready_with_boundary) begin
+        sram_ready <= 1'b1;
+        ready_with_boundary = 1'b0;
+      end
       @(posedge clk);
       boundary <= 1'b0;
       repeat (BLOCK_CLOCKS - 1) @(posedge clk);
@@ -523,6 +588,7 @@ module tb_ctrl;
     test_start = cycle;
     rst = 1'b1;
     sram_ready = 1'b1;
+    ready_with_boundary = 0;
     cap_pending = 0; cap_running = 0; fault_after_sweeps = -1; stale_cap_done = 0;
     writes_into_busy = 0; blocks_started = 0;
     passes_done = 0; blocks_done = 0;
@@ -945,6 +1011,187 @@ module tb_ctrl;
     finish_test("proc_reset_mid_block");
   endtask
 
+  // an arm point while the SRAM domain is down, or in the first cycle it is ready again
+  task automatic test_sram_down_at_arm(input bit ready_at_arm);
+    logic [31:0] v;
+    int down, void0, void1, void2;
+    reset_all();
+    write_reg(A_CONTROL, 32'h21);
+    fork payload_loader(0, 10); join_none
+
+    // drop SRAM ready with both banks held
+    wait (blocks_started == 2);
+    repeat (2000) @(posedge clk);
+    check(cap_running && cap_tag == 2'd1 && sram_busy && proc_n == 16'd0, "setup, both banks hold a block");
+    sram_ready <= 1'b0;
+    $display("    SRAM domain down at cycle %0d", cycle);
+
+    // hold it past block 2's arm point
+    if (ready_at_arm) begin
+      ready_with_boundary = 1'b1;
+      wait (sram_ready);
+      #1 check(boundary, "setup, ready rises with the arm point");
+    end else begin
+      wait (boundary);
+      repeat (1000) @(posedge clk);
+      sram_ready <= 1'b1;
+    end
+    $display("    SRAM domain ready at cycle %0d", cycle);
+    wait_done(ready_at_arm ? 3 : 4, 5.0);
+    stop_loader();
+
+    // check voids in bank order
+    down  = sram_down_at();
+    void0 = event_at(4'd1, 4'd5, 0);
+    void1 = event_at(4'd1, 4'd5, 1);
+    check(ev_count[3] == 1 && down >= 0, $sformatf("SRAM down reported once (%0d)", ev_count[3]));
+    check(void0 > down && void1 > void0,
+          $sformatf("blocks 0 and 1 voided in bank order (%0d, %0d after %0d)", void0, void1, down));
+
+    // check block 2 voided or armed
+    if (ready_at_arm) begin
+      check(ev_count[1] == 2, $sformatf("two blocks voided (%0d)", ev_count[1]));
+      check(arm_log.size() >= 3 && arm_log[2] == 2'd2, "block 2 armed in the first cycle of ready");
+      check_good(2, 3);
+    end else begin
+      void2 = event_at(4'd1, 4'd5, 2);
+      check(void2 > void1, $sformatf("block 2 voided with the SRAM cause at its arm point (%0d)", void2));
+      check(ev_count[1] == 3, $sformatf("three blocks voided (%0d)", ev_count[1]));
+      check(arm_log.size() >= 3 && arm_log[2] == 2'd3, "block 2 not armed, block 3 armed");
+      check(!started(2), "no pass for block 2");
+      check_good(3, 4);
+    end
+    check(engine_log.size() == 1 && engine_log[0] == 2'd0, "engine abort for block 0 only");
+    check(abort_log.size() == 1 && abort_log[0] == 2'd1, "capture abort for block 1 only");
+    check(arms_unready == 0, "no arm while the SRAM domain is down");
+    check(!started(1), "no pass for block 1");
+    read_reg(A_COUNT_BLOCK, v);
+    check(v[15:0] == 16'(ev_count[1]), $sformatf("BLOCK_COUNTS counts every void, reads %h", v));
+    read_reg(A_EVENTS, v);
+    check(v[1] && v[3], $sformatf("EVENTS bits 1 and 3 set, reads %h", v));
+    finish_test(ready_at_arm ? "sram_ready_at_arm" : "sram_down_at_arm");
+  endtask
+
+  // SRAM reset with one or both banks free, and a stale pass_done in it
+  task automatic test_sram_reset_free(input int free_bank);
+    logic [31:0] v;
+    int voided, first_good, starts_before, reset_starts, down, at;
+    reset_all();
+    write_reg(A_CONTROL, 32'h21);
+    fork payload_loader(0, 10); join_none
+
+    // reach one or both banks free
+    case (free_bank)
+      0: begin
+        wait (blocks_started == 2);
+        while (ev_count[6] == 0) @(posedge clk);
+        check(cap_running && cap_tag == 2'd1, "setup, block 1 captures after block 0 is done");
+        voided = 1;
+      end
+      1: begin
+        wait (blocks_started == 1);
+        repeat (1000) @(posedge clk);
+        check(cap_running && cap_tag == 2'd0, "setup, block 0 captures");
+        voided = 0;
+      end
+      default: begin
+        repeat (2 * BLOCK_CLOCKS) @(posedge clk);
+        check(arm_log.size() == 0, "setup, no block armed yet");
+        voided = -1;
+      end
+    endcase
+    first_good    = voided + 1;
+    starts_before = start_log.size();
+    reset_starts  = starts_in_reset;
+
+    // reset SRAM with a stale pass_done
+    sram_ready <= 1'b0;
+    $display("    SRAM domain down at cycle %0d", cycle);
+    repeat (20) @(posedge clk);
+    #1 pass_done = 1'b1;
+    @(posedge clk);
+    #1 pass_done = 1'b0;
+    repeat (2000) @(posedge clk);
+    sram_ready <= 1'b1;
+    $display("    SRAM domain ready at cycle %0d", cycle);
+    wait_done(first_good + (free_bank < 0 ? 2 : 1), 5.0);
+    stop_loader();
+
+    // check voids, starts and counters
+    down = sram_down_at();
+    check(ev_count[3] == 1 && down >= 0, $sformatf("SRAM down reported once (%0d)", ev_count[3]));
+    if (voided >= 0) begin
+      at = event_at(4'd1, 4'd5, voided);
+      check(at > down, $sformatf("block %0d voided with the SRAM cause (%0d after %0d)", voided, at, down));
+      check(abort_log.size() == 1 && abort_log[0] == 2'(voided), "capture abort for the voided block only");
+    end else begin
+      check(abort_log.size() == 0, "no capture abort");
+    end
+    check(ev_count[1] == (voided >= 0 ? 1 : 0), $sformatf("no other block voided (%0d)", ev_count[1]));
+    check(starts_in_reset == reset_starts, "no pass start while the SRAM domain is down");
+    check(start_log.size() > starts_before && start_log[starts_before] == 16'(first_good),
+          $sformatf("first pass after the reset is block %0d", first_good));
+    if (voided >= 0) check(!started(voided), "no pass for the voided block");
+    check_good(first_good, first_good + (free_bank < 0 ? 2 : 1));
+    read_reg(A_COUNT_BLOCK, v);
+    check(v == {16'd1, 16'(ev_count[1])}, $sformatf("BLOCK_COUNTS, voids and one stale pass_done, reads %h", v));
+    finish_test(free_bank < 0 ? "sram_reset_before_arm" : $sformatf("sram_reset_bank_%0d_free", free_bank));
+  endtask
+
+  // fault for the newer block in the last half sweep, the older one stalls in its bank
+  task automatic test_stalled(input logic [2:0] cause);
+    logic [31:0] v;
+    int void0, void1, void2;
+    reset_all();
+    write_reg(A_CONTROL, 32'h21);
+    fork payload_loader(0, 10); join_none
+
+    // arm block 1 in the last sweep
+    wait (blocks_started == 1);
+    wait (arm && arm_block == 2'd1);
+    repeat (SLOT_CLOCKS / 4) @(posedge clk);
+    check(cap_running && cap_tag == 2'd0 && cap_pending && cap_sweep == N_A - 1,
+          "setup, block 0 in its last sweep, block 1 armed");
+
+    // fault block 1, block 0 never ends
+    capture_fault <= 1'b1;
+    fault_cause   <= cause;
+    fault_block   <= 2'd1;
+    cap_running   <= 1'b0;
+    cap_pending   <= 1'b0;
+    @(posedge clk);
+    capture_fault <= 1'b0;
+    $display("    capture fault cause %0d for block 1 at cycle %0d", cause, cycle);
+
+    // wait for block 2's arm point
+    while (ev_count[1] < 3 && cycle - test_start < 20 * BLOCK_CLOCKS) @(posedge clk);
+    repeat (5) @(posedge clk);
+    check(cap_accept[2:0] == 3'b000, $sformatf("tags of blocks 0 to 2 no longer accepted (%b)", cap_accept));
+    wait_done(4, 5.0);
+    stop_loader();
+
+    // check voids, aborts and counters
+    void1 = event_at(4'd1, 4'(8 + cause), 1);
+    void0 = event_at(4'd1, 4'd6, 0);
+    void2 = event_at(4'd1, 4'd2, 2);
+    check(void1 >= 0, $sformatf("block 1 voided with cause %0d (%0d)", 8 + cause, void1));
+    check(void0 > void1, $sformatf("block 0 voided as stalled (%0d)", void0));
+    check(void2 > void0, $sformatf("block 2 voided for its busy bank after block 0 (%0d)", void2));
+    check(ev_count[1] == 3, $sformatf("three blocks voided (%0d)", ev_count[1]));
+    check(ev_count[2] == 0, "no fault event without a void");
+    check(abort_log.size() == 2 && abort_log[0] == 2'd1 && abort_log[1] == 2'd0,
+          $sformatf("capture aborts for blocks 1 and 0 only (%0d)", abort_log.size()));
+    check(copy_aborts == capture_aborts, "every abort copy pulses");
+    check(!started(0) && !started(1) && !started(2), "no pass for a voided block");
+    check(start_log.size() > 0 && start_log[0] == 16'd3, "block 3 is the first processed");
+    check_good(3, 4);
+    read_reg(A_COUNT_BLOCK, v);
+    check(v == 32'h0000_0003, $sformatf("BLOCK_COUNTS, three voids and no stale message, reads %h", v));
+    read_reg(16'h020 + 16'(cause / 2), v);
+    check((cause[0] ? v[31:16] : v[15:0]) == 16'd1, $sformatf("fault counter of cause %0d reads %h", cause, v));
+    finish_test($sformatf("stalled_after_fault_cause_%0d", cause));
+  endtask
+
   initial begin
     bit all;
     all = TESTS == "all";
@@ -963,6 +1210,13 @@ module tb_ctrl;
     if (all) test_sram_reset(300, 2);
     if (all) test_sram_reset(300, 3);
     if (all || TESTS == "proc_reset") test_proc_reset();
+    if (all || TESTS == "sequencer") test_sram_down_at_arm(1'b0);
+    if (all || TESTS == "sequencer") test_sram_down_at_arm(1'b1);
+    if (all || TESTS == "sequencer") test_sram_reset_free(-1);
+    if (all || TESTS == "sequencer") test_sram_reset_free(1);
+    if (all || TESTS == "sequencer") test_sram_reset_free(0);
+    if (all || TESTS == "sequencer") test_stalled(3'd6);
+    if (all || TESTS == "sequencer") test_stalled(3'd1);
     $display("pass starts that met an SRAM reset: %0d", starts_in_reset);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

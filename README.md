@@ -269,8 +269,12 @@ unit documents):
 12. **Capture boundary limits.** The grid does not follow a trigger whose
     phase moves for good (a short capture reset moves it); until two arm
     points have been counted after power-up a clock loss loses the boundary;
-    two faults in one clock void one block two boundaries late; and the
-    re-anchor event sets no `EVENTS` bit, so it raises no interrupt.
+    two faults in one clock void one block two boundaries late; the
+    re-anchor event sets no `EVENTS` bit, so it raises no interrupt; and a
+    capture reset or clock loss in a block's last half sweep, after the next
+    block was armed, voids three blocks: the armed one, the older one as
+    stalled at the next arm point, and the block of that arm point, whose
+    bank is still held (`stalled_after_fault_*` in `tests/unit/ctrl`).
 13. **The golden-image fallback is not simulated**, because it is a device
     behavior. `doc/units/ctrl.rst` states its assumptions.
 14. **The top-level testbench images start at block 4.** A full table set
