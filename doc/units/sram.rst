@@ -644,7 +644,13 @@ the next one during the drain. It then runs the reset cases:
 * a one-cycle SRAM reset while a read is on the bus, then a capture write
   in the first ready cycle. The bus must stay idle for at least three cycles
   from the last read to the first access, and the read delays must return
-  to their power-up figures.
+  to their power-up figures,
+* in a run of its own (``+retrain``, 16 lines of 32 samples), an SRAM reset
+  after which one data bit of bank A's stored training pattern is turned
+  before the training read. Bank A must write and read the pattern twice
+  and bank B once before ``sram_ready`` rises, both read delays must equal
+  their power-up figures, and a capture sample held into the first ready
+  cycle and passes 2 and 3 on bank A must then work.
 
 It compares the bank contents with a reference at every ``pass_done`` and
 checks every read word and tag, the turnaround and contention on the bus,
@@ -655,7 +661,8 @@ near the end, over the whole 21-bit address, and ``FULL_BLOCK=1`` runs the
 capture and passes 1 to 3 of a whole full-size block. Planted faults
 (``+plant=`` and wrong parameters) must each fail a check. ``latency``
 forces bank B's read delay back to its power-up figure after the late start,
-and ``flush`` holds both banks' ``flush`` input low.
+``flush`` holds both banks' ``flush`` input low, and ``retrain`` leaves the
+training pattern intact, so bank A trains only once.
 
 =============================================== ============= ===========
 Run (commit 6b2dee5)                            Checks        Wall time

@@ -487,6 +487,8 @@ module tb_sram;
       check(ok, "pass 3: pass_done after the abort");
       check(data_errors == 0 && tag_errors == 0, $sformatf("pass 3: %0d reads at full address width", read_count));
       check(contention == 0 && bad_turns == 0, "bus: no contention, idle cycle at every turn");
+    end else if ($test$plusargs("retrain")) begin
+      retrain_run();
     end else begin
       run_all();
     end
@@ -629,6 +631,116 @@ module tb_sram;
     check(a == delay_a && b == delay_b, "short reset: read delays back to the power-up figures");
     resync_gold(0);
     run_pass(3, 0, 0, 0, "pass 3 after the short reset");
+  endtask
+
+  // SRAM cycle at which each bank reports ready
+  int bank_ready_at [2] = '{-1, -1};
+
+  always @(posedge clk_sram) begin
+    if (rst_sram) bank_ready_at = '{-1, -1};
+    if (bank_ready_at[0] < 0 && dut.g_bank[0].u_bank.ready) bank_ready_at[0] = sram_cycle;
+    if (bank_ready_at[1] < 0 && dut.g_bank[1].u_bank.ready) bank_ready_at[1] = sram_cycle;
+  end
+
+  // Reset the SRAM domain and turn one data bit of the training pattern in
+  // bank A after the training write has stored it. Bank A must write and
+  // read the pattern again, and sram_ready must wait for that second read.
+  task automatic retrain_run();
+    int bad, n, early, reset_cycle, a, b;
+    int writes_before [4], reads_before [4], writes_done [4], reads_done [4];
+    string note;
+
+    // capture a block to read back after the retraining
+    $display("capture into bank A");
+    capture_block(0, 0, 1'b1, 0, N_A);
+    wait_cap_done(0, "capture A");
+    repeat (50) @(posedge clk_proc);
+    read_delays(delay_a, delay_b);
+    $display("  trained read delays after power-up: A %0d, B %0d", delay_a, delay_b);
+
+    // reset with the bus idle
+    $display("SRAM domain reset, then a bad training read on bank A");
+    @(posedge clk_sram);
+    #1 rst_sram = 1'b1;
+    repeat (8) @(posedge clk_sram);
+    for (int c = 0; c < 4; c++) begin
+      writes_before[c] = chip_writes[c];
+      reads_before[c]  = chip_reads[c];
+    end
+    reset_cycle = sram_cycle;
+    #1 rst_sram = 1'b0;
+
+    // hold a capture sample into the first ready cycle
+    cap_bank[3]   = 1'b0;
+    cap_accept[3] = 1'b1;
+    cap_valid     = 1'b1;
+    cap_h         = 32'h5EED_0001;
+    cap_v         = 32'hC0DE_0002;
+    cap_tag       = '0;
+    cap_tag.sol   = 1'b1;
+    cap_tag.block = 2'd3;
+
+    // turn one bit of the stored pattern, wait for ready
+    fork
+      begin
+        n = 0;
+        while (chip_writes[1] == writes_before[1] && n < 2000) begin @(posedge clk_sram); n++; end
+        check(n < 2000, "retrain: training write of bank A after the reset");
+        #1;
+        note = "";
+        if (plant != "retrain") begin
+          flip_bit(0, 0, 9);
+          note = ", data bit 9 of chip 1 turned";
+        end
+        $display("  training pattern stored in bank A after %0d SRAM cycles%s", sram_cycle - reset_cycle, note);
+      end
+      begin
+        n = 0;
+        early = 0;
+        while (!sram_ready && n < 2000) begin
+          @(posedge clk_proc);
+          if (!sram_ready && cap_ready) early++;
+          n++;
+        end
+      end
+    join
+    for (int c = 0; c < 4; c++) begin
+      writes_done[c] = chip_writes[c] - writes_before[c];
+      reads_done[c]  = chip_reads[c] - reads_before[c];
+    end
+
+    // check the retraining and the held sample
+    check(sram_ready, "retrain: sram_ready after the retraining");
+    check(early == 0, $sformatf("retrain: no capture taken before sram_ready (%0d)", early));
+    check(cap_ready, "retrain: capture accepted in the first ready cycle");
+    $display("  bank A ready after %0d SRAM cycles with %0d writes and %0d reads, bank B after %0d with %0d and %0d",
+             bank_ready_at[0] - reset_cycle, writes_done[0], reads_done[0],
+             bank_ready_at[1] - reset_cycle, writes_done[2], reads_done[2]);
+    check(writes_done[0] == 2 && reads_done[0] == 2 && writes_done[1] == 2 && reads_done[1] == 2,
+          "retrain: bank A wrote and read its pattern twice before sram_ready");
+    check(writes_done[2] == 1 && reads_done[2] == 1 && writes_done[3] == 1 && reads_done[3] == 1,
+          "retrain: bank B wrote and read its pattern once before sram_ready");
+    read_delays(a, b);
+    $display("  trained read delays after the retraining: A %0d, B %0d", a, b);
+    check(a == delay_a && b == delay_b, "retrain: read delays equal the power-up figures");
+    #1 cap_valid = 1'b0;
+
+    // The rest of bank A must be the captured block.
+    repeat (100) @(posedge clk_proc);
+    gold[0][0] = 64'hC0DE_0002_5EED_0001;
+    bad = compare_bank(0);
+    check(bad == 0, $sformatf("retrain: bank A holds the capture and the new sample, %0d words wrong", bad));
+
+    // read and write at the retrained delay
+    $display("pass 2 on bank A after the retraining");
+    run_pass(2, 0, 0, 0, "pass 2 after the retraining");
+    $display("pass 3 on bank A after the retraining");
+    run_pass(3, 0, 0, 0, "pass 3 after the retraining");
+
+    check(reset_transfers == 0, $sformatf("retrain: no transfer in reset (%0d)", reset_transfers));
+    check(min_reset_gap >= 3, $sformatf("bus: at least 3 idle cycles around the SRAM reset (%0d)", min_reset_gap));
+    check(contention == 0 && bad_turns == 0, "bus: no contention, idle cycle at every turn");
+    check(chip_errors[0] + chip_errors[1] + chip_errors[2] + chip_errors[3] == 0, "bus: no bad command at a chip");
   endtask
 
   // every scenario at a reduced size
