@@ -244,16 +244,14 @@ unit documents):
    both nextpnr placers (`runs/floorplan-regions.md`), so the engines are
    not kept to their halves; each routed run reports the phase generators'
    distance from the block.
-8. **Line coverage leaves 73 lines, 26 of them reached by no test.** On
+8. **Line coverage leaves 73 lines, 7 of them reached by no test.** On
    the RTL of commit f750688, 97.7% of 3,239 lines are covered and every
    unit meets 90% (`make coverage` at commit dafb66a, `runs/coverage.md`).
-   Of the 73 lines the top level leaves, 26 are reached by a unit test
-   and 21 cannot be reached. The other 26 are reached by no test: a clock
-   that stops again while its return is confirmed, a trigger of an armed
-   block outside the boundary tolerance, the sequencer's void of a bank
-   still capturing from two arm points back, an arm point during an SRAM
-   reset, an SRAM reset with a bank free, an arm point that waits for its
-   compares, and a failed read training attempt.
+   Of the 73 lines the top level leaves, 45 are reached by a unit test
+   (19 of them by cases added after that run) and 21 cannot be reached.
+   No test reaches a clock that stops again while its return is
+   confirmed, a trigger of an armed block outside the boundary tolerance,
+   or an arm point that waits a cycle for its compares.
 9. **LUT use is above the customer's estimates** for the range unit (12,019
    against 9,700 LUT-equivalents), the azimuth engines and the register
    port, sequencer and flash engine. The estimates are not targets.

@@ -224,3 +224,11 @@ the figures above.
 
 Of the 73 lines, 26 are reached by a unit test, 21 are unreachable and 26
 are reachable but not reached by any test.
+
+Unit cases added since then reach 19 of the 26: the control unit's
+`sram_down_at_arm`, `sram_ready_at_arm`, `sram_reset_*` and
+`stalled_after_fault_*` (commit aa40442) reach `ctrl_seq.sv` lines 328-332,
+380-381 and 470-480, and the SRAM unit's `+retrain` run (commit 6b19eb2)
+reaches `sram_bank.sv` lines 245-246, each shown by a line-coverage build of
+the new cases. Seven lines are left that no test reaches: the two capture
+groups and `ctrl_seq.sv` line 499.
