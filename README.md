@@ -147,7 +147,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Ethernet clock, 125 MHz | met: 148.3, 165.4 and 159.1 MHz | same |
 | Hold and routed crossings | met on seeds 1, 2 and 4: hold on about 126,200 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.9 ns inside its 12.5 ns read offset | `make signoff` in the release run of d66e1e3, seeds 1, 2 and 4; seed 3 has no routed design |
 | Bitstream | packs from seeds 1, 2 and 4 (`ecppack --compress`); release 1.1 ships seed 4's | `runs/pnr-11-release.md` |
-| CI, clean checkout, 20-minute aim | met: 1,681 passed, 0 failed, none listed, `.ci/run` took 962 s (16.0 minutes) with one place-and-route run on one core beside it; commit a6890e4 took 23.2 minutes on an earlier machine of the same kind | `.ci/run` on a fresh clone of commit fe99530 with an empty home |
+| CI, clean checkout, 20-minute aim | met: 1,710 passed, 0 failed, none listed, `.ci/run` took 877 s (14.6 minutes) with one place-and-route run on one core beside it; commit a6890e4 took 23.2 minutes on an earlier machine of the same kind | `.ci/run` on a fresh clone of commit 6b19eb2 with an empty home, `runs/ci.md` |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
 unit documents):

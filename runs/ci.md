@@ -23,6 +23,7 @@ gave `unit/edits FAIL ... IsADirectoryError` and `0 passed, 1 failed` in
 | a6890e4 | 1,644 | 0 | 1,392 | | | nothing, an earlier machine |
 | 4642ed6 | 1,644 | 0 | 935 | 932 | 12 GB | one place-and-route run on one core |
 | fe99530 | 1,681 | 0 | 962 | 962 | 12 GB | the same |
+| 6b19eb2 | 1,710 | 0 | 877 | 877 | | the same |
 
 The top-level suite sets the length: its Verilator build takes 420 to 448 s
 and its longest scenarios 160 to 230 s each on 12 jobs. The disk in use rose
