@@ -108,11 +108,12 @@ full-design run. `make release` ran on a clean clone of d66e1e3
 test, quality with motion, the Murphi models, line coverage and the
 full-length run with compensation on (35 passed) passed. Seeds 1, 2 and 4
 routed, every clock is met on seeds 1 and 4, and hold and crossings are
-signed off on all three. Seed 3 did not route
-within the run's 3.5-hour limit, so `make seeds` and `make signoff` failed
-on it and the four seeds are not all reported. That target is not met
-after three attempts, and the release goes on with it listed (known
-issues 1 and 2).
+signed off on all three. Seed 3 did not route within the run's 3.5-hour
+limit, so `make seeds` and `make signoff` failed on it. Run later alone and
+without the limit on the same netlist and placement, seed 3 routed in
+10,697 s of router time with every clock met and was signed off, so all
+four seeds are now reported in one table (`runs/pnr-11-release.md`). They
+have not been routed within one `make seeds` run (known issue 1).
 
 Commits after d66e1e3 change no RTL. They add the `mc_record_late`
 scenario and the Murphi model of the record queue (`doc/units/motion.rst`),
@@ -140,13 +141,13 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard, returned SRAM clocks on PCLK inputs, trigger in bank 3 | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | ADC lanes +0.67 ns with a 28-tap `DELAYG`, SPI reads at 25 MHz with 5 ns, SRAM read setup +0.48 ns (chip 0) and +0.10 ns (chip 1) with routed pad delays and the assumed clock insertion, the rest in `doc/io_budgets.rst`; every assumed figure marked | `doc/io_budgets.rst`, `doc/units/sram.rst`, ninth run |
 | Utilization, full size | 59,365 TRELLIS_COMB with the reserved block's placeholders (71.0%), 60,134 FF, 599 LUT RAM cells, 180 of 208 DP16KD, 110 of 156 MULT18X18D (at most 140), 237 of 259 pins; the motion unit 723 TRELLIS_COMB, 851 FF and 1 DP16KD inside the block | `runs/pnr-10-full-design.md` and `runs/pnr-11-release.md`, netlist of commit f750688 |
-| Seeds routed, every clock met on the shipping seed and one other, four reported | met for the clocks, not for four seeds: seeds 1, 2 and 4 routed, every clock met on seeds 1 and 4 (shipping), seed 2 misses processing, seed 3 stopped at 3.5 hours with 36,011 arcs unrouted (known issues 1 and 2) | `make seeds` in the release run of commit d66e1e3, `runs/pnr-11-release.md` |
-| Capture clock, 75 MHz | met: 96.8, 92.9 and 91.1 MHz on seeds 1, 2 and 4 | same |
-| Processing clock, 100 MHz | met on seeds 1 and 4: 102.7 and 103.6 MHz; seed 2 94.6 MHz | same |
-| SRAM clock, 160 MHz, and the returned read clocks | met: 210.1, 189.7 and 217.2 MHz; read capture at least 185.9 MHz | same |
-| Ethernet clock, 125 MHz | met: 148.3, 165.4 and 159.1 MHz | same |
-| Hold and routed crossings | met on seeds 1, 2 and 4: hold on about 126,200 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.9 ns inside its 12.5 ns read offset | `make signoff` in the release run of d66e1e3, seeds 1, 2 and 4; seed 3 has no routed design |
-| Bitstream | packs from seeds 1, 2 and 4 (`ecppack --compress`); release 1.1 ships seed 4's | `runs/pnr-11-release.md` |
+| Seeds routed, every clock met on the shipping seed and one other, four reported | met in two runs: every clock met on seeds 1, 3 and 4 (shipping), seed 2 misses processing; seed 3 stopped at 3.5 hours in the release run and routed alone without the limit (known issues 1 and 2) | `make seeds` in the release run of commit d66e1e3 (seeds 1, 2, 4), `flow/pnr.sh` with `SEED=3` on the same netlist at commit 4642ed6, `runs/pnr-11-release.md` |
+| Capture clock, 75 MHz | met: 96.8, 92.9, 100.5 and 91.1 MHz on seeds 1 to 4 | same |
+| Processing clock, 100 MHz | met on seeds 1, 3 and 4: 102.7, 102.6 and 103.6 MHz; seed 2 94.6 MHz | same |
+| SRAM clock, 160 MHz, and the returned read clocks | met: 210.1, 189.7, 166.6 and 217.2 MHz; read capture at least 185.9 MHz | same |
+| Ethernet clock, 125 MHz | met: 148.3, 165.4, 159.4 and 159.1 MHz | same |
+| Hold and routed crossings | met on all four seeds: hold on about 126,200 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.9 ns inside its 12.5 ns read offset | `make signoff` in the release run of d66e1e3 (seeds 1, 2, 4) and `make signoff SEEDS=3` on the later seed 3 |
+| Bitstream | packs from all four seeds (`ecppack --compress`); release 1.1 ships seed 4's | `runs/pnr-11-release.md` |
 | CI, clean checkout, 20-minute aim | met: 1,710 passed, 0 failed, none listed, `.ci/run` took 877 s (14.6 minutes) with one place-and-route run on one core beside it; commit a6890e4 took 23.2 minutes on an earlier machine of the same kind | `.ci/run` on a fresh clone of commit 6b19eb2 with an empty home, `runs/ci.md` |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
@@ -169,12 +170,13 @@ unit documents):
 
 ## Known issues
 
-1. **Release 1.1 does not report four seeds.** In the release run of
+1. **The release run did not route four seeds.** In the release run of
    commit d66e1e3 (`runs/release-1.1.md`) every piece passed except
-   `make seeds` and `make signoff`, which failed because seed 3 has no
-   routed design (known issue 2). Seeds 1, 2 and 4 are reported and signed
-   off.
-2. **Seed 3 does not route, and seed 2 misses processing.** The netlist of
+   `make seeds` and `make signoff`, which failed because seed 3 was
+   stopped at the 3.5-hour limit (known issue 2). Seed 3 routed and was
+   signed off later in a run of its own on the same netlist, so the four
+   seeds come from two runs, and `make seeds` has not passed in one.
+2. **Seed 3 routes slowly, and seed 2 misses processing.** The netlist of
    commit f750688 routes in 1,808 s (seed 1), 8,231 s (seed 2) and 6,933 s
    (seed 4) of router time, against 1,466 to 3,921 s for the ninth run's
    netlist. Seed 3 had 36,011 arcs left after 11,385 s when the release
@@ -186,7 +188,10 @@ unit documents):
    seed 3. Three attempts on seed 3 missed: router1 (twice, the second in
    the release run), router2 (overuse still 19,728 after nine passes and
    35 minutes), and the HeAP placer at a maximum density of 0.8 (77,286
-   arcs left at the same limit) (`runs/pnr-11-release.md`). Seed 2 reaches
+   arcs left at the same limit) (`runs/pnr-11-release.md`). Alone and
+   without the limit, router1 routed the same seed 3 placement in 10,697 s,
+   so the release run's seed 3 ran out of time on a shared machine, not out
+   of routing room. Seed 2 reaches
    94.6 MHz, limited by the SRAM scheduler's capture target flop. Seeds 1
    and 4 meet every clock with 2.7 and 3.6 MHz of processing margin, their
    critical paths inside the motion unit (known issue 7).

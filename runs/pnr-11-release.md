@@ -26,6 +26,20 @@ block's placeholders (70%), 60,134 TRELLIS_FF, 599 TRELLIS_RAMW, 180 DP16KD,
 | 25 MHz oscillator | 25 | 356.4 | 301.6 | not routed | 348.2 |
 | router time (s) | | 1,808 | 8,231 | stopped at 11,385, 36,011 arcs left | 6,933 |
 
+Seed 3 routed later on the same netlist and placement, alone and without
+the limit (below). With it the four seeds read:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3, alone | Seed 4 (shipping) |
+|---|---|---|---|---|---|
+| capture | 75 | 96.8 | 92.9 | 100.5 | 91.1 |
+| processing | 100 | 102.7 | 94.6 miss | 102.6 | 103.6 |
+| SRAM | 160 | 210.1 | 189.7 | 166.6 | 217.2 |
+| SRAM A read capture | 160 | 235.6 | 185.9 | 191.9 | 214.4 |
+| SRAM B read capture | 160 | 338.8 | 256.4 | 232.0 | 244.0 |
+| Ethernet | 125 | 148.3 | 165.4 | 159.4 | 159.1 |
+| 25 MHz oscillator | 25 | 356.4 | 301.6 | 316.5 | 348.2 |
+| router time (s) | | 1,808 | 8,231 | 10,697 | 6,933 |
+
 Every clock is met on the shipping seed 4 and on seed 1. Seed 2 misses the
 processing clock as in the tenth run. Seed 3 was still routing when the
 time limit stopped it, so `make seeds` fails: four seeds are not all
@@ -91,3 +105,40 @@ low, and seed 3's placement is not low enough. The next step is a
 placement that keeps the range unit and the azimuth engines compact. The
 region constraints that would ask for it did not place with either placer
 (`runs/floorplan-regions.md`), so it is not made.
+
+## Seed 3 without the time limit
+
+`SEED=3 PNR_TIME_LIMIT=0 flow/pnr.sh` ran on 2026-12-24 from a checkout of
+commit 4642ed6, whose flow, constraints and RTL equal those of d66e1e3. Its
+synthesis input hash was `dee42565…`, that of the release run, and its
+placement ended at the same wire length, 678,915. Only two CI runs and some
+unit simulations ran beside it, where the release run had four seeds and
+three other lanes. Router1 finished after 10,697 s of router time with no
+arc left (924,937 iterations), where the release run had stopped it at
+11,385 s with 36,011 left. The remaining count fell steadily: 189,526 at
+1,006 s, 98,898 at 3,573 s, 38,054 at 6,323 s and 4,208 at 9,855 s.
+
+```
+Info: Max frequency for clock '$glbnet$sb_clk_ret$TRELLIS_IO_IN': 231.96 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock '$glbnet$sa_clk_ret$TRELLIS_IO_IN': 191.94 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock              '$glbnet$clk_capture': 100.53 MHz (PASS at 75.01 MHz)
+Info: Max frequency for clock                 '$glbnet$clk_sram': 166.58 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock                  '$glbnet$clk_eth': 159.41 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                 '$glbnet$clk_proc': 102.62 MHz (PASS at 100.00 MHz)
+```
+
+Every clock is met on seed 3. The reserved block check passed (unit RAM at
+`X62/Y82/EBR2`, no unit cell outside the block and no other cell in it, the
+range unit's phase generator 36 tiles from the block), and the bitstream
+packed. `make signoff SEEDS=3`: 0 hold failures on 126,192 register inputs
+of 10 clocks (worst slack +347 ps), 61 of 61 bounded crossings within
+bound, and every read capture FIFO group at least 8.43 ns inside its
+12.5 ns read offset.
+
+So seed 3's placement routes. In the release run it ran out of time, not
+of routing room, because four seeds and three other lanes shared the
+machine. The router time
+still follows the wire length, and seed 3 needs the longest. Four seeds
+have not been routed within one `make seeds` run: with the four side by
+side and the other release lanes, seed 3 needs more than 3.5 hours.
+
