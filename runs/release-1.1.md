@@ -40,4 +40,6 @@ Figures of each piece:
   table frames of at most 1,024 words, each block processed in 76.725 ms
   (limit 92.16 ms), bank efficiency 94.09% and 94.02% in passes 1 and 2,
   both images and every sweep's sums equal to the model.
-- Seeds and sign-off: `runs/pnr-11-release.md`.
+- Seeds and sign-off: `runs/pnr-11-release.md`. Seed 3 routed later in a
+  run of its own on the same netlist, with every clock met and signed off
+  (its section Seed 3 without the time limit).
