@@ -116,9 +116,12 @@ four seeds are now reported in one table (`runs/pnr-11-release.md`). They
 have not been routed within one `make seeds` run (known issue 1).
 
 Commits after d66e1e3 change no RTL. They add the `mc_record_late`
-scenario and the Murphi model of the record queue (`doc/units/motion.rst`),
-and the test runner now fails a suite whose runner raises instead of
-waiting for it, which a full disk had made it do for three hours.
+scenario, the Murphi model of the record queue (`doc/units/motion.rst`),
+seven sequencer cases in the control unit test and a failed read training
+in the SRAM unit test, and the test runner now fails a suite whose runner
+raises instead of waiting for it, which a full disk had made it do for
+three hours. The latest commit's CI figures are from commit 6b19eb2, after
+which only documents and run records changed.
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
