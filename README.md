@@ -120,8 +120,8 @@ scenario, the Murphi model of the record queue (`doc/units/motion.rst`),
 seven sequencer cases in the control unit test and a failed read training
 in the SRAM unit test, and the test runner now fails a suite whose runner
 raises instead of waiting for it, which a full disk had made it do for
-three hours. The latest commit's CI figures are from commit 6b19eb2, after
-which only documents and run records changed.
+three hours. The latest CI figures are from commit ba756c2, after which
+only the README changed.
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
@@ -151,7 +151,7 @@ a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
 | Ethernet clock, 125 MHz | met: 148.3, 165.4, 159.4 and 159.1 MHz | same |
 | Hold and routed crossings | met on all four seeds: hold on about 126,200 register inputs of 10 clocks, 0 failed, worst +347 ps; 61 of 61 bounded crossings within bound; every read capture FIFO group at least 7.9 ns inside its 12.5 ns read offset | `make signoff` in the release run of d66e1e3 (seeds 1, 2, 4) and `make signoff SEEDS=3` on the later seed 3 |
 | Bitstream | packs from all four seeds (`ecppack --compress`); release 1.1 ships seed 4's | `runs/pnr-11-release.md` |
-| CI, clean checkout, 20-minute aim | met: 1,710 passed, 0 failed, none listed, `.ci/run` took 877 s (14.6 minutes) with one place-and-route run on one core beside it; commit a6890e4 took 23.2 minutes on an earlier machine of the same kind | `.ci/run` on a fresh clone of commit 6b19eb2 with an empty home, `runs/ci.md` |
+| CI, clean checkout, 20-minute aim | met: 1,710 passed, 0 failed, none listed, `.ci/run` took 1,073 s (17.9 minutes) with nothing else running, and 877 s on commit 6b19eb2 with one place-and-route run beside it; commit a6890e4 took 23.2 minutes on an earlier machine of the same kind | `.ci/run` on a fresh clone of commit ba756c2 with an empty home, `runs/ci.md` |
 
 Out-of-context unit figures (Fmax per seed at the margin target, from the
 unit documents):

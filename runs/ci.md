@@ -24,7 +24,10 @@ gave `unit/edits FAIL ... IsADirectoryError` and `0 passed, 1 failed` in
 | 4642ed6 | 1,644 | 0 | 935 | 932 | 12 GB | one place-and-route run on one core |
 | fe99530 | 1,681 | 0 | 962 | 962 | 12 GB | the same |
 | 6b19eb2 | 1,710 | 0 | 877 | 877 | | the same |
+| ba756c2 | 1,710 | 0 | 1,073 | 1,073 | | nothing |
 
-The top-level suite sets the length: its Verilator build takes 420 to 448 s
-and its longest scenarios 160 to 230 s each on 12 jobs. The disk in use rose
+The top-level suite sets the length: its Verilator build takes 420 to 546 s
+and its longest scenarios 160 to 230 s each on 12 jobs. The same suites
+vary by a fifth between runs on this machine, so the 20-minute aim is met
+with little room. The disk in use rose
 from 12.6 to 24.5 GB during the run of 4642ed6.
