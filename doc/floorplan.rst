@@ -91,6 +91,21 @@ The placement is planned on the packed design, in three steps.
    other flip-flops in.
 #. Before placement, the unit is found again on the packed design and each
    of its cells is bound to its planned site, the DP16KD to ``X62/Y82/EBR2``.
+   Where one LUT or carry output feeds several flip-flops, the packer pairs
+   it with the first of them in its cell table, and that order changes with
+   the cells that the placeholders add, so the placing run can pair a
+   different flip-flop than the plan's run did. A flip-flop fed through DI
+   from a LUT of another slice passes nextpnr's site check, but DI is
+   reachable only from its own slice's LUT, and router1 stops on it
+   ("Failed to find a route for arc 5 of net u_motion.shared_next[12]" on
+   every seed of the first run with the read eye training, where 15 such
+   flip-flops of the motion unit's counters were planned apart). Each
+   flip-flop planned away from the LUT that feeds it through DI is
+   therefore rewired to M, as the packer does for a flip-flop that it leaves
+   unpaired, and the validation fails on any that is left.
+   ``FLOORPLAN_NO_REPAIR=1`` leaves them, and the validation then stops the
+   run with "15 flip-flops fed through DI are planned away from the LUT that
+   feeds them" on the plan of seed 1 of that run.
 
 The packer numbers the carry cells it adds in an order that the
 placeholders change, so the plan names them by their offset from a named

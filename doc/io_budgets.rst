@@ -162,6 +162,17 @@ width of 92 steps that the figures above give, each side has
 0.90 − 0.58 = +0.32 ns, which the summary row gives as the setup and the
 hold margin.
 
+The nine pins of a lane share one delay, so the lane's eye is the common
+eye of its capture flops, narrowed by the spread of their routed delays
+from the pad. The routes are locked beside the pads and measured after
+routing (SRAM unit document, I/O timing): a spread of ``s`` takes ``s`` from
+the lane's width and ``s / 2`` from each side. The least width of 92 steps
+stays at or above the accepted 60 steps, and each side's margin at or above
+zero, for ``s`` up to (92 − 60) × 0.020 = 0.64 ns, the limit that
+``tests/unit/sram/capture_pads.py`` applies. At the largest spread routed on
+the pinned subsystem, 0.387 ns, the widest run counts at least 72 steps and
+each side keeps +0.13 ns.
+
 The drift of the insertion delay with temperature is the term that a trained
 eye still depends on. At 0.25 ns it is a fifth of the 1.3 ns half of the
 narrowest release 1.1 window and 0.28 of the 0.90 ns trained half-eye, so the

@@ -699,7 +699,56 @@ def validate(ctx, result, where, spares):
         ctx.unbindBel(bel)
     if illegal:
         fail(f"{len(illegal)} planned sites break the slice rules, first {illegal[:5]}")
+    # nextpnr's site check passes a flip-flop fed through DI from a LUT of
+    # another slice, which the router then cannot reach
+    apart = unpaired(cells, where)
+    if apart:
+        fail(f"{len(apart)} flip-flops fed through DI are planned away from the LUT that feeds them, "
+             f"first {apart[:3]}")
 
+
+def paired_bel(bel):
+    """The LUT site whose output reaches a flip-flop site through DI"""
+    return re.sub(r"\.FF(\d)$", r".K\1", bel)
+
+
+def unpaired(cells, where):
+    """Flip-flops fed through DI whose planned site is not beside their LUT's"""
+    apart = []
+    for name, bel in sorted(where.items()):
+        cell = cells[name]
+        if cell.type != "TRELLIS_FF" or param(cell, "SD") != "1":
+            continue
+        driver = net_of(cell, "DI").driver.cell
+        if driver is None or where.get(driver.name) != paired_bel(bel):
+            apart.append((name, bel, driver.name if driver is not None else None,
+                          where.get(driver.name) if driver is not None else None))
+    return apart
+
+
+def repair_pairs(ctx, cells, where):
+    """Feed a flip-flop through M where the plan put it away from its LUT
+
+    Where one LUT or carry output feeds several flip-flops, the packer pairs
+    it with the first that it meets in its cell table, whose order changes
+    with the cells that the floorplan adds, so the pair of the placing run
+    can differ from the plan's. nextpnr's site check passes such a flip-flop,
+    but its DI pin is reachable only from its own slice's LUT, and the
+    router stops on it. The flip-flop is rewired to M as the packer does for
+    a flip-flop that it leaves unpaired."""
+    moved = 0
+    for name, _, _, _ in unpaired(cells, where):
+        cell = cells[name]
+        net = net_of(cell, "DI")
+        if net is None or ("M" in cell.ports and cell.ports["M"].net is not None):
+            continue
+        ctx.disconnectPort(name, "DI")
+        if "M" not in cell.ports:
+            cell.addInput("M")
+        ctx.connectPort(net.name, name, "M")
+        cell.setParam("SD", "0")
+        moved += 1
+    return moved
 
 def hungarian(cost):
     """Row to column assignment of least total cost, rows no more than columns"""
@@ -957,6 +1006,10 @@ def place(ctx):
         fail(f"the packed unit does not match the plan: {len(missing)} cells not planned "
              f"{missing[:5]}, {len(extra)} planned cells not in the unit {extra[:5]}")
     where = {actual[name]: bel for name, bel in result["unit"].items()}
+    moved = 0 if os.environ.get("FLOORPLAN_NO_REPAIR") == "1" else repair_pairs(ctx, cells, where)
+    if moved:
+        print(f"floorplan: {moved} flip-flops planned away from the LUT that the packer paired them with "
+              "take their data through M")
     validate(ctx, result, where, True)
     for name, bel in where.items():
         cells[name].setAttr("BEL", bel)

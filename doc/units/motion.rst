@@ -32,7 +32,14 @@ The unit has four parts.
    at a deadline. A drop takes six clocks from the read of one head record
    to the read of the next. The drop follows the head's class of the clock
    before, which is safe because a record that is to be dropped never
-   becomes one to keep. The record count of ``MOTION_QUEUE`` falls a clock
+   becomes one to keep. Which held block the head record belongs to, and
+   whether it is older than both, are taken into flops (``head_hit``,
+   ``head_older``) from the next head block and the held blocks' next
+   numbers, so the 16-bit compares stand outside the class and deadline
+   logic. The flops equal the compares in every clock, which an assertion
+   in the RTL checks in every simulation; a planted flop fed from the
+   current head block instead of the next one trips it in every motion
+   unit test. The record count of ``MOTION_QUEUE`` falls a clock
    after a record leaves, so a word 0 in that clock still finds the queue
    full.
 #. At a deadline the engine reads words 4, 1, 2 and 3 of the head record,

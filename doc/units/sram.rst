@@ -723,9 +723,16 @@ Since commit 8930135 both are fixed, and every pad's shortest route is at
 most 0.729 ns (top pads) on the graph. The limit that ``place_capture.py``
 applies is set by ``CAPTURE_ROUTE_MAX_NS``, and at 0.7 ns the script stops
 on bank A's ``g_dq[9]``, a top pad. ``tests/unit/sram/capture_pads.py``
-runs after routing in ``PINS=1 tests/unit/sram/ooc``, lists every capture
-flop's t_PAD with the routing walk of ``flow/cdc_routed.py`` and fails the
-run if the slowest flop of a chip exceeds its limit. The table gives the
+runs after routing in ``PINS=1 tests/unit/sram/ooc``. At release 1.1 it
+failed the run if the slowest flop of a chip exceeded its limit. Since the
+read eye training it lists both capture flops of every DQ pin with the
+routing walk of ``flow/cdc_routed.py`` and fails the run if a byte lane's
+spread, from its fastest route on the fast corner to its slowest on the
+slow corner, exceeds 0.64 ns (External interface budgets, SRAM read with the
+returned clock). On the pinned run of the subsystem (``PARTS=0 PINS=1``,
+seed 1, the eye RTL before the centring register step) every lane's spread
+lay between 0.133 and 0.387 ns, and with ``CAPTURE_SPREAD_LIMIT_NS=0.2`` the
+same run failed on nine lanes. The table gives the
 slowest flop of each bank and chip on the pinned run. The first rows come
 from commit 8745ea9 with only the measurement added, and the
 ``ROUTE_CAPTURE=0`` row (commit 8930135) binds the flops by the new rule but

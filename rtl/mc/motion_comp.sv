@@ -134,6 +134,12 @@ module motion_comp
 
   block_t [1:0] held;
 
+  // Head engine states, the engine itself below
+  localparam logic [2:0] E_IDLE = 3'd0, E_FETCH = 3'd1, E_READ = 3'd2, E_LOAD = 3'd3, E_HEAD = 3'd4,
+                         E_WORDS = 3'd5;
+
+  logic [2:0]  engine;
+
   // Head record classes
   localparam logic [2:0] DROP_NONE = 3'd0, DROP_STALE = 3'd1, DROP_DUPLICATE = 3'd2,
                          DROP_VOIDED = 3'd3, DROP_OFF = 3'd4;
@@ -142,23 +148,57 @@ module motion_comp
   logic [AZ_LOG2-1:0] head_sweep;
   logic [1:0]         head_hit;
   logic [2:0]         head_class;
-  logic [15:0]        ahead;
-  block_t             head_held;
+  logic               head_older;
+  logic [1:0]         sweep_same, sweep_behind;
+  block_t [1:0]       held_next;
+
+  // Which held block the head record belongs to, and whether it is older
+  // than both, are taken into flops from the next head block and the held
+  // blocks' next numbers, so that the 16-bit compares stand outside the
+  // class and deadline logic. The flops equal the compares of the head
+  // record against the held blocks in every clock.
+  logic [15:0] head_block_next, ahead_next;
+
+  assign head_block_next = (engine == E_LOAD) ? read_data[15:0] : head_block;
+  assign ahead_next      = head_block_next - held_next[1].number;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head_hit     <= '0;
+      head_older   <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) head_hit[i] <= held_next[i].valid && held_next[i].number == head_block_next;
+      head_older   <= held_next[1].valid && ahead_next[15];
+    end
 
   always_comb begin
-    for (int i = 0; i < 2; i++) head_hit[i] = held[i].valid && held[i].number == head_block;
-    head_held  = head_hit[1] ? held[1] : held[0];
-    ahead      = head_block - held[1].number;
-    head_class = DROP_NONE;
-    if (|head_hit) begin
-      if (head_held.voided)                                                  head_class = DROP_VOIDED;
-      else if (!head_held.compensated)                                       head_class = DROP_OFF;
-      else if ((AZ_LOG2 + 1)'(head_sweep) == head_held.last_sweep)           head_class = DROP_DUPLICATE;
-      else if ($signed({1'b0, head_sweep}) < $signed(head_held.last_sweep))   head_class = DROP_STALE;
+    for (int i = 0; i < 2; i++) begin
+      sweep_same[i]   = (AZ_LOG2 + 1)'(head_sweep) == held[i].last_sweep;
+      sweep_behind[i] = $signed({1'b0, head_sweep}) < $signed(held[i].last_sweep);
     end
+    head_class = DROP_NONE;
+    for (int i = 1; i >= 0; i--)
+      if (head_hit[i] && head_class == DROP_NONE) begin
+        if (held[i].voided)            head_class = DROP_VOIDED;
+        else if (!held[i].compensated) head_class = DROP_OFF;
+        else if (sweep_same[i])        head_class = DROP_DUPLICATE;
+        else if (sweep_behind[i])      head_class = DROP_STALE;
+      end
     // a block older than both held blocks
-    else if (held[1].valid && ahead[15]) head_class = DROP_STALE;
+    if (!(|head_hit) && head_older) head_class = DROP_STALE;
   end
+
+`ifndef SYNTHESIS
+  // The head flops equal the compares of the held blocks whenever they are used.
+  always @(posedge clk)
+    if (!rst) begin
+      for (int i = 0; i < 2; i++)
+        if (head_hit[i] != (held[i].valid && held[i].number == head_block))
+          $error("motion_comp: head_hit[%0d] differs from its compare", i);
+      if (head_older != (held[1].valid && 16'(head_block - held[1].number) >= 16'h8000))
+        $error("motion_comp: head_older differs from its compare");
+    end
+`endif
 
   // Deadline of a sweep of a compensated block
   logic               deadline, deadline_live;
@@ -188,10 +228,6 @@ module motion_comp
   // Head engine
   // A head record takes six clocks from its first read to a drop, and a
   // deadline reads words 4, 1, 2 and 3 and adds all three on the last.
-  localparam logic [2:0] E_IDLE = 3'd0, E_FETCH = 3'd1, E_READ = 3'd2, E_LOAD = 3'd3, E_HEAD = 3'd4,
-                         E_WORDS = 3'd5;
-
-  logic [2:0]  engine;
   logic [2:0]  word_step;
   logic [23:0] record_high;
   logic [31:0] record_r0, record_r1;
@@ -353,7 +389,6 @@ module motion_comp
 
   // Held blocks
   // A miss voids its block here at once, the sequencer's void follows.
-  block_t [1:0] held_next;
 
   always_comb begin
     held_next = held;

@@ -439,22 +439,25 @@ module sram_eye #(
 
   // Centre the lane: floor(w / 2) counted positions after the run's start,
   // on the other edge past delay 127, where counting goes on at SEAM_TAPS.
-  // The lane's run is selected, added and written in three register steps.
+  // The lane's run is selected, added, moved past the seam and written in
+  // four register steps, the last in the fourth cycle of the lane.
   logic [7:0] centre_width, centre_start, centre_sum;
-  logic       centre_other;
+  logic       centre_other, centre_empty, centre_edge;
   logic [6:0] centre_delay;
 
   logic centre_all_pass;
+
+  assign centre_other = centre_sum[7];
 
   always_ff @(posedge clk) begin
     centre_width    <= track_read.best_width;
     centre_start    <= track_read.best_start;
     centre_all_pass <= track_read.head_open;
+    centre_empty    <= (track_read.best_width == 8'd0);
     centre_sum      <= {1'b0, centre_start[6:0]} + {1'b0, centre_width[7:1]};
+    centre_delay    <= centre_empty ? 7'd0 : centre_other ? centre_sum[6:0] + 7'(SEAM_TAPS) : centre_sum[6:0];
+    centre_edge     <= ~(centre_start[7] ^ centre_other);
   end
-
-  assign centre_other = centre_sum[7];
-  assign centre_delay = centre_other ? centre_sum[6:0] + 7'(SEAM_TAPS) : centre_sum[6:0];
 
   logic [7:0] edge_result, verify_pass;
 
@@ -466,10 +469,10 @@ module sram_eye #(
       lane_width  <= '0;
       moving      <= '0;
     end else begin
-      if (state == E_CENTRE && count[1:0] == 2'd2) begin
-        edge_result[lane_index] <= ~(centre_start[7] ^ centre_other);
+      if (state == E_CENTRE && count[1:0] == 2'd3) begin
+        edge_result[lane_index] <= centre_edge;
         all_pass[lane_index]    <= centre_all_pass;
-        lane_delay[lane_index]  <= (centre_width == 8'd0) ? 7'd0 : centre_delay;
+        lane_delay[lane_index]  <= centre_delay;
         lane_width[lane_index]  <= centre_width;
       end
       if (state == E_LOAD) moving <= '1;
