@@ -275,6 +275,13 @@ class RoutedDesign:
                 if pin == "LSR" and parameter(cell, "SRMODE", "LSR_OVER_CE") == "ASYNC":
                     skipped.append((pin, "asynchronous reset"))
                     continue
+                # An SRAM read capture flop takes its pad through the DELAYF of
+                # the pad's I/O cell; the read eye training and the read
+                # budget time that input, not the fabric.
+                driver = info.net.driver
+                if driver.cell is not None and driver.cell.type in ("SIOLOGIC", "IOLOGIC") and driver.port == "INDD":
+                    skipped.append((pin, "pad input through the input delay"))
+                    continue
             elif cell.type == "TRELLIS_COMB" and self.mode(cell) == "SDPRAME":
                 if pin in ("WD", "WRE") or group == "WAD":
                     clock, keys = "WCK", ["SDPRAME"]

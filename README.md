@@ -95,8 +95,9 @@ The latest release is 1.1, commit d66e1e3 (`runs/release-1.1.md`). Release
 1.0 is commit 44dcd76 (`runs/release-1.0.md`). Release 1.2 is not made.
 The main branch carries its work: the SRAM read eye training, the rule that
 a capture fault voids only the blocks it reaches, the flight images and the
-multiplier and block RAM site plan. Its `make release` has not run, and the
-processing clock is not met on any seed of the new RTL (known issue 1).
+multiplier and block RAM site plan. Its `make release` has not run. The new
+RTL routes on three seeds at commit ac0b678, and seed 3 meets every clock;
+the shipping seed 4 did not place (known issue 1).
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
@@ -106,15 +107,15 @@ document.
 | Item | Result | Run |
 |---|---|---|
 | Quality, full size, 8 targets across the swath, both channels | met: worst loss 0.063 dB and phase 0.62 degrees (targets 0.5 dB and 3 degrees); with line-of-sight motion and the records 0.113 dB and 1.76 degrees, without them every target misses by 19 times a bar or more | `make quality`, `runs/quality.md` (commits 8c063d6 and 55da878); the model is unchanged since |
-| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images, 1,113 checks passed with the plants | `tests/top/run` in `.ci/run` on a clean clone of commit ed1f1cf |
-| CI on a clean checkout, 20-minute aim | 2,336 passed, 0 failed in 22.5 minutes with four place-and-route runs beside it (known issue 2) | `.ci/run` on a clean clone of commit 5a2599c with an empty home, `runs/ci.md` |
-| Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least counted run 93 taps, least margin 0.926 ns; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye`, `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points); the packing in an out-of-context run of the subsystem on its pins (known issue 3) |
+| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images, 1,113 checks passed with the plants | `tests/top/run` in `.ci/run` on a clean clone of commit ac0b678 |
+| CI on a clean checkout, 20-minute aim | 2,336 passed, 0 failed in 31.3 minutes with eight place-and-route runs beside it, 22.5 minutes with four on 5a2599c (known issue 2) | `.ci/run` on a clean clone of commit ac0b678 with an empty home, `runs/ci.md` |
+| Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least counted run 93 taps, least margin 0.926 ns; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye` at ac0b678, `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points); the packing in `PINS=1 tests/unit/sram/ooc` and in every seed of `make seeds` at ac0b678 (known issue 3) |
 | One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl` (42 passed), `tests/unit/capture` (28), `tests/top` `after_arm_*`, all in CI on ed1f1cf |
 | Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states, five plants caught), bank pipeline (27,181 and 199,476 states), record queue (462,852 and 7,137,632 states) | `make model` at commit ed1f1cf, 4 minutes |
 | Flight images | met on seed 3 of the release 1.1 netlist: golden boots to 400000h, update to 0, region CRC CD1C3801h, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight SEED=3`, `runs/flight-images.md`; `tests/unit/flight` in CI |
-| Four seeds routed in one `make seeds` | met: all four route in 609 to 966 s of router time and one run takes about an hour, against 1,808 to 10,697 s before | `runs/pnr-12-margin.md`, `runs/pnr-13-scheduler-copies.md` |
-| Every clock met on the shipping seed and one other | not met: processing 93.4 to 99.2 MHz on every seed of the one-fault RTL, every other clock met; with the eye training no seed routed (known issue 1) | `runs/pnr-13-scheduler-copies.md` |
-| Hold and routed crossings | met on the eight routed designs of runs A and B: 0 hold failures on about 126,300 register inputs of 10 clocks, 65 of 65 crossings within bound | `make signoff`, `runs/pnr-13-scheduler-copies.md` |
+| Four seeds routed in one `make seeds` | not met on the eye RTL: seeds 1 to 3 route in 998 to 1,114 s of router time, seed 4's first placement stalled in legalisation (known issue 1); on the RTL before the training all four routed in 609 to 966 s | `make seeds` at commit ac0b678, `runs/pnr-14-eye-routed.md`; `runs/pnr-13-scheduler-copies.md` |
+| Every clock met on the shipping seed and one other | not met: seed 3 meets every clock (processing 102.0 MHz); seed 1 misses processing (95.1 MHz), seed 2 processing and SRAM (97.7 and 158.6 MHz); seed 4 has no placement (known issue 1) | `runs/pnr-14-eye-routed.md` |
+| Hold and routed crossings | met on the three routed seeds of the eye RTL: 0 hold failures on 130,170 to 130,175 register inputs of 10 clocks, 88 of 88 crossings within bound on each; seed 4 not signed off | `make signoff SEEDS="1 2 3"` on the designs of ac0b678 with the hold check of the next commit, `runs/pnr-14-eye-routed.md` |
 | Clock crossings in the netlist | met: every crossing listed and synchronized | `tests/unit/cdc/run` in CI on ed1f1cf (59 passed) |
 | Four-state run after reset (Icarus) | no unknown control output | `tests/xprop/run` in CI on ed1f1cf |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard | `tests/unit/pins/run`, `doc/units/pins.rst` |
@@ -124,26 +125,25 @@ document.
 
 ## Known issues
 
-1. **The processing clock is not met on the new RTL.** Since the one-fault
-   RTL, every seed reaches 93.4 to 99.2 MHz (`runs/pnr-13-scheduler-copies.md`),
-   where release 1.1 met 100 MHz on seeds 1, 3 and 4. The scheduler's accept
-   lookup that limited every seed after the site plan is fixed (registered
-   flag copies). The paths left lie in the motion unit inside the reserved
-   block, with 7.3 to 8.4 ns of routing against 7.4 ns for the whole path out
-   of context, and on two seeds in register port paths. Weighting the unit's
-   plan by logic depth did not help (mean 95.8 against 96.9 MHz). The next
-   step is a plan that places the unit on timing, or a register stage in the
-   head record classification. Run C, the first with the eye training, did
-   not route on any seed: router1 found no route for one connection of the
-   motion unit's `shared_next[12]` inside the reserved block, and the wire
-   length after placement rose to 618,749 to 667,089 with the new capture
-   flops locked beside the SRAM pads. Its estimates after placement put the
-   SRAM clock at 112 to 136 MHz. The cause is not found. So the release 1.2
-   RTL has no routed design, `make seeds` fails, and release 1.2 is not
-   made.
-2. **CI is over its 20-minute aim.** The clean-clone run of 5a2599c took 22.5
-   minutes with four place-and-route runs beside it, the top-level suite
-   alone 1,349 s (43 scenarios; release 1.1 had 38 and took 17.9 minutes with
+1. **The eye RTL meets every clock on one seed only, and seed 4 does not
+   place.** At commit ac0b678 (`runs/pnr-14-eye-routed.md`) seeds 1 to 3
+   route; seed 3 meets every clock, seed 1 misses processing at 95.1 MHz
+   (the scheduler's bank copy through the write slice into bank A's write
+   queue enable, 8.78 ns of routing) and seed 2 processing at 97.7 MHz
+   (channel 0's detection, 7.43 ns of routing) and SRAM at 158.6 MHz (the
+   eye trainer's match sequence). The shipping seed 4's first placement,
+   which plans the multiplier and block RAM sites, stalled for over an hour
+   in the static placer's strict legalisation and was stopped; the cause is
+   not known. So `make seeds` fails, and release 1.2 is not made. The cause
+   of run C's unroutable arc is found and fixed (the packer's DI pairing
+   differed between the plan and the placing run, `doc/floorplan.rst`), and
+   the motion unit, which limited runs A and B, is on no critical path of a
+   routed seed since its head compares were registered. Router2 on the same
+   placements did not converge (overuse fell to about 4,000 wires, then
+   rose).
+2. **CI is over its 20-minute aim.** The clean-clone run of ac0b678 took 31.3
+   minutes with eight place-and-route runs beside it, and that of 5a2599c
+   22.5 minutes with four, the top-level suite alone 1,349 s (43 scenarios; release 1.1 had 38 and took 17.9 minutes with
    nothing beside it). No run on a quiet machine has been made since the
    scenarios were added. The eye grid runs in CI report their bus efficiency
    without judging it, because one point of a 16-line pass reached 84.8%
@@ -157,13 +157,14 @@ document.
    because a run that crosses a seam has no transition in its overlap; the
    chosen position is at least (ceil(w/2) - 1) taps from either end of the
    passing window, not always at its middle (`doc/design_review.rst`, HM4).
-   Out of context on its pins the SRAM subsystem reaches 186.4 MHz against
-   the 213 MHz margin target, and it uses 6,093 TRELLIS_COMB against the
-   4,500 LUT estimate (the trainer about 690 LUT4 and 420 FF a bank). The
-   pins step of `tests/unit/sram/ooc` still expects one capture flop a pin
-   (144) and was not updated, so it fails, and the packing of `DELAYF` with
-   the output and enable registers was shown on a run of the subsystem on
-   its pins outside that script. A failed training is not retried: an SRAM
+   Out of context on its pins (`PARTS=1 PINS=1 tests/unit/sram/ooc` at
+   commit ac0b678) the SRAM clock reaches 200.4 MHz against the 213 MHz
+   margin target, limited by each lane's match sequence in the trainer
+   (`word_match` to the `check_start` enable, 3.9 ns of routing across the
+   bank), and the subsystem uses 5,634 TRELLIS_COMB against the 4,500 LUT
+   estimate; the bank alone reaches 214.1 MHz (1,362 LUT4). The same run
+   packs every `DELAYF` with its `ODDRX1F` and enable register and keeps
+   every byte lane's routed pad spread within 0.64 ns (0.133 to 0.387 ns). A failed training is not retried: an SRAM
    reset is needed. The negative case builds the SRAM RTL of release 1.1
    from the git history (commit d66e1e3), so `tests/unit/sram/run` needs a
    checkout with history. The DELAYG model and its test were found to

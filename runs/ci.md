@@ -28,6 +28,7 @@ gave `unit/edits FAIL ... IsADirectoryError` and `0 passed, 1 failed` in
 | 5d5c307 | 1,859 | 0 | 1,329 | 1,329 | | four place-and-route runs and unit simulations |
 | ed1f1cf | 2,374 | 1 | 1,900 | 1,900 | | eight place-and-route runs |
 | 5a2599c | 2,336 | 0 | 1,349 | 1,349 | | four place-and-route runs |
+| ac0b678 | 2,336 | 0 | 1,878 | 1,878 | | eight place-and-route runs and two SRAM out-of-context runs |
 
 The top-level suite sets the length: its Verilator build takes 420 to 546 s
 and its longest scenarios 160 to 230 s each on 12 jobs. The same suites
@@ -46,3 +47,5 @@ ed1f1cf one check failed: the bus efficiency of pass 1 at eye grid point 6
 16-line pass. Commit 5a2599c reports the efficiency of the eye grid runs
 without judging it; the default SRAM runs keep the check (87.6% to 90.6%).
 The top-level suite now runs up to 16 scenarios side by side.
+On ac0b678 (2026-12-24, clean clone, empty home) the top-level suite set the
+wall time again (1,878 s), with eight place-and-route runs beside it.

@@ -116,6 +116,14 @@ The same at 30 ps and 55%:
 | 3.5 | F36 w115 / F60 w115, 1.71 | F36 w115 / F50 w115, 1.71 | F36 w115 / F37 w114, 1.71 | F36 w115 / R117 w114, 1.71 | F36 w115 / R107 w114, 1.71 |
 | 6.0 | F108 w93 / R39 w93, 1.40 | F108 w93 / F122 w93, 1.39 | F108 w93 / F109 w93, 1.40 | F108 w93 / F96 w94, 1.40 | F108 w93 / F86 w94, 1.40 |
 
+## Run on commit ac0b678
+
+After the trainer's centring gained a register step, `make eye
+EYE_JOBS=10` on the RTL and tests of commit ac0b678 took 112 s: all 480 points
+passed every check, with the same least margin, 0.926 ns, the same least
+slack against the placement bound, 0.001 ns, and the same least counted
+run, 93 taps.
+
 `tests/unit/sram/eye` writes the tables of every insertion delay into
 `build/unit/sram/eye/grid.md`, and every lane of every point, with its sample
 instant and its distance from both ends of the window, into `grid.csv`.
