@@ -108,7 +108,7 @@ document.
 |---|---|---|
 | Quality, full size, 8 targets across the swath, both channels | met: worst loss 0.063 dB and phase 0.62 degrees (targets 0.5 dB and 3 degrees); with line-of-sight motion and the records 0.113 dB and 1.76 degrees, without them every target misses by 19 times a bar or more | `make quality`, `runs/quality.md` (commits 8c063d6 and 55da878); the model is unchanged since |
 | RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images, 1,113 checks passed with the plants | `tests/top/run` in `.ci/run` on a clean clone of commit ac0b678 |
-| CI on a clean checkout, 20-minute aim | 2,336 passed, 0 failed in 31.3 minutes with eight place-and-route runs beside it, 22.5 minutes with four on 5a2599c (known issue 2) | `.ci/run` on a clean clone of commit ac0b678 with an empty home, `runs/ci.md` |
+| CI on a clean checkout, 20-minute aim | 2,336 passed, 0 failed in 24.2 minutes with one place-and-route run beside it (known issue 2) | `.ci/run` on a clean clone of commit d52bd02 with an empty home, `runs/ci.md` |
 | Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least counted run 93 taps, least margin 0.926 ns; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye` at ac0b678, `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points); the packing in `PINS=1 tests/unit/sram/ooc` and in every seed of `make seeds` at ac0b678 (known issue 3) |
 | One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl` (42 passed), `tests/unit/capture` (28), `tests/top` `after_arm_*`, all in CI on ed1f1cf |
 | Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states, five plants caught), bank pipeline (27,181 and 199,476 states), record queue (462,852 and 7,137,632 states) | `make model` at commit ed1f1cf, 4 minutes |
@@ -133,18 +133,20 @@ document.
    (channel 0's detection, 7.43 ns of routing) and SRAM at 158.6 MHz (the
    eye trainer's match sequence). The shipping seed 4's first placement,
    which plans the multiplier and block RAM sites, stalled for over an hour
-   in the static placer's strict legalisation and was stopped; the cause is
-   not known. So `make seeds` fails, and release 1.2 is not made. The cause
+   in the static placer's strict legalisation and was stopped, and a second
+   run stalled at the same step with the same figures; the cause is not
+   known. So `make seeds` fails, and release 1.2 is not made. The cause
    of run C's unroutable arc is found and fixed (the packer's DI pairing
    differed between the plan and the placing run, `doc/floorplan.rst`), and
    the motion unit, which limited runs A and B, is on no critical path of a
    routed seed since its head compares were registered. Router2 on the same
    placements did not converge (overuse fell to about 4,000 wires, then
    rose).
-2. **CI is over its 20-minute aim.** The clean-clone run of ac0b678 took 31.3
-   minutes with eight place-and-route runs beside it, and that of 5a2599c
-   22.5 minutes with four, the top-level suite alone 1,349 s (43 scenarios; release 1.1 had 38 and took 17.9 minutes with
-   nothing beside it). No run on a quiet machine has been made since the
+2. **CI is over its 20-minute aim.** The clean-clone run of d52bd02 took 24.2
+   minutes with one place-and-route run beside it (ac0b678: 31.3 with eight,
+   5a2599c: 22.5 with four), the top-level suite setting the wall time
+   (1,451 s on d52bd02, 1,349 s on 5a2599c; 43 scenarios, where release 1.1
+   had 38 and took 17.9 minutes with nothing beside it). No run on a quiet machine has been made since the
    scenarios were added. The eye grid runs in CI report their bus efficiency
    without judging it, because one point of a 16-line pass reached 84.8%
    against the 85% that applies to full-size passes (`tests/unit/sram`), and

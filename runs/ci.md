@@ -29,6 +29,7 @@ gave `unit/edits FAIL ... IsADirectoryError` and `0 passed, 1 failed` in
 | ed1f1cf | 2,374 | 1 | 1,900 | 1,900 | | eight place-and-route runs |
 | 5a2599c | 2,336 | 0 | 1,349 | 1,349 | | four place-and-route runs |
 | ac0b678 | 2,336 | 0 | 1,878 | 1,878 | | eight place-and-route runs and two SRAM out-of-context runs |
+| d52bd02 | 2,336 | 0 | 1,451 | 1,451 | | one place-and-route run |
 
 The top-level suite sets the length: its Verilator build takes 420 to 546 s
 and its longest scenarios 160 to 230 s each on 12 jobs. The same suites
@@ -49,3 +50,5 @@ without judging it; the default SRAM runs keep the check (87.6% to 90.6%).
 The top-level suite now runs up to 16 scenarios side by side.
 On ac0b678 (2026-12-24, clean clone, empty home) the top-level suite set the
 wall time again (1,878 s), with eight place-and-route runs beside it.
+On d52bd02, with one place-and-route run beside it, the run took 1,451 s
+(24.2 minutes).

@@ -70,7 +70,11 @@ same logic that limits the subsystem out of context on its pins at
 Seed 4's first placement, which plans the multiplier and block RAM sites,
 stopped progressing in the static placer's "Strict legalising 60414 cells"
 step: its log did not change from 14:57 to 16:00, and the run was stopped
-then. Seeds 1 to 3 passed the same step in minutes. The cause is not known.
+then. Seeds 1 to 3 passed the same step in minutes. A second run of seed 4
+alone, on the same netlist, reached the same step at 16:27 with the same
+figures (hpwl 618,170.75, overlap 9.9% COMB and 5.2% FF) and again did not
+progress until it was stopped at 16:45, so the stall repeats. The cause is
+not known.
 
 Wire length after placement is 559,957 to 576,647, against 618,749 to
 667,089 in run C and 545,064 to 566,315 in run B on the RTL without the
