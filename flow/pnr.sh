@@ -30,14 +30,45 @@ if [[ ${FLOORPLAN:-1} == 1 ]]; then
   # Place the same seed once, then give each multiplier and block RAM the
   # site nearest its logic. The static placer's own legalisation leaves
   # multipliers of a full row far from their logic.
+  #
+  # The static placer's strict legalisation of the logic cells can stop
+  # progressing on some seeds (seed 4 of the fourteenth run, twice at the
+  # same step). A plan placement whose log has ended in that step for
+  # PLAN_STALL_S seconds is stopped and the plan is made again from the
+  # next plan seed (SEED + 100, then SEED + 200). The plan only chooses the
+  # multiplier and block RAM sites; the placement below keeps SEED.
   echo "planning the multiplier and block RAM sites"
-  rm -f "$OUT_DIR/hard_plan.json"
-  FLOORPLAN_HARD=plan FLOORPLAN_HARD_PLAN=$OUT_DIR/hard_plan.json \
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-    --json "$SYNTH_DIR/focuser_top.json" --lpf "$LPF" \
-    --placer static --seed "$SEED" "${floorplan[@]}" \
-    --pre-place flow/place_capture.py --pre-route flow/floorplan.py \
-    --log "$OUT_DIR/hard_plan.log" > "$OUT_DIR/hard_plan.out" 2>&1 || exit 1
+  plan_done=0
+  for plan_seed in "$SEED" $((SEED + 100)) $((SEED + 200)); do
+    rm -f "$OUT_DIR/hard_plan.json"
+    FLOORPLAN_HARD=plan FLOORPLAN_HARD_PLAN=$OUT_DIR/hard_plan.json \
+      nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+      --json "$SYNTH_DIR/focuser_top.json" --lpf "$LPF" \
+      --placer static --seed "$plan_seed" "${floorplan[@]}" \
+      --pre-place flow/place_capture.py --pre-route flow/floorplan.py \
+      --log "$OUT_DIR/hard_plan.log" > "$OUT_DIR/hard_plan.out" 2>&1 &
+    plan_pid=$!
+    stalled=0
+    while kill -0 "$plan_pid" 2>/dev/null; do
+      sleep 10
+      if tail -n 1 "$OUT_DIR/hard_plan.log" 2>/dev/null | grep -q "Strict legalising" &&
+         (( $(date +%s) - $(stat -c %Y "$OUT_DIR/hard_plan.log") > ${PLAN_STALL_S:-600} )); then
+        kill "$plan_pid" 2>/dev/null
+        stalled=1
+      fi
+    done
+    wait "$plan_pid"
+    plan_status=$?
+    if (( stalled )); then
+      echo "plan seed $plan_seed stalled in strict legalisation for ${PLAN_STALL_S:-600} s, stopped"
+      continue
+    fi
+    (( plan_status == 0 )) || exit 1
+    plan_done=1
+    echo "plan made from plan seed $plan_seed"
+    break
+  done
+  (( plan_done )) || { echo "no plan seed finished its placement"; exit 1; }
   grep "^floorplan" "$OUT_DIR/hard_plan.out" | tail -n 3
   [[ -f $OUT_DIR/hard_plan.json ]] || exit 1
   export FLOORPLAN_HARD=place FLOORPLAN_HARD_PLAN=$OUT_DIR/hard_plan.json

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Every result of a release from one checkout, in four lanes side by side:
-#   lane 1: netlist smoke test, then the CI suites, quality and the Murphi models
+#   lane 1: the CI suites, then the netlist smoke test, quality and the Murphi models
 #   lane 2: synthesis, four seeds, then sign-off and the flight images
 #   lane 3: full-length run at full size
 #   lane 4: line coverage
@@ -38,8 +38,8 @@ piece() {
 
 # The CI suites share the machine with the other lanes.
 lane1() {
-  piece netlist "$MAKE" netlist
   piece test env TEST_CORES=${TEST_CORES:-6} "$MAKE" test
+  piece netlist "$MAKE" netlist
   piece quality "$MAKE" quality
   piece model "$MAKE" model
 }

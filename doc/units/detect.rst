@@ -29,7 +29,7 @@ same look ``k = q mod N_A/2``, and pixel ``i = bitrev(k)``.
    quarters read, add and write back, three clocks from read to write.
 #. When the last look of a pair has been read, the readout starts and reads
    the sums in pixel order ``i = 0 .. N_A/2-1``. The log stages (exponent,
-   mantissa, table and offset, three adder levels for the gain, clamp) lead
+   mantissa, table, offset, three adder levels for the gain, clamp) lead
    to a 16-entry pixel FIFO, which again gives the readout one credit per
    entry. The first gain level adds the excess gated by two gain bits in
    one carry chain per pair of bits, so the gating costs no LUT.
@@ -89,9 +89,9 @@ Latency and throughput
 
 The unit accepts one sample per clock indefinitely while ``out_ready`` stays
 high, and then sends one pixel line of ``N_A/2`` clocks for every
-``2 * N_A`` input clocks. The first pixel of a line leaves about 32 clocks
+``2 * N_A`` input clocks. The first pixel of a line leaves about 33 clocks
 after the last sample of its pair is accepted (15 to the FIFO, FIFO output,
-the readout start and 12 readout stages). When the output stalls for long, the
+the readout start and 13 readout stages). When the output stalls for long, the
 first quarter of the next pair waits for the readout and the input stops.
 ``log_offset`` and ``log_gain`` are used by pixels as they pass the offset and
 gain stages, so change them only between blocks.

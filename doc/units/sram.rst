@@ -17,6 +17,9 @@ the read addresses of the running pass, tags the read data it hands to the
 engines, and generates the write addresses of the engine output and of the
 capture stream. Each bank has three ``async_fifo`` queues into and out of the
 SRAM domain: read commands, write commands with their data, and read data.
+A write command passes a register slice (``stream_slice``) in the processing
+domain before its queue, because the scheduler's capture target lookup and
+the queue's write enable lie far apart on the device.
 Reads and writes travel in separate queues so that the controller can batch
 them. That is safe because a pass reads every address before it writes it and
 the next pass starts only after every write is in the bank.
@@ -231,8 +234,15 @@ position a lane passes when its nine bits of the FIFO output equal words 0,
 1, 2 and 3 of the burst on four consecutive cycles, the first of them at a
 lane latency of 6 to 13 after the first read of the burst. A value that is
 not a whole burst in order at one such latency, including an unknown one,
-fails. While it looks for the burst, a lane starts again at word 0 after any
-mismatch, so values on the bus before the burst cannot hide it.
+fails. Each lane copies its nine bits of the FIFO output into a register of
+the trainer, compares the copy with each word of the burst in a second
+register step, then finds the four words on four successive cycles in a
+chain of three flops (word 0 found, words 0 and 1 found, words 0 to 2
+found), with no state fed back into the compares, so values on the bus
+before the burst cannot hide it. The first word must come in the first
+cycle of the window or later and the last in its last cycle or earlier;
+the window has no gap, so the whole burst then lies in it. The lane keeps
+the first burst that it finds and the cycle of its last word.
 
 The bank visits the positions in order, all lanes at the same position, one
 every 16 SRAM cycles. Counting the cycles of a position from 0, the reads
@@ -538,7 +548,8 @@ Writes already queued still reach the bank, ahead of any later write to it,
 so only a read of the voided block could see them.
 
 A reset of the SRAM domain alone clears every queue of both banks, because
-either side's reset clears an ``async_fifo``. ``sram_ready`` falls at once
+either side's reset clears an ``async_fifo``, and the write slices drop what
+they hold while the domain is down. ``sram_ready`` falls at once
 (asynchronous assertion), the running pass stops without ``pass_done``, and
 the capture port, the write port and the read port accept nothing until
 ``sram_ready`` is high again. The forwarded clocks run through the reset,

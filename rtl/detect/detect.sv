@@ -39,7 +39,7 @@ module detect
   localparam int SUM_W     = 21;
   localparam int MAG_LAT   = 14;
   localparam int MAG_LOG2  = 5;
-  localparam int OUT_LAT   = 9;
+  localparam int OUT_LAT   = 10;
   localparam int OUT_LOG2  = 4;
   localparam int FIFO_LAT  = 2;
 
@@ -367,12 +367,15 @@ module detect
     l2_zero     <= l1_sum == '0;
   end
 
-  // stage 3, log value less offset, clipped at zero
+  // stage 3, log value; stage 3b, less offset, clipped at zero. The table
+  // and the subtraction take a register step each, because the clip resets
+  // the excess flops from the carry chain's sign.
+  logic [9:0]        l3_log;
   logic [9:0]        l3_excess;
-  logic [9:0]        log_value;
   logic signed [11:0] difference;
-  assign log_value  = l2_zero ? '0 : {l2_exponent, LOG_TABLE[l2_mantissa]};
-  assign difference = $signed({2'b0, log_value}) - $signed({2'b0, log_offset});
+  always_ff @(posedge clk)
+    l3_log <= l2_zero ? '0 : {l2_exponent, LOG_TABLE[l2_mantissa]};
+  assign difference = $signed({2'b0, l3_log}) - $signed({2'b0, log_offset});
   always_ff @(posedge clk)
     l3_excess <= difference > 0 ? difference[9:0] : '0;
 

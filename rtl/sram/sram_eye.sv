@@ -45,13 +45,14 @@ module sram_eye #(
   // The phase counts the 16 cycles of a position. The reads are decoded in
   // phases 0 to 3 and loaded into the command register at the end of phases
   // 1 to 4, so a word at lane latency L is at the FIFO output in phase
-  // L + 2 and its match flags in phase L + 3. A pass starts at a lane
-  // latency of 6 to 13, so the check runs from phase 9 to phase 3 of the
-  // next position, and its result is taken in phase 4. The DELAYF steps and
+  // L + 2, in the lane's copy in phase L + 3 and its match flags in phase
+  // L + 4. A pass starts at a lane latency of 6 to 13, so the check runs
+  // from phase 10 to phase 4 of the next position, and its result is taken
+  // in phase 5. The DELAYF steps and
   // the edge changes in phase 0, after the last word of the burst has passed
   // the capture flops and before the next burst reaches them.
-  localparam logic [3:0] CHECK_FIRST  = 4'd9;
-  localparam logic [3:0] CHECK_RESULT = 4'd4;
+  localparam logic [3:0] CHECK_FIRST  = 4'd10;
+  localparam logic [3:0] CHECK_RESULT = 4'd5;
 
   typedef enum logic [4:0] {
     E_IDLE, E_WRITE, E_GAP, E_SWEEP, E_LAST, E_JOIN, E_BEST, E_CENTRE,
@@ -270,17 +271,24 @@ module sram_eye #(
     localparam logic [8:0] WORD_2 = lane_value(BURST[2], l);
     localparam logic [8:0] WORD_3 = lane_value(BURST[3], l);
 
-    // Compare the lane with each word of the burst in a register step of
-    // its own, because the FIFO outputs lie along the whole pin run. Then
-    // match the four words in order from phase 9 to phase 3, restarting on
-    // the first word after a mismatch. The lane's values of the burst all
-    // differ, so a restart never misses a burst.
+    // Copy the lane's FIFO outputs into flops of the trainer, then compare
+    // the copy with each word of the burst in a register step of its own,
+    // because the FIFO outputs lie along the whole pin run. Then find the
+    // four words on four successive cycles from phase 10 to phase 4 in a
+    // chain of flops, one word a step, with no state fed back into the
+    // compares: the first word must come in phase 10 or later and the last
+    // in phase 4 or earlier, and the window has no gap, so the whole burst
+    // lies inside it. The lane's values of the burst all differ, so the
+    // burst is found wherever it starts. The first burst found is kept, and
+    // check_start holds the phase of its last word.
     logic [8:0] value;
     logic [3:0] word_match;
-    logic [2:0] index;
+    logic [2:0] found;          // words 0 to k found on the last cycles
+    logic       pass;
     (* keep *) logic active, clear;
 
-    assign value = dq_in[9*l +: 9];
+    always_ff @(posedge clk)
+      value <= dq_in[9*l +: 9];
 
     always_ff @(posedge clk) begin
       word_match[0] <= (value == WORD_0);
@@ -296,23 +304,25 @@ module sram_eye #(
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        index            <= '0;
-        check_start[l]   <= '0;
-      end else if (clear) begin
-        index <= '0;
-      end else if (active && !index[2]) begin
-        if (word_match[index[1:0]]) begin
-          index <= index + 1'b1;
-          if (index == 3'd0) check_start[l] <= phase;
-        end else if (word_match[0]) begin
-          index          <= 3'd1;
-          check_start[l] <= phase;
-        end else begin
-          index <= '0;
-        end
+        found <= '0;
+      end else begin
+        found[0] <= word_match[0] && active;
+        found[1] <= found[0] && word_match[1];
+        found[2] <= found[1] && word_match[2];
       end
 
-    assign check_pass[l] = index[2];
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        pass           <= 1'b0;
+        check_start[l] <= '0;
+      end else if (clear) begin
+        pass <= 1'b0;
+      end else if (!pass && found[2] && word_match[3] && active) begin
+        pass           <= 1'b1;
+        check_start[l] <= phase;
+      end
+
+    assign check_pass[l] = pass;
   end
 
   // Count the runs of every lane in one shared step, a lane a cycle after
@@ -321,11 +331,11 @@ module sram_eye #(
   // below delay SEAM_TAPS just after it, which may repeat its last ones, so
   // a seam never adds width that a gap or overlap could take away. Whether
   // the run from u = 0 came across the high seam is known only at u = 255,
-  // so it keeps its count from those positions apart (head_zone).
+  // so it counts only its positions outside those (head_net), which is the
+  // width that it adds to a run that joins it across that seam.
   typedef struct packed {
     logic       run_open, run_crossed, head_open, head_exists;
-    logic [5:0] head_zone;
-    logic [7:0] run_width, run_start, head_width, best_width, best_start;
+    logic [7:0] run_width, run_start, head_net, best_width, best_start;
   } track_t;
 
   localparam track_t TRACK_START = '{run_open: 1'b0, run_crossed: 1'b0, head_open: 1'b1, head_exists: 1'b0,
@@ -357,23 +367,37 @@ module sram_eye #(
       track_busy <= 1'b0;
     end
 
-  // Read a lane's state, work out its next state and write it back, one
-  // register step each. Each lane is visited once per step of the sequence,
-  // so a read never finds a write of its own lane still in the pipeline.
+  // Read a lane's state into a register, compare and add, work out its next
+  // state and write it back, one register step each. Each lane is visited
+  // once per step of the sequence, and a lane's next visit comes at least
+  // four cycles after its last (eight from one step to the next, nine from
+  // the last position's count to E_JOIN), so a read never finds a write of
+  // its own lane still in the pipeline.
   typedef enum logic [1:0] { K_COUNT, K_CLEAR, K_JOIN, K_BEST } track_mode_t;
 
-  track_mode_t track_mode;
-  logic        track_valid, result_valid;
-  logic [2:0]  track_lane, result_lane;
+  track_mode_t track_mode, read_mode;
+  logic        read_valid, track_valid, result_valid;
+  logic [2:0]  read_lane, track_lane, result_lane;
+  logic        read_pass;
+  track_t      read_state;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      read_valid   <= 1'b0;
       track_valid  <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      track_valid  <= (state == E_GAP) || (state == E_JOIN) || (state == E_BEST) || track_busy;
+      read_valid   <= (state == E_GAP) || (state == E_JOIN) || (state == E_BEST) || track_busy;
+      track_valid  <= read_valid;
       result_valid <= track_valid;
     end
+
+  always_ff @(posedge clk) begin
+    read_state <= track_read;
+    read_lane  <= lane_index;
+    read_pass  <= track_results[lane_index];
+    read_mode  <= (state == E_GAP) ? K_CLEAR : (state == E_JOIN) ? K_JOIN : (state == E_BEST) ? K_BEST : K_COUNT;
+  end
 
   // Compare and add on the read side, so that the next state needs only a
   // choice between ready values and one increment.
@@ -384,15 +408,15 @@ module sram_eye #(
   assign held_crossed = track_low_seam ? track_held.run_open : !track_first && track_held.run_crossed;
 
   always_ff @(posedge clk) begin
-    track_held       <= track_read;
-    held_longer      <= (track_read.run_width > track_read.best_width);
-    held_not_shorter <= (track_read.run_width >= track_read.best_width);
-    held_empty       <= (track_read.run_width == 8'd0);
-    held_joined      <= track_read.run_width + track_read.head_width - 8'(track_read.head_zone);
-    held_counted     <= !track_zone || !(track_low_seam ? track_read.run_open : !track_first && track_read.run_crossed);
-    track_lane   <= lane_index;
-    track_pass   <= track_results[lane_index];
-    track_mode   <= (state == E_GAP) ? K_CLEAR : (state == E_JOIN) ? K_JOIN : (state == E_BEST) ? K_BEST : K_COUNT;
+    track_held       <= read_state;
+    held_longer      <= (read_state.run_width > read_state.best_width);
+    held_not_shorter <= (read_state.run_width >= read_state.best_width);
+    held_empty       <= (read_state.run_width == 8'd0);
+    held_joined      <= read_state.run_width + read_state.head_net;
+    held_counted     <= !track_zone || !(track_low_seam ? read_state.run_open : !track_first && read_state.run_crossed);
+    track_lane   <= read_lane;
+    track_pass   <= read_pass;
+    track_mode   <= read_mode;
     track_result <= track_write;
     result_lane  <= track_lane;
   end
@@ -421,8 +445,7 @@ module sram_eye #(
           if (held_counted) begin
             track_write.run_width = track_held.run_width + 1'b1;
             if (held_empty) track_write.run_start = track_position;
-            if (track_held.head_open) track_write.head_width = track_held.head_width + 1'b1;
-            if (track_held.head_open && track_zone) track_write.head_zone = track_held.head_zone + 1'b1;
+            if (track_held.head_open && !track_zone) track_write.head_net = track_held.head_net + 1'b1;
             if (held_not_shorter) begin
               track_write.best_width = track_held.run_width + 1'b1;
               track_write.best_start = held_empty ? track_position : track_held.run_start;
@@ -490,15 +513,22 @@ module sram_eye #(
     else if (state == E_LOAD)                            lane_edge <= edge_result;
 
   // check read, latencies and alignment
+  // The lane's latency and pass flag and the scan window take flops of
+  // their own and meet only after them, so the lane select and the state
+  // decode do not share a path.
   logic [3:0] index_latency;
-  logic       index_valid;
+  logic       index_valid, index_pass, index_scan;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     index_latency <= lane_latency[lane_index];
+    index_pass    <= verify_pass[lane_index];
+  end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) index_valid <= 1'b0;
-    else     index_valid <= (state == E_MAXIMUM) && (count < 8'd8) && verify_pass[lane_index];
+    if (rst) index_scan <= 1'b0;
+    else     index_scan <= (state == E_MAXIMUM) && (count < 8'd8);
+
+  assign index_valid = index_scan && index_pass;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -508,7 +538,7 @@ module sram_eye #(
     end else begin
       if (state == E_CHECK && strobe) begin
         verify_pass <= check_pass;
-        for (int l = 0; l < 8; l++) lane_latency[l] <= check_start[l] - 4'd3;
+        for (int l = 0; l < 8; l++) lane_latency[l] <= check_start[l] - 4'd7;
       end
       if (index_valid && index_latency > latency_maximum)
         latency_maximum <= index_latency;
@@ -522,21 +552,43 @@ module sram_eye #(
                  || (lane_latency[l] + 4'd1 < latency_maximum);
 
 
+  // The latencies and the maximum are final from the last cycle of
+  // E_MAXIMUM, so the compares and the lane failures take a register step
+  // of their own, and the alignment step loads them from a flop set on that
+  // cycle, which equals state E_ALIGN (checked below). The lane flags lie
+  // beside their FIFOs, away from the sequencer.
+  logic [7:0] late_next, fails_next;
+  (* keep *) logic align_step;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) late_next[l] <= (lane_latency[l] + 4'd1 == latency_maximum);
+    fails_next <= fails;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) align_step <= 1'b0;
+    else     align_step <= (state == E_MAXIMUM) && (count == 8'd9);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       lane_late    <= '0;
       lane_failed  <= '0;
       train_done   <= 1'b0;
       train_failed <= 1'b0;
-    end else if (state == E_ALIGN) begin
-      for (int l = 0; l < 8; l++) lane_late[l] <= (lane_latency[l] + 4'd1 == latency_maximum);
-      lane_failed <= fails;
+    end else if (align_step) begin
+      lane_late   <= late_next;
+      lane_failed <= fails_next;
     end else if (state == E_DECIDE) begin
       train_done   <= ~|lane_failed;
       train_failed <= |lane_failed;
     end
 
 `ifndef SYNTHESIS
+  // the alignment step flop stands for state E_ALIGN
+  always @(posedge clk or posedge rst)
+    if (!rst && align_step != (state == E_ALIGN))
+      $error("sram_eye: alignment step flop %0b in state %s", align_step, state.name());
+
   // The burst must differ in every lane between any two words and turn
   // every DQ bit both ways between consecutive words.
   initial

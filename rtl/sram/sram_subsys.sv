@@ -230,9 +230,26 @@ module sram_subsys
       .rd_valid (read_valid), .rd_ready (read_ready), .rd_data (read_addr), .rd_level (read_level)
     );
 
+    // A register slice between the scheduler and the write queue, because
+    // the scheduler's capture target lookup and the queue's write enable
+    // lie far apart. It drops what it holds while the SRAM domain is down,
+    // as the queue's own reset drops the queue, and takes nothing then, as
+    // the queue takes nothing in its reset.
+    logic        wq_in_valid, wq_in_ready, slice_ready;
+    logic [86:0] wq_in_data;
+
+    assign wcmd_ready[b] = slice_ready & ~sram_down;
+
+    stream_slice #(.WIDTH(87)) u_write_slice (
+      .clk (clk_proc), .rst (rst_proc),
+      .in_valid (wcmd_valid[b]), .in_ready (slice_ready), .in_data (wcmd_data[b]),
+      .out_valid (wq_in_valid), .out_ready (wq_in_ready), .out_data (wq_in_data),
+      .abort (sram_down), .abort_block (2'd0)
+    );
+
     async_fifo #(.WIDTH(87), .DEPTH_LOG2(QUEUE_LOG2), .FAST_FLAGS(1), .LATE_LEVELS(1)) u_write_queue (
       .wr_clk (clk_proc), .wr_rst (rst_proc),
-      .wr_valid (wcmd_valid[b]), .wr_ready (wcmd_ready[b]), .wr_data (wcmd_data[b]), .wr_level (write_fill),
+      .wr_valid (wq_in_valid), .wr_ready (wq_in_ready), .wr_data (wq_in_data), .wr_level (write_fill),
       .rd_clk (clk_sram), .rd_rst (bank_rst),
       .rd_valid (write_valid), .rd_ready (write_ready), .rd_data (write_entry), .rd_level (write_level)
     );
