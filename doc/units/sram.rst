@@ -1256,6 +1256,34 @@ its register steps were added. The bank alone (``sram_bank`` with
 grows from 3,313 to 6,093 TRELLIS_COMB and from 3,890 to 6,022 FF on the
 pins, over the 4,500 LUT4 of the unit estimate.
 
+Later pinned runs (``PINS=1 tests/unit/sram/ooc``, seed 1), one per change
+to the trainer, each named by the path that limited the SRAM clock:
+
+=============================================== ======= ==================================================
+Trainer on the pins                             SRAM    Limiting path
+=============================================== ======= ==================================================
+commit ac0b678                                  200.4   lane match sequence, ``word_match`` to the
+                                                        ``check_start`` enable (3.9 ns of routing)
+burst found in a chain of flops                 203.4   alignment compare and state decode into
+                                                        ``lane_late`` (4 LUTs, 1.77 ns route)
+alignment from flops                            210.3   run state read into the three-operand sum
+                                                        ``held_joined``
+``head_net`` kept instead of the sum            195.1   run state read into ``held_longer``
+run state read into a register                  189.8   lane select and state decode into
+                                                        ``index_valid`` (6 LUTs)
+lane latency, pass and scan window in flops     204.9   FIFO output to the lane's compare (2.91 ns route)
+lane copy of the FIFO outputs, commit 8389d98   198.5   sequencer, ``phase`` to the ``lane_index``
+                                                        enable (6 LUTs, 3.74 ns of routing)
+=============================================== ======= ==================================================
+
+Each change removed its path, and the next path came from another part of
+the trainer at a similar figure, because the trainer's control spreads over
+the pin run of its bank. At commit 8389d98 the bank alone reaches 221.6 MHz
+(1,302 LUT4, 1,476 FF) and the subsystem uses 5,668 TRELLIS_COMB and 5,995
+FF on the pins; the processing clock reaches 157.9 MHz and the returned
+clocks 339.0 and 368.7 MHz. The SRAM clock still misses the 213 MHz margin
+target; it meets the 160 MHz clock.
+
 ``flow/cdc_routed.py`` on the routed pinned design (a constraints file with
 the four clock frequencies) passes 59 bounds with none failed. The worst
 rising capture flop to select register hop is 1.468 ns against the 2.812 ns

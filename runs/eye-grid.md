@@ -124,6 +124,15 @@ passed every check, with the same least margin, 0.926 ns, the same least
 slack against the placement bound, 0.001 ns, and the same least counted
 run, 93 taps.
 
+## Run on commit 8389d98
+
+After the trainer's match, run count and alignment gained register steps
+(the lane copy of the FIFO outputs moves the check window and the result one
+cycle later), `make eye EYE_JOBS=3` on commit 8389d98 took 366 s beside a
+release run: all 480 points passed every check, with the same least margin,
+0.926 ns, least slack against the placement bound, 0.001 ns, and least
+counted run, 93 taps, over 7,680 lane settings.
+
 `tests/unit/sram/eye` writes the tables of every insertion delay into
 `build/unit/sram/eye/grid.md`, and every lane of every point, with its sample
 instant and its distance from both ends of the window, into `grid.csv`.

@@ -39,3 +39,25 @@ Not checked: how the device treats the multi-boot bit with an all-zero
 configuration. Both stay assumed (`doc/units/ctrl.rst`, Boot policy). The
 shipping seed 4 has no routed design on this machine, so its images were
 not built in this run.
+
+## Seed 4 of commit 8389d98
+
+The flight piece of the release run of commit 8389d98
+(`runs/release-run-8389d98.md`) ran `make flight` on the routed design of
+the shipping seed 4, which meets every clock (`runs/pnr-15-release-run.md`):
+25 passed, 0 failed, in 134 s (20 read-back checks and 5 update engine
+checks).
+
+| File | Size (bytes) | Control register 0 | `BOOTADDR` word | Boot address |
+|---|---|---|---|---|
+| `golden.bit` | 1,791,511 | 40100000h | 40h | 400000h |
+| `update.bit` | 1,791,511 | 40100000h | 00h | 000000h |
+| `update_region.bin` | 4,194,304 | | | |
+
+Both bitstreams are compressed with IDCODE 41113043h, and all 13,475 of
+their CRC-16 checks pass. The marker page at 7FFF00h reads
+`53 41 52 42 B4 B1 2D 4C`, and the region's CRC-32 over 3FFF00h bytes from
+400000h is B4B12D4Ch. The update engine's RTL verified the file with that
+CRC and its mark wrote the same page (0 bytes differ). The failing cases
+above were not run again on these files; `tests/unit/flight` in CI shows
+the check failing on an update packed without its address.
