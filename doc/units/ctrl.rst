@@ -49,6 +49,10 @@ steps it, which is many cycles before the word's write arrives, so the
 refusal of read-only and unmapped addresses adds only an AND to the write
 enables. A ``WINDOW`` write is judged on its value and taken one cycle after
 the others, which keeps the range compare off the other write enables.
+The counter clear addresses (``FAULTS_1_0`` to ``BLOCK_COUNTS``) are decoded
+the same way, and the void and stale counters take their clear after the
+incrementer, so no path runs from the SPI address into a counter in one
+clock. A clear still takes effect in the cycle of its write.
 A refused write reaches neither the register file, the coefficient store nor
 the page buffer.
 

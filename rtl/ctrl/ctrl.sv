@@ -197,13 +197,16 @@ module ctrl
   // Decode the address a cycle ahead. It is set at the end of the address
   // field and steps after each word, so it has long settled when a word's
   // write arrives.
-  logic writable, window_addr, record_addr;
+  logic       writable, window_addr, record_addr, block_clear_addr;
+  logic [3:0] fault_clear_addr;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       writable    <= 1'b0;
       window_addr <= 1'b0;
       record_addr <= 1'b0;
+      block_clear_addr <= 1'b0;
+      fault_clear_addr <= '0;
     end else begin
       writable <= (reg_addr[15:6] == 10'h000 && reg_addr[5:0] inside
                     {[6'h01:6'h05], [6'h10:6'h18], [6'h20:6'h24], 6'h30, 6'h31, [6'h38:6'h3B]})
@@ -215,6 +218,8 @@ module ctrl
                || (reg_addr[15:14] == 2'b01 && 32'(reg_addr[13:2]) < 2 * N_A + N_R);
       window_addr <= reg_addr == A_WINDOW;
       record_addr <= reg_addr[15:3] == 13'h028;
+      block_clear_addr <= reg_addr == A_COUNT_BLOCK;
+      for (int k = 0; k < 4; k++) fault_clear_addr[k] <= reg_addr == A_COUNT_FAULT + 16'(k);
     end
 
   // Judge a WINDOW write a cycle late, which keeps the range compare off
@@ -497,8 +502,11 @@ module ctrl
   always_ff @(posedge clk)
     fault_seen_cause <= fault_cause;
 
+  // Clear from the decode flops, which keeps the SPI address off the
+  // incrementers.
   wire [15:0] fault_next   = bump(fault_count[fault_seen_cause]);
-  wire        block_clear  = wr_hit(A_COUNT_BLOCK);
+  wire [3:0]  fault_clear  = {4{reg_take}} & fault_clear_addr;
+  wire        block_clear  = reg_take && block_clear_addr;
   wire        block_voided = seq_event && (seq_event_word[31:28] == 4'd1 || seq_event_word[31:28] == 4'd8);
 
   always_ff @(posedge clk or posedge rst)
@@ -509,12 +517,12 @@ module ctrl
     end else begin
       // a clear and a count in the same cycle leave one, one incrementer serves every cause
       for (int k = 0; k < 8; k++) begin
-        if (wr_hit(A_COUNT_FAULT + 16'(k / 2))) fault_count[k] <= '0;
+        if (fault_clear[k / 2]) fault_count[k] <= '0;
         if (fault_seen && fault_seen_cause == 3'(k))
-          fault_count[k] <= wr_hit(A_COUNT_FAULT + 16'(k / 2)) ? 16'd1 : fault_next;
+          fault_count[k] <= fault_clear[k / 2] ? 16'd1 : fault_next;
       end
-      void_count  <= block_voided  ? bump(block_clear ? 16'd0 : void_count)  : block_clear ? 16'd0 : void_count;
-      stale_count <= stale_message ? bump(block_clear ? 16'd0 : stale_count) : block_clear ? 16'd0 : stale_count;
+      void_count  <= block_clear ? 16'(block_voided)  : block_voided  ? bump(void_count)  : void_count;
+      stale_count <= block_clear ? 16'(stale_message) : stale_message ? bump(stale_count) : stale_count;
     end
 
   // read mux in two registered levels, the address holds for the whole word
@@ -613,6 +621,16 @@ module ctrl
       else if (reg_addr[15:4] == 12'h005) reg_rdata <= eye_q | motion_read;
       else                                reg_rdata <= motion_read | {23'd0, motion_limit_q, 8'd0};
     end
+
+`ifndef SYNTHESIS
+  // check the counter clear decode where it is used
+  always_ff @(posedge clk)
+    if (reg_wr)
+      assert (block_clear_addr == (reg_addr == A_COUNT_BLOCK)
+              && fault_clear_addr == {reg_addr == A_COUNT_FAULT + 16'd3, reg_addr == A_COUNT_FAULT + 16'd2,
+                                      reg_addr == A_COUNT_FAULT + 16'd1, reg_addr == A_COUNT_FAULT})
+        else $error("ctrl: registered counter clear decode differs at a write");
+`endif
 
   // status LEDs
   assign status_led = {clock_ok & aligned & sram_ready, |events, control[0]};
