@@ -229,7 +229,8 @@ Unit                   Chain
                        inverse ``fft_sdf`` fed in centered order, store
                        conversion, H/V pairs out
 ``doppler_chain``      load conversion, phase A, forward ``fft_sdf``,
-                       ``fft_reorder``, phase B, store conversion
+                       ``stream_slice``, ``fft_reorder``, ``stream_slice``,
+                       phase B, store conversion
 ``azimuth_engine``     ``compress = 0``: load, forward ``fft_sdf``, stream
                        register, store conversion on ``out_store``.
                        ``compress = 1``: load, phase C, inverse ``fft_sdf``,
@@ -272,6 +273,11 @@ seven copies from the sequencer, so that no one flop reaches across the unit.
 Both slices drop the aborted block's samples on the abort clock, as the other
 parts do, so the rotator slice adds no abort latency.
 
+In the Doppler chain the slice behind the reorder buffer (``centered_slice``)
+feeds phase B from flops, so phase B's coefficient handshake never waits on
+the pop of the reorder's output buffer. It drops the aborted block's samples
+on the abort clock, like the slice in front of the reorder buffer.
+
 ``sat_count`` counts saturated samples and holds at 65,535. A sample counts
 once per stage at which it saturates (a butterfly output, a rotation, a
 twiddle product, the rotator or the store conversion), which is how the model
@@ -286,8 +292,9 @@ channels, 39 at 1,024 points and 29 at 128 points with one channel. At full
 rate the stage stagger and the buffers add ``LOG2N + 3`` clocks, so the first
 output appears 4,156 clocks after the first input at 2,048 points with two
 channels and 1,076 clocks at 1,024 points. The reorder buffer adds
-one frame plus three clocks, and in the range unit the slice in front of the
-rotator adds one clock more.
+one frame plus three clocks, and in the range unit and the Doppler chain the
+slice in front of the rotator (phase B in the Doppler chain) adds one clock
+more.
 
 Multipliers and the MULT18X18D model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

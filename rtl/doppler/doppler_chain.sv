@@ -100,6 +100,19 @@ module doppler_chain
     .abort(abort), .abort_block(abort_block)
   );
 
+  // Register the centered stream into phase B too. Its coefficient
+  // handshake otherwise waits on the pop of the reorder's output buffer.
+  logic    centered_valid, centered_ready;
+  cplx18_t centered_data;
+  tag_t    centered_tag;
+
+  stream_slice #(.WIDTH($bits(cplx18_t) + TAG_W), .BLOCK_LSB(TAG_W - 6)) centered_slice (
+    .clk(clk), .rst(rst),
+    .in_valid(c_valid), .in_ready(c_ready), .in_data({c_data, c_tag}),
+    .out_valid(centered_valid), .out_ready(centered_ready), .out_data({centered_data, centered_tag}),
+    .abort(abort), .abort_block(abort_block)
+  );
+
   // phase B
   logic    b_valid, b_ready, b_sat;
   cplx18_t b_data;
@@ -109,8 +122,8 @@ module doppler_chain
     .clk(clk), .rst(rst),
     .block_coef(block_b), .coef_valid(coef_b_valid), .coef_ready(coef_b_ready),
     .coef_data(coef_b_data),
-    .in_valid(c_valid), .in_ready(c_ready), .in_data(c_data), .in_tag(c_tag),
-    .in_user(1'b0),
+    .in_valid(centered_valid), .in_ready(centered_ready), .in_data(centered_data),
+    .in_tag(centered_tag), .in_user(1'b0),
     .out_valid(b_valid), .out_ready(b_ready), .out_data(b_data), .out_tag(b_tag), .out_user(),
     .abort(abort), .abort_block(abort_block), .sat(b_sat)
   );
