@@ -93,11 +93,13 @@ inputs changes.
 
 The latest release is 1.1, commit d66e1e3 (`runs/release-1.1.md`). Release
 1.0 is commit 44dcd76 (`runs/release-1.0.md`). Release 1.2 is not made.
-The main branch carries its work: the SRAM read eye training, the rule that
-a capture fault voids only the blocks it reaches, the flight images and the
-multiplier and block RAM site plan. Its `make release` has not run. The new
-RTL routes on three seeds at commit ac0b678, and seed 3 meets every clock;
-the shipping seed 4 did not place (known issue 1).
+`make release` on a clean clone of commit 8389d98 passed every piece but
+one (`runs/release-run-8389d98.md`): the four seeds routed in one run and
+the shipping seed 4 meets every clock, but seeds 1 to 3 each miss one
+clock, and the release rule asks for one other seed with every clock met
+(known issue 1). The main branch after that run adds two register steps for
+the paths that limited seeds 1 and 3 (commits 4fd3334 and a009ee0), which
+have not been placed and routed.
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
@@ -106,51 +108,51 @@ document.
 
 | Item | Result | Run |
 |---|---|---|
-| Quality, full size, 8 targets across the swath, both channels | met: worst loss 0.063 dB and phase 0.62 degrees (targets 0.5 dB and 3 degrees); with line-of-sight motion and the records 0.113 dB and 1.76 degrees, without them every target misses by 19 times a bar or more | `make quality`, `runs/quality.md` (commits 8c063d6 and 55da878); the model is unchanged since |
-| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images, 1,113 checks passed with the plants | `tests/top/run` in `.ci/run` on a clean clone of commit ac0b678 |
-| CI on a clean checkout, 20-minute aim | 2,336 passed, 0 failed in 24.2 minutes with one place-and-route run beside it (known issue 2) | `.ci/run` on a clean clone of commit d52bd02 with an empty home, `runs/ci.md` |
-| Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least counted run 93 taps, least margin 0.926 ns; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye` at ac0b678, `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points); the packing in `PINS=1 tests/unit/sram/ooc` and in every seed of `make seeds` at ac0b678 (known issue 3) |
-| One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl` (42 passed), `tests/unit/capture` (28), `tests/top` `after_arm_*`, all in CI on ed1f1cf |
-| Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states, five plants caught), bank pipeline (27,181 and 199,476 states), record queue (462,852 and 7,137,632 states) | `make model` at commit ed1f1cf, 4 minutes |
-| Flight images | met on seed 3 of the release 1.1 netlist: golden boots to 400000h, update to 0, region CRC CD1C3801h, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight SEED=3`, `runs/flight-images.md`; `tests/unit/flight` in CI |
-| Four seeds routed in one `make seeds` | not met on the eye RTL: seeds 1 to 3 route in 998 to 1,114 s of router time, seed 4's first placement stalled in legalisation (known issue 1); on the RTL before the training all four routed in 609 to 966 s | `make seeds` at commit ac0b678, `runs/pnr-14-eye-routed.md`; `runs/pnr-13-scheduler-copies.md` |
-| Every clock met on the shipping seed and one other | not met: seed 3 meets every clock (processing 102.0 MHz); seed 1 misses processing (95.1 MHz), seed 2 processing and SRAM (97.7 and 158.6 MHz); seed 4 has no placement (known issue 1) | `runs/pnr-14-eye-routed.md` |
-| Hold and routed crossings | met on the three routed seeds of the eye RTL: 0 hold failures on 130,170 to 130,175 register inputs of 10 clocks, 88 of 88 crossings within bound on each; seed 4 not signed off | `make signoff SEEDS="1 2 3"` on the designs of ac0b678 with the hold check of the next commit, `runs/pnr-14-eye-routed.md` |
-| Clock crossings in the netlist | met: every crossing listed and synchronized | `tests/unit/cdc/run` in CI on ed1f1cf (59 passed) |
-| Four-state run after reset (Icarus) | no unknown control output | `tests/xprop/run` in CI on ed1f1cf |
+| Quality, full size, 8 targets across the swath, both channels | met: worst loss 0.063 dB and phase 0.62 degrees (targets 0.5 dB and 3 degrees); with line-of-sight motion and the records 0.113 dB and 1.76 degrees, without them every target misses by 19 times a bar or more | `make quality` in the release run of 8389d98 (97 passed), figures in `runs/quality.md` |
+| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images | `make test` in the release run of 8389d98 (2,336 passed, 0 failed) |
+| CI on a clean checkout, 20-minute aim | 2,336 passed, 0 failed in 24.5 minutes with a full-length run beside it (known issue 2) | `.ci/run` on a clean clone of commit a009ee0 with an empty home, `runs/ci.md` |
+| Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least counted run 93 taps, least margin 0.926 ns; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye` at 8389d98, `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points); the packing in every seed of the release run (known issue 3) |
+| One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture`, `tests/top` `after_arm_*`, in the release run of 8389d98 |
+| Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states), bank pipeline (27,181 and 199,476 states), record queue (462,852 and 7,137,632 states) | `make model` in the release run of 8389d98 |
+| Flight images | met on the shipping seed 4 of 8389d98: golden boots to 400000h, update to 0, region CRC B4B12D4Ch, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight` in the release run, `runs/flight-images.md`; `tests/unit/flight` in CI |
+| Four seeds routed in one `make seeds` | met: all four seeds route, router1 835 to 2,813 s, wire length after placement 542,391 to 583,255, the piece 6,320 s with the plans | release run of 8389d98, `runs/pnr-15-release-run.md` |
+| Every clock met on the shipping seed and one other | not met: seed 4 meets every clock (processing 104.4 MHz, SRAM 178.9 MHz); seed 1 misses processing (86.7 MHz), seed 2 SRAM (155.5 MHz), seed 3 processing (98.4 MHz) (known issue 1) | `runs/pnr-15-release-run.md` |
+| Hold and routed crossings | met on all four seeds: 0 hold failures on 130,944 to 130,960 register inputs of 10 clocks, 88 of 88 crossings within bound on each | `make signoff` in the release run of 8389d98 |
+| Clock crossings in the netlist | met: every crossing listed and synchronized | `tests/unit/cdc/run` in CI |
+| Four-state run after reset (Icarus) | no unknown control output | `tests/xprop/run` in CI |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | every interface budgeted, assumed figures marked; the SRAM read budget rests on the trained eye | `doc/io_budgets.rst` |
-| Block processing time, full size | met at release 1.1 (76.725 ms a block against 92.16 ms, 94.09% and 94.02% bus efficiency), not run on the new RTL | `make full`, `runs/release-1.1.md` |
-| Line coverage, netlist smoke test | met at release 1.1 (97.7%, every unit at least 93.6%; 62 passed), not run on the new RTL | `runs/release-1.1.md` |
+| Block processing time, full size | met at release 1.1 (76.725 ms a block against 92.16 ms); the full-length piece of the release run of 8389d98 was still running when this table was written | `runs/release-1.1.md`, `runs/release-run-8389d98.md` |
+| Line coverage | met: 98.1% of 3,662 lines, every unit at least 93.6% (Ethernet) | `make coverage` in the release run of 8389d98 |
+| Netlist smoke test | met: `basic` 26 and `mc_on` 35 passed on the reduced netlist, SRAM bus idle until the first access at 10,380 ns, the planted enable flop caught | `make netlist` in the release run of 8389d98 |
 
 ## Known issues
 
-1. **The eye RTL meets every clock on one seed only, and seed 4 does not
-   place.** At commit ac0b678 (`runs/pnr-14-eye-routed.md`) seeds 1 to 3
-   route; seed 3 meets every clock, seed 1 misses processing at 95.1 MHz
-   (the scheduler's bank copy through the write slice into bank A's write
-   queue enable, 8.78 ns of routing) and seed 2 processing at 97.7 MHz
-   (channel 0's detection, 7.43 ns of routing) and SRAM at 158.6 MHz (the
-   eye trainer's match sequence). The shipping seed 4's first placement,
-   which plans the multiplier and block RAM sites, stalled for over an hour
-   in the static placer's strict legalisation and was stopped, and a second
-   run stalled at the same step with the same figures; the cause is not
-   known. So `make seeds` fails, and release 1.2 is not made. The cause
-   of run C's unroutable arc is found and fixed (the packer's DI pairing
-   differed between the plan and the placing run, `doc/floorplan.rst`), and
-   the motion unit, which limited runs A and B, is on no critical path of a
-   routed seed since its head compares were registered. Router2 on the same
-   placements did not converge (overuse fell to about 4,000 wires, then
-   rose).
-2. **CI is over its 20-minute aim.** The clean-clone run of d52bd02 took 24.2
-   minutes with one place-and-route run beside it (ac0b678: 31.3 with eight,
-   5a2599c: 22.5 with four), the top-level suite setting the wall time
-   (1,451 s on d52bd02, 1,349 s on 5a2599c; 43 scenarios, where release 1.1
-   had 38 and took 17.9 minutes with nothing beside it). No run on a quiet machine has been made since the
-   scenarios were added. The eye grid runs in CI report their bus efficiency
-   without judging it, because one point of a 16-line pass reached 84.8%
-   against the 85% that applies to full-size passes (`tests/unit/sram`), and
-   bus efficiency has not been measured at full size with the training.
+1. **Only the shipping seed meets every clock.** In the release run of
+   commit 8389d98 (`runs/pnr-15-release-run.md`) all four seeds route and
+   seed 4 meets every clock, but seed 1 misses processing at 86.7 MHz (the
+   SPI address through the counter clear decode into the block counters'
+   incrementers, 9.22 ns of routing), seed 2 misses SRAM at 155.5 MHz
+   (bank A's `checked_data` to `return_data`, one route of 6.04 ns across
+   the device) and seed 3 misses processing at 98.4 MHz (channel 1's
+   Doppler chain, the reorder output's valid and ready chain into phase B,
+   8.14 ns of routing). So `make seeds` fails its rule of the shipping
+   seed and one other, and release 1.2 is not made. Main after that run
+   registers the counter clear decode (commit 4fd3334) and puts a register
+   slice between the reorder and phase B (a009ee0), each met out of context
+   but not yet placed in the whole design; seed 2's SRAM path is not
+   addressed. Every path that limits a seed is mostly routing across the
+   device, and a different one on each seed. The static placer's strict
+   legalisation stalled on seed 4 of the fourteenth run; the site plan now
+   restarts from another plan seed when it does (`doc/floorplan.rst`), and
+   no plan stalled in the release run. Router1 took 2,813 s on seed 4.
+2. **CI is over its 20-minute aim.** The clean-clone run of a009ee0 took 24.5 minutes with a full-length
+   simulation beside it (d52bd02: 24.2 with one place-and-route run). The top-level suite
+   sets the wall time (43 scenarios, where release 1.1 had 38 and took 17.9
+   minutes with nothing beside it). The eye grid runs in CI report their
+   bus efficiency without judging it, because one point of a 16-line pass
+   reached 84.8% against the 85% that applies to full-size passes
+   (`tests/unit/sram`).
 3. **Read eye training margins rest on assumed device figures.** The `DELAYF`
    step (25 ps, 20 to 30 ps assumed), its behavior on `MOVE` and `LOADN`, the
    returned clock's duty cycle (45% to 55%) and the drift of the insertion
@@ -159,14 +161,17 @@ document.
    because a run that crosses a seam has no transition in its overlap; the
    chosen position is at least (ceil(w/2) - 1) taps from either end of the
    passing window, not always at its middle (`doc/design_review.rst`, HM4).
-   Out of context on its pins (`PARTS=1 PINS=1 tests/unit/sram/ooc` at
-   commit ac0b678) the SRAM clock reaches 200.4 MHz against the 213 MHz
-   margin target, limited by each lane's match sequence in the trainer
-   (`word_match` to the `check_start` enable, 3.9 ns of routing across the
-   bank), and the subsystem uses 5,634 TRELLIS_COMB against the 4,500 LUT
-   estimate; the bank alone reaches 214.1 MHz (1,362 LUT4). The same run
-   packs every `DELAYF` with its `ODDRX1F` and enable register and keeps
-   every byte lane's routed pad spread within 0.64 ns (0.133 to 0.387 ns). A failed training is not retried: an SRAM
+   Out of context on its pins (`PINS=1 tests/unit/sram/ooc` at commit
+   8389d98) the SRAM clock reaches 198.5 MHz against the 213 MHz margin
+   target (it meets 160 MHz), limited by the trainer's sequencer (`phase`
+   to the `lane_index` enable, six LUTs); six register steps added to the
+   trainer since commit ac0b678 each removed the path that limited it, and the next
+   came from another part of the trainer at 190 to 210 MHz
+   (`doc/units/sram.rst`, Resources and timing). The bank alone reaches
+   221.6 MHz (1,302 LUT4), and the subsystem uses 5,668 TRELLIS_COMB
+   against the 4,500 LUT estimate. The same run packs every `DELAYF` with
+   its `ODDRX1F` and enable register and keeps every byte lane's routed pad
+   spread within 0.64 ns (0.133 to 0.387 ns). A failed training is not retried: an SRAM
    reset is needed. The negative case builds the SRAM RTL of release 1.1
    from the git history (commit d66e1e3), so `tests/unit/sram/run` needs a
    checkout with history. The DELAYG model and its test were found to
@@ -187,8 +192,8 @@ document.
    configuring from the running image's boot address, the fallback to
    address 0 after a failed configuration and an all-zero `BOOTADDR` word
    read as address 0 are not simulated (`doc/units/ctrl.rst`, Boot policy).
-   The flight images were made from seed 3 of the release 1.1 netlist, not
-   from a shipping seed of the new RTL.
+   The flight images were made from the shipping seed 4 of commit 8389d98;
+   the commits after it have not been built into images.
 6. **Motion compensation is not tested everywhere at full size.** At the
    reduced size a record frame (7.5 us) outlasts a sweep (6.4 us) and a
    1,024-word burst (1.31 ms) outlasts the 64-record queue, so
@@ -259,7 +264,7 @@ document.
 15. **LUT use is above the customer's estimates** for the range unit, the
     azimuth engines, the register port and sequencer, and now the SRAM
     subsystem (known issue 3). The estimates are not targets.
-16. **Line coverage, the netlist smoke test and the full-length run were not
-    repeated on the new RTL.** Their figures are those of release 1.1
-    (`runs/release-1.1.md`), with seven lines reached by no test
-    (`runs/coverage.md`).
+16. **71 of 3,662 RTL lines are reached by no top-level scenario**
+    (`make coverage` in the release run of 8389d98, 98.1%). The tool writes
+    them to `build/coverage/uncovered.txt`; `runs/coverage.md` reviews the
+    unreached lines of release 1.1 only.

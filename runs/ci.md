@@ -30,6 +30,7 @@ gave `unit/edits FAIL ... IsADirectoryError` and `0 passed, 1 failed` in
 | 5a2599c | 2,336 | 0 | 1,349 | 1,349 | | four place-and-route runs |
 | ac0b678 | 2,336 | 0 | 1,878 | 1,878 | | eight place-and-route runs and two SRAM out-of-context runs |
 | d52bd02 | 2,336 | 0 | 1,451 | 1,451 | | one place-and-route run |
+| a009ee0 | 2,336 | 0 | 1,472 | 1,472 | | the full-length run of a release run, two place-and-route runs for 11 minutes |
 
 The top-level suite sets the length: its Verilator build takes 420 to 546 s
 and its longest scenarios 160 to 230 s each on 12 jobs. The same suites
@@ -52,3 +53,5 @@ On ac0b678 (2026-12-24, clean clone, empty home) the top-level suite set the
 wall time again (1,878 s), with eight place-and-route runs beside it.
 On d52bd02, with one place-and-route run beside it, the run took 1,451 s
 (24.2 minutes).
+On a009ee0, with a release run's full-length simulation beside it, the run
+took 1,472 s (24.5 minutes); the top-level suite set the wall time.
