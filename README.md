@@ -268,3 +268,11 @@ document.
     (`make coverage` in the release run of 8389d98, 98.1%). The tool writes
     them to `build/coverage/uncovered.txt`; `runs/coverage.md` reviews the
     unreached lines of release 1.1 only.
+17. **Two register steps of main are weakly tested.** The register slice
+    between the Doppler chain's reorder and phase B drops an aborted
+    block's samples, but a copy with the wrong block tag position still
+    passed the Doppler abort test, because phase B drops them itself; the
+    slice before the reorder has the same gap. A copy of the control unit
+    with a wrong counter clear decode passed the register test's own
+    checks and was caught only by the decode assertion. Neither step has
+    been placed and routed in the whole design.
