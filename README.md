@@ -122,7 +122,7 @@ document.
 | Four-state run after reset (Icarus) | no unknown control output | `tests/xprop/run` in CI |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | every interface budgeted, assumed figures marked; the SRAM read budget rests on the trained eye | `doc/io_budgets.rst` |
-| Block processing time, full size | met at release 1.1 (76.725 ms a block against 92.16 ms); the full-length piece of the release run of 8389d98 was still running when this table was written | `runs/release-1.1.md`, `runs/release-run-8389d98.md` |
+| Block processing time, full size | met at release 1.1 (76.725 ms a block against 92.16 ms); in the release run of 8389d98 block 0 took 76.725 ms again, but the full-length piece was stopped before block 1 and its checks, so it has no result (known issue 18) | `runs/release-1.1.md`, `runs/release-run-8389d98.md` |
 | Line coverage | met: 98.1% of 3,662 lines, every unit at least 93.6% (Ethernet) | `make coverage` in the release run of 8389d98 |
 | Netlist smoke test | met: `basic` 26 and `mc_on` 35 passed on the reduced netlist, SRAM bus idle until the first access at 10,380 ns, the planted enable flop caught | `make netlist` in the release run of 8389d98 |
 
@@ -145,7 +145,13 @@ document.
    device, and a different one on each seed. The static placer's strict
    legalisation stalled on seed 4 of the fourteenth run; the site plan now
    restarts from another plan seed when it does (`doc/floorplan.rst`), and
-   no plan stalled in the release run. Router1 took 2,813 s on seed 4.
+   no plan stalled in the release run, but plan seed 3 stalled on the
+   netlist of commit 921926b and planned from plan seed 103. Router1 took
+   2,813 s on seed 4. Seed 1 alone on commit 921926b routes in 855 s with
+   processing at 89.3 MHz, now limited by channel 1's Doppler phase A FIFO
+   read pointer into its block RAM address (10.0 ns of routing, three
+   LUTs), so the RAM's site lies far from its logic; seed 3 of that commit
+   did not finish routing (`runs/pnr-15-release-run.md`).
 2. **CI is over its 20-minute aim.** The clean-clone run of a009ee0 took 24.5 minutes with a full-length
    simulation beside it (d52bd02: 24.2 with one place-and-route run). The top-level suite
    sets the wall time (43 scenarios, where release 1.1 had 38 and took 17.9
@@ -276,3 +282,8 @@ document.
     with a wrong counter clear decode passed the register test's own
     checks and was caught only by the decode assertion. Neither step has
     been placed and routed in the whole design.
+18. **The full-length run has no result on the new RTL.** The release run's
+    `make full` of 8389d98 was stopped before its end (block 0 processed in
+    76.725 ms, block 1 not yet), so the block processing time, the bus
+    efficiency at full size with the read eye training and the image check
+    at full size stand at release 1.1 (`runs/release-run-8389d98.md`).

@@ -68,6 +68,28 @@ to 130,960 register inputs of 10 clocks, and 88 of 88 bounded crossings
 within bound on every seed. The read capture FIFO totals of seed 1 are
 3.731 to 5.306 ns against the 12.5 ns read offset.
 
+## Seed 1 and 3 after the release run
+
+Seeds 1 and 3 alone on commit 921926b, with the counter clear decode
+registered and the slice before phase B, on a clean clone beside the
+release run's full-length piece:
+
+| Seed | 1 | 3 |
+|---|---|---|
+| Plan seed | 1 | 103 (plan seed 3 stalled in strict legalisation, stopped after 600 s) |
+| Wire length after placement | 558,893 | - |
+| Router1 time (s) | 855 | did not finish |
+| Processing, 100 MHz | 89.3 | - |
+| SRAM, 160 MHz | 209.3 | - |
+| Capture, 75 MHz | 93.4 | - |
+| Ethernet, 125 MHz | 171.6 | - |
+
+Seed 1's processing path moved: it now runs from channel 1's Doppler phase
+A FIFO read pointer to that FIFO's block RAM address, 11.19 ns with 10.0 ns
+of routing and three LUTs, so the site plan put that block RAM far from its
+logic. The path of the release run (the SPI address into the counters) is
+not the worst path any more. Seed 3 was stopped while it routed.
+
 ## Picture
 
 `pnr-15-placement.png` shows seed 4, one color per unit, the motion unit in

@@ -2,7 +2,8 @@
 
 `make release` (`flow/release.sh`) on a clean clone of commit 8389d98 with
 an empty `build/` and `PNR_TIME_LIMIT=6000`, started 2026-12-24 18:30 UTC
-and its full-length piece was still running when this record was written. The pieces ran in four lanes side by side on the
+and was stopped at 22:50 UTC while its full-length piece still ran, so that
+piece has no result. The pieces ran in four lanes side by side on the
 15-core machine, with the read eye grid, an out-of-context SRAM run, two
 unit helpers' runs and a CI run on a clean clone beside them at times, so
 every time below is a loaded time. The table is the run's own summary
@@ -17,7 +18,7 @@ every time below is a loaded time. The table is the run's own summary
 | `make seeds` | FAIL | 6,320 | timing sign-off: FAIL, shipping seed 4, 0 other seed(s) with every clock met |
 | `make signoff` | PASS | 889 | cdc routed: 88 within bound, 0 failed (seed 4) |
 | `make flight` | PASS | 134 | flight images of seed 4 finished with status 0 |
-| `make full` | running | - | - |
+| `make full` | stopped | 15,000 | none, stopped before its checks |
 | `make coverage` | PASS | 7,218 | 13 passed, 0 failed |
 
 Release 1.2 is not made, because the seeds piece fails: its rule asks for
@@ -41,7 +42,13 @@ Figures of each piece:
   four.
 - Flight images of seed 4: `runs/flight-images.md`, section Seed 4 of
   commit 8389d98.
-- Full length: still running at 1,338 of its 2,048 sweeps after 8,818 s.
+- Full length: stopped after about 15,000 s at about 345 ms of simulated
+  time, before block 1 was processed and before the final checks, so it
+  gives no pass. Its log shows block 0 processed in 76.725 ms (limit
+  92.16 ms), with passes of 27.860, 27.882 and 20.983 ms, the same as at
+  release 1.1, and both blocks' records sent. The simulation ran at about
+  50 s of wall time per simulated millisecond while the sweeps were
+  captured, slower than the 216.8 minutes of release 1.1 in all.
 - Coverage: 98.1% of 3,662 lines in 13 scenario runs, every unit at least
   93.6% (Ethernet 366 of 391), the motion unit 99.6% (248 of 249), the SRAM
   subsystem 99.0% (716 of 723), the control unit 96.8% (884 of 913).
