@@ -150,8 +150,9 @@ document.
    2,813 s on seed 4. Seed 1 alone on commit 921926b routes in 855 s with
    processing at 89.3 MHz, now limited by channel 1's Doppler phase A FIFO
    read pointer into its block RAM address (10.0 ns of routing, three
-   LUTs), so the RAM's site lies far from its logic; seed 3 of that commit
-   did not finish routing (`runs/pnr-15-release-run.md`).
+   LUTs), so the RAM's site lies far from its logic, and seed 3 of that
+   commit meets every clock (processing 104.4 MHz, SRAM 197.6 MHz); seeds 2
+   and 4 were not run on it (`runs/pnr-15-release-run.md`).
 2. **CI is over its 20-minute aim.** The clean-clone run of a009ee0 took 24.5 minutes with a full-length
    simulation beside it (d52bd02: 24.2 with one place-and-route run). The top-level suite
    sets the wall time (43 scenarios, where release 1.1 had 38 and took 17.9

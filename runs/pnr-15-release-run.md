@@ -77,18 +77,20 @@ release run's full-length piece:
 | Seed | 1 | 3 |
 |---|---|---|
 | Plan seed | 1 | 103 (plan seed 3 stalled in strict legalisation, stopped after 600 s) |
-| Wire length after placement | 558,893 | - |
-| Router1 time (s) | 855 | did not finish |
-| Processing, 100 MHz | 89.3 | - |
-| SRAM, 160 MHz | 209.3 | - |
-| Capture, 75 MHz | 93.4 | - |
-| Ethernet, 125 MHz | 171.6 | - |
+| Wire length after placement | 558,893 | 575,830 |
+| Router1 time (s) | 855 | 1,109 |
+| Processing, 100 MHz | 89.3 | 104.4 |
+| SRAM, 160 MHz | 209.3 | 197.6 |
+| Capture, 75 MHz | 93.4 | 96.2 |
+| Ethernet, 125 MHz | 171.6 | 173.6 |
 
-Seed 1's processing path moved: it now runs from channel 1's Doppler phase
-A FIFO read pointer to that FIFO's block RAM address, 11.19 ns with 10.0 ns
-of routing and three LUTs, so the site plan put that block RAM far from its
+Seed 3 now meets every clock; its worst processing path is in the motion
+unit (`held` to `held_next`, 9.58 ns, 7.57 ns of routing). Seed 1's
+processing path moved: it now runs from channel 1's Doppler phase A FIFO
+read pointer to that FIFO's block RAM address, 11.19 ns with 10.0 ns of
+routing and three LUTs, so the site plan put that block RAM far from its
 logic. The path of the release run (the SPI address into the counters) is
-not the worst path any more. Seed 3 was stopped while it routed.
+not the worst path any more. Seeds 2 and 4 were not run on this commit.
 
 ## Picture
 

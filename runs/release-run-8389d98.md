@@ -2,7 +2,7 @@
 
 `make release` (`flow/release.sh`) on a clean clone of commit 8389d98 with
 an empty `build/` and `PNR_TIME_LIMIT=6000`, started 2026-12-24 18:30 UTC
-and was stopped at 22:50 UTC while its full-length piece still ran, so that
+and was stopped at 22:49 UTC while its full-length piece still ran, so that
 piece has no result. The pieces ran in four lanes side by side on the
 15-core machine, with the read eye grid, an out-of-context SRAM run, two
 unit helpers' runs and a CI run on a clean clone beside them at times, so
@@ -18,7 +18,7 @@ every time below is a loaded time. The table is the run's own summary
 | `make seeds` | FAIL | 6,320 | timing sign-off: FAIL, shipping seed 4, 0 other seed(s) with every clock met |
 | `make signoff` | PASS | 889 | cdc routed: 88 within bound, 0 failed (seed 4) |
 | `make flight` | PASS | 134 | flight images of seed 4 finished with status 0 |
-| `make full` | stopped | 15,000 | none, stopped before its checks |
+| `make full` | stopped | about 15,500 | none, stopped before its checks |
 | `make coverage` | PASS | 7,218 | 13 passed, 0 failed |
 
 Release 1.2 is not made, because the seeds piece fails: its rule asks for
@@ -42,7 +42,7 @@ Figures of each piece:
   four.
 - Flight images of seed 4: `runs/flight-images.md`, section Seed 4 of
   commit 8389d98.
-- Full length: stopped after about 15,000 s at about 345 ms of simulated
+- Full length: stopped after about 15,500 s at about 360 ms of simulated
   time, before block 1 was processed and before the final checks, so it
   gives no pass. Its log shows block 0 processed in 76.725 ms (limit
   92.16 ms), with passes of 27.860, 27.882 and 20.983 ms, the same as at
