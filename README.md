@@ -93,13 +93,16 @@ inputs changes.
 
 The latest release is 1.1, commit d66e1e3 (`runs/release-1.1.md`). Release
 1.0 is commit 44dcd76 (`runs/release-1.0.md`). Release 1.2 is not made.
-`make release` on a clean clone of commit 8389d98 passed every piece but
-one (`runs/release-run-8389d98.md`): the four seeds routed in one run and
-the shipping seed 4 meets every clock, but seeds 1 to 3 each miss one
-clock, and the release rule asks for one other seed with every clock met
-(known issue 1). The main branch after that run adds two register steps for
-the paths that limited seeds 1 and 3 (commits 4fd3334 and a009ee0), which
-have not been placed and routed.
+`make release` on a clean clone of commit 8389d98
+(`runs/release-run-8389d98.md`) passed the CI suites, netlist smoke test,
+quality, models, sign-off, flight images and coverage. The four seeds
+routed in one run and the shipping seed 4 meets every clock, but seeds 1 to
+3 each miss one clock, and the release rule asks for one other seed with
+every clock met (known issue 1). Its full-length piece was stopped before
+its end (known issue 18). The main branch after that run adds two register
+steps for the paths that limited seeds 1 and 3 (commits 4fd3334 and
+a009ee0); on commit 921926b seed 3 meets every clock and seed 1 still
+misses processing, and seeds 2 and 4 were not run.
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
