@@ -59,6 +59,14 @@ module capture_framer
   localparam int CLOCK_W = $clog2(SWEEP_CLOCKS);
   localparam int WINDOW_W = $clog2(SWEEP_CLOCKS + 1);
 
+  // Largest slip of the grid that a clock stop can cause without tripping
+  // the 2 us watchdog, with margin, in capture clocks
+  localparam int SLIP_CLOCKS = 160;
+
+  if (SLIP_CLOCKS >= HALF_CLOCKS - 4) begin : g_slip_check
+    $error("capture_framer: a sweep of %0d clocks is too short for the slip window", SWEEP_CLOCKS);
+  end
+
   localparam logic [2:0] CAUSE_FRAME    = 3'd2;
   localparam logic [2:0] CAUSE_MISSING  = 3'd3;
   localparam logic [2:0] CAUSE_TIMING   = 3'd4;
@@ -114,6 +122,20 @@ module capture_framer
   assign at_boundary = (last_sweep & (clocks >= CLOCK_W'(SWEEP_CLOCKS - int'(armed_tolerance))))
                      | (first_sweep & (clocks <= CLOCK_W'(armed_tolerance)));
   assign closing     = first_sweep & decide;
+
+  // A clock stop shorter than the watchdog leaves the count behind the
+  // triggers. A trigger outside the tolerance but within SLIP_CLOCKS of a
+  // counted sweep start therefore moves the count onto it. The running block
+  // is voided by the same trigger. The last sweep of the grid is left out,
+  // because its end is the boundary that the armed block is judged by.
+  logic [1:0] slip_tolerance;
+  logic       slip_late, slip_early, rephase;
+
+  assign slip_tolerance = running ? tolerance : armed_tolerance;
+  assign slip_late      = clocks > CLOCK_W'(slip_tolerance) && clocks <= CLOCK_W'(SLIP_CLOCKS);
+  assign slip_early     = clocks < CLOCK_W'(SWEEP_CLOCKS - int'(slip_tolerance))
+                        && clocks >= CLOCK_W'(SWEEP_CLOCKS - SLIP_CLOCKS);
+  assign rephase        = anchored & edge_seen & ~last_sweep & (slip_late | slip_early);
 
   // next state
   logic       running_d, streaming_d, checking_d, seen_now_d, seen_next_d;
@@ -269,6 +291,12 @@ module capture_framer
       if (taken && armed_reanchor && !anchored) window <= WINDOW_W'(SWEEP_CLOCKS);
       else if (anchor || anchored) window <= '0;
       else if (window_open) window <= window - 1'b1;
+
+      // move the count onto a slipped trigger, which starts a sweep
+      if (rephase) begin
+        clocks <= CLOCK_W'(1);
+        if (slip_early) grid_sweep <= grid_sweep + 1'b1;
+      end
 
       if (anchor) begin
         anchored   <= 1'b1;

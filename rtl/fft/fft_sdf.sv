@@ -374,7 +374,8 @@ module fft_sdf
 
   always_ff @(posedge clk)
     for (int s = 0; s < M; s++)
-      stage_sat[s] <= 2'(bfly_sat[s][0]) + 2'(bfly_sat[s][1]) + 2'(rot_sat[s]);
+      if (rst) stage_sat[s] <= '0;
+      else stage_sat[s] <= 2'(bfly_sat[s][0]) + 2'(bfly_sat[s][1]) + 2'(rot_sat[s]);
 
   always_comb
     for (int g = 0; g < GROUPS; g++) begin
@@ -382,7 +383,9 @@ module fft_sdf
       for (int s = 4 * g; s < 4 * g + 4 && s < M; s++) group_sum[g] += 4'(stage_sat[s]);
     end
 
-  always_ff @(posedge clk) group_sat <= group_sum;
+  always_ff @(posedge clk)
+    if (rst) group_sat <= '{default: '0};
+    else group_sat <= group_sum;
 
   always_comb begin
     sat_sum = '0;

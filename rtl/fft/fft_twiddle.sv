@@ -119,11 +119,13 @@ module fft_twiddle
   fft_mult18 mult_bc (.clk(clk), .ce(step), .a(x.im), .b(c), .p(bc));
 
   // Take the frame of each product from the address counter, LEAD steps
-  // earlier, to avoid a second counter.
+  // earlier, to avoid a second counter. The reset clears the flags, because
+  // the products and sums keep stale data that no frame owns.
   logic [LEAD+4:0] real_line;
 
   always_ff @(posedge clk)
-    if (step) real_line <= {real_line[LEAD+3:0], rec_real[tw_count[CW-1 -: 2]]};
+    if (rst) real_line <= '0;
+    else if (step) real_line <= {real_line[LEAD+3:0], rec_real[tw_count[CW-1 -: 2]]};
 
   // sum, round and clamp, one stage each
   logic signed [36:0] sum_re, sum_im;

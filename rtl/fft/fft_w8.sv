@@ -50,8 +50,12 @@ module fft_w8
       x1         <= x;
       e1         <= exponent;
       inv1       <= inverse;
-      real_line  <= {real_line[4:0], rec_real[count[CW-1 -: 2]]};
     end
+
+  // Clear the frame flags on reset, because the data beside them is stale.
+  always_ff @(posedge clk)
+    if (rst) real_line <= '0;
+    else if (step) real_line <= {real_line[4:0], rec_real[count[CW-1 -: 2]]};
 
   // Pick the operand of each part and defer its sign to the rounding, so
   // that no negation is built in front of the constant multiplier. The real

@@ -213,9 +213,12 @@ module sram_bank #(
   // Train the eye of every byte lane and then the read delay after every
   // start. The controller waits until nothing of an earlier access can
   // still be on the bus or in the capture path, trains the eye on a burst at
-  // addresses 0 to 3, then writes the pattern to address 0, waits the same
-  // again so that the write's own image on the bus has passed the capture
-  // path, reads the pattern back and counts the cycles until it arrives.
+  // addresses 0 to 3, then writes the pattern to address 0 and the burst's
+  // second word to address 1, waits the same again so that the writes' own
+  // image on the bus has passed the capture path, reads the pattern back and
+  // counts the cycles until it arrives. The second write leaves a word other
+  // than the pattern on the bus, because a released bus can hold the last
+  // level driven on it until the read data arrives.
   // Training words have every parity bit wrong, so no word written by a pass
   // can match them. The words they overwrite belong to blocks that the SRAM
   // reset voids.
@@ -227,7 +230,7 @@ module sram_bank #(
   localparam logic [71:0] PATTERN_WORD = {~sar_pkg::byte_parity(PATTERN[63:32]), PATTERN[63:32],
                                           ~sar_pkg::byte_parity(PATTERN[31:0]), PATTERN[31:0]};
 
-  typedef enum logic [2:0] { T_QUIET, T_EYE, T_WRITE, T_GAP, T_READ, T_WAIT, T_READY } train_t;
+  typedef enum logic [2:0] { T_QUIET, T_EYE, T_WRITE, T_CLEAR, T_GAP, T_READ, T_WAIT, T_READY } train_t;
 
   train_t             train;
   logic [COUNT_W-1:0] train_count;
@@ -235,7 +238,7 @@ module sram_bank #(
   logic               eye_write, eye_read;
   logic [1:0]         eye_addr;
 
-  assign train_write = (train == T_WRITE);
+  assign train_write = (train == T_WRITE) || (train == T_CLEAR);
   assign train_read  = (train == T_READ);
 
   sram_eye #(
@@ -246,6 +249,7 @@ module sram_bank #(
     .clk          (clk),
     .rst          (rst),
     .start        (train == T_EYE),
+    .clear_next   (train == T_WRITE),
     .access_write (eye_write),
     .access_read  (eye_read),
     .access_addr  (eye_addr),
@@ -278,7 +282,8 @@ module sram_bank #(
         end
         // A failed eye training holds the bank here until the next reset.
         T_EYE:   if (train_done) train <= T_WRITE;
-        T_WRITE: train <= T_GAP;
+        T_WRITE: train <= T_CLEAR;
+        T_CLEAR: train <= T_GAP;
         T_READ:  train <= T_WAIT;
         T_WAIT: begin
           train_count <= train_count + 1'b1;

@@ -8,6 +8,7 @@ module sram_eye #(
   input  logic            clk,
   input  logic            rst,
   input  logic            start,        // quiet time over and capture FIFO running
+  input  logic            clear_next,   // the next training write takes address 1
 
   // training accesses, loaded into the command register on the next edge
   output logic            access_write,
@@ -80,8 +81,9 @@ module sram_eye #(
     end else begin
       access_write <= (state == E_WRITE);
       access_read  <= sweep_read | check_read;
-      // 0 outside the eye accesses, so the pattern write takes address 0
-      access_addr  <= (state == E_WRITE || sweep_read || check_read) ? phase[1:0] : 2'd0;
+      // 0 outside the eye accesses, so the pattern write and read take
+      // address 0, and 1 for the write that follows the pattern
+      access_addr  <= (state == E_WRITE || sweep_read || check_read) ? phase[1:0] : {1'b0, clear_next};
     end
 
   // take a result in the next position

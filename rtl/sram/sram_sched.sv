@@ -9,7 +9,7 @@ module sram_sched
 ) (
   input  logic               clk,
   input  logic               rst,
-  input  logic               sram_down,     // SRAM domain in reset, asserted at once
+  input  logic               sram_down,     // SRAM domain down or training, synchronized
 
   // capture bank writes
   input  logic               cap_valid,

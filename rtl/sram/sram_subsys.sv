@@ -107,10 +107,19 @@ module sram_subsys
   logic sram_down;
 
   // The banks release their own resets and train their read delays, so
-  // readiness follows both of them. Each bank's ready is a flop that its
-  // reset clears, so it can drive the asynchronous set of the synchronizer.
-  logic [1:0] bank_ready;
-  reset_sync u_sram_down (.clk(clk_proc), .arst(~(&bank_ready) | rst_proc), .rst(sram_down));
+  // readiness follows both of them. Each bank's ready is synchronized on
+  // its own and the result is taken into one flop, because the sequencer
+  // and the scheduler use the level as data in several flops, which must
+  // all see it change on the same edge.
+  logic [1:0] bank_ready, bank_ready_seen;
+
+  for (genvar b = 0; b < 2; b++) begin : g_ready_sync
+    sync_bit u_ready_sync (.clk(clk_proc), .rst(rst_proc), .in(bank_ready[b]), .out(bank_ready_seen[b]));
+  end
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) sram_down <= 1'b1;
+    else          sram_down <= ~(&bank_ready_seen);
 
   assign sram_ready = ~sram_down;
 
