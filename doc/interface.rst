@@ -136,7 +136,7 @@ Address  Name             Access Reset        Contents
 006h     STATUS           RO     —            see below
 007h     SEQUENCE         RO     —            sequencer state, for diagnosis only
 008h     BLOCK            RO     0000FFFFh    [15:0] last armed block number, [31:16] block in or last out of its passes
-009h     LAST_EVENT       RO     00000000h    the latest event word
+009h     LAST_EVENT       RO     50000000h    the latest event word, the reset event after reset
 00Ah     REFUSED          RO     0            [15:0] address of the last refused write, [16] refused for its value
 010h     SRC_MAC_LO       RW     0            source MAC [31:0]
 011h     SRC_MAC_HI       RW     0            source MAC [47:32] in [15:0]
@@ -193,7 +193,7 @@ CONTROL
 ===== =============== ===== ==================================================
 Bit   Name            Reset Effect
 ===== =============== ===== ==================================================
-0     enable          0     the sequencer arms blocks at its block boundaries, which exist from the first sweep trigger after power-up
+0     enable          0     the sequencer arms blocks at its block boundaries, which exist from the first sweep trigger after power-up. While it is clear, an arm point takes no block number and sends no event.
 1     capture_reset   0     holds the capture domain in reset
 2     sram_reset      0     holds the SRAM domain in reset
 3     eth_reset       0     holds the Ethernet domain in reset
@@ -354,9 +354,9 @@ Each word is taken as its 32nd bit is sampled. The record commits when word 4
 is taken after words 0 to 3 of the same frame, and it then enters the record
 queue whole. A frame that ends before word 4 is complete, or that starts
 inside the window after 140h, commits nothing, and so does a processing reset
-in the middle of a record. Both kinds of frame are counted as records cut
-short when the frame ends, and the kind 9 word carries the block number only
-if word 0 was taken. A frame that starts at 141h to 144h therefore reports
+in the middle of a record. A frame that takes at least one word of the window
+but commits no record is counted as a record cut short when the frame ends,
+and the kind 9 word carries the block number only if word 0 was taken. A frame that starts at 141h to 144h therefore reports
 bit 16 clear. A write past 144h in the same burst is refused like any write to
 an unmapped address. Reads of the window return 0.
 
@@ -509,7 +509,8 @@ Events
 Each event is one 32-bit word, sent on ``event_data`` to the Ethernet unit for
 the status datagram, kept in ``LAST_EVENT`` and flagged in ``EVENTS``. The
 queue holds two words, and a word that finds it full is lost and flagged in
-``EVENTS`` bit 7.
+``EVENTS`` bit 7. While ``CONTROL`` bit 4 is low, up to 19 event words wait
+(two in the register file's queue and 17 in the Ethernet unit).
 
 =========== ===============================================
 Bits        Field
@@ -525,7 +526,7 @@ Kind  Name           Meaning and cause
 ===== ============== ===========================================================
 1     voided         block voided, cause below
 2     fault          capture fault that voided nothing, cause 8 + capture cause, the last armed block
-3     SRAM down      ``sram_ready`` fell, voids follow
+3     SRAM down      ``sram_ready`` fell, voids follow, cause and block number 0
 4     refused        commit refused, cause 1 RVP, 2 tables
 5     reset          the processing domain left reset, number 0, blocks in flight voided
 6     done           the block's pass 3 ended and its last image sample left the engines
@@ -671,8 +672,8 @@ status datagrams       both         no event is taken into the FIFO            t
 RGMII transmit         Ethernet     TX_CTL low, TXC running                    idle, the first datagram starts when a whole
                                                                                line or an event is queued
 image lines            both         every line that starts is dropped and      after a processing reset the unit is ready two
-                                    counted in ``ETH_COUNTS``                  cycles later and admits the first line offered,
-                                                                               after an Ethernet reset a line that starts in
+                                    counted in ``ETH_COUNTS`` while            cycles later and admits the first line offered,
+                                    ``CONTROL`` bit 4 is set                   after an Ethernet reset a line that starts in
                                                                                the next two processing cycles is dropped and
                                                                                counted, because the FIFO opens then
 record window          processing   nothing taken, a partial record is         a record whose CS falls in this cycle or later is

@@ -19,7 +19,7 @@ SRAM write, address, control 160 MHz    +1.2     +2.2     met
 SRAM read, trained eye       160 MHz    +0.32    +0.32    met
 RGMII transmit               125 MHz    +0.5     +0.7     met
 SPI slave inputs             100 MHz    +0.5     +1.0     met
-SPI slave MISO at 20 MHz     100 MHz    +8                met
+SPI slave MISO at 25 MHz     100 MHz    +5                met
 Configuration flash          25 MHz     +6                met
 MDIO                         2 MHz      +179     +10      met
 ADC control port             12.5 MHz   +37      +37      met
@@ -220,7 +220,7 @@ one two-stage synchronizer on the 100 MHz processing clock and takes MOSI from
 the same sample in which it first sees SCK high. The port's pin timing is
 specified in the SPI register port section of the interface document. The input
 budget below checks the setup and hold given there, and that section also
-derives the MISO read path (42 ns shortest SCK period, 8 ns left at 20 MHz).
+derives the MISO read path (35 ns path, 5 ns left at 25 MHz).
 
 ============================================= ============ ========
 Figure                                        ns           Source

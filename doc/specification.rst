@@ -297,10 +297,11 @@ capture
 
 The armed block is not touched by a fault that ends before its boundary. It
 is decided at its boundary. It is captured if by then the capture domain is
-out of reset and aligned and the boundary trigger lies within the tolerance
-of the grid (or, after the grid was lost, within the re-anchor window of one
-sweep that opens when capture takes the arm, and then re-anchors the grid).
-Otherwise it is voided, and its bank freed:
+out of reset and aligned and the boundary trigger lies at most
+``trigger_tolerance`` clocks from the counted boundary (or, after the grid
+was lost, within the re-anchor window of one sweep that opens when capture
+takes the arm, and then re-anchors the grid). Otherwise it is voided, and its
+bank freed:
 
 =========================================== ================= ===================================
 Armed block at its boundary                 Cause             Voided
@@ -316,7 +317,9 @@ not aligned included)                                         at the end of the 
 =========================================== ================= ===================================
 
 Causes are those of the void event in ``interface.rst`` (8 plus the capture
-cause). Two faults in one capture clock, one of the block in capture and one
+cause). The boundary check window runs from ``trigger_tolerance`` clocks
+before the counted boundary to half a sweep after it. An earlier trigger does
+not void the armed block. Two faults in one capture clock, one of the block in capture and one
 of the armed block, void both blocks at once. A slipped ADC word during the
 last half sweep of block ``n``, after block ``n + 1`` was armed, therefore
 voids block ``n`` only if block ``n`` still has window samples to come, and

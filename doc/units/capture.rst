@@ -181,8 +181,8 @@ in answer to ``boundary`` (see Block grid). The arm latches
 ``window_offset`` and ``trigger_tolerance`` and is carried into the capture
 domain by a four-phase handshake. It is held until the capture domain is out
 of reset, so an arm given in the first cycle after any reset is kept. The
-block then starts on the trigger at the next counted block boundary, within
-``trigger_tolerance`` clocks of it. The arm must be in the capture domain
+block then starts on the trigger at the next counted block boundary, at most
+``trigger_tolerance`` clocks from it. The arm must be in the capture domain
 before that boundary's tolerance window opens, and an arm that comes later,
 or while a block runs, waits for the following boundary. A second arm before
 the start replaces the first. If no trigger comes within the tolerance, the
@@ -195,8 +195,8 @@ clocks (``3 * SWEEP_SAMPLES`` a sweep, 7,500 at full size). Later triggers
 never move the placement. Each is checked against the clock count:
 
 * Expected trigger ``k`` (``k = 1 .. N_A-1``) is due ``k * 3 * SWEEP_SAMPLES``
-  clocks after the first. A trigger seen within ``trigger_tolerance`` clocks
-  of that time passes.
+  clocks after the first. A trigger seen at most ``trigger_tolerance`` clocks
+  from that time passes.
 * A trigger seen anywhere else in the block voids it with cause 4, early or
   late.
 * If no trigger has passed by half a sweep after the due time, the block is
@@ -207,7 +207,7 @@ moved by one sample is seen one or two clocks off. The check of the last
 sweep's trigger ends half a sweep into that sweep, and the block ends when
 that check and the last window sample are both done. Until its last window
 sample, the block still checks every trigger edge: an edge after that check
-which is not within ``trigger_tolerance`` clocks of the next counted boundary
+which is more than ``trigger_tolerance`` clocks from the next counted boundary
 voids the block with cause 4, like a spurious trigger anywhere else in the
 block. The trigger at the next boundary is never a fault of the block and may
 start the next block. After the last window sample no trigger is a fault of
@@ -265,7 +265,9 @@ clocks after the ``boundary`` pulse of its arm point). An arm given while the ca
 
 Until a period has been measured (after power-up, two arm points of a grid
 are needed), the grid anchors on the first trigger that it sees, with or
-without an arm, and an armed block starts on that trigger.
+without an arm, and an armed block starts on that trigger. Until then a clock
+loss or a capture reset loses the grid, and no arm point comes until it
+anchors again.
 
 A payload computer that must move the grid, for instance after the radar's
 trigger timing restarted at a new phase, sets ``capture_reset`` for a moment.
@@ -368,6 +370,10 @@ Cause Name                     When
 5     overflow                 a window sample finds the FIFO full
 6     capture reset            ``capture_reset`` rises while the clock runs
 ===== ======================== ============================================================
+
+The boundary check window runs from ``trigger_tolerance`` clocks before the
+counted boundary to half a sweep after it. An earlier trigger does not void
+the armed block.
 
 Each void leaves as one ``fault`` pulse with ``fault_cause`` and
 ``fault_block``, the tag of the voided block:

@@ -70,7 +70,8 @@ the capture unit). Capture accepts ``arm`` during the last sweep of the
 previous block and starts the new block on the trigger at the boundary.
 
 Each arm point takes the next 16-bit block number ``n`` (shown in ``BLOCK``),
-whose tag is ``n mod 4`` and whose bank is ``n mod 2``. The arm point is the
+whose tag is ``n mod 4`` and whose bank is ``n mod 2``. While ``CONTROL``
+bit 0 is clear, an arm point takes no block number and sends no event. The arm point is the
 binding point of the RVP part. The block is armed only if all of these hold,
 and is voided otherwise, with the cause in the event word:
 

@@ -137,8 +137,9 @@ after the expected last one are discarded up to ``eol``. A line whose first
 pixel also carries ``eol`` is dropped and counted. A ``sol`` inside a line is
 taken as an ordinary pixel.
 
-Events are not dropped. ``event_ready`` falls when the 16-word event FIFO is
-full and while either domain is in reset.
+Events are not dropped. ``event_ready`` falls when the unit holds 17 event
+words (16 in the event FIFO and one in its output register) and while either
+domain is in reset.
 
 MAC and RGMII
 -------------

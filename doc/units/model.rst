@@ -145,7 +145,8 @@ and the RTL must do the same.
 * A saturation event is one complex sample clamped in either part by one
   operation. The operations that can clamp are the butterfly, the ``-j`` or
   ``+j`` rotation, the twiddle product, the CORDIC output and the bank write.
-  The down-conversion and the bank read never clamp. The units count as
+  The bank read never clamps. The down-conversion can clamp Q, and that
+  clamp is not counted. The units count as
   follows: the range unit counts its two transforms, the RVP rotation and the
   bank write; pass 1 its transform and bank write; pass 2 both rotations, its
   transform and bank write; pass 3 its rotation and transform.
