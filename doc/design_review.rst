@@ -50,8 +50,12 @@ Architecture review
      - Frame pattern checked on every word. A mismatch, the time-out and a
        trigger error all void, retrain and re-arm. The toggle comes from a
        never-reset divider, and the clock restart is sequenced from the
-       processing domain.
-     - ``tests/unit/capture`` (clock stop, word slip, trigger faults)
+       processing domain. A stop under the time-out leaves the grid count
+       behind the triggers, so a trigger up to 160 clocks off its counted
+       sweep start moves the count onto it (capture unit, Block grid).
+     - ``tests/unit/capture`` (clock stop with the triggers paused, word
+       slip, trigger faults, and a clock stop with the triggers on their own
+       timebase)
    * - R5
      - After a capture fault, a partial line left in the range FFT joins the
        first samples of the next block, and every later sweep straddles two

@@ -228,6 +228,18 @@ Half a sweep before each counted boundary the capture domain pulses
 ``boundary`` in the processing domain. This is the arm point of the
 sequencer, which arms the next block then or voids it.
 
+A stop of the ADC clock shorter than the watchdog's 2 µs leaves the count
+behind the triggers by the stopped clocks, with no capture reset. A trigger
+that lies more than the tolerance but at most 160 clocks from the start of
+a counted sweep therefore moves the count onto it, so that the next
+boundary is again where the triggers put it. The tolerance is that of the
+block in capture, or of the armed block when none is in capture. The same
+trigger voids the block in capture with cause 4, and the next block starts
+at its own boundary. The last sweep before a boundary is left out, because
+the armed block is judged by that boundary's trigger. A stop in the last
+sweep voids the armed block at the boundary, and the count moves on the
+trigger of the next sweep.
+
 A processing reset does not reset the capture domain. It ends the running
 block without a fault (the FIFO refuses its samples while the reset lasts,
 and the block is void anyway) and drops a pending arm, while the watchdog

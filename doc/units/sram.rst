@@ -166,7 +166,8 @@ The training uses a four-word burst at addresses 0 to 3, written once and
 read back at every position. Every lane's nine bits differ between any two
 words of the burst, and every DQ bit rises and falls between some pair of
 consecutive words, so a lane that reads a wrong word or a word one or two
-cycles late fails. The burst is written with every parity bit inverted, like
+cycles late fails. A position passes only on the four words in order on four
+cycles, which a released bus that keeps its last level cannot show. The burst is written with every parity bit inverted, like
 the read delay pattern, which is its first word.
 
 ======= ======================= ==============================================
@@ -341,9 +342,13 @@ read delay before it reports ready:
 
 1. It writes the pattern, the burst's first word with every parity bit
    inverted, to address 0, so that no word written by a pass can match it.
-2. It waits 16 cycles, because the capture path also sees the pattern while
-   the FPGA drives it for the write.
-3. It reads address 0 and counts the cycles until the pattern reaches the
+2. It writes the burst's second word to address 1 on the next cycle. A
+   released bus can keep the last level driven on it, and this write leaves
+   a word other than the pattern there, so only the read can show the
+   pattern.
+3. It waits 16 cycles, because the capture path also sees both words while
+   the FPGA drives them for the writes.
+4. It reads address 0 and counts the cycles until the pattern reaches the
    capture register. The count sets the read delay (``read_delay``). A
    pattern that arrives too early or too late for a read delay of 0 to
    ``DELAY_MAX`` - 1, or not at all, starts the write again.
@@ -549,8 +554,8 @@ so only a read of the voided block could see them.
 
 A reset of the SRAM domain alone clears every queue of both banks, because
 either side's reset clears an ``async_fifo``, and the write slices drop what
-they hold while the domain is down. ``sram_ready`` falls at once
-(asynchronous assertion), the running pass stops without ``pass_done``, and
+they hold while the domain is down. ``sram_ready`` falls three processing
+clocks later, the running pass stops without ``pass_done``, and
 the capture port, the write port and the read port accept nothing until
 ``sram_ready`` is high again. The forwarded clocks run through the reset,
 so the chips finish the accesses they latched before it. The two accesses
@@ -585,8 +590,8 @@ read and write command queues         ``async_fifo``, processing to SRAM
 read data queues                      ``async_fifo``, SRAM to processing
 marked write done, two per bank       ``sync_pulse``
 access count, per bank                16-bit Gray count, ``sync_bit``
-SRAM reset and bank ready             ``reset_sync``, set from the banks'
-                                      ready flops
+bank ready, per bank                  ``sync_bit``, one flop, then one
+                                      ``sram_down`` flop for every use
 processing reset into each bank       ``reset_sync``
 read data, returned to SRAM clock     capture FIFO, written and read every
                                       cycle two to four entries apart
