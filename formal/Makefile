@@ -98,30 +98,35 @@ PLANT_credits    = s/ \& credits > 0 \& / \& /
 PLANT_drain      = s/(mine = 0 \& other > 0) | //
 PLANT_barrier    = s/    return write_done;/    return writes_sent = WORDS;/
 PLANT_abort      = s/  if up \& draining \& credits = RETURN_DEPTH \& (!mark_sent | write_done) then/  if up \& draining then/
-PLANT_latency    = s/          trained := count - BASE;/          trained := 0;/
+PLANT_latency    = s/        trained := count - BASE;/        trained := 0;/
 PLANT_gap        = s/^  GAP       : 5;/  GAP       : 1;/
+PLANT_clear      = s/    train := T_CLEAR;/    train := T_GAP;/
 PLANT_flush      = s/^  FLUSH     : true;/  FLUSH     : false;/
+PLANT_CAUGHT     = failed|violated|deadlock|overflow|out of range
+# the training plants must fail the training check itself
+PLANT_TRAINING   = training read not in the window
 
 bank_pipeline_planted:
 	@command -v $(RUMUR) >/dev/null || { echo "rumur not found"; exit 1; }
 	@mkdir -p $(PIPELINE_BUILD)
-	@for p in turnaround credits drain barrier abort latency gap flush; do \
+	@for p in turnaround credits drain barrier abort latency gap clear flush; do \
 	  case $$p in \
 	    turnaround) expr='$(PLANT_turnaround)';; credits) expr='$(PLANT_credits)';; \
 	    drain) expr='$(PLANT_drain)';; barrier) expr='$(PLANT_barrier)';; abort) expr='$(PLANT_abort)';; \
 	    latency) expr='$(PLANT_latency)';; gap) expr='$(PLANT_gap)';; \
-	    flush) expr='$(PLANT_flush)';; \
+	    clear) expr='$(PLANT_clear)';; flush) expr='$(PLANT_flush)';; \
 	  esac; \
+	  case $$p in gap|clear) caught='$(PLANT_TRAINING)';; *) caught='$(PLANT_CAUGHT)';; esac; \
 	  sed "$$expr" bank_pipeline.m > $(PIPELINE_BUILD)/planted_$$p.m; \
 	  if cmp -s bank_pipeline.m $(PIPELINE_BUILD)/planted_$$p.m; then echo "planted $$p: pattern missing"; exit 1; fi; \
 	  $(RUMUR) --threads $(PIPELINE_THREADS) --output $(PIPELINE_BUILD)/planted_$$p.c $(PIPELINE_BUILD)/planted_$$p.m || exit 1; \
 	  $(CC) -O2 -mcx16 -o $(PIPELINE_BUILD)/planted_$$p $(PIPELINE_BUILD)/planted_$$p.c -lpthread || exit 1; \
 	  timeout 1200 $(PIPELINE_BUILD)/planted_$$p > $(PIPELINE_BUILD)/planted_$$p.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] || [ $$status -eq 124 ] || \
-	     ! grep -q -E 'failed|violated|deadlock|overflow|out of range' $(PIPELINE_BUILD)/planted_$$p.log; then \
-	    echo "planted $$p: not caught (exit $$status)"; exit 1; \
+	     ! grep -q -E "$$caught" $(PIPELINE_BUILD)/planted_$$p.log; then \
+	    echo "planted $$p: not caught by '$$caught' (exit $$status, $$(grep -m1 -E '$(PLANT_CAUGHT)|No error' $(PIPELINE_BUILD)/planted_$$p.log | sed 's/^[[:space:]]*//'))"; exit 1; \
 	  else \
-	    echo "planted $$p: caught, $$(grep -m1 -E 'failed|violated|deadlock|overflow|out of range' $(PIPELINE_BUILD)/planted_$$p.log | sed 's/^[[:space:]]*//')"; \
+	    echo "planted $$p: caught, $$(grep -m1 -E "$$caught" $(PIPELINE_BUILD)/planted_$$p.log | sed 's/^[[:space:]]*//')"; \
 	  fi; \
 	done
 

@@ -5,7 +5,8 @@
 -- one. Queues hold two entries and the batching threshold is two accesses.
 -- Read data returns through a capture path whose length changes by one
 -- cycle between starts, and the controller trains its capture point after
--- every start. Either domain can be reset at any cycle.
+-- every start. A released data bus keeps the last level driven on it. Either
+-- domain can be reset at any cycle.
 
 const
   LINES     : 2;
@@ -19,19 +20,20 @@ const
   FLUSH     : true; -- drop reads in flight at a processing reset
   TRAIN_ADDR: 0;   -- word overwritten by the training pattern
   PATTERN   : 4;   -- training value, never written by a pass
+  SECOND    : 5;   -- second training value at TRAIN_ADDR + 1, never written by a pass
   QUIET     : 3;   -- idle cycles after a start, pipeline depth and turnaround
-  GAP       : 5;   -- idle cycles between the training write and read
+  GAP       : 5;   -- idle cycles between the second training write and the read
   BASE      : 4;   -- training count of the shorter capture path
   WAIT_MAX  : 6;   -- training read given up after this many cycles
 
 type
   addr_t    : 0..WORDS-1;
-  version_t : 0..4;          -- capture 0, pass 1 writes 1, pass 2 writes 2
+  version_t : 0..5;          -- capture 0, pass 1 writes 1, pass 2 writes 2
   pass_t    : 0..3;          -- 0 is capture
   count_t   : 0..WORDS;
   kind_t    : enum { IDLE, RD, WR };
   owner_t   : enum { NOBODY, FPGA, CHIP };
-  train_t   : enum { T_QUIET, T_WRITE, T_GAP, T_READ, T_WAIT, T_READY };
+  train_t   : enum { T_QUIET, T_WRITE, T_CLEAR, T_GAP, T_READ, T_WAIT, T_READY };
 
   command_t : record
     kind  : kind_t;
@@ -95,6 +97,7 @@ var
   -- capture path, one cycle longer after a late start
   ret      : array [0..1] of bus_t;
   skew     : 0..1;
+  held     : version_t;      -- level kept on the released bus
 
   -- controller's read flags beside the pin pipeline and capture path
   flag_io, flag_latched, flag_slot : boolean;
@@ -249,28 +252,32 @@ begin
     return_n := return_n + 1;
   endif;
 
-  -- measure the training read
+  -- measure the training read on the data alone
   if train = T_WAIT then
     count := count + 1;
-    if ret[skew].kind != IDLE then
-      if ret[skew].value = PATTERN then
-        if count >= BASE & count <= BASE + 1 then
-          trained := count - BASE;
-          train := T_READY;
-        else
-          train := T_WRITE;
-        endif;
+    if ret[skew].value = PATTERN then
+      if count >= BASE & count <= BASE + 1 then
+        trained := count - BASE;
+        train := T_READY;
+      else
+        train := T_WRITE;
       endif;
     endif;
     if train = T_WAIT & count = WAIT_MAX then train := T_WRITE; endif;
+
+    -- Report a restart of the write instead of looping. The modelled chips
+    -- and bus never need one, so a start with no further reset must reach
+    -- ready within a fixed number of cycles.
+    assert train != T_WRITE "training read not in the window after a start";
   endif;
 
   -- complete the data slot, every cycle enters the capture path
   clear_bus(image);
   if slot.kind = WR then
-    if slot.value != PATTERN then
+    if slot.value != PATTERN & slot.value != SECOND then
       if slot.value = 0 then expect := 2; else expect := slot.value - 1; endif;
-      assert relaxed | mem[slot.addr] = expect | (slot.value = 0 & mem[slot.addr] = PATTERN)
+      assert relaxed | mem[slot.addr] = expect
+             | (slot.value = 0 & (mem[slot.addr] = PATTERN | mem[slot.addr] = SECOND))
         "write not once per pass";
     endif;
     mem[slot.addr] := slot.value;
@@ -282,7 +289,12 @@ begin
     image.kind := RD;
     image.addr := slot.addr;
     image.value := mem[slot.addr];
+  elsif !isundefined(held) then
+    image.value := held;
   endif;
+
+  -- keep the last driven level
+  if slot.kind != IDLE then held := image.value; endif;
   ret[1] := ret[0];
   ret[0] := image;
   flags[1] := flags[0];
@@ -305,8 +317,13 @@ begin
     issue.kind := WR;
     issue.addr := TRAIN_ADDR;
     issue.value := PATTERN;
-    train := T_GAP;
+    train := T_CLEAR;
     count := 0;
+  elsif train = T_CLEAR then
+    issue.kind := WR;
+    issue.addr := TRAIN_ADDR + 1;
+    issue.value := SECOND;
+    train := T_GAP;
   elsif train = T_GAP then
     count := count + 1;
     if count = GAP then train := T_READ; count := 0; endif;
@@ -501,6 +518,7 @@ begin
   clear_command(slot);
   last_owner := NOBODY;
   for i := 0 to 1 do clear_bus(ret[i]); flags[i] := false; endfor;
+  undefine held;
   flag_io := false;
   flag_latched := false;
   flag_slot := false;

@@ -803,15 +803,17 @@ holds a block of 2 lines of 2 samples, the smallest at which a pass reads one
 line while the previous line's writes are queued, and a second size of 2
 lines of 4 samples with three-entry queues. It contains the read and write
 command queues, the batching state with ``RUN_LEN`` of 2, the I/O register,
-the chip's latch and data slot, a capture path that sees every bus cycle and
-is one cycle longer after a late start, the controller's read flags beside
-it, the read delay training, the processing-reset flush, the read data queue
-with its credits, a one-line engine that writes a line only after it has
-read all of it, the pass barrier and an abort at any cycle. Every rule
-firing is one SRAM clock with free stalls on the scheduler, the engine input
-and the engine output, and with an SRAM domain reset (its capture path
-choosing its length again) or a processing reset at any cycle. Both resets
-restart the block with a capture over whatever the stopped pass left.
+the chip's latch and data slot, a data bus that keeps the last level driven
+on it while released, a capture path that sees every bus cycle and is one
+cycle longer after a late start, the controller's read flags beside it, the
+read delay training with both its writes, the processing-reset flush, the
+read data queue with its credits, a one-line engine that writes a line only
+after it has read all of it, the pass barrier and an abort at any cycle.
+Every rule firing is one SRAM clock with free stalls on the scheduler, the
+engine input and the engine output, and with an SRAM domain reset (its
+capture path choosing its length again) or a processing reset at any cycle.
+Both resets restart the block with a capture over whatever the stopped pass
+left.
 
 It checks that:
 
@@ -823,30 +825,32 @@ It checks that:
 * read data reaches the engine in read order, and a pass ends with every
   queue empty and every credit back (order),
 * the read data queue never overflows,
+* the read delay training finds the pattern in its window at the first read
+  after every start, so the bank is ready a fixed time after it (training),
 * a pass can always end from every reachable state (liveness, which also
   catches deadlock and a training that never ends).
 
 It leaves out the clock crossings other than the capture path's length (a
 push becomes visible one cycle later and the stalls cover any rate), the
-capture stream into the other bank, parity, and more than one bank. An SRAM
-reset lasts one cycle in the model, the shortest case, and the training
-counts are scaled to the model's two-cycle capture path. The model compares
-the pattern as it leaves the capture path, so the register steps of the
-RTL's compare and the matching offset of its training counts are not in it.
+capture stream into the other bank, parity, the eye training and more than
+one bank. An SRAM reset lasts one cycle in the model, the shortest case, and
+the training counts are scaled to the model's two-cycle capture path. The
+model compares the pattern as it leaves the capture path, so the register
+steps of the RTL's compare and the matching offset of its training counts are
+not in it.
 
 ====================== ===================== ========================== =========
 Size                   States                Rules fired                Time
 ====================== ===================== ========================== =========
-2 lines of 2 samples   27,181                2,609,376                  30 s
-2 lines of 4 samples   199,476               19,149,696                 202 s
+2 lines of 2 samples   34,578                3,319,488                  18 s
+2 lines of 4 samples   250,419               24,040,224                 159 s
 ====================== ===================== ========================== =========
 
-The times are from ``tests/unit/sram/run`` on a shared, loaded machine with
-two checker threads. The larger size is within the five-minute limit, but
-with a third of it to spare, so a model that grows further must be cut down
-first.
+The times are from ``make -C formal bank_pipeline`` on a shared, loaded
+machine with two checker threads. The larger size takes more than half of the
+five-minute limit, so a model that grows further must be cut down first.
 
-``make -C formal bank_pipeline_planted`` plants eight faults and requires a
+``make -C formal bank_pipeline_planted`` plants nine faults and requires a
 counterexample for each.
 
 ============================ ================================ =============================
@@ -867,8 +871,11 @@ fixed read delay             after a late start the engine    train after every 
                              takes a cycle that is not a      ``plant_latency``
                              read
 short training gap           training sees the write's own    wait 16 cycles after the
-                             pattern and never ends           training write, every start
+                             pattern and never ends           training writes, every start
                                                               in the testbench trains
+no second training write     training sees the pattern held   write the burst's second
+                             on the released bus and never    word before the read, bus
+                             ends                             keeper runs in the testbench
 no processing-reset flush    a read or marked write of the    flush until none is in
                              stopped pass reaches the next    flight, ``plant_flush``
 ============================ ================================ =============================
