@@ -653,6 +653,9 @@ Scenario             Stimulus                                             Faults
 ``anchor``           rise in bit 0 of its word, a slip, rise in bit 5, a  2 for tags 0 and 1
                      slip, rise in bit 0 again
 ``short_slip``       clock stopped 1 µs with a slip                       2
+``short_stop``       bit clock stopped 1.5 µs in sweep 20 of block 0,     4 for block 0
+(grid)               the triggers on their own timebase, blocks 1 and 2
+                     armed at their arm points and captured
 ``missing`` (grid)   trigger of sweep 5 left out                          3
 ``early``, ``late``  trigger of sweep 7 moved 3 samples                   4
 (grid)
