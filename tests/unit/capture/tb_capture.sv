@@ -374,6 +374,35 @@ module tb_capture;
         @(posedge clk_proc iff starts == 4);
         wait_another(next_tag == 0 ? 3 : next_tag - 1);
       end
+      "short_stop": begin
+        // arm block 0 at the first arm point
+        trigger_tolerance = 2'd3;
+        @(posedge clk_proc iff boundary);
+        arm_now(0);
+        wait_started();
+
+        // Stop the bit clock for 1.5 us (75 words) in sweep 20 of block 0,
+        // under the watchdog. The triggers and the sample count run on, so
+        // the capture clock count falls about 112 clocks behind the triggers
+        // without a capture reset.
+        if (!no_fault) begin
+          adc.lose_words = 75;
+          adc.lose_word  = adc.last_rise + longint'(20 * SWEEP_WORDS + 120);
+        end
+
+        // arm blocks 1 and 2 at their arm points
+        for (int tag = 1; tag <= 2; tag++) begin
+          @(posedge clk_proc iff boundary);
+          arm_now(tag);
+        end
+
+        // end with block 2, or soon after it was due
+        begin
+          real limit;
+          limit = $realtime + (real'(N_A) + 2.0) * SWEEP_NS;
+          while (done_blocks[2] == 0 && $realtime < limit) @(posedge clk_proc);
+        end
+      end
       "full": begin
         arm_when_ready(0);
         wait_started();
