@@ -181,8 +181,8 @@ in answer to ``boundary`` (see Block grid). The arm latches
 ``window_offset`` and ``trigger_tolerance`` and is carried into the capture
 domain by a four-phase handshake. It is held until the capture domain is out
 of reset, so an arm given in the first cycle after any reset is kept. The
-block then starts on the trigger at the next counted block boundary, within
-``trigger_tolerance`` clocks of it. The arm must be in the capture domain
+block then starts on the trigger at the next counted block boundary, at most
+``trigger_tolerance`` clocks from it. The arm must be in the capture domain
 before that boundary's tolerance window opens, and an arm that comes later,
 or while a block runs, waits for the following boundary. A second arm before
 the start replaces the first. If no trigger comes within the tolerance, the
@@ -195,8 +195,8 @@ clocks (``3 * SWEEP_SAMPLES`` a sweep, 7,500 at full size). Later triggers
 never move the placement. Each is checked against the clock count:
 
 * Expected trigger ``k`` (``k = 1 .. N_A-1``) is due ``k * 3 * SWEEP_SAMPLES``
-  clocks after the first. A trigger seen within ``trigger_tolerance`` clocks
-  of that time passes.
+  clocks after the first. A trigger seen at most ``trigger_tolerance`` clocks
+  from that time passes.
 * A trigger seen anywhere else in the block voids it with cause 4, early or
   late.
 * If no trigger has passed by half a sweep after the due time, the block is
@@ -207,7 +207,7 @@ moved by one sample is seen one or two clocks off. The check of the last
 sweep's trigger ends half a sweep into that sweep, and the block ends when
 that check and the last window sample are both done. Until its last window
 sample, the block still checks every trigger edge: an edge after that check
-which is not within ``trigger_tolerance`` clocks of the next counted boundary
+which is more than ``trigger_tolerance`` clocks from the next counted boundary
 voids the block with cause 4, like a spurious trigger anywhere else in the
 block. The trigger at the next boundary is never a fault of the block and may
 start the next block. After the last window sample no trigger is a fault of
@@ -227,6 +227,18 @@ so the boundaries after a trigger outage of any length are where they were.
 Half a sweep before each counted boundary the capture domain pulses
 ``boundary`` in the processing domain. This is the arm point of the
 sequencer, which arms the next block then or voids it.
+
+A stop of the ADC clock shorter than the watchdog's 2 µs leaves the count
+behind the triggers by the stopped clocks, with no capture reset. A trigger
+that lies more than the tolerance but at most 160 clocks from the start of
+a counted sweep therefore moves the count onto it, so that the next
+boundary is again where the triggers put it. The tolerance is that of the
+block in capture, or of the armed block when none is in capture. The same
+trigger voids the block in capture with cause 4, and the next block starts
+at its own boundary. The last sweep before a boundary is left out, because
+the armed block is judged by that boundary's trigger. A stop in the last
+sweep voids the armed block at the boundary, and the count moves on the
+trigger of the next sweep.
 
 A processing reset does not reset the capture domain. It ends the running
 block without a fault (the FIFO refuses its samples while the reset lasts,
@@ -265,7 +277,9 @@ clocks after the ``boundary`` pulse of its arm point). An arm given while the ca
 
 Until a period has been measured (after power-up, two arm points of a grid
 are needed), the grid anchors on the first trigger that it sees, with or
-without an arm, and an armed block starts on that trigger.
+without an arm, and an armed block starts on that trigger. Until then a clock
+loss or a capture reset loses the grid, and no arm point comes until it
+anchors again.
 
 A payload computer that must move the grid, for instance after the radar's
 trigger timing restarted at a new phase, sets ``capture_reset`` for a moment.
@@ -368,6 +382,10 @@ Cause Name                     When
 5     overflow                 a window sample finds the FIFO full
 6     capture reset            ``capture_reset`` rises while the clock runs
 ===== ======================== ============================================================
+
+The boundary check window runs from ``trigger_tolerance`` clocks before the
+counted boundary to half a sweep after it. An earlier trigger does not void
+the armed block.
 
 Each void leaves as one ``fault`` pulse with ``fault_cause`` and
 ``fault_block``, the tag of the voided block:
@@ -635,6 +653,9 @@ Scenario             Stimulus                                             Faults
 ``anchor``           rise in bit 0 of its word, a slip, rise in bit 5, a  2 for tags 0 and 1
                      slip, rise in bit 0 again
 ``short_slip``       clock stopped 1 µs with a slip                       2
+``short_stop``       bit clock stopped 1.5 µs in sweep 20 of block 0,     4 for block 0
+(grid)               the triggers on their own timebase, blocks 1 and 2
+                     armed at their arm points and captured
 ``missing`` (grid)   trigger of sweep 5 left out                          3
 ``early``, ``late``  trigger of sweep 7 moved 3 samples                   4
 (grid)
