@@ -788,6 +788,19 @@ simulation. References are ``fft_r22``, ``reorder_centered``,
 After an abort, lines of other blocks must match exactly, and lines of the
 aborted block may only appear as an exact prefix of their reference.
 
+``tb_fft_reset`` runs ``fft_sdf`` as the reduced range forward transform and
+the reduced azimuth transform through a power-up reset, two zero frames,
+model frames and four processing resets at random samples of full-scale
+frames, each followed by model frames. The saturation count, summed from the
+reset as a unit sums it, must equal the model's at every mark. It runs in
+Verilator from a zero start, with and without 20% stalls, and in Icarus on
+the Yosys netlist with every flip-flop at a random power-up value, where the
+count must never be unknown. A netlist that starts with every flip-flop
+unknown stays unknown, because the delay pointers take their initial values
+only and the first reset clock sees an unknown step enable. The device
+starts every flip-flop at its initial value, so the test randomizes them
+instead.
+
 ``PLANT`` plants a fault in the checks themselves: 1 flips a reference bit
 (also of the ``W_8`` element) and shortens the expected multiplier latency, 2
 adds one to the expected
