@@ -10,6 +10,7 @@ module sram_sched
   input  logic               clk,
   input  logic               rst,
   input  logic               sram_down,     // SRAM domain down or training, synchronized
+  input  logic               sram_closed,   // the same, asserted at once, for the ports
 
   // capture bank writes
   input  logic               cap_valid,
@@ -193,7 +194,7 @@ module sram_sched
     .out_valid (head_valid), .out_ready (head_ready), .out_data (head), .next_valid (head_next)
   );
 
-  assign rd_valid  = (state == RUN) && head_valid && !sram_down;
+  assign rd_valid  = (state == RUN) && head_valid && !sram_closed;
   assign rd_h      = head[31:0];
   assign rd_v      = head[63:32];
   assign give_fire = rd_valid && rd_ready;
@@ -290,7 +291,7 @@ module sram_sched
 
   // Drop samples of a block that is not accepted, but never while the
   // SRAM domain is in reset.
-  assign cap_ready = !sram_down && (cap_take ? (wcmd_ready[cap_target] && !cap_conflict) : 1'b1);
+  assign cap_ready = !sram_closed && (cap_take ? (wcmd_ready[cap_target] && !cap_conflict) : 1'b1);
   assign cap_fire  = cap_valid && cap_ready;
 
   always_ff @(posedge clk or posedge rst)
@@ -311,7 +312,7 @@ module sram_sched
     end
   end
 
-  assign wr_ready        = pass_write_open ? wcmd_ready[bank] : !sram_down;
+  assign wr_ready        = pass_write_open ? wcmd_ready[bank] : !sram_closed;
   assign pass_write_fire = pass_write_open && wr_valid && wcmd_ready[bank];
 
   always_ff @(posedge clk or posedge rst)

@@ -104,7 +104,7 @@ module sram_subsys
   logic [1:0] result_acknowledge;
 
   // SRAM domain reset seen from the processing domain
-  logic sram_down;
+  logic sram_down, sram_hold, sram_closed;
 
   // The banks release their own resets and train their read delays, so
   // readiness follows both of them. Each bank's ready is synchronized on
@@ -123,6 +123,14 @@ module sram_subsys
 
   assign sram_ready = ~sram_down;
 
+  // Close the ports at once when a bank's ready falls, so that no port takes
+  // a transfer in an SRAM reset. The closing is asynchronous and gates the
+  // handshakes only. A transfer that it meets at an edge belongs to a block
+  // that the reset voids. The ports open again with sram_down.
+  reset_sync u_sram_hold (.clk(clk_proc), .arst(~(&bank_ready) | rst_proc), .rst(sram_hold));
+
+  assign sram_closed = sram_hold | sram_down;
+
   // scheduler
   logic [1:0]            rcmd_valid, rcmd_ready;
   logic [ADDR_W-1:0]     rcmd_addr;
@@ -140,6 +148,7 @@ module sram_subsys
     .clk            (clk_proc),
     .rst            (rst_proc),
     .sram_down      (sram_down),
+    .sram_closed    (sram_closed),
     .cap_valid      (cap_valid),
     .cap_ready      (cap_ready),
     .cap_h          (cap_h),
@@ -247,7 +256,7 @@ module sram_subsys
     logic        wq_in_valid, wq_in_ready, slice_ready;
     logic [86:0] wq_in_data;
 
-    assign wcmd_ready[b] = slice_ready & ~sram_down;
+    assign wcmd_ready[b] = slice_ready & ~sram_closed;
 
     stream_slice #(.WIDTH(87)) u_write_slice (
       .clk (clk_proc), .rst (rst_proc),
