@@ -32,41 +32,65 @@ if [[ ${FLOORPLAN:-1} == 1 ]]; then
   # multipliers of a full row far from their logic.
   #
   # The static placer's strict legalisation of the logic cells can stop
-  # progressing on some seeds (seed 4 of the fourteenth run, twice at the
-  # same step). A plan placement whose log has ended in that step for
-  # PLAN_STALL_S seconds is stopped and the plan is made again from the
-  # next plan seed (SEED + 100, then SEED + 200). The plan only chooses the
-  # multiplier and block RAM sites; the placement below keeps SEED.
+  # progressing on some seeds: its search for a legal site has no exit when
+  # none is found. A plan placement whose log has ended in that step for
+  # PLAN_STALL_S seconds is stopped. Two plan seeds run side by side (SEED
+  # and SEED + 100, then SEED + 200 and SEED + 300) and the first that
+  # finishes gives the plan. The plan only chooses the multiplier and block
+  # RAM sites; the placement below keeps SEED.
   echo "planning the multiplier and block RAM sites"
   plan_done=0
-  for plan_seed in "$SEED" $((SEED + 100)) $((SEED + 200)); do
-    rm -f "$OUT_DIR/hard_plan.json"
-    FLOORPLAN_HARD=plan FLOORPLAN_HARD_PLAN=$OUT_DIR/hard_plan.json \
-      nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-      --json "$SYNTH_DIR/focuser_top.json" --lpf "$LPF" \
-      --placer static --seed "$plan_seed" "${floorplan[@]}" \
-      --pre-place flow/place_capture.py --pre-route flow/floorplan.py \
-      --log "$OUT_DIR/hard_plan.log" > "$OUT_DIR/hard_plan.out" 2>&1 &
-    plan_pid=$!
-    stalled=0
-    while kill -0 "$plan_pid" 2>/dev/null; do
-      sleep 10
-      if tail -n 1 "$OUT_DIR/hard_plan.log" 2>/dev/null | grep -q "Strict legalising" &&
-         (( $(date +%s) - $(stat -c %Y "$OUT_DIR/hard_plan.log") > ${PLAN_STALL_S:-600} )); then
-        kill "$plan_pid" 2>/dev/null
-        stalled=1
-      fi
+  for pair in "$SEED $((SEED + 100))" "$((SEED + 200)) $((SEED + 300))"; do
+    declare -A plan_pid=()
+    for plan_seed in $pair; do
+      dir=$OUT_DIR/plan$plan_seed
+      mkdir -p "$dir"
+      rm -f "$dir/hard_plan.json"
+      FLOORPLAN_HARD=plan FLOORPLAN_HARD_PLAN=$dir/hard_plan.json \
+        nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+        --json "$SYNTH_DIR/focuser_top.json" --lpf "$LPF" \
+        --placer static --seed "$plan_seed" "${floorplan[@]}" \
+        --pre-place flow/place_capture.py --pre-route flow/floorplan.py \
+        --log "$dir/hard_plan.log" > "$dir/hard_plan.out" 2>&1 &
+      plan_pid[$plan_seed]=$!
     done
-    wait "$plan_pid"
-    plan_status=$?
-    if (( stalled )); then
-      echo "plan seed $plan_seed stalled in strict legalisation for ${PLAN_STALL_S:-600} s, stopped"
-      continue
-    fi
-    (( plan_status == 0 )) || exit 1
-    plan_done=1
-    echo "plan made from plan seed $plan_seed"
-    break
+
+    # wait for the first plan, stopping stalled ones
+    while (( ${#plan_pid[@]} > 0 && ! plan_done )); do
+      sleep 10
+      for plan_seed in "${!plan_pid[@]}"; do
+        dir=$OUT_DIR/plan$plan_seed
+        pid=${plan_pid[$plan_seed]}
+        if kill -0 "$pid" 2>/dev/null; then
+          if tail -n 1 "$dir/hard_plan.log" 2>/dev/null | grep -q "Strict legalising" &&
+             (( $(date +%s) - $(stat -c %Y "$dir/hard_plan.log") > ${PLAN_STALL_S:-600} )); then
+            kill "$pid" 2>/dev/null
+            wait "$pid" 2>/dev/null
+            echo "plan seed $plan_seed stalled in strict legalisation for ${PLAN_STALL_S:-600} s, stopped"
+            unset "plan_pid[$plan_seed]"
+          fi
+          continue
+        fi
+        wait "$pid"
+        plan_status=$?
+        unset "plan_pid[$plan_seed]"
+        if (( plan_status == 0 )) && [[ -f $dir/hard_plan.json ]]; then
+          cp "$dir/hard_plan.json" "$dir/hard_plan.log" "$dir/hard_plan.out" "$OUT_DIR/"
+          echo "plan made from plan seed $plan_seed"
+          plan_done=1
+          break
+        fi
+        echo "plan seed $plan_seed failed with status $plan_status"
+      done
+    done
+
+    # stop the other plan of the pair
+    for pid in "${plan_pid[@]}"; do
+      kill "$pid" 2>/dev/null
+      wait "$pid" 2>/dev/null
+    done
+    unset plan_pid
+    (( plan_done )) && break
   done
   (( plan_done )) || { echo "no plan seed finished its placement"; exit 1; }
   grep "^floorplan" "$OUT_DIR/hard_plan.out" | tail -n 3
