@@ -118,10 +118,35 @@ module sram_model #(
 `endif
   endfunction
 
+  // A keeper on the board (+sram_keeper) holds each released DQ line at the
+  // last level that the FPGA or this chip drove. The model drives that level
+  // itself and stops at the edge before each write's data edge, because two
+  // enabled drivers are ORed in Verilator instead of resolved by strength.
+  // The bus therefore floats for part of the cycle before the FPGA's write
+  // data, and is held again from the data edge on.
+  bit              keeper;
+  bit              level_seen, keeping;
+  logic [DQ_W-1:0] kept;
+
+  initial begin
+    keeper     = $test$plusargs("sram_keeper");
+    level_seen = 1'b0;
+    keeping    = 1'b0;
+    kept       = '0;
+    if (keeper && !DRIVE_BUS) $fatal(1, "sram_model: +sram_keeper needs the model to drive the bus (DRIVE_BUS)");
+  end
+
+  // follow this chip's own drive
+  always @(out_value or out_enable)
+    if (keeper && out_enable) begin
+      kept       = out_value;
+      level_seen = 1'b1;
+    end
+
   // The bus is seen at the FPGA pins, so the chip's drive arrives a trace
   // later, as does the returned clock.
   if (DRIVE_BUS) begin : g_drive
-    assign dq = out_enable ? out_value : 'z;
+    assign dq = out_enable ? out_value : (keeping ? kept : 'z);
   end
   assign driving = out_enable;
 
@@ -140,6 +165,10 @@ module sram_model #(
     if (previous.valid && previous.write) begin
       mem[previous.addr] = dq;
       writes = writes + 1;
+      if (keeper) begin
+        kept       = dq;
+        level_seen = 1'b1;
+      end
     end
 
     // drive the read latched one edge ago, after any earlier write
@@ -164,6 +193,9 @@ module sram_model #(
         latched.addr  = a;
       end
     end
+
+    // release a kept level for the write data of the next edge
+    keeping = keeper && level_seen && !(previous.valid && previous.write);
   end
 
 endmodule

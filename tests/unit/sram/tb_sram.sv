@@ -455,7 +455,7 @@ module tb_sram;
       // The eye grid runs report their efficiency only. Their passes of 16
       // lines are short enough that the stalls drawn for one point can take
       // a pass below the full-size target.
-      if (!slow_writes && !$test$plusargs("eye"))
+      if (!slow_writes && !$test$plusargs("eye") && !$test$plusargs("sram_keeper"))
         check(efficiency >= 0.85, $sformatf("%s: bus efficiency at least 85%%", name));
     end
   endtask
@@ -498,13 +498,19 @@ module tb_sram;
     #1 rst_sram = 1'b0;
 
     // A bank that finds no eye never reports ready, so the wait is bounded.
+    // The bus keeper run times the training itself.
     if (!$value$plusargs("ready_limit_us=%d", ready_limit_us)) ready_limit_us = 2000;
     n = 0;
-    while (!$test$plusargs("eye_none") && !sram_ready && n < 100 * ready_limit_us) begin @(posedge clk_proc); n++; end
+    while (!$test$plusargs("eye_none") && !$test$plusargs("sram_keeper") && !sram_ready && n < 100 * ready_limit_us) begin
+      @(posedge clk_proc);
+      n++;
+    end
     ready_after_ns = 10 * n;
 
     if ($test$plusargs("eye_none")) begin
       eye_none_run();
+    end else if ($test$plusargs("sram_keeper")) begin
+      keeper_run();
     end else if (!sram_ready) begin
       check(0, $sformatf("sram_ready within %0d us of the SRAM reset release", ready_limit_us));
       $display("  bank A ready %0d, bank B ready %0d", dut.g_bank[0].u_bank.ready, dut.g_bank[1].u_bank.ready);
@@ -1128,11 +1134,11 @@ module tb_sram;
 
   // Judge the trained lanes, then move a block through both banks and
   // every pass.
-  task automatic eye_judge();
+  task automatic eye_judge(input string after = "sram_ready");
     int n = 0;
 `ifdef LANE_TRAINING
     while (lane_valid_proc != '1 && n < 200) begin @(posedge clk_proc); n++; end
-    $display("  every lane's processing copy valid %0d processing cycles after sram_ready", n);
+    $display("  every lane's processing copy valid %0d processing cycles after %s", n, after);
 `endif
     eye_report();
     check(least_margin >= 0.0, $sformatf("eye: every lane samples inside its window (least %.3f ns)", least_margin));
@@ -1381,6 +1387,67 @@ module tb_sram;
     n = 0;
     while (n < 20000 && train_failed != 2'b11) begin @(posedge clk_proc); n++; end
     check(train_failed == 2'b11 && !sram_ready, "no eye: failed again after the reset");
+  endtask
+
+  // Train from an SRAM reset release with every released DQ line held at
+  // its last driven level, judge the eye training when it ends, then wait
+  // for sram_ready. The 30 us bound is the start-up time of about 4,550
+  // SRAM cycles (28.4 us) with room for one more read delay measurement
+  // and the crossing of sram_ready into the processing domain.
+  localparam realtime KEEPER_READY_NS = 30000.0;
+  localparam realtime KEEPER_WAIT_NS  = 100000.0;
+
+  task automatic keeper_training(input string name, input bit eye_only);
+    realtime start, trained_at;
+    int writes_before [4], reads_before [4];
+    string state;
+    start = $realtime;
+
+    // wait for the eye training of both banks
+    while (train_done != 2'b11 && train_failed == 2'b00 && $realtime - start < KEEPER_WAIT_NS) @(posedge clk_sram);
+    trained_at = $realtime;
+    $display("  %s: eye training ended %.0f ns after the release, done %b, failed %b", name, trained_at - start,
+             train_done, train_failed);
+    for (int c = 0; c < 4; c++) begin
+      writes_before[c] = chip_writes[c];
+      reads_before[c]  = chip_reads[c];
+    end
+    eye_judge("the end of the eye training");
+    if (eye_only) return;
+
+    // wait for sram_ready past the bound, to show a training that goes on
+    while (!sram_ready && $realtime - start < KEEPER_WAIT_NS) @(posedge clk_proc);
+    ready_after_ns = int'($realtime - start);
+    state = sram_ready ? "sram_ready" : "sram_ready still low";
+    $display("  %s: %s %0d ns after the release, chip A0 made %0d writes and %0d reads after the eye training",
+             name, state, ready_after_ns, chip_writes[0] - writes_before[0], chip_reads[0] - reads_before[0]);
+    for (int c = 1; c < 4; c++)
+      $display("    chip %0s%0d: %0d writes, %0d reads", (c < 2) ? "A" : "B", c % 2,
+               chip_writes[c] - writes_before[c], chip_reads[c] - reads_before[c]);
+    check(sram_ready && ready_after_ns <= int'(KEEPER_READY_NS),
+          $sformatf("%s: sram_ready within %.0f ns of the SRAM reset release on a held bus (%0d ns)", name,
+                    KEEPER_READY_NS, sram_ready ? ready_after_ns : -1));
+    check(train_done == 2'b11 && train_failed == 2'b00 && lane_valid_proc == '1 && train_done_proc == 2'b11,
+          $sformatf("%s: eye results still valid at the end of the wait", name));
+  endtask
+
+  // After power-up, and again after an SRAM reset with the bus holding the
+  // last pass's level. With +eye the run covers the eye training alone.
+  task automatic keeper_run();
+    $display("bus keeper: every released DQ line holds its last driven level");
+    check(u_a0.keeper && u_a1.keeper && u_b0.keeper && u_b1.keeper, "keeper: every chip model holds its lines");
+    keeper_training("keeper", $test$plusargs("eye"));
+    if ($test$plusargs("eye") || !sram_ready) return;
+    eye_move("keeper");
+
+    $display("SRAM reset with the held bus");
+    @(posedge clk_sram);
+    #1 rst_sram = 1'b1;
+    repeat (8) @(posedge clk_sram);
+    #1 rst_sram = 1'b0;
+    keeper_training("keeper after SRAM reset", 1'b0);
+    if (!sram_ready) return;
+    eye_move("keeper after SRAM reset");
   endtask
 
   initial if (!$value$plusargs("delayf_tap_ps=%d", tap_ps)) tap_ps = 25;
