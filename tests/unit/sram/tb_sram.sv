@@ -214,6 +214,20 @@ module tb_sram;
     accesses[b] = 0; first_access[b] = -1; last_access[b] = 0;
   endtask
 
+  // Count the accesses to address 0 of each bank, where the read delay
+  // training writes and reads its pattern.
+  int address0_writes [2] = '{0, 0}, address0_reads [2] = '{0, 0};
+
+  task automatic count_address0(input int b, input logic ce_n, input logic we_n, input logic [20:0] a);
+    if (!ce_n && a == '0) begin
+      if (we_n) address0_reads[b]++;
+      else      address0_writes[b]++;
+    end
+  endtask
+
+  always @(posedge sa_clk_board[0]) count_address0(0, sa_ce_n, sa_we_n, sa_a);
+  always @(posedge sb_clk_board[0]) count_address0(1, sb_ce_n, sb_we_n, sb_a);
+
   // no transfer while either domain is held
   int reset_transfers = 0, reset_accesses = 0;
 
@@ -724,6 +738,7 @@ module tb_sram;
     int bad, n, early, reset_cycle, a, b;
     logic [71:0] word;
     int writes_before [4], reads_before [4], writes_done [4], reads_done [4];
+    int pattern_writes_before [2], pattern_reads_before [2], pattern_writes [2], pattern_reads [2];
     string note;
 
     // capture a block to read back after the retraining
@@ -767,6 +782,8 @@ module tb_sram;
           writes_before[c] = chip_writes[c];
           reads_before[c]  = chip_reads[c];
         end
+        pattern_writes_before = address0_writes;
+        pattern_reads_before  = address0_reads;
         n = 0;
         while (chip_writes[1] == writes_before[1] && n < 2000) begin @(posedge clk_sram); n++; end
         check(n < 2000, "retrain: training write of bank A after the reset");
@@ -792,6 +809,10 @@ module tb_sram;
       writes_done[c] = chip_writes[c] - writes_before[c];
       reads_done[c]  = chip_reads[c] - reads_before[c];
     end
+    for (int b = 0; b < 2; b++) begin
+      pattern_writes[b] = address0_writes[b] - pattern_writes_before[b];
+      pattern_reads[b]  = address0_reads[b] - pattern_reads_before[b];
+    end
 
     // check the retraining and the held sample
     check(sram_ready, "retrain: sram_ready after the retraining");
@@ -800,9 +821,14 @@ module tb_sram;
     $display("  bank A ready after %0d SRAM cycles with %0d writes and %0d reads, bank B after %0d with %0d and %0d",
              bank_ready_at[0] - reset_cycle, writes_done[0], reads_done[0],
              bank_ready_at[1] - reset_cycle, writes_done[2], reads_done[2]);
-    check(writes_done[0] == 2 && reads_done[0] == 2 && writes_done[1] == 2 && reads_done[1] == 2,
+    $display("  at address 0, bank A %0d writes and %0d reads, bank B %0d and %0d",
+             pattern_writes[0], pattern_reads[0], pattern_writes[1], pattern_reads[1]);
+
+    // Count the pattern at address 0 only, because the training may write
+    // other words beside it.
+    check(pattern_writes[0] == 2 && pattern_reads[0] == 2 && reads_done[0] == 2 && reads_done[1] == 2,
           "retrain: bank A wrote and read its pattern twice before sram_ready");
-    check(writes_done[2] == 1 && reads_done[2] == 1 && writes_done[3] == 1 && reads_done[3] == 1,
+    check(pattern_writes[1] == 1 && pattern_reads[1] == 1 && reads_done[2] == 1 && reads_done[3] == 1,
           "retrain: bank B wrote and read its pattern once before sram_ready");
     read_delays(a, b);
     $display("  trained read delays after the retraining: A %0d, B %0d", a, b);
