@@ -214,6 +214,20 @@ module tb_sram;
     accesses[b] = 0; first_access[b] = -1; last_access[b] = 0;
   endtask
 
+  // Count the accesses to address 0 of each bank, where the read delay
+  // training writes and reads its pattern.
+  int address0_writes [2] = '{0, 0}, address0_reads [2] = '{0, 0};
+
+  task automatic count_address0(input int b, input logic ce_n, input logic we_n, input logic [20:0] a);
+    if (!ce_n && a == '0) begin
+      if (we_n) address0_reads[b]++;
+      else      address0_writes[b]++;
+    end
+  endtask
+
+  always @(posedge sa_clk_board[0]) count_address0(0, sa_ce_n, sa_we_n, sa_a);
+  always @(posedge sb_clk_board[0]) count_address0(1, sb_ce_n, sb_we_n, sb_a);
+
   // no transfer while either domain is held
   int reset_transfers = 0, reset_accesses = 0;
 
@@ -455,7 +469,7 @@ module tb_sram;
       // The eye grid runs report their efficiency only. Their passes of 16
       // lines are short enough that the stalls drawn for one point can take
       // a pass below the full-size target.
-      if (!slow_writes && !$test$plusargs("eye"))
+      if (!slow_writes && !$test$plusargs("eye") && !$test$plusargs("sram_keeper"))
         check(efficiency >= 0.85, $sformatf("%s: bus efficiency at least 85%%", name));
     end
   endtask
@@ -498,13 +512,19 @@ module tb_sram;
     #1 rst_sram = 1'b0;
 
     // A bank that finds no eye never reports ready, so the wait is bounded.
+    // The bus keeper run times the training itself.
     if (!$value$plusargs("ready_limit_us=%d", ready_limit_us)) ready_limit_us = 2000;
     n = 0;
-    while (!$test$plusargs("eye_none") && !sram_ready && n < 100 * ready_limit_us) begin @(posedge clk_proc); n++; end
+    while (!$test$plusargs("eye_none") && !$test$plusargs("sram_keeper") && !sram_ready && n < 100 * ready_limit_us) begin
+      @(posedge clk_proc);
+      n++;
+    end
     ready_after_ns = 10 * n;
 
     if ($test$plusargs("eye_none")) begin
       eye_none_run();
+    end else if ($test$plusargs("sram_keeper")) begin
+      keeper_run();
     end else if (!sram_ready) begin
       check(0, $sformatf("sram_ready within %0d us of the SRAM reset release", ready_limit_us));
       $display("  bank A ready %0d, bank B ready %0d", dut.g_bank[0].u_bank.ready, dut.g_bank[1].u_bank.ready);
@@ -718,6 +738,7 @@ module tb_sram;
     int bad, n, early, reset_cycle, a, b;
     logic [71:0] word;
     int writes_before [4], reads_before [4], writes_done [4], reads_done [4];
+    int pattern_writes_before [2], pattern_reads_before [2], pattern_writes [2], pattern_reads [2];
     string note;
 
     // capture a block to read back after the retraining
@@ -761,6 +782,8 @@ module tb_sram;
           writes_before[c] = chip_writes[c];
           reads_before[c]  = chip_reads[c];
         end
+        pattern_writes_before = address0_writes;
+        pattern_reads_before  = address0_reads;
         n = 0;
         while (chip_writes[1] == writes_before[1] && n < 2000) begin @(posedge clk_sram); n++; end
         check(n < 2000, "retrain: training write of bank A after the reset");
@@ -786,6 +809,10 @@ module tb_sram;
       writes_done[c] = chip_writes[c] - writes_before[c];
       reads_done[c]  = chip_reads[c] - reads_before[c];
     end
+    for (int b = 0; b < 2; b++) begin
+      pattern_writes[b] = address0_writes[b] - pattern_writes_before[b];
+      pattern_reads[b]  = address0_reads[b] - pattern_reads_before[b];
+    end
 
     // check the retraining and the held sample
     check(sram_ready, "retrain: sram_ready after the retraining");
@@ -794,9 +821,14 @@ module tb_sram;
     $display("  bank A ready after %0d SRAM cycles with %0d writes and %0d reads, bank B after %0d with %0d and %0d",
              bank_ready_at[0] - reset_cycle, writes_done[0], reads_done[0],
              bank_ready_at[1] - reset_cycle, writes_done[2], reads_done[2]);
-    check(writes_done[0] == 2 && reads_done[0] == 2 && writes_done[1] == 2 && reads_done[1] == 2,
+    $display("  at address 0, bank A %0d writes and %0d reads, bank B %0d and %0d",
+             pattern_writes[0], pattern_reads[0], pattern_writes[1], pattern_reads[1]);
+
+    // Count the pattern at address 0 only, because the training may write
+    // other words beside it.
+    check(pattern_writes[0] == 2 && pattern_reads[0] == 2 && reads_done[0] == 2 && reads_done[1] == 2,
           "retrain: bank A wrote and read its pattern twice before sram_ready");
-    check(writes_done[2] == 1 && reads_done[2] == 1 && writes_done[3] == 1 && reads_done[3] == 1,
+    check(pattern_writes[1] == 1 && pattern_reads[1] == 1 && reads_done[2] == 1 && reads_done[3] == 1,
           "retrain: bank B wrote and read its pattern once before sram_ready");
     read_delays(a, b);
     $display("  trained read delays after the retraining: A %0d, B %0d", a, b);
@@ -1128,11 +1160,11 @@ module tb_sram;
 
   // Judge the trained lanes, then move a block through both banks and
   // every pass.
-  task automatic eye_judge();
+  task automatic eye_judge(input string after = "sram_ready");
     int n = 0;
 `ifdef LANE_TRAINING
     while (lane_valid_proc != '1 && n < 200) begin @(posedge clk_proc); n++; end
-    $display("  every lane's processing copy valid %0d processing cycles after sram_ready", n);
+    $display("  every lane's processing copy valid %0d processing cycles after %s", n, after);
 `endif
     eye_report();
     check(least_margin >= 0.0, $sformatf("eye: every lane samples inside its window (least %.3f ns)", least_margin));
@@ -1381,6 +1413,67 @@ module tb_sram;
     n = 0;
     while (n < 20000 && train_failed != 2'b11) begin @(posedge clk_proc); n++; end
     check(train_failed == 2'b11 && !sram_ready, "no eye: failed again after the reset");
+  endtask
+
+  // Train from an SRAM reset release with every released DQ line held at
+  // its last driven level, judge the eye training when it ends, then wait
+  // for sram_ready. The 30 us bound is the start-up time of about 4,550
+  // SRAM cycles (28.4 us) with room for one more read delay measurement
+  // and the crossing of sram_ready into the processing domain.
+  localparam realtime KEEPER_READY_NS = 30000.0;
+  localparam realtime KEEPER_WAIT_NS  = 100000.0;
+
+  task automatic keeper_training(input string name, input bit eye_only);
+    realtime start, trained_at;
+    int writes_before [4], reads_before [4];
+    string state;
+    start = $realtime;
+
+    // wait for the eye training of both banks
+    while (train_done != 2'b11 && train_failed == 2'b00 && $realtime - start < KEEPER_WAIT_NS) @(posedge clk_sram);
+    trained_at = $realtime;
+    $display("  %s: eye training ended %.0f ns after the release, done %b, failed %b", name, trained_at - start,
+             train_done, train_failed);
+    for (int c = 0; c < 4; c++) begin
+      writes_before[c] = chip_writes[c];
+      reads_before[c]  = chip_reads[c];
+    end
+    eye_judge("the end of the eye training");
+    if (eye_only) return;
+
+    // wait for sram_ready past the bound, to show a training that goes on
+    while (!sram_ready && $realtime - start < KEEPER_WAIT_NS) @(posedge clk_proc);
+    ready_after_ns = int'($realtime - start);
+    state = sram_ready ? "sram_ready" : "sram_ready still low";
+    $display("  %s: %s %0d ns after the release, chip A0 made %0d writes and %0d reads after the eye training",
+             name, state, ready_after_ns, chip_writes[0] - writes_before[0], chip_reads[0] - reads_before[0]);
+    for (int c = 1; c < 4; c++)
+      $display("    chip %0s%0d: %0d writes, %0d reads", (c < 2) ? "A" : "B", c % 2,
+               chip_writes[c] - writes_before[c], chip_reads[c] - reads_before[c]);
+    check(sram_ready && ready_after_ns <= int'(KEEPER_READY_NS),
+          $sformatf("%s: sram_ready within %.0f ns of the SRAM reset release on a held bus (%0d ns)", name,
+                    KEEPER_READY_NS, sram_ready ? ready_after_ns : -1));
+    check(train_done == 2'b11 && train_failed == 2'b00 && lane_valid_proc == '1 && train_done_proc == 2'b11,
+          $sformatf("%s: eye results still valid at the end of the wait", name));
+  endtask
+
+  // After power-up, and again after an SRAM reset with the bus holding the
+  // last pass's level. With +eye the run covers the eye training alone.
+  task automatic keeper_run();
+    $display("bus keeper: every released DQ line holds its last driven level");
+    check(u_a0.keeper && u_a1.keeper && u_b0.keeper && u_b1.keeper, "keeper: every chip model holds its lines");
+    keeper_training("keeper", $test$plusargs("eye"));
+    if ($test$plusargs("eye") || !sram_ready) return;
+    eye_move("keeper");
+
+    $display("SRAM reset with the held bus");
+    @(posedge clk_sram);
+    #1 rst_sram = 1'b1;
+    repeat (8) @(posedge clk_sram);
+    #1 rst_sram = 1'b0;
+    keeper_training("keeper after SRAM reset", 1'b0);
+    if (!sram_ready) return;
+    eye_move("keeper after SRAM reset");
   endtask
 
   initial if (!$value$plusargs("delayf_tap_ps=%d", tap_ps)) tap_ps = 25;
