@@ -697,6 +697,10 @@ module tb_sram;
     engine_stop = 0;
     check(data_errors == 0, "short reset: read data before the reset");
 
+    // wait for sram_ready to follow the reset through its synchronizer
+    for (int n = 0; sram_ready && n < 4; n++) @(posedge clk_proc);
+    check(!sram_ready, "short reset: sram_ready low within three processing clocks");
+
     cap_bank[3]   = 1'b0;
     cap_accept[3] = 1'b1;
     #1;
