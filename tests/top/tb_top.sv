@@ -333,6 +333,7 @@ module tb_top
   int    fault_kind = 0;          // 0 bit clock stop, 1 slipped word
   real   ppm = 0.0;
   real   timeout_us = 5000.0;
+  real   ready_skew = 0.0;        // ns, SRAM ready fall into the sequencer's two flops
 
   // vectors
 
@@ -775,9 +776,10 @@ module tb_top
 
   // every status datagram, never cleared
   typedef struct {
-    real at;
-    int  kind;
-    int  number;
+    real         at;
+    int          kind;
+    int          number;
+    logic [31:0] word;
   } event_record_t;
 
   event_record_t event_log [$];
@@ -788,7 +790,7 @@ module tb_top
     word   = be32(f, APP + HEADER_APP);
     kind   = int'(word[31:28]);
     number = int'(word[15:0]);
-    event_log.push_back('{at: $realtime, kind: kind, number: number});
+    event_log.push_back('{at: $realtime, kind: kind, number: number, word: word});
     case (kind)
       EV_VOIDED: begin
         void_events[number] = void_events.exists(number) ? void_events[number] + 1 : 1;
@@ -1570,12 +1572,23 @@ module tb_top
       end
 
       "sram": begin
+        real requested;
         start_blocks('{0, 1, 2}, k0);
         expect_block[F] = -1;
         expect_block[F + 1] = -1;
+        expect_cause[F] = VC_SRAM;
+        expect_cause[F + 1] = VC_SRAM;
         lines_allowed[F] = 1;
-        // reset while the first block is in its passes and the second is captured
+
+        // reset in pass 2 of the first block, while the second is captured
+`ifdef NETLIST
         while (current_sweep() < k0 + N_A + N_A / 4) #1000;
+`else
+        do @(posedge dut.clk_proc); while (!(dut.pass_start && dut.pass_num == 2'd2 && dut.pass_block == 2'(F)));
+        note($sformatf("SRAM reset requested in pass 2 of block %0d, block %0d in capture", F, F + 1));
+        if (ready_skew > 0.0) route_sram_request();
+`endif
+        requested = $realtime;
         set_control(C_SRAM_RESET, 1);
         #3000;
         set_control(C_SRAM_RESET, 0);
@@ -1597,6 +1610,16 @@ module tb_top
               $sformatf("%0d commands", sram_commands_in_reset));
 `endif
         wait_image(F + 2, timeout_us);
+
+        // one SRAM down word, then the voids that final_checks judges
+        check("SRAM reset reported by one SRAM down event (30000000h) ahead of the voids",
+              sram_down_reported(requested, F, F + 1), events_since(requested));
+`ifndef NETLIST
+        if (ready_skew > 0.0)
+          check("ready level of the sequencer and the scheduler changes only at processing clock edges",
+                ready_off_edge == 0, $sformatf("%0d changes between edges, %0d split at the sequencer",
+                                               ready_off_edge, ready_splits));
+`endif
       end
 
       "eth": begin
@@ -1696,11 +1719,35 @@ module tb_top
   endfunction
 
   function automatic string events_after_reset();
+    return events_since(reset_time);
+  endfunction
+
+  function automatic string events_since(input real since);
     string text;
     text = "";
-    foreach (event_log[i]) if (event_log[i].at > reset_time)
+    foreach (event_log[i]) if (event_log[i].at > since)
       text = {text, $sformatf(" kind %0d block %0d,", event_log[i].kind, event_log[i].number)};
     return text == "" ? "no event after the reset" : {"events after the reset:", text.substr(0, text.len() - 2)};
+  endfunction
+
+  // Expected report of an SRAM reset: exactly one SRAM down word after the
+  // request, sent ahead of the voids of the blocks in flight.
+  function automatic bit sram_down_reported(input real since, input int first, input int last);
+    int downs, voids_ahead;
+    logic [31:0] word;
+    downs = 0;
+    voids_ahead = 0;
+    word = '0;
+    foreach (event_log[i]) if (event_log[i].at > since) begin
+      if (event_log[i].kind == EV_SRAM_DOWN) begin
+        downs++;
+        word = event_log[i].word;
+      end
+      if (event_log[i].kind == EV_VOIDED && downs == 0 &&
+          event_log[i].number >= first && event_log[i].number <= last)
+        voids_ahead++;
+    end
+    return downs == 1 && word == 32'h3000_0000 && voids_ahead == 0;
   endfunction
 
 `ifndef NETLIST
@@ -1741,6 +1788,80 @@ module tb_top
     reset_read_gap = $realtime - last_read_time;
     reads_in_flight_at_reset = reset_read_gap < 24 * 6.25;
   end
+
+  // routed SRAM reset request
+
+  // The SRAM reset request is an asynchronous path across the device with
+  // no timing check, so it may reach the SRAM domain at any phase of the
+  // processing clock. Route it here to arrive half the skew before the
+  // processing edge that follows the CONTROL write. Any level that follows
+  // the request without a synchronizer then falls just before that edge.
+  real  proc_edge = 0.0;
+  real  proc_period = 10.0;
+  bit   request_routed = 0;
+  logic request_late = 1'b0;
+
+  always @(posedge dut.clk_proc) begin
+    proc_period = $realtime - proc_edge;
+    proc_edge = $realtime;
+  end
+
+  task automatic route_sram_request();
+    if (dut.u_ctrl.control[2] !== 1'b0) $fatal(1, "SRAM reset request routed while it is set");
+    force dut.sram_reset = 1'b0;
+    request_routed = 1;
+  endtask
+
+  // delay both edges of the request
+  always @(dut.u_ctrl.control[2]) if (request_routed) begin
+    logic level;
+    level = dut.u_ctrl.control[2];
+    #(proc_edge + proc_period - ready_skew / 2.0 - $realtime);
+    request_late = level;
+    note($sformatf("SRAM reset request %0d reaches the SRAM domain %.2f ns before a processing edge",
+                   level, proc_edge + proc_period - $realtime));
+  end
+
+  // Force from the routed level in a process of its own. Verilator folds
+  // the two forces into one force of the variable tested, and while any
+  // force of the request is on, the request follows that variable.
+  always @(request_late) if (request_routed) begin
+    if (request_late) force dut.sram_reset = 1'b1;
+    else              force dut.sram_reset = 1'b0;
+  end
+
+  // ready level skewed between the sequencer's flops
+
+  // A routed design can deliver a level that changes between processing
+  // edges to sram_ready_last before an edge and to the pending SRAM down
+  // flag after it. Take such a fall the skew late into the pending flag by
+  // undoing the set it made at that edge. A level from a processing clock
+  // flop changes just after an edge, so it is never split.
+  real ready_fell = -1.0e9;
+  int  ready_splits = 0;
+  int  ready_off_edge = 0;
+
+  always @(negedge dut.sram_ready) ready_fell = $realtime;
+
+  always @(posedge dut.clk_proc)
+    if (ready_skew > 0.0 && $realtime > ready_fell && $realtime - ready_fell < ready_skew) begin
+      logic pending;
+      pending = dut.u_ctrl.u_seq.p_sram_down;
+      #0.01;
+      if (!pending && dut.u_ctrl.u_seq.p_sram_down) begin
+        dut.u_ctrl.u_seq.p_sram_down = 1'b0;
+        ready_splits++;
+        note($sformatf("sram_ready fell %.2f ns before a processing edge, the pending SRAM down flag takes it late",
+                       proc_edge - ready_fell));
+      end
+    end
+
+  // count level changes away from the processing edges
+  always @(dut.sram_ready or dut.u_sram.u_sched.sram_down)
+    if (request_routed && $realtime - proc_edge > 0.001) begin
+      ready_off_edge++;
+      note($sformatf("SRAM ready level changes %.2f ns after a processing edge", $realtime - proc_edge));
+    end
 `endif
 
   // Expected count of the lines lost at an Ethernet reset: the lines that the
@@ -3433,6 +3554,7 @@ module tb_top
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("domain=%s", reset_domain));
     void'($value$plusargs("timeout_us=%f", timeout_us));
+    void'($value$plusargs("ready_skew_ns=%f", ready_skew));
     void'($value$plusargs("plant=%s", plant));
     void'($value$plusargs("trigger=%s", trigger_kind));
     void'($value$plusargs("geometry=%s", geometry_case));
