@@ -166,7 +166,8 @@ The training uses a four-word burst at addresses 0 to 3, written once and
 read back at every position. Every lane's nine bits differ between any two
 words of the burst, and every DQ bit rises and falls between some pair of
 consecutive words, so a lane that reads a wrong word or a word one or two
-cycles late fails. The burst is written with every parity bit inverted, like
+cycles late fails. A position passes only on the four words in order on four
+cycles, which a released bus that keeps its last level cannot show. The burst is written with every parity bit inverted, like
 the read delay pattern, which is its first word.
 
 ======= ======================= ==============================================
@@ -341,9 +342,13 @@ read delay before it reports ready:
 
 1. It writes the pattern, the burst's first word with every parity bit
    inverted, to address 0, so that no word written by a pass can match it.
-2. It waits 16 cycles, because the capture path also sees the pattern while
-   the FPGA drives it for the write.
-3. It reads address 0 and counts the cycles until the pattern reaches the
+2. It writes the burst's second word to address 1 on the next cycle. A
+   released bus can keep the last level driven on it, and this write leaves
+   a word other than the pattern there, so only the read can show the
+   pattern.
+3. It waits 16 cycles, because the capture path also sees both words while
+   the FPGA drives them for the writes.
+4. It reads address 0 and counts the cycles until the pattern reaches the
    capture register. The count sets the read delay (``read_delay``). A
    pattern that arrives too early or too late for a read delay of 0 to
    ``DELAY_MAX`` - 1, or not at all, starts the write again.
@@ -549,8 +554,8 @@ so only a read of the voided block could see them.
 
 A reset of the SRAM domain alone clears every queue of both banks, because
 either side's reset clears an ``async_fifo``, and the write slices drop what
-they hold while the domain is down. ``sram_ready`` falls at once
-(asynchronous assertion), the running pass stops without ``pass_done``, and
+they hold while the domain is down. ``sram_ready`` falls three processing
+clocks later, the running pass stops without ``pass_done``, and
 the capture port, the write port and the read port accept nothing until
 ``sram_ready`` is high again. The forwarded clocks run through the reset,
 so the chips finish the accesses they latched before it. The two accesses
@@ -585,8 +590,8 @@ read and write command queues         ``async_fifo``, processing to SRAM
 read data queues                      ``async_fifo``, SRAM to processing
 marked write done, two per bank       ``sync_pulse``
 access count, per bank                16-bit Gray count, ``sync_bit``
-SRAM reset and bank ready             ``reset_sync``, set from the banks'
-                                      ready flops
+bank ready, per bank                  ``sync_bit``, one flop, then one
+                                      ``sram_down`` flop for every use
 processing reset into each bank       ``reset_sync``
 read data, returned to SRAM clock     capture FIFO, written and read every
                                       cycle two to four entries apart
@@ -798,15 +803,17 @@ holds a block of 2 lines of 2 samples, the smallest at which a pass reads one
 line while the previous line's writes are queued, and a second size of 2
 lines of 4 samples with three-entry queues. It contains the read and write
 command queues, the batching state with ``RUN_LEN`` of 2, the I/O register,
-the chip's latch and data slot, a capture path that sees every bus cycle and
-is one cycle longer after a late start, the controller's read flags beside
-it, the read delay training, the processing-reset flush, the read data queue
-with its credits, a one-line engine that writes a line only after it has
-read all of it, the pass barrier and an abort at any cycle. Every rule
-firing is one SRAM clock with free stalls on the scheduler, the engine input
-and the engine output, and with an SRAM domain reset (its capture path
-choosing its length again) or a processing reset at any cycle. Both resets
-restart the block with a capture over whatever the stopped pass left.
+the chip's latch and data slot, a data bus that keeps the last level driven
+on it while released, a capture path that sees every bus cycle and is one
+cycle longer after a late start, the controller's read flags beside it, the
+read delay training with both its writes, the processing-reset flush, the
+read data queue with its credits, a one-line engine that writes a line only
+after it has read all of it, the pass barrier and an abort at any cycle.
+Every rule firing is one SRAM clock with free stalls on the scheduler, the
+engine input and the engine output, and with an SRAM domain reset (its
+capture path choosing its length again) or a processing reset at any cycle.
+Both resets restart the block with a capture over whatever the stopped pass
+left.
 
 It checks that:
 
@@ -818,30 +825,32 @@ It checks that:
 * read data reaches the engine in read order, and a pass ends with every
   queue empty and every credit back (order),
 * the read data queue never overflows,
+* the read delay training finds the pattern in its window at the first read
+  after every start, so the bank is ready a fixed time after it (training),
 * a pass can always end from every reachable state (liveness, which also
   catches deadlock and a training that never ends).
 
 It leaves out the clock crossings other than the capture path's length (a
 push becomes visible one cycle later and the stalls cover any rate), the
-capture stream into the other bank, parity, and more than one bank. An SRAM
-reset lasts one cycle in the model, the shortest case, and the training
-counts are scaled to the model's two-cycle capture path. The model compares
-the pattern as it leaves the capture path, so the register steps of the
-RTL's compare and the matching offset of its training counts are not in it.
+capture stream into the other bank, parity, the eye training and more than
+one bank. An SRAM reset lasts one cycle in the model, the shortest case, and
+the training counts are scaled to the model's two-cycle capture path. The
+model compares the pattern as it leaves the capture path, so the register
+steps of the RTL's compare and the matching offset of its training counts are
+not in it.
 
 ====================== ===================== ========================== =========
 Size                   States                Rules fired                Time
 ====================== ===================== ========================== =========
-2 lines of 2 samples   27,181                2,609,376                  30 s
-2 lines of 4 samples   199,476               19,149,696                 202 s
+2 lines of 2 samples   34,578                3,319,488                  18 s
+2 lines of 4 samples   250,419               24,040,224                 159 s
 ====================== ===================== ========================== =========
 
-The times are from ``tests/unit/sram/run`` on a shared, loaded machine with
-two checker threads. The larger size is within the five-minute limit, but
-with a third of it to spare, so a model that grows further must be cut down
-first.
+The times are from ``make -C formal bank_pipeline`` on a shared, loaded
+machine with two checker threads. The larger size takes more than half of the
+five-minute limit, so a model that grows further must be cut down first.
 
-``make -C formal bank_pipeline_planted`` plants eight faults and requires a
+``make -C formal bank_pipeline_planted`` plants nine faults and requires a
 counterexample for each.
 
 ============================ ================================ =============================
@@ -862,8 +871,11 @@ fixed read delay             after a late start the engine    train after every 
                              takes a cycle that is not a      ``plant_latency``
                              read
 short training gap           training sees the write's own    wait 16 cycles after the
-                             pattern and never ends           training write, every start
+                             pattern and never ends           training writes, every start
                                                               in the testbench trains
+no second training write     training sees the pattern held   write the burst's second
+                             on the released bus and never    word before the read, bus
+                             ends                             keeper runs in the testbench
 no processing-reset flush    a read or marked write of the    flush until none is in
                              stopped pass reaches the next    flight, ``plant_flush``
 ============================ ================================ =============================

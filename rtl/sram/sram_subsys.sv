@@ -104,15 +104,32 @@ module sram_subsys
   logic [1:0] result_acknowledge;
 
   // SRAM domain reset seen from the processing domain
-  logic sram_down;
+  logic sram_down, sram_hold, sram_closed;
 
   // The banks release their own resets and train their read delays, so
-  // readiness follows both of them. Each bank's ready is a flop that its
-  // reset clears, so it can drive the asynchronous set of the synchronizer.
-  logic [1:0] bank_ready;
-  reset_sync u_sram_down (.clk(clk_proc), .arst(~(&bank_ready) | rst_proc), .rst(sram_down));
+  // readiness follows both of them. Each bank's ready is synchronized on
+  // its own and the result is taken into one flop, because the sequencer
+  // and the scheduler use the level as data in several flops, which must
+  // all see it change on the same edge.
+  logic [1:0] bank_ready, bank_ready_seen;
+
+  for (genvar b = 0; b < 2; b++) begin : g_ready_sync
+    sync_bit u_ready_sync (.clk(clk_proc), .rst(rst_proc), .in(bank_ready[b]), .out(bank_ready_seen[b]));
+  end
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) sram_down <= 1'b1;
+    else          sram_down <= ~(&bank_ready_seen);
 
   assign sram_ready = ~sram_down;
+
+  // Close the ports at once when a bank's ready falls, so that no port takes
+  // a transfer in an SRAM reset. The closing is asynchronous and gates the
+  // handshakes only. A transfer that it meets at an edge belongs to a block
+  // that the reset voids. The ports open again with sram_down.
+  reset_sync u_sram_hold (.clk(clk_proc), .arst(~(&bank_ready) | rst_proc), .rst(sram_hold));
+
+  assign sram_closed = sram_hold | sram_down;
 
   // scheduler
   logic [1:0]            rcmd_valid, rcmd_ready;
@@ -131,6 +148,7 @@ module sram_subsys
     .clk            (clk_proc),
     .rst            (rst_proc),
     .sram_down      (sram_down),
+    .sram_closed    (sram_closed),
     .cap_valid      (cap_valid),
     .cap_ready      (cap_ready),
     .cap_h          (cap_h),
@@ -238,7 +256,7 @@ module sram_subsys
     logic        wq_in_valid, wq_in_ready, slice_ready;
     logic [86:0] wq_in_data;
 
-    assign wcmd_ready[b] = slice_ready & ~sram_down;
+    assign wcmd_ready[b] = slice_ready & ~sram_closed;
 
     stream_slice #(.WIDTH(87)) u_write_slice (
       .clk (clk_proc), .rst (rst_proc),
