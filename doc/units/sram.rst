@@ -397,9 +397,10 @@ Port                      Dir    Clock      Use
 ``wrap_line``                               drains
 ``pass_abort``            in     processing stops the running pass
 ``pass_done``             out    processing pulse when a pass completes, never for an aborted pass
-``sram_ready``            out    processing low while the SRAM domain is in reset, until both
-                                            banks have trained, and until the reads of
-                                            a processing reset have drained
+``sram_ready``            out    processing low from at most three clocks after the SRAM
+                                            domain enters reset until both banks have
+                                            trained, and until the reads of a
+                                            processing reset have drained
 ``rd_valid/ready``,       out    processing pass read data and tags
 ``rd_h/v/tag``
 ``wr_valid/ready``,       in     processing pass write data in engine output order, ``wr_tag``
@@ -554,8 +555,14 @@ so only a read of the voided block could see them.
 
 A reset of the SRAM domain alone clears every queue of both banks, because
 either side's reset clears an ``async_fifo``, and the write slices drop what
-they hold while the domain is down. ``sram_ready`` falls three processing
-clocks later, the running pass stops without ``pass_done``, and
+they hold while the domain is down. The capture, write and read ports close
+at once, through a ``reset_sync`` that the banks' ready flops set, so no port
+takes a transfer in the reset. A transfer that the closing meets at an edge
+can be seen by one side only, and it belongs to a block that the reset
+voids. ``sram_ready`` and the scheduler's state follow the banks' ready
+flops through one ``sync_bit`` each and one flop, so every flop that uses the
+level sees it change on the same edge, up to three processing clocks after
+the reset starts. The running pass then stops without ``pass_done``, and
 the capture port, the write port and the read port accept nothing until
 ``sram_ready`` is high again. The forwarded clocks run through the reset,
 so the chips finish the accesses they latched before it. The two accesses
@@ -592,6 +599,8 @@ marked write done, two per bank       ``sync_pulse``
 access count, per bank                16-bit Gray count, ``sync_bit``
 bank ready, per bank                  ``sync_bit``, one flop, then one
                                       ``sram_down`` flop for every use
+SRAM reset into the port gates        ``reset_sync``, set from the banks'
+                                      ready flops
 processing reset into each bank       ``reset_sync``
 read data, returned to SRAM clock     capture FIFO, written and read every
                                       cycle two to four entries apart

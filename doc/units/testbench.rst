@@ -98,6 +98,8 @@ Plusarg                     Default Effect
 ``+delayf_tap_ps=``         25      step of every ``DELAYF`` model
 ``+sram_window_ns=``        3.45    window width, narrowed equally at both ends
 ``+sram_unknown``                   read data unknown at every instant
+``+sram_keeper``                    every released DQ line holds the last level that the FPGA
+                                    or a chip drove on it
 =========================== ======= ===========================================================
 
 The SRAM unit testbench (``tests/unit/sram/tb_sram.sv``) uses the same model
@@ -127,6 +129,11 @@ Run                       Expected
                           every lane failed, ``sram_ready`` stays low, no access and no
                           transfer for 50 µs, the failure in the processing copies, an SRAM
                           reset clears the results and the training fails again
+``+sram_keeper``          after power-up and after an SRAM reset: the eye trained with every
+                          lane passing, ``sram_ready`` high within 30 µs of the reset's
+                          release, then a block moved through both banks exactly; with
+                          ``+eye`` at insertion 6.0 ns, skew −0.7 ns, tap 20 ps and duty
+                          45% the ``+eye`` checks
 ========================= ===================================================================
 
 ``tests/unit/sram/run`` runs ``+eye`` at ten points of the grid of ``make
@@ -388,10 +395,16 @@ Run                    Stimulus                          Expected
 ====================== ================================= =====================================================
 ``resets_capture``     ``capture_reset`` for 5 µs in     F exact, F+1 voided, F+2 exact
                        the middle of F+1
-``resets_sram``        ``sram_reset`` for 3 µs while F   F and F+1 voided, ``STATUS`` bit 2 low at the first
-                       is in pass 1 and F+1 is captured  read after the release, during the eye training, and
-                                                         high within 100 µs, no SRAM command at the pins while
-                                                         the SRAM domain is in reset, F+2 exact
+``resets_sram``        ``sram_reset`` for 3 µs from the  one SRAM down event (30000000h) ahead of the voids,
+                       start of F's pass 2 while F+1 is  F and F+1 voided with cause 5, ``STATUS`` bit 2 low
+                       captured, with                    at the first read after the release, during the eye
+                       ``+ready_skew_ns=0.5``: the       training, and high within 100 µs, no SRAM command at
+                       request reaches the SRAM domain   the pins while the SRAM domain is in reset, the ready
+                       0.25 ns before a processing edge, level of the sequencer and the scheduler changing
+                       and a fall of ``sram_ready`` that only at processing clock edges, F+2 exact
+                       close to an edge reaches the
+                       sequencer's pending SRAM down
+                       flag after that edge
 ``resets_eth``         ``eth_reset`` for 2 µs after a    the first datagram after the release whole, the
                        quarter of F's lines left         lines of F exact with one gap per channel, every
                                                          lost line counted, datagram numbers restart at 0,
