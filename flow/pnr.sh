@@ -38,9 +38,21 @@ if [[ ${FLOORPLAN:-1} == 1 ]]; then
   # and SEED + 100, then SEED + 200 and SEED + 300) and the first that
   # finishes gives the plan. The plan only chooses the multiplier and block
   # RAM sites; the placement below keeps SEED.
+  #
+  # PLAN_FROM names the plan of another seed of the same netlist to use
+  # instead. When all four plan seeds stall, the seed takes the first plan
+  # that another seed of this netlist has finished.
   echo "planning the multiplier and block RAM sites"
   plan_done=0
+  if [[ -n ${PLAN_FROM:-} ]]; then
+    [[ $PLAN_FROM -nt $SYNTH_DIR/focuser_top.json ]] || { echo "$PLAN_FROM is older than the netlist"; exit 1; }
+    cp "$PLAN_FROM" "$OUT_DIR/hard_plan.json"
+    echo "floorplan: plan taken from $PLAN_FROM" > "$OUT_DIR/hard_plan.out"
+    echo "plan taken from $PLAN_FROM"
+    plan_done=1
+  fi
   for pair in "$SEED $((SEED + 100))" "$((SEED + 200)) $((SEED + 300))"; do
+    (( plan_done )) && break
     declare -A plan_pid=()
     for plan_seed in $pair; do
       dir=$OUT_DIR/plan$plan_seed
@@ -92,7 +104,22 @@ if [[ ${FLOORPLAN:-1} == 1 ]]; then
     unset plan_pid
     (( plan_done )) && break
   done
-  (( plan_done )) || { echo "no plan seed finished its placement"; exit 1; }
+  if (( ! plan_done )); then
+    echo "no plan seed finished its placement, waiting for another seed's plan"
+    for (( wait_s = 0; wait_s < ${PLAN_WAIT_S:-3600} && ! plan_done; wait_s += 30 )); do
+      for other in build/pnr/seed*/hard_plan.json; do
+        if [[ -f $other && $other != "$OUT_DIR/hard_plan.json" && $other -nt $SYNTH_DIR/focuser_top.json ]]; then
+          cp "$other" "$OUT_DIR/hard_plan.json"
+          echo "floorplan: plan taken from $other" > "$OUT_DIR/hard_plan.out"
+          echo "plan taken from $other"
+          plan_done=1
+          break
+        fi
+      done
+      (( plan_done )) || sleep 30
+    done
+  fi
+  (( plan_done )) || { echo "no plan to place with"; exit 1; }
   grep "^floorplan" "$OUT_DIR/hard_plan.out" | tail -n 3
   [[ -f $OUT_DIR/hard_plan.json ]] || exit 1
   export FLOORPLAN_HARD=place FLOORPLAN_HARD_PLAN=$OUT_DIR/hard_plan.json
