@@ -163,16 +163,18 @@ its site is already taken, or a DSP block of the plan has too many control
 nets. The site pass adds one placement to every
 seed, 11 to 16 minutes in the twelfth run (``runs/pnr-12-margin.md``).
 
-On seed 4 of the fourteenth run the site pass stopped progressing in the
-static placer's strict legalisation of the logic cells, twice at the same
-step (``runs/pnr-14-eye-routed.md``); the cause inside the placer is not
-known. ``flow/pnr.sh`` therefore watches the site pass: when its log has
-ended in that step for ``PLAN_STALL_S`` seconds (600 by default) it stops
-the pass and plans again from plan seed n + 100, then n + 200, and fails
-when none finishes. The plan seed only chooses the multiplier and block RAM
-sites; the final run keeps seed n, and the run's output names the plan
-seed used. On the netlist of that run, seed 4 stalled again with plan seed
-4 (stopped after 300 s) and planned from plan seed 104.
+The site pass can stop progressing in the static placer's strict
+legalisation of the logic cells, whose search for a legal site has no exit
+when it finds none. Which cell finds no site is not known. Nine of twelve
+site passes of the sixteenth run stalled (``runs/pnr-16-four-mends.md``).
+``flow/pnr.sh`` therefore runs two plan seeds side by side, n and n + 100,
+then n + 200 and n + 300, and takes the first plan that finishes. A pass
+whose log has ended in that step for ``PLAN_STALL_S`` seconds (600 by
+default) is stopped. When all four stall, the seed waits up to
+``PLAN_WAIT_S`` seconds (3,600 by default) for the plan of another seed of
+the same netlist and takes it, and ``PLAN_FROM`` names such a plan
+directly. The plan only chooses the multiplier and block RAM sites; the
+final run keeps seed n, and the run's output names the plan used.
 
 Routed check
 ------------

@@ -599,6 +599,11 @@ trigger's ``IDDRX2F`` moved to the left edge clock, the run stops::
    ERROR: Unable to route edge clock source 'u_capture.eclk' to pin
    'u_capture.eclk$eclk6_0$buffer.ECLKI' using dedicated routing.
 
+With the grid re-phase of commit 8492c5e, ``capture_core`` on seed 1 reaches
+112.5 MHz for the capture clock and 177.3 MHz for the processing clock, and
+the unit on its pins 103.7 MHz and 118.9 MHz, with both edge clocks promoted
+as above.
+
 Verification
 ~~~~~~~~~~~~
 

@@ -1295,6 +1295,8 @@ run state read into a register                  189.8   lane select and state de
 lane latency, pass and scan window in flops     204.9   FIFO output to the lane's compare (2.91 ns route)
 lane copy of the FIFO outputs, commit 8389d98   198.5   sequencer, ``phase`` to the ``lane_index``
                                                         enable (6 LUTs, 3.74 ns of routing)
+second training write, synchronized ready,      209.5   sequencer state to ``lane_index`` (6 LUTs,
+commit 8492c5e                                          3.30 ns of routing)
 =============================================== ======= ==================================================
 
 Each change removed its path, and the next path came from another part of
@@ -1302,8 +1304,10 @@ the trainer at a similar figure, because the trainer's control spreads over
 the pin run of its bank. At commit 8389d98 the bank alone reaches 221.6 MHz
 (1,302 LUT4, 1,476 FF) and the subsystem uses 5,668 TRELLIS_COMB and 5,995
 FF on the pins; the processing clock reaches 157.9 MHz and the returned
-clocks 339.0 and 368.7 MHz. The SRAM clock still misses the 213 MHz margin
-target; it meets the 160 MHz clock.
+clocks 339.0 and 368.7 MHz. At commit 8492c5e the bank alone reaches
+242.4 MHz (1,271 LUT4, 1,477 FF) and the subsystem uses 5,678 TRELLIS_COMB
+and 6,002 FF on the pins, with the processing clock at 152.1 MHz. The SRAM
+clock still misses the 213 MHz margin target; it meets the 160 MHz clock.
 
 ``flow/cdc_routed.py`` on the routed pinned design (a constraints file with
 the four clock frequencies) passes 59 bounds with none failed. The worst

@@ -31,6 +31,7 @@ gave `unit/edits FAIL ... IsADirectoryError` and `0 passed, 1 failed` in
 | ac0b678 | 2,336 | 0 | 1,878 | 1,878 | | eight place-and-route runs and two SRAM out-of-context runs |
 | d52bd02 | 2,336 | 0 | 1,451 | 1,451 | | one place-and-route run |
 | a009ee0 | 2,336 | 0 | 1,472 | 1,472 | | the full-length run of a release run, two place-and-route runs for 11 minutes |
+| fa41775 | 2,542 | 0 | 1,653 | 1,653 | 12 GB | four place-and-route runs |
 
 The top-level suite sets the length: its Verilator build takes 420 to 546 s
 and its longest scenarios 160 to 230 s each on 12 jobs. The same suites
@@ -55,3 +56,13 @@ On d52bd02, with one place-and-route run beside it, the run took 1,451 s
 (24.2 minutes).
 On a009ee0, with a release run's full-length simulation beside it, the run
 took 1,472 s (24.5 minutes); the top-level suite set the wall time.
+
+## The four RTL mends
+
+The tests of the four mends of commit 8492c5e add 206 checks: `short_stop`
+in the capture suite (7 s of CPU), four-state and random-start reset runs
+in the FFT suite (about 1.5 minutes of CPU), the bus keeper runs in the
+SRAM suite, and the skewed ready fall in `resets_sram`, which replaces that
+scenario's old form. On fa41775 (2026-12-25, clean clone, empty home) the
+run took 1,653 s (27.6 minutes) with four place-and-route runs beside it,
+and the top-level suite set the wall time again.

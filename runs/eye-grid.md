@@ -133,6 +133,14 @@ release run: all 480 points passed every check, with the same least margin,
 0.926 ns, least slack against the placement bound, 0.001 ns, and least
 counted run, 93 taps, over 7,680 lane settings.
 
+## Run on commit 8492c5e
+
+After the read delay training gained a second training write, `make eye
+EYE_JOBS=3` on commit 8492c5e took 418 s beside two place-and-route runs:
+all 480 points passed every check, with the same least margin, 0.926 ns,
+least slack against the placement bound, 0.001 ns, and least counted run,
+93 taps, over 7,680 lane settings.
+
 `tests/unit/sram/eye` writes the tables of every insertion delay into
 `build/unit/sram/eye/grid.md`, and every lane of every point, with its sample
 instant and its distance from both ends of the window, into `grid.csv`.

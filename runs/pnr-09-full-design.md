@@ -94,4 +94,4 @@ costs training one clock.
 
 The picture of seed 3 was replaced by the tenth run's
 (`pnr-10-placement.png`), and that by the eleventh run's
-(a picture later replaced by `pnr-15-placement.png`).
+(a picture later replaced by `pnr-16-placement.png`).

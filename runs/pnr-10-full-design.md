@@ -92,5 +92,5 @@ The next step for the unit is a plan that weighs its nets by timing, or a
 register step in the head classification. Neither is made.
 
 The picture of seed 1 that this run kept was replaced by the eleventh run's
-picture of seed 4 (a picture later replaced by `pnr-15-placement.png`); the eleventh run places the
+picture of seed 4 (a picture later replaced by `pnr-16-placement.png`); the eleventh run places the
 same netlist to the same wire length.

@@ -56,7 +56,7 @@ read offset. Seed 3 has no routed design, so its checks could not run and
 
 The reserved block check passed on seeds 1, 2 and 4, with the unit's RAM at
 `X62/Y82/EBR2` and the range unit's phase generator 22 tiles (seed 1) and
-29 tiles (seed 4) from the block. The picture of seed 4 that this record named was replaced by `pnr-15-placement.png`; it showed one
+29 tiles (seed 4) from the block. The picture of seed 4 that this record named was replaced by `pnr-16-placement.png`; it showed one
 color per unit, the motion unit in crimson in the reserved block and the
 placeholders in pale green. The range unit (vermilion) has cells in every
 one of sixteen equal parts of the device on both seeds 1 and 4 (at least 86

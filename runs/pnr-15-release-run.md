@@ -94,7 +94,8 @@ not the worst path any more. Seeds 2 and 4 were not run on this commit.
 
 ## Picture
 
-`pnr-15-placement.png` shows seed 4, one color per unit, the motion unit in
+The picture of seed 4 that this record named was replaced by
+`pnr-16-placement.png`. It showed one color per unit, the motion unit in
 crimson in the reserved block and the placeholders in pale green
 (`flow/placement_dump.py` and `flow/placement_png.py`, 10,744 tiles used,
 1,682 motion unit cells).
