@@ -92,17 +92,27 @@ inputs changes.
 ## Status
 
 The latest release is 1.1, commit d66e1e3 (`runs/release-1.1.md`). Release
-1.0 is commit 44dcd76 (`runs/release-1.0.md`). Release 1.2 is not made.
-`make release` on a clean clone of commit 8389d98
-(`runs/release-run-8389d98.md`) passed the CI suites, netlist smoke test,
-quality, models, sign-off, flight images and coverage. The four seeds
-routed in one run and the shipping seed 4 meets every clock, but seeds 1 to
-3 each miss one clock, and the release rule asks for one other seed with
-every clock met (known issue 1). Its full-length piece was stopped before
-its end (known issue 18). The main branch after that run adds two register
-steps for the paths that limited seeds 1 and 3 (commits 4fd3334 and
-a009ee0); on commit 921926b seed 3 meets every clock and seed 1 still
-misses processing, and seeds 2 and 4 were not run.
+1.0 is commit 44dcd76 (`runs/release-1.0.md`). Release 1.2 is not made:
+`make release` has not run on the current RTL, and the full-length run has
+no result on it (known issue 18).
+
+Commit 8492c5e mends four RTL defects. A stop of the ADC clock shorter than
+the watchdog's 2 µs stopped imaging until `capture_reset`, and the grid now
+follows a trigger up to 160 clocks off its counted sweep start. An SRAM
+reset could go unseen by the sequencer, and the ready level now reaches
+every flop that uses it through one synchronizer. The read delay training
+never ended on a bus that keeps its last driven level, and it now writes a
+second word after the pattern. `SATURATIONS` counted flags that no reset
+cleared, and the FFT stages now clear them. Each defect has a test that
+fails on commit 49f06df and passes in the CI run of fa41775, whose RTL is
+that of 8492c5e (`short_stop` in `tests/unit/capture`, `resets_sram` in
+`tests/top`, the keeper runs in `tests/unit/sram`, `tb_fft_reset` in
+`tests/unit/fft`). The RTL of 8492c5e was placed and routed anew in the
+sixteenth run (`runs/pnr-16-four-mends.md`), with no ECO, and the tree
+holds no ECO script. All four seeds meet every clock and pass sign-off,
+but two of them were placed by hand with other seeds' site plans (known
+issue 1). The commits after 8492c5e change tests, documents, records and
+the site plan step of `flow/pnr.sh`.
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
@@ -112,52 +122,44 @@ document.
 | Item | Result | Run |
 |---|---|---|
 | Quality, full size, 8 targets across the swath, both channels | met: worst loss 0.063 dB and phase 0.62 degrees (targets 0.5 dB and 3 degrees); with line-of-sight motion and the records 0.113 dB and 1.76 degrees, without them every target misses by 19 times a bar or more | `make quality` in the release run of 8389d98 (97 passed), figures in `runs/quality.md` |
-| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images | `make test` in the release run of 8389d98 (2,336 passed, 0 failed) |
-| CI on a clean checkout, 20-minute aim | 2,336 passed, 0 failed in 24.5 minutes with a full-length run beside it (known issue 2) | `.ci/run` on a clean clone of commit a009ee0 with an empty home, `runs/ci.md` |
-| Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least counted run 93 taps, least margin 0.926 ns; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye` at 8389d98, `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points); the packing in every seed of the release run (known issue 3) |
-| One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture`, `tests/top` `after_arm_*`, in the release run of 8389d98 |
-| Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states), bank pipeline (27,181 and 199,476 states), record queue (462,852 and 7,137,632 states) | `make model` in the release run of 8389d98 |
-| Flight images | met on the shipping seed 4 of 8389d98: golden boots to 400000h, update to 0, region CRC B4B12D4Ch, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight` in the release run, `runs/flight-images.md`; `tests/unit/flight` in CI |
-| Four seeds routed in one `make seeds` | met: all four seeds route, router1 835 to 2,813 s, wire length after placement 542,391 to 583,255, the piece 6,320 s with the plans | release run of 8389d98, `runs/pnr-15-release-run.md` |
-| Every clock met on the shipping seed and one other | not met: seed 4 meets every clock (processing 104.4 MHz, SRAM 178.9 MHz); seed 1 misses processing (86.7 MHz), seed 2 SRAM (155.5 MHz), seed 3 processing (98.4 MHz) (known issue 1) | `runs/pnr-15-release-run.md` |
-| Hold and routed crossings | met on all four seeds: 0 hold failures on 130,944 to 130,960 register inputs of 10 clocks, 88 of 88 crossings within bound on each | `make signoff` in the release run of 8389d98 |
+| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images | `.ci/run` on a clean clone of commit fa41775 (2,542 passed, 0 failed) |
+| CI on a clean checkout, 20-minute aim | 2,542 passed, 0 failed in 27.6 minutes with four place-and-route runs beside it (known issue 2) | `.ci/run` on a clean clone of commit fa41775 with an empty home, `runs/ci.md` |
+| Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least margin 0.926 ns, also with the released bus keeping its last level at one corner point; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye` at 8492c5e (418 s), `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points and the keeper runs); the packing in every seed of the sixteenth run (known issue 3) |
+| One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; a 1.5 µs stop of the ADC clock under the watchdog, with the triggers on their own timebase, voids only its block, and the next two blocks are exact; re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture` (`short_stop`), `tests/top` `after_arm_*`, in the CI run of fa41775 |
+| Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states), bank pipeline with a released bus that keeps its last level and the second training write (34,578 and 250,419 states, a planted missing second write caught), record queue (462,852 and 7,137,632 states) | `make model` in the release run of 8389d98; the bank pipeline in `tests/unit/sram/run` on a clean clone of fa41775 |
+| Flight images | met on the shipping seed 4 of 8492c5e: golden boots to 400000h, update to 0, region CRC 558A3076h, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight` after the sixteenth run, `runs/flight-images.md`; `tests/unit/flight` in CI |
+| Four seeds routed in one `make seeds` | not met: all four seeds route (router1 1,358 to 2,302 s, wire length after placement 606,021 to 625,750), but seeds 1 and 2 were placed by hand with other seeds' site plans after all their plan seeds stalled, and seed 2's first placement did not converge in router1 (known issue 1) | `runs/pnr-16-four-mends.md` |
+| Every clock met on the shipping seed and one other | met: all four seeds meet every clock (shipping seed 4: processing 107.0 MHz, SRAM 179.2 MHz, capture 84.5 MHz, Ethernet 165.0 MHz; processing 103.0 to 107.0 MHz and SRAM 163.5 to 185.5 MHz over the four) | sixteenth run, `flow/timing_report.py`, `runs/pnr-16-four-mends.md` |
+| Hold and routed crossings | met on all four seeds: 0 hold failures on 131,861 to 131,869 register inputs of 10 clocks, 90 of 90 crossings within bound on each, read capture FIFO slack at least 6.363 ns | `make signoff` after the sixteenth run |
 | Clock crossings in the netlist | met: every crossing listed and synchronized | `tests/unit/cdc/run` in CI |
 | Four-state run after reset (Icarus) | no unknown control output | `tests/xprop/run` in CI |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | every interface budgeted, assumed figures marked; the SRAM read budget rests on the trained eye | `doc/io_budgets.rst` |
 | Block processing time, full size | met at release 1.1 (76.725 ms a block against 92.16 ms); in the release run of 8389d98 block 0 took 76.725 ms again, but the full-length piece was stopped before block 1 and its checks, so it has no result (known issue 18) | `runs/release-1.1.md`, `runs/release-run-8389d98.md` |
 | Line coverage | met: 98.1% of 3,662 lines, every unit at least 93.6% (Ethernet) | `make coverage` in the release run of 8389d98 |
-| Netlist smoke test | met: `basic` 26 and `mc_on` 35 passed on the reduced netlist, SRAM bus idle until the first access at 10,380 ns, the planted enable flop caught | `make netlist` in the release run of 8389d98 |
+| Netlist smoke test | met: `basic` 26 and `mc_on` 35 passed on the reduced netlist, SRAM bus idle until the first access at 10,380 ns, the planted enable flop caught | `make netlist` on 8492c5e (62 passed, 0 failed, scenarios 717 s) |
 
 ## Known issues
 
-1. **Only the shipping seed meets every clock.** In the release run of
-   commit 8389d98 (`runs/pnr-15-release-run.md`) all four seeds route and
-   seed 4 meets every clock, but seed 1 misses processing at 86.7 MHz (the
-   SPI address through the counter clear decode into the block counters'
-   incrementers, 9.22 ns of routing), seed 2 misses SRAM at 155.5 MHz
-   (bank A's `checked_data` to `return_data`, one route of 6.04 ns across
-   the device) and seed 3 misses processing at 98.4 MHz (channel 1's
-   Doppler chain, the reorder output's valid and ready chain into phase B,
-   8.14 ns of routing). So `make seeds` fails its rule of the shipping
-   seed and one other, and release 1.2 is not made. Main after that run
-   registers the counter clear decode (commit 4fd3334) and puts a register
-   slice between the reorder and phase B (a009ee0), each met out of context
-   but not yet placed in the whole design; seed 2's SRAM path is not
-   addressed. Every path that limits a seed is mostly routing across the
-   device, and a different one on each seed. The static placer's strict
-   legalisation stalled on seed 4 of the fourteenth run; the site plan now
-   restarts from another plan seed when it does (`doc/floorplan.rst`), and
-   no plan stalled in the release run, but plan seed 3 stalled on the
-   netlist of commit 921926b and planned from plan seed 103. Router1 took
-   2,813 s on seed 4. Seed 1 alone on commit 921926b routes in 855 s with
-   processing at 89.3 MHz, now limited by channel 1's Doppler phase A FIFO
-   read pointer into its block RAM address (10.0 ns of routing, three
-   LUTs), so the RAM's site lies far from its logic, and seed 3 of that
-   commit meets every clock (processing 104.4 MHz, SRAM 197.6 MHz); seeds 2
-   and 4 were not run on it (`runs/pnr-15-release-run.md`).
-2. **CI is over its 20-minute aim.** The clean-clone run of a009ee0 took 24.5 minutes with a full-length
-   simulation beside it (d52bd02: 24.2 with one place-and-route run). The top-level suite
+1. **Most site plans stall, and `make seeds` did not run as one piece.**
+   In the sixteenth run (`runs/pnr-16-four-mends.md`) nine of twelve plan
+   placements stalled in the static placer's strict legalisation, whose
+   search for a legal site has no exit when it finds none. Two of them,
+   run alone without a limit, were still there after 25 minutes. All four
+   plan seeds of seeds 1 and 2 stalled, so those seeds were placed by hand
+   with the plans of seeds 4 and 3 (`PLAN_FROM`). `flow/pnr.sh` now runs two
+   plan seeds side by side and makes a seed whose plans all stall take
+   another seed's plan of the same netlist, but that fallback has not run
+   inside a `make seeds`. Which cell finds no site is not known. Seed 2's
+   first placement, with seed 3's plan, still had 54,452 arcs to route after
+   2,640 s of router1 and was stopped; with seed 4's plan it routed in
+   2,302 s. All four seeds then meet every clock.
+   The paths that limit each seed are mostly routing across the device and
+   differ from seed to seed (seed 3: the capture unit's output tag into a
+   carry chain, 9.49 ns with 5.05 ns of routing; seed 4: the motion unit's
+   `held_next`, 9.35 ns with 7.15 ns of routing).
+2. **CI is over its 20-minute aim.** The clean-clone run of fa41775 took 27.6 minutes with four
+   place-and-route runs beside it (a009ee0: 24.5 with a full-length simulation). The top-level suite
    sets the wall time (43 scenarios, where release 1.1 had 38 and took 17.9
    minutes with nothing beside it). The eye grid runs in CI report their
    bus efficiency without judging it, because one point of a 16-line pass
@@ -172,13 +174,13 @@ document.
    chosen position is at least (ceil(w/2) - 1) taps from either end of the
    passing window, not always at its middle (`doc/design_review.rst`, HM4).
    Out of context on its pins (`PINS=1 tests/unit/sram/ooc` at commit
-   8389d98) the SRAM clock reaches 198.5 MHz against the 213 MHz margin
-   target (it meets 160 MHz), limited by the trainer's sequencer (`phase`
-   to the `lane_index` enable, six LUTs); six register steps added to the
+   8492c5e) the SRAM clock reaches 209.5 MHz against the 213 MHz margin
+   target (it meets 160 MHz), limited by the trainer's sequencer state into
+   `lane_index` (six LUTs); six register steps added to the
    trainer since commit ac0b678 each removed the path that limited it, and the next
    came from another part of the trainer at 190 to 210 MHz
    (`doc/units/sram.rst`, Resources and timing). The bank alone reaches
-   221.6 MHz (1,302 LUT4), and the subsystem uses 5,668 TRELLIS_COMB
+   242.4 MHz (1,271 LUT4), and the subsystem uses 5,678 TRELLIS_COMB
    against the 4,500 LUT estimate. The same run packs every `DELAYF` with
    its `ODDRX1F` and enable register and keeps every byte lane's routed pad
    spread within 0.64 ns (0.133 to 0.387 ns). A failed training is not retried: an SRAM
@@ -192,9 +194,14 @@ document.
    reset in the same clock as a capture-domain fault of the same block sends
    two messages, a void and a fault that voided nothing. Capture tracks one
    armed block, and an arm must arrive at least 64 processing clocks before
-   the boundary, which nothing checks. The grid does not follow a trigger
-   whose phase moves for good, and until two arm points have been counted
-   after power-up a clock loss loses the boundary. The block protocol model
+   the boundary, which nothing checks. The grid follows a trigger that
+   moves by up to 160 clocks, but only outside a block's last sweep, so a
+   clock stop in the last sweep voids the armed block at that boundary as
+   well, and a larger move voids blocks until `capture_reset`. `short_stop`
+   simulates one stop in the middle of a sweep at the reduced size. A stop
+   in the last sweep, a trigger late against the count and the full size are
+   not simulated. Until two arm points have been counted after power-up a
+   clock loss loses the boundary. The block protocol model
    is untimed and allows two faults a run, and the top-level capture reset
    is forced for 500 ns rather than written over SPI
    (`doc/units/capture.rst`, `doc/units/ctrl.rst`).
@@ -202,8 +209,8 @@ document.
    configuring from the running image's boot address, the fallback to
    address 0 after a failed configuration and an all-zero `BOOTADDR` word
    read as address 0 are not simulated (`doc/units/ctrl.rst`, Boot policy).
-   The flight images were made from the shipping seed 4 of commit 8389d98;
-   the commits after it have not been built into images.
+   The flight images were made from the shipping seed 4 of commit 8492c5e,
+   whose RTL the later commits keep.
 6. **Motion compensation is not tested everywhere at full size.** At the
    reduced size a record frame (7.5 us) outlasts a sweep (6.4 us) and a
    1,024-word burst (1.31 ms) outlasts the 64-record queue, so
@@ -268,7 +275,7 @@ document.
     after an SRAM-domain reset.
 14. **The netlist smoke test runs two scenarios.** `make netlist` passes
     `basic` and `mc_on` on the synthesized reduced netlist (26 and 35
-    passed, one plant caught, on commit 385277e, `runs/netlist-smoke.md`);
+    passed, one plant caught, on commit 8492c5e, `runs/netlist-smoke.md`);
     the block RAM model returns old data on a same-row collision, where the
     device result is undefined.
 15. **LUT use is above the customer's estimates** for the range unit, the
@@ -284,10 +291,33 @@ document.
     passed the Doppler abort test, because phase B drops them itself; the
     slice before the reorder has the same gap. A copy of the control unit
     with a wrong counter clear decode passed the register test's own
-    checks and was caught only by the decode assertion. Neither step has
-    been placed and routed in the whole design.
+    checks and was caught only by the decode assertion. Both steps are in
+    the sixteenth run's netlist.
 18. **The full-length run has no result on the new RTL.** The release run's
     `make full` of 8389d98 was stopped before its end (block 0 processed in
     76.725 ms, block 1 not yet), so the block processing time, the bus
     efficiency at full size with the read eye training and the image check
     at full size stand at release 1.1 (`runs/release-run-8389d98.md`).
+19. **The SRAM ports close asynchronously.** An SRAM reset closes the
+    capture, write and read ports at once through the asynchronous set of a
+    `reset_sync`, so that no port takes a transfer in the reset. A transfer
+    that the closing meets at an edge can be seen by one side only. It
+    belongs to a block that the reset voids, and the scheduler's state and
+    `sram_ready` follow the synchronized level, which now falls up to three
+    processing clocks after the reset starts. `resets_sram` models one phase
+    of the fall (0.25 ns before an edge) and one source (the reset request).
+    A fall caused by a bank's flush after a processing reset is not
+    exercised, and the test reads three RTL signal names.
+20. **The bus keeper is modelled, not measured.** The SRAM model's keeper
+    drives the kept level itself, because Verilator resolves drivers from
+    different modules by OR, so the bus floats for about 2 to 2.6 ns before
+    each FPGA write's data and holds nothing before the first drive after
+    power-up. The bank pipeline model keeps whole words and has no eye
+    training, so the eye training's freedom from the kept level rests on the
+    keeper runs of `tests/unit/sram` and on its four-word match.
+21. **A netlist that starts with every flip-flop unknown stays unknown.**
+    The FFT delay pointers take their initial values only, and the first
+    reset clock sees an unknown step enable, so `tb_fft_reset` starts the
+    Icarus netlist run with every flip-flop at a random value, as the device
+    never does. The `W_8` stage's stale flag is caught only at power-up in
+    that test, not after a mid-frame reset.

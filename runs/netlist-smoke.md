@@ -244,3 +244,13 @@ Both scenarios also passed the SRAM idle check from configuration, with
 each bank's first access at 10,367.5 ns. The block RAM model still returns
 old data on a same-row read and write, where the device result is
 undefined.
+
+## Commit 8492c5e
+
+`make netlist` on the RTL of the four mends (second training write,
+synchronized SRAM ready level, grid re-phase, FFT flags cleared on reset):
+`basic` 26 passed (603 s) and `mc_on` 35 passed (664 s) side by side, and
+the planted enable flop was caught, 62 passed, 0 failed. Each bank's first
+access, the training write, came at 10,380 ns after 1,638 clocks with CE#
+and WE# high and all 144 DQ pads released until then.
+
