@@ -147,7 +147,7 @@ document.
    search for a legal site has no exit when it finds none. Two of them,
    run alone without a limit, were still there after 25 minutes. All four
    plan seeds of seeds 1 and 2 stalled, so those seeds were placed by hand
-   with the plans of seeds 4 and 3 (`PLAN_FROM`). `flow/pnr.sh` now runs two
+   with other seeds' plans (`PLAN_FROM`). `flow/pnr.sh` now runs two
    plan seeds side by side and makes a seed whose plans all stall take
    another seed's plan of the same netlist, but that fallback has not run
    inside a `make seeds`. Which cell finds no site is not known. Seed 2's
