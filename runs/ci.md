@@ -32,6 +32,7 @@ gave `unit/edits FAIL ... IsADirectoryError` and `0 passed, 1 failed` in
 | d52bd02 | 2,336 | 0 | 1,451 | 1,451 | | one place-and-route run |
 | a009ee0 | 2,336 | 0 | 1,472 | 1,472 | | the full-length run of a release run, two place-and-route runs for 11 minutes |
 | fa41775 | 2,542 | 0 | 1,653 | 1,653 | 12 GB | four place-and-route runs |
+| b4d82bc | 2,542 | 0 | 1,884 | 1,884 | 12 GB | nothing |
 
 The top-level suite sets the length: its Verilator build takes 420 to 546 s
 and its longest scenarios 160 to 230 s each on 12 jobs. The same suites
@@ -66,3 +67,6 @@ SRAM suite, and the skewed ready fall in `resets_sram`, which replaces that
 scenario's old form. On fa41775 (2026-12-25, clean clone, empty home) the
 run took 1,653 s (27.6 minutes) with four place-and-route runs beside it,
 and the top-level suite set the wall time again.
+On b4d82bc, with nothing beside it, the same suites took 1,884 s (31.4
+minutes), longer than the loaded run of fa41775; the top-level suite set the
+wall time both times.
