@@ -229,16 +229,28 @@ Half a sweep before each counted boundary the capture domain pulses
 sequencer, which arms the next block then or voids it.
 
 A stop of the ADC clock shorter than the watchdog's 2 µs leaves the count
-behind the triggers by the stopped clocks, with no capture reset. A trigger
-that lies more than the tolerance but at most 160 clocks from the start of
-a counted sweep therefore moves the count onto it, so that the next
-boundary is again where the triggers put it. The tolerance is that of the
-block in capture, or of the armed block when none is in capture. The same
-trigger voids the block in capture with cause 4, and the next block starts
-at its own boundary. The last sweep before a boundary is left out, because
-the armed block is judged by that boundary's trigger. A stop in the last
-sweep voids the armed block at the boundary, and the count moves on the
-trigger of the next sweep.
+behind the triggers by the stopped clocks, with no capture reset. The
+watchdog reports every such stop of three capture clocks or more (see Clock
+loss and restart), and the report reaches the framer before the first word
+from after the stop. After a report, a trigger that lies more than the
+tolerance but at most 160 clocks from the start of a counted sweep moves the
+count onto it, so that the next boundary is again where the triggers put it.
+The report holds until a trigger lies within the tolerance of a counted sweep
+start, so a second move can follow when the first trigger after the stop was
+cut by it. Without a report the count moves only onto a trigger at most 6
+clocks from a counted sweep start, which covers the slip of a stop too short
+to report, and never onto an early one in the last sweep of a block. A
+spurious trigger further off therefore leaves the count where it is. The
+tolerance is that of the block in capture, or of the armed block when none is
+in capture.
+
+The same trigger voids the block in capture with cause 4. When it moves the
+count onto a block boundary after a report, it starts the armed block there,
+because the stop ended before that boundary. A stop in the last sweep of a
+block therefore voids that block only, and the next block starts on its own
+boundary trigger. A trigger at most 6 clocks after the counted boundary that
+moves the count without a report voids the armed block with cause 4, like
+any trigger outside its tolerance.
 
 A processing reset does not reset the capture domain. It ends the running
 block without a fault (the FIFO refuses its samples while the reset lasts,
@@ -346,6 +358,17 @@ capture clocks. The processing domain synchronizes it and declares the clock
 lost when no edge arrives for 200 clocks (2 µs). From then on the capture
 domain is held in reset, ``clock_ok`` is low and one fault pulse with cause 1
 is given.
+
+The same counter's bit 1 toggles every 2 capture clocks (26.7 ns), and its
+synchronized edges are seen 1 to 4 processing clocks apart while the clock
+runs. A gap of 5 processing clocks or more is reported as a short stop, once
+a gap, while ``clock_ok`` is high. A stop of three capture clocks or more
+always gives one, and a stop of one or two may not. The report is a toggle
+that a synchronizer carries into the capture domain. It can come up to two
+capture clocks after the clock restarts, and arrives at most six capture
+clocks after it, so the gearbox's words pass six registers before the framer
+and no word from after the stop is judged before its report. The toggle is
+held low while the capture domain is held in reset.
 
 The edge clock and divider are left running while the clock is lost, so the
 watchdog can see the clock return. After 8 edges without a timeout the

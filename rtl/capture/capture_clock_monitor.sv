@@ -3,11 +3,13 @@
 module capture_clock_monitor #(
   parameter int TIMEOUT_CYCLES = 200,
   parameter int RETURN_EDGES   = 8,
-  parameter int STEP_CYCLES    = 8
+  parameter int STEP_CYCLES    = 8,
+  parameter int STOP_CYCLES    = 4
 ) (
   input  logic clk,
   input  logic rst,
   input  logic toggle,          // divided capture clock, not synchronized
+  input  logic beat,            // capture clock divided by four, not synchronized
   input  logic capture_reset,
 
   output logic eclk_stop,
@@ -16,7 +18,8 @@ module capture_clock_monitor #(
   output logic held,            // the same level, for synchronous use
   output logic clock_ok,
   output logic lost,            // pulse
-  output logic reset_start      // pulse, capture_reset while the clock runs
+  output logic reset_start,     // pulse, capture_reset while the clock runs
+  output logic stop_toggle      // toggles on each short stop, low while held
 );
 
   typedef enum logic [2:0] {
@@ -44,6 +47,27 @@ module capture_clock_monitor #(
 
   assign toggle_edge = toggle_sync ^ toggle_last;
   assign timeout     = idle == $bits(idle)'(TIMEOUT_CYCLES);
+
+  // Time the gap between beat edges. A beat edge is seen every 1 to 4
+  // clocks while the capture clock runs, so a gap of STOP_CYCLES + 1 or more
+  // is a stop of at least one capture clock, and one of three or more
+  // capture clocks always gives one.
+  logic beat_sync, beat_last, beat_edge;
+  logic [$clog2(STOP_CYCLES+1)-1:0] beat_idle;
+
+  sync_bit u_beat (.clk(clk), .rst(rst), .in(beat), .out(beat_sync));
+
+  assign beat_edge = beat_sync ^ beat_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      beat_last <= 1'b0;
+      beat_idle <= '0;
+    end else begin
+      beat_last <= beat_sync;
+      if (beat_edge) beat_idle <= '0;
+      else if (beat_idle != $bits(beat_idle)'(STOP_CYCLES)) beat_idle <= beat_idle + 1'b1;
+    end
 
   // Restart the edge clock tree in order: stop the edge clock, reset the
   // divider and the gearboxes, release, then start the edge clock again.
@@ -98,6 +122,7 @@ module capture_clock_monitor #(
       held          <= 1'b1;
       clock_ok      <= 1'b0;
       reset_start   <= 1'b0;
+      stop_toggle   <= 1'b0;
     end else begin
       eclk_stop     <= state == STOP || state == RESET || state == RELEASE;
       divider_reset <= state == RESET;
@@ -105,6 +130,11 @@ module capture_clock_monitor #(
       held          <= hold_next;
       clock_ok      <= state == RUNNING;
       reset_start   <= hold_next && !held && state == RUNNING;
+
+      // report each short stop once, from the clock count that it lasts
+      if (held) stop_toggle <= 1'b0;
+      else if (state == RUNNING && !beat_edge && beat_idle == $bits(beat_idle)'(STOP_CYCLES - 1))
+        stop_toggle <= ~stop_toggle;
     end
 
 endmodule

@@ -54,15 +54,26 @@ module capture_core
   always_ff @(posedge clk_capture) divider <= divider + 1'b1;
 
   // capture domain reset
-  logic capture_hold, held, rst_capture, lost, reset_fault;
+  logic capture_hold, held, rst_capture, lost, reset_fault, stop_toggle;
 
   reset_sync u_capture_reset (.clk(clk_capture), .arst(capture_hold), .rst(rst_capture));
 
   capture_clock_monitor #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES)) u_monitor (
-    .clk(clk_proc), .rst(rst_power), .toggle(divider[3]), .capture_reset(capture_reset),
+    .clk(clk_proc), .rst(rst_power), .toggle(divider[3]), .beat(divider[1]), .capture_reset(capture_reset),
     .eclk_stop(eclk_stop), .divider_reset(divider_reset), .capture_hold(capture_hold), .held(held),
-    .clock_ok(clock_ok), .lost(lost), .reset_start(reset_fault)
+    .clock_ok(clock_ok), .lost(lost), .reset_start(reset_fault), .stop_toggle(stop_toggle)
   );
+
+  // short stop reports
+  logic stop_sync, stop_last, short_stop;
+
+  sync_bit u_stop (.clk(clk_capture), .rst(rst_capture), .in(stop_toggle), .out(stop_sync));
+
+  always_ff @(posedge clk_capture or posedge rst_capture)
+    if (rst_capture) stop_last <= 1'b0;
+    else             stop_last <= stop_sync;
+
+  assign short_stop = stop_sync ^ stop_last;
 
   // Proc-side receivers of capture pulses stay in reset with the capture
   // domain, so a source toggle cleared by that reset is not seen as an event.
@@ -175,6 +186,33 @@ module capture_core
     .word_valid(word_valid), .word(word), .aligned(word_aligned)
   );
 
+  // Delay the words into the framer. The report of a short stop then always
+  // arrives before the first word from after the stop, which it decides.
+  localparam int STOP_LAG = 6;
+
+  logic [STOP_LAG-1:0]       lag_valid, lag_aligned;
+  logic [5:0][5:0]           lag_word [STOP_LAG];
+  logic                      framer_valid, framer_aligned;
+  logic [5:0][5:0]           framer_word;
+
+  always_ff @(posedge clk_capture or posedge rst_capture)
+    if (rst_capture) begin
+      lag_valid   <= '0;
+      lag_aligned <= '0;
+    end else begin
+      lag_valid   <= {lag_valid[STOP_LAG-2:0], word_valid};
+      lag_aligned <= {lag_aligned[STOP_LAG-2:0], word_aligned};
+    end
+
+  always_ff @(posedge clk_capture) begin
+    lag_word[0] <= word;
+    for (int i = 1; i < STOP_LAG; i++) lag_word[i] <= lag_word[i-1];
+  end
+
+  assign framer_valid   = lag_valid[STOP_LAG-1];
+  assign framer_aligned = lag_aligned[STOP_LAG-1];
+  assign framer_word    = lag_word[STOP_LAG-1];
+
   logic        ddc_valid, ddc_emit, kill, overflow;
   logic [1:0]  ddc_phase;
   logic [11:0] ddc_sample [2];
@@ -193,9 +231,10 @@ module capture_core
     .RANGE_LOG2(RANGE_LOG2), .AZ_LOG2(AZ_LOG2), .SWEEP_SAMPLES(SWEEP_SAMPLES)
   ) u_framer (
     .clk(clk_capture), .rst(rst_capture), .drop(drop),
-    .word_valid(word_valid), .word(word), .aligned(word_aligned),
+    .word_valid(framer_valid), .word(framer_word), .aligned(framer_aligned),
     .arm_take(arm_take), .arm_block(arm_sent.block), .arm_offset(arm_sent.offset),
     .arm_tolerance(arm_sent.tolerance), .arm_reanchor(arm_sent.reanchor), .anchor_free(anchor_free),
+    .short_stop(short_stop),
     .overflow(overflow), .overflow_block(sample_tag[1:0]),
     .ddc_valid(ddc_valid), .ddc_phase(ddc_phase), .ddc_sample(ddc_sample),
     .ddc_emit(ddc_emit), .ddc_tag(ddc_tag), .kill(kill),

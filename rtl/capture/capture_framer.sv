@@ -23,6 +23,7 @@ module capture_framer
   input  logic [1:0]        arm_tolerance,
   input  logic              arm_reanchor,  // grid lost, take the first trigger within one sweep
   input  logic              anchor_free,   // no block period measured, anchor on any trigger
+  input  logic              short_stop,    // the watchdog saw a gap in the clock under its time-out
 
   // FIFO refused a sample
   input  logic              overflow,
@@ -62,6 +63,9 @@ module capture_framer
   // Largest slip of the grid that a clock stop can cause without tripping
   // the 2 us watchdog, with margin, in capture clocks
   localparam int SLIP_CLOCKS = 160;
+
+  // Largest slip of a stop too short for the watchdog to report
+  localparam int NEAR_CLOCKS = 6;
 
   if (SLIP_CLOCKS >= HALF_CLOCKS - 4) begin : g_slip_check
     $error("capture_framer: a sweep of %0d clocks is too short for the slip window", SWEEP_CLOCKS);
@@ -124,18 +128,34 @@ module capture_framer
   assign closing     = first_sweep & decide;
 
   // A clock stop shorter than the watchdog leaves the count behind the
-  // triggers. A trigger outside the tolerance but within SLIP_CLOCKS of a
-  // counted sweep start therefore moves the count onto it. The running block
-  // is voided by the same trigger. The last sweep of the grid is left out,
-  // because its end is the boundary that the armed block is judged by.
+  // triggers. A trigger outside the tolerance moves the count onto it if it
+  // lies within SLIP_CLOCKS of a counted sweep start after the watchdog has
+  // reported a stop, or within NEAR_CLOCKS without a report. The report holds
+  // until a trigger falls within the tolerance again, so a spurious trigger
+  // never moves the count far. An early trigger in the last sweep moves it
+  // only after a report, because the armed block is judged by that boundary.
+  // The running block is voided by the same trigger.
   logic [1:0] slip_tolerance;
-  logic       slip_late, slip_early, rephase;
+  logic       slip_late, slip_early, slip_near, on_grid, rephase;
+  logic       stopped, stop_known;
 
+  assign stop_known     = stopped | short_stop;
   assign slip_tolerance = running ? tolerance : armed_tolerance;
   assign slip_late      = clocks > CLOCK_W'(slip_tolerance) && clocks <= CLOCK_W'(SLIP_CLOCKS);
   assign slip_early     = clocks < CLOCK_W'(SWEEP_CLOCKS - int'(slip_tolerance))
                         && clocks >= CLOCK_W'(SWEEP_CLOCKS - SLIP_CLOCKS);
-  assign rephase        = anchored & edge_seen & ~last_sweep & (slip_late | slip_early);
+  assign slip_near      = clocks <= CLOCK_W'(NEAR_CLOCKS) || clocks >= CLOCK_W'(SWEEP_CLOCKS - NEAR_CLOCKS);
+  assign on_grid        = clocks <= CLOCK_W'(slip_tolerance)
+                        || clocks >= CLOCK_W'(SWEEP_CLOCKS - int'(slip_tolerance));
+  assign rephase        = anchored & edge_seen & (slip_late | slip_early)
+                        & (stop_known | (slip_near & ~(last_sweep & slip_early)));
+
+  // A trigger that moves the count onto a block boundary starts the armed
+  // block if a stop was reported, because the stop ended before the
+  // boundary. Otherwise it is outside the armed block's tolerance.
+  logic at_slip;
+
+  assign at_slip = rephase & ((last_sweep & slip_early) | (first_sweep & slip_late & due));
 
   // next state
   logic       running_d, streaming_d, checking_d, seen_now_d, seen_next_d;
@@ -204,14 +224,17 @@ module capture_framer
     end
     running_d = running & (streaming_d | checking_d);
 
-    // Start an armed block on the trigger at its counted boundary. Without a
-    // grid, anchor on the first trigger of a re-anchor window, or on any
-    // trigger while no block period has been measured.
+    // Start an armed block on the trigger at its counted boundary, or on one
+    // that moves the count onto it after a reported stop. Without a grid,
+    // anchor on the first trigger of a re-anchor window, or on any trigger
+    // while no block period has been measured.
     anchor    = ~anchored & edge_seen & (anchor_free | window_open);
-    start     = ~drop & ((due & edge_seen & at_boundary & ~running_d) | (armed & anchor));
+    start     = ~drop & ((due & edge_seen & at_boundary & ~running_d)
+                         | (armed & at_slip & stop_known & ~running_d)
+                         | (armed & anchor));
     due_fault = 1'b0;
     due_cause = CAUSE_MISSING;
-    if (due && edge_seen && !start) begin
+    if ((due && edge_seen && !start) || (armed && at_slip && !start)) begin
       due_fault = 1'b1;
       due_cause = CAUSE_TIMING;
     end else if ((due && closing) || (armed && !anchored && window == WINDOW_W'(1) && !anchor)) begin
@@ -230,6 +253,7 @@ module capture_framer
       seen_next     <= 1'b0;
       due           <= 1'b0;
       anchored      <= 1'b0;
+      stopped       <= 1'b0;
       window        <= '0;
       taken         <= 1'b0;
       position      <= '0;
@@ -291,6 +315,10 @@ module capture_framer
       if (taken && armed_reanchor && !anchored) window <= WINDOW_W'(SWEEP_CLOCKS);
       else if (anchor || anchored) window <= '0;
       else if (window_open) window <= window - 1'b1;
+
+      // hold a reported stop until a trigger is on the grid again
+      if (short_stop) stopped <= 1'b1;
+      else if (edge_seen && (on_grid || anchor)) stopped <= 1'b0;
 
       // move the count onto a slipped trigger, which starts a sweep
       if (rephase) begin
