@@ -20,10 +20,12 @@ module adc_source #(
   longint slip_word   = -1;     // send one extra bit just before this word
   longint lose_word   = -1;     // stop the bit clock just before this word
   longint lose_words  = 0;      // for this many word times, whose samples are lost
+  int     lose_bits   = 0;      // and this many bit times more, cut from the next word
   int     drop_sweep  = -1;     // leave out the trigger that starts this sweep
   int     drop_until  = -1;     // and those up to this sweep
   int     shift_sweep = -1;     // move the trigger of this sweep
   int     shift_words = 0;      // by this many words, later if positive
+  longint extra_word  = -1;     // one more trigger pulse, rising in bit rise_bit of this word
   int     rise_bit    = 3;      // bit time of every rise from the start of its word
   real    clock_lag_ns = 0.0;   // bit clock edge moved later, as by edge-clock insertion
   real    unsettled_ns = 0.0;   // each side of a bit edge where a lane shows the wrong level
@@ -63,6 +65,8 @@ module adc_source #(
         if (position >= rise && position < rise + 6 * TRIGGER_HIGH)
           return 1'b1;
     end
+    rise = 6 * extra_word + longint'(rise_bit);
+    if (extra_word >= 0 && position >= rise && position < rise + 6 * TRIGGER_HIGH) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -76,6 +80,7 @@ module adc_source #(
   initial begin
     logic [11:0] h, v;
     logic        rose;
+    int          first_bit;
     fco = 1'b0;
     data = '0;
     trigger = 1'b0;
@@ -88,9 +93,12 @@ module adc_source #(
       end
 
       // Lose the clock but keep the sweep timing, as when the ADC clock
-      // fails while the radar's trigger runs on.
+      // fails while the radar's trigger runs on. Lost bits of the next word
+      // move the word boundary, so the frame breaks.
+      first_bit = 0;
       if (word_index == lose_word) begin
-        #(real'(lose_words) * 6.0 * BIT_NS * (1.0 + ppm * 1.0e-6));
+        #((real'(lose_words) * 6.0 + real'(lose_bits)) * BIT_NS * (1.0 + ppm * 1.0e-6));
+        first_bit = lose_bits;
         for (longint w = 0; w < lose_words; w++)
           if (queue_h.size() != 0) begin
             void'(queue_h.pop_front());
@@ -102,7 +110,7 @@ module adc_source #(
       h = queue_h.size() != 0 ? queue_h.pop_front() : 12'h000;
       v = queue_v.size() != 0 ? queue_v.pop_front() : 12'h000;
       rose = 1'b0;
-      for (int b = 0; b < 6; b++) begin
+      for (int b = first_bit; b < 6; b++) begin
         logic t;
         t = trigger_bit(word_index, b);
         if (t && !trigger) rose = 1'b1;

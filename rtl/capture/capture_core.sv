@@ -213,6 +213,36 @@ module capture_core
   assign framer_aligned = lag_aligned[STOP_LAG-1];
   assign framer_word    = lag_word[STOP_LAG-1];
 
+`ifndef SYNTHESIS
+  // Check that a stop of three capture clocks or more while the clock is
+  // good is reported within STOP_LAG clocks of the restart, which the word
+  // delay above relies on.
+  realtime edge_time, edge_period;
+  int      report_due;
+
+  initial begin
+    edge_time   = 0.0;
+    edge_period = 0.0;
+    report_due  = -1;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk_capture) begin
+    if (edge_period > 0.0 && $realtime - edge_time > 3.9 * edge_period) begin
+      if (u_monitor.clock_ok && !u_monitor.held) report_due = STOP_LAG - 1;
+    end else begin
+      edge_period = $realtime - edge_time;
+      if (short_stop) report_due = -1;
+      else if (report_due == 0) begin
+        $error("capture_core: a clock stop was not reported within %0d clocks", STOP_LAG);
+        report_due = -1;
+      end else if (report_due > 0) report_due = report_due - 1;
+    end
+    edge_time = $realtime;
+  end
+  /* verilator lint_on BLKSEQ */
+`endif
+
   logic        ddc_valid, ddc_emit, kill, overflow;
   logic [1:0]  ddc_phase;
   logic [11:0] ddc_sample [2];

@@ -71,6 +71,7 @@ module capture_framer
     $error("capture_framer: a sweep of %0d clocks is too short for the slip window", SWEEP_CLOCKS);
   end
 
+  localparam logic [2:0] CAUSE_CLOCK    = 3'd1;
   localparam logic [2:0] CAUSE_FRAME    = 3'd2;
   localparam logic [2:0] CAUSE_MISSING  = 3'd3;
   localparam logic [2:0] CAUSE_TIMING   = 3'd4;
@@ -214,6 +215,13 @@ module capture_framer
     if (running && bad_word) begin
       fault_d = 1'b1;
       cause_d = CAUSE_FRAME;
+    end
+
+    // Void a block with window samples to come on a reported stop, because
+    // its words may be lost even when its triggers still pass.
+    if (running && streaming && short_stop) begin
+      fault_d = 1'b1;
+      cause_d = CAUSE_CLOCK;
     end
 
     // void on any fault of the running block, and end it on a processing reset

@@ -10,6 +10,7 @@ module tb_capture;
   localparam int N_R         = 1 << RANGE_LOG2;
   localparam int N_A         = 1 << AZ_LOG2;
   localparam int SWEEP_WORDS = 2 * SWEEP_SAMPLES;
+  localparam int SWEEP_CLOCKS = 3 * SWEEP_SAMPLES;
   localparam int FIRST_RISE  = 200;
   localparam real WORD_NS    = 20.0;
   localparam real SWEEP_NS   = SWEEP_WORDS * WORD_NS;
@@ -62,9 +63,13 @@ module tb_capture;
     end
     if (fault) begin
       $fdisplay(log_fd, "F %0d %0d", fault_cause, fault_block);
+      $display("fault cause %0d block %0d near word %0d", fault_cause, fault_block, adc.word_index);
       faults++;
     end
-    if (block_started) $fdisplay(log_fd, "S %0d %0d", adc.last_rise, dut.u_core.u_framer.block);
+    if (block_started) begin
+      $fdisplay(log_fd, "S %0d %0d", adc.last_rise, dut.u_core.u_framer.block);
+      $display("block %0d started on the rise in word %0d", dut.u_core.u_framer.block, adc.last_rise);
+    end
     if (boundary) $fdisplay(log_fd, "B %0d %0d %0d", adc.word_index, dut.u_core.anchored_sync, clock_ok);
     if (reanchored) $fdisplay(log_fd, "R %0d", adc.last_rise);
     out_ready <= ($urandom % 100) < ready_percent;
@@ -88,6 +93,17 @@ module tb_capture;
   end
 
   always @(clock_ok) $fdisplay(log_fd, "C %0d %0t", clock_ok, $time);
+
+  // report triggers off the counted grid
+  always @(posedge dut.clk_capture)
+    if (dut.u_core.u_framer.edge_seen && dut.u_core.u_framer.anchored) begin
+      int off;
+      off = int'(dut.u_core.u_framer.clocks);
+      if (off > SWEEP_CLOCKS / 2) off -= SWEEP_CLOCKS;
+      if (off > 3 || off < -3)
+        $display("trigger %0d clocks from the start of counted sweep %0d, near word %0d",
+                 off, dut.u_core.u_framer.grid_sweep + (off < 0), adc.word_index);
+    end
 
   // Watch the pins at the model's own sampling instant, which the lane delay
   // gives the gearboxes too. A bit is counted from the rise of the frame, so
@@ -374,20 +390,38 @@ module tb_capture;
         @(posedge clk_proc iff starts == 4);
         wait_another(next_tag == 0 ? 3 : next_tag - 1);
       end
-      "short_stop": begin
+      "short_stop", "extra_trigger": begin
+        int stop_sweep = 20, stop_at = 120, stop_words = 75, stop_bits = 0;
+        int extra_sweep = 63, extra_words = 13, rise_bit = 3;
+        void'($value$plusargs("stop_sweep=%d", stop_sweep));
+        void'($value$plusargs("stop_at=%d", stop_at));
+        void'($value$plusargs("stop_words=%d", stop_words));
+        void'($value$plusargs("stop_bits=%d", stop_bits));
+        void'($value$plusargs("extra_sweep=%d", extra_sweep));
+        void'($value$plusargs("extra_words=%d", extra_words));
+        void'($value$plusargs("rise_bit=%d", rise_bit));
+        adc.rise_bit = rise_bit;
+
         // arm block 0 at the first arm point
         trigger_tolerance = 2'd3;
         @(posedge clk_proc iff boundary);
         arm_now(0);
         wait_started();
 
-        // Stop the bit clock for 1.5 us (75 words) in sweep 20 of block 0,
-        // under the watchdog. The triggers and the sample count run on, so
-        // the capture clock count falls about 112 clocks behind the triggers
-        // without a capture reset.
-        if (!no_fault) begin
-          adc.lose_words = 75;
-          adc.lose_word  = adc.last_rise + longint'(20 * SWEEP_WORDS + 120);
+        // By default, stop the bit clock for 1.5 us (75 words) in sweep 20
+        // of block 0, under the watchdog. The triggers and the sample count
+        // run on, so the capture clock count falls about 112 clocks behind
+        // the triggers without a capture reset.
+        if (no_fault) ;
+        else if (scenario == "short_stop") begin
+          adc.lose_words = stop_words;
+          adc.lose_bits  = stop_bits;
+          adc.lose_word  = adc.last_rise + longint'(stop_sweep * SWEEP_WORDS + stop_at);
+          $display("stop %0d words %0d bits at word %0d of sweep %0d", stop_words, stop_bits, stop_at, stop_sweep);
+        end else begin
+          // one more pulse, extra_words before the trigger of that sweep
+          adc.extra_word = adc.last_rise - longint'(rise_bit / 6) + longint'(extra_sweep * SWEEP_WORDS - extra_words);
+          $display("extra trigger %0d words before sweep %0d", extra_words, extra_sweep);
         end
 
         // arm blocks 1 and 2 at their arm points
