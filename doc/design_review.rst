@@ -50,12 +50,17 @@ Architecture review
      - Frame pattern checked on every word. A mismatch, the time-out and a
        trigger error all void, retrain and re-arm. The toggle comes from a
        never-reset divider, and the clock restart is sequenced from the
-       processing domain. A stop under the time-out leaves the grid count
-       behind the triggers, so a trigger up to 160 clocks off its counted
-       sweep start moves the count onto it (capture unit, Block grid).
+       processing domain. The watchdog also reports every stop of three
+       capture clocks or more under the time-out, which voids the block in
+       capture. After a report a trigger up to 160 clocks off its counted
+       sweep start moves the grid count onto it, in a block's last sweep
+       too, where it starts the armed block. Without a report only a trigger
+       up to 6 clocks off moves it, so a spurious trigger leaves the grid
+       alone (capture unit, Block grid).
      - ``tests/unit/capture`` (clock stop with the triggers paused, word
-       slip, trigger faults, and a clock stop with the triggers on their own
-       timebase)
+       slip, trigger faults, clock stops with the triggers on their own
+       timebase in the middle and in the last sweep of a block, extra
+       trigger pulses before the last sweep and the boundary)
    * - R5
      - After a capture fault, a partial line left in the range FFT joins the
        first samples of the next block, and every later sweep straddles two

@@ -592,6 +592,9 @@ before its last window sample
 the same with no block in capture  kind 2, cause 9 or 14            ``FAULTS`` cause 1 or 6
 capture still held at the armed    kind 1, cause 9 or 14, for the   ``FAULTS`` cause 1 or 6, ``BLOCK_COUNTS``
 block's boundary                   armed block, at its boundary     bits 15 to 0
+short stop of the ADC clock under  kind 1, cause 9, for the block   ``FAULTS`` cause 1, ``BLOCK_COUNTS``
+2 µs while the block in capture    in capture, at once (nothing     bits 15 to 0
+has window samples to come         without such a block)
 frame error, trigger fault or      kind 1, cause 10, 11, 12 or 13,  ``FAULTS`` cause 2 to 5, ``BLOCK_COUNTS``
 overflow in a block                for that block, at once          bits 15 to 0
 boundary trigger missing or        kind 1, cause 11 or 12, for the  ``FAULTS`` cause 3 or 4, ``BLOCK_COUNTS``

@@ -288,20 +288,24 @@ Fault                                Block voided
 ==================================== ===============================================
 clock loss or capture reset          the block in capture, when the loss is detected
                                      or the reset rises
+short stop of the ADC clock under    the block in capture, if it has window samples
+2 µs that the watchdog reports       to come
 frame error, FIFO overflow           the block in capture
 trigger outside the tolerance, or    the block in capture whose sweep it checks, up to
 missing                              its last window sample
-any of these with no block in        none, reported as a fault that voided nothing
-capture
+any of these but a short stop, with  none, reported as a fault that voided nothing
+no block in capture
 ==================================== ===============================================
 
 The armed block is not touched by a fault that ends before its boundary. It
 is decided at its boundary. It is captured if by then the capture domain is
 out of reset and aligned and the boundary trigger lies at most
-``trigger_tolerance`` clocks from the counted boundary (or, after the grid
-was lost, within the re-anchor window of one sweep that opens when capture
-takes the arm, and then re-anchors the grid). Otherwise it is voided, and its
-bank freed:
+``trigger_tolerance`` clocks from the counted boundary. After a short stop of
+the ADC clock that the watchdog reported, the boundary trigger may instead lie
+up to 160 clocks from it, and moves the grid (``units/capture.rst``, Block
+grid). After the grid was lost, the trigger must lie within the re-anchor
+window of one sweep that opens when capture takes the arm, and then
+re-anchors the grid. Otherwise the block is voided, and its bank freed:
 
 =========================================== ================= ===================================
 Armed block at its boundary                 Cause             Voided

@@ -244,11 +244,13 @@ spurious trigger further off therefore leaves the count where it is. The
 tolerance is that of the block in capture, or of the armed block when none is
 in capture.
 
-The same trigger voids the block in capture with cause 4. When it moves the
-count onto a block boundary after a report, it starts the armed block there,
-because the stop ended before that boundary. A stop in the last sweep of a
-block therefore voids that block only, and the next block starts on its own
-boundary trigger. A trigger at most 6 clocks after the counted boundary that
+The report itself voids the block in capture with cause 1 if the block has
+window samples to come, because words after the stop are lost even when the
+triggers still pass, and a trigger that moves the count voids it with cause 4
+otherwise. When such a trigger moves the count onto a block boundary after a
+report, it starts the armed block there, because the stop ended before that
+boundary. A stop in the last sweep of a block therefore voids that block
+only, and the next block starts on its own boundary trigger. A trigger at most 6 clocks after the counted boundary that
 moves the count without a report voids the armed block with cause 4, like
 any trigger outside its tolerance.
 
@@ -396,7 +398,8 @@ tag, as for any abort.
 ===== ======================== ============================================================
 Cause Name                     When
 ===== ======================== ============================================================
-1     clock lost               no watchdog edge for 2 µs
+1     clock lost               no watchdog edge for 2 µs, or a short stop reported while a
+                               block has window samples to come
 2     frame error              a word with a wrong frame pattern while a block has window
                                samples to come
 3     trigger missing          no trigger within tolerance by half a sweep after it was due
@@ -416,8 +419,8 @@ Each void leaves as one ``fault`` pulse with ``fault_cause`` and
 ========================================== ======= ==============================================
 Fault                                      Cause   ``fault_block``
 ========================================== ======= ==============================================
-frame error, overflow, a sweep's trigger   2 to 5  the block in capture
-check
+short stop, frame error, overflow, a       1 to 5  the block in capture
+sweep's trigger check
 the boundary trigger outside the           3, 4    the armed block
 tolerance or missing
 clock loss or capture reset rising         1, 6    the block in capture, and the armed block if its
@@ -528,9 +531,10 @@ The parameters are ``RANGE_LOG2``, ``AZ_LOG2``, ``SWEEP_SAMPLES``,
 Latency
 ~~~~~~~
 
-A word reaches the framer one capture clock after its IDDRX2F transfer. A
+A word reaches the framer seven capture clocks after its IDDRX2F transfer,
+six of them in the registers that let a short stop's report arrive first. A
 window sample is written into the FIFO ten capture clocks after its odd word
-leaves the gearbox. The FIFO
+reaches the framer. The FIFO
 adds three to four processing clocks before ``out_valid``. A clock loss is
 reported 2 µs after the last watchdog edge plus two processing clocks.
 
@@ -538,8 +542,8 @@ Clock crossings
 ~~~~~~~~~~~~~~~
 
 The unit's crossings are the FIFO (pointers, read data and resets),
-single-bit synchronizers for the watchdog, ``aligned``, the grid's anchored
-level, the timer's measured-period level and the three handshakes (the arm
+single-bit synchronizers for the watchdog and its beat, the short stop
+report, ``aligned``, the grid's anchored level, the timer's measured-period level and the three handshakes (the arm
 and the two fault channels), four ``sync_pulse`` cells (``block_started``,
 ``sweep_seen``, the grid's arm point and the re-anchor), the handshake data
 of the arm (block, offset, tolerance, re-anchor), of the faults (cause, block)
@@ -661,6 +665,10 @@ Knob                             Effect
 ``drop_sweep``, ``drop_until``   the triggers of those sweeps left out
 ``lose_word``, ``lose_words``    bit clock stopped for that many word times before that
                                  word, their samples lost and the trigger timing kept
+``lose_bits``                    that many bit times more in the stop, cut from the next
+                                 word, so the frame breaks
+``extra_word``                   one more trigger pulse, as wide as the others, rising in
+                                 bit ``rise_bit`` of that word
 ``shift_sweep``, ``shift_words`` that sweep's trigger moved by whole words
 ``rise_bit``                     bit time of every rise, counted from the first bit of
                                  its word (3, see Trigger and sample 0)
@@ -680,10 +688,28 @@ Scenario             Stimulus                                             Faults
 ``slip``             one extra bit on every lane mid-block                2
 ``anchor``           rise in bit 0 of its word, a slip, rise in bit 5, a  2 for tags 0 and 1
                      slip, rise in bit 0 again
-``short_slip``       clock stopped 1 µs with a slip                       2
-``short_stop``       bit clock stopped 1.5 µs in sweep 20 of block 0,     4 for block 0
+``short_slip``       clock stopped 1 µs with a slip                       1
+``short_stop``       bit clock stopped 1.5 µs in sweep 20 of block 0,     1 for block 0
 (grid)               the triggers on their own timebase, blocks 1 and 2
                      armed at their arm points and captured
+``last_stop*``       the same in block 0's last sweep: 1.32 µs from 0.58  1 for block 0
+(grid)               µs after its trigger, 0.9 µs from 0.5 µs, 1.6 µs
+                     from 3 µs, 0.42 µs from 2 µs (block 0's window
+                     ends before the moved trigger), and 1.32 µs plus
+                     3 bit times (frame broken)
+``tiny_*`` (grid)    bit clock stopped 2 to 4 words (3 to 6 capture       1 for block 0
+                     clocks) in sweep 20 or 63 at all four phases of the
+                     watchdog's beat, some with 1 to 5 bit times more
+                     (frame broken)
+``extra_last_*``     an extra trigger pulse 19, 20, 21, 36, 37 or 38      4 for block 0
+(grid)               clocks before the trigger of block 0's last sweep
+``extra_boundary``   an extra pulse 101 clocks before block 1's boundary  4 for block 0
+(grid)               trigger, in block 0's window
+``extra_boundary_    an extra pulse 30 clocks before block 1's boundary   none
+late`` (grid)        trigger, after block 0's last window sample
+``extra_mid``,       an extra pulse 50 or 14 clocks before the trigger    4 for block 0
+``extra_mid_near``   of sweep 30
+(grid)
 ``missing`` (grid)   trigger of sweep 5 left out                          3
 ``early``, ``late``  trigger of sweep 7 moved 3 samples                   4
 (grid)
@@ -707,6 +733,12 @@ Scenario             Stimulus                                             Faults
 (grid)
 ==================== ==================================================== ================
 
+In every scenario with a short stop the testbench times the stop from the
+capture clock's own edges. A stop of 39 ns or more must be reported within
+six capture clocks of the restart, and no word from after the stop may reach
+the framer in that time. Block 0 is compared with the model up to the stop,
+and blocks 1 and 2 whole.
+
 Every fault scenario ends with a good block that must match the model. In
 the clock-stop and capture-reset scenarios no block period has been measured
 yet, so the arm that comes in the first cycle after the capture reset is
@@ -718,7 +750,10 @@ window), ``timeout`` (a dead watchdog), ``reset`` (``out_valid`` forced during
 reset), ``prims`` (a fault in each primitive model), ``delay`` (no lane
 delay), ``ratio`` (the nominal block period instead of the measured one,
 whose predicted arm points land 14 words off), ``regrid`` (the grid taken
-from any trigger between blocks), ``offset`` (a wrong window offset),
+from any trigger between blocks), ``slip_start`` (no armed block started
+on a moved boundary trigger), ``stop_void`` (no void on a short stop
+report), ``stop_lag`` (two word registers before the framer instead of
+six), ``offset`` (a wrong window offset),
 ``nofault`` (the fault knobs left off), ``spacing`` (the odd-sample
 assertion made stricter) and ``anchor`` (the trigger sampled by one flip-flop
 on each capture clock, its sample standing for all four bits).

@@ -230,15 +230,16 @@ module capture_core
   always @(posedge clk_capture) begin
     if (edge_period > 0.0 && $realtime - edge_time > 3.9 * edge_period) begin
       if (u_monitor.clock_ok && !u_monitor.held) report_due = STOP_LAG - 1;
-    end else begin
-      edge_period = $realtime - edge_time;
-      if (short_stop) report_due = -1;
-      else if (report_due == 0) begin
-        $error("capture_core: a clock stop was not reported within %0d clocks", STOP_LAG);
-        report_due = -1;
-      end else if (report_due > 0) report_due = report_due - 1;
+    end else if (short_stop) begin
+      report_due = -1;
+    end else if (report_due == 0) begin
+      $error("capture_core: a clock stop was not reported within %0d clocks", STOP_LAG);
+      report_due = -1;
+    end else if (report_due > 0) begin
+      report_due = report_due - 1;
     end
-    edge_time = $realtime;
+    edge_period = $realtime - edge_time;
+    edge_time   = $realtime;
   end
   /* verilator lint_on BLKSEQ */
 `endif

@@ -13,6 +13,7 @@ module tb_capture;
   localparam int SWEEP_CLOCKS = 3 * SWEEP_SAMPLES;
   localparam int FIRST_RISE  = 200;
   localparam real WORD_NS    = 20.0;
+  localparam real CAPTURE_NS = WORD_NS / 1.5;
   localparam real SWEEP_NS   = SWEEP_WORDS * WORD_NS;
 
   logic        adc_dco, adc_fco, adc_trigger;
@@ -104,6 +105,67 @@ module tb_capture;
         $display("trigger %0d clocks from the start of counted sweep %0d, near word %0d",
                  off, dut.u_core.u_framer.grid_sweep + (off < 0), adc.word_index);
     end
+
+  // Time each short stop from the restart. A stop of three capture clocks
+  // or more must be reported within six, and no word from after the stop may
+  // reach the framer in that time, so that any report in time comes first.
+  localparam int REPORT_CLOCKS = 6;
+
+  realtime     capture_edge = 0.0, stopped_ns = 0.0;
+  int          since_restart = -1, reported = -1;
+  logic [11:0] next_h = '0, next_v = '0;
+
+  // take the first samples from after the stop
+  always @(adc.word_index)
+    if (adc.word_index == adc.lose_word && adc.queue_h.size() > adc.lose_words) begin
+      next_h = adc.queue_h[adc.lose_words];
+      next_v = adc.queue_v[adc.lose_words];
+    end else if (adc.word_index == adc.stop_word && adc.queue_h.size() != 0) begin
+      next_h = adc.queue_h[0];
+      next_v = adc.queue_v[0];
+    end
+
+  always @(posedge dut.clk_capture) begin
+    logic after_stop, must_report;
+    if (capture_edge > 0.0 && $realtime - capture_edge > 1.9 * CAPTURE_NS && clock_ok) begin
+      stopped_ns    = $realtime - capture_edge - CAPTURE_NS;
+      since_restart = 0;
+      reported      = -1;
+      $display("capture clock stopped %0.2f ns, restarting near word %0d", stopped_ns, adc.word_index);
+    end else if (since_restart >= 0) since_restart++;
+    capture_edge = $realtime;
+
+    // A cut or slipped word breaks the frame, so the first word from after
+    // such a stop is the first bad one.
+    must_report = stopped_ns > 39.0;
+    after_stop  = dut.u_core.u_framer.bad_word || (dut.u_core.u_framer.word_valid
+                 && dut.u_core.u_framer.ddc_sample[0] == next_h && dut.u_core.u_framer.ddc_sample[1] == next_v);
+    if (since_restart >= 0) begin
+      if (dut.u_core.short_stop && reported < 0) begin
+        reported = since_restart;
+        $display("short stop reported %0d clocks after the restart", reported);
+      end
+      if (must_report && reported < 0 && since_restart == REPORT_CLOCKS + 1) begin
+        $fdisplay(log_fd, "E stop of %0.2f ns not reported within %0d clocks", stopped_ns, REPORT_CLOCKS);
+        errors++;
+      end
+      if (after_stop) begin
+        $display("first word from after the stop at the framer %0d clocks after the restart", since_restart);
+        if (must_report && since_restart <= REPORT_CLOCKS) begin
+          $fdisplay(log_fd, "E first word from after a stop of %0.2f ns at the framer %0d clocks after the restart",
+                    stopped_ns, since_restart);
+          errors++;
+        end
+        since_restart = -1;
+      end else if (since_restart > 100) begin
+        if (must_report) begin
+          $fdisplay(log_fd, "E no word from after the stop of %0.2f ns found", stopped_ns);
+          errors++;
+        end
+        since_restart = -1;
+      end
+    end
+  end
 
   // Watch the pins at the model's own sampling instant, which the lane delay
   // gives the gearboxes too. A bit is counted from the rise of the frame, so
