@@ -96,23 +96,21 @@ The latest release is 1.1, commit d66e1e3 (`runs/release-1.1.md`). Release
 `make release` has not run on the current RTL, and the full-length run has
 no result on it (known issue 18).
 
-Commit 8492c5e mends four RTL defects. A stop of the ADC clock shorter than
-the watchdog's 2 µs stopped imaging until `capture_reset`, and the grid now
-follows a trigger up to 160 clocks off its counted sweep start. An SRAM
-reset could go unseen by the sequencer, and the ready level now reaches
-every flop that uses it through one synchronizer. The read delay training
-never ended on a bus that keeps its last driven level, and it now writes a
-second word after the pattern. `SATURATIONS` counted flags that no reset
-cleared, and the FFT stages now clear them. Each defect has a test that
-fails on commit 49f06df and passes in the CI run of fa41775, whose RTL is
-that of 8492c5e (`short_stop` in `tests/unit/capture`, `resets_sram` in
-`tests/top`, the keeper runs in `tests/unit/sram`, `tb_fft_reset` in
-`tests/unit/fft`). The RTL of 8492c5e was placed and routed anew in the
-sixteenth run (`runs/pnr-16-four-mends.md`), with no ECO, and the tree
-holds no ECO script. All four seeds meet every clock and pass sign-off,
-but two of them were placed by hand with other seeds' site plans (known
-issue 1). The commits after 8492c5e change tests, documents, records and
-the site plan step of `flow/pnr.sh`.
+Commits d05a698 to 236efb6 mend the capture grid after a short stop of the
+ADC clock. A stop in a block's last sweep voided the next block as well,
+and a spurious trigger before the last sweep's trigger moved the grid and
+voided the next block. The watchdog now reports every stop of three capture
+clocks or more under its 2 µs time-out, which voids the block in capture.
+After a report the grid follows a trigger up to 160 clocks off, also in the
+last sweep, where that trigger starts the armed block, and without one it
+follows a trigger only up to 6 clocks off. The capture scenarios
+`last_stop*` and `extra_last_*` fail on commit 657d6a4 (11 failures with
+the guard cases) and pass in the CI run of 236efb6, with the `tiny_*`
+stops and three plants. The netlist of 236efb6, whose RTL differs from
+e77a66e only in a simulation check, was placed and routed anew in the
+seventeenth run (`runs/pnr-17-grid-rephase.md`), with no ECO, and the tree
+holds no ECO script. All four seeds meet every clock and pass sign-off, in
+one `make seeds`. The commits after 236efb6 change documents and records.
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
@@ -122,43 +120,40 @@ document.
 | Item | Result | Run |
 |---|---|---|
 | Quality, full size, 8 targets across the swath, both channels | met: worst loss 0.063 dB and phase 0.62 degrees (targets 0.5 dB and 3 degrees); with line-of-sight motion and the records 0.113 dB and 1.76 degrees, without them every target misses by 19 times a bar or more | `make quality` in the release run of 8389d98 (97 passed), figures in `runs/quality.md` |
-| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images | `.ci/run` on a clean clone of commit fa41775 (2,542 passed, 0 failed) |
-| CI on a clean checkout, 20-minute aim | 2,542 passed, 0 failed in 31.4 minutes with nothing beside it, and in 27.6 minutes on fa41775 with four place-and-route runs beside it (known issue 2) | `.ci/run` on a clean clone of commit b4d82bc with an empty home, `runs/ci.md` |
+| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images | `.ci/run` on a clean clone of commit 236efb6 (2,570 passed, 0 failed) |
+| CI on a clean checkout, 20-minute aim | 2,570 passed, 0 failed in 29.6 minutes with four place-and-route runs and the netlist build beside it; b4d82bc took 31.4 minutes with nothing beside it (known issue 2) | `.ci/run` on a clean clone of commit 236efb6 with an empty home, `runs/ci.md` |
 | Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least margin 0.926 ns, also with the released bus keeping its last level at one corner point; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye` at 8492c5e (418 s), `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points and the keeper runs); the packing in every seed of the sixteenth run (known issue 3) |
-| One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; a 1.5 µs stop of the ADC clock under the watchdog, with the triggers on their own timebase, voids only its block, and the next two blocks are exact; re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture` (`short_stop`), `tests/top` `after_arm_*`, in the CI run of fa41775 |
-| Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states), bank pipeline with a released bus that keeps its last level and the second training write (34,578 and 250,419 states, a planted missing second write caught), record queue (462,852 and 7,137,632 states) | `make model` in the release run of 8389d98; the bank pipeline in `tests/unit/sram/run` on a clean clone of fa41775 |
-| Flight images | met on the shipping seed 4 of 8492c5e: golden boots to 400000h, update to 0, region CRC 558A3076h, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight` after the sixteenth run, `runs/flight-images.md`; `tests/unit/flight` in CI |
-| Four seeds routed in one `make seeds` | not met: all four seeds route (router1 1,358 to 2,302 s, wire length after placement 606,021 to 625,750), but seeds 1 and 2 were placed by hand with other seeds' site plans after all their plan seeds stalled, and seed 2's first placement did not converge in router1 (known issue 1) | `runs/pnr-16-four-mends.md` |
-| Every clock met on the shipping seed and one other | met: all four seeds meet every clock (shipping seed 4: processing 107.0 MHz, SRAM 179.2 MHz, capture 84.5 MHz, Ethernet 165.0 MHz; processing 103.0 to 107.0 MHz and SRAM 163.5 to 185.5 MHz over the four) | sixteenth run, `flow/timing_report.py`, `runs/pnr-16-four-mends.md` |
-| Hold and routed crossings | met on all four seeds: 0 hold failures on 131,861 to 131,869 register inputs of 10 clocks, 90 of 90 crossings within bound on each, read capture FIFO slack at least 6.363 ns | `make signoff` after the sixteenth run |
+| One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; stops of the ADC clock from 40 ns to 1.6 µs under the watchdog, with the triggers on their own timebase, in the middle and in the last sweep of a block, void only their block with cause 1, and extra trigger pulses before the last sweep's trigger, before the boundary and mid-block void at most their block, the next two blocks exact each time (stops of one or two capture clocks, known issue 4); re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture` (`short_stop`, `last_stop*`, `tiny_*`, `extra_*`), `tests/top` `after_arm_*`, in the CI run of 236efb6 |
+| Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states), bank pipeline with a released bus that keeps its last level and the second training write (34,578 and 250,419 states, a planted missing second write caught), record queue (462,852 and 7,137,632 states) | `make model` in the release run of 8389d98; the bank pipeline in `tests/unit/sram/run` on a clean clone of 236efb6 |
+| Flight images | met on the shipping seed 4 of 236efb6: golden boots to 400000h, update to 0, region CRC 2F101B7Bh, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight` after the seventeenth run, `runs/flight-images.md`; `tests/unit/flight` in CI |
+| Four seeds routed in one `make seeds` | met: all four seeds route in one `make seeds` of 98 minutes (router1 1,353 to 1,619 s, wire length after placement 561,947 to 607,989); eleven of fourteen site plan placements stalled, and seed 4 took seed 2's plan on its own (known issue 1) | `runs/pnr-17-grid-rephase.md` |
+| Every clock met on the shipping seed and one other | met: all four seeds meet every clock (shipping seed 4: processing 112.4 MHz, SRAM 183.7 MHz, capture 97.1 MHz, Ethernet 171.9 MHz; processing 102.7 to 112.4 MHz and SRAM 181.7 to 195.3 MHz over the four) | seventeenth run, `flow/timing_report.py`, `runs/pnr-17-grid-rephase.md` |
+| Hold and routed crossings | met on all four seeds: 0 hold failures on 132,100 to 132,111 register inputs of 10 clocks, 92 of 92 crossings within bound on each, read capture FIFO slack at least 6.629 ns | `make signoff` after the seventeenth run |
 | Clock crossings in the netlist | met: every crossing listed and synchronized | `tests/unit/cdc/run` in CI |
 | Four-state run after reset (Icarus) | no unknown control output | `tests/xprop/run` in CI |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | every interface budgeted, assumed figures marked; the SRAM read budget rests on the trained eye | `doc/io_budgets.rst` |
 | Block processing time, full size | met at release 1.1 (76.725 ms a block against 92.16 ms); in the release run of 8389d98 block 0 took 76.725 ms again, but the full-length piece was stopped before block 1 and its checks, so it has no result (known issue 18) | `runs/release-1.1.md`, `runs/release-run-8389d98.md` |
 | Line coverage | met: 98.1% of 3,662 lines, every unit at least 93.6% (Ethernet) | `make coverage` in the release run of 8389d98 |
-| Netlist smoke test | met: `basic` 26 and `mc_on` 35 passed on the reduced netlist, SRAM bus idle until the first access at 10,380 ns, the planted enable flop caught | `make netlist` on 8492c5e (62 passed, 0 failed, scenarios 717 s) |
+| Netlist smoke test | met: `basic` 26 and `mc_on` 35 passed on the reduced netlist, SRAM bus idle until the first access at 10,380 ns, the planted enable flop caught | `make netlist` on 236efb6 (62 passed, 0 failed, scenarios 558 s) |
 
 ## Known issues
 
-1. **Most site plans stall, and `make seeds` did not run as one piece.**
-   In the sixteenth run (`runs/pnr-16-four-mends.md`) nine of twelve plan
-   placements stalled in the static placer's strict legalisation, whose
-   search for a legal site has no exit when it finds none. Two of them,
-   run alone without a limit, were still there after 25 minutes. All four
-   plan seeds of seeds 1 and 2 stalled, so those seeds were placed by hand
-   with other seeds' plans (`PLAN_FROM`). `flow/pnr.sh` now runs two
-   plan seeds side by side and makes a seed whose plans all stall take
-   another seed's plan of the same netlist, but that fallback has not run
-   inside a `make seeds`. Which cell finds no site is not known. Seed 2's
-   first placement, with seed 3's plan, still had 54,452 arcs to route after
-   2,640 s of router1 and was stopped; with seed 4's plan it routed in
-   2,302 s. All four seeds then meet every clock.
-   The paths that limit each seed are mostly routing across the device and
-   differ from seed to seed (seed 3: the capture unit's output tag into a
-   carry chain, 9.49 ns with 5.05 ns of routing; seed 4: the motion unit's
-   `held_next`, 9.35 ns with 7.15 ns of routing).
-2. **CI is over its 20-minute aim.** The clean-clone run of b4d82bc took 31.4 minutes with nothing
+1. **Most site plans stall.** In the seventeenth run
+   (`runs/pnr-17-grid-rephase.md`) eleven of fourteen plan placements
+   stalled in the static placer's strict legalisation, whose search for a
+   legal site has no exit when it finds none, and were stopped after 600 s
+   each. Every plan seed of seed 4 stalled, and seed 4 took seed 2's plan
+   of the same netlist, so `make seeds` ran as one piece in 98 minutes but
+   spent about 40 of them on stalled plans. Which cell finds no site is not
+   known. In the sixteenth run seeds 1 and 2 had to be placed by hand, and
+   seed 2 with seed 3's plan did not converge in router1. The paths that
+   limit each seed are mostly routing across the device and differ from
+   seed to seed (seed 3: the sequencer's `miss_bank`, 9.74 ns with 7.55 ns
+   of routing; seed 4: bank B's ready synchronizer, 8.90 ns with 7.42 ns of
+   routing).
+2. **CI is over its 20-minute aim.** The clean-clone run of 236efb6 took 29.6 minutes with four
+   place-and-route runs beside it, that of b4d82bc 31.4 minutes with nothing
    beside it, and that of fa41775 27.6 minutes with four place-and-route runs beside it, so the
    machine's own speed varies by more than the load does (a009ee0: 24.5). The top-level suite
    sets the wall time (43 scenarios, where release 1.1 had 38 and took 17.9
@@ -195,22 +190,30 @@ document.
    reset in the same clock as a capture-domain fault of the same block sends
    two messages, a void and a fault that voided nothing. Capture tracks one
    armed block, and an arm must arrive at least 64 processing clocks before
-   the boundary, which nothing checks. The grid follows a trigger that
-   moves by up to 160 clocks, but only outside a block's last sweep, so a
-   clock stop in the last sweep voids the armed block at that boundary as
-   well, and a larger move voids blocks until `capture_reset`. `short_stop`
-   simulates one stop in the middle of a sweep at the reduced size. A stop
-   in the last sweep, a trigger late against the count and the full size are
-   not simulated. Until two arm points have been counted after power-up a
-   clock loss loses the boundary. The block protocol model
-   is untimed and allows two faults a run, and the top-level capture reset
-   is forced for 500 ns rather than written over SPI
-   (`doc/units/capture.rst`, `doc/units/ctrl.rst`).
+   the boundary, which nothing checks. The watchdog reports a stop of the
+   ADC clock under 2 µs only when it lasts three capture clocks or more
+   (`doc/units/capture.rst`, Clock loss and restart). A stop of one or two
+   clocks that keeps the frame and leaves the triggers within the tolerance
+   is not seen at all, and its block is delivered with the lost samples.
+   Without a report the grid follows only a trigger at most 6 clocks off, so
+   such a stop whose slip exceeds the tolerance in a block's last sweep
+   voids the next block too, and a spurious trigger rising at most 6 clocks
+   after the last sweep's trigger, behind a pulse narrower than that, moves
+   the grid and voids the next block. After a report the grid follows any
+   trigger up to 160 clocks off until one falls within the tolerance, so a
+   spurious trigger in that time moves it until the next trigger. A larger
+   move voids blocks until `capture_reset`. The short stop scenarios run at
+   the reduced size only, and a trigger late against the count is not
+   simulated. Until two arm points have been counted after power-up a clock
+   loss loses the boundary. The block protocol model is untimed and allows
+   two faults a run, and the top-level capture reset is forced for 500 ns
+   rather than written over SPI (`doc/units/capture.rst`,
+   `doc/units/ctrl.rst`).
 5. **The ECP5 boot behavior is assumed.** Power-up from address 0, PROGRAMN
    configuring from the running image's boot address, the fallback to
    address 0 after a failed configuration and an all-zero `BOOTADDR` word
    read as address 0 are not simulated (`doc/units/ctrl.rst`, Boot policy).
-   The flight images were made from the shipping seed 4 of commit 8492c5e,
+   The flight images were made from the shipping seed 4 of commit 236efb6,
    whose RTL the later commits keep.
 6. **Motion compensation is not tested everywhere at full size.** At the
    reduced size a record frame (7.5 us) outlasts a sweep (6.4 us) and a
@@ -276,7 +279,7 @@ document.
     after an SRAM-domain reset.
 14. **The netlist smoke test runs two scenarios.** `make netlist` passes
     `basic` and `mc_on` on the synthesized reduced netlist (26 and 35
-    passed, one plant caught, on commit 8492c5e, `runs/netlist-smoke.md`);
+    passed, one plant caught, on commit 236efb6, `runs/netlist-smoke.md`);
     the block RAM model returns old data on a same-row collision, where the
     device result is undefined.
 15. **LUT use is above the customer's estimates** for the range unit, the
@@ -293,7 +296,7 @@ document.
     slice before the reorder has the same gap. A copy of the control unit
     with a wrong counter clear decode passed the register test's own
     checks and was caught only by the decode assertion. Both steps are in
-    the sixteenth run's netlist.
+    the netlists of the sixteenth and seventeenth runs.
 18. **The full-length run has no result on the new RTL.** The release run's
     `make full` of 8389d98 was stopped before its end (block 0 processed in
     76.725 ms, block 1 not yet), so the block processing time, the bus

@@ -80,3 +80,22 @@ their CRC-16 checks pass. The marker page at 7FFF00h reads
 400000h is 558A3076h. The update engine's RTL verified the file with that
 CRC and its mark wrote the same page (0 bytes differ). The failing cases
 of the first section were not run again on these files.
+
+## Seed 4 of commit 236efb6
+
+`make flight` on the routed design of the shipping seed 4 of the
+seventeenth run, which meets every clock (`runs/pnr-17-grid-rephase.md`):
+25 passed, 0 failed (20 read-back checks and 5 update engine checks).
+
+| File | Size (bytes) | Control register 0 | `BOOTADDR` word | Boot address |
+|---|---|---|---|---|
+| `golden.bit` | 1,799,492 | 40100000h | 40h | 400000h |
+| `update.bit` | 1,799,491 | 40100000h | 00h | 000000h |
+| `update_region.bin` | 4,194,304 | | | |
+
+Both bitstreams are compressed with IDCODE 41113043h, and all 13,475 of
+their CRC-16 checks pass. The marker page at 7FFF00h reads
+`53 41 52 42 2F 10 1B 7B`, and the region's CRC-32 over 3FFF00h bytes from
+400000h is 2F101B7Bh. The update engine's RTL verified the file with that
+CRC and its mark wrote the same page (0 bytes differ). The failing cases
+of the first section were not run again on these files.

@@ -254,3 +254,12 @@ the planted enable flop was caught, 62 passed, 0 failed. Each bank's first
 access, the training write, came at 10,380 ns after 1,638 clocks with CE#
 and WE# high and all 144 DQ pads released until then.
 
+
+## Commit 236efb6
+
+`make netlist` on the RTL of the grid re-phase after a reported short stop:
+`basic` 26 passed (478 s) and `mc_on` 35 passed (514 s) side by side, and
+the planted enable flop was caught, 62 passed, 0 failed (48.6 minutes in
+all, with place-and-route and CI runs beside it). Each bank's first access,
+the training write, came at 10,380 ns after 1,638 clocks with CE# and WE#
+high and all 144 DQ pads released until then.

@@ -87,7 +87,6 @@ CRC-32 is 558A3076h, which the update engine's RTL verified and marked
 
 ## Picture
 
-`pnr-16-placement.png` shows seed 4, one color per unit, the motion unit in
-crimson in the reserved block and the placeholders in pale green
-(`flow/placement_dump.py` and `flow/placement_png.py`, 10,744 tiles used,
-1,688 motion unit cells).
+The picture of seed 4 that this run committed was replaced by that of the
+seventeenth run (`pnr-17-placement.png`), which keeps one placement picture
+in the tree. It showed 10,744 tiles used and 1,688 motion unit cells.
