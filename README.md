@@ -104,9 +104,10 @@ clocks or more under its 2 µs time-out, which voids the block in capture.
 After a report the grid follows a trigger up to 160 clocks off, also in the
 last sweep, where that trigger starts the armed block, and without one it
 follows a trigger only up to 6 clocks off. The capture scenarios
-`last_stop*` and `extra_last_*` fail on commit 657d6a4 (11 failures with
-the guard cases) and pass in the CI run of 236efb6, with the `tiny_*`
-stops and three plants. The netlist of 236efb6, whose RTL differs from
+`last_stop*` and `extra_last_*` fail on commit 657d6a4 (11 failures, in
+each of them block 1 voided) and pass in the CI run of 236efb6 with the
+`tiny_*` stops and the guard cases. The plants `slip_start`, `stop_void`
+and `stop_lag` each fail the capture suite. The netlist of 236efb6, whose RTL differs from
 e77a66e only in a simulation check, was placed and routed anew in the
 seventeenth run (`runs/pnr-17-grid-rephase.md`), with no ECO, and the tree
 holds no ECO script. All four seeds meet every clock and pass sign-off, in
