@@ -250,9 +250,10 @@ triggers still pass, and a trigger that moves the count voids it with cause 4
 otherwise. When such a trigger moves the count onto a block boundary after a
 report, it starts the armed block there, because the stop ended before that
 boundary. A stop in the last sweep of a block therefore voids that block
-only, and the next block starts on its own boundary trigger. A trigger at most 6 clocks after the counted boundary that
-moves the count without a report voids the armed block with cause 4, like
-any trigger outside its tolerance.
+only, and the next block starts on its own boundary trigger. A trigger at
+most 6 clocks after the counted boundary that moves the count without a
+report voids the armed block with cause 4, like any trigger outside its
+tolerance.
 
 A processing reset does not reset the capture domain. It ends the running
 block without a fault (the FIFO refuses its samples while the reset lasts,
@@ -736,8 +737,9 @@ late`` (grid)        trigger, after block 0's last window sample
 In every scenario with a short stop the testbench times the stop from the
 capture clock's own edges. A stop of 39 ns or more must be reported within
 six capture clocks of the restart, and no word from after the stop may reach
-the framer in that time. Block 0 is compared with the model up to the stop,
-and blocks 1 and 2 whole.
+the framer in that time. Every sample that block 0 sends before its void is
+compared with the model, none may come from a line after the stop, and
+blocks 1 and 2 are compared whole.
 
 Every fault scenario ends with a good block that must match the model. In
 the clock-stop and capture-reset scenarios no block period has been measured
@@ -769,6 +771,11 @@ Not done
   primitive models follow the behavior described here, not a vendor model.
   The ``ECLKBRIDGECS`` model adds no delay, so simulation does not show the
   right edge clock's lag (see the trigger budget).
+* A stop of one or two capture clocks may go unreported. If it keeps the
+  frame (a whole number of samples) and the triggers stay within the
+  tolerance, its block is delivered with the lost samples, and a one-word
+  stop did so at two of four beat phases in a trial run that is not in the
+  table.
 * Nothing in the hardware checks ``window_offset``.
 * With ``window_offset`` at its largest, the last window sample of a block is
   in the word of the next block's trigger, so a next trigger early by a
