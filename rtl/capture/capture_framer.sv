@@ -129,34 +129,39 @@ module capture_framer
   assign closing     = first_sweep & decide;
 
   // A clock stop shorter than the watchdog leaves the count behind the
-  // triggers. A trigger outside the tolerance moves the count onto it if it
-  // lies within SLIP_CLOCKS of a counted sweep start after the watchdog has
-  // reported a stop, or within NEAR_CLOCKS without a report. The report holds
-  // until a trigger falls within the tolerance again, so a spurious trigger
-  // never moves the count far. An early trigger in the last sweep moves it
-  // only after a report, because the armed block is judged by that boundary.
-  // The running block is voided by the same trigger.
+  // triggers, so a trigger that comes from one is early against the count,
+  // never late. An early trigger outside the tolerance moves the count onto
+  // it if it lies within SLIP_CLOCKS of a counted sweep start after the
+  // watchdog has reported a stop. The report holds until a trigger falls
+  // within the tolerance again. Without a report the count moves only onto
+  // an early trigger within NEAR_CLOCKS that repeats, to one clock, the slip
+  // of an earlier trigger with no trigger on the grid between them, so one
+  // spurious trigger never moves it. The running block is voided by the
+  // first trigger off the grid.
   logic [1:0] slip_tolerance;
-  logic       slip_late, slip_early, slip_near, on_grid, rephase;
-  logic       stopped, stop_known;
+  logic       slip_early, near_early, near_repeat, on_grid, rephase;
+  logic       stopped, stop_known, near_held_valid;
+  logic [2:0] near_gap, near_held;
 
   assign stop_known     = stopped | short_stop;
   assign slip_tolerance = running ? tolerance : armed_tolerance;
-  assign slip_late      = clocks > CLOCK_W'(slip_tolerance) && clocks <= CLOCK_W'(SLIP_CLOCKS);
   assign slip_early     = clocks < CLOCK_W'(SWEEP_CLOCKS - int'(slip_tolerance))
                         && clocks >= CLOCK_W'(SWEEP_CLOCKS - SLIP_CLOCKS);
-  assign slip_near      = clocks <= CLOCK_W'(NEAR_CLOCKS) || clocks >= CLOCK_W'(SWEEP_CLOCKS - NEAR_CLOCKS);
+  assign near_early     = clocks < CLOCK_W'(SWEEP_CLOCKS - int'(slip_tolerance))
+                        && clocks >= CLOCK_W'(SWEEP_CLOCKS - NEAR_CLOCKS);
+  assign near_gap       = 3'(CLOCK_W'(SWEEP_CLOCKS) - clocks);
+  assign near_repeat    = near_held_valid
+                        & (near_gap == near_held | near_gap == near_held + 3'd1 | near_gap + 3'd1 == near_held);
   assign on_grid        = clocks <= CLOCK_W'(slip_tolerance)
                         || clocks >= CLOCK_W'(SWEEP_CLOCKS - int'(slip_tolerance));
-  assign rephase        = anchored & edge_seen & (slip_late | slip_early)
-                        & (stop_known | (slip_near & ~(last_sweep & slip_early)));
+  assign rephase        = anchored & edge_seen & slip_early & (stop_known | (near_early & near_repeat));
 
   // A trigger that moves the count onto a block boundary starts the armed
   // block if a stop was reported, because the stop ended before the
   // boundary. Otherwise it is outside the armed block's tolerance.
   logic at_slip;
 
-  assign at_slip = rephase & ((last_sweep & slip_early) | (first_sweep & slip_late & due));
+  assign at_slip = rephase & last_sweep;
 
   // next state
   logic       running_d, streaming_d, checking_d, seen_now_d, seen_next_d;
@@ -262,6 +267,8 @@ module capture_framer
       due           <= 1'b0;
       anchored      <= 1'b0;
       stopped       <= 1'b0;
+      near_held_valid <= 1'b0;
+      near_held     <= '0;
       window        <= '0;
       taken         <= 1'b0;
       position      <= '0;
@@ -328,10 +335,18 @@ module capture_framer
       if (short_stop) stopped <= 1'b1;
       else if (edge_seen && (on_grid || anchor)) stopped <= 1'b0;
 
-      // move the count onto a slipped trigger, which starts a sweep
+      // hold the slip of an early trigger near a counted sweep start until a
+      // trigger on the grid, a move or an anchor
+      if (anchor || start || rephase || (edge_seen && on_grid)) near_held_valid <= 1'b0;
+      else if (anchored && edge_seen && near_early) begin
+        near_held_valid <= 1'b1;
+        near_held       <= near_gap;
+      end
+
+      // move the count onto an early trigger, which starts the next sweep
       if (rephase) begin
-        clocks <= CLOCK_W'(1);
-        if (slip_early) grid_sweep <= grid_sweep + 1'b1;
+        clocks     <= CLOCK_W'(1);
+        grid_sweep <= grid_sweep + 1'b1;
       end
 
       if (anchor) begin
