@@ -26,6 +26,9 @@ module adc_source #(
   int     shift_sweep = -1;     // move the trigger of this sweep
   int     shift_words = 0;      // by this many words, later if positive
   longint extra_word  = -1;     // one more trigger pulse, rising in bit rise_bit of this word
+  int     extra_sweep = -1;     // or one more pulse near the trigger of this sweep,
+  longint extra_bits  = 0;      // rising this many bit times after its rise, before if negative
+  int     trigger_bits = 6 * TRIGGER_HIGH;  // bit times that every pulse is high
   int     rise_bit    = 3;      // bit time of every rise from the start of its word
   real    clock_lag_ns = 0.0;   // bit clock edge moved later, as by edge-clock insertion
   real    unsettled_ns = 0.0;   // each side of a bit edge where a lane shows the wrong level
@@ -52,21 +55,30 @@ module adc_source #(
     $fclose(fd);
   endtask
 
-  // Trigger level for bit b of word w. The trigger of sweep k rises in bit
-  // rise_bit of word FIRST_RISE + k * SWEEP_WORDS, so with rise_bit from 0
-  // to 5 the word after that one is sample 0 of the sweep.
+  // Bit time of the rise of sweep k's trigger. It rises in bit rise_bit of
+  // word FIRST_RISE + k * SWEEP_WORDS, so with rise_bit from 0 to 5 the word
+  // after that one is sample 0 of the sweep.
+  function automatic longint sweep_rise(input longint k);
+    return 6 * (FIRST_RISE + k * SWEEP_WORDS + (k == shift_sweep ? shift_words : 0)) + longint'(rise_bit);
+  endfunction
+
+  // trigger level for bit b of word w
   function automatic logic trigger_bit(input longint w, input int b);
     longint nearest, rise, position;
     position = 6 * w + longint'(b);
     nearest = (w - FIRST_RISE) / SWEEP_WORDS;
     for (longint k = nearest - 1; k <= nearest + 1; k++) begin
-      rise = 6 * (FIRST_RISE + k * SWEEP_WORDS + (k == shift_sweep ? shift_words : 0)) + longint'(rise_bit);
+      rise = sweep_rise(k);
       if (k >= 0 && !(k >= drop_sweep && k <= (drop_until > drop_sweep ? drop_until : drop_sweep)))
-        if (position >= rise && position < rise + 6 * TRIGGER_HIGH)
+        if (position >= rise && position < rise + longint'(trigger_bits))
           return 1'b1;
     end
+
+    // extra pulses
     rise = 6 * extra_word + longint'(rise_bit);
-    if (extra_word >= 0 && position >= rise && position < rise + 6 * TRIGGER_HIGH) return 1'b1;
+    if (extra_word >= 0 && position >= rise && position < rise + longint'(trigger_bits)) return 1'b1;
+    rise = sweep_rise(longint'(extra_sweep)) + extra_bits;
+    if (extra_sweep >= 0 && position >= rise && position < rise + longint'(trigger_bits)) return 1'b1;
     return 1'b0;
   endfunction
 

@@ -267,7 +267,7 @@ module tb_capture;
   initial begin
     string path;
     real   ppm;
-    int    seed, offset;
+    int    seed, offset, pulse_bits;
     bit    no_fault;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "basic";
     if (!$value$plusargs("log=%s", path)) path = "capture.log";
@@ -276,6 +276,7 @@ module tb_capture;
     if ($value$plusargs("adc=%s", path)) adc.load(path);
     if ($value$plusargs("ppm=%f", ppm)) adc.ppm = ppm;
     if ($value$plusargs("window_offset=%d", offset)) window_offset = 12'(offset);
+    if ($value$plusargs("trigger_bits=%d", pulse_bits)) adc.trigger_bits = pulse_bits;
     no_fault = $test$plusargs("no_fault");
 
     // sample the lanes through the edge clock's insertion, in an eye of 1.33 ns
@@ -454,7 +455,7 @@ module tb_capture;
       end
       "short_stop", "extra_trigger": begin
         int stop_sweep = 20, stop_at = 120, stop_words = 75, stop_bits = 0;
-        int extra_sweep = 63, extra_words = 13, rise_bit = 3;
+        int extra_sweep = 63, extra_words = 13, rise_bit = 3, after_bits = -1, before_bits = -1;
         void'($value$plusargs("stop_sweep=%d", stop_sweep));
         void'($value$plusargs("stop_at=%d", stop_at));
         void'($value$plusargs("stop_words=%d", stop_words));
@@ -462,6 +463,8 @@ module tb_capture;
         void'($value$plusargs("extra_sweep=%d", extra_sweep));
         void'($value$plusargs("extra_words=%d", extra_words));
         void'($value$plusargs("rise_bit=%d", rise_bit));
+        void'($value$plusargs("extra_after_bits=%d", after_bits));
+        void'($value$plusargs("extra_before_bits=%d", before_bits));
         adc.rise_bit = rise_bit;
 
         // arm block 0 at the first arm point
@@ -480,6 +483,12 @@ module tb_capture;
           adc.lose_bits  = stop_bits;
           adc.lose_word  = adc.last_rise + longint'(stop_sweep * SWEEP_WORDS + stop_at);
           $display("stop %0d words %0d bits at word %0d of sweep %0d", stop_words, stop_bits, stop_at, stop_sweep);
+        end else if (after_bits >= 0 || before_bits >= 0) begin
+          // one more pulse, a number of bit times from the rise of that sweep's trigger
+          adc.extra_sweep = trigger_sweep() + extra_sweep;
+          adc.extra_bits  = after_bits >= 0 ? longint'(after_bits) : -longint'(before_bits);
+          $display("extra trigger %0d bit times from the rise of sweep %0d, %0d bit times high",
+                   adc.extra_bits, extra_sweep, adc.trigger_bits);
         end else begin
           // one more pulse, extra_words before the trigger of that sweep
           adc.extra_word = adc.last_rise - longint'(rise_bit / 6) + longint'(extra_sweep * SWEEP_WORDS - extra_words);
