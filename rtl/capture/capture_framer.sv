@@ -157,8 +157,7 @@ module capture_framer
   assign rephase        = anchored & edge_seen & slip_early & (stop_known | (near_early & near_repeat));
 
   // A trigger that moves the count onto a block boundary starts the armed
-  // block if a stop was reported, because the stop ended before the
-  // boundary. Otherwise it is outside the armed block's tolerance.
+  // block, because the stop behind the slip ended before that boundary.
   logic at_slip;
 
   assign at_slip = rephase & last_sweep;
@@ -238,12 +237,12 @@ module capture_framer
     running_d = running & (streaming_d | checking_d);
 
     // Start an armed block on the trigger at its counted boundary, or on one
-    // that moves the count onto it after a reported stop. Without a grid,
-    // anchor on the first trigger of a re-anchor window, or on any trigger
-    // while no block period has been measured.
+    // that moves the count onto it. Without a grid, anchor on the first
+    // trigger of a re-anchor window, or on any trigger while no block period
+    // has been measured.
     anchor    = ~anchored & edge_seen & (anchor_free | window_open);
     start     = ~drop & ((due & edge_seen & at_boundary & ~running_d)
-                         | (armed & at_slip & stop_known & ~running_d)
+                         | (armed & at_slip & ~running_d)
                          | (armed & anchor));
     due_fault = 1'b0;
     due_cause = CAUSE_MISSING;
