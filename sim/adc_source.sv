@@ -25,6 +25,8 @@ module adc_source #(
   int     drop_until  = -1;     // and those up to this sweep
   int     shift_sweep = -1;     // move the trigger of this sweep
   int     shift_words = 0;      // by this many words, later if positive
+  int     jump_sweep  = -1;     // from this sweep on, every trigger rises
+  int     jump_bits   = 0;      // this many bit times earlier
   longint extra_word  = -1;     // one more trigger pulse, rising in bit rise_bit of this word
   int     extra_sweep = -1;     // or one more pulse near the trigger of this sweep,
   longint extra_bits  = 0;      // rising this many bit times after its rise, before if negative
@@ -59,7 +61,13 @@ module adc_source #(
   // word FIRST_RISE + k * SWEEP_WORDS, so with rise_bit from 0 to 5 the word
   // after that one is sample 0 of the sweep.
   function automatic longint sweep_rise(input longint k);
-    return 6 * (FIRST_RISE + k * SWEEP_WORDS + (k == shift_sweep ? shift_words : 0)) + longint'(rise_bit);
+    return 6 * (FIRST_RISE + k * SWEEP_WORDS + (k == shift_sweep ? shift_words : 0)) + longint'(rise_bit)
+           - longint'(jumped(k) ? jump_bits : 0);
+  endfunction
+
+  // the trigger timebase has jumped by sweep k
+  function automatic bit jumped(input longint k);
+    return jump_sweep >= 0 && k >= longint'(jump_sweep);
   endfunction
 
   // trigger level for bit b of word w

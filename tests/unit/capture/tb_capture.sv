@@ -101,7 +101,7 @@ module tb_capture;
       int off;
       off = int'(dut.u_core.u_framer.clocks);
       if (off > SWEEP_CLOCKS / 2) off -= SWEEP_CLOCKS;
-      if (off > 3 || off < -3)
+      if (off > int'(trigger_tolerance) || off < -int'(trigger_tolerance))
         $display("trigger %0d clocks from the start of counted sweep %0d, near word %0d",
                  off, dut.u_core.u_framer.grid_sweep + (off < 0), adc.word_index);
     end
@@ -200,10 +200,18 @@ module tb_capture;
       taking--;
       if (taking == 0)
         $fdisplay(log_fd, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", rise_word, rise_position,
-                  adc.rise_bit, first_phase, first_h[0], first_v[0], first_h[1], first_v[1],
+                  sweep_rise_bit(rise_word), first_phase, first_h[0], first_v[0], first_h[1], first_v[1],
                   first_h[2], first_v[2], first_h[3], first_v[3]);
     end
   end
+
+  // Give the rise bit of the sweep whose trigger rose in that word, counted
+  // from the word of an unmoved rise, so a jumped trigger gives a negative one.
+  function automatic int sweep_rise_bit(input longint word);
+    longint sweep;
+    sweep = (word - FIRST_RISE + SWEEP_WORDS / 2) / SWEEP_WORDS;
+    return adc.rise_bit - (adc.jumped(sweep) ? adc.jump_bits : 0);
+  endfunction
 
   // stimulus helpers
   // Drive the arm between clock edges, so that every register of the unit
@@ -453,9 +461,10 @@ module tb_capture;
         @(posedge clk_proc iff starts == 4);
         wait_another(next_tag == 0 ? 3 : next_tag - 1);
       end
-      "short_stop", "extra_trigger": begin
+      "short_stop", "extra_trigger", "jump": begin
         int stop_sweep = 20, stop_at = 120, stop_words = 75, stop_bits = 0;
         int extra_sweep = 63, extra_words = 13, rise_bit = 3, after_bits = -1, before_bits = -1;
+        int tolerance = 3, jump_sweep = -1, jump_bits = 6;
         void'($value$plusargs("stop_sweep=%d", stop_sweep));
         void'($value$plusargs("stop_at=%d", stop_at));
         void'($value$plusargs("stop_words=%d", stop_words));
@@ -465,10 +474,13 @@ module tb_capture;
         void'($value$plusargs("rise_bit=%d", rise_bit));
         void'($value$plusargs("extra_after_bits=%d", after_bits));
         void'($value$plusargs("extra_before_bits=%d", before_bits));
+        void'($value$plusargs("tolerance=%d", tolerance));
+        void'($value$plusargs("jump_sweep=%d", jump_sweep));
+        void'($value$plusargs("jump_bits=%d", jump_bits));
         adc.rise_bit = rise_bit;
 
         // arm block 0 at the first arm point
-        trigger_tolerance = 2'd3;
+        trigger_tolerance = 2'(tolerance);
         @(posedge clk_proc iff boundary);
         arm_now(0);
         wait_started();
@@ -483,6 +495,13 @@ module tb_capture;
           adc.lose_bits  = stop_bits;
           adc.lose_word  = adc.last_rise + longint'(stop_sweep * SWEEP_WORDS + stop_at);
           $display("stop %0d words %0d bits at word %0d of sweep %0d", stop_words, stop_bits, stop_at, stop_sweep);
+        end else if (scenario == "jump") begin
+          // move the trigger timebase earlier for good, with the clock running
+          if (jump_sweep >= 0) begin
+            adc.jump_bits  = jump_bits;
+            adc.jump_sweep = trigger_sweep() + jump_sweep;
+            $display("every trigger from sweep %0d on %0d bit times earlier", jump_sweep, jump_bits);
+          end
         end else if (after_bits >= 0 || before_bits >= 0) begin
           // one more pulse, a number of bit times from the rise of that sweep's trigger
           adc.extra_sweep = trigger_sweep() + extra_sweep;
