@@ -464,7 +464,7 @@ module tb_capture;
       "short_stop", "extra_trigger", "jump": begin
         int stop_sweep = 20, stop_at = 120, stop_words = 75, stop_bits = 0;
         int extra_sweep = 63, extra_words = 13, rise_bit = 3, after_bits = -1, before_bits = -1;
-        int tolerance = 3, jump_sweep = -1, jump_bits = 6;
+        int tolerance = 3, jump_sweep = -1, jump_bits = 6, drop_sweep = -1, drop_until = -1, word_sweep = -1;
         void'($value$plusargs("stop_sweep=%d", stop_sweep));
         void'($value$plusargs("stop_at=%d", stop_at));
         void'($value$plusargs("stop_words=%d", stop_words));
@@ -477,6 +477,9 @@ module tb_capture;
         void'($value$plusargs("tolerance=%d", tolerance));
         void'($value$plusargs("jump_sweep=%d", jump_sweep));
         void'($value$plusargs("jump_bits=%d", jump_bits));
+        void'($value$plusargs("drop_sweep=%d", drop_sweep));
+        void'($value$plusargs("drop_until=%d", drop_until));
+        void'($value$plusargs("word_sweep=%d", word_sweep));
         adc.rise_bit = rise_bit;
 
         // arm block 0 at the first arm point
@@ -502,16 +505,30 @@ module tb_capture;
             adc.jump_sweep = trigger_sweep() + jump_sweep;
             $display("every trigger from sweep %0d on %0d bit times earlier", jump_sweep, jump_bits);
           end
-        end else if (after_bits >= 0 || before_bits >= 0) begin
-          // one more pulse, a number of bit times from the rise of that sweep's trigger
-          adc.extra_sweep = trigger_sweep() + extra_sweep;
-          adc.extra_bits  = after_bits >= 0 ? longint'(after_bits) : -longint'(before_bits);
-          $display("extra trigger %0d bit times from the rise of sweep %0d, %0d bit times high",
-                   adc.extra_bits, extra_sweep, adc.trigger_bits);
         end else begin
-          // one more pulse, extra_words before the trigger of that sweep
-          adc.extra_word = adc.last_rise - longint'(rise_bit / 6) + longint'(extra_sweep * SWEEP_WORDS - extra_words);
-          $display("extra trigger %0d words before sweep %0d", extra_words, extra_sweep);
+          // leave out the triggers of some sweeps
+          if (drop_sweep >= 0) begin
+            if (drop_until < drop_sweep) drop_until = drop_sweep;
+            adc.drop_sweep = trigger_sweep() + drop_sweep;
+            adc.drop_until = trigger_sweep() + drop_until;
+            $display("no trigger in sweeps %0d to %0d", drop_sweep, drop_until);
+          end
+
+          // one more pulse, a number of bit times from the rise of that sweep's trigger
+          if (after_bits >= 0 || before_bits >= 0) begin
+            adc.extra_sweep = trigger_sweep() + extra_sweep;
+            adc.extra_bits  = after_bits >= 0 ? longint'(after_bits) : -longint'(before_bits);
+            $display("extra trigger %0d bit times from the rise of sweep %0d, %0d bit times high",
+                     adc.extra_bits, extra_sweep, adc.trigger_bits);
+          end
+
+          // One more pulse, extra_words before the trigger of that sweep. A
+          // word_sweep places it beside the pulse above.
+          if (word_sweep >= 0 || (after_bits < 0 && before_bits < 0)) begin
+            if (word_sweep < 0) word_sweep = extra_sweep;
+            adc.extra_word = adc.last_rise - longint'(rise_bit / 6) + longint'(word_sweep * SWEEP_WORDS - extra_words);
+            $display("extra trigger %0d words before sweep %0d", extra_words, word_sweep);
+          end
         end
 
         // arm blocks 1 and 2 at their arm points
