@@ -101,7 +101,7 @@ module tb_capture;
       int off;
       off = int'(dut.u_core.u_framer.clocks);
       if (off > SWEEP_CLOCKS / 2) off -= SWEEP_CLOCKS;
-      if (off > 3 || off < -3)
+      if (off > int'(trigger_tolerance) || off < -int'(trigger_tolerance))
         $display("trigger %0d clocks from the start of counted sweep %0d, near word %0d",
                  off, dut.u_core.u_framer.grid_sweep + (off < 0), adc.word_index);
     end
@@ -200,10 +200,18 @@ module tb_capture;
       taking--;
       if (taking == 0)
         $fdisplay(log_fd, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", rise_word, rise_position,
-                  adc.rise_bit, first_phase, first_h[0], first_v[0], first_h[1], first_v[1],
+                  sweep_rise_bit(rise_word), first_phase, first_h[0], first_v[0], first_h[1], first_v[1],
                   first_h[2], first_v[2], first_h[3], first_v[3]);
     end
   end
+
+  // Give the rise bit of the sweep whose trigger rose in that word, counted
+  // from the word of an unmoved rise, so a jumped trigger gives a negative one.
+  function automatic int sweep_rise_bit(input longint word);
+    longint sweep;
+    sweep = (word - FIRST_RISE + SWEEP_WORDS / 2) / SWEEP_WORDS;
+    return adc.rise_bit - (adc.jumped(sweep) ? adc.jump_bits : 0);
+  endfunction
 
   // stimulus helpers
   // Drive the arm between clock edges, so that every register of the unit
@@ -267,7 +275,7 @@ module tb_capture;
   initial begin
     string path;
     real   ppm;
-    int    seed, offset;
+    int    seed, offset, pulse_bits;
     bit    no_fault;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "basic";
     if (!$value$plusargs("log=%s", path)) path = "capture.log";
@@ -276,6 +284,7 @@ module tb_capture;
     if ($value$plusargs("adc=%s", path)) adc.load(path);
     if ($value$plusargs("ppm=%f", ppm)) adc.ppm = ppm;
     if ($value$plusargs("window_offset=%d", offset)) window_offset = 12'(offset);
+    if ($value$plusargs("trigger_bits=%d", pulse_bits)) adc.trigger_bits = pulse_bits;
     no_fault = $test$plusargs("no_fault");
 
     // sample the lanes through the edge clock's insertion, in an eye of 1.33 ns
@@ -452,9 +461,10 @@ module tb_capture;
         @(posedge clk_proc iff starts == 4);
         wait_another(next_tag == 0 ? 3 : next_tag - 1);
       end
-      "short_stop", "extra_trigger": begin
+      "short_stop", "extra_trigger", "jump": begin
         int stop_sweep = 20, stop_at = 120, stop_words = 75, stop_bits = 0;
-        int extra_sweep = 63, extra_words = 13, rise_bit = 3;
+        int extra_sweep = 63, extra_words = 13, rise_bit = 3, after_bits = -1, before_bits = -1;
+        int tolerance = 3, jump_sweep = -1, jump_bits = 6, drop_sweep = -1, drop_until = -1, word_sweep = -1;
         void'($value$plusargs("stop_sweep=%d", stop_sweep));
         void'($value$plusargs("stop_at=%d", stop_at));
         void'($value$plusargs("stop_words=%d", stop_words));
@@ -462,10 +472,18 @@ module tb_capture;
         void'($value$plusargs("extra_sweep=%d", extra_sweep));
         void'($value$plusargs("extra_words=%d", extra_words));
         void'($value$plusargs("rise_bit=%d", rise_bit));
+        void'($value$plusargs("extra_after_bits=%d", after_bits));
+        void'($value$plusargs("extra_before_bits=%d", before_bits));
+        void'($value$plusargs("tolerance=%d", tolerance));
+        void'($value$plusargs("jump_sweep=%d", jump_sweep));
+        void'($value$plusargs("jump_bits=%d", jump_bits));
+        void'($value$plusargs("drop_sweep=%d", drop_sweep));
+        void'($value$plusargs("drop_until=%d", drop_until));
+        void'($value$plusargs("word_sweep=%d", word_sweep));
         adc.rise_bit = rise_bit;
 
         // arm block 0 at the first arm point
-        trigger_tolerance = 2'd3;
+        trigger_tolerance = 2'(tolerance);
         @(posedge clk_proc iff boundary);
         arm_now(0);
         wait_started();
@@ -480,10 +498,37 @@ module tb_capture;
           adc.lose_bits  = stop_bits;
           adc.lose_word  = adc.last_rise + longint'(stop_sweep * SWEEP_WORDS + stop_at);
           $display("stop %0d words %0d bits at word %0d of sweep %0d", stop_words, stop_bits, stop_at, stop_sweep);
+        end else if (scenario == "jump") begin
+          // move the trigger timebase earlier for good, with the clock running
+          if (jump_sweep >= 0) begin
+            adc.jump_bits  = jump_bits;
+            adc.jump_sweep = trigger_sweep() + jump_sweep;
+            $display("every trigger from sweep %0d on %0d bit times earlier", jump_sweep, jump_bits);
+          end
         end else begin
-          // one more pulse, extra_words before the trigger of that sweep
-          adc.extra_word = adc.last_rise - longint'(rise_bit / 6) + longint'(extra_sweep * SWEEP_WORDS - extra_words);
-          $display("extra trigger %0d words before sweep %0d", extra_words, extra_sweep);
+          // leave out the triggers of some sweeps
+          if (drop_sweep >= 0) begin
+            if (drop_until < drop_sweep) drop_until = drop_sweep;
+            adc.drop_sweep = trigger_sweep() + drop_sweep;
+            adc.drop_until = trigger_sweep() + drop_until;
+            $display("no trigger in sweeps %0d to %0d", drop_sweep, drop_until);
+          end
+
+          // one more pulse, a number of bit times from the rise of that sweep's trigger
+          if (after_bits >= 0 || before_bits >= 0) begin
+            adc.extra_sweep = trigger_sweep() + extra_sweep;
+            adc.extra_bits  = after_bits >= 0 ? longint'(after_bits) : -longint'(before_bits);
+            $display("extra trigger %0d bit times from the rise of sweep %0d, %0d bit times high",
+                     adc.extra_bits, extra_sweep, adc.trigger_bits);
+          end
+
+          // One more pulse, extra_words before the trigger of that sweep. A
+          // word_sweep places it beside the pulse above.
+          if (word_sweep >= 0 || (after_bits < 0 && before_bits < 0)) begin
+            if (word_sweep < 0) word_sweep = extra_sweep;
+            adc.extra_word = adc.last_rise - longint'(rise_bit / 6) + longint'(word_sweep * SWEEP_WORDS - extra_words);
+            $display("extra trigger %0d words before sweep %0d", extra_words, word_sweep);
+          end
         end
 
         // arm blocks 1 and 2 at their arm points
