@@ -129,22 +129,24 @@ module capture_framer
   assign closing     = first_sweep & decide;
 
   // A clock stop shorter than the watchdog leaves the count behind the
-  // triggers, so a trigger that comes from one is early against the count,
-  // never late. An early trigger outside the tolerance moves the count onto
-  // it if it lies within SLIP_CLOCKS of a counted sweep start after the
-  // watchdog has reported a stop. The report holds until a trigger falls
-  // within the tolerance again. Without a report the count moves only onto
-  // an early trigger within NEAR_CLOCKS that repeats, to one clock, the slip
-  // of an earlier trigger with no trigger on the grid between them, so one
-  // spurious trigger never moves it. The running block is voided by the
-  // first trigger off the grid.
+  // triggers, so a trigger that comes from one is early against the count.
+  // After the watchdog has reported a stop, a trigger outside the tolerance
+  // within SLIP_CLOCKS of a counted sweep start moves the count onto it. The
+  // report holds until a trigger falls within the tolerance again, and in
+  // that time a late trigger moves the count too, which undoes a move onto a
+  // spurious early one. Without a report the count moves only onto an early
+  // trigger within NEAR_CLOCKS that repeats, to one clock, the slip of an
+  // earlier trigger with no trigger on the grid between them, so one spurious
+  // trigger never moves it. The running block is voided by the first trigger
+  // off the grid.
   logic [1:0] slip_tolerance;
-  logic       slip_early, near_early, near_repeat, on_grid, rephase;
+  logic       slip_late, slip_early, near_early, near_repeat, on_grid, rephase;
   logic       stopped, stop_known, near_held_valid;
   logic [2:0] near_gap, near_held;
 
   assign stop_known     = stopped | short_stop;
   assign slip_tolerance = running ? tolerance : armed_tolerance;
+  assign slip_late      = clocks > CLOCK_W'(slip_tolerance) && clocks <= CLOCK_W'(SLIP_CLOCKS);
   assign slip_early     = clocks < CLOCK_W'(SWEEP_CLOCKS - int'(slip_tolerance))
                         && clocks >= CLOCK_W'(SWEEP_CLOCKS - SLIP_CLOCKS);
   assign near_early     = clocks < CLOCK_W'(SWEEP_CLOCKS - int'(slip_tolerance))
@@ -154,13 +156,14 @@ module capture_framer
                         & (near_gap == near_held | near_gap == near_held + 3'd1 | near_gap + 3'd1 == near_held);
   assign on_grid        = clocks <= CLOCK_W'(slip_tolerance)
                         || clocks >= CLOCK_W'(SWEEP_CLOCKS - int'(slip_tolerance));
-  assign rephase        = anchored & edge_seen & slip_early & (stop_known | (near_early & near_repeat));
+  assign rephase        = anchored & edge_seen
+                        & ((stop_known & (slip_early | slip_late)) | (near_early & near_repeat));
 
-  // A trigger that moves the count onto a block boundary starts the armed
-  // block, because the stop behind the slip ended before that boundary.
+  // An early trigger that moves the count onto a block boundary starts the
+  // armed block, because the stop behind the slip ended before that boundary.
   logic at_slip;
 
-  assign at_slip = rephase & last_sweep;
+  assign at_slip = rephase & last_sweep & slip_early;
 
   // next state
   logic       running_d, streaming_d, checking_d, seen_now_d, seen_next_d;
@@ -342,10 +345,10 @@ module capture_framer
         near_held       <= near_gap;
       end
 
-      // move the count onto an early trigger, which starts the next sweep
+      // move the count onto a slipped trigger, which starts a sweep
       if (rephase) begin
-        clocks     <= CLOCK_W'(1);
-        grid_sweep <= grid_sweep + 1'b1;
+        clocks <= CLOCK_W'(1);
+        if (slip_early) grid_sweep <= grid_sweep + 1'b1;
       end
 
       if (anchor) begin
