@@ -465,11 +465,12 @@ module tb_capture;
         int stop_sweep = 20, stop_at = 120, stop_words = 75, stop_bits = 0;
         int extra_sweep = 63, extra_words = 13, rise_bit = 3, after_bits = -1, before_bits = -1;
         int tolerance = 3, jump_sweep = -1, jump_bits = 6, drop_sweep = -1, drop_until = -1, word_sweep = -1;
+        bit sweep_given;
         void'($value$plusargs("stop_sweep=%d", stop_sweep));
         void'($value$plusargs("stop_at=%d", stop_at));
         void'($value$plusargs("stop_words=%d", stop_words));
         void'($value$plusargs("stop_bits=%d", stop_bits));
-        void'($value$plusargs("extra_sweep=%d", extra_sweep));
+        sweep_given = $value$plusargs("extra_sweep=%d", extra_sweep) != 0;
         void'($value$plusargs("extra_words=%d", extra_words));
         void'($value$plusargs("rise_bit=%d", rise_bit));
         void'($value$plusargs("extra_after_bits=%d", after_bits));
@@ -488,17 +489,8 @@ module tb_capture;
         arm_now(0);
         wait_started();
 
-        // By default, stop the bit clock for 1.5 us (75 words) in sweep 20
-        // of block 0, under the watchdog. The triggers and the sample count
-        // run on, so the capture clock count falls about 112 clocks behind
-        // the triggers without a capture reset.
         if (no_fault) ;
-        else if (scenario == "short_stop") begin
-          adc.lose_words = stop_words;
-          adc.lose_bits  = stop_bits;
-          adc.lose_word  = adc.last_rise + longint'(stop_sweep * SWEEP_WORDS + stop_at);
-          $display("stop %0d words %0d bits at word %0d of sweep %0d", stop_words, stop_bits, stop_at, stop_sweep);
-        end else if (scenario == "jump") begin
+        else if (scenario == "jump") begin
           // move the trigger timebase earlier for good, with the clock running
           if (jump_sweep >= 0) begin
             adc.jump_bits  = jump_bits;
@@ -506,6 +498,17 @@ module tb_capture;
             $display("every trigger from sweep %0d on %0d bit times earlier", jump_sweep, jump_bits);
           end
         end else begin
+          // By default, stop the bit clock for 1.5 us (75 words) in sweep 20
+          // of block 0, under the watchdog. The triggers and the sample
+          // count run on, so the capture clock count falls about 112 clocks
+          // behind the triggers without a capture reset.
+          if (scenario == "short_stop") begin
+            adc.lose_words = stop_words;
+            adc.lose_bits  = stop_bits;
+            adc.lose_word  = adc.last_rise + longint'(stop_sweep * SWEEP_WORDS + stop_at);
+            $display("stop %0d words %0d bits at word %0d of sweep %0d", stop_words, stop_bits, stop_at, stop_sweep);
+          end
+
           // leave out the triggers of some sweeps
           if (drop_sweep >= 0) begin
             if (drop_until < drop_sweep) drop_until = drop_sweep;
@@ -523,8 +526,10 @@ module tb_capture;
           end
 
           // One more pulse, extra_words before the trigger of that sweep. A
-          // word_sweep places it beside the pulse above.
-          if (word_sweep >= 0 || (after_bits < 0 && before_bits < 0)) begin
+          // word_sweep places it beside the pulse above. A short stop gets
+          // this pulse only when extra_sweep is given.
+          if (word_sweep >= 0
+              || (after_bits < 0 && before_bits < 0 && (scenario == "extra_trigger" || sweep_given))) begin
             if (word_sweep < 0) word_sweep = extra_sweep;
             adc.extra_word = adc.last_rise - longint'(rise_bit / 6) + longint'(word_sweep * SWEEP_WORDS - extra_words);
             $display("extra trigger %0d words before sweep %0d", extra_words, word_sweep);
