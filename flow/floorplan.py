@@ -506,10 +506,16 @@ def plan(ctx):
             slices.append({"comb": [c.name for c in combs], "ff": [f.name if f else None for f in ffs],
                            "key": keys.pop() if keys else None})
             in_chain.update(c.name for c in combs)
-        tiles = {key[:len(key) - 1 - len(SLICE_PARAMS)] for key in (s["key"] for s in slices) if key}
-        if len(tiles) > 1:
-            fail(f"carry chain at {chain[0].name} has flip-flops of two resets")
-        chain_slices.append((min(order[c.name] for c in chain), slices, tiles.pop() if tiles else None))
+
+        # A shared adder can feed the flip-flops of several registers, each
+        # with its own reset, so each tile of the chain takes its own.
+        tile_keys = []
+        for first in range(0, len(slices), 4):
+            keys = {key[:len(key) - 1 - len(SLICE_PARAMS)] for key in (s["key"] for s in slices[first:first + 4]) if key}
+            if len(keys) > 1:
+                fail(f"carry chain at {chain[0].name} has flip-flops of two resets in one tile")
+            tile_keys.append(keys.pop() if keys else None)
+        chain_slices.append((min(order[c.name] for c in chain), slices, tile_keys))
     chain_slices.sort(key=lambda chain: (-len(chain[1]), chain[0]))
 
     # slices of the other flip-flops, two of one control each, each with the LUT that feeds it
@@ -550,13 +556,14 @@ def plan(ctx):
 
     # Place each carry chain in fresh tiles of one row, from slice A, so
     # that its carry runs through slices A to D and on to the next column.
-    for _, slices, key in chain_slices:
+    for _, slices, tile_keys in chain_slices:
         count = (len(slices) + 3) // 4
         start = next(((x, y) for x, y in logic if all(fresh(x + i, y) for i in range(count))), None)
         if start is None:
             fail(f"no {count} free tiles in a row for a carry chain of {len(slices)} slices")
         for index, record in enumerate(slices):
-            tile = tiles.get((start[0] + index // 4, start[1])) or open_tile(start[0] + index // 4, start[1], key)
+            x = start[0] + index // 4
+            tile = tiles.get((x, start[1])) or open_tile(x, start[1], tile_keys[index // 4])
             tile["slices"][index % 4] = record
 
     # fill the free slices of tiles of the same reset, then fresh tiles
