@@ -52,15 +52,20 @@ Architecture review
        never-reset divider, and the clock restart is sequenced from the
        processing domain. The watchdog also reports every stop of three
        capture clocks or more under the time-out, which voids the block in
-       capture. After a report a trigger up to 160 clocks off its counted
-       sweep start moves the grid count onto it, in a block's last sweep
-       too, where it starts the armed block. Without a report only a trigger
-       up to 6 clocks off moves it, so a spurious trigger leaves the grid
-       alone (capture unit, Block grid).
+       capture. A stop leaves the grid count behind the triggers. After a
+       report a trigger up to 160 clocks before its counted sweep start
+       moves the count onto it, in a block's last sweep too, where it starts
+       the armed block, and until a trigger is on the grid again a late one
+       moves it back. Without a report only a trigger up to 6 clocks early
+       that repeats the slip of the one before moves it, so a single
+       spurious trigger leaves the grid alone (capture unit, Block grid).
      - ``tests/unit/capture`` (clock stop with the triggers paused, word
        slip, trigger faults, clock stops with the triggers on their own
        timebase in the middle and in the last sweep of a block, extra
-       trigger pulses before the last sweep and the boundary)
+       trigger pulses before the last sweep and the boundary, 40 ns pulses
+       4 to 7 clocks before and after a trigger in the middle and in the
+       last two sweeps of a block, a jump of the trigger timebase, and a
+       spurious pulse while a report holds)
    * - R5
      - After a capture fault, a partial line left in the range FFT joins the
        first samples of the next block, and every later sweep straddles two

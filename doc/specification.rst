@@ -302,7 +302,7 @@ is decided at its boundary. It is captured if by then the capture domain is
 out of reset and aligned and the boundary trigger lies at most
 ``trigger_tolerance`` clocks from the counted boundary. After a short stop of
 the ADC clock that the watchdog reported, the boundary trigger may instead lie
-up to 160 clocks from it, and moves the grid (``units/capture.rst``, Block
+up to 160 clocks before it, and moves the grid (``units/capture.rst``, Block
 grid). After the grid was lost, the trigger must lie within the re-anchor
 window of one sweep that opens when capture takes the arm, and then
 re-anchors the grid. Otherwise the block is voided, and its bank freed:

@@ -169,8 +169,8 @@ lanes and the bridge model adds no delay.
 ``sim/adc_source.sv`` raises the trigger of sweep ``k`` in bit time
 ``6 (FIRST_RISE + k * SWEEP_WORDS) + rise_bit`` (``rise_bit`` is 3 by
 default, and 6 or more reaches into the next word), holds it high for
-``TRIGGER_HIGH`` words, and records in ``last_rise`` the word ``w`` of the
-latest rise. The extra bit time of a slip (``slip_word``) belongs to no
+``trigger_bits`` bit times (``6 * TRIGGER_HIGH`` by default), and records in
+``last_rise`` the word ``w`` of the latest rise. The extra bit time of a slip (``slip_word``) belongs to no
 word, and it repeats the trigger level of the bit time before it.
 
 Sweep timing
@@ -229,31 +229,35 @@ Half a sweep before each counted boundary the capture domain pulses
 sequencer, which arms the next block then or voids it.
 
 A stop of the ADC clock shorter than the watchdog's 2 µs leaves the count
-behind the triggers by the stopped clocks, with no capture reset. The
-watchdog reports every such stop of three capture clocks or more (see Clock
-loss and restart), and the report reaches the framer before the first word
-from after the stop. After a report, a trigger that lies more than the
-tolerance but at most 160 clocks from the start of a counted sweep moves the
-count onto it, so that the next boundary is again where the triggers put it.
-The report holds until a trigger lies within the tolerance of a counted sweep
-start, so a second move can follow when the first trigger after the stop was
-cut by it. Without a report the count moves only onto a trigger at most 6
-clocks from a counted sweep start, which covers the slip of a stop too short
-to report, and never onto an early one in the last sweep of a block. A
-spurious trigger further off therefore leaves the count where it is. The
-tolerance is that of the block in capture, or of the armed block when none is
-in capture.
+behind the triggers by the stopped clocks, with no capture reset, so every
+trigger after it is early against the count. The watchdog reports every such
+stop of three capture clocks or more (see Clock loss and restart), and the
+report reaches the framer before the first word from after the stop. After a
+report, a trigger that lies more than the tolerance but at most 160 clocks
+before the start of a counted sweep moves the count onto it, so that the next
+boundary is again where the triggers put it. The report holds until a trigger
+lies within the tolerance of a counted sweep start, so a second move can
+follow when the first trigger after the stop was cut by it. In that time a
+trigger up to 160 clocks late moves the count too, which undoes a move onto a
+spurious early trigger at the next trigger. Without a report the count moves
+only onto a trigger at most 6 clocks early, which covers the slip of a stop
+too short to report, and only when that trigger repeats the slip of an earlier
+one to within a clock with no trigger within the tolerance between them.
+Without a report, therefore, neither a late trigger nor a single spurious
+trigger moves the count. The tolerance is that of the block in capture, or of
+the armed block when none is in capture.
 
 The report itself voids the block in capture with cause 1 if the block has
 window samples to come, because words after the stop are lost even when the
-triggers still pass, and a trigger that moves the count voids it with cause 4
-otherwise. When such a trigger moves the count onto a block boundary after a
-report, it starts the armed block there, because the stop ended before that
-boundary. A stop in the last sweep of a block therefore voids that block
-only, and the next block starts on its own boundary trigger. A trigger at
-most 6 clocks after the counted boundary that moves the count without a
-report voids the armed block with cause 4, like any trigger outside its
-tolerance.
+triggers still pass. The first trigger outside the tolerance voids it with
+cause 4 otherwise. When an early trigger moves the count onto a block
+boundary, it starts the armed block there, because the stop behind the slip
+ended before that boundary. A stop in the last sweep of a block therefore
+voids that block only, and the next block starts on its own boundary trigger.
+A stop too short to report in the last sweep is the exception when its slip
+exceeds the tolerance: the boundary trigger is then the first early one and
+cannot move the count, so the armed block finds no trigger within its
+tolerance and is voided with cause 3.
 
 A processing reset does not reset the capture domain. It ends the running
 block without a fault (the FIFO refuses its samples while the reset lasts,
@@ -648,7 +652,10 @@ both directions. The output is ready 70% of the time. In the scenarios
 marked grid below, every block must start a whole number of blocks after the
 first one, the count of re-anchors is checked, and each arm point that the
 timer predicted while the clock ran must lie within 6 words (120 ns) of the
-grid's own arm points.
+grid's own arm points. In ``jump_mid``, ``jump_last`` and ``jump_boundary``
+the jumped triggers start later blocks a word off the first block's grid, so
+every block must start a whole number of blocks of sweeps after the first,
+with no re-anchor.
 
 ``sim/adc_source.sv`` models the ADC at the pins. It sends one sample per
 channel per word from a queue (``push`` or ``load`` of a file of ``hhh vvv``
@@ -670,6 +677,11 @@ Knob                             Effect
                                  word, so the frame breaks
 ``extra_word``                   one more trigger pulse, as wide as the others, rising in
                                  bit ``rise_bit`` of that word
+``extra_sweep``, ``extra_bits``  one more pulse rising that many bit times after the rise
+                                 of that sweep's trigger, before it if negative
+``trigger_bits``                 bit times that every trigger pulse is high
+``jump_sweep``, ``jump_bits``    every trigger from that sweep on that many bit times
+                                 earlier
 ``shift_sweep``, ``shift_words`` that sweep's trigger moved by whole words
 ``rise_bit``                     bit time of every rise, counted from the first bit of
                                  its word (3, see Trigger and sample 0)
@@ -711,6 +723,34 @@ late`` (grid)        trigger, after block 0's last window sample
 ``extra_mid``,       an extra pulse 50 or 14 clocks before the trigger    4 for block 0
 ``extra_mid_near``   of sweep 30
 (grid)
+``ring_last_*``      with 40 ns triggers, a 40 ns pulse 16 to 28 bit      4 for block 0
+(grid)               times (4 to 7 clocks) after the trigger of block
+                     0's last sweep
+``ring_prev_*``,     the same 19 or 24 bit times after the trigger of     4 for block 0
+``ring_mid_20``      sweep 62, and 20 after that of sweep 30
+(grid)
+``near_mid_*``,      the same 18 or 24 bit times before the trigger of    4 for block 0
+``near_last_*``      sweep 30, and 18, 22 or 28 before that of sweep 63
+(grid)
+``spurious_pair``    tolerance 0, the triggers of sweeps 30 and 31 left   4 for block 0
+(grid)               out, a 40 ns pulse 6 bit times before the first
+                     and 24 before the second (2 and 6 clocks early)
+``jump_none`` (grid) tolerance 0, 40 ns triggers                          none
+``jump_mid``,        tolerance 0, 40 ns triggers, every trigger from      4 for block 0
+``jump_last``        sweep 30 or 63 on 6 bit times earlier
+``jump_boundary``    the same from block 1's boundary trigger on, which   3 for block 1
+                     lies before the boundary check window
+``*_40ns`` (grid)    ``short_stop`` and the ``last_stop*`` scenarios      1 for block 0
+                     with 40 ns triggers
+``stop_after_*``     bit clock stopped 20 words from word 298 of block    none
+(grid)               0's last sweep, after its last window sample, with
+                     the default and with 40 ns triggers
+``stop_spurious_*``  the ``short_stop`` stop with 40 ns triggers, and a   1 for block 0
+(grid)               40 ns pulse 30 or 90 clocks before the trigger of
+                     sweep 22, while the report holds
+``stop_ring_*``      the same stop, and a 40 ns pulse 18 or 24 bit        1 for block 0
+(grid)               times after the trigger of sweep 21, which moves
+                     the count
 ``missing`` (grid)   trigger of sweep 5 left out                          3
 ``early``, ``late``  trigger of sweep 7 moved 3 samples                   4
 (grid)
@@ -755,7 +795,9 @@ whose predicted arm points land 14 words off), ``regrid`` (the grid taken
 from any trigger between blocks), ``slip_start`` (no armed block started
 on a moved boundary trigger), ``stop_void`` (no void on a short stop
 report), ``stop_lag`` (two word registers before the framer instead of
-six), ``offset`` (a wrong window offset),
+six), ``single_near`` (a single early trigger up to 6 clocks off moves the
+count without a report), ``repeat_any`` (any two such triggers move it),
+``offset`` (a wrong window offset),
 ``nofault`` (the fault knobs left off), ``spacing`` (the odd-sample
 assertion made stricter) and ``anchor`` (the trigger sampled by one flip-flop
 on each capture clock, its sample standing for all four bits).
