@@ -68,7 +68,9 @@ The placement is planned on the packed design, in three steps.
    block held, finds the unit, and writes ``floorplan_plan.json`` into the
    run's directory. Each carry chain with the flip-flops that it feeds goes
    into fresh tiles of one row from slice A on, so that its carry runs
-   through slices A to D and on to the next column. The other flip-flops go
+   through slices A to D and on to the next column. Each of those tiles
+   takes the clock and reset of its own flip-flops, because a shared adder
+   can feed registers of different resets. The other flip-flops go
    two to a slice by clock, reset and clock enable, each with the LUT that
    feeds it, and four slices to a tile of one clock and reset. The remaining
    LUTs go on the free LUT site nearest the unit cells they connect to. Tiles
@@ -107,13 +109,13 @@ The placement is planned on the packed design, in three steps.
    run with "15 flip-flops fed through DI are planned away from the LUT that
    feeds them" on the plan of seed 1 of that run.
 
-The packer numbers the carry cells it adds in an order that the
-placeholders change, so the plan names them by their offset from a named
-cell of their chain. The run stops with an error when the unit found before
-placement differs from the plan by any cell, when a carry chain has an odd
-length or flip-flops of two controls in one slice, when the block has too
-few tiles, or when nextpnr finds a planned site illegal. No unit cell is
-left to the placer.
+The packer numbers the carry cells it adds in an order that the placeholders
+change, so the plan names them by their offset from a named cell of their
+chain. The run stops with an error when the unit found before placement
+differs from the plan by any cell, when a carry chain has an odd length,
+flip-flops of two controls in one slice or of two resets in one tile of a
+chain, when the block has too few tiles, or when nextpnr finds a planned site
+illegal. No unit cell is left to the placer.
 
 The plan of the run below:
 

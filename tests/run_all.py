@@ -32,7 +32,7 @@ SUITES = {
     "unit/prims": (1, 420),
     "unit/detect": (1, 280),
     "lint": (1, 260),
-    "unit/capture": (3, 400),
+    "unit/capture": (3, 140),
     "unit/motion": (3, 400),
     "unit/cdc": (1, 115),
     "unit/hold": (1, 140),

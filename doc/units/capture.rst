@@ -631,10 +631,11 @@ trigger's ``IDDRX2F`` moved to the left edge clock, the run stops::
    ERROR: Unable to route edge clock source 'u_capture.eclk' to pin
    'u_capture.eclk$eclk6_0$buffer.ECLKI' using dedicated routing.
 
-With the short stop report and the six word registers of commit 236efb6,
-``capture_core`` on seed 1 reaches 118.8 MHz for the capture clock and
-157.1 MHz for the processing clock, and the unit on its pins 121.2 MHz and
-120.8 MHz, with both edge clocks promoted as above.
+With the grid rules of commit a49ae64 (the short stop report, six word
+registers and the held slip of an early trigger), ``capture_core`` on seed 1
+reaches 111.2 MHz for the capture clock and 147.3 MHz for the processing
+clock, and the unit on its pins 109.3 MHz and 114.3 MHz, with both edge
+clocks promoted as above.
 
 Verification
 ~~~~~~~~~~~~
