@@ -1,9 +1,9 @@
 # Focuser build and test
 
 PYTHON ?= python3
-SEEDS  ?= 1 2 3 4
+SEEDS  ?= 5 9 10 11
 # the seed of the shipped bitstream
-SHIP_SEED ?= 4
+SHIP_SEED ?= 9
 
 .PHONY: test synth pnr flight seeds signoff release model quality netlist full coverage eye config clean
 

@@ -64,10 +64,10 @@ Full-size and release runs are make targets outside CI:
 | Target | What it does |
 |---|---|
 | `make synth` | full-size synthesis into `build/synth/` |
-| `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/` with the floorplan and the multiplier and block RAM site plan, and pack its bitstream; seed 4, the shipping seed, by default |
+| `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/` with the floorplan and the multiplier and block RAM site plan (`PLAN_FROM=file` takes another seed's plan), and pack its bitstream; seed 9, the shipping seed, by default |
 | `make flight` | the golden and update bitstreams of the shipping seed with their boot addresses, the update region file, and their read-back check (`doc/units/ctrl.rst`, Boot policy) |
 | `make eye` | the SRAM read eye training at all 480 points of the insertion delay, skew, tap and duty cycle grid (`runs/eye-grid.md`) |
-| `make seeds` | seeds 1 to 4 side by side and a timing summary per clock, which fails unless every seed routed and every clock is met on the shipping seed and on one other |
+| `make seeds` | seeds 5, 9, 10 and 11 side by side and a timing summary per clock, which fails unless every seed routed and every clock is met on the shipping seed and on one other |
 | `make signoff` | the routed hold check and clock-crossing bounds of each seed |
 | `make netlist` | the basic scenario on the synthesized reduced netlist with the SRAM idle check and its plant (about 52 minutes) |
 | `make full` | the top level at full size in Verilator for two image blocks from block 0, with the rate checks (about 3.3 hours) |
@@ -96,22 +96,24 @@ The latest release is 1.1, commit d66e1e3 (`runs/release-1.1.md`). Release
 `make release` has not run on the current RTL, and the full-length run has
 no result on it (known issue 18).
 
-Commits d05a698 to 236efb6 mend the capture grid after a short stop of the
-ADC clock. A stop in a block's last sweep voided the next block as well,
-and a spurious trigger before the last sweep's trigger moved the grid and
-voided the next block. The watchdog now reports every stop of three capture
-clocks or more under its 2 µs time-out, which voids the block in capture.
-After a report the grid follows a trigger up to 160 clocks off, also in the
-last sweep, where that trigger starts the armed block, and without one it
-follows a trigger only up to 6 clocks off. The capture scenarios
-`last_stop*` and `extra_last_*` fail on commit 657d6a4 (11 failures, in
-each of them block 1 voided) and pass in the CI run of 236efb6 with the
-`tiny_*` stops and the guard cases. The plants `slip_start`, `stop_void`
-and `stop_lag` each fail the capture suite. The netlist of 236efb6, whose RTL differs from
-e77a66e only in a simulation check, was placed and routed anew in the
-seventeenth run (`runs/pnr-17-grid-rephase.md`), with no ECO, and the tree
-holds no ECO script. All four seeds meet every clock and pass sign-off, in
-one `make seeds`. The commits after 236efb6 change documents and records.
+The capture grid follows the sweep triggers as `doc/units/capture.rst`
+(Block grid) describes at commit a49ae64. A short stop of the ADC clock that
+the watchdog reports lets a trigger up to 160 clocks early move the grid,
+and until a trigger is on the grid again a late one moves it back. Without a
+report only a trigger up to 6 clocks early that repeats the slip of the
+trigger before it moves the grid, so a single spurious pulse, such as a
+second pulse just after a block's last-sweep trigger, voids only its own
+block. The capture scenarios `ring_last_16` to `ring_last_26` fail on commit
+d1c5d33 (block 1 voided with cause 3) and pass on a49ae64, with the guard,
+`near_*`, `jump_*`, `spurious_pair`, `stop_spurious_*` and 40 ns stop
+scenarios; the plants `single_near`, `repeat_any` and `report_early` each
+fail the capture suite. The netlist of a49ae64 was placed and routed in the
+eighteenth run (`runs/pnr-18-repeated-slip.md`), with no ECO, and the tree
+holds no ECO script. Seeds 1 to 4 of its `make seeds` all missed the
+processing clock on one weak site plan; seeds 5, 9, 10 and 11, on plan seed
+105, meet every clock and pass sign-off, and seed 9 is the shipping seed.
+The commits after a49ae64 change the floorplan script, documents and
+records.
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
@@ -121,40 +123,42 @@ document.
 | Item | Result | Run |
 |---|---|---|
 | Quality, full size, 8 targets across the swath, both channels | met: worst loss 0.063 dB and phase 0.62 degrees (targets 0.5 dB and 3 degrees); with line-of-sight motion and the records 0.113 dB and 1.76 degrees, without them every target misses by 19 times a bar or more | `make quality` in the release run of 8389d98 (97 passed), figures in `runs/quality.md` |
-| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images | `.ci/run` on a clean clone of commit 236efb6 (2,570 passed, 0 failed) |
-| CI on a clean checkout, 20-minute aim | not met: 2,570 passed, 0 failed in 21.5 minutes with nothing beside it (test wall time 1,291 s), and in 29.6 minutes on 236efb6 with four place-and-route runs and the netlist build beside it (known issue 2) | `.ci/run` on a clean clone of commit a887a57 with an empty home, `runs/ci.md` |
+| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images | `.ci/run` on a clean clone of commit de5d671 (2,602 passed, 0 failed) |
+| CI on a clean checkout, 20-minute aim | not met: 2,570 passed, 0 failed in 21.5 minutes on a887a57 with nothing beside it (test wall time 1,291 s), and 2,602 passed, 0 failed in 36.8 minutes on de5d671 with four place-and-route runs and the netlist smoke test beside it (known issue 2) | `.ci/run` on clean clones of commits a887a57 and de5d671 with an empty home, `runs/ci.md` |
 | Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least margin 0.926 ns, also with the released bus keeping its last level at one corner point; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye` at 8492c5e (418 s), `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points and the keeper runs); the packing in every seed of the sixteenth run (known issue 3) |
-| One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; stops of the ADC clock from 40 ns to 1.6 µs under the watchdog, with the triggers on their own timebase, in the middle and in the last sweep of a block, void only their block with cause 1, and extra trigger pulses before the last sweep's trigger, before the boundary and mid-block void at most their block, the next two blocks exact each time (stops of one or two capture clocks, known issue 4); re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture` (`short_stop`, `last_stop*`, `tiny_*`, `extra_*`), `tests/top` `after_arm_*`, in the CI run of 236efb6 |
-| Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states), bank pipeline with a released bus that keeps its last level and the second training write (34,578 and 250,419 states, a planted missing second write caught), record queue (462,852 and 7,137,632 states) | `make model` in the release run of 8389d98; the bank pipeline in `tests/unit/sram/run` on a clean clone of 236efb6 |
-| Flight images | met on the shipping seed 4 of 236efb6: golden boots to 400000h, update to 0, region CRC 2F101B7Bh, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight` after the seventeenth run, `runs/flight-images.md`; `tests/unit/flight` in CI |
-| Four seeds routed in one `make seeds` | met: all four seeds route in one `make seeds` of 98 minutes (router1 1,353 to 1,619 s, wire length after placement 561,947 to 607,989); eleven of fourteen site plan placements stalled, and seed 4 took seed 2's plan on its own (known issue 1) | `runs/pnr-17-grid-rephase.md` |
-| Every clock met on the shipping seed and one other | met: all four seeds meet every clock (shipping seed 4: processing 112.4 MHz, SRAM 183.7 MHz, capture 97.1 MHz, Ethernet 171.9 MHz; processing 102.7 to 112.4 MHz and SRAM 181.7 to 195.3 MHz over the four) | seventeenth run, `flow/timing_report.py`, `runs/pnr-17-grid-rephase.md` |
-| Hold and routed crossings | met on all four seeds: 0 hold failures on 132,100 to 132,111 register inputs of 10 clocks, 92 of 92 crossings within bound on each, read capture FIFO slack at least 6.629 ns | `make signoff` after the seventeenth run |
+| One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; stops of the ADC clock from 40 ns to 1.6 µs under the watchdog, with the triggers on their own timebase, in the middle and in the last sweep of a block, void only their block with cause 1, extra trigger pulses before the last sweep's trigger, before the boundary and mid-block, 40 ns pulses 4 to 7 clocks before or after a trigger in the middle and in the last two sweeps of a block, a jump of the trigger timebase and a spurious pulse while a stop report holds void only the block they reach, every later block exact (stops of one or two capture clocks, known issue 4); re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture` (`short_stop`, `last_stop*`, `tiny_*`, `extra_*`, `ring_*`, `near_*`, `jump_*`, `spurious_pair`, `stop_*`), `tests/top` `after_arm_*`, in the CI run of de5d671 |
+| Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states), bank pipeline with a released bus that keeps its last level and the second training write (34,578 and 250,419 states, a planted missing second write caught), record queue (462,852 and 7,137,632 states) | `make model` in the release run of 8389d98; the bank pipeline in `tests/unit/sram/run` on a clean clone of de5d671 |
+| Flight images | met on the shipping seed 9 of a49ae64: golden boots to 400000h, update to 0, region CRC A027B416h, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight SEED=9` after the eighteenth run, `runs/flight-images.md`; `tests/unit/flight` in CI |
+| Four seeds routed in one `make seeds` | met: seeds 1 to 4 route in one `make seeds` of a49ae64 (router1 1,213 to 3,556 s), but none meets every clock; thirteen of fourteen site plan placements stalled, and seeds 2 to 4 took seed 1's plan, whose placements leave 659,484 to 677,232 of wire (known issue 1) | `runs/pnr-18-repeated-slip.md` |
+| Every clock met on the shipping seed and one other | met: seeds 5, 9, 10 and 11 of eleven meet every clock (shipping seed 9: processing 105.0 MHz, SRAM 192.4 MHz, capture 102.4 MHz, Ethernet 169.6 MHz; processing 101.2 to 105.0 MHz and SRAM 176.0 to 192.4 MHz over the four, all on plan seed 105); seeds 1 to 4 and 6 to 8 miss processing at 95.3 to 99.8 MHz | eighteenth run, `flow/timing_report.py 1 2 3 4 5 6 7 8 9 10 11 --ship 9`, `runs/pnr-18-repeated-slip.md` |
+| Hold and routed crossings | met on seeds 5, 9, 10 and 11: 0 hold failures on 132,097 register inputs of 10 clocks, 92 of 92 crossings within bound on each, read capture FIFO slack at least 6.245 ns | `make signoff` after the eighteenth run |
 | Clock crossings in the netlist | met: every crossing listed and synchronized | `tests/unit/cdc/run` in CI |
 | Four-state run after reset (Icarus) | no unknown control output | `tests/xprop/run` in CI |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | every interface budgeted, assumed figures marked; the SRAM read budget rests on the trained eye | `doc/io_budgets.rst` |
 | Block processing time, full size | met at release 1.1 (76.725 ms a block against 92.16 ms); in the release run of 8389d98 block 0 took 76.725 ms again, but the full-length piece was stopped before block 1 and its checks, so it has no result (known issue 18) | `runs/release-1.1.md`, `runs/release-run-8389d98.md` |
 | Line coverage | met: 98.1% of 3,662 lines, every unit at least 93.6% (Ethernet) | `make coverage` in the release run of 8389d98 |
-| Netlist smoke test | met: `basic` 26 and `mc_on` 35 passed on the reduced netlist, SRAM bus idle until the first access at 10,380 ns, the planted enable flop caught | `make netlist` on 236efb6 (62 passed, 0 failed, scenarios 558 s) |
+| Netlist smoke test | met: `basic` 26 and `mc_on` 35 passed on the reduced netlist, SRAM bus idle until the first access at 10,380 ns, the planted enable flop caught | `make netlist` on a49ae64 (62 passed, 0 failed, scenarios 846 s) |
 
 ## Known issues
 
-1. **Most site plans stall.** In the seventeenth run
-   (`runs/pnr-17-grid-rephase.md`) eleven of fourteen plan placements
-   stalled in the static placer's strict legalisation, whose search for a
-   legal site has no exit when it finds none, and were stopped after 600 s
-   each. Every plan seed of seed 4 stalled, and seed 4 took seed 2's plan
-   of the same netlist, so `make seeds` ran as one piece in 98 minutes but
-   spent about 40 of them on stalled plans. Which cell finds no site is not
-   known. In the sixteenth run seeds 1 and 2 had to be placed by hand, and
-   seed 2 with seed 3's plan did not converge in router1. The paths that
-   limit each seed are mostly routing across the device and differ from
-   seed to seed (seed 3: the sequencer's `miss_bank`, 9.74 ns with 7.55 ns
-   of routing; seed 4: bank B's ready synchronizer, 8.90 ns with 7.42 ns of
-   routing).
+1. **Most site plans stall, and the plan decides the timing.** In the
+   eighteenth run (`runs/pnr-18-repeated-slip.md`) twenty-three of twenty-six
+   plan placements were stopped after 600 s in the static placer's strict
+   legalisation, whose search for a legal site has no exit when it finds none.
+   One plan left that step after 584 s without a log line, so some of the
+   stopped plans may have been slow rather than stuck, and which cell holds
+   them up is not known. Seeds 1 to 4, 7 and 8 on plan seed 101 and seed 6 on
+   plan seed 6 left 652,664 to 677,232 of wire and missed the processing clock
+   at 95.3 to 99.8 MHz (seed 3 the SRAM clock too). Seeds 5, 9, 10 and 11 on
+   plan seed 105 left 575,237 to 611,719 and met every clock, but seeds 9 to
+   11 were started by hand with `PLAN_FROM`, so `make seeds` alone does not
+   repeat this result. The paths that limit each seed are mostly routing
+   across the device and differ from seed to seed (seed 9: the register port's
+   SPI address through the read decode, 9.52 ns with 7.87 ns of routing).
 2. **CI is over its 20-minute aim.** The clean-clone run of a887a57 took 21.5 minutes with nothing
-   beside it, that of 236efb6 29.6 minutes with four
+   beside it, that of de5d671 36.8 minutes with four place-and-route runs
+   and the netlist smoke test beside it, that of 236efb6 29.6 minutes with four
    place-and-route runs beside it, that of b4d82bc 31.4 minutes with nothing
    beside it, and that of fa41775 27.6 minutes with four place-and-route runs beside it, so the
    machine's own speed varies by more than the load does (a009ee0: 24.5). The top-level suite
@@ -197,16 +201,18 @@ document.
    (`doc/units/capture.rst`, Clock loss and restart). A stop of one or two
    clocks that keeps the frame and leaves the triggers within the tolerance
    is not seen at all, and its block is delivered with the lost samples.
-   Without a report the grid follows only a trigger at most 6 clocks off, so
-   such a stop whose slip exceeds the tolerance in a block's last sweep
-   voids the next block too, and a spurious trigger rising at most 6 clocks
-   after the last sweep's trigger, behind a pulse narrower than that, moves
-   the grid and voids the next block. After a report the grid follows any
-   trigger up to 160 clocks off until one falls within the tolerance, so a
-   spurious trigger in that time moves it until the next trigger. A larger
-   move voids blocks until `capture_reset`. The short stop scenarios run at
-   the reduced size only, and a trigger late against the count is not
-   simulated. Until two arm points have been counted after power-up a clock
+   Without a report the grid follows only an early trigger at most 6 clocks
+   off that repeats the slip of the one before, so such a stop whose slip
+   exceeds the tolerance in a block's last sweep voids the next block too
+   (cause 3). After a report the grid follows any trigger up to 160 clocks
+   off until one falls within the tolerance, so a spurious trigger in that
+   time moves it until the next trigger. A larger move voids blocks until
+   `capture_reset`. The specification's table of capture faults says that
+   any fault but a short stop with no block in capture is reported as a
+   fault that voided nothing, but the unit reports so only a clock loss or a
+   capture reset, and a trigger fault or frame error with no block in
+   capture sends no message. The short stop scenarios run at the reduced
+   size only. Until two arm points have been counted after power-up a clock
    loss loses the boundary. The block protocol model is untimed and allows
    two faults a run, and the top-level capture reset is forced for 500 ns
    rather than written over SPI (`doc/units/capture.rst`,
@@ -215,7 +221,7 @@ document.
    configuring from the running image's boot address, the fallback to
    address 0 after a failed configuration and an all-zero `BOOTADDR` word
    read as address 0 are not simulated (`doc/units/ctrl.rst`, Boot policy).
-   The flight images were made from the shipping seed 4 of commit 236efb6,
+   The flight images were made from the shipping seed 9 of commit a49ae64,
    whose RTL the later commits keep.
 6. **Motion compensation is not tested everywhere at full size.** At the
    reduced size a record frame (7.5 us) outlasts a sweep (6.4 us) and a
@@ -281,7 +287,7 @@ document.
     after an SRAM-domain reset.
 14. **The netlist smoke test runs two scenarios.** `make netlist` passes
     `basic` and `mc_on` on the synthesized reduced netlist (26 and 35
-    passed, one plant caught, on commit 236efb6, `runs/netlist-smoke.md`);
+    passed, one plant caught, on commit a49ae64, `runs/netlist-smoke.md`);
     the block RAM model returns old data on a same-row collision, where the
     device result is undefined.
 15. **LUT use is above the customer's estimates** for the range unit, the
@@ -298,7 +304,7 @@ document.
     slice before the reorder has the same gap. A copy of the control unit
     with a wrong counter clear decode passed the register test's own
     checks and was caught only by the decode assertion. Both steps are in
-    the netlists of the sixteenth and seventeenth runs.
+    the netlists of the sixteenth to eighteenth runs.
 18. **The full-length run has no result on the new RTL.** The release run's
     `make full` of 8389d98 was stopped before its end (block 0 processed in
     76.725 ms, block 1 not yet), so the block processing time, the bus

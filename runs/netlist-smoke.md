@@ -263,3 +263,12 @@ the planted enable flop was caught, 62 passed, 0 failed (48.6 minutes in
 all, with place-and-route and CI runs beside it). Each bank's first access,
 the training write, came at 10,380 ns after 1,638 clocks with CE# and WE#
 high and all 144 DQ pads released until then.
+
+## Commit a49ae64
+
+`make netlist` on the RTL of the repeated-slip rule of the capture grid:
+`basic` 26 passed (757 s) and `mc_on` 35 passed (799 s) side by side, and
+the planted enable flop was caught, 62 passed, 0 failed (52.5 minutes in
+all, with four place-and-route runs and a CI run beside it). Each bank's
+first access, the training write, came at 10,380 ns after 1,638 clocks with
+CE# and WE# high and all 144 DQ pads released until then.
