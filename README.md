@@ -112,8 +112,8 @@ eighteenth run (`runs/pnr-18-repeated-slip.md`), with no ECO, and the tree
 holds no ECO script. Seeds 1 to 4 of its `make seeds` all missed the
 processing clock on one weak site plan; seeds 5, 9, 10 and 11, on plan seed
 105, meet every clock and pass sign-off, and seed 9 is the shipping seed.
-The commits after a49ae64 change the floorplan script, documents and
-records.
+The commits after a49ae64 change the floorplan script, the Makefile's
+seeds, the suite runner's start order, documents and records.
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
