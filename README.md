@@ -124,7 +124,7 @@ document.
 |---|---|---|
 | Quality, full size, 8 targets across the swath, both channels | met: worst loss 0.063 dB and phase 0.62 degrees (targets 0.5 dB and 3 degrees); with line-of-sight motion and the records 0.113 dB and 1.76 degrees, without them every target misses by 19 times a bar or more | `make quality` in the release run of 8389d98 (97 passed), figures in `runs/quality.md` |
 | RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images | `.ci/run` on a clean clone of commit de5d671 (2,602 passed, 0 failed) |
-| CI on a clean checkout, 20-minute aim | not met: 2,570 passed, 0 failed in 21.5 minutes on a887a57 with nothing beside it (test wall time 1,291 s), and 2,602 passed, 0 failed in 36.8 minutes on de5d671 with four place-and-route runs and the netlist smoke test beside it (known issue 2) | `.ci/run` on clean clones of commits a887a57 and de5d671 with an empty home, `runs/ci.md` |
+| CI on a clean checkout, 20-minute aim | not met: 2,602 passed, 0 failed in 29.6 minutes on de3207f with nothing beside it (test wall time 1,773 s), and in 36.8 minutes on de5d671 with four place-and-route runs and the netlist smoke test beside it (known issue 2) | `.ci/run` on clean clones of commits de3207f and de5d671 with an empty home, `runs/ci.md` |
 | Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least margin 0.926 ns, also with the released bus keeping its last level at one corner point; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye` at 8492c5e (418 s), `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points and the keeper runs); the packing in every seed of the sixteenth run (known issue 3) |
 | One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; stops of the ADC clock from 40 ns to 1.6 µs under the watchdog, with the triggers on their own timebase, in the middle and in the last sweep of a block, void only their block with cause 1, extra trigger pulses before the last sweep's trigger, before the boundary and mid-block, 40 ns pulses 4 to 7 clocks before or after a trigger in the middle and in the last two sweeps of a block, a jump of the trigger timebase and a spurious pulse while a stop report holds void only the block they reach, every later block exact (stops of one or two capture clocks, known issue 4); re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture` (`short_stop`, `last_stop*`, `tiny_*`, `extra_*`, `ring_*`, `near_*`, `jump_*`, `spurious_pair`, `stop_*`), `tests/top` `after_arm_*`, in the CI run of de5d671 |
 | Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states), bank pipeline with a released bus that keeps its last level and the second training write (34,578 and 250,419 states, a planted missing second write caught), record queue (462,852 and 7,137,632 states) | `make model` in the release run of 8389d98; the bank pipeline in `tests/unit/sram/run` on a clean clone of de5d671 |
@@ -156,9 +156,10 @@ document.
    repeat this result. The paths that limit each seed are mostly routing
    across the device and differ from seed to seed (seed 9: the register port's
    SPI address through the read decode, 9.52 ns with 7.87 ns of routing).
-2. **CI is over its 20-minute aim.** The clean-clone run of a887a57 took 21.5 minutes with nothing
-   beside it, that of de5d671 36.8 minutes with four place-and-route runs
-   and the netlist smoke test beside it, that of 236efb6 29.6 minutes with four
+2. **CI is over its 20-minute aim.** The clean-clone run of de3207f took
+   29.6 minutes with nothing beside it (the top-level suite 1,773 s), that of
+   a887a57 21.5 minutes with nothing beside it, that of de5d671 36.8 minutes
+   with four place-and-route runs and the netlist smoke test beside it, that of 236efb6 29.6 minutes with four
    place-and-route runs beside it, that of b4d82bc 31.4 minutes with nothing
    beside it, and that of fa41775 27.6 minutes with four place-and-route runs beside it, so the
    machine's own speed varies by more than the load does (a009ee0: 24.5). The top-level suite

@@ -36,6 +36,7 @@ gave `unit/edits FAIL ... IsADirectoryError` and `0 passed, 1 failed` in
 | 236efb6 | 2,570 | 0 | 1,778 | 1,778 | 12 GB | four place-and-route runs, then sign-off, and the netlist build |
 | a887a57 | 2,570 | 0 | 1,291 | 1,291 | 12 GB | nothing |
 | de5d671 | 2,602 | 0 | 2,206 | 2,206 | | four place-and-route runs in site planning, and the netlist build and its scenarios |
+| de3207f | 2,602 | 0 | 1,773 | 1,773 | | nothing |
 
 The top-level suite sets the length: its Verilator build takes 420 to 546 s
 and its longest scenarios 160 to 230 s each on 12 jobs. The same suites
