@@ -67,6 +67,13 @@ module capture_framer
   // Largest slip of a stop too short for the watchdog to report
   localparam int NEAR_CLOCKS = 6;
 
+  // Words after a stop report that cannot end it. The last words from
+  // before the stop are still in the gearbox and the STOP_LAG registers when
+  // the report arrives, and the first word after them shows a trigger that
+  // rose during the stop as a rise at the restart. That is about five words
+  // after a report two clocks from the restart, so twelve leave a margin.
+  localparam int SETTLE_WORDS = 12;
+
   if (SLIP_CLOCKS >= HALF_CLOCKS - 4) begin : g_slip_check
     $error("capture_framer: a sweep of %0d clocks is too short for the slip window", SWEEP_CLOCKS);
   end
@@ -132,17 +139,20 @@ module capture_framer
   // triggers, so a trigger that comes from one is early against the count.
   // After the watchdog has reported a stop, a trigger outside the tolerance
   // within SLIP_CLOCKS of a counted sweep start moves the count onto it. The
-  // report holds until a trigger falls within the tolerance again, and in
-  // that time a late trigger moves the count too, which undoes a move onto a
-  // spurious early one. Without a report the count moves only onto an early
-  // trigger within NEAR_CLOCKS that repeats, to one clock, the slip of an
-  // earlier trigger with no trigger on the grid between them, so one spurious
-  // trigger never moves it. The running block is voided by the first trigger
-  // off the grid.
+  // report holds until a trigger that rose after the restart falls within
+  // the tolerance, and in that time a late trigger moves the count too, which
+  // undoes a move onto a spurious early one. Without a report the count
+  // moves only onto an early trigger within NEAR_CLOCKS that repeats, to one
+  // clock, the slip of an earlier trigger with no trigger on the grid between
+  // them, so one spurious trigger never moves it. The running block is
+  // voided by the first trigger off the grid.
   logic [1:0] slip_tolerance;
   logic       slip_late, slip_early, near_early, near_repeat, on_grid, rephase;
-  logic       stopped, stop_known, near_held_valid;
+  logic       stopped, stop_known, near_held_valid, settling;
   logic [2:0] near_gap, near_held;
+  logic [$clog2(SETTLE_WORDS+1)-1:0] settle;
+
+  assign settling = settle != '0;
 
   assign stop_known     = stopped | short_stop;
   assign slip_tolerance = running ? tolerance : armed_tolerance;
@@ -269,6 +279,7 @@ module capture_framer
       due           <= 1'b0;
       anchored      <= 1'b0;
       stopped       <= 1'b0;
+      settle        <= '0;
       near_held_valid <= 1'b0;
       near_held     <= '0;
       window        <= '0;
@@ -333,9 +344,13 @@ module capture_framer
       else if (anchor || anchored) window <= '0;
       else if (window_open) window <= window - 1'b1;
 
-      // hold a reported stop until a trigger is on the grid again
+      // hold a reported stop until a trigger from after the restart is on
+      // the grid again
       if (short_stop) stopped <= 1'b1;
-      else if (edge_seen && (on_grid || anchor)) stopped <= 1'b0;
+      else if (edge_seen && !settling && (on_grid || anchor)) stopped <= 1'b0;
+
+      if (short_stop) settle <= $bits(settle)'(SETTLE_WORDS);
+      else if (good_word && settling) settle <= settle - 1'b1;
 
       // hold the slip of an early trigger near a counted sweep start until a
       // trigger on the grid, a move or an anchor
