@@ -293,7 +293,7 @@ short stop of the ADC clock under    the block in capture, if it has window samp
 frame error, FIFO overflow           the block in capture
 trigger outside the tolerance, or    the block in capture whose sweep it checks, up to
 missing                              its last window sample
-any of these but a short stop, with  none, reported as a fault that voided nothing
+clock loss or capture reset, with    none, reported as a fault that voided nothing
 no block in capture
 ==================================== ===============================================
 

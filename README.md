@@ -208,11 +208,7 @@ document.
    (cause 3). After a report the grid follows any trigger up to 160 clocks
    off until one falls within the tolerance, so a spurious trigger in that
    time moves it until the next trigger. A larger move voids blocks until
-   `capture_reset`. The specification's table of capture faults says that
-   any fault but a short stop with no block in capture is reported as a
-   fault that voided nothing, but the unit reports so only a clock loss or a
-   capture reset, and a trigger fault or frame error with no block in
-   capture sends no message. The short stop scenarios run at the reduced
+   `capture_reset`. The short stop scenarios run at the reduced
    size only. Until two arm points have been counted after power-up a clock
    loss loses the boundary. The block protocol model is untimed and allows
    two faults a run, and the top-level capture reset is forced for 500 ns
