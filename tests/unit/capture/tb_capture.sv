@@ -112,7 +112,7 @@ module tb_capture;
   localparam int REPORT_CLOCKS = 6;
 
   realtime     capture_edge = 0.0, stopped_ns = 0.0;
-  int          since_restart = -1, reported = -1;
+  int          since_restart = -1, reported = -1, settle_words = 0;
   logic [11:0] next_h = '0, next_v = '0;
 
   // take the first samples from after the stop
@@ -140,9 +140,22 @@ module tb_capture;
     must_report = stopped_ns > 39.0;
     after_stop  = dut.u_core.u_framer.bad_word || (dut.u_core.u_framer.word_valid
                  && dut.u_core.u_framer.ddc_sample[0] == next_h && dut.u_core.u_framer.ddc_sample[1] == next_v);
+
+    // fail a report outside a timed stop, whose words would go uncounted
+    if (dut.u_core.u_framer.short_stop && since_restart < 0) begin
+      $fdisplay(log_fd, "E stop report near word %0d with no stop being timed", adc.word_index);
+      errors++;
+    end
+
+    // Count the good words at the framer after the report's clock, up to the
+    // first word from after the stop. The framer holds the report against
+    // triggers on the grid for SETTLE_WORDS of them, and that word must be
+    // one of them.
     if (since_restart >= 0) begin
+      if (reported >= 0 && dut.u_core.u_framer.good_word) settle_words++;
       if (dut.u_core.short_stop && reported < 0) begin
-        reported = since_restart;
+        reported     = since_restart;
+        settle_words = 0;
         $display("short stop reported %0d clocks after the restart", reported);
       end
       if (must_report && reported < 0 && since_restart == REPORT_CLOCKS + 1) begin
@@ -155,6 +168,15 @@ module tb_capture;
           $fdisplay(log_fd, "E first word from after a stop of %0.2f ns at the framer %0d clocks after the restart",
                     stopped_ns, since_restart);
           errors++;
+        end
+        if (reported >= 0) begin
+          $display("%0d good words at the framer from the report to the first word from after the stop",
+                   settle_words);
+          if (settle_words > dut.u_core.u_framer.SETTLE_WORDS) begin
+            $fdisplay(log_fd, "E %0d good words from the stop report to the first word from after the stop, over %0d",
+                      settle_words, dut.u_core.u_framer.SETTLE_WORDS);
+            errors++;
+          end
         end
         since_restart = -1;
       end else if (since_restart > 100) begin
