@@ -55,8 +55,10 @@ Architecture review
        capture. A stop leaves the grid count behind the triggers. After a
        report a trigger up to 160 clocks before its counted sweep start
        moves the count onto it, in a block's last sweep too, where it starts
-       the armed block, and until a trigger is on the grid again a late one
-       moves it back. Without a report only a trigger up to 6 clocks early
+       the armed block, and until a trigger that rose after the restart is
+       on the grid again a late one moves it back. No trigger in the 12
+       words after the report, which carry the last words from before the
+       stop and the first one after it, ends the report. Without a report only a trigger up to 6 clocks early
        that repeats the slip of the one before moves it, so a single
        spurious trigger leaves the grid alone (capture unit, Block grid).
      - ``tests/unit/capture`` (clock stop with the triggers paused, word
@@ -64,8 +66,9 @@ Architecture review
        timebase in the middle and in the last sweep of a block, extra
        trigger pulses before the last sweep and the boundary, 40 ns pulses
        4 to 7 clocks before and after a trigger in the middle and in the
-       last two sweeps of a block, a jump of the trigger timebase, and a
-       spurious pulse while a report holds)
+       last two sweeps of a block, a jump of the trigger timebase, a
+       spurious pulse while a report holds, and stops across the rise of
+       100 ns and 1 us triggers or just after it)
    * - R5
      - After a capture fault, a partial line left in the range FFT joins the
        first samples of the next block, and every later sweep straddles two

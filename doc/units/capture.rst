@@ -236,8 +236,15 @@ report reaches the framer before the first word from after the stop. After a
 report, a trigger that lies more than the tolerance but at most 160 clocks
 before the start of a counted sweep moves the count onto it, so that the next
 boundary is again where the triggers put it. The report holds until a trigger
-lies within the tolerance of a counted sweep start, so a second move can
-follow when the first trigger after the stop was cut by it. In that time a
+that rose after the restart lies within the tolerance of a counted sweep
+start, so a second move can follow when the first trigger after the stop was
+cut by it. The last words from before the stop are still in the gearbox and
+the word delay when the report arrives, and the first word after the stop
+shows a trigger that rose during it as a rise at the restart, so no trigger
+in the first 12 words after the report ends it. Such a trigger still moves
+the count if it lies off the grid. In the testbench the report arrives 2 to
+4 clocks after the restart and the first word from after the stop 9 or 10
+clocks after it, 3 to 5 good words after the report. While the report holds, a
 trigger up to 160 clocks late moves the count too, which undoes a move onto a
 spurious early trigger at the next trigger. Without a report the count moves
 only onto a trigger at most 6 clocks early, which covers the slip of a stop
@@ -631,11 +638,12 @@ trigger's ``IDDRX2F`` moved to the left edge clock, the run stops::
    ERROR: Unable to route edge clock source 'u_capture.eclk' to pin
    'u_capture.eclk$eclk6_0$buffer.ECLKI' using dedicated routing.
 
-With the grid rules of commit a49ae64 (the short stop report, six word
-registers and the held slip of an early trigger), ``capture_core`` on seed 1
-reaches 111.2 MHz for the capture clock and 147.3 MHz for the processing
-clock, and the unit on its pins 109.3 MHz and 114.3 MHz, with both edge
-clocks promoted as above.
+With the grid rules of commit be956cc (the short stop report, six word
+registers, the held slip of an early trigger and the 12-word hold of a
+report), ``capture_core`` on seed 1 packs into 2,098 TRELLIS_COMB and 2,286
+TRELLIS_FF and reaches 110.2 MHz for the capture clock and 159.8 MHz for the
+processing clock, routed, and the unit on its pins 115.4 MHz
+and 115.5 MHz, with both edge clocks promoted as above.
 
 Verification
 ~~~~~~~~~~~~
@@ -752,6 +760,16 @@ late`` (grid)        trigger, after block 0's last window sample
 ``stop_ring_*``      the same stop, and a 40 ns pulse 18 or 24 bit        1 for block 0
 (grid)               times after the trigger of sweep 21, which moves
                      the count
+``high_100ns_*``,    bit clock stopped 3, 5 or 6 words (100 ns triggers)  1 for block 0
+``high_1us_*``       or 5 to 40 words (1 µs triggers) from the word
+(grid)               before the word of sweep 20's rise, restarting while
+                     the pulse is high, and 40 words from 0 and 20 words
+                     before it
+``high_last_*``      the same, 4, 28 or 40 words, at the trigger of       1 for block 0
+(grid)               block 0's last sweep
+``after_rise_*``     with 100 ns triggers, bit clock stopped 5 to 40      1 for block 0
+(grid)               words from 1 to 4 words after the word of sweep
+                     20's rise, one with 3 bit times more
 ``missing`` (grid)   trigger of sweep 5 left out                          3
 ``early``, ``late``  trigger of sweep 7 moved 3 samples                   4
 (grid)
@@ -778,7 +796,9 @@ late`` (grid)        trigger, after block 0's last window sample
 In every scenario with a short stop the testbench times the stop from the
 capture clock's own edges. A stop of 39 ns or more must be reported within
 six capture clocks of the restart, and no word from after the stop may reach
-the framer in that time. Every sample that block 0 sends before its void is
+the framer in that time. The first word from after the stop must be one of
+the 12 good words after the report, which cannot end it (3 to 5 in every
+scenario). Every sample that block 0 sends before its void is
 compared with the model, none may come from a line after the stop, and
 blocks 1 and 2 are compared whole.
 
@@ -798,6 +818,9 @@ on a moved boundary trigger), ``stop_void`` (no void on a short stop
 report), ``stop_lag`` (two word registers before the framer instead of
 six), ``single_near`` (a single early trigger up to 6 clocks off moves the
 count without a report), ``repeat_any`` (any two such triggers move it),
+``report_early`` (only an early trigger moves the count while a report
+holds), ``settle_off`` (a trigger on the grid in the 12 words after a
+report ends it), ``settle_short`` (3 words instead of 12),
 ``offset`` (a wrong window offset),
 ``nofault`` (the fault knobs left off), ``spacing`` (the odd-sample
 assertion made stricter) and ``anchor`` (the trigger sampled by one flip-flop
@@ -819,6 +842,16 @@ Not done
   tolerance, its block is delivered with the lost samples, and a one-word
   stop did so at two of four beat phases in a trial run that is not in the
   table.
+* A block that starts on a trigger edge reaching the framer after a stop
+  report, from the last words before the stop or shown at the restart, is
+  not voided by the report. A stop of two words (three clocks) that begins
+  one to three words after the word of a boundary trigger's rise, or one
+  across that rise, therefore delivers the block with its first sweep
+  shifted and no fault, and a longer one voids it with cause 4 a sweep
+  later instead of cause 1. The report cannot tell the last word from
+  before the stop from the first after it, so voiding every block that
+  starts in the 12 words would also void one whose trigger rose after the
+  restart.
 * Nothing in the hardware checks ``window_offset``.
 * With ``window_offset`` at its largest, the last window sample of a block is
   in the word of the next block's trigger, so a next trigger early by a
