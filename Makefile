@@ -1,9 +1,9 @@
 # Focuser build and test
 
 PYTHON ?= python3
-SEEDS  ?= 5 9 10 11
+SEEDS  ?= 5 13 17 20
 # the seed of the shipped bitstream
-SHIP_SEED ?= 9
+SHIP_SEED ?= 5
 
 .PHONY: test synth pnr flight seeds signoff release model quality netlist full coverage eye config clean
 

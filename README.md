@@ -64,10 +64,10 @@ Full-size and release runs are make targets outside CI:
 | Target | What it does |
 |---|---|
 | `make synth` | full-size synthesis into `build/synth/` |
-| `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/` with the floorplan and the multiplier and block RAM site plan (`PLAN_FROM=file` takes another seed's plan), and pack its bitstream; seed 9, the shipping seed, by default |
+| `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/` with the floorplan and the multiplier and block RAM site plan (`PLAN_FROM=file` takes another seed's plan), and pack its bitstream; seed 5, the shipping seed, by default |
 | `make flight` | the golden and update bitstreams of the shipping seed with their boot addresses, the update region file, and their read-back check (`doc/units/ctrl.rst`, Boot policy) |
 | `make eye` | the SRAM read eye training at all 480 points of the insertion delay, skew, tap and duty cycle grid (`runs/eye-grid.md`) |
-| `make seeds` | seeds 5, 9, 10 and 11 side by side and a timing summary per clock, which fails unless every seed routed and every clock is met on the shipping seed and on one other |
+| `make seeds` | seeds 5, 13, 17 and 20 side by side and a timing summary per clock, which fails unless every seed routed and every clock is met on the shipping seed and on one other |
 | `make signoff` | the routed hold check and clock-crossing bounds of each seed |
 | `make netlist` | the basic scenario on the synthesized reduced netlist with the SRAM idle check and its plant (about 52 minutes) |
 | `make full` | the top level at full size in Verilator for two image blocks from block 0, with the rate checks (about 3.3 hours) |
@@ -97,23 +97,28 @@ The latest release is 1.1, commit d66e1e3 (`runs/release-1.1.md`). Release
 no result on it (known issue 18).
 
 The capture grid follows the sweep triggers as `doc/units/capture.rst`
-(Block grid) describes at commit a49ae64. A short stop of the ADC clock that
+(Block grid) describes at commit be956cc. A short stop of the ADC clock that
 the watchdog reports lets a trigger up to 160 clocks early move the grid,
-and until a trigger is on the grid again a late one moves it back. Without a
-report only a trigger up to 6 clocks early that repeats the slip of the
-trigger before it moves the grid, so a single spurious pulse, such as a
-second pulse just after a block's last-sweep trigger, voids only its own
-block. The capture scenarios `ring_last_16` to `ring_last_26` fail on commit
-d1c5d33 (block 1 voided with cause 3) and pass on a49ae64, with the guard,
-`near_*`, `jump_*`, `spurious_pair`, `stop_spurious_*` and 40 ns stop
-scenarios; the plants `single_near`, `repeat_any` and `report_early` each
-fail the capture suite. The netlist of a49ae64 was placed and routed in the
-eighteenth run (`runs/pnr-18-repeated-slip.md`), with no ECO, and the tree
-holds no ECO script. Seeds 1 to 4 of its `make seeds` all missed the
-processing clock on one weak site plan; seeds 5, 9, 10 and 11, on plan seed
-105, meet every clock and pass sign-off, and seed 9 is the shipping seed.
-The commits after a49ae64 change the floorplan script, the Makefile's
-seeds, the suite runner's start order, documents and records.
+and until a trigger that rose after the restart is on the grid again a late
+one moves it back. No trigger in the 12 words after the report ends it,
+because those words carry the last words from before the stop and the first
+one after it. Without a report only a trigger up to 6 clocks early that
+repeats the slip of the trigger before it moves the grid, so a single
+spurious pulse voids only its own block. Of the capture scenarios `high_*`
+and `after_rise_*` (stops across the rise of 100 ns and 1 µs triggers, or
+just after it), 15 of 17 fail on the capture RTL of 1af1a2d (block 1 or
+blocks 1 and 2 voided with cause 3) and all pass on be956cc; the plants `settle_off` and
+`settle_short` each fail the capture suite. The netlist of be956cc was
+placed and routed in the nineteenth run (`runs/pnr-19-stop-report-hold.md`),
+with no ECO, and the tree holds no ECO script. `make seeds` found no site
+plan, so the seeds ran by hand on two plans from plan placements run alone
+(known issue 1). Seed 5 meets every clock and passes sign-off and is the
+shipping seed; none of the seventeen other seeds meets the processing clock,
+so the rule of a second seed is not met on this netlist (known issue 1). The
+eighteenth run's layout of a49ae64, which met every clock on four seeds, has
+the fault that the 12-word hold removes.
+The commits after be956cc change the capture testbench, the Makefile's
+seeds, documents and records.
 
 Figures below name the run that made them. Unit timing is out of context at
 a third above each clock (133 MHz for 100 MHz units, 213 MHz for 160 MHz,
@@ -123,40 +128,50 @@ document.
 | Item | Result | Run |
 |---|---|---|
 | Quality, full size, 8 targets across the swath, both channels | met: worst loss 0.063 dB and phase 0.62 degrees (targets 0.5 dB and 3 degrees); with line-of-sight motion and the records 0.113 dB and 1.76 degrees, without them every target misses by 19 times a bar or more | `make quality` in the release run of 8389d98 (97 passed), figures in `runs/quality.md` |
-| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images | `.ci/run` on a clean clone of commit de5d671 (2,602 passed, 0 failed) |
-| CI on a clean checkout, 20-minute aim | not met: 2,602 passed, 0 failed in 29.6 minutes on de3207f with nothing beside it (test wall time 1,773 s), and in 36.8 minutes on de5d671 with four place-and-route runs and the netlist smoke test beside it (known issue 2) | `.ci/run` on clean clones of commits de3207f and de5d671 with an empty home, `runs/ci.md` |
+| RTL against the model, reduced size | met: 43 scenarios, every image byte equal to the model where a scenario has images | `.ci/run` on a clean clone of commit 5cc5b3d (2,619 passed, 0 failed) |
+| CI on a clean checkout, 20-minute aim | not met: 2,602 passed, 0 failed in 29.6 minutes on de3207f with nothing beside it (test wall time 1,773 s), and 2,619 passed, 0 failed in 49.8 minutes on 5cc5b3d with eight place-and-route runs beside it (known issue 2) | `.ci/run` on clean clones of commits de3207f and 5cc5b3d with an empty home, `runs/ci.md` |
 | Read eye training | met in simulation: every bank trains and moves a block exactly at all 480 points of insertion delay 0 to 6 ns, chip skew -0.7 to +0.7 ns, tap 20 to 30 ps and duty cycle 45% and 55%, least margin 0.926 ns, also with the released bus keeping its last level at one corner point; the capture of release 1.1 fails at 1.0 ns; `DELAYF`, `ODDRX1F` and the enable register pack into one I/O cell | `make eye` at 8492c5e (418 s), `runs/eye-grid.md`; `tests/unit/sram/run` in CI (ten grid points and the keeper runs); the packing in every seed of the sixteenth run (known issue 3) |
-| One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; stops of the ADC clock from 40 ns to 1.6 µs under the watchdog, with the triggers on their own timebase, in the middle and in the last sweep of a block, void only their block with cause 1, extra trigger pulses before the last sweep's trigger, before the boundary and mid-block, 40 ns pulses 4 to 7 clocks before or after a trigger in the middle and in the last two sweeps of a block, a jump of the trigger timebase and a spurious pulse while a stop report holds void only the block they reach, every later block exact (stops of one or two capture clocks, known issue 4); re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture` (`short_stop`, `last_stop*`, `tiny_*`, `extra_*`, `ring_*`, `near_*`, `jump_*`, `spurious_pair`, `stop_*`), `tests/top` `after_arm_*`, in the CI run of de5d671 |
+| One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; stops of the ADC clock from 40 ns to 1.6 µs under the watchdog, with the triggers on their own timebase, in the middle and in the last sweep of a block, void only their block with cause 1, extra trigger pulses before the last sweep's trigger, before the boundary and mid-block, 40 ns pulses 4 to 7 clocks before or after a trigger in the middle and in the last two sweeps of a block, a jump of the trigger timebase and a spurious pulse while a stop report holds, and stops of 3 to 40 words across the rise of 100 ns and 1 µs triggers or 1 to 4 words after it, in the middle and at the last sweep of a block, void only the block they reach, every later block exact (stops of one or two capture clocks, known issue 4); re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture` (`short_stop`, `last_stop*`, `tiny_*`, `extra_*`, `ring_*`, `near_*`, `jump_*`, `spurious_pair`, `stop_*`, `high_*`, `after_rise_*`), `tests/top` `after_arm_*`, in the CI run of 5cc5b3d |
 | Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states), bank pipeline with a released bus that keeps its last level and the second training write (34,578 and 250,419 states, a planted missing second write caught), record queue (462,852 and 7,137,632 states) | `make model` in the release run of 8389d98; the bank pipeline in `tests/unit/sram/run` on a clean clone of de5d671 |
-| Flight images | met on the shipping seed 9 of a49ae64: golden boots to 400000h, update to 0, region CRC A027B416h, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight SEED=9` after the eighteenth run, `runs/flight-images.md`; `tests/unit/flight` in CI |
-| Four seeds routed in one `make seeds` | met: seeds 1 to 4 route in one `make seeds` of a49ae64 (router1 1,213 to 3,556 s), but none meets every clock; thirteen of fourteen site plan placements stalled, and seeds 2 to 4 took seed 1's plan, whose placements leave 659,484 to 677,232 of wire (known issue 1) | `runs/pnr-18-repeated-slip.md` |
-| Every clock met on the shipping seed and one other | met: seeds 5, 9, 10 and 11 of eleven meet every clock (shipping seed 9: processing 105.0 MHz, SRAM 192.4 MHz, capture 102.4 MHz, Ethernet 169.6 MHz; processing 101.2 to 105.0 MHz and SRAM 176.0 to 192.4 MHz over the four, all on plan seed 105); seeds 1 to 4 and 6 to 8 miss processing at 95.3 to 99.8 MHz | eighteenth run, `flow/timing_report.py 1 2 3 4 5 6 7 8 9 10 11 --ship 9`, `runs/pnr-18-repeated-slip.md` |
-| Hold and routed crossings | met on seeds 5, 9, 10 and 11: 0 hold failures on 132,097 register inputs of 10 clocks, 92 of 92 crossings within bound on each, read capture FIFO slack at least 6.245 ns | `make signoff` after the eighteenth run |
+| Flight images | met on the shipping seed 5 of be956cc: golden boots to 400000h, update to 0, region CRC 24FF1329h, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight SEED=5` after the nineteenth run, `runs/flight-images.md`; `tests/unit/flight` in CI |
+| Four seeds routed in one `make seeds` | not met on be956cc: `make seeds` found no site plan, all twenty-four plan placements stopped in strict legalisation; by hand with `PLAN_FROM`, eighteen seeds routed (router1 938 to 2,045 s) on two plans from plan placements run alone (known issue 1). On a49ae64 seeds 1 to 4 routed in one `make seeds` | `runs/pnr-19-stop-report-hold.md`, `runs/pnr-18-repeated-slip.md` |
+| Every clock met on the shipping seed and one other | not met on be956cc: the shipping seed 5 meets every clock (processing 101.2 MHz, SRAM 182.4 MHz, capture 80.8 MHz, Ethernet 172.5 MHz), and the seventeen other seeds miss processing at 89.1 to 98.8 MHz (seed 15 SRAM too, 159.9 MHz) (known issue 1). On a49ae64 seeds 5, 9, 10 and 11 of eleven met every clock | nineteenth run, `flow/timing_report.py 5 9 10 11 12 13 14 15 16 17 18 19 20 --ship 5` (FAIL), `runs/pnr-19-stop-report-hold.md` |
+| Hold and routed crossings | met on the shipping seed 5 of be956cc: 0 hold failures on 132,090 register inputs of 10 clocks, 92 of 92 crossings within bound, read capture FIFO slack at least 6.565 ns; the other seeds missed a clock and were not signed off | `make signoff SEEDS=5` after the nineteenth run |
 | Clock crossings in the netlist | met: every crossing listed and synchronized | `tests/unit/cdc/run` in CI |
 | Four-state run after reset (Icarus) | no unknown control output | `tests/xprop/run` in CI |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard | `tests/unit/pins/run`, `doc/units/pins.rst` |
 | External interface budgets | every interface budgeted, assumed figures marked; the SRAM read budget rests on the trained eye | `doc/io_budgets.rst` |
 | Block processing time, full size | met at release 1.1 (76.725 ms a block against 92.16 ms); in the release run of 8389d98 block 0 took 76.725 ms again, but the full-length piece was stopped before block 1 and its checks, so it has no result (known issue 18) | `runs/release-1.1.md`, `runs/release-run-8389d98.md` |
 | Line coverage | met: 98.1% of 3,662 lines, every unit at least 93.6% (Ethernet) | `make coverage` in the release run of 8389d98 |
-| Netlist smoke test | met: `basic` 26 and `mc_on` 35 passed on the reduced netlist, SRAM bus idle until the first access at 10,380 ns, the planted enable flop caught | `make netlist` on a49ae64 (62 passed, 0 failed, scenarios 846 s) |
+| Netlist smoke test | met: `basic` 26 and `mc_on` 35 passed on the reduced netlist, SRAM bus idle until the first access at 10,380 ns, the planted enable flop caught | `make netlist` on 5cc5b3d (62 passed, 0 failed, scenarios 1,032 s), `runs/netlist-smoke.md` |
 
 ## Known issues
 
-1. **Most site plans stall, and the plan decides the timing.** In the
-   eighteenth run (`runs/pnr-18-repeated-slip.md`) twenty-three of twenty-six
-   plan placements were stopped after 600 s in the static placer's strict
-   legalisation, whose search for a legal site has no exit when it finds none.
-   One plan left that step after 584 s without a log line, so some of the
-   stopped plans may have been slow rather than stuck, and which cell holds
-   them up is not known. Seeds 1 to 4, 7 and 8 on plan seed 101 and seed 6 on
-   plan seed 6 left 652,664 to 677,232 of wire and missed the processing clock
-   at 95.3 to 99.8 MHz (seed 3 the SRAM clock too). Seeds 5, 9, 10 and 11 on
-   plan seed 105 left 575,237 to 611,719 and met every clock, but seeds 9 to
-   11 were started by hand with `PLAN_FROM`, so `make seeds` alone does not
-   repeat this result. The paths that limit each seed are mostly routing
-   across the device and differ from seed to seed (seed 9: the register port's
-   SPI address through the read decode, 9.52 ns with 7.87 ns of routing).
-2. **CI is over its 20-minute aim.** The clean-clone run of de3207f took
+1. **Most site plans stall, and one seed meets every clock.** In the
+   nineteenth run (`runs/pnr-19-stop-report-hold.md`) `make seeds` of
+   be956cc found no site plan: all twenty-four plan placements of seeds 1 to
+   5 and 9 to 11 were stopped after 600 s in the static placer's strict
+   legalisation. Run alone without the limit, plan seeds 6 and 19 left that
+   step in under 10 minutes and sixteen others were still in it, with no log
+   line, after 13 to 35 minutes. In the public source of nextpnr's static
+   placer the search for a legal site of one cell has no exit, and a carry
+   chain may not rip up another chain, so a chain with no legal site near
+   its spot would search on without end. Which cell holds the plans up is
+   not known. The seeds
+   were therefore started by hand with `PLAN_FROM`, and `make seeds` alone
+   does not give this result. Five seeds on plan seed 6 left 622,690 to
+   673,765 of wire and missed the processing clock at 95.3 to 98.1 MHz. Of
+   thirteen seeds on plan seed 19, which left 595,013 to 618,044, only seed 5
+   met every clock, and the others missed processing at 89.1 to 98.8 MHz, so
+   the shipping seed has no second seed that meets every clock, as a release
+   needs. In the eighteenth run, on a49ae64, four seeds on plan seed 105 left
+   575,237 to 611,719 and met every clock, and six on plan seed 101 left
+   652,664 to 677,232 and missed. The limiting paths are mostly routing
+   across the device and differ from seed to seed; on three seeds of plan
+   19 a Doppler channel's abort copy reaches the reset of phase B's flow
+   flags through LUTs placed across the device.
+2. **CI is over its 20-minute aim.** The clean-clone run of 5cc5b3d took
+   49.8 minutes with eight place-and-route runs beside it, that of de3207f
    29.6 minutes with nothing beside it (the top-level suite 1,773 s), that of
    a887a57 21.5 minutes with nothing beside it, that of de5d671 36.8 minutes
    with four place-and-route runs and the netlist smoke test beside it, that of 236efb6 29.6 minutes with four
@@ -206,9 +221,18 @@ document.
    off that repeats the slip of the one before, so such a stop whose slip
    exceeds the tolerance in a block's last sweep voids the next block too
    (cause 3). After a report the grid follows any trigger up to 160 clocks
-   off until one falls within the tolerance, so a spurious trigger in that
-   time moves it until the next trigger. A larger move voids blocks until
-   `capture_reset`. The short stop scenarios run at the reduced
+   off until a trigger that rose after the restart falls within the
+   tolerance, so a spurious trigger in that time moves it until the next
+   trigger. A larger move voids blocks until `capture_reset`. A block that
+   starts on a trigger edge reaching the framer after a stop report, from
+   the last words before the stop or shown at the restart, escapes the
+   report's void: a stop of two words (three clocks) from one to three words
+   after the word of a boundary trigger's rise, or across that rise, delivers
+   the block with its first sweep shifted and no fault, and a longer stop
+   there voids it with cause 4 a sweep later instead of cause 1 (found by
+   probe runs of the capture testbench, for example `+scenario=short_stop
+   +trigger_bits=30 +stop_sweep=64 +stop_at=2 +stop_words=2`, not in the
+   suite; `doc/units/capture.rst`, Not done). The short stop scenarios run at the reduced
    size only. Until two arm points have been counted after power-up a clock
    loss loses the boundary. The block protocol model is untimed and allows
    two faults a run, and the top-level capture reset is forced for 500 ns
@@ -218,7 +242,7 @@ document.
    configuring from the running image's boot address, the fallback to
    address 0 after a failed configuration and an all-zero `BOOTADDR` word
    read as address 0 are not simulated (`doc/units/ctrl.rst`, Boot policy).
-   The flight images were made from the shipping seed 9 of commit a49ae64,
+   The flight images were made from the shipping seed 5 of commit be956cc,
    whose RTL the later commits keep.
 6. **Motion compensation is not tested everywhere at full size.** At the
    reduced size a record frame (7.5 us) outlasts a sweep (6.4 us) and a
@@ -284,7 +308,7 @@ document.
     after an SRAM-domain reset.
 14. **The netlist smoke test runs two scenarios.** `make netlist` passes
     `basic` and `mc_on` on the synthesized reduced netlist (26 and 35
-    passed, one plant caught, on commit a49ae64, `runs/netlist-smoke.md`);
+    passed, one plant caught, on commit 5cc5b3d, `runs/netlist-smoke.md`);
     the block RAM model returns old data on a same-row collision, where the
     device result is undefined.
 15. **LUT use is above the customer's estimates** for the range unit, the

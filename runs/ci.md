@@ -37,6 +37,7 @@ gave `unit/edits FAIL ... IsADirectoryError` and `0 passed, 1 failed` in
 | a887a57 | 2,570 | 0 | 1,291 | 1,291 | 12 GB | nothing |
 | de5d671 | 2,602 | 0 | 2,206 | 2,206 | | four place-and-route runs in site planning, and the netlist build and its scenarios |
 | de3207f | 2,602 | 0 | 1,773 | 1,773 | | nothing |
+| 5cc5b3d | 2,619 | 0 | 2,990 | 2,984 | | eight place-and-route runs from site planning through routing |
 
 The top-level suite sets the length: its Verilator build takes 420 to 546 s
 and its longest scenarios 160 to 230 s each on 12 jobs. The same suites
@@ -74,3 +75,12 @@ and the top-level suite set the wall time again.
 On b4d82bc, with nothing beside it, the same suites took 1,884 s (31.4
 minutes), longer than the loaded run of fa41775; the top-level suite set the
 wall time both times.
+
+## The stop report hold
+
+Commit 5cc5b3d adds 17 capture scenarios (106 checks in the capture suite,
+412 s in CI). On 2026-12-26 `.ci/run` on a clean clone with an empty home
+passed 2,619 checks in 2,990 s (49.8 minutes), with eight place-and-route
+runs beside it on the 15 cores for the whole run, which set the load near
+34. The top-level suite set the wall time (2,984 s).
+

@@ -119,3 +119,22 @@ their CRC-16 checks pass. The marker page at 7FFF00h reads
 CRC and its mark wrote the same page (0 bytes differ). Seed 5 of the same
 run passed the same 25 checks (region CRC-32 4FFF567Dh). The failing cases
 of the first section were not run again on these files.
+
+## Seed 5 of commit be956cc
+
+`make flight SEED=5` on the routed design of the shipping seed 5 of the
+nineteenth run, which meets every clock (`runs/pnr-19-stop-report-hold.md`):
+25 passed, 0 failed (20 read-back checks and 5 update engine checks).
+
+| File | Size (bytes) | Control register 0 | `BOOTADDR` word | Boot address |
+|---|---|---|---|---|
+| `golden.bit` | 1,801,088 | 40100000h | 40h | 400000h |
+| `update.bit` | 1,801,087 | 40100000h | 00h | 000000h |
+| `update_region.bin` | 4,194,304 | | | |
+
+Both bitstreams are compressed with IDCODE 41113043h, and all 13,475 of
+their CRC-16 checks pass. The marker page at 7FFF00h reads
+`53 41 52 42 24 FF 13 29`, and the region's CRC-32 over 3FFF00h bytes from
+400000h is 24FF1329h. The update engine's RTL verified the file with that
+CRC and its mark wrote the same page (0 bytes differ). The failing cases
+of the first section were not run again on these files.

@@ -272,3 +272,12 @@ the planted enable flop was caught, 62 passed, 0 failed (52.5 minutes in
 all, with four place-and-route runs and a CI run beside it). Each bank's
 first access, the training write, came at 10,380 ns after 1,638 clocks with
 CE# and WE# high and all 144 DQ pads released until then.
+
+## Commit 5cc5b3d
+
+`make netlist` on the RTL of be956cc, whose report of a short stop holds
+for 12 words: `basic` 26 passed (852 s) and `mc_on` 35 passed (967 s) side
+by side, and the planted enable flop was caught, 62 passed, 0 failed (44.7
+minutes in all, with place-and-route runs beside it). Each bank's first
+access, the training write, came at 10,380 ns after 1,638 clocks with CE#
+and WE# high and all 144 DQ pads released until then.

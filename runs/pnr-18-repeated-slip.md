@@ -113,7 +113,6 @@ limit.
 
 ## Picture
 
-`pnr-18-placement.png` shows seed 9, one color per unit, the motion unit in
-crimson in the reserved block and the placeholders in pale green
-(`flow/placement_dump.py` and `flow/placement_png.py`, 10,735 tiles used,
-1,684 motion unit cells).
+The picture of seed 9 that this run committed was replaced by that of the
+nineteenth run (`pnr-19-placement.png`), which keeps one placement picture
+in `runs/`.
