@@ -846,9 +846,9 @@ Not done
   report, from the last words before the stop or shown at the restart, is
   not voided by the report. A stop of two words (three clocks) that begins
   one to three words after the word of a boundary trigger's rise, or one
-  across that rise, therefore delivers the block with its first sweep
-  shifted and no fault, and a longer one voids it with cause 4 a sweep
-  later instead of cause 1. The report cannot tell the last word from
+  across that rise, therefore delivers the block with every window moved
+  by the lost words and no fault, and a longer one voids it with cause 4 a
+  sweep later instead of cause 1. The report cannot tell the last word from
   before the stop from the first after it, so voiding every block that
   starts in the 12 words would also void one whose trigger rose after the
   restart.

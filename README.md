@@ -228,12 +228,12 @@ document.
    the last words before the stop or shown at the restart, escapes the
    report's void: a stop of two words (three clocks) from one to three words
    after the word of a boundary trigger's rise, or across that rise, delivers
-   the block with its first sweep shifted and no fault, and a longer stop
-   there voids it with cause 4 a sweep later instead of cause 1 (found by
-   probe runs of the capture testbench, for example `+scenario=short_stop
-   +trigger_bits=30 +stop_sweep=64 +stop_at=2 +stop_words=2`, not in the
-   suite; `doc/units/capture.rst`, Not done). The short stop scenarios run at the reduced
-   size only. Until two arm points have been counted after power-up a clock
+   the block with every window moved by the lost words and no fault, and a
+   longer stop there voids it with cause 4 a sweep later instead of cause 1
+   (found by probe runs of the capture testbench, for example
+   `+scenario=short_stop +trigger_bits=30 +stop_sweep=64 +stop_at=2
+   +stop_words=2`, not in the suite; `doc/units/capture.rst`, Not done). The
+   short stop scenarios run at the reduced size only. Until two arm points have been counted after power-up a clock
    loss loses the boundary. The block protocol model is untimed and allows
    two faults a run, and the top-level capture reset is forced for 500 ns
    rather than written over SPI (`doc/units/capture.rst`,
