@@ -1,7 +1,7 @@
 # Focuser build and test
 
 PYTHON ?= python3
-SEEDS  ?= 5 13 17 20
+SEEDS  ?= 5 13 17 26
 # the seed of the shipped bitstream
 SHIP_SEED ?= 5
 

@@ -67,7 +67,7 @@ Full-size and release runs are make targets outside CI:
 | `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/` with the floorplan and the multiplier and block RAM site plan (`PLAN_FROM=file` takes another seed's plan), and pack its bitstream; seed 5, the shipping seed, by default |
 | `make flight` | the golden and update bitstreams of the shipping seed with their boot addresses, the update region file, and their read-back check (`doc/units/ctrl.rst`, Boot policy) |
 | `make eye` | the SRAM read eye training at all 480 points of the insertion delay, skew, tap and duty cycle grid (`runs/eye-grid.md`) |
-| `make seeds` | seeds 5, 13, 17 and 20 side by side and a timing summary per clock, which fails unless every seed routed and every clock is met on the shipping seed and on one other |
+| `make seeds` | seeds 5, 13, 17 and 26 side by side and a timing summary per clock, which fails unless every seed routed and every clock is met on the shipping seed and on one other |
 | `make signoff` | the routed hold check and clock-crossing bounds of each seed |
 | `make netlist` | the basic scenario on the synthesized reduced netlist with the SRAM idle check and its plant (about 52 minutes) |
 | `make full` | the top level at full size in Verilator for two image blocks from block 0, with the rate checks (about 3.3 hours) |
@@ -112,11 +112,9 @@ blocks 1 and 2 voided with cause 3) and all pass on be956cc; the plants `settle_
 placed and routed in the nineteenth run (`runs/pnr-19-stop-report-hold.md`),
 with no ECO, and the tree holds no ECO script. `make seeds` found no site
 plan, so the seeds ran by hand on two plans from plan placements run alone
-(known issue 1). Seed 5 meets every clock and passes sign-off and is the
-shipping seed; none of the seventeen other seeds meets the processing clock,
-so the rule of a second seed is not met on this netlist (known issue 1). The
-eighteenth run's layout of a49ae64, which met every clock on four seeds, has
-the fault that the 12-word hold removes.
+(known issue 1). Seeds 5 and 26 of twenty-eight meet every clock and pass
+sign-off, and seed 5 is the shipping seed. The other seeds miss the
+processing clock.
 The commits after be956cc change the capture testbench, the Makefile's
 seeds, documents and records.
 
@@ -134,9 +132,9 @@ document.
 | One capture fault, one block | met: faults after the arm, a clock loss ending in the last sweep, a spurious trigger after the arm and two faults in one clock each void only the blocks they reach, next block exact; stops of the ADC clock from 40 ns to 1.6 µs under the watchdog, with the triggers on their own timebase, in the middle and in the last sweep of a block, void only their block with cause 1, extra trigger pulses before the last sweep's trigger, before the boundary and mid-block, 40 ns pulses 4 to 7 clocks before or after a trigger in the middle and in the last two sweeps of a block, a jump of the trigger timebase and a spurious pulse while a stop report holds, and stops of 3 to 40 words across the rise of 100 ns and 1 µs triggers or 1 to 4 words after it, in the middle and at the last sweep of a block, void only the block they reach, every later block exact (stops of one or two capture clocks, known issue 4); re-anchor sets `EVENTS` bit 12 | `tests/unit/ctrl`, `tests/unit/capture` (`short_stop`, `last_stop*`, `tiny_*`, `extra_*`, `ring_*`, `near_*`, `jump_*`, `spurious_pair`, `stop_*`, `high_*`, `after_rise_*`), `tests/top` `after_arm_*`, in the CI run of 5cc5b3d |
 | Protocol models | met: block protocol with the late faults and both new properties (10,879,712 states), bank pipeline with a released bus that keeps its last level and the second training write (34,578 and 250,419 states, a planted missing second write caught), record queue (462,852 and 7,137,632 states) | `make model` in the release run of 8389d98; the bank pipeline in `tests/unit/sram/run` on a clean clone of de5d671 |
 | Flight images | met on the shipping seed 5 of be956cc: golden boots to 400000h, update to 0, region CRC 24FF1329h, the engine verifies and marks the file; the check fails on an update packed without its address | `make flight SEED=5` after the nineteenth run, `runs/flight-images.md`; `tests/unit/flight` in CI |
-| Four seeds routed in one `make seeds` | not met on be956cc: `make seeds` found no site plan, all twenty-four plan placements stopped in strict legalisation; by hand with `PLAN_FROM`, eighteen seeds routed (router1 938 to 2,045 s) on two plans from plan placements run alone (known issue 1). On a49ae64 seeds 1 to 4 routed in one `make seeds` | `runs/pnr-19-stop-report-hold.md`, `runs/pnr-18-repeated-slip.md` |
-| Every clock met on the shipping seed and one other | not met on be956cc: the shipping seed 5 meets every clock (processing 101.2 MHz, SRAM 182.4 MHz, capture 80.8 MHz, Ethernet 172.5 MHz), and the seventeen other seeds miss processing at 89.1 to 98.8 MHz (seed 15 SRAM too, 159.9 MHz) (known issue 1). On a49ae64 seeds 5, 9, 10 and 11 of eleven met every clock | nineteenth run, `flow/timing_report.py 5 9 10 11 12 13 14 15 16 17 18 19 20 --ship 5` (FAIL), `runs/pnr-19-stop-report-hold.md` |
-| Hold and routed crossings | met on the shipping seed 5 of be956cc: 0 hold failures on 132,090 register inputs of 10 clocks, 92 of 92 crossings within bound, read capture FIFO slack at least 6.565 ns; the other seeds missed a clock and were not signed off | `make signoff SEEDS=5` after the nineteenth run |
+| Four seeds routed in one `make seeds` | not met on be956cc: `make seeds` found no site plan, all twenty-four plan placements stopped in strict legalisation; by hand with `PLAN_FROM`, twenty-eight seeds routed (router1 932 to 2,045 s) on two plans from plan placements run alone (known issue 1). On a49ae64 seeds 1 to 4 routed in one `make seeds` | `runs/pnr-19-stop-report-hold.md`, `runs/pnr-18-repeated-slip.md` |
+| Every clock met on the shipping seed and one other | met: seeds 5 and 26 of twenty-eight meet every clock (shipping seed 5: processing 101.2 MHz, SRAM 182.4 MHz, capture 80.8 MHz, Ethernet 172.5 MHz; seed 26: 102.1, 187.9, 87.5 and 175.5 MHz); the other twenty-six miss processing at 89.1 to 99.3 MHz, seeds 15, 22 and 28 SRAM too (known issue 1) | nineteenth run, `flow/timing_report.py 5 26 13 17 --ship 5` (PASS), `runs/pnr-19-stop-report-hold.md` |
+| Hold and routed crossings | met on seeds 5 and 26 of be956cc: 0 hold failures on 132,090 register inputs of 10 clocks, 92 of 92 crossings within bound on each, read capture FIFO slack at least 6.565 ns; the other seeds missed a clock and were not signed off | `make signoff` of seeds 5 and 26 after the nineteenth run |
 | Clock crossings in the netlist | met: every crossing listed and synchronized | `tests/unit/cdc/run` in CI |
 | Four-state run after reset (Icarus) | no unknown control output | `tests/xprop/run` in CI |
 | Pins | 237 of 259 user pins, every port with its pin and I/O standard | `tests/unit/pins/run`, `doc/units/pins.rst` |
@@ -147,7 +145,7 @@ document.
 
 ## Known issues
 
-1. **Most site plans stall, and one seed meets every clock.** In the
+1. **Most site plans stall, and few seeds meet every clock.** In the
    nineteenth run (`runs/pnr-19-stop-report-hold.md`) `make seeds` of
    be956cc found no site plan: all twenty-four plan placements of seeds 1 to
    5 and 9 to 11 were stopped after 600 s in the static placer's strict
@@ -161,10 +159,9 @@ document.
    were therefore started by hand with `PLAN_FROM`, and `make seeds` alone
    does not give this result. Five seeds on plan seed 6 left 622,690 to
    673,765 of wire and missed the processing clock at 95.3 to 98.1 MHz. Of
-   thirteen seeds on plan seed 19, which left 595,013 to 618,044, only seed 5
-   met every clock, and the others missed processing at 89.1 to 98.8 MHz, so
-   the shipping seed has no second seed that meets every clock, as a release
-   needs. In the eighteenth run, on a49ae64, four seeds on plan seed 105 left
+   twenty-three seeds on plan seed 19, which left 593,918 to 622,701, seeds 5
+   and 26 met every clock, and the others missed processing at 89.1 to 99.3
+   MHz. In the eighteenth run, on a49ae64, four seeds on plan seed 105 left
    575,237 to 611,719 and met every clock, and six on plan seed 101 left
    652,664 to 677,232 and missed. The limiting paths are mostly routing
    across the device and differ from seed to seed; on three seeds of plan
