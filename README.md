@@ -107,15 +107,15 @@ repeats the slip of the trigger before it moves the grid, so a single
 spurious pulse voids only its own block. Of the capture scenarios `high_*`
 and `after_rise_*` (stops across the rise of 100 ns and 1 µs triggers, or
 just after it), 15 of 17 fail on the capture RTL of 1af1a2d (block 1 or
-blocks 1 and 2 voided with cause 3) and all pass on be956cc; the plants `settle_off` and
-`settle_short` each fail the capture suite. The netlist of be956cc was
+blocks 1 and 2 voided with cause 3) and all pass on be956cc; the plants
+`settle_off` and `settle_short` each fail the capture suite. The netlist of
+be956cc was
 placed and routed in the nineteenth run (`runs/pnr-19-stop-report-hold.md`),
 with no ECO, and the tree holds no ECO script. `make seeds` found no site
 plan, so the seeds ran by hand on two plans from plan placements run alone
 (known issue 1). Seeds 5 and 26 of twenty-eight meet every clock and pass
 sign-off, and seed 5 is the shipping seed. The other seeds miss the
-processing clock.
-The commits after be956cc change the capture testbench, the Makefile's
+processing clock. The commits after be956cc change the capture testbench, the Makefile's
 seeds, documents and records.
 
 Figures below name the run that made them. Unit timing is out of context at
